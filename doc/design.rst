@@ -1,0 +1,257 @@
+Ingress traffic manager design guide
+====================================
+
+This guide describes how the device is built: its units, the signals between
+them, its clocks and resets, and its floorplan. What is seen at the pins and
+registers is specified in the interface specification, and this guide uses
+its terms.
+
+Units
+-----
+
+=========================  =========  ===================  ===================
+Unit (top module)          Count      Clock                Files
+=========================  =========  ===================  ===================
+RGMII receive and MAC      8          rx_clk[n], core_clk  ``rtl/port``
+(``port_rx``)
+Classifier                 8          core_clk             ``rtl/port``
+(``classifier``)
+Ingress lane               2          core_clk             ``rtl/core``
+(``ingress_lane``)
+Cell manager               1          core_clk             ``rtl/core``
+(``cell_manager``)
+Shared buffer              1          core_clk             ``rtl/core``
+(``shared_buffer``)
+Dequeue banks and merger   1 (4       core_clk             ``rtl/core``
+(``dequeue``)              banks)
+Reader, in-flight list,    1          core_clk             ``rtl/core``
+link control (``reader``,
+``link_ctrl``)
+Backlog scanner            1          core_clk             ``rtl/core``
+(``backlog_scan``)
+Framer (``framer``)        1          link_clk             ``rtl/link``
+Grant receiver             1          grant_clk, core_clk  ``rtl/link``
+(``grant_rx``)
+Host bus and registers     1          core_clk             ``rtl/host``
+(``host_regs``)
+Clocks and I/O             1          all                  ``rtl/top``
+(``oxted_tm``)
+=========================  =========  ===================  ===================
+
+Shared building blocks are in ``rtl/common``: ``sync_bit`` (two-flop level
+synchronizer), ``reset_sync`` (asynchronous assert, synchronous release),
+``async_fifo`` (Gray-coded pointers, optional pair reset), ``secded72``
+(encoder and decoder of the (72,64) Hsiao code) and ``crc_lib`` (CRC-8 and
+CRC-16 functions). Simulation models of the ECP5 primitives are in
+``rtl/sim`` and are never synthesized.
+
+Unit interfaces
+---------------
+
+Every stream below is a valid/ready pair: a transfer happens in a cycle where
+both are 1, and valid and the data must not change while ready is 0. Signal
+names in the tables omit the stream's prefix where it is obvious.
+
+Port FIFO to ingress lane (``port_rx`` core side)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A status entry is presented for every frame received, good or bad, and only
+after all of its data words are in the port FIFO. Only good frames have data
+words, ``ceil(length / 8)`` of them, and bytes are packed as on the link
+(byte ``i`` in bits ``[8(i mod 8)+7 : 8(i mod 8)]``).
+
+==================  ====  =====================================================
+Signal              Bits  Meaning
+==================  ====  =====================================================
+stat_valid/ready    1     status stream
+stat_good           1     frame passed every MAC check
+stat_cause          4     drop cause code (0 to 4, 10) when not good
+stat_length         11    length in bytes, FCS included (saturates at 2,047)
+stat_tagged         1     frame carries an 802.1Q tag
+stat_vid            12    VLAN ID, 0 when untagged
+stat_pcp            3     PCP, 0 when untagged
+data_valid/ready    1     data stream, read only after its status is taken
+data                64    frame bytes
+data_last           1     last word of the frame
+==================  ====  =====================================================
+
+Classifier lookup
+~~~~~~~~~~~~~~~~~
+
+A lookup presented in cycle ``t`` returns its result in cycle ``t + 2``. The
+classifier takes one lookup per cycle.
+
+==================  ====  =====================================================
+Signal              Bits  Meaning
+==================  ====  =====================================================
+lookup_valid        1     lookup request
+lookup_tagged       1     use ``lookup_vid`` and ``lookup_pcp``, else PVID, 0
+lookup_vid          12    VLAN ID
+lookup_pcp          3     PCP
+result_valid        1     two cycles after ``lookup_valid``
+result_ok           1     entry valid and parity good
+result_cause        4     5 (vlan_miss) or 6 (vlan_parity) when not ok
+result_voq          9     ``destination * 4 + class``
+host_wr/rd          1     host write or read of entry ``host_addr``
+host_addr           12    VLAN ID
+host_wdata          8     [6:0] destination, [7] valid
+host_rdata          8     read data, valid two cycles after ``host_rd``
+pcp_map             16    PORT_CFG[15:0]
+pvid                12    PORT_CFG[27:16]
+==================  ====  =====================================================
+
+Admission and cells (``cell_manager``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each ingress lane ``l`` (0 or 1) has its own admission request, allocation,
+next-cell write and buffer write ports.
+
+=====================  ====  ===================================================
+Signal                 Bits  Meaning
+=====================  ====  ===================================================
+adm_valid/ready[l]     1     admission request
+adm_voq[l]             9     VOQ
+adm_port[l]            3     port
+adm_cells[l]           5     cells needed, 1 to 24
+adm_done[l]            1     one-cycle response, any cycle after the transfer
+adm_accept[l]          1     with ``adm_done``: frame admitted
+adm_cause[l]           4     with ``adm_done``: 7, 8 or 9 when refused
+alloc_valid[l]         1     a free cell is offered to lane ``l``
+alloc_cell[l]          12    the offered cell
+alloc_take[l]          1     the lane takes the offered cell (only after an
+                             accepted admission, never more than admitted)
+chain_wr[l]            1     write next-cell entry ``chain_from`` =
+                             ``chain_to``
+chain_from/to[l]       12    cells
+free_valid/ready       1     free a packet's cells (from ``link_ctrl``)
+free_head              12    first cell
+free_cells             5     number of cells
+free_voq, free_port    9, 3  owners whose counts drop
+next_rd                1     reader: read next-cell entry ``next_rd_cell``
+next_rd_cell           12    cell
+next_rd_data           12    next cell, two cycles after ``next_rd``
+free_count             12    free cells, for FREE_CELLS
+voq_limit_wr           1     host write of VOQ_LIMIT
+voq_limit_addr         9     VOQ
+voq_limit_wdata        12    limit
+voq_limit_rdata        12    limit at ``voq_limit_addr``, two cycles later
+port_limit             96    PORT_LIMIT of the eight ports
+=====================  ====  ===================================================
+
+The lane writes the buffer only in its own write slot: lane 0 when
+``wr_slot`` is 0 and lane 1 when it is 1. ``wr_slot`` toggles every cycle.
+A buffer row address is ``cell * 4 + row``.
+
+Shared buffer (``shared_buffer``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==================  ====  =====================================================
+Signal              Bits  Meaning
+==================  ====  =====================================================
+wr_en               1     write a row
+wr_row              14    row address, 0 to 10,239
+wr_data             128   row data, byte ``i`` of the row in bits
+                          ``[8i+7:8i]``
+rd_en               1     read a row
+rd_row              14    row address
+rd_valid            1     ``READ_LATENCY`` cycles after ``rd_en``
+rd_data             128   corrected data
+rd_single           2     single-bit error corrected, per 64-bit half
+rd_double           1     double-bit error in either half
+inject              2     test only: flip one (01) or two (11) bits of the
+                          next written row, tied to 0 in the device
+==================  ====  =====================================================
+
+``READ_LATENCY`` is a parameter of the module and is 5 in the device.
+
+Dequeue (``dequeue``)
+~~~~~~~~~~~~~~~~~~~~~
+
+=====================  ====  ===================================================
+Signal                 Bits  Meaning
+=====================  ====  ===================================================
+link_valid/ready[l]    1     link request from lane ``l``, after the frame's
+                             last row has been written
+link_voq, cell[l]      9, 12 VOQ and first cell
+link_length, port[l]   11, 3 length and port
+grant_valid/ready      1     grant stream
+grant_voq              9     VOQ
+grant_allowance        16    allowance
+grant_gseq             3     grant sequence field
+rewind_valid/ready     1     put a packet back at the head of its VOQ,
+                             newest packet first
+rewind_voq, cell       9, 12
+rewind_length, port    11, 3
+out_valid/ready        1     released packets and grant reports, in grant
+                             order
+out_report             1     0 packet, 1 grant report
+out_voq                9
+out_gseq               3
+out_cell               12    packet: first cell
+out_length             11    packet: length
+out_port               3     packet: port
+out_emptied            1     report
+out_released           18    report: bytes
+out_packets            11    report: packets
+out_deficit            18    report: deficit after the grant
+backlog_valid[b]       1     VOQ backlog of bank ``b`` changed
+backlog_voq[b]         9
+backlog_cells[b]       12    new backlog in cells
+backlog_was_empty[b]   1     backlog was zero before the change
+idle                   1     no grant or rewind in progress and nothing
+                             held in the output merger
+=====================  ====  ===================================================
+
+Reader to transmit FIFO
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The transmit FIFO is 144 bits wide and carries two link data words per entry,
+word 0 in bits [71:0]. Each word has 8 tag bits above its 64 data bits.
+
+=========  ============================================================
+Tag bit    Meaning
+=========  ============================================================
+[64]       word present
+[65]       first word of a packet (the header)
+[66]       last word of a packet
+[67]       packet bad (double-bit error), valid with ``[66]``
+[68]       grant report word
+[71:69]    zero
+=========  ============================================================
+
+A packet's words are written without a gap once its header is written, so
+the framer never waits in the middle of a packet.
+
+Framer to core
+~~~~~~~~~~~~~~
+
+==================  ====  =====================================================
+Signal              Bits  Meaning
+==================  ====  =====================================================
+done_valid          1     a control word with ``ends`` > 0 has left; async
+                          FIFO from link_clk to core_clk
+done_seq            16    link sequence of the last packet that it marked
+link_run            1     core to framer: send packets (synchronized level)
+framer_training     1     framer to core: training is being sent
+report_valid/ready  1     backlog reports from ``backlog_scan``, async FIFO
+report_voq          9
+report_cells        12
+==================  ====  =====================================================
+
+Grant receiver to core
+~~~~~~~~~~~~~~~~~~~~~~
+
+==================  ====  =====================================================
+Signal              Bits  Meaning
+==================  ====  =====================================================
+grant_valid/ready   1     confirmed grants, async FIFO from grant_clk
+grant_voq           9
+grant_allowance     16
+grant_gseq          3
+resume_valid        1     confirmed resume word (one-cycle pulse, core_clk)
+resume_accepted     16    its ``accepted`` field
+aligned             1     receiver aligned (synchronized level)
+fault               1     one-cycle pulse in core_clk on each link fault
+crc_error           1     one-cycle pulse per failed word
+discarded           1     one-cycle pulse per grant or resume not confirmed
+==================  ====  =====================================================

@@ -1,0 +1,511 @@
+Ingress traffic manager interface specification
+===============================================
+
+The device takes Ethernet frames from eight gigabit RGMII ports, classifies
+each frame to one of 512 virtual output queues (VOQs), stores it in a shared
+on-chip buffer of 2,560 cells of 64 bytes, and sends it to the switch fabric
+over 16 LVDS lanes only when the fabric has granted enough bytes to its VOQ.
+Grants arrive on two LVDS lanes. A host configures and monitors the device
+over SPI. The device is an LFE5U-85F, speed grade 7, in the CABGA554 package.
+
+This document says what you see at the pins and registers. It is the
+reference for the testbench, the reference model and the fabric end of the
+link. The unit structure, clocks and floorplan are in the design guide.
+
+Sizes
+-----
+
+============================  ==========================================
+Item                          Value
+============================  ==========================================
+Ports                         8, RGMII, 1000 Mb/s full duplex
+Frame length                  64 to 1,522 bytes, FCS included
+VLAN table                    4,096 entries per port
+Fabric destinations           128
+Classes                       4
+VOQs                          512, numbered ``destination * 4 + class``
+Buffer                        2,560 cells of 64 bytes (160 KB)
+Cells per frame               ``ceil(length / 64)``, 1 to 24
+Deficit                       18 bits, 0 to 262,143 bytes
+Grant allowance               16 bits, 0 to 65,535 bytes
+Link sequence                 16 bits, modulo 65,536
+============================  ==========================================
+
+Normal operation
+----------------
+
+A frame is checked while it is received (preamble, FCS, length, RX_ER) and
+written to its port FIFO. A bad frame never reaches the buffer and is
+counted as a drop of its cause. A good frame is classified: its VLAN ID (or
+the port's PVID for an untagged frame) indexes the port's VLAN table, which
+gives the destination, and its PCP (0 for an untagged frame) indexes the
+port's PCP table, which gives the class. Admission then takes the whole
+frame or drops it. It needs ``ceil(length / 64)`` free cells, and the VOQ's
+and the port's cell counts after admission must not exceed their limits.
+
+An admitted frame is stored and appended to its VOQ. Each VOQ has a deficit
+in bytes. When a grant for the VOQ is applied, the allowance is added to the
+deficit, and packets are released from the head of the VOQ while the head
+packet's length is at most the deficit, each release subtracting the length.
+If the VOQ is empty when the grant ends, the deficit is cleared to zero. This
+also holds for a grant that finds the VOQ empty. A packet therefore leaves
+only with a grant, and unused allowance carries over to the next grant while
+the VOQ holds packets.
+
+Released packets are sent on the fabric link in the order of the grants that
+released them, and within one grant in queue order. After the packets of a
+grant, one grant report word tells the fabric what the grant released. The
+order and content of the link data words depend only on the queue contents
+and the grant sequence, never on the spacing of the grants.
+
+Fabric link
+-----------
+
+Lanes and words
+~~~~~~~~~~~~~~~
+
+The link carries one 64-bit word per 140 MHz word clock cycle on 16 lanes,
+4 bits per lane per word at 560 Mb/s. Lane ``l`` sends bits ``4l``,
+``4l+1``, ``4l+2`` and ``4l+3`` of each word, in that order. The forwarded
+clock lane sends ``0101`` in every word time, which is a 280 MHz clock whose
+edges are centred on the data bits.
+
+Link frames
+~~~~~~~~~~~
+
+Words are grouped in link frames of 32 words. Words 0 to 30 are data words
+and word 31 is the control word. Data words hold, in sequence, packet header
+words, payload words, grant report words and idle words. Payload words follow
+their header. Every other data word begins with a 1- or 2-bit type field, so
+the fabric parses a frame's data words in order once it knows where the
+first non-payload word is, which the control word gives.
+
+Header word (type ``01`` in bits [1:0]):
+
+=========  ======  =========================================================
+Bits       Field   Meaning
+=========  ======  =========================================================
+[1:0]      type    ``01``
+[10:2]     voq     VOQ of the packet
+[21:11]    length  frame length in bytes, FCS included (64 to 1,522)
+[37:22]    seq     link sequence, one more than the previous packet's
+[40:38]    gseq    sequence field of the grant that released the packet
+[55:41]    --      zero
+[63:56]    check   CRC-8 over bits [55:0]
+=========  ======  =========================================================
+
+The header is followed by ``ceil(length / 8)`` payload words holding the
+whole frame from the destination address to the FCS. Byte ``i`` of the frame
+is in bits ``[8(i mod 8)+7 : 8(i mod 8)]`` of payload word ``i / 8``, and the
+pad bytes of the last word are zero.
+
+Grant report word (type ``11`` in bits [1:0]), one for every grant that the
+device applies, after the grant's last packet:
+
+=========  ========  =======================================================
+Bits       Field     Meaning
+=========  ========  =======================================================
+[1:0]      type      ``11``
+[4:2]      gseq      sequence field of the grant
+[5]        emptied   the VOQ was empty at the end of the grant
+[14:6]     voq       VOQ of the grant
+[32:15]    released  bytes released by the grant
+[43:33]    packets   packets released by the grant
+[61:44]    deficit   deficit after the grant (zero when ``emptied``)
+[63:62]    --        zero
+=========  ========  =======================================================
+
+Idle word (bit [0] is ``0``), sent when no packet word is ready. It carries
+three backlog reports, report ``r`` in bits ``[21r+21 : 21r+1]``:
+
+==========  =======  ======================================================
+Bits        Field    Meaning
+==========  =======  ======================================================
+[0]         type     ``0``
+[9:1]       voq      VOQ of report 0
+[21:10]     cells    backlog of report 0, or 4,095 for no report
+[42:22]     --       report 1, same layout
+[63:43]     --       report 2, same layout
+==========  =======  ======================================================
+
+Control word (word 31 of every frame):
+
+=========  ==========  =====================================================
+Bits       Field       Meaning
+=========  ==========  =====================================================
+[7:0]      sync        ``0x5C``
+[12:8]     start       index of the first non-payload data word of the
+                       frame, or 31 if all 31 data words are payload
+[15:13]    ends        number of packets whose last word is in this frame
+                       (0 to 4)
+[19:16]    status      bit ``i`` is 1 if the ``i``-th of those packets is
+                       good, 0 if it is bad
+[28:20]    voq         VOQ of the backlog report
+[40:29]    cells       backlog in cells, or 4,095 for no report
+[47:41]    --          zero
+[63:48]    crc         CRC-16 of data words 0 to 30 and bits [47:0] of
+                       this word
+=========  ==========  =====================================================
+
+The fabric accepts a packet only when the control word of the frame in which
+the packet ends has a good CRC and marks the packet good. A packet is marked
+bad when a double-bit error was found in its buffer rows. A packet never
+spans a training period: training starts at a frame boundary, and a packet
+that is cut by training never receives its status, so the fabric discards it.
+
+Checks
+~~~~~~
+
+Both CRCs are computed on bit streams in which bit 0 of each word comes
+first, with the register shifted left, no reflection and no final inversion.
+
+==========  ==============  ========  =======================================
+Check       Polynomial      Initial   Data
+==========  ==============  ========  =======================================
+check       ``x^8+x^2+x+1`` ``0x00``  header bits [55:0]
+crc         ``0x1021``      ``0xFFFF``31 data words, then bits [47:0]
+grant crc   ``0x1021``      ``0xFFFF``grant word bits [31:0]
+==========  ==============  ========  =======================================
+
+Backlog reports
+~~~~~~~~~~~~~~~
+
+A backlog report gives the number of cells that a VOQ holds in packets that
+are queued and not yet released. The device reports VOQs in this order:
+
+1. a VOQ that has changed from empty to backlogged since its last report;
+2. any other VOQ whose backlog has changed since its last report;
+3. the next VOQ of a background sweep over all 512 VOQs.
+
+The sweep advances by one VOQ for every report of kind 3 and wraps from 511
+to 0. Each report carries the backlog at the time it is made, and a VOQ is
+marked unchanged when it is reported. With all 512 VOQs changed and the link
+loaded to 92 % with 1,521-byte frames, 4.4 M control words and 33 M idle
+word reports per second are available, so the oldest change is reported
+within about 14 µs. The buffer, filled at 23.5 M cells/s, lasts 109 µs.
+
+Training
+~~~~~~~~
+
+While the link is down the device sends training frames: 31 training words
+``0x4B4B_4B4B_4B4B_4B4B`` followed by a control word with ``start`` 31,
+``ends`` 0, no backlog report and a valid CRC. Every lane then carries a
+fixed nibble, whose four rotations are distinct, and the control word marks
+the frame boundary on every lane.
+
+Grant link
+----------
+
+The fabric sends 48-bit words on two lanes at 560 Mb/s, with a forwarded
+280 MHz clock. Each word takes six 140 MHz cycles. Lane 0 carries word bits
+[23:0] and lane 1 bits [47:24], least significant bit first, so in cycle
+``c`` of a word lane 0 carries bits ``[4c+3:4c]`` and lane 1 bits
+``[24+4c+3:24+4c]``.
+
+==========  ==========  ====================================================
+Bits        Field       Meaning
+==========  ==========  ====================================================
+[3:0]       type        ``0001`` idle, ``0010`` grant, ``0100`` training,
+                        ``1000`` resume
+[12:4]      voq         grant: VOQ
+[28:13]     allowance   grant: allowance in bytes
+[31:29]     gseq        grant: sequence field, returned in reports
+[19:4]      accepted    resume: link sequence of the last packet accepted
+[31:4]      --          idle: zero. Training: ``0xA3C_5E96``
+[47:32]     crc         grant CRC of bits [31:0]
+==========  ==========  ====================================================
+
+A word passes if its CRC is good and its type is one of the four codes. A
+grant or resume word is acted on only after the next word has also passed.
+If that next word fails, the grant or resume is discarded and counted.
+
+The grant receiver declares a link fault when two words fail within any
+eight consecutive words, when alignment is lost, or when the grant clock
+stops for 16 word-clock cycles (114 ns). Alignment is regained on four
+consecutive training words that pass on both lanes with the lanes no more
+than two cycles apart.
+
+Link bring-up and faults
+------------------------
+
+The link has three states.
+
+==========  ==================================================================
+State       What the device does
+==========  ==================================================================
+down        sends training frames, discards grants, frees and rewinds nothing
+aligned     grant receiver aligned, still sends training, waits for a resume
+up          sends packets, idle words and reports, applies grants
+==========  ==================================================================
+
+After reset the link is down. When the grant receiver is aligned and a
+resume word is confirmed, the device settles its in-flight packets (below),
+sets its next link sequence to ``accepted + 1`` and starts sending link
+frames from word 0. A link fault in any state returns it to down. The framer
+sends training from the next word after the fault reaches it, so the device
+stops sending packet data within 500 ns of the fault's first failed word or
+last grant clock edge. The specification's limit is 1 µs.
+
+In-flight packets
+~~~~~~~~~~~~~~~~~
+
+A released packet is in flight until its cells are freed. Its cells are
+freed when the control word that marks it has left the pins and 1.07 µs (80
+core cycles) have then passed without a link fault. The hold is longer than
+the worst fault detection time, so the fabric still knows of a failure on
+any packet whose cells could be freed.
+
+On a link fault, freeing stops, grants that have not started are discarded
+and counted, and a grant that has started completes. When the resume word
+arrives, every in-flight packet with a link sequence up to ``accepted`` is
+freed as sent, every in-flight packet marked bad is freed and counted as an
+``ecc`` drop, and every other in-flight packet is put back at the head of
+its VOQ in its original order with its length added back to the deficit. The
+queues then hold exactly what they held before those packets were released.
+Nothing leaves after the resume until a new grant arrives.
+
+The fabric must name a link sequence that it received with good status, or
+the sequence before the first packet it has not accepted. Grants without a
+report at the time of a fault are finished from the fabric's point of view.
+After a resume, the fabric must assume that each VOQ's deficit is at most
+its last reported deficit plus all allowances it granted to the VOQ since
+that report.
+
+Deficit width
+~~~~~~~~~~~~~
+
+Between grants the deficit is below the head packet's length, at most 1,521.
+A rewind can add back every in-flight byte, at most the whole buffer of
+163,840 bytes, and a grant adds at most 65,535. The deficit therefore never
+exceeds 1,521 + 163,840 + 65,535 = 230,896 bytes, which fits 18 bits.
+
+Grant-to-data latency
+---------------------
+
+The latency of a grant is the time from its last bit at the grant pins to
+the first bit of its first word (the header of its first packet, or its
+report word if it releases nothing) at the fabric pins. The specification's
+limit is 800 ns. It cannot hold for every grant pattern, since a grant of
+65,535 bytes takes 63 µs to send, and grants must leave in order. The limit
+is met under the fabric pacing rule below.
+
+With nothing ahead of it, the device starts a grant's first word within
+``L0 = 600 ns`` of its last bit. The design estimate is 457 ns:
+
+====================================  ========
+Step                                  ns
+====================================  ========
+deserialization                       29
+CRC check                             14
+wait for the next word's check        43
+grant FIFO crossing                   40
+bank, grant to first release          80
+merger and reader start               40
+buffer read and correction            67
+transmit FIFO crossing                48
+framer                                29
+output gearing and pad                26
+control word in the way               41
+total                                 457
+====================================  ========
+
+The fabric keeps a bound ``F`` on the time at which the device will have sent
+every word of the grants it has sent so far. For each grant it sends, with
+its last bit at time ``t`` and at most ``W`` words, it sets
+``F = max(F, t + L0) + W * 7.143 ns * 32 / 31 + 7.143 ns``. It sends a
+grant only if, at that grant's last bit ``t``, ``F <= t + 800 ns - 50 ns``.
+A grant to VOQ ``v`` of allowance ``A`` puts at most
+``W = 1 + ceil((A + D) / 8) + ceil((A + D) / 64)`` words on the link, where
+``D`` is the fabric's bound on the deficit of ``v`` before the grant, taken
+from the last report word for ``v`` plus any allowance granted to ``v``
+since. When a grant's report word arrives, the fabric replaces its bound
+by the words actually sent.
+
+Under this rule the link still runs full. The fabric keeps about 750 ns of
+granted words ahead of the link, and the device needs at most 600 ns to
+start a grant, so a new grant's first word is ready before the earlier ones
+have left. With 64-byte grants for 64-byte packets, ``D`` is zero and each
+grant is exactly 10 words.
+
+Host interface
+--------------
+
+SPI protocol
+~~~~~~~~~~~~
+
+The host bus is SPI mode 0 (SCK idle low, data sampled on the rising edge
+and changed on the falling edge), most significant bit first, with SCK at
+most 12.5 MHz. A transfer starts when ``spi_cs_n`` falls.
+
+=========  ================================================================
+Byte       Content
+=========  ================================================================
+0          command: ``0x02`` write, ``0x0B`` read
+1 to 3     word address, 24 bits (bits [23:20] zero)
+write 4-7  data, 32 bits
+read 4     dummy byte, MISO is zero
+read 5-8   data, 32 bits
+=========  ================================================================
+
+A write takes effect after its 32nd data bit. If ``spi_cs_n`` rises earlier,
+the transfer is dropped. Another command byte is ignored up to the rise of
+``spi_cs_n``. MISO is driven low when no data is being shifted out.
+
+``irq_n`` is low while any bit of ``IRQ_STATUS`` that is set in
+``IRQ_ENABLE`` is 1.
+
+Register map
+~~~~~~~~~~~~
+
+Addresses are word addresses. Counters are 32 bits, wrap at 2^32, and are
+cleared only by reset. Bits not listed read zero and must be written zero.
+
+===========================  ======  ============  ===========================
+Address                      Name    Access        Content
+===========================  ======  ============  ===========================
+``0x000000``                 ID      RO            ``0x4F544D31``
+``0x000001``                 CTRL    RW            [7:0] port enable, reset 0;
+                                                   [8] link enable, reset 0
+``0x000002``                 RESET   RW            soft reset while 1:
+                                                   [7:0] receive domain of
+                                                   port n, [8] grant domain,
+                                                   [9] link domain, [10] core
+``0x000003``                 STATUS  RO            [0] system PLL lock,
+                                                   [1] link PLL lock,
+                                                   [9:2] receive clock present,
+                                                   [11:10] link state (0 down,
+                                                   1 aligned, 2 up),
+                                                   [12] initialization done
+``0x000004``                 IRQ_STATUS  W1C       [0] link fault, [1] link up,
+                                                   [2] double-bit error,
+                                                   [3] single-bit error,
+                                                   [4] receive clock lost,
+                                                   [5] frame dropped
+``0x000005``                 IRQ_ENABLE  RW        as IRQ_STATUS, reset 0
+``0x000006``                 ECC_CORRECTED RO      single-bit errors corrected
+``0x000007``                 ECC_DOUBLE RO         rows with double-bit errors
+``0x000008``                 LINK_FAULTS RO        link faults
+``0x000009``                 GRANTS_DISCARDED RO   grants not applied
+``0x00000A``                 GRANT_ERRORS RO       grant words failing CRC
+``0x00000B``                 FREE_CELLS RO         free cells
+``0x00000C``                 MDIO_CMD RW           MDIO access (see below)
+``0x00000D``                 MDIO_DATA RO          MDIO read data
+``0x000010 + p``             PORT_CFG RW           [15:0] PCP table (class of
+                                                   PCP i in bits [2i+1:2i]),
+                                                   reset 0; [27:16] PVID,
+                                                   reset 1
+``0x000018 + p``             PORT_LIMIT RW         [11:0] cells, reset 2,560
+``0x000100 + 16p + c``       DROPS   RO            frames of port p dropped
+                                                   for cause c
+``0x000180 + 4p + k``        PORT_COUNT RO         k = 0 frames received,
+                                                   1 bytes received,
+                                                   2 frames admitted,
+                                                   3 bytes admitted
+``0x001000 + v``             VOQ_LIMIT RW          [11:0] cells, reset 2,560
+``0x002000 + 8v + k``        VOQ_COUNT RO          k = 0 admitted frames,
+                                                   1 sent frames, 2 sent bytes,
+                                                   3 dropped frames,
+                                                   4 rewound frames
+``0x010000 + 4096p + vid``   VLAN    RW            [6:0] destination,
+                                                   [7] valid
+===========================  ======  ============  ===========================
+
+Drop causes, as ``c`` in DROPS:
+
+===  =============  ==========================================================
+c    Cause          Frame
+===  =============  ==========================================================
+0    fcs            bad FCS or preamble
+1    runt           shorter than 64 bytes
+2    oversize       longer than 1,522 bytes
+3    rx_error       RX_ER asserted during the frame
+4    fifo_full      no room in the port FIFO
+5    vlan_miss      VLAN entry not valid
+6    vlan_parity    VLAN entry failed its parity check
+7    buffer_full    too few free cells
+8    voq_limit      VOQ limit exceeded
+9    port_limit     port limit exceeded
+10   port_reset     cut by a receive domain reset or a lost receive clock
+11   disabled       port not enabled in CTRL
+===  =============  ==========================================================
+
+A frame with a double-bit error is counted in ECC_DOUBLE and in its VOQ's
+dropped frames, since its port is not known at that point.
+
+A VLAN entry is stored with an even parity bit over bits [7:0], written by
+the device. An entry read by the host returns bits [7:0] only. The tables are
+not cleared by reset. After power-up the device fills every entry with zero
+(not valid) before STATUS bit 12 is set, and SPI transfers before that are
+ignored.
+
+MDIO
+~~~~
+
+MDIO_CMD starts a clause 22 access when written: [4:0] register, [9:5] PHY
+address, [10] 1 for read, [31:16] write data. Bit [31] of MDIO_DATA is 1
+while the access runs, and [15:0] holds the read data. MDC runs at 2.5 MHz.
+
+Resets
+------
+
+The pin ``rst_n`` resets every domain. Each domain can also be reset alone
+through RESET. A domain is held in reset while its bit is 1, and for at least
+16 of its own clock cycles.
+
+=============  ===============================================================
+Domain         Effect of a reset of this domain alone
+=============  ===============================================================
+receive n      the frame being received is cut and counted as ``port_reset``;
+               complete frames already in the port FIFO are still admitted
+               and sent; no frame is received until the reset ends; a lost
+               receive clock holds the domain in reset until the clock has
+               run for 1,024 cycles
+grant          the grant receiver loses alignment, which is a link fault;
+               grants not yet confirmed are lost and counted as errors
+link           the framer restarts in training, which is a link fault seen
+               by the core; words in the transmit FIFO are discarded and the
+               packets are rewound when the link resumes
+core           every queue, deficit, count, in-flight packet and counter of
+               the data path is cleared and every cell is free; frames in the
+               port FIFOs are discarded; configuration registers and VLAN
+               tables keep their contents; the link goes down; the host
+               interface is not reset
+=============  ===============================================================
+
+No port accepts a transfer while the logic behind it is in reset. A port
+FIFO presents itself as full to a receive domain whose core side is in
+reset, and as empty to a core whose receive domain has not committed a
+frame. The grant FIFO is empty to the core while the grant domain is in
+reset. The core takes no grant and frees nothing until its own reset and
+initialization have ended, and the host sees STATUS bit 12 low until then.
+
+Simultaneous requests
+---------------------
+
+===========================================  =================================
+Requests that meet                           Outcome
+===========================================  =================================
+link request and release on one VOQ          the bank serves one per cycle in
+                                             arrival order; a packet linked
+                                             in the cycle a grant's release
+                                             loop tests the VOQ is seen by
+                                             the next test
+two grants back to back on one VOQ           the second grant's allowance is
+                                             added after the first grant has
+                                             ended, and it sees the first
+                                             grant's deficit
+grant and a link request arriving together   the link request is served first
+host VLAN write and lookup of that entry     the lookup returns the new entry
+counter update and host read                 the read returns the value before
+                                             or after the update, never a
+                                             mixture; order free
+cell freed and allocated in one cycle        the allocation takes a cell from
+                                             the free list as it was before
+                                             the free; the freed cell is
+                                             available from the next cycle
+grant and rewind                             no grant is applied between the
+                                             fault and the end of the rewind
+two lanes at admission                       lane 0 is served first when both
+                                             request in one cycle; each sees
+                                             the counts left by the other
+===========================================  =================================
