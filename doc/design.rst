@@ -255,3 +255,69 @@ fault               1     one-cycle pulse in core_clk on each link fault
 crc_error           1     one-cycle pulse per failed word
 discarded           1     one-cycle pulse per grant or resume not confirmed
 ==================  ====  =====================================================
+
+Top level
+---------
+
+The top module is ``oxted_tm``. A differential pair is one port, named for
+its true pin, and the LPF sets its I/O standard.
+
+==================  =====  =========  ==========================================
+Port                Dir    Bits       Use
+==================  =====  =========  ==========================================
+ref_clk_25          in     1          25 MHz board reference
+rst_n               in     1          device reset, active low
+rgmii_rxc           in     8          receive clock of port n in bit n
+rgmii_rxd           in     32         port n in bits [4n+3:4n]
+rgmii_rx_ctl        in     8
+rgmii_txc           out    8
+rgmii_txd           out    32
+rgmii_tx_ctl        out    8
+mdc                 out    1
+mdio                inout  1
+fab_lane            out    16         LVDS, 560 Mb/s
+fab_clk             out    1          LVDS, forwarded 280 MHz clock
+grant_lane          in     2          LVDS, 560 Mb/s
+grant_clk           in     1          LVDS, forwarded 280 MHz clock
+spi_sck             in     1
+spi_cs_n            in     1
+spi_mosi            in     1
+spi_miso            out    1
+irq_n               out    1
+==================  =====  =========  ==========================================
+
+The core units are instantiated in module ``core`` (instance ``u_core`` of
+``oxted_tm``), which runs on core_clk.
+
+Testbench probes
+~~~~~~~~~~~~~~~~
+
+The testbench feeds the reference model at the points where the core commits
+a decision. Module ``core`` carries these wires for that purpose. They drive
+no logic.
+
+=========================  ====  ==============================================
+Wire                       Bits  Meaning
+=========================  ====  ==============================================
+probe_stat_take            8     port n's status entry is taken by its lane
+probe_adm_done             1     an admission decision is made (at most one
+                                 per cycle)
+probe_adm_accept           1     admitted
+probe_adm_cause            4     cause when refused
+probe_adm_port             3
+probe_adm_voq              9
+probe_grant_start          1     a grant enters the dequeue banks
+probe_grant_voq            9
+probe_grant_allowance      16
+probe_grant_gseq           3
+probe_grant_discard        1     a grant is discarded
+probe_free                 1     an in-flight packet's cells are released
+probe_free_seq             16    its link sequence
+probe_free_bad             1     released as an ``ecc`` drop
+probe_fault                1     the core sees a link fault
+probe_resume               1     the core acts on a resume
+probe_resume_accepted      16
+=========================  ====  ==============================================
+
+An admission decision in cycle ``t`` sees every free and every admission
+probed before cycle ``t``.

@@ -1,0 +1,164 @@
+// Bit-exact reference model of the ingress traffic manager
+
+#pragma once
+
+#include <array>
+#include <cstdint>
+#include <deque>
+#include <string>
+#include <vector>
+
+namespace oxted {
+
+constexpr int kPorts = 8;
+constexpr int kVoqs = 512;
+constexpr int kCells = 2560;
+constexpr int kCellBytes = 64;
+constexpr int kDropCauses = 12;
+
+enum DropCause {
+    kFcs = 0,
+    kRunt = 1,
+    kOversize = 2,
+    kRxError = 3,
+    kFifoFull = 4,
+    kVlanMiss = 5,
+    kVlanParity = 6,
+    kBufferFull = 7,
+    kVoqLimit = 8,
+    kPortLimit = 9,
+    kPortReset = 10,
+    kDisabled = 11,
+};
+
+// Host-visible configuration, with the register reset values
+struct Config {
+    std::array<std::array<uint8_t, 4096>, kPorts> vlan{};  // [6:0] destination, [7] valid
+    std::array<uint16_t, kPorts> pcp_map{};                // PORT_CFG[15:0]
+    std::array<uint16_t, kPorts> pvid{};                   // PORT_CFG[27:16]
+    std::array<uint16_t, kPorts> port_limit{};             // cells
+    std::array<uint16_t, kVoqs> voq_limit{};               // cells
+    uint8_t port_enable = 0;                               // CTRL[7:0]
+
+    Config();
+};
+
+struct Admission {
+    bool admitted = false;
+    int cause = -1;  // DropCause when refused
+    int voq = -1;    // -1 when classification failed
+    int cells = 0;
+};
+
+enum class WordKind { Header, Payload, Report };
+
+struct LinkWord {
+    uint64_t data = 0;
+    WordKind kind = WordKind::Payload;
+    bool last = false;  // last word of a packet
+};
+
+struct GrantResult {
+    int packets = 0;
+    uint32_t released = 0;
+    uint32_t deficit = 0;
+    bool emptied = false;
+};
+
+class Model {
+public:
+    explicit Model(const Config& config);
+
+    // Host writes go straight to the configuration.
+    Config& config();
+
+    // A frame that passed the MAC checks is offered to admission. The frame
+    // holds every byte from the destination address to the FCS.
+    Admission offer(int port, const std::vector<uint8_t>& frame);
+
+    // A frame dropped before admission (MAC checks), for the counters.
+    void mac_drop(int port, int cause);
+
+    // A grant starts in the core. Appends the released packets' words and the
+    // grant report word to the output.
+    GrantResult grant(int voq, uint32_t allowance, int gseq);
+
+    // A grant that was discarded (link down or unconfirmed).
+    void grant_discarded();
+
+    // The packet with this link sequence was marked bad by the reader.
+    void mark_bad(uint16_t link_seq);
+
+    // The cells of the oldest in-flight packet, which must carry this link
+    // sequence, are freed after its status left.
+    void free_sent(uint16_t link_seq);
+
+    // Link fault and resume. On resume, in-flight packets up to `accepted`
+    // are freed, bad ones are dropped, and the rest go back to their VOQs.
+    // Words not yet taken from the output are discarded at the fault.
+    void fault();
+    void resume(uint16_t accepted);
+
+    // Core reset: queues, counts and counters cleared, configuration kept.
+    void core_reset();
+
+    // Link data words in order: headers, payload and grant reports.
+    std::deque<LinkWord>& output();
+
+    // Observers
+    int free_cells() const;
+    int voq_cells(int voq) const;    // admitted, not yet freed
+    int port_cells(int port) const;  // admitted, not yet freed
+    int backlog_cells(int voq) const;  // queued, not yet released
+    int queued_packets(int voq) const;
+    uint32_t deficit(int voq) const;
+    int in_flight() const;
+    uint16_t next_link_seq() const;
+    uint64_t drops(int port, int cause) const;
+    uint64_t ecc_drops() const;
+    uint64_t grants_discarded() const;
+
+private:
+    struct Impl;
+    Impl* impl_;
+
+public:
+    ~Model();
+    Model(const Model&) = delete;
+    Model& operator=(const Model&) = delete;
+};
+
+// Word formats of the fabric and grant links
+uint8_t crc8_header(uint64_t bits_55_0);
+uint16_t crc16_update(uint16_t crc, uint64_t data, int bits);  // bit 0 first
+uint64_t header_word(int voq, int length, uint16_t link_seq, int gseq);
+uint64_t report_word(int voq, int gseq, const GrantResult& result);
+uint64_t idle_word(const int voq[3], const int cells[3]);  // cells 4095: none
+uint64_t control_word(const uint64_t data[31], int start, int ends, unsigned status,
+                      int report_voq, int report_cells);
+uint64_t training_word();
+uint64_t grant_word(int voq, uint32_t allowance, int gseq);
+uint64_t grant_idle_word();
+uint64_t grant_training_word();
+uint64_t grant_resume_word(uint16_t accepted);
+
+// Link framer: packs data words into 32-word link frames. The caller gives
+// one word slot at a time: a data word to send, or none (an idle word with
+// the given backlog reports is sent).
+class LinkFramer {
+public:
+    LinkFramer();
+    // Returns the number of words written to `out` (1, or 2 when a control
+    // word follows the slot).
+    void slot(const LinkWord* word, const int report_voq[4], const int report_cells[4],
+              std::vector<uint64_t>& out);
+    void training(std::vector<uint64_t>& out);  // one whole training frame
+    void restart();                             // next slot is word 0
+};
+
+// Ethernet helpers for tests
+uint32_t ethernet_fcs(const std::vector<uint8_t>& bytes_without_fcs);
+std::vector<uint8_t> make_frame(uint64_t dst, uint64_t src, bool tagged, int vid, int pcp,
+                                int length, uint32_t payload_seed);
+
+}  // namespace oxted
