@@ -321,3 +321,65 @@ probe_resume_accepted      16
 
 An admission decision in cycle ``t`` sees every free and every admission
 probed before cycle ``t``.
+
+Reference model
+---------------
+
+The reference model (``ref/``) is a C++ library with the interface in
+``ref/oxted_ref.h`` and a standalone program, ``oxted_ref``, that runs case
+files. The testbench links the library. The model has no notion of time. It
+is fed in the order in which the core commits admissions, grants, frees,
+faults and resumes, and it produces the link data words (headers, payload and
+grant reports) in order. ``LinkFramer`` wraps them in link frames with idle,
+training and control words for a given slot schedule.
+
+Case files
+~~~~~~~~~~
+
+A case file (``tests/cases/*.case``) holds one command per line. ``#`` starts
+a comment. Numbers are decimal unless they start with ``0x``.
+
+=============================================  ===============================
+Command                                        Effect
+=============================================  ===============================
+``vlan PORT VID DEST VALID``                   write a VLAN entry
+``pcp PORT MAP``                               write PORT_CFG[15:0]
+``pvid PORT VID``                              write PORT_CFG[27:16]
+``voq_limit VOQ CELLS``                        write VOQ_LIMIT
+``port_limit PORT CELLS``                      write PORT_LIMIT
+``enable MASK``                                write CTRL[7:0]
+``frame PORT VID PCP LENGTH [SEED]``           offer a good frame; ``VID`` is
+                                               ``untagged`` for an untagged
+                                               frame
+``mac_drop PORT CAUSE``                        count a MAC drop
+``grant VOQ ALLOWANCE GSEQ``                   apply a grant
+``discard``                                    count a discarded grant
+``send N``                                     the link takes ``N`` output
+                                               words (``all`` for every word)
+``bad SEQ``                                    mark packet ``SEQ`` bad
+``free SEQ``                                   free packet ``SEQ``
+``free_sent``                                  free every packet whose words
+                                               have all been sent, in order
+``fault``                                      link fault
+``resume ACCEPTED``                            resume
+``core_reset``                                 core reset
+``expect admitted 0|1 [CAUSE]``                check the last offer
+``expect deficit VOQ BYTES``                   check a deficit
+``expect backlog VOQ CELLS``                   check a backlog
+``expect queued VOQ PACKETS``                  check a queue length
+``expect free CELLS``                          check the free cells
+``expect voq_cells VOQ CELLS``                 check a VOQ's cell count
+``expect port_cells PORT CELLS``               check a port's cell count
+``expect drops PORT CAUSE COUNT``              check a drop counter
+``expect ecc_drops COUNT``                     check the ``ecc`` drops
+``expect inflight PACKETS``                    check in-flight packets
+``expect packet VOQ LENGTH``                   the next packet sent has this
+                                               VOQ and length
+``expect report VOQ GSEQ PACKETS RELEASED``    the next report word sent
+``DEFICIT EMPTIED``
+``expect idle``                                no word is waiting to be sent
+=============================================  ===============================
+
+``expect packet`` and ``expect report`` take the next packet or report from
+the words sent so far, in order. The program prints each failed check with
+its line number and ends with ``N passed, N failed``.
