@@ -1,0 +1,61 @@
+# oxted-tm build and test
+
+SHELL := /bin/bash
+RTL := $(shell find rtl -name '*.v' -not -path 'rtl/sim/*' | sort)
+INCLUDES := $(wildcard rtl/common/*.vh)
+SEEDS ?= 1 2 3 4
+
+.PHONY: test lint ref-test unit-test tb synth pack model ooc pnr pnr-seeds release mutants clean
+
+# checks run in CI
+test:
+	scripts/run_checks.sh
+
+lint:
+	scripts/lint.sh
+
+ref-test:
+	tests/ref/run.sh
+
+unit-test:
+	scripts/unit_tests.sh
+
+tb:
+	tests/tb/run.sh
+
+synth:
+	scripts/stage.py synth --inputs $(RTL) $(INCLUDES) flow/synth.sh \
+	    --outputs build/synth/oxted_tm.json -- flow/synth.sh build/synth
+
+pack: synth
+	scripts/stage.py pack --inputs build/synth/oxted_tm.json constr/oxted_tm.lpf flow/pack_check.sh \
+	    --outputs build/pack/nextpnr.log -- flow/pack_check.sh
+
+mutants:
+	scripts/mutants.py run
+
+# runs outside CI
+model:
+	$(MAKE) -C model
+
+ooc:
+	scripts/ooc_all.sh
+
+pnr: synth
+	scripts/stage.py pnr-seed1 --inputs build/synth/oxted_tm.json constr/oxted_tm.lpf flow/pnr.sh \
+	    --outputs build/pnr/seed1/report.json -- flow/pnr.sh 1
+	flow/timing_summary.py build/pnr/seed1
+
+pnr-seeds: synth
+	for seed in $(SEEDS); do \
+	    scripts/stage.py pnr-seed$$seed --inputs build/synth/oxted_tm.json constr/oxted_tm.lpf flow/pnr.sh \
+	        --outputs build/pnr/seed$$seed/report.json -- flow/pnr.sh $$seed & \
+	done; wait
+	flow/timing_summary.py $(addprefix build/pnr/seed,$(SEEDS))
+
+release: pnr-seeds
+	tests/tb/run.sh --long
+	flow/bitstream.sh
+
+clean:
+	rm -rf build/*

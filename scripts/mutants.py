@@ -1,0 +1,202 @@
+#!/usr/bin/env python3
+"""Planted faults: draw them into the table, or run the checks on each."""
+
+import argparse
+import csv
+import os
+import random
+import re
+import shutil
+import subprocess
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+TABLE = os.path.join(ROOT, "tests", "mutants", "table.csv")
+FIELDS = ["id", "file", "line", "operator", "original", "mutant", "status", "note"]
+
+# fixed operator list: name, file kinds, pattern, replacement
+OPERATORS = [
+    ("eq-to-ne", "rtl", r"==", "!="),
+    ("ne-to-eq", "rtl", r"!=", "=="),
+    ("and-to-or", "rtl", r"&&", "||"),
+    ("or-to-and", "rtl", r"\|\|", "&&"),
+    ("plus-to-minus", "rtl", r" \+ ", " - "),
+    ("minus-to-plus", "rtl", r" - ", " + "),
+    ("ge-to-gt", "rtl", r">=", ">"),
+    ("one-to-zero", "rtl", r"1'b1", "1'b0"),
+    ("zero-to-one", "rtl", r"1'b0", "1'b1"),
+    ("drop-not", "rtl", r"!(?!=)", ""),
+    ("freq-halved", "lpf", r"FREQUENCY (PORT|NET) \"([^\"]+)\" ([0-9.]+) MHz",
+     lambda m: f"FREQUENCY {m.group(1)} \"{m.group(2)}\" {float(m.group(3)) / 2:g} MHz"),
+    ("lvds-to-cmos", "lpf", r"IO_TYPE=LVDS25?\b", "IO_TYPE=LVCMOS25"),
+    ("cmos33-to-25", "lpf", r"IO_TYPE=LVCMOS33", "IO_TYPE=LVCMOS25"),
+    ("drop-term", "lpf", r" DIFFRESISTOR=100", ""),
+    ("speed-grade", "flow", r"--speed 7", "--speed 8"),
+    ("drop-nowidelut", "flow", r"synth_ecp5 -nowidelut", "synth_ecp5"),
+]
+
+CHECKS = {
+    "rtl": [["scripts/unit_tests.sh"], ["tests/tb/run.sh", "--smoke"]],
+    "lpf": [["python3", "scripts/pinplan.py", "--check"],
+            ["python3", "scripts/check_constraints.py", "constr/oxted_tm.lpf"]],
+    "flow": [["python3", "scripts/check_constraints.py", "constr/oxted_tm.lpf",
+              "--flow", "flow/synth.sh", "flow/pnr.sh", "flow/pack_check.sh"]],
+}
+
+
+def kind_of(path):
+    if path.endswith(".lpf"):
+        return "lpf"
+    if path.startswith("flow/"):
+        return "flow"
+    return "rtl"
+
+
+def candidate_files(kind):
+    if kind == "lpf":
+        return ["constr/oxted_tm.lpf"]
+    if kind == "flow":
+        return ["flow/synth.sh", "flow/pnr.sh", "flow/pack_check.sh"]
+    files = []
+    for folder, _, names in os.walk(os.path.join(ROOT, "rtl")):
+        rel = os.path.relpath(folder, ROOT)
+        if rel.startswith("rtl/sim"):
+            continue
+        files += [os.path.join(rel, n) for n in names if n.endswith(".v")]
+    return sorted(files)
+
+
+def code_part(line):
+    return line.split("//", 1)[0]
+
+
+def applicable(kind, line):
+    text = code_part(line) if kind == "rtl" else line
+    if kind == "rtl" and re.match(r"\s*(`|input|output|wire|reg|parameter|localparam|module)", text):
+        return []
+    return [op for op in OPERATORS if op[1] == kind and re.search(op[2], text)]
+
+
+def mutate_line(op, line):
+    name, kind, pattern, replacement = op
+    text = code_part(line) if kind == "rtl" else line
+    rest = line[len(text):]
+    return re.sub(pattern, replacement, text, count=1) + rest
+
+
+def load():
+    if not os.path.isfile(TABLE):
+        return []
+    with open(TABLE, newline="") as handle:
+        return list(csv.DictReader(handle))
+
+
+def save(rows):
+    os.makedirs(os.path.dirname(TABLE), exist_ok=True)
+    with open(TABLE, "w", newline="") as handle:
+        writer = csv.DictWriter(handle, fieldnames=FIELDS, lineterminator="\n")
+        writer.writeheader()
+        writer.writerows(rows)
+
+
+def draw(args):
+    rows = load()
+    rng = random.Random(args.seed)
+    taken = {(r["file"], r["line"]) for r in rows}
+    wanted = [("rtl", args.rtl), ("lpf", args.lpf), ("flow", args.flow)]
+    for kind, count in wanted:
+        files = candidate_files(kind)
+        drawn = 0
+        attempts = 0
+        while drawn < count and attempts < 10000:
+            attempts += 1
+            path = rng.choice(files)
+            with open(os.path.join(ROOT, path)) as handle:
+                lines = handle.read().split("\n")
+            number = rng.randrange(len(lines))
+            ops = applicable(kind, lines[number])
+            if not ops or (path, str(number + 1)) in taken:
+                continue
+            op = rng.choice(ops)
+            rows.append({
+                "id": str(len(rows) + 1), "file": path, "line": str(number + 1),
+                "operator": op[0], "original": lines[number].strip(),
+                "mutant": mutate_line(op, lines[number]).strip(),
+                "status": "drawn", "note": "",
+            })
+            taken.add((path, str(number + 1)))
+            drawn += 1
+            print(f"drew {rows[-1]['id']}: {path}:{number + 1} {op[0]}")
+    save(rows)
+
+
+def run_one(row, workdir):
+    path = row["file"]
+    source = os.path.join(ROOT, path)
+    with open(source) as handle:
+        lines = handle.read().split("\n")
+    number = int(row["line"]) - 1
+    if number >= len(lines) or lines[number].strip() != row["original"]:
+        return "line-gone"
+    op = next(o for o in OPERATORS if o[0] == row["operator"])
+    mutated = mutate_line(op, lines[number])
+    if mutated == lines[number]:
+        return "no-change"
+
+    # copy the tree without build products and plant the fault
+    if os.path.exists(workdir):
+        shutil.rmtree(workdir)
+    shutil.copytree(ROOT, workdir, symlinks=True,
+                    ignore=shutil.ignore_patterns(".git", "build"))
+    os.makedirs(os.path.join(workdir, "build"), exist_ok=True)
+    lines[number] = mutated
+    with open(os.path.join(workdir, path), "w") as handle:
+        handle.write("\n".join(lines))
+
+    for command in CHECKS[kind_of(path)]:
+        print(f"mutant {row['id']}: running {' '.join(command)}", flush=True)
+        result = subprocess.run(command, cwd=workdir, stdout=subprocess.DEVNULL,
+                                stderr=subprocess.DEVNULL, timeout=3600)
+        if result.returncode != 0:
+            return "caught"
+    return "missed"
+
+
+def run(args):
+    rows = load()
+    if not rows:
+        print("mutants: the table is empty", file=sys.stderr)
+        return 1
+    base = os.path.join(ROOT, "build", "mutants")
+    missed = 0
+    for row in rows:
+        if row["status"] in ("equivalent", "does-not-build"):
+            print(f"mutant {row['id']}: listed as {row['status']}, not run")
+            continue
+        outcome = run_one(row, os.path.join(base, row["id"]))
+        print(f"mutant {row['id']}: {row['file']}:{row['line']} {row['operator']}: {outcome}")
+        if outcome != "caught":
+            missed += 1
+    caught = sum(1 for r in rows if r["status"] not in ("equivalent", "does-not-build")) - missed
+    print(f"mutants: {caught} caught, {missed} not caught")
+    return 1 if missed else 0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    sub = parser.add_subparsers(dest="action", required=True)
+    draw_parser = sub.add_parser("draw")
+    draw_parser.add_argument("--seed", type=int, required=True)
+    draw_parser.add_argument("--rtl", type=int, default=0)
+    draw_parser.add_argument("--lpf", type=int, default=0)
+    draw_parser.add_argument("--flow", type=int, default=0)
+    sub.add_parser("run")
+    args = parser.parse_args()
+    if args.action == "draw":
+        draw(args)
+        return 0
+    return run(args)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
