@@ -1,0 +1,196 @@
+Design review
+=============
+
+The plan was reviewed before any design work by readers who had only the
+requirements and the plan, and who worked concrete cases through it. A
+second set of cases came from reading the plan and the requirements again.
+Further faults were found while the interface specification was written. The
+table gives each failing case, its severity, the fix, and the test or run
+that covers it. A case whose covering test does not exist yet says so, and
+is also listed among the known issues in the README.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - One backlog report per control word visits each of 512 VOQs every
+       117 µs, while 8 ports of 65-byte frames to one VOQ fill the buffer in
+       109 µs.
+     - high
+     - Changed VOQs are reported first, a change from empty first of all,
+       idle words carry three reports each, and a background sweep
+       refreshes every VOQ. The oldest change is about 14 µs old.
+     - Testbench ``backlog`` (8 ports of 65-byte frames to one VOQ, fabric
+       grants only reported backlog, no ``buffer_full`` drop).
+   * - 2
+     - At 65 bytes a packet is 5 rows in 6.375 core cycles, so two idle
+       cycles per packet give 10.7 Mpps against 11.76 Mpps.
+     - high
+     - At most one idle cycle per packet in the reader, the transmit FIFO
+       writer and each ingress lane. The next packet's first cell is
+       fetched during the last row.
+     - Lane unit test at 64, 65, 73 and 1,521 bytes; full-length
+       testbench runs at release.
+   * - 3
+     - Two back-to-back grants that each release a 1,522-byte packet give
+       the second about 1,750 ns of latency.
+     - high
+     - The 800 ns limit is kept and the fabric paces grants in time, as
+       the interface specification says under Grant-to-data latency.
+     - Reference model test of the word bound; testbench latency check
+       with the pacing fabric model.
+   * - 4
+     - A link request, a grant and a release per 64-byte packet on one
+       VOQ take 7 cycles or more against 6.3.
+     - medium
+     - The bank pipeline takes one operation per cycle with bypass.
+     - Testbench ``one_voq_64`` (8 ports, one 64-byte grant per packet, no
+       drop); bank out-of-context timing at 100 MHz.
+   * - 5
+     - A 1,500-byte grant to an empty VOQ followed by twenty 64-byte frames
+       and a 64-byte grant releases all twenty.
+     - medium
+     - The deficit is cleared whenever the VOQ is empty at the end of a
+       grant.
+     - Reference model test, testbench ``empty_grant``, both protocol
+       models.
+   * - 6
+     - A reset of one clock domain alone stalls a lane, strands cells,
+       replays old grants or frees cells twice.
+     - high
+     - Every crossing is reset as a pair. Complete frames are still read
+       out, grants not yet started are discarded and counted.
+     - Testbench ``resets`` (each domain alone in mid-traffic, an access in
+       the first cycle after, cell conservation).
+   * - 7
+     - A double-bit error in a 64-byte packet cannot be marked by a single
+       abort flag in the next control word.
+     - high
+     - Each control word carries a status for every packet that ended in
+       its frame, and a bad packet is dropped, never put back.
+     - Testbench ``ecc_short``; reference model test of a bad packet
+       followed by a fault.
+   * - 8
+     - With the golden image at offset 0, ``ecpmulti`` writes no jump page,
+       so a failed field image has nothing to fall back to.
+     - high
+     - Field image at offset 0, golden image above it, built with
+       ``ecpmulti --golden --goldenaddr``.
+     - Release build check of the jump page. Not built yet.
+   * - 9
+     - After a bit slip, one grant in 256 passes a CRC-8 by chance and is
+       applied.
+     - medium
+     - CRC-16 on every grant-lane word, and a grant is applied only after
+       the next word has passed.
+     - Grant receiver unit test (bit slip on one lane, no grant applied).
+   * - 10
+     - Two lanes each admit a 24-cell frame to a VOQ at 40 of 64 cells
+       before either link request arrives, ending at 88.
+     - medium
+     - Admission keeps its own counts, raised at admission, and serves the
+       lanes one at a time.
+     - Reference model test; cell manager unit test; testbench
+       ``voq_limit``.
+   * - 11
+     - Two CRC failures within 16 grants can be 643 ns apart, and the stop
+       waits for the next control word, 991 ns in all.
+     - medium
+     - Failures are counted per grant-lane word (two in eight), and the
+       framer sends training from the next word.
+     - Framer and grant receiver unit tests; testbench ``link_fault``
+       (stop measured at the pins).
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 12
+     - A VOQ holds two 1,500-byte frames and is granted 1,000 bytes. Nothing
+       fits, the allowance stays unsent, and a fabric that counts unsent
+       granted bytes can never grant again. A cleared deficit or a grant
+       lost to a CRC error has the same effect.
+     - high
+     - Every applied grant is followed on the link by a grant report word
+       with the bytes and packets it released and the deficit left. The
+       fabric counts unfinished grants by their allowance plus the VOQ's
+       last reported deficit, and finishes a grant at its report or at a
+       resume.
+     - Reference model tests of report words; testbench report checks.
+   * - 13
+     - Grants that obey a byte-count pacing rule still miss 800 ns: an
+       800-byte packet takes 745 ns to send after a 415 ns start, and
+       headers and padding add more.
+     - high
+     - Pacing is specified in time and in link words, counting start-up,
+       headers, padding, report words and control words, with a 50 ns
+       margin.
+     - Testbench latency check with the pacing fabric model.
+   * - 14
+     - The fabric fails while a control word is in flight. The device has
+       freed the packets it marked good, which the fabric never received.
+     - high
+     - Cells are held for 1.07 µs after the control word leaves, and the
+       resume word names the last packet the fabric accepted. Later packets
+       are rewound.
+     - Reference model test; message model; testbench ``link_fault``.
+   * - 15
+     - After a rewind credits back every released byte, a second
+       65,535-byte grant overflows a 17-bit deficit and 131,072 bytes of
+       allowance vanish.
+     - high
+     - The deficit is 18 bits. The bound is 1,521 + 163,840 + 65,535 =
+       230,896 bytes.
+     - Reference model test of a large grant after a rewind; pipeline
+       model.
+
+Found while writing the specification
+-------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 16
+     - A host write to a VLAN entry in the same cycle as a lookup of that
+       entry reads undefined data from the block RAM, whose two ports then
+       collide.
+     - medium
+     - The classifier compares the addresses and forwards the written
+       entry to the lookup.
+     - Classifier unit test.
+   * - 17
+     - Each bank's packet records need 2,560 entries of 26 bits, five block
+       RAMs, where the plan's estimate allows three.
+     - low
+     - Five record RAMs and three VOQ table RAMs per bank. The device still
+       uses about 164 of 208 block RAMs.
+     - Synthesis utilization.
+   * - 18
+     - An untagged frame has no VLAN ID, and the plan does not say what
+       happens to it.
+     - low
+     - An untagged frame is classified with the port's PVID and PCP 0.
+     - Reference model and classifier tests.
