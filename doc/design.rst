@@ -306,7 +306,10 @@ probe_adm_accept           1     admitted
 probe_adm_cause            4     cause when refused
 probe_adm_port             3
 probe_adm_voq              9
-probe_grant_start          1     a grant enters the dequeue banks
+probe_link                 4     bank b appends a packet to a VOQ (bit b)
+probe_link_port            12    its port, bank b in bits [3b+2:3b]
+probe_grant_start          1     a grant starts in its bank and takes its
+                                 view of the VOQ
 probe_grant_voq            9
 probe_grant_allowance      16
 probe_grant_gseq           3
@@ -320,7 +323,11 @@ probe_resume_accepted      16
 =========================  ====  ==============================================
 
 An admission decision in cycle ``t`` sees every free and every admission
-probed before cycle ``t``.
+probed before cycle ``t``. Within one cycle the testbench takes the probes in
+this order: admission decision, free, link (banks 0 to 3), grant start. A
+grant sees every packet linked before it in that order and none after, and
+grants start one at a time in arrival order, so the reference model can apply
+each grant whole at its start.
 
 Reference model
 ---------------

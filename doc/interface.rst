@@ -48,7 +48,11 @@ in bytes. When a grant for the VOQ is applied, the allowance is added to the
 deficit, and packets are released from the head of the VOQ while the head
 packet's length is at most the deficit, each release subtracting the length.
 If the VOQ is empty when the grant ends, the deficit is cleared to zero. This
-also holds for a grant that finds the VOQ empty. A packet therefore leaves
+also holds for a grant that finds the VOQ empty. Grants start one at a time,
+in arrival order. A grant acts on the packets that are queued when it starts.
+A packet appended while the grant runs waits for the next grant, and the VOQ
+counts as empty at the end of the grant when every packet queued at its start
+has been released. A packet therefore leaves
 only with a grant, and unused allowance carries over to the next grant while
 the VOQ holds packets.
 
@@ -487,9 +491,8 @@ Requests that meet                           Outcome
 ===========================================  =================================
 link request and release on one VOQ          the bank serves one per cycle in
                                              arrival order; a packet linked
-                                             in the cycle a grant's release
-                                             loop tests the VOQ is seen by
-                                             the next test
+                                             after a grant has started is
+                                             left for the next grant
 two grants back to back on one VOQ           the second grant's allowance is
                                              added after the first grant has
                                              ended, and it sees the first
