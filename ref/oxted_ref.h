@@ -56,6 +56,7 @@ struct LinkWord {
     uint64_t data = 0;
     WordKind kind = WordKind::Payload;
     bool last = false;  // last word of a packet
+    bool bad = false;   // with last: packet marked bad (double-bit error)
 };
 
 struct GrantResult {
@@ -73,8 +74,15 @@ public:
     Config& config();
 
     // A frame that passed the MAC checks is offered to admission. The frame
-    // holds every byte from the destination address to the FCS.
+    // holds every byte from the destination address to the FCS. An admitted
+    // frame is appended to its VOQ at once.
     Admission offer(int port, const std::vector<uint8_t>& frame);
+
+    // Admission and link request as two steps, for a caller that sees the
+    // link request later than the admission. Link takes the oldest admitted
+    // frame of the port that is not yet linked.
+    Admission admit(int port, const std::vector<uint8_t>& frame);
+    void link(int port);
 
     // A frame dropped before admission (MAC checks), for the counters.
     void mac_drop(int port, int cause);
@@ -83,7 +91,8 @@ public:
     // grant report word to the output.
     GrantResult grant(int voq, uint32_t allowance, int gseq);
 
-    // A grant that was discarded (link down or unconfirmed).
+    // A grant that was discarded (link down or unconfirmed). A grant given to
+    // the model between a fault and the resume is discarded the same way.
     void grant_discarded();
 
     // The packet with this link sequence was marked bad by the reader.
@@ -93,6 +102,10 @@ public:
     // sequence, are freed after its status left.
     void free_sent(uint16_t link_seq);
 
+    // Free in order every in-flight packet whose words have all been taken
+    // from the output. Returns the number freed.
+    int free_all_sent();
+
     // Link fault and resume. On resume, in-flight packets up to `accepted`
     // are freed, bad ones are dropped, and the rest go back to their VOQs.
     // Words not yet taken from the output are discarded at the fault.
@@ -100,6 +113,8 @@ public:
     void resume(uint16_t accepted);
 
     // Core reset: queues, counts and counters cleared, configuration kept.
+    // As after construction, grants are applied and the next link sequence
+    // is 0 until a resume sets it.
     void core_reset();
 
     // Link data words in order: headers, payload and grant reports.
@@ -117,6 +132,8 @@ public:
     uint64_t drops(int port, int cause) const;
     uint64_t ecc_drops() const;
     uint64_t grants_discarded() const;
+    bool link_faulted() const;  // between fault and resume
+    int pending_links(int port) const;  // admitted, not yet linked
 
 private:
     struct Impl;
@@ -144,20 +161,33 @@ uint64_t grant_resume_word(uint16_t accepted);
 
 // Link framer: packs data words into 32-word link frames. The caller gives
 // one word slot at a time: a data word to send, or none (an idle word with
-// the given backlog reports is sent).
+// backlog reports 0 to 2 is sent). Report 3 goes in the control word, which
+// follows slot 30.
 class LinkFramer {
 public:
     LinkFramer();
-    // Returns the number of words written to `out` (1, or 2 when a control
-    // word follows the slot).
+    // Appends one word to `out`, or two when a control word follows the slot.
     void slot(const LinkWord* word, const int report_voq[4], const int report_cells[4],
               std::vector<uint64_t>& out);
     void training(std::vector<uint64_t>& out);  // one whole training frame
     void restart();                             // next slot is word 0
+    int position() const;                       // word index of the next slot
+
+private:
+    std::array<uint64_t, 31> data_{};
+    int position_ = 0;
+    int start_ = 31;
+    int ends_ = 0;
+    unsigned status_ = 0;
 };
 
 // Ethernet helpers for tests
 uint32_t ethernet_fcs(const std::vector<uint8_t>& bytes_without_fcs);
+
+// Addresses go most significant byte first. The tag, when present, is TPID
+// 0x8100 with DEI 0, and the EtherType is 0x88B5. Payload byte k is bits
+// [31:24] of x(k+1), where x(0) = payload_seed and x(n+1) = 1664525 * x(n) +
+// 1013904223 mod 2^32. The FCS is appended least significant byte first.
 std::vector<uint8_t> make_frame(uint64_t dst, uint64_t src, bool tagged, int vid, int pcp,
                                 int length, uint32_t payload_seed);
 
