@@ -3,6 +3,7 @@
 #include <cinttypes>
 #include <cstdio>
 #include <cstring>
+#include <vector>
 
 #include "oxted_ref.h"
 
@@ -40,6 +41,12 @@ int main() {
         } else if (std::strcmp(kind, "header") == 0 && fields == 6) {
             expected = e;
             got = oxted::header_word(int(a), int(b), uint16_t(c), int(d)) >> 56;
+        } else if (std::strcmp(kind, "training_crc") == 0 && fields == 2) {
+            std::vector<uint64_t> frame;
+            oxted::LinkFramer framer;
+            framer.training(frame);
+            expected = a;
+            got = frame.back() >> 48;
         } else {
             std::printf("line %d: cannot parse: %s", number, line);
             failed++;

@@ -36,7 +36,8 @@ initial begin
     crc = 16'hFFFF;
     for (i = 0; i < 31; i = i + 1)
         crc = crc16_step64(crc, words[3]);
-    $display("crc16_48 %h %h %h", crc, 48'h01FF_F000_1F5C, crc16_step48(crc, 48'h01FF_F000_1F5C));
+    $display("crc16_48 %h %h %h", crc, 48'h01FF_E000_1F5C, crc16_step48(crc, 48'h01FF_E000_1F5C));
+    $display("training_crc %h", crc16_step48(crc, 48'h01FF_E000_1F5C));
 end
 
 endmodule

@@ -193,4 +193,10 @@ std::vector<uint8_t> make_frame(uint64_t dst, uint64_t src, bool tagged, int vid
     return frame;
 }
 
+std::vector<uint8_t> case_frame(int port, bool tagged, int vid, int pcp, int length,
+                                uint32_t payload_seed) {
+    return make_frame(0x020000000001ull, 0x020000000010ull + uint64_t(port & 0xF), tagged, vid,
+                      pcp, length, payload_seed);
+}
+
 }  // namespace oxted

@@ -191,4 +191,9 @@ uint32_t ethernet_fcs(const std::vector<uint8_t>& bytes_without_fcs);
 std::vector<uint8_t> make_frame(uint64_t dst, uint64_t src, bool tagged, int vid, int pcp,
                                 int length, uint32_t payload_seed);
 
+// The frame of a case file `frame` command: destination 02:00:00:00:00:01,
+// source 02:00:00:00:00:1p for port p.
+std::vector<uint8_t> case_frame(int port, bool tagged, int vid, int pcp, int length,
+                                uint32_t payload_seed);
+
 }  // namespace oxted
