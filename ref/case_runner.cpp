@@ -120,6 +120,7 @@ void Runner::drop_cut_packet() {
 }
 
 // Find the next header after the last one checked and verify its payload
+// once every payload word has been sent
 Decoded Runner::next_packet() {
     Decoded result;
     while (packet_cursor_ < sent_.size() && sent_[packet_cursor_].kind != WordKind::Header)
@@ -141,10 +142,8 @@ Decoded Runner::next_packet() {
         if (sent_[index++].last)
             break;
     }
-    if (int(frame.size()) < length || length < 8) {
-        result.problem = "payload not all sent";
+    if (int(frame.size()) < length || length < 8)
         return result;
-    }
     frame.resize(length);
     uint32_t fcs = frame[length - 4] | frame[length - 3] << 8 | frame[length - 2] << 16 |
                    uint32_t(frame[length - 1]) << 24;
