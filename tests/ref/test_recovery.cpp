@@ -305,7 +305,11 @@ TEST(core_reset_clears_data_path) {
     bench.model.mac_drop(2, kFcs);
     bench.model.grant_discarded();
 
+    bench.model.admit(3, build_frame(true, vid_for(8), pcp_for(8), 1522, 5));
+    CHECK_EQ(bench.model.pending_links(3), 1);
+
     bench.model.core_reset();
+    CHECK_EQ(bench.model.pending_links(3), 0);
     CHECK_EQ(bench.model.free_cells(), 2560);
     CHECK_EQ(bench.model.in_flight(), 0);
     CHECK_EQ(bench.model.queued_packets(5), 0);
@@ -322,4 +326,135 @@ TEST(core_reset_clears_data_path) {
     Admission admission = bench.offer(2, 9, 64);
     CHECK(admission.admitted);
     CHECK_EQ(admission.voq, 9);
+}
+
+// In-flight sequences 65,534, 65,535, 0 and 1, with 0 accepted
+TEST(resume_across_sequence_wrap) {
+    Bench bench;
+    for (int i = 0; i < 4; ++i) bench.enqueue(0, 4, 64, i);
+    bench.model.resume(65533);
+    CHECK_EQ(bench.model.grant(4, 256, 0).packets, 4);
+    std::vector<SentPacket> packets = packets_of(parse_words(take_all(bench.model)));
+    REQUIRE(packets.size() == 4u);
+    CHECK_EQ(packets[0].link_seq, 65534);
+    CHECK_EQ(packets[2].link_seq, 0);
+
+    bench.model.fault();
+    bench.model.resume(0);
+    CHECK_EQ(bench.model.in_flight(), 0);
+    CHECK_EQ(bench.model.queued_packets(4), 1);
+    CHECK_EQ(bench.model.deficit(4), 64u);
+    CHECK_EQ(bench.model.free_cells(), 2559);
+    CHECK_EQ(bench.model.next_link_seq(), 1);
+
+    CHECK_EQ(bench.model.grant(4, 0, 1).packets, 1);
+    packets = packets_of(parse_words(take_all(bench.model)));
+    REQUIRE(packets.size() == 1u);
+    CHECK_EQ(packets[0].link_seq, 1);
+}
+
+// The fabric may accept a good packet that follows a bad one, and the bad
+// one is still an ecc drop
+TEST(bad_packet_before_accepted) {
+    Bench bench;
+    for (int i = 0; i < 3; ++i) bench.enqueue(2, 12, 128, i);
+    bench.model.resume(0);
+    bench.model.grant(12, 384, 0);
+    take_all(bench.model);
+    bench.model.mark_bad(2);
+
+    bench.model.fault();
+    bench.model.resume(3);
+    CHECK_EQ(bench.model.ecc_drops(), 1u);
+    CHECK_EQ(bench.model.in_flight(), 0);
+    CHECK_EQ(bench.model.queued_packets(12), 0);
+    CHECK_EQ(bench.model.free_cells(), 2560);
+    CHECK_EQ(bench.model.next_link_seq(), 4);
+}
+
+// Rewound packets go back to the heads of their own VOQs, ahead of frames
+// that arrived after they were released
+TEST(rewind_to_head_of_each_voq) {
+    Bench bench;
+    std::vector<uint8_t> a1 = bench.enqueue(0, 4, 300, 1);
+    std::vector<uint8_t> a2 = bench.enqueue(0, 4, 400, 2);
+    std::vector<uint8_t> b1 = bench.enqueue(1, 5, 500, 3);
+    bench.model.resume(0);
+
+    bench.model.grant(4, 300, 0);
+    bench.model.grant(5, 500, 1);
+    bench.model.grant(4, 400, 2);
+    take(bench.model, 20);
+    std::vector<uint8_t> a3 = bench.enqueue(0, 4, 64, 4);
+    std::vector<uint8_t> b2 = bench.enqueue(1, 5, 64, 5);
+
+    // Accept sequence 1 (a1) only, and put b1 and a2 back
+    bench.model.fault();
+    bench.model.resume(1);
+    CHECK_EQ(bench.model.queued_packets(4), 2);
+    CHECK_EQ(bench.model.queued_packets(5), 2);
+    CHECK_EQ(bench.model.deficit(4), 400u);
+    CHECK_EQ(bench.model.deficit(5), 500u);
+    CHECK_EQ(bench.model.backlog_cells(4), 8);
+    CHECK_EQ(bench.model.backlog_cells(5), 9);
+
+    bench.model.grant(5, 64, 3);
+    bench.model.grant(4, 64, 4);
+    std::vector<SentPacket> packets = packets_of(parse_words(take_all(bench.model)));
+    REQUIRE(packets.size() == 4u);
+    CHECK(packets[0].bytes == b1);
+    CHECK(packets[1].bytes == b2);
+    CHECK(packets[2].bytes == a2);
+    CHECK(packets[3].bytes == a3);
+    for (int i = 0; i < 4; ++i) CHECK_EQ(packets[i].link_seq, 2 + i);
+}
+
+// Release all 2,560 cells as 64-byte packets, rewind them all, and release
+// them again with one grant
+TEST(report_packets_after_full_rewind) {
+    Bench bench;
+    for (int i = 0; i < 2560; ++i) bench.enqueue(0, 4, 64, i);
+    CHECK_EQ(bench.model.free_cells(), 0);
+    bench.model.resume(0);
+
+    // Release 1,023, then 1,024, then the last 513
+    CHECK_EQ(bench.model.grant(4, 65535, 0).packets, 1023);
+    CHECK_EQ(bench.model.grant(4, 65535, 1).packets, 1024);
+    CHECK_EQ(bench.model.grant(4, 65535, 2).packets, 513);
+    take_all(bench.model);
+    CHECK_EQ(bench.model.in_flight(), 2560);
+
+    // Credit back 2,560 * 64 = 163,840 to a cleared deficit
+    bench.model.fault();
+    bench.model.resume(0);
+    CHECK_EQ(bench.model.deficit(4), 163840u);
+    GrantResult result = bench.model.grant(4, 0, 3);
+    CHECK_EQ(result.packets, 2560);
+    CHECK_EQ(result.released, 163840u);
+    CHECK(result.emptied);
+
+    std::vector<SentReport> reports = reports_of(parse_words(take_all(bench.model)));
+    REQUIRE(reports.size() == 1u);
+    CHECK_EQ(reports[0].released, 163840u);
+    CHECK_EQ(reports[0].packets, 2560);
+}
+
+// The fabric has seen the report of a grant whose packets are then put
+// back, and bounds the deficit by that report plus later allowances
+TEST(fabric_deficit_bound_after_resume) {
+    Bench bench;
+    for (int i = 0; i < 3; ++i) bench.enqueue(0, 4, 1000, i);
+    bench.model.resume(0);
+    bench.model.grant(4, 2000, 0);
+    std::vector<SentReport> reports = reports_of(parse_words(take_all(bench.model)));
+    REQUIRE(reports.size() == 1u);
+    CHECK_EQ(reports[0].deficit, 0u);
+
+    // Accept nothing, so 2 * 1,000 bytes are credited back
+    bench.model.fault();
+    bench.model.resume(0);
+    uint32_t bound = reports[0].deficit;
+    printf("    deficit %u, fabric bound %u\n", bench.model.deficit(4), bound);
+    CHECK_EQ(bench.model.deficit(4), 2000u);
+    CHECK(bench.model.deficit(4) <= bound);
 }
