@@ -1,0 +1,506 @@
+// Host bus testbench
+
+`timescale 1ps / 1ps
+
+module tb_host;
+
+    localparam CORE_PERIOD = 13333;
+    localparam SCK_HALF    = 40000;
+    localparam SETUP       = 10000;
+    localparam HOLD        = 5000;
+
+    integer passed = 0;
+    integer failed = 0;
+
+    // Clocks
+    reg        core_clk = 1'b0;
+    reg        tx_clk = 1'b0;
+    reg        grant_clk = 1'b0;
+    reg        link_clk = 1'b0;
+    reg  [7:0] rx_clk = 8'd0;
+    reg  [7:0] rx_running = 8'hFF;
+
+    always #(CORE_PERIOD / 2) core_clk = !core_clk;
+    always #4000 tx_clk = !tx_clk;
+    always #3571 grant_clk = !grant_clk;
+    always #3572 link_clk = !link_clk;
+
+    genvar g;
+    generate
+        for (g = 0; g < 8; g = g + 1) begin : rx_source
+            always #(4000 + g) if (rx_running[g]) rx_clk[g] = !rx_clk[g];
+        end
+    endgenerate
+
+    // Device under test
+    reg         rst_n = 1'b0;
+    reg         spi_sck = 1'b0;
+    reg         spi_cs_n = 1'b1;
+    reg         spi_mosi = 1'b0;
+    wire        spi_miso, irq_n;
+
+    wire [7:0]   port_enable;
+    wire         link_enable;
+    wire [10:0]  soft_reset;
+    wire [127:0] pcp_map;
+    wire [95:0]  pvid, port_limit;
+    wire [7:0]   vlan_wr, vlan_rd, vlan_wdata;
+    wire [11:0]  vlan_addr;
+    reg  [63:0]  vlan_rdata;
+    wire         voq_limit_wr;
+    wire [8:0]   voq_limit_addr;
+    wire [11:0]  voq_limit_wdata;
+    reg  [11:0]  voq_limit_rdata;
+
+    reg  [1:0]  link_state = 2'd0;
+    reg         core_ready = 1'b0;
+    reg  [11:0] free_count = 12'd2560;
+    reg         link_fault = 1'b0, ecc_double = 1'b0;
+    reg         grant_discarded = 1'b0, grant_error = 1'b0;
+    reg  [1:0]  ecc_single = 2'd0;
+    reg  [7:0]  rx_frame = 8'd0, adm_frame = 8'd0;
+    reg  [87:0] rx_bytes = 88'd0, adm_bytes = 88'd0;
+    reg  [7:0]  mac_drop = 8'd0, vlan_drop = 8'd0, adm_drop = 8'd0;
+    reg  [31:0] mac_cause = 32'd0, vlan_cause = 32'd0, adm_cause = 32'd0;
+
+    wire       host_rst, core_rst, tx_rst, grant_rst, link_rst;
+    wire [7:0] rx_rst, rx_present;
+
+    host_regs dut (
+        .clk(core_clk), .rst(host_rst), .core_rst(core_rst),
+        .spi_sck(spi_sck), .spi_cs_n(spi_cs_n), .spi_mosi(spi_mosi),
+        .spi_miso(spi_miso), .irq_n(irq_n),
+        .port_enable(port_enable), .link_enable(link_enable),
+        .soft_reset(soft_reset), .pcp_map(pcp_map), .pvid(pvid),
+        .port_limit(port_limit),
+        .vlan_wr(vlan_wr), .vlan_rd(vlan_rd), .vlan_addr(vlan_addr),
+        .vlan_wdata(vlan_wdata), .vlan_rdata(vlan_rdata),
+        .voq_limit_wr(voq_limit_wr), .voq_limit_addr(voq_limit_addr),
+        .voq_limit_wdata(voq_limit_wdata), .voq_limit_rdata(voq_limit_rdata),
+        .sys_pll_lock(1'b1), .link_pll_lock(1'b1),
+        .rx_clock_present(rx_present), .link_state(link_state),
+        .core_ready(core_ready), .free_count(free_count),
+        .link_fault(link_fault), .ecc_single(ecc_single),
+        .ecc_double(ecc_double), .grant_discarded(grant_discarded),
+        .grant_error(grant_error),
+        .rx_frame(rx_frame), .rx_bytes(rx_bytes),
+        .adm_frame(adm_frame), .adm_bytes(adm_bytes),
+        .mac_drop(mac_drop), .mac_cause(mac_cause),
+        .vlan_drop(vlan_drop), .vlan_cause(vlan_cause),
+        .adm_drop(adm_drop), .adm_cause(adm_cause));
+
+    resets domain_resets (
+        .rst_n(rst_n), .sys_lock(1'b1), .link_lock(1'b1),
+        .core_clk(core_clk), .tx_clk(tx_clk), .grant_clk(grant_clk),
+        .link_clk(link_clk), .rx_clk(rx_clk),
+        .soft_reset(soft_reset), .rx_present(rx_present),
+        .host_rst(host_rst), .core_rst(core_rst), .tx_rst(tx_rst),
+        .grant_rst(grant_rst), .link_rst(link_rst), .rx_rst(rx_rst));
+
+    generate
+        for (g = 0; g < 8; g = g + 1) begin : monitor
+            clock_monitor rx_monitor (
+                .clk(core_clk), .rst(host_rst), .monitored_clk(rx_clk[g]),
+                .present(rx_present[g]));
+        end
+    endgenerate
+
+    // Core ready some cycles after its reset
+    reg [5:0] ready_count = 6'd0;
+
+    always @(posedge core_clk) begin
+        if (core_rst) begin
+            ready_count <= 6'd0;
+            core_ready  <= 1'b0;
+        end else if (ready_count != 6'd40) begin
+            ready_count <= ready_count + 6'd1;
+        end else begin
+            core_ready <= 1'b1;
+        end
+    end
+
+    // Classifier VLAN tables, two-cycle read
+    reg [7:0]  vlan_table [0:32767];
+    reg [63:0] vlan_pipe;
+    integer    i, p, table_port;
+
+    initial
+        for (table_port = 0; table_port < 32768; table_port = table_port + 1)
+            vlan_table[table_port] = 8'hAA;
+
+    always @(posedge core_clk) begin
+        for (table_port = 0; table_port < 8; table_port = table_port + 1) begin
+            if (vlan_wr[table_port])
+                vlan_table[4096 * table_port + vlan_addr] <= vlan_wdata;
+            if (vlan_rd[table_port])
+                vlan_pipe[8*table_port +: 8] <=
+                    vlan_table[4096 * table_port + vlan_addr];
+        end
+        vlan_rdata <= vlan_pipe;
+    end
+
+    // Cell manager VOQ limits, two-cycle read
+    reg [11:0] voq_limits [0:511];
+    reg [11:0] voq_pipe;
+
+    initial
+        for (table_port = 0; table_port < 512; table_port = table_port + 1)
+            voq_limits[table_port] = 12'd2560;
+
+    always @(posedge core_clk) begin
+        if (voq_limit_wr)
+            voq_limits[voq_limit_addr] <= voq_limit_wdata;
+        voq_pipe        <= voq_limits[voq_limit_addr];
+        voq_limit_rdata <= voq_pipe;
+    end
+
+    // Checks
+    task check(input [8*48-1:0] name, input [31:0] got, input [31:0] want);
+        begin
+            if (got === want) begin
+                passed = passed + 1;
+            end else begin
+                failed = failed + 1;
+                $display("FAIL %0s: got 0x%08x, expected 0x%08x at %0t", name, got, want, $time);
+            end
+        end
+    endtask
+
+    // SPI host model
+    reg [71:0] miso_bits;
+    integer    setup_errors = 0;
+    integer    hold_errors = 0;
+    integer    gap = 200000;
+
+    task spi_transfer(input integer bits, input [71:0] mosi_bits,
+                      input integer cut_after);
+        integer b;
+        reg early;
+        begin
+            #($urandom % CORE_PERIOD);
+            spi_cs_n = 1'b0;
+            miso_bits = 72'd0;
+            for (b = 0; b < bits && b < cut_after; b = b + 1) begin
+                spi_mosi = mosi_bits[bits - 1 - b];
+                #(SCK_HALF - SETUP);
+                early = spi_miso;
+                #(SETUP);
+                spi_sck = 1'b1;
+                miso_bits = {miso_bits[70:0], spi_miso};
+                if (spi_miso !== early)
+                    setup_errors = setup_errors + 1;
+                #(HOLD);
+                if (spi_miso !== miso_bits[0])
+                    hold_errors = hold_errors + 1;
+                #(SCK_HALF - HOLD);
+                spi_sck = 1'b0;
+            end
+            #(SCK_HALF);
+            spi_cs_n = 1'b1;
+            spi_mosi = 1'b0;
+            #(gap);
+        end
+    endtask
+
+    task spi_write(input [23:0] addr, input [31:0] data);
+        spi_transfer(64, {8'd0, 8'h02, addr, data}, 64);
+    endtask
+
+    task spi_read(input [23:0] addr, output [31:0] data);
+        begin
+            spi_transfer(72, {8'h0B, addr, 8'h00, 32'd0}, 72);
+            data = miso_bits[31:0];
+            if (miso_bits[71:32] !== 40'd0) begin
+                failed = failed + 1;
+                $display("FAIL MISO not low before read data at 0x%06x", addr);
+            end
+        end
+    endtask
+
+    task expect_reg(input [8*48-1:0] name, input [23:0] addr,
+                    input [31:0] want);
+        reg [31:0] value;
+        begin
+            spi_read(addr, value);
+            check(name, value, want);
+        end
+    endtask
+
+    // Pulse one event for a core cycle
+    task pulse_port(input integer port, input integer kind,
+                    input integer value);
+        begin
+            @(negedge core_clk);
+            case (kind)
+                0: begin rx_frame[port] = 1'b1;
+                         rx_bytes[11*port +: 11] = value; end
+                1: begin adm_frame[port] = 1'b1;
+                         adm_bytes[11*port +: 11] = value; end
+                2: begin mac_drop[port] = 1'b1;
+                         mac_cause[4*port +: 4] = value; end
+                3: begin vlan_drop[port] = 1'b1;
+                         vlan_cause[4*port +: 4] = value; end
+                default: begin adm_drop[port] = 1'b1;
+                         adm_cause[4*port +: 4] = value; end
+            endcase
+            @(negedge core_clk);
+            rx_frame = 8'd0; adm_frame = 8'd0;
+            mac_drop = 8'd0; vlan_drop = 8'd0; adm_drop = 8'd0;
+        end
+    endtask
+
+    // Count own cycles in reset after each request drops
+    wire [10:0] domain_clk = {core_clk, link_clk, grant_clk, rx_clk};
+    wire [10:0] domain_rst = {core_rst, link_rst, grant_rst, rx_rst};
+    integer     held [0:10];
+
+    generate
+        for (g = 0; g <= 10; g = g + 1) begin : hold_count
+            initial held[g] = 0;
+            always @(posedge domain_clk[g])
+                if (soft_reset[g])
+                    held[g] = 0;
+                else if (domain_rst[g])
+                    held[g] = held[g] + 1;
+        end
+    endgenerate
+
+    reg [31:0] value, last_value;
+    integer    n, c, total;
+    reg        torn;
+
+    initial begin
+        $display("reset");
+        #(20 * CORE_PERIOD);
+        rst_n = 1'b1;
+
+        // Transfers before initialization
+        $display("access before initialization");
+        expect_reg("ID before init", 24'h000000, 32'd0);
+        while (dut.init_done !== 1'b1)
+            @(posedge core_clk);
+        for (i = 0; i < 32768; i = i + 4099)
+            check("VLAN filled with zero", vlan_table[i], 8'd0);
+
+        $display("read-only registers");
+        expect_reg("ID", 24'h000000, 32'h4F544D31);
+        expect_reg("STATUS", 24'h000003, {19'd0, 1'b1, 2'd0, 8'hFF, 2'b11});
+        link_state = 2'd1;
+        expect_reg("STATUS aligned", 24'h000003, {19'd0, 1'b1, 2'd1, 8'hFF, 2'b11});
+        link_state = 2'd0;
+        free_count = 12'd1234;
+        expect_reg("FREE_CELLS", 24'h00000B, 32'd1234);
+        expect_reg("MDIO_DATA", 24'h00000D, 32'd0);
+        expect_reg("VOQ_COUNT", 24'h002000 + 8 * 300 + 2, 32'd0);
+        expect_reg("unmapped", 24'h0000FF, 32'd0);
+        expect_reg("DROPS unused cause", 24'h000100 + 16 * 2 + 13, 32'd0);
+
+        $display("read-write registers");
+        expect_reg("CTRL reset", 24'h000001, 32'd0);
+        spi_write(24'h000001, 32'h000001A5);
+        expect_reg("CTRL", 24'h000001, 32'h000001A5);
+        check("port_enable", port_enable, 8'hA5);
+        check("link_enable", link_enable, 1'b1);
+        spi_write(24'h000005, 32'h0000003F);
+        expect_reg("IRQ_ENABLE", 24'h000005, 32'h3F);
+        spi_write(24'h00000C, 32'h12345678);
+        expect_reg("MDIO_CMD", 24'h00000C, 32'h12345678);
+        for (p = 0; p < 8; p = p + 1) begin
+            expect_reg("PORT_CFG reset", 24'h000010 + p, 32'h00010000);
+            expect_reg("PORT_LIMIT reset", 24'h000018 + p, 32'd2560);
+        end
+        spi_write(24'h000015, 32'h0ABCE4E4);
+        expect_reg("PORT_CFG", 24'h000015, 32'h0ABCE4E4);
+        check("pcp_map", pcp_map[16*5 +: 16], 16'hE4E4);
+        check("pvid", pvid[12*5 +: 12], 12'hABC);
+        spi_write(24'h00001E, 32'd77);
+        expect_reg("PORT_LIMIT", 24'h00001E, 32'd77);
+        check("port_limit", port_limit[12*6 +: 12], 12'd77);
+
+        $display("tables");
+        spi_write(24'h010000 + 4096 * 2 + 100, 32'h85);
+        spi_write(24'h010000 + 4096 * 7 + 4095, 32'h7F);
+        check("VLAN table write", vlan_table[4096 * 2 + 100], 8'h85);
+        expect_reg("VLAN 2", 24'h010000 + 4096 * 2 + 100, 32'h85);
+        expect_reg("VLAN 7", 24'h010000 + 4096 * 7 + 4095, 32'h7F);
+        expect_reg("VLAN other port", 24'h010000 + 4096 * 3 + 100, 32'h0);
+        expect_reg("VOQ_LIMIT reset", 24'h001000 + 17, 32'd2560);
+        spi_write(24'h001000 + 511, 32'd100);
+        expect_reg("VOQ_LIMIT", 24'h001000 + 511, 32'd100);
+        check("VOQ_LIMIT in table", voq_limits[511], 12'd100);
+
+        $display("port counters");
+        total = 0;
+        for (i = 0; i < 5; i = i + 1) begin
+            pulse_port(3, 0, 64 + 100 * i);
+            total = total + 64 + 100 * i;
+        end
+        pulse_port(3, 1, 1522);
+        pulse_port(3, 1, 64);
+        #(40 * CORE_PERIOD);
+        expect_reg("frames received", 24'h000180 + 4 * 3 + 0, 32'd5);
+        expect_reg("bytes received", 24'h000180 + 4 * 3 + 1, total);
+        expect_reg("frames admitted", 24'h000180 + 4 * 3 + 2, 32'd2);
+        expect_reg("bytes admitted", 24'h000180 + 4 * 3 + 3, 32'd1586);
+        for (c = 0; c < 12; c = c + 1)
+            for (i = 0; i <= c; i = i + 1)
+                pulse_port(6, (c == 5 || c == 6) ? 3 :
+                              (c >= 7 && c <= 9) ? 4 : 2, c);
+        #(40 * CORE_PERIOD);
+        for (c = 0; c < 12; c = c + 1)
+            expect_reg("DROPS", 24'h000100 + 16 * 6 + c, c + 1);
+        expect_reg("DROPS other port", 24'h000100 + 16 * 5 + 7, 32'd0);
+
+        $display("device counters");
+        for (i = 0; i < 6; i = i + 1) begin
+            @(negedge core_clk);
+            ecc_single = i < 3 ? 2'b11 : 2'b00;
+            ecc_double = i < 2;
+            link_fault = i < 4;
+            grant_discarded = i < 5;
+            grant_error = 1'b1;
+        end
+        @(negedge core_clk);
+        {ecc_single, ecc_double, link_fault, grant_discarded, grant_error} = 0;
+        expect_reg("ECC_CORRECTED", 24'h000006, 32'd6);
+        expect_reg("ECC_DOUBLE", 24'h000007, 32'd2);
+        expect_reg("LINK_FAULTS", 24'h000008, 32'd4);
+        expect_reg("GRANTS_DISCARDED", 24'h000009, 32'd5);
+        expect_reg("GRANT_ERRORS", 24'h00000A, 32'd6);
+
+        $display("interrupts");
+        expect_reg("IRQ_STATUS", 24'h000004, 32'h2D);
+        check("irq_n asserted", irq_n, 1'b0);
+        spi_write(24'h000004, 32'h3F);
+        expect_reg("IRQ_STATUS cleared", 24'h000004, 32'h0);
+        check("irq_n released", irq_n, 1'b1);
+        spi_write(24'h000005, 32'h02);
+        link_state = 2'd2;
+        #(5 * CORE_PERIOD);
+        check("irq_n on link up", irq_n, 1'b0);
+        spi_write(24'h000004, 32'h02);
+        check("irq_n after clear", irq_n, 1'b1);
+        pulse_port(0, 2, 1);
+        #(5 * CORE_PERIOD);
+        check("masked event keeps irq_n high", irq_n, 1'b1);
+        expect_reg("masked event still recorded", 24'h000004, 32'h20);
+
+        $display("counter read during updates");
+        last_value = 0;
+        torn = 1'b0;
+        fork
+            begin
+                for (i = 0; i < 3000; i = i + 1) begin
+                    @(negedge core_clk);
+                    rx_frame[2] = 1'b1;
+                    rx_bytes[22 +: 11] = 11'd2047;
+                    ecc_single = 2'b01;
+                end
+                @(negedge core_clk);
+                rx_frame[2] = 1'b0;
+                ecc_single = 2'b00;
+            end
+            begin
+                for (n = 0; n < 4; n = n + 1) begin
+                    spi_read(24'h000180 + 4 * 2 + 1, value);
+                    if (value % 2047 != 0 || value < last_value ||
+                        value > 3000 * 2047)
+                        torn = 1'b1;
+                    last_value = value;
+                    spi_read(24'h000006, value);
+                    if (value < 6 || value > 3006)
+                        torn = 1'b1;
+                end
+            end
+        join
+        check("no torn counter read", torn, 1'b0);
+        check("reads saw the count move", last_value != 0, 1'b1);
+        #(40 * CORE_PERIOD);
+        expect_reg("bytes after updates", 24'h000180 + 4 * 2 + 1, 3000 * 2047);
+        expect_reg("frames after updates", 24'h000180 + 4 * 2 + 0, 3000);
+        expect_reg("ECC_CORRECTED after updates", 24'h000006, 3006);
+
+        $display("transfer cut short");
+        spi_write(24'h000001, 32'h000000FF);
+        spi_transfer(64, {8'd0, 8'h02, 24'h000001, 32'h00000000}, 50);
+        expect_reg("CTRL after cut write", 24'h000001, 32'hFF);
+        spi_transfer(64, {8'd0, 8'h02, 24'h000001, 32'h00000000}, 63);
+        expect_reg("CTRL after write cut at bit 63", 24'h000001, 32'hFF);
+        spi_transfer(72, {8'h0B, 24'h000000, 8'h00, 32'd0}, 45);
+        spi_transfer(72, {8'h0B, 24'h000000, 8'h00, 32'd0}, 5);
+        expect_reg("read after cut reads", 24'h000000, 32'h4F544D31);
+        spi_transfer(72, {8'h02, 24'h000001, 32'h00000003, 8'h02}, 72);
+        expect_reg("extra bits after a write ignored", 24'h000001, 32'h3);
+        spi_transfer(64, {8'd0, 8'h7E, 24'h000001, 32'h00000001}, 64);
+        expect_reg("unknown command ignored", 24'h000001, 32'h3);
+
+        $display("back-to-back transfers");
+        gap = 2 * SCK_HALF;
+        for (p = 0; p < 4; p = p + 1)
+            spi_write(24'h000018 + p, 100 + p);
+        for (p = 0; p < 4; p = p + 1)
+            expect_reg("back-to-back PORT_LIMIT", 24'h000018 + p, 100 + p);
+        gap = 200000;
+        check("MISO setup at 12.5 MHz", setup_errors, 0);
+        check("MISO hold at 12.5 MHz", hold_errors, 0);
+
+        $display("soft reset of each domain");
+        for (n = 0; n <= 10; n = n + 1) begin
+            check("domain out of reset", domain_rst[n], 1'b0);
+            spi_write(24'h000002, 32'd1 << n);
+            check("domain in reset", domain_rst[n], 1'b1);
+            check("only that domain", domain_rst, 32'd1 << n);
+            fork
+                spi_write(24'h000002, 32'd0);
+                if (n == 10) begin
+                    @(negedge core_rst);
+                    @(negedge core_clk);
+                    rx_frame[1] = 1'b1;
+                    rx_bytes[11 +: 11] = 11'd99;
+                    @(negedge core_clk);
+                    rx_frame[1] = 1'b0;
+                end
+            join
+            while (domain_rst[n] === 1'b1)
+                #1000;
+            if (held[n] < 16) begin
+                failed = failed + 1;
+                $display("FAIL domain %0d released after %0d cycles", n, held[n]);
+            end else begin
+                passed = passed + 1;
+            end
+        end
+        expect_reg("counter cleared by core reset", 24'h000180 + 4 * 2 + 1, 0);
+        expect_reg("DROPS cleared by core reset", 24'h000100 + 16 * 6 + 11, 0);
+        expect_reg("ECC_CORRECTED cleared", 24'h000006, 0);
+        expect_reg("event in first cycle after core reset", 24'h000180 + 4 * 1 + 1, 99);
+        expect_reg("CTRL kept over core reset", 24'h000001, 32'h3);
+        expect_reg("PORT_CFG kept over core reset", 24'h000015, 32'h0ABCE4E4);
+
+        $display("receive clock lost");
+        spi_write(24'h000004, 32'h3F);
+        spi_write(24'h000005, 32'h10);
+        rx_running[4] = 1'b0;
+        #5000000;
+        expect_reg("clock lost in STATUS", 24'h000003, {19'd0, 1'b1, 2'd2, 8'hEF, 2'b11});
+        check("domain held in reset", rx_rst[4], 1'b1);
+        check("irq_n on clock lost", irq_n, 1'b0);
+        rx_running[4] = 1'b1;
+        #5000000;
+        check("held until 1,024 cycles", rx_rst[4], 1'b1);
+        #5000000;
+        check("released after clock returns", rx_rst[4], 1'b0);
+        expect_reg("clock back in STATUS", 24'h000003, {19'd0, 1'b1, 2'd2, 8'hFF, 2'b11});
+
+        $display("%0d passed, %0d failed", passed, failed);
+        $finish(failed != 0);
+    end
+
+    initial begin
+        #3000000000;
+        $display("FAIL time-out");
+        $display("%0d passed, %0d failed", passed, failed + 1);
+        $finish(1);
+    end
+
+endmodule
