@@ -1,0 +1,421 @@
+// Port receive MAC and FIFOs
+
+module port_rx (
+    input  wire        rx_clk,
+    input  wire        rx_rst,
+    input  wire        rx_dv,
+    input  wire        rx_er,
+    input  wire [7:0]  rx_data,
+
+    input  wire        core_clk,
+    input  wire        core_rst,
+
+    output wire        stat_valid,
+    input  wire        stat_ready,
+    output wire        stat_good,
+    output wire [3:0]  stat_cause,
+    output wire [10:0] stat_length,
+    output wire        stat_tagged,
+    output wire [11:0] stat_vid,
+    output wire [2:0]  stat_pcp,
+
+    output wire        data_valid,
+    input  wire        data_ready,
+    output wire [63:0] data,
+    output wire        data_last
+);
+
+    localparam [3:0] CAUSE_FCS        = 4'd0;
+    localparam [3:0] CAUSE_RUNT       = 4'd1;
+    localparam [3:0] CAUSE_OVERSIZE   = 4'd2;
+    localparam [3:0] CAUSE_RX_ERROR   = 4'd3;
+    localparam [3:0] CAUSE_FIFO_FULL  = 4'd4;
+    localparam [3:0] CAUSE_PORT_RESET = 4'd10;
+
+    localparam [10:0] MIN_LENGTH = 11'd64;
+    localparam [10:0] MAX_LENGTH = 11'd1522;
+
+    // CRC-32 register after the FCS of a good frame, before inversion
+    localparam [31:0] CRC_RESIDUE = 32'hDEBB20E3;
+
+    localparam [2:0] SKIP     = 3'd0;
+    localparam [2:0] IDLE     = 3'd1;
+    localparam [2:0] PREAMBLE = 3'd2;
+    localparam [2:0] BODY     = 3'd3;
+    localparam [2:0] BAD      = 3'd4;
+    localparam [2:0] ENDING   = 3'd5;
+
+    function [9:0] to_gray(input [9:0] value);
+        to_gray = value ^ (value >> 1);
+    endfunction
+
+    function [9:0] from_gray(input [9:0] gray);
+        integer i;
+        begin
+            from_gray[9] = gray[9];
+            for (i = 8; i >= 0; i = i - 1)
+                from_gray[i] = from_gray[i + 1] ^ gray[i];
+        end
+    endfunction
+
+    function [31:0] crc32_byte(input [31:0] crc_in, input [7:0] octet);
+        integer i;
+        reg [31:0] crc;
+        begin
+            crc = crc_in;
+            for (i = 0; i < 8; i = i + 1)
+                crc = (crc >> 1) ^ ((crc[0] ^ octet[i]) ? 32'hEDB88320 : 32'd0);
+            crc32_byte = crc;
+        end
+    endfunction
+
+    // Core reset as seen by the receive side
+    wire rx_core_rst;
+
+    reset_sync rx_core_reset (
+        .clk(rx_clk), .rst_in(core_rst), .rst_out(rx_core_rst));
+
+    // Frame data RAM, 512 words of 64 data bits and a last flag
+    (* no_rw_check *)
+    reg [71:0] words [0:511];
+
+    reg        ram_we;
+    reg [8:0]  ram_waddr;
+    reg [71:0] ram_wdata;
+
+    always @(posedge rx_clk) begin
+        if (ram_we)
+            words[ram_waddr] <= ram_wdata;
+    end
+
+    // ---------------------------------------------------------------
+    // Receive side
+    // ---------------------------------------------------------------
+
+    reg  [2:0]  state;
+    reg  [2:0]  preamble_count;
+    reg  [10:0] byte_count;
+    reg  [31:0] crc;
+    reg         error_seen;
+    reg         overflow;
+    reg         long_enough;
+    reg         too_long;
+    reg         crc_match;
+    reg         tpid_high;
+    reg         vlan_tagged;
+    reg  [11:0] vid;
+    reg  [2:0]  pcp;
+    reg  [63:0] word;
+
+    reg  [9:0]  wr_ptr;
+    reg  [9:0]  commit_ptr;
+    reg  [9:0]  commit_gray;
+    reg  [9:0]  rd_ptr_at_rx;
+
+    reg         pending;
+    reg  [1:0]  pending_age;
+    reg  [31:0] pending_entry;
+    reg  [15:0] lost;
+
+    wire        status_ready;
+    wire [31:0] status_out;
+
+    // Read pointer from the core side
+    reg  [9:0] rd_gray;
+    wire [9:0] rd_gray_at_rx;
+
+    sync_bit #(.WIDTH(10)) rd_to_rx (
+        .clk(rx_clk), .rst(rx_core_rst), .d(rd_gray), .q(rd_gray_at_rx));
+
+    wire fifo_full = (wr_ptr[8:0] == rd_ptr_at_rx[8:0]) &&
+                     (wr_ptr[9] != rd_ptr_at_rx[9]);
+
+    // Classify the cycle. A frame is judged in the cycle after RX_DV falls,
+    // once the CRC comparison has been registered.
+    wire in_frame    = (state == PREAMBLE) || (state == BODY) ||
+                       (state == BAD) || (state == ENDING);
+    wire take_byte   = !rx_rst && rx_dv && (state == BODY);
+    wire frame_end   = !rx_rst && (state == ENDING);
+    wire burst_end   = !rx_rst && !rx_dv && ((state == PREAMBLE) || (state == BAD));
+    wire cut         = rx_rst && (in_frame || ((state == IDLE) && rx_dv));
+    wire frame_event = frame_end || burst_end || cut;
+    wire word_full   = (byte_count[2:0] == 3'd0) && (byte_count != 11'd0);
+    wire [2:0] lane  = byte_count[2:0];
+
+    // Judge a frame at its end
+    reg  [3:0] end_cause;
+
+    always @(*) begin
+        if (error_seen)
+            end_cause = CAUSE_RX_ERROR;
+        else if (too_long)
+            end_cause = CAUSE_OVERSIZE;
+        else if (!long_enough)
+            end_cause = CAUSE_RUNT;
+        else if (!crc_match)
+            end_cause = CAUSE_FCS;
+        else
+            end_cause = CAUSE_FIFO_FULL;
+    end
+
+    wire checks_pass = !error_seen && !too_long && long_enough && crc_match &&
+                       !overflow && !fifo_full;
+    wire commit      = frame_end && checks_pass && !pending;
+
+    // Build the status entry of the event
+    reg  [31:0] event_entry;
+
+    always @(*) begin
+        if (cut)
+            event_entry = {1'b0, CAUSE_PORT_RESET,
+                           ((state == BODY) || (state == ENDING)) ? byte_count : 11'd0,
+                           1'b0, 12'd0, 3'd0};
+        else if (burst_end)
+            event_entry = {1'b0, error_seen ? CAUSE_RX_ERROR : CAUSE_FCS,
+                           11'd0, 1'b0, 12'd0, 3'd0};
+        else
+            event_entry = {commit, commit ? 4'd0 : end_cause, byte_count,
+                           vlan_tagged, vlan_tagged ? vid : 12'd0, vlan_tagged ? pcp : 3'd0};
+    end
+
+    always @(posedge rx_clk or posedge rx_core_rst) begin
+        if (rx_core_rst) begin
+            state          <= SKIP;
+            preamble_count <= 3'd0;
+            byte_count     <= 11'd0;
+            crc            <= 32'hFFFFFFFF;
+            error_seen     <= 1'b0;
+            overflow       <= 1'b0;
+            long_enough    <= 1'b0;
+            too_long       <= 1'b0;
+            crc_match      <= 1'b0;
+            tpid_high      <= 1'b0;
+            vlan_tagged    <= 1'b0;
+            vid            <= 12'd0;
+            pcp            <= 3'd0;
+            word           <= 64'd0;
+            wr_ptr         <= 10'd0;
+            commit_ptr     <= 10'd0;
+            commit_gray    <= 10'd0;
+            rd_ptr_at_rx   <= 10'd0;
+            ram_we         <= 1'b0;
+            ram_waddr      <= 9'd0;
+            ram_wdata      <= 72'd0;
+            pending        <= 1'b0;
+            pending_age    <= 2'd0;
+            pending_entry  <= 32'd0;
+            lost           <= 16'd0;
+        end else begin
+            ram_we       <= 1'b0;
+            ram_waddr    <= wr_ptr[8:0];
+            ram_wdata    <= {7'd0, state == ENDING, word};
+            crc_match    <= crc == CRC_RESIDUE;
+            commit_gray  <= to_gray(commit_ptr);
+            rd_ptr_at_rx <= from_gray(rd_gray_at_rx);
+
+            // Follow the burst
+            case (state)
+                SKIP:
+                    if (!rx_dv)
+                        state <= IDLE;
+                IDLE, ENDING:
+                    if (rx_dv) begin
+                        state          <= (rx_data == 8'h55) ? PREAMBLE : BAD;
+                        preamble_count <= 3'd1;
+                        error_seen     <= rx_er;
+                    end else
+                        state <= IDLE;
+                PREAMBLE:
+                    if (!rx_dv)
+                        state <= IDLE;
+                    else begin
+                        error_seen <= error_seen | rx_er;
+                        if (rx_data == 8'hD5) begin
+                            state       <= BODY;
+                            byte_count  <= 11'd0;
+                            crc         <= 32'hFFFFFFFF;
+                            overflow    <= 1'b0;
+                            long_enough <= 1'b0;
+                            too_long    <= 1'b0;
+                            tpid_high   <= 1'b0;
+                            vlan_tagged <= 1'b0;
+                        end else if ((rx_data != 8'h55) || (preamble_count == 3'd7))
+                            state <= BAD;
+                        else
+                            preamble_count <= preamble_count + 3'd1;
+                    end
+                BODY:
+                    if (!rx_dv)
+                        state <= ENDING;
+                BAD:
+                    if (!rx_dv)
+                        state <= IDLE;
+                    else
+                        error_seen <= error_seen | rx_er;
+                default:
+                    state <= SKIP;
+            endcase
+
+            // Take a byte of the frame
+            if (take_byte) begin
+                if (byte_count != 11'h7FF)
+                    byte_count <= byte_count + 11'd1;
+                crc        <= crc32_byte(crc, rx_data);
+                error_seen <= error_seen | rx_er;
+
+                if (byte_count == MIN_LENGTH - 11'd1)
+                    long_enough <= 1'b1;
+                if (byte_count == MAX_LENGTH)
+                    too_long <= 1'b1;
+
+                if (byte_count == 11'd12)
+                    tpid_high <= (rx_data == 8'h81);
+                if (byte_count == 11'd13)
+                    vlan_tagged <= tpid_high && (rx_data == 8'h00);
+                if (byte_count == 11'd14) begin
+                    pcp       <= rx_data[7:5];
+                    vid[11:8] <= rx_data[3:0];
+                end
+                if (byte_count == 11'd15)
+                    vid[7:0] <= rx_data;
+
+                // Write the full word once the next byte shows it is not last
+                if (word_full && !overflow) begin
+                    if (fifo_full)
+                        overflow <= 1'b1;
+                    else begin
+                        ram_we <= 1'b1;
+                        wr_ptr <= wr_ptr + 10'd1;
+                    end
+                end
+
+                if (lane == 3'd0)
+                    word <= {56'd0, rx_data};
+                else
+                    word[8 * lane +: 8] <= rx_data;
+            end
+
+            // Commit a good frame or roll back to the last commit
+            if (commit) begin
+                ram_we     <= 1'b1;
+                wr_ptr     <= wr_ptr + 10'd1;
+                commit_ptr <= wr_ptr + 10'd1;
+            end else if (frame_end || cut)
+                wr_ptr <= commit_ptr;
+
+            // A receive reset holds the MAC until RX_DV is low
+            if (rx_rst)
+                state <= rx_dv ? SKIP : IDLE;
+
+            // Age the waiting entry and hand it to the status FIFO
+            if (pending) begin
+                if (pending_age != 2'd3)
+                    pending_age <= pending_age + 2'd1;
+                else if (status_ready)
+                    pending <= 1'b0;
+            end
+
+            // Queue one status entry, or count it as lost if one is waiting
+            if (frame_event) begin
+                if (!pending) begin
+                    pending       <= 1'b1;
+                    pending_age   <= 2'd0;
+                    pending_entry <= event_entry;
+                end else if (lost != 16'hFFFF)
+                    lost <= lost + 16'd1;
+            end else if (!pending && (lost != 16'd0)) begin
+                pending       <= 1'b1;
+                pending_age   <= 2'd0;
+                pending_entry <= {1'b0, CAUSE_FIFO_FULL, 11'd0, 1'b0, 12'd0, 3'd0};
+                lost          <= lost - 16'd1;
+            end
+        end
+    end
+
+    // Write the status two cycles after the commit pointer has moved, so
+    // that the core never sees a status before the data words behind it
+    wire status_write = pending && (pending_age == 2'd3);
+
+    wire [4:0] status_level;
+
+    // The level is only needed for debug
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [4:0] status_level_unused = status_level;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    async_fifo #(.WIDTH(32), .DEPTH_LOG2(4)) status_fifo (
+        .wr_clk(rx_clk),
+        .wr_rst(rx_core_rst),
+        .wr_valid(status_write),
+        .wr_ready(status_ready),
+        .wr_data(pending_entry),
+        .wr_level(status_level),
+        .rd_clk(core_clk),
+        .rd_rst(core_rst),
+        .rd_valid(stat_valid),
+        .rd_ready(stat_ready),
+        .rd_data(status_out)
+    );
+
+    assign {stat_good, stat_cause, stat_length, stat_tagged, stat_vid, stat_pcp} = status_out;
+
+    // ---------------------------------------------------------------
+    // Core side
+    // ---------------------------------------------------------------
+
+    wire [9:0] commit_gray_at_core;
+
+    sync_bit #(.WIDTH(10)) commit_to_core (
+        .clk(core_clk), .rst(core_rst), .d(commit_gray), .q(commit_gray_at_core));
+
+    reg  [9:0]  commit_at_core;
+    reg  [9:0]  rd_ptr;
+    reg         out_full;
+    reg  [6:0]  open_frames;
+    reg  [64:0] out_word;
+
+    wire stat_take  = stat_valid && stat_ready;
+    wire data_take  = data_valid && data_ready;
+    wire words_wait = commit_at_core != rd_ptr;
+    wire ram_read   = words_wait && (!out_full || data_take);
+
+    // Read ahead into the RAM output register
+    always @(posedge core_clk) begin
+        if (ram_read)
+            out_word <= words[rd_ptr[8:0]][64:0];
+    end
+
+    always @(posedge core_clk or posedge core_rst) begin
+        if (core_rst) begin
+            commit_at_core <= 10'd0;
+            rd_ptr         <= 10'd0;
+            rd_gray        <= 10'd0;
+            out_full       <= 1'b0;
+            open_frames    <= 7'd0;
+        end else begin
+            commit_at_core <= from_gray(commit_gray_at_core);
+
+            if (ram_read) begin
+                rd_ptr  <= rd_ptr + 10'd1;
+                rd_gray <= to_gray(rd_ptr + 10'd1);
+            end
+
+            if (ram_read)
+                out_full <= 1'b1;
+            else if (data_take)
+                out_full <= 1'b0;
+
+            // Count good frames whose status is taken and data is not
+            case ({stat_take && stat_good, data_take && data_last})
+                2'b10:   open_frames <= open_frames + 7'd1;
+                2'b01:   open_frames <= open_frames - 7'd1;
+                default: open_frames <= open_frames;
+            endcase
+        end
+    end
+
+    assign data_valid = out_full && (open_frames != 7'd0);
+    assign data       = out_word[63:0];
+    assign data_last  = out_word[64];
+
+endmodule

@@ -1,0 +1,49 @@
+#!/bin/bash
+# Out-of-context timing of port_rx and the classifier
+set -uo pipefail
+cd "$(dirname "$0")/../../.."
+
+out=build/port/ooc
+mkdir -p "$out"
+seeds="${SEEDS:-1 2 3}"
+
+# Constrain each clock of a unit
+cat > "$out/port_rx_clocks.py" <<'PY'
+ctx.addClock("rx_clk", 167)
+ctx.addClock("core_clk", 100)
+PY
+cat > "$out/classifier_clocks.py" <<'PY'
+ctx.addClock("clk", 100)
+PY
+
+echo "ooc: synthesizing port_rx"
+yosys -q -l "$out/port_rx_synth.log" -p "read_verilog -Irtl/common rtl/common/sync_bit.v rtl/common/reset_sync.v rtl/common/async_fifo.v rtl/port/port_rx.v; synth_ecp5 -nowidelut -top port_rx -json $out/port_rx.json" || exit 1
+echo "ooc: synthesizing classifier"
+yosys -q -l "$out/classifier_synth.log" -p "read_verilog -Irtl/common rtl/port/classifier.v; synth_ecp5 -nowidelut -top classifier -json $out/classifier.json" || exit 1
+
+unit="${UNIT:-port_rx classifier}"
+for top in $unit; do
+    for seed in $seeds; do
+        echo "ooc: placing and routing $top with seed $seed"
+        nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static \
+            --json "$out/$top.json" --pre-pack "$out/${top}_clocks.py" --seed "$seed" \
+            --report "$out/${top}_seed$seed.json" > "$out/${top}_seed$seed.log" 2>&1 &
+    done
+    wait
+done
+
+# Report the achieved frequency of every clock
+status=0
+for top in $unit; do
+    for seed in $seeds; do
+        log="$out/${top}_seed$seed.log"
+        if ! grep -q "Max frequency for clock" "$log"; then
+            echo "ooc: $top seed $seed FAILED, see $log"
+            status=1
+            continue
+        fi
+        grep "Max frequency for clock" "$log" | tail -n 2 | sed "s/^Info: */ooc: $top seed $seed: /"
+        grep -q "FAIL at" "$log" && status=1
+    done
+done
+exit $status
