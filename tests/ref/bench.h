@@ -8,9 +8,9 @@
 
 #include "oxted_ref.h"
 
-// Every port enabled, VID d + 1 maps to destination d on every port, and
-// PCP p maps to class p mod 4, so VOQ v is reached with VID v / 4 + 1 and
-// PCP v mod 4.
+// Every port is enabled, VID d + 1 maps to destination d on every port, and
+// PCP p maps to class p mod 4. VOQ v is reached with VID v / 4 + 1 and PCP
+// v mod 4.
 oxted::Config bench_config();
 
 struct Bench {

@@ -42,7 +42,7 @@ std::string value_text(T value) {
     }
 }
 
-// Compare integers of mixed types by value, so -1 never equals 0xFFFFFFFF
+// Compare integers of mixed signedness by value
 template <typename A, typename B>
 bool same_value(A a, B b) {
     if constexpr (std::is_enum_v<A> || std::is_enum_v<B>) {

@@ -31,7 +31,7 @@ void check_failed(const char* file, int line, const std::string& text) {
 
 int check_failures() { return failures; }
 
-// Run one test in a child process, so a crash or a hang fails only that test
+// Run each test in its own process to survive a crash or a hang
 static bool run_one(const TestCase& test) {
     fflush(stdout);
     pid_t child = fork();

@@ -7,6 +7,7 @@ build=build/ref_tests
 mkdir -p "$build"
 passed=0
 failed=0
+failures=()
 
 pass() {
     passed=$((passed + 1))
@@ -15,10 +16,12 @@ pass() {
 
 fail() {
     failed=$((failed + 1))
+    failures+=("$1")
     echo "ref: FAIL $1"
 }
 
 finish() {
+    for name in "${failures[@]}"; do echo "ref: failed: $name"; done
     echo "$passed passed, $failed failed"
     [ "$failed" -eq 0 ]
     exit
@@ -46,6 +49,7 @@ if make --no-print-directory -C tests/ref -j3 > "$build/test_build.log" 2>&1; th
     if [[ "$summary" =~ ^([0-9]+)\ passed,\ ([0-9]+)\ failed$ ]]; then
         passed=$((passed + BASH_REMATCH[1]))
         failed=$((failed + BASH_REMATCH[2]))
+        while read -r _ name; do failures+=("unit test $name"); done < <(grep '^  FAIL ' "$build/unit.log")
         if [ "$status" -ne 0 ] && [ "${BASH_REMATCH[2]}" -eq 0 ]; then
             fail "unit tests exited with status $status"
         fi

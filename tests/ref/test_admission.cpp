@@ -270,8 +270,7 @@ TEST(admit_then_link) {
     CHECK(packets[0].bytes == first);
 }
 
-// Both lanes are admitted before either link request, so only admission's
-// own counts can hold the VOQ at its limit
+// Admit from both lanes before either link request
 TEST(review_voq_limit_before_links) {
     Bench bench;
     const int voq = 33;

@@ -33,7 +33,7 @@ TEST(crc_loops_match_check_values) {
 TEST(crc8_header_matches_serial) {
     CHECK_EQ(crc8_header(0), 0u);
 
-    // Bit 55 enters last, so a lone one there leaves the polynomial
+    // Expect the polynomial from a lone one in bit 55, which enters last
     CHECK_EQ(crc8_header(1ull << 55), 0x07u);
     CHECK_EQ(crc8_header(1), expected_crc8(1));
 

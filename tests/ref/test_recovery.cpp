@@ -10,7 +10,7 @@ TEST(resume_sets_link_sequence) {
     Bench bench;
     CHECK_EQ(bench.model.next_link_seq(), 0);
 
-    // Bring the link up with 999 accepted, so the next packet is 1,000
+    // Bring the link up with 999 accepted
     bench.model.resume(999);
     CHECK_EQ(bench.model.next_link_seq(), 1000);
     bench.enqueue(0, 4, 64);
@@ -114,7 +114,7 @@ TEST(fault_discards_unsent_words) {
     bench.model.fault();
     CHECK(bench.model.output().empty());
 
-    // Accept nothing, so both go back and the cleared deficit gets 1,586
+    // Accept nothing and credit 1,586 back to the cleared deficit
     bench.model.resume(9);
     CHECK_EQ(bench.model.queued_packets(20), 2);
     CHECK_EQ(bench.model.deficit(20), 1586u);
@@ -207,7 +207,7 @@ TEST(bad_packet_freed_as_ecc_drop) {
     bench.model.resume(0);
     CHECK_EQ(bench.model.grant(24, 448, 0).packets, 3);
 
-    // Mark the second before it is sent, so its last word carries the flag
+    // Mark the second bad before it is sent, and expect the flag on its last word
     bench.model.mark_bad(2);
     std::vector<LinkWord> words = take_all(bench.model);
     int last_words = 0;
@@ -450,7 +450,7 @@ TEST(fabric_deficit_bound_after_resume) {
     REQUIRE(reports.size() == 1u);
     CHECK_EQ(reports[0].deficit, 0u);
 
-    // Accept nothing, so 2 * 1,000 bytes are credited back
+    // Accept nothing and credit 2 * 1,000 bytes back
     bench.model.fault();
     bench.model.resume(0);
     uint32_t bound = reports[0].deficit;
