@@ -204,6 +204,19 @@ TEST(frame_helpers) {
 
     std::vector<uint8_t> largest = make_frame(1, 2, true, 1, 0, 1522, 0);
     CHECK_EQ(largest.size(), 1522u);
+
+    // Check the addresses, the EtherType and the payload sequence of the header
+    const uint8_t addresses[12] = {0x02, 0, 0, 0, 0, 0x01, 0x02, 0, 0, 0, 0, 0x02};
+    for (int i = 0; i < 12; ++i) CHECK_EQ(tagged[i], addresses[i]);
+    CHECK_EQ(tagged[16], 0x88);
+    CHECK_EQ(tagged[17], 0xB5);
+    CHECK_EQ(untagged[12], 0x88);
+    CHECK_EQ(untagged[13], 0xB5);
+    uint32_t x = 9;
+    for (int k = 0; k < 100 - 18 - 4; ++k) {
+        x = 1664525u * x + 1013904223u;
+        CHECK_EQ(tagged[18 + k], static_cast<uint8_t>(x >> 24));
+    }
 }
 
 // Send a 65-byte and a 1,522-byte frame and check every word of the grant
