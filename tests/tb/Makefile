@@ -1,0 +1,35 @@
+# Top-level testbench build
+
+ROOT := $(abspath ../..)
+BUILD ?= $(ROOT)/build/tb
+COVERAGE ?= 0
+JOBS ?= 3
+
+RTL := $(shell find $(ROOT)/rtl -name '*.v' | sort)
+TB := $(ROOT)/tests/tb/tb_phy.sv $(ROOT)/tests/tb/tb_top.sv
+HARNESS := $(ROOT)/tests/tb/harness.cpp
+LIBREF := $(ROOT)/build/ref/libref.a
+
+ifeq ($(COVERAGE),1)
+OBJ := $(BUILD)/obj_cov
+COVERAGE_FLAGS := --coverage-line
+else
+OBJ := $(BUILD)/obj
+COVERAGE_FLAGS :=
+endif
+
+VERILATOR_FLAGS := --binary --timing -j $(JOBS) --top-module tb_top \
+    -I$(ROOT)/rtl/common -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY --timescale 1ns/1ps \
+    -CFLAGS "-O2 -std=c++17 -I$(ROOT)/ref" -LDFLAGS "$(LIBREF)" \
+    --MAKEFLAGS OPT_FAST=-O2 $(COVERAGE_FLAGS)
+
+.PHONY: all clean
+
+all: $(OBJ)/tb_top
+
+$(OBJ)/tb_top: $(RTL) $(TB) $(HARNESS) $(LIBREF) $(ROOT)/ref/oxted_ref.h
+	@mkdir -p $(OBJ)
+	verilator $(VERILATOR_FLAGS) --Mdir $(OBJ) -o tb_top $(TB) $(RTL) $(HARNESS)
+
+clean:
+	rm -rf $(BUILD)/obj $(BUILD)/obj_cov

@@ -1,0 +1,1516 @@
+// Top-level testbench harness
+
+#include <algorithm>
+#include <cmath>
+#include <cstdarg>
+#include <cstdint>
+#include <cstdio>
+#include <cstdlib>
+#include <cstring>
+#include <deque>
+#include <map>
+#include <memory>
+#include <random>
+#include <set>
+#include <string>
+#include <vector>
+
+#include "oxted_ref.h"
+
+using oxted::Model;
+
+namespace {
+
+constexpr double kBitNs = 1000.0 / 560.0;
+constexpr double kWordNs = 1000.0 / 140.0;
+constexpr double kLatencyLimitNs = 800.0;
+constexpr double kStartNs = 600.0;        // L0 of the pacing rule
+constexpr double kPaceMarginNs = 50.0;
+constexpr double kStopLimitNs = 1000.0;
+constexpr uint64_t kTrainingWord = 0x4B4B4B4B4B4B4B4Bull;
+constexpr uint32_t kGrantTrainingBits = 0xA3C5E96;
+constexpr int kNoReport = 4095;
+
+// Result counting
+
+int checks_passed = 0;
+int checks_failed = 0;
+int failures_printed = 0;
+double now_ns = 0.0;
+
+void fail(const char* format, ...) {
+    checks_failed++;
+    if (failures_printed++ >= 40)
+        return;
+    char text[512];
+    va_list args;
+    va_start(args, format);
+    vsnprintf(text, sizeof text, format, args);
+    va_end(args);
+    printf("tb: FAIL at %.1f ns: %s\n", now_ns, text);
+    fflush(stdout);
+}
+
+bool check(bool condition, const char* format, ...) {
+    if (condition) {
+        checks_passed++;
+        return true;
+    }
+    checks_failed++;
+    if (failures_printed++ < 40) {
+        char text[512];
+        va_list args;
+        va_start(args, format);
+        vsnprintf(text, sizeof text, format, args);
+        va_end(args);
+        printf("tb: FAIL at %.1f ns: %s\n", now_ns, text);
+        fflush(stdout);
+    }
+    return false;
+}
+
+void note(const char* format, ...) {
+    char text[512];
+    va_list args;
+    va_start(args, format);
+    vsnprintf(text, sizeof text, format, args);
+    va_end(args);
+    printf("tb: %9.3f us  %s\n", now_ns / 1000.0, text);
+    fflush(stdout);
+}
+
+// Link formats, written here again so that the device and the model are
+// both checked against the interface specification
+
+uint16_t crc16(uint16_t crc, uint64_t data, int bits) {
+    for (int i = 0; i < bits; i++) {
+        bool feedback = ((crc >> 15) ^ (data >> i)) & 1;
+        crc = uint16_t(crc << 1) ^ (feedback ? 0x1021 : 0);
+    }
+    return crc;
+}
+
+uint8_t crc8(uint64_t data) {
+    uint8_t crc = 0;
+    for (int i = 0; i < 56; i++) {
+        bool feedback = ((crc >> 7) ^ (data >> i)) & 1;
+        crc = uint8_t(crc << 1) ^ (feedback ? 0x07 : 0);
+    }
+    return crc;
+}
+
+uint64_t bits(uint64_t word, int low, int width) {
+    return (word >> low) & ((uint64_t(1) << width) - 1);
+}
+
+uint64_t grant_word(uint32_t low) {
+    return uint64_t(low) | uint64_t(crc16(0xFFFF, low, 32)) << 32;
+}
+
+uint32_t ethernet_crc(const std::vector<uint8_t>& bytes) {
+    uint32_t crc = 0xFFFFFFFF;
+    for (uint8_t byte : bytes) {
+        crc ^= byte;
+        for (int i = 0; i < 8; i++)
+            crc = (crc >> 1) ^ ((crc & 1) ? 0xEDB88320u : 0);
+    }
+    return ~crc;
+}
+
+// Frames sent by the PHY models
+
+enum FrameKind { kGood, kBadFcs, kRunt, kOversize, kRxError };
+
+struct Frame {
+    int kind = kGood;
+    int port = 0;
+    uint64_t id = 0;
+    std::vector<uint8_t> bytes;  // destination address to FCS
+    int er_byte = -1;            // RX_ER asserted on this byte
+};
+
+struct Phy {
+    std::deque<Frame> queue;
+    Frame current;
+    bool sending = false;
+    size_t position = 0;  // byte of preamble, SFD and frame
+    int gap = 0;
+    bool paused = false;
+    double ppm = 0.0;
+    double drift = 0.0;  // ppm per microsecond
+    std::deque<Frame> sent;     // waiting for their status to be taken
+    std::deque<Frame> pending;  // status taken, waiting for admission
+    std::deque<Frame> admitted; // admitted, waiting for their link
+    uint64_t next_id = 0;
+    uint64_t takes = 0;
+    uint64_t admitted_frames = 0;
+    uint64_t admitted_bytes = 0;
+};
+
+Phy phys[8];
+std::mt19937_64 random_engine(1);
+uint64_t initial_seed = 1;
+
+int random_int(int low, int high) {
+    return std::uniform_int_distribution<int>(low, high)(random_engine);
+}
+
+// Grants sent by the fabric model
+
+struct Grant {
+    int voq = 0;
+    uint32_t allowance = 0;
+    int gseq = 0;
+    double last_bit_ns = 0.0;
+    bool paced = true;
+    uint32_t word_bound = 0;
+    uint64_t first_index = 0;
+    int words = 0;
+};
+
+enum class Policy { Explicit, Model, Reported };
+enum class Spacing { Paced, Burst, Spaced };
+enum class FabricState { Train, Resumed, Up };
+enum class RxState { Search, Frame, Training, Data };
+
+struct Fabric {
+    // Grant lane transmitter
+    FabricState state = FabricState::Train;
+    int training_words_sent = 0;
+    int training_frames_seen = 0;
+    double resume_sent_ns = 0.0;
+    uint16_t accepted = 0xFFFF;
+    bool resume_pending = false;
+    uint16_t resume_value = 0;
+    int resumes_sent = 0;
+    Policy policy = Policy::Explicit;
+    Spacing spacing = Spacing::Paced;
+    double spacing_ns = 2000.0;
+    bool hold = false;
+    int next_gseq = 0;
+    double last_grant_ns = -1e9;
+    std::deque<Grant> explicit_grants;
+    std::deque<Grant> unstarted;  // sent, not yet seen at probe_grant_start
+    std::deque<Grant> unreported; // sent, waiting for the report word
+    std::deque<Grant> started;    // started in the model, first word not taken
+    double settled_bound_ns = 0.0;
+    std::vector<uint32_t> reported_deficit = std::vector<uint32_t>(512, 0);
+    std::vector<int64_t> released_unaccepted = std::vector<int64_t>(512, 0);
+    std::vector<int> reported_cells = std::vector<int>(512, 0);
+    std::vector<double> report_time = std::vector<double>(512, -1.0);
+    std::vector<double> grant_report_time = std::vector<double>(512, -1.0);
+    std::vector<bool> outstanding = std::vector<bool>(512, false);
+    int round_robin = 0;
+    int corrupt_words = 0;
+    double clock_stop_ns = 0.0;
+    double fault_ns = -1.0;
+    int grants_sent = 0;
+    int one_grant_bytes = 0;
+    bool accept_middle = false;
+
+    // Fabric lane receiver
+    RxState rx = RxState::Search;
+    uint16_t samples[4] = {0, 0, 0, 0};
+    uint64_t sample_count = 0;
+    int phase = -1;
+    uint64_t word = 0;
+    int word_bits = 0;
+    double word_start_ns = 0.0;
+    int position = 0;
+    int training_run = 0;
+    uint64_t frame_words[32];
+    double frame_times[32];
+    int frame_fill = 0;
+    int payload_left = 0;
+    uint16_t expect_seq = 0;
+    bool expect_seq_known = false;
+    bool training_seen = true;
+    bool fault_probed = false;
+    double last_training_ns = -1.0;
+    uint64_t words_taken = 0;
+    double max_latency_ns = 0.0;
+    int latency_checked = 0;
+    std::vector<uint64_t> recorded;  // data words, for the spacing test
+    bool record = false;
+    int headers = 0;
+    std::vector<int> headers_per_voq = std::vector<int>(512, 0);
+    std::vector<int> bad_packets;
+    int data_frames = 0;
+    int control_words = 0;
+
+    // Packets on the wire, by link sequence
+    struct Packet {
+        uint16_t seq = 0;
+        int voq = 0;
+        int length = 0;
+        uint64_t id = 0;
+        bool mismatch = false;
+        int payload_seen = 0;
+        std::vector<uint8_t> head;
+    };
+    Packet current;
+    std::deque<Packet> ended;      // ended in the frame being collected
+    std::deque<Packet> accepted_list;  // accepted since the last resume
+    std::map<uint16_t, bool> status_by_seq;
+};
+
+Fabric fabric;
+
+// Model state and bookkeeping
+
+std::unique_ptr<Model> model;
+std::string test_name;
+bool long_run = false;
+std::map<uint64_t, int> delivered;
+std::set<uint64_t> expected_ids;
+std::set<uint64_t> ecc_ids;
+std::set<uint16_t> settled_seqs;
+std::deque<std::pair<uint16_t, bool>> deferred_frees;
+std::map<uint16_t, uint64_t> id_by_seq;
+uint64_t mac_drops_uncertain[8][12];
+std::vector<uint32_t> check_addresses;
+std::vector<int> voq_admitted = std::vector<int>(512, 0);
+std::vector<int> voq_limit_peak = std::vector<int>(512, 0);
+int probes_seen = 0;
+int link_faults_seen = 0;
+uint64_t ecc_rows_injected = 0;
+uint32_t register_value = 0;
+
+void model_call_failed(const char* where, const std::exception& error) {
+    fail("model rejected %s: %s", where, error.what());
+}
+
+// Frame construction
+
+Frame make_frame(int port, int kind, bool tagged, int vid, int pcp, int length) {
+    Frame frame;
+    frame.kind = kind;
+    frame.port = port;
+    frame.id = (uint64_t(port) << 32) | phys[port].next_id++;
+    uint64_t destination = 0x02AA00000000ull | (frame.id & 0xFFFF);
+    uint64_t source = 0x020000000000ull | frame.id;
+    std::vector<uint8_t>& b = frame.bytes;
+    for (int i = 5; i >= 0; i--)
+        b.push_back(uint8_t(destination >> (8 * i)));
+    for (int i = 5; i >= 0; i--)
+        b.push_back(uint8_t(source >> (8 * i)));
+    if (tagged) {
+        b.push_back(0x81);
+        b.push_back(0x00);
+        b.push_back(uint8_t((pcp << 5) | ((vid >> 8) & 0x0F)));
+        b.push_back(uint8_t(vid));
+    }
+    b.push_back(0x88);
+    b.push_back(0xB5);
+    uint32_t x = uint32_t(frame.id * 2654435761u) ^ 0x5A5A1234u;
+    while (int(b.size()) < length - 4) {
+        x = x * 1664525u + 1013904223u;
+        b.push_back(uint8_t(x >> 24));
+    }
+    b.resize(std::max(length - 4, 0));
+    uint32_t fcs = ethernet_crc(b);
+    for (int i = 0; i < 4; i++)
+        b.push_back(uint8_t(fcs >> (8 * i)));
+    if (kind == kBadFcs)
+        b[b.size() - 2] ^= 0x10;
+    if (kind == kRxError)
+        frame.er_byte = length / 2;
+    return frame;
+}
+
+// Classification as the host configured it, used to tell which good frames
+// stop before admission
+int classify_cause(int port, const Frame& frame) {
+    const oxted::Config& config = model->config();
+    const std::vector<uint8_t>& b = frame.bytes;
+    bool tagged = b[12] == 0x81 && b[13] == 0x00;
+    int vid = tagged ? ((b[14] & 0x0F) << 8) | b[15] : config.pvid[port] & 0xFFF;
+    if (!((config.port_enable >> port) & 1))
+        return oxted::kDisabled;
+    if (!(config.vlan[port][vid] & 0x80))
+        return oxted::kVlanMiss;
+    return -1;
+}
+
+int mac_cause(const Frame& frame) {
+    switch (frame.kind) {
+    case kBadFcs: return oxted::kFcs;
+    case kRunt: return oxted::kRunt;
+    case kOversize: return oxted::kOversize;
+    case kRxError: return oxted::kRxError;
+    default: return -1;
+    }
+}
+
+// Grant pacing, as in the interface specification
+
+uint32_t word_bound(uint32_t allowance, uint32_t deficit) {
+    uint32_t bytes = allowance + deficit;
+    return 1 + (bytes + 7) / 8 + (bytes + 63) / 64;
+}
+
+double bound_after(double bound, const Grant& grant, uint32_t words) {
+    return std::max(bound, grant.last_bit_ns + kStartNs) + words * kWordNs * 32.0 / 31.0 +
+           kWordNs;
+}
+
+double pacing_bound() {
+    double bound = fabric.settled_bound_ns;
+    for (const Grant& grant : fabric.unreported)
+        bound = bound_after(bound, grant, grant.word_bound);
+    return bound;
+}
+
+uint32_t deficit_bound(int voq) {
+    uint64_t bound = fabric.reported_deficit[voq];
+    for (const Grant& grant : fabric.unreported)
+        if (grant.voq == voq)
+            bound += grant.allowance;
+    return uint32_t(std::min<uint64_t>(bound, 262143));
+}
+
+// Choose the next grant of the automatic policies
+bool choose_grant(Grant& grant) {
+    if (!fabric.explicit_grants.empty()) {
+        grant = fabric.explicit_grants.front();
+        return true;
+    }
+    if (fabric.policy == Policy::Explicit)
+        return false;
+    for (int step = 0; step < 512; step++) {
+        int voq = (fabric.round_robin + step) % 512;
+        uint32_t allowance = 0;
+        if (fabric.policy == Policy::Model) {
+            int backlog = model->backlog_cells(voq);
+            if (backlog == 0 || fabric.outstanding[voq])
+                continue;
+            if (fabric.one_grant_bytes)
+                allowance = fabric.one_grant_bytes;
+            else
+                allowance = uint32_t(std::min(65535, std::max(64, backlog * 64 / 2)));
+        } else {
+            // Reported backlog only, and a fresh report after each grant
+            if (fabric.outstanding[voq] || fabric.reported_cells[voq] == 0 ||
+                fabric.report_time[voq] <= fabric.grant_report_time[voq])
+                continue;
+            allowance = uint32_t(std::min(65535, fabric.reported_cells[voq] * 64));
+        }
+        grant.voq = voq;
+        grant.allowance = allowance;
+        fabric.round_robin = (voq + 1) % 512;
+        return true;
+    }
+    return false;
+}
+
+// Next word on the grant lanes, with its last bit at last_bit_ns
+uint64_t next_grant_word(double last_bit_ns) {
+    switch (fabric.state) {
+    case FabricState::Train:
+        fabric.training_words_sent++;
+        if (fabric.training_words_sent >= 32 && fabric.training_frames_seen >= 2 &&
+            fabric.clock_stop_ns <= 0.0) {
+            if (fabric.accept_middle && fabric.accepted_list.size() >= 2) {
+                const auto& middle = fabric.accepted_list[fabric.accepted_list.size() / 2];
+                note("fabric: names packet %u as the last accepted, not %u", middle.seq,
+                     fabric.accepted);
+                fabric.accepted = middle.seq;
+            }
+            fabric.accept_middle = false;
+            fabric.state = FabricState::Resumed;
+            fabric.resume_sent_ns = last_bit_ns;
+            fabric.resume_value = fabric.accepted;
+            fabric.resumes_sent++;
+            note("fabric: resume, accepted %u", fabric.accepted);
+            return grant_word(0x8 | uint32_t(fabric.accepted) << 4);
+        }
+        return grant_word(0x4 | kGrantTrainingBits << 4);
+    case FabricState::Resumed:
+        if (last_bit_ns - fabric.resume_sent_ns > 20000.0) {
+            note("fabric: no data after the resume, training again");
+            fabric.state = FabricState::Train;
+            fabric.training_words_sent = 0;
+            fabric.training_frames_seen = 0;
+        }
+        return grant_word(0x1);
+    case FabricState::Up:
+        break;
+    }
+
+    Grant grant;
+    if (fabric.hold || !choose_grant(grant))
+        return grant_word(0x1);
+
+    // Apply the spacing of the test
+    grant.paced = fabric.spacing == Spacing::Paced;
+    uint32_t deficit = deficit_bound(grant.voq);
+    grant.word_bound = word_bound(grant.allowance, deficit);
+    if (fabric.spacing == Spacing::Paced) {
+        if (pacing_bound() > last_bit_ns + kLatencyLimitNs - kPaceMarginNs)
+            return grant_word(0x1);
+    } else if (fabric.spacing == Spacing::Spaced) {
+        if (last_bit_ns - fabric.last_grant_ns < fabric.spacing_ns)
+            return grant_word(0x1);
+    }
+    if (!fabric.explicit_grants.empty())
+        fabric.explicit_grants.pop_front();
+
+    grant.gseq = fabric.next_gseq;
+    fabric.next_gseq = (fabric.next_gseq + 1) & 7;
+    grant.last_bit_ns = last_bit_ns;
+    fabric.last_grant_ns = last_bit_ns;
+    fabric.outstanding[grant.voq] = true;
+    fabric.unstarted.push_back(grant);
+    fabric.unreported.push_back(grant);
+    fabric.grants_sent++;
+    return grant_word(0x2 | uint32_t(grant.voq) << 4 | grant.allowance << 13 |
+                      uint32_t(grant.gseq) << 29);
+}
+
+// Link fault handling at the fabric
+
+void maybe_model_fault() {
+    if (!fabric.fault_probed || !fabric.training_seen)
+        return;
+    fabric.fault_probed = false;
+    try {
+        model->fault();
+    } catch (const std::exception& error) {
+        model_call_failed("fault", error);
+    }
+
+    // Grants whose words were never taken are finished
+    while (!fabric.started.empty() && fabric.started.front().first_index >= fabric.words_taken)
+        fabric.started.pop_front();
+    fabric.started.clear();
+}
+
+void finish_resume_bookkeeping(uint16_t accepted) {
+    // Packets after `accepted` are no longer accepted by the fabric
+    while (!fabric.accepted_list.empty()) {
+        const Fabric::Packet& packet = fabric.accepted_list.back();
+        if (int16_t(uint16_t(accepted - packet.seq)) >= 0)
+            break;
+        auto it = delivered.find(packet.id);
+        if (it != delivered.end() && --it->second == 0)
+            delivered.erase(it);
+        fabric.released_unaccepted[packet.voq] += packet.length;
+        fabric.accepted_list.pop_back();
+    }
+    fabric.accepted_list.clear();
+
+    // Every unfinished grant may have been applied and its packets rewound
+    for (const Grant& grant : fabric.unreported) {
+        fabric.released_unaccepted[grant.voq] += grant.allowance;
+        fabric.outstanding[grant.voq] = false;
+    }
+    fabric.unreported.clear();
+    fabric.unstarted.clear();
+    for (int voq = 0; voq < 512; voq++) {
+        int64_t bound = int64_t(fabric.reported_deficit[voq]) + fabric.released_unaccepted[voq];
+        fabric.reported_deficit[voq] = uint32_t(std::min<int64_t>(std::max<int64_t>(bound, 0), 262143));
+        fabric.released_unaccepted[voq] = 0;
+    }
+    fabric.settled_bound_ns = now_ns;
+}
+
+// Link frame parsing
+
+void take_model_word(uint64_t data, oxted::WordKind kind, double time_ns, Fabric::Packet* packet) {
+    static const char* names[] = {"header", "payload", "report"};
+    auto& output = model->output();
+    uint64_t index = fabric.words_taken++;
+    if (fabric.record)
+        fabric.recorded.push_back(data);
+
+    // Measure the grant latency at its first word
+    while (!fabric.started.empty() && fabric.started.front().first_index <= index) {
+        Grant& grant = fabric.started.front();
+        if (grant.first_index == index && grant.paced) {
+            double latency = time_ns - grant.last_bit_ns;
+            fabric.max_latency_ns = std::max(fabric.max_latency_ns, latency);
+            fabric.latency_checked++;
+            check(latency <= kLatencyLimitNs, "grant to VOQ %d (gseq %d) latency %.1f ns",
+                  grant.voq, grant.gseq, latency);
+        }
+        fabric.started.pop_front();
+    }
+
+    if (output.empty()) {
+        fail("device sent a %s word 0x%016llx that the model does not have", names[int(kind)],
+             (unsigned long long)data);
+        return;
+    }
+    oxted::LinkWord expected = output.front();
+    output.pop_front();
+    bool same = expected.data == data && expected.kind == kind;
+    if (!same && packet && kind == oxted::WordKind::Payload && expected.kind == kind) {
+        // Judge payload after the packet's status is known
+        packet->mismatch = true;
+        return;
+    }
+    check(same, "link word %llu: device %s 0x%016llx, model %s 0x%016llx",
+          (unsigned long long)index, names[int(kind)], (unsigned long long)data,
+          names[int(expected.kind)], (unsigned long long)expected.data);
+}
+
+void report_grant_word(uint64_t data, double time_ns) {
+    int gseq = int(bits(data, 2, 3));
+    bool emptied = bits(data, 5, 1);
+    int voq = int(bits(data, 6, 9));
+    uint32_t released = uint32_t(bits(data, 15, 18));
+    uint32_t deficit = uint32_t(bits(data, 44, 18));
+    check(bits(data, 62, 2) == 0, "report word reserved bits set");
+    check(!emptied || deficit == 0, "report word emptied with deficit %u", deficit);
+    fabric.grant_report_time[voq] = time_ns;
+
+    // Finish the oldest unreported grant
+    if (fabric.unreported.empty()) {
+        fail("report word for VOQ %d with no grant outstanding", voq);
+        return;
+    }
+    Grant grant = fabric.unreported.front();
+    fabric.unreported.pop_front();
+    check(grant.voq == voq && grant.gseq == gseq,
+          "report word VOQ %d gseq %d, oldest grant VOQ %d gseq %d", voq, gseq, grant.voq,
+          grant.gseq);
+    fabric.outstanding[grant.voq] = false;
+    fabric.reported_deficit[voq] = deficit;
+    fabric.released_unaccepted[voq] += released;
+    uint32_t words = grant.words ? uint32_t(grant.words) : grant.word_bound;
+    check(words <= grant.word_bound, "grant to VOQ %d took %u words, bound %u", voq, words,
+          grant.word_bound);
+    fabric.settled_bound_ns = bound_after(fabric.settled_bound_ns, grant, words);
+}
+
+void idle_reports(uint64_t data) {
+    for (int r = 0; r < 3; r++) {
+        int voq = int(bits(data, 21 * r + 1, 9));
+        int cells = int(bits(data, 21 * r + 10, 12));
+        if (cells == kNoReport)
+            continue;
+        check(cells <= oxted::kCells, "idle report of VOQ %d with %d cells", voq, cells);
+        fabric.reported_cells[voq] = cells;
+        fabric.report_time[voq] = now_ns;
+    }
+}
+
+// Parse one data word of a link frame; returns true for a non-payload word
+bool parse_data_word(uint64_t data, double time_ns) {
+    if (fabric.payload_left > 0) {
+        Fabric::Packet& packet = fabric.current;
+        if (packet.payload_seen < 2)
+            for (int b = 0; b < 8; b++)
+                packet.head.push_back(uint8_t(data >> (8 * b)));
+        packet.payload_seen++;
+        take_model_word(data, oxted::WordKind::Payload, time_ns, &packet);
+        if (--fabric.payload_left == 0) {
+            if (packet.head.size() >= 12) {
+                uint64_t source = 0;
+                for (int i = 6; i < 12; i++)
+                    source = (source << 8) | packet.head[i];
+                packet.id = source & 0xFFFFFFFFFFull;
+            }
+            fabric.ended.push_back(packet);
+        }
+        return false;
+    }
+
+    switch (data & 3) {
+    case 1: {
+        int voq = int(bits(data, 2, 9));
+        int length = int(bits(data, 11, 11));
+        uint16_t seq = uint16_t(bits(data, 22, 16));
+        check(bits(data, 56, 8) == crc8(data & 0x00FFFFFFFFFFFFFFull),
+              "header check 0x%02x wrong", unsigned(bits(data, 56, 8)));
+        check(bits(data, 41, 15) == 0, "header reserved bits set");
+        check(length >= 64 && length <= 1522, "header length %d", length);
+        if (fabric.expect_seq_known)
+            check(seq == fabric.expect_seq, "header link sequence %u, expected %u", seq,
+                  fabric.expect_seq);
+        fabric.expect_seq = uint16_t(seq + 1);
+        fabric.expect_seq_known = true;
+        fabric.current = Fabric::Packet();
+        fabric.current.seq = seq;
+        fabric.current.voq = voq;
+        fabric.current.length = length;
+        fabric.payload_left = (length + 7) / 8;
+        fabric.headers++;
+        fabric.headers_per_voq[voq]++;
+        take_model_word(data, oxted::WordKind::Header, time_ns, nullptr);
+        break;
+    }
+    case 3:
+        take_model_word(data, oxted::WordKind::Report, time_ns, nullptr);
+        report_grant_word(data, time_ns);
+        break;
+    case 2:
+        fail("data word with type 10: 0x%016llx", (unsigned long long)data);
+        break;
+    default:
+        idle_reports(data);
+        break;
+    }
+    return true;
+}
+
+void end_data_frame(bool has_control, uint64_t control) {
+    int start = 31;
+    for (int i = 0; i < fabric.frame_fill && i < 31; i++)
+        if (parse_data_word(fabric.frame_words[i], fabric.frame_times[i]) && start == 31)
+            start = i;
+    if (!has_control) {
+        // Cut by training, so nothing that ended here is accepted
+        fabric.ended.clear();
+        fabric.payload_left = 0;
+        return;
+    }
+    fabric.data_frames++;
+
+    // Check the control word
+    uint16_t crc = 0xFFFF;
+    for (int i = 0; i < 31; i++)
+        crc = crc16(crc, fabric.frame_words[i], 64);
+    crc = crc16(crc, control, 48);
+    bool crc_good = check(bits(control, 48, 16) == crc, "control word CRC 0x%04x, computed 0x%04x",
+                          unsigned(bits(control, 48, 16)), crc);
+    check(bits(control, 0, 8) == 0x5C, "control word sync 0x%02x", unsigned(bits(control, 0, 8)));
+    check(int(bits(control, 8, 5)) == start, "control word start %d, first non-payload word %d",
+          int(bits(control, 8, 5)), start);
+    int ends = int(bits(control, 13, 3));
+    unsigned status = unsigned(bits(control, 16, 4));
+    check(ends == int(fabric.ended.size()), "control word ends %d, packets ended %zu", ends,
+          fabric.ended.size());
+    check(ends == 4 || (status >> ends) == 0, "control word status 0x%x beyond %d ends", status,
+          ends);
+    check(bits(control, 41, 7) == 0, "control word reserved bits set");
+    int cells = int(bits(control, 29, 12));
+    if (cells != kNoReport) {
+        int voq = int(bits(control, 20, 9));
+        check(cells <= oxted::kCells, "control report of VOQ %d with %d cells", voq, cells);
+        fabric.reported_cells[voq] = cells;
+        fabric.report_time[voq] = now_ns;
+    }
+
+    // Accept or refuse the packets that ended here
+    int index = 0;
+    for (Fabric::Packet& packet : fabric.ended) {
+        bool good = index < ends && ((status >> index) & 1);
+        index++;
+        fabric.status_by_seq[packet.seq] = good;
+        if (!good) {
+            fabric.bad_packets.push_back(packet.seq);
+            note("packet %u of VOQ %d marked bad", packet.seq, packet.voq);
+            continue;
+        }
+        check(!packet.mismatch, "payload of packet %u (VOQ %d) differs from the model",
+              packet.seq, packet.voq);
+        if (!crc_good)
+            continue;
+        id_by_seq[packet.seq] = packet.id;
+        delivered[packet.id]++;
+        fabric.accepted = packet.seq;
+        fabric.accepted_list.push_back(packet);
+        fabric.released_unaccepted[packet.voq] -= packet.length;
+    }
+    fabric.ended.clear();
+}
+
+void check_training_control(uint64_t control) {
+    uint16_t crc = 0xFFFF;
+    for (int i = 0; i < 31; i++)
+        crc = crc16(crc, kTrainingWord, 64);
+    crc = crc16(crc, control, 48);
+    check(bits(control, 48, 16) == crc, "training control word CRC");
+    check(bits(control, 8, 5) == 31 && bits(control, 13, 3) == 0 && bits(control, 16, 4) == 0,
+          "training control word start, ends or status");
+    check(bits(control, 29, 12) == kNoReport, "training control word carries a report");
+}
+
+void enter_training(double time_ns) {
+    if (fabric.rx == RxState::Data) {
+        end_data_frame(false, 0);
+        note("link: device sends training");
+        if (fabric.fault_ns >= 0.0) {
+            double stop = time_ns - fabric.fault_ns;
+            note("link: stop %.1f ns after the fault", stop);
+            check(stop <= kStopLimitNs, "stop took %.1f ns after the fault", stop);
+            fabric.fault_ns = -1.0;
+        }
+    }
+    fabric.rx = RxState::Training;
+    fabric.training_seen = true;
+    fabric.expect_seq_known = false;
+    if (fabric.state != FabricState::Train) {
+        fabric.state = FabricState::Train;
+        fabric.training_words_sent = 0;
+        fabric.training_frames_seen = 0;
+    }
+    maybe_model_fault();
+}
+
+// One 64-bit word from the fabric lanes
+void link_word(uint64_t data, double time_ns) {
+    switch (fabric.rx) {
+    case RxState::Search:
+    case RxState::Frame:
+        if (data == kTrainingWord) {
+            fabric.training_run++;
+        } else if (fabric.training_run >= 31 && bits(data, 0, 8) == 0x5C) {
+            check_training_control(data);
+            fabric.rx = RxState::Training;
+            fabric.position = 0;
+            fabric.training_frames_seen++;
+            note("link: frame lock");
+            return;
+        } else {
+            fabric.training_run = 0;
+        }
+        return;
+    default:
+        break;
+    }
+
+    int position = fabric.position;
+    fabric.position = (fabric.position + 1) & 31;
+    if (position == 31) {
+        if (!check(bits(data, 0, 8) == 0x5C, "control word sync lost (0x%016llx)",
+                   (unsigned long long)data)) {
+            fabric.rx = RxState::Search;
+            fabric.training_run = 0;
+            return;
+        }
+        if (fabric.rx == RxState::Training) {
+            check_training_control(data);
+            fabric.training_frames_seen++;
+        } else {
+            end_data_frame(true, data);
+        }
+        fabric.frame_fill = 0;
+        return;
+    }
+
+    if (fabric.rx == RxState::Training) {
+        if (data == kTrainingWord)
+            return;
+        if (position != 0) {
+            fail("training frame broken at word %d (0x%016llx)", position,
+                 (unsigned long long)data);
+            fabric.rx = RxState::Search;
+            fabric.training_run = 0;
+            return;
+        }
+        note("link: device sends data");
+        fabric.rx = RxState::Data;
+        fabric.training_seen = false;
+        fabric.payload_left = 0;
+        fabric.frame_fill = 0;
+        if (fabric.state == FabricState::Resumed)
+            fabric.state = FabricState::Up;
+        else
+            fail("device sends data without a resume");
+    } else if (data == kTrainingWord && fabric.payload_left == 0) {
+        enter_training(time_ns);
+        fabric.position = (position + 1) & 31;
+        return;
+    } else if (data == kTrainingWord && position == 0) {
+        enter_training(time_ns);
+        return;
+    }
+
+    fabric.frame_words[position] = data;
+    fabric.frame_times[position] = time_ns;
+    fabric.frame_fill = position + 1;
+}
+
+}  // namespace
+
+// DPI functions called by the Verilog testbench
+
+extern "C" {
+
+void tb_init(const char* name, int long_option, int seed) {
+    test_name = name;
+    long_run = long_option != 0;
+    initial_seed = uint64_t(seed);
+    random_engine.seed(initial_seed);
+    oxted::Config config;
+    model.reset(new Model(config));
+    for (int port = 0; port < 8; port++) {
+        phys[port].ppm = -90.0 + 25.0 * port;
+        phys[port].drift = (port & 1) ? 0.5 : -0.5;
+    }
+    memset(mac_drops_uncertain, 0, sizeof mac_drops_uncertain);
+    note("test %s%s, seed %d", name, long_run ? " (long)" : "", seed);
+}
+
+int tb_long() {
+    return long_run ? 1 : 0;
+}
+
+// Receive clock period in ns, drifting within 100 ppm
+double tb_phy_period(int port, double time_ns) {
+    Phy& phy = phys[port];
+    now_ns = std::max(now_ns, time_ns);
+    phy.ppm += phy.drift * 0.008;
+    if (phy.ppm > 95.0 || phy.ppm < -95.0) {
+        phy.drift = -phy.drift;
+        phy.ppm = std::max(-95.0, std::min(95.0, phy.ppm));
+    }
+    return 8.0 * (1.0 + phy.ppm * 1e-6);
+}
+
+// Byte of the next receive clock cycle: [7:0] data, [8] RX_DV, [9] RX_ER
+int tb_phy_byte(int port) {
+    Phy& phy = phys[port];
+    if (phy.gap > 0) {
+        phy.gap--;
+        return 0;
+    }
+    if (!phy.sending) {
+        if (phy.paused || phy.queue.empty())
+            return 0;
+        phy.current = phy.queue.front();
+        phy.queue.pop_front();
+        phy.sent.push_back(phy.current);
+        phy.sending = true;
+        phy.position = 0;
+    }
+    size_t index = phy.position++;
+    int symbol = 0x100;
+    if (index < 7)
+        symbol |= 0x55;
+    else if (index == 7)
+        symbol |= 0xD5;
+    else
+        symbol |= phy.current.bytes[index - 8];
+    if (int(index) - 8 == phy.current.er_byte)
+        symbol |= 0x200;
+    if (phy.position >= phy.current.bytes.size() + 8) {
+        phy.sending = false;
+        phy.gap = 12;
+    }
+    return symbol;
+}
+
+// Queue frames on a port: kind, VLAN (-1 for untagged), PCP, length range
+void tb_frames(int port, int count, int kind, int vid, int pcp, int length_min, int length_max) {
+    for (int i = 0; i < count; i++) {
+        int length = random_int(length_min, length_max);
+        phys[port].queue.push_back(make_frame(port, kind, vid >= 0, vid, pcp, length));
+    }
+}
+
+void tb_phy_pause(int port, int paused) {
+    phys[port].paused = paused != 0;
+}
+
+int tb_phys_busy() {
+    for (Phy& phy : phys)
+        if (phy.sending || (!phy.paused && !phy.queue.empty()))
+            return 1;
+    return 0;
+}
+
+// Grant lanes: the word to send, with its last bit at last_bit_ns.
+// Bits [47:0] are the word; bit 48 asks for the grant clock to stop.
+long long tb_grant_word(double last_bit_ns) {
+    now_ns = std::max(now_ns, last_bit_ns);
+    if (fabric.clock_stop_ns > 0.0) {
+        double stop = fabric.clock_stop_ns;
+        fabric.clock_stop_ns = 0.0;
+        fabric.fault_ns = last_bit_ns - 24 * kBitNs;
+        return (long long)(uint64_t(1) << 48 | uint64_t(stop) << 49);
+    }
+    uint64_t word = next_grant_word(last_bit_ns);
+    if (fabric.corrupt_words > 0) {
+        if (fabric.fault_ns < 0.0)
+            fabric.fault_ns = last_bit_ns;
+        fabric.corrupt_words--;
+        word ^= uint64_t(0x0101) << 32;
+    }
+    return (long long)word;
+}
+
+double tb_grant_bit_ns() {
+    return kBitNs * (1.0 + 40e-6);
+}
+
+// Fabric lanes, one sample per bit time
+void tb_fabric_sample(int lanes, double time_ns) {
+    now_ns = std::max(now_ns, time_ns);
+    uint64_t count = fabric.sample_count++;
+    fabric.samples[count & 3] = uint16_t(lanes);
+    if (count < 3)
+        return;
+
+    // Find the bit phase of a word on the training pattern
+    if (fabric.phase < 0) {
+        uint64_t word = 0;
+        for (int j = 0; j < 4; j++) {
+            uint16_t sample = fabric.samples[(count - 3 + j) & 3];
+            for (int lane = 0; lane < 16; lane++)
+                word |= uint64_t((sample >> lane) & 1) << (4 * lane + j);
+        }
+        if (word == kTrainingWord) {
+            fabric.phase = int(count & 3);
+            note("link: bit phase %d", fabric.phase);
+            fabric.training_run = 1;
+        }
+        return;
+    }
+    if (int(count & 3) != fabric.phase)
+        return;
+    uint64_t word = 0;
+    for (int j = 0; j < 4; j++) {
+        uint16_t sample = fabric.samples[(count - 3 + j) & 3];
+        for (int lane = 0; lane < 16; lane++)
+            word |= uint64_t((sample >> lane) & 1) << (4 * lane + j);
+    }
+    link_word(word, time_ns - 3 * kBitNs);
+    if (fabric.rx == RxState::Search && fabric.training_run == 0 && fabric.phase >= 0 &&
+        fabric.sample_count > 4096 && word != kTrainingWord) {
+        // Bit phase may be wrong after a lost lock
+        fabric.phase = -1;
+    }
+}
+
+// Probes of module core, taken in the order of the design guide
+
+void tb_probe_stat_take(int mask) {
+    for (int port = 0; port < 8; port++) {
+        if (!((mask >> port) & 1))
+            continue;
+        Phy& phy = phys[port];
+        phy.takes++;
+        if (phy.sent.empty()) {
+            fail("port %d status taken with no frame sent", port);
+            continue;
+        }
+        Frame frame = phy.sent.front();
+        phy.sent.pop_front();
+        int cause = mac_cause(frame);
+        if (cause >= 0) {
+            model->mac_drop(port, cause);
+            continue;
+        }
+        phy.pending.push_back(frame);
+    }
+}
+
+void tb_probe_adm_done(int port, int voq, int accept, int cause) {
+    probes_seen++;
+    Phy& phy = phys[port & 7];
+
+    // Frames that fail classification may or may not reach the admission probe
+    while (!phy.pending.empty()) {
+        int early = classify_cause(port, phy.pending.front());
+        if (early < 0 || (!accept && cause == early))
+            break;
+        model->admit(port, phy.pending.front().bytes);
+        phy.pending.pop_front();
+    }
+    if (phy.pending.empty()) {
+        fail("admission on port %d with no frame whose status was taken", port);
+        return;
+    }
+    Frame frame = phy.pending.front();
+    phy.pending.pop_front();
+    oxted::Admission admission;
+    try {
+        admission = model->admit(port, frame.bytes);
+    } catch (const std::exception& error) {
+        model_call_failed("admit", error);
+        return;
+    }
+    check(admission.admitted == (accept != 0),
+          "port %d frame of %zu bytes: device %s, model %s (cause %d)", port, frame.bytes.size(),
+          accept ? "admitted" : "refused", admission.admitted ? "admitted" : "refused",
+          admission.cause);
+    if (!admission.admitted && !accept)
+        check(admission.cause == cause, "port %d refusal cause %d, model %d", port, cause,
+              admission.cause);
+    if (admission.voq >= 0 && (accept || cause >= oxted::kBufferFull))
+        check(admission.voq == voq, "port %d admission VOQ %d, model %d", port, voq,
+              admission.voq);
+    if (admission.admitted) {
+        phy.admitted_frames++;
+        phy.admitted_bytes += frame.bytes.size();
+        expected_ids.insert(frame.id & 0xFFFFFFFFFFull);
+        voq_admitted[admission.voq]++;
+        int cells = model->voq_cells(admission.voq);
+        voq_limit_peak[admission.voq] = std::max(voq_limit_peak[admission.voq], cells);
+        check(cells <= model->config().voq_limit[admission.voq],
+              "VOQ %d holds %d cells, above its limit", admission.voq, cells);
+    }
+}
+
+// A good frame whose classification fails stops before admission
+void tb_settle_unclassified() {
+    for (int port = 0; port < 8; port++) {
+        Phy& phy = phys[port];
+        while (!phy.pending.empty() && classify_cause(port, phy.pending.front()) >= 0) {
+            model->admit(port, phy.pending.front().bytes);
+            phy.pending.pop_front();
+        }
+    }
+}
+
+void apply_free(uint16_t seq, bool bad) {
+    auto settled = settled_seqs.find(seq);
+    if (settled != settled_seqs.end()) {
+        settled_seqs.erase(settled);
+        return;
+    }
+    auto status = fabric.status_by_seq.find(seq);
+    check(status != fabric.status_by_seq.end(), "packet %u freed before its status left", seq);
+    if (status != fabric.status_by_seq.end()) {
+        check(status->second == !bad, "packet %u freed as %s, its status was %s", seq,
+              bad ? "bad" : "good", status->second ? "good" : "bad");
+        fabric.status_by_seq.erase(status);
+    }
+    try {
+        if (bad)
+            model->mark_bad(seq);
+        model->free_sent(seq);
+    } catch (const std::exception& error) {
+        model_call_failed("free", error);
+    }
+}
+
+void tb_probe_free(int seq, int bad) {
+    probes_seen++;
+    if (model->link_faulted() && !settled_seqs.count(uint16_t(seq))) {
+        deferred_frees.emplace_back(uint16_t(seq), bad != 0);
+        return;
+    }
+    apply_free(uint16_t(seq), bad != 0);
+}
+
+void tb_probe_link(int mask, int ports) {
+    for (int bank = 0; bank < 4; bank++) {
+        if (!((mask >> bank) & 1))
+            continue;
+        int port = (ports >> (3 * bank)) & 7;
+        try {
+            model->link(port);
+        } catch (const std::exception& error) {
+            model_call_failed("link", error);
+        }
+    }
+}
+
+void tb_probe_grant_start(int voq, int allowance, int gseq) {
+    probes_seen++;
+
+    // Match the grant the fabric sent, skipping discarded ones
+    bool found = false;
+    while (!fabric.unstarted.empty()) {
+        Grant grant = fabric.unstarted.front();
+        fabric.unstarted.pop_front();
+        if (grant.voq == voq && grant.allowance == uint32_t(allowance) && grant.gseq == gseq) {
+            found = true;
+            uint64_t before = fabric.words_taken + model->output().size();
+            try {
+                model->grant(voq, uint32_t(allowance), gseq);
+            } catch (const std::exception& error) {
+                model_call_failed("grant", error);
+            }
+            grant.first_index = before;
+            grant.words = int(fabric.words_taken + model->output().size() - before);
+            fabric.started.push_back(grant);
+            for (Grant& waiting : fabric.unreported)
+                if (waiting.voq == grant.voq && waiting.gseq == grant.gseq &&
+                    waiting.last_bit_ns == grant.last_bit_ns)
+                    waiting.words = grant.words;
+            break;
+        }
+        note("grant to VOQ %d gseq %d never started", grant.voq, grant.gseq);
+    }
+    check(found, "grant start VOQ %d allowance %d gseq %d matches no grant sent", voq, allowance,
+          gseq);
+}
+
+void tb_probe_grant_discard() {
+    probes_seen++;
+    model->grant_discarded();
+}
+
+void tb_probe_fault() {
+    link_faults_seen++;
+    note("core sees a link fault");
+    fabric.fault_probed = true;
+    maybe_model_fault();
+}
+
+void tb_probe_resume(int accepted) {
+    note("core acts on resume %d", accepted);
+    check(fabric.resumes_sent > 0 && uint16_t(accepted) == fabric.resume_value,
+          "resume with accepted %d, fabric sent %u", accepted, fabric.resume_value);
+    fabric.fault_probed = false;
+
+    // Packets up to `accepted` and bad packets are freed by the resume itself
+    for (const auto& entry : fabric.status_by_seq)
+        settled_seqs.insert(entry.first);
+    fabric.status_by_seq.clear();
+    finish_resume_bookkeeping(uint16_t(accepted));
+    try {
+        model->resume(uint16_t(accepted));
+    } catch (const std::exception& error) {
+        model_call_failed("resume", error);
+    }
+    fabric.expect_seq = uint16_t(accepted + 1);
+    fabric.expect_seq_known = true;
+    fabric.started.clear();
+    while (!deferred_frees.empty()) {
+        apply_free(deferred_frees.front().first, deferred_frees.front().second);
+        deferred_frees.pop_front();
+    }
+}
+
+// Test control
+
+void tb_policy(int policy, int spacing, double spacing_ns) {
+    fabric.policy = Policy(policy);
+    fabric.spacing = Spacing(spacing);
+    fabric.spacing_ns = spacing_ns;
+}
+
+void tb_hold(int hold) {
+    fabric.hold = hold != 0;
+}
+
+void tb_one_grant_bytes(int bytes) {
+    fabric.one_grant_bytes = bytes;
+}
+
+void tb_grant(int voq, int allowance) {
+    Grant grant;
+    grant.voq = voq;
+    grant.allowance = uint32_t(allowance);
+    fabric.explicit_grants.push_back(grant);
+}
+
+void tb_crc_burst(int words) {
+    note("fabric: CRC burst of %d words", words);
+    fabric.corrupt_words = words;
+}
+
+void tb_clock_stop(double stop_ns) {
+    note("fabric: grant clock stops for %.0f ns", stop_ns);
+    fabric.clock_stop_ns = stop_ns;
+}
+
+// Resume with an earlier accepted packet than the last one received
+void tb_accept_middle() {
+    fabric.accept_middle = true;
+}
+
+int tb_link_up() {
+    return fabric.state == FabricState::Up ? 1 : 0;
+}
+
+int tb_link_training() {
+    return fabric.rx == RxState::Training ? 1 : 0;
+}
+
+// Nothing queued, granted or in flight, as far as the model knows
+int tb_quiet() {
+    if (tb_phys_busy())
+        return 0;
+    for (Phy& phy : phys)
+        if (!phy.sent.empty() || !phy.admitted.empty())
+            return 0;
+    if (!fabric.explicit_grants.empty() || !fabric.unreported.empty() ||
+        !model->output().empty() || model->in_flight() > 0)
+        return 0;
+    for (int port = 0; port < 8; port++)
+        if (model->pending_links(port) > 0)
+            return 0;
+    return 1;
+}
+
+int tb_backlog_total() {
+    int total = 0;
+    for (int voq = 0; voq < 512; voq++)
+        total += model->backlog_cells(voq);
+    return total;
+}
+
+void tb_record(int on) {
+    fabric.record = on != 0;
+}
+
+std::vector<uint64_t> saved_record;
+
+void tb_save_record() {
+    saved_record = fabric.recorded;
+    fabric.recorded.clear();
+    note("spacing: %zu data words recorded", saved_record.size());
+}
+
+void tb_compare_records() {
+    const std::vector<uint64_t>& second = fabric.recorded;
+    note("spacing: %zu and %zu data words", saved_record.size(), second.size());
+    check(!saved_record.empty() && saved_record.size() == second.size(),
+          "spaced grants gave %zu words, back-to-back grants %zu", second.size(),
+          saved_record.size());
+    size_t count = std::min(saved_record.size(), second.size());
+    for (size_t i = 0; i < count; i++)
+        if (!check(saved_record[i] == second[i], "spacing: word %zu differs", i))
+            break;
+}
+
+// Host writes are mirrored into the model configuration
+void tb_host_write(int address, int data) {
+    oxted::Config& config = model->config();
+    uint32_t value = uint32_t(data);
+    if (address == 0x000001) {
+        config.port_enable = uint8_t(value);
+    } else if (address >= 0x10 && address < 0x18) {
+        config.pcp_map[address - 0x10] = uint16_t(value);
+        config.pvid[address - 0x10] = uint16_t((value >> 16) & 0xFFF);
+    } else if (address >= 0x18 && address < 0x20) {
+        config.port_limit[address - 0x18] = uint16_t(value & 0xFFF);
+    } else if (address >= 0x1000 && address < 0x1200) {
+        config.voq_limit[address - 0x1000] = uint16_t(value & 0xFFF);
+    } else if (address >= 0x10000 && address < 0x18000) {
+        int port = (address - 0x10000) >> 12;
+        config.vlan[port][address & 0xFFF] = uint8_t(value);
+    }
+}
+
+// The core was reset alone: the model restarts with its configuration
+void tb_core_reset() {
+    note("model: core reset");
+    model->core_reset();
+    for (Phy& phy : phys) {
+        for (const Frame& frame : phy.sent)
+            if (mac_cause(frame) >= 0)
+                mac_drops_uncertain[frame.port][mac_cause(frame)]++;
+        phy.sent.clear();
+        phy.pending.clear();
+        phy.admitted.clear();
+        phy.admitted_frames = 0;
+        phy.admitted_bytes = 0;
+    }
+    expected_ids.clear();
+    for (const auto& entry : delivered)
+        expected_ids.insert(entry.first);
+    settled_seqs.clear();
+    deferred_frees.clear();
+    fabric.status_by_seq.clear();
+    fabric.fault_probed = true;
+    fabric.started.clear();
+    fabric.unstarted.clear();
+    for (const Grant& grant : fabric.unreported)
+        fabric.outstanding[grant.voq] = false;
+    fabric.unreported.clear();
+    fabric.accepted_list.clear();
+    std::fill(fabric.reported_deficit.begin(), fabric.reported_deficit.end(), 0);
+    std::fill(fabric.released_unaccepted.begin(), fabric.released_unaccepted.end(), 0);
+    std::fill(voq_admitted.begin(), voq_admitted.end(), 0);
+}
+
+// A receive domain was reset: frames cut or lost are counted as port_reset,
+// or not at all if they never started
+void tb_port_reset(int port) {
+    Phy& phy = phys[port];
+    mac_drops_uncertain[port][oxted::kPortReset] += phy.sent.size() + (phy.sending ? 1 : 0);
+    phy.sent.clear();
+}
+
+// Whole device reset by rst_n: model, fabric and ports start again
+void tb_device_reset() {
+    note("model: device reset");
+    random_engine.seed(initial_seed);
+    link_faults_seen = 0;
+    ecc_rows_injected = 0;
+    oxted::Config config;
+    model.reset(new Model(config));
+    for (Phy& phy : phys) {
+        phy.sent.clear();
+        phy.pending.clear();
+        phy.admitted.clear();
+        phy.admitted_frames = 0;
+        phy.admitted_bytes = 0;
+        phy.next_id = 0;
+    }
+    memset(mac_drops_uncertain, 0, sizeof mac_drops_uncertain);
+    expected_ids.clear();
+    delivered.clear();
+    settled_seqs.clear();
+    deferred_frees.clear();
+    ecc_ids.clear();
+    Fabric fresh;
+    fresh.record = fabric.record;
+    fresh.recorded = fabric.recorded;
+    fresh.phase = fabric.phase;
+    fresh.sample_count = fabric.sample_count;
+    fresh.rx = fabric.rx == RxState::Data ? RxState::Search : fabric.rx;
+    fabric = fresh;
+    std::fill(voq_admitted.begin(), voq_admitted.end(), 0);
+}
+
+void tb_ecc_injected(int rows) {
+    ecc_rows_injected += uint64_t(rows);
+}
+
+// End-of-test register checks
+
+int tb_check_count() {
+    check_addresses.clear();
+    check_addresses.push_back(0x000000);
+    check_addresses.push_back(0x000003);
+    check_addresses.push_back(0x000007);
+    check_addresses.push_back(0x000008);
+    check_addresses.push_back(0x000009);
+    check_addresses.push_back(0x00000B);
+    for (int port = 0; port < 8; port++) {
+        for (int cause = 0; cause < 12; cause++)
+            check_addresses.push_back(0x100 + 16 * port + cause);
+        check_addresses.push_back(0x180 + 4 * port + 2);
+        check_addresses.push_back(0x180 + 4 * port + 3);
+    }
+    for (int voq = 0; voq < 512; voq++)
+        if (voq_admitted[voq] > 0)
+            check_addresses.push_back(0x2000 + 8 * voq);
+    return int(check_addresses.size());
+}
+
+int tb_check_address(int index) {
+    return int(check_addresses[size_t(index)]);
+}
+
+void tb_check_value(int address, int data) {
+    uint32_t value = uint32_t(data);
+    if (address == 0x000000) {
+        check(value == 0x4F544D31, "ID reads 0x%08x", value);
+    } else if (address == 0x000003) {
+        check((value & 3) == 3, "STATUS 0x%08x: PLLs not locked", value);
+        check(value & 0x1000, "STATUS 0x%08x: initialization not done", value);
+        check(((value >> 10) & 3) == 2, "STATUS 0x%08x: link not up", value);
+    } else if (address == 0x000007) {
+        check(value == ecc_rows_injected, "ECC_DOUBLE %u, rows injected %llu", value,
+              (unsigned long long)ecc_rows_injected);
+    } else if (address == 0x000008) {
+        check(value == uint32_t(link_faults_seen), "LINK_FAULTS %u, faults probed %d", value,
+              link_faults_seen);
+    } else if (address == 0x000009) {
+        check(value == model->grants_discarded(), "GRANTS_DISCARDED %u, model %llu", value,
+              (unsigned long long)model->grants_discarded());
+    } else if (address == 0x00000B) {
+        note("FREE_CELLS %u, model %d", value, model->free_cells());
+        check(int(value) == model->free_cells(), "FREE_CELLS %u, model %d", value,
+              model->free_cells());
+    } else if (address >= 0x100 && address < 0x180) {
+        int port = (address - 0x100) >> 4;
+        int cause = address & 15;
+        uint64_t expected = model->drops(port, cause);
+        uint64_t uncertain = mac_drops_uncertain[port][cause];
+        if (cause == oxted::kPortReset || cause == oxted::kFifoFull) {
+            check(value >= expected && value <= expected + uncertain + uint64_t(cause == oxted::kFifoFull ? 64 : 0),
+                  "DROPS port %d cause %d: %u, model %llu plus up to %llu cut", port, cause,
+                  value, (unsigned long long)expected, (unsigned long long)uncertain);
+        } else {
+            check(value == expected, "DROPS port %d cause %d: %u, model %llu", port, cause, value,
+                  (unsigned long long)expected);
+        }
+    } else if (address >= 0x180 && address < 0x1A0) {
+        int port = (address - 0x180) >> 2;
+        if ((address & 3) == 2)
+            check(value == phys[port].admitted_frames, "port %d frames admitted %u, expected %llu",
+                  port, value, (unsigned long long)phys[port].admitted_frames);
+        else
+            check(value == uint32_t(phys[port].admitted_bytes),
+                  "port %d bytes admitted %u, expected %llu", port, value,
+                  (unsigned long long)phys[port].admitted_bytes);
+    } else if (address >= 0x2000) {
+        int voq = (address - 0x2000) >> 3;
+        check(int(value) == voq_admitted[voq], "VOQ %d admitted frames %u, expected %d", voq,
+              value, voq_admitted[voq]);
+    }
+}
+
+// Backlog reports against the model once the link is quiet
+void tb_check_backlog_reports() {
+    int wrong = 0;
+    for (int voq = 0; voq < 512; voq++)
+        if (fabric.reported_cells[voq] != model->backlog_cells(voq) && wrong++ < 4)
+            fail("VOQ %d last reported backlog %d, model %d", voq, fabric.reported_cells[voq],
+                 model->backlog_cells(voq));
+    check(wrong == 0, "%d VOQs with a stale backlog report", wrong);
+}
+
+// Every admitted frame was accepted exactly once
+void tb_check_delivery() {
+    int missing = 0, extra = 0;
+    for (uint64_t id : expected_ids) {
+        if (ecc_ids.count(id))
+            continue;
+        auto it = delivered.find(id);
+        int count = it == delivered.end() ? 0 : it->second;
+        if (count != 1 && (missing++ < 4))
+            fail("frame %010llx delivered %d times", (unsigned long long)id, count);
+    }
+    for (const auto& entry : delivered)
+        if (!expected_ids.count(entry.first) && extra++ < 4)
+            fail("frame %010llx delivered but never admitted", (unsigned long long)entry.first);
+    check(missing == 0 && extra == 0, "delivery: %d frames not delivered once, %d unknown",
+          missing, extra);
+    note("delivery: %zu frames admitted, %zu accepted by the fabric", expected_ids.size(),
+         delivered.size());
+}
+
+// The one bad packet of the ECC test belongs to the injected frame
+void tb_check_ecc(int expected_bad) {
+    check(int(fabric.bad_packets.size()) == expected_bad, "%zu packets marked bad, expected %d",
+          fabric.bad_packets.size(), expected_bad);
+    check(model->ecc_drops() == uint64_t(expected_bad), "model ecc drops %llu, expected %d",
+          (unsigned long long)model->ecc_drops(), expected_bad);
+}
+
+void tb_mark_ecc_frame(int port) {
+    // The injected frame is the newest frame of the port
+    ecc_ids.insert(((uint64_t(port) << 32) | (phys[port].next_id - 1)) & 0xFFFFFFFFFFull);
+}
+
+void tb_check_no_drops() {
+    uint64_t drops = 0;
+    for (int port = 0; port < 8; port++)
+        for (int cause = oxted::kFifoFull; cause <= oxted::kPortLimit; cause++)
+            drops += model->drops(port, cause);
+    check(drops == 0, "%llu frames dropped for lack of room", (unsigned long long)drops);
+}
+
+int tb_headers(int voq) {
+    return voq < 0 ? fabric.headers : fabric.headers_per_voq[voq];
+}
+
+int tb_voq_peak(int voq) {
+    return voq_limit_peak[voq];
+}
+
+void tb_expect(int condition, const char* what) {
+    check(condition != 0, "%s", what);
+}
+
+void tb_note(const char* what) {
+    note("%s", what);
+}
+
+int tb_finish() {
+    note("latency: %d grants checked, worst %.1f ns", fabric.latency_checked,
+         fabric.max_latency_ns);
+    note("link: %d data frames, %d packets", fabric.data_frames, fabric.headers);
+    printf("tb: %s: %d checks passed, %d failed\n", test_name.c_str(), checks_passed,
+           checks_failed);
+    fflush(stdout);
+    return checks_failed == 0 && checks_passed > 0 ? 0 : 1;
+}
+
+void tb_timeout(const char* where) {
+    fail("timed out: %s", where);
+}
+
+}  // extern "C"

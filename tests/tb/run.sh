@@ -1,0 +1,111 @@
+#!/bin/bash
+# Top-level testbench runner
+set -uo pipefail
+cd "$(dirname "$0")/../.."
+
+long=0
+coverage=0
+tests=()
+for arg in "$@"; do
+    case $arg in
+        --long) long=1 ;;
+        --coverage) coverage=1 ;;
+        -*) echo "usage: $0 [--long] [--coverage] [test ...]"; exit 2 ;;
+        *) tests+=("$arg") ;;
+    esac
+done
+if [ ${#tests[@]} -eq 0 ]; then
+    tests=(smoke empty_grant ecc_short voq_limit spacing stress resets short_frames one_voq_64
+           backlog link_fault)
+fi
+
+build=build/tb
+mkdir -p "$build"
+root=$(pwd)
+
+fail_build() {
+    echo "tb: $1"
+    echo "0 passed, ${#tests[@]} failed"
+    exit 1
+}
+
+# Build the reference model and the testbench
+echo "tb: building the reference model"
+make --no-print-directory -C ref BUILD_DIR="$root/build/ref" > "$build/ref_build.log" 2>&1 ||
+    { tail -20 "$build/ref_build.log"; fail_build "reference model build failed"; }
+
+echo "tb: building the testbench (coverage $coverage)"
+make --no-print-directory -C tests/tb COVERAGE=$coverage BUILD="$root/$build" \
+    > "$build/build.log" 2>&1 ||
+    { grep -m 20 -E '%Error|error' "$build/build.log"; fail_build "testbench build failed"; }
+
+if [ $coverage -eq 1 ]; then
+    binary=$build/obj_cov/tb_top
+    rm -f "$build"/*.dat
+else
+    binary=$build/obj/tb_top
+fi
+[ -x "$binary" ] || fail_build "no testbench binary"
+
+# Run the tests, three at a time
+run_test() {
+    local name=$1
+    local log=$build/$name.log
+    local extra=()
+    [ $long -eq 1 ] && extra+=(+long +timeout_us=60000)
+    [ $coverage -eq 1 ] && extra+=(+verilator+coverage+file+$build/$name.dat)
+    local start=$(date +%s)
+    "$binary" +test=$name +seed=1 "${extra[@]}" > "$log" 2>&1
+    local status=$?
+    local summary
+    summary=$(grep -E "^tb: $name: [0-9]+ checks passed, [0-9]+ failed" "$log" | tail -1)
+    if [ $status -eq 0 ] && echo "$summary" | grep -q " 0 failed$" &&
+        ! echo "$summary" | grep -q ": 0 checks passed"; then
+        echo "tb: $name PASS ($(( $(date +%s) - start )) s) ${summary#tb: $name: }"
+        return 0
+    fi
+    echo "tb: $name FAIL ($(( $(date +%s) - start )) s, exit $status) ${summary#tb: $name: }"
+    grep -m 8 -E "FAIL|Error|Fatal" "$log" | sed 's/^/    /'
+    return 1
+}
+
+passed=0
+failed=0
+running=0
+results=$build/results.txt
+: > "$results"
+for name in "${tests[@]}"; do
+    echo "tb: starting $name"
+    ( if run_test "$name"; then echo pass >> "$results"; else echo fail >> "$results"; fi ) &
+    running=$((running + 1))
+    if [ $running -ge 3 ]; then
+        wait -n
+        running=$((running - 1))
+    fi
+done
+wait
+passed=$(grep -c pass "$results")
+failed=$(grep -c fail "$results")
+[ $((passed + failed)) -eq ${#tests[@]} ] || failed=$(( ${#tests[@]} - passed ))
+
+# Line coverage of the RTL outside rtl/sim
+if [ $coverage -eq 1 ]; then
+    echo "tb: merging coverage"
+    if verilator_coverage --write-info "$build/coverage.info" "$build"/*.dat > /dev/null; then
+        awk -v root="$root/" '
+            /^SF:/ { file = substr($0, 4); sub(root, "", file); keep = file ~ /^rtl\// && file !~ /^rtl\/sim\// }
+            /^DA:/ && keep { split(substr($0, 4), f, ","); total[file]++; all++; if (f[2] > 0) { hit[file]++; covered++ } }
+            END {
+                for (file in total) printf "%-40s %6d %6d %6.1f %%\n", file, hit[file], total[file], 100 * hit[file] / total[file]
+                if (all > 0) printf "%-40s %6d %6d %6.1f %%\n", "total", covered, all, 100 * covered / all
+                else print "no RTL lines found"
+            }' "$build/coverage.info" | sort > "$build/coverage.txt"
+        cat "$build/coverage.txt"
+    else
+        echo "tb: coverage merge failed"
+        failed=$((failed + 1))
+    fi
+fi
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -1,0 +1,693 @@
+// Top-level testbench of oxted_tm
+
+`timescale 1ns / 1ps
+
+`ifndef CORE
+`define CORE dut.u_core
+`endif
+`ifndef CORE_CLK
+`define CORE_CLK dut.core_clk
+`endif
+`ifndef BUFFER
+`define BUFFER dut.u_core.u_buffer
+`endif
+
+module tb_top;
+
+    import "DPI-C" function void tb_init(input string name, input int long_option, input int seed);
+    import "DPI-C" function int tb_long();
+    import "DPI-C" function void tb_frames(input int port, input int count, input int kind,
+                                           input int vid, input int pcp, input int length_min,
+                                           input int length_max);
+    import "DPI-C" function void tb_phy_pause(input int port, input int paused);
+    import "DPI-C" function int tb_phys_busy();
+    import "DPI-C" function longint tb_grant_word(input real last_bit_ns);
+    import "DPI-C" function real tb_grant_bit_ns();
+    import "DPI-C" function void tb_fabric_sample(input int lanes, input real time_ns);
+    import "DPI-C" function void tb_probe_stat_take(input int mask);
+    import "DPI-C" function void tb_probe_adm_done(input int port, input int voq, input int accept,
+                                                   input int cause);
+    import "DPI-C" function void tb_probe_free(input int seq, input int bad);
+    import "DPI-C" function void tb_probe_link(input int mask, input int ports);
+    import "DPI-C" function void tb_probe_grant_start(input int voq, input int allowance,
+                                                      input int gseq);
+    import "DPI-C" function void tb_probe_grant_discard();
+    import "DPI-C" function void tb_probe_fault();
+    import "DPI-C" function void tb_probe_resume(input int accepted);
+    import "DPI-C" function void tb_settle_unclassified();
+    import "DPI-C" function void tb_policy(input int policy, input int spacing,
+                                           input real spacing_ns);
+    import "DPI-C" function void tb_hold(input int hold);
+    import "DPI-C" function void tb_one_grant_bytes(input int bytes);
+    import "DPI-C" function void tb_grant(input int voq, input int allowance);
+    import "DPI-C" function void tb_crc_burst(input int words);
+    import "DPI-C" function void tb_clock_stop(input real stop_ns);
+    import "DPI-C" function void tb_accept_middle();
+    import "DPI-C" function int tb_link_up();
+    import "DPI-C" function int tb_quiet();
+    import "DPI-C" function int tb_backlog_total();
+    import "DPI-C" function void tb_record(input int on);
+    import "DPI-C" function void tb_save_record();
+    import "DPI-C" function void tb_compare_records();
+    import "DPI-C" function void tb_host_write(input int address, input int data);
+    import "DPI-C" function void tb_core_reset();
+    import "DPI-C" function void tb_port_reset(input int port);
+    import "DPI-C" function void tb_device_reset();
+    import "DPI-C" function void tb_ecc_injected(input int rows);
+    import "DPI-C" function int tb_check_count();
+    import "DPI-C" function int tb_check_address(input int index);
+    import "DPI-C" function void tb_check_value(input int address, input int data);
+    import "DPI-C" function void tb_check_backlog_reports();
+    import "DPI-C" function void tb_check_delivery();
+    import "DPI-C" function void tb_check_ecc(input int expected_bad);
+    import "DPI-C" function void tb_check_no_drops();
+    import "DPI-C" function void tb_mark_ecc_frame(input int port);
+    import "DPI-C" function int tb_headers(input int voq);
+    import "DPI-C" function int tb_voq_peak(input int voq);
+    import "DPI-C" function void tb_expect(input int condition, input string what);
+    import "DPI-C" function void tb_note(input string what);
+    import "DPI-C" function int tb_finish();
+    import "DPI-C" function void tb_timeout(input string where);
+
+    localparam int GOOD = 0;
+    localparam int BAD_FCS = 1;
+    localparam int RUNT = 2;
+    localparam int OVERSIZE = 3;
+    localparam int RX_ERROR = 4;
+    localparam int UNTAGGED = -1;
+
+    localparam int EXPLICIT = 0;
+    localparam int FROM_MODEL = 1;
+    localparam int REPORTED = 2;
+    localparam int PACED = 0;
+    localparam int BURST = 1;
+    localparam int SPACED = 2;
+
+    // Pins
+    reg         ref_clk_25 = 1'b0;
+    reg         rst_n = 1'b0;
+    wire [7:0]  rgmii_rxc;
+    wire [31:0] rgmii_rxd;
+    wire [7:0]  rgmii_rx_ctl;
+    wire [7:0]  rgmii_txc;
+    wire [31:0] rgmii_txd;
+    wire [7:0]  rgmii_tx_ctl;
+    wire        mdc;
+    wire        mdio;
+    wire [15:0] fab_lane;
+    wire        fab_clk;
+    reg  [1:0]  grant_lane = 2'b00;
+    reg         grant_clk = 1'b0;
+    reg         spi_sck = 1'b0;
+    reg         spi_cs_n = 1'b1;
+    reg         spi_mosi = 1'b0;
+    wire        spi_miso;
+    wire        irq_n;
+
+    oxted_tm dut (
+        .ref_clk_25   (ref_clk_25),
+        .rst_n        (rst_n),
+        .rgmii_rxc    (rgmii_rxc),
+        .rgmii_rxd    (rgmii_rxd),
+        .rgmii_rx_ctl (rgmii_rx_ctl),
+        .rgmii_txc    (rgmii_txc),
+        .rgmii_txd    (rgmii_txd),
+        .rgmii_tx_ctl (rgmii_tx_ctl),
+        .mdc          (mdc),
+        .mdio         (mdio),
+        .fab_lane     (fab_lane),
+        .fab_clk      (fab_clk),
+        .grant_lane   (grant_lane),
+        .grant_clk    (grant_clk),
+        .spi_sck      (spi_sck),
+        .spi_cs_n     (spi_cs_n),
+        .spi_mosi     (spi_mosi),
+        .spi_miso     (spi_miso),
+        .irq_n        (irq_n)
+    );
+
+    // Board reference
+    always #20.0 ref_clk_25 = ~ref_clk_25;
+
+    // PHYs
+    genvar n;
+    generate
+        for (n = 0; n < 8; n = n + 1) begin : phys
+            tb_phy #(.PORT(n)) phy (
+                .rxc    (rgmii_rxc[n]),
+                .rxd    (rgmii_rxd[4*n+3:4*n]),
+                .rx_ctl (rgmii_rx_ctl[n])
+            );
+        end
+    endgenerate
+
+    // Grant lanes, clock edges centred on the bits
+    real      grant_time = 200.0;
+    real      bit_ns;
+    longint   grant_bits;
+    initial begin
+        forever begin
+            bit_ns = tb_grant_bit_ns();
+            grant_bits = tb_grant_word(grant_time + 24.0 * bit_ns);
+            if (grant_bits[48]) begin
+                grant_time = grant_time + real'(grant_bits[63:49]);
+                #(grant_time - $realtime);
+            end else begin
+                for (int b = 0; b < 24; b++) begin
+                    #(grant_time - $realtime);
+                    grant_lane[0] = grant_bits[b];
+                    grant_lane[1] = grant_bits[24+b];
+                    grant_time = grant_time + bit_ns / 2.0;
+                    #(grant_time - $realtime);
+                    grant_clk = ~grant_clk;
+                    grant_time = grant_time + bit_ns / 2.0;
+                end
+            end
+        end
+    end
+
+    // Fabric lanes, sampled a quarter bit after each forwarded clock edge
+    always @(fab_clk) begin
+        #0.45;
+        tb_fabric_sample({16'd0, fab_lane}, $realtime);
+    end
+
+    // Probes of module core, in the order of the design guide
+    always @(posedge `CORE_CLK) begin
+        if (|`CORE.probe_stat_take)
+            tb_probe_stat_take({24'd0, `CORE.probe_stat_take});
+        if (`CORE.probe_adm_done)
+            tb_probe_adm_done({29'd0, `CORE.probe_adm_port}, {23'd0, `CORE.probe_adm_voq},
+                              {31'd0, `CORE.probe_adm_accept}, {28'd0, `CORE.probe_adm_cause});
+        if (`CORE.probe_free)
+            tb_probe_free({16'd0, `CORE.probe_free_seq}, {31'd0, `CORE.probe_free_bad});
+        if (|`CORE.probe_link)
+            tb_probe_link({28'd0, `CORE.probe_link}, {20'd0, `CORE.probe_link_port});
+        if (`CORE.probe_grant_start)
+            tb_probe_grant_start({23'd0, `CORE.probe_grant_voq},
+                                 {16'd0, `CORE.probe_grant_allowance},
+                                 {29'd0, `CORE.probe_grant_gseq});
+        if (`CORE.probe_grant_discard)
+            tb_probe_grant_discard();
+        if (`CORE.probe_fault)
+            tb_probe_fault();
+        if (`CORE.probe_resume)
+            tb_probe_resume({16'd0, `CORE.probe_resume_accepted});
+    end
+
+    // SPI host, mode 0 at 12.5 MHz
+
+    task automatic spi_shift(input logic [7:0] out_byte, output logic [7:0] in_byte);
+        for (int i = 7; i >= 0; i--) begin
+            spi_mosi = out_byte[i];
+            #40.0;
+            spi_sck = 1'b1;
+            in_byte[i] = spi_miso;
+            #40.0;
+            spi_sck = 1'b0;
+        end
+    endtask
+
+    task automatic spi_write(input int address, input logic [31:0] data);
+        logic [7:0] unused;
+        spi_cs_n = 1'b0;
+        #40.0;
+        spi_shift(8'h02, unused);
+        spi_shift(address[23:16], unused);
+        spi_shift(address[15:8], unused);
+        spi_shift(address[7:0], unused);
+        for (int i = 3; i >= 0; i--)
+            spi_shift(data[8*i+:8], unused);
+        #40.0;
+        spi_cs_n = 1'b1;
+        tb_host_write(address, data);
+        #40.0;
+    endtask
+
+    task automatic spi_read(input int address, output logic [31:0] data);
+        logic [7:0] unused;
+        logic [7:0] in_byte;
+        spi_cs_n = 1'b0;
+        #40.0;
+        spi_shift(8'h0B, unused);
+        spi_shift(address[23:16], unused);
+        spi_shift(address[15:8], unused);
+        spi_shift(address[7:0], unused);
+        spi_shift(8'h00, unused);
+        for (int i = 3; i >= 0; i--) begin
+            spi_shift(8'h00, in_byte);
+            data[8*i+:8] = in_byte;
+        end
+        #40.0;
+        spi_cs_n = 1'b1;
+        #40.0;
+    endtask
+
+    // Test steps
+
+    task automatic give_up(input string what);
+        tb_timeout(what);
+        void'(tb_finish());
+        $fatal(1, "gave up waiting for %s", what);
+    endtask
+
+    string test_name;
+    int    seed;
+    logic [31:0] value;
+
+    task automatic wait_us(input real us);
+        #(us * 1000.0);
+    endtask
+
+    task automatic wait_init();
+        int tries;
+        tries = 0;
+        value = 0;
+        while (!value[12] && tries < 200) begin
+            spi_read(32'h000003, value);
+            tries++;
+            if (!value[12])
+                wait_us(2.0);
+        end
+        if (!value[12])
+            give_up("STATUS bit 12 after reset");
+        else
+            tb_note("initialization done");
+    endtask
+
+    task automatic wait_link(input real limit_us);
+        real waited;
+        waited = 0.0;
+        while (!tb_link_up() && waited < limit_us) begin
+            wait_us(0.5);
+            waited = waited + 0.5;
+        end
+        if (!tb_link_up())
+            give_up("link up");
+        else
+            tb_note("link up");
+    endtask
+
+    task automatic wait_quiet(input real limit_us);
+        real waited;
+        waited = 0.0;
+        while (!tb_quiet() && waited < limit_us) begin
+            wait_us(1.0);
+            waited = waited + 1.0;
+        end
+        if (!tb_quiet())
+            give_up("queues to drain");
+        tb_settle_unclassified();
+        wait_us(3.0);
+    endtask
+
+    task automatic wait_phys(input real limit_us);
+        real waited;
+        waited = 0.0;
+        while (tb_phys_busy() != 0 && waited < limit_us) begin
+            wait_us(1.0);
+            waited = waited + 1.0;
+        end
+        if (tb_phys_busy() != 0)
+            give_up("PHYs to send their frames");
+        wait_us(4.0);
+    endtask
+
+    // Untagged frames of port p go to destination p + 1, tagged VLAN 100
+    // frames to destination 20, with PCP i giving class i mod 4
+    task automatic configure(input bit with_tags);
+        for (int p = 0; p < 8; p++) begin
+            spi_write(32'h010000 + 4096 * p + 1, 32'h80 | (p + 1));
+            if (with_tags) begin
+                spi_write(32'h010000 + 4096 * p + 100, 32'h80 | 20);
+                spi_write(32'h000010 + p, 32'h0001_E4E4);
+            end
+        end
+        spi_write(32'h000001, 32'h1FF);
+    endtask
+
+    task automatic start_device(input bit with_tags);
+        rst_n = 1'b0;
+        wait_us(1.0);
+        rst_n = 1'b1;
+        wait_init();
+        spi_read(32'h000000, value);
+        tb_expect(value == 32'h4F544D31, "ID register after reset");
+        configure(with_tags);
+        wait_link(200.0);
+    endtask
+
+    task automatic end_checks();
+        int count;
+        int address;
+        tb_check_backlog_reports();
+        tb_check_delivery();
+        count = tb_check_count();
+        tb_note("reading counters");
+        for (int i = 0; i < count; i++) begin
+            address = tb_check_address(i);
+            spi_read(address, value);
+            tb_check_value(address, value);
+        end
+    endtask
+
+    task automatic check_free_cells();
+        spi_read(32'h00000B, value);
+        tb_check_value(32'h00000B, value);
+    endtask
+
+    // Tests
+
+    task automatic test_smoke();
+        tb_policy(FROM_MODEL, PACED, 0.0);
+        for (int p = 0; p < 8; p++)
+            tb_frames(p, tb_long() ? 60 : 6, GOOD, UNTAGGED, 0, 64, 400);
+        tb_frames(0, 4, GOOD, 100, 5, 64, 1522);
+        tb_frames(4, 4, GOOD, 100, 2, 64, 1522);
+        wait_phys(500.0);
+        wait_quiet(300.0);
+    endtask
+
+    task automatic test_stress();
+        int rounds;
+        rounds = tb_long() ? 10 : 2;
+        tb_policy(FROM_MODEL, PACED, 0.0);
+        for (int r = 0; r < rounds; r++) begin
+            tb_note("stalled grants with short frames");
+            tb_hold(1);
+            for (int p = 0; p < 8; p++) begin
+                tb_frames(p, 10, GOOD, UNTAGGED, 0, 64, 128);
+                tb_frames(p, 1, BAD_FCS, UNTAGGED, 0, 64, 200);
+                tb_frames(p, 1, RUNT, UNTAGGED, 0, 40, 63);
+                tb_frames(p, 1, OVERSIZE, UNTAGGED, 0, 1523, 1600);
+                tb_frames(p, 1, RX_ERROR, UNTAGGED, 0, 64, 200);
+                tb_frames(p, 1, GOOD, 200, 3, 64, 100);
+                tb_frames(p, 10, GOOD, (p % 2 == 0) ? 100 : UNTAGGED, p, 64, 128);
+            end
+            wait_us(15.0);
+            tb_hold(0);
+            wait_us(10.0);
+            tb_hold(1);
+            wait_us(8.0);
+            tb_hold(0);
+            wait_phys(300.0);
+        end
+        wait_quiet(300.0);
+        tb_check_no_drops();
+    endtask
+
+    task automatic traffic(input int frames);
+        for (int p = 0; p < 8; p++)
+            tb_frames(p, frames, GOOD, UNTAGGED, 0, 64, 600);
+    endtask
+
+    task automatic test_resets();
+        int p;
+        tb_policy(FROM_MODEL, PACED, 0.0);
+
+        // Receive domain of one port
+        p = 2;
+        tb_note("receive domain reset");
+        traffic(6);
+        tb_frames(p, 1, GOOD, UNTAGGED, 0, 1500, 1500);
+        wait_us(8.0);
+        tb_phy_pause(p, 1);
+        spi_write(32'h000002, 32'h1 << p);
+        tb_port_reset(p);
+        wait_us(2.0);
+        spi_write(32'h000002, 32'h0);
+        tb_frames(p, 4, GOOD, UNTAGGED, 0, 64, 200);
+        tb_phy_pause(p, 0);
+        wait_phys(200.0);
+        wait_quiet(200.0);
+        check_free_cells();
+
+        // Grant domain, then link domain
+        for (int bit_index = 8; bit_index <= 9; bit_index++) begin
+            tb_note(bit_index == 8 ? "grant domain reset" : "link domain reset");
+            traffic(8);
+            wait_us(10.0);
+            spi_write(32'h000002, 32'h1 << bit_index);
+            wait_us(1.0);
+            spi_write(32'h000002, 32'h0);
+            wait_link(100.0);
+            wait_phys(200.0);
+            wait_quiet(200.0);
+            check_free_cells();
+        end
+
+        // Core
+        tb_note("core reset");
+        traffic(8);
+        wait_us(10.0);
+        spi_write(32'h000002, 32'h400);
+        for (int q = 0; q < 8; q++)
+            tb_phy_pause(q, 1);
+        wait_us(14.0);
+        spi_write(32'h000002, 32'h0);
+        tb_core_reset();
+        spi_read(32'h000000, value);
+        for (int q = 0; q < 8; q++)
+            tb_phy_pause(q, 0);
+        tb_expect(value == 32'h4F544D31, "ID read in the first cycle after the core reset");
+        wait_init();
+        wait_link(100.0);
+        wait_phys(200.0);
+        wait_quiet(200.0);
+        check_free_cells();
+
+        // Whole device through rst_n
+        tb_note("device reset");
+        traffic(6);
+        wait_us(8.0);
+        for (int q = 0; q < 8; q++)
+            tb_phy_pause(q, 1);
+        rst_n = 1'b0;
+        wait_us(14.0);
+        tb_device_reset();
+        rst_n = 1'b1;
+        spi_read(32'h000003, value);
+        for (int q = 0; q < 8; q++)
+            tb_phy_pause(q, 0);
+        wait_init();
+        configure(1'b0);
+        wait_link(100.0);
+        traffic(6);
+        wait_phys(200.0);
+        wait_quiet(200.0);
+        check_free_cells();
+    endtask
+
+    // Queue contents for the spacing test, the same in both runs
+    task automatic preload();
+        tb_policy(EXPLICIT, PACED, 0.0);
+        for (int p = 0; p < 4; p++)
+            tb_frames(p, tb_long() ? 24 : 8, GOOD, UNTAGGED, 0, 64, 900);
+        wait_phys(300.0);
+        wait_us(5.0);
+    endtask
+
+    task automatic spacing_grants();
+        int allowance;
+        allowance = 300;
+        for (int g = 0; g < (tb_long() ? 96 : 32); g++) begin
+            tb_grant(4 * ((g * 7) % 4 + 1), allowance);
+            allowance = (allowance * 37 + 211) % 1700;
+        end
+    endtask
+
+    task automatic test_spacing();
+        tb_note("grants back to back");
+        preload();
+        tb_record(1);
+        tb_policy(EXPLICIT, BURST, 0.0);
+        spacing_grants();
+        wait_us(tb_long() ? 150.0 : 60.0);
+        tb_record(0);
+        tb_save_record();
+        tb_policy(FROM_MODEL, PACED, 0.0);
+        wait_quiet(200.0);
+
+        tb_note("the same grants spaced apart");
+        tb_device_reset();
+        start_device(1'b0);
+        preload();
+        tb_record(1);
+        tb_policy(EXPLICIT, SPACED, 3000.0);
+        spacing_grants();
+        wait_us(tb_long() ? 400.0 : 140.0);
+        tb_record(0);
+        tb_compare_records();
+        tb_policy(FROM_MODEL, PACED, 0.0);
+        wait_quiet(200.0);
+    endtask
+
+    task automatic test_one_voq_64();
+        for (int p = 0; p < 8; p++)
+            spi_write(32'h010000 + 4096 * p + 1, 32'h80 | 9);
+        tb_policy(FROM_MODEL, PACED, 0.0);
+        tb_one_grant_bytes(64);
+        for (int p = 0; p < 8; p++)
+            tb_frames(p, tb_long() ? 2000 : 150, GOOD, UNTAGGED, 0, 64, 64);
+        wait_phys(2000.0);
+        wait_quiet(300.0);
+        tb_check_no_drops();
+    endtask
+
+    task automatic test_backlog();
+        for (int p = 0; p < 8; p++)
+            spi_write(32'h010000 + 4096 * p + 1, 32'h80 | 9);
+        tb_policy(REPORTED, PACED, 0.0);
+        for (int p = 0; p < 8; p++)
+            tb_frames(p, tb_long() ? 2000 : 150, GOOD, UNTAGGED, 0, 65, 65);
+        wait_phys(2000.0);
+        tb_policy(FROM_MODEL, PACED, 0.0);
+        wait_quiet(300.0);
+        tb_check_no_drops();
+    endtask
+
+    task automatic test_empty_grant();
+        int voq;
+        voq = 4 * 1;
+        tb_policy(EXPLICIT, PACED, 0.0);
+        tb_grant(voq, 1500);
+        wait_us(3.0);
+        tb_frames(0, 20, GOOD, UNTAGGED, 0, 64, 64);
+        wait_phys(100.0);
+        wait_us(3.0);
+        tb_grant(voq, 64);
+        wait_us(4.0);
+        tb_expect(tb_headers(voq) == 1, "one packet leaves after a grant to an empty VOQ");
+        tb_policy(FROM_MODEL, PACED, 0.0);
+        wait_quiet(100.0);
+    endtask
+
+    task automatic test_ecc_short();
+        int writes;
+        tb_policy(EXPLICIT, PACED, 0.0);
+        tb_frames(0, 1, GOOD, UNTAGGED, 0, 64, 64);
+
+        // Flip two bits in the last row of the frame's only cell
+        @(posedge `CORE_CLK);
+        while (!(`BUFFER.wr_en && `BUFFER.wr_row[1:0] == 2'd2))
+            @(posedge `CORE_CLK);
+        force `BUFFER.inject = 2'b11;
+        writes = 0;
+        while (writes == 0) begin
+            @(posedge `CORE_CLK);
+            if (`BUFFER.wr_en)
+                writes++;
+        end
+        release `BUFFER.inject;
+        tb_ecc_injected(1);
+        tb_mark_ecc_frame(0);
+        wait_us(3.0);
+        tb_policy(FROM_MODEL, PACED, 0.0);
+        wait_quiet(50.0);
+        tb_check_ecc(1);
+        spi_read(32'h002000 + 8 * 4 + 3, value);
+        tb_expect(value == 1, "VOQ 4 counts the bad packet as dropped");
+
+        // Normal traffic still flows
+        tb_frames(0, 4, GOOD, UNTAGGED, 0, 64, 256);
+        wait_phys(50.0);
+        wait_quiet(50.0);
+    endtask
+
+    task automatic test_voq_limit();
+        int voq;
+        voq = 4 * 9;
+        spi_write(32'h001000 + voq, 64);
+        for (int p = 0; p < 8; p++)
+            spi_write(32'h010000 + 4096 * p + 1, 32'h80 | 9);
+        tb_policy(EXPLICIT, PACED, 0.0);
+        for (int round = 0; round < 3; round++) begin
+            tb_frames(1, 1, GOOD, UNTAGGED, 0, 1521, 1521);
+            tb_frames(1, 1, GOOD, UNTAGGED, 0, 1024, 1024);
+            wait_phys(50.0);
+            tb_frames(0, 1, GOOD, UNTAGGED, 0, 1521, 1521);
+            tb_frames(4 + round, 1, GOOD, UNTAGGED, 0, 1521, 1521);
+            wait_phys(50.0);
+            tb_expect(tb_voq_peak(voq) <= 64, "VOQ count stays within its limit");
+            tb_policy(FROM_MODEL, PACED, 0.0);
+            wait_quiet(100.0);
+            tb_policy(EXPLICIT, PACED, 0.0);
+        end
+    endtask
+
+    task automatic test_short_frames();
+        tb_policy(FROM_MODEL, PACED, 0.0);
+        for (int p = 0; p < 8; p++) begin
+            tb_frames(p, tb_long() ? 1000 : 60, GOOD, UNTAGGED, 0, 65, 65);
+            tb_frames(p, tb_long() ? 1000 : 60, GOOD, UNTAGGED, 0, 73, 73);
+        end
+        wait_phys(2000.0);
+        wait_quiet(300.0);
+        tb_check_no_drops();
+    endtask
+
+    task automatic test_link_fault();
+        tb_policy(FROM_MODEL, PACED, 0.0);
+        traffic(tb_long() ? 200 : 40);
+        wait_us(25.0);
+        tb_accept_middle();
+        tb_clock_stop(2000.0);
+        wait_us(5.0);
+        wait_link(100.0);
+        wait_us(15.0);
+        tb_accept_middle();
+        tb_crc_burst(2);
+        wait_us(3.0);
+        wait_link(100.0);
+        wait_phys(1000.0);
+        wait_quiet(300.0);
+        spi_read(32'h000008, value);
+        tb_expect(value >= 2, "LINK_FAULTS counts both faults");
+    endtask
+
+    // Test selection and watchdog
+
+    real timeout_us;
+    initial begin
+        if (!$value$plusargs("test=%s", test_name))
+            test_name = "smoke";
+        if (!$value$plusargs("seed=%d", seed))
+            seed = 1;
+        tb_init(test_name, $test$plusargs("long") ? 1 : 0, seed);
+        if (!(test_name inside {"smoke", "stress", "resets", "spacing", "one_voq_64", "backlog",
+                                "empty_grant", "ecc_short", "voq_limit", "short_frames",
+                                "link_fault"}))
+            give_up("a known test name");
+        start_device(test_name == "stress" || test_name == "smoke");
+
+        case (test_name)
+            "smoke":        test_smoke();
+            "stress":       test_stress();
+            "resets":       test_resets();
+            "spacing":      test_spacing();
+            "one_voq_64":   test_one_voq_64();
+            "backlog":      test_backlog();
+            "empty_grant":  test_empty_grant();
+            "ecc_short":    test_ecc_short();
+            "voq_limit":    test_voq_limit();
+            "short_frames": test_short_frames();
+            "link_fault":   test_link_fault();
+            default:        give_up("a known test name");
+        endcase
+
+        end_checks();
+        if (tb_finish() != 0)
+            $fatal(1, "test %s failed", test_name);
+        $finish;
+    end
+
+    initial begin
+        if (!$value$plusargs("timeout_us=%f", timeout_us))
+            timeout_us = 5000.0;
+        #(timeout_us * 1000.0);
+        tb_timeout("test watchdog");
+        void'(tb_finish());
+        $fatal(1, "test %s timed out", test_name);
+    end
+
+endmodule
