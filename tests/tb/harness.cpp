@@ -127,6 +127,7 @@ struct Frame {
     uint64_t id = 0;
     std::vector<uint8_t> bytes;  // destination address to FCS
     int er_byte = -1;            // RX_ER asserted on this byte
+    bool on_wire = true;
 };
 
 struct Phy {
@@ -142,6 +143,8 @@ struct Phy {
     std::deque<Frame> pending;  // status taken, waiting for admission
     std::deque<Frame> admitted; // admitted, waiting for their link
     uint64_t next_id = 0;
+    bool current_cut = false;
+    int cuts = 0;  // frames cut by a reset whose status may still be taken
     uint64_t takes = 0;
     uint64_t admitted_frames = 0;
     uint64_t admitted_bytes = 0;
@@ -199,7 +202,7 @@ struct Fabric {
     std::vector<int> reported_cells = std::vector<int>(512, 0);
     std::vector<double> report_time = std::vector<double>(512, -1.0);
     std::vector<double> grant_report_time = std::vector<double>(512, -1.0);
-    std::vector<bool> outstanding = std::vector<bool>(512, false);
+    std::vector<int> outstanding = std::vector<int>(512, 0);
     int round_robin = 0;
     int corrupt_words = 0;
     double clock_stop_ns = 0.0;
@@ -382,12 +385,17 @@ bool choose_grant(Grant& grant) {
         uint32_t allowance = 0;
         if (fabric.policy == Policy::Model) {
             int backlog = model->backlog_cells(voq);
-            if (backlog == 0 || fabric.outstanding[voq])
+            if (backlog == 0)
                 continue;
-            if (fabric.one_grant_bytes)
+            if (fabric.one_grant_bytes) {
+                if (fabric.outstanding[voq] >= model->queued_packets(voq))
+                    continue;
                 allowance = fabric.one_grant_bytes;
-            else
-                allowance = uint32_t(std::min(65535, std::max(64, backlog * 64 / 2)));
+            } else {
+                if (fabric.outstanding[voq])
+                    continue;
+                allowance = uint32_t(std::min(65535, backlog * 64));
+            }
         } else {
             // Reported backlog only, and a fresh report after each grant
             if (fabric.outstanding[voq] || fabric.reported_cells[voq] == 0 ||
@@ -408,7 +416,7 @@ uint64_t next_grant_word(double last_bit_ns) {
     switch (fabric.state) {
     case FabricState::Train:
         fabric.training_words_sent++;
-        if (fabric.training_words_sent >= 32 && fabric.training_frames_seen >= 2 &&
+        if (fabric.training_words_sent >= 64 && fabric.training_frames_seen >= 2 &&
             fabric.clock_stop_ns <= 0.0) {
             if (fabric.accept_middle && fabric.accepted_list.size() >= 2) {
                 const auto& middle = fabric.accepted_list[fabric.accepted_list.size() / 2];
@@ -426,7 +434,7 @@ uint64_t next_grant_word(double last_bit_ns) {
         }
         return grant_word(0x4 | kGrantTrainingBits << 4);
     case FabricState::Resumed:
-        if (last_bit_ns - fabric.resume_sent_ns > 20000.0) {
+        if (last_bit_ns - fabric.resume_sent_ns > 10000.0) {
             note("fabric: no data after the resume, training again");
             fabric.state = FabricState::Train;
             fabric.training_words_sent = 0;
@@ -459,7 +467,7 @@ uint64_t next_grant_word(double last_bit_ns) {
     fabric.next_gseq = (fabric.next_gseq + 1) & 7;
     grant.last_bit_ns = last_bit_ns;
     fabric.last_grant_ns = last_bit_ns;
-    fabric.outstanding[grant.voq] = true;
+    fabric.outstanding[grant.voq]++;
     fabric.unstarted.push_back(grant);
     fabric.unreported.push_back(grant);
     fabric.grants_sent++;
@@ -502,7 +510,7 @@ void finish_resume_bookkeeping(uint16_t accepted) {
     // Every unfinished grant may have been applied and its packets rewound
     for (const Grant& grant : fabric.unreported) {
         fabric.released_unaccepted[grant.voq] += grant.allowance;
-        fabric.outstanding[grant.voq] = false;
+        fabric.outstanding[grant.voq] = 0;
     }
     fabric.unreported.clear();
     fabric.unstarted.clear();
@@ -574,7 +582,7 @@ void report_grant_word(uint64_t data, double time_ns) {
     check(grant.voq == voq && grant.gseq == gseq,
           "report word VOQ %d gseq %d, oldest grant VOQ %d gseq %d", voq, gseq, grant.voq,
           grant.gseq);
-    fabric.outstanding[grant.voq] = false;
+    fabric.outstanding[grant.voq]--;
     fabric.reported_deficit[voq] = deficit;
     fabric.released_unaccepted[voq] += released;
     uint32_t words = grant.words ? uint32_t(grant.words) : grant.word_bound;
@@ -738,7 +746,8 @@ void enter_training(double time_ns) {
             fabric.fault_ns = -1.0;
         }
     }
-    fabric.rx = RxState::Training;
+    fabric.rx = RxState::Frame;
+    fabric.training_run = 1;
     fabric.training_seen = true;
     fabric.expect_seq_known = false;
     if (fabric.state != FabricState::Train) {
@@ -809,11 +818,7 @@ void link_word(uint64_t data, double time_ns) {
             fabric.state = FabricState::Up;
         else
             fail("device sends data without a resume");
-    } else if (data == kTrainingWord && fabric.payload_left == 0) {
-        enter_training(time_ns);
-        fabric.position = (position + 1) & 31;
-        return;
-    } else if (data == kTrainingWord && position == 0) {
+    } else if (data == kTrainingWord) {
         enter_training(time_ns);
         return;
     }
@@ -889,6 +894,9 @@ int tb_phy_byte(int port) {
     if (phy.position >= phy.current.bytes.size() + 8) {
         phy.sending = false;
         phy.gap = 12;
+        if (!phy.current_cut && !phy.sent.empty())
+            phy.sent.back().on_wire = false;
+        phy.current_cut = false;
     }
     return symbol;
 }
@@ -968,9 +976,9 @@ void tb_fabric_sample(int lanes, double time_ns) {
             word |= uint64_t((sample >> lane) & 1) << (4 * lane + j);
     }
     link_word(word, time_ns - 3 * kBitNs);
-    if (fabric.rx == RxState::Search && fabric.training_run == 0 && fabric.phase >= 0 &&
-        fabric.sample_count > 4096 && word != kTrainingWord) {
-        // Bit phase may be wrong after a lost lock
+    if ((fabric.rx == RxState::Search || fabric.rx == RxState::Frame) &&
+        word != kTrainingWord && bits(word, 0, 8) != 0x5C) {
+        // The gearing may restart on another bit phase after a reset
         fabric.phase = -1;
     }
 }
@@ -983,8 +991,16 @@ void tb_probe_stat_take(int mask) {
             continue;
         Phy& phy = phys[port];
         phy.takes++;
-        if (phy.sent.empty()) {
-            fail("port %d status taken with no frame sent", port);
+
+        // A status taken before its frame has ended belongs to a cut frame
+        if (phy.sent.empty() || phy.sent.front().on_wire) {
+            if (phy.cuts > 0) {
+                phy.cuts--;
+                model->mac_drop(port, oxted::kPortReset);
+                mac_drops_uncertain[port][oxted::kPortReset]--;
+                continue;
+            }
+            fail("port %d status taken with no complete frame sent", port);
             continue;
         }
         Frame frame = phy.sent.front();
@@ -1151,7 +1167,8 @@ void tb_probe_resume(int accepted) {
 
     // Packets up to `accepted` and bad packets are freed by the resume itself
     for (const auto& entry : fabric.status_by_seq)
-        settled_seqs.insert(entry.first);
+        if (!entry.second || int16_t(uint16_t(accepted - entry.first)) >= 0)
+            settled_seqs.insert(entry.first);
     fabric.status_by_seq.clear();
     finish_resume_bookkeeping(uint16_t(accepted));
     try {
@@ -1300,11 +1317,10 @@ void tb_core_reset() {
     settled_seqs.clear();
     deferred_frees.clear();
     fabric.status_by_seq.clear();
-    fabric.fault_probed = true;
+    fabric.fault_probed = false;
     fabric.started.clear();
     fabric.unstarted.clear();
-    for (const Grant& grant : fabric.unreported)
-        fabric.outstanding[grant.voq] = false;
+    std::fill(fabric.outstanding.begin(), fabric.outstanding.end(), 0);
     fabric.unreported.clear();
     fabric.accepted_list.clear();
     std::fill(fabric.reported_deficit.begin(), fabric.reported_deficit.end(), 0);
@@ -1316,8 +1332,12 @@ void tb_core_reset() {
 // or not at all if they never started
 void tb_port_reset(int port) {
     Phy& phy = phys[port];
-    mac_drops_uncertain[port][oxted::kPortReset] += phy.sent.size() + (phy.sending ? 1 : 0);
-    phy.sent.clear();
+    if (!check(phy.sending && !phy.sent.empty(), "port %d has no frame to cut", port))
+        return;
+    phy.sent.pop_back();
+    phy.current_cut = true;
+    phy.cuts++;
+    mac_drops_uncertain[port][oxted::kPortReset]++;
 }
 
 // Whole device reset by rst_n: model, fabric and ports start again
@@ -1444,6 +1464,9 @@ void tb_check_backlog_reports() {
 
 // Every admitted frame was accepted exactly once
 void tb_check_delivery() {
+    for (int port = 0; port < 8; port++)
+        check(phys[port].pending.empty(), "port %d: %zu frames taken without a decision", port,
+              phys[port].pending.size());
     int missing = 0, extra = 0;
     for (uint64_t id : expected_ids) {
         if (ecc_ids.count(id))

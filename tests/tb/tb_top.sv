@@ -9,7 +9,7 @@
 `define CORE_CLK dut.core_clk
 `endif
 `ifndef BUFFER
-`define BUFFER dut.u_core.u_buffer
+`define BUFFER dut.u_core.u_shared_buffer
 `endif
 
 module tb_top;
@@ -408,13 +408,18 @@ module tb_top;
         // Receive domain of one port
         p = 2;
         tb_note("receive domain reset");
-        traffic(6);
+        for (int q = 0; q < 8; q++)
+            if (q != p)
+                tb_frames(q, 6, GOOD, UNTAGGED, 0, 64, 600);
+        tb_frames(p, 2, GOOD, UNTAGGED, 0, 64, 200);
         tb_frames(p, 1, GOOD, UNTAGGED, 0, 1500, 1500);
-        wait_us(8.0);
+        wait_us(5.0);
+
+        // Cut the long frame, then start a frame as the reset ends
         tb_phy_pause(p, 1);
-        spi_write(32'h000002, 32'h1 << p);
         tb_port_reset(p);
-        wait_us(2.0);
+        spi_write(32'h000002, 32'h1 << p);
+        wait_us(6.0);
         spi_write(32'h000002, 32'h0);
         tb_frames(p, 4, GOOD, UNTAGGED, 0, 64, 200);
         tb_phy_pause(p, 0);
