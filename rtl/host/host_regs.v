@@ -45,7 +45,7 @@ module host_regs (
     input  wire         link_fault,
     input  wire [1:0]   ecc_single,
     input  wire         ecc_double,
-    input  wire         grant_discarded,
+    input  wire [1:0]   grant_discarded,
     input  wire         grant_error,
 
     // Port events
@@ -214,7 +214,8 @@ module host_regs (
                                 {31'd0, ecc_single[1]};
             ecc_double_count <= ecc_double_count + {31'd0, ecc_double};
             link_faults      <= link_faults + {31'd0, link_fault};
-            grants_discarded <= grants_discarded + {31'd0, grant_discarded};
+            grants_discarded <= grants_discarded + {31'd0, grant_discarded[0]} +
+                                {31'd0, grant_discarded[1]};
             grant_errors     <= grant_errors + {31'd0, grant_error};
         end
     end

@@ -56,6 +56,7 @@ module port_counters (
     // each entry every 16 cycles, so a count of frames needs 5 bits and a
     // sum of bytes 16 bits. The mask lets synthesis drop the unused flops.
     reg [15:0] pending [0:15];
+    integer    entry;
 
     function [15:0] pending_mask(input integer index);
         pending_mask = (index == RX_BYTES || index == ADM_BYTES) ?
@@ -63,14 +64,15 @@ module port_counters (
     endfunction
 
     always @(posedge clk) begin
-        for (i = 0; i < 16; i = i + 1) begin
+        for (entry = 0; entry < 16; entry = entry + 1) begin
             if (clear)
-                pending[i] <= 16'd0;
-            else if (scan == i[3:0])
-                pending[i] <= {5'd0, increment[i]} & pending_mask(i);
+                pending[entry] <= 16'd0;
+            else if (scan == entry[3:0])
+                pending[entry] <= {5'd0, increment[entry]} &
+                                  pending_mask(entry);
             else
-                pending[i] <= (pending[i] + {5'd0, increment[i]}) &
-                              pending_mask(i);
+                pending[entry] <= (pending[entry] + {5'd0, increment[entry]}) &
+                                  pending_mask(entry);
         end
     end
 

@@ -56,7 +56,8 @@ module tb_host;
     reg         core_ready = 1'b0;
     reg  [11:0] free_count = 12'd2560;
     reg         link_fault = 1'b0, ecc_double = 1'b0;
-    reg         grant_discarded = 1'b0, grant_error = 1'b0;
+    reg  [1:0]  grant_discarded = 2'd0;
+    reg         grant_error = 1'b0;
     reg  [1:0]  ecc_single = 2'd0;
     reg  [7:0]  rx_frame = 8'd0, adm_frame = 8'd0;
     reg  [87:0] rx_bytes = 88'd0, adm_bytes = 88'd0;
@@ -357,7 +358,7 @@ module tb_host;
             ecc_single = i < 3 ? 2'b11 : 2'b00;
             ecc_double = i < 2;
             link_fault = i < 4;
-            grant_discarded = i < 5;
+            grant_discarded = i < 5 ? (i == 0 ? 2'b11 : 2'b01) : 2'b00;
             grant_error = 1'b1;
         end
         @(negedge core_clk);
@@ -365,7 +366,7 @@ module tb_host;
         expect_reg("ECC_CORRECTED", 24'h000006, 32'd6);
         expect_reg("ECC_DOUBLE", 24'h000007, 32'd2);
         expect_reg("LINK_FAULTS", 24'h000008, 32'd4);
-        expect_reg("GRANTS_DISCARDED", 24'h000009, 32'd5);
+        expect_reg("GRANTS_DISCARDED", 24'h000009, 32'd6);
         expect_reg("GRANT_ERRORS", 24'h00000A, 32'd6);
 
         $display("interrupts");

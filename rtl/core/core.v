@@ -1,0 +1,438 @@
+// Core of the traffic manager
+
+module core (
+    input  wire         clk,
+    input  wire         rst,
+    input  wire         host_rst,
+
+    // Port FIFOs
+    input  wire [7:0]   stat_valid,
+    output wire [7:0]   stat_ready,
+    input  wire [7:0]   stat_good,
+    input  wire [31:0]  stat_cause,
+    input  wire [87:0]  stat_length,
+    input  wire [7:0]   stat_tagged,
+    input  wire [95:0]  stat_vid,
+    input  wire [23:0]  stat_pcp,
+    input  wire [7:0]   data_valid,
+    output wire [7:0]   data_ready,
+    input  wire [511:0] data,
+    input  wire [7:0]   data_last,
+
+    // Grant receiver
+    input  wire         rx_grant_valid,
+    output wire         rx_grant_ready,
+    input  wire [8:0]   rx_grant_voq,
+    input  wire [15:0]  rx_grant_allowance,
+    input  wire [2:0]   rx_grant_gseq,
+    input  wire         resume_valid,
+    input  wire [15:0]  resume_accepted,
+    input  wire         aligned,
+    input  wire         fault,
+
+    // Framer
+    input  wire         done_valid,
+    input  wire [15:0]  done_seq,
+    output wire         link_run,
+    input  wire         framer_training,
+    output wire         report_valid,
+    input  wire         report_ready,
+    output wire [8:0]   report_voq,
+    output wire [11:0]  report_cells,
+
+    // Transmit FIFO
+    output wire         fifo_valid,
+    input  wire         fifo_ready,
+    output wire [143:0] fifo_data,
+    output wire         fifo_flush,
+    input  wire         fifo_flush_ack,
+
+    // Host configuration
+    input  wire [7:0]   port_enable,
+    input  wire         link_enable,
+    input  wire [127:0] pcp_map,
+    input  wire [95:0]  pvid,
+    input  wire [95:0]  port_limit,
+    input  wire [7:0]   vlan_wr,
+    input  wire [7:0]   vlan_rd,
+    input  wire [11:0]  vlan_addr,
+    input  wire [7:0]   vlan_wdata,
+    output wire [63:0]  vlan_rdata,
+    input  wire         voq_limit_wr,
+    input  wire [8:0]   voq_limit_addr,
+    input  wire [11:0]  voq_limit_wdata,
+    output wire [11:0]  voq_limit_rdata,
+
+    // Status and counter events
+    output reg          core_ready,
+    output wire [1:0]   link_state,
+    output wire [11:0]  free_count,
+    output wire [1:0]   ecc_single,
+    output wire         ecc_double,
+    output wire         grant_discard,
+    output wire [7:0]   rx_frame,
+    output wire [87:0]  rx_bytes,
+    output reg  [7:0]   adm_frame,
+    output reg  [87:0]  adm_bytes,
+    output wire [7:0]   mac_drop,
+    output wire [31:0]  mac_cause,
+    output wire [7:0]   vlan_drop,
+    output wire [31:0]  vlan_cause,
+    output reg  [7:0]   adm_drop,
+    output reg  [31:0]  adm_cause
+);
+
+    genvar n, l;
+
+    // Classifiers keep their tables over a core reset, so they take the
+    // host reset
+    wire [7:0]  lookup_valid, lookup_tagged;
+    wire [95:0] lookup_vid;
+    wire [23:0] lookup_pcp;
+    wire [7:0]  result_valid, result_ok;
+    wire [31:0] result_cause;
+    wire [71:0] result_voq;
+    wire [7:0]  tables_ready;
+
+    generate
+        for (n = 0; n < 8; n = n + 1) begin : port
+            classifier u_classifier (
+                .clk(clk), .rst(host_rst),
+                .lookup_valid(lookup_valid[n]),
+                .lookup_tagged(lookup_tagged[n]),
+                .lookup_vid(lookup_vid[12*n +: 12]),
+                .lookup_pcp(lookup_pcp[3*n +: 3]),
+                .result_valid(result_valid[n]), .result_ok(result_ok[n]),
+                .result_cause(result_cause[4*n +: 4]),
+                .result_voq(result_voq[9*n +: 9]),
+                .host_wr(vlan_wr[n]), .host_rd(vlan_rd[n]),
+                .host_addr(vlan_addr), .host_wdata(vlan_wdata),
+                .host_rdata(vlan_rdata[8*n +: 8]),
+                .pcp_map(pcp_map[16*n +: 16]), .pvid(pvid[12*n +: 12]),
+                .init_done(tables_ready[n]));
+        end
+    endgenerate
+
+    // Buffer write slots alternate between the lanes
+    reg wr_slot;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            wr_slot <= 1'b0;
+        else
+            wr_slot <= !wr_slot;
+    end
+
+    // Ingress lanes, ports 0 to 3 on lane 0 and 4 to 7 on lane 1
+    wire [1:0]   adm_valid, adm_ready, adm_done, adm_accept;
+    wire [17:0]  adm_voq;
+    wire [5:0]   adm_port;
+    wire [9:0]   adm_cells;
+    wire [7:0]   adm_refusal;
+    wire [1:0]   alloc_valid, alloc_take, chain_wr;
+    wire [23:0]  alloc_cell, chain_from, chain_to;
+    wire [1:0]   lane_wr_en;
+    wire [27:0]  lane_wr_row;
+    wire [255:0] lane_wr_data;
+    wire [1:0]   link_valid, link_ready;
+    wire [17:0]  link_voq;
+    wire [23:0]  link_cell;
+    wire [21:0]  link_length;
+    wire [5:0]   link_port;
+
+    generate
+        for (l = 0; l < 2; l = l + 1) begin : lane
+            ingress_lane #(.LANE(l)) u_lane (
+                .clk(clk), .rst(rst),
+                .port_enable(port_enable[4*l +: 4]),
+                .stat_valid(stat_valid[4*l +: 4]),
+                .stat_ready(stat_ready[4*l +: 4]),
+                .stat_good(stat_good[4*l +: 4]),
+                .stat_cause(stat_cause[16*l +: 16]),
+                .stat_length(stat_length[44*l +: 44]),
+                .stat_tagged(stat_tagged[4*l +: 4]),
+                .stat_vid(stat_vid[48*l +: 48]),
+                .stat_pcp(stat_pcp[12*l +: 12]),
+                .data_valid(data_valid[4*l +: 4]),
+                .data_ready(data_ready[4*l +: 4]),
+                .data(data[256*l +: 256]),
+                .data_last(data_last[4*l +: 4]),
+                .lookup_valid(lookup_valid[4*l +: 4]),
+                .lookup_tagged(lookup_tagged[4*l +: 4]),
+                .lookup_vid(lookup_vid[48*l +: 48]),
+                .lookup_pcp(lookup_pcp[12*l +: 12]),
+                .result_valid(result_valid[4*l +: 4]),
+                .result_ok(result_ok[4*l +: 4]),
+                .result_cause(result_cause[16*l +: 16]),
+                .result_voq(result_voq[36*l +: 36]),
+                .adm_valid(adm_valid[l]), .adm_ready(adm_ready[l]),
+                .adm_voq(adm_voq[9*l +: 9]), .adm_port(adm_port[3*l +: 3]),
+                .adm_cells(adm_cells[5*l +: 5]),
+                .adm_done(adm_done[l]), .adm_accept(adm_accept[l]),
+                .adm_cause(adm_refusal[4*l +: 4]),
+                .alloc_valid(alloc_valid[l]),
+                .alloc_cell(alloc_cell[12*l +: 12]),
+                .alloc_take(alloc_take[l]),
+                .chain_wr(chain_wr[l]),
+                .chain_from(chain_from[12*l +: 12]),
+                .chain_to(chain_to[12*l +: 12]),
+                .wr_slot(wr_slot),
+                .wr_en(lane_wr_en[l]), .wr_row(lane_wr_row[14*l +: 14]),
+                .wr_data(lane_wr_data[128*l +: 128]),
+                .link_valid(link_valid[l]), .link_ready(link_ready[l]),
+                .link_voq(link_voq[9*l +: 9]),
+                .link_cell(link_cell[12*l +: 12]),
+                .link_length(link_length[11*l +: 11]),
+                .link_port(link_port[3*l +: 3]));
+        end
+    endgenerate
+
+    // Cell manager
+    wire        free_valid, free_ready;
+    wire [11:0] free_head;
+    wire [4:0]  free_cells;
+    wire [8:0]  free_voq;
+    wire [2:0]  free_port;
+    wire        next_rd;
+    wire [11:0] next_rd_cell, next_rd_data;
+
+    cell_manager u_cell_manager (
+        .clk(clk), .rst(rst),
+        .adm_valid(adm_valid), .adm_ready(adm_ready), .adm_voq(adm_voq),
+        .adm_port(adm_port), .adm_cells(adm_cells), .adm_done(adm_done),
+        .adm_accept(adm_accept), .adm_cause(adm_refusal),
+        .alloc_valid(alloc_valid), .alloc_cell(alloc_cell),
+        .alloc_take(alloc_take),
+        .chain_wr(chain_wr), .chain_from(chain_from), .chain_to(chain_to),
+        .free_valid(free_valid), .free_ready(free_ready),
+        .free_head(free_head), .free_cells(free_cells),
+        .free_voq(free_voq), .free_port(free_port),
+        .next_rd(next_rd), .next_rd_cell(next_rd_cell),
+        .next_rd_data(next_rd_data),
+        .free_count(free_count),
+        .voq_limit_wr(voq_limit_wr), .voq_limit_addr(voq_limit_addr),
+        .voq_limit_wdata(voq_limit_wdata), .voq_limit_rdata(voq_limit_rdata),
+        .port_limit(port_limit));
+
+    // Shared buffer, written by the lane that owns the slot
+    wire         rd_en, rd_valid, rd_double;
+    wire [13:0]  rd_row;
+    wire [127:0] rd_data;
+    wire [1:0]   rd_single;
+
+    shared_buffer #(.READ_LATENCY(5)) u_shared_buffer (
+        .clk(clk), .rst(rst),
+        .wr_en(|lane_wr_en),
+        .wr_row(lane_wr_en[1] ? lane_wr_row[27:14] : lane_wr_row[13:0]),
+        .wr_data(lane_wr_en[1] ? lane_wr_data[255:128] : lane_wr_data[127:0]),
+        .rd_en(rd_en), .rd_row(rd_row), .rd_valid(rd_valid),
+        .rd_data(rd_data), .rd_single(rd_single), .rd_double(rd_double),
+        .inject(2'b00));
+
+    // Dequeue banks and merger
+    wire        grant_valid, grant_ready;
+    wire [8:0]  grant_voq;
+    wire [15:0] grant_allowance;
+    wire [2:0]  grant_gseq;
+    wire        rewind_valid, rewind_ready;
+    wire [8:0]  rewind_voq;
+    wire [11:0] rewind_cell;
+    wire [10:0] rewind_length;
+    wire [2:0]  rewind_port;
+    wire        out_valid, out_ready, out_report, out_emptied;
+    wire [8:0]  out_voq;
+    wire [2:0]  out_gseq, out_port;
+    wire [11:0] out_cell;
+    wire [10:0] out_length, out_packets;
+    wire [17:0] out_released, out_deficit;
+    wire [3:0]  backlog_valid, backlog_was_empty;
+    wire [35:0] backlog_voq;
+    wire [47:0] backlog_cells;
+    wire        dequeue_idle;
+
+    dequeue u_dequeue (
+        .clk(clk), .rst(rst),
+        .link_valid(link_valid), .link_ready(link_ready),
+        .link_voq(link_voq), .link_cell(link_cell),
+        .link_length(link_length), .link_port(link_port),
+        .grant_valid(grant_valid), .grant_ready(grant_ready),
+        .grant_voq(grant_voq), .grant_allowance(grant_allowance),
+        .grant_gseq(grant_gseq),
+        .rewind_valid(rewind_valid), .rewind_ready(rewind_ready),
+        .rewind_voq(rewind_voq), .rewind_cell(rewind_cell),
+        .rewind_length(rewind_length), .rewind_port(rewind_port),
+        .out_valid(out_valid), .out_ready(out_ready),
+        .out_report(out_report), .out_voq(out_voq), .out_gseq(out_gseq),
+        .out_cell(out_cell), .out_length(out_length), .out_port(out_port),
+        .out_emptied(out_emptied), .out_released(out_released),
+        .out_packets(out_packets), .out_deficit(out_deficit),
+        .backlog_valid(backlog_valid), .backlog_voq(backlog_voq),
+        .backlog_cells(backlog_cells),
+        .backlog_was_empty(backlog_was_empty),
+        .idle(dequeue_idle));
+
+    // Reader and in-flight list. The sent and sequence signals between
+    // reader and link_ctrl are local to this pair of units.
+    wire        sent_valid, sent_bad;
+    wire [15:0] sent_seq;
+    wire [8:0]  sent_voq;
+    wire [11:0] sent_cell;
+    wire [10:0] sent_length;
+    wire [2:0]  sent_port;
+    wire        seq_load, reader_stop;
+    wire [15:0] seq_next;
+
+    reader u_reader (
+        .clk(clk), .rst(rst),
+        .out_valid(out_valid), .out_ready(out_ready),
+        .out_report(out_report), .out_voq(out_voq), .out_gseq(out_gseq),
+        .out_cell(out_cell), .out_length(out_length), .out_port(out_port),
+        .out_emptied(out_emptied), .out_released(out_released),
+        .out_packets(out_packets), .out_deficit(out_deficit),
+        .next_rd(next_rd), .next_rd_cell(next_rd_cell),
+        .next_rd_data(next_rd_data),
+        .rd_en(rd_en), .rd_row(rd_row), .rd_valid(rd_valid),
+        .rd_data(rd_data), .rd_double(rd_double),
+        .fifo_valid(fifo_valid), .fifo_ready(fifo_ready),
+        .fifo_data(fifo_data),
+        .sent_valid(sent_valid), .sent_seq(sent_seq), .sent_voq(sent_voq),
+        .sent_cell(sent_cell), .sent_length(sent_length),
+        .sent_port(sent_port), .sent_bad(sent_bad),
+        .seq_load(seq_load), .seq_next(seq_next), .stop(reader_stop));
+
+    // Link control
+    wire        free_event, free_bad, resume_taken;
+    wire [15:0] free_seq;
+
+    link_ctrl u_link_ctrl (
+        .clk(clk), .rst(rst), .link_enable(link_enable),
+        .rx_grant_valid(rx_grant_valid), .rx_grant_ready(rx_grant_ready),
+        .rx_grant_voq(rx_grant_voq),
+        .rx_grant_allowance(rx_grant_allowance),
+        .rx_grant_gseq(rx_grant_gseq),
+        .grant_valid(grant_valid), .grant_ready(grant_ready),
+        .grant_voq(grant_voq), .grant_allowance(grant_allowance),
+        .grant_gseq(grant_gseq),
+        .resume_valid(resume_valid), .resume_accepted(resume_accepted),
+        .aligned(aligned), .fault(fault),
+        .done_valid(done_valid), .done_seq(done_seq),
+        .link_run(link_run), .framer_training(framer_training),
+        .sent_valid(sent_valid), .sent_seq(sent_seq), .sent_voq(sent_voq),
+        .sent_cell(sent_cell), .sent_length(sent_length),
+        .sent_port(sent_port), .sent_bad(sent_bad),
+        .seq_load(seq_load), .seq_next(seq_next), .reader_stop(reader_stop),
+        .free_valid(free_valid), .free_ready(free_ready),
+        .free_head(free_head), .free_cells(free_cells),
+        .free_voq(free_voq), .free_port(free_port),
+        .rewind_valid(rewind_valid), .rewind_ready(rewind_ready),
+        .rewind_voq(rewind_voq), .rewind_cell(rewind_cell),
+        .rewind_length(rewind_length), .rewind_port(rewind_port),
+        .dequeue_idle(dequeue_idle),
+        .fifo_flush(fifo_flush), .fifo_flush_ack(fifo_flush_ack),
+        .grant_discard(grant_discard),
+        .free_event(free_event), .free_seq(free_seq), .free_bad(free_bad),
+        .resume_taken(resume_taken));
+
+    // Backlog reports
+    backlog_scan u_backlog_scan (
+        .clk(clk), .rst(rst),
+        .backlog_valid(backlog_valid), .backlog_voq(backlog_voq),
+        .backlog_cells(backlog_cells),
+        .backlog_was_empty(backlog_was_empty),
+        .report_valid(report_valid), .report_ready(report_ready),
+        .report_voq(report_voq), .report_cells(report_cells));
+
+    // Status
+    assign link_state = link_run ? 2'd2 : aligned ? 2'd1 : 2'd0;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            core_ready <= 1'b0;
+        else
+            core_ready <= &tables_ready;
+    end
+
+    assign ecc_single = rd_valid ? rd_single : 2'b00;
+    assign ecc_double = rd_valid && rd_double;
+
+    // Port events at the status take
+    wire [7:0] stat_take = stat_valid & stat_ready;
+
+    assign rx_frame = stat_take;
+    assign rx_bytes = stat_length;
+
+    generate
+        for (n = 0; n < 8; n = n + 1) begin : port_event
+            assign mac_drop[n] = stat_take[n] &&
+                                 (!stat_good[n] || !port_enable[n]);
+            assign mac_cause[4*n +: 4] = stat_good[n] ? 4'd11 :
+                                         stat_cause[4*n +: 4];
+            assign vlan_drop[n] = result_valid[n] && !result_ok[n];
+            assign vlan_cause[4*n +: 4] = result_cause[4*n +: 4];
+        end
+    endgenerate
+
+    // Hold each lane's port and VOQ from the admission request to its
+    // decision, which may come any cycle later
+    reg [5:0]  decision_port;
+    reg [17:0] decision_voq;
+    integer    held_lane, event_lane;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            decision_port <= 6'd0;
+            decision_voq  <= 18'd0;
+        end else begin
+            for (held_lane = 0; held_lane < 2; held_lane = held_lane + 1) begin
+                if (adm_valid[held_lane] && adm_ready[held_lane]) begin
+                    decision_port[3*held_lane +: 3] <= adm_port[3*held_lane +: 3];
+                    decision_voq[9*held_lane +: 9]  <= adm_voq[9*held_lane +: 9];
+                end
+            end
+        end
+    end
+
+    // Count refusals by port, and admitted frames and bytes at the link
+    // request, where the length is known
+    always @(*) begin
+        adm_drop  = 8'd0;
+        adm_cause = 32'd0;
+        adm_frame = 8'd0;
+        adm_bytes = 88'd0;
+        for (event_lane = 0; event_lane < 2; event_lane = event_lane + 1) begin
+            if (adm_done[event_lane] && !adm_accept[event_lane]) begin
+                adm_drop[decision_port[3*event_lane +: 3]] = 1'b1;
+                adm_cause[4*decision_port[3*event_lane +: 3] +: 4] =
+                    adm_refusal[4*event_lane +: 4];
+            end
+            if (link_valid[event_lane] && link_ready[event_lane]) begin
+                adm_frame[link_port[3*event_lane +: 3]] = 1'b1;
+                adm_bytes[11*link_port[3*event_lane +: 3] +: 11] =
+                    link_length[11*event_lane +: 11];
+            end
+        end
+    end
+
+    // Testbench probes, which drive no logic
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [7:0]  probe_stat_take = stat_take;
+    wire        probe_adm_done = |adm_done;
+    wire        probe_adm_lane = !adm_done[0];
+    wire        probe_adm_accept = adm_accept[probe_adm_lane];
+    wire [3:0]  probe_adm_cause = adm_refusal[4*probe_adm_lane +: 4];
+    wire [2:0]  probe_adm_port = decision_port[3*probe_adm_lane +: 3];
+    wire [8:0]  probe_adm_voq = decision_voq[9*probe_adm_lane +: 9];
+    wire        probe_grant_start = grant_valid && grant_ready;
+    wire [8:0]  probe_grant_voq = grant_voq;
+    wire [15:0] probe_grant_allowance = grant_allowance;
+    wire [2:0]  probe_grant_gseq = grant_gseq;
+    wire        probe_grant_discard = grant_discard;
+    wire        probe_free = free_event;
+    wire [15:0] probe_free_seq = free_seq;
+    wire        probe_free_bad = free_bad;
+    wire        probe_fault = fault;
+    wire        probe_resume = resume_taken;
+    wire [15:0] probe_resume_accepted = resume_accepted;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+endmodule

@@ -1,0 +1,259 @@
+// Ingress traffic manager top level
+
+module oxted_tm (
+    input  wire        ref_clk_25,
+    input  wire        rst_n,
+
+    input  wire [7:0]  rgmii_rxc,
+    input  wire [31:0] rgmii_rxd,
+    input  wire [7:0]  rgmii_rx_ctl,
+    output wire [7:0]  rgmii_txc,
+    output wire [31:0] rgmii_txd,
+    output wire [7:0]  rgmii_tx_ctl,
+    output wire        mdc,
+    /* verilator lint_off UNUSEDSIGNAL */
+    inout  wire        mdio,
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    output wire [15:0] fab_lane,
+    output wire        fab_clk,
+    input  wire [1:0]  grant_lane,
+    input  wire        grant_clk,
+
+    input  wire        spi_sck,
+    input  wire        spi_cs_n,
+    input  wire        spi_mosi,
+    output wire        spi_miso,
+    output wire        irq_n
+);
+
+    genvar n;
+
+    // Clocks
+    wire tx_clk, core_clk, sys_lock, link_eclk, link_lock;
+    wire link_clk, grant_word_clk;
+    wire [7:0] rx_clk;
+
+    clocks u_clocks (
+        .ref_clk_25(ref_clk_25),
+        .tx_clk(tx_clk), .core_clk(core_clk), .sys_lock(sys_lock),
+        .link_eclk(link_eclk), .link_lock(link_lock));
+
+    // Resets. host_rst and core_rst are released on core_clk, so units may
+    // take them as synchronous or asynchronous resets.
+    /* verilator lint_off SYNCASYNCNET */
+    wire        host_rst, core_rst;
+    /* verilator lint_on SYNCASYNCNET */
+    wire        tx_rst, grant_rst, link_rst;
+    wire [7:0]  rx_rst, rx_present;
+    wire [10:0] soft_reset;
+
+    resets u_resets (
+        .rst_n(rst_n), .sys_lock(sys_lock), .link_lock(link_lock),
+        .core_clk(core_clk), .tx_clk(tx_clk), .grant_clk(grant_word_clk),
+        .link_clk(link_clk), .rx_clk(rx_clk),
+        .soft_reset(soft_reset), .rx_present(rx_present),
+        .host_rst(host_rst), .core_rst(core_rst), .tx_rst(tx_rst),
+        .grant_rst(grant_rst), .link_rst(link_rst), .rx_rst(rx_rst));
+
+    // RGMII ports
+    wire [7:0]   stat_valid, stat_ready, stat_good, stat_tagged;
+    wire [31:0]  stat_cause;
+    wire [87:0]  stat_length;
+    wire [95:0]  stat_vid;
+    wire [23:0]  stat_pcp;
+    wire [7:0]   data_valid, data_ready, data_last;
+    wire [511:0] data;
+
+    generate
+        for (n = 0; n < 8; n = n + 1) begin : port
+            wire       rx_dv, rx_er;
+            wire [7:0] rx_data;
+
+            rgmii_rx_io u_rx_io (
+                .rgmii_rxc(rgmii_rxc[n]), .rgmii_rxd(rgmii_rxd[4*n +: 4]),
+                .rgmii_rx_ctl(rgmii_rx_ctl[n]),
+                .rx_clk(rx_clk[n]), .rx_dv(rx_dv), .rx_er(rx_er),
+                .rx_data(rx_data));
+
+            clock_monitor u_monitor (
+                .clk(core_clk), .rst(host_rst), .monitored_clk(rx_clk[n]),
+                .present(rx_present[n]));
+
+            port_rx u_port_rx (
+                .rx_clk(rx_clk[n]), .rx_rst(rx_rst[n]),
+                .rx_dv(rx_dv), .rx_er(rx_er), .rx_data(rx_data),
+                .core_clk(core_clk), .core_rst(core_rst),
+                .stat_valid(stat_valid[n]), .stat_ready(stat_ready[n]),
+                .stat_good(stat_good[n]), .stat_cause(stat_cause[4*n +: 4]),
+                .stat_length(stat_length[11*n +: 11]),
+                .stat_tagged(stat_tagged[n]),
+                .stat_vid(stat_vid[12*n +: 12]),
+                .stat_pcp(stat_pcp[3*n +: 3]),
+                .data_valid(data_valid[n]), .data_ready(data_ready[n]),
+                .data(data[64*n +: 64]), .data_last(data_last[n]));
+
+            // Transmit idles until PAUSE generation is built
+            rgmii_tx_io u_tx_io (
+                .tx_clk(tx_clk), .tx_rst(tx_rst),
+                .tx_en(1'b0), .tx_er(1'b0), .tx_data(8'd0),
+                .rgmii_txc(rgmii_txc[n]), .rgmii_txd(rgmii_txd[4*n +: 4]),
+                .rgmii_tx_ctl(rgmii_tx_ctl[n]));
+        end
+    endgenerate
+
+    // Grant link
+    wire [7:0]  grant_bits;
+    wire        grant_alive, grant_lanes_aligned;
+    wire        rx_grant_valid, rx_grant_ready;
+    wire [8:0]  rx_grant_voq;
+    wire [15:0] rx_grant_allowance;
+    wire [2:0]  rx_grant_gseq;
+    wire        resume_valid, aligned, link_fault, crc_error, discarded;
+    wire [15:0] resume_accepted;
+
+    /* verilator lint_off PINCONNECTEMPTY */
+    grant_rx_io u_grant_rx_io (
+        .pin_clk(grant_clk), .pin_lane(grant_lane),
+        .sync_clk(core_clk), .hold(host_rst), .ready(),
+        .grant_clk(grant_word_clk), .lane_bits(grant_bits));
+    /* verilator lint_on PINCONNECTEMPTY */
+
+    grant_rx u_grant_rx (
+        .grant_clk(grant_word_clk), .grant_rst(grant_rst),
+        .lane_bits(grant_bits), .alive(grant_alive),
+        .lane_aligned(grant_lanes_aligned),
+        .core_clk(core_clk), .core_rst(core_rst),
+        .grant_valid(rx_grant_valid), .grant_ready(rx_grant_ready),
+        .grant_voq(rx_grant_voq), .grant_allowance(rx_grant_allowance),
+        .grant_gseq(rx_grant_gseq),
+        .resume_valid(resume_valid), .resume_accepted(resume_accepted),
+        .aligned(aligned), .fault(link_fault), .crc_error(crc_error),
+        .discarded(discarded));
+
+    // Fabric link
+    wire         link_run, framer_training;
+    wire         report_valid, report_ready;
+    wire [8:0]   report_voq;
+    wire [11:0]  report_cells;
+    wire         done_valid;
+    wire [15:0]  done_seq;
+    wire         fifo_valid, fifo_ready, fifo_flush, fifo_flush_ack;
+    wire [143:0] fifo_data;
+    wire         link_fifo_valid, link_fifo_ready, link_fifo_more;
+    wire [143:0] link_fifo_data;
+    wire [63:0]  lane_word;
+
+    tx_fifo u_tx_fifo (
+        .wr_clk(core_clk), .wr_rst(core_rst),
+        .wr_valid(fifo_valid), .wr_ready(fifo_ready), .wr_data(fifo_data),
+        .flush(fifo_flush), .flush_ack(fifo_flush_ack),
+        .rd_clk(link_clk), .rd_rst(link_rst),
+        .rd_valid(link_fifo_valid), .rd_ready(link_fifo_ready),
+        .rd_data(link_fifo_data), .rd_more(link_fifo_more));
+
+    framer u_framer (
+        .core_clk(core_clk), .core_rst(core_rst),
+        .link_run(link_run), .framer_training(framer_training),
+        .report_valid(report_valid), .report_ready(report_ready),
+        .report_voq(report_voq), .report_cells(report_cells),
+        .done_valid(done_valid), .done_seq(done_seq),
+        .link_clk(link_clk), .link_rst(link_rst),
+        .fifo_valid(link_fifo_valid), .fifo_ready(link_fifo_ready),
+        .fifo_data(link_fifo_data), .fifo_more(link_fifo_more),
+        .grant_alive(grant_alive), .grant_aligned(grant_lanes_aligned),
+        .lane_word(lane_word));
+
+    /* verilator lint_off PINCONNECTEMPTY */
+    link_tx_io u_link_tx_io (
+        .pll_clk(link_eclk), .sync_clk(core_clk), .hold(!link_lock),
+        .ready(), .link_clk(link_clk), .lane_word(lane_word),
+        .fab_lane(fab_lane), .fab_clk(fab_clk));
+    /* verilator lint_on PINCONNECTEMPTY */
+
+    // Host bus
+    wire [7:0]   port_enable;
+    wire         link_enable;
+    wire [127:0] pcp_map;
+    wire [95:0]  pvid, port_limit;
+    wire [7:0]   vlan_wr, vlan_rd, vlan_wdata;
+    wire [11:0]  vlan_addr;
+    wire [63:0]  vlan_rdata;
+    wire         voq_limit_wr;
+    wire [8:0]   voq_limit_addr;
+    wire [11:0]  voq_limit_wdata, voq_limit_rdata;
+    wire         core_ready;
+    wire [1:0]   link_state;
+    wire [11:0]  free_count;
+    wire [1:0]   ecc_single;
+    wire         ecc_double, grant_discard;
+    wire [7:0]   rx_frame, adm_frame, mac_drop, vlan_drop, adm_drop;
+    wire [87:0]  rx_bytes, adm_bytes;
+    wire [31:0]  mac_cause, vlan_cause, adm_cause;
+
+    host_regs u_host_regs (
+        .clk(core_clk), .rst(host_rst), .core_rst(core_rst),
+        .spi_sck(spi_sck), .spi_cs_n(spi_cs_n), .spi_mosi(spi_mosi),
+        .spi_miso(spi_miso), .irq_n(irq_n),
+        .port_enable(port_enable), .link_enable(link_enable),
+        .soft_reset(soft_reset), .pcp_map(pcp_map), .pvid(pvid),
+        .port_limit(port_limit),
+        .vlan_wr(vlan_wr), .vlan_rd(vlan_rd), .vlan_addr(vlan_addr),
+        .vlan_wdata(vlan_wdata), .vlan_rdata(vlan_rdata),
+        .voq_limit_wr(voq_limit_wr), .voq_limit_addr(voq_limit_addr),
+        .voq_limit_wdata(voq_limit_wdata), .voq_limit_rdata(voq_limit_rdata),
+        .sys_pll_lock(sys_lock), .link_pll_lock(link_lock),
+        .rx_clock_present(rx_present), .link_state(link_state),
+        .core_ready(core_ready), .free_count(free_count),
+        .link_fault(link_fault), .ecc_single(ecc_single),
+        .ecc_double(ecc_double),
+        .grant_discarded({grant_discard, discarded}),
+        .grant_error(crc_error),
+        .rx_frame(rx_frame), .rx_bytes(rx_bytes),
+        .adm_frame(adm_frame), .adm_bytes(adm_bytes),
+        .mac_drop(mac_drop), .mac_cause(mac_cause),
+        .vlan_drop(vlan_drop), .vlan_cause(vlan_cause),
+        .adm_drop(adm_drop), .adm_cause(adm_cause));
+
+    // MDIO is not built: MDC stays low and MDIO is released
+    assign mdc  = 1'b0;
+    assign mdio = 1'bz;
+
+    // Core
+    core u_core (
+        .clk(core_clk), .rst(core_rst), .host_rst(host_rst),
+        .stat_valid(stat_valid), .stat_ready(stat_ready),
+        .stat_good(stat_good), .stat_cause(stat_cause),
+        .stat_length(stat_length), .stat_tagged(stat_tagged),
+        .stat_vid(stat_vid), .stat_pcp(stat_pcp),
+        .data_valid(data_valid), .data_ready(data_ready), .data(data),
+        .data_last(data_last),
+        .rx_grant_valid(rx_grant_valid), .rx_grant_ready(rx_grant_ready),
+        .rx_grant_voq(rx_grant_voq),
+        .rx_grant_allowance(rx_grant_allowance),
+        .rx_grant_gseq(rx_grant_gseq),
+        .resume_valid(resume_valid), .resume_accepted(resume_accepted),
+        .aligned(aligned), .fault(link_fault),
+        .done_valid(done_valid), .done_seq(done_seq),
+        .link_run(link_run), .framer_training(framer_training),
+        .report_valid(report_valid), .report_ready(report_ready),
+        .report_voq(report_voq), .report_cells(report_cells),
+        .fifo_valid(fifo_valid), .fifo_ready(fifo_ready),
+        .fifo_data(fifo_data), .fifo_flush(fifo_flush),
+        .fifo_flush_ack(fifo_flush_ack),
+        .port_enable(port_enable), .link_enable(link_enable),
+        .pcp_map(pcp_map), .pvid(pvid), .port_limit(port_limit),
+        .vlan_wr(vlan_wr), .vlan_rd(vlan_rd), .vlan_addr(vlan_addr),
+        .vlan_wdata(vlan_wdata), .vlan_rdata(vlan_rdata),
+        .voq_limit_wr(voq_limit_wr), .voq_limit_addr(voq_limit_addr),
+        .voq_limit_wdata(voq_limit_wdata), .voq_limit_rdata(voq_limit_rdata),
+        .core_ready(core_ready), .link_state(link_state),
+        .free_count(free_count), .ecc_single(ecc_single),
+        .ecc_double(ecc_double), .grant_discard(grant_discard),
+        .rx_frame(rx_frame), .rx_bytes(rx_bytes),
+        .adm_frame(adm_frame), .adm_bytes(adm_bytes),
+        .mac_drop(mac_drop), .mac_cause(mac_cause),
+        .vlan_drop(vlan_drop), .vlan_cause(vlan_cause),
+        .adm_drop(adm_drop), .adm_cause(adm_cause));
+
+endmodule
