@@ -263,6 +263,7 @@ Fabric fabric;
 
 std::unique_ptr<Model> model;
 std::string test_name;
+std::string planted;  // a planted fault that some check must catch
 bool long_run = false;
 std::map<uint64_t, int> delivered;
 std::set<uint64_t> expected_ids;
@@ -536,6 +537,8 @@ void take_model_word(uint64_t data, oxted::WordKind kind, double time_ns, Fabric
         Grant& grant = fabric.started.front();
         if (grant.first_index == index && grant.paced) {
             double latency = time_ns - grant.last_bit_ns;
+            if (planted == "latency")
+                latency += 500.0;
             fabric.max_latency_ns = std::max(fabric.max_latency_ns, latency);
             fabric.latency_checked++;
             check(latency <= kLatencyLimitNs, "grant to VOQ %d (gseq %d) latency %.1f ns",
@@ -551,6 +554,8 @@ void take_model_word(uint64_t data, oxted::WordKind kind, double time_ns, Fabric
     }
     oxted::LinkWord expected = output.front();
     output.pop_front();
+    if (planted == "word" && index == 40)
+        data ^= uint64_t(1) << 33;
     bool same = expected.data == data && expected.kind == kind;
     if (!same && packet && kind == oxted::WordKind::Payload && expected.kind == kind) {
         // Judge payload after the packet's status is known
@@ -680,6 +685,8 @@ void end_data_frame(bool has_control, uint64_t control) {
     for (int i = 0; i < 31; i++)
         crc = crc16(crc, fabric.frame_words[i], 64);
     crc = crc16(crc, control, 48);
+    if (planted == "crc" && fabric.data_frames == 3)
+        crc ^= 1;
     bool crc_good = check(bits(control, 48, 16) == crc, "control word CRC 0x%04x, computed 0x%04x",
                           unsigned(bits(control, 48, 16)), crc);
     check(bits(control, 0, 8) == 0x5C, "control word sync 0x%02x", unsigned(bits(control, 0, 8)));
@@ -834,8 +841,11 @@ void link_word(uint64_t data, double time_ns) {
 
 extern "C" {
 
-void tb_init(const char* name, int long_option, int seed) {
+void tb_init(const char* name, int long_option, int seed, const char* plant) {
     test_name = name;
+    planted = plant;
+    if (!planted.empty())
+        note("planted fault: %s", plant);
     long_run = long_option != 0;
     initial_seed = uint64_t(seed);
     random_engine.seed(initial_seed);
@@ -1032,6 +1042,8 @@ void tb_probe_adm_done(int port, int voq, int accept, int cause) {
     }
     Frame frame = phy.pending.front();
     phy.pending.pop_front();
+    if (planted == "admit" && probes_seen == 5)
+        accept = !accept;
     oxted::Admission admission;
     try {
         admission = model->admit(port, frame.bytes);
@@ -1420,6 +1432,8 @@ void tb_check_value(int address, int data) {
         check(value == model->grants_discarded(), "GRANTS_DISCARDED %u, model %llu", value,
               (unsigned long long)model->grants_discarded());
     } else if (address == 0x00000B) {
+        if (planted == "free")
+            value++;
         note("FREE_CELLS %u, model %d", value, model->free_cells());
         check(int(value) == model->free_cells(), "FREE_CELLS %u, model %d", value,
               model->free_cells());
@@ -1427,6 +1441,8 @@ void tb_check_value(int address, int data) {
         int port = (address - 0x100) >> 4;
         int cause = address & 15;
         uint64_t expected = model->drops(port, cause);
+        if (planted == "drops" && port == 0 && cause == 0)
+            expected++;
         uint64_t uncertain = mac_drops_uncertain[port][cause];
         if (cause == oxted::kPortReset || cause == oxted::kFifoFull) {
             check(value >= expected && value <= expected + uncertain + uint64_t(cause == oxted::kFifoFull ? 64 : 0),
@@ -1468,6 +1484,8 @@ void tb_check_delivery() {
         check(phys[port].pending.empty(), "port %d: %zu frames taken without a decision", port,
               phys[port].pending.size());
     int missing = 0, extra = 0;
+    if (planted == "delivery" && !delivered.empty())
+        delivered.begin()->second++;
     for (uint64_t id : expected_ids) {
         if (ecc_ids.count(id))
             continue;

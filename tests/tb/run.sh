@@ -5,16 +5,20 @@ cd "$(dirname "$0")/../.."
 
 long=0
 coverage=0
+plant=0
 tests=()
 for arg in "$@"; do
     case $arg in
         --long) long=1 ;;
         --coverage) coverage=1 ;;
-        -*) echo "usage: $0 [--long] [--coverage] [test ...]"; exit 2 ;;
+        --plant) plant=1 ;;
+        -*) echo "usage: $0 [--long] [--coverage] [--plant] [test ...]"; exit 2 ;;
         *) tests+=("$arg") ;;
     esac
 done
-if [ ${#tests[@]} -eq 0 ]; then
+if [ $plant -eq 1 ]; then
+    tests=(word crc admit latency free drops delivery)
+elif [ ${#tests[@]} -eq 0 ]; then
     tests=(smoke empty_grant ecc_short voq_limit spacing stress resets short_frames one_voq_64
            backlog link_fault)
 fi
@@ -47,6 +51,32 @@ else
 fi
 [ -x "$binary" ] || fail_build "no testbench binary"
 
+# Planted faults run the smoke test and must make it fail
+run_planted() {
+    local name=$1
+    local log=$build/plant_$name.log
+    local start=$(date +%s)
+    "$binary" +test=smoke +seed=1 +plant=$name > "$log" 2>&1
+    local status=$?
+    local expect
+    case $name in
+        word) expect="link word" ;;
+        crc) expect="control word CRC" ;;
+        admit) expect="device (admitted|refused), model" ;;
+        latency) expect="latency [0-9.]+ ns" ;;
+        free) expect="FREE_CELLS" ;;
+        drops) expect="DROPS port 0 cause 0" ;;
+        delivery) expect="delivered [0-9]+ times" ;;
+    esac
+    if [ $status -ne 0 ] && grep -qE "^tb: FAIL.*($expect)" "$log"; then
+        echo "tb: planted $name caught ($(( $(date +%s) - start )) s)"
+        grep -m 1 -E "^tb: FAIL.*($expect)" "$log" | sed 's/^/    /'
+        return 0
+    fi
+    echo "tb: planted $name NOT caught (exit $status)"
+    return 1
+}
+
 # Run the tests, three at a time
 run_test() {
     local name=$1
@@ -76,7 +106,9 @@ results=$build/results.txt
 : > "$results"
 for name in "${tests[@]}"; do
     echo "tb: starting $name"
-    ( if run_test "$name"; then echo pass >> "$results"; else echo fail >> "$results"; fi ) &
+    runner=run_test
+    [ $plant -eq 1 ] && runner=run_planted
+    ( if $runner "$name"; then echo pass >> "$results"; else echo fail >> "$results"; fi ) &
     running=$((running + 1))
     if [ $running -ge 3 ]; then
         wait -n

@@ -14,7 +14,8 @@
 
 module tb_top;
 
-    import "DPI-C" function void tb_init(input string name, input int long_option, input int seed);
+    import "DPI-C" function void tb_init(input string name, input int long_option, input int seed,
+                                         input string plant);
     import "DPI-C" function int tb_long();
     import "DPI-C" function void tb_frames(input int port, input int count, input int kind,
                                            input int vid, input int pcp, input int length_min,
@@ -252,6 +253,7 @@ module tb_top;
     endtask
 
     string test_name;
+    string plant;
     int    seed;
     logic [31:0] value;
 
@@ -583,7 +585,9 @@ module tb_top;
             if (`BUFFER.wr_en)
                 writes++;
         end
-        release `BUFFER.inject;
+        // Force the tie-off value back, because Verilator keeps the forced
+        // value of a constant-driven net after a release
+        force `BUFFER.inject = 2'b00;
         tb_ecc_injected(1);
         tb_mark_ecc_frame(0);
         wait_us(3.0);
@@ -658,7 +662,9 @@ module tb_top;
             test_name = "smoke";
         if (!$value$plusargs("seed=%d", seed))
             seed = 1;
-        tb_init(test_name, $test$plusargs("long") ? 1 : 0, seed);
+        if (!$value$plusargs("plant=%s", plant))
+            plant = "";
+        tb_init(test_name, $test$plusargs("long") ? 1 : 0, seed, plant);
         if (!(test_name inside {"smoke", "stress", "resets", "spacing", "one_voq_64", "backlog",
                                 "empty_grant", "ecc_short", "voq_limit", "short_frames",
                                 "link_fault"}))
