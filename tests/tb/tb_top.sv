@@ -234,7 +234,9 @@ module tb_top;
         spi_shift(address[23:16], unused);
         spi_shift(address[15:8], unused);
         spi_shift(address[7:0], unused);
-        spi_shift(8'h00, unused);
+        spi_shift(8'h00, in_byte);
+        if (in_byte != 8'h00)
+            tb_expect(0, "MISO low during the dummy byte");
         for (int i = 3; i >= 0; i--) begin
             spi_shift(8'h00, in_byte);
             data[8*i+:8] = in_byte;

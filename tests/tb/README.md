@@ -1,0 +1,89 @@
+# Top-level testbench
+
+The testbench drives the pins of `oxted_tm` under Verilator and checks the
+device against the reference model. Eight RGMII PHY models send frames, each
+on its own 125 MHz clock, offset and drifting within 100 ppm. A fabric model
+sends grants on the grant lanes at 560 Mb/s with a forwarded 280 MHz clock,
+deserializes the 16 fabric lanes with the forwarded clock and checks every
+word. An SPI host model (mode 0, 12.5 MHz) configures the device and reads
+its counters.
+
+The reference model is fed at the probes of module `core`, in the order given
+in the design guide: status taken, admission, free, link, grant start, grant
+discard, fault and resume. Every header, payload word and grant report word
+on the link is compared with the model's output word for word. Frames that
+fail a MAC check never reach admission, so they are checked through the DROPS
+counters at the end of each test.
+
+## Running
+
+You run the short set, as CI does, with:
+
+```
+tests/tb/run.sh
+```
+
+The script builds the reference model and the testbench into `build/tb`, runs
+up to three tests at a time, prints one line per test and ends with
+`N passed, N failed`. It exits non-zero on any failure, including a failed
+build. Each test's log is `build/tb/<test>.log`.
+
+| Option | Effect |
+| --- | --- |
+| `--long` | longer traffic in every test, for release runs |
+| `--coverage` | build with line coverage and write `build/tb/coverage.txt` |
+| `--plant` | run the smoke test once per planted fault, each must be caught |
+| test names | run only these tests |
+
+To run one test by hand, you call the binary with `+test=NAME`, and optionally
+`+seed=N`, `+long` and `+timeout_us=N`.
+
+## Tests
+
+| Test | What it checks |
+| --- | --- |
+| `smoke` | bring-up, a few frames per port (tagged and untagged), paced grants, all words |
+| `stress` | 64- to 128-byte frames while grants are withheld, bad frames of each kind, VLAN misses |
+| `resets` | each domain reset alone in mid-traffic, then `rst_n`, with cell conservation after each |
+| `spacing` | one grant sequence back to back and again spaced 3 µs apart gives identical words |
+| `one_voq_64` | 8 ports of 64-byte frames to one VOQ, one 64-byte grant per packet, no drop |
+| `backlog` | 8 ports of 65-byte frames to one VOQ, grants only for reported backlog, no drop |
+| `empty_grant` | a 1,500-byte grant to an empty VOQ, then twenty frames and a 64-byte grant release one |
+| `ecc_short` | a double-bit error in the last row of a 64-byte packet is marked bad and counted |
+| `voq_limit` | two lanes admit 1,521-byte frames to a VOQ at 40 of 64 cells, never above the limit |
+| `short_frames` | runs of 65- and 73-byte frames on all 8 ports |
+| `link_fault` | grant clock stop and CRC burst in mid-traffic, stop within 1 µs, resume in the middle |
+
+Every test ends with the same checks. The last backlog report of every VOQ
+must equal the model's backlog, every admitted frame must have been accepted
+by the fabric exactly once (a packet marked bad excepted), and the counters
+read over SPI must match: ID, STATUS, ECC_DOUBLE, LINK_FAULTS,
+GRANTS_DISCARDED, FREE_CELLS, DROPS, frames and bytes admitted per port, and
+frames admitted per VOQ.
+
+## Fabric model
+
+The fabric sends training words until it has seen two training frames from
+the device, then a resume word naming the last packet it accepted, then idle
+words and grants. It accepts a packet when the control word of the frame in
+which the packet ends has a good CRC and marks it good.
+
+Grants are paced by the rule of the interface specification, section
+Grant-to-data latency, and the latency of every paced grant is measured at
+the pins from its last bit to the first bit of its first word. The limit is
+800 ns. The spacing test sends its first grant sequence without pacing, so
+no latency is checked there.
+
+After a resume, the fabric raises its deficit bound of each VOQ by the bytes
+it was granted and did not accept, because rewound packets are credited back
+to the deficit. The bound of the specification, last reported deficit plus
+allowances granted since, does not cover them.
+
+## Known limits
+
+The receive domain reset starts a frame as the reset ends. The device sees a
+preamble shortened by the few cycles of its reset release, and the frame is
+expected to be received. The count of frames cut by a reset (`port_reset`)
+and of frames refused while the core is in reset (`fifo_full`) is checked as
+a range, since the pins do not show the exact cycle at which a reset takes
+effect.
