@@ -353,7 +353,10 @@ read 5-8   data, 32 bits
 
 A write takes effect after its 32nd data bit. If ``spi_cs_n`` rises earlier,
 the transfer is dropped. Another command byte is ignored up to the rise of
-``spi_cs_n``. MISO is driven low when no data is being shifted out.
+``spi_cs_n``. MISO is driven low when no data is being shifted out. The
+device samples SCK with its core clock, so it changes MISO 27 to 40 ns after
+a rising SCK edge instead of on the falling edge. A host that samples on the
+rising edge sees no difference.
 
 ``irq_n`` is low while any bit of ``IRQ_STATUS`` that is set in
 ``IRQ_ENABLE`` is 1.

@@ -345,7 +345,7 @@ def write_lpf(pins, plan):
 
     block("Grant link", ["grant_clk", "grant_lane[0]", "grant_lane[1]"])
     frequency("PORT", "grant_clk", 280)
-    frequency("NET", "grant_eclk", 280)
+    frequency("NET", "u_grant_rx_io.grant_eclk", 280)
     frequency("NET", "grant_word_clk", 140)
     lines.append("")
 
