@@ -41,7 +41,10 @@ the port's PVID for an untagged frame) indexes the port's VLAN table, which
 gives the destination, and its PCP (0 for an untagged frame) indexes the
 port's PCP table, which gives the class. Admission then takes the whole
 frame or drops it. It needs ``ceil(length / 64)`` free cells, and the VOQ's
-and the port's cell counts after admission must not exceed their limits.
+and the port's cell counts after admission must not exceed their limits. A
+frame is dropped for the first of these causes that applies, in this order:
+``disabled``, ``vlan_miss``, ``vlan_parity``, ``buffer_full``,
+``voq_limit``, ``port_limit``.
 
 An admitted frame is stored and appended to its VOQ. Each VOQ has a deficit
 in bytes. When a grant for the VOQ is applied, the allowance is added to the
@@ -127,7 +130,8 @@ Bits        Field    Meaning
 ==========  =======  ======================================================
 [0]         type     ``0``
 [9:1]       voq      VOQ of report 0
-[21:10]     cells    backlog of report 0, or 4,095 for no report
+[21:10]     cells    backlog of report 0, or 4,095 for no report (the
+                     VOQ field is then zero)
 [42:22]     --       report 1, same layout
 [63:43]     --       report 2, same layout
 ==========  =======  ======================================================
@@ -242,8 +246,9 @@ aligned     grant receiver aligned, still sends training, waits for a resume
 up          sends packets, idle words and reports, applies grants
 ==========  ==================================================================
 
-After reset the link is down. When the grant receiver is aligned and a
-resume word is confirmed, the device settles its in-flight packets (below),
+After reset the link is down. The first resume after a reset names
+``accepted`` 65,535, so the first packet has link sequence 0. When the grant
+receiver is aligned and a resume word is confirmed, the device settles its in-flight packets (below),
 sets its next link sequence to ``accepted + 1`` and starts sending link
 frames from word 0. A link fault in any state returns it to down. The framer
 sends training from the next word after the fault reaches it, so the device
@@ -319,7 +324,7 @@ its last bit at time ``t`` and at most ``W`` words, it sets
 ``F = max(F, t + L0) + W * 7.143 ns * 32 / 31 + 7.143 ns``. It sends a
 grant only if, at that grant's last bit ``t``, ``F <= t + 800 ns - 50 ns``.
 A grant to VOQ ``v`` of allowance ``A`` puts at most
-``W = 1 + ceil((A + D) / 8) + ceil((A + D) / 64)`` words on the link, where
+``W = 1 + ceil((A + D) * 79 / 512)`` words on the link, where
 ``D`` is the fabric's bound on the deficit of ``v`` before the grant, taken
 from the last report word for ``v`` plus any allowance granted to ``v``
 since. When a grant's report word arrives, the fabric replaces its bound
@@ -329,7 +334,14 @@ Under this rule the link still runs full. The fabric keeps about 750 ns of
 granted words ahead of the link, and the device needs at most 600 ns to
 start a grant, so a new grant's first word is ready before the earlier ones
 have left. With 64-byte grants for 64-byte packets, ``D`` is zero and each
-grant is exactly 10 words.
+grant is exactly 10 words, against a bound of 11.
+
+The bound follows from the packet sizes. A grant that releases ``n`` packets
+of ``B`` bytes in all puts ``1 + n + sum(ceil(length / 8))`` words on the
+link, which is at most ``1 + B / 8 + 15 n / 8``. Every packet is at least 64
+bytes, so ``n <= B / 64`` and the words are at most
+``1 + B * (64 + 15) / 512``. Ten 65-byte packets, for example, take 101
+words against a bound of 102.
 
 Host interface
 --------------
@@ -412,7 +424,10 @@ Address                      Name    Access        Content
 ``0x002000 + 8v + k``        VOQ_COUNT RO          k = 0 admitted frames,
                                                    1 sent frames, 2 sent bytes,
                                                    3 dropped frames,
-                                                   4 rewound frames
+                                                   4 rewound frames;
+                                                   a frame is counted as
+                                                   sent when its cells are
+                                                   freed
 ``0x010000 + 4096p + vid``   VLAN    RW            [6:0] destination,
                                                    [7] valid
 ===========================  ======  ============  ===========================
