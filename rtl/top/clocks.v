@@ -30,7 +30,10 @@ module clocks (
         .ENCLKOP(1'b1), .ENCLKOS(1'b1), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
         .CLKOP(tx_clk), .CLKOS(core_clk), .LOCK(sys_lock));
 
-    // Link PLL: 5 MHz at the phase detector, VCO 560 MHz, link_eclk 280 MHz
+    // Link PLL: 5 MHz at the phase detector, VCO 560 MHz, link_eclk 280 MHz.
+    // Lock it to the lower-left PLL, the only one that reaches the reference
+    // pin without the primary network. Unplaced, nextpnr may swap the two.
+    (* BEL = "X2/Y94/EHXPLL_LL" *)
     EHXPLLL #(
         .CLKI_DIV(5),
         .CLKFB_DIV(56),
