@@ -76,8 +76,8 @@ module core (
     output reg  [87:0]  adm_bytes,
     output wire [7:0]   mac_drop,
     output wire [31:0]  mac_cause,
-    output wire [7:0]   vlan_drop,
-    output wire [31:0]  vlan_cause,
+    output reg  [7:0]   vlan_drop,
+    output reg  [31:0]  vlan_cause,
     output reg  [7:0]   adm_drop,
     output reg  [31:0]  adm_cause
 );
@@ -114,14 +114,7 @@ module core (
     endgenerate
 
     // Buffer write slots alternate between the lanes
-    reg wr_slot;
-
-    always @(posedge clk or posedge rst) begin
-        if (rst)
-            wr_slot <= 1'b0;
-        else
-            wr_slot <= !wr_slot;
-    end
+    wire wr_slot;
 
     // Ingress lanes, ports 0 to 3 on lane 0 and 4 to 7 on lane 1
     wire [1:0]   adm_valid, adm_ready, adm_done, adm_accept;
@@ -129,6 +122,8 @@ module core (
     wire [5:0]   adm_port;
     wire [9:0]   adm_cells;
     wire [7:0]   adm_refusal;
+    wire [1:0]   lane_drop;
+    wire [7:0]   lane_drop_cause;
     wire [1:0]   alloc_valid, alloc_take, chain_wr;
     wire [23:0]  alloc_cell, chain_from, chain_to;
     wire [1:0]   lane_wr_en;
@@ -168,6 +163,8 @@ module core (
                 .adm_valid(adm_valid[l]), .adm_ready(adm_ready[l]),
                 .adm_voq(adm_voq[9*l +: 9]), .adm_port(adm_port[3*l +: 3]),
                 .adm_cells(adm_cells[5*l +: 5]),
+                .adm_drop(lane_drop[l]),
+                .adm_drop_cause(lane_drop_cause[4*l +: 4]),
                 .adm_done(adm_done[l]), .adm_accept(adm_accept[l]),
                 .adm_cause(adm_refusal[4*l +: 4]),
                 .alloc_valid(alloc_valid[l]),
@@ -195,11 +192,24 @@ module core (
     wire [2:0]  free_port;
     wire        next_rd;
     wire [11:0] next_rd_cell, next_rd_data;
+    wire        cells_ready;
 
+    // Admission probes come from the cell manager and drive no logic
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire        probe_adm_done, probe_adm_accept, probe_free_taken;
+    wire [3:0]  probe_adm_cause;
+    wire [2:0]  probe_adm_port;
+    wire [8:0]  probe_adm_voq;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    // VOQ limits are configuration, so they take the host reset
     cell_manager u_cell_manager (
-        .clk(clk), .rst(rst),
+        .clk(clk), .rst(rst), .cfg_rst(host_rst),
+        .init_done(cells_ready), .wr_slot(wr_slot),
         .adm_valid(adm_valid), .adm_ready(adm_ready), .adm_voq(adm_voq),
-        .adm_port(adm_port), .adm_cells(adm_cells), .adm_done(adm_done),
+        .adm_port(adm_port), .adm_cells(adm_cells),
+        .adm_drop(lane_drop), .adm_drop_cause(lane_drop_cause),
+        .adm_done(adm_done),
         .adm_accept(adm_accept), .adm_cause(adm_refusal),
         .alloc_valid(alloc_valid), .alloc_cell(alloc_cell),
         .alloc_take(alloc_take),
@@ -212,7 +222,12 @@ module core (
         .free_count(free_count),
         .voq_limit_wr(voq_limit_wr), .voq_limit_addr(voq_limit_addr),
         .voq_limit_wdata(voq_limit_wdata), .voq_limit_rdata(voq_limit_rdata),
-        .port_limit(port_limit));
+        .port_limit(port_limit),
+        .probe_adm_done(probe_adm_done),
+        .probe_adm_accept(probe_adm_accept),
+        .probe_adm_cause(probe_adm_cause),
+        .probe_adm_port(probe_adm_port), .probe_adm_voq(probe_adm_voq),
+        .probe_free_taken(probe_free_taken));
 
     // Shared buffer, written by the lane that owns the slot
     wire         rd_en, rd_valid, rd_double;
@@ -349,7 +364,7 @@ module core (
         if (rst)
             core_ready <= 1'b0;
         else
-            core_ready <= &tables_ready;
+            core_ready <= &tables_ready && cells_ready;
     end
 
     assign ecc_single = rd_valid ? rd_single : 2'b00;
@@ -363,47 +378,55 @@ module core (
 
     generate
         for (n = 0; n < 8; n = n + 1) begin : port_event
-            assign mac_drop[n] = stat_take[n] &&
-                                 (!stat_good[n] || !port_enable[n]);
-            assign mac_cause[4*n +: 4] = stat_good[n] ? 4'd11 :
-                                         stat_cause[4*n +: 4];
-            assign vlan_drop[n] = result_valid[n] && !result_ok[n];
-            assign vlan_cause[4*n +: 4] = result_cause[4*n +: 4];
+            assign mac_drop[n] = stat_take[n] && !stat_good[n];
+            assign mac_cause[4*n +: 4] = stat_cause[4*n +: 4];
         end
     endgenerate
 
-    // Hold each lane's port and VOQ from the admission request to its
-    // decision, which may come any cycle later
-    reg [5:0]  decision_port;
-    reg [17:0] decision_voq;
-    integer    held_lane, event_lane;
+    // Hold each lane's port from the admission request to its decision,
+    // which may come any cycle later
+    reg [5:0] decision_port;
+    integer   held_lane, event_lane;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             decision_port <= 6'd0;
-            decision_voq  <= 18'd0;
         end else begin
-            for (held_lane = 0; held_lane < 2; held_lane = held_lane + 1) begin
-                if (adm_valid[held_lane] && adm_ready[held_lane]) begin
-                    decision_port[3*held_lane +: 3] <= adm_port[3*held_lane +: 3];
-                    decision_voq[9*held_lane +: 9]  <= adm_voq[9*held_lane +: 9];
-                end
-            end
+            for (held_lane = 0; held_lane < 2; held_lane = held_lane + 1)
+                if (adm_valid[held_lane] && adm_ready[held_lane])
+                    decision_port[3*held_lane +: 3] <=
+                        adm_port[3*held_lane +: 3];
         end
     end
 
-    // Count refusals by port, and admitted frames and bytes at the link
-    // request, where the length is known
+    // Count refusals by port, the lane's own causes (VLAN, disabled) apart
+    // from the buffer's. MAC causes are counted at the status take, so they
+    // are skipped here in case a lane also passes them to admission.
+    // Admitted frames and bytes are counted at the link request, where the
+    // length is known.
+    reg [3:0] refusal;
+    reg [2:0] refused_port;
+
     always @(*) begin
-        adm_drop  = 8'd0;
-        adm_cause = 32'd0;
-        adm_frame = 8'd0;
-        adm_bytes = 88'd0;
+        vlan_drop  = 8'd0;
+        vlan_cause = 32'd0;
+        adm_drop   = 8'd0;
+        adm_cause  = 32'd0;
+        adm_frame  = 8'd0;
+        adm_bytes  = 88'd0;
+        refusal      = 4'd0;
+        refused_port = 3'd0;
         for (event_lane = 0; event_lane < 2; event_lane = event_lane + 1) begin
+            refusal      = adm_refusal[4*event_lane +: 4];
+            refused_port = decision_port[3*event_lane +: 3];
             if (adm_done[event_lane] && !adm_accept[event_lane]) begin
-                adm_drop[decision_port[3*event_lane +: 3]] = 1'b1;
-                adm_cause[4*decision_port[3*event_lane +: 3] +: 4] =
-                    adm_refusal[4*event_lane +: 4];
+                if (refusal >= 4'd7 && refusal <= 4'd9) begin
+                    adm_drop[refused_port] = 1'b1;
+                    adm_cause[4*refused_port +: 4] = refusal;
+                end else if (refusal >= 4'd5 && refusal != 4'd10) begin
+                    vlan_drop[refused_port] = 1'b1;
+                    vlan_cause[4*refused_port +: 4] = refusal;
+                end
             end
             if (link_valid[event_lane] && link_ready[event_lane]) begin
                 adm_frame[link_port[3*event_lane +: 3]] = 1'b1;
@@ -416,12 +439,6 @@ module core (
     // Testbench probes, which drive no logic
     /* verilator lint_off UNUSEDSIGNAL */
     wire [7:0]  probe_stat_take = stat_take;
-    wire        probe_adm_done = |adm_done;
-    wire        probe_adm_lane = !adm_done[0];
-    wire        probe_adm_accept = adm_accept[probe_adm_lane];
-    wire [3:0]  probe_adm_cause = adm_refusal[4*probe_adm_lane +: 4];
-    wire [2:0]  probe_adm_port = decision_port[3*probe_adm_lane +: 3];
-    wire [8:0]  probe_adm_voq = decision_voq[9*probe_adm_lane +: 9];
     wire        probe_grant_start = grant_valid && grant_ready;
     wire [8:0]  probe_grant_voq = grant_voq;
     wire [15:0] probe_grant_allowance = grant_allowance;
