@@ -70,7 +70,7 @@ uint64_t expected_report(int voq, int gseq, bool emptied, uint32_t released, int
 uint64_t expected_idle(const int voq[3], const int cells[3]) {
     uint64_t word = 0;
     for (int r = 0; r < 3; ++r) {
-        word |= uint64_t(voq[r] & 0x1FF) << (21 * r + 1);
+        if (cells[r] != 4095) word |= uint64_t(voq[r] & 0x1FF) << (21 * r + 1);
         word |= uint64_t(cells[r] & 0xFFF) << (21 * r + 10);
     }
     return word;

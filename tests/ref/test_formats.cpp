@@ -120,9 +120,13 @@ TEST(idle_word_fields) {
     CHECK_EQ(field(word, 21, 10), 0u);
     CHECK_EQ(field(word, 30, 22), 300u);
     CHECK_EQ(field(word, 42, 31), 2560u);
-    CHECK_EQ(field(word, 51, 43), 511u);
+    CHECK_EQ(field(word, 51, 43), 0u);
     CHECK_EQ(field(word, 63, 52), 4095u);
     CHECK_EQ(word, expected_idle(voq, cells));
+
+    // Expect a zero VOQ field in every report slot without a report
+    const int none[3] = {kNoReport, kNoReport, kNoReport};
+    CHECK_EQ(idle_word(voq, none), 0xFFF0'0000'0000'0000ull | 0xFFFull << 31 | 0xFFFull << 10);
 }
 
 TEST(control_word_fields) {

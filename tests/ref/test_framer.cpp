@@ -68,6 +68,9 @@ void fill_reports(Slot& slot, int index) {
         slot.voq[r] = (index * 7 + r * 131) % 512;
         slot.cells[r] = (index + r) % 5 == 0 ? kNoReport : (index * 13 + r) % 2561;
     }
+
+    // Give no VOQ with an empty control word report, whose VOQ field is open
+    if (slot.cells[3] == kNoReport) slot.voq[3] = 0;
 }
 
 Slot idle_slot(int index) {
@@ -97,6 +100,20 @@ void add_packet(std::vector<Slot>& slots, int words, bool bad, uint64_t tag) {
     }
 }
 
+// Compare link words, naming the first that differs
+void check_words(const std::vector<uint64_t>& out, const std::vector<uint64_t>& expected) {
+    CHECK_EQ(out.size(), expected.size());
+    for (size_t i = 0; i < out.size() && i < expected.size(); ++i) {
+        if (out[i] != expected[i]) {
+            check_failed(__FILE__, __LINE__,
+                         "word " + std::to_string(i) + " (frame " + std::to_string(i / 32) +
+                             ", word " + std::to_string(i % 32) + ") is " + value_text(out[i]) +
+                             ", expected " + value_text(expected[i]));
+            return;
+        }
+    }
+}
+
 void check_control(uint64_t word, int start, int ends, unsigned status) {
     CHECK_EQ(field(word, 7, 0), 0x5Cu);
     CHECK_EQ(field(word, 12, 8), static_cast<unsigned>(start));
@@ -115,12 +132,14 @@ TEST(framer_idle_frames) {
     CHECK_EQ(framer.position(), 0);
     std::vector<uint64_t> out = run_framer(framer, slots);
     REQUIRE(out.size() == 64u);
-    CHECK(out == expected_frames(slots));
+    check_words(out, expected_frames(slots));
 
-    // Expect idle word 0 with reports 0 to 2 and the control word with report 3
-    CHECK_EQ(field(out[0], 0, 0), 0u);
-    CHECK_EQ(field(out[0], 9, 1), static_cast<unsigned>(slots[0].voq[0]));
-    CHECK_EQ(field(out[0], 30, 22), static_cast<unsigned>(slots[0].voq[1]));
+    // Expect idle word 1 with reports 0 to 2 and the control word with report 3
+    CHECK_EQ(field(out[1], 0, 0), 0u);
+    CHECK_EQ(field(out[1], 9, 1), static_cast<unsigned>(slots[1].voq[0]));
+    CHECK_EQ(field(out[1], 21, 10), static_cast<unsigned>(slots[1].cells[0]));
+    CHECK_EQ(field(out[1], 30, 22), static_cast<unsigned>(slots[1].voq[1]));
+    CHECK_EQ(field(out[0], 9, 1), 0u);
     check_control(out[31], 0, 0, 0);
     CHECK_EQ(field(out[31], 28, 20), static_cast<unsigned>(slots[30].voq[3]));
     CHECK_EQ(field(out[31], 40, 29), static_cast<unsigned>(slots[30].cells[3]));
@@ -144,7 +163,7 @@ TEST(framer_four_ends_in_one_frame) {
     LinkFramer framer;
     std::vector<uint64_t> out = run_framer(framer, slots);
     REQUIRE(out.size() == 64u);
-    CHECK(out == expected_frames(slots));
+    check_words(out, expected_frames(slots));
 
     // Expect the first packet to end at word 0 and the second to start at 1,
     // with the third marked bad
@@ -162,7 +181,7 @@ TEST(framer_payload_spans_frames) {
     LinkFramer framer;
     std::vector<uint64_t> out = run_framer(framer, slots);
     REQUIRE(out.size() == 7u * 32);
-    CHECK(out == expected_frames(slots));
+    check_words(out, expected_frames(slots));
 
     // Slot 5 + 192 = 197 is word 11 of frame 6, and frames 1 to 5 are payload
     check_control(out[31], 0, 0, 0);
@@ -200,7 +219,7 @@ TEST(framer_model_output) {
     LinkFramer framer;
     std::vector<uint64_t> out = run_framer(framer, slots);
     printf("    %zu slots, %zu link words\n", slots.size(), out.size());
-    CHECK(out == expected_frames(slots));
+    check_words(out, expected_frames(slots));
 }
 
 TEST(framer_training_frame) {
@@ -241,6 +260,6 @@ TEST(framer_restart) {
     while (slots.size() < 31) slots.push_back(idle_slot(static_cast<int>(slots.size())));
     out = run_framer(framer, slots);
     REQUIRE(out.size() == 32u);
-    CHECK(out == expected_frames(slots));
+    check_words(out, expected_frames(slots));
     check_control(out[31], 0, 1, 0x1);
 }

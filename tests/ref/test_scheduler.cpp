@@ -30,8 +30,8 @@ static void check_result(const GrantResult& result, int packets, uint32_t releas
 // Words that a grant of allowance A may put on the link, D being the deficit
 // before it
 static int word_bound(uint32_t allowance, uint32_t deficit) {
-    uint32_t bytes = allowance + deficit;
-    return 1 + static_cast<int>((bytes + 7) / 8) + static_cast<int>((bytes + 63) / 64);
+    uint64_t bytes = allowance + deficit;
+    return 1 + static_cast<int>((bytes * 79 + 511) / 512);
 }
 
 TEST(deficit_carries_over) {
@@ -279,8 +279,8 @@ TEST(review_grants_wait_in_order) {
     CHECK_EQ(bench.model.deficit(9), 800u);
 }
 
-// Ten 65-byte packets take 10 words each, 101 with the report, while
-// 1 + ceil(650 / 8) + ceil(650 / 64) = 1 + 82 + 11 = 94
+// Ten 65-byte packets take 10 words each, 101 with the report, against
+// 1 + ceil(650 * 79 / 512) = 1 + ceil(100.3) = 102
 TEST(word_bound_at_65_bytes) {
     Bench bench;
     for (int i = 0; i < 10; ++i) bench.enqueue(i % 8, 10, 65, i);
@@ -290,6 +290,7 @@ TEST(word_bound_at_65_bytes) {
     int bound = word_bound(650, 0);
     printf("    650 bytes in 65-byte packets: %d words, bound %d\n", words, bound);
     CHECK_EQ(words, 101);
+    CHECK_EQ(bound, 102);
     CHECK(words <= bound);
 }
 
