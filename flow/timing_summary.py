@@ -1,0 +1,61 @@
+#!/usr/bin/env python3
+"""Summarize nextpnr reports: clocks, slack and utilization per seed."""
+
+import json
+import os
+import sys
+
+RESOURCES = ["TRELLIS_SLICE", "TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "TRELLIS_IO",
+             "DCCA", "EHXPLLL", "ECLKSYNCB", "CLKDIVF", "ECLKBRIDGECS", "DQSBUFM"]
+
+
+def summarize(folder):
+    path = os.path.join(folder, "report.json")
+    if not os.path.isfile(path):
+        print(f"{folder}: no report.json, the run did not finish")
+        return False
+    with open(path) as handle:
+        report = json.load(handle)
+    if "fmax" not in report or "utilization" not in report:
+        print(f"{folder}: report.json has no fmax or utilization section")
+        return False
+
+    runtime = "?"
+    if os.path.isfile(os.path.join(folder, "runtime_s")):
+        with open(os.path.join(folder, "runtime_s")) as handle:
+            runtime = handle.read().strip()
+    print(f"## {folder} (run time {runtime} s)")
+    print()
+    print("| Clock | Constraint MHz | Achieved MHz | Slack ns | Met |")
+    print("| --- | --- | --- | --- | --- |")
+    met = True
+    for name, data in sorted(report["fmax"].items()):
+        target = data["constraint"]
+        achieved = data["achieved"]
+        slack = 1000.0 / target - 1000.0 / achieved
+        ok = achieved >= target
+        met = met and ok
+        print(f"| {name} | {target:.2f} | {achieved:.2f} | {slack:.3f} | {'yes' if ok else 'NO'} |")
+    print()
+    print("| Resource | Used | Available |")
+    print("| --- | --- | --- |")
+    for name in RESOURCES:
+        if name in report["utilization"]:
+            item = report["utilization"][name]
+            print(f"| {name} | {item['used']} | {item['available']} |")
+    print()
+    return met
+
+
+def main():
+    folders = sys.argv[1:]
+    if not folders:
+        print("usage: timing_summary.py RUN_FOLDER...", file=sys.stderr)
+        return 2
+    results = [summarize(folder) for folder in folders]
+    print(f"timing: {sum(results)} of {len(results)} runs meet every clock")
+    return 0 if all(results) else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
