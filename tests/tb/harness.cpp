@@ -349,8 +349,8 @@ int mac_cause(const Frame& frame) {
 // Grant pacing, as in the interface specification
 
 uint32_t word_bound(uint32_t allowance, uint32_t deficit) {
-    uint32_t bytes = allowance + deficit;
-    return 1 + (bytes + 7) / 8 + (bytes + 63) / 64;
+    uint64_t bytes = uint64_t(allowance) + deficit;
+    return uint32_t(1 + (bytes * 79 + 511) / 512);
 }
 
 double bound_after(double bound, const Grant& grant, uint32_t words) {
@@ -600,8 +600,10 @@ void idle_reports(uint64_t data) {
     for (int r = 0; r < 3; r++) {
         int voq = int(bits(data, 21 * r + 1, 9));
         int cells = int(bits(data, 21 * r + 10, 12));
-        if (cells == kNoReport)
+        if (cells == kNoReport) {
+            check(voq == 0, "idle word without report %d carries VOQ %d", r, voq);
             continue;
+        }
         check(cells <= oxted::kCells, "idle report of VOQ %d with %d cells", voq, cells);
         fabric.reported_cells[voq] = cells;
         fabric.report_time[voq] = now_ns;
