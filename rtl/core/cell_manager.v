@@ -113,13 +113,16 @@ module cell_manager (
             init_done <= !init_active && !limit_active;
     end
 
-    // Issue one operation per cycle: lane 0, then lane 1, then a free
+    // Issue lane 0, then lane 1, then a free. Leave a cycle between two
+    // operations, so that a decision never has to be forwarded to the next
+    // one in the same cycle it is made.
     reg  free_pending;
-    wire free_issue_ok = !free_pending;
+    reg  s1_valid;
+    wire issue_open = init_done && !s1_valid;
 
-    assign adm_ready[0] = init_done;
-    assign adm_ready[1] = init_done && !adm_valid[0];
-    assign free_ready   = init_done && !adm_valid[0] && !adm_valid[1] && free_issue_ok;
+    assign adm_ready[0] = issue_open;
+    assign adm_ready[1] = issue_open && !adm_valid[0];
+    assign free_ready   = issue_open && !adm_valid[0] && !adm_valid[1] && !free_pending;
 
     wire issue_lane0 = adm_valid[0] && adm_ready[0];
     wire issue_lane1 = adm_valid[1] && adm_ready[1];
@@ -176,7 +179,7 @@ module cell_manager (
     end
 
     // Stage 1: table outputs arrive
-    reg        s1_valid, s1_free, s1_drop, s1_lane;
+    reg        s1_free, s1_drop, s1_lane;
     reg [8:0]  s1_voq;
     reg [2:0]  s1_port;
     reg [4:0]  s1_cells;
@@ -231,20 +234,17 @@ module cell_manager (
     wire [11:0] s2_new_count  = s2_free ? s2_count - {7'd0, s2_cells} : voq_sum[11:0];
     wire [11:0] s2_new_port   = s2_free ? s2_port_count - {7'd0, s2_cells} : port_sum[11:0];
 
-    // Forward counts that the tables do not hold yet: the decision in stage
-    // 2 and the two latest writes, the older of which met the read on the
-    // same clock edge.
+    // Forward the two latest count writes, which the table read missed.
+    // The older one met the read on the same clock edge.
     reg        w2_valid;
     reg [8:0]  w2_voq;
     reg [11:0] w2_value;
 
     wire [11:0] s1_count =
-        (s2_changes && s2_voq == s1_voq) ? s2_new_count :
         (count_write && count_write_voq == s1_voq) ? count_write_value :
         (w2_valid && w2_voq == s1_voq) ? w2_value : voq_count_read;
 
-    wire [11:0] s1_port_count =
-        (s2_changes && s2_port == s1_port) ? s2_new_port : port_count[s1_port];
+    wire [11:0] s1_port_count = port_count[s1_port];
 
     always @(posedge clk or posedge rst) begin
         if (rst)

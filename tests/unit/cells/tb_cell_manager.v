@@ -223,6 +223,7 @@ module tb_cell_manager;
     reg [2:0]  packet_port  [0:255];
     reg        packet_used  [0:255];
     integer    packets_held = 0;
+    reg        free_busy = 1'b0;
 
     task automatic store_packet;
         input [8:0]  voq;
@@ -405,6 +406,8 @@ module tb_cell_manager;
 
     task free_all;
         begin
+            while (free_busy)
+                @(posedge clk);
             while (packets_held > 0)
                 free_packet;
             repeat (200) @(posedge clk);
@@ -436,8 +439,11 @@ module tb_cell_manager;
     always begin
         @(posedge clk);
         #1;
-        if (free_run && packets_held > 0 && {$random(seed)} % 4 == 0)
+        if (free_run && packets_held > 0 && {$random(seed)} % 4 == 0) begin
+            free_busy = 1'b1;
             free_packet;
+            free_busy = 1'b0;
+        end
     end
 
     task set_voq_limit;
@@ -601,6 +607,7 @@ module tb_cell_manager;
         while (lane_busy[0] || lane_busy[1]) @(posedge clk);
         free_run = 1'b0;
         reader_run = 1'b0;
+        while (free_busy) @(posedge clk);
         repeat (10) @(posedge clk);
         free_all;
         check(reader_checks > 100, "reader port exercised");
