@@ -113,18 +113,27 @@ TEST(report_word_fields) {
 
 TEST(idle_word_fields) {
     const int voq[3] = {5, 300, 511};
-    const int cells[3] = {0, 2560, kNoReport};
+    const int cells[3] = {0, 2560, 4094};
     uint64_t word = idle_word(voq, cells);
     CHECK_EQ(field(word, 0, 0), 0u);
     CHECK_EQ(field(word, 9, 1), 5u);
     CHECK_EQ(field(word, 21, 10), 0u);
     CHECK_EQ(field(word, 30, 22), 300u);
     CHECK_EQ(field(word, 42, 31), 2560u);
+    CHECK_EQ(field(word, 51, 43), 511u);
+    CHECK_EQ(field(word, 63, 52), 4094u);
+    CHECK_EQ(word, expected_idle(voq, cells));
+}
+
+TEST(idle_word_without_report) {
+    const int voq[3] = {5, 300, 511};
+    const int cells[3] = {0, 2560, kNoReport};
+    uint64_t word = idle_word(voq, cells);
     CHECK_EQ(field(word, 51, 43), 0u);
     CHECK_EQ(field(word, 63, 52), 4095u);
     CHECK_EQ(word, expected_idle(voq, cells));
 
-    // Expect a zero VOQ field in every report slot without a report
+    // Expect only the three cells fields when no slot has a report
     const int none[3] = {kNoReport, kNoReport, kNoReport};
     CHECK_EQ(idle_word(voq, none), 0xFFF0'0000'0000'0000ull | 0xFFFull << 31 | 0xFFFull << 10);
 }

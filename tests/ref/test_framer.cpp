@@ -67,10 +67,8 @@ void fill_reports(Slot& slot, int index) {
     for (int r = 0; r < 4; ++r) {
         slot.voq[r] = (index * 7 + r * 131) % 512;
         slot.cells[r] = (index + r) % 5 == 0 ? kNoReport : (index * 13 + r) % 2561;
+        if (slot.cells[r] == kNoReport) slot.voq[r] = 0;
     }
-
-    // Give no VOQ with an empty control word report, whose VOQ field is open
-    if (slot.cells[3] == kNoReport) slot.voq[3] = 0;
 }
 
 Slot idle_slot(int index) {
@@ -262,4 +260,24 @@ TEST(framer_restart) {
     REQUIRE(out.size() == 32u);
     check_words(out, expected_frames(slots));
     check_control(out[31], 0, 1, 0x1);
+}
+
+// A slot without a report gives VOQ 0 in the idle word, whatever VOQ the
+// caller passes
+TEST(framer_idle_without_report) {
+    std::vector<Slot> slots;
+    for (int i = 0; i < 31; ++i) {
+        Slot slot = idle_slot(i);
+        for (int r = 0; r < 3; ++r) {
+            slot.voq[r] = 100 + i + r;
+            slot.cells[r] = r == i % 3 ? kNoReport : i;
+        }
+        slots.push_back(slot);
+    }
+
+    LinkFramer framer;
+    std::vector<uint64_t> out = run_framer(framer, slots);
+    check_words(out, expected_frames(slots));
+    CHECK_EQ(field(out[0], 9, 1), 0u);
+    CHECK_EQ(field(out[0], 30, 22), 101u);
 }
