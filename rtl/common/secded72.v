@@ -31,9 +31,23 @@ module secded72_encode (
 
 endmodule
 
-module secded72_decode (
+module secded72_syndrome (
     input  wire [63:0] data,
     input  wire [7:0]  check,
+    output wire [7:0]  syndrome
+);
+
+    wire [7:0] expected;
+
+    secded72_encode recompute (.data(data), .check(expected));
+
+    assign syndrome = expected ^ check;
+
+endmodule
+
+module secded72_correct (
+    input  wire [63:0] data,
+    input  wire [7:0]  syndrome,
     output wire [63:0] corrected,
     output wire        single_error,
     output wire        double_error
@@ -41,11 +55,7 @@ module secded72_decode (
 
     localparam [511:0] COLUMNS = `SECDED72_COLUMNS;
 
-    wire [7:0] expected;
-    wire [7:0] syndrome = expected ^ check;
     wire [63:0] flip;
-
-    secded72_encode recompute (.data(data), .check(expected));
 
     // match syndrome against each data column
     genvar column;
@@ -61,6 +71,24 @@ module secded72_decode (
     assign corrected    = data ^ flip;
     assign single_error = (|flip) || check_bit_error;
     assign double_error = (syndrome != 8'd0) && !single_error;
+
+endmodule
+
+module secded72_decode (
+    input  wire [63:0] data,
+    input  wire [7:0]  check,
+    output wire [63:0] corrected,
+    output wire        single_error,
+    output wire        double_error
+);
+
+    wire [7:0] syndrome;
+
+    secded72_syndrome find (.data(data), .check(check), .syndrome(syndrome));
+
+    secded72_correct fix (
+        .data(data), .syndrome(syndrome),
+        .corrected(corrected), .single_error(single_error), .double_error(double_error));
 
 endmodule
 /* verilator lint_on DECLFILENAME */

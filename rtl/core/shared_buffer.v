@@ -89,6 +89,7 @@ module shared_buffer #(
 
     wire [143:0] ram_word [0:GROUPS-1][0:3];
     reg  [143:0] group_word [0:GROUPS-1];
+    wire [15:0]  group_syndrome [0:GROUPS-1];
 
     // read pipeline controls
     reg       address_valid, ram_valid, group_valid, select_valid;
@@ -193,6 +194,15 @@ module shared_buffer #(
             always @(posedge clk) begin
                 group_word[group] <= ram_word[group][ram_depth];
             end
+
+            // Find the syndromes here, beside the second mux stage, to
+            // keep them out of the correction cycle.
+            secded72_syndrome find_low (
+                .data(group_word[group][63:0]), .check(group_word[group][71:64]),
+                .syndrome(group_syndrome[group][7:0]));
+            secded72_syndrome find_high (
+                .data(group_word[group][135:72]), .check(group_word[group][143:136]),
+                .syndrome(group_syndrome[group][15:8]));
         end
     endgenerate
 
@@ -229,21 +239,23 @@ module shared_buffer #(
     end
 
     // second mux stage, across groups
-    reg [143:0] selected;
+    reg [127:0] selected;
+    reg [15:0]  selected_syndrome;
 
     always @(posedge clk) begin
-        selected <= group_word[group_select];
+        selected          <= {group_word[group_select][135:72], group_word[group_select][63:0]};
+        selected_syndrome <= group_syndrome[group_select];
     end
 
     // correct and register the output
     wire [63:0] corrected_low, corrected_high;
     wire        single_low, single_high, double_low, double_high;
 
-    secded72_decode decode_low (
-        .data(selected[63:0]), .check(selected[71:64]),
+    secded72_correct correct_low (
+        .data(selected[63:0]), .syndrome(selected_syndrome[7:0]),
         .corrected(corrected_low), .single_error(single_low), .double_error(double_low));
-    secded72_decode decode_high (
-        .data(selected[135:72]), .check(selected[143:136]),
+    secded72_correct correct_high (
+        .data(selected[127:64]), .syndrome(selected_syndrome[15:8]),
         .corrected(corrected_high), .single_error(single_high), .double_error(double_high));
 
     always @(posedge clk or posedge rst) begin
