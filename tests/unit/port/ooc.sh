@@ -42,7 +42,9 @@ for top in $unit; do
             status=1
             continue
         fi
-        grep "Max frequency for clock" "$log" | tail -n 2 | sed "s/^Info: */ooc: $top seed $seed: /"
+        clocks=$(grep -c "addClock" "$out/${top}_clocks.py")
+        grep "Max frequency for clock" "$log" | tail -n "$clocks" |
+            sed -E "s/^(Info|ERROR): */ooc: $top seed $seed: /"
         grep -q "FAIL at" "$log" && status=1
     done
 done

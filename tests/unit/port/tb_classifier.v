@@ -12,7 +12,7 @@ module tb_classifier;
                 passed = passed + 1;
             else begin
                 failed = failed + 1;
-                $display("  FAIL at %0t ns: %0s", $time, what);
+                $display("  FAIL at %0t: %0s", $time, what);
             end
         end
     endtask
@@ -73,6 +73,8 @@ module tb_classifier;
     reg [7:0] read_expect [0:2];
 
     integer i;
+    initial $timeformat(-9, 0, " ns", 0);
+
     initial begin
         for (i = 0; i < 4096; i = i + 1) begin
             model[i]   = 8'd0;

@@ -17,7 +17,7 @@ module tb_port_rx;
                 passed = passed + 1;
             else begin
                 failed = failed + 1;
-                $display("  FAIL at %0t ns: %0s", $time, what);
+                $display("  FAIL at %0t: %0s", $time, what);
             end
         end
     endtask
@@ -386,6 +386,8 @@ module tb_port_rx;
     reg [31:0] crc;
     reg [8*9-1:0] check_text;
 
+    initial $timeformat(-9, 0, " ns", 0);
+
     initial begin
         // Check the testbench CRC on the standard string
         section("CRC-32 of the testbench");
@@ -436,6 +438,18 @@ module tb_port_rx;
         good_frame(7, 64, 1, 12'd9, 3'd1);
         reader_on = 1'b1;
         wait_drained("fifo_full frame reported, others read");
+
+        section("status FIFO full, lost frames reported later");
+        reader_on = 1'b0;
+        for (i = 0; i < 17; i = i + 1)
+            good_frame(7, 64, 0, 12'd0, 3'd0);
+        for (i = 0; i < 3; i = i + 1) begin
+            build_frame(64, 0, 12'd0, 3'd0, 0);
+            push_expect(1'b0, 4'd4, 0, 1'b0, 1'b0, 12'd0, 3'd0);
+            send_frame(7, 64, -1);
+        end
+        reader_on = 1'b1;
+        wait_drained("lost frames reported as fifo_full");
 
         section("random traffic with the receive clock drifting");
         for (i = 0; i < 120; i = i + 1) begin

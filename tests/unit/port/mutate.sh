@@ -1,0 +1,97 @@
+#!/bin/bash
+# Plant one bug at a time in a copy of the port units and require a failure
+set -uo pipefail
+cd "$(dirname "$0")/../../.."
+
+out=build/port/mutants
+mkdir -p "$out"
+caught=0
+missed=0
+common="rtl/common/sync_bit.v rtl/common/reset_sync.v rtl/common/async_fifo.v"
+
+# mutant NAME FILE BENCH FROM TO: replace FROM by TO in FILE, run BENCH
+mutant() {
+    local name=$1 file=$2 bench=$3 from=$4 to=$5
+    local copy="$out/$name.v"
+    if [ -n "${ONLY:-}" ] && [ "$ONLY" != "$name" ]; then
+        return
+    fi
+    if ! grep -qF -- "$from" "$file"; then
+        echo "mutate: $name does not apply, text not found"
+        missed=$((missed + 1))
+        return
+    fi
+    python3 -c 'import sys; s=open(sys.argv[1]).read(); open(sys.argv[2],"w").write(s.replace(sys.argv[3], sys.argv[4], 1))' \
+        "$file" "$copy" "$from" "$to"
+    local sources
+    if [ "$bench" = tb_port_rx ]; then
+        sources="rtl/sim/IDDRX1F.v rtl/sim/DELAYG.v $common"
+        for unit in rtl/port/rgmii_rx_io.v rtl/port/port_rx.v; do
+            [ "$unit" = "$file" ] && sources="$sources $copy" || sources="$sources $unit"
+        done
+        [ "$file" = tests/unit/port/tb_port_rx.v ] && bench_file=$copy || bench_file=tests/unit/port/tb_port_rx.v
+    else
+        sources=$copy
+        bench_file=tests/unit/port/tb_classifier.v
+    fi
+    echo "mutate: $name"
+    if ! iverilog -g2005 -Irtl/common -o "$out/$name.vvp" "$bench_file" $sources > "$out/$name.log" 2>&1; then
+        echo "mutate: $name does not build"
+        missed=$((missed + 1))
+        return
+    fi
+    timeout 1200 vvp -n "$out/$name.vvp" >> "$out/$name.log" 2>&1
+    if grep -qE "^$bench: [0-9]+ passed, 0 failed$" "$out/$name.log"; then
+        echo "mutate: $name NOT caught"
+        missed=$((missed + 1))
+    else
+        grep -m 3 "FAIL" "$out/$name.log" | sed "s/^/mutate: $name: /"
+        caught=$((caught + 1))
+    fi
+}
+
+mutant crc_residue rtl/port/port_rx.v tb_port_rx "32'hDEBB20E3" "32'hDEBB20E2"
+mutant runt_limit rtl/port/port_rx.v tb_port_rx "MIN_LENGTH = 11'd64" "MIN_LENGTH = 11'd60"
+mutant oversize_limit rtl/port/port_rx.v tb_port_rx "MAX_LENGTH = 11'd1522" "MAX_LENGTH = 11'd1600"
+mutant rx_error_ignored rtl/port/port_rx.v tb_port_rx "error_seen <= error_seen | rx_er;
+
+                if" "error_seen <= error_seen;
+
+                if"
+mutant commit_short rtl/port/port_rx.v tb_port_rx "commit_ptr <= wr_ptr + 10'd1;" "commit_ptr <= wr_ptr;"
+mutant no_rollback_on_cut rtl/port/port_rx.v tb_port_rx "end else if (frame_end || cut)" "end else if (frame_end)"
+mutant no_cut_status rtl/port/port_rx.v tb_port_rx "wire frame_event = frame_end || burst_end || cut;" "wire frame_event = frame_end || burst_end;"
+mutant overflow_ignored rtl/port/port_rx.v tb_port_rx "!overflow && !fifo_full;" "1'b1;"
+mutant tag_ignored rtl/port/port_rx.v tb_port_rx "vlan_tagged <= tpid_high && (rx_data == 8'h00);" "vlan_tagged <= 1'b0;"
+mutant rx_reset_clears_pointers rtl/port/port_rx.v tb_port_rx ".rst_in(core_rst)" ".rst_in(core_rst | rx_rst)"
+mutant core_reset_not_seen rtl/port/port_rx.v tb_port_rx ".rst_in(core_rst)" ".rst_in(1'b0)"
+mutant data_before_status rtl/port/port_rx.v tb_port_rx "assign data_valid = out_full && (open_frames != 7'd0);" "assign data_valid = out_full;"
+mutant status_in_reset rtl/port/port_rx.v tb_port_rx "assign data_valid = out_full && (open_frames != 7'd0);" "assign data_valid = (out_full && (open_frames != 7'd0)) || core_rst;"
+mutant pairing_swapped rtl/port/rgmii_rx_io.v tb_port_rx "parameter FALLING_FIRST = 0" "parameter FALLING_FIRST = 1"
+mutant no_drain_check tests/unit/port/tb_port_rx.v tb_port_rx "good_frame(7, 64, 0, 12'd0, 3'd0);
+        wait_drained(\"bad frames" "push_expect(1'b1, 4'd0, 64, 1'b0, 1'b0, 12'd0, 3'd0);
+        wait_drained(\"bad frames"
+mutant lost_never_drains rtl/port/port_rx.v tb_port_rx "lost          <= lost - 16'd1;" "lost          <= lost;"
+mutant mac_ignores_core_reset rtl/port/port_rx.v tb_port_rx "        if (rx_core_rst) begin
+            state          <= SKIP;" "        if (1'b0) begin
+            state          <= SKIP;"
+mutant status_kept_in_core_reset rtl/port/port_rx.v tb_port_rx ".rd_rst(core_rst)," ".rd_rst(1'b0),"
+mutant core_reset_skipped tests/unit/port/tb_port_rx.v tb_port_rx "                core_rst <= 1'b1;
+                repeat (20) @(posedge core_clk);" "                repeat (20) @(posedge core_clk);"
+mutant testbench_crc tests/unit/port/tb_port_rx.v tb_port_rx "32'hCBF43926" "32'hCBF43927"
+mutant no_bypass rtl/port/classifier.v tb_classifier "first_bypass  <= table_we && (table_addr == lookup_addr);" "first_bypass  <= 1'b0;"
+mutant no_parity_check rtl/port/classifier.v tb_classifier "wire       parity_ok = !(^entry);" "wire       parity_ok = 1'b1;"
+mutant miss_as_hit rtl/port/classifier.v tb_classifier "result_ok    <= parity_ok && entry[7];" "result_ok    <= parity_ok;"
+mutant class_from_pcp_zero rtl/port/classifier.v tb_classifier "wire [2:0]  lookup_class = lookup_tagged ? lookup_pcp : 3'd0;" "wire [2:0]  lookup_class = 3'd0;"
+mutant host_read_late rtl/port/classifier.v tb_classifier "first_host_rd <= host_rd && sweep_done;" "first_host_rd <= 1'b0;"
+mutant sweep_short rtl/port/classifier.v tb_classifier "if (sweep_addr == 12'd4095)" "if (sweep_addr == 12'd2047)"
+mutant init_done_early rtl/port/classifier.v tb_classifier "assign init_done = sweep_done;" "assign init_done = 1'b1;"
+mutant result_one_cycle rtl/port/classifier.v tb_classifier "result_valid <= first_valid;" "result_valid <= lookup_valid;"
+mutant result_in_reset rtl/port/classifier.v tb_classifier "            result_valid <= 1'b0;" "            result_valid <= 1'b1;"
+mutant reset_reruns_sweep rtl/port/classifier.v tb_classifier "    always @(posedge clk) begin
+        if (!rst && !sweep_done) begin" "    always @(posedge clk) begin
+        if (rst) sweep_done <= 1'b0;
+        if (!rst && !sweep_done) begin"
+
+echo "mutate: $caught passed, $missed failed"
+[ "$missed" -eq 0 ]
