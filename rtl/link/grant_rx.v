@@ -1,0 +1,340 @@
+// Grant receiver
+
+module grant_rx (
+    // grant side
+    input  wire        grant_clk,
+    /* verilator lint_off SYNCASYNCNET */
+    input  wire        grant_rst,
+    /* verilator lint_on SYNCASYNCNET */
+    input  wire [7:0]  lane_bits,
+    output wire        alive,
+    output reg         lane_aligned,
+
+    // core side
+    input  wire        core_clk,
+    input  wire        core_rst,
+    output wire        grant_valid,
+    input  wire        grant_ready,
+    output wire [8:0]  grant_voq,
+    output wire [15:0] grant_allowance,
+    output wire [2:0]  grant_gseq,
+    output wire        resume_valid,
+    output wire [15:0] resume_accepted,
+    output wire        aligned,
+    output wire        fault,
+    output wire        crc_error,
+    output wire        discarded
+);
+
+`include "crc_lib.vh"
+
+    localparam [3:0] TYPE_IDLE = 4'b0001;
+    localparam [3:0] TYPE_GRANT = 4'b0010;
+    localparam [3:0] TYPE_TRAINING = 4'b0100;
+    localparam [3:0] TYPE_RESUME = 4'b1000;
+
+    // training word 0xA87A_A3C5_E964 split by lane
+    localparam [23:0] LANE0_PATTERN = 24'hC5E964;
+    localparam [23:0] LANE1_PATTERN = 24'hA87AA3;
+
+    localparam [3:0] CLOCK_TIMEOUT = 4'd10;
+
+    // clock activity for the monitors
+    reg [2:0] activity;
+
+    always @(posedge grant_clk or posedge grant_rst) begin
+        if (grant_rst)
+            activity <= 3'd0;
+        else
+            activity <= activity + 3'd1;
+    end
+
+    assign alive = activity[1];
+
+    // lane alignment
+    reg         unlock;
+    wire [1:0]  locked;
+    wire [2:0]  count1;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [2:0]  count0;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [1:0]  strobe;
+    wire [23:0] word0, word1;
+
+    grant_lane #(.PATTERN(LANE0_PATTERN)) lane0 (
+        .clk(grant_clk), .rst(grant_rst), .bits(lane_bits[3:0]), .unlock(unlock),
+        .locked(locked[0]), .count(count0), .strobe(strobe[0]), .word(word0));
+    grant_lane #(.PATTERN(LANE1_PATTERN)) lane1 (
+        .clk(grant_clk), .rst(grant_rst), .bits(lane_bits[7:4]), .unlock(unlock),
+        .locked(locked[1]), .count(count1), .strobe(strobe[1]), .word(word1));
+
+    // Measure the skew when lane 0 takes a word. Lane 1 is late by up to two
+    // cycles when its count is 5, 4 or 3, and early when it is 0 or 1.
+    reg skew_known, skew_ok, lane0_late;
+
+    always @(posedge grant_clk or posedge grant_rst) begin
+        if (grant_rst) begin
+            skew_known <= 1'b0;
+            skew_ok <= 1'b0;
+            lane0_late <= 1'b0;
+        end else if (unlock || locked != 2'b11) begin
+            skew_known <= 1'b0;
+        end else if (strobe[0]) begin
+            skew_known <= 1'b1;
+            skew_ok <= (count1 != 3'd2);
+            lane0_late <= (count1 == 3'd0) || (count1 == 3'd1);
+        end
+    end
+
+    // pair the lanes one cycle after the later lane takes its word
+    wire late_strobe = lane0_late ? strobe[0] : strobe[1];
+    reg  word_ready;
+    reg  check_valid;
+    reg  [47:0] check_word;
+
+    always @(posedge grant_clk or posedge grant_rst) begin
+        if (grant_rst) begin
+            word_ready <= 1'b0;
+            check_valid <= 1'b0;
+            check_word <= 48'd0;
+        end else begin
+            word_ready <= skew_known && late_strobe && !unlock;
+            check_valid <= word_ready && !unlock;
+            if (word_ready)
+                check_word <= {word1, word0};
+        end
+    end
+
+    // check the word
+    wire [3:0] word_type = check_word[3:0];
+    wire type_ok = (word_type == TYPE_IDLE) || (word_type == TYPE_GRANT)
+                || (word_type == TYPE_TRAINING) || (word_type == TYPE_RESUME);
+    wire crc_ok = (crc16_grant(check_word[31:0]) == check_word[47:32]);
+
+    reg        result_valid;
+    reg        result_pass;
+    reg [31:0] result_word;
+
+    always @(posedge grant_clk or posedge grant_rst) begin
+        if (grant_rst) begin
+            result_valid <= 1'b0;
+            result_pass <= 1'b0;
+            result_word <= 32'd0;
+        end else begin
+            result_valid <= check_valid && !unlock;
+            result_pass <= crc_ok && type_ok;
+            result_word <= check_word[31:0];
+        end
+    end
+
+    wire result_training = result_pass && (result_word[3:0] == TYPE_TRAINING);
+    wire result_held = result_pass
+                    && (result_word[3:0] == TYPE_GRANT || result_word[3:0] == TYPE_RESUME);
+
+    // clock loss seen by the core side, brought back to restart the hunt
+    wire clock_lost_core;
+    wire clock_lost_at_grant;
+
+    sync_bit lost_to_grant (
+        .clk(grant_clk), .rst(grant_rst), .d(clock_lost_core), .q(clock_lost_at_grant));
+
+    // alignment, failure window and confirmation
+    reg  [2:0]  training_run;
+    reg  [6:0]  failures;
+    reg         pending;
+    reg  [31:0] pending_word;
+    reg         push_grant, push_resume;
+    reg  [27:0] confirmed;
+    reg         error_toggle, discard_toggle;
+
+    wire burst = result_valid && !result_pass && (failures != 7'd0);
+    wire lose = lane_aligned && (burst || clock_lost_at_grant);
+
+    always @(posedge grant_clk or posedge grant_rst) begin
+        if (grant_rst) begin
+            lane_aligned <= 1'b0;
+            unlock <= 1'b0;
+            training_run <= 3'd0;
+            failures <= 7'd0;
+            pending <= 1'b0;
+            pending_word <= 32'd0;
+            confirmed <= 28'd0;
+            push_grant <= 1'b0;
+            push_resume <= 1'b0;
+            error_toggle <= 1'b0;
+            discard_toggle <= 1'b0;
+        end else begin
+            unlock <= 1'b0;
+            push_grant <= 1'b0;
+            push_resume <= 1'b0;
+
+            if (!lane_aligned) begin
+                // hunt: four training words in a row on both lanes
+                pending <= 1'b0;
+                failures <= 7'd0;
+                if (skew_known && !skew_ok) begin
+                    unlock <= 1'b1;
+                    training_run <= 3'd0;
+                end else if (result_valid) begin
+                    if (result_training) begin
+                        if (training_run == 3'd3) begin
+                            lane_aligned <= 1'b1;
+                            training_run <= 3'd0;
+                        end else begin
+                            training_run <= training_run + 3'd1;
+                        end
+                    end else begin
+                        training_run <= 3'd0;
+                        if (!result_pass)
+                            unlock <= 1'b1;
+                    end
+                end
+                if (clock_lost_at_grant)
+                    unlock <= 1'b1;
+            end else if (lose) begin
+                // two failures within eight words, or the clock was lost
+                lane_aligned <= 1'b0;
+                unlock <= 1'b1;
+                failures <= 7'd0;
+                if (pending)
+                    discard_toggle <= !discard_toggle;
+                pending <= 1'b0;
+                if (result_valid && !result_pass)
+                    error_toggle <= !error_toggle;
+            end else if (result_valid) begin
+                failures <= {failures[5:0], !result_pass};
+                if (!result_pass)
+                    error_toggle <= !error_toggle;
+
+                // act on a held word only when the next one passes
+                if (pending) begin
+                    if (result_pass) begin
+                        push_grant <= (pending_word[3:0] == TYPE_GRANT);
+                        push_resume <= (pending_word[3:0] == TYPE_RESUME);
+                        confirmed <= pending_word[31:4];
+                    end else begin
+                        discard_toggle <= !discard_toggle;
+                    end
+                end
+                pending <= result_held;
+                if (result_held)
+                    pending_word <= result_word;
+            end
+        end
+    end
+
+    // grant and resume FIFOs, reset from the core side only
+    wire grant_side_fifo_rst;
+
+    reset_sync fifo_rst_at_grant (
+        .clk(grant_clk), .rst_in(core_rst), .rst_out(grant_side_fifo_rst));
+
+    // The grant domain reset is also synchronized into the core as a level
+    // (waived at the port), to hide the grant FIFO while that domain is in
+    // reset.
+    wire grant_rst_core;
+
+    sync_bit #(.RESET_VALUE(1)) reset_to_core (
+        .clk(core_clk), .rst(core_rst), .d(grant_rst), .q(grant_rst_core));
+
+    // Keep pushing the overflow case into the discard count, though the core
+    // reads a grant in fewer cycles than a grant word takes.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [4:0] grant_level, resume_level;
+    wire       resume_room;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire       grant_room;
+    wire       fifo_grant_valid;
+
+    async_fifo #(.WIDTH(28), .DEPTH_LOG2(4)) grant_fifo (
+        .wr_clk(grant_clk), .wr_rst(grant_side_fifo_rst),
+        .wr_valid(push_grant), .wr_ready(grant_room),
+        .wr_data(confirmed), .wr_level(grant_level),
+        .rd_clk(core_clk), .rd_rst(core_rst),
+        .rd_valid(fifo_grant_valid), .rd_ready(grant_ready && !grant_rst_core),
+        .rd_data({grant_gseq, grant_allowance, grant_voq}));
+
+    // The grant FIFO is empty to the core while the grant domain is in reset.
+    assign grant_valid = fifo_grant_valid && !grant_rst_core;
+
+    wire fifo_resume_valid;
+
+    async_fifo #(.WIDTH(16), .DEPTH_LOG2(4)) resume_fifo (
+        .wr_clk(grant_clk), .wr_rst(grant_side_fifo_rst),
+        .wr_valid(push_resume), .wr_ready(resume_room),
+        .wr_data(confirmed[15:0]), .wr_level(resume_level),
+        .rd_clk(core_clk), .rd_rst(core_rst),
+        .rd_valid(fifo_resume_valid), .rd_ready(!grant_rst_core),
+        .rd_data(resume_accepted));
+
+    assign resume_valid = fifo_resume_valid && !grant_rst_core;
+
+    // event toggles into the core
+    reg overflow_toggle;
+
+    always @(posedge grant_clk or posedge grant_rst) begin
+        if (grant_rst)
+            overflow_toggle <= 1'b0;
+        else if (push_grant && !grant_room)
+            overflow_toggle <= !overflow_toggle;
+    end
+
+    wire [2:0] toggles_core;
+    reg  [2:0] toggles_last;
+
+    sync_bit #(.WIDTH(3)) toggles_to_core (
+        .clk(core_clk), .rst(core_rst),
+        .d({overflow_toggle, discard_toggle, error_toggle}), .q(toggles_core));
+
+    // clock monitor and aligned level in the core domain
+    wire       activity_core;
+    wire       aligned_sync;
+    reg        activity_last;
+    reg  [3:0] quiet;
+    reg        clock_lost;
+    reg        aligned_last;
+    reg        error_pulse, discard_pulse;
+
+    sync_bit activity_to_core (
+        .clk(core_clk), .rst(core_rst), .d(activity[2]), .q(activity_core));
+    sync_bit aligned_to_core (
+        .clk(core_clk), .rst(core_rst), .d(lane_aligned), .q(aligned_sync));
+
+    assign clock_lost_core = clock_lost;
+    assign aligned = aligned_sync && !clock_lost && !grant_rst_core;
+    assign fault = aligned_last && !aligned;
+    assign crc_error = error_pulse;
+    assign discarded = discard_pulse;
+
+    always @(posedge core_clk or posedge core_rst) begin
+        if (core_rst) begin
+            activity_last <= 1'b0;
+            quiet <= 4'd0;
+            clock_lost <= 1'b1;
+            aligned_last <= 1'b0;
+            toggles_last <= 3'd0;
+            error_pulse <= 1'b0;
+            discard_pulse <= 1'b0;
+        end else begin
+            activity_last <= activity_core;
+            aligned_last <= aligned;
+            toggles_last <= toggles_core;
+            error_pulse <= toggles_core[0] != toggles_last[0];
+            discard_pulse <= (toggles_core[1] != toggles_last[1])
+                          || (toggles_core[2] != toggles_last[2]);
+
+            // Hold the loss until the grant side has dropped alignment, so a
+            // word held across the stop is never confirmed.
+            if (activity_core != activity_last) begin
+                quiet <= 4'd0;
+                if (!aligned_sync)
+                    clock_lost <= 1'b0;
+            end else if (quiet == CLOCK_TIMEOUT) begin
+                clock_lost <= 1'b1;
+            end else begin
+                quiet <= quiet + 4'd1;
+            end
+        end
+    end
+
+endmodule
