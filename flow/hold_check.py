@@ -355,11 +355,13 @@ def main():
     results = []
     asynchronous = 0
     endpoints = 0
+    unreached = 0
     for instance, checks in design.checks.items():
         for data_pin, clock_pin, clock_edge, hold in checks:
             clock = clock_of.get((instance, clock_pin))
             node = (instance, data_pin)
             if clock is None or node not in reached:
+                unreached += 1
                 continue
             counted = False
             for root, time in reached[node]:
@@ -372,10 +374,6 @@ def main():
                                 start_of(previous, (node, root))))
                 counted = True
             endpoints += counted
-    if endpoints == 0:
-        print("hold: no register-to-register path was found, nothing was checked")
-        print("hold: FAIL")
-        return 1
 
     # Report per clock
     worst = {}
@@ -423,10 +421,16 @@ def main():
         print(f"| LUT RAM write to read | {lut_ram} | nextpnr gives no delay from WCK to F, "
               f"so stored data is not a launch point |")
 
+    if endpoints == 0:
+        print()
+        print("hold: no register-to-register path was found, nothing was checked")
+        print("hold: FAIL")
+        return 1
+
     failing = [result for result in results if result[0] < 0]
     print()
-    print(f"hold: {endpoints} endpoints analysed, {len(results)} checks, {len(failing)} negative, "
-          f"worst slack {min(results)[0]:.3f} ns")
+    print(f"hold: {endpoints} endpoints analysed ({unreached} fed only from pins or constants), "
+          f"{len(failing)} negative, worst slack {min(results)[0]:.3f} ns")
     print(f"hold: {'FAIL' if failing else 'PASS'}")
     return 1 if failing else 0
 

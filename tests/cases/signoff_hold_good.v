@@ -26,18 +26,18 @@ module signoff_hold_good (
         low_phase <= stage[3];
 
     // LUT RAM and block RAM
-    reg [7:0] small [0:15];
-    reg [7:0] small_out;
-    reg [7:0] large [0:1023];
-    reg [9:0] large_addr;
-    reg [7:0] large_out;
+    reg [7:0] lut_ram [0:15];
+    reg [7:0] lut_ram_out;
+    reg [7:0] block_ram [0:1023];
+    reg [9:0] block_ram_addr;
+    reg [7:0] block_ram_out;
 
     always @(posedge clk) begin
-        small[addr] <= low_phase;
-        small_out <= small[addr];
-        large_addr <= {large_addr[5:0], addr};
-        large[large_addr] <= small_out;
-        large_out <= large[{addr, addr, addr[1:0]}];
+        lut_ram[addr] <= low_phase;
+        lut_ram_out <= lut_ram[addr];
+        block_ram_addr <= {block_ram_addr[5:0], addr};
+        block_ram[block_ram_addr] <= lut_ram_out;
+        block_ram_out <= block_ram[{addr, addr, addr[1:0]}];
     end
 
     // counter with asynchronous reset
@@ -52,6 +52,6 @@ module signoff_hold_good (
     // output register in the I/O cell
     ODDRX1F gear (.D0(count[0]), .D1(count[1]), .SCLK(clk), .RST(rst), .Q(lane));
 
-    assign dout = large_out ^ low_phase;
+    assign dout = block_ram_out ^ low_phase;
 
 endmodule

@@ -1,0 +1,183 @@
+#!/bin/bash
+# Sign-off script tests
+set -uo pipefail
+
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+build="$root/build/signoff/tests"
+cases="$root/tests/cases"
+mkdir -p "$build"
+cd "$root"
+
+passed=0
+failed=0
+
+pass() {
+    passed=$((passed + 1))
+    echo "   pass"
+}
+
+fail() {
+    failed=$((failed + 1))
+    echo "   FAIL: $1"
+}
+
+# Run a command, then compare its exit code and look for a line in its output
+expect() {
+    local name=$1 code=$2 pattern=$3
+    shift 3
+    echo "== $name"
+    "$@" > "$build/$name.log" 2>&1
+    local status=$?
+    if [ "$status" -ne "$code" ]; then
+        fail "exit $status, expected $code (see $build/$name.log)"
+        tail -n 15 "$build/$name.log"
+    elif ! grep -q -- "$pattern" "$build/$name.log"; then
+        fail "no line matching '$pattern' (see $build/$name.log)"
+        tail -n 15 "$build/$name.log"
+    else
+        pass
+    fi
+}
+
+# Check the tools
+for tool in yosys nextpnr-ecp5 python3 verilator rsvg-convert; do
+    if ! command -v "$tool" > /dev/null; then
+        echo "signoff: $tool not found"
+        failed=$((failed + 1))
+    fi
+done
+if [ "$failed" -ne 0 ]; then
+    echo "$passed passed, $failed failed"
+    exit 1
+fi
+
+# Lint the cases
+common="rtl/common/sync_bit.v rtl/common/reset_sync.v rtl/common/async_fifo.v"
+expect lint_hold_bad 0 "" verilator --lint-only -Wall "$cases/signoff_hold_bad.v"
+expect lint_cdc_bad 0 "" verilator --lint-only -Wall "$cases/signoff_cdc_bad.v"
+expect lint_cdc_good 0 "" verilator --lint-only -Wall -Irtl/common "$cases/signoff_cdc_good.v" $common \
+    --top-module signoff_cdc_good
+# The ODDRX1F model carries a timescale and the case does not
+expect lint_hold_good 0 "" verilator --lint-only -Wall -Wno-TIMESCALEMOD "$cases/signoff_hold_good.v" \
+    rtl/sim/ODDRX1F.v --top-module signoff_hold_good
+
+# Place and route one case with seed 1
+place() {
+    local design=$1
+    shift
+    local out="$build/$design"
+    mkdir -p "$out"
+    echo "== build $design"
+    if ! yosys -q -l "$out/yosys.log" -p "read_verilog -Irtl/common $common $cases/$design.v;
+            synth_ecp5 -nowidelut -top $design -json $out/$design.json" > /dev/null 2>&1; then
+        fail "synthesis of $design (see $out/yosys.log)"
+        return
+    fi
+    if ! nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json "$out/$design.json" \
+            --freq 100 --seed 1 --placer static "$@" \
+            --sdf "$out/routed.sdf" --write "$out/routed.json" \
+            --report "$out/report.json" --detailed-timing-report \
+            --placed-svg "$out/placed.svg" --log "$out/nextpnr.log" --quiet > /dev/null 2>&1; then
+        fail "place and route of $design (see $out/nextpnr.log)"
+        return
+    fi
+    pass
+}
+
+place signoff_hold_good --lpf "$cases/signoff_hold_good.lpf" --lpf-allow-unconstrained
+# nextpnr stops on the planted hold violation, so let it finish and write the SDF
+place signoff_hold_bad --timing-allow-fail
+place signoff_cdc_good
+place signoff_cdc_bad
+
+good="$build/signoff_hold_good"
+bad="$build/signoff_hold_bad"
+
+# Hold check on the routed cases
+expect hold_good 0 "hold: PASS" flow/hold_check.py "$good/routed.sdf" --netlist "$good/routed.json"
+expect hold_good_lists_iologic 0 "| IOLOGIC | 1 |" flow/hold_check.py "$good/routed.sdf"
+expect hold_good_lists_lut_ram 0 "| LUT RAM write to read | 8 |" flow/hold_check.py "$good/routed.sdf"
+expect hold_bad 1 "hold: FAIL" flow/hold_check.py "$bad/routed.sdf" --netlist "$bad/routed.json"
+expect hold_bad_path 1 "| -[0-9.]* | launch_TRELLIS_FF_Q" flow/hold_check.py "$bad/routed.sdf"
+expect hold_bad_nextpnr_agrees 0 "Hold/min time violation" cat "$bad/nextpnr.log"
+
+# Delay the clock of the stage[1] registers by 3 ns in a copy of the good SDF
+python3 - "$good/routed.sdf" "$build/hold_late_clock.sdf" <<'EOF'
+import re, sys
+text = open(sys.argv[1]).read()
+text, count = re.subn(r"(INTERCONNECT \S+ stage\\\[1\\\]_TRELLIS_FF_Q\S*/CLK) \(0:0:0\) \(0:0:0\)",
+                      r"\1 (3000:3000:3000) (3000:3000:3000)", text)
+print(f"edited {count} clock arcs")
+open(sys.argv[2], "w").write(text)
+EOF
+expect hold_late_clock 1 "hold: FAIL" flow/hold_check.py "$build/hold_late_clock.sdf"
+
+# Cut the SDF short
+head -c 3000 "$good/routed.sdf" > "$build/hold_truncated.sdf"
+expect hold_truncated 2 "truncated" flow/hold_check.py "$build/hold_truncated.sdf"
+expect hold_missing 2 "cannot read" flow/hold_check.py "$build/no_such_file.sdf"
+
+good="$build/signoff_cdc_good"
+bad="$build/signoff_cdc_bad"
+
+# Crossing report on the routed cases
+expect cdc_good 0 "cdc: PASS" flow/cdc_report.py "$good/routed.json" "$good/report.json"
+expect cdc_good_write_pointer 0 "| clk_a | clk_b | fifo.wr_gray | Gray pointer | 5 |" \
+    flow/cdc_report.py "$good/routed.json" "$good/report.json"
+expect cdc_good_read_pointer 0 "| clk_b | clk_a | fifo.rd_gray | Gray pointer | 5 |" \
+    flow/cdc_report.py "$good/routed.json" "$good/report.json"
+expect cdc_good_level 0 "| level_a | two-flop level | 1 |" flow/cdc_report.py "$good/routed.json" "$good/report.json"
+expect cdc_good_ram 0 "| fifo.storage | FIFO RAM read | 8 |" flow/cdc_report.py "$good/routed.json" "$good/report.json"
+expect cdc_good_reset 0 "| rst_a | reset | 3 |" flow/cdc_report.py "$good/routed.json" "$good/report.json"
+expect cdc_bad 1 "cdc: FAIL" flow/cdc_report.py "$bad/routed.json" "$bad/report.json"
+expect cdc_bad_bus 1 "| data_a | unsynchronized | 4 |" flow/cdc_report.py "$bad/routed.json" "$bad/report.json"
+expect cdc_bad_level 1 "| level_a | unsynchronized | 1 | .* first flip-flop does not drive a second" \
+    flow/cdc_report.py "$bad/routed.json" "$bad/report.json"
+
+# Tighten the read clock to 1 GHz, so the routed delays exceed their bounds
+expect cdc_fast_clock 1 "Gray pointer .* exceeds the bound" \
+    flow/cdc_report.py "$good/routed.json" "$good/report.json" --clock clk_b=1000
+
+# Add 12 ns to one bit of the write pointer in a copy of the report
+python3 - "$good/report.json" "$build/cdc_slow_bit.json" <<'EOF'
+import json, sys
+report = json.load(open(sys.argv[1]))
+count = 0
+for net in report["detailed_net_timings"]:
+    for end in net["endpoints"]:
+        if end["cell"].startswith("fifo.wr_to_rd.meta") and count == 0:
+            end["delay"] = [value + 12.0 for value in end["delay"]]
+            count += 1
+print(f"edited {count} endpoints")
+json.dump(report, open(sys.argv[2], "w"))
+EOF
+expect cdc_slow_bit 1 "fifo.wr_gray | Gray pointer .* exceeds the bound" \
+    flow/cdc_report.py "$good/routed.json" "$build/cdc_slow_bit.json"
+
+# Drop the net timings from a copy of the report
+python3 -c "import json, sys; r = json.load(open(sys.argv[1])); r.pop('detailed_net_timings'); \
+json.dump(r, open(sys.argv[2], 'w'))" "$good/report.json" "$build/cdc_no_nets.json"
+expect cdc_no_net_timings 2 "detailed-timing-report" \
+    flow/cdc_report.py "$good/routed.json" "$build/cdc_no_nets.json"
+
+# Placement picture
+expect png_good 0 "800 pixels wide" flow/placement_png.sh "$good/placed.svg" "$build/placed.png"
+echo "== png_size"
+if [ -s "$build/placed.png" ] && [ "$(stat -c %s "$build/placed.png")" -lt 200000 ]; then
+    pass
+else
+    fail "$build/placed.png is missing or not under 200 KB"
+fi
+
+# Hide the converter behind a PATH of the other tools only
+tools="$build/tools_without_rsvg"
+mkdir -p "$tools"
+for tool in bash sed grep head stat od awk mktemp rm; do
+    ln -sf "$(command -v "$tool")" "$tools/$tool"
+done
+expect png_no_converter 2 "install the Debian package librsvg2-bin" \
+    env PATH="$tools" bash flow/placement_png.sh "$good/placed.svg" "$build/unused.png"
+expect png_not_svg 2 "is not an SVG" flow/placement_png.sh "$good/report.json" "$build/unused.png"
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
