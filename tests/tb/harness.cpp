@@ -16,6 +16,10 @@
 #include <vector>
 
 #include "oxted_ref.h"
+#if VM_COVERAGE
+#include "verilated.h"
+#include "verilated_cov.h"
+#endif
 
 using oxted::Model;
 
@@ -1550,6 +1554,15 @@ int tb_finish() {
            checks_failed);
     fflush(stdout);
     return checks_failed == 0 && checks_passed > 0 ? 0 : 1;
+}
+
+// Failing tests end in $fatal, which skips the automatic coverage write
+void tb_write_coverage(const char* file) {
+#if VM_COVERAGE
+    Verilated::threadContextp()->coveragep()->write(file);
+#else
+    (void)file;
+#endif
 }
 
 void tb_timeout(const char* where) {

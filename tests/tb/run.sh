@@ -83,7 +83,7 @@ run_test() {
     local log=$build/$name.log
     local extra=()
     [ $long -eq 1 ] && extra+=(+long +timeout_us=60000)
-    [ $coverage -eq 1 ] && extra+=(+verilator+coverage+file+$build/$name.dat)
+    [ $coverage -eq 1 ] && extra+=(+coverage_file=$build/$name.dat +verilator+coverage+file+$build/$name.dat)
     local start=$(date +%s)
     "$binary" +test=$name +seed=1 "${extra[@]}" > "$log" 2>&1
     local status=$?
@@ -126,13 +126,17 @@ if [ $coverage -eq 1 ]; then
     if verilator_coverage --write-info "$build/coverage.info" "$build"/*.dat > /dev/null; then
         awk -v root="$root/" '
             /^SF:/ { file = substr($0, 4); sub(root, "", file); keep = file ~ /^rtl\// && file !~ /^rtl\/sim\// }
-            /^DA:/ && keep { split(substr($0, 4), f, ","); total[file]++; all++; if (f[2] > 0) { hit[file]++; covered++ } }
-            END {
-                for (file in total) printf "%-40s %6d %6d %6.1f %%\n", file, hit[file], total[file], 100 * hit[file] / total[file]
-                if (all > 0) printf "%-40s %6d %6d %6.1f %%\n", "total", covered, all, 100 * covered / all
-                else print "no RTL lines found"
-            }' "$build/coverage.info" | sort > "$build/coverage.txt"
+            /^DA:/ && keep { split(substr($0, 4), f, ","); total[file]++; if (f[2] > 0) hit[file]++ }
+            END { for (file in total) printf "%-40s %6d %6d %6.1f %%\n", file, hit[file], total[file], 100 * hit[file] / total[file] }
+        ' "$build/coverage.info" | sort > "$build/coverage_files.txt"
+        {
+            printf "%-40s %6s %6s %8s\n" "File" "Hit" "Lines" "Cover"
+            cat "$build/coverage_files.txt"
+            awk '{ hit += $2; lines += $3 } END { if (lines) printf "%-40s %6d %6d %6.1f %%\n", "total (target 90 %)", hit, lines, 100 * hit / lines }' \
+                "$build/coverage_files.txt"
+        } > "$build/coverage.txt"
         cat "$build/coverage.txt"
+        [ -s "$build/coverage_files.txt" ] || { echo "tb: no RTL lines in the coverage data"; failed=$((failed + 1)); }
     else
         echo "tb: coverage merge failed"
         failed=$((failed + 1))

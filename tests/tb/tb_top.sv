@@ -69,6 +69,7 @@ module tb_top;
     import "DPI-C" function void tb_note(input string what);
     import "DPI-C" function int tb_finish();
     import "DPI-C" function void tb_timeout(input string where);
+    import "DPI-C" function void tb_write_coverage(input string file);
 
     localparam int GOOD = 0;
     localparam int BAD_FCS = 1;
@@ -248,9 +249,16 @@ module tb_top;
 
     // Test steps
 
+    task automatic save_coverage();
+        string file;
+        if ($value$plusargs("coverage_file=%s", file))
+            tb_write_coverage(file);
+    endtask
+
     task automatic give_up(input string what);
         tb_timeout(what);
         void'(tb_finish());
+        save_coverage();
         $fatal(1, "gave up waiting for %s", what);
     endtask
 
@@ -689,6 +697,7 @@ module tb_top;
         endcase
 
         end_checks();
+        save_coverage();
         if (tb_finish() != 0)
             $fatal(1, "test %s failed", test_name);
         $finish;
@@ -700,6 +709,7 @@ module tb_top;
         #(timeout_us * 1000.0);
         tb_timeout("test watchdog");
         void'(tb_finish());
+        save_coverage();
         $fatal(1, "test %s timed out", test_name);
     end
 
