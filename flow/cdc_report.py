@@ -37,6 +37,8 @@ class Netlist:
         if "cells" not in module or "netnames" not in module:
             raise NetlistError("module has no cells or netnames")
         self.cells = module["cells"]
+        self.port_bits = {bit for port in module.get("ports", {}).values()
+                          for bit in port.get("bits", []) if isinstance(bit, int)}
         self.driver = {}
         self.sinks = defaultdict(list)
         for name, cell in self.cells.items():
@@ -80,7 +82,15 @@ class Netlist:
         return str(self.cells[cell].get("parameters", {}).get(key, "")).strip()
 
 
-def ram_port(pin):
+def ram_port(netlist, cell, pin):
+    # At 36 bits the RAM is pseudo dual port: both data buses are written on
+    # CLKA and both output buses are read on CLKB, whatever their letter
+    wide = any(int(netlist.param(cell, key) or 0, 2) == 36 for key in ("DATA_WIDTH_A", "DATA_WIDTH_B")
+               if re.fullmatch(r"[01]+", netlist.param(cell, key) or "x"))
+    if wide and pin.startswith("DI"):
+        return "A"
+    if wide and pin.startswith("DO"):
+        return "B"
     letter = re.sub(r"\d+$", "", pin)[-1:]
     return letter if letter in ("A", "B") else None
 
@@ -101,7 +111,10 @@ class Domains:
         self.memo[bit] = set()
         roots = set()
         driver = self.netlist.driver.get(bit)
-        if driver is not None and depth < 200:
+        if driver is None and bit in self.netlist.port_bits:
+            # Out of context, a clock comes straight from a port
+            roots = {f"port {self.netlist.name(bit)}"}
+        elif driver is not None and depth < 200:
             cell, pin = driver
             kind = self.netlist.type(cell)
             if kind in PLL_TYPES:
@@ -149,7 +162,7 @@ def launch_clock(netlist, domains, cell, pin):
     if kind == "TRELLIS_FF" and pin == "Q":
         return domains.clock(cell, "CLK")
     if kind == "DP16KD" and pin.startswith("DO"):
-        return domains.clock(cell, "CLK" + ram_port(pin))
+        return domains.clock(cell, "CLK" + ram_port(netlist, cell, pin))
     if kind == "TRELLIS_COMB" and pin == "F" and netlist.param(cell, "MODE") == "DPRAM":
         return domains.clock(cell, "WCK")
     if kind in IOLOGIC_TYPES and pin not in IOLOGIC_PAD_PINS:
@@ -162,8 +175,8 @@ def capture_clock(netlist, domains, cell, pin):
     kind = netlist.type(cell)
     if kind == "TRELLIS_FF" and pin in ("M", "DI", "CE", "LSR"):
         return domains.clock(cell, "CLK")
-    if kind == "DP16KD" and not pin.startswith("CLK") and ram_port(pin):
-        return domains.clock(cell, "CLK" + ram_port(pin))
+    if kind == "DP16KD" and not pin.startswith("CLK") and ram_port(netlist, cell, pin):
+        return domains.clock(cell, "CLK" + ram_port(netlist, cell, pin))
     if kind == "TRELLIS_COMB" and netlist.param(cell, "MODE") == "DPRAM" and (
             pin in ("WD", "WRE") or pin.startswith("WAD")):
         return domains.clock(cell, "WCK")
@@ -314,6 +327,10 @@ def main():
                 if group != clock[0]:
                     crossings.append((cell, pin, bit, clock, group))
     print(f"cdc: {endpoints} sequential inputs, {len(crossings)} reached from another clock", flush=True)
+    if endpoints == 0:
+        print("cdc: no sequential input has a clock root, nothing was checked")
+        print("cdc: FAIL")
+        return 1
 
     # Classify each crossing
     rows = []
@@ -464,7 +481,7 @@ def build_table(netlist, rows, periods):
         elif row["kind"] == "reset":
             key = ("reset", row["signal"], row["source_clock"], row["clock"], row["problem"])
         elif row["kind"] == "FIFO RAM read" and not row["problem"]:
-            key = ("ram", base_name(row["register"]), row["source_clock"], row["clock"])
+            key = ("ram", base_name(row["signal"]), row["source_clock"], row["clock"])
         else:
             key = ("single", base_name(row["register"]), row["source_clock"], row["clock"])
         groups[key].append(row)

@@ -194,8 +194,9 @@ def read_check(design, instance, check):
 class ClockTracer:
     """Trace every clock pin back to its root through the routed network."""
 
-    def __init__(self, design):
+    def __init__(self, design, ports=None):
         self.design = design
+        self.ports = ports or {}
         self.driver = {}
         for source, sink, delay in design.nets:
             self.driver[sink] = (source, delay)
@@ -234,6 +235,9 @@ class ClockTracer:
 
     def pin(self, node, depth=0):
         if node not in self.driver:
+            # Out of context, a clock comes straight from a port and has no driver
+            if node in self.ports:
+                return {f"port {self.ports[node]}": 0.0}
             return {}
         source, delay = self.driver[node]
         return {root: arrival + delay[0] for root, arrival in self.output(source, depth + 1).items()}
@@ -258,17 +262,17 @@ def main():
     print(f"hold: {len(design.cell_type)} cells, {len(design.nets)} net arcs, "
           f"{sum(len(v) for v in design.checks.values())} hold checks", flush=True)
 
-    net_names = {}
+    net_names, ports = {}, {}
     if args.netlist:
         try:
-            net_names = load_net_names(args.netlist)
+            net_names, ports = load_net_names(args.netlist)
         except (OSError, ValueError, KeyError) as error:
             print(f"hold: cannot read {args.netlist}: {error}")
             print("hold: FAIL")
             return 2
 
     scale = design.timescale / 1000.0
-    tracer = ClockTracer(design)
+    tracer = ClockTracer(design, ports)
 
     # Collect clock pins from the timing checks
     clock_pins = set()
@@ -302,8 +306,11 @@ def main():
                 ambiguous[cell_type] += 1
             else:
                 root, arrival = next(iter(roots.items()))
-                source = tracer.driver[node][0]
-                clock_of[node] = (root, arrival, clock_name(source, net_names))
+                if node in tracer.driver:
+                    name = clock_name(tracer.driver[node][0], net_names)
+                else:
+                    name = ports[node]
+                clock_of[node] = (root, arrival, name)
     except SdfError as error:
         print(f"hold: {error}")
         print("hold: FAIL")
@@ -457,12 +464,21 @@ def load_net_names(path):
         for bit in net["bits"]:
             if isinstance(bit, int) and (bit not in names or net.get("hide_name", 0) == 0):
                 names[bit] = name
-    pins = {}
+    driven = set()
+    for cell in module["cells"].values():
+        for pin, bits in cell["connections"].items():
+            if cell["port_directions"].get(pin) == "output":
+                driven.update(bit for bit in bits if isinstance(bit, int))
+    pins, ports = {}, {}
     for instance, cell in module["cells"].items():
         for pin, bits in cell["connections"].items():
-            if len(bits) == 1 and cell["port_directions"].get(pin) == "output" and bits[0] in names:
+            if len(bits) != 1 or bits[0] not in names:
+                continue
+            if cell["port_directions"].get(pin) == "output":
                 pins[(instance, pin)] = names[bits[0]]
-    return pins
+            elif bits[0] not in driven:
+                ports[(instance, pin)] = names[bits[0]]
+    return pins, ports
 
 
 if __name__ == "__main__":

@@ -13,7 +13,8 @@ module signoff_cdc_good (
     output wire [4:0] fill,
     output wire       valid,
     output wire       level_b,
-    output wire       rst_b
+    output wire       rst_b,
+    output reg  [35:0] wide_data
 );
 
     // reset request registered in clk_a, released in clk_b
@@ -44,5 +45,23 @@ module signoff_cdc_good (
     // register the FIFO output on the read clock
     always @(posedge clk_b)
         dout <= fifo_data;
+
+    // 36-bit block RAM written on clk_a and read on clk_b
+    reg [35:0] wide [0:511];
+    reg [8:0]  wide_write;
+    reg [8:0]  wide_read;
+
+    always @(posedge clk_a) begin
+        if (push) begin
+            wide[wide_write] <= {din[3:0], din, din, din, din};
+            wide_write <= wide_write + 9'd1;
+        end
+    end
+
+    always @(posedge clk_b) begin
+        if (pop)
+            wide_read <= wide_read + 9'd1;
+        wide_data <= wide[wide_read];
+    end
 
 endmodule

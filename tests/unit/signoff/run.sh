@@ -129,6 +129,8 @@ expect cdc_good_read_pointer 0 "| clk_b | clk_a | fifo.rd_gray | Gray pointer | 
 expect cdc_good_level 0 "| level_a | two-flop level | 1 |" flow/cdc_report.py "$good/routed.json" "$good/report.json"
 expect cdc_good_ram 0 "| fifo.storage | FIFO RAM read | 8 |" flow/cdc_report.py "$good/routed.json" "$good/report.json"
 expect cdc_good_reset 0 "| rst_a | reset | 3 |" flow/cdc_report.py "$good/routed.json" "$good/report.json"
+expect cdc_good_wide_ram 0 "| clk_a | clk_b | wide.0.0 | block RAM, two clocks |" \
+    flow/cdc_report.py "$good/routed.json" "$good/report.json"
 expect cdc_bad 1 "cdc: FAIL" flow/cdc_report.py "$bad/routed.json" "$bad/report.json"
 expect cdc_bad_bus 1 "| data_a | unsynchronized | 4 |" flow/cdc_report.py "$bad/routed.json" "$bad/report.json"
 expect cdc_bad_level 1 "| level_a | unsynchronized | 1 | .* first flip-flop does not drive a second" \
