@@ -162,7 +162,10 @@ inject              2     test only: flip one (01) or two (11) bits of the
                           next written row, tied to 0 in the device
 ==================  ====  =====================================================
 
-``READ_LATENCY`` is a parameter of the module and is 5 in the device.
+``READ_LATENCY`` is a parameter of the module and is 6 in the device,
+because the block RAM's clock-to-data time and the route to the first
+multiplexer register take a whole 10 ns cycle. A row can be read from the
+second cycle after the cycle in which it is written.
 
 Dequeue (``dequeue``)
 ~~~~~~~~~~~~~~~~~~~~~
