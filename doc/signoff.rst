@@ -1,0 +1,219 @@
+Timing sign-off checks
+======================
+
+nextpnr-ecp5 reports the setup timing of every constrained clock, but it
+does not list the clock crossings of the design, and it checks hold only
+between clocks that it can relate. Three scripts in ``flow`` close that gap.
+They read what nextpnr writes after routing and never change the design.
+
+==========================  ===================================  ==========================
+Script                      Inputs                               Result
+==========================  ===================================  ==========================
+``hold_check.py``           routed SDF, optionally routed JSON   hold slack per clock
+``cdc_report.py``           routed JSON, JSON report             table of clock crossings
+``placement_png.sh``        placed SVG                           PNG of about 800 pixels
+==========================  ===================================  ==========================
+
+Each script prints its progress, ends with ``PASS`` or ``FAIL`` and exits
+with 0 on a pass, 1 on a failed check and 2 on an input that it cannot read.
+A missing file, a truncated SDF or a report without net timings is never a
+pass.
+
+Running the checks
+------------------
+
+nextpnr must be run with these options in addition to the usual ones::
+
+    nextpnr-ecp5 ... --sdf routed.sdf --write routed.json \
+        --report report.json --detailed-timing-report --placed-svg placed.svg
+
+Then run::
+
+    flow/hold_check.py routed.sdf --netlist routed.json
+    flow/cdc_report.py routed.json report.json
+    flow/placement_png.sh placed.svg placed.png
+
+The netlist is optional for the hold check. It gives the clocks their net
+names, and out of context it is needed to find clocks that come straight
+from a port.
+
+Hold check
+----------
+
+The hold check reads every cell delay, interconnect delay and timing check
+from the SDF. All delays are taken at the fast corner, which is the minimum
+of each SDF triple, for the data path and for both clock paths alike. The
+hold time is the largest value of its triple, because a hold requirement
+does not always shrink with the delays. For each timing check the slack is::
+
+    slack = launch clock arrival + clock-to-Q + data path
+            - (capture clock arrival + hold time) - margin
+
+Clock arrival times follow the routed clock network back from each clock
+pin through the interconnect delays of the SDF. The trace passes through
+DCCA, DCSC, ECLKSYNCB, TRELLIS_ECLKBUF, ECLKBRIDGECS and CLKDIVF cells, through
+LUTs and through the clock-to-Q of a register that divides a clock. It stops
+at a pin, at a PLL output or, out of context, at a clock port. That end
+point is the clock's root. Registers whose clocks share a root are checked
+against each other, so link_eclk and link_clk (through CLKDIVF) and tx_clk
+and core_clk (outputs of the system PLL) are analysed together. Paths
+between different roots are counted as asynchronous and left to the
+crossing report.
+
+Related clocks are checked at a zero offset between launch and capture
+edges. This is exact for clocks whose edges coincide, such as the outputs of
+one PLL without phase shift, and it errs on the safe side for every other
+pair, including a falling-edge register fed from a rising-edge one.
+
+The margin is 0.1 ns by default and is an assumed figure. It stands for the
+skew of the primary clock network, which nextpnr writes into the SDF as zero
+delay from the DCCA to every register. You can change it with ``--margin``.
+
+The result lists the worst slack per clock, the ten worst paths and a
+table of what was not analysed, with a count for each entry:
+
+- pins (TRELLIS_IO), which belong to the I/O timing budget;
+- PLLs, whose outputs are roots;
+- the receive outputs of IOLOGIC and SIOLOGIC cells and the ECLK side of the
+  DDR gearing, which have no timing in the SDF (the transmit inputs, such
+  as TXDATA of an ODDRX2F, are analysed against SCLK);
+- the stored data of LUT RAM, because nextpnr gives no delay from WCK to F,
+  so a LUT RAM is a capture point but not a launch point;
+- clock pins whose clock reaches no root or more than one (a clock gated by
+  a signal from another root);
+- paths between different roots;
+- any cell type that the script does not know, whose SDF arcs are still
+  used.
+
+The check fails on any negative slack, and also when it finds no
+register-to-register path at all.
+
+Note that nextpnr 0.11 itself reports a hold violation between a clock and
+a copy of it delayed through LUTs, as an error that stops the run unless
+``--timing-allow-fail`` is given. On the delayed-clock test case it gives
+-2.32 ns where this script gives -2.49 ns before the margin.
+
+Crossing report
+---------------
+
+The crossing report reads the routed netlist for the structure and the
+report for the clock periods (from the FREQUENCY constraints) and the routed
+arrival at every sink pin. A crossing is a register or RAM port on one clock
+root that reaches a register or RAM port on another root, directly or
+through logic. Clock roots are found in the same way as in the hold check.
+
+Each crossing is classed by what it reaches on the destination side:
+
+=======================  =======================================================  ===================================
+Kind                     Recognised when                                          Bound
+=======================  =======================================================  ===================================
+two-flop level           the first destination register takes one source bit      one destination period
+                         with no logic except a buffer or inverter, and its only
+                         load is a second register on the same clock
+Gray pointer             a bus of two-flop synchronizers whose source registers   the smaller of the two periods
+                         are named ``gray``
+FIFO RAM read            the source is LUT RAM written on the source clock and    one destination period
+                         read with an address from the destination clock
+reset                    the source drives the asynchronous reset of a register   none
+                         chain on the destination clock
+block RAM, two clocks    a DP16KD with ports on two roots                         none (listed only)
+=======================  =======================================================  ===================================
+
+Anything else is unsynchronized and fails, as does logic that combines
+source bits, or source and destination signals, before the first register.
+The top bit of a Gray code equals the binary top bit, and synthesis may merge
+the two registers, so a Gray pointer may have one source bit that is named
+otherwise.
+
+The delay of a crossing is the largest routed arrival at its first
+destination register from the source clock edge, as nextpnr reports it, so
+it contains the clock-to-Q and the routing. For a Gray pointer the skew is
+the spread of these arrivals across the bus, and the longest arrival plus
+the skew must stay within the bound. This counts the skew twice and errs on
+the safe side. The bounds match those of the clock and reset plan, Clock
+crossings.
+
+If the report has no period for a clock, the crossing fails. You can give
+one with ``--clock NAME=MHZ``, where the name is the clock net or its short
+form (``clk_b``). The same option can also tighten a clock to see how much
+margin a crossing has.
+
+Placement picture
+-----------------
+
+``placement_png.sh`` drops the outlines of empty BELs from nextpnr's placed
+SVG, lightens the tile grid and draws every placed cell with a wide red
+stroke, so that cells remain visible at about one pixel per slice. It then
+converts the result with ``rsvg-convert`` from the Debian package
+``librsvg2-bin`` and fails with a clear message if that is not installed.
+The picture is 800 pixels wide (``PNG_WIDTH`` changes it), and the script
+fails if the file is over 200 KB.
+
+Limits
+------
+
+The checks cannot see:
+
+- skew within the primary and edge clock networks, which nextpnr gives as
+  zero, beyond the hold margin;
+- the write-to-read path of LUT RAM and the internal timing of the DDR
+  gearing and IOLOGIC capture;
+- pins and external interfaces, which belong to the interface timing
+  budgets;
+- a second corner, since only the fast corner is analysed for hold;
+- whether a pointer is really Gray coded, which is taken from its name;
+- whether several two-flop levels that cross together are independent, since
+  each is bounded on its own;
+- whether registers reset by a crossing reset, other than the synchronizer
+  chain, hold their reset value when the reset is released;
+- the write-to-read timing inside a block RAM with two clocks.
+
+For a FIFO RAM read, the reported delay is nextpnr's arrival at the reading
+register, which is dominated by the read address path. The write side of the
+RAM has no delay in nextpnr's model.
+
+Tests
+-----
+
+``tests/unit/signoff/run.sh`` lints, places and routes four small cases with
+seed 1 and checks each script on them, then on edited copies of the results.
+It takes about a minute.
+
+===============================  =============================================  ========
+Input                            Content                                        Expected
+===============================  =============================================  ========
+``signoff_hold_good``            one clock, falling-edge register, LUT RAM,     PASS
+                                 block RAM, ODDRX1F
+``signoff_hold_bad``             capture clock delayed through four LUTs        FAIL
+good SDF, clock delayed by 3 ns  clock arcs of the ``stage[1]`` registers       FAIL
+                                 raised to 3 ns
+truncated or missing SDF                                                        exit 2
+``signoff_cdc_good``             async FIFO, two-flop level, reset              PASS
+                                 synchronizer, 36-bit block RAM on two clocks
+``signoff_cdc_bad``              bus through logic, one-register synchronizer   FAIL
+good report, clk_b at 1 GHz      bounds of 1 ns                                 FAIL
+good report, one bit + 12 ns     Gray bus over its bound                        FAIL
+report without net timings                                                      exit 2
+placed SVG                       picture under 200 KB                           PASS
+no ``rsvg-convert`` on PATH                                                     exit 2
+===============================  =============================================  ========
+
+Results on the units
+--------------------
+
+The whole device did not synthesize in this checkout, so the checks were run
+on ``port_rx`` and ``grant_rx`` out of context, with the clocks a third
+faster than in the device (rx_clk 167 MHz, grant_clk 187 MHz, core_clk
+100 MHz).
+
+============  ====  ============  ======================  ========================
+Unit          Seed  Worst hold    Crossings               Largest delay / bound
+============  ====  ============  ======================  ========================
+port_rx       1     0.294 ns      7, all pass             1.29 / 5.99 ns (Gray)
+port_rx       2     0.294 ns      7, all pass             1.45 / 5.99 ns (Gray)
+grant_rx      1     0.294 ns      8, all pass             1.45 / 5.35 ns (Gray)
+============  ====  ============  ======================  ========================
+
+The Gray figures are the longest arrival plus the skew. The status FIFO of
+``port_rx`` reads its LUT RAM 7.25 ns after the read clock edge against
+10 ns.
