@@ -195,7 +195,7 @@ out_length             11    packet: length
 out_port               3     packet: port
 out_emptied            1     report
 out_released           18    report: bytes
-out_packets            11    report: packets
+out_packets            12    report: packets
 out_deficit            18    report: deficit after the grant
 backlog_valid[b]       1     VOQ backlog of bank ``b`` changed
 backlog_voq[b]         9

@@ -117,9 +117,9 @@ Bits       Field     Meaning
 [5]        emptied   the VOQ was empty at the end of the grant
 [14:6]     voq       VOQ of the grant
 [32:15]    released  bytes released by the grant
-[43:33]    packets   packets released by the grant
-[61:44]    deficit   deficit after the grant (zero when ``emptied``)
-[63:62]    --        zero
+[44:33]    packets   packets released by the grant
+[62:45]    deficit   deficit after the grant (zero when ``emptied``)
+[63]       --        zero
 =========  ========  =======================================================
 
 Idle word (bit [0] is ``0``), sent when no packet word is ready. It carries
@@ -277,8 +277,12 @@ The fabric must name a link sequence that it received with good status, or
 the sequence before the first packet it has not accepted. Grants without a
 report at the time of a fault are finished from the fabric's point of view.
 After a resume, the fabric must assume that each VOQ's deficit is at most
-its last reported deficit plus all allowances it granted to the VOQ since
-that report.
+the deficit reported before the first grant to that VOQ whose packets were
+not all accepted, plus every allowance it granted to the VOQ since. The
+rewind credits back the lengths of those grants' unaccepted packets, so a
+later report alone is not a bound. Packets released by one grant can number
+2,560 after a rewind of the whole buffer, so the report's packets field has
+12 bits.
 
 Deficit width
 ~~~~~~~~~~~~~

@@ -325,8 +325,8 @@ void Runner::expect(int number, const Line& line) {
                                 line.number(6, (1u << 18) - 1), line.number(7, 1)};
         Decoded report = next_report();
         uint64_t w = report.word;
-        uint64_t got[6] = {(w >> 6) & 0x1FF,        (w >> 2) & 0x7,        (w >> 33) & 0x7FF,
-                           (w >> 15) & 0x3FFFF,     (w >> 44) & 0x3FFFF,   (w >> 5) & 0x1};
+        uint64_t got[6] = {(w >> 6) & 0x1FF,        (w >> 2) & 0x7,        (w >> 33) & 0xFFF,
+                           (w >> 15) & 0x3FFFF,     (w >> 45) & 0x3FFFF,   (w >> 5) & 0x1};
         std::string got_text = "no report sent";
         bool ok = report.found;
         if (report.found) {

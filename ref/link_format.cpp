@@ -47,21 +47,25 @@ uint64_t header_word(int voq, int length, uint16_t link_seq, int gseq) {
 
 uint64_t report_word(int voq, int gseq, const GrantResult& result) {
     return 0x3 | field(gseq, 2, 3) | field(result.emptied, 5, 1) | field(voq, 6, 9) |
-           field(result.released, 15, 18) | field(result.packets, 33, 11) |
-           field(result.deficit, 44, 18);
+           field(result.released, 15, 18) | field(result.packets, 33, 12) |
+           field(result.deficit, 45, 18);
 }
 
 uint64_t idle_word(const int voq[3], const int cells[3]) {
     uint64_t word = 0;
-    for (int r = 0; r < 3; r++)
-        word |= field(voq[r], 21 * r + 1, 9) | field(cells[r], 21 * r + 10, 12);
+    // clear the VOQ of an empty report slot
+    for (int r = 0; r < 3; r++) {
+        int slot_voq = cells[r] == kNoReport ? 0 : voq[r];
+        word |= field(slot_voq, 21 * r + 1, 9) | field(cells[r], 21 * r + 10, 12);
+    }
     return word;
 }
 
 uint64_t control_word(const uint64_t data[31], int start, int ends, unsigned status,
                       int report_voq, int report_cells) {
+    int voq = report_cells == kNoReport ? 0 : report_voq;
     uint64_t word = 0x5C | field(start, 8, 5) | field(ends, 13, 3) | field(status, 16, 4) |
-                    field(report_voq, 20, 9) | field(report_cells, 29, 12);
+                    field(voq, 20, 9) | field(report_cells, 29, 12);
     uint16_t crc = 0xFFFF;
     for (int i = 0; i < 31; i++)
         crc = crc16_update(crc, data[i], 64);

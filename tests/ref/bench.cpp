@@ -59,8 +59,8 @@ std::vector<SentItem> parse_words(const std::vector<oxted::LinkWord>& words) {
             item.report.emptied = field(word.data, 5, 5) != 0;
             item.report.voq = static_cast<int>(field(word.data, 14, 6));
             item.report.released = static_cast<uint32_t>(field(word.data, 32, 15));
-            item.report.packets = static_cast<int>(field(word.data, 43, 33));
-            item.report.deficit = static_cast<uint32_t>(field(word.data, 61, 44));
+            item.report.packets = static_cast<int>(field(word.data, 44, 33));
+            item.report.deficit = static_cast<uint32_t>(field(word.data, 62, 45));
             CHECK_EQ(field(word.data, 63, 62), 0u);
             item.words = 1;
             items.push_back(item);

@@ -62,8 +62,8 @@ uint64_t expected_report(int voq, int gseq, bool emptied, uint32_t released, int
     word |= uint64_t(emptied ? 1 : 0) << 5;
     word |= uint64_t(voq & 0x1FF) << 6;
     word |= uint64_t(released & 0x3FFFF) << 15;
-    word |= uint64_t(packets & 0x7FF) << 33;
-    word |= uint64_t(deficit & 0x3FFFF) << 44;
+    word |= uint64_t(packets & 0xFFF) << 33;
+    word |= uint64_t(deficit & 0x3FFFF) << 45;
     return word;
 }
 

@@ -93,8 +93,8 @@ TEST(report_word_fields) {
     CHECK_EQ(field(word, 5, 5), 0u);
     CHECK_EQ(field(word, 14, 6), 300u);
     CHECK_EQ(field(word, 32, 15), 132414u);
-    CHECK_EQ(field(word, 43, 33), 87u);
-    CHECK_EQ(field(word, 61, 44), 177u);
+    CHECK_EQ(field(word, 44, 33), 87u);
+    CHECK_EQ(field(word, 62, 45), 177u);
     CHECK_EQ(field(word, 63, 62), 0u);
 
     // Use the widest values that the fields hold

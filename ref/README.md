@@ -36,7 +36,7 @@ The interface specification leaves a few values open. The model uses these:
 
 | Item | Value in the model |
 | --- | --- |
-| VOQ field of a slot with no report (cells 4,095) | as given by the caller in idle words, 0 in the training control word |
+| VOQ field of a slot with no report (cells 4,095) | zero, in idle and control words |
 | Reports of a framer slot | entries 0 to 2 go in an idle word, entry 3 in the control word after slot 30 |
 | Partial frame when training starts | dropped, and the training frame starts at word 0 |
 | EtherType of generated frames | 0x88B5 |
