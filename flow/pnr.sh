@@ -15,8 +15,16 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
     --report "$out/report.json" --detailed-timing-report \
     --placed-svg "$out/placed.svg" \
     --textcfg "$out/oxted_tm.config" \
+    --sdf "$out/routed.sdf" --write "$out/routed.json" \
     --log "$out/nextpnr.log" --quiet && status=0 || status=$?
 end=$(date +%s)
 echo "pnr: seed $seed finished in $((end - start)) s with status $status"
 echo "$((end - start))" > "$out/runtime_s"
-exit $status
+[ "$status" -eq 0 ] || exit $status
+
+# check hold and clock crossings on the routed design
+flow/hold_check.py "$out/routed.sdf" --netlist "$out/routed.json" > "$out/hold.txt" && hold=0 || hold=$?
+flow/cdc_report.py "$out/routed.json" "$out/report.json" > "$out/cdc.md" && cdc=0 || cdc=$?
+echo "pnr: seed $seed hold check exit $hold, crossing check exit $cdc"
+flow/placement_png.sh "$out/placed.svg" "$out/placement.png" || echo "pnr: no placement picture"
+[ "$hold" -eq 0 ] && [ "$cdc" -eq 0 ]

@@ -44,6 +44,20 @@ def summarize(folder):
             item = report["utilization"][name]
             print(f"| {name} | {item['used']} | {item['available']} |")
     print()
+
+    # hold and clock crossings count too
+    for name, label in (("hold.txt", "hold"), ("cdc.md", "clock crossings")):
+        check = os.path.join(folder, name)
+        if not os.path.isfile(check):
+            print(f"{label}: not run")
+            met = False
+            continue
+        with open(check) as handle:
+            lines = [line.strip() for line in handle if line.strip()]
+        verdict = "PASS" if lines and "PASS" in lines[-1] else "FAIL"
+        print(f"{label}: {verdict} ({lines[-1] if lines else 'empty report'})")
+        met = met and verdict == "PASS"
+    print()
     return met
 
 
