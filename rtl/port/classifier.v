@@ -27,9 +27,14 @@ module classifier (
     localparam [3:0] CAUSE_VLAN_MISS   = 4'd5;
     localparam [3:0] CAUSE_VLAN_PARITY = 4'd6;
 
-    // VLAN table: parity, valid, destination
+    // VLAN table in two banks of 2,048 entries: parity, valid, destination.
+    // The banks are written out here so that each bank's parity is checked
+    // before the bank is selected, which keeps one LUT level off the path
+    // from the block RAM output.
     (* no_rw_check *)
-    reg [8:0] vlan_table [0:4095];
+    reg [8:0] table_low [0:2047];
+    (* no_rw_check *)
+    reg [8:0] table_high [0:2047];
 
     // Sweep the table once after power-up. The sweep registers have no
     // reset because a core reset must not clear the table again.
@@ -53,70 +58,88 @@ module classifier (
     wire [11:0] table_addr  = sweep_done ? host_addr : sweep_addr;
     wire [7:0]  table_wbyte = sweep_done ? host_wdata : 8'd0;
     wire [8:0]  table_wdata = {^table_wbyte, table_wbyte};
-    reg  [7:0]  table_rdata;
+    reg  [7:0]  host_low;
+    reg  [7:0]  host_high;
+    reg         host_bank;
 
     always @(posedge clk) begin
-        if (table_we)
-            vlan_table[table_addr] <= table_wdata;
-        table_rdata <= vlan_table[table_addr][7:0];
+        if (table_we && !table_addr[11])
+            table_low[table_addr[10:0]] <= table_wdata;
+        if (table_we && table_addr[11])
+            table_high[table_addr[10:0]] <= table_wdata;
+        host_low  <= table_low[table_addr[10:0]][7:0];
+        host_high <= table_high[table_addr[10:0]][7:0];
+        host_bank <= table_addr[11];
     end
 
     // Lookup port
     wire [11:0] lookup_addr  = lookup_tagged ? lookup_vid : pvid;
     wire [2:0]  lookup_class = lookup_tagged ? lookup_pcp : 3'd0;
-    reg  [8:0]  lookup_rdata;
+    reg  [8:0]  lookup_low;
+    reg  [8:0]  lookup_high;
 
-    always @(posedge clk)
-        lookup_rdata <= vlan_table[lookup_addr];
+    always @(posedge clk) begin
+        lookup_low  <= table_low[lookup_addr[10:0]];
+        lookup_high <= table_high[lookup_addr[10:0]];
+    end
 
-    // First stage: keep the class and any write to the same entry, so that
-    // a lookup that meets a host write returns the new entry
+    // First stage: keep the class, the bank and any write to the same
+    // entry, so that a lookup that meets a host write returns the new entry
     reg       first_valid;
     reg [1:0] first_class;
+    reg       first_bank;
     reg       first_bypass;
-    reg [8:0] first_wdata;
+    reg [7:0] first_wbyte;
     reg       first_host_rd;
 
     always @(posedge clk) begin
         if (rst) begin
             first_valid   <= 1'b0;
             first_class   <= 2'd0;
+            first_bank    <= 1'b0;
             first_bypass  <= 1'b0;
-            first_wdata   <= 9'd0;
+            first_wbyte   <= 8'd0;
             first_host_rd <= 1'b0;
         end else begin
             first_valid   <= lookup_valid;
             first_class   <= pcp_map[2 * lookup_class +: 2];
+            first_bank    <= lookup_addr[11];
             first_bypass  <= table_we && (table_addr == lookup_addr);
-            first_wdata   <= table_wdata;
+            first_wbyte   <= table_wbyte;
             first_host_rd <= host_rd && sweep_done;
         end
     end
 
-    // Second stage: check the entry and form the VOQ
-    wire [8:0] entry     = first_bypass ? first_wdata : lookup_rdata;
-    wire       parity_ok = !(^entry);
+    // Second stage: check the entry and form the VOQ. A bypassed entry was
+    // just encoded here, so its parity is good.
+    wire       low_parity_ok  = !(^lookup_low);
+    wire       high_parity_ok = !(^lookup_high);
+    wire       parity_ok = first_bypass || (first_bank ? high_parity_ok : low_parity_ok);
+    wire [7:0] entry     = first_bypass ? first_wbyte :
+                           first_bank ? lookup_high[7:0] : lookup_low[7:0];
 
     always @(posedge clk) begin
         if (rst) begin
             result_valid <= 1'b0;
-            result_ok    <= 1'b0;
-            result_cause <= 4'd0;
-            result_voq   <= 9'd0;
             host_rdata   <= 8'd0;
         end else begin
             result_valid <= first_valid;
-            result_ok    <= parity_ok && entry[7];
-            result_voq   <= {entry[6:0], first_class};
-            if (!parity_ok)
-                result_cause <= CAUSE_VLAN_PARITY;
-            else if (!entry[7])
-                result_cause <= CAUSE_VLAN_MISS;
-            else
-                result_cause <= 4'd0;
             if (first_host_rd)
-                host_rdata <= table_rdata;
+                host_rdata <= host_bank ? host_high : host_low;
         end
+    end
+
+    // The result fields have no reset, which keeps the reset term off the
+    // path from the block RAM. They mean nothing while result_valid is low.
+    always @(posedge clk) begin
+        result_ok  <= parity_ok && entry[7];
+        result_voq <= {entry[6:0], first_class};
+        if (!parity_ok)
+            result_cause <= CAUSE_VLAN_PARITY;
+        else if (!entry[7])
+            result_cause <= CAUSE_VLAN_MISS;
+        else
+            result_cause <= 4'd0;
     end
 
 endmodule

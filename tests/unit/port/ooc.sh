@@ -21,11 +21,15 @@ yosys -q -l "$out/port_rx_synth.log" -p "read_verilog -Irtl/common rtl/common/sy
 echo "ooc: synthesizing classifier"
 yosys -q -l "$out/classifier_synth.log" -p "read_verilog -Irtl/common rtl/port/classifier.v; synth_ecp5 -nowidelut -top classifier -json $out/classifier.json" || exit 1
 
+# The static placer never clears the overlap of the classifier's two
+# DP16KD and runs until stopped, so the classifier is placed with heap
 unit="${UNIT:-port_rx classifier}"
 for top in $unit; do
+    placer=static
+    [ "$top" = classifier ] && placer=heap
     for seed in $seeds; do
-        echo "ooc: placing and routing $top with seed $seed"
-        nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static \
+        echo "ooc: placing and routing $top with seed $seed, $placer placer"
+        timeout 1800 nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer "$placer" \
             --json "$out/$top.json" --pre-pack "$out/${top}_clocks.py" --seed "$seed" \
             --report "$out/${top}_seed$seed.json" > "$out/${top}_seed$seed.log" 2>&1 &
     done

@@ -182,7 +182,7 @@ module tb_classifier;
             cycles = cycles + 1;
         end
         check(init_done && (cycles >= 4096) && (cycles < 4200), "sweep takes one pass of 4,096 entries");
-        check((dut.vlan_table[0] === 9'd0) && (dut.vlan_table[4095] === 9'd0), "sweep writes zero");
+        check((dut.table_low[0] === 9'd0) && (dut.table_high[2047] === 9'd0), "sweep writes zero");
 
         section("lookup of swept entries misses");
         pcp_map = 16'b11_10_01_00_11_10_01_00;
@@ -211,12 +211,12 @@ module tb_classifier;
         section("corrupted parity gives vlan_parity");
         cycle(1'b0, 1'b0, 12'd0, 3'd0, 1'b1, 1'b0, 12'd300, {1'b1, 7'd9});
         idle_cycle;
-        stored = dut.vlan_table[300];
-        dut.vlan_table[300] = {!stored[8], stored[7:0]};
+        stored = dut.table_low[300];
+        dut.table_low[300] = {!stored[8], stored[7:0]};
         corrupt[300] = 1'b1;
         cycle(1'b1, 1'b1, 12'd300, 3'd1, 1'b0, 1'b0, 12'd0, 8'd0);
-        stored = dut.vlan_table[200];
-        dut.vlan_table[200] = {stored[8], stored[7:1], !stored[0]};
+        stored = dut.table_low[200];
+        dut.table_low[200] = {stored[8], stored[7:1], !stored[0]};
         corrupt[200] = 1'b1;
         cycle(1'b1, 1'b1, 12'd200, 3'd1, 1'b0, 1'b0, 12'd0, 8'd0);
         idle_cycle;
