@@ -27,13 +27,42 @@ module framer (
 
 `include "crc_lib.vh"
 
+    // The loops in crc_lib synthesize to long XOR chains, so the CRC is also
+    // written as one XOR mask per output bit, which maps to a shallow tree.
+    function [63:0] crc16_data_mask(input [3:0] out_bit, input integer width);
+        integer j;
+        reg [15:0] one;
+        begin
+            crc16_data_mask = 64'd0;
+            for (j = 0; j < width; j = j + 1) begin
+                if (width == 64)
+                    one = crc16_step64(16'd0, 64'd1 << j);
+                else
+                    one = crc16_step48(16'd0, 48'd1 << j);
+                crc16_data_mask[j] = one[out_bit];
+            end
+        end
+    endfunction
+
+    function [15:0] crc16_state_mask(input [3:0] out_bit, input integer width);
+        integer j;
+        reg [15:0] one;
+        begin
+            crc16_state_mask = 16'd0;
+            for (j = 0; j < 16; j = j + 1) begin
+                if (width == 64)
+                    one = crc16_step64(16'd1 << j, 64'd0);
+                else
+                    one = crc16_step48(16'd1 << j, 48'd0);
+                crc16_state_mask[j] = one[out_bit];
+            end
+        end
+    endfunction
+
     localparam [63:0] TRAINING_WORD = 64'h4B4B_4B4B_4B4B_4B4B;
     localparam [7:0]  SYNC = 8'h5C;
     localparam [11:0] NO_REPORT = 12'd4095;
 
-    // Start a packet once two more entries are waiting behind its header,
-    // or once the header entry has been held for this many cycles.
-    localparam [2:0]  START_AGE = 3'd4;
     localparam [3:0]  CLOCK_TIMEOUT = 4'd15;
 
     // crossings to and from the core
@@ -124,18 +153,19 @@ module framer (
     wire        head_report = head[68];
     wire        head_final = half || !word1[64];
 
-    // backlog reports waiting for a slot
-    reg  [2:0]  report_held;
-    reg  [8:0]  held_voq [0:2];
-    reg  [11:0] held_cells [0:2];
+    // Backlog reports waiting for a slot. An empty slot holds the no-report
+    // value, so idle and control words are taken straight from registers.
+    localparam [20:0] NONE = {NO_REPORT, 9'd0};
 
-    wire [20:0] report0 = report_held[0] ? {held_cells[0], held_voq[0]} : {NO_REPORT, 9'd0};
-    wire [20:0] report1 = report_held[1] ? {held_cells[1], held_voq[1]} : {NO_REPORT, 9'd0};
-    wire [20:0] report2 = report_held[2] ? {held_cells[2], held_voq[2]} : {NO_REPORT, 9'd0};
-    wire [63:0] idle_word = {report2, report1, report0, 1'b0};
+    reg  [2:0]  report_held;
+    reg  [20:0] held0, held1, held2;
+
+    wire [63:0] idle_word = {held2, held1, held0, 1'b0};
 
     // frame state
     reg  [4:0]  slot;
+    reg         control_slot;
+    reg         stop;
     reg         in_packet;
     reg  [15:0] packet_seq;
     reg  [4:0]  frame_start;
@@ -144,30 +174,30 @@ module framer (
     reg  [15:0] frame_seq;
     reg         fault_held;
 
-    // select the word for this slot
-    wire control_slot = (slot == 5'd31);
-    wire start_ok = (entry_age >= START_AGE)
-                 || (entry_next_valid && fifo_valid)
-                 || (fifo_valid && fifo_more);
-    wire underrun = in_packet && !control_slot && (!head_valid || head_first || head_report);
-    wire stray = !in_packet && !control_slot && head_valid && !head_first && !head_report;
-    wire fault_now = clock_lost || !aligned_sync || underrun || stray;
-    wire send_training = training || !run_sync || fault_held || fault_now;
+    // Start a packet once two more entries are waiting behind its header
+    // entry, or once that entry has been held for four cycles, because the
+    // FIFO pointers cross with up to a cycle of jitter. The test is made a
+    // cycle early on one entry more, so it can come from a register.
+    reg  start_ok;
 
-    wire send_payload = !send_training && !control_slot && in_packet;
-    wire send_header = !send_training && !control_slot && !in_packet
-                    && head_valid && head_first && start_ok;
-    wire send_report = !send_training && !control_slot && !in_packet
-                    && head_valid && head_report;
-    wire send_idle = !send_training && !control_slot
-                  && !send_payload && !send_header && !send_report;
-    wire consume = send_payload || send_header || send_report;
-    wire packet_ends = send_payload && head_last;
+    wire send_training = training || stop || fault_held;
+    wire active = !send_training && !control_slot;
+    wire take_head = in_packet || (head_valid && (head_report || (head_first && start_ok)));
 
-    wire [63:0] control_word = {16'd0, 7'd0, report0[20:9], report0[8:0],
-                                frame_status, frame_ends, frame_start, SYNC};
-    wire [63:0] training_control = {16'd0, 7'd0, NO_REPORT, 9'd0,
-                                    4'd0, 3'd0, 5'd31, SYNC};
+    wire send_payload = active && in_packet;
+    wire send_header = active && !in_packet && head_valid && head_first && start_ok;
+    wire send_idle = active && !take_head;
+    wire consume = active && take_head && head_valid;
+    wire packet_ends = send_payload && head_valid && head_last;
+
+    // A payload word missing inside a packet, or a payload word outside one,
+    // starts training from the next word. The word sent in that slot is lost
+    // with the rest of the frame, since its control word will carry no ends.
+    wire underrun = active && in_packet && (!head_valid || head_first || head_report);
+    wire stray = active && !in_packet && head_valid && !head_first && !head_report;
+
+    wire [63:0] control_word = {16'd0, 7'd0, held0, frame_status, frame_ends, frame_start, SYNC};
+    wire [63:0] training_control = {16'd0, 7'd0, NONE, 4'd0, 3'd0, 5'd31, SYNC};
 
     reg  [63:0] selected;
 
@@ -176,10 +206,10 @@ module framer (
             selected = send_training ? training_control : control_word;
         else if (send_training)
             selected = TRAINING_WORD;
-        else if (send_idle)
-            selected = idle_word;
-        else
+        else if (take_head)
             selected = head[63:0];
+        else
+            selected = idle_word;
     end
 
     // Drain the FIFO while the core holds the link down, so no word of a
@@ -198,10 +228,9 @@ module framer (
     wire take_one = control_slot && !send_training;
 
     always @(*) begin
-        report_take = report_out_valid && !(report_held[2] && !take_all && !take_one);
+        report_take = report_out_valid && !report_held[2];
     end
 
-    integer r;
 
     always @(posedge link_clk or posedge link_rst) begin
         if (link_rst) begin
@@ -248,55 +277,54 @@ module framer (
         end
     end
 
+    reg [2:0]  held_next;
+    reg [20:0] slot_next0, slot_next1, slot_next2;
+
+    always @(*) begin
+        held_next = report_held;
+        slot_next0 = held0;
+        slot_next1 = held1;
+        slot_next2 = held2;
+
+        // take reports into the word being sent
+        if (take_all) begin
+            held_next = 3'b000;
+            slot_next0 = NONE;
+            slot_next1 = NONE;
+            slot_next2 = NONE;
+        end else if (take_one) begin
+            held_next = {1'b0, report_held[2:1]};
+            slot_next0 = held1;
+            slot_next1 = held2;
+            slot_next2 = NONE;
+        end
+
+        // fill the first free slot
+        if (report_take) begin
+            if (!held_next[0]) begin
+                held_next[0] = 1'b1;
+                slot_next0 = report_out;
+            end else if (!held_next[1]) begin
+                held_next[1] = 1'b1;
+                slot_next1 = report_out;
+            end else begin
+                held_next[2] = 1'b1;
+                slot_next2 = report_out;
+            end
+        end
+    end
+
     always @(posedge link_clk or posedge link_rst) begin
         if (link_rst) begin
             report_held <= 3'b000;
-            for (r = 0; r < 3; r = r + 1) begin
-                held_voq[r] <= 9'd0;
-                held_cells[r] <= 12'd0;
-            end
-        end else if (take_all) begin
-            report_held <= {2'b00, report_take};
-            held_voq[0] <= report_out[8:0];
-            held_cells[0] <= report_out[20:9];
+            held0 <= NONE;
+            held1 <= NONE;
+            held2 <= NONE;
         end else begin
-            // shift out the control word report, then fill the first free slot
-            if (take_one) begin
-                report_held <= {1'b0, report_held[2:1]};
-                held_voq[0] <= held_voq[1];
-                held_cells[0] <= held_cells[1];
-                held_voq[1] <= held_voq[2];
-                held_cells[1] <= held_cells[2];
-            end
-            if (report_take) begin
-                if (take_one) begin
-                    if (!report_held[1]) begin
-                        report_held[0] <= 1'b1;
-                        held_voq[0] <= report_out[8:0];
-                        held_cells[0] <= report_out[20:9];
-                    end else if (!report_held[2]) begin
-                        report_held[1] <= 1'b1;
-                        held_voq[1] <= report_out[8:0];
-                        held_cells[1] <= report_out[20:9];
-                    end else begin
-                        report_held[2] <= 1'b1;
-                        held_voq[2] <= report_out[8:0];
-                        held_cells[2] <= report_out[20:9];
-                    end
-                end else if (!report_held[0]) begin
-                    report_held[0] <= 1'b1;
-                    held_voq[0] <= report_out[8:0];
-                    held_cells[0] <= report_out[20:9];
-                end else if (!report_held[1]) begin
-                    report_held[1] <= 1'b1;
-                    held_voq[1] <= report_out[8:0];
-                    held_cells[1] <= report_out[20:9];
-                end else begin
-                    report_held[2] <= 1'b1;
-                    held_voq[2] <= report_out[8:0];
-                    held_cells[2] <= report_out[20:9];
-                end
-            end
+            report_held <= held_next;
+            held0 <= slot_next0;
+            held1 <= slot_next1;
+            held2 <= slot_next2;
         end
     end
 
@@ -309,6 +337,9 @@ module framer (
     always @(posedge link_clk or posedge link_rst) begin
         if (link_rst) begin
             slot <= 5'd0;
+            control_slot <= 1'b0;
+            start_ok <= 1'b0;
+            stop <= 1'b1;
             training <= 1'b1;
             fault_held <= 1'b0;
             in_packet <= 1'b0;
@@ -323,17 +354,21 @@ module framer (
             sel_done_seq <= 16'd0;
         end else begin
             slot <= slot + 5'd1;
+            control_slot <= (slot == 5'd30);
+            start_ok <= (entry_age >= 3'd3)
+                     || (fifo_valid && entry_next_valid && fifo_more);
+            stop <= !run_sync || clock_lost || !aligned_sync;
 
-            if (fault_now)
+            if (clock_lost || !aligned_sync || underrun || stray)
                 fault_held <= 1'b1;
             else if (!run_sync)
                 fault_held <= 1'b0;
 
             // leave training only at a frame boundary
-            if (send_training)
-                training <= 1'b1;
             if (control_slot)
-                training <= !run_sync || fault_held || fault_now;
+                training <= stop || fault_held;
+            else if (send_training)
+                training <= 1'b1;
 
             sel_word <= selected;
             sel_control <= control_slot;
@@ -375,6 +410,23 @@ module framer (
     reg [15:0] data_part;
     reg [15:0] crc;
 
+    wire [15:0] data_part64, data_part48, crc_next, crc_final;
+
+    genvar i;
+    generate
+        for (i = 0; i < 16; i = i + 1) begin : crc_bit
+            localparam [63:0] DATA64 = crc16_data_mask(i, 64);
+            localparam [63:0] DATA48 = crc16_data_mask(i, 48);
+            localparam [15:0] STATE64 = crc16_state_mask(i, 64);
+            localparam [15:0] STATE48 = crc16_state_mask(i, 48);
+
+            assign data_part64[i] = ^(sel_word & DATA64);
+            assign data_part48[i] = ^(sel_word & DATA48);
+            assign crc_next[i] = ^(crc & STATE64) ^ data_part[i];
+            assign crc_final[i] = ^(crc & STATE48) ^ data_part[i];
+        end
+    endgenerate
+
     always @(posedge link_clk or posedge link_rst) begin
         if (link_rst) begin
             out_word <= 64'd0;
@@ -393,16 +445,15 @@ module framer (
             out_live <= out_live || sel_control;
             out_done <= sel_done;
             out_done_seq <= sel_done_seq;
-            data_part <= sel_control ? crc16_step48(16'd0, sel_word[47:0])
-                                     : crc16_step64(16'd0, sel_word);
+            data_part <= sel_control ? data_part48 : data_part64;
 
             if (out_control || !out_live)
                 crc <= 16'hFFFF;
             else
-                crc <= crc16_step64(crc, 64'd0) ^ data_part;
+                crc <= crc_next;
 
             if (out_control)
-                lane_word <= {crc16_step48(crc, 48'd0) ^ data_part, out_word[47:0]};
+                lane_word <= {crc_final, out_word[47:0]};
             else
                 lane_word <= out_word;
 

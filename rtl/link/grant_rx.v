@@ -28,6 +28,19 @@ module grant_rx (
 
 `include "crc_lib.vh"
 
+    // Write the CRC as one XOR mask per bit, which synthesizes to a shallow
+    // tree where the loop in crc_lib gives a long chain.
+    function [31:0] grant_crc_mask(input [3:0] out_bit);
+        integer j;
+        reg [15:0] one;
+        begin
+            for (j = 0; j < 32; j = j + 1) begin
+                one = crc16_grant(32'd1 << j) ^ crc16_grant(32'd0);
+                grant_crc_mask[j] = one[out_bit];
+            end
+        end
+    endfunction
+
     localparam [3:0] TYPE_IDLE = 4'b0001;
     localparam [3:0] TYPE_GRANT = 4'b0010;
     localparam [3:0] TYPE_TRAINING = 4'b0100;
@@ -109,7 +122,23 @@ module grant_rx (
     wire [3:0] word_type = check_word[3:0];
     wire type_ok = (word_type == TYPE_IDLE) || (word_type == TYPE_GRANT)
                 || (word_type == TYPE_TRAINING) || (word_type == TYPE_RESUME);
-    wire crc_ok = (crc16_grant(check_word[31:0]) == check_word[47:32]);
+    wire [15:0] crc_expected;
+
+    genvar i;
+    generate
+        for (i = 0; i < 16; i = i + 1) begin : crc_bit
+            localparam [31:0] MASK = grant_crc_mask(i);
+            localparam [15:0] EMPTY = crc16_grant(32'd0);
+
+            assign crc_expected[i] = EMPTY[i] ^ (^(check_word[31:0] & MASK));
+        end
+    endgenerate
+
+    // register the CRC before comparing, since a word lasts six cycles
+    reg        crc_valid;
+    reg        crc_type_ok;
+    reg [15:0] crc_computed, crc_received;
+    reg [31:0] crc_word;
 
     reg        result_valid;
     reg        result_pass;
@@ -117,13 +146,24 @@ module grant_rx (
 
     always @(posedge grant_clk or posedge grant_rst) begin
         if (grant_rst) begin
+            crc_valid <= 1'b0;
+            crc_type_ok <= 1'b0;
+            crc_computed <= 16'd0;
+            crc_received <= 16'd0;
+            crc_word <= 32'd0;
             result_valid <= 1'b0;
             result_pass <= 1'b0;
             result_word <= 32'd0;
         end else begin
-            result_valid <= check_valid && !unlock;
-            result_pass <= crc_ok && type_ok;
-            result_word <= check_word[31:0];
+            crc_valid <= check_valid && !unlock;
+            crc_type_ok <= type_ok;
+            crc_computed <= crc_expected;
+            crc_received <= check_word[47:32];
+            crc_word <= check_word[31:0];
+
+            result_valid <= crc_valid && !unlock;
+            result_pass <= crc_type_ok && (crc_computed == crc_received);
+            result_word <= crc_word;
         end
     end
 
@@ -223,49 +263,39 @@ module grant_rx (
         end
     end
 
-    // grant and resume FIFOs, reset from the core side only
-    wire grant_side_fifo_rst;
-
-    reset_sync fifo_rst_at_grant (
-        .clk(grant_clk), .rst_in(core_rst), .rst_out(grant_side_fifo_rst));
-
-    // The grant domain reset is also synchronized into the core as a level
-    // (waived at the port), to hide the grant FIFO while that domain is in
-    // reset.
+    // Grant and resume FIFOs, reset from the core side only. They use the
+    // transmit FIFO block, whose registered pointers time better than the
+    // common asynchronous FIFO at the grant clock.
     wire grant_rst_core;
 
+    // The grant domain reset is also synchronized into the core as a level
+    // (waived at the port), to hide the FIFOs while that domain is in reset.
     sync_bit #(.RESET_VALUE(1)) reset_to_core (
         .clk(core_clk), .rst(core_rst), .d(grant_rst), .q(grant_rst_core));
 
-    // Keep pushing the overflow case into the discard count, though the core
-    // reads a grant in fewer cycles than a grant word takes.
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [4:0] grant_level, resume_level;
-    wire       resume_room;
+    wire grant_more, resume_more, grant_flush_ack, resume_flush_ack, resume_room;
     /* verilator lint_on UNUSEDSIGNAL */
-    wire       grant_room;
-    wire       fifo_grant_valid;
+    wire grant_room;
+    wire fifo_grant_valid, fifo_resume_valid;
 
-    async_fifo #(.WIDTH(28), .DEPTH_LOG2(4)) grant_fifo (
-        .wr_clk(grant_clk), .wr_rst(grant_side_fifo_rst),
-        .wr_valid(push_grant), .wr_ready(grant_room),
-        .wr_data(confirmed), .wr_level(grant_level),
+    tx_fifo #(.WIDTH(28), .DEPTH_LOG2(4)) grant_fifo (
+        .wr_clk(grant_clk), .wr_rst(core_rst),
+        .wr_valid(push_grant), .wr_ready(grant_room), .wr_data(confirmed),
+        .flush(1'b0), .flush_ack(grant_flush_ack),
         .rd_clk(core_clk), .rd_rst(core_rst),
         .rd_valid(fifo_grant_valid), .rd_ready(grant_ready && !grant_rst_core),
-        .rd_data({grant_gseq, grant_allowance, grant_voq}));
+        .rd_data({grant_gseq, grant_allowance, grant_voq}), .rd_more(grant_more));
 
-    // The grant FIFO is empty to the core while the grant domain is in reset.
     assign grant_valid = fifo_grant_valid && !grant_rst_core;
 
-    wire fifo_resume_valid;
-
-    async_fifo #(.WIDTH(16), .DEPTH_LOG2(4)) resume_fifo (
-        .wr_clk(grant_clk), .wr_rst(grant_side_fifo_rst),
-        .wr_valid(push_resume), .wr_ready(resume_room),
-        .wr_data(confirmed[15:0]), .wr_level(resume_level),
+    tx_fifo #(.WIDTH(16), .DEPTH_LOG2(4)) resume_fifo (
+        .wr_clk(grant_clk), .wr_rst(core_rst),
+        .wr_valid(push_resume), .wr_ready(resume_room), .wr_data(confirmed[15:0]),
+        .flush(1'b0), .flush_ack(resume_flush_ack),
         .rd_clk(core_clk), .rd_rst(core_rst),
         .rd_valid(fifo_resume_valid), .rd_ready(!grant_rst_core),
-        .rd_data(resume_accepted));
+        .rd_data(resume_accepted), .rd_more(resume_more));
 
     assign resume_valid = fifo_resume_valid && !grant_rst_core;
 

@@ -70,11 +70,12 @@ module tx_fifo #(
 
     assign flush_ack = flush_ack_at_wr;
 
-    // write side
-    wire [PW-1:0] wr_level = wr_bin - rd_bin_at_wr;
+    // Write side. The level is registered and lags one write, so the FIFO
+    // is taken as full one entry early and never overflows.
+    reg  [PW-1:0] wr_level;
     wire          wr_take;
 
-    assign wr_ready = !wr_reset && !flush && !flush_ack_at_wr && (wr_level != DEPTH);
+    assign wr_ready = !wr_reset && !flush && !flush_ack_at_wr && (wr_level < DEPTH - 1);
     assign wr_take = wr_valid && wr_ready;
 
     always @(posedge wr_clk) begin
@@ -87,8 +88,10 @@ module tx_fifo #(
             wr_bin <= 0;
             wr_gray <= 0;
             rd_bin_at_wr <= 0;
+            wr_level <= 0;
         end else begin
             rd_bin_at_wr <= from_gray(rd_gray_at_wr);
+            wr_level <= wr_bin - rd_bin_at_wr;
             if (wr_take) begin
                 wr_bin <= wr_bin + 1'b1;
                 wr_gray <= to_gray(wr_bin + 1'b1);
@@ -102,9 +105,13 @@ module tx_fifo #(
     wire             stored = (rd_bin != wr_bin_at_rd);
     wire             rd_fetch = stored && !flush_at_rd && (!out_valid || rd_ready);
 
+    // Registered, so it may lag one fetch behind. Two or more stored
+    // entries a cycle ago still leave one now.
+    reg more;
+
     assign rd_valid = out_valid && !flush_at_rd;
     assign rd_data = out_data;
-    assign rd_more = stored && !flush_at_rd;
+    assign rd_more = more && !flush_at_rd;
 
     always @(posedge rd_clk) begin
         if (rd_fetch)
@@ -120,10 +127,12 @@ module tx_fifo #(
             rd_gray <= 0;
             wr_bin_at_rd <= 0;
             out_valid <= 1'b0;
+            more <= 1'b0;
             flush_seen_d <= 1'b0;
             flush_ack_rd <= 1'b0;
         end else begin
             wr_bin_at_rd <= from_gray(wr_gray_at_rd);
+            more <= (wr_bin_at_rd - rd_bin) >= 2;
             flush_seen_d <= flush_at_rd;
             flush_ack_rd <= flush_at_rd && flush_seen_d;
 

@@ -508,9 +508,9 @@ module tb_framer;
         check(ends_histogram[1] > 0 && ends_histogram[2] > 0 && ends_histogram[3] > 0
               && ends_histogram[4] > 0, "frames with one to four ends");
         check(idle_words > 0 && report_words > 0 && reports_seen > 0, "idle words, reports");
-        $display("%t: ends per frame 0:%0d 1:%0d 2:%0d 3:%0d 4:%0d, %0d idle words",
+        $display("%t: ends per frame 0:%0d 1:%0d 2:%0d 3:%0d 4:%0d, %0d idle words, %0d report words, %0d backlog reports",
                  $time, ends_histogram[0], ends_histogram[1], ends_histogram[2],
-                 ends_histogram[3], ends_histogram[4], idle_words);
+                 ends_histogram[3], ends_histogram[4], idle_words, report_words, reports_seen);
 
         // grant clock stops in mid-traffic
         $display("%t: grant clock stops", $time);
@@ -600,6 +600,7 @@ module tb_framer;
         // done sequences in order
         #2000;
         check(done_seen_count >= done_expect_count && done_expect_count > 0, "done count");
+        $display("%t: %0d done sequences seen, %0d expected", $time, done_seen_count, done_expect_count);
         for (ii = 0; ii < done_expect_count; ii = ii + 1)
             if (done_seen[ii] != done_expect[ii]) begin
                 check(0, "done_seq order");
