@@ -171,6 +171,7 @@ struct Grant {
     double last_bit_ns = 0.0;
     bool paced = true;
     uint32_t word_bound = 0;
+    uint64_t log_index = 0;
     uint64_t first_index = 0;
     int words = 0;
 };
@@ -202,7 +203,19 @@ struct Fabric {
     std::deque<Grant> started;    // started in the model, first word not taken
     double settled_bound_ns = 0.0;
     std::vector<uint32_t> reported_deficit = std::vector<uint32_t>(512, 0);
-    std::vector<int64_t> released_unaccepted = std::vector<int64_t>(512, 0);
+    struct Logged {
+        int voq = 0;
+        uint32_t allowance = 0;
+        bool reported = false;
+        uint32_t deficit_after = 0;
+        uint32_t packets = 0;
+        std::vector<uint16_t> seqs;
+    };
+    std::deque<Logged> grant_log;  // grants sent since the last resume
+    uint64_t log_offset = 0;
+    uint64_t log_count = 0;
+    std::vector<uint16_t> seqs_since_report;
+    std::vector<uint32_t> log_base = std::vector<uint32_t>(512, 0);
     std::vector<int> reported_cells = std::vector<int>(512, 0);
     std::vector<double> report_time = std::vector<double>(512, -1.0);
     std::vector<double> grant_report_time = std::vector<double>(512, -1.0);
@@ -473,6 +486,11 @@ uint64_t next_grant_word(double last_bit_ns) {
     grant.last_bit_ns = last_bit_ns;
     fabric.last_grant_ns = last_bit_ns;
     fabric.outstanding[grant.voq]++;
+    Fabric::Logged logged;
+    logged.voq = grant.voq;
+    logged.allowance = grant.allowance;
+    fabric.grant_log.push_back(logged);
+    grant.log_index = fabric.log_count++;
     fabric.unstarted.push_back(grant);
     fabric.unreported.push_back(grant);
     fabric.grants_sent++;
@@ -507,23 +525,43 @@ void finish_resume_bookkeeping(uint16_t accepted) {
         auto it = delivered.find(packet.id);
         if (it != delivered.end() && --it->second == 0)
             delivered.erase(it);
-        fabric.released_unaccepted[packet.voq] += packet.length;
         fabric.accepted_list.pop_back();
     }
+    std::set<uint16_t> accepted_seqs;
+    for (const Fabric::Packet& packet : fabric.accepted_list)
+        accepted_seqs.insert(packet.seq);
     fabric.accepted_list.clear();
 
-    // Every unfinished grant may have been applied and its packets rewound
-    for (const Grant& grant : fabric.unreported) {
-        fabric.released_unaccepted[grant.voq] += grant.allowance;
-        fabric.outstanding[grant.voq] = 0;
+    // Deficit bound: the deficit reported before the first grant whose
+    // packets were not all accepted, plus every allowance granted since
+    std::vector<int64_t> bound(fabric.log_base.begin(), fabric.log_base.end());
+    std::vector<bool> found(512, false);
+    for (const Fabric::Logged& logged : fabric.grant_log) {
+        int voq = logged.voq;
+        if (found[voq]) {
+            bound[voq] += logged.allowance;
+            continue;
+        }
+        bool all = logged.reported && logged.seqs.size() == logged.packets;
+        for (uint16_t seq : logged.seqs)
+            all = all && accepted_seqs.count(seq);
+        if (all) {
+            bound[voq] = logged.deficit_after;
+        } else {
+            found[voq] = true;
+            bound[voq] += logged.allowance;
+        }
     }
+    for (int voq = 0; voq < 512; voq++) {
+        fabric.reported_deficit[voq] = uint32_t(std::min<int64_t>(bound[voq], 262143));
+        fabric.log_base[voq] = fabric.reported_deficit[voq];
+    }
+    fabric.grant_log.clear();
+    fabric.log_offset = fabric.log_count;
+    fabric.seqs_since_report.clear();
+    std::fill(fabric.outstanding.begin(), fabric.outstanding.end(), 0);
     fabric.unreported.clear();
     fabric.unstarted.clear();
-    for (int voq = 0; voq < 512; voq++) {
-        int64_t bound = int64_t(fabric.reported_deficit[voq]) + fabric.released_unaccepted[voq];
-        fabric.reported_deficit[voq] = uint32_t(std::min<int64_t>(std::max<int64_t>(bound, 0), 262143));
-        fabric.released_unaccepted[voq] = 0;
-    }
     fabric.settled_bound_ns = now_ns;
 }
 
@@ -575,9 +613,9 @@ void report_grant_word(uint64_t data, double time_ns) {
     int gseq = int(bits(data, 2, 3));
     bool emptied = bits(data, 5, 1);
     int voq = int(bits(data, 6, 9));
-    uint32_t released = uint32_t(bits(data, 15, 18));
-    uint32_t deficit = uint32_t(bits(data, 44, 18));
-    check(bits(data, 62, 2) == 0, "report word reserved bits set");
+    uint32_t packets = uint32_t(bits(data, 33, 12));
+    uint32_t deficit = uint32_t(bits(data, 45, 18));
+    check(bits(data, 63, 1) == 0, "report word reserved bit set");
     check(!emptied || deficit == 0, "report word emptied with deficit %u", deficit);
     fabric.grant_report_time[voq] = time_ns;
 
@@ -593,7 +631,14 @@ void report_grant_word(uint64_t data, double time_ns) {
           grant.gseq);
     fabric.outstanding[grant.voq]--;
     fabric.reported_deficit[voq] = deficit;
-    fabric.released_unaccepted[voq] += released;
+    if (grant.log_index >= fabric.log_offset) {
+        Fabric::Logged& logged = fabric.grant_log[grant.log_index - fabric.log_offset];
+        logged.reported = true;
+        logged.deficit_after = deficit;
+        logged.packets = packets;
+        logged.seqs = fabric.seqs_since_report;
+    }
+    fabric.seqs_since_report.clear();
     uint32_t words = grant.words ? uint32_t(grant.words) : grant.word_bound;
     check(words <= grant.word_bound, "grant to VOQ %d took %u words, bound %u", voq, words,
           grant.word_bound);
@@ -652,6 +697,7 @@ bool parse_data_word(uint64_t data, double time_ns) {
         fabric.current = Fabric::Packet();
         fabric.current.seq = seq;
         fabric.current.voq = voq;
+        fabric.seqs_since_report.push_back(seq);
         fabric.current.length = length;
         fabric.payload_left = (length + 7) / 8;
         fabric.headers++;
@@ -732,7 +778,6 @@ void end_data_frame(bool has_control, uint64_t control) {
         delivered[packet.id]++;
         fabric.accepted = packet.seq;
         fabric.accepted_list.push_back(packet);
-        fabric.released_unaccepted[packet.voq] -= packet.length;
     }
     fabric.ended.clear();
 }
@@ -1342,7 +1387,10 @@ void tb_core_reset() {
     fabric.unreported.clear();
     fabric.accepted_list.clear();
     std::fill(fabric.reported_deficit.begin(), fabric.reported_deficit.end(), 0);
-    std::fill(fabric.released_unaccepted.begin(), fabric.released_unaccepted.end(), 0);
+    fabric.grant_log.clear();
+    fabric.log_offset = fabric.log_count;
+    fabric.seqs_since_report.clear();
+    std::fill(fabric.log_base.begin(), fabric.log_base.end(), 0);
     std::fill(voq_admitted.begin(), voq_admitted.end(), 0);
 }
 

@@ -74,10 +74,10 @@ the pins from its last bit to the first bit of its first word. The limit is
 800 ns. The spacing test sends its first grant sequence without pacing, so
 no latency is checked there.
 
-After a resume, the fabric raises its deficit bound of each VOQ by the bytes
-it was granted and did not accept, because rewound packets are credited back
-to the deficit. The bound of the specification, last reported deficit plus
-allowances granted since, does not cover them.
+After a resume, the fabric's bound on a VOQ's deficit starts from the
+deficit reported before the first grant to that VOQ whose packets were not
+all accepted, as the specification requires, since rewound packets are
+credited back to the deficit.
 
 ## Known limits
 
