@@ -436,11 +436,19 @@ uint64_t next_grant_word(double last_bit_ns) {
         fabric.training_words_sent++;
         if (fabric.training_words_sent >= 64 && fabric.training_frames_seen >= 2 &&
             fabric.clock_stop_ns <= 0.0) {
-            if (fabric.accept_middle && fabric.accepted_list.size() >= 2) {
-                const auto& middle = fabric.accepted_list[fabric.accepted_list.size() / 2];
-                note("fabric: names packet %u as the last accepted, not %u", middle.seq,
-                     fabric.accepted);
-                fabric.accepted = middle.seq;
+            if (fabric.accept_middle) {
+                // Only packets whose cells are still held can be taken back
+                std::vector<uint16_t> held;
+                for (const Fabric::Packet& packet : fabric.accepted_list)
+                    if (fabric.status_by_seq.count(packet.seq))
+                        held.push_back(packet.seq);
+                if (!held.empty()) {
+                    int k = int(held.size()) / 2 - 1;
+                    uint16_t middle = k >= 0 ? held[size_t(k)] : uint16_t(held[0] - 1);
+                    note("fabric: names packet %u as the last accepted, not %u (%zu held)",
+                         middle, fabric.accepted, held.size());
+                    fabric.accepted = middle;
+                }
             }
             fabric.accept_middle = false;
             fabric.state = FabricState::Resumed;
