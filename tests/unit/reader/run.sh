@@ -51,5 +51,7 @@ lint backlog_scan
 run_bench tb_reader tests/unit/reader/tb_reader.v rtl/core/reader.v \
     rtl/core/shared_buffer.v rtl/common/secded72.v rtl/sim/PDPW16KD.v
 
+run_bench tb_backlog_scan tests/unit/reader/tb_backlog_scan.v rtl/core/backlog_scan.v
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -1,0 +1,239 @@
+// Backlog scanner testbench
+
+`timescale 1ns / 1ps
+
+module tb_backlog_scan;
+
+    // Edges from an event to the first handshake that can carry it, from a
+    // pick to its handshake, and from the latched group bits to the handshake
+    localparam SEEN = 6;
+    localparam PICK_LAG = 2;
+    localparam KIND_LAG = 4;
+
+    reg clk = 1'b0;
+    reg rst = 1'b1;
+
+    always #6.667 clk = !clk;
+
+    integer passed = 0;
+    integer failed = 0;
+    integer edge_count = 0;
+
+    task check(input condition, input [8*64-1:0] what);
+        begin
+            if (condition) begin
+                passed = passed + 1;
+            end else begin
+                failed = failed + 1;
+                $display("FAIL at edge %0d: %0s", edge_count, what);
+            end
+        end
+    endtask
+
+    reg  [3:0]  backlog_valid = 4'd0;
+    reg  [35:0] backlog_voq = 36'd0;
+    reg  [47:0] backlog_cells = 48'd0;
+    reg  [3:0]  backlog_was_empty = 4'd0;
+    reg         report_ready = 1'b1;
+    wire        report_valid;
+    wire [8:0]  report_voq;
+    wire [11:0] report_cells;
+
+    backlog_scan dut (
+        .clk(clk), .rst(rst),
+        .backlog_valid(backlog_valid), .backlog_voq(backlog_voq),
+        .backlog_cells(backlog_cells), .backlog_was_empty(backlog_was_empty),
+        .report_valid(report_valid), .report_ready(report_ready),
+        .report_voq(report_voq), .report_cells(report_cells));
+
+    // Model of every VOQ
+    reg  [11:0] backlog [0:511];
+    reg  [11:0] previous [0:511];
+    integer     last_event [0:511];
+    integer     rising_since [0:511];
+    integer     changed_since [0:511];
+    reg  [11:0] last_report [0:511];
+
+    integer order_errors = 0;
+    integer value_errors = 0;
+    integer reports = 0;
+    integer rising_reports = 0;
+    integer changed_reports = 0;
+    integer sweep_reports = 0;
+    reg     check_order = 1'b1;
+    reg     check_value = 1'b1;
+    integer last_voq = 0;
+    integer run_length = 0;
+
+    integer v, w, b;
+    reg     older_rising, older_changed;
+
+    always @(posedge clk) begin
+        edge_count = edge_count + 1;
+
+        // Reports taken at this edge
+        if (!rst && report_valid && report_ready) begin
+            v = report_voq;
+            older_rising = 1'b0;
+            older_changed = 1'b0;
+            for (w = 0; w < 512; w = w + 1) begin
+                if (w != v && rising_since[w] >= 0 && rising_since[w] <= edge_count - SEEN)
+                    older_rising = 1'b1;
+                if (w != v && changed_since[w] >= 0 && changed_since[w] <= edge_count - SEEN)
+                    older_changed = 1'b1;
+            end
+            // Skip the order check of a VOQ changed after its pick
+            if (last_event[v] >= edge_count - KIND_LAG) begin
+                changed_reports = changed_reports + 1;
+            end else if (rising_since[v] >= 0) begin
+                rising_reports = rising_reports + 1;
+            end else if (changed_since[v] >= 0) begin
+                changed_reports = changed_reports + 1;
+                if (check_order && older_rising) begin
+                    order_errors = order_errors + 1;
+                    if (order_errors < 4)
+                        $display("FAIL at edge %0d: VOQ %0d reported while one changed from empty waits", edge_count, v);
+                end
+            end else begin
+                sweep_reports = sweep_reports + 1;
+                if (check_order && (older_rising || older_changed)) begin
+                    order_errors = order_errors + 1;
+                    if (order_errors < 4)
+                        $display("FAIL at edge %0d: sweep of VOQ %0d while a changed VOQ waits", edge_count, v);
+                end
+            end
+
+            if (check_value && report_cells != backlog[v]
+                && !(last_event[v] >= edge_count - PICK_LAG && report_cells == previous[v])) begin
+                value_errors = value_errors + 1;
+                if (value_errors < 4)
+                    $display("FAIL at edge %0d: VOQ %0d reported %0d, backlog %0d", edge_count, v,
+                             report_cells, backlog[v]);
+            end
+
+            if (last_event[v] < edge_count - PICK_LAG) begin
+                rising_since[v] = -1;
+                changed_since[v] = -1;
+            end
+            last_report[v] = report_cells;
+            run_length = (v == (last_voq + 1) % 512) ? run_length + 1 : 0;
+            last_voq = v;
+            reports = reports + 1;
+        end
+
+        // Events taken at this edge
+        if (!rst) begin
+            for (b = 0; b < 4; b = b + 1) begin
+                if (backlog_valid[b]) begin
+                    v = backlog_voq[9*b +: 9];
+                    previous[v] = backlog[v];
+                    backlog[v] = backlog_cells[12*b +: 12];
+                    last_event[v] = edge_count;
+                    changed_since[v] = (changed_since[v] >= 0) ? changed_since[v] : edge_count;
+                    if (backlog_was_empty[b] && backlog[v] != 12'd0)
+                        rising_since[v] = (rising_since[v] >= 0) ? rising_since[v] : edge_count;
+                    else
+                        rising_since[v] = -1;
+                end
+            end
+        end
+    end
+
+    // Random events, at most one per bank per cycle and none on a VOQ
+    // changed in the last four edges
+    integer event_rate = 0;
+    integer stall_rate = 0;
+    integer rising_bias = 0;
+    reg [8:0]  pick;
+    reg [11:0] cells;
+
+    always @(negedge clk) begin
+        backlog_valid = 4'd0;
+        for (b = 0; b < 4; b = b + 1) begin
+            pick = (($urandom % 128) << 2) | b;
+            if (($urandom % 100) < event_rate && last_event[pick] < edge_count - 4) begin
+                if (($urandom % 100) < rising_bias)
+                    cells = (backlog[pick] == 0) ? 1 + $urandom % 24 : 0;
+                else
+                    cells = $urandom % 2561;
+                backlog_valid[b] = 1'b1;
+                backlog_voq[9*b +: 9] = pick;
+                backlog_cells[12*b +: 12] = cells;
+                backlog_was_empty[b] = (backlog[pick] == 12'd0);
+            end
+        end
+        report_ready = ($urandom % 100) >= stall_rate;
+    end
+
+    task quiet_check(input [8*40-1:0] name);
+        integer stale;
+        begin
+            event_rate = 0;
+            stall_rate = 0;
+            repeat (1200) @(posedge clk);
+            stale = 0;
+            for (v = 0; v < 512; v = v + 1)
+                if (last_report[v] != backlog[v])
+                    stale = stale + 1;
+            $display("%0s: %0d reports (%0d from empty, %0d changed, %0d sweep), %0d stale VOQs",
+                     name, reports, rising_reports, changed_reports, sweep_reports, stale);
+            check(stale == 0, "last report of every VOQ equals its backlog");
+            check(run_length >= 500, "quiet link gives a plain sweep");
+        end
+    endtask
+
+    initial begin
+        for (v = 0; v < 512; v = v + 1) begin
+            backlog[v] = 12'd0;
+            previous[v] = 12'd0;
+            last_event[v] = -100;
+            rising_since[v] = -1;
+            changed_since[v] = -1;
+            last_report[v] = 12'hFFF;
+        end
+
+        repeat (4) @(posedge clk);
+        rst = 1'b0;
+
+        $display("== sweep after reset");
+        repeat (600) @(posedge clk);
+        check(reports >= 512, "a report every cycle with the FIFO ready");
+        quiet_check("after reset");
+
+        $display("== events on all banks, FIFO always ready");
+        order_errors = 0;
+        value_errors = 0;
+        event_rate = 30;
+        rising_bias = 40;
+        repeat (20000) @(posedge clk);
+        check(order_errors == 0, "from-empty, then changed, then sweep");
+        check(value_errors == 0, "each report carries the backlog when it is made");
+        quiet_check("busy banks");
+
+        $display("== heavy events, more than one report per cycle can carry");
+        order_errors = 0;
+        value_errors = 0;
+        event_rate = 90;
+        rising_bias = 20;
+        repeat (20000) @(posedge clk);
+        check(order_errors == 0, "order kept under overload");
+        check(value_errors == 0, "values kept under overload");
+        quiet_check("overload");
+
+        $display("== report FIFO stalls");
+        check_order = 1'b0;
+        check_value = 1'b0;
+        event_rate = 40;
+        stall_rate = 60;
+        repeat (20000) @(posedge clk);
+        stall_rate = 0;
+        check_value = 1'b1;
+        quiet_check("stalls");
+
+        $display("%0d passed, %0d failed", passed, failed);
+        if (failed != 0)
+            $fatal(1);
+        $finish;
+    end
+
+endmodule
