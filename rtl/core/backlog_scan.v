@@ -107,9 +107,9 @@ module backlog_scan (
         end
     end
 
-    // Drop the VOQ picked last cycle, whose clear the latched bits missed
-    reg                  pick_valid;
-    reg [8:0]            pick_voq;
+    // Drop the two latest picks, whose clears the latched bits missed
+    reg                  pick_valid, last_valid;
+    reg [8:0]            pick_voq, last_voq;
     reg [GROUP_SIZE-1:0] candidates;
     reg [4:0]            first_bit;
 
@@ -117,6 +117,8 @@ module backlog_scan (
         candidates = group_bits;
         if (pick_valid && pick_voq[8:5] == group_index)
             candidates[pick_voq[4:0]] = 1'b0;
+        if (last_valid && last_voq[8:5] == group_index)
+            candidates[last_voq[4:0]] = 1'b0;
 
         first_bit = 5'd0;
         for (i = GROUP_SIZE - 1; i >= 0; i = i - 1)
@@ -128,6 +130,24 @@ module backlog_scan (
     wire       pick_now = group_valid && (pick_sweep || (|candidates));
     wire [8:0] pick_next = pick_sweep ? sweep : {group_index, first_bit};
 
+    // Pick the VOQ
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            pick_valid <= 1'b0;
+            pick_voq <= 9'd0;
+            last_valid <= 1'b0;
+            last_voq <= 9'd0;
+            sweep <= 9'd0;
+        end else if (advance) begin
+            pick_valid <= pick_now;
+            pick_voq <= pick_next;
+            last_valid <= pick_valid;
+            last_voq <= pick_voq;
+            if (pick_now && pick_sweep)
+                sweep <= sweep + 9'd1;
+        end
+    end
+
     // Update the bitmaps
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -136,9 +156,9 @@ module backlog_scan (
             rising  <= {VOQS{1'b0}};
         end else begin
             // Clear the picked VOQ, then let events of this cycle win
-            if (pick_now && advance) begin
-                changed[pick_next] <= 1'b0;
-                rising[pick_next]  <= 1'b0;
+            if (pick_valid && advance) begin
+                changed[pick_voq] <= 1'b0;
+                rising[pick_voq]  <= 1'b0;
             end
 
             for (b = 0; b < 4; b = b + 1) begin
@@ -152,32 +172,30 @@ module backlog_scan (
         end
     end
 
-
-    // Pick the VOQ and read its backlog
-    reg        pick_written;
-    reg [11:0] pick_cells;
+    // Read the backlog of the picked VOQ
+    reg        read_valid;
+    reg [8:0]  read_voq;
+    reg        read_written;
+    reg [11:0] read_cells;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            pick_valid <= 1'b0;
-            pick_voq <= 9'd0;
-            sweep <= 9'd0;
+            read_valid <= 1'b0;
+            read_voq <= 9'd0;
         end else if (advance) begin
-            pick_valid <= pick_now;
-            pick_voq <= pick_next;
-            if (pick_now && pick_sweep)
-                sweep <= sweep + 9'd1;
+            read_valid <= pick_valid;
+            read_voq <= pick_voq;
         end
     end
 
     always @(posedge clk) begin
         if (advance) begin
-            pick_written <= written[pick_next];
-            case (pick_next[1:0])
-                2'd0: pick_cells <= table0[pick_next[8:2]];
-                2'd1: pick_cells <= table1[pick_next[8:2]];
-                2'd2: pick_cells <= table2[pick_next[8:2]];
-                default: pick_cells <= table3[pick_next[8:2]];
+            read_written <= written[pick_voq];
+            case (pick_voq[1:0])
+                2'd0: read_cells <= table0[pick_voq[8:2]];
+                2'd1: read_cells <= table1[pick_voq[8:2]];
+                2'd2: read_cells <= table2[pick_voq[8:2]];
+                default: read_cells <= table3[pick_voq[8:2]];
             endcase
         end
     end
@@ -189,9 +207,9 @@ module backlog_scan (
             report_voq <= 9'd0;
             report_cells <= 12'd0;
         end else if (advance) begin
-            report_valid <= pick_valid;
-            report_voq <= pick_voq;
-            report_cells <= pick_written ? pick_cells : 12'd0;
+            report_valid <= read_valid;
+            report_voq <= read_voq;
+            report_cells <= read_written ? read_cells : 12'd0;
         end
     end
 

@@ -46,10 +46,14 @@ run_bench() {
 }
 
 lint reader
+lint link_ctrl
 lint backlog_scan
 
 run_bench tb_reader tests/unit/reader/tb_reader.v rtl/core/reader.v \
     rtl/core/shared_buffer.v rtl/common/secded72.v rtl/sim/PDPW16KD.v
+
+run_bench tb_link_ctrl tests/unit/reader/tb_link_ctrl.v rtl/core/reader.v \
+    rtl/core/link_ctrl.v rtl/core/shared_buffer.v rtl/common/secded72.v rtl/sim/PDPW16KD.v
 
 run_bench tb_backlog_scan tests/unit/reader/tb_backlog_scan.v rtl/core/backlog_scan.v
 

@@ -6,9 +6,9 @@ module tb_backlog_scan;
 
     // Edges from an event to the first handshake that can carry it, from a
     // pick to its handshake, and from the latched group bits to the handshake
-    localparam SEEN = 6;
+    localparam SEEN = 7;
     localparam PICK_LAG = 2;
-    localparam KIND_LAG = 4;
+    localparam KIND_LAG = 5;
 
     reg clk = 1'b0;
     reg rst = 1'b1;
