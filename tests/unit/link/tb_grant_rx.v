@@ -37,6 +37,8 @@ module tb_grant_rx;
     reg     pin_clk = 0;
     reg [1:0] pin_lane = 0;
     reg     clock_run = 1;
+    integer mark_bit = -1;
+    real    mark_time = 0.0;
 
     initial begin
         #5;
@@ -44,6 +46,8 @@ module tb_grant_rx;
             if (sent < put0 && sent < put1) begin
                 pin_lane = {stream1[sent % SIZE], stream0[sent % SIZE]};
                 sent = sent + 1;
+                if (sent == mark_bit)
+                    mark_time = $realtime + BIT_NS;
             end
             #(BIT_NS / 2);
             if (clock_run)
@@ -255,6 +259,17 @@ module tb_grant_rx;
         send(with_crc({12'd0, 16'd1234, 4'b1000}), 0);
         settle;
         check(resumes == 1 && last_accepted == 16'd1234, "resume confirmed");
+
+        // latency of one grant on an idle link, with the core ready
+        ready_random = 0;
+        seed = seed * 32'd69069 + 1;
+        send_grant(0, 1);
+        mark_bit = (put0 > put1) ? put0 : put1;
+        wait (grant_valid);
+        $display("%t: grant at the core %0.1f ns after its last bit", $time, $realtime - mark_time);
+        check($realtime - mark_time < 160.0, "grant reaches the core within 160 ns");
+        settle;
+        ready_random = 1;
 
         // grants back to back, with the core stalling at random
         $display("%t: grants at full rate", $time);
