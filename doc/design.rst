@@ -225,6 +225,10 @@ Tag bit    Meaning
 A packet's words are written without a gap once its header is written, so
 the framer never waits in the middle of a packet.
 
+The core empties the FIFO by raising ``flush`` and holding it until
+``flush_ack`` is 1, then lowering it. No entry is accepted while either is
+1. A reset of either side resets both sides.
+
 Framer to core
 ~~~~~~~~~~~~~~
 

@@ -157,9 +157,11 @@ Bits       Field       Meaning
 
 The fabric accepts a packet only when the control word of the frame in which
 the packet ends has a good CRC and marks the packet good. A packet is marked
-bad when a double-bit error was found in its buffer rows. A packet never
-spans a training period: training starts at a frame boundary, and a packet
-that is cut by training never receives its status, so the fabric discards it.
+bad when a double-bit error was found in its buffer rows. Training can
+start at any word of a frame. The rest of that frame is then training words
+and its control word is a training control word, so no packet that ends in
+that frame, and no packet cut by training, receives its status, and the
+fabric discards them.
 
 Checks
 ~~~~~~
@@ -205,7 +207,7 @@ Grant link
 ----------
 
 The fabric sends 48-bit words on two lanes at 560 Mb/s, with a forwarded
-280 MHz clock. Each word takes six 140 MHz cycles. Lane 0 carries word bits
+280 MHz clock whose edges are centred on the data bits. Each word takes six 140 MHz cycles. Lane 0 carries word bits
 [23:0] and lane 1 bits [47:24], least significant bit first, so in cycle
 ``c`` of a word lane 0 carries bits ``[4c+3:4c]`` and lane 1 bits
 ``[24+4c+3:24+4c]``.
