@@ -19,15 +19,19 @@ module grant_lane #(
     wire [27:0] next_history = {bits, history[27:4]};
 
     // The training share has no rotation equal to itself, so at most one
-    // offset matches, and only once in six cycles.
-    wire [3:0] match;
+    // offset matches, and only once in six cycles. The match is registered,
+    // so the count starts at 1 when it is acted on.
+    reg  [3:0] match;
 
-    genvar b;
-    generate
-        for (b = 0; b < 4; b = b + 1) begin : compare
-            assign match[b] = (history[b+23:b] == PATTERN);
-        end
-    endgenerate
+    integer b;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            match <= 4'd0;
+        else
+            for (b = 0; b < 4; b = b + 1)
+                match[b] <= (history[b+23 -: 24] == PATTERN);
+    end
 
     assign strobe = locked && (count == 3'd5);
 
@@ -51,7 +55,7 @@ module grant_lane #(
                 locked <= 1'b0;
             end else if (!locked && match != 4'd0) begin
                 locked <= 1'b1;
-                count <= 3'd0;
+                count <= 3'd1;
                 if (match[0])
                     offset <= 2'd0;
                 else if (match[1])
