@@ -1,0 +1,59 @@
+# Grant receiver, out of context
+
+RTL at commit 21e71e0, with the common `async_fifo` as committed, because the
+working copy held an unfinished edit at the time of the run.
+
+```
+yosys -p "read_verilog -Irtl/common rtl/link/grant_rx.v rtl/link/grant_lane.v \
+  rtl/link/tx_fifo.v rtl/common/sync_bit.v rtl/common/reset_sync.v \
+  rtl/common/async_fifo.v; synth_ecp5 -nowidelut -top grant_rx \
+  -json build/link/ooc/grant_rx.json"
+nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static \
+  --json build/link/ooc/grant_rx.json --freq 187 --seed N
+```
+
+## Results
+
+| Clock | Seed 1 | Seed 2 | Seed 3 |
+| --- | --- | --- | --- |
+| grant_clk | 234.2 MHz | 217.4 MHz | 233.1 MHz |
+| core_clk | 228.9 MHz | 217.8 MHz | 272.5 MHz |
+
+| LUT4 | CCU2C | FF | LUT RAM (DPR16X4) | Block RAM |
+| --- | --- | --- | --- | --- |
+| 428 | 22 | 544 | 11 | 0 |
+
+Both clocks pass 187 MHz on every seed, which leaves grant_clk 55 to 67 % above
+its 140 MHz.
+
+## Cause and fix
+
+The first run reached 166.2 MHz on seed 1. The path ran from a synchronized
+read pointer of the common asynchronous FIFO, through its Gray decode, level
+subtraction and full compare, into the write pointer enables. The grant and
+resume FIFOs were moved to the transmit FIFO block, whose level is registered,
+and the grant CRC was registered before its compare. That gave 176.5 to
+186.8 MHz, now limited by the training match of a lane (a 24-bit compare at
+four bit offsets) feeding the lock and offset enables:
+
+```
+Info:   clk-to-q  0.46  0.46 Source lane1.history_TRELLIS_FF_Q_10.Q
+Info:      setup  0.00  5.67 Source lane0.strobe_..._TRELLIS_FF_DI.CE
+Info: 1.50 ns logic, 4.17 ns routing
+```
+
+The four match flags were then registered, so a lane locks one cycle later.
+
+| Run | grant_clk, three seeds |
+| --- | --- |
+| common FIFO, CRC compared at once | 166.2 MHz (seed 1 only) |
+| registered FIFO level and CRC | 176.5 to 186.8 MHz |
+| registered training match | 217.4 to 234.2 MHz |
+
+The path that limits it now runs from the synchronized clock-loss level into
+the lock enables, four LUTs:
+
+```
+Info:   clk-to-q  0.46  0.46 Source lost_to_grant.meta_TRELLIS_FF_DI_Q_TRELLIS_FF_Q.Q
+Info: 1.29 ns logic, 3.00 ns routing
+```
