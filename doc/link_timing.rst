@@ -146,7 +146,9 @@ grant receiver drops alignment      54 ns         synchronizer, framer and
                                                   gearing
 ==================================  ============  =============================
 
-A CRC burst is declared when the second failed word has been checked, at most
-343 ns after the first one started, and alignment drops 5 grant clock cycles
-(36 ns) later. With the 54 ns above, packet data stops within about 433 ns,
-inside the 500 ns that the interface specification gives.
+A CRC burst is declared when the second failed word has been checked. That
+word ends at most 343 ns after the first failed word started, and its check
+ends about 9 grant clock cycles (61 ns) after its last bit, when alignment
+drops. With the 54 ns above, packet data stops within about 458 ns, inside
+the 500 ns that the interface specification gives. This case was not timed
+end to end in one testbench.
