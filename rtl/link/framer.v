@@ -143,6 +143,7 @@ module framer (
 
     wire [71:0] word0 = entry[71:0];
     wire [71:0] word1 = entry[143:72];
+    // tag bits [71:69] are always zero
     /* verilator lint_off UNUSEDSIGNAL */
     wire [71:0] head = half ? word1 : word0;
     /* verilator lint_on UNUSEDSIGNAL */

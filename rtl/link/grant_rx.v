@@ -68,6 +68,7 @@ module grant_rx (
     reg         unlock;
     wire [1:0]  locked;
     wire [2:0]  count1;
+    // lane 0 is the reference for the skew, so its count is not read
     /* verilator lint_off UNUSEDSIGNAL */
     wire [2:0]  count0;
     /* verilator lint_on UNUSEDSIGNAL */
@@ -273,6 +274,7 @@ module grant_rx (
     sync_bit #(.RESET_VALUE(1)) reset_to_core (
         .clk(core_clk), .rst(core_rst), .d(grant_rst), .q(grant_rst_core));
 
+    // no flush, and the core reads faster than grants arrive
     /* verilator lint_off UNUSEDSIGNAL */
     wire grant_more, resume_more, grant_flush_ack, resume_flush_ack, resume_room;
     /* verilator lint_on UNUSEDSIGNAL */
