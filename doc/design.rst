@@ -40,7 +40,7 @@ Clocks and I/O             1          all                  ``rtl/top``
 
 Shared building blocks are in ``rtl/common``: ``sync_bit`` (two-flop level
 synchronizer), ``reset_sync`` (asynchronous assert, synchronous release),
-``async_fifo`` (Gray-coded pointers, optional pair reset), ``secded72``
+``async_fifo`` (Gray-coded pointers, registered full and empty flags), ``secded72``
 (encoder and decoder of the (72,64) Hsiao code) and ``crc_lib`` (CRC-8 and
 CRC-16 functions). Simulation models of the ECP5 primitives are in
 ``rtl/sim`` and are never synthesized.
