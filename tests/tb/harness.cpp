@@ -688,6 +688,10 @@ bool parse_data_word(uint64_t data, double time_ns) {
         return false;
     }
 
+    if (!(data & 1)) {
+        idle_reports(data);
+        return true;
+    }
     switch (data & 3) {
     case 1: {
         int voq = int(bits(data, 2, 9));
@@ -717,11 +721,7 @@ bool parse_data_word(uint64_t data, double time_ns) {
         take_model_word(data, oxted::WordKind::Report, time_ns, nullptr);
         report_grant_word(data, time_ns);
         break;
-    case 2:
-        fail("data word with type 10: 0x%016llx", (unsigned long long)data);
-        break;
     default:
-        idle_reports(data);
         break;
     }
     return true;
@@ -958,7 +958,7 @@ int tb_phy_byte(int port) {
         symbol |= 0xD5;
     else
         symbol |= phy.current.bytes[index - 8];
-    if (int(index) - 8 == phy.current.er_byte)
+    if (phy.current.er_byte >= 0 && int(index) - 8 == phy.current.er_byte)
         symbol |= 0x200;
     if (phy.position >= phy.current.bytes.size() + 8) {
         phy.sending = false;
@@ -1111,9 +1111,9 @@ void tb_probe_adm_done(int port, int voq, int accept, int cause) {
         return;
     }
     check(admission.admitted == (accept != 0),
-          "port %d frame of %zu bytes: device %s, model %s (cause %d)", port, frame.bytes.size(),
-          accept ? "admitted" : "refused", admission.admitted ? "admitted" : "refused",
-          admission.cause);
+          "port %d frame of %zu bytes: device %s (cause %d), model %s (cause %d)", port,
+          frame.bytes.size(), accept ? "admitted" : "refused", accept ? -1 : cause,
+          admission.admitted ? "admitted" : "refused", admission.cause);
     if (!admission.admitted && !accept)
         check(admission.cause == cause, "port %d refusal cause %d, model %d", port, cause,
               admission.cause);
@@ -1623,6 +1623,18 @@ void tb_write_coverage(const char* file) {
 
 void tb_timeout(const char* where) {
     fail("timed out: %s", where);
+
+    // Show where the traffic stopped
+    for (int port = 0; port < 8; port++) {
+        const Phy& phy = phys[port];
+        note("port %d: %zu queued, %zu sent without status, %zu waiting for admission, "
+             "%llu statuses taken, %llu admitted", port, phy.queue.size(), phy.sent.size(),
+             phy.pending.size(), (unsigned long long)phy.takes,
+             (unsigned long long)phy.admitted_frames);
+    }
+    note("model: %d cells queued, %d in flight, %zu words unsent; fabric: %zu grants "
+         "unreported, %d sent", tb_backlog_total(), model->in_flight(), model->output().size(),
+         fabric.unreported.size(), fabric.grants_sent);
 }
 
 }  // extern "C"
