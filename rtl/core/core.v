@@ -129,11 +129,28 @@ module core (
     wire [1:0]   lane_wr_en;
     wire [27:0]  lane_wr_row;
     wire [255:0] lane_wr_data;
+    wire [1:0]   lane_lookup_tagged;
+    wire [23:0]  lane_lookup_vid;
+    wire [5:0]   lane_lookup_pcp;
+    wire [1:0]   lane_drop_valid, lane_rx_valid, lane_admit_valid;
+    wire [5:0]   lane_drop_port, lane_rx_port, lane_admit_port;
+    wire [7:0]   lane_drop_code;
+    wire [21:0]  lane_rx_length, lane_admit_length;
+    wire [7:0]   lane_stat_take;
     wire [1:0]   link_valid, link_ready;
     wire [17:0]  link_voq;
     wire [23:0]  link_cell;
     wire [21:0]  link_length;
     wire [5:0]   link_port;
+
+    // Fan each lane's lookup request out to its four classifiers
+    generate
+        for (n = 0; n < 8; n = n + 1) begin : lookup_fanout
+            assign lookup_tagged[n]        = lane_lookup_tagged[n / 4];
+            assign lookup_vid[12*n +: 12]  = lane_lookup_vid[12*(n/4) +: 12];
+            assign lookup_pcp[3*n +: 3]    = lane_lookup_pcp[3*(n/4) +: 3];
+        end
+    endgenerate
 
     generate
         for (l = 0; l < 2; l = l + 1) begin : lane
@@ -153,9 +170,9 @@ module core (
                 .data(data[256*l +: 256]),
                 .data_last(data_last[4*l +: 4]),
                 .lookup_valid(lookup_valid[4*l +: 4]),
-                .lookup_tagged(lookup_tagged[4*l +: 4]),
-                .lookup_vid(lookup_vid[48*l +: 48]),
-                .lookup_pcp(lookup_pcp[12*l +: 12]),
+                .lookup_tagged(lane_lookup_tagged[l]),
+                .lookup_vid(lane_lookup_vid[12*l +: 12]),
+                .lookup_pcp(lane_lookup_pcp[3*l +: 3]),
                 .result_valid(result_valid[4*l +: 4]),
                 .result_ok(result_ok[4*l +: 4]),
                 .result_cause(result_cause[16*l +: 16]),
@@ -174,13 +191,22 @@ module core (
                 .chain_from(chain_from[12*l +: 12]),
                 .chain_to(chain_to[12*l +: 12]),
                 .wr_slot(wr_slot),
-                .wr_en(lane_wr_en[l]), .wr_row(lane_wr_row[14*l +: 14]),
-                .wr_data(lane_wr_data[128*l +: 128]),
+                .buf_wr_en(lane_wr_en[l]), .buf_wr_row(lane_wr_row[14*l +: 14]),
+                .buf_wr_data(lane_wr_data[128*l +: 128]),
                 .link_valid(link_valid[l]), .link_ready(link_ready[l]),
                 .link_voq(link_voq[9*l +: 9]),
                 .link_cell(link_cell[12*l +: 12]),
                 .link_length(link_length[11*l +: 11]),
-                .link_port(link_port[3*l +: 3]));
+                .link_port(link_port[3*l +: 3]),
+                .drop_valid(lane_drop_valid[l]),
+                .drop_port(lane_drop_port[3*l +: 3]),
+                .drop_cause(lane_drop_code[4*l +: 4]),
+                .rx_valid(lane_rx_valid[l]), .rx_port(lane_rx_port[3*l +: 3]),
+                .rx_length(lane_rx_length[11*l +: 11]),
+                .admit_valid(lane_admit_valid[l]),
+                .admit_port(lane_admit_port[3*l +: 3]),
+                .admit_length(lane_admit_length[11*l +: 11]),
+                .probe_stat_take(lane_stat_take[4*l +: 4]));
         end
     endgenerate
 
@@ -235,7 +261,7 @@ module core (
     wire [127:0] rd_data;
     wire [1:0]   rd_single;
 
-    shared_buffer #(.READ_LATENCY(5)) u_shared_buffer (
+    shared_buffer #(.READ_LATENCY(6)) u_shared_buffer (
         .clk(clk), .rst(rst),
         .wr_en(|lane_wr_en),
         .wr_row(lane_wr_en[1] ? lane_wr_row[27:14] : lane_wr_row[13:0]),
@@ -297,7 +323,7 @@ module core (
     wire        seq_load, reader_stop;
     wire [15:0] seq_next;
 
-    reader u_reader (
+    reader #(.READ_LATENCY(6)) u_reader (
         .clk(clk), .rst(rst),
         .out_valid(out_valid), .out_ready(out_ready),
         .out_report(out_report), .out_voq(out_voq), .out_gseq(out_gseq),
@@ -370,75 +396,65 @@ module core (
     assign ecc_single = rd_valid ? rd_single : 2'b00;
     assign ecc_double = rd_valid && rd_double;
 
-    // Port events at the status take
-    wire [7:0] stat_take = stat_valid & stat_ready;
-
-    assign rx_frame = stat_take;
-    assign rx_bytes = stat_length;
-
-    generate
-        for (n = 0; n < 8; n = n + 1) begin : port_event
-            assign mac_drop[n] = stat_take[n] && !stat_good[n];
-            assign mac_cause[4*n +: 4] = stat_cause[4*n +: 4];
-        end
-    endgenerate
-
-    // Hold each lane's port from the admission request to its decision,
-    // which may come any cycle later
-    reg [5:0] decision_port;
-    integer   held_lane, event_lane;
-
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
-            decision_port <= 6'd0;
-        end else begin
-            for (held_lane = 0; held_lane < 2; held_lane = held_lane + 1)
-                if (adm_valid[held_lane] && adm_ready[held_lane])
-                    decision_port[3*held_lane +: 3] <=
-                        adm_port[3*held_lane +: 3];
-        end
-    end
-
-    // Count refusals by port, the lane's own causes (VLAN, disabled) apart
-    // from the buffer's. MAC causes are counted at the status take, so they
-    // are skipped here in case a lane also passes them to admission.
-    // Admitted frames and bytes are counted at the link request, where the
-    // length is known.
-    reg [3:0] refusal;
-    reg [2:0] refused_port;
+    // Counter events from the lanes, sorted by cause group
+    reg [7:0]  rx_frame_event;
+    reg [87:0] rx_bytes_event;
+    reg [7:0]  mac_drop_event;
+    reg [31:0] mac_cause_event;
+    integer    event_lane;
+    reg [2:0]  event_port;
+    reg [3:0]  event_cause;
 
     always @(*) begin
+        rx_frame_event  = 8'd0;
+        rx_bytes_event  = 88'd0;
+        mac_drop_event  = 8'd0;
+        mac_cause_event = 32'd0;
         vlan_drop  = 8'd0;
         vlan_cause = 32'd0;
         adm_drop   = 8'd0;
         adm_cause  = 32'd0;
         adm_frame  = 8'd0;
         adm_bytes  = 88'd0;
-        refusal      = 4'd0;
-        refused_port = 3'd0;
+        event_port  = 3'd0;
+        event_cause = 4'd0;
         for (event_lane = 0; event_lane < 2; event_lane = event_lane + 1) begin
-            refusal      = adm_refusal[4*event_lane +: 4];
-            refused_port = decision_port[3*event_lane +: 3];
-            if (adm_done[event_lane] && !adm_accept[event_lane]) begin
-                if (refusal >= 4'd7 && refusal <= 4'd9) begin
-                    adm_drop[refused_port] = 1'b1;
-                    adm_cause[4*refused_port +: 4] = refusal;
-                end else if (refusal >= 4'd5 && refusal != 4'd10) begin
-                    vlan_drop[refused_port] = 1'b1;
-                    vlan_cause[4*refused_port +: 4] = refusal;
+            if (lane_rx_valid[event_lane]) begin
+                event_port = lane_rx_port[3*event_lane +: 3];
+                rx_frame_event[event_port] = 1'b1;
+                rx_bytes_event[11*event_port +: 11] = lane_rx_length[11*event_lane +: 11];
+            end
+            if (lane_drop_valid[event_lane]) begin
+                event_port  = lane_drop_port[3*event_lane +: 3];
+                event_cause = lane_drop_code[4*event_lane +: 4];
+                if (event_cause >= 4'd7 && event_cause <= 4'd9) begin
+                    adm_drop[event_port] = 1'b1;
+                    adm_cause[4*event_port +: 4] = event_cause;
+                end else if (event_cause == 4'd5 || event_cause == 4'd6 ||
+                             event_cause == 4'd11) begin
+                    vlan_drop[event_port] = 1'b1;
+                    vlan_cause[4*event_port +: 4] = event_cause;
+                end else begin
+                    mac_drop_event[event_port] = 1'b1;
+                    mac_cause_event[4*event_port +: 4] = event_cause;
                 end
             end
-            if (link_valid[event_lane] && link_ready[event_lane]) begin
-                adm_frame[link_port[3*event_lane +: 3]] = 1'b1;
-                adm_bytes[11*link_port[3*event_lane +: 3] +: 11] =
-                    link_length[11*event_lane +: 11];
+            if (lane_admit_valid[event_lane]) begin
+                event_port = lane_admit_port[3*event_lane +: 3];
+                adm_frame[event_port] = 1'b1;
+                adm_bytes[11*event_port +: 11] = lane_admit_length[11*event_lane +: 11];
             end
         end
     end
 
+    assign rx_frame  = rx_frame_event;
+    assign rx_bytes  = rx_bytes_event;
+    assign mac_drop  = mac_drop_event;
+    assign mac_cause = mac_cause_event;
+
     // Testbench probes, which drive no logic
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [7:0]  probe_stat_take = stat_take;
+    wire [7:0]  probe_stat_take = lane_stat_take;
     wire        probe_grant_start = grant_valid && grant_ready;
     wire [8:0]  probe_grant_voq = grant_voq;
     wire [15:0] probe_grant_allowance = grant_allowance;

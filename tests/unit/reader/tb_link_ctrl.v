@@ -54,7 +54,7 @@ module tb_link_ctrl;
     wire [127:0] rd_data;
     wire [1:0]  rd_single;
 
-    shared_buffer #(.READ_LATENCY(5)) buffer (
+    shared_buffer #(.READ_LATENCY(6)) buffer (
         .clk(clk), .rst(rst),
         .wr_en(wr_en), .wr_row(wr_row), .wr_data(wr_data),
         .rd_en(rd_en), .rd_row(rd_row), .rd_valid(rd_valid),
@@ -191,7 +191,7 @@ module tb_link_ctrl;
     wire [15:0] free_seq;
     reg         link_enable = 1'b1;
 
-    reader #(.READ_LATENCY(5)) u_reader (
+    reader #(.READ_LATENCY(6)) u_reader (
         .clk(clk), .rst(rst),
         .out_valid(out_valid), .out_ready(out_ready),
         .out_report(1'b0), .out_voq(item_voq[drive_index]), .out_gseq(3'd1),

@@ -59,7 +59,7 @@ module tb_reader;
     wire [127:0] rd_data;
     wire [1:0]  rd_single;
 
-    shared_buffer #(.READ_LATENCY(5)) buffer (
+    shared_buffer #(.READ_LATENCY(6)) buffer (
         .clk(clk), .rst(rst),
         .wr_en(wr_en), .wr_row(wr_row), .wr_data(wr_data),
         .rd_en(rd_en), .rd_row(rd_row), .rd_valid(rd_valid),
@@ -116,7 +116,7 @@ module tb_reader;
     reg         window_follow = 1'b1;
     reg         stop = 1'b0;
 
-    reader #(.READ_LATENCY(5)) dut (
+    reader #(.READ_LATENCY(6)) dut (
         .clk(clk), .rst(rst),
         .out_valid(out_valid), .out_ready(out_ready),
         .out_report(item_report[drive_index]), .out_voq(item_voq[drive_index]),
