@@ -199,7 +199,8 @@ Training
 
 While the link is down the device sends training frames: 31 training words
 ``0x4B4B_4B4B_4B4B_4B4B`` followed by a control word with ``start`` 31,
-``ends`` 0, no backlog report and a valid CRC. Every lane then carries a
+``ends`` 0, no backlog report, the link epoch in bit [41] and a valid CRC.
+The epoch toggles each time the link leaves the up state. Every lane then carries a
 fixed nibble, whose four rotations are distinct, and the control word marks
 the frame boundary on every lane.
 
@@ -220,7 +221,9 @@ Bits        Field       Meaning
 [12:4]      voq         grant: VOQ
 [28:13]     allowance   grant: allowance in bytes
 [31:29]     gseq        grant: sequence field, returned in reports
-[19:4]      accepted    resume: link sequence of the last packet accepted
+[19:4]      accepted    resume: link sequence of the last packet whose
+                        status the fabric received
+[20]        epoch       resume: epoch of the last training frame received
 [31:4]      --          idle: zero. Training: ``0xA3C_5E96``
 [47:32]     crc         grant CRC of bits [31:0]
 ==========  ==========  ====================================================
@@ -275,8 +278,13 @@ its VOQ in its original order with its length added back to the deficit. The
 queues then hold exactly what they held before those packets were released.
 Nothing leaves after the resume until a new grant arrives.
 
-The fabric must name a link sequence that it received with good status, or
-the sequence before the first packet it has not accepted. Grants without a
+The fabric repeats its resume while it receives training. It names the link
+sequence of the last packet whose status it received, good or bad, and the
+epoch of the last training frame it received. The device acts only on a
+resume whose epoch matches its own, while no grant is running, and discards
+any other resume. A bad packet is always freed as an ``ecc`` drop. The
+in-flight list holds every packet in the buffer, because a started grant
+must complete while nothing is freed. Grants without a
 report at the time of a fault are finished from the fabric's point of view.
 After a resume, the fabric must assume that each VOQ's deficit is at most
 the deficit reported before the first grant to that VOQ whose packets were
