@@ -1,7 +1,7 @@
 # Protocol model runs
 
 Rumur v2025.02.02-1, verifiers built with `cc -O2 -mcx16` and run on 3
-threads. Models at commit f83cd6c, run with `make -C model`.
+threads. Models at commit 94975fb, run with `make -C model`.
 
 | Model | Size | States | Rules fired | Time | Result |
 | --- | --- | --- | --- | --- | --- |
