@@ -62,10 +62,10 @@ uint64_t idle_word(const int voq[3], const int cells[3]) {
 }
 
 uint64_t control_word(const uint64_t data[31], int start, int ends, unsigned status,
-                      int report_voq, int report_cells) {
+                      int report_voq, int report_cells, int epoch) {
     int voq = report_cells == kNoReport ? 0 : report_voq;
     uint64_t word = 0x5C | field(start, 8, 5) | field(ends, 13, 3) | field(status, 16, 4) |
-                    field(voq, 20, 9) | field(report_cells, 29, 12);
+                    field(voq, 20, 9) | field(report_cells, 29, 12) | field(epoch, 41, 1);
     uint16_t crc = 0xFFFF;
     for (int i = 0; i < 31; i++)
         crc = crc16_update(crc, data[i], 64);
@@ -89,8 +89,8 @@ uint64_t grant_training_word() {
     return with_grant_crc(0x4 | field(0xA3C5E96, 4, 28));
 }
 
-uint64_t grant_resume_word(uint16_t accepted) {
-    return with_grant_crc(0x8 | field(accepted, 4, 16));
+uint64_t grant_resume_word(uint16_t accepted, int epoch) {
+    return with_grant_crc(0x8 | field(accepted, 4, 16) | field(epoch, 20, 1));
 }
 
 // Link framer
@@ -138,12 +138,12 @@ void LinkFramer::slot(const LinkWord* word, const int report_voq[4], const int r
 }
 
 // Leave any partial frame unfinished, since training always starts a frame.
-void LinkFramer::training(std::vector<uint64_t>& out) {
+void LinkFramer::training(std::vector<uint64_t>& out, int epoch) {
     restart();
     data_.fill(kTrainingWord);
     for (uint64_t word : data_)
         out.push_back(word);
-    out.push_back(control_word(data_.data(), 31, 0, 0, 0, kNoReport));
+    out.push_back(control_word(data_.data(), 31, 0, 0, 0, kNoReport, epoch));
     restart();
 }
 

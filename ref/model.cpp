@@ -57,6 +57,7 @@ struct Model::Impl {
 
     uint16_t next_link_seq = 0;
     bool faulted = false;
+    bool up = false;
 
     std::deque<LinkWord> output;
     uint64_t produced = 0;
@@ -290,11 +291,16 @@ int Model::free_all_sent() {
 void Model::fault() {
     Impl& m = *impl_;
     m.faulted = true;
+    m.up = false;
     m.output.clear();
 }
 
 void Model::resume(uint16_t accepted) {
     Impl& m = *impl_;
+
+    // ignore a resume while the link is up
+    if (m.up)
+        return;
     if (!m.faulted)
         fault();
 
@@ -321,6 +327,7 @@ void Model::resume(uint16_t accepted) {
 
     m.next_link_seq = uint16_t(accepted + 1);
     m.faulted = false;
+    m.up = true;
 }
 
 void Model::core_reset() {

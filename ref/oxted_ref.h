@@ -152,12 +152,12 @@ uint64_t header_word(int voq, int length, uint16_t link_seq, int gseq);
 uint64_t report_word(int voq, int gseq, const GrantResult& result);
 uint64_t idle_word(const int voq[3], const int cells[3]);  // cells 4095: none
 uint64_t control_word(const uint64_t data[31], int start, int ends, unsigned status,
-                      int report_voq, int report_cells);
+                      int report_voq, int report_cells, int epoch = 0);  // epoch: training only
 uint64_t training_word();
 uint64_t grant_word(int voq, uint32_t allowance, int gseq);
 uint64_t grant_idle_word();
 uint64_t grant_training_word();
-uint64_t grant_resume_word(uint16_t accepted);
+uint64_t grant_resume_word(uint16_t accepted, int epoch = 0);
 
 // Link framer: packs data words into 32-word link frames. The caller gives
 // one word slot at a time: a data word to send, or none (an idle word with
@@ -169,7 +169,7 @@ public:
     // Appends one word to `out`, or two when a control word follows the slot.
     void slot(const LinkWord* word, const int report_voq[4], const int report_cells[4],
               std::vector<uint64_t>& out);
-    void training(std::vector<uint64_t>& out);  // one whole training frame
+    void training(std::vector<uint64_t>& out, int epoch = 0);  // one whole training frame
     void restart();                             // next slot is word 0
     int position() const;                       // word index of the next slot
 

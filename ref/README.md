@@ -26,7 +26,7 @@ A grant releases packets and appends their header and payload words, then the gr
 
 ## Faults and resume
 
-`fault()` discards every word that is still waiting in the output. Until `resume()`, a grant given to the model is counted as discarded and produces no word, and `free_sent()` throws because the device frees nothing in that state. `resume(accepted)` frees each bad packet as an `ecc` drop and each packet up to `accepted` as sent, comparing link sequences modulo 65,536. Every other in-flight packet goes back to the head of its VOQ in its original order, and its length is added to the deficit. The next link sequence is then `accepted + 1`. A resume without a fault before it acts as if the fault had happened.
+`fault()` discards every word that is still waiting in the output. Until `resume()`, a grant given to the model is counted as discarded and produces no word, and `free_sent()` throws because the device frees nothing in that state. `resume(accepted)` frees each bad packet as an `ecc` drop and each packet up to `accepted` as sent, comparing link sequences modulo 65,536. Every other in-flight packet goes back to the head of its VOQ in its original order, and its length is added to the deficit. The next link sequence is then `accepted + 1`. A resume while the link is up (after an earlier resume and with no fault since) is ignored, as the device discards it. The first resume of a new model acts as if a fault had happened. The link epoch is checked by the device, not by the model; `control_word`, `LinkFramer::training` and `grant_resume_word` take it as an argument.
 
 After construction and after `core_reset()`, the model applies grants at once and numbers packets from link sequence 0. The device only sends packets after a resume, so the first `resume()` sets the sequence that the testbench will see.
 
