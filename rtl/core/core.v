@@ -27,6 +27,8 @@ module core (
     input  wire [2:0]   rx_grant_gseq,
     input  wire         resume_valid,
     input  wire [15:0]  resume_accepted,
+    input  wire         resume_epoch,
+    output wire         link_epoch,
     input  wire         aligned,
     input  wire         fault,
 
@@ -355,6 +357,7 @@ module core (
         .grant_voq(grant_voq), .grant_allowance(grant_allowance),
         .grant_gseq(grant_gseq),
         .resume_valid(resume_valid), .resume_accepted(resume_accepted),
+        .resume_epoch(resume_epoch), .link_epoch(link_epoch),
         .aligned(aligned), .fault(fault),
         .done_valid(done_valid), .done_seq(done_seq),
         .link_run(link_run), .framer_training(framer_training),

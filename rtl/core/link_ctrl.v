@@ -24,6 +24,8 @@ module link_ctrl #(
     // Grant receiver state
     input  wire        resume_valid,
     input  wire [15:0] resume_accepted,
+    input  wire        resume_epoch,
+    output reg         link_epoch,
     input  wire        aligned,
     input  wire        fault,
 
@@ -198,6 +200,7 @@ module link_ctrl #(
         if (rst) begin
             state <= S_DRAIN;
             accepted <= 16'd0;
+            link_epoch <= 1'b0;
             resume_pending <= 1'b0;
             resume_value <= 16'd0;
             fault_pending <= 1'b0;
@@ -291,8 +294,11 @@ module link_ctrl #(
             else if (!framer_training)
                 framer_ran <= 1'b1;
 
-            // Take a resume only while down and aligned
-            if (resume_valid && !up && aligned && link_enable) begin
+            // Take a resume only while down and aligned, and only one that
+            // answers this epoch's training; an older one names a stale
+            // sequence
+            if (resume_valid && !up && aligned && link_enable &&
+                    resume_epoch == link_epoch) begin
                 resume_pending <= 1'b1;
                 resume_value <= resume_accepted;
             end
@@ -301,6 +307,7 @@ module link_ctrl #(
                 S_UP: begin
                     if (link_fault) begin
                         state <= S_DRAIN;
+                        link_epoch <= !link_epoch;
                         link_run <= 1'b0;
                         reader_stop <= 1'b1;
                         resume_pending <= 1'b0;

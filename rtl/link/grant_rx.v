@@ -20,6 +20,7 @@ module grant_rx (
     output wire [2:0]  grant_gseq,
     output wire        resume_valid,
     output wire [15:0] resume_accepted,
+    output wire        resume_epoch,
     output wire        aligned,
     output wire        fault,
     output wire        crc_error,
@@ -291,13 +292,13 @@ module grant_rx (
 
     assign grant_valid = fifo_grant_valid && !grant_rst_core;
 
-    tx_fifo #(.WIDTH(16), .DEPTH_LOG2(4)) resume_fifo (
+    tx_fifo #(.WIDTH(17), .DEPTH_LOG2(4)) resume_fifo (
         .wr_clk(grant_clk), .wr_rst(core_rst),
-        .wr_valid(push_resume), .wr_ready(resume_room), .wr_data(confirmed[15:0]),
+        .wr_valid(push_resume), .wr_ready(resume_room), .wr_data(confirmed[16:0]),
         .flush(1'b0), .flush_ack(resume_flush_ack),
         .rd_clk(core_clk), .rd_rst(core_rst),
         .rd_valid(fifo_resume_valid), .rd_ready(!grant_rst_core),
-        .rd_data(resume_accepted), .rd_more(resume_more));
+        .rd_data({resume_epoch, resume_accepted}), .rd_more(resume_more));
 
     assign resume_valid = fifo_resume_valid && !grant_rst_core;
 

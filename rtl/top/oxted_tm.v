@@ -111,6 +111,7 @@ module oxted_tm (
     wire [2:0]  rx_grant_gseq;
     wire        resume_valid, aligned, link_fault, crc_error, discarded;
     wire [15:0] resume_accepted;
+    wire        resume_epoch, link_epoch;
 
     /* verilator lint_off PINCONNECTEMPTY */
     grant_rx_io u_grant_rx_io (
@@ -128,6 +129,7 @@ module oxted_tm (
         .grant_voq(rx_grant_voq), .grant_allowance(rx_grant_allowance),
         .grant_gseq(rx_grant_gseq),
         .resume_valid(resume_valid), .resume_accepted(resume_accepted),
+        .resume_epoch(resume_epoch),
         .aligned(aligned), .fault(link_fault), .crc_error(crc_error),
         .discarded(discarded));
 
@@ -233,6 +235,7 @@ module oxted_tm (
         .rx_grant_allowance(rx_grant_allowance),
         .rx_grant_gseq(rx_grant_gseq),
         .resume_valid(resume_valid), .resume_accepted(resume_accepted),
+        .resume_epoch(resume_epoch), .link_epoch(link_epoch),
         .aligned(aligned), .fault(link_fault),
         .done_valid(done_valid), .done_seq(done_seq),
         .link_run(link_run), .framer_training(framer_training),

@@ -105,6 +105,8 @@ module tb_link_ctrl;
     wire [2:0]  grant_gseq;
     reg         resume_valid = 1'b0;
     reg  [15:0] resume_accepted = 16'd0;
+    reg         resume_epoch = 1'b0;
+    wire        link_epoch;
     reg         aligned = 1'b0;
     reg         fault = 1'b0;
     integer     grants_passed = 0;
@@ -215,6 +217,7 @@ module tb_link_ctrl;
         .grant_voq(grant_voq), .grant_allowance(grant_allowance),
         .grant_gseq(grant_gseq),
         .resume_valid(resume_valid), .resume_accepted(resume_accepted),
+        .resume_epoch(resume_epoch), .link_epoch(link_epoch),
         .aligned(aligned), .fault(fault),
         .done_valid(done_valid), .done_seq(done_seq),
         .link_run(link_run), .framer_training(framer_training),
@@ -344,11 +347,13 @@ module tb_link_ctrl;
         end
     endtask
 
+    // answer the device's latest training, as the fabric does
     task resume(input [15:0] accepted);
         begin
             @(negedge clk);
             aligned = 1'b1;
             resume_accepted = accepted;
+            resume_epoch = link_epoch;
             resume_valid = 1'b1;
             @(negedge clk);
             resume_valid = 1'b0;
@@ -448,6 +453,16 @@ module tb_link_ctrl;
         // Accept up to the middle of what was held and marked
         accepted_seq = u_link_ctrl.base_seq + 4;
         held_seq = cycle;
+        $display("stale resume from the previous epoch");
+        @(negedge clk);
+        resume_accepted = 16'd0;
+        resume_epoch = !link_epoch;
+        resume_valid = 1'b1;
+        @(negedge clk);
+        resume_valid = 1'b0;
+        repeat (20) @(negedge clk);
+        check(u_link_ctrl.state == 3'd1 && !resume_taken, "a resume of the previous epoch is ignored");
+
         $display("resume with accepted %0d, list holds %0d", accepted_seq, u_link_ctrl.count);
         resume(accepted_seq);
         wait_cycles(2000);
