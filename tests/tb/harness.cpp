@@ -1315,6 +1315,9 @@ int tb_quiet() {
     for (int port = 0; port < 8; port++)
         if (model->pending_links(port) > 0)
             return 0;
+    for (int voq = 0; voq < 512; voq++)
+        if (model->backlog_cells(voq) > 0)
+            return 0;
     return 1;
 }
 
