@@ -1,0 +1,612 @@
+// Dequeue bank
+
+module dequeue_bank #(
+    parameter [1:0] BANK = 2'd0
+) (
+    input  wire         clk,
+    input  wire         rst,
+
+    // request slots
+    input  wire         link_valid,
+    output wire         link_ready,
+    input  wire [6:0]   link_index,
+    input  wire [11:0]  link_cell,
+    input  wire [10:0]  link_length,
+    input  wire [2:0]   link_port,
+
+    input  wire         grant_valid,
+    output wire         grant_waiting,
+    input  wire [6:0]   grant_index,
+    input  wire [15:0]  grant_allowance,
+    input  wire [2:0]   grant_gseq,
+
+    input  wire         rewind_valid,
+    output wire         rewind_ready,
+    input  wire [6:0]   rewind_index,
+    input  wire [11:0]  rewind_cell,
+    input  wire [10:0]  rewind_length,
+    input  wire [2:0]   rewind_port,
+
+    // released packets and reports of this bank
+    output wire         out_valid,
+    input  wire         out_ready,
+    output wire [59:0]  out_entry,
+
+    output reg          backlog_valid,
+    output reg  [8:0]   backlog_voq,
+    output reg  [11:0]  backlog_cells,
+    output reg          backlog_was_empty,
+
+    output wire         busy,
+
+    // operations entering the pipeline
+    output wire         probe_link,
+    output wire [2:0]   probe_link_port,
+    output wire         probe_grant,
+    output wire [8:0]   probe_grant_voq,
+    output wire [15:0]  probe_grant_allowance,
+    output wire [2:0]   probe_grant_gseq
+);
+
+    localparam [1:0] LINK    = 2'd0;
+    localparam [1:0] GRANT   = 2'd1;
+    localparam [1:0] RELEASE = 2'd2;
+    localparam [1:0] REWIND  = 2'd3;
+
+    localparam [1:0] ENGINE_IDLE    = 2'd0;
+    localparam [1:0] ENGINE_PENDING = 2'd1;
+    localparam [1:0] ENGINE_WAITING = 2'd2;
+
+    localparam FIFO_DEPTH = 16;
+    localparam [4:0] FIFO_ROOM = FIFO_DEPTH - 4;
+
+    function [4:0] cells_of;
+        input [10:0] length;
+        cells_of = length[10:6] + {4'd0, length[5:0] != 6'd0};
+    endfunction
+
+    // Grant slot
+    reg        grant_held;
+    reg [6:0]  grant_held_index;
+    reg [15:0] grant_held_allowance;
+    reg [2:0]  grant_held_gseq;
+
+    // Initialization sweep
+    reg [6:0] init_index;
+    reg       init_active;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            init_index  <= 7'd0;
+            init_active <= 1'b1;
+        end else if (init_active) begin
+            init_index <= init_index + 7'd1;
+            if (init_index == 7'd127)
+                init_active <= 1'b0;
+        end
+    end
+
+    // Nothing is taken until the sweep ends
+    wire link_room, rewind_room;
+
+    assign link_ready    = link_room && !init_active;
+    assign rewind_ready  = rewind_room && !init_active;
+    assign grant_waiting = grant_held || init_active;
+
+    // Link and rewind queues of two entries, so that either kind can
+    // issue in back-to-back cycles
+    wire        link_held, rewind_held;
+    wire        issue_link, issue_rewind;
+    wire [6:0]  link_held_index, rewind_held_index;
+    wire [11:0] link_held_cell, rewind_held_cell;
+    wire [10:0] link_held_length, rewind_held_length;
+    wire [2:0]  link_held_port, rewind_held_port;
+
+    dequeue_slot #(.WIDTH(33)) u_link_slot (
+        .clk(clk), .rst(rst),
+        .in_valid(link_valid && !init_active), .in_ready(link_room),
+        .in_data({link_index, link_cell, link_length, link_port}),
+        .out_valid(link_held), .out_take(issue_link),
+        .out_data({link_held_index, link_held_cell, link_held_length, link_held_port}));
+
+    dequeue_slot #(.WIDTH(33)) u_rewind_slot (
+        .clk(clk), .rst(rst),
+        .in_valid(rewind_valid && !init_active), .in_ready(rewind_room),
+        .in_data({rewind_index, rewind_cell, rewind_length, rewind_port}),
+        .out_valid(rewind_held), .out_take(issue_rewind),
+        .out_data({rewind_held_index, rewind_held_cell, rewind_held_length, rewind_held_port}));
+
+    // Pipeline registers
+    reg        s1_valid;
+    reg [1:0]  s1_kind;
+    reg [6:0]  s1_index;
+    reg [11:0] s1_cell;
+    reg [10:0] s1_length;
+    reg [2:0]  s1_port;
+    reg [15:0] s1_allowance;
+    reg [2:0]  s1_gseq;
+
+    reg        s2_valid;
+    reg        s2_from3_c, s2_from3_h, s2_from3_t;
+    reg        s2_from4_c, s2_from4_h, s2_from4_t;
+    reg [1:0]  s2_kind;
+    reg [6:0]  s2_index;
+    reg [11:0] s2_cell;
+    reg [10:0] s2_length;
+    reg [2:0]  s2_port;
+    reg [15:0] s2_allowance;
+
+    reg        s3_valid;
+    reg [1:0]  s3_kind;
+    reg [6:0]  s3_index;
+    reg        s3_write_c, s3_write_h, s3_write_t;
+    reg [17:0] s3_deficit;
+    reg [11:0] s3_count, s3_backlog;
+    reg [11:0] s3_head;
+    reg [10:0] s3_head_length;
+    reg [2:0]  s3_head_port;
+    reg [11:0] s3_tail;
+    reg        s3_from_record, s3_record_forward;
+    reg        s3_record_write;
+    reg [11:0] s3_record_address;
+    reg [25:0] s3_record_data;
+
+    reg [6:0]  s4_index;
+    reg [17:0] s4_deficit;
+    reg [11:0] s4_count, s4_backlog;
+    reg [11:0] s4_head;
+    reg [10:0] s4_head_length;
+    reg [2:0]  s4_head_port;
+    reg [11:0] s4_tail;
+    reg [25:0] s4_record_data;
+
+    // Grant engine
+    reg [1:0]  engine;
+    reg [6:0]  engine_index;
+    reg [2:0]  engine_gseq;
+    reg [11:0] remaining;
+    reg        remaining_nonzero, remaining_above_one;
+    reg [17:0] released_bytes;
+    reg [11:0] released_packets;
+
+    // Output FIFO
+    reg  [4:0]  fifo_count;
+
+    // VOQ table in distributed RAM, one array per group of fields that is
+    // written together
+    (* ram_style = "distributed" *) reg [41:0] table_count [0:127];
+    (* ram_style = "distributed" *) reg [25:0] table_head [0:127];
+    (* ram_style = "distributed" *) reg [11:0] table_tail [0:127];
+
+    reg [41:0] read_count;
+    reg [25:0] read_head;
+    reg [11:0] read_tail;
+
+    wire        write_count = init_active || (s3_valid && s3_write_c);
+    wire [6:0]  write_index = init_active ? init_index : s3_index;
+    wire [25:0] s3_head_fields;
+
+    always @(posedge clk) begin
+        if (write_count)
+            table_count[write_index] <= init_active ? 42'd0 : {s3_deficit, s3_count, s3_backlog};
+        if (s3_valid && s3_write_h)
+            table_head[s3_index] <= s3_head_fields;
+        if (s3_valid && s3_write_t)
+            table_tail[s3_index] <= s3_tail;
+    end
+
+    // Read in stage 1, before this edge's write
+    always @(posedge clk) begin
+        read_count <= table_count[s1_index];
+        read_head  <= table_head[s1_index];
+        read_tail  <= table_tail[s1_index];
+    end
+
+    // Packet record table, indexed by first cell. It is split into slices
+    // of 4 and 2 bits, one block RAM each, so that no block RAM output goes
+    // through a depth multiplexer on its way to the VOQ table write.
+    wire [25:0] record_read;
+    wire        record_fetch;
+    wire [11:0] record_fetch_address;
+    genvar      slice;
+
+    generate
+        for (slice = 0; slice < 7; slice = slice + 1) begin : record_slice
+            localparam WIDTH = slice == 6 ? 2 : 4;
+
+            reg [WIDTH-1:0] ram [0:2559];
+            reg [WIDTH-1:0] data;
+
+            always @(posedge clk) begin
+                if (s3_valid && s3_record_write)
+                    ram[s3_record_address] <= s3_record_data[4*slice +: WIDTH];
+                if (record_fetch)
+                    data <= ram[record_fetch_address];
+            end
+
+            assign record_read[4*slice +: WIDTH] = data;
+        end
+    endgenerate
+
+    // Stage 2: forward from stage 3, else from stage 4, else the table.
+    // The selects are found in stage 1 to keep them off the decision path.
+    wire [41:0] count_fields = s2_from3_c ? {s3_deficit, s3_count, s3_backlog} :
+                               s2_from4_c ? {s4_deficit, s4_count, s4_backlog} : read_count;
+    wire [25:0] head_fields  = s2_from3_h ? {s3_head, s3_head_length, s3_head_port} :
+                               s2_from4_h ? {s4_head, s4_head_length, s4_head_port} : read_head;
+    wire [11:0] tail_field   = s2_from3_t ? s3_tail : s2_from4_t ? s4_tail : read_tail;
+
+    wire [17:0] deficit     = count_fields[41:24];
+    wire [11:0] count       = count_fields[23:12];
+    wire [11:0] backlog     = count_fields[11:0];
+    wire [11:0] head        = head_fields[25:14];
+    wire [10:0] head_length = head_fields[13:3];
+
+    // Release decision, with fits taken from the borrow of one subtract.
+    // The queue holds at least the packets that the grant still owns, so a
+    // nonzero remaining count implies a head.
+    wire        releasing  = s2_valid && s2_kind == RELEASE;
+    wire [18:0] difference = {1'b0, deficit} - {8'd0, head_length};
+    wire        fits       = remaining_nonzero && !difference[18];
+    wire        empties    = !remaining_nonzero || (fits && !remaining_above_one);
+    wire        more       = fits && remaining_above_one;
+    wire [17:0] deficit_left = difference[17:0];
+
+    assign record_fetch         = releasing;
+    assign record_fetch_address = head;
+
+    wire [11:0] count_less   = count - 12'd1;
+    wire [11:0] backlog_less = backlog - {7'd0, cells_of(head_length)};
+
+    // Stage 2 results
+    reg        next_write_c, next_write_h, next_write_t;
+    reg [17:0] next_deficit;
+    reg [11:0] next_count, next_backlog;
+    reg [11:0] next_head;
+    reg [10:0] next_head_length;
+    reg [2:0]  next_head_port;
+    reg [11:0] next_tail;
+    reg        next_record_write;
+    reg [11:0] next_record_address;
+    reg [25:0] next_record_data;
+    reg        next_backlog_event;
+
+    always @(*) begin
+        next_write_c = 1'b0;
+        next_write_h = 1'b0;
+        next_write_t = 1'b0;
+        next_deficit = deficit;
+        next_count = count;
+        next_backlog = backlog;
+        next_head = s2_cell;
+        next_head_length = s2_length;
+        next_head_port = s2_port;
+        next_tail = s2_cell;
+        next_record_write = 1'b0;
+        next_record_address = tail_field;
+        next_record_data = {s2_cell, s2_length, s2_port};
+        next_backlog_event = 1'b0;
+
+        case (s2_kind)
+            LINK: begin
+                next_write_c = 1'b1;
+                next_write_t = 1'b1;
+                next_count = count + 12'd1;
+                next_backlog = backlog + {7'd0, cells_of(s2_length)};
+                next_backlog_event = 1'b1;
+                if (count == 12'd0)
+                    next_write_h = 1'b1;
+                else
+                    next_record_write = 1'b1;
+            end
+
+            GRANT: begin
+                next_write_c = 1'b1;
+                next_deficit = deficit + {2'd0, s2_allowance};
+            end
+
+            REWIND: begin
+                next_write_c = 1'b1;
+                next_write_h = 1'b1;
+                next_count = count + 12'd1;
+                next_backlog = backlog + {7'd0, cells_of(s2_length)};
+                next_deficit = deficit + {7'd0, s2_length};
+                next_backlog_event = 1'b1;
+                next_record_address = s2_cell;
+                next_record_data = head_fields;
+                if (count == 12'd0)
+                    next_write_t = 1'b1;
+                else
+                    next_record_write = 1'b1;
+            end
+
+            default: begin
+                // release: the new head comes from the record in stage 3
+                next_write_c = fits || empties;
+                next_write_h = fits && count != 12'd1;
+                next_count = fits ? count_less : count;
+                next_backlog = fits ? backlog_less : backlog;
+                next_deficit = empties ? 18'd0 : fits ? deficit_left : deficit;
+                next_backlog_event = fits;
+            end
+        endcase
+    end
+
+    // Forwarding selects for the operation in stage 1
+    wire match2 = s2_valid && s2_index == s1_index;
+    wire match3 = s3_valid && s3_index == s1_index;
+
+    always @(posedge clk) begin
+        s2_from3_c <= match2 && next_write_c;
+        s2_from3_h <= match2 && next_write_h;
+        s2_from3_t <= match2 && next_write_t;
+        s2_from4_c <= match3 && s3_write_c;
+        s2_from4_h <= match3 && s3_write_h;
+        s2_from4_t <= match3 && s3_write_t;
+    end
+
+    // Issue one operation per cycle: release, rewind, link, grant
+    wire room = fifo_count <= FIFO_ROOM;
+
+    // Gather every term that is known early, so that the release decision
+    // in stage 2 passes through one gate on its way to the queues
+    wire release_waiting = !init_active && room && engine == ENGINE_PENDING;
+    wire release_chance  = !init_active && room && releasing;
+    wire link_ok         = !init_active && link_held && !issue_rewind && !release_waiting;
+    wire grant_ok        = !init_active && grant_held && !rewind_held && !link_held &&
+                           !release_waiting;
+
+    assign issue_rewind  = !init_active && rewind_held && engine == ENGINE_IDLE;
+    wire   issue_release = release_waiting || (release_chance && more);
+    assign issue_link    = link_ok && !(release_chance && more);
+    wire   issue_grant   = grant_ok && (engine == ENGINE_IDLE || (releasing && !more));
+
+    // Take a grant into its slot
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            grant_held <= 1'b0;
+        else if (grant_valid && !grant_held)
+            grant_held <= 1'b1;
+        else if (issue_grant)
+            grant_held <= 1'b0;
+    end
+
+    always @(posedge clk) begin
+        if (grant_valid && !grant_held) begin
+            grant_held_index     <= grant_index;
+            grant_held_allowance <= grant_allowance;
+            grant_held_gseq      <= grant_gseq;
+        end
+    end
+
+    // Stage 1
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            s1_valid     <= 1'b0;
+            s1_kind      <= LINK;
+            s1_index     <= 7'd0;
+            s1_cell      <= 12'd0;
+            s1_length    <= 11'd0;
+            s1_port      <= 3'd0;
+            s1_allowance <= 16'd0;
+            s1_gseq      <= 3'd0;
+        end else begin
+            s1_valid <= issue_release || issue_rewind || issue_link || issue_grant;
+            if (issue_release) begin
+                s1_kind  <= RELEASE;
+                s1_index <= engine_index;
+            end else if (issue_rewind) begin
+                s1_kind  <= REWIND;
+                s1_index <= rewind_held_index;
+            end else if (issue_link) begin
+                s1_kind  <= LINK;
+                s1_index <= link_held_index;
+            end else if (issue_grant) begin
+                s1_kind  <= GRANT;
+                s1_index <= grant_held_index;
+            end
+
+            // load the operands whatever issues, to keep the decision off
+            // their enables
+            s1_cell      <= issue_rewind ? rewind_held_cell : link_held_cell;
+            s1_length    <= issue_rewind ? rewind_held_length : link_held_length;
+            s1_port      <= issue_rewind ? rewind_held_port : link_held_port;
+            s1_allowance <= grant_held_allowance;
+            s1_gseq      <= grant_held_gseq;
+        end
+    end
+
+    assign probe_link            = s1_valid && s1_kind == LINK;
+    assign probe_link_port       = s1_port;
+    assign probe_grant           = s1_valid && s1_kind == GRANT;
+    assign probe_grant_voq       = {s1_index, BANK};
+    assign probe_grant_allowance = s1_allowance;
+    assign probe_grant_gseq      = s1_gseq;
+
+    // Stage 2
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            s2_valid <= 1'b0;
+        else
+            s2_valid <= s1_valid;
+    end
+
+    always @(posedge clk) begin
+        s2_kind      <= s1_kind;
+        s2_index     <= s1_index;
+        s2_cell      <= s1_cell;
+        s2_length    <= s1_length;
+        s2_port      <= s1_port;
+        s2_allowance <= s1_allowance;
+    end
+
+    // Grant engine
+    wire [17:0] released_sum = released_bytes + {7'd0, head_length};
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            engine           <= ENGINE_IDLE;
+            engine_index     <= 7'd0;
+            engine_gseq      <= 3'd0;
+            remaining        <= 12'd0;
+            remaining_nonzero   <= 1'b0;
+            remaining_above_one <= 1'b0;
+            released_bytes   <= 18'd0;
+            released_packets <= 12'd0;
+        end else begin
+            if (issue_grant) begin
+                engine       <= ENGINE_PENDING;
+                engine_index <= grant_held_index;
+                engine_gseq  <= grant_held_gseq;
+            end else if (issue_release) begin
+                engine <= ENGINE_WAITING;
+            end else if (releasing) begin
+                engine <= more ? ENGINE_PENDING : ENGINE_IDLE;
+            end
+
+            // the grant takes its view of the queue in stage 2
+            if (s2_valid && s2_kind == GRANT) begin
+                remaining           <= count;
+                remaining_nonzero   <= count != 12'd0;
+                remaining_above_one <= count > 12'd1;
+                released_bytes      <= 18'd0;
+                released_packets    <= 12'd0;
+            end else if (releasing && fits) begin
+                remaining           <= remaining - 12'd1;
+                remaining_nonzero   <= remaining_above_one;
+                remaining_above_one <= remaining > 12'd2;
+                released_bytes      <= released_sum;
+                released_packets    <= released_packets + 12'd1;
+            end
+        end
+    end
+
+    // Stage 3
+    reg        s3_push_packet;
+    reg        s3_report;
+    reg [2:0]  s3_gseq;
+    reg [25:0] s3_packet;
+    reg [48:0] s3_report_fields;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            s3_valid          <= 1'b0;
+            s3_push_packet    <= 1'b0;
+            s3_report         <= 1'b0;
+            backlog_valid     <= 1'b0;
+            backlog_voq       <= 9'd0;
+            backlog_cells     <= 12'd0;
+            backlog_was_empty <= 1'b0;
+        end else begin
+            s3_valid       <= s2_valid;
+            s3_push_packet <= releasing && fits;
+            s3_report      <= releasing && !more;
+            backlog_valid  <= s2_valid && next_backlog_event;
+            if (s2_valid && next_backlog_event) begin
+                backlog_voq       <= {s2_index, BANK};
+                backlog_cells     <= next_backlog;
+                backlog_was_empty <= backlog == 12'd0;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        s3_kind             <= s2_kind;
+        s3_index            <= s2_index;
+        s3_write_c          <= next_write_c;
+        s3_write_h          <= next_write_h;
+        s3_write_t          <= next_write_t;
+        s3_deficit          <= next_deficit;
+        s3_count            <= next_count;
+        s3_backlog          <= next_backlog;
+        s3_head             <= next_head;
+        s3_head_length      <= next_head_length;
+        s3_head_port        <= next_head_port;
+        s3_tail             <= next_tail;
+        s3_from_record      <= s2_kind == RELEASE;
+        s3_record_forward   <= s3_valid && s3_record_write && s3_record_address == head;
+        s3_record_write     <= s2_valid && next_record_write;
+        s3_record_address   <= next_record_address;
+        s3_record_data      <= next_record_data;
+        s3_gseq             <= engine_gseq;
+        s3_packet           <= head_fields;
+        s3_report_fields    <= {empties,
+                                fits ? released_sum : released_bytes,
+                                released_packets + {11'd0, fits},
+                                next_deficit};
+    end
+
+    // A release takes its new head from the record, or from the record
+    // written by stage 3 in the same cycle that the record was read
+    assign s3_head_fields = !s3_from_record ? {s3_head, s3_head_length, s3_head_port} :
+                            s3_record_forward ? s4_record_data : record_read;
+
+    // Stage 4
+    reg        s4_report;
+    reg [2:0]  s4_gseq;
+    reg [48:0] s4_report_fields;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            s4_report <= 1'b0;
+        else
+            s4_report <= s3_report;
+    end
+
+    always @(posedge clk) begin
+        s4_index         <= s3_index;
+        s4_deficit       <= s3_deficit;
+        s4_count         <= s3_count;
+        s4_backlog       <= s3_backlog;
+        s4_head          <= s3_head_fields[25:14];
+        s4_head_length   <= s3_head_fields[13:3];
+        s4_head_port     <= s3_head_fields[2:0];
+        s4_tail          <= s3_tail;
+        s4_record_data   <= s3_record_data;
+        s4_gseq          <= s3_gseq;
+        s4_report_fields <= s3_report_fields;
+    end
+
+    // Output FIFO. Packets enter from stage 3 and reports from stage 4,
+    // and releases are at least two cycles apart, so they never collide.
+    (* ram_style = "distributed" *) reg [59:0] fifo [0:FIFO_DEPTH-1];
+    reg  [3:0]  fifo_write, fifo_read;
+    wire        push = s3_push_packet || s4_report;
+    wire [59:0] push_entry = s4_report ?
+                             {1'b1, s4_index, s4_gseq, s4_report_fields} :
+                             {1'b0, s3_index, s3_gseq, 23'd0, s3_packet};
+    wire        pop = out_valid && out_ready;
+
+    always @(posedge clk) begin
+        if (push)
+            fifo[fifo_write] <= push_entry;
+    end
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            fifo_write <= 4'd0;
+            fifo_read  <= 4'd0;
+            fifo_count <= 5'd0;
+        end else begin
+            if (push)
+                fifo_write <= fifo_write + 4'd1;
+            if (pop)
+                fifo_read <= fifo_read + 4'd1;
+            if (push && !pop)
+                fifo_count <= fifo_count + 5'd1;
+            else if (pop && !push)
+                fifo_count <= fifo_count - 5'd1;
+        end
+    end
+
+    assign out_valid = fifo_count != 5'd0;
+    assign out_entry = fifo[fifo_read];
+
+    // Busy while a grant or rewind is in progress or output is held
+    wire rewind_in_flight = (s1_valid && s1_kind == REWIND) || (s2_valid && s2_kind == REWIND) ||
+                            (s3_valid && s3_kind == REWIND);
+
+    assign busy = engine != ENGINE_IDLE || grant_held || rewind_held || rewind_in_flight ||
+                  s3_report || s4_report || fifo_count != 5'd0;
+
+endmodule
