@@ -11,6 +11,7 @@ mapfile -t sources < <(find rtl -name '*.v' -not -path 'rtl/sim/*' | sort)
 echo "synth: ${#sources[@]} source files, top $top"
 
 TMPDIR=/tmp yosys -q -l "$out/yosys.log" -p "
+read_verilog -lib -specify +/ecp5/cells_sim.v +/ecp5/cells_bb.v
 read_verilog -Irtl/common ${sources[*]}
 hierarchy -check -top $top
 synth_ecp5 -nowidelut -top $top -json $out/$top.json

@@ -158,7 +158,7 @@ module core (
         for (l = 0; l < 2; l = l + 1) begin : lane
             ingress_lane #(.LANE(l)) u_lane (
                 .clk(clk), .rst(rst),
-                .port_enable(port_enable[4*l +: 4]),
+                .port_enable(port_enable),
                 .stat_valid(stat_valid[4*l +: 4]),
                 .stat_ready(stat_ready[4*l +: 4]),
                 .stat_good(stat_good[4*l +: 4]),
@@ -286,7 +286,8 @@ module core (
     wire [8:0]  out_voq;
     wire [2:0]  out_gseq, out_port;
     wire [11:0] out_cell;
-    wire [10:0] out_length, out_packets;
+    wire [10:0] out_length;
+    wire [11:0] out_packets;
     wire [17:0] out_released, out_deficit;
     wire [3:0]  backlog_valid, backlog_was_empty;
     wire [35:0] backlog_voq;

@@ -18,7 +18,7 @@ module reader #(
     input  wire [2:0]   out_port,
     input  wire         out_emptied,
     input  wire [17:0]  out_released,
-    input  wire [10:0]  out_packets,
+    input  wire [11:0]  out_packets,
     input  wire [17:0]  out_deficit,
 
     // Cell chain
@@ -53,7 +53,7 @@ module reader #(
 
 `include "crc_lib.vh"
 
-    localparam ITEM_WIDTH = 87;
+    localparam ITEM_WIDTH = 88;
     localparam INFO_WIDTH = 80;
     localparam SKID_DEPTH = 16;
 
@@ -89,15 +89,15 @@ module reader #(
     assign out_ready = (queue_count != 2'd2);
 
     wire [ITEM_WIDTH-1:0] head = queue[queue_head];
-    wire        head_report   = head[86];
-    wire [8:0]  head_voq      = head[85:77];
-    wire [2:0]  head_gseq     = head[76:74];
-    wire [11:0] head_cell     = head[73:62];
-    wire [10:0] head_length   = head[61:51];
-    wire [2:0]  head_port     = head[50:48];
-    wire        head_emptied  = head[47];
-    wire [17:0] head_released = head[46:29];
-    wire [10:0] head_packets  = head[28:18];
+    wire        head_report   = head[87];
+    wire [8:0]  head_voq      = head[86:78];
+    wire [2:0]  head_gseq     = head[77:75];
+    wire [11:0] head_cell     = head[74:63];
+    wire [10:0] head_length   = head[62:52];
+    wire [2:0]  head_port     = head[51:49];
+    wire        head_emptied  = head[48];
+    wire [17:0] head_released = head[47:30];
+    wire [11:0] head_packets  = head[29:18];
     wire [17:0] head_deficit  = head[17:0];
     wire        head_valid    = (queue_count != 2'd0);
 
@@ -150,7 +150,7 @@ module reader #(
     wire [55:0] header_body = {15'd0, head_gseq, next_seq, head_length,
                                head_voq, 2'b01};
     wire [63:0] header_word = {crc8_header(header_body), header_body};
-    wire [63:0] report_word = {2'b00, head_deficit, head_packets,
+    wire [63:0] report_word = {1'b0, head_deficit, head_packets,
                                head_released, head_voq, head_emptied,
                                head_gseq, 2'b11};
 

@@ -39,7 +39,7 @@ module tb_reader;
     reg  [2:0]  item_port     [0:ITEMS-1];
     reg         item_emptied  [0:ITEMS-1];
     reg  [17:0] item_released [0:ITEMS-1];
-    reg  [10:0] item_packets  [0:ITEMS-1];
+    reg  [11:0] item_packets  [0:ITEMS-1];
     reg  [17:0] item_deficit  [0:ITEMS-1];
     reg  [7:0]  item_seed     [0:ITEMS-1];
     reg         item_bad      [0:ITEMS-1];
@@ -177,7 +177,7 @@ module tb_reader;
             item_port[item_count] = port;
             item_emptied[item_count] = 1'b0;
             item_released[item_count] = 18'd0;
-            item_packets[item_count] = 11'd0;
+            item_packets[item_count] = 12'd0;
             item_deficit[item_count] = 18'd0;
             item_seed[item_count] = $urandom;
             item_bad[item_count] = (double_row >= 0);
@@ -215,7 +215,7 @@ module tb_reader;
             item_port[item_count] = 3'd0;
             item_emptied[item_count] = packets[0];
             item_released[item_count] = {7'd0, packets} * 18'd64 + 18'd3;
-            item_packets[item_count] = packets;
+            item_packets[item_count] = {1'b0, packets};
             item_deficit[item_count] = packets[0] ? 18'd0 : 18'd131071;
             item_seed[item_count] = 8'd0;
             item_bad[item_count] = 1'b0;
@@ -239,7 +239,7 @@ module tb_reader;
         reg [55:0] body;
         begin
             if (item_report[item]) begin
-                expected_word = {2'b00, item_deficit[item], item_packets[item],
+                expected_word = {1'b0, item_deficit[item], item_packets[item],
                                  item_released[item], item_voq[item],
                                  item_emptied[item], item_gseq[item], 2'b11};
             end else if (word == 0) begin
