@@ -132,6 +132,7 @@ struct Frame {
     std::vector<uint8_t> bytes;  // destination address to FCS
     int er_byte = -1;            // RX_ER asserted on this byte
     bool on_wire = true;
+    bool optional = false;       // started as a reset ended, may be dropped
 };
 
 struct Phy {
@@ -148,6 +149,7 @@ struct Phy {
     std::deque<Frame> admitted; // admitted, waiting for their link
     uint64_t next_id = 0;
     bool current_cut = false;
+    bool next_optional = false;
     int cuts = 0;  // frames cut by a reset whose status may still be taken
     uint64_t takes = 0;
     uint64_t admitted_frames = 0;
@@ -293,6 +295,8 @@ std::vector<uint32_t> check_addresses;
 std::vector<int> voq_admitted = std::vector<int>(512, 0);
 std::vector<int> voq_limit_peak = std::vector<int>(512, 0);
 int probes_seen = 0;
+int grants_skipped = 0;
+int discards_probed = 0;
 int link_faults_seen = 0;
 uint64_t ecc_rows_injected = 0;
 uint32_t register_value = 0;
@@ -851,6 +855,9 @@ void link_word(uint64_t data, double time_ns) {
     if (position == 31) {
         if (!check(bits(data, 0, 8) == 0x5C, "control word sync lost (0x%016llx)",
                    (unsigned long long)data)) {
+            // The link has stopped for the fabric, as if training had started
+            if (fabric.rx == RxState::Data)
+                enter_training(time_ns);
             fabric.rx = RxState::Search;
             fabric.training_run = 0;
             return;
@@ -946,6 +953,8 @@ int tb_phy_byte(int port) {
             return 0;
         phy.current = phy.queue.front();
         phy.queue.pop_front();
+        phy.current.optional = phy.next_optional;
+        phy.next_optional = false;
         phy.sent.push_back(phy.current);
         phy.sending = true;
         phy.position = 0;
@@ -980,6 +989,11 @@ void tb_frames(int port, int count, int kind, int vid, int pcp, int length_min, 
 
 void tb_phy_pause(int port, int paused) {
     phys[port].paused = paused != 0;
+}
+
+// The next frame starts as a reset ends, and the device may drop it
+void tb_next_frame_optional(int port) {
+    phys[port].next_optional = true;
 }
 
 int tb_phys_busy() {
@@ -1061,10 +1075,20 @@ void tb_probe_stat_take(int mask) {
         Phy& phy = phys[port];
         phy.takes++;
 
+        // A frame that started as a reset ended may be dropped at once
+        if (!phy.sent.empty() && phy.sent.front().on_wire && phy.sent.front().optional) {
+            note("port %d: frame started as the reset ended is dropped", port);
+            phy.sent.pop_front();
+            mac_drops_uncertain[port][oxted::kFcs]++;
+            mac_drops_uncertain[port][oxted::kPortReset]++;
+            continue;
+        }
+
         // A status taken before its frame has ended belongs to a cut frame
         if (phy.sent.empty() || phy.sent.front().on_wire) {
             if (phy.cuts > 0) {
                 phy.cuts--;
+                note("port %d: status of the frame cut by the reset taken", port);
                 model->mac_drop(port, oxted::kPortReset);
                 mac_drops_uncertain[port][oxted::kPortReset]--;
                 continue;
@@ -1213,6 +1237,13 @@ void tb_probe_grant_start(int voq, int allowance, int gseq) {
             break;
         }
         note("grant to VOQ %d gseq %d never started", grant.voq, grant.gseq);
+        grants_skipped++;
+        for (auto it = fabric.unreported.begin(); it != fabric.unreported.end(); ++it)
+            if (it->log_index == grant.log_index) {
+                fabric.outstanding[it->voq]--;
+                fabric.unreported.erase(it);
+                break;
+            }
     }
     check(found, "grant start VOQ %d allowance %d gseq %d matches no grant sent", voq, allowance,
           gseq);
@@ -1220,6 +1251,7 @@ void tb_probe_grant_start(int voq, int allowance, int gseq) {
 
 void tb_probe_grant_discard() {
     probes_seen++;
+    discards_probed++;
     model->grant_discarded();
 }
 
@@ -1376,9 +1408,11 @@ void tb_core_reset() {
     note("model: core reset");
     model->core_reset();
     for (Phy& phy : phys) {
-        for (const Frame& frame : phy.sent)
+        for (const Frame& frame : phy.sent) {
+            mac_drops_uncertain[frame.port][oxted::kFifoFull]++;
             if (mac_cause(frame) >= 0)
                 mac_drops_uncertain[frame.port][mac_cause(frame)]++;
+        }
         phy.sent.clear();
         phy.pending.clear();
         phy.admitted.clear();
@@ -1494,6 +1528,8 @@ void tb_check_value(int address, int data) {
         check(value == uint32_t(link_faults_seen), "LINK_FAULTS %u, faults probed %d", value,
               link_faults_seen);
     } else if (address == 0x000009) {
+        check(grants_skipped <= discards_probed, "%d grants never started, %d discards probed",
+              grants_skipped, discards_probed);
         check(value == model->grants_discarded(), "GRANTS_DISCARDED %u, model %llu", value,
               (unsigned long long)model->grants_discarded());
     } else if (address == 0x00000B) {
@@ -1509,10 +1545,10 @@ void tb_check_value(int address, int data) {
         if (planted == "drops" && port == 0 && cause == 0)
             expected++;
         uint64_t uncertain = mac_drops_uncertain[port][cause];
-        if (cause == oxted::kPortReset || cause == oxted::kFifoFull) {
-            check(value >= expected && value <= expected + uncertain + uint64_t(cause == oxted::kFifoFull ? 64 : 0),
-                  "DROPS port %d cause %d: %u, model %llu plus up to %llu cut", port, cause,
-                  value, (unsigned long long)expected, (unsigned long long)uncertain);
+        if (uncertain > 0) {
+            check(value >= expected && value <= expected + uncertain,
+                  "DROPS port %d cause %d: %u, model %llu plus up to %llu around resets", port,
+                  cause, value, (unsigned long long)expected, (unsigned long long)uncertain);
         } else {
             check(value == expected, "DROPS port %d cause %d: %u, model %llu", port, cause, value,
                   (unsigned long long)expected);
