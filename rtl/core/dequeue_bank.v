@@ -151,6 +151,10 @@ module dequeue_bank #(
     reg [11:0] s3_record_address;
     reg [25:0] s3_record_data;
 
+    reg        s3_push_packet, s3_report, s3_empties;
+    reg [2:0]  s3_gseq;
+    reg [25:0] s3_packet;
+
     reg [6:0]  s4_index;
     reg [17:0] s4_deficit;
     reg [11:0] s4_count, s4_backlog;
@@ -256,7 +260,11 @@ module dequeue_bank #(
     assign record_fetch_address = head;
 
     wire [11:0] count_less   = count - 12'd1;
-    wire [11:0] backlog_less = backlog - {7'd0, cells_of(head_length)};
+    // Take the head's cells from each source before the forwarding
+    // multiplexer, which keeps the small add off the backlog path
+    wire [4:0]  head_cells   = s2_from3_h ? cells_of(s3_head_length) :
+                               s2_from4_h ? cells_of(s4_head_length) : cells_of(read_head[13:3]);
+    wire [11:0] backlog_less = backlog - {7'd0, head_cells};
 
     // Stage 2 results
     reg        next_write_c, next_write_h, next_write_t;
@@ -441,8 +449,6 @@ module dequeue_bank #(
     end
 
     // Grant engine
-    wire [17:0] released_sum = released_bytes + {7'd0, head_length};
-
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             engine           <= ENGINE_IDLE;
@@ -451,8 +457,6 @@ module dequeue_bank #(
             remaining        <= 12'd0;
             remaining_nonzero   <= 1'b0;
             remaining_above_one <= 1'b0;
-            released_bytes   <= 18'd0;
-            released_packets <= 12'd0;
         end else begin
             if (issue_grant) begin
                 engine       <= ENGINE_PENDING;
@@ -469,25 +473,30 @@ module dequeue_bank #(
                 remaining           <= count;
                 remaining_nonzero   <= count != 12'd0;
                 remaining_above_one <= count > 12'd1;
-                released_bytes      <= 18'd0;
-                released_packets    <= 12'd0;
             end else if (releasing && fits) begin
                 remaining           <= remaining - 12'd1;
                 remaining_nonzero   <= remaining_above_one;
                 remaining_above_one <= remaining > 12'd2;
-                released_bytes      <= released_sum;
-                released_packets    <= released_packets + 12'd1;
             end
         end
     end
 
-    // Stage 3
-    reg        s3_push_packet;
-    reg        s3_report;
-    reg [2:0]  s3_gseq;
-    reg [25:0] s3_packet;
-    reg [48:0] s3_report_fields;
+    // Count the grant's releases in stage 3, from registered values. The
+    // report reads them in stage 4, before the next grant clears them.
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            released_bytes   <= 18'd0;
+            released_packets <= 12'd0;
+        end else if (s2_valid && s2_kind == GRANT) begin
+            released_bytes   <= 18'd0;
+            released_packets <= 12'd0;
+        end else if (s3_push_packet) begin
+            released_bytes   <= released_bytes + {7'd0, s3_packet[13:3]};
+            released_packets <= released_packets + 12'd1;
+        end
+    end
 
+    // Stage 3
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             s3_valid          <= 1'b0;
@@ -530,10 +539,7 @@ module dequeue_bank #(
         s3_record_data      <= next_record_data;
         s3_gseq             <= engine_gseq;
         s3_packet           <= head_fields;
-        s3_report_fields    <= {empties,
-                                fits ? released_sum : released_bytes,
-                                released_packets + {11'd0, fits},
-                                next_deficit};
+        s3_empties          <= empties;
     end
 
     // A release takes its new head from the record, or from the record
@@ -544,7 +550,7 @@ module dequeue_bank #(
     // Stage 4
     reg        s4_report;
     reg [2:0]  s4_gseq;
-    reg [48:0] s4_report_fields;
+    reg        s4_empties;
 
     always @(posedge clk or posedge rst) begin
         if (rst)
@@ -564,7 +570,7 @@ module dequeue_bank #(
         s4_tail          <= s3_tail;
         s4_record_data   <= s3_record_data;
         s4_gseq          <= s3_gseq;
-        s4_report_fields <= s3_report_fields;
+        s4_empties       <= s3_empties;
     end
 
     // Output FIFO. Packets enter from stage 3 and reports from stage 4,
@@ -573,7 +579,8 @@ module dequeue_bank #(
     reg  [3:0]  fifo_write, fifo_read;
     wire        push = s3_push_packet || s4_report;
     wire [59:0] push_entry = s4_report ?
-                             {1'b1, s4_index, s4_gseq, s4_report_fields} :
+                             {1'b1, s4_index, s4_gseq, s4_empties, released_bytes,
+                              released_packets, s4_deficit} :
                              {1'b0, s3_index, s3_gseq, 23'd0, s3_packet};
     wire        pop = out_valid && out_ready;
 

@@ -13,6 +13,7 @@ run_bench() {
     local name=$1
     shift
     echo "== $name"
+    rm -f "$out/$name"
     if ! iverilog -g2005 -o "$out/$name" "$@"; then
         echo "$name: compile failed"
         failed=$((failed + 1))

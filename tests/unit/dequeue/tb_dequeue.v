@@ -997,6 +997,98 @@ module tb_dequeue;
         end
     endtask
 
+    // Count the forwarding paths taken in every bank, by the kinds of the
+    // operation that forwards and the one that receives
+    integer forward3 [0:15];
+    integer forward4 [0:15];
+    integer forward_select [0:5];
+    integer record_forwards = 0;
+    reg [1:0] s4_kind_seen [0:3];
+
+    task cover_bank_state;
+        input integer bank_number;
+        input s2_valid, from3_c, from3_h, from3_t, from4_c, from4_h, from4_t;
+        input [1:0] s2_kind;
+        input s3_valid, from_record, record_forward;
+        input [1:0] s3_kind;
+        begin
+            if (s2_valid && (from3_c || from3_h || from3_t))
+                forward3[4 * s3_kind + s2_kind] = forward3[4 * s3_kind + s2_kind] + 1;
+            if (s2_valid && !(from3_c || from3_h || from3_t) && (from4_c || from4_h || from4_t))
+                forward4[4 * s4_kind_seen[bank_number] + s2_kind] =
+                    forward4[4 * s4_kind_seen[bank_number] + s2_kind] + 1;
+            if (s2_valid) begin
+                forward_select[0] = forward_select[0] + from3_c;
+                forward_select[1] = forward_select[1] + from3_h;
+                forward_select[2] = forward_select[2] + from3_t;
+                forward_select[3] = forward_select[3] + from4_c;
+                forward_select[4] = forward_select[4] + from4_h;
+                forward_select[5] = forward_select[5] + from4_t;
+            end
+            if (s3_valid && from_record && record_forward)
+                record_forwards = record_forwards + 1;
+            s4_kind_seen[bank_number] = s3_kind;
+        end
+    endtask
+
+    always @(posedge clk) begin
+        cover_bank_state(0, dut.bank[0].u_bank.s2_valid, dut.bank[0].u_bank.s2_from3_c,
+                         dut.bank[0].u_bank.s2_from3_h, dut.bank[0].u_bank.s2_from3_t,
+                         dut.bank[0].u_bank.s2_from4_c, dut.bank[0].u_bank.s2_from4_h,
+                         dut.bank[0].u_bank.s2_from4_t, dut.bank[0].u_bank.s2_kind,
+                         dut.bank[0].u_bank.s3_valid, dut.bank[0].u_bank.s3_from_record,
+                         dut.bank[0].u_bank.s3_record_forward, dut.bank[0].u_bank.s3_kind);
+        cover_bank_state(1, dut.bank[1].u_bank.s2_valid, dut.bank[1].u_bank.s2_from3_c,
+                         dut.bank[1].u_bank.s2_from3_h, dut.bank[1].u_bank.s2_from3_t,
+                         dut.bank[1].u_bank.s2_from4_c, dut.bank[1].u_bank.s2_from4_h,
+                         dut.bank[1].u_bank.s2_from4_t, dut.bank[1].u_bank.s2_kind,
+                         dut.bank[1].u_bank.s3_valid, dut.bank[1].u_bank.s3_from_record,
+                         dut.bank[1].u_bank.s3_record_forward, dut.bank[1].u_bank.s3_kind);
+        cover_bank_state(2, dut.bank[2].u_bank.s2_valid, dut.bank[2].u_bank.s2_from3_c,
+                         dut.bank[2].u_bank.s2_from3_h, dut.bank[2].u_bank.s2_from3_t,
+                         dut.bank[2].u_bank.s2_from4_c, dut.bank[2].u_bank.s2_from4_h,
+                         dut.bank[2].u_bank.s2_from4_t, dut.bank[2].u_bank.s2_kind,
+                         dut.bank[2].u_bank.s3_valid, dut.bank[2].u_bank.s3_from_record,
+                         dut.bank[2].u_bank.s3_record_forward, dut.bank[2].u_bank.s3_kind);
+        cover_bank_state(3, dut.bank[3].u_bank.s2_valid, dut.bank[3].u_bank.s2_from3_c,
+                         dut.bank[3].u_bank.s2_from3_h, dut.bank[3].u_bank.s2_from3_t,
+                         dut.bank[3].u_bank.s2_from4_c, dut.bank[3].u_bank.s2_from4_h,
+                         dut.bank[3].u_bank.s2_from4_t, dut.bank[3].u_bank.s2_kind,
+                         dut.bank[3].u_bank.s3_valid, dut.bank[3].u_bank.s3_from_record,
+                         dut.bank[3].u_bank.s3_record_forward, dut.bank[3].u_bank.s3_kind);
+    end
+
+    task report_coverage;
+        integer from, to;
+        reg [8*8-1:0] name;
+        begin
+            $display("forwarding from stage 3 and stage 4, by kind (link grant release rewind):");
+            for (from = 0; from < 4; from = from + 1) begin
+                name = from == 0 ? "link" : from == 1 ? "grant" : from == 2 ? "release" : "rewind";
+                $display("  %7s to  %6d %6d %6d %6d   %6d %6d %6d %6d", name,
+                         forward3[4 * from], forward3[4 * from + 1], forward3[4 * from + 2],
+                         forward3[4 * from + 3], forward4[4 * from], forward4[4 * from + 1],
+                         forward4[4 * from + 2], forward4[4 * from + 3]);
+            end
+            $display("  selects C H T from stage 3: %0d %0d %0d, from stage 4: %0d %0d %0d, record forwards %0d",
+                     forward_select[0], forward_select[1], forward_select[2], forward_select[3],
+                     forward_select[4], forward_select[5], record_forwards);
+            for (from = 0; from < 6; from = from + 1)
+                check(forward_select[from] > 0, "every forwarding select is taken");
+            check(record_forwards > 0, "the record forward is taken");
+
+            // pairs at distance one that the issue rules allow
+            check(forward3[4 * 0 + 0] > 0 && forward3[4 * 0 + 1] > 0 && forward3[4 * 0 + 2] > 0 &&
+                  forward3[4 * 0 + 3] > 0, "a link forwards to every kind behind it");
+            check(forward3[4 * 1 + 2] > 0, "a grant forwards to its first release");
+            check(forward3[4 * 2 + 0] > 0, "a release forwards to a link");
+            check(forward4[4 * 2 + 1] > 0 && forward4[4 * 2 + 2] > 0,
+                  "a release forwards to the next grant and release");
+            check(forward3[4 * 3 + 0] > 0 && forward3[4 * 3 + 1] > 0 && forward3[4 * 3 + 3] > 0,
+                  "a rewind forwards to a link, a grant and a rewind");
+        end
+    endtask
+
     // Read a VOQ's deficit, count and backlog from its bank's table
     reg [41:0] peeked;
 
@@ -1139,7 +1231,14 @@ module tb_dequeue;
     reg [8*256-1:0] commands_path;
 
     initial begin
+        for (i = 0; i < 16; i = i + 1) begin
+            forward3[i] = 0;
+            forward4[i] = 0;
+        end
+        for (i = 0; i < 6; i = i + 1)
+            forward_select[i] = 0;
         for (i = 0; i < 4; i = i + 1) begin
+            s4_kind_seen[i] = 2'd0;
             ab_write[i] = 0;
             ab_read[i] = 0;
         end
@@ -1189,6 +1288,7 @@ module tb_dequeue;
         $display("  %0s", failed == errors_before ? "passed" : "FAILED");
         $display("%0d links, %0d grants, %0d packets and %0d reports checked",
                  links_taken, grants_taken, packets_out, reports_out);
+        report_coverage;
 
         $display("%0d passed, %0d failed", passed, failed);
         if (failed != 0)
