@@ -5,7 +5,10 @@ module backlog_scan (
     input  wire        rst,
 
     input  wire [3:0]  backlog_valid,
+    // The class bits of each bank's VOQ equal the bank number
+    /* verilator lint_off UNUSEDSIGNAL */
     input  wire [35:0] backlog_voq,
+    /* verilator lint_on UNUSEDSIGNAL */
     input  wire [47:0] backlog_cells,
     input  wire [3:0]  backlog_was_empty,
 
@@ -15,202 +18,297 @@ module backlog_scan (
     output reg  [11:0] report_cells
 );
 
-    localparam VOQS = 512;
-    localparam GROUPS = 16;
-    localparam GROUP_SIZE = 32;
+    localparam BANKS = 4;
 
     localparam [1:0] KIND_RISING  = 2'd0;
     localparam [1:0] KIND_CHANGED = 2'd1;
     localparam [1:0] KIND_SWEEP   = 2'd2;
 
-    integer b, g, i;
-
-    // Keep one table per bank, indexed by the destination bits. Bank b
-    // owns the VOQs of class b, so the class bits select the table.
-    (* ram_style = "distributed" *) reg [11:0] table0 [0:127];
-    (* ram_style = "distributed" *) reg [11:0] table1 [0:127];
-    (* ram_style = "distributed" *) reg [11:0] table2 [0:127];
-    (* ram_style = "distributed" *) reg [11:0] table3 [0:127];
-
-    always @(posedge clk) begin
-        if (backlog_valid[0])
-            table0[backlog_voq[8:2]] <= backlog_cells[11:0];
-        if (backlog_valid[1])
-            table1[backlog_voq[17:11]] <= backlog_cells[23:12];
-        if (backlog_valid[2])
-            table2[backlog_voq[26:20]] <= backlog_cells[35:24];
-        if (backlog_valid[3])
-            table3[backlog_voq[35:29]] <= backlog_cells[47:36];
-    end
+    integer k;
 
     // Pipeline stall
     wire advance = !report_valid || report_ready;
 
-    // Track written, changed and rising VOQs. The tables cannot be reset,
-    // so a VOQ reads as empty until its first event after reset.
-    reg [VOQS-1:0] written, changed, rising;
-
-    // Summarize each group of 32 VOQs
-    reg [GROUPS-1:0] group_rising, group_changed;
+    // Clear every table after reset
+    reg       init_active;
+    reg [6:0] init_index;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            group_rising  <= {GROUPS{1'b0}};
-            group_changed <= {GROUPS{1'b0}};
-        end else begin
-            for (g = 0; g < GROUPS; g = g + 1) begin
-                group_rising[g]  <= |rising[GROUP_SIZE*g +: GROUP_SIZE];
-                group_changed[g] <= |changed[GROUP_SIZE*g +: GROUP_SIZE];
+            init_active <= 1'b1;
+            init_index <= 7'd0;
+        end else if (init_active) begin
+            init_index <= init_index + 7'd1;
+            if (init_index == 7'd127)
+                init_active <= 1'b0;
+        end
+    end
+
+    // Pick stage
+    reg       pick_valid;
+    reg [1:0] pick_kind;
+    reg [1:0] pick_bank;
+    reg [6:0] pick_index;
+    reg [8:0] sweep;
+
+    wire consume = advance && pick_valid;
+    wire clear_pick = consume && pick_kind != KIND_SWEEP;
+    wire [1:0] clear_bit = (pick_kind == KIND_RISING) ? 2'b01 : 2'b10;
+
+    // Per-bank results for the picker and the read stage
+    wire [BANKS-1:0] has_rising, has_changed, deferred_any;
+    wire [6:0]       rising_head [0:BANKS-1];
+    wire [6:0]       changed_head [0:BANKS-1];
+    wire [14:0]      picked_row [0:BANKS-1];
+    wire [1:0]       deferred_mask [0:BANKS-1];
+
+    // Choose the kind and bank of the next pick, turning from the last bank
+    function [3:0] next_bank(input [3:0] ready, input [1:0] last);
+        integer step;
+        reg [1:0] turn;
+        reg       found;
+        begin
+            next_bank = 4'd0;
+            found = 1'b0;
+            for (step = 1; step <= 4; step = step + 1) begin
+                turn = last + step[1:0];
+                if (ready[turn] && !found) begin
+                    next_bank[turn] = 1'b1;
+                    found = 1'b1;
+                end
             end
         end
-    end
+    endfunction
 
-    // Choose the kind and group of the next report
-    reg [3:0] first_rising, first_changed;
+    function [1:0] bank_number(input [3:1] one_hot);
+        bank_number = {one_hot[3] | one_hot[2], one_hot[3] | one_hot[1]};
+    endfunction
+
+    reg  [1:0] last_bank;
+    reg  [3:0] pick_list_bank;
+    wire [3:0] ready = ~(deferred_any | pick_list_bank);
+    wire [3:0] rising_turn = next_bank(has_rising & ready, last_bank);
+    wire [3:0] changed_turn = next_bank(has_changed & ready, last_bank);
+    wire       any_rising = |has_rising;
+    wire       any_changed = |has_changed;
+
+    reg  [6:0] rising_index, changed_index;
 
     always @(*) begin
-        first_rising = 4'd0;
-        first_changed = 4'd0;
-        for (g = GROUPS - 1; g >= 0; g = g - 1) begin
-            if (group_rising[g])
-                first_rising = g[3:0];
-            if (group_changed[g])
-                first_changed = g[3:0];
+        rising_index = 7'd0;
+        changed_index = 7'd0;
+        for (k = 0; k < BANKS; k = k + 1) begin
+            rising_index = rising_index | (rising_head[k] & {7{rising_turn[k]}});
+            changed_index = changed_index | (changed_head[k] & {7{changed_turn[k]}});
         end
     end
 
-    wire [1:0] choose_kind = (|group_rising)  ? KIND_RISING
-                           : (|group_changed) ? KIND_CHANGED : KIND_SWEEP;
-    wire [3:0] choose_group = (|group_rising) ? first_rising : first_changed;
+    wire       choose_valid = any_rising ? |rising_turn : any_changed ? |changed_turn : 1'b1;
+    wire [1:0] choose_kind = any_rising ? KIND_RISING : any_changed ? KIND_CHANGED : KIND_SWEEP;
+    wire [3:0] choose_list = any_rising ? rising_turn : any_changed ? changed_turn : 4'd0;
+    wire [1:0] choose_bank = any_rising | any_changed ? bank_number(choose_list[3:1]) : sweep[1:0];
+    wire [6:0] choose_index = any_rising ? rising_index : any_changed ? changed_index : sweep[8:2];
 
-    // Latch the chosen group's bits
-    reg                  group_valid;
-    reg [1:0]            group_kind;
-    reg [3:0]            group_index;
-    reg [GROUP_SIZE-1:0] group_bits;
-    reg [8:0]            sweep;
+    // Start the sweep one cycle behind the table clear, which runs four
+    // times as fast
+    wire       cleared = !init_active || init_index != 7'd0;
+    wire       take_pick = advance && choose_valid && cleared;
+    wire [3:0] pop_rising = {4{take_pick && any_rising}} & rising_turn;
+    wire [3:0] pop_changed = {4{take_pick && !any_rising}} & changed_turn;
 
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
-            group_valid <= 1'b0;
-            group_kind  <= KIND_SWEEP;
-            group_index <= 4'd0;
-            group_bits  <= {GROUP_SIZE{1'b0}};
-        end else if (advance) begin
-            group_valid <= 1'b1;
-            group_kind  <= choose_kind;
-            group_index <= choose_group;
-            if (choose_kind == KIND_RISING)
-                group_bits <= rising[GROUP_SIZE*choose_group +: GROUP_SIZE];
-            else
-                group_bits <= changed[GROUP_SIZE*choose_group +: GROUP_SIZE];
-        end
-    end
+    // Read the picked row and decide whether it is reported
+    wire [14:0] row = picked_row[pick_bank];
+    wire [1:0]  queued = row[1:0] & ~deferred_mask[pick_bank];
+    wire        row_rising = row[2];
+    wire        sweep_skip = pick_kind == KIND_SWEEP && queued != 2'b00;
+    wire        report_ok = (pick_kind == KIND_RISING)  ? row_rising
+                          : (pick_kind == KIND_CHANGED) ? !row_rising
+                          : !sweep_skip;
 
-    // Drop the two latest picks, whose clears the latched bits missed
-    reg                  pick_valid, last_valid;
-    reg [8:0]            pick_voq, last_voq;
-    reg [GROUP_SIZE-1:0] candidates;
-    reg [4:0]            first_bit;
-
-    always @(*) begin
-        candidates = group_bits;
-        if (pick_valid && pick_voq[8:5] == group_index)
-            candidates[pick_voq[4:0]] = 1'b0;
-        if (last_valid && last_voq[8:5] == group_index)
-            candidates[last_voq[4:0]] = 1'b0;
-
-        first_bit = 5'd0;
-        for (i = GROUP_SIZE - 1; i >= 0; i = i - 1)
-            if (candidates[i])
-                first_bit = i[4:0];
-    end
-
-    wire       pick_sweep = group_kind == KIND_SWEEP;
-    wire       pick_now = group_valid && (pick_sweep || (|candidates));
-    wire [8:0] pick_next = pick_sweep ? sweep : {group_index, first_bit};
-
-    // Pick the VOQ
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             pick_valid <= 1'b0;
-            pick_voq <= 9'd0;
-            last_valid <= 1'b0;
-            last_voq <= 9'd0;
+            pick_kind <= KIND_SWEEP;
+            pick_bank <= 2'd0;
+            pick_index <= 7'd0;
             sweep <= 9'd0;
+            last_bank <= 2'd0;
+            pick_list_bank <= 4'd0;
         end else if (advance) begin
-            pick_valid <= pick_now;
-            pick_voq <= pick_next;
-            last_valid <= pick_valid;
-            last_voq <= pick_voq;
-            if (pick_now && pick_sweep)
+            pick_valid <= take_pick;
+            pick_kind <= choose_kind;
+            pick_bank <= choose_bank;
+            pick_index <= choose_index;
+            pick_list_bank <= take_pick ? choose_list : 4'd0;
+            if (take_pick && choose_kind != KIND_SWEEP)
+                last_bank <= choose_bank;
+
+            // A skipped sweep VOQ is still queued in a list, so no sweep
+            // pick can be made in the same cycle and the sweep steps back
+            if (consume && sweep_skip)
+                sweep <= {pick_index, pick_bank};
+            else if (take_pick && choose_kind == KIND_SWEEP)
                 sweep <= sweep + 9'd1;
         end
     end
 
-    // Update the bitmaps
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
-            written <= {VOQS{1'b0}};
-            changed <= {VOQS{1'b0}};
-            rising  <= {VOQS{1'b0}};
-        end else begin
-            // Clear the picked VOQ, then let events of this cycle win
-            if (pick_valid && advance) begin
-                changed[pick_voq] <= 1'b0;
-                rising[pick_voq]  <= 1'b0;
-            end
-
-            for (b = 0; b < 4; b = b + 1) begin
-                if (backlog_valid[b]) begin
-                    written[backlog_voq[9*b +: 9]] <= 1'b1;
-                    changed[backlog_voq[9*b +: 9]] <= 1'b1;
-                    rising[backlog_voq[9*b +: 9]] <= backlog_was_empty[b]
-                        && (backlog_cells[12*b +: 12] != 12'd0);
-                end
-            end
-        end
-    end
-
-    // Read the backlog of the picked VOQ
+    // Hold the read one cycle before the report, so that an event in the
+    // read cycle is always queued again
     reg        read_valid;
     reg [8:0]  read_voq;
-    reg        read_written;
     reg [11:0] read_cells;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             read_valid <= 1'b0;
             read_voq <= 9'd0;
-        end else if (advance) begin
-            read_valid <= pick_valid;
-            read_voq <= pick_voq;
-        end
-    end
-
-    always @(posedge clk) begin
-        if (advance) begin
-            read_written <= written[pick_voq];
-            case (pick_voq[1:0])
-                2'd0: read_cells <= table0[pick_voq[8:2]];
-                2'd1: read_cells <= table1[pick_voq[8:2]];
-                2'd2: read_cells <= table2[pick_voq[8:2]];
-                default: read_cells <= table3[pick_voq[8:2]];
-            endcase
-        end
-    end
-
-    // Present the report
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
+            read_cells <= 12'd0;
             report_valid <= 1'b0;
             report_voq <= 9'd0;
             report_cells <= 12'd0;
         end else if (advance) begin
+            read_valid <= consume && report_ok;
+            read_voq <= {pick_index, pick_bank};
+            read_cells <= row[14:3];
             report_valid <= read_valid;
             report_voq <= read_voq;
-            report_cells <= read_written ? read_cells : 12'd0;
+            report_cells <= read_cells;
         end
     end
+
+    genvar b;
+    generate
+        for (b = 0; b < BANKS; b = b + 1) begin : bank
+
+            // Row of each VOQ: cells, last event rising, queued changed,
+            // queued rising. The flag copy is read at the event's VOQ.
+            (* ram_style = "distributed" *) reg [14:0] row_table [0:127];
+            (* ram_style = "distributed" *) reg [1:0]  flag_table [0:127];
+            (* ram_style = "distributed" *) reg [6:0]  rising_list [0:127];
+            (* ram_style = "distributed" *) reg [6:0]  changed_list [0:127];
+
+            reg  [6:0]  rising_first, rising_last, changed_first, changed_last;
+            reg  [7:0]  rising_count, changed_count;
+            reg         rising_any, changed_any;
+            reg         deferred;
+            reg  [6:0]  deferred_index;
+            reg  [14:0] deferred_row;
+
+            wire        picked_here = pick_bank == b;
+            wire        clear_here = clear_pick && picked_here;
+            wire [14:0] cleared_row = {picked_row[b][14:2], picked_row[b][1:0] & ~clear_bit};
+
+            assign rising_head[b] = rising_list[rising_first];
+            assign changed_head[b] = changed_list[changed_first];
+            assign picked_row[b] = row_table[pick_index];
+            assign deferred_mask[b] = (deferred && deferred_index == pick_index)
+                                    ? ~deferred_row[1:0] : 2'b00;
+            assign has_rising[b] = rising_any;
+            assign has_changed[b] = changed_any;
+
+            // Event of this bank
+            wire        event_valid = backlog_valid[b] && !init_active;
+            wire [6:0]  event_index = backlog_voq[9*b+2 +: 7];
+            wire [11:0] event_cells = backlog_cells[12*b +: 12];
+            wire        event_rising = backlog_was_empty[b] && event_cells != 12'd0;
+
+            // Take back clears that are decided but not yet written
+            wire        hit_clear = clear_here && pick_index == event_index;
+            wire        hit_deferred = deferred && deferred_index == event_index;
+            wire [1:0]  stored = flag_table[event_index];
+            wire [1:0]  flags = hit_deferred ? deferred_row[1:0]
+                              : hit_clear ? stored & ~clear_bit : stored;
+
+            wire        push_rising = event_valid && event_rising && !flags[0];
+            wire        push_changed = event_valid && !event_rising && !flags[1];
+            wire [1:0]  flags_next = flags | {push_changed, push_rising};
+
+            // A clear may wait for the write port, so the bank takes one
+            // list pick at a time and none while a clear waits
+            assign deferred_any[b] = deferred;
+
+            // Write the row: reset clear, event, waiting clear, new clear
+            reg        write;
+            reg [6:0]  write_index;
+            reg [14:0] write_row;
+
+            always @(*) begin
+                write = 1'b1;
+                write_index = event_index;
+                write_row = {event_cells, event_rising, flags_next};
+                if (init_active) begin
+                    write_index = init_index;
+                    write_row = 15'd0;
+                end else if (event_valid) begin
+                    write_row = {event_cells, event_rising, flags_next};
+                end else if (deferred) begin
+                    write_index = deferred_index;
+                    write_row = deferred_row;
+                end else if (clear_here) begin
+                    write_index = pick_index;
+                    write_row = cleared_row;
+                end else begin
+                    write = 1'b0;
+                end
+            end
+
+            always @(posedge clk) begin
+                if (write) begin
+                    row_table[write_index] <= write_row;
+                    flag_table[write_index] <= write_row[1:0];
+                end
+                if (push_rising)
+                    rising_list[rising_last] <= event_index;
+                if (push_changed)
+                    changed_list[changed_last] <= event_index;
+            end
+
+            // List pointers
+            wire take_rising = pop_rising[b];
+            wire take_changed = pop_changed[b];
+            wire [7:0] rising_count_next = rising_count + {7'd0, push_rising} - {7'd0, take_rising};
+            wire [7:0] changed_count_next = changed_count + {7'd0, push_changed} - {7'd0, take_changed};
+
+            always @(posedge clk or posedge rst) begin
+                if (rst) begin
+                    rising_first <= 7'd0;
+                    rising_last <= 7'd0;
+                    changed_first <= 7'd0;
+                    changed_last <= 7'd0;
+                    rising_count <= 8'd0;
+                    changed_count <= 8'd0;
+                    rising_any <= 1'b0;
+                    changed_any <= 1'b0;
+                    deferred <= 1'b0;
+                    deferred_index <= 7'd0;
+                    deferred_row <= 15'd0;
+                end else begin
+                    if (push_rising)
+                        rising_last <= rising_last + 7'd1;
+                    if (push_changed)
+                        changed_last <= changed_last + 7'd1;
+                    if (take_rising)
+                        rising_first <= rising_first + 7'd1;
+                    if (take_changed)
+                        changed_first <= changed_first + 7'd1;
+                    rising_count <= rising_count_next;
+                    changed_count <= changed_count_next;
+                    rising_any <= rising_count_next != 8'd0;
+                    changed_any <= changed_count_next != 8'd0;
+
+                    // Keep a clear that lost the write port to an event
+                    if (event_valid && hit_deferred)
+                        deferred <= 1'b0;
+                    else if (!event_valid && deferred)
+                        deferred <= 1'b0;
+                    if (event_valid && clear_here && !hit_clear) begin
+                        deferred <= 1'b1;
+                        deferred_index <= pick_index;
+                        deferred_row <= cleared_row;
+                    end
+                end
+            end
+        end
+    endgenerate
 
 endmodule

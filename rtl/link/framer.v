@@ -135,27 +135,37 @@ module framer (
         end
     end
 
-    // entry buffer: current entry and one behind it
-    reg [143:0] entry, entry_next;
+    // Entry buffer. The two entries sit in a pair of registers, and only
+    // their tag bits take part in the word decision. The decision is made on
+    // the tags a cycle ahead of the data, which keeps the wide registers off
+    // the decision path.
+    reg [127:0] store0, store1;
+    reg         current;
+    reg [9:0]   entry_tags, entry_next_tags;
     reg         entry_valid, entry_next_valid;
     reg         half;
     reg [2:0]   entry_age, entry_next_age;
 
-    wire [71:0] word0 = entry[71:0];
-    wire [71:0] word1 = entry[143:72];
-    // tag bits [71:69] are always zero
+    // tag bits [71:69] of each word are always zero
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [71:0] head = half ? word1 : word0;
+    wire [2:0]   zero_tags = {fifo_data[143:141] | fifo_data[71:69]};
     /* verilator lint_on UNUSEDSIGNAL */
-    wire        head_valid = entry_valid && head[64];
-    wire        head_first = head[65];
-    wire        head_last = head[66];
-    wire        head_bad = head[67];
-    wire        head_report = head[68];
-    wire        head_final = half || !word1[64];
+    wire [9:0]   fifo_tags = {fifo_data[140:136], fifo_data[68:64]};
+    wire [127:0] fifo_words = {fifo_data[135:72], fifo_data[63:0]};
+
+    wire [4:0] word0_tags = entry_tags[4:0];
+    wire [4:0] word1_tags = entry_tags[9:5];
+    wire [4:0] head_tags = half ? word1_tags : word0_tags;
+    wire       head_valid = entry_valid && head_tags[0];
+    wire       head_first = head_tags[1];
+    wire       head_last = head_tags[2];
+    wire       head_bad = head_tags[3];
+    wire       head_report = head_tags[4];
+    wire       head_final = half || !word1_tags[0];
 
     // Backlog reports waiting for a slot. An empty slot holds the no-report
     // value, so idle and control words are taken straight from registers.
+    // The slot contents follow the held flags one cycle late.
     localparam [20:0] NONE = {NO_REPORT, 9'd0};
 
     reg  [2:0]  report_held;
@@ -168,11 +178,9 @@ module framer (
     reg         control_slot;
     reg         stop;
     reg         in_packet;
-    reg  [15:0] packet_seq;
     reg  [4:0]  frame_start;
     reg  [2:0]  frame_ends;
     reg  [3:0]  frame_status;
-    reg  [15:0] frame_seq;
     reg         fault_held;
 
     // Start a packet once two more entries are waiting behind its header
@@ -197,27 +205,31 @@ module framer (
     wire underrun = active && in_packet && (!head_valid || head_first || head_report);
     wire stray = active && !in_packet && head_valid && !head_first && !head_report;
 
-    wire [63:0] control_word = {16'd0, 7'd0, held0, frame_status, frame_ends, frame_start, SYNC};
-    wire [63:0] training_control = {16'd0, 7'd0, NONE, 4'd0, 3'd0, 5'd31, SYNC};
+    // Word kinds, decided from the tags
+    localparam [2:0] SEND_IDLE     = 3'd0;
+    localparam [2:0] SEND_HEAD     = 3'd1;
+    localparam [2:0] SEND_TRAINING = 3'd2;
+    localparam [2:0] SEND_CONTROL  = 3'd3;
+    localparam [2:0] SEND_RESTART  = 3'd4;
 
-    reg  [63:0] selected;
+    reg  [2:0]  send_kind;
 
     always @(*) begin
         if (control_slot)
-            selected = send_training ? training_control : control_word;
+            send_kind = send_training ? SEND_RESTART : SEND_CONTROL;
         else if (send_training)
-            selected = TRAINING_WORD;
+            send_kind = SEND_TRAINING;
         else if (take_head)
-            selected = head[63:0];
+            send_kind = SEND_HEAD;
         else
-            selected = idle_word;
+            send_kind = SEND_IDLE;
     end
 
     // Drain the FIFO while the core holds the link down, so no word of a
     // cut packet is left for the next run.
     wire drain = !run_sync;
     wire exhausted = consume && head_final;
-    wire entry_empty = entry_valid && !word0[64] && !word1[64];
+    wire entry_empty = entry_valid && !word0_tags[0] && !word1_tags[0];
     wire advance = exhausted || entry_empty || drain;
 
     assign fifo_ready = !entry_next_valid || drain;
@@ -232,11 +244,20 @@ module framer (
         report_take = report_out_valid && !report_held[2];
     end
 
+    // Write every entry into the register that is not current, so no entry
+    // is ever copied and the write enable is the FIFO handshake alone
+    always @(posedge link_clk) begin
+        if (fifo_take && current)
+            store0 <= fifo_words;
+        if (fifo_take && !current)
+            store1 <= fifo_words;
+    end
 
     always @(posedge link_clk or posedge link_rst) begin
         if (link_rst) begin
-            entry <= 144'd0;
-            entry_next <= 144'd0;
+            current <= 1'b0;
+            entry_tags <= 10'd0;
+            entry_next_tags <= 10'd0;
             entry_valid <= 1'b0;
             entry_next_valid <= 1'b0;
             half <= 1'b0;
@@ -253,16 +274,18 @@ module framer (
                 entry_next_valid <= 1'b0;
             end else if (advance || !entry_valid) begin
                 if (entry_next_valid) begin
-                    entry <= entry_next;
+                    current <= !current;
+                    entry_tags <= entry_next_tags;
                     entry_valid <= 1'b1;
                     entry_age <= entry_next_age;
-                    half <= !entry_next[64];
+                    half <= !entry_next_tags[0];
                     entry_next_valid <= 1'b0;
                 end else if (fifo_take) begin
-                    entry <= fifo_data;
+                    current <= !current;
+                    entry_tags <= fifo_tags;
                     entry_valid <= 1'b1;
                     entry_age <= 3'd0;
-                    half <= !fifo_data[64];
+                    half <= !fifo_tags[0];
                 end else begin
                     entry_valid <= 1'b0;
                 end
@@ -270,7 +293,7 @@ module framer (
                 if (consume)
                     half <= 1'b1;
                 if (fifo_take) begin
-                    entry_next <= fifo_data;
+                    entry_next_tags <= fifo_tags;
                     entry_next_valid <= 1'b1;
                     entry_next_age <= 3'd0;
                 end
@@ -278,65 +301,34 @@ module framer (
         end
     end
 
-    reg [2:0]  held_next;
-    reg [20:0] slot_next0, slot_next1, slot_next2;
+    // Choose the slots that empty and the slot that fills
+    reg [2:0] held_next;
+    reg [2:0] fill;
 
     always @(*) begin
         held_next = report_held;
-        slot_next0 = held0;
-        slot_next1 = held1;
-        slot_next2 = held2;
+        fill = 3'b000;
 
-        // take reports into the word being sent
-        if (take_all) begin
+        if (take_all)
             held_next = 3'b000;
-            slot_next0 = NONE;
-            slot_next1 = NONE;
-            slot_next2 = NONE;
-        end else if (take_one) begin
+        else if (take_one)
             held_next = {1'b0, report_held[2:1]};
-            slot_next0 = held1;
-            slot_next1 = held2;
-            slot_next2 = NONE;
-        end
 
-        // fill the first free slot
         if (report_take) begin
-            if (!held_next[0]) begin
-                held_next[0] = 1'b1;
-                slot_next0 = report_out;
-            end else if (!held_next[1]) begin
-                held_next[1] = 1'b1;
-                slot_next1 = report_out;
-            end else begin
-                held_next[2] = 1'b1;
-                slot_next2 = report_out;
-            end
+            if (!held_next[0])
+                fill = 3'b001;
+            else if (!held_next[1])
+                fill = 3'b010;
+            else
+                fill = 3'b100;
         end
+        held_next = held_next | fill;
     end
 
+    // frame and packet decisions
     always @(posedge link_clk or posedge link_rst) begin
         if (link_rst) begin
             report_held <= 3'b000;
-            held0 <= NONE;
-            held1 <= NONE;
-            held2 <= NONE;
-        end else begin
-            report_held <= held_next;
-            held0 <= slot_next0;
-            held1 <= slot_next1;
-            held2 <= slot_next2;
-        end
-    end
-
-    // frame and packet state
-    reg [63:0] sel_word;
-    reg        sel_control;
-    reg        sel_done;
-    reg [15:0] sel_done_seq;
-
-    always @(posedge link_clk or posedge link_rst) begin
-        if (link_rst) begin
             slot <= 5'd0;
             control_slot <= 1'b0;
             start_ok <= 1'b0;
@@ -344,16 +336,11 @@ module framer (
             training <= 1'b1;
             fault_held <= 1'b0;
             in_packet <= 1'b0;
-            packet_seq <= 16'd0;
             frame_start <= 5'd31;
             frame_ends <= 3'd0;
             frame_status <= 4'd0;
-            frame_seq <= 16'd0;
-            sel_word <= 64'd0;
-            sel_control <= 1'b0;
-            sel_done <= 1'b0;
-            sel_done_seq <= 16'd0;
         end else begin
+            report_held <= held_next;
             slot <= slot + 5'd1;
             control_slot <= (slot == 5'd30);
             start_ok <= (entry_age >= 3'd3)
@@ -371,20 +358,12 @@ module framer (
             else if (send_training)
                 training <= 1'b1;
 
-            sel_word <= selected;
-            sel_control <= control_slot;
-            sel_done <= control_slot && !send_training && (frame_ends != 3'd0);
-            sel_done_seq <= frame_seq;
-
             if (send_training)
                 in_packet <= 1'b0;
             else if (send_header)
                 in_packet <= 1'b1;
             else if (packet_ends)
                 in_packet <= 1'b0;
-
-            if (send_header)
-                packet_seq <= head[37:22];
 
             if (control_slot) begin
                 frame_start <= 5'd31;
@@ -396,13 +375,130 @@ module framer (
                 if (packet_ends) begin
                     frame_ends <= frame_ends + 3'd1;
                     frame_status[frame_ends[1:0]] <= !head_bad;
-                    frame_seq <= packet_seq;
                 end
             end
         end
     end
 
-    // output stages with the running CRC
+    // Data stage, one cycle behind the decisions
+    reg  [2:0]  data_kind;
+    reg  [63:0] head_word;
+    reg  [11:0] control_fields;
+    reg         data_header, data_ends, data_done;
+    reg         data_take_all, data_take_one;
+    reg  [2:0]  data_fill;
+    reg  [20:0] data_report;
+
+    always @(posedge link_clk) begin
+        head_word <= current ? (half ? store1[127:64] : store1[63:0])
+                             : (half ? store0[127:64] : store0[63:0]);
+        data_report <= report_out;
+    end
+
+    always @(posedge link_clk or posedge link_rst) begin
+        if (link_rst) begin
+            data_kind <= SEND_TRAINING;
+            control_fields <= {4'd0, 3'd0, 5'd31};
+            data_header <= 1'b0;
+            data_ends <= 1'b0;
+            data_done <= 1'b0;
+            data_take_all <= 1'b0;
+            data_take_one <= 1'b0;
+            data_fill <= 3'b000;
+        end else begin
+            data_kind <= send_kind;
+            control_fields <= {frame_status, frame_ends, frame_start};
+            data_header <= send_header;
+            data_ends <= packet_ends;
+            data_done <= control_slot && !send_training && (frame_ends != 3'd0);
+            data_take_all <= take_all;
+            data_take_one <= take_one;
+            data_fill <= fill;
+        end
+    end
+
+    // Move the slot contents as the flags moved a cycle before
+    reg [20:0] slot_next0, slot_next1, slot_next2;
+
+    always @(*) begin
+        slot_next0 = held0;
+        slot_next1 = held1;
+        slot_next2 = held2;
+
+        if (data_take_all) begin
+            slot_next0 = NONE;
+            slot_next1 = NONE;
+            slot_next2 = NONE;
+        end else if (data_take_one) begin
+            slot_next0 = held1;
+            slot_next1 = held2;
+            slot_next2 = NONE;
+        end
+
+        if (data_fill[0])
+            slot_next0 = data_report;
+        if (data_fill[1])
+            slot_next1 = data_report;
+        if (data_fill[2])
+            slot_next2 = data_report;
+    end
+
+    wire [63:0] control_word = {16'd0, 7'd0, held0, control_fields, SYNC};
+    wire [63:0] training_control = {16'd0, 7'd0, NONE, 4'd0, 3'd0, 5'd31, SYNC};
+
+    reg  [63:0] selected;
+
+    always @(*) begin
+        case (data_kind)
+            SEND_RESTART:  selected = training_control;
+            SEND_CONTROL:  selected = control_word;
+            SEND_TRAINING: selected = TRAINING_WORD;
+            SEND_HEAD:     selected = head_word;
+            default:       selected = idle_word;
+        endcase
+    end
+
+    reg [15:0] packet_seq;
+    reg [15:0] frame_seq;
+    reg [63:0] sel_word;
+    reg        sel_control;
+    reg        sel_done;
+    reg [15:0] sel_done_seq;
+
+    always @(posedge link_clk or posedge link_rst) begin
+        if (link_rst) begin
+            held0 <= NONE;
+            held1 <= NONE;
+            held2 <= NONE;
+            packet_seq <= 16'd0;
+            frame_seq <= 16'd0;
+            sel_word <= 64'd0;
+            sel_control <= 1'b0;
+            sel_done <= 1'b0;
+            sel_done_seq <= 16'd0;
+        end else begin
+            held0 <= slot_next0;
+            held1 <= slot_next1;
+            held2 <= slot_next2;
+
+            if (data_header)
+                packet_seq <= head_word[37:22];
+            if (data_ends)
+                frame_seq <= packet_seq;
+
+            sel_word <= selected;
+            sel_control <= data_kind == SEND_CONTROL || data_kind == SEND_RESTART;
+            sel_done <= data_done;
+            sel_done_seq <= frame_seq;
+        end
+    end
+
+    // Output stages with the running CRC. Each CRC bit is an XOR of up to
+    // 64 word bits, which is split into 16-bit parts over two stages.
+    reg [63:0] part_word;
+    reg        part_control;
+    reg        part_done;
+    reg [15:0] part_done_seq;
     reg [63:0] out_word;
     reg        out_control;
     reg        out_live;
@@ -411,9 +507,9 @@ module framer (
     reg [15:0] data_part;
     reg [15:0] crc;
 
-    wire [15:0] data_part64, data_part48, crc_next, crc_final;
+    wire [15:0] crc_next, crc_final;
 
-    genvar i;
+    genvar i, g;
     generate
         for (i = 0; i < 16; i = i + 1) begin : crc_bit
             localparam [63:0] DATA64 = crc16_data_mask(i, 64);
@@ -421,8 +517,25 @@ module framer (
             localparam [15:0] STATE64 = crc16_state_mask(i, 64);
             localparam [15:0] STATE48 = crc16_state_mask(i, 48);
 
-            assign data_part64[i] = ^(sel_word & DATA64);
-            assign data_part48[i] = ^(sel_word & DATA48);
+            reg [3:0] part64;
+            reg [2:0] part48;
+
+            for (g = 0; g < 4; g = g + 1) begin : group
+                always @(posedge link_clk)
+                    part64[g] <= ^(sel_word[16*g +: 16] & DATA64[16*g +: 16]);
+            end
+            for (g = 0; g < 3; g = g + 1) begin : group48
+                always @(posedge link_clk)
+                    part48[g] <= ^(sel_word[16*g +: 16] & DATA48[16*g +: 16]);
+            end
+
+            always @(posedge link_clk or posedge link_rst) begin
+                if (link_rst)
+                    data_part[i] <= 1'b0;
+                else
+                    data_part[i] <= part_control ? ^part48 : ^part64;
+            end
+
             assign crc_next[i] = ^(crc & STATE64) ^ data_part[i];
             assign crc_final[i] = ^(crc & STATE48) ^ data_part[i];
         end
@@ -430,23 +543,30 @@ module framer (
 
     always @(posedge link_clk or posedge link_rst) begin
         if (link_rst) begin
+            part_word <= 64'd0;
+            part_control <= 1'b0;
+            part_done <= 1'b0;
+            part_done_seq <= 16'd0;
             out_word <= 64'd0;
             out_control <= 1'b0;
             out_live <= 1'b0;
             out_done <= 1'b0;
             out_done_seq <= 16'd0;
-            data_part <= 16'd0;
             crc <= 16'hFFFF;
             lane_word <= 64'd0;
             done_push <= 1'b0;
             done_push_seq <= 16'd0;
         end else begin
-            out_word <= sel_word;
-            out_control <= sel_control;
-            out_live <= out_live || sel_control;
-            out_done <= sel_done;
-            out_done_seq <= sel_done_seq;
-            data_part <= sel_control ? data_part48 : data_part64;
+            part_word <= sel_word;
+            part_control <= sel_control;
+            part_done <= sel_done;
+            part_done_seq <= sel_done_seq;
+
+            out_word <= part_word;
+            out_control <= part_control;
+            out_live <= out_live || part_control;
+            out_done <= part_done;
+            out_done_seq <= part_done_seq;
 
             if (out_control || !out_live)
                 crc <= 16'hFFFF;
