@@ -44,13 +44,12 @@ mutant() {
 
 bank=rtl/core/dequeue_bank.v
 mutant no_deficit_clear $bank "next_deficit = empties ? 18'd0" "next_deficit = 1'b0 ? 18'd0"
-mutant no_forward_stage4 $bank "s2_hit4 && s4_write_c ?" "1'b0 && s4_write_c ?"
-mutant no_forward_stage3_head $bank "s2_hit3 && s3_write_h ?" "1'b0 && s3_write_h ?"
+mutant no_forward_stage4 $bank "s2_from4_c ? {s4_deficit" "1'b0 ? {s4_deficit"
+mutant no_forward_stage3_head $bank "s2_from3_h ? {s3_head, s3_head_length" "1'b0 ? {s3_head, s3_head_length"
 mutant no_record_forward $bank "s3_record_forward ? s4_record_data" "1'b0 ? s4_record_data"
 mutant grant_sees_later_links $bank "remaining_above_one <= remaining > 12'd2;" "remaining_above_one <= 1'b1;"
-mutant grant_before_link $bank "assign issue_link    = !init_active && !issue_release && !issue_rewind && link_held;" "assign issue_link    = !init_active && !issue_release && !issue_rewind && link_held && !(grant_held && engine_free && !rewind_held);"
-mutant grant_beside_link $bank "!issue_rewind && !link_held &&" "!issue_rewind &&"
-mutant slow_release $bank "(engine == ENGINE_PENDING || (releasing && more))" "(engine == ENGINE_PENDING && !s1_valid && !s2_valid && !s3_valid)"
+mutant grant_beside_link $bank "grant_held && !rewind_held && !link_held &&" "grant_held && !rewind_held &&"
+mutant slow_release $bank "wire   issue_release = release_waiting || (release_chance && more);" "wire   issue_release = release_waiting && !s1_valid && !s2_valid && !s3_valid;"
 mutant merger_order rtl/core/dequeue.v "wire order_pop  = out_load && entry_report;" "wire order_pop  = out_load;"
 mutant probe_gseq $bank "assign probe_grant_gseq      = s1_gseq;" "assign probe_grant_gseq      = 3'd0;"
 

@@ -955,6 +955,7 @@ module tb_dequeue;
             wait_quiet;
             spent = last_out_cycle - first_packet_cycle;
             check(packets_out - k == 1023, "1,023 frames released");
+            check(spent <= 2 * 1023 + 8, "a release every two cycles");
             $display("  1023 releases in %0d cycles, %0d.%02d cycles per release",
                      spent, spent / 1023, (100 * spent / 1023) % 100);
             flight_sent = flight_write;
@@ -1058,6 +1059,17 @@ module tb_dequeue;
                          dut.bank[3].u_bank.s3_record_forward, dut.bank[3].u_bank.s3_kind);
     end
 
+    // Track the fullest bank output FIFO, which must reach the point where
+    // releases are held back and never overflow
+    integer fifo_most = 0;
+
+    always @(posedge clk) begin
+        if (dut.bank[0].u_bank.fifo_count > fifo_most) fifo_most = dut.bank[0].u_bank.fifo_count;
+        if (dut.bank[1].u_bank.fifo_count > fifo_most) fifo_most = dut.bank[1].u_bank.fifo_count;
+        if (dut.bank[2].u_bank.fifo_count > fifo_most) fifo_most = dut.bank[2].u_bank.fifo_count;
+        if (dut.bank[3].u_bank.fifo_count > fifo_most) fifo_most = dut.bank[3].u_bank.fifo_count;
+    end
+
     task report_coverage;
         integer from, to;
         reg [8*8-1:0] name;
@@ -1076,6 +1088,8 @@ module tb_dequeue;
             for (from = 0; from < 6; from = from + 1)
                 check(forward_select[from] > 0, "every forwarding select is taken");
             check(record_forwards > 0, "the record forward is taken");
+            $display("  fullest bank output FIFO: %0d of 16 entries", fifo_most);
+            check(fifo_most >= 13 && fifo_most <= 16, "releases are held back by a full FIFO");
 
             // pairs at distance one that the issue rules allow
             check(forward3[4 * 0 + 0] > 0 && forward3[4 * 0 + 1] > 0 && forward3[4 * 0 + 2] > 0 &&
