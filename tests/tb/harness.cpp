@@ -284,6 +284,7 @@ std::unique_ptr<Model> model;
 std::string test_name;
 std::string planted;  // a planted fault that some check must catch
 bool long_run = false;
+bool verbose = false;
 std::map<uint64_t, int> delivered;
 std::set<uint64_t> expected_ids;
 std::set<uint64_t> ecc_ids;
@@ -506,6 +507,8 @@ uint64_t next_grant_word(double last_bit_ns) {
     fabric.unstarted.push_back(grant);
     fabric.unreported.push_back(grant);
     fabric.grants_sent++;
+    if (verbose)
+        note("grant sent: VOQ %d allowance %u gseq %d", grant.voq, grant.allowance, grant.gseq);
     return grant_word(0x2 | uint32_t(grant.voq) << 4 | grant.allowance << 13 |
                       uint32_t(grant.gseq) << 29);
 }
@@ -630,6 +633,8 @@ void report_grant_word(uint64_t data, double time_ns) {
     check(bits(data, 63, 1) == 0, "report word reserved bit set");
     check(!emptied || deficit == 0, "report word emptied with deficit %u", deficit);
     fabric.grant_report_time[voq] = time_ns;
+    if (verbose)
+        note("report word: VOQ %d gseq %d packets %u deficit %u", voq, gseq, packets, deficit);
 
     // Finish the oldest unreported grant
     if (fabric.unreported.empty()) {
@@ -909,6 +914,7 @@ extern "C" {
 
 void tb_init(const char* name, int long_option, int seed, const char* plant) {
     test_name = name;
+    verbose = getenv("TB_VERBOSE") != nullptr;
     planted = plant;
     if (!planted.empty())
         note("planted fault: %s", plant);
@@ -1213,6 +1219,8 @@ void tb_probe_link(int mask, int ports) {
 
 void tb_probe_grant_start(int voq, int allowance, int gseq) {
     probes_seen++;
+    if (verbose)
+        note("grant start: VOQ %d allowance %d gseq %d", voq, allowance, gseq);
 
     // Match the grant the fabric sent, skipping discarded ones
     bool found = false;
@@ -1620,7 +1628,8 @@ void tb_mark_ecc_frame(int port) {
 void tb_check_no_drops() {
     uint64_t drops = 0;
     for (int port = 0; port < 8; port++)
-        for (int cause = oxted::kFifoFull; cause <= oxted::kPortLimit; cause++)
+        for (int cause : {oxted::kFifoFull, oxted::kBufferFull, oxted::kVoqLimit,
+                          oxted::kPortLimit})
             drops += model->drops(port, cause);
     check(drops == 0, "%llu frames dropped for lack of room", (unsigned long long)drops);
 }
