@@ -36,7 +36,10 @@ build. Each test's log is `build/tb/<test>.log`.
 | test names | run only these tests |
 
 To run one test by hand, you call the binary with `+test=NAME`, and optionally
-`+seed=N`, `+long` and `+timeout_us=N`.
+`+seed=N`, `+long` and `+timeout_us=N`. Setting `TB_VERBOSE=1` in the
+environment logs every grant sent, every grant start and every report word.
+When a test gives up waiting, it prints how far each port's frames got and
+what the model still holds.
 
 ## Tests
 
