@@ -816,6 +816,8 @@ void enter_training(double time_ns) {
         note("link: device sends training");
         if (fabric.fault_ns >= 0.0) {
             double stop = time_ns - fabric.fault_ns;
+            if (planted == "stop")
+                stop += 1000.0;
             note("link: stop %.1f ns after the fault", stop);
             check(stop <= kStopLimitNs, "stop took %.1f ns after the fault", stop);
             fabric.fault_ns = -1.0;
@@ -1381,7 +1383,9 @@ void tb_save_record() {
 }
 
 void tb_compare_records() {
-    const std::vector<uint64_t>& second = fabric.recorded;
+    std::vector<uint64_t>& second = fabric.recorded;
+    if (planted == "spacing" && second.size() > 100)
+        second[100] ^= 1;
     note("spacing: %zu and %zu data words", saved_record.size(), second.size());
     check(!saved_record.empty() && saved_record.size() == second.size(),
           "spaced grants gave %zu words, back-to-back grants %zu", second.size(),

@@ -17,7 +17,7 @@ for arg in "$@"; do
     esac
 done
 if [ $plant -eq 1 ]; then
-    tests=(word crc admit latency free drops delivery)
+    tests=(word crc admit latency free drops delivery stop spacing)
 elif [ ${#tests[@]} -eq 0 ]; then
     tests=(smoke empty_grant ecc_short voq_limit spacing stress resets short_frames one_voq_64
            backlog link_fault)
@@ -51,12 +51,15 @@ else
 fi
 [ -x "$binary" ] || fail_build "no testbench binary"
 
-# Planted faults run the smoke test and must make it fail
+# Planted faults must make their test fail with the matching message
 run_planted() {
     local name=$1
     local log=$build/plant_$name.log
     local start=$(date +%s)
-    "$binary" +test=smoke +seed=1 +plant=$name > "$log" 2>&1
+    local test=smoke
+    [ $name = stop ] && test=link_fault
+    [ $name = spacing ] && test=spacing
+    "$binary" +test=$test +seed=1 +plant=$name > "$log" 2>&1
     local status=$?
     local expect
     case $name in
@@ -67,6 +70,8 @@ run_planted() {
         free) expect="FREE_CELLS" ;;
         drops) expect="DROPS port 0 cause 0" ;;
         delivery) expect="delivered [0-9]+ times" ;;
+        stop) expect="stop took" ;;
+        spacing) expect="spacing: word [0-9]+ differs" ;;
     esac
     if [ $status -ne 0 ] && grep -qE "^tb: FAIL.*($expect)" "$log"; then
         echo "tb: planted $name caught ($(( $(date +%s) - start )) s)"

@@ -32,7 +32,7 @@ build. Each test's log is `build/tb/<test>.log`.
 | --- | --- |
 | `--long` | longer traffic in every test, for release runs |
 | `--coverage` | build with line coverage and write `build/tb/coverage.txt` |
-| `--plant` | run the smoke test once per planted fault, each must be caught |
+| `--plant` | run a test once per planted fault, each must be caught by its check |
 | test names | run only these tests |
 
 To run one test by hand, you call the binary with `+test=NAME`, and optionally
