@@ -260,11 +260,10 @@ module dequeue_bank #(
     assign record_fetch_address = head;
 
     wire [11:0] count_less   = count - 12'd1;
-    // Take the head's cells from each source before the forwarding
-    // multiplexer, which keeps the small add off the backlog path
-    wire [4:0]  head_cells   = s2_from3_h ? cells_of(s3_head_length) :
-                               s2_from4_h ? cells_of(s4_head_length) : cells_of(read_head[13:3]);
-    wire [11:0] backlog_less = backlog - {7'd0, head_cells};
+    // Subtract the head's cells as its whole 64-byte blocks, with a
+    // partial block taken as the carry-in, in one carry chain
+    wire        head_whole   = head_length[5:0] == 6'd0;
+    wire [11:0] backlog_less = backlog + {7'h7F, ~head_length[10:6]} + {11'd0, head_whole};
 
     // Stage 2 results
     reg        next_write_c, next_write_h, next_write_t;

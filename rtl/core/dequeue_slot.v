@@ -12,35 +12,43 @@ module dequeue_slot #(
 
     output wire             out_valid,
     input  wire             out_take,
-    output reg  [WIDTH-1:0] out_data
+    output wire [WIDTH-1:0] out_data
 );
 
     reg [1:0]       count;
-    reg [WIDTH-1:0] second;
+    reg             write_select, read_select;
+    reg [WIDTH-1:0] entry0, entry1;
 
     assign in_ready  = count != 2'd2;
     assign out_valid = count != 2'd0;
+    assign out_data  = read_select ? entry1 : entry0;
 
     wire push = in_valid && in_ready;
 
+    // Keep the take on three flip-flops only, since it arrives late from
+    // the bank's release decision
     always @(posedge clk or posedge rst) begin
-        if (rst)
-            count <= 2'd0;
-        else if (push && !out_take)
-            count <= count + 2'd1;
-        else if (out_take && !push)
-            count <= count - 2'd1;
+        if (rst) begin
+            count        <= 2'd0;
+            write_select <= 1'b0;
+            read_select  <= 1'b0;
+        end else begin
+            if (push && !out_take)
+                count <= count + 2'd1;
+            else if (out_take && !push)
+                count <= count - 2'd1;
+            if (push)
+                write_select <= !write_select;
+            if (out_take)
+                read_select <= !read_select;
+        end
     end
 
-    // Load the head from the input when it empties or is taken, else from
-    // the second entry
     always @(posedge clk) begin
-        if (push && (count == 2'd0 || (count == 2'd1 && out_take)))
-            out_data <= in_data;
-        else if (out_take)
-            out_data <= second;
-        if (push && count != 2'd0 && !(count == 2'd1 && out_take))
-            second <= in_data;
+        if (push && !write_select)
+            entry0 <= in_data;
+        if (push && write_select)
+            entry1 <= in_data;
     end
 
 endmodule
