@@ -113,8 +113,8 @@ module backlog_scan (
     // times as fast
     wire       cleared = !init_active || init_index != 7'd0;
     wire       take_pick = advance && choose_valid && cleared;
-    wire [3:0] pop_rising = {4{take_pick && any_rising}} & rising_turn;
-    wire [3:0] pop_changed = {4{take_pick && !any_rising}} & changed_turn;
+    wire [3:0] pop_rising = {4{advance && cleared && any_rising}} & rising_turn;
+    wire [3:0] pop_changed = {4{advance && cleared && !any_rising}} & changed_turn;
 
     // Read the picked row and decide whether it is reported
     wire [14:0] row = picked_row[pick_bank];
@@ -266,8 +266,16 @@ module backlog_scan (
             // List pointers
             wire take_rising = pop_rising[b];
             wire take_changed = pop_changed[b];
-            wire [7:0] rising_count_next = rising_count + {7'd0, push_rising} - {7'd0, take_rising};
-            wire [7:0] changed_count_next = changed_count + {7'd0, push_changed} - {7'd0, take_changed};
+            // Count with both steps ready, so the late push and pop only
+            // select one
+            wire [7:0] rising_up = rising_count + 8'd1;
+            wire [7:0] rising_down = rising_count - 8'd1;
+            wire [7:0] changed_up = changed_count + 8'd1;
+            wire [7:0] changed_down = changed_count - 8'd1;
+            wire [7:0] rising_count_next = (push_rising == take_rising) ? rising_count
+                                         : push_rising ? rising_up : rising_down;
+            wire [7:0] changed_count_next = (push_changed == take_changed) ? changed_count
+                                          : push_changed ? changed_up : changed_down;
 
             always @(posedge clk or posedge rst) begin
                 if (rst) begin
@@ -293,8 +301,13 @@ module backlog_scan (
                         changed_first <= changed_first + 7'd1;
                     rising_count <= rising_count_next;
                     changed_count <= changed_count_next;
-                    rising_any <= rising_count_next != 8'd0;
-                    changed_any <= changed_count_next != 8'd0;
+
+                    // Find whether a list holds anything without waiting
+                    // for the new count
+                    rising_any <= push_rising || rising_count > 8'd1
+                               || (rising_any && !take_rising);
+                    changed_any <= push_changed || changed_count > 8'd1
+                                || (changed_any && !take_changed);
 
                     // Keep a clear that lost the write port to an event
                     if (event_valid && hit_deferred)

@@ -66,6 +66,11 @@ module tb_backlog_scan;
     integer run_length = 0;
 
     integer v, w, b;
+
+    // Reports recorded for the directed cases
+    integer     trace_count = 64;
+    integer     trace_voq [0:63];
+    reg  [11:0] trace_cells [0:63];
     reg     older_rising, older_changed;
 
     always @(posedge clk) begin
@@ -116,6 +121,11 @@ module tb_backlog_scan;
                 changed_since[v] = -1;
             end
             last_report[v] = report_cells;
+            if (trace_count < 64) begin
+                trace_voq[trace_count] = v;
+                trace_cells[trace_count] = report_cells;
+                trace_count = trace_count + 1;
+            end
             run_length = (v == (last_voq + 1) % 512) ? run_length + 1 : 0;
             last_voq = v;
             reports = reports + 1;
@@ -147,7 +157,9 @@ module tb_backlog_scan;
     reg [8:0]  pick;
     reg [11:0] cells;
 
-    always @(negedge clk) begin
+    reg directed = 1'b0;
+
+    always @(negedge clk) if (!directed) begin
         backlog_valid = 4'd0;
         for (b = 0; b < 4; b = b + 1) begin
             pick = (($urandom % 128) << 2) | b;
@@ -179,6 +191,123 @@ module tb_backlog_scan;
                      name, reports, rising_reports, changed_reports, sweep_reports, stale);
             check(stale == 0, "last report of every VOQ equals its backlog");
             check(run_length >= 500, "quiet link gives a plain sweep");
+        end
+    endtask
+
+    // Drive one event on bank B at the next falling edge, for one cycle
+    task directed_event(input integer bank, input integer voq, input integer new_cells,
+                        input was_empty);
+        begin
+            backlog_valid[bank] = 1'b1;
+            backlog_voq[9*bank +: 9] = voq;
+            backlog_cells[12*bank +: 12] = new_cells;
+            backlog_was_empty[bank] = was_empty;
+        end
+    endtask
+
+    task directed_edge;
+        begin
+            @(negedge clk);
+            backlog_valid = 4'd0;
+        end
+    endtask
+
+    // Position of VOQ V in the trace, or -1
+    function integer traced(input integer voq, input integer from);
+        integer i;
+        begin
+            traced = -1;
+            for (i = trace_count - 1; i >= from; i = i - 1)
+                if (trace_voq[i] == voq)
+                    traced = i;
+        end
+    endfunction
+
+    function integer trace_hits(input integer voq);
+        integer i;
+        begin
+            trace_hits = 0;
+            for (i = 0; i < trace_count; i = i + 1)
+                if (trace_voq[i] == voq)
+                    trace_hits = trace_hits + 1;
+        end
+    endfunction
+
+    // Four banks change in one cycle, each from empty
+    task four_at_once;
+        integer base, first, i, hits, in_time;
+        begin
+            directed = 1'b1;
+            @(negedge clk);
+            backlog_valid = 4'd0;
+            report_ready = 1'b1;
+            repeat (20) @(posedge clk);
+            base = ((dut.sweep + 9'd256) % 512) & 9'h1FC;
+            @(negedge clk);
+            trace_count = 0;
+            for (b = 0; b < 4; b = b + 1)
+                directed_event(b, base + b, 7 + b, backlog[base + b] == 12'd0);
+            first = edge_count;
+            directed_edge;
+            repeat (14) @(posedge clk);
+            hits = 0;
+            in_time = 1;
+            for (b = 0; b < 4; b = b + 1) begin
+                i = traced(base + b, 0);
+                if (i >= 0 && trace_cells[i] == 7 + b)
+                    hits = hits + 1;
+                if (i < 0 || i > 7)
+                    in_time = 0;
+                $display("  VOQ %0d is report %0d after the event", base + b, i);
+            end
+            $display("four at once: VOQs %0d to %0d, %0d of 4 reported with their new backlog",
+                     base, base + 3, hits);
+            check(hits == 4, "four simultaneous events each give a report");
+            check(in_time == 1, "the four reports come within eight handshakes");
+            directed = 1'b0;
+        end
+    endtask
+
+    // A VOQ changes twice more while it waits in the lists behind a stall
+    task change_while_queued;
+        integer again, other, i_again, i_other;
+        begin
+            directed = 1'b1;
+            @(negedge clk);
+            backlog_valid = 4'd0;
+            report_ready = 1'b1;
+            repeat (20) @(posedge clk);
+            again = (((dut.sweep + 9'd256) % 512) & 9'h1FC) | 1;
+            other = (again + 8) ^ 3;
+            @(negedge clk);
+            report_ready = 1'b0;
+            repeat (4) @(negedge clk);
+            trace_count = 0;
+            directed_event(1, again, 0, backlog[again] == 12'd0);
+            directed_edge;
+            repeat (5) @(negedge clk);
+            directed_event(1, again, 5, 1'b1);
+            directed_edge;
+            repeat (5) @(negedge clk);
+            directed_event(1, again, 9, 1'b0);
+            directed_edge;
+            repeat (5) @(negedge clk);
+            directed_event(1, again, 12, 1'b0);
+            directed_event(2, other, 3, backlog[other] == 12'd0);
+            directed_edge;
+            repeat (4) @(negedge clk);
+            trace_count = 0;
+            report_ready = 1'b1;
+            repeat (14) @(posedge clk);
+            i_again = traced(again, 0);
+            i_other = traced(other, 0);
+            $display("changed while queued: VOQ %0d reported %0d times, at %0d with %0d; VOQ %0d at %0d",
+                     again, trace_hits(again), i_again, (i_again >= 0) ? trace_cells[i_again] : 0,
+                     other, i_other);
+            check(trace_hits(again) == 1, "a VOQ changed three times while queued is reported once");
+            check(i_again >= 0 && trace_cells[i_again] == 12, "the report carries the latest backlog");
+            check(i_other >= 0 && i_other < i_again, "a VOQ from empty goes ahead of one only changed");
+            directed = 1'b0;
         end
     endtask
 
@@ -229,6 +358,14 @@ module tb_backlog_scan;
         stall_rate = 0;
         check_value = 1'b1;
         quiet_check("stalls");
+
+        $display("== four banks in one cycle");
+        four_at_once;
+        quiet_check("four at once");
+
+        $display("== VOQ changing again while queued");
+        change_while_queued;
+        quiet_check("changed while queued");
 
         $display("%0d passed, %0d failed", passed, failed);
         if (failed != 0)
