@@ -44,6 +44,18 @@ fi
 
 run_bench tb_dequeue tests/unit/dequeue/tb_dequeue.v "${sources[@]}"
 
+# Run the random traffic again from another seed
+echo "== tb_dequeue, seed 2"
+vvp -n "$out/tb_dequeue" +seed=2 | tee "$out/tb_dequeue_seed2.log"
+line=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$out/tb_dequeue_seed2.log" | tail -1)
+if [ -z "$line" ]; then
+    echo "tb_dequeue, seed 2: no result line"
+    failed=$((failed + 1))
+else
+    passed=$((passed + $(echo "$line" | cut -d' ' -f1)))
+    failed=$((failed + $(echo "$line" | cut -d' ' -f3)))
+fi
+
 # Run every model case that checks bank state as a directed test
 cases=(tests/cases/model_*.case)
 if [ ! -e "${cases[0]}" ]; then

@@ -743,12 +743,77 @@ module tb_dequeue;
         end
     endtask
 
+    // Read a VOQ's deficit, count and backlog from its bank's table
+    reg [41:0] peeked;
+
+    task peek;
+        input integer voq;
+        begin
+            case (voq % 4)
+                0: peeked = dut.bank[0].u_bank.table_count[voq / 4];
+                1: peeked = dut.bank[1].u_bank.table_count[voq / 4];
+                2: peeked = dut.bank[2].u_bank.table_count[voq / 4];
+                default: peeked = dut.bank[3].u_bank.table_count[voq / 4];
+            endcase
+        end
+    endtask
+
+    // Read a VOQ's head and tail cells from its bank's table
+    reg [25:0] peeked_head;
+    reg [11:0] peeked_tail;
+
+    task peek_ends;
+        input integer voq;
+        begin
+            case (voq % 4)
+                0: begin
+                    peeked_head = dut.bank[0].u_bank.table_head[voq / 4];
+                    peeked_tail = dut.bank[0].u_bank.table_tail[voq / 4];
+                end
+                1: begin
+                    peeked_head = dut.bank[1].u_bank.table_head[voq / 4];
+                    peeked_tail = dut.bank[1].u_bank.table_tail[voq / 4];
+                end
+                2: begin
+                    peeked_head = dut.bank[2].u_bank.table_head[voq / 4];
+                    peeked_tail = dut.bank[2].u_bank.table_tail[voq / 4];
+                end
+                default: begin
+                    peeked_head = dut.bank[3].u_bank.table_head[voq / 4];
+                    peeked_tail = dut.bank[3].u_bank.table_tail[voq / 4];
+                end
+            endcase
+        end
+    endtask
+
     // Drain every VOQ and compare the final state with the model
     integer voq_loop, final_errors;
 
     task drain_and_compare;
         begin
             wait_quiet;
+
+            // compare every VOQ's table entry with the model
+            final_errors = 0;
+            for (voq_loop = 0; voq_loop < 512; voq_loop = voq_loop + 1) begin
+                peek(voq_loop);
+                peek_ends(voq_loop);
+                if (peeked[41:24] != m_deficit[voq_loop] || peeked[23:12] != m_count[voq_loop] ||
+                        peeked[11:0] != m_backlog[voq_loop] ||
+                        (m_count[voq_loop] > 0 &&
+                         (peeked_head[25:14] != m_head[voq_loop] ||
+                          peeked_head[13:3] != m_length[m_head[voq_loop]] ||
+                          peeked_head[2:0] != m_port[m_head[voq_loop]] ||
+                          peeked_tail != m_tail[voq_loop]))) begin
+                    final_errors = final_errors + 1;
+                    if (final_errors <= 5)
+                        $display("  VOQ %0d: deficit %0d count %0d backlog %0d, model %0d %0d %0d",
+                                 voq_loop, peeked[41:24], peeked[23:12], peeked[11:0],
+                                 m_deficit[voq_loop], m_count[voq_loop], m_backlog[voq_loop]);
+                end
+            end
+            check(final_errors == 0, "every VOQ table entry matches the model");
+
             final_errors = 0;
             for (voq_loop = 0; voq_loop < 512; voq_loop = voq_loop + 1)
                 if (tracked[voq_loop] != m_backlog[voq_loop])
@@ -1103,21 +1168,6 @@ module tb_dequeue;
         end
     endtask
 
-    // Read a VOQ's deficit, count and backlog from its bank's table
-    reg [41:0] peeked;
-
-    task peek;
-        input integer voq;
-        begin
-            case (voq % 4)
-                0: peeked = dut.bank[0].u_bank.table_count[voq / 4];
-                1: peeked = dut.bank[1].u_bank.table_count[voq / 4];
-                2: peeked = dut.bank[2].u_bank.table_count[voq / 4];
-                default: peeked = dut.bank[3].u_bank.table_count[voq / 4];
-            endcase
-        end
-    endtask
-
     // Settle the in-flight list at a resume: drop bad packets, free those
     // up to the accepted sequence and rewind the rest, newest first
     integer settle_index, settle_count;
@@ -1256,6 +1306,8 @@ module tb_dequeue;
             ab_write[i] = 0;
             ab_read[i] = 0;
         end
+        if ($value$plusargs("seed=%d", seed))
+            $display("seed %0d", seed);
         lc_write[0] = 0;
         lc_write[1] = 0;
         lc_read[0] = 0;
