@@ -78,13 +78,18 @@ module framer (
         .clk(core_clk), .rst(core_rst), .d(training), .q(framer_training));
 
     wire either_rst = core_rst | link_rst;
-    wire fifo_core_rst, fifo_link_rst;
+    wire fifo_core_rst, report_link_rst, done_link_rst;
 
     reset_sync core_pair (.clk(core_clk), .rst_in(either_rst), .rst_out(fifo_core_rst));
-    reset_sync link_pair (.clk(link_clk), .rst_in(either_rst), .rst_out(fifo_link_rst));
+
+    // Give each FIFO its own link-side reset, because the reset also gates
+    // the FIFO's ready and a shared net is too slow at the word clock
+    reset_sync report_pair (.clk(link_clk), .rst_in(either_rst), .rst_out(report_link_rst));
+    reset_sync done_pair (.clk(link_clk), .rst_in(either_rst), .rst_out(done_link_rst));
 
     wire        report_out_valid;
     reg         report_take;
+    reg         report_room;
     wire [20:0] report_out;
 
     // Levels are not needed. The done FIFO cannot fill, because the core
@@ -98,15 +103,15 @@ module framer (
         .wr_clk(core_clk), .wr_rst(fifo_core_rst),
         .wr_valid(report_valid), .wr_ready(report_ready),
         .wr_data({report_cells, report_voq}), .wr_level(report_level),
-        .rd_clk(link_clk), .rd_rst(fifo_link_rst),
-        .rd_valid(report_out_valid), .rd_ready(report_take),
+        .rd_clk(link_clk), .rd_rst(report_link_rst),
+        .rd_valid(report_out_valid), .rd_ready(report_room),
         .rd_data(report_out));
 
     reg        done_push;
     reg [15:0] done_push_seq;
 
     async_fifo #(.WIDTH(16), .DEPTH_LOG2(4)) done_fifo (
-        .wr_clk(link_clk), .wr_rst(fifo_link_rst),
+        .wr_clk(link_clk), .wr_rst(done_link_rst),
         .wr_valid(done_push), .wr_ready(done_room), .wr_data(done_push_seq),
         .wr_level(done_level),
         .rd_clk(core_clk), .rd_rst(fifo_core_rst),
@@ -240,8 +245,10 @@ module framer (
     wire take_all = send_idle;
     wire take_one = control_slot && !send_training;
 
+    // Offer the FIFO a ready straight from a register, which takes one
+    // level off its pointer path. The FIFO reads only when it is valid.
     always @(*) begin
-        report_take = report_out_valid && !report_held[2];
+        report_take = report_out_valid && report_room;
     end
 
     // Write every entry into the register that is not current, so no entry
@@ -301,34 +308,21 @@ module framer (
         end
     end
 
-    // Choose the slots that empty and the slot that fills
-    reg [2:0] held_next;
-    reg [2:0] fill;
-
-    always @(*) begin
-        held_next = report_held;
-        fill = 3'b000;
-
-        if (take_all)
-            held_next = 3'b000;
-        else if (take_one)
-            held_next = {1'b0, report_held[2:1]};
-
-        if (report_take) begin
-            if (!held_next[0])
-                fill = 3'b001;
-            else if (!held_next[1])
-                fill = 3'b010;
-            else
-                fill = 3'b100;
-        end
-        held_next = held_next | fill;
-    end
+    // Choose the slots that empty and the slot that fills. Both outcomes of
+    // the idle word decision are worked out first, because that decision
+    // arrives late.
+    wire [2:0] kept = take_one ? {1'b0, report_held[2:1]} : report_held;
+    wire [2:0] fill_kept = !report_take ? 3'b000
+                         : !kept[0] ? 3'b001 : !kept[1] ? 3'b010 : 3'b100;
+    wire [2:0] fill_all = report_take ? 3'b001 : 3'b000;
+    wire [2:0] fill = take_all ? fill_all : fill_kept;
+    wire [2:0] held_next = take_all ? fill_all : kept | fill_kept;
 
     // frame and packet decisions
     always @(posedge link_clk or posedge link_rst) begin
         if (link_rst) begin
             report_held <= 3'b000;
+            report_room <= 1'b1;
             slot <= 5'd0;
             control_slot <= 1'b0;
             start_ok <= 1'b0;
@@ -341,6 +335,7 @@ module framer (
             frame_status <= 4'd0;
         end else begin
             report_held <= held_next;
+            report_room <= !held_next[2];
             slot <= slot + 5'd1;
             control_slot <= (slot == 5'd30);
             start_ok <= (entry_age >= 3'd3)
