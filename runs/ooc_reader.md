@@ -37,12 +37,58 @@ the two latest picks instead of one.
 | clear in the pick cycle (62e1ed5) | 46.4 |
 | registered pick (018346f) | 85.3 |
 
-The scanner still misses 100 MHz, and it is far too large. Most of the
-10,385 LUTs are the three 512-bit bitmaps with four event decoders each and
-the 16-way group multiplexers. The next step is to keep the changed and
-rising flags in distributed RAM per bank, as the backlog tables are, and
-to summarize groups from the write side.
+That scanner still missed 100 MHz and was far too large. Most of its 10,385
+LUTs were the three 512-bit bitmaps with four event decoders each and the
+16-way group multiplexers. It was rebuilt, as recorded below.
 
 The link control run had not finished when this record was written, so
 its Fmax is unchecked. Only one or two seeds were run, and hold was not
 examined out of context.
+
+## Backlog scanner rebuilt
+
+The scanner was rebuilt at commit 4be2bad and placed and routed with the
+command above and three seeds.
+
+Each bank keeps its own state in distributed RAM, because the four banks can
+each change a VOQ in the same cycle. A bank holds a row per VOQ (backlog, kind
+of the last event and a queued flag per list), a copy of the queued flags read
+at the event's VOQ, and two lists of VOQ numbers, one for changes from empty and
+one for other changes. An event writes its row and appends the VOQ to the list
+of its kind unless it is already queued there. A VOQ is therefore queued at
+most once per list, and a list of 128 entries cannot overflow at any event
+rate, so the banks need no back-pressure. Reports are picked from the lists
+with the banks taken in turn, changes from empty first, and the row is read
+when the report is made. An entry whose VOQ has since changed kind is dropped
+without a report, because the VOQ is also in the other list.
+
+| Scanner | Seed 1 | Seed 2 | Seed 3 | LUT4 | CCU2C | FF | DPR16X4 | TRELLIS_COMB |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| bitmaps, 018346f | 85.3 | 85.8 | 78.9 | 9,703 | 36 | 1,670 | 96 | 10,385 |
+| per-bank lists, 4be2bad | 98.7 | 102.0 | 101.3 | 1,632 | 137 | 356 | 288 | 3,772 |
+
+Fmax is in MHz. Seeds 2 and 3 of the bitmap scanner were run afterwards on
+the same source.
+
+```
+ERROR: Max frequency for clock 'clk': 98.74 MHz (FAIL at 100.00 MHz)
+Info: Max frequency for clock 'clk': 101.97 MHz (PASS at 100.00 MHz)
+Info: Max frequency for clock 'clk': 101.30 MHz (PASS at 100.00 MHz)
+```
+
+The first version picked the bank with a rotating search on binary bank
+numbers and counted list entries with an adder behind the append decision. It
+reached 75.3 MHz. One-hot bank turns, a busy mask taken from registers, and a
+count whose next value is chosen from precomputed steps raised it to the
+figures above.
+
+The limiting path on seed 1 reads the picked row (8 RAM16 cells through an
+8-way multiplexer), decides that a sweep report must be skipped, and steps the
+sweep counter back, 10.1 ns in all with 8.0 ns of routing.
+
+The scanner is still larger than the 1,500 LUTs aimed at. TRELLIS_COMB counts
+1,152 RAM LUTs and 274 carry LUTs among its 3,772. Most of the remaining LUT4s
+are the 8-way read multiplexers of the 128-entry tables and lists. Moving each
+bank's lists into one block RAM would remove about 128 DPR16X4 and 400 LUT4 at
+the cost of four block RAMs, which the unit's budget of four does not cover.
+Hold was not examined out of context.
