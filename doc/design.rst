@@ -205,6 +205,10 @@ idle                   1     no grant or rewind in progress and nothing
                              held in the output merger
 =====================  ====  ===================================================
 
+The backlog scanner clears its tables in the 128 cycles after reset and
+ignores ``backlog_valid`` during that time. The banks raise none then, because
+their own tables take as long to clear.
+
 Reader to transmit FIFO
 ~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -313,7 +313,7 @@ limit is 800 ns. It cannot hold for every grant pattern, since a grant of
 is met under the fabric pacing rule below.
 
 With nothing ahead of it, the device starts a grant's first word within
-``L0 = 600 ns`` of its last bit. The design estimate is 457 ns:
+``L0 = 600 ns`` of its last bit. The design estimate is 471 ns:
 
 ====================================  ========
 Step                                  ns
@@ -326,10 +326,10 @@ bank, grant to first release          80
 merger and reader start               40
 buffer read and correction            67
 transmit FIFO crossing                48
-framer                                29
+framer                                43
 output gearing and pad                26
 control word in the way               41
-total                                 457
+total                                 471
 ====================================  ========
 
 The fabric keeps a bound ``F`` on the time at which the device will have sent
