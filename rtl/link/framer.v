@@ -5,6 +5,7 @@ module framer (
     input  wire        core_clk,
     input  wire        core_rst,
     input  wire        link_run,
+    input  wire        link_epoch,
     output wire        framer_training,
     input  wire        report_valid,
     output wire        report_ready,
@@ -66,11 +67,12 @@ module framer (
     localparam [3:0]  CLOCK_TIMEOUT = 4'd15;
 
     // crossings to and from the core
-    wire run_sync, aligned_sync, alive_sync;
+    wire run_sync, aligned_sync, alive_sync, epoch_sync;
 
     sync_bit run_to_link (.clk(link_clk), .rst(link_rst), .d(link_run), .q(run_sync));
     sync_bit aligned_to_link (.clk(link_clk), .rst(link_rst), .d(grant_aligned), .q(aligned_sync));
     sync_bit alive_to_link (.clk(link_clk), .rst(link_rst), .d(grant_alive), .q(alive_sync));
+    sync_bit epoch_to_link (.clk(link_clk), .rst(link_rst), .d(link_epoch), .q(epoch_sync));
 
     reg training;
 
@@ -439,7 +441,7 @@ module framer (
     end
 
     wire [63:0] control_word = {16'd0, 7'd0, held0, control_fields, SYNC};
-    wire [63:0] training_control = {16'd0, 7'd0, NONE, 4'd0, 3'd0, 5'd31, SYNC};
+    wire [63:0] training_control = {16'd0, 6'd0, epoch_sync, NONE, 4'd0, 3'd0, 5'd31, SYNC};
 
     reg  [63:0] selected;
 

@@ -156,7 +156,7 @@ module oxted_tm (
 
     framer u_framer (
         .core_clk(core_clk), .core_rst(core_rst),
-        .link_run(link_run), .framer_training(framer_training),
+        .link_run(link_run), .link_epoch(link_epoch), .framer_training(framer_training),
         .report_valid(report_valid), .report_ready(report_ready),
         .report_voq(report_voq), .report_cells(report_cells),
         .done_valid(done_valid), .done_seq(done_seq),

@@ -34,6 +34,7 @@ module tb_framer;
     // resets and controls
     reg core_rst = 1, link_rst = 1, hold = 1;
     reg link_run = 0;
+    reg link_epoch = 0;
     reg grant_aligned = 0;
     reg alive_enable = 1;
     reg grant_alive = 0;
@@ -76,7 +77,7 @@ module tb_framer;
 
     framer dut (
         .core_clk(core_clk), .core_rst(core_rst),
-        .link_run(link_run), .framer_training(framer_training),
+        .link_run(link_run), .link_epoch(link_epoch), .framer_training(framer_training),
         .report_valid(report_valid), .report_ready(report_ready),
         .report_voq(report_voq), .report_cells(report_cells),
         .done_valid(done_valid), .done_seq(done_seq),
@@ -334,16 +335,18 @@ module tb_framer;
             c = serial_crc(c, control, 48);
             check(control[7:0] == 8'h5C, "control word sync");
             check(control[63:48] == c, "control word CRC");
-            check(control[47:41] == 7'd0, "control word zero bits");
+            check(control[47:42] == 6'd0, "control word zero bits");
 
             training_from = 31;
             for (s = 30; s >= 0; s = s - 1)
                 if (frame[s] == TRAINING_WORD && training_from == s + 1)
                     training_from = s;
+            if (training_from == 31)
+                check(control[41] == 1'b0, "data control word epoch bit");
 
             if (training_from == 0) begin
                 training_frames = training_frames + 1;
-                check(control[47:8] == {7'd0, 12'd4095, 9'd0, 4'd0, 3'd0, 5'd31},
+                check(control[47:8] == {6'd0, link_epoch, 12'd4095, 9'd0, 4'd0, 3'd0, 5'd31},
                       "training control word");
                 in_packet = 0;
             end else begin
@@ -392,7 +395,7 @@ module tb_framer;
                     end
                 end
                 if (training_from < 31) begin
-                    check(control[47:8] == {7'd0, 12'd4095, 9'd0, 4'd0, 3'd0, 5'd31},
+                    check(control[47:8] == {6'd0, link_epoch, 12'd4095, 9'd0, 4'd0, 3'd0, 5'd31},
                           "control word of a cut frame");
                     in_packet = 0;
                 end else begin
@@ -469,6 +472,11 @@ module tb_framer;
             writer_enable = 1;
             #500;
             link_run = 1;
+
+            // change the epoch while the link is up, as the core does when it next leaves
+            wait (!framer_training);
+            #500;
+            link_epoch = !link_epoch;
         end
     endtask
 
