@@ -228,7 +228,10 @@ struct Fabric {
     double fault_ns = -1.0;
     int grants_sent = 0;
     int one_grant_bytes = 0;
-    bool accept_middle = false;
+    int epoch = 0;              // of the last training control word received
+    int words_since_resume = 0;
+    int cut_packets = 0;        // sent without status before the last resume
+    int faults_with_cut = 0;
 
     // Fabric lane receiver
     RxState rx = RxState::Search;
@@ -441,37 +444,23 @@ uint64_t next_grant_word(double last_bit_ns) {
         fabric.training_words_sent++;
         if (fabric.training_words_sent >= 64 && fabric.training_frames_seen >= 2 &&
             fabric.clock_stop_ns <= 0.0) {
-            if (fabric.accept_middle) {
-                // Only packets whose cells are still held can be taken back
-                std::vector<uint16_t> held;
-                for (const Fabric::Packet& packet : fabric.accepted_list)
-                    if (fabric.status_by_seq.count(packet.seq))
-                        held.push_back(packet.seq);
-                if (!held.empty()) {
-                    int k = int(held.size()) / 2 - 1;
-                    uint16_t middle = k >= 0 ? held[size_t(k)] : uint16_t(held[0] - 1);
-                    note("fabric: names packet %u as the last accepted, not %u (%zu held)",
-                         middle, fabric.accepted, held.size());
-                    fabric.accepted = middle;
-                }
-            }
-            fabric.accept_middle = false;
             fabric.state = FabricState::Resumed;
-            fabric.resume_sent_ns = last_bit_ns;
-            fabric.resume_value = fabric.accepted;
-            fabric.resumes_sent++;
-            note("fabric: resume, accepted %u", fabric.accepted);
-            return grant_word(0x8 | uint32_t(fabric.accepted) << 4);
+            fabric.words_since_resume = 16;
+        } else {
+            return grant_word(0x4 | kGrantTrainingBits << 4);
         }
-        return grant_word(0x4 | kGrantTrainingBits << 4);
+        [[fallthrough]];
     case FabricState::Resumed:
-        if (last_bit_ns - fabric.resume_sent_ns > 10000.0) {
-            note("fabric: no data after the resume, training again");
-            fabric.state = FabricState::Train;
-            fabric.training_words_sent = 0;
-            fabric.training_frames_seen = 0;
-        }
-        return grant_word(0x1);
+        // Repeat the resume while training is received, once every 16 words
+        if (fabric.rx == RxState::Data || fabric.words_since_resume++ < 15)
+            return grant_word(0x1);
+        fabric.words_since_resume = 0;
+        fabric.resume_sent_ns = last_bit_ns;
+        fabric.resume_value = fabric.accepted;
+        fabric.resumes_sent++;
+        if (fabric.resumes_sent == 1 || verbose)
+            note("fabric: resume, accepted %u, epoch %d", fabric.accepted, fabric.epoch);
+        return grant_word(0x8 | uint32_t(fabric.accepted) << 4 | uint32_t(fabric.epoch) << 20);
     case FabricState::Up:
         break;
     }
@@ -532,6 +521,17 @@ void maybe_model_fault() {
 }
 
 void finish_resume_bookkeeping(uint16_t accepted) {
+    int cut = 0;
+    for (const Fabric::Logged& logged : fabric.grant_log)
+        for (uint16_t seq : logged.seqs)
+            cut += int16_t(uint16_t(seq - accepted)) > 0;
+    for (uint16_t seq : fabric.seqs_since_report)
+        cut += int16_t(uint16_t(seq - accepted)) > 0;
+    if (cut > 0) {
+        note("fabric: %d packets sent after packet %u are taken back", cut, accepted);
+        fabric.faults_with_cut++;
+    }
+
     // Packets after `accepted` are no longer accepted by the fabric
     while (!fabric.accepted_list.empty()) {
         const Fabric::Packet& packet = fabric.accepted_list.back();
@@ -782,6 +782,8 @@ void end_data_frame(bool has_control, uint64_t control) {
         bool good = index < ends && ((status >> index) & 1);
         index++;
         fabric.status_by_seq[packet.seq] = good;
+        if (crc_good)
+            fabric.accepted = packet.seq;
         if (!good) {
             fabric.bad_packets.push_back(packet.seq);
             note("packet %u of VOQ %d marked bad", packet.seq, packet.voq);
@@ -793,7 +795,6 @@ void end_data_frame(bool has_control, uint64_t control) {
             continue;
         id_by_seq[packet.seq] = packet.id;
         delivered[packet.id]++;
-        fabric.accepted = packet.seq;
         fabric.accepted_list.push_back(packet);
     }
     fabric.ended.clear();
@@ -808,6 +809,10 @@ void check_training_control(uint64_t control) {
     check(bits(control, 8, 5) == 31 && bits(control, 13, 3) == 0 && bits(control, 16, 4) == 0,
           "training control word start, ends or status");
     check(bits(control, 29, 12) == kNoReport, "training control word carries a report");
+    check(bits(control, 42, 6) == 0, "training control word reserved bits set");
+    if (verbose && fabric.epoch != int(bits(control, 41, 1)))
+        note("link: training epoch %d", int(bits(control, 41, 1)));
+    fabric.epoch = int(bits(control, 41, 1));
 }
 
 void enter_training(double time_ns) {
@@ -1331,9 +1336,9 @@ void tb_clock_stop(double stop_ns) {
     fabric.clock_stop_ns = stop_ns;
 }
 
-// Resume with an earlier accepted packet than the last one received
-void tb_accept_middle() {
-    fabric.accept_middle = true;
+// Faults whose resume named a packet before the last one sent
+int tb_faults_with_cut() {
+    return fabric.faults_with_cut;
 }
 
 int tb_link_up() {

@@ -44,7 +44,7 @@ module tb_top;
     import "DPI-C" function void tb_grant(input int voq, input int allowance);
     import "DPI-C" function void tb_crc_burst(input int words);
     import "DPI-C" function void tb_clock_stop(input real stop_ns);
-    import "DPI-C" function void tb_accept_middle();
+    import "DPI-C" function int tb_faults_with_cut();
     import "DPI-C" function int tb_link_up();
     import "DPI-C" function int tb_quiet();
     import "DPI-C" function int tb_backlog_total();
@@ -651,12 +651,10 @@ module tb_top;
         tb_policy(FROM_MODEL, PACED, 0.0);
         traffic(tb_long() ? 200 : 40);
         wait_us(25.0);
-        tb_accept_middle();
         tb_clock_stop(2000.0);
         wait_us(5.0);
         wait_link(100.0);
         wait_us(15.0);
-        tb_accept_middle();
         tb_crc_burst(2);
         wait_us(3.0);
         wait_link(100.0);
@@ -664,6 +662,7 @@ module tb_top;
         wait_quiet(300.0);
         spi_read(32'h000008, value);
         tb_expect(value >= 2, "LINK_FAULTS counts both faults");
+        tb_expect(tb_faults_with_cut() > 0, "a resume named a packet before the last one sent");
     endtask
 
     // Test selection and watchdog

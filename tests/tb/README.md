@@ -55,7 +55,7 @@ what the model still holds.
 | `ecc_short` | a double-bit error in the last row of a 64-byte packet is marked bad and counted |
 | `voq_limit` | two lanes admit 1,521-byte frames to a VOQ at 40 of 64 cells, never above the limit |
 | `short_frames` | runs of 65- and 73-byte frames on all 8 ports |
-| `link_fault` | grant clock stop and CRC burst in mid-traffic, stop within 1 µs, resume in the middle |
+| `link_fault` | grant clock stop and CRC burst in mid-traffic, stop within 1 µs, packets taken back and sent again |
 
 Every test ends with the same checks. The last backlog report of every VOQ
 must equal the model's backlog, every admitted frame must have been accepted
@@ -67,9 +67,14 @@ frames admitted per VOQ.
 ## Fabric model
 
 The fabric sends training words until it has seen two training frames from
-the device, then a resume word naming the last packet it accepted, then idle
-words and grants. It accepts a packet when the control word of the frame in
-which the packet ends has a good CRC and marks it good.
+the device. It then repeats a resume word every 16 words while it still
+receives training. The resume names the last packet whose status it
+received, good or bad, and carries the epoch of the last training control
+word. Once data arrives it sends idle words and grants. It accepts a packet
+when the control word of the frame in which the packet ends has a good CRC
+and marks it good. The link fault test requires that at least one resume
+names a packet before the last one sent, so that packets are put back and
+sent again.
 
 Grants are paced by the rule of the interface specification, section
 Grant-to-data latency, and the latency of every paced grant is measured at
