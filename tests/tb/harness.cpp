@@ -262,6 +262,7 @@ struct Fabric {
     std::vector<int> bad_packets;
     int data_frames = 0;
     int control_words = 0;
+    bool training_control_pending = false;
 
     // Packets on the wire, by link sequence
     struct Packet {
@@ -749,6 +750,18 @@ void end_data_frame(bool has_control, uint64_t control) {
     }
     fabric.data_frames++;
 
+    // Training that starts at word 31 sends a training control word after
+    // the data words; confirm it on the next word, which must be training
+    bool training_like = bits(control, 0, 8) == 0x5C && bits(control, 8, 5) == 31 &&
+                         bits(control, 13, 7) == 0 && bits(control, 29, 12) == kNoReport &&
+                         bits(control, 42, 6) == 0;
+    if (training_like && (start != 31 || !fabric.ended.empty())) {
+        fabric.training_control_pending = true;
+        fabric.ended.clear();
+        fabric.payload_left = 0;
+        return;
+    }
+
     // Check the control word
     uint16_t crc = 0xFFFF;
     for (int i = 0; i < 31; i++)
@@ -830,6 +843,7 @@ void enter_training(double time_ns) {
     }
     fabric.rx = RxState::Frame;
     fabric.training_run = 1;
+    fabric.training_control_pending = false;
     fabric.training_seen = true;
     fabric.expect_seq_known = false;
     if (fabric.state != FabricState::Train) {
@@ -908,6 +922,10 @@ void link_word(uint64_t data, double time_ns) {
         return;
     }
 
+    if (fabric.training_control_pending) {
+        fabric.training_control_pending = false;
+        fail("control word start 31 and ends 0 do not match the frame, and no training follows");
+    }
     fabric.frame_words[position] = data;
     fabric.frame_times[position] = time_ns;
     fabric.frame_fill = position + 1;
