@@ -99,12 +99,14 @@ module dequeue (
     wire       order_empty = order_count == 5'd0;
     wire [1:0] head_bank   = order_bank[order_read];
 
-    // Grant dispatcher. A grant is taken only when no bank holds one that
-    // has not started, so grants start one at a time in arrival order.
+    // Grant dispatcher. A grant starts when it is taken, and it is taken
+    // only when no bank holds a grant or a rewind, so grants start one at a
+    // time in arrival order. The bank later leaves out any link that
+    // reached it after the grant started.
     wire [1:0] grant_bank = grant_voq[1:0];
     wire [3:0] bank_grant_valid, bank_grant_waiting;
 
-    assign grant_ready = !order_full && bank_grant_waiting == 4'd0;
+    assign grant_ready = !order_full && bank_grant_waiting == 4'd0 && !rewind_valid;
     wire   grant_take  = grant_valid && grant_ready;
 
     generate
@@ -128,10 +130,6 @@ module dequeue (
     // Banks
     wire [3:0]         bank_out_valid, bank_out_ready, bank_busy;
     wire [4*ENTRY-1:0] bank_out_entry;
-    wire [3:0]         bank_probe_grant;
-    wire [35:0]        bank_probe_voq;
-    wire [63:0]        bank_probe_allowance;
-    wire [11:0]        bank_probe_gseq;
 
     generate
         for (b = 0; b < 4; b = b + 1) begin : bank
@@ -154,13 +152,7 @@ module dequeue (
                 .backlog_voq(backlog_voq[9*b +: 9]),
                 .backlog_cells(backlog_cells[12*b +: 12]),
                 .backlog_was_empty(backlog_was_empty[b]),
-                .busy(bank_busy[b]),
-                .probe_link(probe_link[b]),
-                .probe_link_port(probe_link_port[3*b +: 3]),
-                .probe_grant(bank_probe_grant[b]),
-                .probe_grant_voq(bank_probe_voq[9*b +: 9]),
-                .probe_grant_allowance(bank_probe_allowance[16*b +: 16]),
-                .probe_grant_gseq(bank_probe_gseq[3*b +: 3]));
+                .busy(bank_busy[b]));
         end
     endgenerate
 
@@ -242,21 +234,13 @@ module dequeue (
 
     assign idle = !out_valid && order_empty && !(|bank_busy);
 
-    // Grant probes come from the one bank that starts a grant
-    reg [1:0] start_bank;
+    // Probes, taken where links and grants enter the banks
+    assign probe_link      = bank_link_valid & bank_link_ready;
+    assign probe_link_port = bank_link_port;
 
-    always @(*) begin
-        case (bank_probe_grant)
-            4'b0010: start_bank = 2'd1;
-            4'b0100: start_bank = 2'd2;
-            4'b1000: start_bank = 2'd3;
-            default: start_bank = 2'd0;
-        endcase
-    end
-
-    assign probe_grant_start     = |bank_probe_grant;
-    assign probe_grant_voq       = bank_probe_voq[9*start_bank +: 9];
-    assign probe_grant_allowance = bank_probe_allowance[16*start_bank +: 16];
-    assign probe_grant_gseq      = bank_probe_gseq[3*start_bank +: 3];
+    assign probe_grant_start     = grant_take;
+    assign probe_grant_voq       = grant_voq;
+    assign probe_grant_allowance = grant_allowance;
+    assign probe_grant_gseq      = grant_gseq;
 
 endmodule

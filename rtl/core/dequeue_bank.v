@@ -37,15 +37,7 @@ module dequeue_bank #(
     output reg  [11:0]  backlog_cells,
     output reg          backlog_was_empty,
 
-    output wire         busy,
-
-    // operations entering the pipeline
-    output wire         probe_link,
-    output wire [2:0]   probe_link_port,
-    output wire         probe_grant,
-    output wire [8:0]   probe_grant_voq,
-    output wire [15:0]  probe_grant_allowance,
-    output wire [2:0]   probe_grant_gseq
+    output wire         busy
 );
 
     localparam [1:0] LINK    = 2'd0;
@@ -86,35 +78,39 @@ module dequeue_bank #(
         end
     end
 
-    // Nothing is taken until the sweep ends
-    wire link_room, rewind_room;
-
-    assign link_ready    = link_room && !init_active;
-    assign rewind_ready  = rewind_room && !init_active;
-    assign grant_waiting = grant_held || init_active;
-
     // Link and rewind queues of two entries, so that either kind can
     // issue in back-to-back cycles
-    wire        link_held, rewind_held;
-    wire        issue_link, issue_rewind;
+    wire        link_room, rewind_room;
+    wire        link_held, rewind_held, link_held_late;
+    wire        issue_link, issue_rewind, issue_grant;
     wire [6:0]  link_held_index, rewind_held_index;
     wire [11:0] link_held_cell, rewind_held_cell;
     wire [10:0] link_held_length, rewind_held_length;
     wire [2:0]  link_held_port, rewind_held_port;
 
-    dequeue_slot #(.WIDTH(33)) u_link_slot (
+    // A link taken while a grant waits, and not in the cycle that grant
+    // issues, is marked late: the grant started before it and must not
+    // count it
+    dequeue_slot #(.WIDTH(34)) u_link_slot (
         .clk(clk), .rst(rst),
-        .in_valid(link_valid && !init_active), .in_ready(link_room),
-        .in_data({link_index, link_cell, link_length, link_port}),
+        .in_valid(link_valid && link_ready), .in_ready(link_room),
+        .in_data({grant_held && !issue_grant, link_index, link_cell, link_length, link_port}),
         .out_valid(link_held), .out_take(issue_link),
-        .out_data({link_held_index, link_held_cell, link_held_length, link_held_port}));
+        .out_data({link_held_late, link_held_index, link_held_cell, link_held_length,
+                   link_held_port}));
 
     dequeue_slot #(.WIDTH(33)) u_rewind_slot (
         .clk(clk), .rst(rst),
-        .in_valid(rewind_valid && !init_active), .in_ready(rewind_room),
+        .in_valid(rewind_valid && rewind_ready), .in_ready(rewind_room),
         .in_data({rewind_index, rewind_cell, rewind_length, rewind_port}),
         .out_valid(rewind_held), .out_take(issue_rewind),
         .out_data({rewind_held_index, rewind_held_cell, rewind_held_length, rewind_held_port}));
+
+    // Take nothing until the sweep ends. A grant and a rewind never wait
+    // together, so each keeps its place in the order they were taken.
+    assign link_ready    = link_room && !init_active;
+    assign rewind_ready  = rewind_room && !init_active && !grant_held;
+    assign grant_waiting = grant_held || rewind_held || init_active;
 
     // Pipeline registers
     reg        s1_valid;
@@ -124,7 +120,8 @@ module dequeue_bank #(
     reg [10:0] s1_length;
     reg [2:0]  s1_port;
     reg [15:0] s1_allowance;
-    reg [2:0]  s1_gseq;
+    reg        s1_late;
+    reg [11:0] s1_late_links;
 
     reg        s2_valid;
     reg        s2_from3_c, s2_from3_h, s2_from3_t;
@@ -135,6 +132,7 @@ module dequeue_bank #(
     reg [10:0] s2_length;
     reg [2:0]  s2_port;
     reg [15:0] s2_allowance;
+    reg [11:0] s2_late_links;
 
     reg        s3_valid;
     reg [1:0]  s3_kind;
@@ -366,7 +364,7 @@ module dequeue_bank #(
     assign issue_rewind  = !init_active && rewind_held && engine == ENGINE_IDLE;
     wire   issue_release = release_waiting || (release_chance && more);
     assign issue_link    = link_ok && !(release_chance && more);
-    wire   issue_grant   = grant_ok && (engine == ENGINE_IDLE || (releasing && !more));
+    assign issue_grant   = grant_ok && (engine == ENGINE_IDLE || (releasing && !more));
 
     // Take a grant into its slot
     always @(posedge clk or posedge rst) begin
@@ -386,6 +384,21 @@ module dequeue_bank #(
         end
     end
 
+    // Count late links to the waiting grant's VOQ as they enter stage 1
+    reg  [11:0] late_links;
+    wire        late_now = s1_valid && s1_kind == LINK && s1_late &&
+                           s1_index == grant_held_index;
+    wire [11:0] late_total = late_links + {11'd0, late_now};
+
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            late_links <= 12'd0;
+        else if (grant_valid && !grant_held)
+            late_links <= 12'd0;
+        else
+            late_links <= late_total;
+    end
+
     // Stage 1
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -396,7 +409,8 @@ module dequeue_bank #(
             s1_length    <= 11'd0;
             s1_port      <= 3'd0;
             s1_allowance <= 16'd0;
-            s1_gseq      <= 3'd0;
+            s1_late      <= 1'b0;
+            s1_late_links <= 12'd0;
         end else begin
             s1_valid <= issue_release || issue_rewind || issue_link || issue_grant;
             if (issue_release) begin
@@ -419,16 +433,10 @@ module dequeue_bank #(
             s1_length    <= issue_rewind ? rewind_held_length : link_held_length;
             s1_port      <= issue_rewind ? rewind_held_port : link_held_port;
             s1_allowance <= grant_held_allowance;
-            s1_gseq      <= grant_held_gseq;
+            s1_late      <= link_held_late;
+            s1_late_links <= late_total;
         end
     end
-
-    assign probe_link            = s1_valid && s1_kind == LINK;
-    assign probe_link_port       = s1_port;
-    assign probe_grant           = s1_valid && s1_kind == GRANT;
-    assign probe_grant_voq       = {s1_index, BANK};
-    assign probe_grant_allowance = s1_allowance;
-    assign probe_grant_gseq      = s1_gseq;
 
     // Stage 2
     always @(posedge clk or posedge rst) begin
@@ -445,6 +453,7 @@ module dequeue_bank #(
         s2_length    <= s1_length;
         s2_port      <= s1_port;
         s2_allowance <= s1_allowance;
+        s2_late_links <= s1_late_links;
     end
 
     // Grant engine
@@ -467,11 +476,12 @@ module dequeue_bank #(
                 engine <= more ? ENGINE_PENDING : ENGINE_IDLE;
             end
 
-            // the grant takes its view of the queue in stage 2
+            // the grant takes the queue as it was when it was taken, less
+            // the late links that went ahead of it
             if (s2_valid && s2_kind == GRANT) begin
-                remaining           <= count;
-                remaining_nonzero   <= count != 12'd0;
-                remaining_above_one <= count > 12'd1;
+                remaining           <= count - s2_late_links;
+                remaining_nonzero   <= count != s2_late_links;
+                remaining_above_one <= count > s2_late_links + 12'd1;
             end else if (releasing && fits) begin
                 remaining           <= remaining - 12'd1;
                 remaining_nonzero   <= remaining_above_one;

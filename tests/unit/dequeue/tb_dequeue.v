@@ -427,41 +427,6 @@ module tb_dequeue;
         end
     end
 
-    // Record accepted links per bank and accepted grants, in order
-    reg [8:0]  ab_voq [0:3][0:15];
-    reg [11:0] ab_cell [0:3][0:15];
-    reg [10:0] ab_length [0:3][0:15];
-    reg [2:0]  ab_port [0:3][0:15];
-    integer    ab_write [0:3];
-    integer    ab_read [0:3];
-    reg [8:0]  ag_voq [0:15];
-    reg [15:0] ag_allowance [0:15];
-    reg [2:0]  ag_gseq [0:15];
-    integer    ag_links [0:15];
-    integer    ag_write = 0;
-    integer    ag_read = 0;
-    integer    take_lane, take_bank;
-
-    always @(posedge clk) begin
-        for (take_lane = 0; take_lane < 2; take_lane = take_lane + 1) begin
-            if (link_valid[take_lane] && link_ready[take_lane]) begin
-                take_bank = link_voq[9*take_lane +: 2];
-                ab_voq[take_bank][ab_write[take_bank] % 16] = link_voq[9*take_lane +: 9];
-                ab_cell[take_bank][ab_write[take_bank] % 16] = link_cell[12*take_lane +: 12];
-                ab_length[take_bank][ab_write[take_bank] % 16] = link_length[11*take_lane +: 11];
-                ab_port[take_bank][ab_write[take_bank] % 16] = link_port[3*take_lane +: 3];
-                ab_write[take_bank] = ab_write[take_bank] + 1;
-            end
-        end
-        if (grant_valid && grant_ready) begin
-            ag_links[ag_write % 16] = ab_write[grant_voq[1:0]];
-            ag_voq[ag_write % 16] = grant_voq;
-            ag_allowance[ag_write % 16] = grant_allowance;
-            ag_gseq[ag_write % 16] = grant_gseq;
-            ag_write = ag_write + 1;
-        end
-    end
-
     // Rewinds have no probe, so take them where they enter the pipeline
     wire [3:0] rewind_issue = {
         dut.bank[3].u_bank.s1_valid && dut.bank[3].u_bank.s1_kind == 2'd3,
@@ -482,22 +447,33 @@ module tb_dequeue;
         dut.bank[1].u_bank.s1_port, dut.bank[0].u_bank.s1_port};
 
     // Apply requests to the model in probe order: links of banks 0 to 3,
-    // rewinds, then the grant start
-    integer model_bank, at_link;
+    // rewinds, then the grant start. Links and grants start where the unit
+    // takes them.
+    integer model_bank, model_lane;
+    reg [3:0]  links_seen;
+    reg [11:0] ports_seen;
 
     always @(posedge clk) begin
+        links_seen = 4'd0;
+        ports_seen = 12'd0;
         for (model_bank = 0; model_bank < 4; model_bank = model_bank + 1) begin
-            if (probe_link[model_bank]) begin
-                at_link = ab_read[model_bank] % 16;
-                check(ab_read[model_bank] < ab_write[model_bank] &&
-                      probe_link_port[3*model_bank +: 3] == ab_port[model_bank][at_link],
-                      "probe_link follows an accepted link");
-                model_link(ab_voq[model_bank][at_link], ab_cell[model_bank][at_link],
-                           ab_length[model_bank][at_link], ab_port[model_bank][at_link]);
-                ab_read[model_bank] = ab_read[model_bank] + 1;
-                links_taken = links_taken + 1;
+            for (model_lane = 0; model_lane < 2; model_lane = model_lane + 1) begin
+                if (link_valid[model_lane] && link_ready[model_lane] &&
+                        link_voq[9*model_lane +: 2] == model_bank) begin
+                    check(!links_seen[model_bank], "one link per bank and cycle");
+                    links_seen[model_bank] = 1'b1;
+                    ports_seen[3*model_bank +: 3] = link_port[3*model_lane +: 3];
+                    model_link(link_voq[9*model_lane +: 9], link_cell[12*model_lane +: 12],
+                               link_length[11*model_lane +: 11], link_port[3*model_lane +: 3]);
+                    links_taken = links_taken + 1;
+                end
             end
         end
+        if (links_seen != 4'd0 || probe_link != 4'd0)
+            check(probe_link == links_seen &&
+                  (probe_link_port & {{3{links_seen[3]}}, {3{links_seen[2]}},
+                                      {3{links_seen[1]}}, {3{links_seen[0]}}}) == ports_seen,
+                  "probe_link marks each link taken, with its port");
 
         for (model_bank = 0; model_bank < 4; model_bank = model_bank + 1)
             if (rewind_issue[model_bank])
@@ -506,15 +482,11 @@ module tb_dequeue;
                              rewind_issue_length[11*model_bank +: 11],
                              rewind_issue_port[3*model_bank +: 3]);
 
-        if (probe_grant_start) begin
-            at_link = ag_read % 16;
-            check(ag_read < ag_write && probe_grant_voq == ag_voq[at_link] &&
-                  probe_grant_allowance == ag_allowance[at_link] &&
-                  probe_grant_gseq == ag_gseq[at_link], "grant starts in arrival order");
-            check(ab_read[probe_grant_voq[1:0]] >= ag_links[at_link],
-                  "links taken with or before a grant are served first");
-            model_grant(probe_grant_voq, probe_grant_allowance, probe_grant_gseq);
-            ag_read = ag_read + 1;
+        check(probe_grant_start == (grant_valid && grant_ready), "probe_grant_start at the start");
+        if (grant_valid && grant_ready) begin
+            check(probe_grant_voq == grant_voq && probe_grant_allowance == grant_allowance &&
+                  probe_grant_gseq == grant_gseq, "grant probes carry the grant");
+            model_grant(grant_voq, grant_allowance, grant_gseq);
             grants_taken = grants_taken + 1;
         end
     end
@@ -1124,6 +1096,15 @@ module tb_dequeue;
                          dut.bank[3].u_bank.s3_record_forward, dut.bank[3].u_bank.s3_kind);
     end
 
+    // Count links that reach a bank after a waiting grant started and go
+    // ahead of it to the same VOQ
+    integer late_links_seen = 0;
+
+    always @(posedge clk)
+        late_links_seen <= late_links_seen + dut.bank[0].u_bank.late_now +
+                           dut.bank[1].u_bank.late_now + dut.bank[2].u_bank.late_now +
+                           dut.bank[3].u_bank.late_now;
+
     // Track the fullest bank output FIFO, which must reach the point where
     // releases are held back and never overflow
     integer fifo_most = 0;
@@ -1153,6 +1134,8 @@ module tb_dequeue;
             for (from = 0; from < 6; from = from + 1)
                 check(forward_select[from] > 0, "every forwarding select is taken");
             check(record_forwards > 0, "the record forward is taken");
+            $display("  late links left out of a started grant: %0d", late_links_seen);
+            check(late_links_seen > 0, "a late link is left out of a started grant");
             $display("  fullest bank output FIFO: %0d of 16 entries", fifo_most);
             check(fifo_most >= 13 && fifo_most <= 16, "releases are held back by a full FIFO");
 
@@ -1163,8 +1146,9 @@ module tb_dequeue;
             check(forward3[4 * 2 + 0] > 0, "a release forwards to a link");
             check(forward4[4 * 2 + 1] > 0 && forward4[4 * 2 + 2] > 0,
                   "a release forwards to the next grant and release");
-            check(forward3[4 * 3 + 0] > 0 && forward3[4 * 3 + 1] > 0 && forward3[4 * 3 + 3] > 0,
-                  "a rewind forwards to a link, a grant and a rewind");
+            check(forward3[4 * 3 + 0] > 0 && forward3[4 * 3 + 3] > 0,
+                  "a rewind forwards to a link and a rewind");
+            check(forward4[4 * 3 + 1] > 0, "a rewind forwards to a grant");
         end
     endtask
 
@@ -1301,11 +1285,8 @@ module tb_dequeue;
         end
         for (i = 0; i < 6; i = i + 1)
             forward_select[i] = 0;
-        for (i = 0; i < 4; i = i + 1) begin
+        for (i = 0; i < 4; i = i + 1)
             s4_kind_seen[i] = 2'd0;
-            ab_write[i] = 0;
-            ab_read[i] = 0;
-        end
         if ($value$plusargs("seed=%d", seed))
             $display("seed %0d", seed);
         lc_write[0] = 0;
