@@ -1,7 +1,7 @@
 # Dequeue unit, out-of-context timing
 
 The dequeue unit (`dequeue`, four banks with the dispatcher and the output
-merger) was placed and routed alone at commit d3baf10 with a 100 MHz
+merger) was placed and routed alone at commit cb98147 with a 100 MHz
 target, a third above the 75 MHz core clock. You rerun it with
 `tests/unit/dequeue/ooc.sh`, which runs these commands with seeds 1 to 3
 side by side:
@@ -16,19 +16,22 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static
 
 | Seed | Fmax (MHz) | Limiting path |
 | --- | --- | --- |
-| 1 | 101.7 | table head length of a release, through the backlog subtract to `backlog_cells` |
-| 2 | 104.9 | record table output (5.05 ns clock to output), through the head select to the VOQ table write |
-| 3 | 105.2 | stage 4 head length forwarded, through the release decision to the stage 1 VOQ enable |
+| 1 | 105.8 | record table output, through the head select to the VOQ table write |
+| 2 | 104.9 | the same path in bank 0 |
+| 3 | 104.8 | the same path in bank 0 |
 
 ```
-Info: Max frequency for clock 'clk': 101.70 MHz (PASS at 100.00 MHz)
-Info: Max frequency for clock 'clk': 104.87 MHz (PASS at 100.00 MHz)
-Info: Max frequency for clock 'clk': 105.15 MHz (PASS at 100.00 MHz)
+Info: Max frequency for clock 'clk': 105.81 MHz (PASS at 100.00 MHz)
+Info: Max frequency for clock 'clk': 104.91 MHz (PASS at 100.00 MHz)
+Info: Max frequency for clock 'clk': 104.83 MHz (PASS at 100.00 MHz)
 ```
 
-The fabric paths are about 3 ns of logic and 6.5 to 7 ns of routing. Yosys
-maps the unit to 5,738 LUT4, 370 CCU2C, 733 TRELLIS_DPR16X4, 3,185
-flip-flops and 28 DP16KD, which nextpnr packs into 11,126 TRELLIS_COMB. Each bank has
+Every seed is now limited by the 5.05 ns clock to output of a record table
+DP16KD, followed by the head select and the write data setup of the VOQ
+table's distributed RAM (5.67 ns of logic, 3.8 ns of routing). The decision
+paths in stage 2 follow within about 0.5 ns. Yosys maps the unit to 5,800
+LUT4, 466 CCU2C, 733 TRELLIS_DPR16X4, 3,329 flip-flops and 28 DP16KD,
+which nextpnr packs into 11,444 TRELLIS_COMB. Each bank has
 seven DP16KD for its 2,560-entry record table and keeps its VOQ table
 (128 entries of 80 bits) and its output FIFO in distributed RAM.
 
@@ -65,6 +68,10 @@ Four rounds of changes brought the unit above 100 MHz:
 | round 2 | 92.3 | 96.4 | 96.1 |
 | round 3 (9fa05b3) | 103.5 | 100.1 | 102.6 |
 | round 4 (d3baf10) | 101.7 | 104.9 | 105.2 |
+| late-link count added (cb98147) | 105.8 | 104.9 | 104.8 |
+
+The last row adds the count of links that reach a bank while a grant waits
+in its slot, which moved placement enough to lift seed 1.
 
 Round 1 also let a waiting link request go ahead of the next release. That
 departs from the issue order of the protocol document, and round 2 showed it
@@ -72,9 +79,8 @@ was not needed, so it was taken out again.
 
 ## Not checked
 
-The worst seed passes with 1.7 MHz to spare, so the full device may take
-the unit just below the third of margin that a unit should keep. Routing
-is two thirds of every path, so the banks should be kept together in the
-floorplan. Hold was not examined out of context, and only three seeds were
+The worst seed passes with 4.8 MHz to spare. The limiting path starts at a
+block RAM output, so a floorplan that keeps each bank's record RAMs next to
+its logic matters more than further logic changes. Hold was not examined out of context, and only three seeds were
 run. The unit uses 28 block RAMs against the 12 of the original estimate,
 because the record table is split by width.
