@@ -27,16 +27,16 @@ module async_fifo #(
     wire [DEPTH_LOG2:0] rd_gray_at_wr, wr_gray_at_rd;
     reg                 full, empty;
 
-    function [DEPTH_LOG2:0] to_gray(input [DEPTH_LOG2:0] value);
-        to_gray = value ^ (value >> 1);
+    function [DEPTH_LOG2:0] gray_of(input [DEPTH_LOG2:0] value);
+        gray_of = value ^ (value >> 1);
     endfunction
 
-    function [DEPTH_LOG2:0] from_gray(input [DEPTH_LOG2:0] gray);
+    function [DEPTH_LOG2:0] binary_of(input [DEPTH_LOG2:0] gray);
         integer i;
         begin
-            from_gray[DEPTH_LOG2] = gray[DEPTH_LOG2];
+            binary_of[DEPTH_LOG2] = gray[DEPTH_LOG2];
             for (i = DEPTH_LOG2 - 1; i >= 0; i = i - 1)
-                from_gray[i] = from_gray[i + 1] ^ gray[i];
+                binary_of[i] = binary_of[i + 1] ^ gray[i];
         end
     endfunction
 
@@ -49,12 +49,12 @@ module async_fifo #(
     // next pointer so that no synchronized pointer gates the write directly.
     wire                wr_take     = wr_valid && wr_ready;
     wire [DEPTH_LOG2:0] wr_bin_next = wr_bin + {{DEPTH_LOG2{1'b0}}, wr_take};
-    wire [DEPTH_LOG2:0] wr_gray_next = to_gray(wr_bin_next);
+    wire [DEPTH_LOG2:0] wr_gray_next = gray_of(wr_bin_next);
     wire [DEPTH_LOG2:0] full_pattern =
         {~rd_gray_at_wr[DEPTH_LOG2:DEPTH_LOG2-1], rd_gray_at_wr[DEPTH_LOG2-2:0]};
 
     assign wr_ready = !wr_rst && !full;
-    assign wr_level = wr_bin - from_gray(rd_gray_at_wr);
+    assign wr_level = wr_bin - binary_of(rd_gray_at_wr);
 
     always @(posedge wr_clk) begin
         if (wr_take)
@@ -76,7 +76,7 @@ module async_fifo #(
     // Read side, empty while in reset
     wire                rd_take      = rd_valid && rd_ready;
     wire [DEPTH_LOG2:0] rd_bin_next  = rd_bin + {{DEPTH_LOG2{1'b0}}, rd_take};
-    wire [DEPTH_LOG2:0] rd_gray_next = to_gray(rd_bin_next);
+    wire [DEPTH_LOG2:0] rd_gray_next = gray_of(rd_bin_next);
 
     assign rd_valid = !rd_rst && !empty;
     assign rd_data  = storage[rd_bin[DEPTH_LOG2-1:0]];

@@ -272,7 +272,16 @@ module core (
         .rd_data(rd_data), .rd_single(rd_single), .rd_double(rd_double),
         .inject(2'b00));
 
-    // Dequeue banks and merger
+    // Dequeue banks and merger, with the link and grant-start probes
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [3:0]  probe_link;
+    wire [11:0] probe_link_port;
+    wire        probe_grant_start;
+    wire [8:0]  probe_grant_voq;
+    wire [15:0] probe_grant_allowance;
+    wire [2:0]  probe_grant_gseq;
+    /* verilator lint_on UNUSEDSIGNAL */
+
     wire        grant_valid, grant_ready;
     wire [8:0]  grant_voq;
     wire [15:0] grant_allowance;
@@ -313,7 +322,12 @@ module core (
         .backlog_valid(backlog_valid), .backlog_voq(backlog_voq),
         .backlog_cells(backlog_cells),
         .backlog_was_empty(backlog_was_empty),
-        .idle(dequeue_idle));
+        .idle(dequeue_idle),
+        .probe_link(probe_link), .probe_link_port(probe_link_port),
+        .probe_grant_start(probe_grant_start),
+        .probe_grant_voq(probe_grant_voq),
+        .probe_grant_allowance(probe_grant_allowance),
+        .probe_grant_gseq(probe_grant_gseq));
 
     // Reader and in-flight list. The sent and sequence signals between
     // reader and link_ctrl are local to this pair of units.
@@ -459,10 +473,6 @@ module core (
     // Testbench probes, which drive no logic
     /* verilator lint_off UNUSEDSIGNAL */
     wire [7:0]  probe_stat_take = lane_stat_take;
-    wire        probe_grant_start = grant_valid && grant_ready;
-    wire [8:0]  probe_grant_voq = grant_voq;
-    wire [15:0] probe_grant_allowance = grant_allowance;
-    wire [2:0]  probe_grant_gseq = grant_gseq;
     wire        probe_grant_discard = grant_discard;
     wire        probe_free = free_event;
     wire [15:0] probe_free_seq = free_seq;
