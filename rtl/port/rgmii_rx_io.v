@@ -56,10 +56,18 @@ module rgmii_rx_io #(
     wire [4:0] high_half = FALLING_FIRST ? rise_half : fall_half;
 
     // Decode RX_DV and RX_ER
+    // Register once more before the MAC, because the MAC can be placed far
+    // from a port whose clock pin sits on another side of the die
+    reg       dv_near, er_near;
+    reg [7:0] data_near;
+
     always @(posedge rx_clk) begin
-        rx_dv   <= low_half[4];
-        rx_er   <= low_half[4] ^ high_half[4];
-        rx_data <= {high_half[3:0], low_half[3:0]};
+        dv_near   <= low_half[4];
+        er_near   <= low_half[4] ^ high_half[4];
+        data_near <= {high_half[3:0], low_half[3:0]};
+        rx_dv     <= dv_near;
+        rx_er     <= er_near;
+        rx_data   <= data_near;
     end
 
 endmodule
