@@ -170,40 +170,40 @@ second cycle after the cycle in which it is written.
 Dequeue (``dequeue``)
 ~~~~~~~~~~~~~~~~~~~~~
 
-=====================  ====  ===================================================
-Signal                 Bits  Meaning
-=====================  ====  ===================================================
-link_valid/ready[l]    1     link request from lane ``l``, after the frame's
-                             last row has been written
-link_voq, cell[l]      9, 12 VOQ and first cell
-link_length, port[l]   11, 3 length and port
-grant_valid/ready      1     grant stream
-grant_voq              9     VOQ
-grant_allowance        16    allowance
-grant_gseq             3     grant sequence field
-rewind_valid/ready     1     put a packet back at the head of its VOQ,
-                             newest packet first
+=====================  =====  ===================================================
+Signal                 Bits   Meaning
+=====================  =====  ===================================================
+link_valid/ready[l]    1      link request from lane ``l``, after the frame's
+                              last row has been written
+link_voq, cell[l]      9, 12  VOQ and first cell
+link_length, port[l]   11, 3  length and port
+grant_valid/ready      1      grant stream
+grant_voq              9      VOQ
+grant_allowance        16     allowance
+grant_gseq             3      grant sequence field
+rewind_valid/ready     1      put a packet back at the head of its VOQ,
+                              newest packet first
 rewind_voq, cell       9, 12
 rewind_length, port    11, 3
-out_valid/ready        1     released packets and grant reports, in grant
-                             order
-out_report             1     0 packet, 1 grant report
+out_valid/ready        1      released packets and grant reports, in grant
+                              order
+out_report             1      0 packet, 1 grant report
 out_voq                9
 out_gseq               3
-out_cell               12    packet: first cell
-out_length             11    packet: length
-out_port               3     packet: port
-out_emptied            1     report
-out_released           18    report: bytes
-out_packets            12    report: packets
-out_deficit            18    report: deficit after the grant
-backlog_valid[b]       1     VOQ backlog of bank ``b`` changed
+out_cell               12     packet: first cell
+out_length             11     packet: length
+out_port               3      packet: port
+out_emptied            1      report
+out_released           18     report: bytes
+out_packets            12     report: packets
+out_deficit            18     report: deficit after the grant
+backlog_valid[b]       1      VOQ backlog of bank ``b`` changed
 backlog_voq[b]         9
-backlog_cells[b]       12    new backlog in cells
-backlog_was_empty[b]   1     backlog was zero before the change
-idle                   1     no grant or rewind in progress and nothing
-                             held in the output merger
-=====================  ====  ===================================================
+backlog_cells[b]       12     new backlog in cells
+backlog_was_empty[b]   1      backlog was zero before the change
+idle                   1      no grant or rewind in progress and nothing
+                              held in the output merger
+=====================  =====  ===================================================
 
 The backlog scanner clears its tables in the 128 cycles after reset and
 ignores ``backlog_valid`` during that time. The banks raise none then, because

@@ -31,6 +31,18 @@ Grant allowance               16 bits, 0 to 65,535 bytes
 Link sequence                 16 bits, modulo 65,536
 ============================  ==========================================
 
+Pins
+----
+
+The device uses 145 of the package's 259 I/O pins. The pin and bank plan
+lists every port with its package pin, bank, side and I/O standard. It is
+generated with the LPF by ``scripts/pinplan.py`` from the Trellis database
+for the LFE5U-85F in the CABGA554 package, which also checks the plan, and it
+is included here.
+
+.. include:: pinout.rst
+   :start-after: Do not edit it.
+
 Normal operation
 ----------------
 
@@ -169,13 +181,13 @@ Checks
 Both CRCs are computed on bit streams in which bit 0 of each word comes
 first, with the register shifted left, no reflection and no final inversion.
 
-==========  ==============  ========  =======================================
-Check       Polynomial      Initial   Data
-==========  ==============  ========  =======================================
-check       ``x^8+x^2+x+1`` ``0x00``  header bits [55:0]
-crc         ``0x1021``      ``0xFFFF``31 data words, then bits [47:0]
-grant crc   ``0x1021``      ``0xFFFF``grant word bits [31:0]
-==========  ==============  ========  =======================================
+==========  =================  ==========  ================================
+Check       Polynomial         Initial     Data
+==========  =================  ==========  ================================
+check       ``x^8+x^2+x+1``    ``0x00``    header bits [55:0]
+crc         ``0x1021``         ``0xFFFF``  31 data words, then bits [47:0]
+grant crc   ``0x1021``         ``0xFFFF``  grant word bits [31:0]
+==========  =================  ==========  ================================
 
 Backlog reports
 ~~~~~~~~~~~~~~~
@@ -393,58 +405,98 @@ Register map
 Addresses are word addresses. Counters are 32 bits, wrap at 2^32, and are
 cleared only by reset. Bits not listed read zero and must be written zero.
 
-===========================  ======  ============  ===========================
-Address                      Name    Access        Content
-===========================  ======  ============  ===========================
-``0x000000``                 ID      RO            ``0x4F544D31``
-``0x000001``                 CTRL    RW            [7:0] port enable, reset 0;
-                                                   [8] link enable, reset 0
-``0x000002``                 RESET   RW            soft reset while 1:
-                                                   [7:0] receive domain of
-                                                   port n, [8] grant domain,
-                                                   [9] link domain, [10] core
-``0x000003``                 STATUS  RO            [0] system PLL lock,
-                                                   [1] link PLL lock,
-                                                   [9:2] receive clock present,
-                                                   [11:10] link state (0 down,
-                                                   1 aligned, 2 up),
-                                                   [12] initialization done
-``0x000004``                 IRQ_STATUS  W1C       [0] link fault, [1] link up,
-                                                   [2] double-bit error,
-                                                   [3] single-bit error,
-                                                   [4] receive clock lost,
-                                                   [5] frame dropped
-``0x000005``                 IRQ_ENABLE  RW        as IRQ_STATUS, reset 0
-``0x000006``                 ECC_CORRECTED RO      single-bit errors corrected
-``0x000007``                 ECC_DOUBLE RO         rows with double-bit errors
-``0x000008``                 LINK_FAULTS RO        link faults
-``0x000009``                 GRANTS_DISCARDED RO   grants not applied
-``0x00000A``                 GRANT_ERRORS RO       grant words failing CRC
-``0x00000B``                 FREE_CELLS RO         free cells
-``0x00000C``                 MDIO_CMD RW           MDIO access (see below)
-``0x00000D``                 MDIO_DATA RO          MDIO read data
-``0x000010 + p``             PORT_CFG RW           [15:0] PCP table (class of
-                                                   PCP i in bits [2i+1:2i]),
-                                                   reset 0; [27:16] PVID,
-                                                   reset 1
-``0x000018 + p``             PORT_LIMIT RW         [11:0] cells, reset 2,560
-``0x000100 + 16p + c``       DROPS   RO            frames of port p dropped
-                                                   for cause c
-``0x000180 + 4p + k``        PORT_COUNT RO         k = 0 frames received,
-                                                   1 bytes received,
-                                                   2 frames admitted,
-                                                   3 bytes admitted
-``0x001000 + v``             VOQ_LIMIT RW          [11:0] cells, reset 2,560
-``0x002000 + 8v + k``        VOQ_COUNT RO          k = 0 admitted frames,
-                                                   1 sent frames, 2 sent bytes,
-                                                   3 dropped frames,
-                                                   4 rewound frames;
-                                                   a frame is counted as
-                                                   sent when its cells are
-                                                   freed
-``0x010000 + 4096p + vid``   VLAN    RW            [6:0] destination,
-                                                   [7] valid
-===========================  ======  ============  ===========================
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 8 52
+
+   * - Address
+     - Name
+     - Access
+     - Content
+   * - ``0x000000``
+     - ID
+     - RO
+     - ``0x4F544D31``
+   * - ``0x000001``
+     - CTRL
+     - RW
+     - [7:0] port enable, reset 0; [8] link enable, reset 0
+   * - ``0x000002``
+     - RESET
+     - RW
+     - soft reset while 1: [7:0] receive domain of port n, [8] grant domain, [9] link domain, [10] core
+   * - ``0x000003``
+     - STATUS
+     - RO
+     - [0] system PLL lock, [1] link PLL lock, [9:2] receive clock present, [11:10] link state (0 down, 1 aligned, 2 up), [12] initialization done
+   * - ``0x000004``
+     - IRQ_STATUS
+     - W1C
+     - [0] link fault, [1] link up, [2] double-bit error, [3] single-bit error, [4] receive clock lost, [5] frame dropped
+   * - ``0x000005``
+     - IRQ_ENABLE
+     - RW
+     - as IRQ_STATUS, reset 0
+   * - ``0x000006``
+     - ECC_CORRECTED
+     - RO
+     - single-bit errors corrected
+   * - ``0x000007``
+     - ECC_DOUBLE
+     - RO
+     - rows with double-bit errors
+   * - ``0x000008``
+     - LINK_FAULTS
+     - RO
+     - link faults
+   * - ``0x000009``
+     - GRANTS_DISCARDED
+     - RO
+     - grants not applied
+   * - ``0x00000A``
+     - GRANT_ERRORS
+     - RO
+     - grant words failing CRC
+   * - ``0x00000B``
+     - FREE_CELLS
+     - RO
+     - free cells
+   * - ``0x00000C``
+     - MDIO_CMD
+     - RW
+     - MDIO access (see below)
+   * - ``0x00000D``
+     - MDIO_DATA
+     - RO
+     - MDIO read data
+   * - ``0x000010 + p``
+     - PORT_CFG
+     - RW
+     - [15:0] PCP table (class of PCP i in bits [2i+1:2i]), reset 0; [27:16] PVID, reset 1
+   * - ``0x000018 + p``
+     - PORT_LIMIT
+     - RW
+     - [11:0] cells, reset 2,560
+   * - ``0x000100 + 16p + c``
+     - DROPS
+     - RO
+     - frames of port p dropped for cause c
+   * - ``0x000180 + 4p + k``
+     - PORT_COUNT
+     - RO
+     - k = 0 frames received, 1 bytes received, 2 frames admitted, 3 bytes admitted
+   * - ``0x001000 + v``
+     - VOQ_LIMIT
+     - RW
+     - [11:0] cells, reset 2,560
+   * - ``0x002000 + 8v + k``
+     - VOQ_COUNT
+     - RO
+     - k = 0 admitted frames, 1 sent frames, 2 sent bytes, 3 dropped frames, 4 rewound frames; a frame is counted as sent when its cells are freed
+   * - ``0x010000 + 4096p + vid``
+     - VLAN
+     - RW
+     - [6:0] destination, [7] valid
 
 Drop causes, as ``c`` in DROPS:
 
