@@ -65,7 +65,7 @@ run_planted() {
     case $name in
         word) expect="link word" ;;
         crc) expect="control word CRC" ;;
-        admit) expect="device (admitted|refused), model" ;;
+        admit) expect="device (admitted|refused).*model (admitted|refused)" ;;
         latency) expect="latency [0-9.]+ ns" ;;
         free) expect="FREE_CELLS" ;;
         drops) expect="DROPS port 0 cause 0" ;;
