@@ -173,7 +173,9 @@ bad when a double-bit error was found in its buffer rows. Training can
 start at any word of a frame. The rest of that frame is then training words
 and its control word is a training control word, so no packet that ends in
 that frame, and no packet cut by training, receives its status, and the
-fabric discards them.
+fabric discards them. When training starts at word 31, the training control
+word looks like the control word of a frame of 31 payload words. The fabric
+tells them apart by the training words that follow.
 
 Checks
 ~~~~~~
@@ -350,11 +352,14 @@ its last bit at time ``t`` and at most ``W`` words, it sets
 ``F = max(F, t + L0) + W * 7.143 ns * 32 / 31 + 7.143 ns``. It sends a
 grant only if, at that grant's last bit ``t``, ``F <= t + 800 ns - 50 ns``.
 A grant to VOQ ``v`` of allowance ``A`` puts at most
-``W = 1 + ceil((A + D) * 79 / 512)`` words on the link, where
-``D`` is the fabric's bound on the deficit of ``v`` before the grant, taken
-from the last report word for ``v`` plus any allowance granted to ``v``
-since. When a grant's report word arrives, the fabric replaces its bound
-by the words actually sent.
+``W = 1 + ceil((A + D) * 79 / 512)`` words on the link. ``D`` is the
+deficit of ``v`` from its last report word when this is the first grant to
+``v`` since that report, and zero for every later grant to ``v`` until the
+next report. The bound for a run of grants to one VOQ is then its count plus
+``(D + sum(A)) * 79 / 512``, which holds because those grants together
+release at most ``D + sum(A)`` bytes, and the carried deficit is counted
+once. When a grant's report word arrives, the fabric replaces its bound by
+the words actually sent.
 
 Under this rule the link still runs full. The fabric keeps about 750 ns of
 granted words ahead of the link, and the device needs at most 600 ns to
@@ -522,9 +527,9 @@ dropped frames, since its port is not known at that point.
 
 A VLAN entry is stored with an even parity bit over bits [7:0], written by
 the device. An entry read by the host returns bits [7:0] only. The tables are
-not cleared by reset. After power-up the device fills every entry with zero
-(not valid) before STATUS bit 12 is set, and SPI transfers before that are
-ignored.
+not cleared by a soft reset of any domain. After power-up and after every
+``rst_n`` reset the device fills every entry with zero (not valid) before
+STATUS bit 12 is set, and SPI transfers before that are ignored.
 
 MDIO
 ~~~~
@@ -543,7 +548,8 @@ through RESET. A domain is held in reset while its bit is 1, and for at least
 =============  ===============================================================
 Domain         Effect of a reset of this domain alone
 =============  ===============================================================
-receive n      the frame being received is cut and counted as ``port_reset``;
+receive n      the frame being received is cut and counted as ``port_reset``,
+               and so is a frame that starts while the reset ends;
                complete frames already in the port FIFO are still admitted
                and sent; no frame is received until the reset ends; a lost
                receive clock holds the domain in reset until the clock has
