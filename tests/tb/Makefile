@@ -9,7 +9,7 @@ RTL := $(shell find $(ROOT)/rtl -name '*.v' | sort)
 INCLUDES := $(addprefix -I,$(sort $(dir $(RTL)) $(ROOT)/rtl/common/))
 TB := $(ROOT)/tests/tb/tb_phy.sv $(ROOT)/tests/tb/tb_top.sv
 HARNESS := $(ROOT)/tests/tb/harness.cpp
-LIBREF := $(ROOT)/build/ref/libref.a
+LIBREF ?= $(BUILD)/ref/libref.a
 
 ifeq ($(COVERAGE),1)
 OBJ := $(BUILD)/obj_cov

@@ -23,7 +23,7 @@ elif [ ${#tests[@]} -eq 0 ]; then
            backlog link_fault)
 fi
 
-build=build/tb
+build=${TB_BUILD:-build/tb}
 mkdir -p "$build"
 root=$(pwd)
 
@@ -35,7 +35,7 @@ fail_build() {
 
 # Build the reference model and the testbench
 echo "tb: building the reference model"
-make --no-print-directory -C ref BUILD_DIR="$root/build/ref" > "$build/ref_build.log" 2>&1 ||
+make --no-print-directory -C ref BUILD_DIR="$root/$build/ref" > "$build/ref_build.log" 2>&1 ||
     { tail -20 "$build/ref_build.log"; fail_build "reference model build failed"; }
 
 echo "tb: building the testbench (coverage $coverage)"
