@@ -55,7 +55,7 @@ module link_ctrl #(
     output reg         free_valid,
     input  wire        free_ready,
     output wire [11:0] free_head,
-    output wire [4:0]  free_cells,
+    output reg  [4:0]  free_cells,
     output wire [8:0]  free_voq,
     output wire [2:0]  free_port,
 
@@ -75,7 +75,7 @@ module link_ctrl #(
     // Events and probes
     output wire        grant_discard,
     output wire        free_event,
-    output wire [15:0] free_seq,
+    output reg  [15:0] free_seq,
     output wire        free_bad,
     output reg         resume_taken
 );
@@ -88,11 +88,51 @@ module link_ctrl #(
     localparam [2:0] S_UP     = 3'd5;
 
     localparam [11:0] LAST_SLOT = INFLIGHT_DEPTH - 1;
+    localparam [7:0]  HOLD = HOLD_CYCLES;
 
     // Compare sequences within half the sequence space
     function seq_le(input [15:0] a, input [15:0] b);
         seq_le = ((b - a) & 16'h8000) == 16'd0;
     endfunction
+
+    // Register every input that steers a decision. Fault, resume and done
+    // all take one cycle here, so their order is kept.
+    reg         fault_reg, aligned_reg, enable_reg, training_reg;
+    reg         resume_reg, done_reg, sent_reg, idle_reg, flush_ack_reg;
+    reg  [15:0] resume_accepted_reg, done_seq_reg;
+    reg         resume_epoch_reg;
+    reg  [35:0] sent_entry;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            fault_reg <= 1'b0;
+            aligned_reg <= 1'b0;
+            enable_reg <= 1'b0;
+            training_reg <= 1'b1;
+            resume_reg <= 1'b0;
+            done_reg <= 1'b0;
+            sent_reg <= 1'b0;
+            idle_reg <= 1'b0;
+            flush_ack_reg <= 1'b0;
+        end else begin
+            fault_reg <= fault;
+            aligned_reg <= aligned;
+            enable_reg <= link_enable;
+            training_reg <= framer_training;
+            resume_reg <= resume_valid;
+            done_reg <= done_valid;
+            sent_reg <= sent_valid;
+            idle_reg <= dequeue_idle;
+            flush_ack_reg <= fifo_flush_ack;
+        end
+    end
+
+    always @(posedge clk) begin
+        resume_accepted_reg <= resume_accepted;
+        resume_epoch_reg <= resume_epoch;
+        done_seq_reg <= done_seq;
+        sent_entry <= {sent_bad, sent_port, sent_length, sent_cell, sent_voq};
+    end
 
     reg  [2:0]  state;
     reg  [15:0] accepted;
@@ -114,36 +154,41 @@ module link_ctrl #(
 
     // Faults seen by the core
     reg  framer_ran;
-    wire framer_fault = up && framer_ran && framer_training;
-    wire link_fault = fault || framer_fault || (up && !link_enable);
+    wire framer_fault = up && framer_ran && training_reg;
+    wire link_fault = fault_reg || framer_fault || (up && !enable_reg);
 
     // In-flight list, oldest entry at read_slot with sequence base_seq
     reg  [35:0] list [0:INFLIGHT_DEPTH-1];
-    reg  [11:0] write_slot, read_slot;
+    reg  [11:0] write_slot, newest_slot, read_slot;
     reg  [12:0] count;
-    reg  [15:0] base_seq;
+    reg         list_empty;
+    reg  [15:0] base_seq, newest_seq;
 
     assign seq_next = base_seq;
 
     wire [11:0] write_next = (write_slot == LAST_SLOT) ? 12'd0 : write_slot + 12'd1;
-    wire [11:0] write_prev = (write_slot == 12'd0) ? LAST_SLOT : write_slot - 12'd1;
+    wire [11:0] newest_prev = (newest_slot == 12'd0) ? LAST_SLOT : newest_slot - 12'd1;
     wire [11:0] read_next = (read_slot == LAST_SLOT) ? 12'd0 : read_slot + 12'd1;
 
     always @(posedge clk) begin
-        if (sent_valid)
-            list[write_slot] <= {sent_bad, sent_port, sent_length, sent_cell, sent_voq};
+        if (sent_reg)
+            list[write_slot] <= sent_entry;
     end
 
-    // Fetch the oldest entry, or the newest while rewinding
+    // Fetch the oldest entry, or the newest while rewinding. The block RAM
+    // has no output register, so its word is copied to flip-flops before
+    // anything looks at it.
     reg         fetching, entry_valid;
-    reg  [35:0] entry;
-    wire [11:0] fetch_slot = (state == S_REWIND) ? write_prev : read_slot;
-    wire        fetch = !fetching && !entry_valid && count != 13'd0
+    reg  [35:0] list_word, entry;
+    wire [11:0] fetch_slot = (state == S_REWIND) ? newest_slot : read_slot;
+    wire        fetch = !fetching && !entry_valid && !list_empty
                      && !free_valid && !rewind_valid;
 
     always @(posedge clk) begin
         if (fetch)
-            entry <= list[fetch_slot];
+            list_word <= list[fetch_slot];
+        if (fetching)
+            entry <= list_word;
     end
 
     wire        entry_bad = entry[35];
@@ -151,50 +196,61 @@ module link_ctrl #(
     wire [10:0] entry_length = entry[31:21];
     wire [11:0] entry_cell = entry[20:9];
     wire [8:0]  entry_voq = entry[8:0];
-    wire [15:0] newest_seq = base_seq + {4'd0, count[11:0]} - 16'd1;
 
-    // Marks from the framer, each with its age
-    reg  [15:0] mark_seq [0:7];
-    reg  [7:0]  mark_time [0:7];
-    reg  [2:0]  mark_write, mark_read;
-    reg  [3:0]  mark_count;
-    reg  [7:0]  now;
-    reg         mark_ripe;
+    // Marks from the framer, oldest in slot 0, each with its arrival time
+    reg  [127:0] mark_seqs;
+    reg  [63:0]  mark_times;
+    reg  [3:0]   mark_count;
+    reg  [7:0]   now;
 
-    wire        mark_valid = (mark_count != 4'd0);
-    wire [15:0] mark_head = mark_seq[mark_read];
-    wire [7:0]  mark_age = now - mark_time[mark_read];
-    wire        mark_stale = mark_valid && !seq_le(base_seq, mark_head);
-    wire        mark_full = (mark_count == 4'd8);
+    wire [7:0] mark_age = now - mark_times[7:0];
+    wire       mark_full = (mark_count == 4'd8);
+    wire       mark_push = done_reg && up;
+    wire       mark_pop = (mark_count != 4'd0) && (mark_age >= HOLD);
+
+    // Place a new mark behind the others, or merge it into the newest when
+    // full, which only delays the older packets
+    wire [2:0] mark_slot = mark_pop ? mark_count[2:0] - 3'd1
+                         : mark_full ? 3'd7 : mark_count[2:0];
+
+    // Newest mark that has aged, and whether it covers the oldest entry.
+    // The cover flags lag a cycle, which is safe because an entry is
+    // decided at least two cycles after base_seq or accepted last moved.
+    reg         ripe_valid;
+    reg  [15:0] ripe_seq;
+    reg         marked_cover, settled_cover;
 
     // Choose what the fetched entry becomes
-    wire free_marked = up && entry_valid && mark_valid && !mark_stale && mark_ripe
-                    && seq_le(base_seq, mark_head);
-    wire free_settled = (state == S_FREE) && entry_valid && seq_le(base_seq, accepted);
-    wire free_newest = (state == S_REWIND) && entry_valid && entry_bad;
-    wire rewind_newest = (state == S_REWIND) && entry_valid && !entry_bad;
+    wire offer_open = entry_valid && !free_valid && !rewind_valid;
+    wire free_marked = up && marked_cover;
+    wire free_settled = (state == S_FREE) && settled_cover;
+    wire free_newest = (state == S_REWIND) && entry_bad;
+    wire rewind_newest = (state == S_REWIND) && !entry_bad;
 
     wire free_take = free_valid && free_ready;
     wire rewind_take = rewind_valid && rewind_ready;
+    wire remove = free_take || rewind_take;
     reg  freeing_newest;
+    wire drop_newest = rewind_take || (free_take && freeing_newest);
+    wire drop_oldest = free_take && !freeing_newest;
 
     assign free_head = entry_cell;
-    assign free_cells = entry_length[10:6] + {4'd0, entry_length[5:0] != 6'd0};
     assign free_voq = entry_voq;
     assign free_port = entry_port;
+    assign free_bad = entry_bad;
     assign rewind_voq = entry_voq;
     assign rewind_cell = entry_cell;
     assign rewind_length = entry_length;
     assign rewind_port = entry_port;
 
     assign free_event = free_take;
-    assign free_seq = freeing_newest ? newest_seq : base_seq;
-    assign free_bad = entry_bad;
 
     // Count quiet cycles of the dequeue and the reader after a fault
     reg  [4:0]  quiet;
     reg  [1:0]  flush_step;
     wire        drained = (quiet == QUIET_CYCLES) && (flush_step == 2'd3);
+
+    integer slot;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -213,27 +269,31 @@ module link_ctrl #(
             flush_step <= 2'd0;
             quiet <= 5'd0;
             write_slot <= 12'd0;
+            newest_slot <= LAST_SLOT;
             read_slot <= 12'd0;
             count <= 13'd0;
+            list_empty <= 1'b1;
             base_seq <= 16'd0;
+            newest_seq <= 16'd0;
             fetching <= 1'b0;
             entry_valid <= 1'b0;
             free_valid <= 1'b0;
+            free_cells <= 5'd0;
+            free_seq <= 16'd0;
             rewind_valid <= 1'b0;
             freeing_newest <= 1'b0;
-            mark_write <= 3'd0;
-            mark_read <= 3'd0;
+            mark_seqs <= 128'd0;
+            mark_times <= 64'd0;
             mark_count <= 4'd0;
-            mark_ripe <= 1'b0;
+            ripe_valid <= 1'b0;
+            ripe_seq <= 16'd0;
+            marked_cover <= 1'b0;
+            settled_cover <= 1'b0;
             now <= 8'd0;
         end else begin
             seq_load <= 1'b0;
             resume_taken <= 1'b0;
             now <= now + 8'd1;
-
-            // Append entries from the reader
-            if (sent_valid)
-                write_slot <= write_next;
 
             // Fetch the next entry
             fetching <= fetch;
@@ -241,66 +301,79 @@ module link_ctrl #(
                 entry_valid <= 1'b1;
 
             // Offer the fetched entry to the cell manager or the dequeue
-            if (!free_valid && !rewind_valid && (free_marked || free_settled || free_newest)) begin
+            if (offer_open && (free_marked || free_settled || free_newest)) begin
                 free_valid <= 1'b1;
                 freeing_newest <= free_newest;
+                free_seq <= free_newest ? newest_seq : base_seq;
             end
-            if (!free_valid && !rewind_valid && rewind_newest)
+            if (offer_open && rewind_newest)
                 rewind_valid <= 1'b1;
+            free_cells <= entry_length[10:6] + {4'd0, entry_length[5:0] != 6'd0};
 
-            if (free_take) begin
+            if (free_take)
                 free_valid <= 1'b0;
-                entry_valid <= 1'b0;
-                if (freeing_newest) begin
-                    write_slot <= write_prev;
-                end else begin
-                    read_slot <= read_next;
-                    base_seq <= base_seq + 16'd1;
-                end
-            end
-            if (rewind_take) begin
+            if (rewind_take)
                 rewind_valid <= 1'b0;
+            if (remove)
                 entry_valid <= 1'b0;
-                write_slot <= write_prev;
-            end
-            count <= count + {12'd0, sent_valid} - {12'd0, free_take || rewind_take};
 
-            // Keep marks and age the oldest
-            if (mark_valid && mark_age >= HOLD_CYCLES)
-                mark_ripe <= 1'b1;
-            if (mark_stale || (free_take && !freeing_newest && up && base_seq == mark_head)) begin
-                mark_read <= mark_read + 3'd1;
-                mark_ripe <= 1'b0;
+            // Move the list ends
+            if (sent_reg) begin
+                write_slot <= write_next;
+                newest_slot <= write_slot;
             end
-            if (done_valid && up) begin
-                // Merge into the newest mark when full, which only delays
-                // the older packets
-                if (mark_full) begin
-                    mark_seq[mark_write - 3'd1] <= done_seq;
-                    mark_time[mark_write - 3'd1] <= now;
-                end else begin
-                    mark_seq[mark_write] <= done_seq;
-                    mark_time[mark_write] <= now;
-                    mark_write <= mark_write + 3'd1;
+            if (drop_newest) begin
+                write_slot <= newest_slot;
+                newest_slot <= newest_prev;
+            end
+            if (drop_oldest) begin
+                read_slot <= read_next;
+                base_seq <= base_seq + 16'd1;
+            end
+
+            if (sent_reg && !remove) begin
+                count <= count + 13'd1;
+                list_empty <= 1'b0;
+            end else if (remove && !sent_reg) begin
+                count <= count - 13'd1;
+                list_empty <= (count == 13'd1);
+            end
+            newest_seq <= base_seq + {4'd0, count[11:0]} - 16'd1;
+
+            // Age marks, shifting the oldest out once held long enough
+            if (mark_pop) begin
+                mark_seqs <= {16'd0, mark_seqs[127:16]};
+                mark_times <= {8'd0, mark_times[63:8]};
+                ripe_valid <= 1'b1;
+                ripe_seq <= mark_seqs[15:0];
+            end
+            if (mark_push) begin
+                for (slot = 0; slot < 8; slot = slot + 1) begin
+                    if (mark_slot == slot[2:0]) begin
+                        mark_seqs[16 * slot +: 16] <= done_seq_reg;
+                        mark_times[8 * slot +: 8] <= now;
+                    end
                 end
             end
-            mark_count <= mark_count
-                + {3'd0, done_valid && up && !mark_full}
-                - {3'd0, mark_stale || (free_take && !freeing_newest && up && base_seq == mark_head)};
+            mark_count <= mark_count + {3'd0, mark_push && (mark_pop || !mark_full)}
+                                     - {3'd0, mark_pop};
+
+            marked_cover <= ripe_valid && seq_le(base_seq, ripe_seq);
+            settled_cover <= seq_le(base_seq, (state == S_DOWN) ? resume_value : accepted);
 
             // Track the framer leaving training after the link comes up
             if (!up)
                 framer_ran <= 1'b0;
-            else if (!framer_training)
+            else if (!training_reg)
                 framer_ran <= 1'b1;
 
             // Take a resume only while down and aligned, and only one that
             // answers this epoch's training; an older one names a stale
             // sequence
-            if (resume_valid && !up && aligned && link_enable &&
-                    resume_epoch == link_epoch) begin
+            if (resume_reg && !up && aligned_reg && enable_reg &&
+                    resume_epoch_reg == link_epoch) begin
                 resume_pending <= 1'b1;
-                resume_value <= resume_accepted;
+                resume_value <= resume_accepted_reg;
             end
 
             case (state)
@@ -323,28 +396,28 @@ module link_ctrl #(
                             fifo_flush <= 1'b1;
                             flush_step <= 2'd1;
                         end
-                        2'd1: if (fifo_flush_ack) begin
+                        2'd1: if (flush_ack_reg) begin
                             fifo_flush <= 1'b0;
                             flush_step <= 2'd2;
                         end
-                        2'd2: if (!fifo_flush_ack)
+                        2'd2: if (!flush_ack_reg)
                             flush_step <= 2'd3;
                         default: ;
                     endcase
 
-                    if (!dequeue_idle || sent_valid)
+                    if (!idle_reg || sent_reg)
                         quiet <= 5'd0;
                     else if (quiet != QUIET_CYCLES)
                         quiet <= quiet + 5'd1;
 
                     if (drained)
                         state <= S_DOWN;
-                    if (fault)
+                    if (fault_reg)
                         resume_pending <= 1'b0;
                 end
 
                 S_DOWN: begin
-                    if (fault || !aligned || !link_enable) begin
+                    if (fault_reg || !aligned_reg || !enable_reg) begin
                         resume_pending <= 1'b0;
                     end else if (resume_pending) begin
                         state <= S_FREE;
@@ -356,7 +429,7 @@ module link_ctrl #(
                 end
 
                 S_FREE: begin
-                    if (count == 13'd0 || (entry_valid && !free_valid && !free_settled)) begin
+                    if (list_empty || (entry_valid && !free_valid && !settled_cover)) begin
                         state <= S_REWIND;
                         entry_valid <= 1'b0;
                     end
@@ -364,18 +437,17 @@ module link_ctrl #(
 
                 S_REWIND: begin
                     // Load the reader's sequence a cycle before it may start
-                    if (count == 13'd0) begin
+                    if (list_empty) begin
                         state <= S_START;
                         base_seq <= accepted + 16'd1;
                         seq_load <= 1'b1;
-                        mark_read <= mark_write;
                         mark_count <= 4'd0;
-                        mark_ripe <= 1'b0;
+                        ripe_valid <= 1'b0;
                     end
                 end
 
                 S_START: begin
-                    if (fault_pending || fault || !aligned || !link_enable) begin
+                    if (fault_pending || fault_reg || !aligned_reg || !enable_reg) begin
                         state <= S_DRAIN;
                         flush_step <= 2'd0;
                         quiet <= 5'd0;
@@ -389,7 +461,7 @@ module link_ctrl #(
                 default: state <= S_DRAIN;
             endcase
 
-            if (fault && (state == S_FREE || state == S_REWIND))
+            if (fault_reg && (state == S_FREE || state == S_REWIND))
                 fault_pending <= 1'b1;
         end
     end

@@ -6,6 +6,7 @@ module tb_link_ctrl;
 
     localparam ITEMS = 256;
     localparam CELLS = 2560;
+    localparam HOLD_FIGURE = 84;
 
     reg clk = 1'b0;
     reg rst = 1'b1;
@@ -199,7 +200,7 @@ module tb_link_ctrl;
         .out_report(1'b0), .out_voq(item_voq[drive_index]), .out_gseq(3'd1),
         .out_cell(item_cell[drive_index]), .out_length(item_length[drive_index]),
         .out_port(item_port[drive_index]), .out_emptied(1'b0),
-        .out_released(18'd0), .out_packets(11'd0), .out_deficit(18'd0),
+        .out_released(18'd0), .out_packets(12'd0), .out_deficit(18'd0),
         .next_rd(next_rd), .next_rd_cell(next_rd_cell), .next_rd_data(next_rd_data),
         .rd_en(rd_en), .rd_row(rd_row), .rd_valid(rd_valid),
         .rd_data(rd_data), .rd_double(rd_double),
@@ -249,6 +250,30 @@ module tb_link_ctrl;
                     item_of_cell = j;
         end
     endfunction
+
+    // Offers must hold still until they are taken
+    integer offer_errors = 0;
+    reg         free_waiting = 1'b0;
+    reg         rewind_waiting = 1'b0;
+    reg  [45:0] free_offered = 46'd0;
+    reg  [34:0] rewind_offered = 35'd0;
+    wire [45:0] free_offer = {free_head, free_cells, free_voq, free_port, free_seq, free_bad};
+    wire [34:0] rewind_offer = {rewind_voq, rewind_cell, rewind_length, rewind_port};
+
+    always @(posedge clk) begin
+        if (free_waiting && (free_valid !== 1'b1 || free_offer !== free_offered)) begin
+            offer_errors = offer_errors + 1;
+            $display("FAIL at cycle %0d: free offer changed before it was taken", cycle);
+        end
+        if (rewind_waiting && (rewind_valid !== 1'b1 || rewind_offer !== rewind_offered)) begin
+            offer_errors = offer_errors + 1;
+            $display("FAIL at cycle %0d: rewind offer changed before it was taken", cycle);
+        end
+        free_waiting <= !rst && free_valid && !free_ready;
+        rewind_waiting <= !rst && rewind_valid && !rewind_ready;
+        free_offered <= free_offer;
+        rewind_offered <= rewind_offer;
+    end
 
     integer free_errors = 0;
     integer hold_errors = 0;
@@ -383,6 +408,11 @@ module tb_link_ctrl;
         rst = 1'b0;
         wait_cycles(20);
 
+        $display("== outputs known after reset");
+        check((^{free_valid, rewind_valid, link_run, reader_stop, fifo_flush, seq_load,
+                 resume_taken, link_epoch, grant_valid, rx_grant_ready, grant_discard,
+                 free_event}) !== 1'bx, "no unknown control output after reset");
+
         $display("== grants discarded while down");
         @(negedge clk);
         rx_grant_valid = 1'b1;
@@ -415,6 +445,7 @@ module tb_link_ctrl;
         check(missing == 0, "every packet freed after its mark");
         check(free_errors == 0, "frees in order with their cells, owners and sequence");
         check(min_hold >= 80, "no packet freed within 80 cycles of its mark");
+        check(min_hold >= HOLD_FIGURE, "no packet freed before the stated hold of 84 cycles");
         check(max_hold <= 120, "each packet freed soon after its hold");
         $display("hold: %0d frees, %0d to %0d cycles after the mark", frees, min_hold, max_hold);
 
@@ -501,6 +532,7 @@ module tb_link_ctrl;
         check(missing == 0, "packets after the resume freed");
         check(item_seq[first] == accepted_seq + 1, "first packet after the resume has accepted plus one");
         check(free_errors == 0, "frees after the resume match the list");
+        check(offer_errors == 0, "free and rewind offers held until taken");
 
         $display("%0d passed, %0d failed", passed, failed);
         if (failed != 0)
