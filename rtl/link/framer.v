@@ -379,6 +379,7 @@ module framer (
 
     // Data stage, one cycle behind the decisions
     reg  [2:0]  data_kind;
+    reg         data_live;
     reg  [63:0] head_word;
     reg  [11:0] control_fields;
     reg         data_header, data_ends, data_done;
@@ -395,6 +396,7 @@ module framer (
     always @(posedge link_clk or posedge link_rst) begin
         if (link_rst) begin
             data_kind <= SEND_TRAINING;
+            data_live <= 1'b0;
             control_fields <= {4'd0, 3'd0, 5'd31};
             data_header <= 1'b0;
             data_ends <= 1'b0;
@@ -404,6 +406,7 @@ module framer (
             data_fill <= 3'b000;
         end else begin
             data_kind <= send_kind;
+            data_live <= 1'b1;
             control_fields <= {frame_status, frame_ends, frame_start};
             data_header <= send_header;
             data_ends <= packet_ends;
@@ -458,6 +461,7 @@ module framer (
     reg [15:0] packet_seq;
     reg [15:0] frame_seq;
     reg [63:0] sel_word;
+    reg        sel_live;
     reg        sel_control;
     reg        sel_done;
     reg [15:0] sel_done_seq;
@@ -470,6 +474,7 @@ module framer (
             packet_seq <= 16'd0;
             frame_seq <= 16'd0;
             sel_word <= 64'd0;
+            sel_live <= 1'b0;
             sel_control <= 1'b0;
             sel_done <= 1'b0;
             sel_done_seq <= 16'd0;
@@ -484,6 +489,7 @@ module framer (
                 frame_seq <= packet_seq;
 
             sel_word <= selected;
+            sel_live <= data_live;
             sel_control <= data_kind == SEND_CONTROL || data_kind == SEND_RESTART;
             sel_done <= data_done;
             sel_done_seq <= frame_seq;
@@ -493,6 +499,7 @@ module framer (
     // Output stages with the running CRC. Each CRC bit is an XOR of up to
     // 64 word bits, which is split into 16-bit parts over two stages.
     reg [63:0] part_word;
+    reg        part_live;
     reg        part_control;
     reg        part_done;
     reg [15:0] part_done_seq;
@@ -541,6 +548,7 @@ module framer (
     always @(posedge link_clk or posedge link_rst) begin
         if (link_rst) begin
             part_word <= 64'd0;
+            part_live <= 1'b0;
             part_control <= 1'b0;
             part_done <= 1'b0;
             part_done_seq <= 16'd0;
@@ -555,16 +563,19 @@ module framer (
             done_push_seq <= 16'd0;
         end else begin
             part_word <= sel_word;
+            part_live <= sel_live;
             part_control <= sel_control;
             part_done <= sel_done;
             part_done_seq <= sel_done_seq;
 
             out_word <= part_word;
             out_control <= part_control;
-            out_live <= out_live || part_control;
+            out_live <= part_live;
             out_done <= part_done;
             out_done_seq <= part_done_seq;
 
+            // Hold the CRC at its initial value until word 0 of the first
+            // frame reaches this stage, so the reset fill is not counted.
             if (out_control || !out_live)
                 crc <= 16'hFFFF;
             else

@@ -287,6 +287,12 @@ module tb_framer;
                     for (i = 0; i < 31; i = i + 1)
                         c = serial_crc(c, recent[i], 64);
                     c = serial_crc(c, word, 48);
+
+                    // check the first training frame after a reset too
+                    if (recent[0] == TRAINING_WORD && recent[30] == TRAINING_WORD
+                        && word[40:8] == {12'd4095, 9'd0, 4'd0, 3'd0, 5'd31})
+                        check(c == word[63:48], "first training control word CRC");
+
                     if (c == word[63:48]) begin
                         frame_slot = 0;
                         $display("%t: frame boundary found", $time);
