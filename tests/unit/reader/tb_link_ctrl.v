@@ -7,6 +7,7 @@ module tb_link_ctrl;
     localparam ITEMS = 256;
     localparam CELLS = 2560;
     localparam HOLD_FIGURE = 84;
+    localparam LATE_FAULT = 81;
 
     reg clk = 1'b0;
     reg rst = 1'b1;
@@ -124,13 +125,14 @@ module tb_link_ctrl;
     // Cell manager model
     wire        free_valid;
     reg         free_ready = 1'b0;
+    reg         free_eager = 1'b0;
     wire [11:0] free_head;
     wire [4:0]  free_cells;
     wire [8:0]  free_voq;
     wire [2:0]  free_port;
 
     always @(posedge clk)
-        free_ready <= ($urandom % 3) != 0;
+        free_ready <= free_eager || ($urandom % 3) != 0;
 
     // Transmit FIFO and framer model
     wire        fifo_valid;
@@ -151,6 +153,9 @@ module tb_link_ctrl;
     integer     frame_phase = 0;
     integer     send_delay = 30;
     reg         framer_enable = 1'b1;
+    reg         manual_done = 1'b0;
+    reg  [15:0] manual_seq = 16'd0;
+    integer     fault_cycle = 0;
 
     always @(posedge clk) begin
         fifo_flush_ack <= fifo_flush;
@@ -181,6 +186,15 @@ module tb_link_ctrl;
                 ended_out = ended_out + 1;
             end
         end
+
+        // Send a mark chosen by the test
+        if (manual_done) begin
+            done_valid <= 1'b1;
+            done_seq <= manual_seq;
+            done_time[manual_seq] = cycle + 1;
+        end
+        if (fault)
+            fault_cycle = cycle;
     end
 
     // Units under test
@@ -402,6 +416,7 @@ module tb_link_ctrl;
     integer marked;
     integer accepted_seq;
     integer missing;
+    integer early;
 
     initial begin
         repeat (4) @(posedge clk);
@@ -532,6 +547,73 @@ module tb_link_ctrl;
         check(missing == 0, "packets after the resume freed");
         check(item_seq[first] == accepted_seq + 1, "first packet after the resume has accepted plus one");
         check(free_errors == 0, "frees after the resume match the list");
+
+        $display("== fault at the end of the hold");
+        framer_enable = 1'b0;
+        free_eager = 1'b1;
+        first = item_count;
+        drive_enable = 1'b0;
+        add_packet(64, 400, -1);
+        drive_enable = 1'b1;
+        wait_cycles(300);
+        ended_out = ended_in;
+        check(item_seq[first] == accepted_seq + 11 && u_link_ctrl.count == 1, "one packet sent and held");
+        @(negedge clk);
+        manual_seq = item_seq[first];
+        manual_done = 1'b1;
+        @(negedge clk);
+        manual_done = 1'b0;
+        repeat (LATE_FAULT) @(negedge clk);
+        fault = 1'b1;
+        @(negedge clk);
+        fault = 1'b0;
+        wait_cycles(300);
+        $display("mark in cycle %0d, fault in cycle %0d", done_time[item_seq[first]], fault_cycle);
+        check(fault_cycle - done_time[item_seq[first]] == LATE_FAULT, "fault placed at the end of the hold");
+        check(item_freed[first] == 0, "a fault 81 cycles after the mark stops the free");
+        check(u_link_ctrl.state == 3'd1, "waiting for a resume after the late fault");
+        accepted_seq = item_seq[first];
+        resume(accepted_seq);
+        wait_cycles(200);
+        check(item_freed[first] != 0 && item_rewound[first] == 0 && link_run,
+              "the packet is freed as sent by the resume");
+
+        $display("== marks arriving every cycle");
+        first = item_count;
+        drive_enable = 1'b0;
+        for (n = 0; n < 12; n = n + 1)
+            add_packet(64 + n, 410 + n, -1);
+        drive_enable = 1'b1;
+        wait_cycles(400);
+        ended_out = ended_in;
+        check(u_link_ctrl.count == 12, "twelve packets sent and held");
+        for (n = 0; n < 12; n = n + 1) begin
+            @(negedge clk);
+            manual_seq = item_seq[first + n];
+            manual_done = 1'b1;
+        end
+        @(negedge clk);
+        manual_done = 1'b0;
+        wait_cycles(400);
+        missing = 0;
+        early = 0;
+        for (n = first; n < item_count; n = n + 1) begin
+            if (item_freed[n] == 0)
+                missing = missing + 1;
+            else if (item_freed[n] - done_time[item_seq[n]] < HOLD_FIGURE)
+                early = early + 1;
+        end
+        check(missing == 0, "every packet freed after a burst of marks");
+        check(early == 0, "no packet freed within the hold of its own mark");
+        check(item_freed[first + 7] - done_time[item_seq[first + 11]] >= HOLD_FIGURE,
+              "marks beyond eight merged into the newest");
+        $display("burst: first freed %0d and last freed %0d cycles after the last mark",
+                 item_freed[first] - done_time[item_seq[first + 11]],
+                 item_freed[first + 11] - done_time[item_seq[first + 11]]);
+        framer_enable = 1'b1;
+        free_eager = 1'b0;
+
+        check(free_errors == 0, "frees in the late phases match the list");
         check(offer_errors == 0, "free and rewind offers held until taken");
 
         $display("%0d passed, %0d failed", passed, failed);
