@@ -64,6 +64,9 @@ module core (
     input  wire [8:0]   voq_limit_addr,
     input  wire [11:0]  voq_limit_wdata,
     output wire [11:0]  voq_limit_rdata,
+    input  wire         voq_count_rd,
+    input  wire [11:0]  voq_count_addr,
+    output wire [31:0]  voq_count_rdata,
 
     // Status and counter events
     output reg          core_ready,
@@ -222,7 +225,8 @@ module core (
     wire [11:0] next_rd_cell, next_rd_data;
     wire        cells_ready;
 
-    // Admission probes come from the cell manager and drive no logic
+    // Admission probes come from the cell manager and drive only the VOQ
+    // counters
     /* verilator lint_off UNUSEDSIGNAL */
     wire        probe_adm_done, probe_adm_accept, probe_free_taken;
     wire [3:0]  probe_adm_cause;
@@ -391,6 +395,18 @@ module core (
         .grant_discard(grant_discard),
         .free_event(free_event), .free_seq(free_seq), .free_bad(free_bad),
         .resume_taken(resume_taken));
+
+    // VOQ counters. The free and the rewind offer the same in-flight
+    // entry, so the rewind length is also the length of a freed packet.
+    voq_counters u_voq_counters (
+        .clk(clk), .rst(rst),
+        .adm_done(probe_adm_done), .adm_accept(probe_adm_accept),
+        .adm_cause(probe_adm_cause), .adm_voq(probe_adm_voq),
+        .free_take(free_event), .free_bad(free_bad), .free_voq(free_voq),
+        .free_length(rewind_length),
+        .rewind_take(rewind_valid && rewind_ready), .rewind_voq(rewind_voq),
+        .host_rd(voq_count_rd), .host_addr(voq_count_addr),
+        .host_rdata(voq_count_rdata));
 
     // Backlog reports
     backlog_scan u_backlog_scan (

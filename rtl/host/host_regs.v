@@ -33,6 +33,11 @@ module host_regs (
     output reg  [11:0]  voq_limit_wdata,
     input  wire [11:0]  voq_limit_rdata,
 
+    // VOQ counters in the core
+    output wire         voq_count_rd,
+    output wire [11:0]  voq_count_addr,
+    input  wire [31:0]  voq_count_rdata,
+
     // Status
     input  wire         sys_pll_lock,
     input  wire         link_pll_lock,
@@ -91,6 +96,12 @@ module host_regs (
     wire is_port_limit = bus_addr[23:3] == 21'h000003;
     wire is_voq_limit  = bus_addr[23:9] == 15'h0008;
     wire is_vlan       = bus_addr[23:15] == 9'h002;
+    wire is_voq_count  = bus_addr[23:12] == 12'h002;
+
+    // Issue VOQ_COUNT reads straight from the bus, because the counters
+    // answer in three cycles, when the read pipeline samples
+    assign voq_count_rd   = bus_rd && is_voq_count;
+    assign voq_count_addr = bus_addr[11:0];
 
     // Fill the VLAN tables after power-up
     reg [12:0] fill_count;
@@ -308,6 +319,8 @@ module host_regs (
                 read_value = counter_data[32*read_port +: 32];
             24'b0000_0000_0001_000?_????_????:
                 read_value = {20'd0, voq_limit_rdata};
+            24'b0000_0000_0010_????_????_????:
+                read_value = voq_count_rdata;
             24'b0000_0001_0???_????_????_????:
                 read_value = {24'd0, vlan_rdata[8*read_port +: 8]};
             default: ;

@@ -184,6 +184,9 @@ module oxted_tm (
     wire         voq_limit_wr;
     wire [8:0]   voq_limit_addr;
     wire [11:0]  voq_limit_wdata, voq_limit_rdata;
+    wire         voq_count_rd;
+    wire [11:0]  voq_count_addr;
+    wire [31:0]  voq_count_rdata;
     wire         core_ready;
     wire [1:0]   link_state;
     wire [11:0]  free_count;
@@ -204,6 +207,8 @@ module oxted_tm (
         .vlan_wdata(vlan_wdata), .vlan_rdata(vlan_rdata),
         .voq_limit_wr(voq_limit_wr), .voq_limit_addr(voq_limit_addr),
         .voq_limit_wdata(voq_limit_wdata), .voq_limit_rdata(voq_limit_rdata),
+        .voq_count_rd(voq_count_rd), .voq_count_addr(voq_count_addr),
+        .voq_count_rdata(voq_count_rdata),
         .sys_pll_lock(sys_lock), .link_pll_lock(link_lock),
         .rx_clock_present(rx_present), .link_state(link_state),
         .core_ready(core_ready), .free_count(free_count),
@@ -250,6 +255,8 @@ module oxted_tm (
         .vlan_wdata(vlan_wdata), .vlan_rdata(vlan_rdata),
         .voq_limit_wr(voq_limit_wr), .voq_limit_addr(voq_limit_addr),
         .voq_limit_wdata(voq_limit_wdata), .voq_limit_rdata(voq_limit_rdata),
+        .voq_count_rd(voq_count_rd), .voq_count_addr(voq_count_addr),
+        .voq_count_rdata(voq_count_rdata),
         .core_ready(core_ready), .link_state(link_state),
         .free_count(free_count), .ecc_single(ecc_single),
         .ecc_double(ecc_double), .grant_discard(grant_discard),

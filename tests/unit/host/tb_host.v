@@ -78,6 +78,7 @@ module tb_host;
         .vlan_wdata(vlan_wdata), .vlan_rdata(vlan_rdata),
         .voq_limit_wr(voq_limit_wr), .voq_limit_addr(voq_limit_addr),
         .voq_limit_wdata(voq_limit_wdata), .voq_limit_rdata(voq_limit_rdata),
+        .voq_count_rd(), .voq_count_addr(), .voq_count_rdata(32'd0),
         .sys_pll_lock(1'b1), .link_pll_lock(1'b1),
         .rx_clock_present(rx_present), .link_state(link_state),
         .core_ready(core_ready), .free_count(free_count),
