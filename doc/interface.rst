@@ -353,9 +353,11 @@ its last bit at time ``t`` and at most ``W`` words, it sets
 grant only if, at that grant's last bit ``t``, ``F <= t + 800 ns - 50 ns``.
 A grant to VOQ ``v`` of allowance ``A`` puts at most
 ``W = 1 + ceil((A + D) * 79 / 512)`` words on the link. ``D`` is the
-deficit of ``v`` from its last report word when this is the first grant to
-``v`` since that report, and zero for every later grant to ``v`` until the
-next report. The bound for a run of grants to one VOQ is then its count plus
+deficit of ``v`` from its last report word for the oldest grant to ``v``
+that has no report word yet, and zero for every later grant to ``v``. When a
+report word arrives, ``D`` passes to the next grant to ``v`` that is still
+waiting, because the words of the reported grant no longer cover the deficit
+that it left. The bound for a run of grants to one VOQ is then its count plus
 ``(D + sum(A)) * 79 / 512``, which holds because those grants together
 release at most ``D + sum(A)`` bytes, and the carried deficit is counted
 once. When a grant's report word arrives, the fabric replaces its bound by
