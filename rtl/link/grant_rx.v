@@ -275,14 +275,18 @@ module grant_rx (
     sync_bit #(.RESET_VALUE(1)) reset_to_core (
         .clk(core_clk), .rst(core_rst), .d(grant_rst), .q(grant_rst_core));
 
-    // no flush, and the core reads faster than grants arrive
+    // Neither FIFO is flushed. A resume is read in the cycle it arrives.
     /* verilator lint_off UNUSEDSIGNAL */
     wire grant_more, resume_more, grant_flush_ack, resume_flush_ack, resume_room;
     /* verilator lint_on UNUSEDSIGNAL */
     wire grant_room;
     wire fifo_grant_valid, fifo_resume_valid;
 
-    tx_fifo #(.WIDTH(28), .DEPTH_LOG2(4)) grant_fifo (
+    // Hold 64 grants. Under the fabric's pacing a grant leaves this FIFO
+    // within 800 ns of arriving, which is at most 19 grants at one per
+    // 42.9 ns, and the depth also takes an unpaced burst of 32. A grant
+    // that still finds it full is counted as discarded.
+    tx_fifo #(.WIDTH(28), .DEPTH_LOG2(6)) grant_fifo (
         .wr_clk(grant_clk), .wr_rst(core_rst),
         .wr_valid(push_grant), .wr_ready(grant_room), .wr_data(confirmed),
         .flush(1'b0), .flush_ack(grant_flush_ack),

@@ -1005,6 +1005,49 @@ module tb_dequeue;
         end
     endtask
 
+    // Grants back to back at the grant link's limit of one per 42.9 ns
+    // (3.22 core cycles), which the unit must take at least as fast
+    integer rate_first = 0, rate_last = 0, rate_mark = -1;
+
+    always @(posedge clk) begin
+        if (grant_valid && grant_ready) begin
+            if (grants_done == rate_mark)
+                rate_first <= cycle;
+            rate_last <= cycle;
+        end
+    end
+
+    task grant_rate;
+        input integer frames, spread;
+        input [8*24-1:0] what;
+        integer g, voq;
+        begin
+            $display("case: 64 grants back to back, %0s", what);
+            errors_before = failed;
+            for (g = 0; g < 64; g = g + 1) begin
+                voq = spread ? 256 + 4 * (g / 4) + g % 4 : 257 + 4 * g;
+                for (k = 0; k < frames; k = k + 1)
+                    queue_link(g % 2, voq, 64, 2);
+            end
+            wait_quiet;
+            count = packets_out;
+            rate_mark = grants_done;
+            for (g = 0; g < 64; g = g + 1) begin
+                voq = spread ? 256 + 4 * (g / 4) + g % 4 : 257 + 4 * g;
+                queue_grant(voq, 64 * frames, g % 8, 0);
+            end
+            wait_quiet;
+            spent = rate_last - rate_first;
+            $display("  64 grants taken in %0d cycles, %0d.%02d cycles per grant (limit 3.22)",
+                     spent, spent / 63, (100 * spent / 63) % 100);
+            check(packets_out - count == 64 * frames, "every grant releases its frames");
+            check(1000 * spent <= 3217 * 63, "grants taken at the grant link's rate");
+            flight_sent = flight_write;
+            free_sent;
+            $display("  %0s", failed == errors_before ? "passed" : "FAILED");
+        end
+    endtask
+
     // Random traffic with faults
     integer step;
 
@@ -1327,6 +1370,9 @@ module tb_dequeue;
         back_to_back_pairs;
         budget_one_voq(300);
         long_grant;
+        grant_rate(0, 0, "empty VOQs of one bank");
+        grant_rate(1, 0, "one frame each, one bank");
+        grant_rate(1, 1, "one frame each, 4 banks");
         random_traffic(RANDOM_CYCLES);
 
         $display("case: drain and final state");
