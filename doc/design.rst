@@ -32,6 +32,8 @@ Backlog scanner            1          core_clk             ``rtl/core``
 Framer (``framer``)        1          link_clk             ``rtl/link``
 Grant receiver             1          grant_clk, core_clk  ``rtl/link``
 (``grant_rx``)
+VOQ counters               1          core_clk             ``rtl/host``
+(``voq_counters``)
 Host bus and registers     1          core_clk             ``rtl/host``
 (``host_regs``)
 Clocks and I/O             1          all                  ``rtl/top``
@@ -267,6 +269,57 @@ crc_error           1     one-cycle pulse per failed word
 discarded           1     one-cycle pulse per grant or resume not confirmed
 ==================  ====  =====================================================
 
+VOQ counters (``voq_counters``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The VOQ counters are placed in ``core`` beside the units that feed them, and
+``host_regs`` reads them for VOQ_COUNT. Each kind ``k`` has its own block
+RAM of 512 entries of 32 bits, a four-entry event queue and a
+read-modify-write pipeline that forwards the three most recent writes.
+
+==================  ===========================================================
+Kind                Event
+==================  ===========================================================
+0 admitted frames   ``probe_adm_done`` with ``probe_adm_accept``
+1 sent frames       a free taken by the cell manager that is not bad
+2 sent bytes        the same free, adding the packet length
+3 dropped frames    ``probe_adm_done`` refused with cause 7, 8 or 9, and a bad
+                    free
+4 rewound frames    a rewind taken by the dequeue
+==================  ===========================================================
+
+The length of a freed packet is taken from ``rewind_length``, because link
+control presents the same in-flight entry on its free and rewind outputs.
+
+==================  ====  =====================================================
+Signal              Bits  Meaning
+==================  ====  =====================================================
+voq_count_rd        1     ``host_regs`` to ``core``: read one counter
+voq_count_addr      12    VOQ in [11:3], ``k`` in [2:0]
+voq_count_rdata     32    the counter, three cycles after ``voq_count_rd``, or
+                          zero for ``k`` above 4
+==================  ====  =====================================================
+
+A host read takes the RAM read port of its kind in the cycle it arrives, so
+you always get the answer three cycles later. It includes every event taken
+from the queue before it and none after. An event that meets a host read
+waits one cycle in its queue.
+
+Only the dropped frames can receive two events in one cycle, an admission
+refusal and an ``ecc`` drop. The cell manager issues an admission or a free
+at most every other cycle, and the admission probe follows its issue by
+three cycles, so no kind receives more than two events in any two cycles.
+Link control needs at least four cycles for each free or rewind. With a
+host read in the way, a queue therefore holds at most three events.
+
+After a core reset the counters write zero to every entry, one entry per
+cycle, which takes 512 cycles. Reads during the sweep return zero, and
+events wait in their queues until it ends. In the device no event arrives
+during the sweep, because the cell manager admits nothing during its own
+2,560-cycle initialization and nothing is in flight to free or rewind. The
+reset empties the queues and the pipeline, so an event from before it is
+cleared with the counters and never counted after it.
+
 Top level
 ---------
 
@@ -305,7 +358,7 @@ Testbench probes
 
 The testbench feeds the reference model at the points where the core commits
 a decision. Module ``core`` carries these wires for that purpose. They drive
-no logic.
+no logic, except that the admission probes also feed the VOQ counters.
 
 =========================  ====  ==============================================
 Wire                       Bits  Meaning

@@ -499,7 +499,7 @@ cleared only by reset. Bits not listed read zero and must be written zero.
    * - ``0x002000 + 8v + k``
      - VOQ_COUNT
      - RO
-     - k = 0 admitted frames, 1 sent frames, 2 sent bytes, 3 dropped frames, 4 rewound frames; a frame is counted as sent when its cells are freed
+     - k = 0 admitted frames, 1 sent frames, 2 sent bytes, 3 dropped frames, 4 rewound frames; a frame is counted as sent when its cells are freed as sent, and a frame freed as an ``ecc`` drop is counted as dropped
    * - ``0x010000 + 4096p + vid``
      - VLAN
      - RW
