@@ -158,7 +158,6 @@ module link_ctrl #(
     wire link_fault = fault_reg || framer_fault || (up && !enable_reg);
 
     // In-flight list, oldest entry at read_slot with sequence base_seq
-    reg  [35:0] list [0:INFLIGHT_DEPTH-1];
     reg  [11:0] write_slot, newest_slot, read_slot;
     reg  [12:0] count;
     reg         list_empty;
@@ -170,26 +169,50 @@ module link_ctrl #(
     wire [11:0] newest_prev = (newest_slot == 12'd0) ? LAST_SLOT : newest_slot - 12'd1;
     wire [11:0] read_next = (read_slot == LAST_SLOT) ? 12'd0 : read_slot + 12'd1;
 
-    always @(posedge clk) begin
-        if (sent_reg)
-            list[write_slot] <= sent_entry;
-    end
-
-    // Fetch the oldest entry, or the newest while rewinding. The block RAM
-    // has no output register, so its word is copied to flip-flops before
-    // anything looks at it.
+    // Fetch the oldest entry, or the newest while rewinding
     reg         fetching, entry_valid;
-    reg  [35:0] list_word, entry;
     wire [11:0] fetch_slot = (state == S_REWIND) ? newest_slot : read_slot;
     wire        fetch = !fetching && !entry_valid && !list_empty
                      && !free_valid && !rewind_valid;
 
+    // Split the list so that no block RAM output passes more than a 2:1
+    // multiplexer before its flip-flops, because the RAMs have no output
+    // register and a 5 ns clock to output. Slots below 2048 are held in
+    // four RAMs of 2048 x 9 and the rest in one RAM of 512 x 36, so
+    // INFLIGHT_DEPTH must lie between 2049 and 2560.
+    reg  [35:0] high_words [0:INFLIGHT_DEPTH-2049];
+    reg  [35:0] high_word;
+    wire [35:0] low_word;
+    reg         fetch_high;
+    reg  [35:0] entry;
+
     always @(posedge clk) begin
-        if (fetch)
-            list_word <= list[fetch_slot];
+        if (sent_reg && write_slot[11])
+            high_words[write_slot[8:0]] <= sent_entry;
+        if (fetch) begin
+            high_word <= high_words[fetch_slot[8:0]];
+            fetch_high <= fetch_slot[11];
+        end
         if (fetching)
-            entry <= list_word;
+            entry <= fetch_high ? high_word : low_word;
     end
+
+    genvar lane;
+    generate
+        for (lane = 0; lane < 4; lane = lane + 1) begin : list
+            reg [8:0] words [0:2047];
+            reg [8:0] word;
+
+            always @(posedge clk) begin
+                if (sent_reg && !write_slot[11])
+                    words[write_slot[10:0]] <= sent_entry[9 * lane +: 9];
+                if (fetch)
+                    word <= words[fetch_slot[10:0]];
+            end
+
+            assign low_word[9 * lane +: 9] = word;
+        end
+    endgenerate
 
     wire        entry_bad = entry[35];
     wire [2:0]  entry_port = entry[34:32];

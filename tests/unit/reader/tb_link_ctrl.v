@@ -4,7 +4,7 @@
 
 module tb_link_ctrl;
 
-    localparam ITEMS = 256;
+    localparam ITEMS = 4096;
     localparam CELLS = 2560;
     localparam HOLD_FIGURE = 84;
     localparam LATE_FAULT = 81;
@@ -255,14 +255,15 @@ module tb_link_ctrl;
     // Record the sequence of each packet as it enters the list
     integer k;
 
+    // Look up the newest packet that starts at a cell
+    integer item_by_cell [0:CELLS-1];
+
+    initial
+        for (k = 0; k < CELLS; k = k + 1)
+            item_by_cell[k] = -1;
+
     function integer item_of_cell(input [11:0] first_cell);
-        integer j;
-        begin
-            item_of_cell = -1;
-            for (j = 0; j < item_count; j = j + 1)
-                if (item_cell[j] == first_cell)
-                    item_of_cell = j;
-        end
+        item_of_cell = item_by_cell[first_cell];
     endfunction
 
     // Offers must hold still until they are taken
@@ -361,6 +362,7 @@ module tb_link_ctrl;
                 next_table[chain[c]] = chain[c + 1];
             item_voq[item_count] = voq;
             item_cell[item_count] = chain[0];
+            item_by_cell[chain[0]] = item_count;
             item_length[item_count] = length;
             item_port[item_count] = voq[2:0];
             item_freed[item_count] = 0;
@@ -417,6 +419,37 @@ module tb_link_ctrl;
     integer accepted_seq;
     integer missing;
     integer early;
+
+    // Fault the link with the list held, then resume part way through it
+    task fault_and_settle(input integer first_item, input integer accept_ahead);
+        integer item, wrong, doubled, accept;
+        begin
+            link_fault();
+            wait_cycles(400);
+            check(dequeue_idle && u_link_ctrl.state == 3'd1, "drained and waiting for a resume");
+            accept = u_link_ctrl.base_seq + accept_ahead;
+            held_seq = cycle;
+            last_rewind_seq = 65536;
+            $display("resume with accepted %0d, list holds %0d", accept, u_link_ctrl.count);
+            resume(accept);
+            wait_cycles(1500);
+            doubled = 0;
+            wrong = 0;
+            for (item = first_item; item < item_count; item = item + 1) begin
+                if ((item_freed[item] == 0) == (item_rewound[item] == 0))
+                    doubled = doubled + 1;
+                if (item_rewound[item] != 0 && item_seq[item] <= accept)
+                    wrong = wrong + 1;
+                if (item_freed[item] >= held_seq && item_seq[item] > accept)
+                    wrong = wrong + 1;
+            end
+            check(link_run && u_link_ctrl.count == 0, "link up with the list empty after the settle");
+            check(doubled == 0, "every packet freed or rewound exactly once");
+            check(wrong == 0, "packets up to accepted freed, the rest rewound");
+            check(rewind_errors == 0 && free_errors == 0, "rewinds newest first and frees with their fields");
+            accepted_seq = accept;
+        end
+    endtask
 
     initial begin
         repeat (4) @(posedge clk);
@@ -614,6 +647,27 @@ module tb_link_ctrl;
         free_eager = 1'b0;
 
         check(free_errors == 0, "frees in the late phases match the list");
+
+        $display("== list across the two RAM groups");
+        send_delay = 200;
+        first = item_count;
+        drive_enable = 1'b1;
+        while (u_link_ctrl.write_slot < 2056)
+            add_packet(64, item_count % 512, -1);
+        $display("fault with slots %0d to %0d held", u_link_ctrl.read_slot, u_link_ctrl.newest_slot);
+        check(u_link_ctrl.read_slot < 2048 && u_link_ctrl.newest_slot >= 2048,
+              "list held on both sides of slot 2048 at the fault");
+        fault_and_settle(first, 3);
+
+        $display("== list wrapping past its last slot");
+        first = item_count;
+        while (u_link_ctrl.write_slot < 4 || u_link_ctrl.write_slot >= 100)
+            add_packet(64, item_count % 512, -1);
+        $display("fault with slots %0d to %0d held", u_link_ctrl.read_slot, u_link_ctrl.newest_slot);
+        check(u_link_ctrl.read_slot > 2048 && u_link_ctrl.newest_slot < 100,
+              "list held across the wrap at the fault");
+        fault_and_settle(first, 2);
+        send_delay = 30;
         check(offer_errors == 0, "free and rewind offers held until taken");
 
         $display("%0d passed, %0d failed", passed, failed);
