@@ -88,6 +88,9 @@ module link_ctrl #(
     localparam [2:0] S_UP     = 3'd5;
 
     localparam [11:0] LAST_SLOT = INFLIGHT_DEPTH - 1;
+
+    // Mark times are 8 bits and a mark leaves as soon as it has aged, so
+    // HOLD_CYCLES must stay below 256
     localparam [7:0]  HOLD = HOLD_CYCLES;
 
     // Compare sequences within half the sequence space
