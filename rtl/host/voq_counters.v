@@ -166,8 +166,8 @@ module voq_counters (
             end
 
             // Match the writes that this read missed. The oldest of them
-            // writes on the same edge as the read, which a PDPW16KD does
-            // not resolve.
+            // lands on the same edge as the read, so it is forwarded too
+            // rather than left to the block RAM's collision behaviour.
             always @(posedge clk) begin
                 s1_write  <= !host_take;
                 s1_zero   <= sweeping;
