@@ -21,6 +21,7 @@ units=(
     "framer framer 187 static rtl/link/framer.v rtl/link/tx_fifo.v rtl/common/async_fifo.v rtl/common/sync_bit.v rtl/common/reset_sync.v"
     "grant_rx grant_rx 187 static rtl/link/grant_rx.v rtl/link/grant_lane.v rtl/link/tx_fifo.v rtl/common/sync_bit.v rtl/common/reset_sync.v"
     "host host_regs 100 static rtl/host/host_regs.v rtl/host/host_spi.v rtl/host/port_counters.v rtl/common/sync_bit.v"
+    "voq_counters voq_counters 100 static rtl/host/voq_counters.v"
 )
 
 run_unit() {
