@@ -17,7 +17,7 @@ message pipeline:
 	@start=$$(date +%s); \
 	timeout $(LIMIT) $(BUILD)/$@ > $(BUILD)/$@.log 2>&1; status=$$?; \
 	end=$$(date +%s); \
-	grep -E "states, .* rules fired" $(BUILD)/$@.log | sed "s/^[[:space:]]*/model $@: /"; \
+	grep -E "states, .* rules fired|cover \"" $(BUILD)/$@.log | sed "s/^[[:space:]]*/model $@: /"; \
 	echo "model $@: $$((end - start)) s wall"; \
 	if [ $$status -ne 0 ] || ! grep -q "No error found" $(BUILD)/$@.log; then \
 		grep -A2 "error trace for\|violated" $(BUILD)/$@.log | head -5; \
