@@ -1,6 +1,6 @@
 # Whole device, second trial: static against heap placement
 
-The second trial was synthesized from the working tree at commit f435bab
+The second trial was synthesized from the working tree at commit 789d7aa
 (the reworked framer and backlog scanner, the dequeue unit and the extra
 receive register, but the old `link_ctrl`). Both placers ran with
 seed 1 and `--timing-allow-fail`, side by side.
