@@ -107,6 +107,15 @@ uint64_t bits(uint64_t word, int low, int width) {
     return (word >> low) & ((uint64_t(1) << width) - 1);
 }
 
+// CRC of a link frame whose first data_words words are data and the rest
+// training, then bits [47:0] of its control word
+uint16_t frame_crc(const uint64_t* words, int data_words, uint64_t control) {
+    uint16_t crc = 0xFFFF;
+    for (int i = 0; i < 31; i++)
+        crc = crc16(crc, i < data_words ? words[i] : kTrainingWord, 64);
+    return crc16(crc, control, 48);
+}
+
 uint64_t grant_word(uint32_t low) {
     return uint64_t(low) | uint64_t(crc16(0xFFFF, low, 32)) << 32;
 }
@@ -132,7 +141,7 @@ struct Frame {
     std::vector<uint8_t> bytes;  // destination address to FCS
     int er_byte = -1;            // RX_ER asserted on this byte
     bool on_wire = true;
-    bool optional = false;       // started as a reset ended, may be dropped
+    bool reset_cut = false;      // cut by a receive domain reset, counted as port_reset
 };
 
 struct Phy {
@@ -148,9 +157,7 @@ struct Phy {
     std::deque<Frame> pending;  // status taken, waiting for admission
     std::deque<Frame> admitted; // admitted, waiting for their link
     uint64_t next_id = 0;
-    bool current_cut = false;
-    bool next_optional = false;
-    int cuts = 0;  // frames cut by a reset whose status may still be taken
+    bool next_cut = false;
     uint64_t takes = 0;
     uint64_t admitted_frames = 0;
     uint64_t admitted_bytes = 0;
@@ -172,7 +179,6 @@ struct Grant {
     int gseq = 0;
     double last_bit_ns = 0.0;
     bool paced = true;
-    uint32_t word_bound = 0;
     uint64_t log_index = 0;
     uint64_t first_index = 0;
     int words = 0;
@@ -229,6 +235,9 @@ struct Fabric {
     int grants_sent = 0;
     int one_grant_bytes = 0;
     int epoch = 0;              // of the last training control word received
+    bool epoch_known = false;
+    bool up_since_training = false;
+    int resume_epoch = 0;       // of the last resume sent
     int words_since_resume = 0;
     int cut_packets = 0;        // sent without status before the last resume
     int faults_with_cut = 0;
@@ -251,6 +260,8 @@ struct Fabric {
     bool expect_seq_known = false;
     bool training_seen = true;
     bool fault_probed = false;
+    bool link_reset = false;    // the test holds the link domain in reset
+    bool core_link_down = true; // reset, or a link fault probed since the last resume
     double last_training_ns = -1.0;
     uint64_t words_taken = 0;
     double max_latency_ns = 0.0;
@@ -263,6 +274,9 @@ struct Fabric {
     int data_frames = 0;
     int control_words = 0;
     bool training_control_pending = false;
+    bool pending_unambiguous = false;  // the frame's words rule out a data control word
+    uint64_t pending_control = 0;
+    int cut_fill = 0;           // data words of the frame that training cut
 
     // Packets on the wire, by link sequence
     struct Packet {
@@ -299,6 +313,7 @@ uint64_t mac_drops_uncertain[8][12];
 std::vector<uint32_t> check_addresses;
 std::vector<int> voq_admitted = std::vector<int>(512, 0);
 std::vector<int> voq_limit_peak = std::vector<int>(512, 0);
+int cells_peak = 0;
 int probes_seen = 0;
 int grants_skipped = 0;
 int discards_probed = 0;
@@ -384,19 +399,35 @@ double bound_after(double bound, const Grant& grant, uint32_t words) {
            kWordNs;
 }
 
+// A VOQ's carried deficit is counted once, in the bound of its oldest grant
+// still waiting for a report word. The report word replaces that grant's
+// bound by the words it took, so the next waiting grant takes the deficit over.
+bool oldest_unreported(const Grant& grant) {
+    for (const Grant& earlier : fabric.unreported) {
+        if (&earlier == &grant)
+            return true;
+        if (earlier.voq == grant.voq)
+            return false;
+    }
+    return true;
+}
+
+uint32_t grant_word_bound(const Grant& grant, bool oldest) {
+    return word_bound(grant.allowance, oldest ? fabric.reported_deficit[grant.voq] : 0);
+}
+
 double pacing_bound() {
     double bound = fabric.settled_bound_ns;
     for (const Grant& grant : fabric.unreported)
-        bound = bound_after(bound, grant, grant.word_bound);
+        bound = bound_after(bound, grant, grant_word_bound(grant, oldest_unreported(grant)));
     return bound;
 }
 
-uint32_t deficit_bound(int voq) {
-    uint64_t bound = fabric.reported_deficit[voq];
+bool voq_unreported(int voq) {
     for (const Grant& grant : fabric.unreported)
         if (grant.voq == voq)
-            bound += grant.allowance;
-    return uint32_t(std::min<uint64_t>(bound, 262143));
+            return true;
+    return false;
 }
 
 // Choose the next grant of the automatic policies
@@ -452,12 +483,18 @@ uint64_t next_grant_word(double last_bit_ns) {
         }
         [[fallthrough]];
     case FabricState::Resumed:
-        // Repeat the resume while training is received, once every 16 words
-        if (fabric.rx == RxState::Data || fabric.words_since_resume++ < 15)
+        // Repeat the resume while training is received, once every 16 words.
+        // Send training words between resumes, because a grant domain that
+        // leaves reset after the first 64 training words can align only on
+        // training words.
+        if (fabric.rx == RxState::Data)
             return grant_word(0x1);
+        if (fabric.words_since_resume++ < 15)
+            return grant_word(0x4 | kGrantTrainingBits << 4);
         fabric.words_since_resume = 0;
         fabric.resume_sent_ns = last_bit_ns;
         fabric.resume_value = fabric.accepted;
+        fabric.resume_epoch = fabric.epoch;
         fabric.resumes_sent++;
         if (fabric.resumes_sent == 1 || verbose)
             note("fabric: resume, accepted %u, epoch %d", fabric.accepted, fabric.epoch);
@@ -472,8 +509,7 @@ uint64_t next_grant_word(double last_bit_ns) {
 
     // Apply the spacing of the test
     grant.paced = fabric.spacing == Spacing::Paced;
-    uint32_t deficit = deficit_bound(grant.voq);
-    grant.word_bound = word_bound(grant.allowance, deficit);
+    uint32_t bound_words = grant_word_bound(grant, !voq_unreported(grant.voq));
     if (fabric.spacing == Spacing::Paced) {
         if (pacing_bound() > last_bit_ns + kLatencyLimitNs - kPaceMarginNs)
             return grant_word(0x1);
@@ -498,7 +534,8 @@ uint64_t next_grant_word(double last_bit_ns) {
     fabric.unreported.push_back(grant);
     fabric.grants_sent++;
     if (verbose)
-        note("grant sent: VOQ %d allowance %u gseq %d", grant.voq, grant.allowance, grant.gseq);
+        note("grant sent: VOQ %d allowance %u gseq %d, at most %u words", grant.voq,
+             grant.allowance, grant.gseq, bound_words);
     return grant_word(0x2 | uint32_t(grant.voq) << 4 | grant.allowance << 13 |
                       uint32_t(grant.gseq) << 29);
 }
@@ -648,6 +685,8 @@ void report_grant_word(uint64_t data, double time_ns) {
           "report word VOQ %d gseq %d, oldest grant VOQ %d gseq %d", voq, gseq, grant.voq,
           grant.gseq);
     fabric.outstanding[grant.voq]--;
+    uint32_t carried = planted == "bound" ? 0 : fabric.reported_deficit[grant.voq];
+    uint32_t bound_words = word_bound(grant.allowance, carried);
     fabric.reported_deficit[voq] = deficit;
     if (grant.log_index >= fabric.log_offset) {
         Fabric::Logged& logged = fabric.grant_log[grant.log_index - fabric.log_offset];
@@ -657,9 +696,9 @@ void report_grant_word(uint64_t data, double time_ns) {
         logged.seqs = fabric.seqs_since_report;
     }
     fabric.seqs_since_report.clear();
-    uint32_t words = grant.words ? uint32_t(grant.words) : grant.word_bound;
-    check(words <= grant.word_bound, "grant to VOQ %d took %u words, bound %u", voq, words,
-          grant.word_bound);
+    uint32_t words = grant.words ? uint32_t(grant.words) : bound_words;
+    check(words <= bound_words, "grant to VOQ %d took %u words, bound %u", voq, words,
+          bound_words);
     fabric.settled_bound_ns = bound_after(fabric.settled_bound_ns, grant, words);
 }
 
@@ -751,22 +790,27 @@ void end_data_frame(bool has_control, uint64_t control) {
     fabric.data_frames++;
 
     // Training that starts at word 31 sends a training control word after
-    // the data words; confirm it on the next word, which must be training
+    // the data words. With payload in every word and no packet ended, it is
+    // the same as a data control word except for the epoch, so the next word
+    // decides; otherwise it can only be training, and training must follow.
     bool training_like = bits(control, 0, 8) == 0x5C && bits(control, 8, 5) == 31 &&
                          bits(control, 13, 7) == 0 && bits(control, 29, 12) == kNoReport &&
                          bits(control, 42, 6) == 0;
-    if (training_like && (start != 31 || !fabric.ended.empty())) {
+    if (training_like) {
         fabric.training_control_pending = true;
+        fabric.pending_control = control;
+        fabric.pending_unambiguous = start != 31 || !fabric.ended.empty();
+    }
+    if (training_like && fabric.pending_unambiguous) {
+        check(bits(control, 48, 16) == frame_crc(fabric.frame_words, 31, control),
+              "training control word at word 31 CRC");
         fabric.ended.clear();
         fabric.payload_left = 0;
         return;
     }
 
     // Check the control word
-    uint16_t crc = 0xFFFF;
-    for (int i = 0; i < 31; i++)
-        crc = crc16(crc, fabric.frame_words[i], 64);
-    crc = crc16(crc, control, 48);
+    uint16_t crc = frame_crc(fabric.frame_words, 31, control);
     if (planted == "crc" && fabric.data_frames == 3)
         crc ^= 1;
     bool crc_good = check(bits(control, 48, 16) == crc, "control word CRC 0x%04x, computed 0x%04x",
@@ -780,7 +824,8 @@ void end_data_frame(bool has_control, uint64_t control) {
           fabric.ended.size());
     check(ends == 4 || (status >> ends) == 0, "control word status 0x%x beyond %d ends", status,
           ends);
-    check(bits(control, 41, 7) == 0, "control word reserved bits set");
+    check(training_like ? bits(control, 42, 6) == 0 : bits(control, 41, 7) == 0,
+          "control word reserved bits set");
     int cells = int(bits(control, 29, 12));
     if (cells != kNoReport) {
         int voq = int(bits(control, 20, 9));
@@ -813,23 +858,39 @@ void end_data_frame(bool has_control, uint64_t control) {
     fabric.ended.clear();
 }
 
-void check_training_control(uint64_t control) {
-    uint16_t crc = 0xFFFF;
-    for (int i = 0; i < 31; i++)
-        crc = crc16(crc, kTrainingWord, 64);
-    crc = crc16(crc, control, 48);
-    check(bits(control, 48, 16) == crc, "training control word CRC");
+// The epoch stays the same while the link is down and toggles each time the
+// link leaves the up state
+void check_epoch(int epoch) {
+    if (planted == "epoch" && fabric.epoch_known && fabric.up_since_training)
+        epoch ^= 1;
+    if (fabric.epoch_known) {
+        if (fabric.up_since_training)
+            check(epoch != fabric.epoch, "training epoch %d again after the link was up", epoch);
+        else
+            check(epoch == fabric.epoch, "training epoch changed to %d while the link was down",
+                  epoch);
+    }
+    if (verbose && (!fabric.epoch_known || fabric.epoch != epoch))
+        note("link: training epoch %d", epoch);
+    fabric.epoch = epoch;
+    fabric.epoch_known = true;
+    fabric.up_since_training = false;
+}
+
+// Training control word of a frame whose first data_words words are data
+void check_training_control(uint64_t control, int data_words) {
+    check(bits(control, 48, 16) == frame_crc(fabric.frame_words, data_words, control),
+          "training control word CRC");
     check(bits(control, 8, 5) == 31 && bits(control, 13, 3) == 0 && bits(control, 16, 4) == 0,
           "training control word start, ends or status");
     check(bits(control, 29, 12) == kNoReport, "training control word carries a report");
     check(bits(control, 42, 6) == 0, "training control word reserved bits set");
-    if (verbose && fabric.epoch != int(bits(control, 41, 1)))
-        note("link: training epoch %d", int(bits(control, 41, 1)));
-    fabric.epoch = int(bits(control, 41, 1));
+    check_epoch(int(bits(control, 41, 1)));
 }
 
-void enter_training(double time_ns) {
-    if (fabric.rx == RxState::Data) {
+void enter_training(double time_ns, int cut_words) {
+    bool from_data = fabric.rx == RxState::Data;
+    if (from_data) {
         end_data_frame(false, 0);
         note("link: device sends training");
         if (fabric.fault_ns >= 0.0) {
@@ -841,6 +902,11 @@ void enter_training(double time_ns) {
             fabric.fault_ns = -1.0;
         }
     }
+
+    // Training that started at word 31 sent the control word before this one
+    if (fabric.training_control_pending)
+        check_epoch(int(bits(fabric.pending_control, 41, 1)));
+    fabric.cut_fill = from_data ? cut_words : 0;
     fabric.rx = RxState::Frame;
     fabric.training_run = 1;
     fabric.training_control_pending = false;
@@ -861,16 +927,23 @@ void link_word(uint64_t data, double time_ns) {
     case RxState::Frame:
         if (data == kTrainingWord) {
             fabric.training_run++;
-        } else if (fabric.training_run >= 31 && bits(data, 0, 8) == 0x5C) {
-            check_training_control(data);
+            return;
+        }
+        if (fabric.training_run >= 31 && bits(data, 0, 8) == 0x5C) {
+            check_training_control(data, 0);
             fabric.rx = RxState::Training;
             fabric.position = 0;
             fabric.training_frames_seen++;
             note("link: frame lock");
             return;
-        } else {
-            fabric.training_run = 0;
         }
+
+        // Control word of the frame in which training started
+        if (fabric.cut_fill > 0 && fabric.training_run == 31 - fabric.cut_fill &&
+            bits(data, 0, 8) == 0x5C)
+            check_training_control(data, fabric.cut_fill);
+        fabric.cut_fill = 0;
+        fabric.training_run = 0;
         return;
     default:
         break;
@@ -879,17 +952,22 @@ void link_word(uint64_t data, double time_ns) {
     int position = fabric.position;
     fabric.position = (fabric.position + 1) & 31;
     if (position == 31) {
-        if (!check(bits(data, 0, 8) == 0x5C, "control word sync lost (0x%016llx)",
-                   (unsigned long long)data)) {
+        // The lanes carry no frame while the link domain is held in reset
+        bool sync = bits(data, 0, 8) == 0x5C;
+        if (!sync && fabric.link_reset)
+            note("link: control word sync lost in the link domain reset");
+        if (!sync && !fabric.link_reset)
+            fail("control word sync lost (0x%016llx)", (unsigned long long)data);
+        if (!sync) {
             // The link has stopped for the fabric, as if training had started
             if (fabric.rx == RxState::Data)
-                enter_training(time_ns);
+                enter_training(time_ns, 0);
             fabric.rx = RxState::Search;
             fabric.training_run = 0;
             return;
         }
         if (fabric.rx == RxState::Training) {
-            check_training_control(data);
+            check_training_control(data, 0);
             fabric.training_frames_seen++;
         } else {
             end_data_frame(true, data);
@@ -910,6 +988,7 @@ void link_word(uint64_t data, double time_ns) {
         }
         note("link: device sends data");
         fabric.rx = RxState::Data;
+        fabric.up_since_training = true;
         fabric.training_seen = false;
         fabric.payload_left = 0;
         fabric.frame_fill = 0;
@@ -918,13 +997,18 @@ void link_word(uint64_t data, double time_ns) {
         else
             fail("device sends data without a resume");
     } else if (data == kTrainingWord) {
-        enter_training(time_ns);
+        enter_training(time_ns, position);
         return;
     }
 
+    // No training follows, so the last control word was a data control word
     if (fabric.training_control_pending) {
         fabric.training_control_pending = false;
-        fail("control word start 31 and ends 0 do not match the frame, and no training follows");
+        if (fabric.pending_unambiguous)
+            fail("control word start 31 and ends 0 do not match the frame, and no training "
+                 "follows");
+        else
+            check(bits(fabric.pending_control, 41, 1) == 0, "control word reserved bits set");
     }
     fabric.frame_words[position] = data;
     fabric.frame_times[position] = time_ns;
@@ -984,8 +1068,8 @@ int tb_phy_byte(int port) {
             return 0;
         phy.current = phy.queue.front();
         phy.queue.pop_front();
-        phy.current.optional = phy.next_optional;
-        phy.next_optional = false;
+        phy.current.reset_cut = phy.next_cut;
+        phy.next_cut = false;
         phy.sent.push_back(phy.current);
         phy.sending = true;
         phy.position = 0;
@@ -1003,9 +1087,8 @@ int tb_phy_byte(int port) {
     if (phy.position >= phy.current.bytes.size() + 8) {
         phy.sending = false;
         phy.gap = 12;
-        if (!phy.current_cut && !phy.sent.empty())
+        if (!phy.sent.empty() && phy.sent.back().id == phy.current.id)
             phy.sent.back().on_wire = false;
-        phy.current_cut = false;
     }
     return symbol;
 }
@@ -1022,9 +1105,9 @@ void tb_phy_pause(int port, int paused) {
     phys[port].paused = paused != 0;
 }
 
-// The next frame starts as a reset ends, and the device may drop it
-void tb_next_frame_optional(int port) {
-    phys[port].next_optional = true;
+// The next frame starts as a receive reset ends, so the device cuts it
+void tb_next_frame_cut(int port) {
+    phys[port].next_cut = planted != "reset_cut";
 }
 
 int tb_phys_busy() {
@@ -1106,24 +1189,14 @@ void tb_probe_stat_take(int mask) {
         Phy& phy = phys[port];
         phy.takes++;
 
-        // A frame that started as a reset ended may be dropped at once
-        if (!phy.sent.empty() && phy.sent.front().on_wire && phy.sent.front().optional) {
-            note("port %d: frame started as the reset ended is dropped", port);
+        // Frames cut by a receive reset still have their status taken
+        if (!phy.sent.empty() && phy.sent.front().reset_cut) {
+            note("port %d: status of the frame cut by the reset taken", port);
             phy.sent.pop_front();
-            mac_drops_uncertain[port][oxted::kFcs]++;
-            mac_drops_uncertain[port][oxted::kPortReset]++;
+            model->mac_drop(port, oxted::kPortReset);
             continue;
         }
-
-        // A status taken before its frame has ended belongs to a cut frame
         if (phy.sent.empty() || phy.sent.front().on_wire) {
-            if (phy.cuts > 0) {
-                phy.cuts--;
-                note("port %d: status of the frame cut by the reset taken", port);
-                model->mac_drop(port, oxted::kPortReset);
-                mac_drops_uncertain[port][oxted::kPortReset]--;
-                continue;
-            }
             fail("port %d status taken with no complete frame sent", port);
             continue;
         }
@@ -1180,6 +1253,7 @@ void tb_probe_adm_done(int port, int voq, int accept, int cause) {
         phy.admitted_bytes += frame.bytes.size();
         expected_ids.insert(frame.id & 0xFFFFFFFFFFull);
         voq_admitted[admission.voq]++;
+        cells_peak = std::max(cells_peak, oxted::kCells - model->free_cells());
         int cells = model->voq_cells(admission.voq);
         voq_limit_peak[admission.voq] = std::max(voq_limit_peak[admission.voq], cells);
         check(cells <= model->config().voq_limit[admission.voq],
@@ -1291,14 +1365,25 @@ void tb_probe_grant_discard() {
 void tb_probe_fault() {
     link_faults_seen++;
     note("core sees a link fault");
+    fabric.core_link_down = true;
     fabric.fault_probed = true;
     maybe_model_fault();
 }
 
 void tb_probe_resume(int accepted) {
     note("core acts on resume %d", accepted);
+    if (!fabric.core_link_down) {
+        fail("core acts on a resume with no link fault probed since the link came up");
+        fabric.fault_probed = true;
+        maybe_model_fault();
+    }
+    fabric.core_link_down = false;
     check(fabric.resumes_sent > 0 && uint16_t(accepted) == fabric.resume_value,
           "resume with accepted %d, fabric sent %u", accepted, fabric.resume_value);
+    if (planted == "resume_epoch")
+        fabric.resume_epoch ^= 1;
+    check(fabric.resume_epoch == fabric.epoch, "device acted on a resume of epoch %d, its "
+          "training epoch is %d", fabric.resume_epoch, fabric.epoch);
     fabric.fault_probed = false;
 
     // Packets up to `accepted` and bad packets are freed by the resume itself
@@ -1342,6 +1427,10 @@ void tb_grant(int voq, int allowance) {
     grant.voq = voq;
     grant.allowance = uint32_t(allowance);
     fabric.explicit_grants.push_back(grant);
+}
+
+void tb_link_reset(int held) {
+    fabric.link_reset = held != 0;
 }
 
 void tb_crc_burst(int words) {
@@ -1442,6 +1531,7 @@ void tb_host_write(int address, int data) {
 void tb_core_reset() {
     note("model: core reset");
     model->core_reset();
+    fabric.core_link_down = true;
     for (Phy& phy : phys) {
         for (const Frame& frame : phy.sent) {
             mac_drops_uncertain[frame.port][oxted::kFifoFull]++;
@@ -1474,16 +1564,16 @@ void tb_core_reset() {
     std::fill(voq_admitted.begin(), voq_admitted.end(), 0);
 }
 
-// A receive domain was reset: frames cut or lost are counted as port_reset,
-// or not at all if they never started
+// A receive domain reset is about to cut the frame on the wire. The write
+// that sets the reset takes about 5.3 us, so the frame must last longer.
 void tb_port_reset(int port) {
     Phy& phy = phys[port];
-    if (!check(phy.sending && !phy.sent.empty(), "port %d has no frame to cut", port))
+    if (!check(phy.sending && !phy.sent.empty() && phy.sent.back().id == phy.current.id,
+               "port %d has no frame to cut", port))
         return;
-    phy.sent.pop_back();
-    phy.current_cut = true;
-    phy.cuts++;
-    mac_drops_uncertain[port][oxted::kPortReset]++;
+    size_t left = phy.current.bytes.size() + 8 - phy.position;
+    check(left >= 800, "port %d frame has only %zu bytes left to cut", port, left);
+    phy.sent.back().reset_cut = true;
 }
 
 // Whole device reset by rst_n: model, fabric and ports start again
@@ -1510,6 +1600,12 @@ void tb_device_reset() {
     ecc_ids.clear();
     Fabric fresh;
     fresh.record = fabric.record;
+    fresh.link_reset = fabric.link_reset;
+    fresh.policy = fabric.policy;
+    fresh.spacing = fabric.spacing;
+    fresh.spacing_ns = fabric.spacing_ns;
+    fresh.hold = fabric.hold;
+    fresh.one_grant_bytes = fabric.one_grant_bytes;
     fresh.recorded = fabric.recorded;
     fresh.phase = fabric.phase;
     fresh.sample_count = fabric.sample_count;
@@ -1659,6 +1755,7 @@ void tb_check_no_drops() {
                           oxted::kPortLimit})
             drops += model->drops(port, cause);
     check(drops == 0, "%llu frames dropped for lack of room", (unsigned long long)drops);
+    note("buffer: at most %d of %d cells in use", cells_peak, oxted::kCells);
 }
 
 int tb_headers(int voq) {

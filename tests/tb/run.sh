@@ -17,7 +17,8 @@ for arg in "$@"; do
     esac
 done
 if [ $plant -eq 1 ]; then
-    tests=(word crc admit latency free drops delivery stop spacing)
+    tests=(word crc admit latency free drops delivery stop spacing bound epoch resume_epoch
+           reset_cut vlan)
 elif [ ${#tests[@]} -eq 0 ]; then
     tests=(smoke empty_grant ecc_short voq_limit spacing stress resets short_frames one_voq_64
            backlog link_fault)
@@ -57,8 +58,11 @@ run_planted() {
     local log=$build/plant_$name.log
     local start=$(date +%s)
     local test=smoke
-    [ $name = stop ] && test=link_fault
-    [ $name = spacing ] && test=spacing
+    case $name in
+        stop|epoch) test=link_fault ;;
+        spacing|bound) test=spacing ;;
+        reset_cut|vlan) test=resets ;;
+    esac
     "$binary" +test=$test +seed=1 +plant=$name > "$log" 2>&1
     local status=$?
     local expect
@@ -72,6 +76,11 @@ run_planted() {
         delivery) expect="delivered [0-9]+ times" ;;
         stop) expect="stop took" ;;
         spacing) expect="spacing: word [0-9]+ differs" ;;
+        bound) expect="grant to VOQ [0-9]+ took [0-9]+ words" ;;
+        epoch) expect="training epoch" ;;
+        resume_epoch) expect="resume of epoch" ;;
+        reset_cut) expect="port 2 status taken with no complete frame" ;;
+        vlan) expect="VLAN 1 reads" ;;
     esac
     if [ $status -ne 0 ] && grep -qE "^tb: FAIL.*($expect)" "$log"; then
         echo "tb: planted $name caught ($(( $(date +%s) - start )) s)"

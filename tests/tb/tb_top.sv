@@ -22,7 +22,7 @@ module tb_top;
                                            input int length_max);
     import "DPI-C" function void tb_phy_pause(input int port, input int paused);
     import "DPI-C" function int tb_phys_busy();
-    import "DPI-C" function void tb_next_frame_optional(input int port);
+    import "DPI-C" function void tb_next_frame_cut(input int port);
     import "DPI-C" function longint tb_grant_word(input real last_bit_ns);
     import "DPI-C" function real tb_grant_bit_ns();
     import "DPI-C" function void tb_fabric_sample(input int lanes, input real time_ns);
@@ -42,6 +42,7 @@ module tb_top;
     import "DPI-C" function void tb_hold(input int hold);
     import "DPI-C" function void tb_one_grant_bytes(input int bytes);
     import "DPI-C" function void tb_grant(input int voq, input int allowance);
+    import "DPI-C" function void tb_link_reset(input int held);
     import "DPI-C" function void tb_crc_burst(input int words);
     import "DPI-C" function void tb_clock_stop(input real stop_ns);
     import "DPI-C" function int tb_faults_with_cut();
@@ -211,7 +212,8 @@ module tb_top;
         end
     endtask
 
-    task automatic spi_write(input int address, input logic [31:0] data);
+    // Shift a write out without telling the model
+    task automatic spi_write_unmirrored(input int address, input logic [31:0] data);
         logic [7:0] unused;
         spi_cs_n = 1'b0;
         #40.0;
@@ -223,8 +225,12 @@ module tb_top;
             spi_shift(data[8*i+:8], unused);
         #40.0;
         spi_cs_n = 1'b1;
-        tb_host_write(address, data);
         #40.0;
+    endtask
+
+    task automatic spi_write(input int address, input logic [31:0] data);
+        spi_write_unmirrored(address, data);
+        tb_host_write(address, data);
     endtask
 
     task automatic spi_read(input int address, output logic [31:0] data);
@@ -257,6 +263,9 @@ module tb_top;
     endtask
 
     task automatic give_up(input string what);
+        logic [31:0] status;
+        spi_read(32'h000003, status);
+        tb_note($sformatf("STATUS 0x%08x, link state %0d", status, status[11:10]));
         tb_timeout(what);
         void'(tb_finish());
         save_coverage();
@@ -369,6 +378,22 @@ module tb_top;
         tb_check_value(32'h00000B, value);
     endtask
 
+    // Read back the VLAN entry that configure() wrote for untagged frames
+    task automatic check_vlan(input int port, input logic [7:0] expected, input string when);
+        string what;
+        spi_read(32'h010000 + 4096 * port + 1, value);
+        if (plant == "vlan")
+            value[0] = ~value[0];
+        what = $sformatf("port %0d VLAN 1 reads 0x%08x %s, expected 0x%02x", port, value, when,
+                         expected);
+        tb_expect(value == {24'd0, expected}, what);
+    endtask
+
+    task automatic check_vlans_kept(input string when);
+        check_vlan(0, 8'h81, when);
+        check_vlan(7, 8'h88, when);
+    endtask
+
     // Tests
 
     task automatic test_smoke();
@@ -428,31 +453,45 @@ module tb_top;
         tb_frames(p, 1, GOOD, UNTAGGED, 0, 1500, 1500);
         wait_us(5.0);
 
-        // Cut the long frame, then start a frame as the reset ends
+        // Cut the long frame
         tb_phy_pause(p, 1);
         tb_port_reset(p);
         spi_write(32'h000002, 32'h1 << p);
         wait_us(6.0);
-        spi_write(32'h000002, 32'h0);
+
+        // Start a frame 200 ns before the last SCK edge of the write that ends
+        // the reset, and make it long enough to outlast the reset's release
+        tb_frames(p, 1, GOOD, UNTAGGED, 0, 1000, 1000);
         tb_frames(p, 4, GOOD, UNTAGGED, 0, 64, 200);
-        tb_next_frame_optional(p);
-        tb_phy_pause(p, 0);
+        tb_next_frame_cut(p);
+        fork
+            spi_write(32'h000002, 32'h0);
+            begin
+                #(40.0 + 63 * 80.0 + 40.0 - 200.0);
+                tb_phy_pause(p, 0);
+            end
+        join
         wait_phys(200.0);
         wait_quiet(200.0);
         check_free_cells();
+        check_vlans_kept("after the receive domain reset");
 
         // Grant domain, then link domain
         for (int bit_index = 8; bit_index <= 9; bit_index++) begin
             tb_note(bit_index == 8 ? "grant domain reset" : "link domain reset");
             traffic(8);
             wait_us(10.0);
+            tb_link_reset(bit_index == 9);
             spi_write(32'h000002, 32'h1 << bit_index);
             wait_us(1.0);
             spi_write(32'h000002, 32'h0);
             wait_link(100.0);
+            tb_link_reset(0);
             wait_phys(200.0);
             wait_quiet(200.0);
             check_free_cells();
+            check_vlans_kept(bit_index == 8 ? "after the grant domain reset"
+                                            : "after the link domain reset");
         end
 
         // Core
@@ -470,6 +509,7 @@ module tb_top;
             tb_phy_pause(q, 0);
         tb_expect(value == 32'h4F544D31, "ID read in the first cycle after the core reset");
         wait_init();
+        check_vlans_kept("after the core reset");
         wait_link(100.0);
         wait_phys(200.0);
         wait_quiet(200.0);
@@ -481,16 +521,24 @@ module tb_top;
         wait_us(8.0);
         for (int q = 0; q < 8; q++)
             tb_phy_pause(q, 1);
+        tb_link_reset(1);
         rst_n = 1'b0;
         wait_us(14.0);
         tb_device_reset();
         rst_n = 1'b1;
         spi_read(32'h000003, value);
+        tb_expect(value == 0, "STATUS read before initialization is ignored");
+
+        // A write before initialization is done is ignored too
+        spi_write_unmirrored(32'h010000 + 1, 32'h80 | 5);
         for (int q = 0; q < 8; q++)
             tb_phy_pause(q, 0);
         wait_init();
+        check_vlan(0, 8'h00, "after rst_n");
+        check_vlan(7, 8'h00, "after rst_n");
         configure(1'b0);
         wait_link(100.0);
+        tb_link_reset(0);
         traffic(6);
         wait_phys(200.0);
         wait_quiet(200.0);

@@ -35,6 +35,10 @@ build. Each test's log is `build/tb/<test>.log`.
 | `--plant` | run a test once per planted fault, each must be caught by its check |
 | test names | run only these tests |
 
+The planted-fault runner of CI calls `tests/tb/run.sh smoke`, which builds the
+testbench and runs the smoke test alone in about a minute. The whole short set
+takes about two minutes on three cores.
+
 To run one test by hand, you call the binary with `+test=NAME`, and optionally
 `+seed=N`, `+long` and `+timeout_us=N`. Setting `TB_VERBOSE=1` in the
 environment logs every grant sent, every grant start and every report word.
@@ -47,7 +51,7 @@ what the model still holds.
 | --- | --- |
 | `smoke` | bring-up, a few frames per port (tagged and untagged), paced grants, all words |
 | `stress` | 64- to 128-byte frames while grants are withheld, bad frames of each kind, VLAN misses |
-| `resets` | each domain reset alone in mid-traffic, then `rst_n`, with cell conservation after each |
+| `resets` | each domain reset alone in mid-traffic, then `rst_n`, with cell conservation and the VLAN tables checked after each |
 | `spacing` | one grant sequence back to back and again spaced 3 µs apart gives identical words |
 | `one_voq_64` | 8 ports of 64-byte frames to one VOQ, one 64-byte grant per packet, no drop |
 | `backlog` | 8 ports of 65-byte frames to one VOQ, grants only for reported backlog, no drop |
@@ -67,19 +71,32 @@ frames admitted per VOQ.
 ## Fabric model
 
 The fabric sends training words until it has seen two training frames from
-the device. It then repeats a resume word every 16 words while it still
-receives training. The resume names the last packet whose status it
-received, good or bad, and carries the epoch of the last training control
-word. Once data arrives it sends idle words and grants. It accepts a packet
-when the control word of the frame in which the packet ends has a good CRC
-and marks it good. The link fault test requires that at least one resume
+the device. While it still receives training, it then sends a resume word
+every 16 words and training words in between, so that a grant receiver that
+leaves reset late can still align. The resume names the last packet whose
+status it received, good or bad, and carries the epoch of the last training
+control word. Once data arrives it sends idle words and grants. It accepts a
+packet when the control word of the frame in which the packet ends has a good
+CRC and marks it good. The link fault test requires that at least one resume
 names a packet before the last one sent, so that packets are put back and
 sent again.
+
+Every training control word must have a good CRC, `start` 31, `ends` 0, no
+report and the epoch in bit 41. The epoch must stay the same while the link is
+down and must change each time the link has been up, and the device must act
+only on a resume that carries its current epoch. When training starts inside
+a frame, the control word of that frame is checked in the same way, with its
+CRC over the data words that were sent. A training control word at word 31
+after 31 payload words looks like a data control word, so the fabric waits for
+the next word. Training words confirm it as training, and any other word makes
+it a data control word, whose bit 41 must then be zero.
 
 Grants are paced by the rule of the interface specification, section
 Grant-to-data latency, and the latency of every paced grant is measured at
 the pins from its last bit to the first bit of its first word. The limit is
-800 ns. The spacing test sends its first grant sequence without pacing, so
+800 ns. A VOQ's reported deficit is counted once, in the bound of its oldest
+grant still waiting for a report word, and every grant must stay within its
+own bound. The spacing test sends its first grant sequence without pacing, so
 no latency is checked there.
 
 After a resume, the fabric's bound on a VOQ's deficit starts from the
@@ -87,11 +104,45 @@ deficit reported before the first grant to that VOQ whose packets were not
 all accepted, as the specification requires, since rewound packets are
 credited back to the deficit.
 
+## Resets
+
+A frame that is on the wire when a receive domain reset is set, and a frame
+that starts 200 ns before the last SCK edge of the write that clears it, must
+each be cut and counted once as `port_reset`. The first frame has at least
+800 bytes left when the reset is written, and the second is 1,000 bytes long,
+so both outlast any delay of the reset inside the device.
+
+The VLAN entries that the test wrote are read back after every soft reset and
+must be unchanged. After `rst_n` the test reads STATUS and writes a VLAN entry
+at once, and both must be ignored. Once initialization is done, the entries
+must read zero, and the test writes the tables again.
+
+While the test holds the link domain or the whole device in reset, the lanes
+may carry no frame. A lost control word is then taken as the start of
+training, not as a failure.
+
+## Planted faults
+
+| Fault | Test | Caught by |
+| --- | --- | --- |
+| `word` | `smoke` | a link word compared with the model |
+| `crc` | `smoke` | the control word CRC |
+| `admit` | `smoke` | the admission decision |
+| `latency` | `smoke` | the grant latency limit |
+| `free` | `smoke` | FREE_CELLS |
+| `drops` | `smoke` | the DROPS counters |
+| `delivery` | `smoke` | delivery exactly once |
+| `stop` | `link_fault` | the stop time after a fault |
+| `spacing` | `spacing` | the comparison of the two grant sequences |
+| `bound` | `spacing` | the word bound of each grant, with the carried deficit left out |
+| `epoch` | `link_fault` | the epoch toggle after the link was up |
+| `resume_epoch` | `smoke` | the epoch of the resume that the device acts on |
+| `reset_cut` | `resets` | the status of the frame cut as the reset ends |
+| `vlan` | `resets` | the VLAN read-back after a soft reset |
+
 ## Known limits
 
-The receive domain reset starts a frame as the reset ends. The device sees a
-preamble shortened by the few cycles of its reset release, and the frame is
-expected to be received. The count of frames cut by a reset (`port_reset`)
-and of frames refused while the core is in reset (`fifo_full`) is checked as
-a range, since the pins do not show the exact cycle at which a reset takes
+The frames lost around a core reset are counted as `fifo_full`, or under
+their own MAC cause when they were bad, and these counts are checked as a
+range, since the pins do not show the exact cycle at which a core reset takes
 effect.
