@@ -473,7 +473,7 @@ module framer (
             held2 <= NONE;
             packet_seq <= 16'd0;
             frame_seq <= 16'd0;
-            sel_word <= 64'd0;
+            sel_word <= TRAINING_WORD;
             sel_live <= 1'b0;
             sel_control <= 1'b0;
             sel_done <= 1'b0;
@@ -547,18 +547,20 @@ module framer (
 
     always @(posedge link_clk or posedge link_rst) begin
         if (link_rst) begin
-            part_word <= 64'd0;
+            part_word <= TRAINING_WORD;
             part_live <= 1'b0;
             part_control <= 1'b0;
             part_done <= 1'b0;
             part_done_seq <= 16'd0;
-            out_word <= 64'd0;
+            out_word <= TRAINING_WORD;
             out_control <= 1'b0;
             out_live <= 1'b0;
             out_done <= 1'b0;
             out_done_seq <= 16'd0;
             crc <= 16'hFFFF;
-            lane_word <= 64'd0;
+            // Send training through a link reset, so the fabric sees the
+            // link stop and never reads a zero word as a control word
+            lane_word <= TRAINING_WORD;
             done_push <= 1'b0;
             done_push_seq <= 16'd0;
         end else begin

@@ -273,11 +273,20 @@ module tb_framer;
 
     initial for (ii = 0; ii < 5; ii = ii + 1) ends_histogram[ii] = 0;
 
+    // words seen at the pins while the link domain is held in reset
+    reg     reset_watch = 0;
+    integer reset_words = 0, reset_others = 0;
+
     task take_word(input [63:0] word);
         integer i;
         reg [15:0] c;
         begin
             word_count = word_count + 1;
+            if (reset_watch) begin
+                reset_words = reset_words + 1;
+                if (word != TRAINING_WORD)
+                    reset_others = reset_others + 1;
+            end
             if (frame_slot < 0) begin
                 for (i = 0; i < 31; i = i + 1)
                     recent[i] = recent[i + 1];
@@ -585,7 +594,11 @@ module tb_framer;
         check(!report_ready, "report FIFO refuses reports during a link reset");
         report_head = report_tail;
         queue_packet(64, 0);
-        repeat (20) @(posedge link_clk);
+        repeat (6) @(posedge link_clk);
+        reset_watch = 1;
+        repeat (14) @(posedge link_clk);
+        reset_watch = 0;
+        check(reset_words >= 10 && reset_others == 0, "training at the pins during a link reset");
         link_rst = 0;
         @(posedge core_clk);
         while (!wr_ready) begin
