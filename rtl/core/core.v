@@ -31,6 +31,7 @@ module core (
     output wire         link_epoch,
     input  wire         aligned,
     input  wire         fault,
+    input  wire         rx_discard,
 
     // Framer
     input  wire         done_valid,
@@ -75,6 +76,7 @@ module core (
     output wire [1:0]   ecc_single,
     output wire         ecc_double,
     output wire         grant_discard,
+    output wire         link_fault,
     output wire [7:0]   rx_frame,
     output wire [87:0]  rx_bytes,
     output reg  [7:0]   adm_frame,
@@ -486,14 +488,23 @@ module core (
     assign mac_drop  = mac_drop_event;
     assign mac_cause = mac_cause_event;
 
+    // Link faults and grant discards as the core sees them
+    wire probe_discard;
+
+    fault_events u_fault_events (
+        .clk(clk), .rst(rst),
+        .aligned(aligned), .link_run(link_run), .framer_training(framer_training),
+        .grant_discard(grant_discard), .rx_discard(rx_discard),
+        .link_fault(link_fault), .discard(probe_discard));
+
     // Testbench probes, which drive no logic
     /* verilator lint_off UNUSEDSIGNAL */
     wire [7:0]  probe_stat_take = lane_stat_take;
-    wire        probe_grant_discard = grant_discard;
+    wire        probe_grant_discard = probe_discard;
     wire        probe_free = free_event;
     wire [15:0] probe_free_seq = free_seq;
     wire        probe_free_bad = free_bad;
-    wire        probe_fault = fault;
+    wire        probe_fault = link_fault;
     wire        probe_resume = resume_taken;
     wire [15:0] probe_resume_accepted = resume_accepted;
     /* verilator lint_on UNUSEDSIGNAL */

@@ -109,7 +109,7 @@ module oxted_tm (
     wire [8:0]  rx_grant_voq;
     wire [15:0] rx_grant_allowance;
     wire [2:0]  rx_grant_gseq;
-    wire        resume_valid, aligned, link_fault, crc_error, discarded;
+    wire        resume_valid, aligned, grant_fault, crc_error, discarded;
     wire [15:0] resume_accepted;
     wire        resume_epoch, link_epoch;
 
@@ -130,7 +130,7 @@ module oxted_tm (
         .grant_gseq(rx_grant_gseq),
         .resume_valid(resume_valid), .resume_accepted(resume_accepted),
         .resume_epoch(resume_epoch),
-        .aligned(aligned), .fault(link_fault), .crc_error(crc_error),
+        .aligned(aligned), .fault(grant_fault), .crc_error(crc_error),
         .discarded(discarded));
 
     // Fabric link
@@ -191,7 +191,7 @@ module oxted_tm (
     wire [1:0]   link_state;
     wire [11:0]  free_count;
     wire [1:0]   ecc_single;
-    wire         ecc_double, grant_discard;
+    wire         ecc_double, grant_discard, link_fault;
     wire [7:0]   rx_frame, adm_frame, mac_drop, vlan_drop, adm_drop;
     wire [87:0]  rx_bytes, adm_bytes;
     wire [31:0]  mac_cause, vlan_cause, adm_cause;
@@ -241,7 +241,7 @@ module oxted_tm (
         .rx_grant_gseq(rx_grant_gseq),
         .resume_valid(resume_valid), .resume_accepted(resume_accepted),
         .resume_epoch(resume_epoch), .link_epoch(link_epoch),
-        .aligned(aligned), .fault(link_fault),
+        .aligned(aligned), .fault(grant_fault), .rx_discard(discarded),
         .done_valid(done_valid), .done_seq(done_seq),
         .link_run(link_run), .framer_training(framer_training),
         .report_valid(report_valid), .report_ready(report_ready),
@@ -260,6 +260,7 @@ module oxted_tm (
         .core_ready(core_ready), .link_state(link_state),
         .free_count(free_count), .ecc_single(ecc_single),
         .ecc_double(ecc_double), .grant_discard(grant_discard),
+        .link_fault(link_fault),
         .rx_frame(rx_frame), .rx_bytes(rx_bytes),
         .adm_frame(adm_frame), .adm_bytes(adm_bytes),
         .mac_drop(mac_drop), .mac_cause(mac_cause),

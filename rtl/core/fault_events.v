@@ -1,0 +1,63 @@
+// Link fault and grant discard events
+
+module fault_events (
+    input  wire clk,
+    input  wire rst,
+
+    input  wire aligned,
+    input  wire link_run,
+    input  wire framer_training,
+    input  wire grant_discard,
+    input  wire rx_discard,
+
+    output reg  link_fault,
+    output wire discard
+);
+
+    // A framer that drops back to training while the link is up is a fault
+    // of its own, as after a link domain reset. It counts only while the
+    // grant side is still aligned, because a grant clock loss stops the
+    // framer too and can reach the core from either side first.
+    reg  framer_ran, framer_failed, healthy_last;
+    wire healthy = aligned && !framer_failed;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            framer_ran <= 1'b0;
+            framer_failed <= 1'b0;
+            healthy_last <= 1'b0;
+            link_fault <= 1'b0;
+        end else begin
+            if (!link_run)
+                framer_ran <= 1'b0;
+            else if (!framer_training)
+                framer_ran <= 1'b1;
+
+            if (link_run && framer_ran && framer_training)
+                framer_failed <= 1'b1;
+            else if (!aligned || (link_run && !framer_training))
+                framer_failed <= 1'b0;
+
+            healthy_last <= healthy;
+            link_fault <= healthy_last && !healthy;
+        end
+    end
+
+    // Merge the discards of link control and the grant receiver into one
+    // pulse. They can meet in one cycle, so a discard is owed to a later
+    // one. Link control discards back to back only while it empties the
+    // 64-entry grant FIFO, and the receiver at most once in three cycles,
+    // so no more than 22 are ever owed.
+    reg  [4:0] owed;
+    wire [5:0] waiting = {5'd0, grant_discard} + {5'd0, rx_discard} + {1'b0, owed};
+
+    assign discard = waiting != 6'd0;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            owed <= 5'd0;
+        else
+            owed <= waiting[4:0] - {4'd0, discard};
+    end
+
+endmodule
