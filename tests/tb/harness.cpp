@@ -260,7 +260,7 @@ struct Fabric {
     bool expect_seq_known = false;
     bool training_seen = true;
     bool fault_probed = false;
-    bool link_reset = false;    // the test holds the link domain in reset
+    bool device_held = false;   // the test holds rst_n low
     bool core_link_down = true; // reset, or a link fault probed since the last resume
     double last_training_ns = -1.0;
     uint64_t words_taken = 0;
@@ -904,8 +904,11 @@ void enter_training(double time_ns, int cut_words) {
     }
 
     // Training that started at word 31 sent the control word before this one
-    if (fabric.training_control_pending)
+    if (fabric.training_control_pending) {
+        if (verbose)
+            note("link: training started at word 31");
         check_epoch(int(bits(fabric.pending_control, 41, 1)));
+    }
     fabric.cut_fill = from_data ? cut_words : 0;
     fabric.rx = RxState::Frame;
     fabric.training_run = 1;
@@ -940,8 +943,11 @@ void link_word(uint64_t data, double time_ns) {
 
         // Control word of the frame in which training started
         if (fabric.cut_fill > 0 && fabric.training_run == 31 - fabric.cut_fill &&
-            bits(data, 0, 8) == 0x5C)
+            bits(data, 0, 8) == 0x5C) {
+            if (verbose)
+                note("link: training started at word %d", fabric.cut_fill);
             check_training_control(data, fabric.cut_fill);
+        }
         fabric.cut_fill = 0;
         fabric.training_run = 0;
         return;
@@ -952,11 +958,11 @@ void link_word(uint64_t data, double time_ns) {
     int position = fabric.position;
     fabric.position = (fabric.position + 1) & 31;
     if (position == 31) {
-        // The lanes carry no frame while the link domain is held in reset
+        // The lanes carry no frame while the device is held in reset
         bool sync = bits(data, 0, 8) == 0x5C;
-        if (!sync && fabric.link_reset)
-            note("link: control word sync lost in the link domain reset");
-        if (!sync && !fabric.link_reset)
+        if (!sync && fabric.device_held)
+            note("link: control word sync lost in the device reset");
+        if (!sync && !fabric.device_held)
             fail("control word sync lost (0x%016llx)", (unsigned long long)data);
         if (!sync) {
             // The link has stopped for the fabric, as if training had started
@@ -1429,8 +1435,8 @@ void tb_grant(int voq, int allowance) {
     fabric.explicit_grants.push_back(grant);
 }
 
-void tb_link_reset(int held) {
-    fabric.link_reset = held != 0;
+void tb_device_held(int held) {
+    fabric.device_held = held != 0;
 }
 
 void tb_crc_burst(int words) {
@@ -1600,7 +1606,7 @@ void tb_device_reset() {
     ecc_ids.clear();
     Fabric fresh;
     fresh.record = fabric.record;
-    fresh.link_reset = fabric.link_reset;
+    fresh.device_held = fabric.device_held;
     fresh.policy = fabric.policy;
     fresh.spacing = fabric.spacing;
     fresh.spacing_ns = fabric.spacing_ns;
