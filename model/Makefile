@@ -4,14 +4,14 @@ BUILD ?= ../build/model
 THREADS ?= 3
 LIMIT ?= 300
 
-.PHONY: all message pipeline
+.PHONY: all message pipeline pipeline_deep
 
-all: message pipeline
+all: message pipeline pipeline_deep
 
-message pipeline:
-	@mkdir -p $(BUILD)
+# Build a verifier from $(SOURCE), run it and fail on any error or time-out
+define check
 	@echo "model $@: generating verifier"
-	rumur --threads $(THREADS) --output $(BUILD)/$@.c $@.m
+	rumur --threads $(THREADS) --output $(BUILD)/$@.c $(SOURCE)
 	cc -O2 -mcx16 -o $(BUILD)/$@ $(BUILD)/$@.c -lpthread
 	@echo "model $@: checking (limit $(LIMIT) s)"
 	@start=$$(date +%s); \
@@ -24,3 +24,20 @@ message pipeline:
 		echo "model $@: FAILED (exit $$status, see $(BUILD)/$@.log)"; exit 1; \
 	fi; \
 	echo "model $@: passed"
+endef
+
+message pipeline: SOURCE = $@.m
+message pipeline:
+	@mkdir -p $(BUILD)
+	$(check)
+
+# Run the bank with one VOQ and three cells. The drain check is left to the
+# smaller run, because at this size its proof alone takes about 200 s.
+pipeline_deep: SOURCE = $(BUILD)/pipeline_deep.m
+pipeline_deep: pipeline.m
+	@mkdir -p $(BUILD)
+	sed -e 's/^  VOQS: 2;/  VOQS: 1;/' -e 's/^  CELLS: 2;/  CELLS: 3;/' \
+	    -e 's/^  DRAIN_CHECK: true;/  DRAIN_CHECK: false;/' pipeline.m > $(SOURCE)
+	@test $$(grep -cE "^  (VOQS: 1|CELLS: 3|DRAIN_CHECK: false);" $(SOURCE)) -eq 3 \
+	    || { echo "model $@: FAILED (constants not found in pipeline.m)"; exit 1; }
+	$(check)

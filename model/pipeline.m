@@ -7,6 +7,7 @@ const
   MAX_ALLOWANCE: 2;
   QUEUE_DEPTH: 2;
   BACK_PRESSURE: true;
+  DRAIN_CHECK: true;
   DEFICIT_LIMIT: (MAX_LENGTH - 1) + CELLS * MAX_LENGTH + MAX_ALLOWANCE;
 
 type
@@ -986,5 +987,5 @@ cover "link queue full" link_queued = QUEUE_DEPTH;
 cover "rewind queue full" rewind_queued = QUEUE_DEPTH;
 
 liveness "bank can drain"
-  bank_idle() & inflight_count = 0 & rewind_count = 0 & granted_count = 0
+  !DRAIN_CHECK | bank_idle() & inflight_count = 0 & rewind_count = 0 & granted_count = 0
   & forall v: voq_t do reference_count[v] = 0 end;
