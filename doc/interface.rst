@@ -214,9 +214,10 @@ Training
 While the link is down the device sends training frames: 31 training words
 ``0x4B4B_4B4B_4B4B_4B4B`` followed by a control word with ``start`` 31,
 ``ends`` 0, no backlog report, the link epoch in bit [41] and a valid CRC.
-The epoch toggles each time the link leaves the up state. Every lane then carries a
-fixed nibble, whose four rotations are distinct, and the control word marks
-the frame boundary on every lane.
+The epoch toggles each time the link leaves the up state, also when a core
+reset takes it down, and only ``rst_n`` clears it. In training every lane
+carries a fixed nibble, whose four rotations are distinct, and the control
+word marks the frame boundary on every lane.
 
 Grant link
 ----------

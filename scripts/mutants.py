@@ -36,7 +36,7 @@ OPERATORS = [
 ]
 
 CHECKS = {
-    "rtl": [["scripts/unit_tests.sh"], ["tests/tb/run.sh", "--smoke"]],
+    "rtl": [["scripts/unit_tests.sh"], ["tests/tb/run.sh", "smoke"]],
     "lpf": [["python3", "scripts/pinplan.py", "--check"],
             ["python3", "scripts/check_constraints.py", "constr/oxted_tm.lpf"]],
     "flow": [["python3", "scripts/check_constraints.py", "constr/oxted_tm.lpf",

@@ -419,6 +419,27 @@ module core (
         .report_valid(report_valid), .report_ready(report_ready),
         .report_voq(report_voq), .report_cells(report_cells));
 
+    // Link epoch, toggled whenever the link leaves the up state. It takes
+    // the host reset, so that a core reset, which drops link_run, toggles
+    // it too and a resume answering training from before the reset is
+    // ignored.
+    reg link_epoch_reg, link_run_seen;
+
+    always @(posedge clk or posedge host_rst) begin
+        if (host_rst) begin
+            link_epoch_reg <= 1'b0;
+            link_run_seen  <= 1'b0;
+        end else begin
+            link_run_seen <= link_run;
+            if (link_run_seen && !link_run)
+                link_epoch_reg <= !link_epoch_reg;
+        end
+    end
+
+    // Give the new epoch from the cycle link_run falls, so that a resume is
+    // never compared with the old one once the link is down
+    assign link_epoch = link_epoch_reg ^ (link_run_seen && !link_run);
+
     // Status
     assign link_state = link_run ? 2'd2 : aligned ? 2'd1 : 2'd0;
 
@@ -497,13 +518,24 @@ module core (
         .grant_discard(grant_discard), .rx_discard(rx_discard),
         .link_fault(link_fault), .discard(probe_discard));
 
+    // Probe a free where the cell manager commits it, three cycles after
+    // link control hands it over. Admissions are probed at that point too,
+    // so the two are ordered as the cell manager decided them.
+    reg [47:0] free_seq_delay;
+    reg [2:0]  free_bad_delay;
+
+    always @(posedge clk) begin
+        free_seq_delay <= {free_seq_delay[31:0], free_seq};
+        free_bad_delay <= {free_bad_delay[1:0], free_bad};
+    end
+
     // Testbench probes, which drive no logic
     /* verilator lint_off UNUSEDSIGNAL */
     wire [7:0]  probe_stat_take = lane_stat_take;
     wire        probe_grant_discard = probe_discard;
-    wire        probe_free = free_event;
-    wire [15:0] probe_free_seq = free_seq;
-    wire        probe_free_bad = free_bad;
+    wire        probe_free = probe_free_taken;
+    wire [15:0] probe_free_seq = free_seq_delay[47:32];
+    wire        probe_free_bad = free_bad_delay[2];
     wire        probe_fault = link_fault;
     wire        probe_resume = resume_taken;
     wire [15:0] probe_resume_accepted = resume_accepted;

@@ -25,7 +25,7 @@ module link_ctrl #(
     input  wire        resume_valid,
     input  wire [15:0] resume_accepted,
     input  wire        resume_epoch,
-    output reg         link_epoch,
+    input  wire        link_epoch,
     input  wire        aligned,
     input  wire        fault,
 
@@ -282,7 +282,6 @@ module link_ctrl #(
         if (rst) begin
             state <= S_DRAIN;
             accepted <= 16'd0;
-            link_epoch <= 1'b0;
             resume_pending <= 1'b0;
             resume_value <= 16'd0;
             fault_pending <= 1'b0;
@@ -406,7 +405,6 @@ module link_ctrl #(
                 S_UP: begin
                     if (link_fault) begin
                         state <= S_DRAIN;
-                        link_epoch <= !link_epoch;
                         link_run <= 1'b0;
                         reader_stop <= 1'b1;
                         resume_pending <= 1'b0;

@@ -109,6 +109,8 @@ module tb_link_ctrl;
     reg  [15:0] resume_accepted = 16'd0;
     reg         resume_epoch = 1'b0;
     wire        link_epoch;
+
+
     reg         aligned = 1'b0;
     reg         fault = 1'b0;
     integer     grants_passed = 0;
@@ -146,6 +148,17 @@ module tb_link_ctrl;
     integer     ended_out = 0;
     reg  [15:0] word_seq = 16'd0;
     wire        link_run;
+
+    // epoch as the core keeps it: toggled whenever link_run falls
+    reg epoch_reg = 1'b0, run_seen = 1'b0;
+
+    always @(posedge clk) begin
+        run_seen <= link_run;
+        if (run_seen && !link_run)
+            epoch_reg <= !epoch_reg;
+    end
+
+    assign link_epoch = epoch_reg ^ (run_seen && !link_run);
     reg         framer_training = 1'b1;
     reg         done_valid = 1'b0;
     reg  [15:0] done_seq = 16'd0;
@@ -458,7 +471,7 @@ module tb_link_ctrl;
 
         $display("== outputs known after reset");
         check((^{free_valid, rewind_valid, link_run, reader_stop, fifo_flush, seq_load,
-                 resume_taken, link_epoch, grant_valid, rx_grant_ready, grant_discard,
+                 resume_taken, grant_valid, rx_grant_ready, grant_discard,
                  free_event}) !== 1'bx, "no unknown control output after reset");
 
         $display("== grants discarded while down");
