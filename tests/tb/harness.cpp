@@ -237,6 +237,7 @@ struct Fabric {
     int epoch = 0;              // of the last training control word received
     bool epoch_known = false;
     bool up_since_training = false;
+    bool link_was_up = false;
     int resume_epoch = 0;       // of the last resume sent
     int words_since_resume = 0;
     int cut_packets = 0;        // sent without status before the last resume
@@ -266,6 +267,12 @@ struct Fabric {
     uint64_t words_taken = 0;
     double max_latency_ns = 0.0;
     int latency_checked = 0;
+    int idle_run = 0;           // idle words since the last packet or report word
+    bool after_report = false;
+    double last_word_ns = 0.0;
+    int waiting_grants = 0;     // grants already due when the previous one ended
+    int waiting_idles = 0;
+    int waiting_idles_max = 0;
     std::vector<uint64_t> recorded;  // data words, for the spacing test
     bool record = false;
     int headers = 0;
@@ -636,6 +643,13 @@ void take_model_word(uint64_t data, oxted::WordKind kind, double time_ns, Fabric
                 latency += 500.0;
             fabric.max_latency_ns = std::max(fabric.max_latency_ns, latency);
             fabric.latency_checked++;
+
+            // Idle words between a report word and a grant that was already due
+            if (fabric.after_report && grant.last_bit_ns + kStartNs <= fabric.last_word_ns) {
+                fabric.waiting_grants++;
+                fabric.waiting_idles += fabric.idle_run;
+                fabric.waiting_idles_max = std::max(fabric.waiting_idles_max, fabric.idle_run);
+            }
             check(latency <= kLatencyLimitNs, "grant to VOQ %d (gseq %d) latency %.1f ns",
                   grant.voq, grant.gseq, latency);
         }
@@ -739,6 +753,7 @@ bool parse_data_word(uint64_t data, double time_ns) {
 
     if (!(data & 1)) {
         idle_reports(data);
+        fabric.idle_run++;
         return true;
     }
     switch (data & 3) {
@@ -764,11 +779,16 @@ bool parse_data_word(uint64_t data, double time_ns) {
         fabric.headers++;
         fabric.headers_per_voq[voq]++;
         take_model_word(data, oxted::WordKind::Header, time_ns, nullptr);
+        fabric.idle_run = 0;
+        fabric.after_report = false;
         break;
     }
     case 3:
         take_model_word(data, oxted::WordKind::Report, time_ns, nullptr);
         report_grant_word(data, time_ns);
+        fabric.idle_run = 0;
+        fabric.after_report = true;
+        fabric.last_word_ns = time_ns;
         break;
     default:
         break;
@@ -861,7 +881,7 @@ void end_data_frame(bool has_control, uint64_t control) {
 // The epoch stays the same while the link is down and toggles each time the
 // link leaves the up state
 void check_epoch(int epoch) {
-    if (planted == "epoch" && fabric.epoch_known && fabric.up_since_training)
+    if (planted == "epoch" && fabric.link_was_up)
         epoch ^= 1;
     if (fabric.epoch_known) {
         if (fabric.up_since_training)
@@ -995,6 +1015,7 @@ void link_word(uint64_t data, double time_ns) {
         note("link: device sends data");
         fabric.rx = RxState::Data;
         fabric.up_since_training = true;
+        fabric.link_was_up = true;
         fabric.training_seen = false;
         fabric.payload_left = 0;
         fabric.frame_fill = 0;
@@ -1784,6 +1805,10 @@ int tb_finish() {
     note("latency: %d grants checked, worst %.1f ns", fabric.latency_checked,
          fabric.max_latency_ns);
     note("link: %d data frames, %d packets", fabric.data_frames, fabric.headers);
+    if (fabric.waiting_grants > 0)
+        note("link: %d grants already due after a report word, %.2f idle words before "
+             "each, at most %d", fabric.waiting_grants,
+             double(fabric.waiting_idles) / fabric.waiting_grants, fabric.waiting_idles_max);
     printf("tb: %s: %d checks passed, %d failed\n", test_name.c_str(), checks_passed,
            checks_failed);
     fflush(stdout);

@@ -98,7 +98,10 @@ the pins from its last bit to the first bit of its first word. The limit is
 800 ns. A VOQ's reported deficit is counted once, in the bound of its oldest
 grant still waiting for a report word, and every grant must stay within its
 own bound. The spacing test sends its first grant sequence without pacing, so
-no latency is checked there.
+no latency is checked there. At the end of each test the fabric reports how
+many idle words the device sent between a report word and the first word of
+a grant that was already due, that is, whose last bit came at least 600 ns
+before. The bound allows one such word per grant.
 
 After a resume, the fabric's bound on a VOQ's deficit starts from the
 deficit reported before the first grant to that VOQ whose packets were not
