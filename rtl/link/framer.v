@@ -377,6 +377,33 @@ module framer (
         end
     end
 
+    // Epoch sent in training control words. The framer often stops on its
+    // own before the core drops link_run and toggles the epoch, so on
+    // leaving the running state it sends the toggled epoch at once and
+    // holds it until the core's epoch arrives.
+    reg run_epoch, sent_epoch, epoch_waiting;
+
+    always @(posedge link_clk or posedge link_rst) begin
+        if (link_rst) begin
+            run_epoch <= 1'b0;
+            sent_epoch <= 1'b0;
+            epoch_waiting <= 1'b0;
+        end else begin
+            if (control_slot && training && !(stop || fault_held))
+                run_epoch <= sent_epoch;
+
+            if (!training && send_training) begin
+                sent_epoch <= !run_epoch;
+                epoch_waiting <= 1'b1;
+            end else if (epoch_waiting) begin
+                if (epoch_sync == sent_epoch)
+                    epoch_waiting <= 1'b0;
+            end else begin
+                sent_epoch <= epoch_sync;
+            end
+        end
+    end
+
     // Data stage, one cycle behind the decisions
     reg  [2:0]  data_kind;
     reg         data_live;
@@ -444,7 +471,7 @@ module framer (
     end
 
     wire [63:0] control_word = {16'd0, 7'd0, held0, control_fields, SYNC};
-    wire [63:0] training_control = {16'd0, 6'd0, epoch_sync, NONE, 4'd0, 3'd0, 5'd31, SYNC};
+    wire [63:0] training_control = {16'd0, 6'd0, sent_epoch, NONE, 4'd0, 3'd0, 5'd31, SYNC};
 
     reg  [63:0] selected;
 

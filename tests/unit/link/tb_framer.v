@@ -335,6 +335,22 @@ module tb_framer;
         end
     endtask
 
+    // A training epoch must change after data has been sent and hold while
+    // the link stays down
+    reg epoch_known = 0, epoch_last = 0, data_since_training = 0;
+
+    task check_epoch(input epoch, input [8*32-1:0] where);
+        begin
+            if (epoch_known && data_since_training)
+                check(epoch != epoch_last, {"epoch changes after data in ", where});
+            else if (epoch_known)
+                check(epoch == epoch_last, {"epoch holds while down in ", where});
+            epoch_known = 1;
+            epoch_last = epoch;
+            data_since_training = 0;
+        end
+    endtask
+
     task check_frame;
         integer s, ends, start, training_from;
         reg [3:0] status;
@@ -361,8 +377,9 @@ module tb_framer;
 
             if (training_from == 0) begin
                 training_frames = training_frames + 1;
-                check(control[47:8] == {6'd0, link_epoch, 12'd4095, 9'd0, 4'd0, 3'd0, 5'd31},
+                check(control[47:42] == 6'd0 && control[40:8] == {12'd4095, 9'd0, 4'd0, 3'd0, 5'd31},
                       "training control word");
+                check_epoch(control[41], "a training frame");
                 in_packet = 0;
             end else begin
                 if (training_from < 31) begin
@@ -410,10 +427,13 @@ module tb_framer;
                     end
                 end
                 if (training_from < 31) begin
-                    check(control[47:8] == {6'd0, link_epoch, 12'd4095, 9'd0, 4'd0, 3'd0, 5'd31},
+                    check(control[47:42] == 6'd0 && control[40:8] == {12'd4095, 9'd0, 4'd0, 3'd0, 5'd31},
                           "control word of a cut frame");
+                    data_since_training = 1;
+                    check_epoch(control[41], "a cut frame");
                     in_packet = 0;
                 end else begin
+                    data_since_training = 1;
                     check(control[12:8] == start, "control word start");
                     check(control[15:13] == ends, "control word ends");
                     check(control[19:16] == status, "control word status");
@@ -466,7 +486,9 @@ module tb_framer;
         begin
             writer_enable = 0;
             wait (framer_training);
+            #300;
             link_run = 0;
+            link_epoch = !link_epoch;
             wait (cut_seen);
             @(posedge core_clk);
             flush <= 1'b1;
@@ -487,11 +509,7 @@ module tb_framer;
             writer_enable = 1;
             #500;
             link_run = 1;
-
-            // change the epoch while the link is up, as the core does when it next leaves
             wait (!framer_training);
-            #500;
-            link_epoch = !link_epoch;
         end
     endtask
 
@@ -586,6 +604,8 @@ module tb_framer;
         #1000;
         @(posedge link_clk);
         link_rst = 1;
+        link_run = 0;
+        link_epoch = !link_epoch;
         frame_slot = -1;
         word_count = 0;
         in_packet = 0;
