@@ -223,6 +223,8 @@ struct Fabric {
     uint64_t log_offset = 0;
     uint64_t log_count = 0;
     std::vector<uint16_t> seqs_since_report;
+    uint32_t bytes_since_report = 0;
+    std::set<int> voqs_since_report;
     std::vector<uint32_t> log_base = std::vector<uint32_t>(512, 0);
     std::vector<int> reported_cells = std::vector<int>(512, 0);
     std::vector<double> report_time = std::vector<double>(512, -1.0);
@@ -547,6 +549,12 @@ uint64_t next_grant_word(double last_bit_ns) {
                       uint32_t(grant.gseq) << 29);
 }
 
+void clear_since_report() {
+    fabric.seqs_since_report.clear();
+    fabric.bytes_since_report = 0;
+    fabric.voqs_since_report.clear();
+}
+
 // Link fault handling at the fabric
 
 void maybe_model_fault() {
@@ -618,7 +626,7 @@ void finish_resume_bookkeeping(uint16_t accepted) {
     }
     fabric.grant_log.clear();
     fabric.log_offset = fabric.log_count;
-    fabric.seqs_since_report.clear();
+    clear_since_report();
     std::fill(fabric.outstanding.begin(), fabric.outstanding.end(), 0);
     fabric.unreported.clear();
     fabric.unstarted.clear();
@@ -680,9 +688,21 @@ void report_grant_word(uint64_t data, double time_ns) {
     int gseq = int(bits(data, 2, 3));
     bool emptied = bits(data, 5, 1);
     int voq = int(bits(data, 6, 9));
+    uint32_t released = uint32_t(bits(data, 15, 18));
     uint32_t packets = uint32_t(bits(data, 33, 12));
+    if (planted == "report" && fabric.grants_sent > 0)
+        packets++;
     uint32_t deficit = uint32_t(bits(data, 45, 18));
     check(bits(data, 63, 1) == 0, "report word reserved bit set");
+
+    // The grant's packets are the headers since the previous report word
+    size_t headers = fabric.seqs_since_report.size();
+    check(packets == headers && released == fabric.bytes_since_report,
+          "report word for VOQ %d: %u packets of %u bytes, link carried %zu of %u", voq, packets,
+          released, headers, fabric.bytes_since_report);
+    check(fabric.voqs_since_report.empty() ||
+              (fabric.voqs_since_report.size() == 1 && *fabric.voqs_since_report.begin() == voq),
+          "report word for VOQ %d follows packets of another VOQ", voq);
     check(!emptied || deficit == 0, "report word emptied with deficit %u", deficit);
     fabric.grant_report_time[voq] = time_ns;
     if (verbose)
@@ -709,7 +729,7 @@ void report_grant_word(uint64_t data, double time_ns) {
         logged.packets = packets;
         logged.seqs = fabric.seqs_since_report;
     }
-    fabric.seqs_since_report.clear();
+    clear_since_report();
     uint32_t words = grant.words ? uint32_t(grant.words) : bound_words;
     check(words <= bound_words, "grant to VOQ %d took %u words, bound %u", voq, words,
           bound_words);
@@ -774,6 +794,8 @@ bool parse_data_word(uint64_t data, double time_ns) {
         fabric.current.seq = seq;
         fabric.current.voq = voq;
         fabric.seqs_since_report.push_back(seq);
+        fabric.bytes_since_report += uint32_t(length);
+        fabric.voqs_since_report.insert(voq);
         fabric.current.length = length;
         fabric.payload_left = (length + 7) / 8;
         fabric.headers++;
@@ -1586,7 +1608,7 @@ void tb_core_reset() {
     std::fill(fabric.reported_deficit.begin(), fabric.reported_deficit.end(), 0);
     fabric.grant_log.clear();
     fabric.log_offset = fabric.log_count;
-    fabric.seqs_since_report.clear();
+    clear_since_report();
     std::fill(fabric.log_base.begin(), fabric.log_base.end(), 0);
     std::fill(voq_admitted.begin(), voq_admitted.end(), 0);
 }

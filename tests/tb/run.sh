@@ -18,7 +18,7 @@ for arg in "$@"; do
 done
 if [ $plant -eq 1 ]; then
     tests=(word crc admit latency free drops delivery stop spacing bound epoch resume_epoch
-           reset_cut vlan)
+           reset_cut vlan report)
 elif [ ${#tests[@]} -eq 0 ]; then
     tests=(smoke empty_grant ecc_short voq_limit spacing stress resets short_frames one_voq_64
            backlog link_fault)
@@ -81,6 +81,7 @@ run_planted() {
         resume_epoch) expect="resume of epoch" ;;
         reset_cut) expect="port 2 status taken with no complete frame" ;;
         vlan) expect="VLAN 1 reads" ;;
+        report) expect="report word for VOQ [0-9]+: [0-9]+ packets" ;;
     esac
     if [ $status -ne 0 ] && grep -qE "^tb: FAIL.*($expect)" "$log"; then
         echo "tb: planted $name caught ($(( $(date +%s) - start )) s)"

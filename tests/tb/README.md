@@ -11,9 +11,10 @@ its counters.
 The reference model is fed at the probes of module `core`, in the order given
 in the design guide: status taken, admission, free, link, grant start, grant
 discard, fault and resume. Every header, payload word and grant report word
-on the link is compared with the model's output word for word. Frames that
-fail a MAC check never reach admission, so they are checked through the DROPS
-counters at the end of each test.
+on the link is compared with the model's output word for word, and each
+report word's packets and bytes must also match the headers since the
+previous report word. Frames that fail a MAC check never reach admission, so
+they are checked through the DROPS counters at the end of each test.
 
 ## Running
 
@@ -143,6 +144,7 @@ link domain reset must keep the control words in place.
 | `resume_epoch` | `smoke` | the epoch of the resume that the device acts on |
 | `reset_cut` | `resets` | the status of the frame cut as the reset ends |
 | `vlan` | `resets` | the VLAN read-back after a soft reset |
+| `report` | `smoke` | the packets and bytes of a report word against the headers before it |
 
 ## Known limits
 
