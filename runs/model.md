@@ -1,12 +1,14 @@
 # Protocol model runs
 
 Rumur v2025.02.02-1, verifiers built with `cc -O2 -mcx16` and run on 3
-threads. Models at commit 94975fb, run with `make -C model`.
+threads with `make -C model`. The message model is unchanged since commit
+94975fb, and the pipeline runs are of the model at commit 985f7a6.
 
 | Model | Size | States | Rules fired | Time | Result |
 | --- | --- | --- | --- | --- | --- |
-| message | 2 VOQs, 3 cells, window 2 | 4,486,214 | 23,421,884 | 113 s | no error |
-| pipeline | 2 VOQs, 2 records | 3,108,798 | 9,867,600 | 49 s | no error |
+| message | 2 VOQs, 3 cells, window 2 | 4,486,214 | 23,421,884 | 98 s | no error |
+| pipeline | 2 VOQs, 2 cells | 816,066 | 4,309,702 | 78 s | no error, 12 covers hit |
+| pipeline_deep | 1 VOQ, 3 cells, no drain check | 3,294,772 | 16,763,296 | 51 s | no error, 12 covers hit |
 
 ## Counterexamples during development
 
@@ -35,14 +37,50 @@ while nothing is freed, and the resume waits for the grant.
 A first full-size attempt at 4 cells with link sequences modulo 8 passed
 67 million states in 22 minutes without finishing and was stopped. Cutting
 to 3 cells, dropping separate data words and rotating sequences so that the
-next one is zero brought it to the figure above. The pipeline model at
+next one is zero brought it to the figure above. The first pipeline model at
 3 records stopped at 44 million states after 280 s, and at 1 VOQ with
 3 records it did not finish in 240 s, so both runs use the smaller sizes.
 
 Each counterexample has a case in tests/cases (model_stale_resume,
 model_started_grant_fault). The others cover the planted faults below and
 the deficit rules (model_rewind_order, model_back_to_back, model_ecc_fault).
-They have not been run, because the reference model was not available.
+Their results at commit 5188185 are listed under Cases below.
+
+## Pipeline model of the bank as built
+
+The bank RTL departs from the pipeline that the first model checked. A
+grant starts where the dispatcher takes it and owns only the packets queued
+then, links and rewinds wait in two-entry queues and grants in a one-entry
+slot ahead of stage 1, a rewind issues once the grant engine is idle, and a
+release waits while the output FIFO is nearly full. The model was rewritten
+to follow the RTL clock by clock. Each operation is compared with a
+sequential bank in issue order, and each release and grant end with an
+interface reference that applies links, rewinds and whole grants where the
+bank takes them. Links and grants are taken inside the clock rule, so the
+case of a link taken in the cycle a grant issues is reached, and the output
+room is chosen freely in every cycle.
+
+The model found no error in the bank as built, so no new counterexample
+case came from it.
+
+| Version | Size | States | Time | Record forward |
+| --- | --- | --- | --- | --- |
+| first model, old pipeline | 2 VOQs, 2 records | 3,108,798 | 49 s | not reached |
+| bank as built, offers held as state | 2 VOQs, 2 cells | 43,172,476 | 337 s, drain check unfinished at 600 s | not measured |
+| offers taken at the clock edge, VOQs symmetric | 2 VOQs, 2 cells | 816,066 | 78 s | reached |
+| the same | 2 VOQs, 3 cells | 13.2 million at 290 s | stopped | |
+| the same | 1 VOQ, 3 cells | 3,294,772 | 268 s with the drain check | reached |
+| the same, no back-pressure | 2 VOQs, 2 cells | 264,330 | 10 s | not reached (cover failed) |
+
+Holding an offered link or grant as state multiplied the states without
+adding behaviour, since an offer that waits is the same as one that arrives
+later. Taking them at the clock edge and declaring the VOQs a scalarset
+brought the run to 78 s. The run at 1 VOQ and 3 cells came within 32 s of
+the limit, nearly all of it in the drain proof, so `pipeline_deep` runs it
+without the drain check and the drain check is left to the 2-cell run. The
+run without back-pressure shows why the output room is kept free: at 2
+cells the record forward, a link between a grant and its first release,
+and a held-back release are reached only through it.
 
 ## Planted faults
 
@@ -53,15 +91,63 @@ committed file.
 | --- | --- | --- | --- |
 | message | rewind oldest first | packet accepted ahead of a queued older one | 195,292 |
 | message | in-flight list of 2 | liveness violated | 3,350,510 |
-| pipeline | no stage 4 forward | deficit differs from the reference | 4,423 |
-| pipeline | no record forward | not caught at 2 records (3,108,798 states, no error) | |
-| pipeline, 1 VOQ, 3 records | no record forward | read of undefined record (stale read) | 28,662 |
+| pipeline | grant does not subtract its late links | grant end differs from the sequential bank | 84,847 |
+| pipeline | link taken in the grant's issue cycle marked late | release decision differs from the sequential bank | 139,057 |
+| pipeline | deficit cleared only on an empty queue (the old rule) | release decision differs from the sequential bank | 34,160 |
+| pipeline | no record forward | read of an undefined record | 93,321 |
+| pipeline | no stage 4 forward | read of an undefined head length | 18,333 |
+| pipeline | rewind taken while a grant waits | release decision differs from the sequential bank | 514,644 |
 
-`make -C model` was also run on a copy with the wrong rewind order and
-printed `model message: FAILED (exit 1)`.
+The trace of the second fault shows why a link taken in the cycle a grant
+issues must not be marked late. Both requests are on one VOQ, and the
+lengths and allowances are in model units.
+
+| Clock | Event |
+| --- | --- |
+| 0 | grant G1 (allowance 1) taken into the slot, VOQ empty |
+| 1 | link L taken while G1 issues, marked late by the fault |
+| 2 | G1 in stage 1, its release issues |
+| 3 | grant G2 (allowance 1) taken, L issues behind G1 |
+| 4 | L in stage 1, counted as a late link of G2, G1's release ends it in stage 2 and G2 issues |
+| 5 | G2's release issues |
+| 6 | G2 reads a count of 1 and subtracts 1 late link |
+| 7 | G2's release finds nothing remaining, but L was queued when G2 started |
+
+`make -C model pipeline_deep` on a copy with the second fault printed
+`model pipeline_deep: FAILED (exit 1)`, and on a copy whose constants the
+target could not find it printed `FAILED (constants not found in
+pipeline.m)`.
+
+## Cases
+
+`model_late_link` covers the snapshot rule: a grant to an empty VOQ, a
+grant that clears its spare allowance with a later frame queued, and a head
+that does not fit. It passes all 16 checks in the reference model
+(`build/ref/oxted_ref`) and all 15 bank checks in the dequeue testbench
+(482 passed, 0 failed). A copy expecting a deficit of 64 instead of 63
+failed in both (15 passed, 1 failed, and 480 passed, 2 failed). Both
+runners apply one command at a time and wait for the bank to settle, so the
+case checks the outcome of the rule but not a link arriving while a grant
+waits. That timing is exercised only by the random traffic of the dequeue
+testbench and by the model.
+
+Every model case was run through both at commit 5188185. The full
+`tests/ref/run.sh` and `tests/unit/dequeue/run.sh` were not run.
+
+| Case | Reference model | Dequeue testbench |
+| --- | --- | --- |
+| model_back_to_back | 8 passed, 0 failed | 418 passed, 0 failed |
+| model_ecc_fault | 5 passed, 0 failed | 375 passed, 0 failed |
+| model_late_link | 16 passed, 0 failed | 482 passed, 0 failed |
+| model_rewind_order | 11 passed, 0 failed | 459 passed, 0 failed |
+| model_stale_resume | 5 passed, 0 failed | 397 passed, 0 failed |
+| model_started_grant_fault | 10 passed, 0 failed | 451 passed, 0 failed |
 
 ## Not checked
 
-The record forward path is checked only by the planted run, because the
-complete run at 3 records does not finish. Output back-pressure, grant
-reports, backlog outputs, the head port and core reset are not modelled.
+The pipeline model leaves out the head port, the grant report counters,
+the backlog outputs, the initialization sweep, the merger, the output FIFO
+depth, allowances of zero and the spacing of rewinds by the link control
+unit. The drain check runs only at 2 VOQs and 2 cells. The message model
+still uses the older deficit rule, in which a grant also releases packets
+linked while it runs.
