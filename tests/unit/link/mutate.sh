@@ -3,13 +3,13 @@
 
 cd "$(dirname "$0")/../../.." || exit 1
 
-build=build/link/mutate
+build=${LINK_BUILD:-build/link}/mutate
 mkdir -p "$build"
 caught=0
 missed=0
 
 common="rtl/common/sync_bit.v rtl/common/reset_sync.v ${ASYNC_FIFO:-rtl/common/async_fifo.v}"
-sim="rtl/sim/ODDRX2F.v rtl/sim/IDDRX2F.v rtl/sim/ECLKSYNCB.v rtl/sim/ECLKBRIDGECS.v rtl/sim/CLKDIVF.v rtl/sim/DELAYG.v"
+sim="rtl/sim/ODDRX2F.v rtl/sim/IDDRX2F.v rtl/sim/ECLKSYNCB.v rtl/sim/ECLKBRIDGECS.v rtl/sim/CLKDIVF.v rtl/sim/DELAYG.v rtl/sim/PDPW16KD.v"
 
 # plant NAME TESTBENCH FILE SED-EXPRESSION
 plant() {
@@ -55,6 +55,12 @@ plant clock_never_lost tb_framer rtl/link/framer.v \
     's/clock_lost <= 1'"'"'b1;$/clock_lost <= 1'"'"'b0;/'
 plant flush_no_ack tb_framer rtl/link/tx_fifo.v \
     's/flush_ack_rd <= flush_at_rd \&\& flush_seen_d;/flush_ack_rd <= 1'"'"'b0;/'
+plant ram_output_free_running tb_tx_fifo rtl/link/tx_fifo.v \
+    's/.OCER(out_load)/.OCER(1'"'"'b1)/'
+plant ram_latch_skipped tb_tx_fifo rtl/link/tx_fifo.v \
+    's/assign out_fill = out_load;/assign out_fill = rd_fetch;/'
+plant more_across_wrap tb_tx_fifo rtl/link/tx_fifo.v \
+    's/more <= behind >= 2;/more <= (wr_bin_at_rd - front_bin) >= 2;/'
 plant no_confirmation tb_grant_rx rtl/link/grant_rx.v \
     's/                    if (result_pass) begin/                    if (1'"'"'b1) begin/'
 plant burst_window_short tb_grant_rx rtl/link/grant_rx.v \

@@ -3,7 +3,7 @@
 
 cd "$(dirname "$0")/../../.." || exit 1
 
-build=build/link/unit
+build=${LINK_BUILD:-build/link}/unit
 mkdir -p "$build"
 passed=0
 failed=0
@@ -12,7 +12,7 @@ pass() { passed=$((passed + 1)); echo "PASS $1"; }
 fail() { failed=$((failed + 1)); echo "FAIL $1"; }
 
 common="rtl/common/sync_bit.v rtl/common/reset_sync.v ${ASYNC_FIFO:-rtl/common/async_fifo.v}"
-sim="rtl/sim/ODDRX2F.v rtl/sim/IDDRX2F.v rtl/sim/ECLKSYNCB.v rtl/sim/ECLKBRIDGECS.v rtl/sim/CLKDIVF.v rtl/sim/DELAYG.v"
+sim="rtl/sim/ODDRX2F.v rtl/sim/IDDRX2F.v rtl/sim/ECLKSYNCB.v rtl/sim/ECLKBRIDGECS.v rtl/sim/CLKDIVF.v rtl/sim/DELAYG.v rtl/sim/PDPW16KD.v"
 link="rtl/link/tx_fifo.v rtl/link/framer.v rtl/link/link_tx_io.v rtl/link/gearing_start.v rtl/link/grant_lane.v rtl/link/grant_rx.v rtl/link/grant_rx_io.v"
 
 # lint every top module
@@ -28,7 +28,7 @@ for top in tx_fifo framer grant_rx link_tx_io grant_rx_io; do
 done
 
 # run each testbench; its own last line gives the check counts
-for tb in tb_framer tb_grant_rx; do
+for tb in tb_tx_fifo tb_framer tb_grant_rx; do
     echo "simulate $tb"
     rm -f "$build/$tb.vvp" "$build/$tb.log"
     if ! iverilog -g2005 -Irtl/common -o "$build/$tb.vvp" \
