@@ -105,7 +105,7 @@ type
     record_read: record_t;
     record_forward: boolean;
 
-    -- Grant: packets it may release, from the remaining count
+    -- Grant: packets it owns
     remaining: count_t;
 
     -- Results of the sequential bank
