@@ -693,11 +693,11 @@ module tb_top;
         tb_check_no_drops();
     endtask
 
-    // Move each fault by whole grant words with the seed, so that a sweep of
-    // seeds starts training at every word of a link frame
+    // Move each fault by six grant words per seed, four words of a link frame,
+    // so that a sweep of seeds starts training at word 31 too
     task automatic test_link_fault();
         real shift_us;
-        shift_us = 6.0 * 24.0 / 560.0 * (seed % 16);
+        shift_us = 6 * 24 / 560.0 * (seed % 16);
         tb_policy(FROM_MODEL, PACED, 0.0);
         traffic(tb_long() ? 200 : 40);
         wait_us(25.0 + shift_us);
