@@ -75,6 +75,32 @@ module port_rx (
     reset_sync rx_core_reset (
         .clk(rx_clk), .rst_in(core_rst), .rst_out(rx_core_rst));
 
+    // Register the receive inputs with no logic in front, because the I/O
+    // registers of a port whose RXC pin sits on another side of the die can
+    // be placed far from the MAC. The bytes the MAC compares are decoded in
+    // the next stage, so every MAC decision starts from local registers.
+    reg       in_rst, in_dv, in_er;
+    reg [7:0] in_data;
+    reg       mac_rst, mac_dv, mac_er;
+    reg [7:0] mac_data;
+    reg       mac_preamble, mac_sfd, mac_tpid, mac_zero;
+
+    always @(posedge rx_clk) begin
+        in_rst  <= rx_rst;
+        in_dv   <= rx_dv;
+        in_er   <= rx_er;
+        in_data <= rx_data;
+
+        mac_rst      <= in_rst;
+        mac_dv       <= in_dv;
+        mac_er       <= in_er;
+        mac_data     <= in_data;
+        mac_preamble <= in_data == 8'h55;
+        mac_sfd      <= in_data == 8'hD5;
+        mac_tpid     <= in_data == 8'h81;
+        mac_zero     <= in_data == 8'h00;
+    end
+
     // Frame data RAM, 512 words of 64 data bits and a last flag
     (* no_rw_check *)
     reg [71:0] words [0:511];
@@ -98,8 +124,10 @@ module port_rx (
     reg  [31:0] crc;
     reg         error_seen;
     reg         overflow;
+    reg         any_byte;
     reg         long_enough;
     reg         too_long;
+    reg         tag_window;
     reg         crc_match;
     reg         tpid_high;
     reg         vlan_tagged;
@@ -114,6 +142,7 @@ module port_rx (
 
     reg         pending;
     reg  [1:0]  pending_age;
+    reg         status_write;
     reg  [31:0] pending_entry;
     reg  [15:0] lost;
 
@@ -127,20 +156,23 @@ module port_rx (
     sync_bit #(.WIDTH(10)) rd_to_rx (
         .clk(rx_clk), .rst(rx_core_rst), .d(rd_gray), .q(rd_gray_at_rx));
 
-    wire fifo_full = (wr_ptr[8:0] == rd_ptr_at_rx[8:0]) &&
-                     (wr_ptr[9] != rd_ptr_at_rx[9]);
+    // The full flag lags the write pointer by a cycle. Words are written at
+    // most every eighth cycle and the commit comes two cycles after the
+    // last of them, so the flag is always current when it is used.
+    reg fifo_full;
 
     // Classify the cycle. A frame is judged in the cycle after RX_DV falls,
     // once the CRC comparison has been registered.
     wire in_frame    = (state == PREAMBLE) || (state == BODY) ||
                        (state == BAD) || (state == ENDING);
-    wire take_byte   = !rx_rst && rx_dv && (state == BODY);
-    wire frame_end   = !rx_rst && (state == ENDING);
-    wire burst_end   = !rx_rst && !rx_dv && ((state == PREAMBLE) || (state == BAD));
-    wire cut         = rx_rst && (in_frame || ((state == IDLE) && rx_dv));
+    wire take_byte   = !mac_rst && mac_dv && (state == BODY);
+    wire frame_end   = !mac_rst && (state == ENDING);
+    wire burst_end   = !mac_rst && !mac_dv && ((state == PREAMBLE) || (state == BAD));
+    wire cut         = mac_rst && (in_frame || ((state == IDLE) && mac_dv));
     wire frame_event = frame_end || burst_end || cut;
-    wire word_full   = (byte_count[2:0] == 3'd0) && (byte_count != 11'd0);
     wire [2:0] lane  = byte_count[2:0];
+    wire word_full   = (lane == 3'd0) && any_byte;
+    wire tag_byte    = take_byte && tag_window;
 
     // Judge a frame at its end
     reg  [3:0] end_cause;
@@ -186,9 +218,12 @@ module port_rx (
             crc            <= 32'hFFFFFFFF;
             error_seen     <= 1'b0;
             overflow       <= 1'b0;
+            any_byte       <= 1'b0;
             long_enough    <= 1'b0;
             too_long       <= 1'b0;
+            tag_window     <= 1'b0;
             crc_match      <= 1'b0;
+            fifo_full      <= 1'b0;
             tpid_high      <= 1'b0;
             vlan_tagged    <= 1'b0;
             vid            <= 12'd0;
@@ -203,6 +238,7 @@ module port_rx (
             ram_wdata      <= 72'd0;
             pending        <= 1'b0;
             pending_age    <= 2'd0;
+            status_write   <= 1'b0;
             pending_entry  <= 32'd0;
             lost           <= 16'd0;
         end else begin
@@ -212,46 +248,56 @@ module port_rx (
             crc_match    <= crc == CRC_RESIDUE;
             commit_gray  <= to_gray(commit_ptr);
             rd_ptr_at_rx <= from_gray(rd_gray_at_rx);
+            fifo_full    <= (wr_ptr[8:0] == rd_ptr_at_rx[8:0]) &&
+                            (wr_ptr[9] != rd_ptr_at_rx[9]);
+
+            // Judge the length from the count of the previous cycle. The
+            // count does not move in the cycle before the frame is judged.
+            long_enough  <= byte_count >= MIN_LENGTH;
+            too_long     <= byte_count > MAX_LENGTH;
+
+            // Open the tag window for bytes 12 to 15. It may lag the count
+            // by a cycle, which moves it only outside those bytes.
+            tag_window   <= byte_count[10:4] == 7'd0;
 
             // Follow the burst
             case (state)
                 SKIP:
-                    if (!rx_dv)
+                    if (!mac_dv)
                         state <= IDLE;
                 IDLE, ENDING:
-                    if (rx_dv) begin
-                        state          <= (rx_data == 8'h55) ? PREAMBLE : BAD;
+                    if (mac_dv) begin
+                        state          <= mac_preamble ? PREAMBLE : BAD;
                         preamble_count <= 3'd1;
-                        error_seen     <= rx_er;
+                        error_seen     <= mac_er;
                     end else
                         state <= IDLE;
                 PREAMBLE:
-                    if (!rx_dv)
+                    if (!mac_dv)
                         state <= IDLE;
                     else begin
-                        error_seen <= error_seen | rx_er;
-                        if (rx_data == 8'hD5) begin
+                        error_seen <= error_seen | mac_er;
+                        if (mac_sfd) begin
                             state       <= BODY;
                             byte_count  <= 11'd0;
                             crc         <= 32'hFFFFFFFF;
                             overflow    <= 1'b0;
-                            long_enough <= 1'b0;
-                            too_long    <= 1'b0;
+                            any_byte    <= 1'b0;
                             tpid_high   <= 1'b0;
                             vlan_tagged <= 1'b0;
-                        end else if ((rx_data != 8'h55) || (preamble_count == 3'd7))
+                        end else if (!mac_preamble || (preamble_count == 3'd7))
                             state <= BAD;
                         else
                             preamble_count <= preamble_count + 3'd1;
                     end
                 BODY:
-                    if (!rx_dv)
+                    if (!mac_dv)
                         state <= ENDING;
                 BAD:
-                    if (!rx_dv)
+                    if (!mac_dv)
                         state <= IDLE;
                     else
-                        error_seen <= error_seen | rx_er;
+                        error_seen <= error_seen | mac_er;
                 default:
                     state <= SKIP;
             endcase
@@ -260,24 +306,9 @@ module port_rx (
             if (take_byte) begin
                 if (byte_count != 11'h7FF)
                     byte_count <= byte_count + 11'd1;
-                crc        <= crc32_byte(crc, rx_data);
-                error_seen <= error_seen | rx_er;
-
-                if (byte_count == MIN_LENGTH - 11'd1)
-                    long_enough <= 1'b1;
-                if (byte_count == MAX_LENGTH)
-                    too_long <= 1'b1;
-
-                if (byte_count == 11'd12)
-                    tpid_high <= (rx_data == 8'h81);
-                if (byte_count == 11'd13)
-                    vlan_tagged <= tpid_high && (rx_data == 8'h00);
-                if (byte_count == 11'd14) begin
-                    pcp       <= rx_data[7:5];
-                    vid[11:8] <= rx_data[3:0];
-                end
-                if (byte_count == 11'd15)
-                    vid[7:0] <= rx_data;
+                any_byte   <= 1'b1;
+                crc        <= crc32_byte(crc, mac_data);
+                error_seen <= error_seen | mac_er;
 
                 // Write the full word once the next byte shows it is not last
                 if (word_full && !overflow) begin
@@ -290,10 +321,22 @@ module port_rx (
                 end
 
                 if (lane == 3'd0)
-                    word <= {56'd0, rx_data};
+                    word <= {56'd0, mac_data};
                 else
-                    word[8 * lane +: 8] <= rx_data;
+                    word[8 * lane +: 8] <= mac_data;
             end
+
+            // Take the 802.1Q tag
+            if (tag_byte && (byte_count[3:0] == 4'd12))
+                tpid_high <= mac_tpid;
+            if (tag_byte && (byte_count[3:0] == 4'd13))
+                vlan_tagged <= tpid_high && mac_zero;
+            if (tag_byte && (byte_count[3:0] == 4'd14)) begin
+                pcp       <= mac_data[7:5];
+                vid[11:8] <= mac_data[3:0];
+            end
+            if (tag_byte && (byte_count[3:0] == 4'd15))
+                vid[7:0] <= mac_data;
 
             // Commit a good frame or roll back to the last commit
             if (commit) begin
@@ -304,15 +347,19 @@ module port_rx (
                 wr_ptr <= commit_ptr;
 
             // A receive reset holds the MAC until RX_DV is low
-            if (rx_rst)
-                state <= rx_dv ? SKIP : IDLE;
+            if (mac_rst)
+                state <= mac_dv ? SKIP : IDLE;
 
             // Age the waiting entry and hand it to the status FIFO
             if (pending) begin
                 if (pending_age != 2'd3)
                     pending_age <= pending_age + 2'd1;
-                else if (status_ready)
-                    pending <= 1'b0;
+                else if (status_ready) begin
+                    pending      <= 1'b0;
+                    status_write <= 1'b0;
+                end
+                if (pending_age == 2'd2)
+                    status_write <= 1'b1;
             end
 
             // Queue one status entry, or count it as lost if one is waiting
@@ -332,11 +379,17 @@ module port_rx (
         end
     end
 
-    // Write the status two cycles after the commit pointer has moved, so
-    // that the core never sees a status before the data words behind it
-    wire status_write = pending && (pending_age == 2'd3);
-
+    // The status is written two cycles after the commit pointer has moved,
+    // so that the core never sees a status before the data words behind
+    // it. The write request comes straight from a register.
     wire [4:0] status_level;
+    wire       status_rst;
+
+    // Give the status FIFO its own reset register, since its reset also
+    // gates the write and the MAC's reset net is long. The synchronizer is
+    // one stage longer than the MAC's, or synthesis merges the two.
+    reset_sync #(.STAGES(4)) status_reset (
+        .clk(rx_clk), .rst_in(core_rst), .rst_out(status_rst));
 
     // The level is only needed for debug
     /* verilator lint_off UNUSEDSIGNAL */
@@ -345,7 +398,7 @@ module port_rx (
 
     async_fifo #(.WIDTH(32), .DEPTH_LOG2(4)) status_fifo (
         .wr_clk(rx_clk),
-        .wr_rst(rx_core_rst),
+        .wr_rst(status_rst),
         .wr_valid(status_write),
         .wr_ready(status_ready),
         .wr_data(pending_entry),

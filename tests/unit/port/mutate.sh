@@ -3,7 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/../../.."
 
-out=build/port/mutants
+out=${PORT_BUILD:-build/port}/mutants
 mkdir -p "$out"
 caught=0
 missed=0
@@ -53,16 +53,16 @@ mutant() {
 mutant crc_residue rtl/port/port_rx.v tb_port_rx "32'hDEBB20E3" "32'hDEBB20E2"
 mutant runt_limit rtl/port/port_rx.v tb_port_rx "MIN_LENGTH = 11'd64" "MIN_LENGTH = 11'd60"
 mutant oversize_limit rtl/port/port_rx.v tb_port_rx "MAX_LENGTH = 11'd1522" "MAX_LENGTH = 11'd1600"
-mutant rx_error_ignored rtl/port/port_rx.v tb_port_rx "error_seen <= error_seen | rx_er;
+mutant rx_error_ignored rtl/port/port_rx.v tb_port_rx "error_seen <= error_seen | mac_er;
 
-                if" "error_seen <= error_seen;
+                // Write" "error_seen <= error_seen;
 
-                if"
+                // Write"
 mutant commit_short rtl/port/port_rx.v tb_port_rx "commit_ptr <= wr_ptr + 10'd1;" "commit_ptr <= wr_ptr;"
 mutant no_rollback_on_cut rtl/port/port_rx.v tb_port_rx "end else if (frame_end || cut)" "end else if (frame_end)"
 mutant no_cut_status rtl/port/port_rx.v tb_port_rx "wire frame_event = frame_end || burst_end || cut;" "wire frame_event = frame_end || burst_end;"
 mutant overflow_ignored rtl/port/port_rx.v tb_port_rx "!overflow && !fifo_full;" "1'b1;"
-mutant tag_ignored rtl/port/port_rx.v tb_port_rx "vlan_tagged <= tpid_high && (rx_data == 8'h00);" "vlan_tagged <= 1'b0;"
+mutant tag_ignored rtl/port/port_rx.v tb_port_rx "vlan_tagged <= tpid_high && mac_zero;" "vlan_tagged <= 1'b0;"
 mutant rx_reset_clears_pointers rtl/port/port_rx.v tb_port_rx ".rst_in(core_rst)" ".rst_in(core_rst | rx_rst)"
 mutant core_reset_not_seen rtl/port/port_rx.v tb_port_rx ".rst_in(core_rst)" ".rst_in(1'b0)"
 mutant data_before_status rtl/port/port_rx.v tb_port_rx "assign data_valid = out_full && (open_frames != 7'd0);" "assign data_valid = out_full;"
@@ -79,9 +79,12 @@ mutant status_kept_in_core_reset rtl/port/port_rx.v tb_port_rx ".rd_rst(core_rst
 mutant core_reset_skipped tests/unit/port/tb_port_rx.v tb_port_rx "                core_rst <= 1'b1;
                 repeat (20) @(posedge core_clk);" "                repeat (20) @(posedge core_clk);"
 mutant testbench_crc tests/unit/port/tb_port_rx.v tb_port_rx "32'hCBF43926" "32'hCBF43927"
+mutant rx_tag_window_shut rtl/port/port_rx.v tb_port_rx "tag_window   <= byte_count[10:4] == 7'd0;" "tag_window   <= byte_count[10:3] == 8'd0;"
+mutant rx_full_never rtl/port/port_rx.v tb_port_rx "fifo_full    <= (wr_ptr[8:0] == rd_ptr_at_rx[8:0]) &&" "fifo_full    <= 1'b0 && (wr_ptr[8:0] == rd_ptr_at_rx[8:0]) &&"
+mutant rx_status_write_early rtl/port/port_rx.v tb_port_rx "if (pending_age == 2'd2)" "if (pending_age == 2'd0)"
 mutant no_bypass rtl/port/classifier.v tb_classifier "first_bypass  <= table_we && (table_addr == lookup_addr);" "first_bypass  <= 1'b0;"
 mutant no_parity_check rtl/port/classifier.v tb_classifier "wire       low_parity_ok  = !(^lookup_low);" "wire       low_parity_ok  = 1'b1;"
-mutant miss_as_hit rtl/port/classifier.v tb_classifier "result_ok    <= parity_ok && entry[7];" "result_ok    <= parity_ok;"
+mutant miss_as_hit rtl/port/classifier.v tb_classifier "result_ok  <= parity_ok && entry[7];" "result_ok  <= parity_ok;"
 mutant class_from_pcp_zero rtl/port/classifier.v tb_classifier "wire [2:0]  lookup_class = lookup_tagged ? lookup_pcp : 3'd0;" "wire [2:0]  lookup_class = 3'd0;"
 mutant host_read_late rtl/port/classifier.v tb_classifier "first_host_rd <= host_rd && sweep_done;" "first_host_rd <= 1'b0;"
 mutant sweep_short rtl/port/classifier.v tb_classifier "if (sweep_addr == 12'd4095)" "if (sweep_addr == 12'd2047)"

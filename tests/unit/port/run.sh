@@ -3,7 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/../../.."
 
-out=build/port/sim
+out=${PORT_BUILD:-build/port}/sim
 mkdir -p "$out"
 passed=0
 failed=0
