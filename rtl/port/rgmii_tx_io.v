@@ -14,23 +14,37 @@ module rgmii_tx_io #(
     output wire       rgmii_tx_ctl
 );
 
+    // Carry the reset to the pins through two registers of this port, and
+    // use it synchronously. One reset net reaches the output cells of all
+    // eight ports on opposite sides of the die, which takes most of a
+    // cycle, so no reset goes to the output cells at all. The first
+    // register also resynchronizes the reset's asynchronous assertion.
+    reg [1:0] reset_pipe;
+    wire      pin_rst = reset_pipe[1];
+
+    always @(posedge tx_clk)
+        reset_pipe <= {reset_pipe[0], tx_rst};
+
     // Register the byte in front of the output registers
     reg [3:0] low_half;
     reg [3:0] high_half;
     reg       ctl_rise;
     reg       ctl_fall;
+    reg       clock_run;
 
-    always @(posedge tx_clk or posedge tx_rst) begin
-        if (tx_rst) begin
+    always @(posedge tx_clk) begin
+        if (pin_rst) begin
             low_half  <= 4'd0;
             high_half <= 4'd0;
             ctl_rise  <= 1'b0;
             ctl_fall  <= 1'b0;
+            clock_run <= 1'b0;
         end else begin
             low_half  <= tx_data[3:0];
             high_half <= tx_data[7:4];
             ctl_rise  <= tx_en;
             ctl_fall  <= tx_en ^ tx_er;
+            clock_run <= 1'b1;
         end
     end
 
@@ -40,7 +54,7 @@ module rgmii_tx_io #(
         for (i = 0; i < 4; i = i + 1) begin : data_pin
             ODDRX1F drive (
                 .SCLK(tx_clk),
-                .RST(tx_rst),
+                .RST(1'b0),
                 .D0(low_half[i]),
                 .D1(high_half[i]),
                 .Q(rgmii_txd[i])
@@ -50,20 +64,21 @@ module rgmii_tx_io #(
 
     ODDRX1F drive_ctl (
         .SCLK(tx_clk),
-        .RST(tx_rst),
+        .RST(1'b0),
         .D0(ctl_rise),
         .D1(ctl_fall),
         .Q(rgmii_tx_ctl)
     );
 
     // Forward TXC and delay it by a quarter period in the output delay
-    // cell, so that its edges fall in the middle of the data bits
+    // cell, so that its edges fall in the middle of the data bits. TXC is
+    // held low while the port is in reset.
     wire clock_out;
 
     ODDRX1F drive_clock (
         .SCLK(tx_clk),
-        .RST(tx_rst),
-        .D0(1'b1),
+        .RST(1'b0),
+        .D0(clock_run),
         .D1(1'b0),
         .Q(clock_out)
     );

@@ -30,6 +30,9 @@ mutant() {
             [ "$unit" = "$file" ] && sources="$sources $copy" || sources="$sources $unit"
         done
         [ "$file" = tests/unit/port/tb_port_rx.v ] && bench_file=$copy || bench_file=tests/unit/port/tb_port_rx.v
+    elif [ "$bench" = tb_rgmii_tx_io ]; then
+        sources="rtl/sim/ODDRX1F.v rtl/sim/DELAYG.v $copy"
+        bench_file=tests/unit/port/tb_rgmii_tx_io.v
     else
         sources=$copy
         bench_file=tests/unit/port/tb_classifier.v
@@ -79,6 +82,9 @@ mutant status_kept_in_core_reset rtl/port/port_rx.v tb_port_rx ".rd_rst(core_rst
 mutant core_reset_skipped tests/unit/port/tb_port_rx.v tb_port_rx "                core_rst <= 1'b1;
                 repeat (20) @(posedge core_clk);" "                repeat (20) @(posedge core_clk);"
 mutant testbench_crc tests/unit/port/tb_port_rx.v tb_port_rx "32'hCBF43926" "32'hCBF43927"
+mutant tx_halves_swapped rtl/port/rgmii_tx_io.v tb_rgmii_tx_io ".D0(low_half[i])," ".D0(high_half[i]),"
+mutant tx_reset_lost rtl/port/rgmii_tx_io.v tb_rgmii_tx_io "reset_pipe <= {reset_pipe[0], tx_rst};" "reset_pipe <= 2'b00;"
+mutant tx_clock_stopped rtl/port/rgmii_tx_io.v tb_rgmii_tx_io "clock_run <= 1'b1;" "clock_run <= 1'b0;"
 mutant rx_tag_window_shut rtl/port/port_rx.v tb_port_rx "tag_window   <= byte_count[10:4] == 7'd0;" "tag_window   <= byte_count[10:3] == 8'd0;"
 mutant rx_full_never rtl/port/port_rx.v tb_port_rx "fifo_full    <= (wr_ptr[8:0] == rd_ptr_at_rx[8:0]) &&" "fifo_full    <= 1'b0 && (wr_ptr[8:0] == rd_ptr_at_rx[8:0]) &&"
 mutant rx_status_write_early rtl/port/port_rx.v tb_port_rx "if (pending_age == 2'd2)" "if (pending_age == 2'd0)"

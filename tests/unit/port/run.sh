@@ -62,6 +62,7 @@ simulate() {
 simulate tb_port_rx rtl/sim/IDDRX1F.v rtl/sim/DELAYG.v rtl/port/rgmii_rx_io.v \
     rtl/port/port_rx.v $common
 simulate tb_classifier rtl/port/classifier.v
+simulate tb_rgmii_tx_io rtl/sim/ODDRX1F.v rtl/sim/DELAYG.v rtl/port/rgmii_tx_io.v
 
 echo "port: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
