@@ -107,7 +107,8 @@ module reader #(
     reg  [3:0]            info_count;
     wire                  info_valid = (info_count != 4'd0);
     wire [INFO_WIDTH-1:0] info_head = info[info_read];
-    wire                  info_pop;
+    wire [63:0]           word_after = info[info_read + 3'd1][63:0];
+    wire [1:0]            info_pop;
 
     // Sequence window of the in-flight list
     reg  [15:0] next_seq;
@@ -143,7 +144,15 @@ module reader #(
                      && (head_report || window_open);
     wire        drain = head_valid && stop && (head_report || window_open)
                      && !info_valid;
-    wire        queue_pop = start || drain;
+
+    // Take a grant report that follows a packet into the free half of the
+    // packet's tail entry. A 64-byte packet and its report then need five
+    // slots, not six, which is what keeps the link full at one packet per
+    // grant.
+    reg         report_attached;
+    wire        attach = head_valid && head_report && busy && !item_report && tail_left
+                      && !report_attached && !start && !stop;
+    wire        queue_pop = start || drain || attach;
     wire        queue_push = out_valid && out_ready;
 
     // Header and report words of the queue head
@@ -176,9 +185,11 @@ module reader #(
         end
     end
 
-    // Record started items, oldest first, for the output
+    // Record started and attached items, oldest first, for the output
+    wire info_push = start || attach;
+
     always @(posedge clk) begin
-        if (start)
+        if (info_push)
             info[info_write] <= {head_report, head_port, head_cell,
                                  head_report ? report_word : header_word};
     end
@@ -202,6 +213,7 @@ module reader #(
             read_cell <= 12'd0;
             next_cell <= 12'd0;
             chain_wait <= 2'b00;
+            report_attached <= 1'b0;
             item_odd <= 1'b0;
             item_last_bytes <= 3'd0;
             next_seq <= 16'd0;
@@ -219,6 +231,11 @@ module reader #(
             end
             if (issue_tail)
                 tail_left <= 1'b0;
+
+            if (stop || issue_tail)
+                report_attached <= 1'b0;
+            else if (attach)
+                report_attached <= 1'b1;
 
             if (stop || (item_done && !start))
                 busy <= 1'b0;
@@ -245,7 +262,7 @@ module reader #(
     // Carry each slot alongside its row read
     reg [READ_LATENCY-1:0] slot_valid;
     reg [1:0]              slot_kind  [0:READ_LATENCY-1];
-    reg [READ_LATENCY-1:0] slot_first, slot_last, slot_odd;
+    reg [READ_LATENCY-1:0] slot_first, slot_last, slot_odd, slot_merged;
     reg [2:0]              slot_bytes [0:READ_LATENCY-1];
 
     integer s;
@@ -266,7 +283,9 @@ module reader #(
         slot_last[0] <= (rows_left == 7'd1);
         slot_odd[0] <= item_odd;
         slot_bytes[0] <= item_last_bytes;
+        slot_merged[0] <= report_attached;
         for (s = 1; s < READ_LATENCY; s = s + 1) begin
+            slot_merged[s] <= slot_merged[s-1];
             slot_kind[s] <= slot_kind[s-1];
             slot_first[s] <= slot_first[s-1];
             slot_last[s] <= slot_last[s-1];
@@ -282,6 +301,7 @@ module reader #(
     wire        out_last_row = slot_last[READ_LATENCY-1];
     wire        out_odd = slot_odd[READ_LATENCY-1];
     wire [2:0]  out_bytes = slot_bytes[READ_LATENCY-1];
+    wire        out_merged = slot_merged[READ_LATENCY-1];
 
     wire [63:0] row_low = rd_data[63:0];
     wire [63:0] row_high = rd_data[127:64];
@@ -302,7 +322,8 @@ module reader #(
             SLOT_REPORT:
                 entry = {72'd0, TAG_PRESENT | TAG_REPORT, info_head[63:0]};
             SLOT_TAIL:
-                entry = {72'd0, TAG_PRESENT | TAG_LAST | (bad_so_far ? TAG_BAD : 8'h00), carry};
+                entry = {out_merged ? {TAG_PRESENT | TAG_REPORT, word_after} : 72'd0,
+                         TAG_PRESENT | TAG_LAST | (bad_so_far ? TAG_BAD : 8'h00), carry};
             default:
                 entry = {ends_in_row ? (TAG_PRESENT | TAG_LAST | (bad_now ? TAG_BAD : 8'h00))
                                      : TAG_PRESENT,
@@ -312,8 +333,9 @@ module reader #(
         endcase
     end
 
-    assign info_pop = (out_slot && (packet_ends || out_kind == SLOT_REPORT))
-                   || (stop && info_valid);
+    assign info_pop = (out_slot && ends_in_tail && out_merged) ? 2'd2
+                    : ((out_slot && (packet_ends || out_kind == SLOT_REPORT))
+                       || (stop && info_valid)) ? 2'd1 : 2'd0;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -321,11 +343,10 @@ module reader #(
             info_read <= 3'd0;
             info_count <= 4'd0;
         end else begin
-            if (start)
+            if (info_push)
                 info_write <= info_write + 3'd1;
-            if (info_pop)
-                info_read <= info_read + 3'd1;
-            info_count <= info_count + {3'd0, start} - {3'd0, info_pop};
+            info_read <= info_read + {1'b0, info_pop};
+            info_count <= info_count + {3'd0, info_push} - {2'd0, info_pop};
         end
     end
 

@@ -473,7 +473,10 @@ module tb_reader;
         end
         drive_enable = 1'b1;
         end_run("64 bytes and reports");
-        measure("64 bytes and reports", 6.3);
+
+        // Ten words per grant leave the link in 5.53 core cycles, control
+        // words included, so the reader must keep that pace for a full link
+        measure("64 bytes and reports", 5.53);
 
         $display("== random lengths with stalls on both sides");
         sink_stall = 30;
