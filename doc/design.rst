@@ -229,7 +229,11 @@ Tag bit    Meaning
 =========  ============================================================
 
 A packet's words are written without a gap once its header is written, so
-the framer never waits in the middle of a packet.
+the framer never waits in the middle of a packet. When a packet's last word
+is alone in its entry and the grant report follows, the report is written in
+the other half of that entry. A 64-byte packet and its report then take five
+entries, which the reader writes in five cycles, faster than the link sends
+their ten words.
 
 The core empties the FIFO by raising ``flush`` and holding it until
 ``flush_ack`` is 1, then lowering it. No entry is accepted while either is
@@ -257,7 +261,8 @@ Grant receiver to core
 ==================  ====  =====================================================
 Signal              Bits  Meaning
 ==================  ====  =====================================================
-grant_valid/ready   1     confirmed grants, async FIFO from grant_clk
+grant_valid/ready   1     confirmed grants, async FIFO of 64 entries from
+                          grant_clk
 grant_voq           9
 grant_allowance     16
 grant_gseq          3
@@ -266,8 +271,14 @@ resume_accepted     16    its ``accepted`` field
 aligned             1     receiver aligned (synchronized level)
 fault               1     one-cycle pulse in core_clk on each link fault
 crc_error           1     one-cycle pulse per failed word
-discarded           1     one-cycle pulse per grant or resume not confirmed
+discarded           1     one-cycle pulse per grant or resume not confirmed,
+                          and per grant that finds the grant FIFO full
 ==================  ====  =====================================================
+
+Under the fabric's pacing a grant leaves the grant FIFO within 800 ns of its
+arrival, so at most 19 grants wait at one per 42.9 ns. The 64 entries also
+take an unpaced burst of 32 grants. The dequeue takes a grant every three
+cycles (40 ns) when all go to one bank, and every two cycles otherwise.
 
 VOQ counters (``voq_counters``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -387,11 +398,19 @@ probe_resume_accepted      16
 =========================  ====  ==============================================
 
 An admission decision in cycle ``t`` sees every free and every admission
-probed before cycle ``t``. Within one cycle the testbench takes the probes in
-this order: admission decision, free, link (banks 0 to 3), grant start. A
-grant sees every packet linked before it in that order and none after, and
-grants start one at a time in arrival order, so the reference model can apply
-each grant whole at its start.
+probed before cycle ``t``. A free is therefore probed where the cell manager
+commits it, three cycles after link control hands it over. Within one cycle
+the testbench takes the probes in this order: admission decision, free, link
+(banks 0 to 3), grant start. A grant sees every packet linked before it in
+that order and none after, and grants start one at a time in arrival order,
+so the reference model can apply each grant whole at its start.
+
+The core counts one link fault each time the link is lost, for LINK_FAULTS,
+the interrupt and ``probe_fault``. Either the grant receiver's ``fault`` or
+the framer returning to training while the link is up can report it first.
+A link domain reset is seen only through the framer. ``probe_grant_discard``
+pulses for every grant or resume that GRANTS_DISCARDED counts, from link
+control or from the grant receiver.
 
 Reference model
 ---------------
