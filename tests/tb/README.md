@@ -60,7 +60,7 @@ what the model still holds.
 | `ecc_short` | a double-bit error in the last row of a 64-byte packet is marked bad and counted |
 | `voq_limit` | two lanes admit 1,521-byte frames to a VOQ at 40 of 64 cells, never above the limit |
 | `short_frames` | runs of 65- and 73-byte frames on all 8 ports |
-| `link_fault` | grant clock stop and CRC burst in mid-traffic, stop within 1 µs, packets taken back and sent again; the seed moves each fault by whole grant words |
+| `link_fault` | grant clock stop and CRC burst in mid-traffic, stop within 1 µs, packets taken back and sent again, each fault moved with the seed |
 
 Every test ends with the same checks. The last backlog report of every VOQ
 must equal the model's backlog, every admitted frame must have been accepted
@@ -89,9 +89,10 @@ only on a resume that carries its current epoch. When training starts inside
 a frame, the control word of that frame is checked in the same way, with its
 CRC over the data words that were sent. A training control word at word 31
 after 31 payload words looks like a data control word, so the fabric waits for
-the next word. Seeds 0 to 15 of the link fault test start training at words 3
-to 31 of a frame, and seeds 2 and 10 start it at word 31. Training words confirm it as training, and any other word makes
-it a data control word, whose bit 41 must then be zero.
+the next word. Training words confirm it as training, and any other word
+makes it a data control word, whose bit 41 must then be zero. Seeds 0 to 15
+of the link fault test start training at words 3 to 31 of a frame, and seeds
+2 and 10 start it at word 31.
 
 Grants are paced by the rule of the interface specification, section
 Grant-to-data latency, and the latency of every paced grant is measured at
