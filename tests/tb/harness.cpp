@@ -1807,6 +1807,15 @@ void tb_check_no_drops() {
     note("buffer: at most %d of %d cells in use", cells_peak, oxted::kCells);
 }
 
+// Drops of one cause over all ports, as the model counted them
+int tb_drops(int cause) {
+    uint64_t drops = 0;
+    for (int port = 0; port < 8; port++)
+        drops += model->drops(port, cause);
+    note("%llu frames dropped for cause %d", (unsigned long long)drops, cause);
+    return int(drops);
+}
+
 int tb_headers(int voq) {
     return voq < 0 ? fabric.headers : fabric.headers_per_voq[voq];
 }

@@ -64,6 +64,7 @@ module tb_top;
     import "DPI-C" function void tb_check_delivery();
     import "DPI-C" function void tb_check_ecc(input int expected_bad);
     import "DPI-C" function void tb_check_no_drops();
+    import "DPI-C" function int tb_drops(input int cause);
     import "DPI-C" function void tb_mark_ecc_frame(input int port);
     import "DPI-C" function int tb_headers(input int voq);
     import "DPI-C" function int tb_voq_peak(input int voq);
@@ -432,6 +433,18 @@ module tb_top;
         end
         wait_quiet(300.0);
         tb_check_no_drops();
+
+        // Fill the buffer while grants are held, so the last frames are refused
+        tb_note("large frames with grants held until the buffer is full");
+        tb_hold(1);
+        for (int p = 0; p < 8; p++) begin
+            tb_frames(p, 15, GOOD, UNTAGGED, 0, 1400, 1522);
+            tb_frames(p, 3, GOOD, UNTAGGED, 0, 64, 200);
+        end
+        wait_phys(400.0);
+        tb_expect(tb_drops(7) > 0, "frames refused as buffer_full once the buffer is full");
+        tb_hold(0);
+        wait_quiet(400.0);
     endtask
 
     task automatic traffic(input int frames);

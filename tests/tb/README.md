@@ -51,7 +51,7 @@ what the model still holds.
 | Test | What it checks |
 | --- | --- |
 | `smoke` | bring-up, a few frames per port (tagged and untagged), paced grants, all words |
-| `stress` | 64- to 128-byte frames while grants are withheld, bad frames of each kind, VLAN misses |
+| `stress` | 64- to 128-byte frames while grants are withheld, bad frames of each kind, VLAN misses, then large frames with grants held until some are refused as `buffer_full` |
 | `resets` | each domain reset alone in mid-traffic, then `rst_n`, with cell conservation and the VLAN tables checked after each |
 | `spacing` | one grant sequence back to back and again spaced 3 µs apart gives identical words |
 | `one_voq_64` | 8 ports of 64-byte frames to one VOQ, one 64-byte grant per packet, no drop |
