@@ -107,8 +107,7 @@ module reader #(
     reg  [3:0]            info_count;
     wire                  info_valid = (info_count != 4'd0);
     wire [INFO_WIDTH-1:0] info_head = info[info_read];
-    wire [63:0]           word_after = info[info_read + 3'd1][63:0];
-    wire [1:0]            info_pop;
+    wire                  info_pop;
 
     // Sequence window of the in-flight list
     reg  [15:0] next_seq;
@@ -185,13 +184,22 @@ module reader #(
         end
     end
 
-    // Record started and attached items, oldest first, for the output
-    wire info_push = start || attach;
-
+    // Record started items, oldest first, for the output
     always @(posedge clk) begin
-        if (info_push)
+        if (start)
             info[info_write] <= {head_report, head_port, head_cell,
                                  head_report ? report_word : header_word};
+    end
+
+    // An attached report is kept beside its packet's entry. It has a RAM of
+    // its own so that the header check does not drive a second copy of the
+    // started-item RAM.
+    reg  [63:0] attached [0:7];
+    wire [63:0] attached_head = attached[info_read];
+
+    always @(posedge clk) begin
+        if (attach)
+            attached[info_write - 3'd1] <= report_word;
     end
 
     // Issue the slots of the current item
@@ -322,7 +330,7 @@ module reader #(
             SLOT_REPORT:
                 entry = {72'd0, TAG_PRESENT | TAG_REPORT, info_head[63:0]};
             SLOT_TAIL:
-                entry = {out_merged ? {TAG_PRESENT | TAG_REPORT, word_after} : 72'd0,
+                entry = {out_merged ? {TAG_PRESENT | TAG_REPORT, attached_head} : 72'd0,
                          TAG_PRESENT | TAG_LAST | (bad_so_far ? TAG_BAD : 8'h00), carry};
             default:
                 entry = {ends_in_row ? (TAG_PRESENT | TAG_LAST | (bad_now ? TAG_BAD : 8'h00))
@@ -333,9 +341,8 @@ module reader #(
         endcase
     end
 
-    assign info_pop = (out_slot && ends_in_tail && out_merged) ? 2'd2
-                    : ((out_slot && (packet_ends || out_kind == SLOT_REPORT))
-                       || (stop && info_valid)) ? 2'd1 : 2'd0;
+    assign info_pop = (out_slot && (packet_ends || out_kind == SLOT_REPORT))
+                   || (stop && info_valid);
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -343,10 +350,11 @@ module reader #(
             info_read <= 3'd0;
             info_count <= 4'd0;
         end else begin
-            if (info_push)
+            if (start)
                 info_write <= info_write + 3'd1;
-            info_read <= info_read + {1'b0, info_pop};
-            info_count <= info_count + {3'd0, info_push} - {2'd0, info_pop};
+            if (info_pop)
+                info_read <= info_read + 3'd1;
+            info_count <= info_count + {3'd0, start} - {3'd0, info_pop};
         end
     end
 
