@@ -318,6 +318,7 @@ module grant_rx (
 
     wire [2:0] toggles_core;
     reg  [2:0] toggles_last;
+    reg  [1:0] toggles_settle;
 
     sync_bit #(.WIDTH(3)) toggles_to_core (
         .clk(core_clk), .rst(core_rst),
@@ -350,15 +351,23 @@ module grant_rx (
             clock_lost <= 1'b1;
             aligned_last <= 1'b0;
             toggles_last <= 3'd0;
+            toggles_settle <= 2'd0;
             error_pulse <= 1'b0;
             discard_pulse <= 1'b0;
         end else begin
             activity_last <= activity_core;
             aligned_last <= aligned;
+
+            // The toggles keep their state over a core reset, so take up
+            // their level after the synchronizer has refilled and count
+            // only later changes. Otherwise an old event counts again.
             toggles_last <= toggles_core;
-            error_pulse <= toggles_core[0] != toggles_last[0];
-            discard_pulse <= (toggles_core[1] != toggles_last[1])
-                          || (toggles_core[2] != toggles_last[2]);
+            if (toggles_settle != 2'd3)
+                toggles_settle <= toggles_settle + 2'd1;
+            error_pulse <= toggles_settle == 2'd3 && toggles_core[0] != toggles_last[0];
+            discard_pulse <= toggles_settle == 2'd3 &&
+                             ((toggles_core[1] != toggles_last[1]) ||
+                              (toggles_core[2] != toggles_last[2]));
 
             // Hold the loss until the grant side has dropped alignment, so a
             // word held across the stop is never confirmed.

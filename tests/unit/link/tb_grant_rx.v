@@ -445,6 +445,21 @@ module tb_grant_rx;
         settle;
         check(mismatches == 0 && received_count == expected_count, "grants after a grant reset");
 
+        // core reset alone after an odd number of failed words: the event
+        // toggles must not be counted again when the core leaves reset
+        $display("%t: core reset alone", $time);
+        send(idle_word, 1);
+        settle;
+        base_errors = errors;
+        base_discards = discards;
+        @(posedge core_clk);
+        core_rst = 1;
+        repeat (20) @(posedge core_clk);
+        core_rst = 0;
+        repeat (40) @(posedge core_clk);
+        check(errors == base_errors && discards == base_discards,
+              "no error or discard counted again after a core reset");
+
         $display("%t: %0d grants applied, %0d faults, %0d CRC errors, %0d discarded", $time,
                  received_count, faults, errors, discards);
         $display("%0d passed, %0d failed", passed, failed);
