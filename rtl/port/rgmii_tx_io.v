@@ -19,9 +19,12 @@ module rgmii_tx_io #(
     // eight ports on opposite sides of the die, which takes most of a
     // cycle, so no reset goes to the output cells at all. The first
     // register also resynchronizes the reset's asynchronous assertion.
+    // Every register here is kept, because the eight ports' registers are
+    // identical and synthesis would otherwise merge them into one set.
     reg [1:0] reset_pipe;
     wire      pin_rst = reset_pipe[1];
 
+    (* keep *)
     always @(posedge tx_clk)
         reset_pipe <= {reset_pipe[0], tx_rst};
 
@@ -32,6 +35,7 @@ module rgmii_tx_io #(
     reg       ctl_fall;
     reg       clock_run;
 
+    (* keep *)
     always @(posedge tx_clk) begin
         if (pin_rst) begin
             low_half  <= 4'd0;
