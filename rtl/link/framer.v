@@ -85,8 +85,11 @@ module framer (
     reset_sync core_pair (.clk(core_clk), .rst_in(either_rst), .rst_out(fifo_core_rst));
 
     // Give each FIFO its own link-side reset, because the reset also gates
-    // the FIFO's ready and a shared net is too slow at the word clock
-    reset_sync report_pair (.clk(link_clk), .rst_in(either_rst), .rst_out(report_link_rst));
+    // the FIFO's ready and a shared net is too slow at the word clock. The
+    // report FIFO's synchronizer is one stage longer, or synthesis merges
+    // the two into one register.
+    reset_sync #(.STAGES(4)) report_pair (
+        .clk(link_clk), .rst_in(either_rst), .rst_out(report_link_rst));
     reset_sync done_pair (.clk(link_clk), .rst_in(either_rst), .rst_out(done_link_rst));
 
     wire        report_out_valid;
@@ -196,8 +199,11 @@ module framer (
     // cycle early on one entry more, so it can come from a register.
     reg  start_ok;
 
-    wire send_training = training || stop || fault_held;
-    wire active = !send_training && !control_slot;
+    // Load these from the next state, so the word decision starts from
+    // single registers instead of the OR of training, stop and fault_held
+    reg  send_training;
+    reg  active;
+    reg  take_one;
     wire take_head = in_packet || (head_valid && (head_report || (head_first && start_ok)));
 
     wire send_payload = active && in_packet;
@@ -245,7 +251,6 @@ module framer (
 
     // report slot bookkeeping
     wire take_all = send_idle;
-    wire take_one = control_slot && !send_training;
 
     // Offer the FIFO a ready straight from a register, which takes one
     // level off its pointer path. The FIFO reads only when it is valid.
@@ -320,6 +325,14 @@ module framer (
     wire [2:0] fill = take_all ? fill_all : fill_kept;
     wire [2:0] held_next = take_all ? fill_all : kept | fill_kept;
 
+    // Next state of the link and frame flags. Training is left only at a
+    // frame boundary.
+    wire control_next = slot == 5'd30;
+    wire stop_next = !run_sync || clock_lost || !aligned_sync;
+    wire fault_next = clock_lost || !aligned_sync || underrun || stray
+                   || (fault_held && run_sync);
+    wire training_next = control_slot ? (stop || fault_held) : (training || send_training);
+
     // frame and packet decisions
     always @(posedge link_clk or posedge link_rst) begin
         if (link_rst) begin
@@ -331,6 +344,9 @@ module framer (
             stop <= 1'b1;
             training <= 1'b1;
             fault_held <= 1'b0;
+            send_training <= 1'b1;
+            active <= 1'b0;
+            take_one <= 1'b0;
             in_packet <= 1'b0;
             frame_start <= 5'd31;
             frame_ends <= 3'd0;
@@ -339,21 +355,15 @@ module framer (
             report_held <= held_next;
             report_room <= !held_next[2];
             slot <= slot + 5'd1;
-            control_slot <= (slot == 5'd30);
+            control_slot <= control_next;
             start_ok <= (entry_age >= 3'd3)
                      || (fifo_valid && entry_next_valid && fifo_more);
-            stop <= !run_sync || clock_lost || !aligned_sync;
-
-            if (clock_lost || !aligned_sync || underrun || stray)
-                fault_held <= 1'b1;
-            else if (!run_sync)
-                fault_held <= 1'b0;
-
-            // leave training only at a frame boundary
-            if (control_slot)
-                training <= stop || fault_held;
-            else if (send_training)
-                training <= 1'b1;
+            stop <= stop_next;
+            fault_held <= fault_next;
+            training <= training_next;
+            send_training <= training_next || stop_next || fault_next;
+            active <= !(training_next || stop_next || fault_next) && !control_next;
+            take_one <= control_next && !(training_next || stop_next || fault_next);
 
             if (send_training)
                 in_packet <= 1'b0;
