@@ -107,6 +107,22 @@ module tb_host;
         end
     endgenerate
 
+    // Count the divided toggles that port 0's monitor sees from the end of
+    // the host reset until it declares the clock present
+    integer toggles_to_present = 0;
+    reg     first_present_done = 1'b0;
+    reg     monitor_toggle_last = 1'b0;
+
+    always @(posedge core_clk) begin
+        monitor_toggle_last <= monitor[0].rx_monitor.toggle;
+        if (!host_rst && !first_present_done) begin
+            if (rx_present[0])
+                first_present_done <= 1'b1;
+            else if (monitor[0].rx_monitor.toggle != monitor_toggle_last)
+                toggles_to_present = toggles_to_present + 1;
+        end
+    end
+
     // Core ready some cycles after its reset
     reg [5:0] ready_count = 6'd0;
 
@@ -478,6 +494,9 @@ module tb_host;
         expect_reg("event in first cycle after core reset", 24'h000180 + 4 * 1 + 1, 99);
         expect_reg("CTRL kept over core reset", 24'h000001, 32'h3);
         expect_reg("PORT_CFG kept over core reset", 24'h000015, 32'h0ABCE4E4);
+
+        $display("receive clock present after reset");
+        check("present after exactly 128 divided toggles", toggles_to_present, 128);
 
         $display("receive clock lost");
         spi_write(24'h000004, 32'h3F);
