@@ -19,13 +19,22 @@ def digest(paths, command):
 
 
 def main():
+    # split the stage's own options from the command after "--"
+    argv = sys.argv[1:]
+    if "--" not in argv:
+        print("usage: stage.py NAME --inputs FILE... --outputs FILE... -- COMMAND...",
+              file=sys.stderr)
+        return 2
+    split = argv.index("--")
+    command = argv[split + 1:]
     parser = argparse.ArgumentParser()
     parser.add_argument("name")
     parser.add_argument("--inputs", nargs="*", default=[])
     parser.add_argument("--outputs", nargs="*", default=[])
-    parser.add_argument("command", nargs=argparse.REMAINDER)
-    args = parser.parse_args()
-    command = args.command[1:] if args.command[:1] == ["--"] else args.command
+    args = parser.parse_args(argv[:split])
+    if not command:
+        print(f"stage {args.name}: no command given", file=sys.stderr)
+        return 2
 
     missing = [path for path in args.inputs if not os.path.isfile(path)]
     if missing:
