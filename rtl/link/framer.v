@@ -387,33 +387,6 @@ module framer (
         end
     end
 
-    // Epoch sent in training control words. The framer often stops on its
-    // own before the core drops link_run and toggles the epoch, so on
-    // leaving the running state it sends the toggled epoch at once and
-    // holds it until the core's epoch arrives.
-    reg run_epoch, sent_epoch, epoch_waiting;
-
-    always @(posedge link_clk or posedge link_rst) begin
-        if (link_rst) begin
-            run_epoch <= 1'b0;
-            sent_epoch <= 1'b0;
-            epoch_waiting <= 1'b0;
-        end else begin
-            if (control_slot && training && !(stop || fault_held))
-                run_epoch <= sent_epoch;
-
-            if (!training && send_training) begin
-                sent_epoch <= !run_epoch;
-                epoch_waiting <= 1'b1;
-            end else if (epoch_waiting) begin
-                if (epoch_sync == sent_epoch)
-                    epoch_waiting <= 1'b0;
-            end else begin
-                sent_epoch <= epoch_sync;
-            end
-        end
-    end
-
     // Data stage, one cycle behind the decisions
     reg  [2:0]  data_kind;
     reg         data_live;
@@ -451,6 +424,36 @@ module framer (
             data_take_all <= take_all;
             data_take_one <= take_one;
             data_fill <= fill;
+        end
+    end
+
+    // Epoch sent in training control words. The framer often stops on its
+    // own before the core drops link_run and toggles the epoch, so from the
+    // first training word after data it sends the toggled epoch and holds it
+    // until the core's epoch arrives. This is tracked at the data stage to
+    // keep it off the word decision.
+    wire data_training = data_kind == SEND_TRAINING || data_kind == SEND_RESTART;
+    reg  data_ran, run_epoch, held_epoch, epoch_waiting;
+    wire leaving = data_training && data_ran;
+    wire sent_epoch = leaving ? !run_epoch : epoch_waiting ? held_epoch : epoch_sync;
+
+    always @(posedge link_clk or posedge link_rst) begin
+        if (link_rst) begin
+            data_ran <= 1'b0;
+            run_epoch <= 1'b0;
+            held_epoch <= 1'b0;
+            epoch_waiting <= 1'b0;
+        end else begin
+            data_ran <= !data_training;
+            if (!data_training && !data_ran)
+                run_epoch <= epoch_waiting ? held_epoch : epoch_sync;
+
+            if (leaving) begin
+                held_epoch <= !run_epoch;
+                epoch_waiting <= 1'b1;
+            end else if (epoch_sync == held_epoch) begin
+                epoch_waiting <= 1'b0;
+            end
         end
     end
 
