@@ -1,101 +1,154 @@
 # Framer and transmit FIFO, out of context
 
-The framer was last placed and routed alone at commit c815295. Every clock was
-constrained to 187 MHz, a third above link_clk (140 MHz). core_clk only needs
-100 MHz.
+The transmit FIFO and the framer were placed and routed alone and together
+(`tests/unit/link/link_side.v` wires them as the device does). Every clock
+was constrained to 187 MHz on link_clk, a third above 140 MHz, and 100 MHz
+on core_clk.
 
 ```
-yosys -p "read_verilog -Irtl/common rtl/link/framer.v rtl/common/sync_bit.v \
-  rtl/common/reset_sync.v rtl/common/async_fifo.v; \
-  synth_ecp5 -nowidelut -top framer -json build/link/ooc_new/framer4.json"
+yosys -p "read_verilog -lib +/ecp5/cells_bb.v; read_verilog -Irtl/common \
+    tests/unit/link/link_side.v rtl/link/tx_fifo.v rtl/link/framer.v \
+    rtl/common/async_fifo.v rtl/common/sync_bit.v rtl/common/reset_sync.v; \
+    synth_ecp5 -nowidelut -top link_side -json link_side.json"
 nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static \
-  --json build/link/ooc_new/framer4.json --freq 187 --seed N
+    --json link_side.json --pre-pack clocks.py --seed N
 ```
+
+For `framer` or `tx_fifo` alone, the top and file list change accordingly.
 
 ## Results
 
-| Framer | Clock | Seed 1 | Seed 2 | Seed 3 |
+| Unit | Version | Seed 1 | Seed 2 | Seed 3 |
 | --- | --- | --- | --- | --- |
-| before, 0b41901 | link_clk | 153.8 MHz | 152.8 MHz | not run |
-| before, 0b41901 | core_clk | 179.5 MHz | 193.1 MHz | not run |
-| after, c815295 | link_clk | 170.7 MHz | 167.9 MHz | 176.0 MHz |
-| after, c815295 | core_clk | 193.9 MHz | 170.0 MHz | 175.0 MHz |
+| tx_fifo and framer | before, 7f35795 | 135.8 MHz | 145.8 MHz | not run |
+| tx_fifo and framer | c1de77f | 156.0 MHz | 156.5 MHz | not run |
+| tx_fifo and framer | after, 7a2a626 | 158.3 MHz | 167.5 MHz | not run |
+| framer | before, a21e006 | 166.0 MHz | 159.1 MHz | 170.4 MHz |
+| framer | after, 7a2a626 | 169.9 MHz | 179.1 MHz | 165.7 MHz |
+| tx_fifo, read side | c1de77f | 185.3 MHz | 189.4 MHz | not run |
 
-| Framer | LUT4 | CCU2C | FF | DPR16X4 | TRELLIS_COMB |
+core_clk passes everywhere (156 to 209 MHz).
+
+| Unit | LUT4 | CCU2C | FF | DPR16X4 | Block RAM |
 | --- | --- | --- | --- | --- | --- |
-| before | 902 | 15 | 784 | 10 | 1,014 |
-| after | 879 | 15 | 1,089 | 10 | 991 |
+| tx_fifo and framer, before | 950 | 56 | 1,210 | 10 | 4 DP16KD |
+| tx_fifo and framer, after | 968 | 49 | 1,224 | 10 | 4 PDPW16KD |
+| framer, before | 871 | 15 | 1,094 | 10 | none |
+| framer, after | 879 | 15 | 1,101 | 10 | none |
 
-The transmit FIFO was not changed. Its figures from commit 72e4248 stand
-(read side 191.6, 191.5 and 175.9 MHz).
-
-The 187 MHz target is still not met. The framer gained about 15 % and stays in
-the known issues with 168 to 176 MHz.
+The 187 MHz target is still not met by the framer, and it stays in the
+known issues at 166 to 179 MHz.
 
 ## Cause and fix
 
-Before the change, one word decision drove everything. The head word's tags
-chose between payload, header, report and idle word, and that choice set the
-enables of the 288 entry buffer flip-flops and the 63 report slot flip-flops.
-The fanout gave 4.8 to 5.3 ns of routing on a six-LUT path.
+In the second whole-device trial link_clk reached 102.2 MHz. The transmit
+FIFO's block RAM had no output register, and its read data went through
+3.95 ns of routing into the framer's header decision.
 
-The framer is now split into a decision stage and a data stage. The decision
-stage keeps only the ten tag bits of each buffered entry, the report slot
-flags and the frame state, and it makes exactly the decisions it made before.
-The data stage follows one cycle later on registered decisions. It reads the
-head word from two entry registers that are written alternately on the FIFO
-handshake, so no entry is copied, and it moves the report slot contents as the
-flags moved a cycle earlier. The CRC of each word was then the longest path
-(seven LUTs of XOR from `sel_word`), so every CRC bit is now formed from
-registered 16-bit parts over two stages.
+```
+Info:   clk-to-q  5.05  5.05 Source u_tx_fifo.storage.0.1.DOB10
+Info:    routing  3.75  8.80 Net link_fifo_data[64] (69,70) -> (14,54)
+Info: 5.46 ns logic, 4.32 ns routing
+```
 
-With that done, the report FIFO's read side and the report slot flags limited
-the clock. Each FIFO got its own link-side reset synchronizer, because the
-reset also gates the FIFO's ready, and the slot flags are settled with one late
-select on the idle word decision. The FIFO was then offered a registered
-ready, which made no difference beyond seed noise.
+The 512-entry FIFO now instantiates four PDPW16KD with REGMODE OUTREG. The
+RAM latch and the output register are treated as a two-entry pipeline with
+one enable each (CER and OCER), so an entry is read every cycle and
+`rd_data` comes from the output register. `rd_valid`, `rd_ready`, `rd_more`
+and the flush behave as before. `rd_more` now counts the entry in the
+latch as waiting, which keeps its meaning. Two things differ from the old
+FIFO. An entry takes one more link_clk cycle (7.1 ns) to cross, and the
+FIFO holds one entry more. The small FIFOs of the grant receiver keep the
+old distributed-RAM form.
 
-| Step | link_clk, seeds 1 to 3 (MHz) |
-| --- | --- |
-| decision on the full entry buffer (0b41901) | 153.8, 152.8, not run |
-| decision and data stages | 169.2, 167.8, not run |
-| CRC in two stages | 170.0, 167.5, not run |
-| own FIFO resets, late slot select | 175.5, 170.4, 173.9 |
-| registered FIFO ready (c815295) | 170.7, 167.9, 176.0 |
+The framer's word decision and report slot loop started from an OR of
+`training`, `stop` and `fault_held`. `send_training`, `active` and
+`take_one` are now registers loaded from the next state. The framer's two
+link-side FIFO resets had been merged by synthesis into one register, so
+the report FIFO's synchronizer is now one stage longer.
+
+| Device path (seed 1, static placer) | Before | After |
+| --- | --- | --- |
+| RAM `DOB` to framer decision | 9.78 ns | register to register |
+| link_clk, whole device | 102.2 MHz | 118.4 MHz at f7c481c |
 
 ## What limits it now
 
-Two paths of about 5.7 to 6.0 ns remain. One is inside the common
-`async_fifo` read side, from the link-side reset through `rd_valid`, the
-pointer increment and the Gray compare into the empty flag. The other is the
-report slot loop, from the entry tags through the idle word decision into the
-held flags, seven LUTs long.
+In the whole device at f7c481c the worst link_clk path is inside the
+framer's word decision, eight LUT levels from `run_sync` through
+`take_all` with 6.1 ns of routing, because the placer spreads the framer
+over about ten columns.
 
 ```
-Info:      logic  0.40  2.73 Source report_fifo.rd_bin_next_CCU2C_S1$CCU2_COMB0.FCO
-Info:      logic  0.21  4.01 Source report_fifo.rd_gray_next_LUT4_Z_2.F
-Info:      setup  0.00  5.68 Source held_next_..._TRELLIS_FF_Q.DI
-Info:      logic  0.21  2.93 Source take_all_LUT4_Z.F
-Info:      setup  0.00  5.86 Source held_next_LUT4_Z_D_LUT4_Z_C_LUT4_Z_B_TRELLIS_FF_Q.DI
+Info: Critical path report for clock '$glbnet$link_clk' (posedge -> posedge):
+Info: 2.33 ns logic, 6.12 ns routing
 ```
 
-The FIFO path needs a change to `async_fifo`, which registers `rd_valid` from
-the next empty state instead of gating it with the reset. The slot loop can be
-cut by taking reports into the slots a cycle after the decision that frees
-them. That changes which idle word carries a report, but not the report order.
+Out of context, two paths remain at 5.6 to 5.9 ns. One is the report
+FIFO's read side inside the common `async_fifo`, from its reset through the
+take, the pointer increment and its Gray code to the empty flag. The other
+is the report slot loop from `take_all` into `held_next`. The FIFO path
+needs `async_fifo` to register its next Gray pointer. The slot loop can be
+cut only by taking reports into the slots a cycle later, which changes
+which idle word carries a report.
 
 ## Checks
 
-The output words are exactly those of the previous framer, two word clocks
-later. A lockstep testbench ran both framers on the traffic of the unit
-testbench (36,104 word clocks, 427 control words with ends) and found no
-difference in any output word, `fifo_ready`, `report_ready`,
-`framer_training` or done sequence, once the first six words after each link
-reset were excluded. Those words are training or zero in both and differ only
-in which of the two they are. The lockstep testbench was run once and not
-committed, because it needs the previous framer. It caught a planted swap of
-two report slots. The unit testbench passes (49,340 checks). Packet data
-stopped 190.3 ns after the last grant clock edge and 69.0 ns after a
-receiver fault, against the specification's 500 ns.
+The transmit FIFO testbench (`tb_tx_fifo`, 60,713 checks) writes numbered
+entries at random rates into the 512-entry form and the 64-entry form of
+the grant receiver, and checks order, that an entry holds while it is not
+taken, that `rd_more` never promises an entry that was not written and
+follows the stored entries once writes stop, a full FIFO read at one entry
+per cycle (515 reads back to back), flushes with entries waiting and in
+mid-traffic, and a link and a core reset in mid-traffic. It found that
+`rd_more` was taken at 32 bits, so it was set with one entry left when the
+write pointer had wrapped and the read pointer had not. The difference is
+now taken at pointer width. The old FIFO fails only that check.
 
-Hold was not examined out of context, and the transmit FIFO was not rerun.
+The framer change was checked by a lockstep run against the previous
+framer on the traffic of the framer testbench (36,134 link clocks), with no
+difference in any output word, `fifo_ready`, `report_ready`,
+`framer_training` or done sequence. The lockstep run is not committed,
+because it needs the previous framer. It caught a planted fault (training
+not held outside the control slot) that the framer testbench misses.
+
+The framer testbench passes (50,487 checks), and `tests/unit/link/mutate.sh`
+catches all 14 planted faults, four of them new (output register free
+running, RAM latch skipped, `rd_more` across the wrap, control word keeping
+its report). Hold was not examined.
+
+## CRC start, training through a link reset and the epoch
+
+Three changes went into the framer: a live flag that starts the CRC at word 0
+of the first frame after a reset (e98214c), training words in the output
+registers while the link domain is in reset (c569077), and a training epoch
+that is toggled from the first training word after data (a21e006, moved to
+the data stage in 585ec71). The framer alone was placed and routed with the
+command above and the static placer. The framer before these changes is
+14be8cd. The run without the epoch is 585ec71 with the epoch logic removed,
+to see what that logic costs.
+
+| Framer | Clock | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Seed 5 | Seed 6 |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| before, 14be8cd | link_clk | 164.4 | 171.8 | 180.0 | not run | not run | not run |
+| epoch on the decision flags, a21e006 | link_clk | 163.3 | 159.1 | 170.4 | not run | not run | not run |
+| without the epoch logic | link_clk | 173.6 | 173.9 | 172.3 | not run | not run | not run |
+| epoch at the data stage, 585ec71 | link_clk | 177.9 | 162.0 | 143.8 | 174.0 | 166.4 | 175.1 |
+
+Fmax is in MHz at a 187 MHz target. The framer uses 995 TRELLIS_COMB and
+1,102 FF against 988 and 1,091 before.
+
+Every run is limited by the word decision that existed before, from the
+entry tags or the FIFO flags through the header and idle choice into the
+report slot flags:
+
+```
+Info:   clk-to-q  0.46  0.46 Source fifo_more_..._TRELLIS_FF_Q.Q
+Info:                          Sink held_next_..._TRELLIS_FF_Q.DI
+Info: Max frequency for clock 'link_clk': 143.82 MHz (FAIL at 187.00 MHz)
+```
+
+The epoch logic is not on these paths, and the spread between seeds of one
+version (34 MHz at 585ec71) is larger than the differences between versions.
+The framer stays in the known issues below its 187 MHz target, and seed 3 of
+585ec71 leaves only 3 % above the 140 MHz word clock.

@@ -57,3 +57,24 @@ the lock enables, four LUTs:
 Info:   clk-to-q  0.46  0.46 Source lost_to_grant.meta_TRELLIS_FF_DI_Q_TRELLIS_FF_Q.Q
 Info: 1.29 ns logic, 3.00 ns routing
 ```
+
+## 64-entry grant FIFO
+
+The grant FIFO was deepened from 16 to 64 entries (commit 2ecc52d), and the
+core side of the event toggles waits for its synchronizer to refill after a
+core reset (commit f45a516). The unit was placed and routed again at f45a516
+with the command above, without `async_fifo.v`, which it no longer uses.
+
+| Clock | Seed 1 | Seed 2 |
+| --- | --- | --- |
+| grant_clk | 227.2 MHz | 231.9 MHz |
+| core_clk | 244.9 MHz | 220.6 MHz |
+
+| TRELLIS_COMB | FF | LUT RAM (TRELLIS_RAMW) | Block RAM |
+| --- | --- | --- | --- |
+| 557 | 541 | 5 | 1 DP16KD |
+
+Yosys maps the 64 x 28 FIFO to one block RAM, within the two that the plan
+gives the grant receiver. Both clocks still pass 187 MHz. A first run with
+only the deeper FIFO (2ecc52d) gave 219.7 MHz on grant_clk and 251.6 MHz on
+core_clk for seed 1. Hold was not examined out of context.

@@ -92,3 +92,35 @@ are the 8-way read multiplexers of the 128-entry tables and lists. Moving each
 bank's lists into one block RAM would remove about 128 DPR16X4 and 400 LUT4 at
 the cost of four block RAMs, which the unit's budget of four does not cover.
 Hold was not examined out of context.
+
+## Grant reports in the tail entry
+
+The reader now writes a grant report into the free half of the tail entry of
+the packet before it, so a 64-byte packet and its report take five slots
+instead of six (commits 3bfe298 and da2c984). It was placed and routed alone
+with the command above and the static placer, against the reader before the
+change (f7c481c).
+
+| Reader | Seed 1 | Seed 2 | Seed 3 | TRELLIS_COMB | FF | TRELLIS_RAMW |
+| --- | --- | --- | --- | --- | --- | --- |
+| before, f7c481c | 108.6 | not run | 109.4 | 1,076 | 534 | 78 |
+| report in the started-item RAM, 3bfe298 | 99.6 | 101.4 | 102.7 | 1,261 | 541 | 94 |
+| report in its own RAM, da2c984 | 111.6 | 111.3 | 111.1 | 1,251 | 541 | 94 |
+
+Fmax is in MHz at a 100 MHz target. The first version read the report from
+the entry after the packet's own, which gave the started-item RAM a second
+read port. The header check then drove two copies of that RAM, and the
+reader fell below 100 MHz on seed 1. The report now goes to an 8 x 64 RAM
+indexed like the packet's entry, and the header check drives one copy again.
+
+Every run is limited by the same path, from the input queue's head pointer
+through the queue RAM and the header CRC-8 into the started-item RAM:
+
+```
+Info:   clk-to-q  0.46  0.46 Source queue_head_TRELLIS_FF_Q.Q
+Info:      setup  0.00  8.96 Source info.0.15$DPRAM_COMB0.WD
+Info: 2.12 ns logic, 6.83 ns routing
+Info: Max frequency for clock 'clk': 111.63 MHz (PASS at 100.00 MHz)
+```
+
+Hold was not examined out of context.
