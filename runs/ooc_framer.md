@@ -126,7 +126,9 @@ that is toggled from the first training word after data (a21e006, moved to
 the data stage in 585ec71). The framer alone was placed and routed with the
 command above and the static placer. The framer before these changes is
 14be8cd. The run without the epoch is 585ec71 with the epoch logic removed,
-to see what that logic costs.
+to see what that logic costs. The last two rows also hold the flag changes of
+7a2a626, which were committed between a21e006 and 585ec71, so they compare
+with each other and not exactly with the first two.
 
 | Framer | Clock | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Seed 5 | Seed 6 |
 | --- | --- | --- | --- | --- | --- | --- | --- |
