@@ -58,6 +58,19 @@ module port_rx (
         end
     endfunction
 
+    function [4:0] to_gray5(input [4:0] value);
+        to_gray5 = value ^ (value >> 1);
+    endfunction
+
+    function [4:0] from_gray5(input [4:0] gray);
+        integer i;
+        begin
+            from_gray5[4] = gray[4];
+            for (i = 3; i >= 0; i = i - 1)
+                from_gray5[i] = from_gray5[i + 1] ^ gray[i];
+        end
+    endfunction
+
     function [31:0] crc32_byte(input [31:0] crc_in, input [7:0] octet);
         integer i;
         reg [31:0] crc;
@@ -379,36 +392,74 @@ module port_rx (
         end
     end
 
-    // The status is written two cycles after the commit pointer has moved,
-    // so that the core never sees a status before the data words behind
-    // it. The write request comes straight from a register.
-    wire [4:0] status_level;
-    wire       status_rst;
+    // Status FIFO of 16 entries. The status is written two cycles after
+    // the commit pointer has moved, so that the core never sees a status
+    // before the data words behind it.
+    (* no_rw_check *)
+    reg [31:0] statuses [0:15];
 
-    // Give the status FIFO its own reset register, since its reset also
-    // gates the write and the MAC's reset net is long. The synchronizer is
-    // one stage longer than the MAC's, or synthesis merges the two.
-    reset_sync #(.STAGES(4)) status_reset (
-        .clk(rx_clk), .rst_in(core_rst), .rst_out(status_rst));
+    reg  [4:0] status_wr_bin, status_wr_gray;
+    reg  [4:0] status_rd_bin_at_rx;
+    reg        status_full;
+    reg        status_wrote;
+    reg  [4:0] status_rd_bin, status_rd_gray;
+    reg  [4:0] status_wr_bin_at_core;
+    wire [4:0] status_rd_gray_at_rx, status_wr_gray_at_core;
 
-    // The level is only needed for debug
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [4:0] status_level_unused = status_level;
-    /* verilator lint_on UNUSEDSIGNAL */
+    sync_bit #(.WIDTH(5)) status_rd_to_rx (
+        .clk(rx_clk), .rst(rx_core_rst), .d(status_rd_gray), .q(status_rd_gray_at_rx));
+    sync_bit #(.WIDTH(5)) status_wr_to_core (
+        .clk(core_clk), .rst(core_rst), .d(status_wr_gray), .q(status_wr_gray_at_core));
 
-    async_fifo #(.WIDTH(32), .DEPTH_LOG2(4)) status_fifo (
-        .wr_clk(rx_clk),
-        .wr_rst(status_rst),
-        .wr_valid(status_write),
-        .wr_ready(status_ready),
-        .wr_data(pending_entry),
-        .wr_level(status_level),
-        .rd_clk(core_clk),
-        .rd_rst(core_rst),
-        .rd_valid(stat_valid),
-        .rd_ready(stat_ready),
-        .rd_data(status_out)
-    );
+    // The full flag is registered from the pointers and so lags a write by
+    // a cycle. No write is taken in the cycle after a write, which keeps
+    // the pointer increment out of the flag's path.
+    wire status_take = status_write && status_ready;
+
+    assign status_ready = !status_full && !status_wrote;
+
+    always @(posedge rx_clk) begin
+        if (status_take)
+            statuses[status_wr_bin[3:0]] <= pending_entry;
+    end
+
+    always @(posedge rx_clk or posedge rx_core_rst) begin
+        if (rx_core_rst) begin
+            status_wr_bin       <= 5'd0;
+            status_wr_gray      <= 5'd0;
+            status_rd_bin_at_rx <= 5'd0;
+            status_full         <= 1'b0;
+            status_wrote        <= 1'b0;
+        end else begin
+            status_rd_bin_at_rx <= from_gray5(status_rd_gray_at_rx);
+            status_full         <= (status_wr_bin - status_rd_bin_at_rx) == 5'd16;
+            status_wrote        <= status_take;
+            if (status_take) begin
+                status_wr_bin  <= status_wr_bin + 5'd1;
+                status_wr_gray <= to_gray5(status_wr_bin + 5'd1);
+            end
+        end
+    end
+
+    // Read side, empty while the core is in reset
+    wire status_take_core = stat_valid && stat_ready;
+
+    assign stat_valid = !core_rst && (status_rd_bin != status_wr_bin_at_core);
+    assign status_out = statuses[status_rd_bin[3:0]];
+
+    always @(posedge core_clk or posedge core_rst) begin
+        if (core_rst) begin
+            status_rd_bin         <= 5'd0;
+            status_rd_gray        <= 5'd0;
+            status_wr_bin_at_core <= 5'd0;
+        end else begin
+            status_wr_bin_at_core <= from_gray5(status_wr_gray_at_core);
+            if (status_take_core) begin
+                status_rd_bin  <= status_rd_bin + 5'd1;
+                status_rd_gray <= to_gray5(status_rd_bin + 5'd1);
+            end
+        end
+    end
 
     assign {stat_good, stat_cause, stat_length, stat_tagged, stat_vid, stat_pcp} = status_out;
 

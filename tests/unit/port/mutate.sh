@@ -78,7 +78,10 @@ mutant lost_never_drains rtl/port/port_rx.v tb_port_rx "lost          <= lost - 
 mutant mac_ignores_core_reset rtl/port/port_rx.v tb_port_rx "        if (rx_core_rst) begin
             state          <= SKIP;" "        if (1'b0) begin
             state          <= SKIP;"
-mutant status_kept_in_core_reset rtl/port/port_rx.v tb_port_rx ".rd_rst(core_rst)," ".rd_rst(1'b0),"
+mutant status_kept_in_core_reset rtl/port/port_rx.v tb_port_rx "        if (core_rst) begin
+            status_rd_bin         <= 5'd0;" "        if (1'b0) begin
+            status_rd_bin         <= 5'd0;"
+mutant status_fifo_short rtl/port/port_rx.v tb_port_rx "(status_wr_bin - status_rd_bin_at_rx) == 5'd16;" "(status_wr_bin - status_rd_bin_at_rx) == 5'd15;"
 mutant core_reset_skipped tests/unit/port/tb_port_rx.v tb_port_rx "                core_rst <= 1'b1;
                 repeat (20) @(posedge core_clk);" "                repeat (20) @(posedge core_clk);"
 mutant testbench_crc tests/unit/port/tb_port_rx.v tb_port_rx "32'hCBF43926" "32'hCBF43927"
