@@ -261,7 +261,7 @@ Grant receiver to core
 ==================  ====  =====================================================
 Signal              Bits  Meaning
 ==================  ====  =====================================================
-grant_valid/ready   1     confirmed grants, async FIFO of 64 entries from
+grant_valid/ready   1     confirmed grants, async FIFO of 128 entries from
                           grant_clk
 grant_voq           9
 grant_allowance     16
@@ -276,8 +276,9 @@ discarded           1     one-cycle pulse per grant or resume not confirmed,
 ==================  ====  =====================================================
 
 Under the fabric's pacing a grant leaves the grant FIFO within 800 ns of its
-arrival, so at most 19 grants wait at one per 42.9 ns. The 64 entries also
-take an unpaced burst of 32 grants. The dequeue takes a grant every three
+arrival, so at most 19 grants wait at one per 42.9 ns. The FIFO takes one
+block RAM at any depth up to 512, and its 128 entries also take an unpaced
+burst of 96 grants, as in the long spacing test. The dequeue takes a grant every three
 cycles (40 ns) when all go to one bank, and every two cycles otherwise.
 
 VOQ counters (``voq_counters``)

@@ -282,11 +282,12 @@ module grant_rx (
     wire grant_room;
     wire fifo_grant_valid, fifo_resume_valid;
 
-    // Hold 64 grants. Under the fabric's pacing a grant leaves this FIFO
+    // Hold 128 grants. Under the fabric's pacing a grant leaves this FIFO
     // within 800 ns of arriving, which is at most 19 grants at one per
-    // 42.9 ns, and the depth also takes an unpaced burst of 32. A grant
-    // that still finds it full is counted as discarded.
-    tx_fifo #(.WIDTH(28), .DEPTH_LOG2(6)) grant_fifo (
+    // 42.9 ns. The FIFO takes one block RAM at any depth up to 512, so it
+    // is made deep enough for an unpaced burst of 96 as well. A grant that
+    // still finds it full is counted as discarded.
+    tx_fifo #(.WIDTH(28), .DEPTH_LOG2(7)) grant_fifo (
         .wr_clk(grant_clk), .wr_rst(core_rst),
         .wr_valid(push_grant), .wr_ready(grant_room), .wr_data(confirmed),
         .flush(1'b0), .flush_ack(grant_flush_ack),

@@ -369,34 +369,35 @@ module tb_grant_rx;
             check(mismatches == 0 && received_count == expected_count, "grants with skew");
         end
 
-        // a burst of 40 grants waits for a stalled core, and a burst that
+        // a burst of 100 grants waits for a stalled core, and a burst that
         // overruns the FIFO is counted grant for grant
         $display("%t: grant bursts with the core stalled", $time);
         ready_hold = 1;
         base_faults = faults;
         base_discards = discards;
-        for (i = 0; i < 40; i = i + 1) begin
+        for (i = 0; i < 100; i = i + 1) begin
             seed = seed * 32'd69069 + 1;
             send_grant(0, 1);
         end
         settle;
         ready_hold = 0;
         settle;
+        #3000;
         check(discards == base_discards && mismatches == 0 && received_count == expected_count,
-              "40 grants held while the core stalls");
+              "100 grants held while the core stalls");
         ready_hold = 1;
         base_grants = received_count;
-        for (i = 0; i < 80; i = i + 1) begin
+        for (i = 0; i < 160; i = i + 1) begin
             seed = seed * 32'd69069 + 1;
             send_grant(0, 1);
         end
         settle;
         ready_hold = 0;
         settle;
-        #2000;
-        $display("%t: %0d of 80 grants held, %0d discarded", $time,
+        #4000;
+        $display("%t: %0d of 160 grants held, %0d discarded", $time,
                  received_count - base_grants, discards - base_discards);
-        check(discards > base_discards && received_count - base_grants + discards - base_discards == 80,
+        check(discards > base_discards && received_count - base_grants + discards - base_discards == 160,
               "every grant of an overrun is applied or discarded");
         check(mismatches == 0, "the grants held are the oldest, in order");
         expected_count = received_count;

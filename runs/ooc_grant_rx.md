@@ -78,3 +78,9 @@ Yosys maps the 64 x 28 FIFO to one block RAM, within the two that the plan
 gives the grant receiver. Both clocks still pass 187 MHz. A first run with
 only the deeper FIFO (2ecc52d) gave 219.7 MHz on grant_clk and 251.6 MHz on
 core_clk for seed 1. Hold was not examined out of context.
+
+The long spacing test sends 96 grants back to back without pacing, and 14 of
+them found the 64-entry FIFO full. Since the FIFO is one block RAM at any
+depth up to 512, it was made 128 entries deep. Seed 1 then gives 229.1 MHz on
+grant_clk and 219.3 MHz on core_clk, with 562 TRELLIS_COMB, 552 FF and still
+one DP16KD.
