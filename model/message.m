@@ -40,6 +40,7 @@ type
     seq: seq_t;
     bad: boolean;
     accepted: boolean;
+    late: boolean;
   end;
 
   word_kind_t: enum { STATUS, TRAINING };
@@ -70,6 +71,7 @@ var
   -- Grant in progress
   grant_active: boolean;
   grant_voq: voq_t;
+  grant_remaining: count_t;
 
   -- In-flight list, oldest first
   inflight: array [0..INFLIGHT_SIZE - 1] of packet_t;
@@ -197,6 +199,7 @@ begin
   undefine queue[v][0].phase;
   undefine queue[v][0].seq;
   undefine queue[v][0].bad;
+  queue[v][0].late := false;
   queue_count[v] := queue_count[v] + 1;
 end;
 
@@ -405,6 +408,7 @@ begin
   end;
   grant_active := false;
   undefine grant_voq;
+  undefine grant_remaining;
   for i: 0..INFLIGHT_SIZE - 1 do undefine inflight[i]; end;
   inflight_count := 0;
   next_seq := 0;
@@ -434,6 +438,7 @@ ruleset v: voq_t; length: length_t do
     queue[v][n].length := length;
     queue[v][n].tag := next_tag[v];
     queue[v][n].accepted := false;
+    queue[v][n].late := grant_active & grant_voq = v;
 
     -- Take the lowest free cells
     k := 0;
@@ -450,7 +455,8 @@ ruleset v: voq_t; length: length_t do
   end;
 end;
 
--- Grant link: the device takes the next grant word
+-- Grant link: the device takes the next grant word. The grant owns only
+-- the packets queued now and keeps their count, so a later link waits.
 rule "grant start"
   grant_count > 0 & grant_queue[0].kind = GRANT & device_up & !grant_active
 ==>
@@ -460,6 +466,7 @@ begin
   deficit[v] := deficit[v] + grant_queue[0].allowance;
   grant_active := true;
   grant_voq := v;
+  grant_remaining := queue_count[v];
   pop_grant();
 end;
 
@@ -490,7 +497,7 @@ end;
 -- Release loop of the grant in progress
 rule "release"
   grant_active
-  & queue_count[grant_voq] > 0
+  & grant_remaining > 0
   & queue[grant_voq][0].length <= deficit[grant_voq]
   & inflight_count < INFLIGHT_SIZE
 ==>
@@ -500,7 +507,9 @@ begin
   v := grant_voq;
   p := queue[v][0];
   assert p.length <= deficit[v] "packet released beyond the deficit";
+  assert !p.late "grant released a packet linked after it started";
   deficit[v] := deficit[v] - p.length;
+  grant_remaining := grant_remaining - 1;
 
   -- Pop the head
   for i: 0..CELLS - 2 do
@@ -513,21 +522,40 @@ begin
   p.phase := RELEASED;
   p.bad := false;
   undefine p.seq;
+  undefine p.late;
   inflight[inflight_count] := p;
   inflight_count := inflight_count + 1;
 end;
 
 rule "grant end"
   grant_active
-  & (queue_count[grant_voq] = 0 | queue[grant_voq][0].length > deficit[grant_voq])
+  & (grant_remaining = 0 | queue[grant_voq][0].length > deficit[grant_voq])
 ==>
+var v: voq_t;
+var owned: boolean;
 begin
-  if queue_count[grant_voq] = 0 then
-    deficit[grant_voq] := 0;
+  v := grant_voq;
+  cover "deficit cleared with a late link queued" grant_remaining = 0 & queue_count[v] > 0;
+  cover "deficit kept with a late link queued"
+    grant_remaining > 0 & queue[v][queue_count[v] - 1].late;
+  if grant_remaining = 0 then
+    deficit[v] := 0;
   end;
-  assert queue_count[grant_voq] > 0 | deficit[grant_voq] = 0 "deficit kept on an empty VOQ";
+
+  -- Check the snapshot rule from the late marks, not the count
+  owned := exists i: 0..CELLS - 1 do i < queue_count[v] & !queue[v][i].late end;
+  assert owned | deficit[v] = 0 "deficit kept after the grant released every packet it owned";
+  assert !owned | (!queue[v][0].late & queue[v][0].length > deficit[v])
+    "grant ended with a packet it owned that fits";
+  assert queue_count[v] > 0 | deficit[v] = 0 "deficit kept on an empty VOQ";
+
+  -- Clear the late marks
+  for i: 0..CELLS - 1 do
+    if i < queue_count[v] then queue[v][i].late := false; end;
+  end;
   grant_active := false;
   undefine grant_voq;
+  undefine grant_remaining;
 end;
 
 -- Reader and framer. A packet leaves whole, and a fault before its status
@@ -701,6 +729,13 @@ invariant "deficit within its bound"
 invariant "no deficit on an empty VOQ between grants"
   forall v: voq_t do
     queue_count[v] > 0 | deficit[v] = 0 | (grant_active & grant_voq = v)
+  end;
+
+invariant "late links only behind the running grant"
+  forall v: voq_t do
+    forall i: 0..CELLS - 1 do
+      i >= queue_count[v] | !queue[v][i].late | (grant_active & grant_voq = v)
+    end
   end;
 
 liveness "every packet can be settled"
