@@ -474,19 +474,29 @@ module port_rx (
 
     reg  [9:0]  commit_at_core;
     reg  [9:0]  rd_ptr;
-    reg         out_full;
+    reg         ram_full, out_full;
     reg  [6:0]  open_frames;
-    reg  [64:0] out_word;
+    reg  [64:0] ram_word, out_word;
 
     wire stat_take  = stat_valid && stat_ready;
     wire data_take  = data_valid && data_ready;
     wire words_wait = commit_at_core != rd_ptr;
-    wire ram_read   = words_wait && (!out_full || data_take);
+
+    // Move the RAM output into a fabric register before the lane sees it,
+    // because the block RAM's clock-to-out leaves no time for the lane's
+    // logic in the same cycle
+    wire ram_to_out = ram_full && (!out_full || data_take);
+    wire ram_read   = words_wait && (!ram_full || ram_to_out);
 
     // Read ahead into the RAM output register
     always @(posedge core_clk) begin
         if (ram_read)
-            out_word <= words[rd_ptr[8:0]][64:0];
+            ram_word <= words[rd_ptr[8:0]][64:0];
+    end
+
+    always @(posedge core_clk) begin
+        if (ram_to_out)
+            out_word <= ram_word;
     end
 
     always @(posedge core_clk or posedge core_rst) begin
@@ -494,6 +504,7 @@ module port_rx (
             commit_at_core <= 10'd0;
             rd_ptr         <= 10'd0;
             rd_gray        <= 10'd0;
+            ram_full       <= 1'b0;
             out_full       <= 1'b0;
             open_frames    <= 7'd0;
         end else begin
@@ -505,6 +516,11 @@ module port_rx (
             end
 
             if (ram_read)
+                ram_full <= 1'b1;
+            else if (ram_to_out)
+                ram_full <= 1'b0;
+
+            if (ram_to_out)
                 out_full <= 1'b1;
             else if (data_take)
                 out_full <= 1'b0;
