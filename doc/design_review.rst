@@ -30,7 +30,7 @@ First review
        idle words carry three reports each, and a background sweep
        refreshes every VOQ. The oldest change is about 14 µs old.
      - Testbench ``backlog`` (8 ports of 65-byte frames to one VOQ, fabric
-       grants only reported backlog, no ``buffer_full`` drop).
+       grants only reported backlog, no drop).
    * - 2
      - At 65 bytes a packet is 5 rows in 6.375 core cycles, so two idle
        cycles per packet give 10.7 Mpps against 11.76 Mpps.
@@ -85,7 +85,7 @@ First review
      - high
      - Field image at offset 0, golden image above it, built with
        ``ecpmulti --golden --goldenaddr``.
-     - Release build check of the jump page. Not built yet.
+     - Not built yet: the multiboot image and its jump-page check are open.
    * - 9
      - After a bit slip, one grant in 256 passes a CRC-8 by chance and is
        applied.
@@ -194,3 +194,91 @@ Found while writing the specification
      - low
      - An untagged frame is classified with the port's PVID and PCP 0.
      - Reference model and classifier tests.
+
+Found while building and verifying
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 19
+     - A grant processed over several cycles sees a packet linked while it
+       runs, so its output depends on when the grant arrives, and a model
+       fed at the grant cannot predict it.
+     - high
+     - A grant acts on the packets queued when it starts, grants start one
+       at a time in arrival order, and the VOQ counts as empty when every
+       packet queued at the start has left.
+     - Pipeline model (snapshot covers); model case ``model_late_link``;
+       testbench ``spacing``.
+   * - 20
+     - Training sent before the device acts on a resume reaches the fabric
+       after the link has come up and failed again. The fabric's answer
+       names an old sequence, and packets it then accepts are rewound and
+       sent twice.
+     - high
+     - A one-bit link epoch in training control words, echoed in the
+       resume. The device acts only on a resume of its current epoch. The
+       epoch survives a core reset.
+     - Message model; model case ``model_stale_resume``; link control unit
+       test; testbench ``link_fault`` and ``resets``.
+   * - 21
+     - An in-flight list of two or 128 entries deadlocks: a started grant
+       waits for room, nothing is freed while the link is down, and the
+       resume waits for the grant.
+     - high
+     - The in-flight list holds every packet in the buffer (2,560
+       entries).
+     - Message model; link control unit test (list wrap).
+   * - 22
+     - After a rewind of the whole buffer one grant releases 2,560
+       packets, which an 11-bit report field gives as 512.
+     - medium
+     - The report's packet count is 12 bits.
+     - Reference model test ``report_packets_after_full_rewind``.
+   * - 23
+     - The pacing bound counted each VOQ's carried deficit in every
+       unreported grant, pacing 64-byte grants at 3.9 M/s against
+       11.9 Mpps. Counting it only in the first grant then ran 250 ns short
+       once that grant's report arrived.
+     - high
+     - The carried deficit belongs to the oldest grant to the VOQ still
+       waiting for its report, and passes to the next one when the report
+       arrives.
+     - Testbench pacing model (``one_voq_64`` and ``backlog`` long runs
+       with no drop); planted fault ``bound``.
+   * - 24
+     - A burst of back-to-back grants overran the 16-entry grant FIFO while
+       a bank worked through an earlier grant, and the grants were lost
+       without a count.
+     - high
+     - A 128-entry grant FIFO, overflow counted in GRANTS_DISCARDED.
+     - Grant receiver unit test (burst); testbench ``spacing``.
+   * - 25
+     - The buffer at a read latency of 5 cycles reached 97 MHz out of
+       context, because the block RAM's clock-to-out and the route to the
+       first multiplexer register fill a 10 ns cycle.
+     - medium
+     - Read latency 6, which adds 13 ns to the grant latency.
+     - Buffer out-of-context timing.
+   * - 26
+     - Block RAM outputs without an output register (in-flight list,
+       transmit FIFO, port FIFO) fed logic in the same cycle and limited
+       core_clk to 55 to 72 MHz and link_clk to 102 MHz in the whole
+       device.
+     - high
+     - Each of those RAM outputs reaches a register before any logic.
+     - Whole-device place and route records in ``runs/``.
+   * - 27
+     - The first training frame after a reset carried the CRC of its
+       control word alone.
+     - medium
+     - The framer starts its CRC at word 0 of the first frame after any
+       reset.
+     - Framer unit test; testbench fabric model.
