@@ -1,7 +1,7 @@
 // Buffer reader
 
 module reader #(
-    parameter READ_LATENCY = 5,
+    parameter READ_LATENCY = 6,
     parameter INFLIGHT_DEPTH = 2560
 ) (
     input  wire         clk,

@@ -1,7 +1,7 @@
 // Shared packet buffer
 
 module shared_buffer #(
-    parameter READ_LATENCY = 5
+    parameter READ_LATENCY = 6
 ) (
     input  wire         clk,
     input  wire         rst,
