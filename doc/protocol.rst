@@ -29,20 +29,28 @@ No loss                 A packet is freed as sent only if the fabric accepted
                         it, and as an ``ecc`` drop only if it was marked bad.
                         From every state all packets can still be settled.
 Deficit                 A packet is released only when its length is at most
-                        the deficit, the deficit is zero whenever the VOQ is
-                        empty at the end of a grant, and it stays within the
-                        bound of the interface specification (scaled).
-                        The snapshot rule is checked by the pipeline model.
+                        the deficit, and only by a grant that started while
+                        it was queued. A grant that has released every
+                        packet queued at its start leaves a deficit of zero,
+                        even with later links queued. The deficit is zero
+                        whenever the VOQ is empty between grants, and it
+                        stays within the bound of the interface
+                        specification (scaled).
 Link sequence           Status words reach the fabric in sequence order, and
                         a resume never names a sequence outside the in-flight
                         window.
 ======================  =======================================================
 
-The message model lets a grant also release packets that are linked while
-it runs, and clears the deficit only when the VOQ is empty. That is the
-older form of the deficit rule. It gives the same results as the snapshot
-rule below whenever no link arrives during a grant. The message model has
-not been changed to the snapshot rule.
+A grant in the message model follows the snapshot rule of the interface
+specification. It takes the count of packets queued on its VOQ when it
+starts and releases only those, and the deficit is cleared when that count
+reaches zero. A link to the same VOQ while the grant runs is marked late.
+The marks are used only by the checks, so the rule is checked independently
+of the count. The grant must never release a late packet, must end on a
+head that it owns only if that head does not fit, and must leave a deficit
+of zero when it owns no packet at its end. Two covers fail the run unless a
+grant ends with a late link queued, once with its deficit cleared and once
+with its deficit kept.
 
 The in-flight list is in release order. A packet is given its link
 sequence when the reader writes its header. Its cells are freed in list
@@ -277,9 +285,12 @@ pipeline   as above with 1 VOQ and 3 cells, without the drain check
 The message model uses 3 cells, not 4, to finish within the time limit. It
 treats a packet as leaving whole and sends one status word per packet. It
 assumes the hold is longer than fault detection, so a fault that loses a
-status word is seen before that packet could be freed. It leaves out the
-grant report words, backlog reports, counters, core reset and the ordering
-of the four banks in the merger.
+status word is seen before that packet could be freed. A grant starts and a
+link is queued each in one step, and every order of the two is explored.
+The pipeline model checks where in the bank a grant starts, including a
+link taken in the cycle the grant issues. The message model also leaves out
+the grant report words, backlog reports, counters, core reset and the
+ordering of the four banks in the merger.
 
 The pipeline model follows the bank clock by clock. A link or a grant can
 be taken at any clock edge that the bank allows, a rewind can be offered in
