@@ -1,14 +1,18 @@
 # Protocol model runs
 
 Rumur v2025.02.02-1, verifiers built with `cc -O2 -mcx16` and run on 3
-threads with `make -C model`. The message model is unchanged since commit
-94975fb, and the pipeline runs are of the model at commit 985f7a6.
+threads with `make -C model`. The message run is of the snapshot version
+at commit 741fe56, and the pipeline runs are of the model at commit
+cde9768, rerun alongside it.
 
 | Model | Size | States | Rules fired | Time | Result |
 | --- | --- | --- | --- | --- | --- |
-| message | 2 VOQs, 3 cells, window 2 | 4,486,214 | 23,421,884 | 98 s | no error |
-| pipeline | 2 VOQs, 2 cells | 816,066 | 4,309,702 | 78 s | no error, 12 covers hit |
-| pipeline_deep | 1 VOQ, 3 cells, no drain check | 3,294,772 | 16,763,296 | 51 s | no error, 12 covers hit |
+| message | 2 VOQs, 3 cells, window 2 | 4,923,870 | 25,542,472 | 113 s | no error, 2 covers hit |
+| pipeline | 2 VOQs, 2 cells | 816,066 | 4,309,702 | 88 s | no error, 12 covers hit |
+| pipeline_deep | 1 VOQ, 3 cells, no drain check | 3,294,772 | 16,763,296 | 54 s | no error, 12 covers hit |
+
+The wall time depends on the load of the machine. Three other runs of the
+message model took 120 s, 129 s and 150 s.
 
 ## Counterexamples during development
 
@@ -45,6 +49,62 @@ Each counterexample has a case in tests/cases (model_stale_resume,
 model_started_grant_fault). The others cover the planted faults below and
 the deficit rules (model_rewind_order, model_back_to_back, model_ecc_fault).
 Their results at commit 5188185 are listed under Cases below.
+
+## Message model and the snapshot rule
+
+The message model used the older deficit rule. A grant released every
+packet that fitted, including frames linked while it ran, and cleared the
+deficit only when the VOQ was empty. The interface specification now gives
+each grant only the packets queued when it starts. A frame linked during
+the grant waits for the next grant, and the deficit is cleared once the
+packets queued at the start are all released.
+
+The grant now takes the VOQ's packet count when it starts, releases only
+that many and clears the deficit when the count reaches zero. A frame
+linked to the granted VOQ while the grant runs carries a late mark. The
+checks use the marks, not the count. No late packet may be released, a
+grant may end on an owned head only if it does not fit, and no deficit may
+remain once no owned packet is queued. An invariant requires that late
+marks exist only on the VOQ of the running grant. The other checks are
+unchanged, and the run found no error, so no counterexample case came from
+it.
+
+| Message model | States | Rules fired | Time |
+| --- | --- | --- | --- |
+| older rule, commit 94975fb | 4,486,214 | 23,421,884 | 98 s |
+| snapshot rule, commit 741fe56 | 4,923,870 | 25,542,472 | 113 s |
+
+Both were run on the same machine within a few minutes of each other. The
+10 % more states come from grants that end with late frames queued, which
+the covers count:
+
+```
+model message: cover "deficit cleared with a late link queued" hit 693956 times
+model message: cover "deficit kept with a late link queued" hit 16572 times
+model message: 4923870 states, 25542472 rules fired in 113s.
+```
+
+The run stays well under the 300 s limit, so the model was not cut down.
+
+The planted fault of the old clearing rule (deficit cleared only when the
+VOQ is empty) was caught after 1,107 states. In its trace the link comes
+up, a grant of allowance 1 starts on an empty VOQ 0 and owns no packet, a
+1-cell frame is linked to VOQ 0 before the grant ends, and the grant then
+keeps its deficit of 1 because the queue is not empty.
+
+```
+Rule "grant start" fired.
+Rule "link request", v: 0, length: 1 fired.
+Rule "grant end" fired.
+	Assertion failed: fault_old_clear.m:547.3-93: deficit kept after the grant released every packet it owned
+```
+
+The outcome that the trace breaks is already checked by the first steps of
+`model_late_link` (a grant to an empty VOQ, then a frame, with a deficit of
+zero after it), so no case was added. The case runners apply the grant
+whole before the frame, so in those runners the case cannot tell the two
+rules apart. Only the models and the random traffic of the dequeue
+testbench place a link inside a running grant.
 
 ## Pipeline model of the bank as built
 
@@ -91,6 +151,11 @@ committed file.
 | --- | --- | --- | --- |
 | message | rewind oldest first | packet accepted ahead of a queued older one | 195,292 |
 | message | in-flight list of 2 | liveness violated | 3,350,510 |
+| message | deficit cleared only on an empty queue (the old rule) | deficit kept after the grant released every packet it owned | 1,107 |
+| message | grant count raised by each late link | grant released a packet linked after it started | 1,107 |
+| message | grant ends with one owned packet left | grant ended with a packet it owned that fits | 671 |
+| message | late marks kept after the grant | invariant "late links only behind the running grant" | 1,107 |
+| message | grant count one above the queue | read of an undefined head length in the release guard | 493 |
 | pipeline | grant does not subtract its late links | grant end differs from the sequential bank | 84,847 |
 | pipeline | link taken in the grant's issue cycle marked late | release decision differs from the sequential bank | 139,057 |
 | pipeline | deficit cleared only on an empty queue (the old rule) | release decision differs from the sequential bank | 34,160 |
@@ -116,7 +181,8 @@ lengths and allowances are in model units.
 `make -C model pipeline_deep` on a copy with the second fault printed
 `model pipeline_deep: FAILED (exit 1)`, and on a copy whose constants the
 target could not find it printed `FAILED (constants not found in
-pipeline.m)`.
+pipeline.m)`. The committed Makefile run on a copy of the message model
+with the old clearing rule printed `model message: FAILED (exit 1)`.
 
 ## Cases
 
@@ -149,5 +215,7 @@ The pipeline model leaves out the head port, the grant report counters,
 the backlog outputs, the initialization sweep, the merger, the output FIFO
 depth, allowances of zero and the spacing of rewinds by the link control
 unit. The drain check runs only at 2 VOQs and 2 cells. The message model
-still uses the older deficit rule, in which a grant also releases packets
-linked while it runs.
+starts a grant and queues a link each in one step, so the point in the bank
+at which a grant starts is checked only by the pipeline model. The model
+cases were not run again after the message model changed, because none of
+them changed and neither runner uses the message model.
