@@ -115,7 +115,8 @@ not held outside the control slot) that the framer testbench misses.
 The framer testbench passes (50,487 checks), and `tests/unit/link/mutate.sh`
 catches all 14 planted faults, four of them new (output register free
 running, RAM latch skipped, `rd_more` across the wrap, control word keeping
-its report). Hold was not examined.
+its report). The 11 tests of the top-level testbench pass at 4a2ed50.
+Hold was not examined.
 
 ## CRC start, training through a link reset and the epoch
 
