@@ -1,18 +1,19 @@
 # Protocol model runs
 
 Rumur v2025.02.02-1, verifiers built with `cc -O2 -mcx16` and run on 3
-threads with `make -C model`. The message run is of the snapshot version
-at commit 741fe56, and the pipeline runs are of the model at commit
-cde9768, rerun alongside it.
+threads with `make -C model` at commit c9b433e. The message model there
+is the snapshot version of commit 741fe56, and the pipeline model is
+unchanged since commit cde9768.
 
 | Model | Size | States | Rules fired | Time | Result |
 | --- | --- | --- | --- | --- | --- |
-| message | 2 VOQs, 3 cells, window 2 | 4,923,870 | 25,542,472 | 113 s | no error, 2 covers hit |
-| pipeline | 2 VOQs, 2 cells | 816,066 | 4,309,702 | 88 s | no error, 12 covers hit |
-| pipeline_deep | 1 VOQ, 3 cells, no drain check | 3,294,772 | 16,763,296 | 54 s | no error, 12 covers hit |
+| message | 2 VOQs, 3 cells, window 2 | 4,923,870 | 25,542,472 | 146 s | no error, 2 covers hit |
+| pipeline | 2 VOQs, 2 cells | 816,066 | 4,309,702 | 96 s | no error, 12 covers hit |
+| pipeline_deep | 1 VOQ, 3 cells, no drain check | 3,294,772 | 16,763,296 | 59 s | no error, 12 covers hit |
 
-The wall time depends on the load of the machine. Three other runs of the
-message model took 120 s, 129 s and 150 s.
+The wall time depends on the load of the machine. Four other runs of the
+message model took between 113 s and 150 s, and the whole target took
+5 minutes.
 
 ## Counterexamples during development
 
