@@ -13,7 +13,7 @@ unchanged since commit cde9768.
 
 The wall time depends on the load of the machine. Four other runs of the
 message model took between 113 s and 150 s, and the whole target took
-5 minutes.
+about 6 minutes with the builds.
 
 ## Counterexamples during development
 
