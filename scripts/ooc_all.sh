@@ -7,26 +7,26 @@ out=build/ooc
 mkdir -p "$out"
 seeds=${SEEDS:-"1 2"}
 
-# unit, top module, target MHz, placer, files
+# unit, top module, target MHz, placer, clocks held at their own target, files
 units=(
-    "cells cell_manager 100 static rtl/core/cell_manager.v"
-    "lane ingress_lane 100 static rtl/core/ingress_lane.v"
-    "buffer shared_buffer 100 heap rtl/core/shared_buffer.v rtl/common/secded72.v"
-    "dequeue dequeue 100 heap rtl/core/dequeue.v rtl/core/dequeue_bank.v rtl/core/dequeue_slot.v"
-    "reader reader 100 static rtl/core/reader.v"
-    "link_ctrl link_ctrl 100 heap rtl/core/link_ctrl.v"
-    "backlog backlog_scan 100 heap rtl/core/backlog_scan.v"
-    "classifier classifier 100 heap rtl/port/classifier.v"
-    "port port_rx 167 static rtl/port/port_rx.v rtl/common/async_fifo.v rtl/common/sync_bit.v rtl/common/reset_sync.v"
-    "framer framer 187 static rtl/link/framer.v rtl/link/tx_fifo.v rtl/common/async_fifo.v rtl/common/sync_bit.v rtl/common/reset_sync.v"
-    "grant_rx grant_rx 187 static rtl/link/grant_rx.v rtl/link/grant_lane.v rtl/link/tx_fifo.v rtl/common/sync_bit.v rtl/common/reset_sync.v"
-    "host host_regs 100 static rtl/host/host_regs.v rtl/host/host_spi.v rtl/host/port_counters.v rtl/common/sync_bit.v"
-    "voq_counters voq_counters 100 static rtl/host/voq_counters.v"
+    "cells cell_manager 100 static - rtl/core/cell_manager.v"
+    "lane ingress_lane 100 static - rtl/core/ingress_lane.v"
+    "buffer shared_buffer 100 heap - rtl/core/shared_buffer.v rtl/common/secded72.v"
+    "dequeue dequeue 100 heap - rtl/core/dequeue.v rtl/core/dequeue_bank.v rtl/core/dequeue_slot.v"
+    "reader reader 100 static - rtl/core/reader.v"
+    "link_ctrl link_ctrl 100 heap - rtl/core/link_ctrl.v"
+    "backlog backlog_scan 100 heap - rtl/core/backlog_scan.v"
+    "classifier classifier 100 heap - rtl/port/classifier.v"
+    "port port_rx 167 static core_clk:100 rtl/port/port_rx.v rtl/common/async_fifo.v rtl/common/sync_bit.v rtl/common/reset_sync.v"
+    "framer framer 187 static core_clk:100 rtl/link/framer.v rtl/link/tx_fifo.v rtl/common/async_fifo.v rtl/common/sync_bit.v rtl/common/reset_sync.v"
+    "grant_rx grant_rx 187 static core_clk:100 rtl/link/grant_rx.v rtl/link/grant_lane.v rtl/link/tx_fifo.v rtl/common/sync_bit.v rtl/common/reset_sync.v"
+    "host host_regs 100 static - rtl/host/host_regs.v rtl/host/host_spi.v rtl/host/port_counters.v rtl/common/sync_bit.v"
+    "voq_counters voq_counters 100 static - rtl/host/voq_counters.v"
 )
 
 run_unit() {
-    local name=$1 top=$2 mhz=$3 placer=$4
-    shift 4
+    local name=$1 top=$2 mhz=$3 placer=$4 clocks=$5
+    shift 5
     local dir=$out/$name
     mkdir -p "$dir"
     echo "ooc: $name ($top) at $mhz MHz"
@@ -34,9 +34,19 @@ run_unit() {
         echo "ooc: $name synthesis FAILED"
         return 1
     fi
+    # give a second clock its own target, since --freq sets every clock
+    local prepack=()
+    if [ "$clocks" != "-" ]; then
+        : > "$dir/clocks.py"
+        for clock in ${clocks//,/ }; do
+            echo "ctx.addClock(\"${clock%%:*}\", ${clock##*:})" >> "$dir/clocks.py"
+        done
+        prepack=(--pre-pack "$dir/clocks.py")
+    fi
+
     for seed in $seeds; do
         nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer "$placer" \
-            --json "$dir/$top.json" --freq "$mhz" --seed "$seed" \
+            --json "$dir/$top.json" --freq "$mhz" --seed "$seed" "${prepack[@]}" \
             --report "$dir/report_seed$seed.json" --log "$dir/nextpnr_seed$seed.log" --quiet \
             --timing-allow-fail >/dev/null 2>&1 &
     done
