@@ -6,6 +6,7 @@ seed=${1:-1}
 json=${2:-build/synth/oxted_tm.json}
 out=build/pnr/seed$seed
 mkdir -p "$out"
+rm -f "$out"/report.json "$out"/routed.sdf "$out"/routed.json "$out"/hold.txt "$out"/cdc.md
 
 echo "pnr: seed $seed, placer static"
 start=$(date +%s)
@@ -20,11 +21,11 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
 end=$(date +%s)
 echo "pnr: seed $seed finished in $((end - start)) s with status $status"
 echo "$((end - start))" > "$out/runtime_s"
-[ "$status" -eq 0 ] || exit $status
-
-# check hold and clock crossings on the routed design
+# check hold and clock crossings on the routed design, also when setup
+# failed, so that every seed's record is complete
+[ -f "$out/routed.sdf" ] || exit $status
 flow/hold_check.py "$out/routed.sdf" --netlist "$out/routed.json" > "$out/hold.txt" && hold=0 || hold=$?
 flow/cdc_report.py "$out/routed.json" "$out/report.json" > "$out/cdc.md" && cdc=0 || cdc=$?
 echo "pnr: seed $seed hold check exit $hold, crossing check exit $cdc"
 flow/placement_png.sh "$out/placed.svg" "$out/placement.png" || echo "pnr: no placement picture"
-[ "$hold" -eq 0 ] && [ "$cdc" -eq 0 ]
+[ "$status" -eq 0 ] && [ "$hold" -eq 0 ] && [ "$cdc" -eq 0 ]

@@ -28,7 +28,7 @@ module core (
     input  wire         resume_valid,
     input  wire [15:0]  resume_accepted,
     input  wire         resume_epoch,
-    output wire         link_epoch,
+    output reg          link_epoch,
     input  wire         aligned,
     input  wire         fault,
     input  wire         rx_discard,
@@ -368,6 +368,9 @@ module core (
     wire        free_event, free_bad, resume_taken;
     wire [15:0] free_seq;
 
+    // Current link epoch, defined with the epoch register below
+    wire current_epoch;
+
     link_ctrl u_link_ctrl (
         .clk(clk), .rst(rst), .link_enable(link_enable),
         .rx_grant_valid(rx_grant_valid), .rx_grant_ready(rx_grant_ready),
@@ -378,7 +381,7 @@ module core (
         .grant_voq(grant_voq), .grant_allowance(grant_allowance),
         .grant_gseq(grant_gseq),
         .resume_valid(resume_valid), .resume_accepted(resume_accepted),
-        .resume_epoch(resume_epoch), .link_epoch(link_epoch),
+        .resume_epoch(resume_epoch), .link_epoch(current_epoch),
         .aligned(aligned), .fault(fault),
         .done_valid(done_valid), .done_seq(done_seq),
         .link_run(link_run), .framer_training(framer_training),
@@ -423,7 +426,7 @@ module core (
     // the host reset, so that a core reset, which drops link_run, toggles
     // it too and a resume answering training from before the reset is
     // ignored.
-    reg link_epoch_reg, link_run_seen;
+    reg  link_epoch_reg, link_run_seen;
 
     always @(posedge clk or posedge host_rst) begin
         if (host_rst) begin
@@ -438,7 +441,16 @@ module core (
 
     // Give the new epoch from the cycle link_run falls, so that a resume is
     // never compared with the old one once the link is down
-    assign link_epoch = link_epoch_reg ^ (link_run_seen && !link_run);
+    assign current_epoch = link_epoch_reg ^ (link_run_seen && !link_run);
+
+    // Register the epoch before it crosses to the framer, so no glitch of
+    // the XOR above can reach the synchronizer
+    always @(posedge clk or posedge host_rst) begin
+        if (host_rst)
+            link_epoch <= 1'b0;
+        else
+            link_epoch <= current_epoch;
+    end
 
     // Status
     assign link_state = link_run ? 2'd2 : aligned ? 2'd1 : 2'd0;
