@@ -70,11 +70,22 @@ the report FIFO's synchronizer is now one stage longer.
 | Device path (seed 1, static placer) | Before | After |
 | --- | --- | --- |
 | RAM `DOB` to framer decision | 9.78 ns | register to register |
-| link_clk, whole device | 102.2 MHz | 118.4 MHz at f7c481c |
+| link_clk, whole device | 102.2 MHz | 118.4 MHz at f7c481c, 126.8 MHz at 0b81941 |
 
 ## What limits it now
 
-In the whole device at f7c481c the worst link_clk path is inside the
+At 0b81941 the worst link_clk path in the whole device is the write side
+of the framer's done FIFO inside the common `async_fifo`: its reset, the
+take, the pointer increment, its Gray code and the full compare, 7.89 ns
+with 5.43 ns of routing.
+
+```
+Info:   clk-to-q  0.46  0.46 Source u_framer.done_fifo.rd_to_wr.rst_TRELLIS_FF_Q.Q
+Info:      logic  0.40  3.55 Source u_framer.done_fifo.wr_bin_next_CCU2C_S1_1$CCU2_COMB0.FCO
+Info: 2.46 ns logic, 5.43 ns routing
+```
+
+At f7c481c, before the flag registers, the worst path was inside the
 framer's word decision, eight LUT levels from `run_sync` through
 `take_all` with 6.1 ns of routing, because the placer spreads the framer
 over about ten columns.

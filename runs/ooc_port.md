@@ -31,15 +31,17 @@ only I/O cells and a few registers, so they are judged in the whole device.
 
 Whole device, static placer, seed 1 (`--timing-allow-fail`):
 
-| Clock | Target | Second trial | f7c481c |
-| --- | --- | --- | --- |
-| rx_clk[7] | 125 MHz | 99.8 MHz | 154.7 MHz |
-| rx_clk[0] | 125 MHz | 122.4 MHz | 124.3 MHz |
-| rx_clk[1] to [6] | 125 MHz | 123.3 to 141.2 MHz | 145.2 to 155.4 MHz |
-| tx_clk | 125 MHz | 126.8 MHz | 157.0 MHz |
+| Clock | Target | Second trial | f7c481c | 0b81941 |
+| --- | --- | --- | --- | --- |
+| rx_clk[7] | 125 MHz | 99.8 MHz | 154.7 MHz | 158.1 MHz |
+| rx_clk[0] | 125 MHz | 122.4 MHz | 124.3 MHz | 155.3 MHz |
+| rx_clk[1] to [6] | 125 MHz | 123.3 to 141.2 MHz | 145.2 to 155.4 MHz | 136.4 to 158.5 MHz |
+| tx_clk | 125 MHz | 126.8 MHz | 157.0 MHz | 259.7 MHz |
 
-The own status FIFO and the kept transmit registers came after f7c481c and
-have not yet been through a whole-device run.
+The last column is 0b81941 with the status FIFO of 4a2ed50. Its worst
+receive path is in the MAC of port 6 (7.33 ns, 5.83 ns of it routing,
+between the port FIFO RAM and the MAC), and tx_clk is limited by its own
+reset synchronizer in `resets`.
 
 ## Cause and fix
 
