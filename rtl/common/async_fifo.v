@@ -45,11 +45,11 @@ module async_fifo #(
     sync_bit #(.WIDTH(DEPTH_LOG2 + 1)) wr_to_rd (
         .clk(rd_clk), .rst(rd_rst), .d(wr_gray), .q(wr_gray_at_rd));
 
-    // Write side, full while in reset. The full flag is registered from the
-    // next pointer so that no synchronized pointer gates the write directly.
-    wire                wr_take     = wr_valid && wr_ready;
-    wire [DEPTH_LOG2:0] wr_bin_next = wr_bin + {{DEPTH_LOG2{1'b0}}, wr_take};
-    wire [DEPTH_LOG2:0] wr_gray_next = gray_of(wr_bin_next);
+    // Write side, full while in reset. The Gray code of the next pointer is
+    // kept in a register, so the full flag needs only a compare and a select
+    // by the write, with no increment in its path.
+    reg  [DEPTH_LOG2:0] wr_gray_plus;
+    wire                wr_take = wr_valid && wr_ready;
     wire [DEPTH_LOG2:0] full_pattern =
         {~rd_gray_at_wr[DEPTH_LOG2:DEPTH_LOG2-1], rd_gray_at_wr[DEPTH_LOG2-2:0]};
 
@@ -63,33 +63,40 @@ module async_fifo #(
 
     always @(posedge wr_clk or posedge wr_rst) begin
         if (wr_rst) begin
-            wr_bin  <= 0;
-            wr_gray <= 0;
-            full    <= 1'b0;
+            wr_bin       <= 0;
+            wr_gray      <= 0;
+            wr_gray_plus <= gray_of(1);
+            full         <= 1'b0;
         end else begin
-            wr_bin  <= wr_bin_next;
-            wr_gray <= wr_gray_next;
-            full    <= wr_gray_next == full_pattern;
+            if (wr_take) begin
+                wr_bin       <= wr_bin + 1'b1;
+                wr_gray      <= wr_gray_plus;
+                wr_gray_plus <= gray_of(wr_bin + {{(DEPTH_LOG2-1){1'b0}}, 2'd2});
+            end
+            full <= wr_take ? (wr_gray_plus == full_pattern) : (wr_gray == full_pattern);
         end
     end
 
     // Read side, empty while in reset
-    wire                rd_take      = rd_valid && rd_ready;
-    wire [DEPTH_LOG2:0] rd_bin_next  = rd_bin + {{DEPTH_LOG2{1'b0}}, rd_take};
-    wire [DEPTH_LOG2:0] rd_gray_next = gray_of(rd_bin_next);
+    reg  [DEPTH_LOG2:0] rd_gray_plus;
+    wire                rd_take = rd_valid && rd_ready;
 
     assign rd_valid = !rd_rst && !empty;
     assign rd_data  = storage[rd_bin[DEPTH_LOG2-1:0]];
 
     always @(posedge rd_clk or posedge rd_rst) begin
         if (rd_rst) begin
-            rd_bin  <= 0;
-            rd_gray <= 0;
-            empty   <= 1'b1;
+            rd_bin       <= 0;
+            rd_gray      <= 0;
+            rd_gray_plus <= gray_of(1);
+            empty        <= 1'b1;
         end else begin
-            rd_bin  <= rd_bin_next;
-            rd_gray <= rd_gray_next;
-            empty   <= rd_gray_next == wr_gray_at_rd;
+            if (rd_take) begin
+                rd_bin       <= rd_bin + 1'b1;
+                rd_gray      <= rd_gray_plus;
+                rd_gray_plus <= gray_of(rd_bin + {{(DEPTH_LOG2-1){1'b0}}, 2'd2});
+            end
+            empty <= rd_take ? (rd_gray_plus == wr_gray_at_rd) : (rd_gray == wr_gray_at_rd);
         end
     end
 
