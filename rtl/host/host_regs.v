@@ -34,8 +34,8 @@ module host_regs (
     input  wire [11:0]  voq_limit_rdata,
 
     // VOQ counters in the core
-    output wire         voq_count_rd,
-    output wire [11:0]  voq_count_addr,
+    output reg          voq_count_rd,
+    output reg  [11:0]  voq_count_addr,
     input  wire [31:0]  voq_count_rdata,
 
     // Status
@@ -99,9 +99,18 @@ module host_regs (
     wire is_voq_count  = bus_addr[23:12] == 12'h002;
 
     // Issue VOQ_COUNT reads straight from the bus, because the counters
-    // answer in three cycles, when the read pipeline samples
-    assign voq_count_rd   = bus_rd && is_voq_count;
-    assign voq_count_addr = bus_addr[11:0];
+    // Issue VOQ counter reads from a register, because the counters sit far
+    // from the bus decode; they answer three cycles later, when the read
+    // pipeline samples
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            voq_count_rd   <= 1'b0;
+            voq_count_addr <= 12'd0;
+        end else begin
+            voq_count_rd   <= bus_rd && is_voq_count;
+            voq_count_addr <= bus_addr[11:0];
+        end
+    end
 
     // Fill the VLAN tables after power-up
     reg [12:0] fill_count;
@@ -281,9 +290,10 @@ module host_regs (
         end
     end
 
-    // Read pipeline: issue in stage 1, sample in stage 3, answer in stage 4
+    // Read pipeline: issue in stage 1 (VOQ counters in stage 2), sample in
+    // stage 4, answer in stage 5
     reg [23:0] read_addr;
-    reg [2:0]  read_stage;
+    reg [3:0]  read_stage;
     reg [31:0] read_value;
     wire [2:0] read_port = read_addr[16] ? read_addr[14:12] :
                            read_addr[7] ? read_addr[4:2] : read_addr[6:4];
@@ -330,19 +340,19 @@ module host_regs (
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             read_addr     <= 24'd0;
-            read_stage    <= 3'd0;
+            read_stage    <= 4'd0;
             counter_index <= 4'd0;
             bus_rvalid    <= 1'b0;
             bus_rdata     <= 32'd0;
         end else begin
-            read_stage <= {read_stage[1:0], bus_rd};
+            read_stage <= {read_stage[2:0], bus_rd};
             bus_rvalid <= 1'b0;
             if (bus_rd) begin
                 read_addr     <= bus_addr;
                 counter_index <= bus_addr[7] ? {2'b11, bus_addr[1:0]} :
                                                bus_addr[3:0];
             end
-            if (read_stage[2]) begin
+            if (read_stage[3]) begin
                 bus_rdata  <= read_value;
                 bus_rvalid <= 1'b1;
             end
