@@ -27,5 +27,5 @@ echo "$((end - start))" > "$out/runtime_s"
 flow/hold_check.py "$out/routed.sdf" --netlist "$out/routed.json" > "$out/hold.txt" && hold=0 || hold=$?
 flow/cdc_report.py "$out/routed.json" "$out/report.json" > "$out/cdc.md" && cdc=0 || cdc=$?
 echo "pnr: seed $seed hold check exit $hold, crossing check exit $cdc"
-flow/placement_png.sh "$out/placed.svg" "$out/placement.png" || echo "pnr: no placement picture"
+PNG_WIDTH=640 flow/placement_png.sh "$out/placed.svg" "$out/placement.png" || echo "pnr: no placement picture"
 [ "$status" -eq 0 ] && [ "$hold" -eq 0 ] && [ "$cdc" -eq 0 ]
