@@ -328,23 +328,21 @@ limit is 800 ns. It cannot hold for every grant pattern, since a grant of
 is met under the fabric pacing rule below.
 
 With nothing ahead of it, the device starts a grant's first word within
-``L0 = 600 ns`` of its last bit. The design estimate is 471 ns:
+``L0 = 600 ns`` of its last bit. The design estimate is 520 ns, of which
+the grant receiver's share was measured in its unit testbench:
 
 ====================================  ========
 Step                                  ns
 ====================================  ========
-deserialization                       29
-CRC check                             14
-wait for the next word's check        43
-grant FIFO crossing                   40
+grant receiver to core (measured)     155
 bank, grant to first release          80
 merger and reader start               40
-buffer read and correction            67
-transmit FIFO crossing                48
+buffer read and correction            80
+transmit FIFO crossing                55
 framer                                43
 output gearing and pad                26
 control word in the way               41
-total                                 471
+total                                 520
 ====================================  ========
 
 The fabric keeps a bound ``F`` on the time at which the device will have sent
