@@ -175,7 +175,6 @@ module framer (
 
     // Backlog reports waiting for a slot. An empty slot holds the no-report
     // value, so idle and control words are taken straight from registers.
-    // The slot contents follow the held flags one cycle late.
     localparam [20:0] NONE = {NO_REPORT, 9'd0};
 
     reg  [2:0]  report_held;
@@ -249,7 +248,6 @@ module framer (
 
     wire fifo_take = fifo_valid && fifo_ready;
 
-    // report slot bookkeeping
     wire take_all = send_idle;
 
     // Offer the FIFO a ready straight from a register, which takes one
@@ -315,16 +313,6 @@ module framer (
         end
     end
 
-    // Choose the slots that empty and the slot that fills. Both outcomes of
-    // the idle word decision are worked out first, because that decision
-    // arrives late.
-    wire [2:0] kept = take_one ? {1'b0, report_held[2:1]} : report_held;
-    wire [2:0] fill_kept = !report_take ? 3'b000
-                         : !kept[0] ? 3'b001 : !kept[1] ? 3'b010 : 3'b100;
-    wire [2:0] fill_all = report_take ? 3'b001 : 3'b000;
-    wire [2:0] fill = take_all ? fill_all : fill_kept;
-    wire [2:0] held_next = take_all ? fill_all : kept | fill_kept;
-
     // Next state of the link and frame flags. Training is left only at a
     // frame boundary.
     wire control_next = slot == 5'd30;
@@ -336,8 +324,6 @@ module framer (
     // frame and packet decisions
     always @(posedge link_clk or posedge link_rst) begin
         if (link_rst) begin
-            report_held <= 3'b000;
-            report_room <= 1'b1;
             slot <= 5'd0;
             control_slot <= 1'b0;
             start_ok <= 1'b0;
@@ -352,8 +338,6 @@ module framer (
             frame_ends <= 3'd0;
             frame_status <= 4'd0;
         end else begin
-            report_held <= held_next;
-            report_room <= !held_next[2];
             slot <= slot + 5'd1;
             control_slot <= control_next;
             start_ok <= (entry_age >= 3'd3)
@@ -394,7 +378,7 @@ module framer (
     reg  [11:0] control_fields;
     reg         data_header, data_ends, data_done;
     reg         data_take_all, data_take_one;
-    reg  [2:0]  data_fill;
+    reg         data_report_valid;
     reg  [20:0] data_report;
 
     always @(posedge link_clk) begin
@@ -413,7 +397,7 @@ module framer (
             data_done <= 1'b0;
             data_take_all <= 1'b0;
             data_take_one <= 1'b0;
-            data_fill <= 3'b000;
+            data_report_valid <= 1'b0;
         end else begin
             data_kind <= send_kind;
             data_live <= 1'b1;
@@ -423,7 +407,7 @@ module framer (
             data_done <= control_slot && !send_training && (frame_ends != 3'd0);
             data_take_all <= take_all;
             data_take_one <= take_one;
-            data_fill <= fill;
+            data_report_valid <= report_take;
         end
     end
 
@@ -457,7 +441,28 @@ module framer (
         end
     end
 
-    // Move the slot contents as the flags moved a cycle before
+    // Report slots. A report is placed at the data stage, where the idle
+    // word decision is already a register, to keep the slot flags off the
+    // word decision. The FIFO is read only when the slots will have room
+    // even if no word empties them, so a report can wait a cycle longer
+    // after an idle word than the decision stage alone would need.
+    wire [2:0] kept = data_take_all ? 3'b000
+                    : data_take_one ? {1'b0, report_held[2:1]} : report_held;
+    wire [2:0] data_fill = !data_report_valid ? 3'b000
+                         : !kept[0] ? 3'b001 : !kept[1] ? 3'b010 : 3'b100;
+    wire [2:0] held_next = kept | data_fill;
+
+    always @(posedge link_clk or posedge link_rst) begin
+        if (link_rst) begin
+            report_held <= 3'b000;
+            report_room <= 1'b1;
+        end else begin
+            report_held <= held_next;
+            report_room <= !(held_next[2] || (held_next[1] && report_take));
+        end
+    end
+
+    // Move the slot contents as the flags move
     reg [20:0] slot_next0, slot_next1, slot_next2;
 
     always @(*) begin
