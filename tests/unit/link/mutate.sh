@@ -55,6 +55,8 @@ plant clock_never_lost tb_framer rtl/link/framer.v \
     's/clock_lost <= 1'"'"'b1;$/clock_lost <= 1'"'"'b0;/'
 plant control_keeps_report tb_framer rtl/link/framer.v \
     's/take_one <= control_next \&\& !(training_next || stop_next || fault_next);/take_one <= 1'"'"'b0;/'
+plant report_in_flight_ignored tb_framer rtl/link/framer.v \
+    's/report_room <= !(held_next\[2\] || (held_next\[1\] \&\& report_take));/report_room <= !held_next[2];/'
 plant flush_no_ack tb_framer rtl/link/tx_fifo.v \
     's/flush_ack_rd <= flush_at_rd \&\& flush_seen_d;/flush_ack_rd <= 1'"'"'b0;/'
 plant ram_output_free_running tb_tx_fifo rtl/link/tx_fifo.v \
