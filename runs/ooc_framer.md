@@ -166,3 +166,56 @@ The epoch logic is not on these paths, and the spread between seeds of one
 version (34 MHz at 585ec71) is larger than the differences between versions.
 The framer stays in the known issues below its 187 MHz target, and seed 3 of
 585ec71 leaves only 3 % above the 140 MHz word clock.
+
+## Report slots at the data stage
+
+In the whole-device run at dce79e1 (seed 3) link_clk reached 134.07 MHz
+against 140.02 MHz. The worst path was 7.46 ns with 2.33 ns of logic in ten
+LUT levels, all in the framer, from the word decision through `take_all`
+into the report slot flags and `fill`.
+
+```
+take_all (FF) -> send_header -> fault_next -> take_all -> held_next
+    -> take_all -> fill -> held_next -> held_next -> fill (FF DI)
+```
+
+The slot flags were kept at the decision stage so that a report could be
+taken in the same cycle as the idle word that emptied the slots. The flags
+and the fill now move to the data stage, where the idle word decision is
+already the register `data_take_all`, so every input of the slot logic is a
+register. The report FIFO is read only when the slots will have room with
+no slot emptied, counting the report still on its way to the data stage.
+A report can therefore be taken one cycle later after an idle word, which
+changes which idle word carries it. The order and contents of the reports
+are unchanged, and so is every other word.
+
+The framer alone was placed and routed with the command of `scripts/ooc_all.sh`
+(static placer, link_clk at 187 MHz, core_clk held at 100 MHz).
+
+| Framer | Seed 1 | Seed 2 | Seed 3 | LUT4 | FF |
+| --- | --- | --- | --- | --- | --- |
+| before, 585ec71 (HEAD 2e7cda8) | 201.1 | 200.5 | 199.4 | 910 | 1,126 |
+| after, 245add1 | 199.2 | 197.4 | 210.7 | 911 | 1,124 |
+
+Fmax is link_clk in MHz. core_clk reaches 246 to 278 MHz. Both versions use
+15 CCU2C and 10 DPR16X4. Out of context the framer already met 187 MHz
+before the change, after the FIFO Gray pointer register (2e7cda8), so these
+runs do not show the gain. What they show is the depth. Before, the worst
+path ended at the slot flags after six LUT levels. After, no path reaches
+the slot flags from the word decision, and the worst path (5.0 ns, five
+LUT levels) runs from the entry tags through `fifo_valid` into the entry
+buffer registers.
+
+## Checks for the slot change
+
+The committed framer testbench passes with the change (50,487 checks), with
+712 backlog reports carried against 716 before. The packet data stops
+70.9 ns after a grant receiver fault and 190.3 ns after the last grant
+clock edge, as before. A new planted fault in `tests/unit/link/mutate.sh`
+(`report_in_flight_ignored`, room taken from the flags alone) makes it
+fail 1,055 checks, the first being a report out of order in a control
+word. `tests/tb/run.sh smoke link_fault` passes (349,344 and 362,113
+checks).
+
+The whole device was not run again, so the link_clk figure in the full
+design is not known. Hold was not examined.
