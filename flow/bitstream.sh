@@ -9,5 +9,5 @@ mkdir -p "$out"
 [ -f "$config" ] || { echo "bitstream: no routed configuration at $config"; exit 1; }
 
 echo "bitstream: packing $config"
-ecppack --spimode qspi "$config" "$out/oxted_tm.bit"
+ecppack --spimode fast-read "$config" "$out/oxted_tm.bit"
 ls -l "$out/oxted_tm.bit"

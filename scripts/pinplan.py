@@ -17,7 +17,7 @@ VCCIO = {0: 3.3, 1: 3.3, 3: 3.3, 4: 3.3, 8: 3.3, 2: 2.5, 6: 2.5, 7: 2.5}
 STANDARD_VOLTS = {"LVCMOS33": 3.3, "LVCMOS25": 2.5, "LVDS": 2.5}
 
 # sysCONFIG pins that the master SPI flash needs, by function name
-FLASH_FUNCTIONS = ("CSSPIN", "MOSI", "MISO", "IO2", "IO3")
+FLASH_FUNCTIONS = ("CSSPIN", "MOSI", "MISO", "IO2")
 
 RGMII_ORDER = (["rgmii_rxc", "rgmii_rx_ctl"] +
                ["rgmii_rxd.%d" % i for i in range(4)] +
@@ -129,7 +129,7 @@ def make_plan(pins):
     bank8 = {"D7/IO7": "rgmii_rxd[30]", "D6/IO6": "rgmii_rxd[31]",
              "D5/MISO2/IO5": "rgmii_txc[7]", "D4/MOSI2/IO4": "rgmii_tx_ctl[7]",
              "SN/CSN": "rgmii_txd[28]", "CS1N": "rgmii_txd[29]",
-             "WRITEN": "rgmii_txd[30]", "DOUT/CSON": "rgmii_txd[31]"}
+             "D3/IO3": "rgmii_txd[30]", "DOUT/CSON": "rgmii_txd[31]"}
     for function, bit in bank8.items():
         place(bit, pin_by_function(pins, function), "LVCMOS33")
 
@@ -196,6 +196,30 @@ def allowed_banks(bit, group):
     if group == "ref_clk_25":
         return {6, 7}
     return {3}
+
+
+def pic_has_delay(info):
+    """Whether the I/O logic tile of a pin carries the DELAY setting."""
+    base = os.environ.get("TRELLIS_DB", "/usr/local/share/trellis/database")
+    grid = _tilegrid(base)
+    prefix = "MIB_R%dC%d:" % (info["row"], info["col"])
+    for name in grid:
+        if name.startswith(prefix) and "PIC" in name.split(":")[1]:
+            kind = name.split(":")[1]
+            with open(os.path.join(base, "ECP5", "tiledata", kind, "bits.db")) as handle:
+                if "DELAY.DEL_VALUE" not in handle.read():
+                    return False
+    return True
+
+
+_GRID = {}
+
+
+def _tilegrid(base):
+    if base not in _GRID:
+        with open(os.path.join(base, "ECP5", DEVICE, "tilegrid.json")) as handle:
+            _GRID[base] = json.load(handle)
+    return _GRID[base]
 
 
 def check_plan(pins, plan):
@@ -281,6 +305,10 @@ def check_plan(pins, plan):
         if any(f in info["function"].split("/") for f in FLASH_FUNCTIONS):
             errors.append("%s on %s, which the configuration flash needs "
                           "(%s)" % (bit, pin, info["function"]))
+        if not pic_has_delay(info):
+            errors.append("%s on %s, whose I/O logic tile has no delay setting "
+                          "in the database, so ecppack cannot pack its DDR "
+                          "register" % (bit, pin))
 
     if lvds_outputs != 17:
         errors.append("%d LVDS outputs, expected 17" % lvds_outputs)
@@ -428,13 +456,14 @@ Configuration pins
 ------------------
 
 All 13 pins of bank 8 are sysCONFIG pins. The configuration flash uses
-CSSPIN, MOSI (D0) and MISO (D1), and D2 and D3 are kept free for a quad
-flash. The other eight pins are shared with port 7 and are safe for these
-reasons:
+CSSPIN, MOSI (D0) and MISO (D1) in standard SPI mode, and D2 is kept free.
+WRITEN is left unused, because its I/O logic tile has no delay setting in
+the Trellis database and ecppack cannot pack a DDR register there. Eight
+pins are shared with port 7 and are safe for these reasons:
 
-* the device configures in master SPI mode, which does not use SN, CS1N,
-  WRITEN, DOUT/CSON or D4 to D7, and all of them become user I/O after
-  configuration;
+* the device configures in master SPI mode without quad reads, which does
+  not use SN, CS1N, D3, DOUT/CSON or D4 to D7, and all of them become user
+  I/O after configuration;
 * the two PHY outputs (RXD[3:2]) are placed on D7 and D6, which are
   configuration inputs only in slave parallel mode, so nothing drives
   against the PHY;
