@@ -34,6 +34,40 @@ step lint_resets verilator --lint-only -Wall -Irtl/common \
 step lint_clock_monitor verilator --lint-only -Wall -Irtl/common \
     rtl/top/clock_monitor.v rtl/common/sync_bit.v --top-module clock_monitor
 
+# Synthesize the resets and check that no gate drives an asynchronous reset
+reset_sources="rtl/top/reset_hold.v rtl/common/reset_sync.v"
+step synth_resets yosys -q -p "read_verilog -Irtl/common rtl/top/resets.v $reset_sources;
+    synth_ecp5 -nowidelut -top resets -json $build/resets.json"
+step async_inputs_resets python3 tests/unit/host/async_inputs.py "$build/resets.json" rst_n
+
+# Plant a gate before the link domain's reset, which the check must find
+sed 's/\.rst_in(link_request)/.rst_in(link_request || !link_lock)/' rtl/top/resets.v \
+    > "$build/resets_gated.v"
+expect_gate_found() {
+    cmp -s rtl/top/resets.v "$build/resets_gated.v" && return 1
+    yosys -q -p "read_verilog -Irtl/common $build/resets_gated.v $reset_sources;
+        synth_ecp5 -nowidelut -top resets -json $build/resets_gated.json" || return 1
+    python3 tests/unit/host/async_inputs.py "$build/resets_gated.json" rst_n
+    [ $? -eq 1 ]
+}
+step async_inputs_gate_found expect_gate_found
+
+# Build and run the reset testbench, then again without the link lock
+run_tb_resets() {
+    iverilog -g2005 -Wall -o "$build/tb_resets.vvp" -Irtl/common \
+        tests/unit/host/tb_resets.v "$1" $reset_sources || return 1
+    vvp -n "$build/tb_resets.vvp" | tee "$build/tb_resets.out"
+    grep -q '^[0-9]* passed, 0 failed$' "$build/tb_resets.out"
+}
+step run_tb_resets run_tb_resets rtl/top/resets.v
+
+sed 's/ || link_unlocked\[1\]//' rtl/top/resets.v > "$build/resets_no_link_lock.v"
+expect_link_lock_missed() {
+    cmp -s rtl/top/resets.v "$build/resets_no_link_lock.v" && return 1
+    ! run_tb_resets "$build/resets_no_link_lock.v"
+}
+step tb_resets_catches_link_lock expect_link_lock_missed
+
 # Build and run the SPI testbench
 step build_tb_host iverilog -g2005 -Wall -o "$build/tb_host.vvp" \
     -Irtl/common tests/unit/host/tb_host.v \
