@@ -28,7 +28,7 @@ plant() {
         return
     fi
     if ! iverilog -g2005 -Irtl/common -o "$build/$name.vvp" "tests/unit/link/$tb.v" \
-        "$build"/rtl/*.v $common $sim > "$build/$name.build.log" 2>&1; then
+        tests/unit/link/gearing_check.v "$build"/rtl/*.v $common $sim > "$build/$name.build.log" 2>&1; then
         echo "MISSED $name: does not build"
         missed=$((missed + 1))
         return
@@ -73,6 +73,10 @@ plant skew_side_swapped tb_grant_rx rtl/link/grant_rx.v \
     's/lane0_late <= (count1 == 3'"'"'d0) || (count1 == 3'"'"'d1);/lane0_late <= (count1 == 3'"'"'d4) || (count1 == 3'"'"'d3);/'
 plant training_two tb_grant_rx rtl/link/grant_rx.v \
     's/if (training_run == 3'"'"'d3) begin/if (training_run == 3'"'"'d1) begin/'
+plant release_while_running tb_framer rtl/link/gearing_start.v \
+    's/gear_rst <= 1'"'"'b0;/gear_rst <= 1'"'"'b0; stop <= 1'"'"'b0;/'
+plant reset_while_running tb_grant_rx rtl/link/gearing_start.v \
+    's/^                    ready <= 1'"'"'b0;/                    ready <= 1'"'"'b0; gear_rst <= 1'"'"'b1;/'
 
 echo "$caught passed, $missed failed"
 [ "$missed" -eq 0 ]

@@ -32,7 +32,7 @@ for tb in tb_tx_fifo tb_framer tb_grant_rx; do
     echo "simulate $tb"
     rm -f "$build/$tb.vvp" "$build/$tb.log"
     if ! iverilog -g2005 -Irtl/common -o "$build/$tb.vvp" \
-        "tests/unit/link/$tb.v" $link $common $sim > "$build/$tb.build.log" 2>&1; then
+        "tests/unit/link/$tb.v" tests/unit/link/gearing_check.v $link $common $sim > "$build/$tb.build.log" 2>&1; then
         cat "$build/$tb.build.log"
         fail "$tb build"
         continue

@@ -92,6 +92,9 @@ module tb_framer;
         .link_clk(link_clk), .lane_word(lane_word),
         .fab_lane(fab_lane), .fab_clk(fab_clk));
 
+    gearing_check #(.NAME("link_tx_io")) gearing (
+        .stop(io.stop), .gear_rst(io.gear_rst), .edge_clock(io.link_eclk));
+
     // expected link data words, in the order they are written
     reg [63:0] expect_word [0:QUEUE-1];
     reg [7:0]  expect_tag [0:QUEUE-1];
@@ -656,6 +659,8 @@ module tb_framer;
         $display("%0d frames checked (%0d training, %0d data, %0d cut), %0d dones",
                  training_frames + data_frames + cut_frames, training_frames, data_frames,
                  cut_frames, done_expect_count);
+        check(gearing.changes == 2, "gear_rst set and cleared once");
+        check(gearing.failures == 0, "gear_rst changes only while the edge clock is stopped");
         $display("%0d passed, %0d failed", passed, failed);
         $finish;
     end

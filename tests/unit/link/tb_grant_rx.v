@@ -73,6 +73,9 @@ module tb_grant_rx;
         .pin_clk(pin_clk), .pin_lane(pin_lane), .sync_clk(sync_clk), .hold(hold),
         .ready(io_ready), .grant_clk(grant_clk), .lane_bits(lane_bits));
 
+    gearing_check #(.NAME("grant_rx_io")) gearing (
+        .stop(io.stop), .gear_rst(io.gear_rst), .edge_clock(io.grant_eclk));
+
     grant_rx dut (
         .grant_clk(grant_clk), .grant_rst(grant_rst), .lane_bits(lane_bits),
         .alive(alive), .lane_aligned(lane_aligned),
@@ -463,6 +466,18 @@ module tb_grant_rx;
 
         $display("%t: %0d grants applied, %0d faults, %0d CRC errors, %0d discarded", $time,
                  received_count, faults, errors, discards);
+
+        // hold the gearing again while it runs, then restart it
+        $display("%t: gearing held while running", $time);
+        hold = 1;
+        #2000;
+        check(!io_ready, "gearing not ready while held");
+        hold = 0;
+        wait (io_ready);
+        @(posedge grant_clk);
+        @(posedge grant_clk);
+        check(gearing.changes == 4, "gear_rst set and cleared twice");
+        check(gearing.failures == 0, "gear_rst changes only while the edge clock is stopped");
         $display("%0d passed, %0d failed", passed, failed);
         $finish;
     end
