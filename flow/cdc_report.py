@@ -2,7 +2,9 @@
 # Clock crossing report with routed delays
 
 import argparse
+import fnmatch
 import json
+import os
 import re
 import sys
 from collections import defaultdict
@@ -26,6 +28,65 @@ class NetlistError(Exception):
     pass
 
 
+class WaiverError(Exception):
+    pass
+
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+
+
+def read_waivers(path, design):
+    """Waivers of one design, each checked for its reason and assertion."""
+    try:
+        with open(path) as handle:
+            lines = handle.readlines()
+    except OSError as error:
+        raise WaiverError(f"cannot read {path}: {error.strerror}")
+    waivers, others = [], 0
+    for number, line in enumerate(lines, 1):
+        text = line.strip()
+        if not text or text.startswith("#"):
+            continue
+        where = f"{path}:{number}"
+        fields = [field.strip() for field in text.split("|")]
+        if len(fields) != 5 or not all(fields):
+            raise WaiverError(f"{where}: expected design | signal | destination clock | assertion | reason")
+        top, signal, clock, assertion, reason = fields
+        match = re.fullmatch(r"(\S+) in (\S+)", assertion)
+        if not match:
+            raise WaiverError(f"{where}: the assertion must read NAME in PATH")
+        if not reason.endswith(".") or re.search(r"[.;] [A-Z]", reason.rstrip(".")):
+            raise WaiverError(f"{where}: the reason must be one sentence")
+        name, source = match.groups()
+        try:
+            with open(os.path.join(ROOT, source)) as handle:
+                found = name in handle.read()
+        except OSError:
+            found = False
+        if not found:
+            raise WaiverError(f"{where}: assertion {name} not found in {source}")
+        if top != design:
+            others += 1
+            continue
+        waivers.append({"where": where, "signal": signal, "clock": clock, "assertion": name,
+                        "reason": reason, "used": 0})
+    return waivers, others
+
+
+def apply_waivers(table, waivers):
+    """Mark failing crossings that a waiver covers. Passing ones are never waived."""
+    for entry in table:
+        if entry["result"] == "pass":
+            continue
+        for waiver in waivers:
+            if fnmatch.fnmatchcase(entry["destination"], waiver["clock"]) and all(
+                    fnmatch.fnmatchcase(name, waiver["signal"]) for name in entry["names"]):
+                problem = entry["result"].removeprefix("FAIL: ")
+                entry["result"] = f"waived ({problem}): {waiver['reason']}"
+                waiver["used"] += 1
+                break
+
+
 class Netlist:
     def __init__(self, path):
         with open(path) as handle:
@@ -34,6 +95,9 @@ class Netlist:
         if not modules:
             raise NetlistError("no modules")
         self.module_name, module = next(iter(modules.items()))
+        # nextpnr renames the top module, so name the design after its source file
+        source = str(module.get("attributes", {}).get("src", "")).split(":")[0]
+        self.design = os.path.splitext(os.path.basename(source))[0] if source else self.module_name
         if "cells" not in module or "netnames" not in module:
             raise NetlistError("module has no cells or netnames")
         self.cells = module["cells"]
@@ -277,6 +341,8 @@ def main():
     parser.add_argument("report", help="report JSON written by nextpnr-ecp5 --report --detailed-timing-report")
     parser.add_argument("--clock", action="append", default=[], metavar="NET=MHZ",
                         help="frequency of a clock that the report does not constrain")
+    parser.add_argument("--waivers", default=os.path.join(ROOT, "flow", "cdc_waivers.txt"),
+                        help="waiver file, flow/cdc_waivers.txt by default")
     args = parser.parse_args()
 
     print(f"cdc: reading {args.routed} and {args.report}", flush=True)
@@ -293,7 +359,8 @@ def main():
             matches = [raw for raw in periods if name in (raw, clock_label(raw))] or [name]
             for raw in matches:
                 periods[raw] = 1000.0 / float(value)
-    except (OSError, ValueError, KeyError, TypeError, NetlistError) as error:
+        waivers, other_waivers = read_waivers(args.waivers, netlist.design)
+    except (OSError, ValueError, KeyError, TypeError, NetlistError, WaiverError) as error:
         print(f"cdc: cannot read the inputs: {error}")
         print("cdc: FAIL")
         return 2
@@ -305,6 +372,8 @@ def main():
             arrivals[(end["cell"], end["port"])] = (net.get("event", ""), end["delay"][1])
     print(f"cdc: {len(netlist.cells)} cells, {len(arrivals)} routed sink pins, "
           f"{len(periods)} constrained clocks", flush=True)
+    print(f"cdc: {len(waivers)} waivers for {netlist.design} and {other_waivers} for other designs "
+          f"in {args.waivers}", flush=True)
 
     domains = Domains(netlist, set(periods))
     cones = Cones(netlist, domains)
@@ -351,15 +420,27 @@ def main():
     # Gather buses and set bounds
     table = build_table(netlist, rows, periods)
     table += dual_clock_rams(netlist, domains)
+    apply_waivers(table, waivers)
 
     print()
     print("| Source clock | Destination clock | Signal | Kind | Bits | Delay ns | Skew ns | Bound ns | Result |")
     print("| --- | --- | --- | --- | --- | --- | --- | --- | --- |")
-    failures = 0
+    failures = waived = 0
     for entry in table:
-        failures += entry["result"] != "pass"
+        failures += entry["result"] != "pass" and not entry["result"].startswith("waived")
+        waived += entry["result"].startswith("waived")
         print("| {source} | {destination} | {signal} | {kind} | {bits} | {delay} | {skew} | {bound} | {result} |"
               .format(**entry))
+
+    # A waiver left over after a fix hides the next fault, so it fails
+    if waivers:
+        print()
+        print("| Waiver | Signal | Destination clock | Assertion | Crossings | Result |")
+        print("| --- | --- | --- | --- | --- | --- |")
+        for waiver in waivers:
+            result = "pass" if waiver["used"] else "FAIL: matches no failing crossing"
+            print(f"| {waiver['where']} | {waiver['signal']} | {waiver['clock']} | {waiver['assertion']} "
+                  f"| {waiver['used']} | {result} |")
 
     not_analysed = dict(domains.ambiguous)
     for kind, cells in cones.unknown.items():
@@ -373,9 +454,10 @@ def main():
                   count, "|")
 
     print()
-    print(f"cdc: {len(table)} crossings, {failures} failing")
-    print(f"cdc: {'FAIL' if failures else 'PASS'}")
-    return 1 if failures else 0
+    unused = sum(not waiver["used"] for waiver in waivers)
+    print(f"cdc: {len(table)} crossings, {failures} failing, {waived} waived, {unused} unused waivers")
+    print(f"cdc: {'FAIL' if failures or unused else 'PASS'}")
+    return 1 if failures or unused else 0
 
 
 def classify(netlist, domains, cones, cell, pin, bit, clock, sources, logic):
@@ -495,6 +577,7 @@ def build_table(netlist, rows, periods):
             "source": clock_label(source), "destination": clock_label(destination),
             "signal": ", ".join(signals) if len(signals) <= 3 else f"{signals[0]} and {len(signals) - 1} more",
             "bits": len(members), "delay": "-", "skew": "-", "bound": "-", "result": "pass",
+            "names": signals,
         }
         problems = sorted({member["problem"] for member in members if member["problem"]})
         # The top bit of a Gray code equals the binary top bit, and synthesis may
@@ -549,7 +632,7 @@ def dual_clock_rams(netlist, domains):
         if clock_a and clock_b and clock_a[0] != clock_b[0]:
             table.append({"source": clock_label(clock_a[1]), "destination": clock_label(clock_b[1]), "signal": cell,
                           "kind": "block RAM, two clocks", "bits": 1, "delay": "-", "skew": "-",
-                          "bound": "-", "result": "pass"})
+                          "bound": "-", "result": "pass", "names": [cell]})
     return table
 
 

@@ -162,6 +162,39 @@ json.dump(r, open(sys.argv[2], 'w'))" "$good/report.json" "$build/cdc_no_nets.js
 expect cdc_no_net_timings 2 "detailed-timing-report" \
     flow/cdc_report.py "$good/routed.json" "$build/cdc_no_nets.json"
 
+# The committed waivers parse and apply to the whole device only
+expect cdc_committed_waivers 0 "0 waivers for signoff_cdc_good and [1-9][0-9]* for other designs" \
+    flow/cdc_report.py "$good/routed.json" "$good/report.json"
+
+# Waive both bad crossings, then only one, then add one that matches nothing
+expect cdc_waived 0 "cdc: 2 crossings, 0 failing, 2 waived, 0 unused waivers" \
+    flow/cdc_report.py "$bad/routed.json" "$bad/report.json" --waivers "$cases/signoff_waivers_good.txt"
+expect cdc_waived_reason 0 "| data_a | unsynchronized | 4 | .* | waived (.*): The data bus is held still" \
+    flow/cdc_report.py "$bad/routed.json" "$bad/report.json" --waivers "$cases/signoff_waivers_good.txt"
+expect cdc_waived_listed 0 "signoff_waivers_good.txt:4 | level_? | clk_\* | signoff_cdc_bad | 1 | pass" \
+    flow/cdc_report.py "$bad/routed.json" "$bad/report.json" --waivers "$cases/signoff_waivers_good.txt"
+expect cdc_waived_other_clock 1 "| level_a | unsynchronized | 1 | .* | FAIL: first flip-flop" \
+    flow/cdc_report.py "$bad/routed.json" "$bad/report.json" --waivers "$cases/signoff_waivers_partial.txt"
+expect cdc_waiver_unused 1 "removed_a | clk_b | .* | 0 | FAIL: matches no failing crossing" \
+    flow/cdc_report.py "$bad/routed.json" "$bad/report.json" --waivers "$cases/signoff_waivers_stale.txt"
+expect cdc_waiver_on_pass 1 "cdc: 6 crossings, 0 failing, 0 waived, 1 unused waivers" \
+    flow/cdc_report.py "$good/routed.json" "$good/report.json" --waivers "$cases/signoff_waivers_passing.txt"
+
+# Break copies of the good waivers: no reason, two sentences, unknown assertion
+waivers="$cases/signoff_waivers_good.txt"
+sed 's/ | The data bus.*$//' "$waivers" > "$build/waivers_no_reason.txt"
+sed 's/samples it\./samples it. It never changes./' "$waivers" > "$build/waivers_two_sentences.txt"
+sed 's/^\(signoff_cdc_bad | data_a | clk_b | \)signoff_cdc_bad/\1no_such_check/' "$waivers" \
+    > "$build/waivers_no_assertion.txt"
+expect cdc_waiver_no_reason 2 "expected design | signal" \
+    flow/cdc_report.py "$bad/routed.json" "$bad/report.json" --waivers "$build/waivers_no_reason.txt"
+expect cdc_waiver_two_sentences 2 "must be one sentence" \
+    flow/cdc_report.py "$bad/routed.json" "$bad/report.json" --waivers "$build/waivers_two_sentences.txt"
+expect cdc_waiver_no_assertion 2 "assertion no_such_check not found" \
+    flow/cdc_report.py "$bad/routed.json" "$bad/report.json" --waivers "$build/waivers_no_assertion.txt"
+expect cdc_waiver_file_missing 2 "cannot read" \
+    flow/cdc_report.py "$bad/routed.json" "$bad/report.json" --waivers "$build/no_such_waivers.txt"
+
 # Placement picture
 expect png_good 0 "800 pixels wide" flow/placement_png.sh "$good/placed.svg" "$build/placed.png"
 echo "== png_size"
