@@ -47,10 +47,11 @@ the net inside ``grant_rx_io``.
 Resets
 ------
 
-Each domain has its own reset, made by ``reset_hold`` in that domain. The
-reset is asserted at once and released through a three-flop synchronizer,
+Each domain has its own reset, made by ``reset_hold`` in that domain. Its
+sources are first combined in a request register on core_clk, and the
+request is asserted at once and released through a three-flop synchronizer,
 followed by 16 cycles of the domain's own clock. A domain is therefore in
-reset for at least 19 of its own cycles after every source has gone.
+reset for at least 19 of its own cycles after its request has cleared.
 
 ==========  ==============  ===============================================
 Reset       Clock           Sources
@@ -63,12 +64,24 @@ grant_rst   grant_word_clk  as host_rst, RESET[8]
 link_rst    link_clk        as host_rst, RESET[9], link PLL unlocked
 ==========  ==============  ===============================================
 
-The RESET bits and the clock-missing flags are registered on core_clk before
-they reach another domain's reset, so no gate glitch can reach an
-asynchronous reset input. host_rst resets the host registers, the SPI slave
-and the clock monitors. The classifiers take host_rst rather than core_rst,
-because their VLAN tables must keep their contents over a core reset. The
-counters are cleared by core_rst, since they belong to the data path.
+Every asynchronous reset input of ``resets`` is driven by a flip-flop, never
+by a gate, because a gate that combines several sources can glitch and reset
+a domain that no source asked to reset. Both PLL lock signals pass a
+two-flop synchronizer on core_clk, and the synchronized system lock is the
+request of host_rst. The other requests are registered on core_clk from
+host_rst, the RESET bits, the clock-present flags and the synchronized link
+lock. The pin ``rst_n`` sets the synchronizers and every request register
+through a single inverter, so a device reset needs no clock. When ``rst_n`` rises, host_rst is
+still asserted, so no request register changes on that edge.
+
+A PLL that loses lock resets its domains within four core_clk cycles
+(53 ns), but only while core_clk runs. If core_clk stops with the system PLL,
+the domains are reset when it runs again.
+
+host_rst resets the host registers, the SPI slave and the clock monitors.
+The classifiers take host_rst rather than core_rst, because their VLAN
+tables must keep their contents over a core reset. The counters are cleared
+by core_rst, since they belong to the data path.
 
 A receive clock is watched from core_clk by ``clock_monitor``. The receive
 domain divides its clock by 16 in a counter that has no reset, so it keeps
@@ -83,6 +96,45 @@ table, one entry per cycle in all eight tables at once. SPI transfers are
 ignored until that fill has ended and the core reports ready. After that the
 host bus stays open, also during a core reset, so that you can clear
 RESET[10] again.
+
+Gearing start-up
+----------------
+
+The DDR gearing of each link is started by ``gearing_start`` on core_clk.
+Its reset (``gear_rst``) reaches the CLKDIVF divider and every ODDRX2F or
+IDDRX2F of the link, whose registers run on the edge clock and on the word
+clock divided from it. ``gear_rst`` has no synchronizer in those domains.
+It is safe because it changes only while ECLKSYNCB holds the edge clock
+stopped, and the word clock is then stopped too, so no register can capture
+it while it changes. The start-up also makes every divider and DDR register
+begin on the same edge clock cycle.
+
+The link gearing is held while the link PLL is unlocked and the grant gearing
+while host_rst is asserted. Each step lasts at least four core_clk cycles
+(53 ns, about 15 edge clock cycles), which covers the time ECLKSYNCB takes
+to stop or start the clock.
+
+==========  =====  =========  ===================================================
+Step        stop   gear_rst   Leaves when
+==========  =====  =========  ===================================================
+stopping    1      0 to 1     four cycles have passed, then sets gear_rst
+resetting   1      1          four cycles have passed, then starts the clock
+held        0      1          eight cycles after hold falls, then stops the clock
+releasing   1      1 to 0     four cycles have passed, then clears gear_rst
+starting    1      0          four cycles have passed, then starts the clock
+settling    0      0          four cycles have passed, then sets ready (or hold rises)
+running     0      0          hold rises, then stops the clock
+==========  =====  =========  ===================================================
+
+The clock runs for at least four cycles with the reset held, so the divider
+and DDR registers are reset on their clocks as well. The sequence has no
+reset of its own and begins with stopping after configuration. The edge
+clock restarts 20 core_clk cycles after hold falls.
+
+``gearing_check`` in the link unit tests watches both gearing units. It fails
+if ``gear_rst`` changes less than 10 ns after stop rose, less than 10 ns
+before stop falls, or within 3.5 ns of an edge clock edge. These crossings
+are waived in the crossing report on that assertion.
 
 Clock crossings
 ---------------
@@ -111,8 +163,10 @@ grant_word_clk to core_clk     aligned                     two-flop level       
 grant_word_clk to core_clk     fault, crc_error, discard   toggle handshake        grant_rst, core_rst    7.1
 grant_word_clk to link_clk     grant_alive, aligned        two-flop level          grant_rst, link_rst    7.1
 pins to core_clk               SCK, CS, MOSI               two-flop level          host_rst               13.3
-PLL lock to core_clk           sys_lock, link_lock         two-flop level          host_rst               13.3
+PLL lock to core_clk           sys_lock, link_lock         two-flop level          rst_n                  13.3
 core_clk to every domain       reset requests              reset_sync release      own domain             none
+core_clk to link_clk           ``gear_rst`` (link)         edge clock stopped      none                   none
+core_clk to grant_word_clk     ``gear_rst`` (grant)        edge clock stopped      none                   none
 =============================  ==========================  ======================  =====================  ========
 
 The monitor divider has no reset of its own. It is sampled as a level, so any

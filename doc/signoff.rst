@@ -138,6 +138,48 @@ one with ``--clock NAME=MHZ``, where the name is the clock net or its short
 form (``clk_b``). The same option can also tighten a clock to see how much
 margin a crossing has.
 
+Waivers
+~~~~~~~
+
+A crossing that is safe by construction, but that the report cannot
+recognise, is waived in ``flow/cdc_waivers.txt``. The report reads that
+file unless you give another with ``--waivers FILE``. Each line holds five
+fields separated by ``|``:
+
+==================  ==========================================================
+Field               Content
+==================  ==========================================================
+design              the top module, taken from the file name of its source,
+                    since nextpnr renames it ``top``
+signal              the Signal column of the crossing, ``*`` and ``?`` allowed
+destination clock   the Destination clock column, ``*`` and ``?`` allowed
+assertion           ``NAME in PATH``, the testbench check that proves the
+                    waiver, with ``PATH`` relative to the repository
+reason              one sentence, ending with a period
+==================  ==========================================================
+
+Only failing crossings are waived. A waived crossing stays in the table with
+the result ``waived``, its original problem and the reason, and a second
+table lists every waiver with the number of crossings that it covers. A
+waiver that covers no failing crossing fails the report, so you must remove
+it once its crossing is fixed or renamed. Waivers of other designs are
+counted and skipped. A line with a missing field, a reason of more than one
+sentence, or an assertion that is not found in its file stops the report
+with exit code 2.
+
+The committed waivers are:
+
+================================  ==============  =================
+Signal                            Clock           Assertion
+================================  ==============  =================
+``u_link_tx_io.start.gear_rst``   link_clk        ``gearing_check``
+``u_grant_rx_io.start.gear_rst``  grant_word_clk  ``gearing_check``
+================================  ==============  =================
+
+Both are the gearing reset, which changes only while the edge clock is
+stopped (see the clock and reset plan, Gearing start-up). The report lists
+one crossing per IOLOGIC cell, 17 on the link and 2 on the grant link.
+
 Placement picture
 -----------------
 
@@ -194,6 +236,13 @@ truncated or missing SDF                                                        
 good report, clk_b at 1 GHz      bounds of 1 ns                                 FAIL
 good report, one bit + 12 ns     Gray bus over its bound                        FAIL
 report without net timings                                                      exit 2
+committed waivers, good case     waivers of ``oxted_tm`` counted and skipped    PASS
+bad case, both waived            both listed as waived with their reasons       PASS
+bad case, one on another clock   the other crossing fails, one waiver unused    FAIL
+bad case, one extra waiver       waiver that matches no crossing                FAIL
+good case, a passing crossing    waiver that matches no failing crossing        FAIL
+broken waiver files              no reason, two sentences, unknown assertion,   exit 2
+                                 missing file
 placed SVG                       picture under 200 KB                           PASS
 no ``rsvg-convert`` on PATH                                                     exit 2
 ===============================  =============================================  ========
