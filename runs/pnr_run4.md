@@ -62,6 +62,18 @@ is stopped, which needs a written waiver and an assertion), resets combined
 in LUTs before a synchronizer's asynchronous input, and the link epoch's XOR
 into the framer's synchronizer (registered since).
 
+`flow/bitstream.sh` could not pack seed 2's configuration:
+
+```
+terminate called after throwing an instance of 'std::runtime_error'
+  what():  no word named 'IOLOGICA.DELAY.DEL_VALUE'
+```
+
+The pin plan had put port 7's TXD[3] on the WRITEN pin, whose I/O logic tile
+(SPICB0) has no delay setting in the Trellis database, and nextpnr writes that
+setting for every DDR register. The pin now sits on D3, and the pin checker
+rejects such a pin.
+
 ## Next
 
 Run the seeds again with the framer and FIFO changes and the crossing fixes,
