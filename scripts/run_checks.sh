@@ -28,6 +28,7 @@ check constraints python3 scripts/check_constraints.py constr/oxted_tm.lpf
 check reference-model tests/ref/run.sh
 check unit-tests scripts/unit_tests.sh
 check testbench tests/tb/run.sh
+check four-state bash tests/fourstate/run.sh
 check synthesis make --no-print-directory synth
 check pack make --no-print-directory pack
 check mutants python3 scripts/mutants.py run
