@@ -119,7 +119,8 @@ def draw(args):
                 continue
             op = rng.choice(ops)
             rows.append({
-                "id": str(len(rows) + 1), "file": path, "line": str(number + 1),
+                "id": str(max([int(r["id"]) for r in rows] + [0]) + 1), "file": path,
+                "line": str(number + 1),
                 "operator": op[0], "original": lines[number].strip(),
                 "mutant": mutate_line(op, lines[number]).strip(),
                 "status": "drawn", "note": "",
