@@ -3,6 +3,7 @@
 SHELL := /bin/bash
 RTL := $(shell find rtl -name '*.v' -not -path 'rtl/sim/*' | sort)
 INCLUDES := $(wildcard rtl/common/*.vh)
+SEED ?= 2
 SEEDS ?= 1 2 3 4
 
 .PHONY: test lint ref-test unit-test tb synth pack model ooc pnr pnr-seeds release mutants clean
@@ -41,10 +42,11 @@ model:
 ooc:
 	scripts/ooc_all.sh
 
+# the committed seed
 pnr: synth
-	scripts/stage.py pnr-seed1 --inputs build/synth/oxted_tm.json constr/oxted_tm.lpf flow/pnr.sh \
-	    --outputs build/pnr/seed1/report.json -- flow/pnr.sh 1
-	flow/timing_summary.py build/pnr/seed1
+	scripts/stage.py pnr-seed$(SEED) --inputs build/synth/oxted_tm.json constr/oxted_tm.lpf flow/pnr.sh \
+	    --outputs build/pnr/seed$(SEED)/report.json -- flow/pnr.sh $(SEED)
+	flow/timing_summary.py build/pnr/seed$(SEED)
 
 pnr-seeds: synth
 	for seed in $(SEEDS); do \
@@ -55,7 +57,7 @@ pnr-seeds: synth
 
 release: pnr-seeds
 	tests/tb/run.sh --long
-	flow/bitstream.sh
+	flow/bitstream.sh $(SEED)
 
 clean:
 	rm -rf build/*
