@@ -4,7 +4,7 @@ set -euo pipefail
 
 seed=${1:-1}
 json=${2:-build/synth/oxted_tm.json}
-out=build/pnr/seed$seed
+out=${PNR_DIR:-build/pnr}/seed$seed
 mkdir -p "$out"
 rm -f "$out"/report.json "$out"/routed.sdf "$out"/routed.json "$out"/hold.txt "$out"/cdc.md
 
