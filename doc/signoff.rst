@@ -208,7 +208,9 @@ The checks cannot see:
   each is bounded on its own;
 - whether registers reset by a crossing reset, other than the synchronizer
   chain, hold their reset value when the reset is released;
-- the write-to-read timing inside a block RAM with two clocks.
+- the write-to-read timing inside a block RAM with two clocks;
+- whether a waived crossing is still safe, which rests on the assertion
+  named in its waiver.
 
 For a FIFO RAM read, the reported delay is nextpnr's arrival at the reading
 register, which is dominated by the read address path. The write side of the
@@ -266,3 +268,58 @@ grant_rx      1     0.294 ns      8, all pass             1.45 / 5.35 ns (Gray)
 The Gray figures are the longest arrival plus the skew. The status FIFO of
 ``port_rx`` reads its LUT RAM 7.25 ns after the read clock edge against
 10 ns.
+
+Crossings of the whole device
+-----------------------------
+
+The first full run (dce79e1, seed 3) found 134 crossings, 32 of them
+failing. They have four causes, of which three are fixed:
+
+- ``gear_rst`` of both gearing units reached the LSR of every ODDRX2F and
+  IDDRX2F (17 on the link, 2 on the grant link) without a synchronizer. The
+  start-up sequence now stops the edge clock before the reset changes in
+  either direction, and the 19 crossings are waived on ``gearing_check``.
+- The reset request of the grant, link and eight receive domains was an OR
+  gate of ``rst_n``, the system lock and a request register, which fed the
+  asynchronous input of ``reset_hold``. Each request is now one register
+  (see the clock and reset plan, Resets).
+- ``u_framer.epoch_to_link`` took three source bits through a gate. The
+  epoch has been a register in ``core`` since 13e1b90 and now passes as a
+  two-flop level.
+- The framer and the transmit FIFO combine core_rst and link_rst in a gate
+  (``either_rst``) before the reset synchronizers of their pointer pairs.
+  The two remaining failures are that gate, seen from each side. Each pair
+  synchronizer should take the other side's reset on its asynchronous input
+  and shift its own side's reset in as data, which clears both failures in
+  an out-of-context run of ``link_side`` and keeps the link testbenches
+  passing.
+
+Lines of the seed 3 report at dce79e1::
+
+    | core_clk | link_clk | u_link_tx_io.start.gear_rst | unsynchronized | 1 | - | - | - | FAIL: reaches LSR of a IOLOGIC |
+    | core_clk | grant_word_clk | u_resets.grant_hold.rst_in_LUT4_Z_C | reset | 9 | - | - | - | FAIL: logic on an asynchronous reset |
+    | core_clk | link_clk | u_framer.epoch_to_link.d_LUT4_Z_C | unsynchronized | 1 | - | - | - | FAIL: 3 source bits combined before the first flip-flop |
+
+and at bf1b557::
+
+    | core_clk | link_clk | u_link_tx_io.start.gear_rst | unsynchronized | 1 | - | - | - | waived (reaches LSR of a IOLOGIC): ...
+    | core_clk | grant_word_clk | u_resets.grant_request | reset | 9 | - | - | - | pass |
+    | core_clk | link_clk | u_core.link_epoch | two-flop level | 1 | 1.59 | - | 7.14 | pass |
+    | core_clk | link_clk | u_resets.core_hold.rst_out | reset | 4 | - | - | - | FAIL: logic on an asynchronous reset |
+
+The two later runs used ``--placer static --seed 3 --timing-allow-fail``.
+
+==========================  =======  =======  =======  ======
+Failing group               dce79e1  2e7cda8  bf1b557  Result
+==========================  =======  =======  =======  ======
+``gear_rst`` to IOLOGIC     19       0        0        waived
+reset request gates         10       0        0        pass
+``epoch_to_link``           1        0        0        pass
+``either_rst`` pairs        2        2        2        open
+failing of 134 crossings    32       2        2
+==========================  =======  =======  =======  ======
+
+The 2e7cda8 run carries the reset and gearing files of f45d63a. At bf1b557
+the hold check passes with a worst slack of 0.128 ns, and core_clk
+(80.9 MHz), link_clk (159.8 MHz) and grant_word_clk (198.9 MHz) meet their
+constraints on this seed. Other seeds were not run for this check.
