@@ -282,3 +282,20 @@ Found while building and verifying
      - The framer starts its CRC at word 0 of the first frame after any
        reset.
      - Framer unit test; testbench fabric model.
+   * - 28
+     - The pin plan put port 7's TXD[3] on the WRITEN pin, whose I/O logic
+       tile has no delay setting in the Trellis database, and ecppack
+       stopped on the routed configuration.
+     - high
+     - The pin moves to D3, which the standard-SPI configuration flash
+       leaves free, and the pin checker rejects such a pin.
+     - Pin checker case ``pinplan_bad_nodelay``; bitstream of the second
+       full run.
+   * - 29
+     - The framer and the transmit FIFO ORed the core and link resets in
+       front of a reset synchronizer, so a glitch of the gate could reach
+       an asynchronous reset.
+     - medium
+     - Each reset is synchronized into each domain on its own and combined
+       there.
+     - Crossing report of the third full run (seed 2: no failure).
