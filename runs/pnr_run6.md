@@ -15,18 +15,18 @@ Routed Fmax in MHz:
 
 | Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 | --- | --- | --- | --- | --- | --- |
-| core_clk | 75 | SEED1_CORE | 75.86 | 63.22 | SEED4_CORE |
-| link_clk | 140 | SEED1_LINK | 157.43 | 158.08 | SEED4_LINK |
-| grant_word_clk | 140 | SEED1_GRANT | 171.26 | 172.35 | SEED4_GRANT |
-| tx_clk | 125 | SEED1_TX | 255.17 | 268.82 | SEED4_TX |
-| rx_clk[0..7], lowest | 125 | SEED1_RX | 111.84 (port 4) | 148.81 | SEED4_RX |
-| run time, s | | SEED1_TIME | 1,049 | 784 | SEED4_TIME |
+| core_clk | 75 | SEED1_CORE | 75.86 | 63.22 | 66.04 |
+| link_clk | 140 | SEED1_LINK | 157.43 | 158.08 | 145.77 |
+| grant_word_clk | 140 | SEED1_GRANT | 171.26 | 172.35 | 164.99 |
+| tx_clk | 125 | SEED1_TX | 255.17 | 268.82 | 269.98 |
+| rx_clk[0..7], lowest | 125 | SEED1_RX | 111.84 (port 4) | 148.81 | 135.61 |
+| run time, s | | SEED1_TIME | 1,049 | 784 | 1,902 |
 
 | Check | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 | --- | --- | --- | --- | --- |
-| every clock | SEED1_MET | no, rx_clk[4] | no, core_clk | SEED4_MET |
-| hold, worst slack | SEED1_HOLD | 0.128 ns | 0.128 ns | SEED4_HOLD |
-| clock crossings | SEED1_CDC | 0 fail, 19 waived | 4 fail, 19 waived | SEED4_CDC |
+| every clock | SEED1_MET | no, rx_clk[4] | no, core_clk | no, core_clk |
+| hold, worst slack | SEED1_HOLD | 0.128 ns | 0.128 ns | 0.128 ns |
+| clock crossings | SEED1_CDC | 0 fail, 19 waived | 4 fail, 19 waived | 4 fail, 19 waived |
 
 ```
 cdc: 134 crossings, 0 failing, 19 waived, 0 unused waivers
