@@ -15,18 +15,18 @@ Routed Fmax in MHz:
 
 | Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 | --- | --- | --- | --- | --- | --- |
-| core_clk | 75 | SEED1_CORE | 75.86 | 63.22 | 66.04 |
-| link_clk | 140 | SEED1_LINK | 157.43 | 158.08 | 145.77 |
-| grant_word_clk | 140 | SEED1_GRANT | 171.26 | 172.35 | 164.99 |
-| tx_clk | 125 | SEED1_TX | 255.17 | 268.82 | 269.98 |
-| rx_clk[0..7], lowest | 125 | SEED1_RX | 111.84 (port 4) | 148.81 | 135.61 |
-| run time, s | | SEED1_TIME | 1,049 | 784 | 1,902 |
+| core_clk | 75 | 64.40 | 75.86 | 63.22 | 66.04 |
+| link_clk | 140 | 124.12 | 157.43 | 158.08 | 145.77 |
+| grant_word_clk | 140 | 168.24 | 171.26 | 172.35 | 164.99 |
+| tx_clk | 125 | 219.59 | 255.17 | 268.82 | 269.98 |
+| rx_clk[0..7], lowest | 125 | 129.02 | 111.84 (port 4) | 148.81 | 135.61 |
+| run time, s | | 2,426 | 1,049 | 784 | 1,902 |
 
 | Check | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 | --- | --- | --- | --- | --- |
-| every clock | SEED1_MET | no, rx_clk[4] | no, core_clk | no, core_clk |
-| hold, worst slack | SEED1_HOLD | 0.128 ns | 0.128 ns | 0.128 ns |
-| clock crossings | SEED1_CDC | 0 fail, 19 waived | 4 fail, 19 waived | 4 fail, 19 waived |
+| every clock | no, core_clk and link_clk | no, rx_clk[4] | no, core_clk | no, core_clk |
+| hold, worst slack | 0.106 ns | 0.128 ns | 0.128 ns | 0.128 ns |
+| clock crossings | 0 fail, 19 waived | 0 fail, 19 waived | 4 fail, 19 waived | 4 fail, 19 waived |
 
 ```
 cdc: 134 crossings, 0 failing, 19 waived, 0 unused waivers
@@ -37,7 +37,7 @@ Info: Max frequency for clock '$glbnet$core_clk': 75.86 MHz (PASS at 75.00 MHz)
 ## What it shows
 
 The reset change clears the two crossings that failed in the second run: on
-seed 2 every crossing passes or is waived. The four failures of seed 3 are
+seeds 1 and 2 every crossing passes or is waived. The four failures of seed 3 are
 status FIFO reads whose routed delay (13.97 ns) exceeds a core_clk period,
 the same path that misses core_clk on that seed.
 
