@@ -83,7 +83,7 @@ Figures name the commit and the run record they come from.
 | tx_clk 125 MHz | met | 255.17 MHz or more | d58428d, `runs/pnr_run6.md` |
 | rx_clk 125 MHz | met on seed 3, not on seed 2 | seed 2 port 4 at 111.84 MHz | d58428d, `runs/pnr_run6.md` |
 | Hold | met on every seed checked | worst slack 0.128 ns | d58428d, `runs/pnr_run6.md` |
-| Clock crossings | met on seed 2 | 0 of 134 fail, 19 waived with an assertion each | d58428d, `runs/pnr_run6.md` |
+| Clock crossings | met on seeds 1 and 2 | 0 of 134 fail, 19 waived with an assertion each | d58428d, `runs/pnr_run6.md` |
 | Bitstream | packs | 2.3 MB from seed 2 | ab43e5f, `runs/pnr_run5.md` |
 | Out-of-context timing of each unit | see the unit records | | `runs/ooc_*.md` |
 
