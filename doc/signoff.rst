@@ -273,7 +273,7 @@ Crossings of the whole device
 -----------------------------
 
 The first full run (dce79e1, seed 3) found 134 crossings, 32 of them
-failing. They have four causes, of which three are fixed:
+failing. They have four causes:
 
 - ``gear_rst`` of both gearing units reached the LSR of every ODDRX2F and
   IDDRX2F (17 on the link, 2 on the grant link) without a synchronizer. The
@@ -286,13 +286,9 @@ failing. They have four causes, of which three are fixed:
 - ``u_framer.epoch_to_link`` took three source bits through a gate. The
   epoch has been a register in ``core`` since 13e1b90 and now passes as a
   two-flop level.
-- The framer and the transmit FIFO combine core_rst and link_rst in a gate
+- The framer and the transmit FIFO combined core_rst and link_rst in a gate
   (``either_rst``) before the reset synchronizers of their pointer pairs.
-  The two remaining failures are that gate, seen from each side. Each pair
-  synchronizer should take the other side's reset on its asynchronous input
-  and shift its own side's reset in as data, which clears both failures in
-  an out-of-context run of ``link_side`` and keeps the link testbenches
-  passing.
+  These two failures are cleared at 0406f4a.
 
 Lines of the seed 3 report at dce79e1::
 
@@ -309,17 +305,30 @@ and at bf1b557::
 
 The two later runs used ``--placer static --seed 3 --timing-allow-fail``.
 
-==========================  =======  =======  =======  ======
-Failing group               dce79e1  2e7cda8  bf1b557  Result
-==========================  =======  =======  =======  ======
-``gear_rst`` to IOLOGIC     19       0        0        waived
-reset request gates         10       0        0        pass
-``epoch_to_link``           1        0        0        pass
-``either_rst`` pairs        2        2        2        open
-failing of 134 crossings    32       2        2
-==========================  =======  =======  =======  ======
+==========================  =======  =======  =======  =======
+Failing group               dce79e1  2e7cda8  bf1b557  0406f4a
+==========================  =======  =======  =======  =======
+``gear_rst`` to IOLOGIC     19       0        0        0
+reset request gates         10       0        0        0
+``epoch_to_link``           1        0        0        0
+``either_rst`` pairs        2        2        2        0
+status FIFO of ports 0-3    0        0        0        4
+failing of 134 crossings    32       2        2        4
+waived                      0        19       19       19
+==========================  =======  =======  =======  =======
+
+At 0406f4a the framer and transmit FIFO synchronize each side's reset on its
+own and combine the two in a gate behind the synchronizers (d58428d), which
+clears the reset pairs. core_clk then fails at 63.2 MHz on seed 3, because
+its critical path starts at core_rst, is routed 5.45 ns to that gate in the
+framer and goes on through the report FIFO's ready (15.8 ns in all). The
+status FIFO reads of ports 0 to 3 arrive 13.97 ns after the core_clk edge
+against 13.33 ns on the same placement, where they arrived in 12.15 ns
+before. Note that this bound is the core_clk period, so these four failures
+clear with core_clk timing.
 
 The 2e7cda8 run carries the reset and gearing files of f45d63a. At bf1b557
 the hold check passes with a worst slack of 0.128 ns, and core_clk
 (80.9 MHz), link_clk (159.8 MHz) and grant_word_clk (198.9 MHz) meet their
-constraints on this seed. Other seeds were not run for this check.
+constraints on this seed. At 0406f4a the hold check also passes (0.128 ns).
+Other seeds were not run for this check.
