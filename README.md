@@ -99,8 +99,16 @@ with its reason.
    (`runs/pnr_run6.md`). core_clk closes with a few percent to spare at
    best, so which seed closes depends on small changes.
 2. The clock-crossing check fails where core_clk fails, because the status
-   FIFO read's bound is a core_clk period. On the committed seed 2 of the
-   final commit every crossing passes or is waived.
+   FIFO read's bound is a core_clk period. On seeds 1 and 2 of the final
+   commit every crossing passes or is waived. Two causes are known and not
+   yet fixed: `port_rx` drives its status outputs straight from the status
+   FIFO's LUT RAM (12.2 to 14.0 ns routed, against 13.33 ns), and the OR of
+   the two synchronized resets in the framer and transmit FIFO (d58428d)
+   puts core_rst on a core_clk path of 15.8 ns in a trial run. Registering
+   the status entry and shifting each side's reset into a register set by
+   the other side's reset would remove both; the second was tried in a
+   scratch copy, where the unit tests passed, but its whole-device run did
+   not finish.
 3. The 19 gearing reset crossings are waived in `flow/cdc_waivers.txt`,
    because the start-up changes the gearing reset only while the edge clock
    is stopped; the gearing testbench asserts that.
