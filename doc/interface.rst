@@ -727,13 +727,17 @@ read 5-8   data, 32 bits
 
 A write takes effect after its 32nd data bit. If ``spi_cs_n`` rises earlier,
 the transfer is dropped. Another command byte is ignored up to the rise of
-``spi_cs_n``. MISO is driven low when no data is being shifted out. The
+``spi_cs_n``. While ``spi_cs_n`` is high, MISO is high impedance with no pull,
+so other devices can share the host's bus. While it is low, MISO is driven,
+and low when no data is being shifted out. The
 device samples SCK with its core clock, so it changes MISO 27 to 40 ns after
 a rising SCK edge instead of on the falling edge. A host that samples on the
 rising edge sees no difference.
 
-``irq_n`` is low while any bit of ``IRQ_STATUS`` that is set in
-``IRQ_ENABLE`` is 1.
+``irq_n`` is open-drain. It is pulled low while any bit of ``IRQ_STATUS``
+that is set in ``IRQ_ENABLE`` is 1 and is high impedance otherwise, so the
+board must pull it up (4.7 kΩ to the bank's 3.3 V, for example) and can wire
+it together with other interrupt sources.
 
 Register map
 ~~~~~~~~~~~~
@@ -819,6 +823,10 @@ it, and may include later ones.
      - MDIO_DATA
      - RO
      - MDIO status and read data (see below)
+   * - ``0x00000E``
+     - VERSION
+     - RO
+     - release number: [31:16] major, [15:0] minor (``0x00010000`` for release 1.0)
    * - ``0x000010 + p``
      - PORT_CFG
      - RW
