@@ -61,10 +61,10 @@ flash: pnr
 	    flow/flash_image.py scripts/flash_check.py \
 	    --outputs build/flash/oxted_tm_flash.bin -- flow/flash.sh $(SEED)
 
-release: pnr-seeds
-	tests/tb/run.sh --long
-	flow/bitstream.sh $(SEED)
-	$(MAKE) --no-print-directory flash
+# the release run: every seed, rate runs, netlist smoke test, coverage,
+# bitstream and flash image, with one record in build/release/record.md
+release:
+	SEED=$(SEED) SEEDS="$(SEEDS)" scripts/release.sh
 
 clean:
 	rm -rf build/*
