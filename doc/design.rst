@@ -137,7 +137,7 @@ free_cells             5     number of cells
 free_voq, free_port    9, 3  owners whose counts drop
 next_rd                1     reader: read next-cell entry ``next_rd_cell``
 next_rd_cell           12    cell
-next_rd_data           12    next cell, two cycles after ``next_rd``
+next_rd_data           12    next cell, three cycles after ``next_rd``
 free_count             12    free cells, for FREE_CELLS
 voq_limit_wr           1     host write of VOQ_LIMIT
 voq_limit_addr         9     VOQ
@@ -149,6 +149,19 @@ port_limit             96    PORT_LIMIT of the eight ports
 The lane writes the buffer only in its own write slot: lane 0 when
 ``wr_slot`` is 0 and lane 1 when it is 1. ``wr_slot`` toggles every cycle.
 A buffer row address is ``cell * 4 + row``.
+
+The cell manager takes one operation (an admission request or a free) at
+most every other cycle, and decides it two cycles later, so no decision has
+to be forwarded into the next one. The free cell count is changed in the
+cycle after each decision, which keeps the accept term off its adder, and
+the next decision still sees the new count. ``free_count`` therefore
+follows a decision by two cycles.
+
+The reader and the cell manager are placed on opposite sides of the
+buffer. The reader drives ``next_rd`` and ``next_rd_cell`` from registers,
+asking for a cell's successor in the cycle after it loads the cell, and the
+cell manager registers them on arrival, before they reach the walker that
+returns freed cells. The answer arrives in time for the cell's last row.
 
 Shared buffer (``shared_buffer``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -306,16 +306,36 @@ module cell_manager (
     end
 
     // Free cells not yet promised to an admitted frame. Freed cells count
-    // as soon as the free is taken, before the walker returns them.
+    // as soon as the free is taken, before the walker returns them. The
+    // count moves a cycle after its decision to keep the accept term off
+    // its adder, and the next decision still sees it because operations
+    // reach stage 2 at most every other cycle.
+    reg        s3_accept, s3_freeing;
+    reg [4:0]  s3_cells;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            s3_accept  <= 1'b0;
+            s3_freeing <= 1'b0;
+        end else begin
+            s3_accept  <= accept;
+            s3_freeing <= freeing;
+        end
+    end
+
+    always @(posedge clk) begin
+        s3_cells <= s2_cells;
+    end
+
     always @(posedge clk or posedge rst) begin
         if (rst)
             available <= 13'd0;
         else if (init_active)
             available <= available + 13'd1;
-        else if (accept)
-            available <= available - {8'd0, s2_cells};
-        else if (freeing)
-            available <= available + {8'd0, s2_cells};
+        else if (s3_accept)
+            available <= available - {8'd0, s3_cells};
+        else if (s3_freeing)
+            available <= available + {8'd0, s3_cells};
     end
 
     assign free_count = available[11:0];
@@ -375,16 +395,33 @@ module cell_manager (
         end
     end
 
+    // Register the reader's chain read on arrival. The reader is placed
+    // across the core, and its request decides the walker's turn, which
+    // feeds the free FIFO count.
+    reg         chain_read;
+    reg  [11:0] chain_read_cell;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            chain_read <= 1'b0;
+        else
+            chain_read <= next_rd;
+    end
+
+    always @(posedge clk) begin
+        chain_read_cell <= next_rd_cell;
+    end
+
     // Next-cell table. The reader has the read port first and the walker
     // takes the cycles that the reader leaves.
     reg  [11:0] next_table [0:CELLS-1];
     reg  [11:0] next_read;
 
     wire        walk_needs_next = walking && !walk_wait && walk_left != 5'd1;
-    wire        walk_read  = walk_needs_next && !next_rd;
-    wire        walk_push  = walking && !walk_wait && (walk_left == 5'd1 || !next_rd);
-    wire        next_read_enable = next_rd || walk_read;
-    wire [11:0] next_read_addr   = next_rd ? next_rd_cell : walk_cell;
+    wire        walk_read  = walk_needs_next && !chain_read;
+    wire        walk_push  = walking && !walk_wait && (walk_left == 5'd1 || !chain_read);
+    wire        next_read_enable = chain_read || walk_read;
+    wire [11:0] next_read_addr   = chain_read ? chain_read_cell : walk_cell;
 
     wire        chain_write = chain_wr[0] || chain_wr[1];
     wire [11:0] chain_addr  = chain_wr[0] ? chain_from[11:0] : chain_from[23:12];
@@ -515,14 +552,16 @@ module cell_manager (
                     queue_cell[lane][1] <= free_read;
             end
 
-            // count cells admitted to this lane and not yet taken
+            // Count cells admitted to this lane and not yet taken. Both sums
+            // are formed ahead of the accept term, which then only selects.
+            wire [11:0] owed_taken = lane_owed[lane] - {11'd0, alloc_take[lane]};
+            wire [11:0] owed_added = owed_taken + {7'd0, s2_cells};
+
             always @(posedge clk or posedge rst) begin
                 if (rst)
                     lane_owed[lane] <= 12'd0;
                 else
-                    lane_owed[lane] <= lane_owed[lane]
-                                       + ((accept && s2_lane == lane) ? {7'd0, s2_cells} : 12'd0)
-                                       - {11'd0, alloc_take[lane]};
+                    lane_owed[lane] <= (accept && s2_lane == lane) ? owed_added : owed_taken;
             end
 
             assign alloc_valid[lane] = queue_valid[lane][0];

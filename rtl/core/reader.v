@@ -202,12 +202,16 @@ module reader #(
             attached[info_write - 3'd1] <= report_word;
     end
 
-    // Issue the slots of the current item
-    reg  [1:0]  chain_wait;
+    // Issue the slots of the current item. The chain read of a cell is
+    // sent from a register in the cycle after the cell is loaded, because
+    // the cell manager is placed across the core. Its answer comes three
+    // cycles later, in time for the cell's last row.
+    reg  [2:0]  chain_wait;
+    reg         chain_request;
 
     assign rd_en = issue_row;
     assign rd_row = {read_cell, row_in_cell};
-    assign next_rd = issue_row && row_in_cell == 2'd0 && rows_left > 7'd4;
+    assign next_rd = chain_request;
     assign next_rd_cell = read_cell;
 
     always @(posedge clk or posedge rst) begin
@@ -220,22 +224,28 @@ module reader #(
             row_in_cell <= 2'd0;
             read_cell <= 12'd0;
             next_cell <= 12'd0;
-            chain_wait <= 2'b00;
+            chain_wait <= 3'b000;
+            chain_request <= 1'b0;
             report_attached <= 1'b0;
             item_odd <= 1'b0;
             item_last_bytes <= 3'd0;
             next_seq <= 16'd0;
         end else begin
-            chain_wait <= {chain_wait[0], next_rd};
-            if (chain_wait[1])
+            chain_wait <= {chain_wait[1:0], next_rd};
+            if (chain_wait[2])
                 next_cell <= next_rd_data;
 
+            // ask for the chain of the next cell when it has a successor
+            chain_request <= issue_row && row_in_cell == 2'd3 && rows_left > 7'd5;
+
+            // take the answer straight from the cell manager when it
+            // arrives with the last row
             if (issue_row) begin
                 rows_left <= rows_left - 7'd1;
                 row_in_cell <= row_in_cell + 2'd1;
                 first_row <= 1'b0;
                 if (row_in_cell == 2'd3)
-                    read_cell <= next_cell;
+                    read_cell <= chain_wait[2] ? next_rd_data : next_cell;
             end
             if (issue_tail)
                 tail_left <= 1'b0;
@@ -249,6 +259,7 @@ module reader #(
                 busy <= 1'b0;
 
             if (start) begin
+                chain_request <= !head_report && head_rows > 7'd4;
                 busy <= 1'b1;
                 item_report <= head_report;
                 rows_left <= head_report ? 7'd0 : head_rows;

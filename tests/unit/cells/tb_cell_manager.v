@@ -145,6 +145,16 @@ module tb_cell_manager;
     reg       last_accept;
     integer   want_cells;
 
+    // The free count moves a cycle after each decision, so two decisions
+    // must never come in consecutive cycles.
+    reg last_probe = 1'b0;
+
+    always @(posedge clk) begin
+        if ((probe_adm_done || probe_free_taken) && last_probe)
+            check(1'b0, "decisions in consecutive cycles");
+        last_probe <= probe_adm_done || probe_free_taken;
+    end
+
     always @(posedge clk) begin
         if (probe_adm_done && probe_free_taken)
             check(1'b0, "two probes in one cycle");
@@ -354,14 +364,16 @@ module tb_cell_manager;
     reg [3:0]  reader_pending = 4'd0;
     integer    reader_checks = 0;
 
+    // the answer comes three cycles after the request
     always @(posedge clk) begin
-        if (reader_pending[2]) begin
-            check(next_rd_data === reader_expect[2], "next-cell read");
+        if (reader_pending[3]) begin
+            check(next_rd_data === reader_expect[3], "next-cell read");
             reader_checks = reader_checks + 1;
         end
         reader_pending   <= {reader_pending[2:0], 1'b0};
         reader_expect[1] <= reader_expect[0];
         reader_expect[2] <= reader_expect[1];
+        reader_expect[3] <= reader_expect[2];
         #1;
         next_rd = 1'b0;
         if (reader_run && packets_held > 0 && {$random(seed)} % 3 == 0) begin

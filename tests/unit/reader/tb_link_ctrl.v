@@ -63,13 +63,18 @@ module tb_link_ctrl;
         .rd_data(rd_data), .rd_single(rd_single), .rd_double(rd_double),
         .inject(inject));
 
+    // The cell manager registers the request, then reads the table
     wire        next_rd;
     wire [11:0] next_rd_cell;
+    reg         next_asked = 1'b0;
+    reg  [11:0] next_asked_cell = 12'd0;
     reg  [11:0] next_stage = 12'd0;
     reg  [11:0] next_rd_data = 12'd0;
 
     always @(posedge clk) begin
-        next_stage <= next_table[next_rd_cell];
+        next_asked <= next_rd;
+        next_asked_cell <= next_rd_cell;
+        next_stage <= next_asked ? next_table[next_asked_cell] : 12'hEEE;
         next_rd_data <= next_stage;
     end
 

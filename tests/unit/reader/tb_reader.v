@@ -66,13 +66,18 @@ module tb_reader;
         .rd_data(rd_data), .rd_single(rd_single), .rd_double(rd_double),
         .inject(inject));
 
+    // The cell manager registers the request, then reads the table
     wire        next_rd;
     wire [11:0] next_rd_cell;
+    reg         next_asked = 1'b0;
+    reg  [11:0] next_asked_cell = 12'd0;
     reg  [11:0] next_stage = 12'd0;
     reg  [11:0] next_rd_data = 12'd0;
 
     always @(posedge clk) begin
-        next_stage <= next_rd ? next_table[next_rd_cell] : 12'hEEE;
+        next_asked <= next_rd;
+        next_asked_cell <= next_rd_cell;
+        next_stage <= next_asked ? next_table[next_asked_cell] : 12'hEEE;
         next_rd_data <= next_stage;
     end
 
@@ -277,8 +282,8 @@ module tb_reader;
             if (check_item >= item_count) begin
                 word_errors = word_errors + 1;
                 $display("FAIL at cycle %0d: word beyond the last item", cycle);
-            end else if (word[71:64] != expected_tag(check_item, check_word)
-                         || (word[63:0] != expected_word(check_item, check_word)
+            end else if (word[71:64] !== expected_tag(check_item, check_word)
+                         || (word[63:0] !== expected_word(check_item, check_word)
                              && !(item_bad[check_item] && check_word != 0))) begin
                 word_errors = word_errors + 1;
                 if (word_errors < 5)
@@ -339,11 +344,11 @@ module tb_reader;
             while (sent_item < item_count && item_report[sent_item])
                 sent_item = sent_item + 1;
             if (sent_item >= item_count
-                || sent_seq != sent_expect_seq
-                || sent_voq != item_voq[sent_item]
-                || sent_cell != item_cell[sent_item]
-                || sent_length != item_length[sent_item]
-                || sent_port != item_port[sent_item]
+                || sent_seq !== sent_expect_seq
+                || sent_voq !== item_voq[sent_item]
+                || sent_cell !== item_cell[sent_item]
+                || sent_length !== item_length[sent_item]
+                || sent_port !== item_port[sent_item]
                 || sent_bad != (item_bad[sent_item] && !stop)) begin
                 sent_errors = sent_errors + 1;
                 $display("FAIL at cycle %0d: entry seq %h voq %0d cell %0d length %0d bad %b for item %0d",
