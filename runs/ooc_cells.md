@@ -1,68 +1,68 @@
 # Cell manager, out-of-context timing
 
 The cell manager (`cell_manager`) was placed and routed alone at commit
-8c49c30 with a 100 MHz target, a third above the 75 MHz core clock.
+2af798c with a 100 MHz target, a third above the 75 MHz core clock, on
+seeds 1 to 3 with each placer.
 
 ```
-yosys -p "read_verilog -Irtl/common rtl/core/cell_manager.v; synth_ecp5 -nowidelut -top cell_manager -json build/cells/cell_manager.json"
-nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static \
-    --json build/cells/cell_manager.json --freq 100 --seed N
+UNITS=cells SEEDS="1 2 3" scripts/ooc_all.sh
+PLACER=heap UNITS=cells SEEDS="1 2 3" scripts/ooc_all.sh
 ```
+
+The script runs `synth_ecp5 -nowidelut -top cell_manager` and then
+`nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --freq 100`
+for each seed.
 
 ## Result
 
-| Seed | Fmax (MHz) | Limiting path |
-| --- | --- | --- |
-| 1 | 106.3 | stage 2 VOQ sum and limit check through the accept term to the `available` count |
-| 2 | 102.0 | the same decision path, ending at the port count enables |
+| Version | Placer | Seed 1 (MHz) | Seed 2 (MHz) | Seed 3 (MHz) |
+| --- | --- | --- | --- | --- |
+| before, e7845bd | static | 106.9 | 107.1 | 100.6 |
+| before, e7845bd | heap | 109.5 | 101.4 | 101.1 |
+| after, 2af798c | static | 122.9 | 128.2 | 122.7 |
+| after, 2af798c | heap | 118.3 | 118.6 | 120.8 |
 
-The unit uses 909 LUT4, 612 flip-flops and 9 DP16KD. The RAMs are the
-free cell FIFO (3), the next-cell table (3), the VOQ counts (1) and the
-VOQ limits (2, since the limit table has a host port and an admission
-port).
+| Version | LUT4 | CCU2C | FF | DP16KD |
+| --- | --- | --- | --- | --- |
+| e7845bd | 697 | 116 | 624 | 9 |
+| 2af798c | 687 | 134 | 643 | 9 |
 
 ```
-Info: Max frequency for clock 'clk': 106.27 MHz (PASS at 100.00 MHz)
-Info: Max frequency for clock 'clk': 101.99 MHz (PASS at 100.00 MHz)
+ooc: cells seed 1: clk 122.9 MHz against 100.0 (met)
+ooc: cells seed 2: clk 128.2 MHz against 100.0 (met)
+ooc: cells seed 3: clk 122.7 MHz against 100.0 (met)
 ```
+
+Two paths now limit the unit. One runs from the stage 2 cell count through
+the VOQ sum and limit check to the accept term and the registered cause
+(8.4 ns on heap seed 2). The other runs from the VOQ count RAM (5.05 ns
+clock to output) through the forwarding multiplexer into the stage 2
+count (8.3 to 8.5 ns on heap seeds 1 and 3).
 
 ## Cause and fix
 
-The first version issued one operation per cycle and forwarded the
-decision of stage 2 to the operation behind it in the same cycle. That
-path ran from the cell count through the VOQ, port and buffer checks,
-the accept term and the forwarding multiplexer into the stage 2 count
-register, and it reached 86.8 MHz on seed 1. Admissions and frees need
-at most about 0.4 operations per cycle at 64-byte frames on all eight
-ports, so the issue logic now leaves one cycle between two operations.
-The two table writes that a read can miss are still forwarded from
-registers, and the decision path ends at the count registers.
+In the sixth full run (`runs/pnr_run10.md`) the core_clk limit was the
+reader's chain read (`next_rd`). It was decoded from the reader's row issue
+state, crossed the core (3.18 ns of one route on seed 3) and chose between
+the reader and the walker for the next-cell table's read port, and so
+reached the free FIFO's count (12.18 ns on seed 2, 0.03 ns of slack on
+seed 3). Without the floorplan the limit was the stage 2 decision, whose
+accept term drove the adders of the free cell count and the lanes' owed
+counts (15.03 ns on seed 2).
 
-| Version | Seed 1 Fmax (MHz) |
-| --- | --- |
-| forwarding from stage 2 (84fdb6b) | 86.8 |
-| one idle cycle between operations (8c49c30) | 106.3 |
+The reader now drives `next_rd` from a register, asking for a cell's
+successor in the cycle after it loads the cell, and the cell manager
+registers the request on arrival, so the route across the core runs from
+register to register. The answer comes three cycles after the request and
+the reader takes it straight into its read cell when it arrives with the
+cell's last row. The free cell count is changed a cycle after each
+decision. Decisions are at least two cycles apart, so the next one still
+sees the new count and the admission rule is unchanged. The lanes' owed
+counts form both sums ahead of the accept term, which only selects.
 
-The margin on seed 2 is small. If the full device takes more than the
-expected third, the buffer check can be moved to stage 1 against a
-copy of `available` that is corrected by the operation in stage 2.
-Only two seeds were run, and hold was not examined out of context.
+The cell manager testbench checks every decision against its own counts
+and now also that no two decisions come in consecutive cycles. With the
+issue spacing removed in a copy of the unit, both checks fail.
 
-## Port counts written a cycle later
-
-In the whole device the admission decision drove the enables of all eight
-port cell counts, which the PAUSE unit now also reads, and that path
-limited core_clk on three seeds of the fifth run (`runs/pnr_run8.md`). From
-004b4ae a port count is written a cycle after the decision, and the next
-request takes the pending count through a bypass, since requests come at
-most every other cycle. The cell manager unit test passes (48,443 checks).
-`UNITS=cells SEEDS="1 2 3" scripts/ooc_all.sh` at 004b4ae:
-
-| Seed | Fmax (MHz) |
-| --- | --- |
-| 1 | 106.9 |
-| 2 | 107.1 |
-| 3 | 100.6 |
-
-Seed 3 keeps only 0.06 ns. In the whole device the cell manager is still
-the core_clk unit with least margin (`runs/pnr_run10.md`).
+The out-of-context run cannot show the route across the core, since the
+reader is not placed with the unit. Hold was not examined.
