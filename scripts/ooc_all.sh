@@ -5,6 +5,8 @@ cd "$(dirname "$0")/.."
 
 out=build/ooc
 mkdir -p "$out"
+
+# SEEDS picks the seeds, and PLACER puts every unit on one placer
 seeds=${SEEDS:-"1 2"}
 
 # unit, top module, target MHz, placer, clocks held at their own target, files
@@ -23,15 +25,20 @@ units=(
     "grant_rx grant_rx 187 static core_clk:100 rtl/link/grant_rx.v rtl/link/grant_lane.v rtl/link/tx_fifo.v rtl/common/sync_bit.v rtl/common/reset_sync.v rtl/common/reset_pair.v"
     "host host_regs 100 static - rtl/host/host_regs.v rtl/host/host_spi.v rtl/host/port_counters.v rtl/common/sync_bit.v"
     "voq_counters voq_counters 100 static - rtl/host/voq_counters.v"
+    "pause_tx pause_tx 167 static - rtl/port/pause_tx.v rtl/common/sync_bit.v"
+    "pause_ctrl pause_ctrl 100 static - rtl/core/pause_ctrl.v rtl/common/sync_bit.v"
+    "mdio mdio_master 100 static - rtl/host/mdio_master.v"
 )
 
 run_unit() {
-    local name=$1 top=$2 mhz=$3 placer=$4 clocks=$5
+    local name=$1 top=$2 mhz=$3 placer=${PLACER:-$4} clocks=$5
     shift 5
     local dir=$out/$name
     mkdir -p "$dir"
     echo "ooc: $name ($top) at $mhz MHz"
-    if ! TMPDIR=/tmp yosys -q -l "$dir/yosys.log" -p "read_verilog -lib +/ecp5/cells_bb.v; read_verilog -Irtl/common $*; synth_ecp5 -nowidelut -top $top -json $dir/$top.json"; then
+    # Drop syn_useioff, since nextpnr cannot pack a register into an I/O
+    # cell without its pin and stops out of context.
+    if ! TMPDIR=/tmp yosys -q -l "$dir/yosys.log" -p "read_verilog -lib +/ecp5/cells_bb.v; read_verilog -Irtl/common $*; setattr -unset syn_useioff w:* c:*; synth_ecp5 -nowidelut -top $top -json $dir/$top.json"; then
         echo "ooc: $name synthesis FAILED"
         return 1
     fi
@@ -45,8 +52,10 @@ run_unit() {
         prepack=(--pre-pack "$dir/clocks.py")
     fi
 
+    # stop a placer that makes no progress, which counts as a miss
     for seed in $seeds; do
-        nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer "$placer" \
+        rm -f "$dir/report_seed$seed.json"
+        timeout "${OOC_TIMEOUT:-1800}" nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer "$placer" \
             --json "$dir/$top.json" --freq "$mhz" --seed "$seed" "${prepack[@]}" \
             --report "$dir/report_seed$seed.json" --log "$dir/nextpnr_seed$seed.log" --quiet \
             --timing-allow-fail >/dev/null 2>&1 &

@@ -149,9 +149,7 @@ with its reason.
    heap placer (102.3 and 100.1 on seeds 1 and 3, 111.8 to 115.9 with the
    static placer of the device flow), 0.03 ns short of the aim of a third
    above 75 MHz, on a path from a record RAM placed 34 columns from its
-   logic (`runs/ooc_dequeue.md`). The PAUSE units and the MDIO master are
-   timed out of context by their own scripts (`runs/ooc_port.md`,
-   `runs/ooc_host.md`), not by `make ooc`.
+   logic (`runs/ooc_dequeue.md`).
 8. The RGMII receive delay (DELAYG taps), the transmit and fabric clock
    delays, and the PHY and cable delays in the PAUSE levels rest on assumed
    figures and must be recomputed from the routed design and the board
