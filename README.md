@@ -149,7 +149,8 @@ with its reason.
    heap placer (102.3 and 100.1 on seeds 1 and 3, 111.8 to 115.9 with the
    static placer of the device flow), 0.03 ns short of the aim of a third
    above 75 MHz, on a path from a record RAM placed 34 columns from its
-   logic (`runs/ooc_dequeue.md`).
+   logic (`runs/ooc_dequeue.md`). `make ooc` therefore ends with 16 units
+   passed and 1 failed at 91eb87d, on seeds 1 and 2.
 8. The RGMII receive delay (DELAYG taps), the transmit and fabric clock
    delays, and the PHY and cable delays in the PAUSE levels rest on assumed
    figures and must be recomputed from the routed design and the board
