@@ -534,9 +534,29 @@ grant_clk           in     1          LVDS, forwarded 280 MHz clock
 spi_sck             in     1
 spi_cs_n            in     1
 spi_mosi            in     1
-spi_miso            out    1
-irq_n               out    1
+spi_miso            out    1          tristate, driven only while selected
+irq_n               out    1          open-drain, pulled low or released
 ==================  =====  =========  ==========================================
+
+Host pins
+~~~~~~~~~
+
+``spi_miso`` and ``irq_n`` are released inside ``host_regs``, with no pad
+primitive. ``host_spi`` drives ``spi_miso`` from its MISO register while the
+synchronized select is 1 and leaves it at ``z`` otherwise, and ``host_regs``
+drives ``irq_n`` to 0 while its interrupt register is set and to ``z``
+otherwise. Both enables and the MISO data come straight from registers, so
+neither pin can glitch. Yosys keeps each tristate as a ``$_TBUF_`` on its
+top-level port, and nextpnr packs it into the pin's ``TRELLIS_IO`` with the
+inverted enable on ``T``. The host unit testbench checks the pins in
+simulation, and ``tests/unit/host/pin_drivers.py`` checks the synthesized or
+packed netlist: one tristate buffer on each pin, its enable from a register
+(through at most one inverter) and the data of ``irq_n`` tied to 0.
+
+Because the select passes the same synchronizer as SCK, MISO follows
+``spi_cs_n`` by one to two core_clk cycles, and it stays released during
+``host_rst``. The figures are in the interface specification, Host
+interface, SPI protocol.
 
 The core units are instantiated in module ``core`` (instance ``u_core`` of
 ``oxted_tm``), which runs on core_clk.

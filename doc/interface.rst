@@ -734,10 +734,25 @@ device samples SCK with its core clock, so it changes MISO 27 to 40 ns after
 a rising SCK edge instead of on the falling edge. A host that samples on the
 rising edge sees no difference.
 
+``spi_cs_n`` is sampled by the core clock as well, through a two-flop
+synchronizer whose output enables the MISO driver. MISO is therefore driven
+13.3 to 26.7 ns (one to two core_clk cycles) after ``spi_cs_n`` falls and
+released 13.3 to 26.7 ns after it rises, plus the delay of the input and
+output pads and their routes, which is taken as at most 13 ns. After raising
+``spi_cs_n``, a host must wait 40 ns before it selects another device that
+drives the same MISO line. MISO is also high impedance, whatever
+``spi_cs_n`` is, while ``rst_n`` is low or the system PLL is unlocked and for
+about 25 core_clk cycles (0.33 µs) after both have ended. Transfers in that
+time are ignored, like every transfer before initialization ends.
+
 ``irq_n`` is open-drain. It is pulled low while any bit of ``IRQ_STATUS``
-that is set in ``IRQ_ENABLE`` is 1 and is high impedance otherwise, so the
-board must pull it up (4.7 kΩ to the bank's 3.3 V, for example) and can wire
-it together with other interrupt sources.
+that is set in ``IRQ_ENABLE`` is 1 and is high impedance otherwise, also in
+reset, so the board must pull it up (4.7 kΩ to the bank's 3.3 V, for
+example) and can wire it together with other interrupt sources. The pad's
+weak pull-up is enabled as well (PULLMODE=UP in the LPF), so that the pin
+rests high on a board without the resistor, but it is too weak to be the
+only pull-up. It goes low two core_clk cycles after the event that sets the
+status bit and is released two cycles after the clearing write takes effect.
 
 Register map
 ~~~~~~~~~~~~

@@ -138,6 +138,8 @@ def make_plan(pins):
                          "spi_miso", "irq_n", "rst_n"], free_pins(3)):
         place(bit, pin, "LVCMOS33")
     plan["mdio"]["pullmode"] = "UP"
+    plan["irq_n"]["pullmode"] = "UP"
+    plan["spi_miso"]["pullmode"] = "NONE"
 
     # Grant lanes on true pins of A/B pairs beside the grant clock
     pairs = [p for p in reversed(free_pins(2)) if pins[p]["pio"] == "A"]
@@ -400,6 +402,8 @@ def write_pinout(pins, plan):
             standard += ", 100 ohm"
         if entry.get("pullmode") == "UP":
             standard += ", pull-up"
+        if entry.get("pullmode") == "NONE":
+            standard += ", no pull"
         rows.append((bit, pin, str(info["bank"]), SIDE[info["bank"]],
                      standard, info["function"] or ""))
 

@@ -10,7 +10,7 @@ module host_regs (
     input  wire         spi_cs_n,
     input  wire         spi_mosi,
     output wire         spi_miso,
-    output reg          irq_n,
+    output wire         irq_n,
 
     // Configuration
     output reg  [7:0]   port_enable,
@@ -98,7 +98,8 @@ module host_regs (
     input  wire [31:0]  mdio_status
 );
 
-    localparam ID_VALUE = 32'h4F544D31;
+    localparam ID_VALUE      = 32'h4F544D31;
+    localparam VERSION_VALUE = 32'h00010000;
 
     // SPI slave
     wire        bus_wr, bus_rd;
@@ -271,18 +272,22 @@ module host_regs (
     // Interrupt sources
     reg [7:0] present_last;
     reg       link_up_last;
+    reg       irq_active;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             present_last <= 8'd0;
             link_up_last <= 1'b0;
-            irq_n        <= 1'b1;
+            irq_active   <= 1'b0;
         end else begin
             present_last <= rx_clock_present;
             link_up_last <= link_state == 2'd2;
-            irq_n        <= !(|(irq_status & irq_enable));
+            irq_active   <= |(irq_status & irq_enable);
         end
     end
+
+    // Pull irq_n low or release it, never drive it high
+    assign irq_n = irq_active ? 1'b0 : 1'bz;
 
     always @(*) begin
         irq_event[0] = link_fault;
@@ -426,6 +431,7 @@ module host_regs (
             24'h00000B: read_value = {20'd0, free_count};
             24'h00000C: read_value = mdio_command;
             24'h00000D: read_value = mdio_status;
+            24'h00000E: read_value = VERSION_VALUE;
             24'h000010, 24'h000011, 24'h000012, 24'h000013,
             24'h000014, 24'h000015, 24'h000016, 24'h000017:
                 read_value = {4'd0, pvid_reg[read_addr[2:0]],

@@ -237,6 +237,8 @@ module oxted_tm (
     wire [31:0]  mdio_command;
     wire [31:0]  mdio_status;
 
+    // spi_miso and irq_n are released inside host_regs. Yosys keeps each
+    // tristate on its port, and nextpnr packs it into the pad's T input.
     host_regs u_host_regs (
         .clk(core_clk), .rst(host_rst), .core_rst(core_rst),
         .spi_sck(spi_sck), .spi_cs_n(spi_cs_n), .spi_mosi(spi_mosi),

@@ -24,6 +24,10 @@ module tb_fourstate;
         .spi_sck(1'b0), .spi_cs_n(1'b1), .spi_mosi(1'b0),
         .spi_miso(spi_miso), .irq_n(irq_n));
 
+    // Board pull-ups, since the device releases both pins
+    pullup (spi_miso);
+    pullup (irq_n);
+
     // Board reference and forwarded grant clock
     always #20.0 ref_clk_25 = ~ref_clk_25;
 

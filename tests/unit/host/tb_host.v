@@ -198,6 +198,64 @@ module tb_host;
         end
     endtask
 
+    // Watch the pins from the power-up reset on. MISO must be released in
+    // the host reset, and exactly while spi_cs_n is high once spi_cs_n and
+    // the reset have held for two core cycles. irq_n must never be high or
+    // unknown.
+    localparam PIN_DELAY = 2 * CORE_PERIOD;
+
+    reg     watch_pins = 1'b0;
+    time    cs_changed = 0;
+    time    miso_drive_max = 0;
+    time    miso_release_max = 0;
+    integer miso_wrong = 0;
+    integer miso_unknown = 0;
+    integer irq_high = 0;
+    reg     miso_was_released = 1'b1;
+
+    always @(spi_cs_n or negedge host_rst)
+        cs_changed = $time;
+
+    always @(spi_miso) begin
+        if (watch_pins && spi_miso === 1'bz && spi_cs_n &&
+            $time - cs_changed > miso_release_max)
+            miso_release_max = $time - cs_changed;
+        if (watch_pins && spi_miso !== 1'bz && miso_was_released && !spi_cs_n &&
+            $time - cs_changed > miso_drive_max)
+            miso_drive_max = $time - cs_changed;
+        miso_was_released = spi_miso === 1'bz;
+    end
+
+    always @(negedge core_clk)
+        if (watch_pins) begin
+            if (spi_miso === 1'bx)
+                miso_unknown = miso_unknown + 1;
+            if (host_rst ? spi_miso !== 1'bz :
+                $time - cs_changed > PIN_DELAY && (spi_miso === 1'bz) !== spi_cs_n) begin
+                if (miso_wrong == 0)
+                    $display("FAIL MISO %0s while spi_cs_n is %b at %0t",
+                             spi_miso === 1'bz ? "released" : "driven", spi_cs_n, $time);
+                miso_wrong = miso_wrong + 1;
+            end
+            if (irq_n !== 1'b0 && irq_n !== 1'bz) begin
+                if (irq_high == 0)
+                    $display("FAIL irq_n is %b at %0t", irq_n, $time);
+                irq_high = irq_high + 1;
+            end
+        end
+
+    task check_pins;
+        begin
+            $display("MISO driven %0d ps at most after spi_cs_n fell, released %0d ps at most after it rose",
+                     miso_drive_max, miso_release_max);
+            check("MISO released exactly while not selected", miso_wrong, 0);
+            check("MISO never unknown", miso_unknown, 0);
+            check("MISO driven within two core cycles", miso_drive_max <= PIN_DELAY, 1'b1);
+            check("MISO released within two core cycles", miso_release_max <= PIN_DELAY, 1'b1);
+            check("irq_n never driven high", irq_high, 0);
+        end
+    endtask
+
     // SPI host model
     reg [71:0] miso_bits;
     integer    setup_errors = 0;
@@ -336,7 +394,11 @@ module tb_host;
     initial begin
         $display("reset");
         #(20 * CORE_PERIOD);
+        watch_pins = 1'b1;
+        check("MISO released in reset", spi_miso, 1'bz);
+        check("irq_n released in reset", irq_n, 1'bz);
         rst_n = 1'b1;
+        wait (host_rst === 1'b0);
 
         // Transfers before initialization
         $display("access before initialization");
@@ -345,6 +407,24 @@ module tb_host;
             @(posedge core_clk);
         for (i = 0; i < 32768; i = i + 4099)
             check("VLAN filled with zero", vlan_table[i], 8'd0);
+
+        $display("pins and version");
+        check("MISO released after initialization", spi_miso, 1'bz);
+        check("irq_n released after initialization", irq_n, 1'bz);
+        expect_reg("VERSION", 24'h00000E, 32'h00010000);
+        spi_write(24'h000005, 32'h02);
+        link_state = 2'd2;
+        #(5 * CORE_PERIOD);
+        link_state = 2'd0;
+        check("irq_n pulled low", irq_n, 1'b0);
+        spi_write(24'h000004, 32'h02);
+        check("irq_n released after clear", irq_n, 1'bz);
+        spi_write(24'h000005, 32'h00);
+        if ($test$plusargs("pins_only")) begin
+            check_pins;
+            $display("%0d passed, %0d failed", passed, failed);
+            $finish(failed != 0);
+        end
 
         $display("read-only registers");
         expect_reg("ID", 24'h000000, 32'h4F544D31);
@@ -480,16 +560,16 @@ module tb_host;
         check("irq_n asserted", irq_n, 1'b0);
         spi_write(24'h000004, 32'h3F);
         expect_reg("IRQ_STATUS cleared", 24'h000004, 32'h0);
-        check("irq_n released", irq_n, 1'b1);
+        check("irq_n released", irq_n, 1'bz);
         spi_write(24'h000005, 32'h02);
         link_state = 2'd2;
         #(5 * CORE_PERIOD);
         check("irq_n on link up", irq_n, 1'b0);
         spi_write(24'h000004, 32'h02);
-        check("irq_n after clear", irq_n, 1'b1);
+        check("irq_n after clear", irq_n, 1'bz);
         pulse_port(0, 2, 1);
         #(5 * CORE_PERIOD);
-        check("masked event keeps irq_n high", irq_n, 1'b1);
+        check("masked event keeps irq_n released", irq_n, 1'bz);
         expect_reg("masked event still recorded", 24'h000004, 32'h20);
 
         $display("counter read during updates");
@@ -606,6 +686,7 @@ module tb_host;
         #5000000;
         check("released after clock returns", rx_rst[4], 1'b0);
         expect_reg("clock back in STATUS", 24'h000003, {19'd0, 1'b1, 2'd2, 8'hFF, 2'b11});
+        check_pins;
 
         $display("%0d passed, %0d failed", passed, failed);
         $finish(failed != 0);
