@@ -190,6 +190,12 @@ The link carries one 64-bit word per 140 MHz word clock cycle on 16 lanes,
 clock lane sends ``0101`` in every word time, which is a 280 MHz clock whose
 edges are centred on the data bits.
 
+The fabric samples every lane on the forwarded clock and finds the word
+boundary of each lane by itself from the training frames. It must accept
+lanes that arrive up to two word clock cycles (14.3 ns) apart, as the
+device's grant receiver does. Within a bit, the skew of each lane against
+the forwarded clock at the device pins is given in the I/O timing budgets.
+
 Link frames
 ~~~~~~~~~~~
 
@@ -379,8 +385,9 @@ After reset the link is down. The first resume after a reset names
 ``accepted`` 65,535, so the first packet has link sequence 0. When the grant
 receiver is aligned and a resume word is confirmed, the device settles its
 in-flight packets (below), sets its next link sequence to ``accepted + 1``
-and starts sending link frames from word 0. A link fault in any state
-returns it to down. The framer sends training from the next word after the
+and starts sending link frames from word 0. The device acts on a resume
+only while CTRL bit 8 (link enable) is 1, and clearing that bit while the
+link is up is a link fault. A link fault in any state returns it to down. The framer sends training from the next word after the
 fault reaches it, so the device stops sending packet data within 500 ns of
 the fault's first failed word, its down word or the last grant clock edge.
 The specification's limit is 1 µs.
