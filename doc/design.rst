@@ -39,7 +39,8 @@ Grant receiver             1          grant_clk, core_clk  ``rtl/link``
 VOQ counters               1          core_clk             ``rtl/host``
 (``voq_counters``)
 Host bus and registers     1          core_clk             ``rtl/host``
-(``host_regs``)
+(``host_regs``,
+``host_pins``)
 MDIO master                1          core_clk             ``rtl/host``
 (``mdio_master``)
 Clocks and I/O             1          all                  ``rtl/top``
@@ -541,25 +542,35 @@ irq_n               out    1          open-drain, pulled low or released
 Host pins
 ~~~~~~~~~
 
-``spi_miso`` and ``irq_n`` are released inside ``host_regs``, with no pad
-primitive. ``host_spi`` drives ``spi_miso`` from its MISO register while the
-synchronized select is 1 and leaves it at ``z`` otherwise, and ``host_regs``
-drives ``irq_n`` to 0 while its interrupt register is set and to ``z``
-otherwise. Both enables and the MISO data come straight from registers, so
-neither pin can glitch. Yosys keeps each tristate as a ``$_TBUF_`` on its
-top-level port, and nextpnr packs it into the pin's ``TRELLIS_IO`` with the
-inverted enable on ``T``. The host unit testbench checks the pins in
-simulation, and ``tests/unit/host/pin_drivers.py`` checks the synthesized or
-packed netlist: one tristate buffer on each pin, its enable from a register
-(through at most one inverter) and the data of ``irq_n`` tied to 0.
+``spi_miso`` and ``irq_n`` are driven by ``host_pins``, which the top level
+places between ``host_regs`` and the two ports, with no pad primitive. It
+drives ``spi_miso`` from ``miso_value`` while ``miso_enable`` is 1 and
+leaves it at ``z`` otherwise, and it drives ``irq_n`` to 0 while
+``irq_active`` is 1 and to ``z`` otherwise. Keeping the tristates out of
+``host_regs`` lets that unit be placed out of context, where nextpnr cannot
+take a tristate buffer on a port.
+
+==================  ====  =====================================================
+Signal              Bits  Meaning
+==================  ====  =====================================================
+miso_value          1     from ``host_spi``: the MISO register
+miso_enable         1     from ``host_spi``: the synchronized select, 1 while
+                          ``spi_cs_n`` is low and the host bus is out of reset
+irq_active          1     from ``host_regs``: an enabled IRQ_STATUS bit is set
+==================  ====  =====================================================
+
+All three come straight from registers, so neither pin can glitch. Yosys
+keeps each tristate as a ``$_TBUF_`` on its top-level port, and nextpnr
+packs it into the pin's ``TRELLIS_IO`` with the inverted enable on ``T``.
+The host unit testbench checks both pins in simulation, and
+``tests/unit/host/pin_drivers.py`` checks a synthesized or packed netlist:
+one tristate buffer on each pin, its enable from a register (through at most
+one inverter) and the data of ``irq_n`` tied to 0.
 
 Because the select passes the same synchronizer as SCK, MISO follows
 ``spi_cs_n`` by one to two core_clk cycles, and it stays released during
 ``host_rst``. The figures are in the interface specification, Host
 interface, SPI protocol.
-
-The core units are instantiated in module ``core`` (instance ``u_core`` of
-``oxted_tm``), which runs on core_clk.
 
 Testbench probes
 ~~~~~~~~~~~~~~~~

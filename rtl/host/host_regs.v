@@ -5,12 +5,13 @@ module host_regs (
     input  wire         rst,
     input  wire         core_rst,
 
-    // SPI pins and interrupt
+    // SPI pins and interrupt, released by host_pins
     input  wire         spi_sck,
     input  wire         spi_cs_n,
     input  wire         spi_mosi,
-    output wire         spi_miso,
-    output wire         irq_n,
+    output wire         miso_value,
+    output wire         miso_enable,
+    output reg          irq_active,
 
     // Configuration
     output reg  [7:0]   port_enable,
@@ -112,7 +113,7 @@ module host_regs (
     host_spi spi (
         .clk(clk), .rst(rst), .enable(bus_enable),
         .spi_sck(spi_sck), .spi_cs_n(spi_cs_n), .spi_mosi(spi_mosi),
-        .spi_miso(spi_miso),
+        .miso_value(miso_value), .miso_enable(miso_enable),
         .bus_wr(bus_wr), .bus_rd(bus_rd), .bus_addr(bus_addr),
         .bus_wdata(bus_wdata), .bus_rvalid(bus_rvalid),
         .bus_rdata(bus_rdata));
@@ -272,7 +273,6 @@ module host_regs (
     // Interrupt sources
     reg [7:0] present_last;
     reg       link_up_last;
-    reg       irq_active;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -285,9 +285,6 @@ module host_regs (
             irq_active   <= |(irq_status & irq_enable);
         end
     end
-
-    // Pull irq_n low or release it, never drive it high
-    assign irq_n = irq_active ? 1'b0 : 1'bz;
 
     always @(*) begin
         irq_event[0] = link_fault;

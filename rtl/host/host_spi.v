@@ -8,7 +8,8 @@ module host_spi (
     input  wire        spi_sck,
     input  wire        spi_cs_n,
     input  wire        spi_mosi,
-    output wire        spi_miso,
+    output reg         miso_value,
+    output wire        miso_enable,
 
     output reg         bus_wr,
     output reg         bus_rd,
@@ -51,7 +52,6 @@ module host_spi (
     reg         is_read;
     reg  [31:0] read_data;
     reg  [31:0] miso_shift;
-    reg         miso_bit;
 
     wire [31:0] shifted = {shift_in, mosi};
 
@@ -67,7 +67,7 @@ module host_spi (
             bus_wdata  <= 32'd0;
             read_data  <= 32'd0;
             miso_shift <= 32'd0;
-            miso_bit   <= 1'b0;
+            miso_value   <= 1'b0;
         end else begin
             bus_wr <= 1'b0;
             bus_rd <= 1'b0;
@@ -79,10 +79,10 @@ module host_spi (
                 bit_count <= 7'd0;
                 active    <= enable;
                 is_read   <= 1'b0;
-                miso_bit  <= 1'b0;
+                miso_value  <= 1'b0;
             end else if (!selected) begin
                 active   <= 1'b0;
-                miso_bit <= 1'b0;
+                miso_value <= 1'b0;
             end else if (sck_rise && active) begin
                 shift_in  <= shifted[30:0];
                 bit_count <= bit_count + 7'd1;
@@ -112,13 +112,13 @@ module host_spi (
                 // 12.5 MHz once both edges pass the two-flop synchronizer.
                 if (is_read) begin
                     if (bit_count == 7'd39) begin
-                        miso_bit   <= read_data[31];
+                        miso_value   <= read_data[31];
                         miso_shift <= {read_data[30:0], 1'b0};
                     end else if (bit_count > 7'd39 && bit_count < 7'd71) begin
-                        miso_bit   <= miso_shift[31];
+                        miso_value   <= miso_shift[31];
                         miso_shift <= {miso_shift[30:0], 1'b0};
                     end else if (bit_count == 7'd71) begin
-                        miso_bit <= 1'b0;
+                        miso_value <= 1'b0;
                         active   <= 1'b0;
                     end
                 end
@@ -128,6 +128,6 @@ module host_spi (
 
     // Drive MISO only while selected. The enable is the synchronized
     // select, so the pin follows spi_cs_n one to two cycles late.
-    assign spi_miso = selected ? miso_bit : 1'bz;
+    assign miso_enable = selected;
 
 endmodule

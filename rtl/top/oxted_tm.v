@@ -237,12 +237,13 @@ module oxted_tm (
     wire [31:0]  mdio_command;
     wire [31:0]  mdio_status;
 
-    // spi_miso and irq_n are released inside host_regs. Yosys keeps each
-    // tristate on its port, and nextpnr packs it into the pad's T input.
+    wire         miso_value, miso_enable, irq_active;
+
     host_regs u_host_regs (
         .clk(core_clk), .rst(host_rst), .core_rst(core_rst),
         .spi_sck(spi_sck), .spi_cs_n(spi_cs_n), .spi_mosi(spi_mosi),
-        .spi_miso(spi_miso), .irq_n(irq_n),
+        .miso_value(miso_value), .miso_enable(miso_enable),
+        .irq_active(irq_active),
         .port_enable(port_enable), .link_enable(link_enable),
         .soft_reset(soft_reset), .pcp_map(pcp_map), .pvid(pvid),
         .port_limit(port_limit),
@@ -275,6 +276,12 @@ module oxted_tm (
         .pause_free_xon(pause_free_xon),
         .mdio_start(mdio_start), .mdio_command(mdio_command),
         .mdio_status(mdio_status));
+
+    // Release spi_miso and irq_n. Yosys keeps each tristate on its port,
+    // and nextpnr packs it into the pad's T input.
+    host_pins u_host_pins (
+        .miso_value(miso_value), .miso_enable(miso_enable),
+        .irq_active(irq_active), .spi_miso(spi_miso), .irq_n(irq_n));
 
     // PAUSE decisions on the cell counts, on the host reset so that a core
     // reset holds the ports in XOFF instead of releasing them

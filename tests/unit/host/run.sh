@@ -71,7 +71,7 @@ step tb_resets_catches_link_lock expect_link_lock_missed
 # Build and run the SPI testbench
 step build_tb_host iverilog -g2005 -Wall -o "$build/tb_host.vvp" \
     -Irtl/common tests/unit/host/tb_host.v \
-    rtl/host/host_regs.v rtl/host/host_spi.v rtl/host/port_counters.v \
+    rtl/host/host_regs.v rtl/host/host_spi.v rtl/host/host_pins.v rtl/host/port_counters.v \
     rtl/top/resets.v rtl/top/reset_hold.v rtl/top/clock_monitor.v \
     rtl/common/sync_bit.v rtl/common/reset_sync.v
 
@@ -133,7 +133,7 @@ host_fault() {
     local name=$1
     plant rtl/host/host_regs.v "$@" || return 1
     iverilog -g2005 -o "$build/$name.vvp" -Irtl/common tests/unit/host/tb_host.v \
-        "$build/$name.v" rtl/host/host_spi.v rtl/host/port_counters.v \
+        "$build/$name.v" rtl/host/host_spi.v rtl/host/host_pins.v rtl/host/port_counters.v \
         rtl/top/resets.v rtl/top/reset_hold.v rtl/top/clock_monitor.v \
         rtl/common/sync_bit.v rtl/common/reset_sync.v || return 1
     timeout 600 vvp -n "$build/$name.vvp" > "$build/$name.out" 2>&1
@@ -146,39 +146,42 @@ step caught_drops_entry_shift host_fault drops_entry_shift \
 step caught_unused_stats_counted host_fault unused_stats_counted \
     "read_addr[5:1] < 5'd21" "read_addr[5:1] < 5'd22"
 
-# Synthesize the host bus and check that each pin has a tristate buffer
-# whose enable comes straight from a register
+# Synthesize the host bus with its pin drivers and check that each pin has
+# one tristate buffer whose enable comes straight from a register
 synth_host_pins() {
-    local sources="rtl/host/host_regs.v rtl/host/host_spi.v rtl/host/port_counters.v rtl/common/sync_bit.v"
-    yosys -q -p "read_verilog -Irtl/common $sources;
-        synth_ecp5 -nowidelut -top host_regs -json $build/host_regs.json" || return 1
-    python3 tests/unit/host/pin_drivers.py "$build/host_regs.json"
+    local sources="tests/unit/host/pins_top.v rtl/host/host_regs.v rtl/host/host_spi.v
+        rtl/host/host_pins.v rtl/host/port_counters.v rtl/common/sync_bit.v"
+    yosys -q -p "read_verilog -Irtl/common $(echo $sources);
+        synth_ecp5 -nowidelut -top pins_top -json $build/pins_top.json" || return 1
+    python3 tests/unit/host/pin_drivers.py "$build/pins_top.json"
 }
 step host_pin_drivers synth_host_pins
 
-# Plant a pin or VERSION fault in a copy of host_regs.v or host_spi.v; the
-# short pin run of the SPI testbench must fail on the named check
+# Plant a pin or VERSION fault in a copy of host_regs.v, host_spi.v or
+# host_pins.v; the short pin run of the SPI testbench must fail on the
+# named check
 pin_fault() {
     local name=$1 unit=$2 from=$3 to=$4 expect=$5
-    local regs=rtl/host/host_regs.v spi=rtl/host/host_spi.v
+    local regs=rtl/host/host_regs.v spi=rtl/host/host_spi.v pins=rtl/host/host_pins.v
     grep -qF -- "$from" "$unit" || { echo "text not found: $from"; return 1; }
     python3 -c 'import sys; s=open(sys.argv[1]).read(); open(sys.argv[2],"w").write(s.replace(sys.argv[3], sys.argv[4], 1))' \
         "$unit" "$build/$name.v" "$from" "$to"
     [ "$unit" = "$regs" ] && regs=$build/$name.v
     [ "$unit" = "$spi" ] && spi=$build/$name.v
+    [ "$unit" = "$pins" ] && pins=$build/$name.v
     iverilog -g2005 -o "$build/$name.vvp" -Irtl/common tests/unit/host/tb_host.v \
-        "$regs" "$spi" rtl/host/port_counters.v \
+        "$regs" "$spi" "$pins" rtl/host/port_counters.v \
         rtl/top/resets.v rtl/top/reset_hold.v rtl/top/clock_monitor.v \
         rtl/common/sync_bit.v rtl/common/reset_sync.v || return 1
     timeout 120 vvp -n "$build/$name.vvp" +pins_only > "$build/$name.out" 2>&1
     grep "^FAIL" "$build/$name.out"
     grep -q "^FAIL $expect" "$build/$name.out" && ! grep -q '^[0-9]* passed, 0 failed$' "$build/$name.out"
 }
-step caught_miso_always_driven pin_fault miso_always_driven rtl/host/host_spi.v \
-    "selected ? miso_bit : 1'bz" "miso_bit" "MISO driven while spi_cs_n is 1"
+step caught_miso_always_driven pin_fault miso_always_driven rtl/host/host_pins.v \
+    "miso_enable ? miso_value : 1'bz" "miso_value" "MISO driven while spi_cs_n is 1"
 step caught_miso_float_when_idle pin_fault miso_float_when_idle rtl/host/host_spi.v \
-    "selected ? miso_bit : 1'bz" "active ? miso_bit : 1'bz" "MISO released while spi_cs_n is 0"
-step caught_irq_driven_high pin_fault irq_driven_high rtl/host/host_regs.v \
+    "assign miso_enable = selected;" "assign miso_enable = active;" "MISO released while spi_cs_n is 0"
+step caught_irq_driven_high pin_fault irq_driven_high rtl/host/host_pins.v \
     "irq_active ? 1'b0 : 1'bz" "irq_active ? 1'b0 : 1'b1" "irq_n is 1"
 step caught_version_wrong pin_fault version_wrong rtl/host/host_regs.v \
     "VERSION_VALUE = 32'h00010000" "VERSION_VALUE = 32'h00010001" "VERSION"

@@ -38,6 +38,7 @@ module tb_host;
     reg         spi_cs_n = 1'b1;
     reg         spi_mosi = 1'b0;
     wire        spi_miso, irq_n;
+    wire        miso_value, miso_enable, irq_active;
 
     wire [7:0]   port_enable;
     wire         link_enable;
@@ -76,7 +77,8 @@ module tb_host;
     host_regs dut (
         .clk(core_clk), .rst(host_rst), .core_rst(core_rst),
         .spi_sck(spi_sck), .spi_cs_n(spi_cs_n), .spi_mosi(spi_mosi),
-        .spi_miso(spi_miso), .irq_n(irq_n),
+        .miso_value(miso_value), .miso_enable(miso_enable),
+        .irq_active(irq_active),
         .port_enable(port_enable), .link_enable(link_enable),
         .soft_reset(soft_reset), .pcp_map(pcp_map), .pvid(pvid),
         .port_limit(port_limit),
@@ -104,6 +106,10 @@ module tb_host;
         .pause_fifo_xon(), .pause_cell_xoff(), .pause_cell_xon(),
         .pause_free_xoff(), .pause_free_xon(),
         .mdio_start(), .mdio_command(), .mdio_status(32'd0));
+
+    host_pins pins (
+        .miso_value(miso_value), .miso_enable(miso_enable),
+        .irq_active(irq_active), .spi_miso(spi_miso), .irq_n(irq_n));
 
     resets domain_resets (
         .rst_n(rst_n), .sys_lock(1'b1), .link_lock(1'b1),
