@@ -567,9 +567,10 @@ The host unit testbench checks both pins in simulation, and
 one tristate buffer on each pin, its enable from a register (through at most
 one inverter) and the data of ``irq_n`` tied to 0.
 
-Because the select passes the same synchronizer as SCK, MISO follows
-``spi_cs_n`` by one to two core_clk cycles, and it stays released during
-``host_rst``. The figures are in the interface specification, Host
+Because the select passes the same synchronizer as SCK, MISO is driven one
+to two core_clk cycles (13.3 to 26.7 ns) after ``spi_cs_n`` falls and
+released as long after it rises, plus the pad and route delays, and it stays
+released during ``host_rst``. The figures are in the interface specification, Host
 interface, SPI protocol.
 
 Testbench probes
