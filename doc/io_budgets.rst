@@ -211,6 +211,7 @@ core_clk period                                 13.333           LPF
 SCK half period at 12.5 MHz                     40.000           interface specification
 SCK, ``spi_cs_n`` and MOSI pads to their        1.833, 1.347,    SDF
 synchronizers, at most                          0.920
+Synchronizer setup, hold                        0.356, 0.268     SDF
 MISO register clock to pad                      2.420            SDF
 LVCMOS33 input buffer                           1.5              assumed: typical 3.3 V
                                                                  FPGA buffer
@@ -222,8 +223,8 @@ Host MOSI change after SCK falls                10.0             assumed: typica
 Host MISO setup, hold                           15.0, 5.0        assumed: typical SPI
                                                                  master
 SCK level beyond one core_clk cycle             23.584           margin
-MOSI settled before SCK is seen                 29.000           margin
-MOSI held after SCK is seen                     24.584           margin
+MOSI settled before SCK is seen                 28.644           margin
+MOSI held after SCK is seen                     23.960           margin
 MISO change after SCK rises, at the host        30.099 to        derived
                                                 53.753
 MISO setup at the host                          11.247           margin
@@ -256,6 +257,8 @@ PHY setup and hold                              10.0             assumed: IEEE 8
                                                                  clause 22
 PHY output after MDC rises, at most             300.0            assumed: IEEE 802.3
                                                                  clause 22
+MDIO input register setup                       0.1              assumed: the SDF has no
+                                                                 check on it
 MDC period beyond 400 ns                        26.667           margin
 MDC high and low beyond 160 ns                  53.333           margin
 MDIO setup and hold at the PHY                  195.333          margin

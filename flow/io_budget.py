@@ -68,6 +68,8 @@ ASSUMED = {
                             "IEEE 802.3 clause 22"),
     "phy_mdio_output": (300.0, "PHY MDIO output after MDC rises, at most",
                         "IEEE 802.3 clause 22"),
+    "mdio_input_setup": (0.1, "MDIO input register setup",
+                         "no check in the SDF, the setup of its other I/O registers"),
 }
 
 LANE_DESKEW_CYCLES = 2
@@ -498,10 +500,14 @@ def spi(sdf, pads, frequencies, overrides):
     budget.row("core_clk period", core, "LPF")
     budget.row("SCK half period at 12.5 MHz", sck_half, "interface specification")
     routes = {}
+    sync_setup = sync_hold = 0.0
     for pin in ("spi_sck", "spi_cs_n", "spi_mosi"):
         low, high, setup, hold = pad_to_register(sdf, pin, pads)
         routes[pin] = (low, high)
+        sync_setup, sync_hold = max(sync_setup, setup), max(sync_hold, hold)
         budget.row("%s pad to its synchronizer" % pin, "%.3f to %.3f" % (low, high), "SDF")
+    budget.row("synchronizer setup, hold", "%.3f, %.3f" % (sync_setup, sync_hold),
+               "SDF SETUPHOLD")
     buffer_in = budget.assumed("cmos_input_buffer")
     buffer_out = budget.assumed("cmos_output_buffer")
     board = budget.assumed("spi_board")
@@ -523,9 +529,11 @@ def spi(sdf, pads, frequencies, overrides):
                   sck_half - core - abs(skew) - 2 * board)
     mosi_late = budget.assumed("spi_host_clock_to_mosi")
     budget.margin("MOSI settled before the edge that sees SCK rise",
-                  sck_half - mosi_late - board - max(0.0, routes["spi_mosi"][1] - routes["spi_sck"][0]))
+                  sck_half - mosi_late - board - sync_setup -
+                  max(0.0, routes["spi_mosi"][1] - routes["spi_sck"][0]))
     budget.margin("MOSI held after the last edge that can first see SCK high",
-                  sck_half - core - max(0.0, routes["spi_sck"][1] - routes["spi_mosi"][0]) - board)
+                  sck_half - core - sync_setup - sync_hold - board -
+                  max(0.0, routes["spi_sck"][1] - routes["spi_mosi"][0]))
 
     # MISO changes two to three core_clk cycles after SCK rises
     change_late = 3 * core + routes["spi_sck"][1] + buffer_in + miso[1] + buffer_out + 2 * board
@@ -561,8 +569,8 @@ def mdio(sdf, pads, frequencies, overrides):
     skew = abs(mdc_high - out_low) + buffer_out + board
     budget.margin("MDIO setup and hold at the PHY", period / 2 - skew - phy)
     round_trip = (mdc_high + buffer_out + board + budget.assumed("phy_mdio_output") + board +
-                  pad_in[1] + buffer_in + 0.1)
-    budget.row("MDC edge to read data at the input cell", round_trip, "derived, 0.1 ns setup")
+                  pad_in[1] + buffer_in + budget.assumed("mdio_input_setup"))
+    budget.row("MDC edge to read data at the input cell", round_trip, "derived")
     budget.margin("read sample margin", period - round_trip)
     return budget
 
