@@ -173,10 +173,10 @@ Power-up and bring-up
 Once the device has configured, bring it up over SPI in this order. The
 registers are described in the interface specification, Register map.
 
-1. Release ``rst_n`` with the PHYs out of reset. Poll STATUS until bits 0
+1. Release ``rst_n`` and the PHYs' resets together. Poll STATUS until bits 0
    and 1 (PLL locks) and bit 12 (initialization done) are set. Transfers
-   before bit 12 is set are ignored, and MISO stays released for about
-   0.33 µs after ``rst_n`` rises. ID reads ``0x4F544D31`` and VERSION
+   before bit 12 is set are ignored, so such a read returns zero, and MISO
+   stays released for about 0.33 µs after ``rst_n`` rises. ID reads ``0x4F544D31`` and VERSION
    ``0x00010000``.
 2. Check STATUS bits 9 to 2, which show a receive clock on each port. Set
    up the PHYs through MDIO_CMD and MDIO_DATA (interface specification,
