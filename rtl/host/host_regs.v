@@ -5,12 +5,13 @@ module host_regs (
     input  wire         rst,
     input  wire         core_rst,
 
-    // SPI pins and interrupt
+    // SPI pins and interrupt, released by host_pins
     input  wire         spi_sck,
     input  wire         spi_cs_n,
     input  wire         spi_mosi,
-    output wire         spi_miso,
-    output reg          irq_n,
+    output wire         miso_value,
+    output wire         miso_enable,
+    output reg          irq_active,
 
     // Configuration
     output reg  [7:0]   port_enable,
@@ -98,7 +99,8 @@ module host_regs (
     input  wire [31:0]  mdio_status
 );
 
-    localparam ID_VALUE = 32'h4F544D31;
+    localparam ID_VALUE      = 32'h4F544D31;
+    localparam VERSION_VALUE = 32'h00010000;
 
     // SPI slave
     wire        bus_wr, bus_rd;
@@ -111,7 +113,7 @@ module host_regs (
     host_spi spi (
         .clk(clk), .rst(rst), .enable(bus_enable),
         .spi_sck(spi_sck), .spi_cs_n(spi_cs_n), .spi_mosi(spi_mosi),
-        .spi_miso(spi_miso),
+        .miso_value(miso_value), .miso_enable(miso_enable),
         .bus_wr(bus_wr), .bus_rd(bus_rd), .bus_addr(bus_addr),
         .bus_wdata(bus_wdata), .bus_rvalid(bus_rvalid),
         .bus_rdata(bus_rdata));
@@ -276,11 +278,11 @@ module host_regs (
         if (rst) begin
             present_last <= 8'd0;
             link_up_last <= 1'b0;
-            irq_n        <= 1'b1;
+            irq_active   <= 1'b0;
         end else begin
             present_last <= rx_clock_present;
             link_up_last <= link_state == 2'd2;
-            irq_n        <= !(|(irq_status & irq_enable));
+            irq_active   <= |(irq_status & irq_enable);
         end
     end
 
@@ -426,6 +428,7 @@ module host_regs (
             24'h00000B: read_value = {20'd0, free_count};
             24'h00000C: read_value = mdio_command;
             24'h00000D: read_value = mdio_status;
+            24'h00000E: read_value = VERSION_VALUE;
             24'h000010, 24'h000011, 24'h000012, 24'h000013,
             24'h000014, 24'h000015, 24'h000016, 24'h000017:
                 read_value = {4'd0, pvid_reg[read_addr[2:0]],
