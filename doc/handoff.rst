@@ -124,10 +124,11 @@ Name                      Figure                                     Assumed, ns
 ========================  =========================================  ===========
 
 The device's own I/O buffer delays and delay taps are assumed too, and are
-listed by ``flow/io_budget.py --list``. On the run of record the RGMII
-receive budget fails by 96 ps on port 4, whose receive clock takes a longer
-route to its clock buffer. The fix is a delay setting per port, and it is
-given with the budget.
+listed by ``flow/io_budget.py --list``. The receive clocks of ports 2, 4
+and 5 take a longer route to their clock buffers, so those ports have more
+data delay taps (``RX_DELAY_TAPS`` at the top level). If your board moves a
+receive clock to another pin, rerun the budget and set that port's taps
+from it.
 
 The PHY and cable delays in the reset values of the PAUSE levels are assumed
 as well (the interface specification, PAUSE levels). Recompute those levels
@@ -236,5 +237,4 @@ Known issues
 
 Every missed target, failing check and part not yet built is listed in the
 README, Known issues. Those that concern the board are the assumed RGMII,
-link and PAUSE figures, the flash size and the untested golden fallback, and
-the RGMII receive budget of port 4 on the run of record.
+link and PAUSE figures, the flash size and the untested golden fallback.

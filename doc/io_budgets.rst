@@ -52,7 +52,7 @@ Summary
 =====================  ==========================================  ==========
 Interface              Worst case                                  Margin, ns
 =====================  ==========================================  ==========
-RGMII receive          hold at the IDDRX1F, port 4                 -0.096
+RGMII receive          setup at the IDDRX1F, port 4                0.504
 RGMII transmit         setup and hold at the PHY                   0.400
 Fabric transmit lanes  bit sampling at the fabric receiver         0.136
 Fabric transmit lanes  lane to lane skew against word deskew       13.786
@@ -90,33 +90,35 @@ Data valid at the pins                          0.600 to 3.400   derived
 Variation of the sampling point                 ±0.575           derived
 ==============================================  ===============  ==========================
 
-====  ===================  ===============  ======  ======  ============
-Port  RXC pad to clock     Sampling point   Setup   Hold    Taps that
-      buffer and IDDRX1F                    margin  margin  centre it
-====  ===================  ===============  ======  ======  ============
-0     0.250                2.000            0.725   0.825   20
-1     0.250                2.000            0.725   0.825   20
-2     0.554 to 0.675       2.304 to 2.425   1.029   0.400   35
-3     0.250                2.000            0.725   0.825   20
-4     0.949 to 1.171       2.699 to 2.921   1.424   -0.096  52
-5     0.777 to 0.859       2.527 to 2.609   1.252   0.216   43
-6     0.250                2.000            0.725   0.825   20
-7     0.250                2.000            0.725   0.825   20
-====  ===================  ===============  ======  ======  ============
+Each port's data delay is set in ``RX_DELAY_TAPS`` at the top level, so that
+a port whose receive clock takes the longer route is still sampled in the
+middle of its window. The routes are those of the run of record; they were
+the same on every seed of that run, because the path from a clock pin to its
+buffer does not depend on the placement of the logic.
 
-Port 4 misses its hold margin by 96 ps, so the script fails on this run. The
-receive clocks of ports 2, 4 and 5 reach their clock buffers through general
-routing, 0.3 to 0.9 ns longer than the direct path of the other ports. The
-fix is to give each port its own ``DELAY_TAPS``, set from this table (35,
-52 and 43 for ports 2, 4 and 5), and to rerun the budget on the new route.
-With 52 taps the tap spread grows to ±0.195 ns, and port 4 then keeps
-0.504 ns of setup and 0.584 ns of hold margin.
+====  ===================  =====  ===============  ======  ======
+Port  RXC pad to clock     Taps   Sampling point   Setup   Hold
+      buffer and IDDRX1F                           margin  margin
+====  ===================  =====  ===============  ======  ======
+0     0.250                20     2.000            0.725   0.825
+1     0.250                20     2.000            0.725   0.825
+2     0.554 to 0.675       35     1.929 to 2.050   0.598   0.719
+3     0.250                20     2.000            0.725   0.825
+4     0.949 to 1.171       52     1.899 to 2.121   0.504   0.584
+5     0.777 to 0.859       43     1.952 to 2.034   0.591   0.705
+6     0.250                20     2.000            0.725   0.825
+7     0.250                20     2.000            0.725   0.825
+====  ===================  =====  ===============  ======  ======
+
+With 20 taps on every port, as first built, port 4 sampled 0.7 to 0.9 ns
+late and missed its hold margin by 96 ps. More taps also widen the spread of
+the delay (±0.195 ns at 52 taps), which the margins above include.
 
 The RGMII timing budget assumed 0.4 ns for both the setup and the hold of
 the IDDRX1F. The SDF's 100 ps and 0 ps are nextpnr's model, so rely on the
 larger figures until you have the data sheet's. They take 0.3 ns off every
-setup margin and 0.4 ns off every hold margin above, which leaves port 5
-short as well until its taps are set.
+setup margin and 0.4 ns off every hold margin above, which still leaves
+port 4 with 0.204 ns of setup and 0.184 ns of hold margin.
 
 RGMII transmit
 --------------

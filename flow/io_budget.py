@@ -342,7 +342,10 @@ def pad_to_register(sdf, pin, pads):
 def rgmii_rx(sdf, pads, frequencies, overrides):
     budget = Budget("RGMII receive", overrides)
     unit = 1000.0 / clock(frequencies, "rgmii_rxc[0]") / 2
-    taps = int(rtl_setting("rtl/port/rgmii_rx_io.v", r"parameter DELAY_TAPS = (\d+)"))
+    setting = rtl_setting("rtl/top/oxted_tm.v", r"localparam \[63:0\] RX_DELAY_TAPS = \{([^}]*)\}")
+    port_taps = [int(value) for value in re.findall(r"8'd(\d+)", setting)][::-1]
+    if len(port_taps) != 8:
+        raise Missing("rtl/top/oxted_tm.v: RX_DELAY_TAPS does not give eight ports")
     budget.row("unit interval at %g MHz DDR" % clock(frequencies, "rgmii_rxc[0]"), unit, "LPF")
     skew = budget.assumed("rgmii_phy_skew") + budget.assumed("rgmii_board_skew")
     insertion = budget.assumed("rgmii_insertion")
@@ -350,7 +353,8 @@ def rgmii_rx(sdf, pads, frequencies, overrides):
     tap = budget.assumed("tap_delay")
     tap_spread = budget.assumed("tap_spread")
     duty = budget.assumed("clock_duty_error")
-    budget.row("DELAYG taps", "%d" % taps, "rgmii_rx_io DELAY_TAPS")
+    budget.row("DELAYG taps, ports 0 to 7", ", ".join("%d" % t for t in port_taps),
+               "oxted_tm RX_DELAY_TAPS")
     window_start, window_end = skew, unit - skew
     budget.row("data valid at the pins", "%.3f to %.3f" % (window_start, window_end), "derived")
 
@@ -370,8 +374,9 @@ def rgmii_rx(sdf, pads, frequencies, overrides):
     # route in front of the clock buffer moves that port's sampling point.
     direct_clock = min(c[0] for data, clocks, s, h in ports for c in clocks)
     direct_data = min(d[0] for data, clocks, s, h in ports for d in data)
-    variation = spread + taps * tap * tap_spread + duty
     for port, (data, clocks, setup, hold) in enumerate(ports):
+        taps = port_taps[port]
+        variation = spread + taps * tap * tap_spread + duty
         early = (insertion + min(c[0] for c in clocks) - direct_clock -
                  (max(d[1] for d in data) - direct_data) - taps * tap)
         late = (insertion + max(c[1] for c in clocks) - direct_clock -

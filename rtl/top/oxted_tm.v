@@ -74,12 +74,18 @@ module oxted_tm (
     wire [11:0]  pause_free_xoff, pause_free_xon;
     wire [7:0]   pause_sent, fifo_congested, cell_congested, sent_toggle;
 
+    // Receive data delay of each port in DELAYG taps, from the RGMII
+    // receive budget. RXC of ports 2, 4 and 5 reaches its clock buffer
+    // through general routing, 0.3 to 0.9 ns later than the others, so
+    // their data is delayed by as much more to keep the sample centred.
+    localparam [63:0] RX_DELAY_TAPS = {8'd20, 8'd20, 8'd43, 8'd52, 8'd20, 8'd35, 8'd20, 8'd20};
+
     generate
         for (n = 0; n < 8; n = n + 1) begin : port
             wire       rx_dv, rx_er;
             wire [7:0] rx_data;
 
-            rgmii_rx_io u_rx_io (
+            rgmii_rx_io #(.DELAY_TAPS(RX_DELAY_TAPS[8*n +: 8])) u_rx_io (
                 .rgmii_rxc(rgmii_rxc[n]), .rgmii_rxd(rgmii_rxd[4*n +: 4]),
                 .rgmii_rx_ctl(rgmii_rx_ctl[n]),
                 .rx_clk(rx_clk[n]), .rx_dv(rx_dv), .rx_er(rx_er),

@@ -46,7 +46,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("lpf")
     parser.add_argument("output")
-    parser.add_argument("--rxc-route", type=int, default=250,
+    parser.add_argument("--rxc-route", type=int, default=1060,
                         help="route of rgmii_rxc[4] to its clock buffer, in ps")
     parser.add_argument("--drop", default="", help="leave this pin out")
     args = parser.parse_args()
@@ -80,7 +80,9 @@ def main():
         sdf.cell("TRELLIS_IO", io(pin))
         if pin.startswith("rgmii_rxc"):
             buffer = "$gbuf$%s$TRELLIS_IO_IN" % pin
-            route = args.rxc_route if pin == "rgmii_rxc[4]" else 250
+            # ports 2, 4 and 5 come through general routing, as placed
+            route = {"rgmii_rxc[2]": 615, "rgmii_rxc[4]": args.rxc_route,
+                     "rgmii_rxc[5]": 818}.get(pin, 250)
             sdf.wire(io(pin) + "/O", buffer + "/CLKI", route)
             sdf.cell("DCCA", buffer, [("CLKI", "CLKO", 0)])
         elif pin.startswith(("rgmii_rxd", "rgmii_rx_ctl")):

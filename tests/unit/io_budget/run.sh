@@ -38,7 +38,7 @@ case_run nominal 0 "6 passed, 0 failed"
     { echo "FAIL nominal report: io_budget.md lacks six interfaces"; failed=$((failed + 1)); }
 
 echo "io_budget: faults that must fail"
-SDF_OPTIONS="--rxc-route 1200" case_run late_rxc 1 "RGMII receive *FAIL"
+SDF_OPTIONS="--rxc-route 1900" case_run late_rxc 1 "RGMII receive *FAIL"
 SDF_OPTIONS="--drop spi_miso" case_run missing_pin 1 "pins not in the SDF: spi_miso"
 case_run missing_sdf 1 "routed.sdf not found"
 case_run slow_phy 1 "RGMII transmit *FAIL" --set phy_tx_setup=1.5

@@ -193,10 +193,8 @@ with its reason.
     800 ns, but whether the device or the bound is at fault has not been
     examined, so the figure is logged and not checked
     (`tests/tb/README.md`, Results).
-16. The RGMII receive budget of port 4 misses hold by 96 ps on the run of
-    record (`doc/io_budgets.rst`), because its receive clock reaches its
-    clock buffer through 0.9 ns of general routing, as those of ports 2
-    and 5 do through 0.4 and 0.6 ns. A `DELAY_TAPS` per port (35, 52 and 43
-    for ports 2, 4 and 5) would centre them, but it is not set yet. The
-    SDF carries nextpnr's fixed I/O cell figures, so the source-synchronous
-    margins rest mostly on assumed figures.
+16. The I/O budgets (`doc/io_budgets.rst`) rest mostly on assumed figures,
+    because nextpnr's SDF carries fixed figures for the I/O cells and no
+    delay on the clock networks. The receive clocks of ports 2, 4 and 5
+    reach their clock buffers through general routing, and their data delay
+    taps (35, 52 and 43) are set from the routed delay of the run of record.
