@@ -33,6 +33,15 @@ REGIONS = [
 # only the flip-flops on that clock.
 LOGIC = {"TRELLIS_FF", "DP16KD"}
 
+# Block RAMs go to a region of their own, cut down to the block RAM sites of
+# the unit's rectangle. The annealer that refines the static placement can
+# push a constrained cell out of its region when another cell takes its
+# site, and then draws new sites for it only within one tile of the region's
+# edge. With the buffer's edge at X 104 and its last block RAM column at
+# X 102, a block RAM pushed to X 105 had no site to draw, and the annealer
+# looped without end.
+RAM = "DP16KD"
+
 
 def clock_of(cell):
     for port, info in cell.ports:
@@ -46,23 +55,105 @@ def cell_region(name, cell):
         if not any(name.startswith(prefix) for prefix in prefixes):
             continue
         if clock is None or (cell.type == "TRELLIS_FF" and clock in clock_of(cell)):
-            return region
+            return region + "_ram" if cell.type == RAM else region
     return None
 
 
-# Make the regions and constrain each unit's cells
-if "ctx" in globals():
-    for region, x0, y0, x1, y1, prefixes, clock in REGIONS:
-        ctx.createRectangularRegion(region, x0, y0, x1, y1)
+def inside(tile, box):
+    x0, y0, x1, y1 = box
+    return x0 <= tile[0] <= x1 and y0 <= tile[1] <= y1
 
-    counts = {region[0]: 0 for region in REGIONS}
+
+def bounds(tiles):
+    xs = [x for x, y in tiles]
+    ys = [y for x, y in tiles]
+    return min(xs), min(ys), max(xs), max(ys)
+
+
+def window(centre):
+    # the annealer's draw at its smallest diameter, shifted off the edge at 0
+    start = max(centre - 1, 0)
+    return range(start, start + 3)
+
+
+def stranded_sites(region_tiles, region_sites, type_tiles):
+    """Sites of a type from which the annealer finds no site of the region.
+
+    A cell outside its region is moved to the nearest point of the box
+    around the region's tiles, and a new site is drawn within one tile of
+    that point.
+    """
+    x0, y0, x1, y1 = bounds(region_tiles)
+    stuck = []
+    for x, y in type_tiles:
+        cx = min(max(x, x0), x1)
+        cy = min(max(y, y0), y1)
+        if not any((nx, ny) in region_sites for nx in window(cx) for ny in window(cy)):
+            stuck.append((abs(x - cx) + abs(y - cy), x, y))
+    return [(x, y) for distance, x, y in sorted(stuck)]
+
+
+def check_region(name, box, all_tiles, type_tiles, cell_type, count):
+    """Return the faults that would stall or overfill one region."""
+    faults = []
+    region_tiles = {tile for tile in all_tiles if inside(tile, box)}
+    region_sites = {tile for tile in type_tiles if tile in region_tiles}
+    sites = sum(type_tiles[tile] for tile in region_sites)
+    if count > sites:
+        faults.append(f"{name} takes {count} {cell_type} on {sites} sites")
+    stuck = stranded_sites(region_tiles, region_sites, type_tiles)
+    if stuck:
+        x, y = stuck[0]
+        faults.append(f"{name} has no {cell_type} site within one tile of its edge "
+                      f"for a cell pushed to X {x} Y {y} ({len(stuck)} such sites)")
+    return faults, sites
+
+
+# Make the regions, check them against the device and constrain the cells
+if "ctx" in globals():
+    tiles = {}
+    for bel in ctx.getBels():
+        loc = ctx.getBelLocation(bel)
+        kinds = tiles.setdefault((loc.x, loc.y), {})
+        kind = ctx.getBelType(bel)
+        kinds[kind] = kinds.get(kind, 0) + 1
+
+    # count each region's cells by type
+    counts = {}
+    for name, cell in ctx.cells:
+        if cell.type not in LOGIC:
+            continue
+        region = cell_region(name, cell)
+        if region is not None:
+            counts[(region, cell.type)] = counts.get((region, cell.type), 0) + 1
+
+    # cut each block RAM region down to the sites in its unit's rectangle
+    boxes = {}
+    for region, x0, y0, x1, y1, prefixes, clock in REGIONS:
+        boxes[region] = (x0, y0, x1, y1)
+        if counts.get((region + "_ram", RAM)):
+            ram_sites = [tile for tile, kinds in tiles.items()
+                         if RAM in kinds and inside(tile, (x0, y0, x1, y1))]
+            boxes[region + "_ram"] = bounds(ram_sites)
+
+    # check every region against every type constrained to it
+    faults = []
+    for (region, cell_type), count in sorted(counts.items()):
+        type_tiles = {tile: kinds[cell_type] for tile, kinds in tiles.items() if cell_type in kinds}
+        found, sites = check_region(region, boxes[region], tiles, type_tiles, cell_type, count)
+        faults += found
+        print(f"floorplan: region {region} {boxes[region]}, {count} {cell_type} on {sites} sites")
+    if faults:
+        for fault in faults:
+            print(f"floorplan: FAIL {fault}")
+        raise RuntimeError(f"floorplan: {len(faults)} regions would stall or overfill the placer")
+
+    for region, box in boxes.items():
+        ctx.createRectangularRegion(region, *box)
     for name, cell in ctx.cells:
         if cell.type not in LOGIC:
             continue
         region = cell_region(name, cell)
         if region is not None:
             ctx.constrainCellToRegion(name, region)
-            counts[region] += 1
-
-    for region, count in counts.items():
-        print(f"floorplan: {count} cells in region {region}")
+    print(f"floorplan: PASS, {len(boxes)} regions, {sum(counts.values())} cells constrained")

@@ -6,16 +6,20 @@ seed=${1:-1}
 json=${2:-build/synth/oxted_tm.json}
 out=${PNR_DIR:-build/pnr}/seed$seed
 mkdir -p "$out"
-rm -f "$out"/report.json "$out"/routed.sdf "$out"/routed.json "$out"/hold.txt "$out"/cdc.md "$out"/placement.png
+rm -f "$out"/report.json "$out"/routed.sdf "$out"/routed.json "$out"/hold.txt "$out"/cdc.md "$out"/placement.png \
+    "$out"/runtime_s "$out"/stopped.txt
 
 # Place with the unit regions; FLOORPLAN=none places without them
 floorplan=${FLOORPLAN:-flow/floorplan.py}
 preplace=()
 [ "$floorplan" = none ] || preplace=(--pre-place "$floorplan")
 
-echo "pnr: seed $seed, placer static, floorplan $floorplan"
+# Stop a run that passes the time limit, in timeout's units (75m, 90s)
+limit=${PNR_TIME_LIMIT:-75m}
+
+echo "pnr: seed $seed, placer static, floorplan $floorplan, time limit $limit"
 start=$(date +%s)
-nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
+timeout --kill-after=60 "$limit" nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
     --json "$json" --lpf constr/oxted_tm.lpf "${preplace[@]}" \
     --placer static --seed "$seed" \
     --report "$out/report.json" --detailed-timing-report \
@@ -23,8 +27,17 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
     --sdf "$out/routed.sdf" --write "$out/routed.json" \
     --log "$out/nextpnr.log" --quiet && status=0 || status=$?
 end=$(date +%s)
-echo "pnr: seed $seed finished in $((end - start)) s with status $status"
 echo "$((end - start))" > "$out/runtime_s"
+
+# timeout exits with 124 when it stopped nextpnr
+if [ "$status" -eq 124 ]; then
+    echo "stopped at the time limit of $limit after $((end - start)) s" > "$out/stopped.txt"
+    rm -f "$out"/report.json "$out"/routed.sdf "$out"/routed.json
+    echo "pnr: seed $seed FAILED, stopped at the time limit of $limit after $((end - start)) s"
+    exit 1
+fi
+echo "pnr: seed $seed finished in $((end - start)) s with status $status"
+
 # check hold and clock crossings on the routed design, also when setup
 # failed, so that every seed's record is complete
 [ -f "$out/routed.sdf" ] || exit $status

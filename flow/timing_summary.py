@@ -41,15 +41,25 @@ def nextpnr_hold(folder):
 
 
 def summarize(folder):
+    """Print one run's figures and return its result and a reason."""
+    stopped = os.path.join(folder, "stopped.txt")
+    if os.path.isfile(stopped):
+        with open(stopped) as handle:
+            reason = handle.read().strip() or "stopped at the time limit"
+        print(f"{folder}: {reason}")
+        print()
+        return False, reason
     path = os.path.join(folder, "report.json")
     if not os.path.isfile(path):
         print(f"{folder}: no report.json, the run did not finish")
-        return False
+        print()
+        return False, "did not finish, no report.json"
     with open(path) as handle:
         report = json.load(handle)
     if "fmax" not in report or "utilization" not in report:
         print(f"{folder}: report.json has no fmax or utilization section")
-        return False
+        print()
+        return False, "report.json has no fmax or utilization section"
 
     runtime = "?"
     if os.path.isfile(os.path.join(folder, "runtime_s")):
@@ -60,12 +70,15 @@ def summarize(folder):
     print("| Clock | Constraint MHz | Achieved MHz | Slack ns | Met |")
     print("| --- | --- | --- | --- | --- |")
     met = True
+    missed = []
     for name, data in sorted(report["fmax"].items()):
         target = data["constraint"]
         achieved = data["achieved"]
         slack = 1000.0 / target - 1000.0 / achieved
         ok = achieved >= target
         met = met and ok
+        if not ok:
+            missed.append(f"{name} {achieved:.2f} MHz")
         print(f"| {name} | {target:.2f} | {achieved:.2f} | {slack:.3f} | {'yes' if ok else 'NO'} |")
     print()
     print("| Resource | Used | Available |")
@@ -81,6 +94,8 @@ def summarize(folder):
     hold_ok = violations == 0
     met = met and hold_ok
     print(f"hold, nextpnr: {'PASS' if hold_ok else 'FAIL'} ({text})")
+    if not hold_ok:
+        missed.append(f"hold, nextpnr ({text})")
 
     # the SDF hold analysis and the clock crossings count too
     for name, label in (("hold.txt", "hold, SDF analysis"), ("cdc.md", "clock crossings")):
@@ -88,14 +103,19 @@ def summarize(folder):
         if not os.path.isfile(check):
             print(f"{label}: not run")
             met = False
+            missed.append(f"{label} not run")
             continue
         with open(check) as handle:
             lines = [line.strip() for line in handle if line.strip()]
         verdict = "PASS" if lines and "PASS" in lines[-1] else "FAIL"
         print(f"{label}: {verdict} ({lines[-1] if lines else 'empty report'})")
         met = met and verdict == "PASS"
+        if verdict != "PASS":
+            missed.append(f"{label} failed")
     print()
-    return met
+    if missed:
+        return False, "finished, missed " + ", ".join(missed)
+    return met, f"finished in {runtime} s, met every clock, hold and crossing"
 
 
 def main():
@@ -104,8 +124,13 @@ def main():
         print("usage: timing_summary.py RUN_FOLDER...", file=sys.stderr)
         return 2
     results = [summarize(folder) for folder in folders]
-    print(f"timing: {sum(results)} of {len(results)} runs meet every clock")
-    return 0 if all(results) else 1
+
+    # one line per run, so that a stopped or missed seed is never skipped
+    for folder, (ok, reason) in zip(folders, results):
+        print(f"result {folder}: {'PASS' if ok else 'FAIL'}, {reason}")
+    passed = sum(ok for ok, reason in results)
+    print(f"timing: {passed} of {len(results)} runs meet every clock")
+    return 0 if passed == len(results) else 1
 
 
 if __name__ == "__main__":
