@@ -36,10 +36,10 @@ LOGIC = {"TRELLIS_FF", "DP16KD"}
 # Block RAMs go to a region of their own, cut down to the block RAM sites of
 # the unit's rectangle. The annealer that refines the static placement can
 # push a constrained cell out of its region when another cell takes its
-# site, and then draws new sites for it only within one tile of the region's
-# edge. With the buffer's edge at X 104 and its last block RAM column at
-# X 102, a block RAM pushed to X 105 had no site to draw, and the annealer
-# looped without end.
+# site, and it then draws the cell's new sites around the nearest point of
+# the region's box. With the buffer's edge at X 104 and its last block RAM
+# column at X 102, a block RAM pushed to X 105 found no site there, and the
+# annealer looped without end.
 RAM = "DP16KD"
 
 
@@ -70,26 +70,19 @@ def bounds(tiles):
     return min(xs), min(ys), max(xs), max(ys)
 
 
-def window(centre):
-    # the annealer's draw at its smallest diameter, shifted off the edge at 0
-    start = max(centre - 1, 0)
-    return range(start, start + 3)
-
-
 def stranded_sites(region_tiles, region_sites, type_tiles):
-    """Sites of a type from which the annealer finds no site of the region.
+    """Sites of a type from which the annealer can draw no site of the region.
 
-    A cell outside its region is moved to the nearest point of the box
-    around the region's tiles, and a new site is drawn within one tile of
-    that point.
+    A cell outside its region is moved to the nearest point of the box around
+    the region's tiles, and the draw starts there. With that point on a site
+    of the region's own the draw always succeeds, whatever its diameter.
     """
     x0, y0, x1, y1 = bounds(region_tiles)
     stuck = []
     for x, y in type_tiles:
-        cx = min(max(x, x0), x1)
-        cy = min(max(y, y0), y1)
-        if not any((nx, ny) in region_sites for nx in window(cx) for ny in window(cy)):
-            stuck.append((abs(x - cx) + abs(y - cy), x, y))
+        nearest = (min(max(x, x0), x1), min(max(y, y0), y1))
+        if nearest not in region_sites:
+            stuck.append((abs(x - nearest[0]) + abs(y - nearest[1]), x, y))
     return [(x, y) for distance, x, y in sorted(stuck)]
 
 
@@ -104,8 +97,8 @@ def check_region(name, box, all_tiles, type_tiles, cell_type, count):
     stuck = stranded_sites(region_tiles, region_sites, type_tiles)
     if stuck:
         x, y = stuck[0]
-        faults.append(f"{name} has no {cell_type} site within one tile of its edge "
-                      f"for a cell pushed to X {x} Y {y} ({len(stuck)} such sites)")
+        faults.append(f"{name} has no {cell_type} site at the edge nearest to X {x} Y {y}, "
+                      f"where the annealer can push a cell ({len(stuck)} such sites)")
     return faults, sites
 
 
