@@ -48,6 +48,7 @@ pnr: synth
 	    --outputs build/pnr/seed$(SEED)/report.json -- flow/pnr.sh $(SEED)
 	flow/timing_summary.py build/pnr/seed$(SEED)
 
+# seeds 1 to 4 side by side, each stopped and failed at PNR_TIME_LIMIT
 pnr-seeds: synth
 	for seed in $(SEEDS); do \
 	    scripts/stage.py pnr-seed$$seed --inputs build/synth/oxted_tm.json constr/oxted_tm.lpf flow/pnr.sh flow/floorplan.py \

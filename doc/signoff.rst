@@ -226,17 +226,27 @@ Floorplan
 
 ``flow/floorplan.py`` is a pre-place script that ``flow/pnr.sh`` passes to
 nextpnr unless you set ``FLOORPLAN=none``. It makes one rectangular region
-per unit and constrains the unit's flip-flops and block RAMs to it, and
-nextpnr's static placer keeps them there. The LUTs are left free, because
-after synthesis their names come from the nets that they drive, which often
-belong to another unit, and with LUTs constrained by name the legaliser had
-not finished after 14 minutes.
+per unit and constrains the unit's flip-flops to it. The unit's block RAMs
+go to a second region, cut down to the block RAM sites inside the
+rectangle, so that its edges lie on block RAM columns and rows. The LUTs are
+left free, because after synthesis their names come from the nets that they
+drive, which often belong to another unit, and with LUTs constrained by name
+the legaliser had not finished after 14 minutes.
 
 The floorplan is used by default from the sixth full run. On that netlist
 (004b4ae) it met every clock on seeds 1 and 2 with core_clk at 83.49 and
 82.12 MHz, where the same seeds without it reached 77.03 and 66.55 MHz
-(``runs/pnr_run10.md``). It costs run time, and on some seeds the annealing
-placer with the regions makes little progress for tens of minutes.
+(``runs/pnr_run10.md``).
+
+The annealing refinement after the static placer can push a constrained
+cell out of its region when another cell takes its site, and it then draws
+the cell's new sites around the nearest point of the region's box. If no
+site of the cell's type lies there, the annealer loops without end. Before
+it makes any region, the script takes every site of each constrained type on
+the device and checks that the nearest point of the region's box is a site
+of that type in the region. It also checks that each region has enough
+sites, and it stops nextpnr with ``floorplan: FAIL`` if either check fails.
+The stall and its fix are recorded in ``runs/pnr_floorplan.md``.
 
 Regions are given in tiles, X 0 to 126 from the left edge and Y 0 to 95 from
 the top edge. The block RAM rows are at Y 22, 46, 70 and 82.
@@ -244,7 +254,8 @@ the top edge. The block RAM rows are at Y 22, 46, 70 and 82.
 ===============  ===============  =================================================
 Region           Tiles (X, Y)     Cells
 ===============  ===============  =================================================
-buffer           24-104, 40-90    shared buffer, flip-flops and its 80 block RAMs
+buffer           24-104, 40-90    shared buffer flip-flops
+buffer_ram       24-102, 46-82    the buffer's 80 block RAMs
 port0 to port5   Y 0-28, X by     flip-flops of each top port on its own receive
                  port             clock, above its pins
 port67           88-126, 64-95    the same for ports 6 and 7, whose receive clocks
@@ -252,6 +263,8 @@ port67           88-126, 64-95    the same for ports 6 and 7, whose receive cloc
 link             0-40, 16-84      framer, transmit FIFO and reader, beside the
                                   fabric lanes
 grant            92-126, 20-72    grant receiver, beside its lanes
+link_ram         4-40, 22-82      block RAMs of the link region
+grant_ram        93-120, 22-70    block RAMs of the grant region
 ===============  ===============  =================================================
 
 The port regions take only the flip-flops on the port's receive clock. The

@@ -55,7 +55,7 @@ Runs outside CI:
 | `make model` | runs the protocol models (needs Debian's `rumur`) |
 | `make ooc` | times each unit out of context |
 | `make pnr` | places and routes the whole device with the committed seed, then checks hold and clock crossings |
-| `make pnr-seeds` | the same with seeds 1 to 4 side by side |
+| `make pnr-seeds` | the same with seeds 1 to 4 side by side; a seed still running after `PNR_TIME_LIMIT` (default 75m) is stopped and fails |
 | `make flash` | the SPI flash image with the field and golden images of the committed seed, and its check |
 | `make release` | the seeds, the long testbench runs, the bitstream and the flash image |
 
