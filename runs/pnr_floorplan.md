@@ -79,18 +79,138 @@ The run on seed 1 was in the same process group and was stopped with it,
 during routing after about 2,900 s, so the floorplan's effect on the
 branch's netlist is not known.
 
-## Decision
+## Placer stall
 
-At first `flow/pnr.sh` placed without the floorplan unless
-`FLOORPLAN=flow/floorplan.py` was given, because version 2 made the run 60 %
-longer and stalled the placer on seed 2 of the branch's netlist. The sixth
-full run (`runs/pnr_run10.md`) placed the netlist of 004b4ae both ways, and
-version 2 met every clock on seeds 1 and 2 with core_clk at 83.49 and 82.12
-MHz, against 77.03 and 66.55 MHz without it, so the floorplan is now the
-default.
+With version 2 the annealing refinement that follows nextpnr's static
+placer stopped making progress on seed 4 of the sixth full run and, on an
+earlier netlist, on seed 2. The run was repeated on the same netlist
+(004b4ae) with seed 4 and stalled again at the same point. Legalisation
+finished, and the log stopped at the annealer's tenth iteration, as it had
+in the sixth run:
+
+```
+Info: Running simulated annealing placer for refinement.
+Info:   at iteration #1: temp = 0.000000, timing cost = 3728, wirelen = 521081
+Info:   at iteration #5: temp = 0.000000, timing cost = 3190, wirelen = 451603
+Info:   at iteration #10: temp = 0.000000, timing cost = 2927, wirelen = 437239
+```
+
+A repeat with `--verbose` printed `dia = 3, Ra = 0.06` for iteration 9 and
+nothing after iteration 10 began. A `perf` profile of the stalled process
+put 89 % of its samples in one loop of about 400 bytes that draws two
+random numbers per turn (nextpnr's xorshift generator, inlined twice),
+which is the site draw of the annealer (`random_bel_for_cell` in
+`common/place/placer1.cc`).
+
+That draw has no exit other than a found site. For a cell with a region it
+starts from the nearest point of the region's box, and a swap that moves
+another cell onto a constrained cell's site puts the constrained cell on
+the other's old site without checking its region. The push is seen in
+the routed results, where each seed leaves a few constrained cells outside their regions, for
+example three buffer block RAMs at X 17 to 22 on seed 3 of the sixth run,
+left of the buffer's edge at X 24. On the left edge the nearest point, X 24,
+is a block RAM site. The right edge was at X 104, where there is no block
+RAM column (the columns there are X 102 and 105), so a buffer block RAM
+pushed to X 105 or beyond had no site at its nearest point, and the draw
+never ended. The grant region's edge at X 92 had the same fault for its one
+block RAM.
+
+Region capacity was not the cause. The buffer region has 105 block RAM
+sites for its 80 block RAMs, link 68 for 4, grant 39 for 1, and every
+flip-flop region has at least seven times its flip-flops in sites. A
+cluster such as a carry chain cannot leave its region, because the
+annealer checks every cell of a moved cluster against its region.
+
+## Fix
+
+`flow/floorplan.py` now puts each unit's block RAMs in a region of their
+own, cut down to the block RAM sites inside the unit's rectangle, so that
+every edge lies on a block RAM column and row. The set of block RAM sites
+that each unit may use is unchanged. The flip-flop regions are unchanged.
+
+| Region | Flip-flops (X, Y) | Block RAMs before | Block RAMs after |
+| --- | --- | --- | --- |
+| buffer | 24-104, 40-90 | 24-104, 40-90 | 24-102, 46-82 |
+| link | 0-40, 16-84 | 0-40, 16-84 | 4-40, 22-82 |
+| grant | 92-126, 20-72 | 92-126, 20-72 | 93-120, 22-70 |
+
+Before it makes any region the script checks, for every site of each
+constrained type on the device, that the nearest point of the region's box
+is a site of that type in the region, and that each region has enough
+sites. It stops nextpnr otherwise. On the old regions it fails:
+
+```
+floorplan: FAIL buffer has no DP16KD site at the edge nearest to X 105 Y 46, where the annealer can push a cell (76 such sites)
+floorplan: FAIL grant has no DP16KD site at the edge nearest to X 91 Y 22, where the annealer can push a cell (169 such sites)
+```
+
+With the fix, seeds 1, 2 and 3 each left a buffer block RAM at X 105, the
+position that stalled seed 4 before, and the annealer went on from X 102.
+
+## Four seeds with the block RAM regions
+
+`make pnr-seeds` at 78c2a46 (RTL of main at e7845bd, whose netlist is
+identical to that of 004b4ae) finished all four seeds. Fmax in MHz after
+routing:
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+| --- | --- | --- | --- | --- | --- |
+| core_clk | 75 | 82.06 | 78.53 | 76.12 | 79.39 |
+| link_clk | 140 | 150.58 | 154.20 | 158.78 | 158.33 |
+| grant_word_clk | 140 | 158.45 | 177.27 | 161.03 | 160.62 |
+| tx_clk | 125 | 150.63 | 147.97 | 141.68 | 143.20 |
+| rx_clk[0..7], lowest | 125 | 152.79 (port 4) | 147.80 (port 2) | 148.24 (port 5) | 142.86 (port 2) |
+| rx_clk[3] | 125 | 163.21 | 178.03 | 176.62 | 154.89 |
+| run time, s | | 1,518 | 1,909 | 1,455 | 1,776 |
+
+On every seed nextpnr reports 0 hold violations, the SDF hold analysis gives
+a worst slack of 0.128 ns, and the crossing report gives 151 crossings, 0
+failing and 19 waived. The summary ends:
+
+```
+result build/pnr/seed1: PASS, finished in 1518 s, met every clock, hold and crossing
+result build/pnr/seed2: PASS, finished in 1909 s, met every clock, hold and crossing
+result build/pnr/seed3: PASS, finished in 1455 s, met every clock, hold and crossing
+result build/pnr/seed4: PASS, finished in 1776 s, met every clock, hold and crossing
+timing: 4 of 4 runs meet every clock
+```
+
+core_clk is limited on seed 3 by the cell manager's free count (13.14 ns,
+of which 9.69 ns routing) and on seed 1 by the backlog scanner's rising
+take (12.19 ns). `runs/pnr_floorplan/placement_seed4_ram_regions.png` shows
+seed 4 with the regions.
+
+core_clk in MHz on the 004b4ae netlist:
+
+| Placement | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+| --- | --- | --- | --- | --- |
+| no floorplan | 77.03 | 66.55 | 76.05 | 76.68, rx_clk[3] missed at 118.64 |
+| version 2 | 83.49 | 82.12 | 75.18 | stalled, stopped after 3,115 s |
+| version 2 with block RAM regions | 82.06 | 78.53 | 76.12 | 79.39 |
+
+## Time limit
+
+`flow/pnr.sh` runs nextpnr under `timeout` with `PNR_TIME_LIMIT` (75m by
+default, against 20 to 43 minutes for the finished seeds of the sixth run
+and this one). A seed that passes it is stopped, its report and routed
+files are removed, and the summary lists it as failed. With a limit of 30 s:
+
+```
+pnr: seed 5 FAILED, stopped at the time limit of 30s after 30 s
+stage pnr-seed5: failed with exit code 1
+result build/pnr/seed5: FAIL, stopped at the time limit of 30s after 30 s
+timing: 0 of 1 runs meet every clock
+make: *** [Makefile:54: pnr-seeds] Error 1
+```
 
 ## Not checked
 
-Each configuration was run on one or two seeds only, so the spread between
-seeds, which was 13 MHz of core_clk in the sixth run, is larger than most of
-the differences above. Seeds 3 and 4 were not run with the floorplan.
+The installed nextpnr has no symbols, so the stalled loop is named from
+its instructions and the source, and the width of the draw at the stall was
+not read. The check takes the strictest case, a draw of one site. The
+annealer still leaves a few constrained cells just outside their regions on
+every seed (one to four buffer block RAMs, three to six buffer
+flip-flops, and at most one port or link flip-flop), and no check reports
+them. The seed-to-seed spread of core_clk, 6 MHz here and 8 MHz in the
+sixth run, is larger than the difference between the two floorplan
+versions, and seed 2 lost 3.6 MHz against the sixth run.
