@@ -88,7 +88,7 @@ only documents.
 | MDIO master | built | clause 22, MDC 2.34 MHz; unit testbench and the top-level `mdio` test pass | 5703e14, clean-clone run of `.ci/run` |
 | 64-bit counters and port statistics | built | DROPS, PORT_STATS (RFC 2819 group, PAUSE counts) and VOQ_COUNT in block RAM; unit testbenches and the top-level `statistics` test, with a counter read across 2^32 | 5703e14, clean-clone run of `.ci/run` |
 | Synthesis | passes | 32,361 LUT4, 27,178 flip-flops, 173 of 208 block RAMs | 004b4ae, `runs/pnr_run10.md` |
-| Every clock, hold and crossing, committed seed 2 and one other | met | seeds 1, 2 and 3 meet every clock, hold and crossing; seed 4 did not finish placement | 004b4ae, `runs/pnr_run10.md` |
+| Every clock, hold and crossing, committed seed 2 and one other | met | seeds 1 to 4 meet every clock, hold and crossing with the block RAM regions | 004b4ae, `runs/pnr_floorplan.md` |
 | core_clk 75 MHz | met on seeds 1, 2 and 3 | 83.49, 82.12 and 75.18 MHz | 004b4ae, `runs/pnr_run10.md` |
 | link_clk 140 MHz | met | 161.68 MHz or more | 004b4ae, `runs/pnr_run10.md` |
 | grant_word_clk 140 MHz | met | 159.54 MHz or more | 004b4ae, `runs/pnr_run10.md` |
@@ -104,12 +104,12 @@ only documents.
 Every missed target, failing check and part not yet built is listed here
 with its reason.
 
-1. Timing closes on three of four seeds, with thin margin on one. At
-   004b4ae with the floorplan, seeds 1, 2 and 3 meet every clock, hold and
-   crossing, but seed 3 keeps only 0.03 ns on core_clk (the reader's free
-   request into the cell manager), and seed 4 did not finish: the annealing
-   placer made no progress for 47 minutes with the floorplan regions, as it
-   did once on an earlier netlist. Without the floorplan seeds 1 and 3
+1. core_clk margin is thin on one seed. At 004b4ae with the floorplan and
+   its block RAM regions, all four seeds meet every clock, hold and
+   crossing, but seed 3 keeps only 0.196 ns on core_clk (76.12 MHz, the
+   cell manager's free count) (`runs/pnr_floorplan.md`). The annealer stall
+   of seed 4 in the sixth run came from a floorplan region whose edge had no
+   block RAM site, and is fixed. Without the floorplan seeds 1 and 3
    close and seeds 2 and 4 miss (core_clk 66.55 MHz, rx_clk[3] 118.64 MHz)
    (`runs/pnr_run10.md`). The cell manager's admission and free paths are
    the core_clk logic with least margin.

@@ -106,9 +106,9 @@ That draw has no exit other than a found site. For a cell with a region it
 starts from the nearest point of the region's box, and a swap that moves
 another cell onto a constrained cell's site puts the constrained cell on
 the other's old site without checking its region. The push is seen in
-the routed results, where each seed leaves a few constrained cells outside their regions, for
-example three buffer block RAMs at X 17 to 22 on seed 3 of the sixth run,
-left of the buffer's edge at X 24. On the left edge the nearest point, X 24,
+the routed results, where each seed leaves a few constrained cells outside
+their regions, for example three buffer block RAMs at X 17 to 22 on seed 3
+of the sixth run, left of the buffer's edge at X 24. On the left edge the nearest point, X 24,
 is a block RAM site. The right edge was at X 104, where there is no block
 RAM column (the columns there are X 102 and 105), so a buffer block RAM
 pushed to X 105 or beyond had no site at its nearest point, and the draw
