@@ -74,8 +74,8 @@ def stranded_sites(region_tiles, region_sites, type_tiles):
     """Sites of a type from which the annealer can draw no site of the region.
 
     A cell outside its region is moved to the nearest point of the box around
-    the region's tiles, and the draw starts there. With that point on a site
-    of the region's own the draw always succeeds, whatever its diameter.
+    the region's tiles, and the draw starts there. When that point is itself
+    a site of the region, the draw succeeds whatever its diameter.
     """
     x0, y0, x1, y1 = bounds(region_tiles)
     stuck = []
@@ -139,7 +139,7 @@ if "ctx" in globals():
     if faults:
         for fault in faults:
             print(f"floorplan: FAIL {fault}")
-        raise RuntimeError(f"floorplan: {len(faults)} regions would stall or overfill the placer")
+        raise RuntimeError(f"floorplan: {len(faults)} faults would stall or overfill the placer")
 
     for region, box in boxes.items():
         ctx.createRectangularRegion(region, *box)
