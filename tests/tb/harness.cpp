@@ -24,6 +24,15 @@
 
 using oxted::Model;
 
+#ifdef NETLIST
+// The netlist has no probes, so the fabric model calls these at the pins
+extern "C" {
+void apply_free(uint16_t seq, bool bad);
+void tb_probe_grant_start(int voq, int allowance, int gseq);
+void tb_probe_resume(int accepted);
+}
+#endif
+
 namespace {
 
 constexpr double kBitNs = 1000.0 / 560.0;
@@ -744,6 +753,11 @@ uint64_t next_grant_word(double last_bit_ns) {
     fabric.grant_log.push_back(logged);
     grant.log_index = fabric.log_count++;
     unstarted.push_back(grant);
+#ifdef NETLIST
+    // Start the grant in the model as it is sent, which is exact while
+    // every frame was linked before the first grant
+    tb_probe_grant_start(grant.voq, int(grant.allowance), grant.gseq);
+#endif
     fabric.unreported.push_back(grant);
     fabric.grants_sent++;
     grant_times.push_back(last_bit_ns);
@@ -1192,7 +1206,10 @@ void end_data_frame(bool has_control, uint64_t control, double time_ns) {
     if (fabric_takes && fabric.state == FabricState::Resuming) {
         note("fabric: up");
         fabric.state = FabricState::Up;
+#ifndef NETLIST
+        // The order check needs the probe times of the backlog changes
         report_order::link_up(time_ns);
+#endif
     }
 
     // Accept or refuse the packets that ended here
@@ -1207,6 +1224,10 @@ void end_data_frame(bool has_control, uint64_t control, double time_ns) {
         }
         fabric.status_by_seq[packet.seq] = good;
         fabric.accepted = packet.seq;
+#ifdef NETLIST
+        // Free the packet in the model as its status leaves, as the core does
+        apply_free(packet.seq, !good);
+#endif
         if (!good) {
             fabric.bad_packets.push_back(packet.seq);
             note("packet %u of VOQ %d marked bad", packet.seq, packet.voq);
@@ -1386,6 +1407,9 @@ void link_word(uint64_t data, double time_ns) {
             // The device acted on the resume that the fabric repeats
             fabric.expect_seq = uint16_t(fabric.resume_value + 1);
             fabric.expect_seq_known = true;
+#ifdef NETLIST
+            tb_probe_resume(fabric.resume_value);
+#endif
         } else {
             fail("device sends data without a resume");
         }
@@ -2335,6 +2359,52 @@ void tb_timeout(const char* where) {
          "unreported, %d sent", tb_backlog_total(), model->in_flight(), model->output().size(),
          fabric.unreported.size(), fabric.grants_sent);
 }
+
+#ifdef NETLIST
+// Take, admit and link every frame that the PHYs have finished, where the
+// RTL build would have probed each step
+void tb_pins_admit() {
+    int frames = 0;
+    for (int port = 0; port < 8; port++) {
+        Phy& phy = phys[port];
+        while (!phy.sent.empty() && !phy.sent.front().on_wire)
+            tb_probe_stat_take(1 << port);
+        while (!phy.pending.empty()) {
+            Frame frame = phy.pending.front();
+            phy.pending.pop_front();
+            oxted::Admission admission;
+            try {
+                admission = model->admit(port, frame.bytes);
+                if (admission.admitted)
+                    model->link(port);
+            } catch (const std::exception& error) {
+                model_call_failed("admit", error);
+                continue;
+            }
+            if (!check(admission.admitted, "port %d frame of %zu bytes refused by the model (cause %d)",
+                       port, frame.bytes.size(), admission.cause))
+                continue;
+            frames++;
+            phy.admitted_frames++;
+            phy.admitted_bytes += frame.bytes.size();
+            expected_ids.insert(frame.id & 0xFFFFFFFFFFull);
+            voq_admitted[admission.voq]++;
+            cells_peak = std::max(cells_peak, oxted::kCells - model->free_cells());
+        }
+    }
+    track_backlog();
+    note("model: %d frames admitted and linked at the pins, %d cells", frames,
+         tb_backlog_total());
+}
+
+// The last backlog report of every VOQ at the pins is the model's backlog
+int tb_pins_backlog_agrees() {
+    for (int voq = 0; voq < 512; voq++)
+        if (fabric.reported_cells[voq] != model->backlog_cells(voq))
+            return 0;
+    return 1;
+}
+#endif
 
 }  // extern "C"
 

@@ -48,7 +48,9 @@
     // Write a counter's RAM word while it takes no events, here port 1's
     // bytes received
     task automatic deposit_rx_bytes(input logic [63:0] counter);
+`ifndef NETLIST
         dut.u_host_regs.port_group[0].counters.counts[64 + 1] = counter;
+`endif
         tb_stats_deposit(1, 1, counter[31:0], counter[63:32]);
     endtask
 

@@ -203,6 +203,7 @@ module tb_top;
         tb_fabric_sample({16'd0, fab_lane}, $realtime);
     end
 
+`ifndef NETLIST
     // Probes of module core, in the order of the design guide
     always @(posedge `CORE_CLK) begin
         if (|`CORE.probe_stat_take)
@@ -225,6 +226,7 @@ module tb_top;
         if (`CORE.probe_resume)
             tb_probe_resume({16'd0, `CORE.probe_resume_accepted});
     end
+`endif
 
     // SPI host, mode 0 at 12.5 MHz
 
@@ -426,13 +428,42 @@ module tb_top;
 
     // Tests
 
+`ifdef NETLIST
+    import "DPI-C" function void tb_pins_admit();
+    import "DPI-C" function int tb_pins_backlog_agrees();
+
+    // The netlist has no probes, so the model takes every frame at once
+    // after the PHYs are done, and grants wait until the backlog reports at
+    // the pins agree with the model. Every port has VOQs of its own, so the
+    // order of admissions between ports cannot change what leaves.
+    task automatic admit_at_pins();
+        real waited;
+        tb_pins_admit();
+        waited = 0.0;
+        while (!tb_pins_backlog_agrees() && waited < 100.0) begin
+            wait_us(1.0);
+            waited = waited + 1.0;
+        end
+        if (!tb_pins_backlog_agrees())
+            give_up("backlog reports at the pins that agree with the model");
+        tb_note($sformatf("backlog reports agree with the model after %.0f us", waited));
+        tb_hold(0);
+    endtask
+`endif
+
     task automatic test_smoke();
         tb_policy(FROM_MODEL, PACED, 0.0);
+`ifdef NETLIST
+        tb_hold(1);
+`endif
         for (int p = 0; p < 8; p++)
             tb_frames(p, tb_long() ? 60 : 6, GOOD, UNTAGGED, 0, 64, 400);
         tb_frames(0, 4, GOOD, 100, 5, 64, 1522);
         tb_frames(4, 4, GOOD, 100, 2, 64, 1522);
         wait_phys(500.0);
+`ifdef NETLIST
+        admit_at_pins();
+`endif
         wait_quiet(300.0);
     endtask
 
@@ -674,6 +705,7 @@ module tb_top;
         tb_policy(EXPLICIT, PACED, 0.0);
         tb_frames(0, 1, GOOD, UNTAGGED, 0, 64, 64);
 
+`ifndef NETLIST
         // Flip two bits in the last row of the frame's only cell
         @(posedge `CORE_CLK);
         while (!(`BUFFER.wr_en && `BUFFER.wr_row[1:0] == 2'd2))
@@ -688,6 +720,7 @@ module tb_top;
         // Force the tie-off value back, because Verilator keeps the forced
         // value of a constant-driven net after a release
         force `BUFFER.inject = 2'b00;
+`endif
         tb_ecc_injected(1);
         tb_mark_ecc_frame(0);
         wait_us(3.0);
@@ -936,8 +969,10 @@ module tb_top;
     // Grant domain reset alone: with both crossing toggles set, and with a
     // grant waiting for its next word
     real grant_reset_ns = 0.0;
+`ifndef NETLIST
     always @(posedge dut.grant_rst)
         grant_reset_ns = $realtime;
+`endif
 
     link_counts_t run_start;
 
@@ -1030,6 +1065,7 @@ module tb_top;
     endtask
 
 
+`ifndef NETLIST
     // An access in the first cycle after each domain reset ends
 
     task automatic rx_first_cycle();
@@ -1229,6 +1265,7 @@ module tb_top;
         tb_note("device reset");
         device_first_cycle();
     endtask
+`endif
 
     // Test selection and watchdog
 
@@ -1248,6 +1285,10 @@ module tb_top;
                                 "backlog_64", "backlog_65", "backlog_73", "spread_65",
                                 "control_crc", "fabric_down", "grant_reset", "reset_edges"}))
             give_up("a known test name");
+`ifdef NETLIST
+        if (test_name != "smoke")
+            give_up("a test that runs on the netlist");
+`endif
         start_device(test_name inside {"stress", "smoke", "statistics"});
 
         case (test_name)
@@ -1276,7 +1317,9 @@ module tb_top;
             "control_crc":  test_control_crc();
             "fabric_down":  test_fabric_down();
             "grant_reset":  test_grant_reset();
+`ifndef NETLIST
             "reset_edges":  test_reset_edges();
+`endif
             default:        give_up("a known test name");
         endcase
 
