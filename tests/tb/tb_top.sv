@@ -454,6 +454,18 @@ module tb_top;
     task automatic test_smoke();
         tb_policy(FROM_MODEL, PACED, 0.0);
 `ifdef NETLIST
+        // Two more rounds ahead of the one below, since each round grants
+        // every VOQ only once
+        for (int round = 0; round < 2; round++) begin
+            tb_hold(1);
+            for (int p = 0; p < 8; p++)
+                tb_frames(p, tb_long() ? 60 : 6, GOOD, UNTAGGED, 0, 64, 400);
+            tb_frames(0, 4, GOOD, 100, 5, 64, 1522);
+            tb_frames(4, 4, GOOD, 100, 2, 64, 1522);
+            wait_phys(500.0);
+            admit_at_pins();
+            wait_quiet(300.0);
+        end
         tb_hold(1);
 `endif
         for (int p = 0; p < 8; p++)
