@@ -2373,9 +2373,11 @@ void tb_pins_admit() {
             Frame frame = phy.pending.front();
             phy.pending.pop_front();
             oxted::Admission admission;
+            // The planted fault leaves the last frame of port 3 unlinked
+            bool unlinked = planted == "pins_link" && port == 3 && phy.pending.empty();
             try {
                 admission = model->admit(port, frame.bytes);
-                if (admission.admitted)
+                if (admission.admitted && !unlinked)
                     model->link(port);
             } catch (const std::exception& error) {
                 model_call_failed("admit", error);

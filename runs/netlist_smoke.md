@@ -65,7 +65,20 @@ netlist: planted fault caught by smoke PASS
 4 passed, 0 failed
 ```
 
-The later failures of that run follow from the fault: the fabric stops and
+The backlog check that holds the grants was seen to fail on the RTL. The
+testbench was built with the Verilator command of the run script, with the
+RTL in place of the netlist and `+define+NETLIST`, and run with
+`+plant=pins_link`, which leaves the last frame of port 3 unlinked in the
+model:
+
+```
+tb: FAIL at 350302.0 ns: timed out: backlog reports at the pins that agree with the model
+```
+
+Without the plant the same build passes `smoke` with 936,164 checks, as
+many as the netlist.
+
+The later failures of the planted netlist run follow from the fault: the fabric stops and
 retrains, and since the netlist build has no fault probe the model keeps
 the packets that the device puts back. Without a synthesis result the script
 fails (`netlist: no synthesis result at build/nothing.json (run make synth)
