@@ -16,7 +16,8 @@ tests/netlist/run.sh --plant
 ## Result
 
 The test passes. The RTL is that of commit e7845bd, and the testbench and
-models are those of the commit that adds this record. Yosys 0.69 and
+models are those of commit 8e272dc. The later commits add only the
+`pins_link` planted fault below. Yosys 0.69 and
 Verilator 5.046 were used.
 
 ```

@@ -55,6 +55,10 @@ smoke traffic to make that exact.
 | fault probe | none in `smoke`; LINK_FAULTS must read 0 |
 | backlog report order against the probed changes | left out; the last report of every VOQ is still compared with the model at the end |
 
+If a frame is missing from the model, the grants never start and the test
+gives up after 100 µs. The planted fault `pins_link` (`+plant=pins_link`)
+leaves the last frame of port 3 unlinked in the model to show this.
+
 Each port sends to VOQs of its own (destination port + 1, and VLAN 100 at
 PCP 5 and 2 from ports 0 and 4), so the order of admissions between ports
 cannot change any queue. Every word at the fabric pins, the latency of every
