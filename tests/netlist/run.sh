@@ -40,9 +40,9 @@ seconds() {
     echo $(( $(date +%s) - $1 ))
 }
 
-# Synthesize a copy of the RTL with one line changed: the framer flips CRC
-# bit 0 of every control word that ends an odd number of packets, so the
-# link comes up and the first such frame fails at the fabric
+# Synthesize a copy of the RTL in which the framer flips CRC bit 0 of every
+# control word that ends an odd number of packets. The link still comes up,
+# and the first such frame fails at the fabric.
 work=$build
 if [ $plant -eq 1 ]; then
     work=$build/plant
