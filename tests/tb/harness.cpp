@@ -24,6 +24,25 @@
 
 using oxted::Model;
 
+// Pins-only fabric policy and line rate records, in fabric_pins.cpp
+namespace pins_fabric {
+bool choose(int turn, int& voq, uint32_t& allowance);
+void grant_sent(int voq);
+void backlog_report(int voq, int cells);
+void header(int voq);
+void report_word(int voq);
+void resume();
+}  // namespace pins_fabric
+
+namespace rate_record {
+void offered(int port, int length);
+void admitted(int port, int length);
+void link_packet(int length);
+void latency(double ns);
+void stop(double ns);
+void clocks_fixed();
+}  // namespace rate_record
+
 namespace {
 
 constexpr double kBitNs = 1000.0 / 560.0;
@@ -182,7 +201,7 @@ struct Grant {
     uint64_t log_index = 0;
 };
 
-enum class Policy { Explicit, Model, Reported };
+enum class Policy { Explicit, Model, Reported, Pins };
 enum class Spacing { Paced, Burst, Spaced };
 enum class FabricState { Stopping, Training, Resuming, Up };
 enum class RxState { Search, Frame, Training, Data };
@@ -564,6 +583,8 @@ bool choose_grant(Grant& grant) {
     }
     if (fabric.policy == Policy::Explicit)
         return false;
+    if (fabric.policy == Policy::Pins)
+        return pins_fabric::choose(fabric.round_robin, grant.voq, grant.allowance);
     for (int step = 0; step < 512; step++) {
         int voq = (fabric.round_robin + step) % 512;
         uint32_t allowance = 0;
@@ -749,6 +770,7 @@ uint64_t next_grant_word(double last_bit_ns) {
     grant_times.push_back(last_bit_ns);
     uint32_t charge = grant_pacing::grant(last_bit_ns, grant.voq, grant.allowance, grant.gseq,
                                           grant.paced);
+    pins_fabric::grant_sent(grant.voq);
     if (fabric.policy == Policy::Reported)
         line_grant(grant);
     if (verbose)
@@ -844,6 +866,7 @@ void finish_resume_bookkeeping(uint16_t accepted) {
     std::fill(fabric.outstanding.begin(), fabric.outstanding.end(), 0);
     fabric.unreported.clear();
     grant_pacing::resume(now_ns, fabric.log_base);
+    pins_fabric::resume();
 }
 
 // Link frame parsing
@@ -897,6 +920,7 @@ void grant_word_seen(double time_ns) {
     double latency = time_ns - grant.last_bit_ns;
     if (planted == "latency")
         latency += 500.0;
+    rate_record::latency(latency);
     fabric.max_latency_ns = std::max(fabric.max_latency_ns, latency);
     fabric.latency_checked++;
 
@@ -970,6 +994,7 @@ void report_grant_word(uint64_t data, double time_ns) {
     fabric.unreported.pop_front();
     fabric.outstanding[grant.voq]--;
     grant_pacing::report(voq, gseq, deficit, time_ns);
+    pins_fabric::report_word(voq);
     if (grant.log_index >= fabric.log_offset) {
         Fabric::Logged& logged = fabric.grant_log[grant.log_index - fabric.log_offset];
         logged.reported = true;
@@ -1015,6 +1040,7 @@ void idle_reports(uint64_t data) {
         fabric.reported_cells[voq] = cells;
         fabric.report_time[voq] = now_ns;
         line_report(voq, cells);
+        pins_fabric::backlog_report(voq, cells);
     }
 }
 
@@ -1077,6 +1103,7 @@ bool parse_data_word(uint64_t data, double time_ns) {
             fabric.voqs_since_report.insert(voq);
             grant_word_seen(time_ns);
             grant_pacing::header(voq, int(bits(data, 38, 3)), uint32_t(length));
+            pins_fabric::header(voq);
 
             // The device releases a large grant's packets as the link takes
             // them, so its backlog changes until the last header, long after
@@ -1085,6 +1112,7 @@ bool parse_data_word(uint64_t data, double time_ns) {
         }
         fabric.current.length = length;
         fabric.payload_left = (length + 7) / 8;
+        rate_record::link_packet(length);
         fabric.headers++;
         fabric.headers_per_voq[voq]++;
         take_model_word(data, oxted::WordKind::Header, time_ns, nullptr);
@@ -1182,6 +1210,7 @@ void end_data_frame(bool has_control, uint64_t control, double time_ns) {
         fabric.reported_cells[voq] = cells;
         fabric.report_time[voq] = now_ns;
         line_report(voq, cells);
+        pins_fabric::backlog_report(voq, cells);
     }
 
     // A failed control word stops the fabric, and the first passing one after
@@ -1270,6 +1299,7 @@ void enter_training(double time_ns, int cut_words) {
                 stop += 1000.0;
             note("link: stop %.1f ns after the fault", stop);
             check(stop <= kStopLimitNs, "stop took %.1f ns after the fault", stop);
+            rate_record::stop(stop);
             fabric.fault_ns = -1.0;
         }
     }
@@ -1430,6 +1460,10 @@ struct Drift {
 Drift grant_drift{-70.0, 3.0};
 Drift reference_drift{60.0, -2.0};
 
+// Receive clocks and board reference held at one figure each
+bool clocks_fixed = false;
+double fixed_reference_ppm = 0.0;
+
 }  // namespace
 
 bool tb_check(bool condition, const char* format, ...) {
@@ -1484,6 +1518,8 @@ int tb_long() {
 double tb_phy_period(int port, double time_ns) {
     Phy& phy = phys[port];
     now_ns = std::max(now_ns, time_ns);
+    if (clocks_fixed)
+        return 8.0 * (1.0 + phy.ppm * 1e-6);
     phy.ppm += phy.drift * 0.008;
     if (phy.ppm > 95.0 || phy.ppm < -95.0) {
         phy.drift = -phy.drift;
@@ -1505,6 +1541,7 @@ int tb_phy_byte(int port) {
             return 0;
         phy.current = phy.queue.front();
         phy.queue.pop_front();
+        rate_record::offered(port, int(phy.current.bytes.size()));
         phy.current.reset_cut = phy.next_cut;
         phy.next_cut = false;
         phy.sent.push_back(phy.current);
@@ -1580,7 +1617,19 @@ double tb_grant_bit_ns() {
 }
 
 double tb_ref_half_ns(double time_ns) {
+    if (clocks_fixed)
+        return 20.0 * (1.0 + fixed_reference_ppm * 1e-6);
     return 20.0 * reference_drift.step(time_ns);
+}
+
+void tb_rate_clocks(double port_ppm, double reference_ppm) {
+    clocks_fixed = true;
+    fixed_reference_ppm = reference_ppm;
+    for (Phy& phy : phys)
+        phy.ppm = port_ppm;
+    rate_record::clocks_fixed();
+    note("clocks: receive clocks at %+.0f ppm, board reference at %+.0f ppm", port_ppm,
+         reference_ppm);
 }
 
 // Fabric lanes, one sample per bit time
@@ -1693,6 +1742,7 @@ void tb_probe_adm_done(int port, int voq, int accept, int cause) {
         check(admission.voq == voq, "port %d admission VOQ %d, model %d", port, voq,
               admission.voq);
     if (admission.admitted) {
+        rate_record::admitted(port, int(frame.bytes.size()));
         phy.admitted_frames++;
         phy.admitted_bytes += frame.bytes.size();
         expected_ids.insert(frame.id & 0xFFFFFFFFFFull);

@@ -1230,6 +1230,88 @@ module tb_top;
         device_first_cycle();
     endtask
 
+    // Full-length line rate runs, granted by the pins-only fabric
+
+    import "DPI-C" function void tb_rate_clocks(input real port_ppm, input real reference_ppm);
+    import "DPI-C" function void tb_rate_start(input string pattern, input int bytes,
+                                               input real measure_ns, input string plant);
+    import "DPI-C" function void tb_rate_window(input int edge_index, input real time_ns);
+    import "DPI-C" function void tb_rate_sample(input real time_ns);
+    import "DPI-C" function void tb_rate_finish();
+
+    localparam int PINS = 3;
+
+    task automatic test_rate_run();
+        string pattern;
+        int bytes, frames, length_min, length_max;
+        real settle_us, measure_us, run_us, ppm;
+        bit clock_loss;
+
+        if (!$value$plusargs("pattern=%s", pattern))
+            pattern = "one";
+        if (!$value$plusargs("size=%d", bytes))
+            bytes = 64;
+        if (!$value$plusargs("settle_us=%f", settle_us))
+            settle_us = 1500.0;
+        if (!$value$plusargs("measure_us=%f", measure_us))
+            measure_us = 1000.0;
+        clock_loss = $test$plusargs("clock_loss");
+        if ($value$plusargs("ppm=%f", ppm))
+            tb_rate_clocks(ppm, -ppm);
+
+        // Map the traffic as a user would, over SPI
+        if (pattern == "one") begin
+            for (int p = 0; p < 8; p++)
+                spi_write(32'h010000 + 4096 * p + 1, 32'h80 | 9);
+        end else if (pattern == "spread") begin
+            for (int p = 0; p < 8; p++) begin
+                for (int k = 0; k < 32; k++)
+                    spi_write(32'h010000 + 4096 * p + 100 + k, 32'h80 | ((16 * p + k) % 128));
+                spi_write(32'h000010 + p, 32'h0001_00E4);
+            end
+        end
+        tb_policy(PINS, PACED, 0.0);
+        tb_rate_start(pattern, bytes, measure_us * 1000.0, plant);
+
+        // Queue enough frames to keep every port busy past the window
+        length_min = bytes > 0 ? bytes : 64;
+        length_max = bytes > 0 ? bytes : 1522;
+        run_us = settle_us + measure_us + (clock_loss ? 400.0 : 0.0) + 30.0;
+        frames = int'(run_us * 1000.0 / (8.0 * ((length_min + length_max) / 2.0 + 20.0))) + 8;
+        for (int p = 0; p < 8; p++) begin
+            if (pattern == "spread") begin
+                for (int i = 0; i < frames; i++)
+                    tb_frames(p, 1, GOOD, 100 + i % 32, (i / 32) % 4, length_min, length_max);
+            end else begin
+                tb_frames(p, frames, GOOD, UNTAGGED, 0, length_min, length_max);
+            end
+        end
+
+        // Settle, then measure, sampling the backlog every microsecond
+        tb_rate_window(0, $realtime);
+        for (int step = 0; step < int'(settle_us); step++) begin
+            wait_us(1.0);
+            tb_rate_sample($realtime);
+        end
+        tb_rate_window(1, $realtime);
+        for (int step = 0; step < int'(measure_us); step++) begin
+            wait_us(1.0);
+            tb_rate_sample($realtime);
+        end
+        tb_rate_window(2, $realtime);
+
+        // Pull the grant clock at steady state and let the link come back
+        if (clock_loss) begin
+            tb_clock_stop(2000.0);
+            wait_us(5.0);
+            wait_link(200.0);
+        end
+        wait_phys(4000.0);
+        wait_quiet(500.0);
+        tb_check_no_drops();
+        tb_rate_finish();
+    endtask
+
     // Test selection and watchdog
 
     real timeout_us;
@@ -1246,7 +1328,8 @@ module tb_top;
                                 "empty_grant", "ecc_short", "voq_limit", "short_frames",
                                 "link_fault", "rate_64", "rate_65", "rate_73", "grant_crc",
                                 "backlog_64", "backlog_65", "backlog_73", "spread_65",
-                                "control_crc", "fabric_down", "grant_reset", "reset_edges"}))
+                                "control_crc", "fabric_down", "grant_reset", "reset_edges",
+                                "rate_run"}))
             give_up("a known test name");
         start_device(test_name inside {"stress", "smoke", "statistics"});
 
@@ -1277,6 +1360,7 @@ module tb_top;
             "fabric_down":  test_fabric_down();
             "grant_reset":  test_grant_reset();
             "reset_edges":  test_reset_edges();
+            "rate_run":     test_rate_run();
             default:        give_up("a known test name");
         endcase
 

@@ -1,0 +1,330 @@
+// Pins-only fabric policy and line rate records
+
+#include <algorithm>
+#include <cmath>
+#include <cstdint>
+#include <cstdio>
+#include <cstring>
+#include <string>
+#include <vector>
+
+#include "fabric.h"
+
+extern "C" int tb_backlog_total();
+extern "C" int tb_drops(int cause);
+
+namespace {
+
+constexpr int kVoqs = 512;
+constexpr int kPorts = 8;
+constexpr int kDropCauses = 12;
+constexpr uint32_t kMaxAllowance = 65535;
+constexpr double kLatencyLimitNs = 800.0;
+constexpr double kStopLimitNs = 500.0;       // the device's figure
+constexpr double kStopSpecNs = 1000.0;       // the specification's limit
+constexpr double kPpm = 100e-6;
+constexpr int kHalfBuffer = 1280;
+constexpr double kLinkSlack = 0.01;         // backlog held at the window edges
+
+// What the fabric knows of each VOQ, all of it from the link. Events are
+// numbered in link order, so a backlog report with a higher number than the
+// header or report word that settled the VOQ's last grant was made after
+// every packet of that grant had been released.
+struct PinsVoq {
+    int reported_cells = 0;
+    uint64_t report_event = 0;
+    uint64_t settled_event = 0;
+    bool waiting = false;   // its last grant is not yet settled
+};
+
+std::vector<PinsVoq> pins_voqs(kVoqs);
+uint64_t link_events = 0;
+std::string planted;
+
+void settle_check(int voq) {
+    PinsVoq& state = pins_voqs[size_t(voq)];
+    if (state.waiting && !grant_pacing::unsettled(voq)) {
+        state.waiting = false;
+        state.settled_event = link_events;
+    }
+}
+
+// Line rate measurements. Window 0 is the settling time, window 1 the
+// steady state that is measured.
+struct PortCount {
+    uint64_t offered = 0;
+    double offered_line_bits = 0.0;
+    uint64_t received = 0;
+};
+
+struct Window {
+    double start_ns = 0.0;
+    double end_ns = 0.0;
+    PortCount ports[kPorts];
+    double link_bytes = 0.0;       // header and payload words
+    double figure_link_bytes = 0.0;  // the same for the frames offered
+    double frame_bytes_written = 0.0;
+    double frame_bytes_read = 0.0;
+    double frame_line_bytes = 0.0;  // frames offered, with preamble and gap
+    int backlog_peak = 0;
+    int backlog_start = 0;
+    int backlog_end = 0;
+    double latency_worst = 0.0;
+    int grants_seen = 0;
+};
+
+std::string pattern = "none";
+int frame_bytes = 0;
+int window_index = -1;   // -1 before, 0 settling, 1 measured, 2 after
+Window windows[3];
+double settle_start_ns = 0.0;
+int peak_first_half = 0;
+int peak_second_half = 0;
+double half_ns = 0.0;
+double latency_worst = 0.0;
+double stop_worst = -1.0;
+int stops = 0;
+bool port_ppm_fixed = false;
+
+Window* current() {
+    return window_index >= 0 && window_index <= 2 ? &windows[window_index] : nullptr;
+}
+
+uint32_t link_words(int length) {
+    return 1 + uint32_t((length + 7) / 8);
+}
+
+}  // namespace
+
+namespace pins_fabric {
+
+// Grant the next VOQ in turn that has no unsettled grant and a backlog
+// report made after its last grant settled, its whole reported backlog
+bool choose(int turn, int& voq, uint32_t& allowance) {
+    for (int step = 0; step < kVoqs; step++) {
+        int candidate = (turn + step) % kVoqs;
+        const PinsVoq& state = pins_voqs[size_t(candidate)];
+        if (state.reported_cells == 0 || state.report_event <= state.settled_event ||
+            state.waiting)
+            continue;
+        voq = candidate;
+        uint32_t cells = uint32_t(state.reported_cells);
+        if (planted == "pins_slow")
+            cells = 1;
+        allowance = std::min<uint32_t>(kMaxAllowance, cells * 64);
+        return true;
+    }
+    return false;
+}
+
+void grant_sent(int voq) {
+    PinsVoq& state = pins_voqs[size_t(voq)];
+    state.waiting = true;
+    settle_check(voq);
+}
+
+void backlog_report(int voq, int cells) {
+    link_events++;
+    PinsVoq& state = pins_voqs[size_t(voq)];
+    state.reported_cells = cells;
+    state.report_event = link_events;
+}
+
+void header(int voq) {
+    link_events++;
+    settle_check(voq);
+}
+
+void report_word(int voq) {
+    link_events++;
+    settle_check(voq);
+}
+
+// Grants without a report word are finished at a resume, and every report
+// taken before it is stale
+void resume() {
+    link_events++;
+    for (PinsVoq& state : pins_voqs) {
+        state.waiting = false;
+        state.settled_event = link_events;
+    }
+}
+
+}  // namespace pins_fabric
+
+namespace rate_record {
+
+void offered(int port, int length) {
+    if (Window* window = current()) {
+        window->ports[port].offered++;
+        window->ports[port].offered_line_bits += 8.0 * (length + 20);
+        window->frame_line_bytes += length + 20;
+        window->figure_link_bytes += 8.0 * link_words(length);
+    }
+}
+
+void admitted(int port, int length) {
+    if (Window* window = current()) {
+        window->ports[port].received++;
+        window->frame_bytes_written += length;
+    }
+}
+
+void link_packet(int length) {
+    if (Window* window = current()) {
+        window->link_bytes += 8.0 * link_words(length);
+        window->frame_bytes_read += length;
+    }
+}
+
+void latency(double ns) {
+    latency_worst = std::max(latency_worst, ns);
+    if (Window* window = current()) {
+        window->latency_worst = std::max(window->latency_worst, ns);
+        window->grants_seen++;
+    }
+}
+
+void stop(double ns) {
+    stops++;
+    stop_worst = std::max(stop_worst, ns);
+}
+
+void clocks_fixed() {
+    port_ppm_fixed = true;
+}
+
+}  // namespace rate_record
+
+extern "C" {
+
+void tb_rate_start(const char* name, int bytes, double measure_ns, const char* plant) {
+    pattern = name;
+    frame_bytes = bytes;
+    half_ns = measure_ns / 2.0;
+    planted = plant;
+    tb_log("rate: pattern %s, %s frames, granted from the pins only", name,
+           bytes > 0 ? std::to_string(bytes).append("-byte").c_str() : "mixed 64- to 1,522-byte");
+}
+
+void tb_rate_window(int edge, double time_ns) {
+    if (Window* window = current())
+        window->end_ns = time_ns;
+    window_index = edge;
+    Window* next = current();
+    next->start_ns = time_ns;
+    next->backlog_start = tb_backlog_total();
+    next->backlog_peak = next->backlog_start;
+    if (edge == 0)
+        settle_start_ns = time_ns;
+    if (edge == 1)
+        tb_log("rate: settled, backlog %d cells; measuring", next->backlog_start);
+}
+
+void tb_rate_sample(double time_ns) {
+    Window* window = current();
+    if (!window)
+        return;
+    int cells = tb_backlog_total();
+    window->backlog_peak = std::max(window->backlog_peak, cells);
+    window->backlog_end = cells;
+
+    // Halves of the run from the start of traffic to the end of the window
+    if (window_index == 0 || time_ns <= windows[1].start_ns + half_ns)
+        peak_first_half = std::max(peak_first_half, cells);
+    else
+        peak_second_half = std::max(peak_second_half, cells);
+}
+
+// Check and record the measured window. Rates are in Gb/s, frame rates in
+// frames per second.
+void tb_rate_finish() {
+    const Window& window = windows[1];
+    double seconds = (window.end_ns - window.start_ns) * 1e-9;
+    if (!tb_check(seconds > 0.0, "rate: no measured window"))
+        return;
+
+    // Ports: at line rate, and every frame received
+    double offered_line_bits = 0.0;
+    double frames_offered = 0.0;
+    std::string port_rates;
+    for (int port = 0; port < kPorts; port++) {
+        const PortCount& count = window.ports[port];
+        double line_rate = count.offered_line_bits / seconds;
+        offered_line_bits += count.offered_line_bits;
+        frames_offered += double(count.offered);
+        tb_check(line_rate >= 1e9 * (1.0 - kPpm) - 8.0 * 1542 / seconds,
+                 "rate: port %d offered %.4f Gb/s, below line rate", port, line_rate * 1e-9);
+        tb_check(count.received + 4 >= count.offered && count.offered + 4 >= count.received,
+                 "rate: port %d received %llu frames against %llu offered", port,
+                 (unsigned long long)count.received, (unsigned long long)count.offered);
+        char text[64];
+        snprintf(text, sizeof text, "%s%.1f/%.1f", port ? "," : "", count.offered / seconds / 1e3,
+                 count.received / seconds / 1e3);
+        port_rates += text;
+    }
+
+    // Link payload at the pins against the figure for the frames offered
+    double link_rate = window.link_bytes * 8.0 / seconds * 1e-9;
+    double figure = window.frame_line_bytes > 0.0
+                        ? 8.0 * window.figure_link_bytes / window.frame_line_bytes
+                        : 0.0;
+    if (planted == "rate_figure")
+        figure *= 1.2;
+    tb_check(link_rate >= figure * (1.0 - kPpm) * (1.0 - kLinkSlack),
+             "rate: link payload %.3f Gb/s against the figure %.3f Gb/s", link_rate, figure);
+
+    // Buffer writes and reads together, against 16 Gb/s of line rate
+    double buffer_rate =
+        (window.frame_bytes_written + window.frame_bytes_read) * 8.0 / seconds * 1e-9;
+    double buffer_figure = window.frame_line_bytes > 0.0
+                               ? 16.0 * (window.frame_bytes_written / window.frame_line_bytes)
+                               : 0.0;
+    tb_check(buffer_rate >= buffer_figure * (1.0 - kPpm) * (1.0 - kLinkSlack),
+             "rate: buffer writes and reads %.3f Gb/s against %.3f Gb/s", buffer_rate,
+             buffer_figure);
+
+    // Backlog growth, by the rule of the pacing simulation
+    double cells_per_packet =
+        frame_bytes > 0 ? double((frame_bytes + 63) / 64) : 13.0;
+    int growth_limit = int(std::ceil(16 * cells_per_packet));
+    tb_check(peak_second_half <= peak_first_half + growth_limit,
+             "rate: the backlog grew from %d to %d cells in the second half of the run",
+             peak_first_half, peak_second_half);
+    int peak = std::max(peak_first_half, peak_second_half);
+    tb_check(peak <= kHalfBuffer, "rate: backlog %d cells, over half the buffer", peak);
+
+    // Latency of every grant, and the stop after a clock loss
+    tb_check(window.grants_seen > 0, "rate: no grant measured in the window");
+    tb_check(latency_worst <= kLatencyLimitNs, "rate: worst latency %.1f ns", latency_worst);
+    if (stops > 0)
+        tb_check(stop_worst <= kStopLimitNs, "rate: stop %.1f ns after the grant clock loss",
+                 stop_worst);
+
+    // No drop of any cause
+    int drops = 0;
+    for (int cause = 0; cause < kDropCauses; cause++)
+        drops += tb_drops(cause);
+    tb_check(drops == 0, "rate: %d frames dropped", drops);
+
+    tb_log("rate: window %.1f us after %.1f us of settling, %.0f frames offered",
+           seconds * 1e6, (window.start_ns - settle_start_ns) / 1000.0, frames_offered);
+    tb_log("rate: link payload %.3f Gb/s, figure %.3f Gb/s; buffer %.3f Gb/s, figure %.3f Gb/s",
+           link_rate, figure, buffer_rate, buffer_figure);
+    tb_log("rate: backlog peak %d cells in the first half, %d in the second, limit +%d",
+           peak_first_half, peak_second_half, growth_limit);
+    tb_log("rate: worst latency %.1f ns; stop %.1f ns (limit %.0f ns, device %.0f ns)",
+           latency_worst, stop_worst, kStopSpecNs, kStopLimitNs);
+
+    // One line for the run record
+    printf("tb: rate-record pattern=%s size=%d clocks=%s window_us=%.1f settle_us=%.1f "
+           "ports=%s link=%.4f link_figure=%.4f buffer=%.4f buffer_figure=%.4f "
+           "backlog_first=%d backlog_second=%d backlog_limit=%d latency=%.1f stop=%.1f drops=%d\n",
+           pattern.c_str(), frame_bytes, port_ppm_fixed ? "fixed" : "drift", seconds * 1e6,
+           (window.start_ns - settle_start_ns) / 1000.0, port_rates.c_str(), link_rate, figure,
+           buffer_rate, buffer_figure, peak_first_half, peak_second_half, growth_limit,
+           latency_worst, stop_worst, drops);
+    fflush(stdout);
+}
+
+}  // extern "C"
