@@ -602,6 +602,13 @@ and before the first is settled, then releases the second packet, which takes
 Line rate
 ~~~~~~~~~
 
+Eight ports at line rate offer 8 Gb/s, preamble and gap included. A frame
+of ``length`` bytes takes ``length + 20`` byte times on its port and
+``8 (1 + ceil(length / 8))`` bytes of header and payload words on the link,
+so the link must carry 6.86 Gb/s of them at 64 bytes and 7.94 Gb/s at 1,518
+bytes. The buffer writes and reads every frame once, which is 16 Gb/s of
+line rate.
+
 The fabric keeps line rate at every frame size if it grants a VOQ its whole
 backlog each time the VOQ's previous grant is settled. The allowance is the
 bytes of the queued packets, or 64 bytes for each backlog cell, up to

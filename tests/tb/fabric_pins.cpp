@@ -1,6 +1,7 @@
 // Pins-only fabric policy and line rate records
 
 #include <algorithm>
+#include <chrono>
 #include <cmath>
 #include <cstdint>
 #include <cstdio>
@@ -85,6 +86,13 @@ double latency_worst = 0.0;
 double stop_worst = -1.0;
 int stops = 0;
 bool port_ppm_fixed = false;
+double wall_start_s = 0.0;
+double wall_end_s = 0.0;
+
+double wall_seconds() {
+    using namespace std::chrono;
+    return duration<double>(steady_clock::now().time_since_epoch()).count();
+}
 
 Window* current() {
     return window_index >= 0 && window_index <= 2 ? &windows[window_index] : nullptr;
@@ -215,8 +223,12 @@ void tb_rate_window(int edge, double time_ns) {
     next->start_ns = time_ns;
     next->backlog_start = tb_backlog_total();
     next->backlog_peak = next->backlog_start;
-    if (edge == 0)
+    if (edge == 0) {
         settle_start_ns = time_ns;
+        wall_start_s = wall_seconds();
+    }
+    if (edge == 2)
+        wall_end_s = wall_seconds();
     if (edge == 1)
         tb_log("rate: settled, backlog %d cells; measuring", next->backlog_start);
 }
@@ -315,15 +327,19 @@ void tb_rate_finish() {
            peak_first_half, peak_second_half, growth_limit);
     tb_log("rate: worst latency %.1f ns; stop %.1f ns (limit %.0f ns, device %.0f ns)",
            latency_worst, stop_worst, kStopSpecNs, kStopLimitNs);
+    double traffic_ms = (window.end_ns - settle_start_ns) * 1e-6;
+    double wall_per_ms = (wall_end_s - wall_start_s) / traffic_ms;
+    tb_log("rate: %.1f s of wall time per simulated millisecond of traffic", wall_per_ms);
 
     // One line for the run record
     printf("tb: rate-record pattern=%s size=%d clocks=%s window_us=%.1f settle_us=%.1f "
            "ports=%s link=%.4f link_figure=%.4f buffer=%.4f buffer_figure=%.4f "
-           "backlog_first=%d backlog_second=%d backlog_limit=%d latency=%.1f stop=%.1f drops=%d\n",
+           "backlog_first=%d backlog_second=%d backlog_limit=%d latency=%.1f stop=%.1f drops=%d "
+           "wall_per_ms=%.1f\n",
            pattern.c_str(), frame_bytes, port_ppm_fixed ? "fixed" : "drift", seconds * 1e6,
            (window.start_ns - settle_start_ns) / 1000.0, port_rates.c_str(), link_rate, figure,
            buffer_rate, buffer_figure, peak_first_half, peak_second_half, growth_limit,
-           latency_worst, stop_worst, drops);
+           latency_worst, stop_worst, drops, wall_per_ms);
     fflush(stdout);
 }
 

@@ -92,7 +92,7 @@ run_one() {
         *) echo "rate: $name: unknown size"; return 1 ;;
     esac
     [ "$rest" != "${rest%_fast}" ] && args+=(+ppm=100)
-    [ "$size" = mix ] && [ "$rest" = mix ] && args+=(+clock_loss)
+    [ "$rest" = 64 ] && args+=(+clock_loss)
     [ -n "$plant" ] && args+=(+plant="$plant")
 
     # Simulated time: bring-up and SPI writes, the run, the drain and the
@@ -178,8 +178,8 @@ for pattern, title in patterns:
         continue
     lines += ["", f"## {title}", ""]
     lines.append("| Run | Clocks | Link Gb/s | Figure | Buffer Gb/s | Figure | Backlog cells "
-                 "(first half, second) | Latency ns | Stop ns | Drops | Result |")
-    lines.append("| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |")
+                 "(first half, second) | Latency ns | Stop ns | Drops | Wall s per ms | Result |")
+    lines.append("| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |")
     for name in chosen:
         result, seconds, fields = results[name]
         clocks = "+100 ppm" if name.endswith("_fast") else "drifting"
@@ -191,7 +191,7 @@ for pattern, title in patterns:
                      f"{cell(fields, 'link_figure', '{:.3f}')} | {cell(fields, 'buffer', '{:.2f}')} | "
                      f"{cell(fields, 'buffer_figure', '{:.2f}')} | {backlog} | "
                      f"{cell(fields, 'latency', '{:.0f}')} | {stop} | {fields.get('drops', '-')} | "
-                     f"{outcome} |")
+                     f"{cell(fields, 'wall_per_ms', '{:.1f}')} | {outcome} |")
     lines += ["", "Offered and received frames per port, in thousands per second:", ""]
     lines.append("| Run | " + " | ".join(f"Port {p}" for p in range(8)) + " |")
     lines.append("| --- |" + " --- |" * 8)
