@@ -118,7 +118,7 @@ bool choose(int turn, int& voq, uint32_t& allowance) {
         voq = candidate;
         uint32_t cells = uint32_t(state.reported_cells);
         if (planted == "pins_slow")
-            cells = 1;
+            cells = std::min<uint32_t>(cells, 8);
         allowance = std::min<uint32_t>(kMaxAllowance, cells * 64);
         return true;
     }

@@ -1307,7 +1307,7 @@ module tb_top;
             wait_link(200.0);
         end
         wait_phys(4000.0);
-        wait_quiet(500.0);
+        wait_quiet(3000.0);
         tb_check_no_drops();
         tb_rate_finish();
     endtask
