@@ -66,11 +66,9 @@ struct Window {
     double figure_link_bytes = 0.0;  // the same for the frames offered
     double frame_bytes_written = 0.0;
     double frame_bytes_read = 0.0;
+    double frame_bytes_offered = 0.0;
     double frame_line_bytes = 0.0;  // frames offered, with preamble and gap
-    int backlog_peak = 0;
     int backlog_start = 0;
-    int backlog_end = 0;
-    double latency_worst = 0.0;
     int grants_seen = 0;
 };
 
@@ -166,6 +164,7 @@ void offered(int port, int length) {
     if (Window* window = current()) {
         window->ports[port].offered++;
         window->ports[port].offered_line_bits += 8.0 * (length + 20);
+        window->frame_bytes_offered += length;
         window->frame_line_bytes += length + 20;
         window->figure_link_bytes += 8.0 * link_words(length);
     }
@@ -187,10 +186,8 @@ void link_packet(int length) {
 
 void latency(double ns) {
     latency_worst = std::max(latency_worst, ns);
-    if (Window* window = current()) {
-        window->latency_worst = std::max(window->latency_worst, ns);
+    if (Window* window = current())
         window->grants_seen++;
-    }
 }
 
 void stop(double ns) {
@@ -222,7 +219,6 @@ void tb_rate_window(int edge, double time_ns) {
     Window* next = current();
     next->start_ns = time_ns;
     next->backlog_start = tb_backlog_total();
-    next->backlog_peak = next->backlog_start;
     if (edge == 0) {
         settle_start_ns = time_ns;
         wall_start_s = wall_seconds();
@@ -238,8 +234,6 @@ void tb_rate_sample(double time_ns) {
     if (!window)
         return;
     int cells = tb_backlog_total();
-    window->backlog_peak = std::max(window->backlog_peak, cells);
-    window->backlog_end = cells;
 
     // Halves of the run from the start of traffic to the end of the window
     if (window_index == 0 || time_ns <= windows[1].start_ns + half_ns)
@@ -290,7 +284,7 @@ void tb_rate_finish() {
     double buffer_rate =
         (window.frame_bytes_written + window.frame_bytes_read) * 8.0 / seconds * 1e-9;
     double buffer_figure = window.frame_line_bytes > 0.0
-                               ? 16.0 * (window.frame_bytes_written / window.frame_line_bytes)
+                               ? 16.0 * (window.frame_bytes_offered / window.frame_line_bytes)
                                : 0.0;
     tb_check(buffer_rate >= buffer_figure * (1.0 - kPpm) * (1.0 - kLinkSlack),
              "rate: buffer writes and reads %.3f Gb/s against %.3f Gb/s", buffer_rate,

@@ -1273,11 +1273,13 @@ module tb_top;
         tb_policy(PINS, PACED, 0.0);
         tb_rate_start(pattern, bytes, measure_us * 1000.0, plant);
 
-        // Queue enough frames to keep every port busy past the window
+        // Queue enough frames to keep every port busy past the window. Mixed
+        // lengths are drawn at random, so their mean is given 10 % more.
         length_min = bytes > 0 ? bytes : 64;
         length_max = bytes > 0 ? bytes : 1522;
         run_us = settle_us + measure_us + (clock_loss ? 400.0 : 0.0) + 30.0;
-        frames = int'(run_us * 1000.0 / (8.0 * ((length_min + length_max) / 2.0 + 20.0))) + 8;
+        frames = int'(1.1 * run_us * 1000.0 / (8.0 * ((length_min + length_max) / 2.0 + 20.0)))
+                 + 8;
         for (int p = 0; p < 8; p++) begin
             if (pattern == "spread") begin
                 for (int i = 0; i < frames; i++)
