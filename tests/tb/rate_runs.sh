@@ -123,6 +123,8 @@ run_one() {
     return 1
 }
 
+commit=$(git rev-parse --short HEAD 2>/dev/null || echo unknown)
+dirty=$(git status --porcelain --untracked-files=no 2>/dev/null | grep -qv '^$' && echo ", with local changes")
 echo "rate: ${#runs[@]} runs, $cores at a time, ${settle_us} us settling and ${measure_us} us measured"
 start=$(date +%s)
 running=0
@@ -138,9 +140,7 @@ done
 wait
 elapsed=$(( $(date +%s) - start ))
 
-# Write the record
-commit=$(git rev-parse --short HEAD 2>/dev/null || echo unknown)
-dirty=$(git status --porcelain --untracked-files=no 2>/dev/null | grep -qv '^$' && echo ", with local changes")
+# Write the record, naming the commit that the runs started from
 python3 - "$out" "$commit$dirty" "$elapsed" "$cores" "$settle_us" "$measure_us" "$short" "${runs[@]}" <<'EOF'
 import os
 import sys

@@ -1312,6 +1312,10 @@ module tb_top;
         wait_quiet(3000.0);
         tb_check_no_drops();
         tb_rate_finish();
+
+        // Over 512 VOQs the last releases can leave many changes to report,
+        // and the specification allows about 14 us for the oldest
+        wait_us(20.0);
     endtask
 
     // Test selection and watchdog
