@@ -283,8 +283,10 @@ tb: FAIL at 5396944.9 ns: 107 VOQs with a stale backlog report
 The last grants release a packet from each of many VOQs at once, and each
 change then waits in the changed lists above. The specification allows
 about 14 µs for the oldest change, so the end check was early for this
-pattern. The rate test now waits 20 µs before its end checks (commit after
-6df7e8f), and this run was not repeated in the set.
+pattern. The rate test now waits 20 µs before its end checks (commit aad9292).
+`spread_64_fast` run alone at aad9292 then passes every check
+(7,238,669 checks, link payload 6.856 Gb/s, backlog 54 and 55 cells); the
+rest of the set was not repeated.
 
 ## Sizing
 
