@@ -42,6 +42,25 @@ LOGIC = {"TRELLIS_FF", "DP16KD"}
 # annealer looped without end.
 RAM = "DP16KD"
 
+# Every block RAM is placed on the site that a routed run gave it, listed in
+# flow/ram_sites.txt. With 173 of the 208 sites used, the static placer's
+# spreading can take hours to bring the block RAM overlap under the 15 % at
+# which it legalises them, and it did not on two seeds of eleven. Placed
+# cells are fixed from the start and the annealer never moves them. A block
+# RAM that the table does not list keeps its unit's region.
+RAM_SITES = "flow/ram_sites.txt"
+
+
+def read_ram_sites(path):
+    sites = {}
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("#") or not line.strip():
+                continue
+            name, bel = line.split()
+            sites[name] = bel
+    return sites
+
 
 def clock_of(cell):
     for port, info in cell.ports:
@@ -111,10 +130,26 @@ if "ctx" in globals():
         kind = ctx.getBelType(bel)
         kinds[kind] = kinds.get(kind, 0) + 1
 
+    # place the listed block RAMs on their sites
+    ram_sites = read_ram_sites(RAM_SITES)
+    names = set()
+    for name, cell in ctx.cells:
+        if cell.type == RAM:
+            names.add(name)
+    unknown = sorted(set(ram_sites) - names)
+    if unknown:
+        raise RuntimeError(f"floorplan: {len(unknown)} block RAMs of {RAM_SITES} are not in the "
+                           f"netlist, for example {unknown[0]}; regenerate it with flow/ram_sites.py")
+    for name, cell in ctx.cells:
+        if name in ram_sites:
+            cell.setAttr("BEL", ram_sites[name])
+    print(f"floorplan: {len(ram_sites)} block RAMs placed from {RAM_SITES}, "
+          f"{len(names - set(ram_sites))} left to the placer")
+
     # count each region's cells by type
     counts = {}
     for name, cell in ctx.cells:
-        if cell.type not in LOGIC:
+        if cell.type not in LOGIC or name in ram_sites:
             continue
         region = cell_region(name, cell)
         if region is not None:
@@ -144,7 +179,7 @@ if "ctx" in globals():
     for region, box in boxes.items():
         ctx.createRectangularRegion(region, *box)
     for name, cell in ctx.cells:
-        if cell.type not in LOGIC:
+        if cell.type not in LOGIC or name in ram_sites:
             continue
         region = cell_region(name, cell)
         if region is not None:
