@@ -28,6 +28,7 @@ namespace grant_pacing {
 struct Faults {
     bool control_word_each_grant = false;
     bool no_carried_deficit = false;
+    bool no_control_words = false;
 };
 
 void reset(const Faults& planted);

@@ -61,6 +61,8 @@ uint32_t charge(const Grant& grant) {
 double advance(double bound, double last_bit_ns, uint32_t words) {
     if (faults.control_word_each_grant)
         return std::max(bound, last_bit_ns + kStartNs) + words * kWordNs * 32.0 / 31.0 + kWordNs;
+    if (faults.no_control_words)
+        return std::max(bound, last_bit_ns + kStartNs) + words * kWordNs;
     return std::max(bound, last_bit_ns + kStartNs + kWordNs) + words * kWordNs * 32.0 / 31.0;
 }
 
@@ -185,16 +187,23 @@ void report(int voq, int gseq, uint32_t deficit, double time_ns) {
         settled_by_report++;
         take_deficit(voq);
     }
+    // Every word of a paced grant must have left by F, its report word last
     settled_bound_ns = advance(settled_bound_ns, grant.last_bit_ns, 1 + grant.words);
-    if (grant.paced)
-        worst_end_ns = std::max(worst_end_ns, time_ns - settled_bound_ns);
+    if (grant.paced) {
+        double late_ns = time_ns + kWordNs - settled_bound_ns;
+        worst_end_ns = std::max(worst_end_ns, late_ns);
+        tb_check(late_ns <= 0.01,
+                 "report word of the grant to VOQ %d (gseq %d, %u words) ended %.1f ns after F",
+                 voq, gseq, 1 + grant.words, late_ns);
+    }
 }
 
 void summary() {
     tb_log("pacing: %d grants settled by a header, %d by their report word", settled_by_header,
            settled_by_report);
     if (worst_end_ns > -1e17)
-        tb_log("pacing: latest report word of a paced grant against F %+.1f ns", worst_end_ns);
+        tb_log("pacing: latest end of a paced grant's report word against F %+.1f ns",
+               worst_end_ns);
 }
 
 }  // namespace grant_pacing

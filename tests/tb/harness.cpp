@@ -496,6 +496,7 @@ void reset_pacing() {
     grant_pacing::Faults faults;
     faults.control_word_each_grant = planted == "pacing";
     faults.no_carried_deficit = planted == "bound";
+    faults.no_control_words = planted == "late_word";
     grant_pacing::reset(faults);
 }
 

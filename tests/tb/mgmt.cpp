@@ -57,6 +57,16 @@ struct PauseConfig {
 PortStats port_stats[8];
 TxSide tx_side[8];
 PauseConfig pause_config[8];
+
+// Frames cut by rst_n. The state outlives the model's device reset, which
+// comes while rst_n is still low.
+struct TxCut {
+    bool in_reset = false;
+    bool pending[8] = {};
+    int cut[8] = {};
+};
+
+TxCut tx_cut;
 std::vector<uint32_t> stats_addresses;
 
 void reset_pause_config() {
@@ -195,7 +205,16 @@ void mgmt_core_reset() {
 void mgmt_device_reset() {
     for (int port = 0; port < 8; port++) {
         port_stats[port] = PortStats();
-        tx_side[port] = TxSide();
+
+        // A port in reset holds TXC low, so the PHY sees the end of a frame
+        // cut by rst_n only when TXC runs again
+        TxSide fresh;
+        if (tx_cut.pending[port]) {
+            fresh.in_frame = tx_side[port].in_frame;
+            fresh.bytes = tx_side[port].bytes;
+            fresh.start_ns = tx_side[port].start_ns;
+        }
+        tx_side[port] = fresh;
     }
     reset_pause_config();
 }
@@ -306,9 +325,51 @@ void check_pause_frame(int port, const std::vector<uint8_t>& bytes, double end_n
         note("port %d sent %s (quanta %d)", port, quanta ? "XOFF" : "XON", quanta);
 }
 
+bool complete_pause_frame(const std::vector<uint8_t>& bytes) {
+    if (bytes.size() != size_t(kPreamble + 64) || bytes[7] != 0xD5)
+        return false;
+    std::vector<uint8_t> body(bytes.begin() + kPreamble, bytes.begin() + kPreamble + 60);
+    uint32_t fcs = ethernet_crc(body);
+    for (int i = 0; i < 4; i++)
+        if (bytes[size_t(kPreamble + 60 + i)] != uint8_t(fcs >> (8 * i)))
+            return false;
+    return true;
+}
+
+// A frame on the pins when rst_n fell must end cut, and the PHY takes
+// nothing from it
+bool cut_frame_end(int port, const std::vector<uint8_t>& bytes) {
+    if (!tx_cut.pending[port])
+        return false;
+    tx_cut.pending[port] = false;
+    check(!complete_pause_frame(bytes),
+          "port %d: the PAUSE frame on the pins as rst_n fell ended complete with a good FCS",
+          port);
+    tx_cut.cut[port]++;
+    note("port %d: PAUSE frame cut by rst_n after %zu bytes", port, bytes.size());
+    return true;
+}
+
 }  // namespace
 
 extern "C" {
+
+// rst_n changed: a frame being sent is cut, and the partner's pause runs
+// out by itself, since no renewal or XON follows
+void tb_tx_device_reset(int asserted) {
+    tx_cut.in_reset = asserted != 0;
+    if (!asserted)
+        return;
+    for (int port = 0; port < 8; port++) {
+        TxSide& tx = tx_side[port];
+        tx_cut.pending[port] = tx.in_frame;
+        tx.xoff_in_force = false;
+    }
+}
+
+int tb_pause_cut(int port) {
+    return tx_cut.cut[port];
+}
 
 // One transmit clock cycle of port p: [7:0] data, [8] TX_EN, [9] TX_ER
 void tb_phy_tx(int port, int symbol, double time_ns) {
@@ -320,6 +381,7 @@ void tb_phy_tx(int port, int symbol, double time_ns) {
         fail("port %d transmit: TX_ER asserted", port);
     if (enable) {
         if (!tx.in_frame) {
+            check(!tx_cut.in_reset, "port %d starts a frame while rst_n is low", port);
             int gap = int(std::lround((time_ns - tx.idle_from_ns) / 8.0));
             if (tx.seen_frame)
                 check(gap >= kMinimumGap, "port %d transmit: gap of %d bytes", port, gap);
@@ -335,7 +397,8 @@ void tb_phy_tx(int port, int symbol, double time_ns) {
         tx.seen_frame = true;
         tx.idle_from_ns = time_ns;
         tx.last_end_ns = time_ns;
-        check_pause_frame(port, tx.bytes, time_ns);
+        if (!cut_frame_end(port, tx.bytes))
+            check_pause_frame(port, tx.bytes, time_ns);
     }
 }
 

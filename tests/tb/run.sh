@@ -19,12 +19,12 @@ done
 if [ $plant -eq 1 ] && [ ${#tests[@]} -eq 0 ]; then
     tests=(word crc admit latency free drops delivery stop spacing bound epoch resume_epoch
            reset_cut vlan report pacing grant_count hold down reset_error sweep priority edge
-           pause_field obey mdio_turnaround statistic)
+           pause_field obey mdio_turnaround statistic late_word miso pause_cut)
 elif [ ${#tests[@]} -eq 0 ]; then
     tests=(smoke empty_grant ecc_short voq_limit spacing stress resets short_frames one_voq_64
            backlog link_fault rate_64 rate_65 rate_73 spread_65 backlog_64 backlog_65 backlog_73
            grant_crc control_crc fabric_down
-           grant_reset reset_edges pause statistics mdio)
+           grant_reset reset_edges pause statistics mdio pause_reset)
 fi
 
 build=${TB_BUILD:-build/tb}
@@ -75,6 +75,8 @@ run_planted() {
         pause_field|obey) test=pause ;;
         mdio_turnaround) test=mdio ;;
         statistic) test=statistics ;;
+        late_word) test=short_frames ;;
+        pause_cut) test=pause_reset ;;
     esac
     "$binary" +test=$test +seed=1 +plant=$name > "$log" 2>&1
     local status=$?
@@ -107,6 +109,9 @@ run_planted() {
         obey) expect="frames dropped for lack of room|PHY holds its frames" ;;
         mdio_turnaround) expect="device drives MDIO in the read turnaround" ;;
         statistic) expect="PORT_STATS port 1 entry 12: [0-9]+, expected" ;;
+        late_word) expect="ended [0-9.]+ ns after F" ;;
+        miso) expect="spi_miso is 0 100 ns after spi_cs_n rose" ;;
+        pause_cut) expect="PAUSE frame on the pins as rst_n fell ended complete with a good FCS" ;;
     esac
     if [ $status -ne 0 ] && grep -qE "^tb: FAIL.*($expect)" "$log"; then
         echo "tb: planted $name caught ($(( $(date +%s) - start )) s)"

@@ -12,6 +12,8 @@
                                                   input int high);
     import "DPI-C" function int tb_mdio_register(input int phy, input int register_address);
     import "DPI-C" function int tb_mdio_accesses();
+    import "DPI-C" function void tb_tx_device_reset(input int asserted);
+    import "DPI-C" function int tb_pause_cut(input int port);
 
     localparam int BROADCAST = 0;
     localparam int MULTICAST = 1;
@@ -187,6 +189,72 @@
         wait_quiet(100.0);
     endtask
 
+    // The PHY model sees every edge of rst_n, so that it can judge a frame
+    // that the reset cuts
+    always @(rst_n)
+        tb_tx_device_reset({31'd0, !rst_n});
+
+    // PAUSE on port 5 alone, congested from the start by a free-cell XOFF
+    // level above any free count, renewed every 4 quanta
+    task automatic pause_always(input int port);
+        spi_write(32'h000048, {4'd0, 12'd4095, 4'd0, 12'd4095});
+        pause_control(port, 1'b1, 16'd8);
+    endtask
+
+    // rst_n while port 5 sends a PAUSE frame: the frame is cut, and once the
+    // port is set up again it sends good PAUSE frames
+    task automatic test_pause_reset();
+        int p;
+        p = 5;
+        tb_policy(FROM_MODEL, PACED, 0.0);
+        traffic(4);
+        wait_phys(200.0);
+        wait_quiet(100.0);
+        pause_always(p);
+        wait_pause(1 << p, 0, 20.0);
+        wait_us(3.0);
+
+        // Assert rst_n 300 ns into a frame, which takes 576 ns
+        tb_note("rst_n during a PAUSE frame");
+        @(posedge rgmii_tx_ctl[p]);
+        #300.0;
+        tb_expect(rgmii_tx_ctl[p], "port 5 still sends its PAUSE frame as rst_n falls");
+        for (int q = 0; q < 8; q++)
+            tb_phy_pause(q, 1);
+        tb_device_held(1);
+        if (plant == "pause_cut") begin
+            tb_tx_device_reset(1);
+            wait_us(1.0);
+        end
+        rst_n = 1'b0;
+        wait_us(4.0);
+        tb_device_reset();
+        rst_n = 1'b1;
+        wait_init();
+        tb_expect(tb_pause_cut(p) == 1, $sformatf("port 5 PAUSE frames cut by rst_n: %0d, expected 1",
+                                                  tb_pause_cut(p)));
+        configure(1'b0);
+        wait_link(100.0);
+        tb_device_held(0);
+        for (int q = 0; q < 8; q++)
+            tb_phy_pause(q, 0);
+
+        // The port recovers: XOFF renewed, then one XON once PAUSE is off
+        tb_note("PAUSE set up again after rst_n");
+        pause_always(p);
+        wait_pause(1 << p, 0, 20.0);
+        wait_us(8.0);
+        tb_expect(tb_pause_frames(p, 0) >= 3, $sformatf("port 5 sends and renews XOFF after rst_n (%0d frames)",
+                                                        tb_pause_frames(p, 0)));
+        pause_control(p, 1'b0, 16'd8);
+        wait_pause(1 << p, 1, 20.0);
+        spi_write(32'h000048, {4'd0, 12'd960, 4'd0, 12'd768});
+        traffic(4);
+        wait_phys(200.0);
+        wait_quiet(200.0);
+        tb_expect(tb_pause_frames(p, 1) == 1, "port 5 sends one XON once PAUSE is disabled");
+    endtask
+
     // Every statistics class on every port, and MAC control frames that must
     // be counted and dropped
     task automatic test_statistics();
@@ -297,17 +365,7 @@
         wait_quiet(200.0);
     endtask
 
-    // Ports whose statistics are read at the end of a test. The short set
-    // reads half of them in the older tests, chosen by the test name, to
-    // save about 18 s of simulation each.
+    // Every test reads the statistics of all eight ports at its end
     function automatic int stats_ports();
-        int sum;
-        if (tb_long() || test_name == "statistics")
-            return 32'hFF;
-        if (test_name == "pause")
-            return 32'h0F;
-        sum = 0;
-        for (int i = 0; i < test_name.len(); i++)
-            sum += test_name[i];
-        return sum % 2 ? 32'hF0 : 32'h0F;
+        return 32'hFF;
     endfunction

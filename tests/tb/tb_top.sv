@@ -172,6 +172,12 @@ module tb_top;
         .pull (mdio_pull)
     );
 
+    // Board pull-up of irq_n, which a check removes for a moment to see
+    // whether the device drives the pin
+    reg irq_pull = 1'b1;
+
+    assign (weak0, weak1) irq_n = irq_pull ? 1'b1 : 1'bz;
+
     // Grant lanes, clock edges centred on the bits
     real      grant_time = 200.0;
     real      bit_ns;
@@ -424,9 +430,106 @@ module tb_top;
         check_vlan(7, 8'h88, when);
     endtask
 
+    // Host pins
+
+    bit  host_pins_watched = 1'b0;
+    real select_rise_ns = 0.0;
+    int  miso_released_checks = 0;
+    int  irq_probes = 0;
+
+    always @(posedge spi_cs_n)
+        select_rise_ns = $realtime;
+
+    // MISO must be driven wherever the host samples it
+    always @(posedge spi_sck)
+        if (host_pins_watched && !spi_cs_n && spi_miso !== 1'b0 && spi_miso !== 1'b1)
+            tb_expect(0, $sformatf("spi_miso is %b at a rising SCK edge while spi_cs_n is low",
+                                   spi_miso));
+
+    // MISO must be released once the select has been high for 100 ns. The
+    // device samples spi_cs_n with core_clk, so it may take a few cycles.
+    always @(posedge spi_cs_n) begin
+        real rise;
+        logic seen;
+        rise = $realtime;
+        #100.0;
+        if (host_pins_watched && spi_cs_n && select_rise_ns == rise) begin
+            seen = spi_miso;
+            if (plant == "miso")
+                seen = 1'b0;
+            miso_released_checks++;
+            if (seen !== 1'bz)
+                tb_expect(0, $sformatf("spi_miso is %b 100 ns after spi_cs_n rose, not high impedance",
+                                       seen));
+        end
+    end
+
+    // Read irq_n without the board pull-up: 0 while an enabled interrupt is
+    // set, high impedance otherwise, and never 1
+    task automatic irq_pin(output logic seen);
+        irq_pull = 1'b0;
+        #1.0;
+        seen = irq_n;
+        irq_pull = 1'b1;
+        #1.0;
+        irq_probes++;
+    endtask
+
+    task automatic check_irq_pin(input bit asserted, input string when);
+        logic seen;
+        irq_pin(seen);
+        tb_expect(asserted ? seen === 1'b0 : seen === 1'bz,
+                  $sformatf("irq_n is %b without the pull-up %s, expected %s", seen, when,
+                            asserted ? "0" : "high impedance"));
+        tb_expect(irq_n === (asserted ? 1'b0 : 1'b1),
+                  $sformatf("irq_n is %b with the pull-up %s", irq_n, when));
+    endtask
+
+    int irq_high = 0;
+
+    always begin
+        logic seen;
+        #1000.0;
+        if (host_pins_watched) begin
+            irq_pin(seen);
+            if (seen === 1'b1 && irq_high == 0)
+                tb_expect(0, "irq_n driven high");
+            if (seen === 1'b1)
+                irq_high++;
+        end
+    end
+
+    // VERSION, MISO in both select states and irq_n through an interrupt
+    task automatic check_host_pins();
+        logic [31:0] status;
+        host_pins_watched = 1'b1;
+        tb_note("host pins");
+        spi_read(32'h00000E, value);
+        tb_expect(value == 32'h0001_0000, $sformatf("VERSION reads 0x%08x, expected 0x00010000",
+                                                    value));
+
+        // The link has come up, which sets IRQ_STATUS bit 1
+        spi_read(32'h000004, status);
+        tb_expect(status[1], $sformatf("IRQ_STATUS 0x%08x has link up set", status));
+        check_irq_pin(1'b0, "with every interrupt disabled");
+        spi_write(32'h000005, 32'h2);
+        check_irq_pin(1'b1, "with link up set and enabled");
+        spi_write(32'h000004, 32'h2);
+        check_irq_pin(1'b0, "once link up is cleared");
+    endtask
+
+    task automatic host_pins_summary();
+        if (!host_pins_watched)
+            return;
+        tb_expect(miso_released_checks > 0, "spi_miso checked while spi_cs_n is high");
+        tb_note($sformatf("host pins: MISO checked released %0d times, irq_n probed %0d times, driven high %0d times",
+                          miso_released_checks, irq_probes, irq_high));
+    endtask
+
     // Tests
 
     task automatic test_smoke();
+        check_host_pins();
         tb_policy(FROM_MODEL, PACED, 0.0);
         for (int p = 0; p < 8; p++)
             tb_frames(p, tb_long() ? 60 : 6, GOOD, UNTAGGED, 0, 64, 400);
@@ -434,6 +537,7 @@ module tb_top;
         tb_frames(4, 4, GOOD, 100, 2, 64, 1522);
         wait_phys(500.0);
         wait_quiet(300.0);
+        host_pins_summary();
     endtask
 
     task automatic test_stress();
@@ -1246,7 +1350,8 @@ module tb_top;
                                 "empty_grant", "ecc_short", "voq_limit", "short_frames",
                                 "link_fault", "rate_64", "rate_65", "rate_73", "grant_crc",
                                 "backlog_64", "backlog_65", "backlog_73", "spread_65",
-                                "control_crc", "fabric_down", "grant_reset", "reset_edges"}))
+                                "control_crc", "fabric_down", "grant_reset", "reset_edges",
+                                "pause_reset"}))
             give_up("a known test name");
         start_device(test_name inside {"stress", "smoke", "statistics"});
 
@@ -1277,6 +1382,7 @@ module tb_top;
             "fabric_down":  test_fabric_down();
             "grant_reset":  test_grant_reset();
             "reset_edges":  test_reset_edges();
+            "pause_reset":  test_pause_reset();
             default:        give_up("a known test name");
         endcase
 

@@ -54,7 +54,7 @@ what the model still holds.
 
 | Test | What it checks |
 | --- | --- |
-| `smoke` | bring-up, a few frames per port (tagged and untagged), paced grants, all words |
+| `smoke` | bring-up, the host pins and VERSION (below), a few frames per port (tagged and untagged), paced grants, all words |
 | `stress` | 64- to 128-byte frames while grants are withheld, bad frames of each kind, VLAN misses, then large frames with grants held until some are refused as `buffer_full` |
 | `resets` | each domain reset alone in mid-traffic, then `rst_n`, with cell conservation and the VLAN tables checked after each |
 | `spacing` | one grant sequence back to back and again spaced 3 µs apart gives identical words |
@@ -76,6 +76,7 @@ what the model still holds.
 | `pause` | XOFF and XON on a low FIFO level, then grants held while four ports fill the buffer with PAUSE at its reset levels: no frame dropped for `fifo_full` or `buffer_full`, 128-quanta XOFF renewed, one XON when PAUSE is disabled, XON on every port after grants resume; then the same traffic with PAUSE off drops frames as `buffer_full` and `port_limit`, and a core reset keeps two ports in XOFF until initialization ends |
 | `statistics` | every PORT_STATS class on every port, received PAUSE and other MAC control frames dropped as `mac_control` and never forwarded, and port 1's bytes received carried across 2^32 |
 | `mdio` | MDIO writes and read-backs of several PHY registers, and a command written while an access runs |
+| `pause_reset` | `rst_n` 300 ns into a PAUSE frame of port 5: the PHY sees the frame cut, and after the port is set up again it sends and renews XOFF and sends one XON when PAUSE is disabled |
 
 Every test ends with the same checks. The last backlog report of every VOQ
 must equal the model's backlog, every admitted frame must have been accepted
@@ -123,6 +124,28 @@ times, and its frames take another 1,352 ns to arrive. It then starts no
 frame until the quanta (512 bit times each, on its own drifting clock) have
 run out or an XON has arrived, and a frame already started is completed. A
 renewal that arrives during a pause only moves its end.
+
+A frame on the transmit pins when `rst_n` falls must end cut, that is
+shorter than a PAUSE frame or with a bad FCS, and the PHY model takes
+nothing from it: it is not checked as a PAUSE frame, counted or obeyed. The
+partner's pause then runs out by itself, so an XOFF in force is no longer
+expected to be renewed. No frame may start while `rst_n` is low.
+`pause_reset` sets the XOFF level of PAUSE_FREE to 4,095, above any free
+count, so that port 5 sends XOFF at once and renews it about every 2 µs with
+8 quanta.
+
+## Host pins
+
+The smoke test reads VERSION and checks the SPI and interrupt pins of the
+interface specification, section Host interface, with four-state values.
+MISO must be 0 or 1 at every rising SCK edge while `spi_cs_n` is low, and
+high impedance (`z`) 100 ns after `spi_cs_n` rises, for every transfer of
+the test. `irq_n` has a weak pull-up in `tb_top`, as the board's resistor.
+To see what the device drives, the test removes the pull-up for 1 ns: the
+pin must then read `z` while no enabled interrupt is set and 0 while one
+is. It does so with IRQ_ENABLE zero after the link has come up, with link up
+enabled, and after link up is cleared, and again every microsecond for the
+rest of the test, where the pin must never read 1.
 
 ## MDIO model
 
@@ -210,9 +233,12 @@ The fabric checks that every header fits the room of its grant, that every
 reported deficit is within the room, and that every grant takes at most the
 words it was charged when its `D` became known. The latency of every paced
 grant is measured at the pins from its last bit to the first bit of its
-first word. The limit is 800 ns. The log ends with how many grants were
-settled by a header and by their report word, and with the latest report
-word against `F`. The spacing test sends its first grant sequence without
+first word. The limit is 800 ns. Every word of a paced grant must also have
+left the pins by `F`. The report word is the grant's last word, so its last
+bit is compared with `F` as the fabric recomputes it once the report word
+is taken, with the exact words of the grant. The log ends with how many
+grants were settled by a header and by their report word, and with the
+latest end of a report word against `F`. The spacing test sends its first grant sequence without
 pacing, so no latency is checked there, and its grants take `D` only once
 the VOQ's earlier grant is settled. At the end of each test the fabric
 reports how many idle words the device sent between a report word and the
@@ -307,6 +333,9 @@ pins, in the clock of the domain that was reset.
 | `obey` | `pause` | a PHY that ignores PAUSE: frames held back and no drops for lack of room |
 | `mdio_turnaround` | `mdio` | MDIO released in the read turnaround |
 | `statistic` | `statistics` | PORT_STATS entry 12 of port 1 |
+| `late_word` | `short_frames` | the end of each paced grant's report word against `F`, with `F` charging no control words |
+| `miso` | `smoke` | MISO high impedance 100 ns after `spi_cs_n` rises, with the pin taken as driven low |
+| `pause_cut` | `pause_reset` | the PAUSE frame on the pins as `rst_n` falls, with the PHY model told of the reset 1 µs before the device |
 
 ## Results
 
@@ -416,8 +445,7 @@ Training received while the device is up is not a link fault in the
 specification, so the fabric takes the link down with down words, never
 with training.
 
-A reset by `rst_n` cuts a PAUSE frame being sent, which the transmit check
-would report, so no test resets the device while PAUSE is enabled. The FIFO
+The FIFO
 level of PAUSE_FIFO is reached only with a lowered level, because the
 ingress lanes drain the port FIFOs faster than a port fills them.
 
