@@ -190,6 +190,12 @@ The link carries one 64-bit word per 140 MHz word clock cycle on 16 lanes,
 clock lane sends ``0101`` in every word time, which is a 280 MHz clock whose
 edges are centred on the data bits.
 
+The fabric samples every lane on the forwarded clock and finds the word
+boundary of each lane by itself from the training frames. It must accept
+lanes that arrive up to two word clock cycles (14.3 ns) apart, as the
+device's grant receiver does. Within a bit, the skew of each lane against
+the forwarded clock at the device pins is given in the I/O timing budgets.
+
 Link frames
 ~~~~~~~~~~~
 
@@ -379,8 +385,9 @@ After reset the link is down. The first resume after a reset names
 ``accepted`` 65,535, so the first packet has link sequence 0. When the grant
 receiver is aligned and a resume word is confirmed, the device settles its
 in-flight packets (below), sets its next link sequence to ``accepted + 1``
-and starts sending link frames from word 0. A link fault in any state
-returns it to down. The framer sends training from the next word after the
+and starts sending link frames from word 0. The device acts on a resume
+only while CTRL bit 8 (link enable) is 1, and clearing that bit while the
+link is up is a link fault. A link fault in any state returns it to down. The framer sends training from the next word after the
 fault reaches it, so the device stops sending packet data within 500 ns of
 the fault's first failed word, its down word or the last grant clock edge.
 The specification's limit is 1 µs.
@@ -734,10 +741,25 @@ device samples SCK with its core clock, so it changes MISO 27 to 40 ns after
 a rising SCK edge instead of on the falling edge. A host that samples on the
 rising edge sees no difference.
 
+``spi_cs_n`` is sampled by the core clock as well, through a two-flop
+synchronizer whose output enables the MISO driver. MISO is therefore driven
+13.3 to 26.7 ns (one to two core_clk cycles) after ``spi_cs_n`` falls and
+released 13.3 to 26.7 ns after it rises, plus the delay of the input and
+output pads and their routes, which is taken as at most 13 ns. After raising
+``spi_cs_n``, a host must wait 40 ns before it selects another device that
+drives the same MISO line. MISO is also high impedance, whatever
+``spi_cs_n`` is, while ``rst_n`` is low or the system PLL is unlocked and for
+about 25 core_clk cycles (0.33 µs) after both have ended. Transfers in that
+time are ignored, like every transfer before initialization ends.
+
 ``irq_n`` is open-drain. It is pulled low while any bit of ``IRQ_STATUS``
-that is set in ``IRQ_ENABLE`` is 1 and is high impedance otherwise, so the
-board must pull it up (4.7 kΩ to the bank's 3.3 V, for example) and can wire
-it together with other interrupt sources.
+that is set in ``IRQ_ENABLE`` is 1 and is high impedance otherwise, also in
+reset, so the board must pull it up (4.7 kΩ to the bank's 3.3 V, for
+example) and can wire it together with other interrupt sources. The pad's
+weak pull-up is enabled as well (PULLMODE=UP in the LPF), so that the pin
+rests high on a board without the resistor, but it is too weak to be the
+only pull-up. It goes low two core_clk cycles after the event that sets the
+status bit and is released two cycles after the clearing write takes effect.
 
 Register map
 ~~~~~~~~~~~~
