@@ -1481,10 +1481,27 @@ int tb_long() {
     return long_run ? 1 : 0;
 }
 
+// A receive clock that stops makes one cycle of the stop time, low for the
+// first half and high for the second
+double clock_stops_ns[8] = {};
+
+double take_clock_stop(int port) {
+    double stop = clock_stops_ns[port];
+    clock_stops_ns[port] = 0.0;
+    return stop;
+}
+
+void tb_phy_clock_stop(int port, double stop_ns) {
+    note("port %d: receive clock stops for a cycle of %.0f ns", port, stop_ns);
+    clock_stops_ns[port] = stop_ns;
+}
+
 // Receive clock period in ns, drifting within 100 ppm
 double tb_phy_period(int port, double time_ns) {
     Phy& phy = phys[port];
     now_ns = std::max(now_ns, time_ns);
+    if (double stop = take_clock_stop(port))
+        return stop;
     phy.ppm += phy.drift * 0.008;
     if (phy.ppm > 95.0 || phy.ppm < -95.0) {
         phy.drift = -phy.drift;

@@ -24,7 +24,7 @@ elif [ ${#tests[@]} -eq 0 ]; then
     tests=(smoke empty_grant ecc_short voq_limit spacing stress resets short_frames one_voq_64
            backlog link_fault rate_64 rate_65 rate_73 spread_65 backlog_64 backlog_65 backlog_73
            grant_crc control_crc fabric_down
-           grant_reset reset_edges pause statistics mdio pause_reset)
+           grant_reset reset_edges pause statistics mdio pause_reset clock_loss)
 fi
 
 build=${TB_BUILD:-build/tb}
@@ -110,7 +110,7 @@ run_planted() {
         mdio_turnaround) expect="device drives MDIO in the read turnaround" ;;
         statistic) expect="PORT_STATS port 1 entry 12: [0-9]+, expected" ;;
         late_word) expect="ended [0-9.]+ ns after F" ;;
-        miso) expect="spi_miso is 0 100 ns after spi_cs_n rose" ;;
+        miso) expect="spi_miso is 0 35 ns after spi_cs_n rose" ;;
         pause_cut) expect="PAUSE frame on the pins as rst_n fell ended complete with a good FCS" ;;
     esac
     if [ $status -ne 0 ] && grep -qE "^tb: FAIL.*($expect)" "$log"; then

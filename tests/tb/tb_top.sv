@@ -85,6 +85,7 @@ module tb_top;
     import "DPI-C" function int tb_stray_grant_spans(input real time_ns);
     import "DPI-C" function void tb_clear_grants();
     import "DPI-C" function int tb_queued_packets();
+    import "DPI-C" function void tb_phy_clock_stop(input int port, input real stop_ns);
 
     localparam int GOOD = 0;
     localparam int BAD_FCS = 1;
@@ -440,61 +441,79 @@ module tb_top;
     always @(posedge spi_cs_n)
         select_rise_ns = $realtime;
 
+    // Compare each pin in place in an always block, because Verilator sees
+    // z only there, not through a variable or a task argument. A net at z
+    // also compares equal to 0, so z is tested first.
+
     // MISO must be driven wherever the host samples it
     always @(posedge spi_sck)
-        if (host_pins_watched && !spi_cs_n && spi_miso !== 1'b0 && spi_miso !== 1'b1)
-            tb_expect(0, $sformatf("spi_miso is %b at a rising SCK edge while spi_cs_n is low",
-                                   spi_miso));
+        if (host_pins_watched && !spi_cs_n && spi_miso === 1'bz)
+            tb_expect(0, "spi_miso is high impedance at a rising SCK edge while spi_cs_n is low");
 
-    // MISO must be released once the select has been high for 100 ns. The
-    // device samples spi_cs_n with core_clk, so it may take a few cycles.
+    // MISO must be released 35 ns after the select rises, which is two
+    // core_clk cycles of synchronizer and some margin, before a host may
+    // select another device on the same line 40 ns after the rise
     always @(posedge spi_cs_n) begin
         real rise;
-        logic seen;
         rise = $realtime;
-        #100.0;
+        #35.0;
         if (host_pins_watched && spi_cs_n && select_rise_ns == rise) begin
-            seen = spi_miso;
-            if (plant == "miso")
-                seen = 1'b0;
             miso_released_checks++;
-            if (seen !== 1'bz)
-                tb_expect(0, $sformatf("spi_miso is %b 100 ns after spi_cs_n rose, not high impedance",
-                                       seen));
+            if (plant == "miso" || spi_miso !== 1'bz)
+                tb_expect(0, $sformatf("spi_miso is %0d 35 ns after spi_cs_n rose, not high impedance",
+                                       plant == "miso" ? 0 : spi_miso));
         end
     end
 
     // Read irq_n without the board pull-up: 0 while an enabled interrupt is
     // set, high impedance otherwise, and never 1
-    task automatic irq_pin(output logic seen);
+    localparam int PIN_LOW = 0;
+    localparam int PIN_HIGH = 1;
+    localparam int PIN_RELEASED = 2;
+
+    bit irq_request = 1'b0;
+    int irq_state = PIN_RELEASED;
+
+    always @(posedge irq_request) begin
         irq_pull = 1'b0;
         #1.0;
-        seen = irq_n;
+        irq_state = irq_n === 1'bz ? PIN_RELEASED : irq_n === 1'b1 ? PIN_HIGH : PIN_LOW;
         irq_pull = 1'b1;
         #1.0;
         irq_probes++;
+        irq_request = 1'b0;
+    end
+
+    task automatic irq_pin(output int state);
+        irq_request = 1'b1;
+        wait (!irq_request);
+        state = irq_state;
     endtask
 
+    function automatic string pin_name(input int state);
+        return state == PIN_RELEASED ? "high impedance" : state == PIN_HIGH ? "1" : "0";
+    endfunction
+
     task automatic check_irq_pin(input bit asserted, input string when);
-        logic seen;
-        irq_pin(seen);
-        tb_expect(asserted ? seen === 1'b0 : seen === 1'bz,
-                  $sformatf("irq_n is %b without the pull-up %s, expected %s", seen, when,
-                            asserted ? "0" : "high impedance"));
+        int state;
+        irq_pin(state);
+        tb_expect(state == (asserted ? PIN_LOW : PIN_RELEASED),
+                  $sformatf("irq_n is %s without the pull-up %s, expected %s", pin_name(state),
+                            when, asserted ? "0" : "high impedance"));
         tb_expect(irq_n === (asserted ? 1'b0 : 1'b1),
-                  $sformatf("irq_n is %b with the pull-up %s", irq_n, when));
+                  $sformatf("irq_n is %0d with the pull-up %s", irq_n, when));
     endtask
 
     int irq_high = 0;
 
     always begin
-        logic seen;
+        int state;
         #1000.0;
         if (host_pins_watched) begin
-            irq_pin(seen);
-            if (seen === 1'b1 && irq_high == 0)
+            irq_pin(state);
+            if (state == PIN_HIGH && irq_high == 0)
                 tb_expect(0, "irq_n driven high");
-            if (seen === 1'b1)
+            if (state == PIN_HIGH)
                 irq_high++;
         end
     end
@@ -518,6 +537,52 @@ module tb_top;
         check_irq_pin(1'b0, "once link up is cleared");
     endtask
 
+    // Reset values and read-back of the RW registers, on ports 0 and 7
+    task automatic check_register(input int address, input logic [31:0] expected,
+                                  input string name);
+        spi_read(address, value);
+        tb_expect(value == expected, $sformatf("%s (0x%06x) reads 0x%08x, expected 0x%08x", name,
+                                               address, value, expected));
+    endtask
+
+    task automatic check_registers();
+        tb_note("register read-back");
+        check_register(32'h000001, 32'h0000_01FF, "CTRL");
+        check_register(32'h000002, 32'h0000_0000, "RESET");
+        check_register(32'h000005, 32'h0000_0002, "IRQ_ENABLE");
+        check_register(32'h000006, 32'h0000_0000, "ECC_CORRECTED");
+        check_register(32'h000048, {4'd0, 12'd960, 4'd0, 12'd768}, "PAUSE_FREE");
+        for (int p = 0; p < 8; p += 7) begin
+            check_register(32'h000010 + p, 32'h0001_E4E4, "PORT_CFG");
+            check_register(32'h000018 + p, 32'd2560, "PORT_LIMIT");
+            check_register(32'h000020 + p, 32'hFFFF_0000, "PAUSE_CTRL");
+            check_register(32'h000028 + p, p, "PAUSE_SA_LO");
+            check_register(32'h000030 + p, 32'h0000_0200, "PAUSE_SA_HI");
+            check_register(32'h000038 + p, {3'd0, 13'd768, 3'd0, 13'd1792}, "PAUSE_FIFO");
+            check_register(32'h000040 + p, {4'd0, 12'd144, 4'd0, 12'd96}, "PAUSE_CELLS");
+        end
+
+        // Write every field of port 7's PAUSE registers, then restore them
+        spi_write(32'h000027, 32'h1234_0000);
+        spi_write(32'h00002F, 32'h89AB_CDEF);
+        spi_write(32'h000037, 32'h0000_4567);
+        spi_write(32'h00003F, {3'd0, 13'd1000, 3'd0, 13'd1500});
+        spi_write(32'h000047, {4'd0, 12'd300, 4'd0, 12'd200});
+        spi_write(32'h000048, {4'd0, 12'd900, 4'd0, 12'd700});
+        check_register(32'h000027, 32'h1234_0000, "PAUSE_CTRL");
+        check_register(32'h00002F, 32'h89AB_CDEF, "PAUSE_SA_LO");
+        check_register(32'h000037, 32'h0000_4567, "PAUSE_SA_HI");
+        check_register(32'h00003F, {3'd0, 13'd1000, 3'd0, 13'd1500}, "PAUSE_FIFO");
+        check_register(32'h000047, {4'd0, 12'd300, 4'd0, 12'd200}, "PAUSE_CELLS");
+        check_register(32'h000048, {4'd0, 12'd900, 4'd0, 12'd700}, "PAUSE_FREE");
+        spi_write(32'h000027, 32'hFFFF_0000);
+        spi_write(32'h00002F, 32'd7);
+        spi_write(32'h000037, 32'h0000_0200);
+        spi_write(32'h00003F, {3'd0, 13'd768, 3'd0, 13'd1792});
+        spi_write(32'h000047, {4'd0, 12'd144, 4'd0, 12'd96});
+        spi_write(32'h000048, {4'd0, 12'd960, 4'd0, 12'd768});
+    endtask
+
     task automatic host_pins_summary();
         if (!host_pins_watched)
             return;
@@ -530,6 +595,7 @@ module tb_top;
 
     task automatic test_smoke();
         check_host_pins();
+        check_registers();
         tb_policy(FROM_MODEL, PACED, 0.0);
         for (int p = 0; p < 8; p++)
             tb_frames(p, tb_long() ? 60 : 6, GOOD, UNTAGGED, 0, 64, 400);
@@ -1334,6 +1400,51 @@ module tb_top;
         device_first_cycle();
     endtask
 
+    // A receive clock that stops stalls only its own port. Port 6's RXC
+    // makes one cycle of 60 us while the other ports send and drain, and the
+    // port works again once its clock has run for 1,024 cycles.
+    task automatic test_clock_loss();
+        int p;
+        logic [31:0] status;
+        p = 6;
+        tb_policy(FROM_MODEL, PACED, 0.0);
+        traffic(4);
+        wait_phys(200.0);
+        wait_quiet(100.0);
+        spi_write(32'h000004, 32'h3F);
+
+        tb_note("port 6 receive clock stops");
+        tb_phy_pause(p, 1);
+        tb_phy_clock_stop(p, 60000.0);
+        wait_us(6.0);
+        spi_read(32'h000003, status);
+        tb_expect(!status[2 + p] && status[9:2] == 8'hBF,
+                  $sformatf("STATUS 0x%08x shows port 6's receive clock lost and the others present",
+                            status));
+        spi_read(32'h000004, status);
+        tb_expect(status[4], $sformatf("IRQ_STATUS 0x%08x has receive clock lost set", status));
+        for (int q = 0; q < 8; q++)
+            if (q != p)
+                tb_frames(q, 4, GOOD, UNTAGGED, 0, 64, 300);
+        wait_phys(40.0);
+        wait_quiet(40.0);
+        spi_read(32'h000003, status);
+        tb_expect(!status[2 + p], "the other ports drain while port 6's receive clock is stopped");
+
+        // The clock runs again 60 us after it stopped
+        tb_note("port 6 receive clock runs again");
+        for (int waited = 0; waited < 100 && !status[2 + p]; waited++) begin
+            wait_us(1.0);
+            spi_read(32'h000003, status);
+        end
+        tb_expect(status[2 + p], "port 6's receive clock is present again");
+        wait_us(2.0);
+        tb_phy_pause(p, 0);
+        tb_frames(p, 6, GOOD, UNTAGGED, 0, 64, 600);
+        wait_phys(100.0);
+        wait_quiet(100.0);
+    endtask
+
     // Test selection and watchdog
 
     real timeout_us;
@@ -1351,7 +1462,7 @@ module tb_top;
                                 "link_fault", "rate_64", "rate_65", "rate_73", "grant_crc",
                                 "backlog_64", "backlog_65", "backlog_73", "spread_65",
                                 "control_crc", "fabric_down", "grant_reset", "reset_edges",
-                                "pause_reset"}))
+                                "pause_reset", "clock_loss"}))
             give_up("a known test name");
         start_device(test_name inside {"stress", "smoke", "statistics"});
 
@@ -1383,6 +1494,7 @@ module tb_top;
             "grant_reset":  test_grant_reset();
             "reset_edges":  test_reset_edges();
             "pause_reset":  test_pause_reset();
+            "clock_loss":   test_clock_loss();
             default:        give_up("a known test name");
         endcase
 
