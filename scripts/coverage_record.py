@@ -53,6 +53,14 @@ def read_reasons(path):
     return entries
 
 
+def source_length(path):
+    try:
+        with open(path) as source:
+            return sum(1 for _ in source)
+    except OSError:
+        return 0
+
+
 def ranges(numbers):
     """Runs of consecutive uncovered lines, as (first, last)"""
     runs = []
@@ -108,9 +116,14 @@ def main():
             failures += 1
             continue
         counts = lines[name]
-        if first not in counts or last not in counts:
-            fail(f"{where}: the range does not start and end on an instrumented line")
-            failures += 1
+        length = source_length(os.path.join(root, name))
+        for end in sorted({first, last}):
+            if end > length:
+                fail(f"{where}: line {end} is past the end of the file ({length} lines)")
+                failures += 1
+            elif end not in counts:
+                fail(f"{where}: line {end} is not an instrumented line")
+                failures += 1
         covered = [line for line in range(first, last + 1) if counts.get(line, 0) > 0]
         if covered:
             fail(f"{where}: line {covered[0]} is covered now")
@@ -150,34 +163,28 @@ def main():
                          f"{100.0 * hit / len(counts):.1f} % |\n")
         record.write(f"| total | {hit_total} | {line_total} | {total:.1f} % |\n\n")
         record.write("## Uncovered lines\n\n")
+        record.write("Each row is one entry of the reasons file, with the uncovered lines in\n"
+                     "its range.\n\n")
         for name in sorted(lines):
-            uncovered = [line for line, count in lines[name].items() if count == 0]
+            uncovered = sorted(line for line, count in lines[name].items() if count == 0)
             if not uncovered:
                 continue
-            record.write(f"### `{name}`\n\n| Lines | Reason |\n| --- | --- |\n")
-            for first, last in ranges(uncovered):
-                for part_first, part_last, reason in split_by_reason(
-                        explained[name], first, last):
-                    span = str(part_first) if part_first == part_last else \
-                        f"{part_first}-{part_last}"
-                    record.write(f"| {span} | {reason} |\n")
+            record.write(f"### `{name}`\n\n| Lines | Uncovered | Reason |\n| --- | ---: | --- |\n")
+            for entry_name, first, last, reason, _ in entries:
+                if entry_name != name:
+                    continue
+                count = sum(1 for line in uncovered if first <= line <= last)
+                span = str(first) if first == last else f"{first}-{last}"
+                record.write(f"| {span} | {count} | {reason} |\n")
+            for first, last in ranges(line for line in uncovered
+                                      if line not in explained[name]):
+                span = str(first) if first == last else f"{first}-{last}"
+                record.write(f"| {span} | {last - first + 1} | no reason given |\n")
             record.write("\n")
     print(f"coverage: record written to {args.output}")
 
     print(f"{1 if failures == 0 else 0} passed, {1 if failures else 0} failed")
     return 1 if failures else 0
-
-
-def split_by_reason(explained, first, last):
-    """Parts of a run of uncovered lines that share one reason"""
-    parts = []
-    for line in range(first, last + 1):
-        reason = explained.get(line, "no reason given")
-        if parts and parts[-1][2] == reason:
-            parts[-1][1] = line
-        else:
-            parts.append([line, line, reason])
-    return parts
 
 
 if __name__ == "__main__":

@@ -1,43 +1,140 @@
 # Line coverage of the RTL by the top-level testbench
 
-The CI set of the top-level testbench was run with `tests/tb/run.sh --coverage`
-at commit 9b350aa. Verilator's line coverage of every file under `rtl/`,
-the primitive models in `rtl/sim` excluded, is:
+This record is written by `scripts/coverage_record.py` at commit 1632cf0 from the merged
+coverage of `tests/tb/run.sh --coverage` and the reasons in
+`tests/tb/coverage_reasons.txt`. It counts Verilator's line coverage of
+every file under `rtl/`, the primitive models in `rtl/sim` excluded. You
+make it again with:
 
 ```
-File                                        Hit  Lines    Cover
-rtl/common/async_fifo.v                      35     35  100.0 %
-rtl/common/crc_lib.vh                        10     40   25.0 %
-rtl/common/reset_sync.v                       4      4  100.0 %
-rtl/common/sync_bit.v                         7      7  100.0 %
-rtl/core/backlog_scan.v                     141    141  100.0 %
-rtl/core/cell_manager.v                     210    210  100.0 %
-rtl/core/core.v                              56     56  100.0 %
-rtl/core/dequeue.v                           51     51  100.0 %
-rtl/core/dequeue_bank.v                     259    260   99.6 %
-rtl/core/dequeue_slot.v                      20     20  100.0 %
-rtl/core/fault_events.v                      21     21  100.0 %
-rtl/core/ingress_lane.v                     176    176  100.0 %
-rtl/core/link_ctrl.v                        196    203   96.6 %
-rtl/core/reader.v                           186    186  100.0 %
-rtl/core/shared_buffer.v                     70     70  100.0 %
-rtl/host/host_regs.v                        143    162   88.3 %
-rtl/host/host_spi.v                          57     58   98.3 %
-rtl/host/port_counters.v                     31     31  100.0 %
-rtl/host/voq_counters.v                      97     98   99.0 %
-rtl/link/framer.v                           262    282   92.9 %
-rtl/link/gearing_start.v                     47     56   83.9 %
-rtl/link/grant_lane.v                        30     35   85.7 %
-rtl/link/grant_rx.v                         124    142   87.3 %
-rtl/link/grant_rx_io.v                        2      2  100.0 %
-rtl/link/link_tx_io.v                         2      2  100.0 %
-rtl/link/tx_fifo.v                           66     66  100.0 %
-rtl/port/classifier.v                        54     56   96.4 %
-rtl/port/port_rx.v                          230    247   93.1 %
-rtl/port/rgmii_rx_io.v                       11     11  100.0 %
-rtl/port/rgmii_tx_io.v                       15     15  100.0 %
-rtl/top/clock_monitor.v                      19     22   86.4 %
-rtl/top/reset_hold.v                         11     11  100.0 %
-rtl/top/resets.v                             20     20  100.0 %
-total (target 90 %)                        2663   2796   95.2 %
+tests/tb/run.sh --coverage
+scripts/coverage_record.py --commit $(git rev-parse --short HEAD)
 ```
+
+Line coverage is 96.8 % (3179 of 3283 lines) against the target of 90 %.
+
+| Unit (file) | Hit | Lines | Cover |
+| --- | ---: | ---: | ---: |
+| `rtl/common/async_fifo.v` | 35 | 35 | 100.0 % |
+| `rtl/common/crc_lib.vh` | 10 | 40 | 25.0 % |
+| `rtl/common/reset_pair.v` | 4 | 4 | 100.0 % |
+| `rtl/common/reset_sync.v` | 4 | 4 | 100.0 % |
+| `rtl/common/sync_bit.v` | 7 | 7 | 100.0 % |
+| `rtl/core/backlog_scan.v` | 157 | 157 | 100.0 % |
+| `rtl/core/cell_manager.v` | 216 | 216 | 100.0 % |
+| `rtl/core/core.v` | 56 | 56 | 100.0 % |
+| `rtl/core/dequeue.v` | 51 | 51 | 100.0 % |
+| `rtl/core/dequeue_bank.v` | 247 | 248 | 99.6 % |
+| `rtl/core/dequeue_slot.v` | 20 | 20 | 100.0 % |
+| `rtl/core/fault_events.v` | 21 | 21 | 100.0 % |
+| `rtl/core/ingress_lane.v` | 176 | 176 | 100.0 % |
+| `rtl/core/link_ctrl.v` | 196 | 203 | 96.6 % |
+| `rtl/core/pause_ctrl.v` | 35 | 35 | 100.0 % |
+| `rtl/core/reader.v` | 186 | 186 | 100.0 % |
+| `rtl/core/shared_buffer.v` | 70 | 70 | 100.0 % |
+| `rtl/host/host_pins.v` | 2 | 2 | 100.0 % |
+| `rtl/host/host_regs.v` | 216 | 216 | 100.0 % |
+| `rtl/host/host_spi.v` | 57 | 58 | 98.3 % |
+| `rtl/host/mdio_master.v` | 54 | 54 | 100.0 % |
+| `rtl/host/port_counters.v` | 137 | 137 | 100.0 % |
+| `rtl/host/voq_counters.v` | 97 | 98 | 99.0 % |
+| `rtl/link/framer.v` | 269 | 289 | 93.1 % |
+| `rtl/link/gearing_start.v` | 47 | 56 | 83.9 % |
+| `rtl/link/grant_lane.v` | 30 | 35 | 85.7 % |
+| `rtl/link/grant_rx.v` | 136 | 148 | 91.9 % |
+| `rtl/link/grant_rx_io.v` | 2 | 2 | 100.0 % |
+| `rtl/link/link_tx_io.v` | 2 | 2 | 100.0 % |
+| `rtl/link/tx_fifo.v` | 84 | 84 | 100.0 % |
+| `rtl/port/classifier.v` | 63 | 63 | 100.0 % |
+| `rtl/port/pause_tx.v` | 122 | 122 | 100.0 % |
+| `rtl/port/port_rx.v` | 289 | 307 | 94.1 % |
+| `rtl/port/rgmii_rx_io.v` | 11 | 11 | 100.0 % |
+| `rtl/port/rgmii_tx_io.v` | 15 | 15 | 100.0 % |
+| `rtl/top/clock_monitor.v` | 22 | 22 | 100.0 % |
+| `rtl/top/oxted_tm.v` | 2 | 2 | 100.0 % |
+| `rtl/top/reset_hold.v` | 11 | 11 | 100.0 % |
+| `rtl/top/resets.v` | 20 | 20 | 100.0 % |
+| total | 3179 | 3283 | 96.8 % |
+
+## Uncovered lines
+
+Each row is one entry of the reasons file, with the uncovered lines in
+its range.
+
+### `rtl/common/crc_lib.vh`
+
+| Lines | Uncovered | Reason |
+| --- | ---: | --- |
+| 20-63 | 30 | CRC-16 functions evaluated only at elaboration, for the framer's and grant receiver's constant XOR masks, so they never run in simulation |
+
+### `rtl/core/dequeue_bank.v`
+
+| Lines | Uncovered | Reason |
+| --- | ---: | --- |
+| 342 | 1 | a rewind into a VOQ that holds no queued packet; every rewind in the fault tests finds later packets still queued in its VOQ |
+
+### `rtl/core/link_ctrl.v`
+
+| Lines | Uncovered | Reason |
+| --- | ---: | --- |
+| 194 | 1 | in-flight entries above 2,048, which need more than 2,048 packets released and not yet freed; the tests keep at most a few hundred in flight |
+| 440 | 1 | a second link fault while the transmit FIFO is flushed after a first; no test faults the link twice within that time |
+| 475-477 | 3 | a fault or loss of alignment in the single cycle between the end of a rewind and the start of the link; no test times a fault into that cycle |
+| 485 | 1 | recovery from an unused state encoding, which the state register never holds |
+| 489 | 1 | a fault while a resume is being settled (freeing or rewinding); no test faults the link again during the few microseconds of a rewind |
+
+### `rtl/host/host_spi.v`
+
+| Lines | Uncovered | Reason |
+| --- | ---: | --- |
+| 95 | 1 | a command byte other than read or write; the host model sends only the two commands of the register protocol |
+
+### `rtl/host/voq_counters.v`
+
+| Lines | Uncovered | Reason |
+| --- | ---: | --- |
+| 115 | 1 | an admission refusal and an ecc drop counted as dropped frames in one cycle; the one test with an ecc drop (ecc_short) refuses no frame |
+
+### `rtl/link/framer.v`
+
+| Lines | Uncovered | Reason |
+| --- | ---: | --- |
+| 33-58 | 20 | CRC mask functions evaluated only at elaboration, for the constant XOR masks of the link CRC |
+
+### `rtl/link/gearing_start.v`
+
+| Lines | Uncovered | Reason |
+| --- | ---: | --- |
+| 91-94 | 4 | hold arriving in the few cycles while the gearing settles after a start (rst_n for the grant lanes, a loss of link PLL lock for the link); no test asserts rst_n in those cycles, and the PLL model never loses lock |
+| 109-113 | 5 | recovery from an unused state encoding, which the state register never holds |
+
+### `rtl/link/grant_lane.v`
+
+| Lines | Uncovered | Reason |
+| --- | ---: | --- |
+| 61-62 | 2 | training found at bit offset 1; the testbench's grant lanes keep one phase against the word clock, so alignment always finds offset 0 or 2 |
+| 66 | 1 | training found at bit offset 3, as for offset 1 |
+| 73 | 1 | word taken at bit offset 1, as for the hunt |
+| 75 | 1 | word taken at bit offset 3, as for the hunt |
+
+### `rtl/link/grant_rx.v`
+
+| Lines | Uncovered | Reason |
+| --- | ---: | --- |
+| 34-40 | 7 | CRC mask function evaluated only at elaboration, for the constant XOR masks of the grant CRC |
+| 225-227 | 3 | lanes more than two cycles apart while hunting; the testbench's grant lanes have no skew |
+| 239 | 1 | a word that fails its check while hunting for training; the tests corrupt words only while the receiver is aligned |
+| 298 | 1 | a confirmed grant that finds the 128-entry grant FIFO full; the paced fabric keeps at most 19 grants waiting and the longest burst is 100 grants |
+
+### `rtl/port/port_rx.v`
+
+| Lines | Uncovered | Reason |
+| --- | ---: | --- |
+| 247-248 | 2 | a burst that ends without a start delimiter; the PHY model always sends a whole preamble and SFD |
+| 328 | 1 | a preamble that ends without an SFD, as above |
+| 343 | 1 | a preamble with a wrong nibble or more than seven bytes, as above |
+| 350-356 | 6 | the state that waits out a malformed burst, and recovery from an unused state encoding, as above |
+| 370 | 1 | a full port FIFO inside a frame; the ingress lanes drain every port FIFO faster than RGMII fills it, so no test reaches fifo_full |
+| 451-452 | 2 | a status entry that meets a full status FIFO and is counted as lost, as for a full port FIFO |
+| 454-458 | 5 | a lost status entry later reported as fifo_full, as above |
+
