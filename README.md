@@ -79,9 +79,9 @@ only documents.
 | Interface specification, design guide, review table | written | 37 review cases, each with its fix and covering test, 8 of them from the review of the as-built link protocol | `doc/` |
 | Protocol models | run clean | message 6.4 M states in 217 s; pipeline 0.8 M and 3.3 M states | `runs/model.md` |
 | Reference model and its tests | pass | 88 unit tests and case files | 5703e14, clean-clone run of `.ci/run` |
-| Top-level testbench against the reference model | 22 pass, 4 known misses | 26 tests; the misses are the one-packet grant tests of known issue 2 | 5703e14, clean-clone run of `.ci/run` |
-| Planted testbench faults (`tests/tb/run.sh --plant`) | caught | 27 of 27, one for each new check and unit | 02a59fd, `tests/tb/README.md` |
-| Line coverage of the RTL by the testbench | met at 9b350aa, not rerun | 95.2 % against 90 % | 9b350aa, `runs/coverage.md` |
+| Top-level testbench against the reference model | 24 pass, 4 known misses | 28 tests, every paced grant's words checked against the fabric's bound `F`; the misses are the one-packet grant tests of known issue 2 | 1632cf0, `tests/tb/run.sh --coverage` |
+| Planted testbench faults (`tests/tb/run.sh --plant`) | caught | 30 of 30, one for each new check and unit | 1632cf0, `tests/tb/README.md` |
+| Line coverage of the RTL by the testbench | met | 96.8 % against 90 %, every uncovered line with its reason | 1632cf0, `runs/coverage.md` |
 | Four-state run after reset (Icarus) | passes | 38 checks, no unknown pin or control output | 5703e14, clean-clone run of `.ci/run` |
 | Unit testbenches | pass | 13 of 13 | 5703e14, clean-clone run of `.ci/run` |
 | Planted faults in CI | caught | 7 of 7 run (5 RTL, 1 constraint, 1 flow); one more drawn row is equivalent | 5703e14, clean-clone run of `.ci/run`, `tests/mutants/table.csv` |
@@ -171,10 +171,8 @@ with its reason.
     still reads the model's backlog in most tests, as stimulus; the backlog
     order check allows 6 µs from report to pins and 2.5 µs from change to
     scanner; no top-level test covers eight VOQs with backlog grants, which
-    need about 1.2 ms to settle; the 11 older tests read the statistics of
-    four ports each; the PAUSE FIFO level is exercised only with a lowered
-    level; `rst_n` while a PAUSE frame is sent is not tested; line coverage
-    was not rerun after the new units.
+    need about 1.2 ms to settle; the PAUSE FIFO level is exercised only
+    with a lowered level.
 11. PAUSE: the free-cell level prevents drops only if every port carrying
     traffic has PAUSE enabled; a device reset cuts a PAUSE frame in mid-send
     and sends no XON, so the partner's pause runs out on its own; a status
@@ -188,13 +186,7 @@ with its reason.
 14. The whole device uses about 32,400 LUT4 against the plan's estimate of
     46,900, mostly because the estimates for the MACs, host and counters
     were high. The estimate was a guide for the floorplan, not a target.
-15. In five top-level tests the last report word of a paced grant left after
-    the fabric's bound `F` (by up to 665 ns in `short_frames`), measured
-    before the framer's start fix. The latency of every grant stayed within
-    800 ns, but whether the device or the bound is at fault has not been
-    examined, so the figure is logged and not checked
-    (`tests/tb/README.md`, Results).
-16. The RGMII receive budget of port 4 misses hold by 96 ps on the run of
+15. The RGMII receive budget of port 4 misses hold by 96 ps on the run of
     record (`doc/io_budgets.rst`), because its receive clock reaches its
     clock buffer through 0.9 ns of general routing, as those of ports 2
     and 5 do through 0.4 and 0.6 ns. A `DELAY_TAPS` per port (35, 52 and 43

@@ -39,10 +39,10 @@ build. Each test's log is `build/tb/<test>.log`.
 | test names | run only these tests |
 
 The planted-fault runner of CI calls `tests/tb/run.sh smoke`, which builds the
-testbench and runs the smoke test alone in about a minute. The whole short set
-of 14 tests takes about 15 CPU minutes, five to six minutes on three cores of
-a busy machine. The PAUSE, statistics and MDIO tests and the port statistics
-read at the end of every test account for about 40 % of that.
+testbench and runs the smoke test alone in about a minute and a half. The
+whole short set of 28 tests takes about 36 CPU minutes, 12 to 14 minutes on
+three cores of a busy machine. The port statistics read at the end of every
+test take about a third of that.
 
 To run one test by hand, you call the binary with `+test=NAME`, and optionally
 `+seed=N`, `+long` and `+timeout_us=N`. Setting `TB_VERBOSE=1` in the
@@ -76,6 +76,7 @@ what the model still holds.
 | `pause` | XOFF and XON on a low FIFO level, then grants held while four ports fill the buffer with PAUSE at its reset levels: no frame dropped for `fifo_full` or `buffer_full`, 128-quanta XOFF renewed, one XON when PAUSE is disabled, XON on every port after grants resume; then the same traffic with PAUSE off drops frames as `buffer_full` and `port_limit`, and a core reset keeps two ports in XOFF until initialization ends |
 | `statistics` | every PORT_STATS class on every port, received PAUSE and other MAC control frames dropped as `mac_control` and never forwarded, and port 1's bytes received carried across 2^32 |
 | `mdio` | MDIO writes and read-backs of several PHY registers, and a command written while an access runs |
+| `clock_loss` | port 6's receive clock stops for 60 µs: STATUS and IRQ_STATUS show it lost, the other ports send and drain meanwhile, and port 6 receives again once its clock has run for 1,024 cycles |
 | `pause_reset` | `rst_n` 300 ns into a PAUSE frame of port 5: the PHY sees the frame cut, and after the port is set up again it sends and renews XOFF and sends one XON when PAUSE is disabled |
 
 Every test ends with the same checks. The last backlog report of every VOQ
@@ -93,11 +94,10 @@ entry and DROPS cause 12 as a 64-bit pair, low word first. Entries 2 and 3
 come from the admissions that the model made, and entry 20 from the PAUSE
 frames seen at the transmit pins. A frame cut by a reset, and every frame
 whose status was not yet taken when a core reset ended, widens the allowed
-range instead of being counted. Each read takes 6 µs of simulated time, so
-the tests that existed before the statistics read half of the ports in the
-short set (ports 0 to 3 or 4 to 7, chosen from the test name). `pause`
-reads ports 0 to 3, which carry its traffic, and `statistics` and every
-`--long` run read all eight.
+range instead of being counted. Every test reads all eight ports, 160
+counters in 320 reads of about 6 µs each. That adds 1.9 ms of simulated
+time to every test, about 20 s of run time on an idle machine, of which
+the four ports that the older tests used to skip take half.
 
 The `statistics` test writes port 1's bytes received to `0xFFFF_F000`
 straight into the counter RAM (`port_group[0].counters.counts` in
@@ -139,8 +139,10 @@ count, so that port 5 sends XOFF at once and renews it about every 2 µs with
 The smoke test reads VERSION and checks the SPI and interrupt pins of the
 interface specification, section Host interface, with four-state values.
 MISO must be 0 or 1 at every rising SCK edge while `spi_cs_n` is low, and
-high impedance (`z`) 100 ns after `spi_cs_n` rises, for every transfer of
-the test. `irq_n` has a weak pull-up in `tb_top`, as the board's resistor.
+high impedance (`z`) 35 ns after `spi_cs_n` rises, for every transfer of
+the test. The specification releases it within two core_clk cycles and the
+pad delays, which are zero here, and a host may select another device 40 ns
+after the rise. `irq_n` has a weak pull-up in `tb_top`, as the board's resistor.
 To see what the device drives, the test removes the pull-up for 1 ns: the
 pin must then read `z` while no enabled interrupt is set and 0 while one
 is. It does so with IRQ_ENABLE zero after the link has come up, with link up
@@ -334,15 +336,15 @@ pins, in the clock of the domain that was reset.
 | `mdio_turnaround` | `mdio` | MDIO released in the read turnaround |
 | `statistic` | `statistics` | PORT_STATS entry 12 of port 1 |
 | `late_word` | `short_frames` | the end of each paced grant's report word against `F`, with `F` charging no control words |
-| `miso` | `smoke` | MISO high impedance 100 ns after `spi_cs_n` rises, with the pin taken as driven low |
+| `miso` | `smoke` | MISO high impedance 35 ns after `spi_cs_n` rises, with the pin taken as driven low |
 | `pause_cut` | `pause_reset` | the PAUSE frame on the pins as `rst_n` falls, with the PHY model told of the reset 1 µs before the device |
 
 ## Results
 
 | Run | Result | Commit |
 | --- | --- | --- |
-| `tests/tb/run.sh` | 22 passed, 0 failed, 4 known misses (`one_voq_64`, `rate_64`, `rate_65`, `rate_73`) | 5703e14, clean-clone run of `.ci/run` |
-| `tests/tb/run.sh --plant` | 27 of 27 planted faults caught | 02a59fd |
+| `tests/tb/run.sh --coverage` | 24 passed, 0 failed, 4 known misses (`one_voq_64`, `rate_64`, `rate_65`, `rate_73`), line coverage 96.8 % | 1632cf0 |
+| `tests/tb/run.sh --plant` | 30 of 30 planted faults caught | 1632cf0 |
 
 The known misses send one-packet grants to one VOQ a port, and fail under
 the pacing rule, as the interface specification says they must (section
@@ -359,13 +361,29 @@ one grant per packet, because the framer waited two slots before each
 header that followed a lone report word (12.6 word slots per grant against
 11.35). The fix is recorded in the framer's out-of-context record.
 
-Every paced grant in the passing tests keeps its latency within 800 ns
-(worst 640.7 ns, `short_frames`). The time of the latest report word against
-the fabric's bound `F` is only logged, not checked. It was after `F` in
-`short_frames` (+665.4 ns), `empty_grant` (+146.4), `stress` (+77.0),
-`backlog` (+61.1) and `link_fault` (+1.7), measured before the framer's
-start fix. Whether the device or the figure is at fault has not been looked
-into, and until it is, the figure must not be made a check.
+Every paced grant keeps its latency within 800 ns (worst 656.4 ns,
+`spread_65`). Every word of every paced grant has also left the pins by `F`
+in every test, the known misses included. The closest is `backlog_64`, whose
+latest report word ends 29.0 ns before `F`, and the others keep 33 ns or
+more (seed 1).
+
+Before the framer's start fix the report words of five tests ended after
+`F`, by up to 665.4 ns in `short_frames`. That was the device, not the
+bound. The bound relies on a grant that has waited `L0` following the grant
+before it directly, but the framer then waited two idle slots before every
+header behind a lone report word, also when that header's grant was long
+due. Each such grant put the link 14.3 ns further behind `F`, which over a
+busy period of some fifty one-packet grants of `short_frames` comes to the
+figure measured. With the fix in, no test ends a word after `F`, so the
+specification's derivation stands unchanged. The framer with the fix
+reverted was not run again.
+
+The device still sends an idle word now and then before a grant that is
+already due. `rate_65` saw up to four such words before one grant (0.04 a
+grant on average) and `rate_73` up to two, both absorbed by the time that
+the device gains on `L0` at the start of each busy period (its latency on
+an idle link is about 520 ns). The check will fail if they ever add up to
+more than that.
 
 ### Line rate with backlog grants
 
