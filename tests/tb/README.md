@@ -376,9 +376,9 @@ due. Each such grant put the link 14.3 ns further behind `F`, which over a
 busy period of some fifty one-packet grants of `short_frames` comes to the
 figure measured. With the fix in, no test ends a word after `F`, so the
 specification's derivation stands unchanged. With the fix reverted in a
-scratch copy at 1632cf0, `short_frames` fails the new check again, its
-report words ending from 46.5 ns after `F` and later by about 14 ns with
-every grant of a busy period.
+scratch copy of the RTL at e7845bd, run with the testbench of 1632cf0,
+`short_frames` fails the new check 17 times, its report words ending up to
+498.2 ns after `F`.
 
 The device still sends an idle word now and then before a grant that is
 already due. `rate_65` saw up to four such words before one grant (0.04 a
