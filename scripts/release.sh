@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 
 seed=${SEED:-2}
 seeds=${SEEDS:-1 2 3 4}
-rate_cores=${RATE_CORES:-8}
+rate_cores=${RATE_CORES:-7}
 out=build/release
 mkdir -p "$out"
 rm -f "$out"/*.log "$out"/stages.tsv "$out"/record.md
@@ -51,7 +51,8 @@ stage rate-runs tests/tb/rate_runs.sh --build build/rate --cores "$rate_cores" &
 ( stage netlist-smoke tests/netlist/run.sh
   stage coverage bash -c 'TB_BUILD=build/tb_cov tests/tb/run.sh --coverage;
       status=$?
-      python3 scripts/coverage_record.py build/tb_cov --output build/tb_cov/coverage_record.md || status=1
+      python3 scripts/coverage_record.py --info build/tb_cov/coverage.info \
+          --commit "$(git rev-parse --short HEAD)" --output build/tb_cov/coverage_record.md || status=1
       exit $status' ) &
 wait
 

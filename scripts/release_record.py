@@ -169,9 +169,9 @@ def main():
 
     print("## Other results")
     print()
-    excerpt("Rate runs", os.path.join(args.folder, "rate-runs.log"), r"passed, .* failed|MISS|miss")
+    excerpt("Rate runs", os.path.join(args.folder, "rate-runs.log"), r"passed, .* failed|MISS|FAIL")
     excerpt("Netlist smoke test", os.path.join(args.folder, "netlist-smoke.log"), None, 6)
-    excerpt("Coverage", os.path.join(args.folder, "coverage.log"), r"total|passed, .* failed|coverage")
+    excerpt("Coverage", os.path.join(args.folder, "coverage.log"), r"^total|passed, .* failed|^coverage")
     excerpt("Bitstream", os.path.join(args.folder, "bitstream.log"), r"\.bit")
     excerpt("Flash image check", os.path.join("build", "flash", "flash_check.txt"), None, 4)
     excerpt("I/O budgets", os.path.join(args.folder, "io-budget.log"))
