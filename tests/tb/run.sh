@@ -122,7 +122,7 @@ run_planted() {
     return 1
 }
 
-# Run the tests, three at a time
+# Run the tests, TB_PARALLEL (default 5) at a time
 run_test() {
     local name=$1
     local log=$build/$name.log
@@ -177,7 +177,7 @@ for name in "${tests[@]}"; do
         fi
     ) &
     running=$((running + 1))
-    if [ $running -ge 3 ]; then
+    if [ $running -ge "${TB_PARALLEL:-5}" ]; then
         wait -n
         running=$((running - 1))
     fi
