@@ -433,3 +433,86 @@ and the documents. Each case below was then run in the test named with it.
        ``pacing_several_unsettled_grants_miss_bound`` (the earlier rule
        reaches 1,071 ns). ``pacing_room_kept_until_report_misses_bound``
        shows that a settled grant's room must pass on at once.
+
+Review of the release candidate
+-------------------------------
+
+The release candidate was read again against the requirements, with the
+full-length runs, the routed SDF and the placer's source at hand. Each case
+below was then run in the test or run named with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix and outcome
+     - Covered by
+   * - 38
+     - The line-rate tests chose every grant from the reference model's
+       backlog, which a fabric never sees, so they showed nothing about a
+       fabric that grants from the pins.
+     - high
+     - A fabric policy that takes only backlog reports, headers and report
+       words, under the pacing rule. Over one VOQ and over eight VOQs it
+       keeps line rate at every size with no drop.
+     - Full-length rate runs (``tests/tb/rate_runs.sh``), three patterns at
+       eight sizes, drifting and fast clocks.
+   * - 39
+     - The last report word of a paced grant was logged, not checked,
+       against the fabric's bound ``F``, and left after it by up to 665 ns
+       in five tests.
+     - medium
+     - The device was at fault: the framer waited two idle slots before a
+       header behind a lone report word, which the framer's start fix
+       removed. With it reverted, ``short_frames`` ends a word 498 ns after
+       ``F``. Every test now fails on a word of a paced grant after ``F``.
+     - Every top-level test; planted testbench fault ``late_word``.
+   * - 40
+     - The 800 ns latency rests on ``L0 = 600 ns``, of which only the grant
+       receiver's share was measured, and no test checked that a grant with
+       nothing ahead starts within ``L0``.
+     - medium
+     - ``F`` starts each grant at ``t + L0``, so the check of case 39 fails
+       any grant that starts later. The worst latency at the pins is
+       656 ns in the short tests and 687 ns in the rate runs.
+     - Every top-level test; full-length rate runs.
+   * - 41
+     - core_clk kept 0.03 ns on seed 3 (the reader's chain read into the
+       cell manager's free count), and a field image will add to the
+       admission decision.
+     - medium
+     - The chain read is registered at both ends and the free count moves
+       a cycle after its decision. The cell manager alone reaches 118 to
+       128 MHz out of context, and every seed meets core_clk.
+     - ``runs/ooc_cells.md``; the release run.
+   * - 42
+     - The placer stalled on some seeds with the floorplan, so a release
+       run could not finish.
+     - high
+     - Two causes, both in nextpnr 0.11.1. The annealer's site draw had no
+       exit for a block RAM pushed past a region edge without a block RAM
+       site, and the static placer spreads 173 block RAMs on 208 sites so
+       slowly that two seeds had not legalised them after an hour. Block
+       RAMs are now placed from a routed run, and a seed is stopped at a
+       time limit and fails.
+     - ``runs/pnr_floorplan.md``, ``runs/pnr_run11.md``,
+       ``runs/pnr_run12.md``; the release run.
+   * - 43
+     - ``spi_miso`` was driven low while ``spi_cs_n`` was high, so no other
+       device could share the host's bus, and ``irq_n`` was push-pull.
+     - medium
+     - MISO is released while the device is not selected and ``irq_n`` is
+       open-drain.
+     - Host unit testbench; top-level ``smoke`` checks both pins with
+       four-state values; planted testbench fault ``miso``.
+   * - 44
+     - Port 4's receive clock reaches its clock buffer through 0.9 ns of
+       general routing, so with the same data delay as the other ports it
+       missed its hold margin by 96 ps.
+     - medium
+     - Each port has its own data delay, 52 taps for port 4 and 35 and 43
+       for ports 2 and 5.
+     - ``flow/io_budget.py`` on the routed SDF; I/O budget unit test.
