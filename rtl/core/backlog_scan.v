@@ -24,6 +24,9 @@ module backlog_scan (
     localparam [1:0] KIND_CHANGED = 2'd1;
     localparam [1:0] KIND_SWEEP   = 2'd2;
 
+    // Rising picks in a row before a waiting changed VOQ gets one
+    localparam [1:0] RISING_TURNS = 2'd3;
+
     integer k;
 
     // Pipeline stall, from a register. A report that finds the output
@@ -62,6 +65,7 @@ module backlog_scan (
 
     // Per-bank results for the picker and the read stage
     wire [BANKS-1:0] has_rising, has_changed, deferred_any;
+    wire [BANKS-1:0] list_rising, list_changed;
     wire [6:0]       rising_head [0:BANKS-1];
     wire [6:0]       changed_head [0:BANKS-1];
     wire [14:0]      picked_row [0:BANKS-1];
@@ -89,13 +93,27 @@ module backlog_scan (
         bank_number = {one_hot[3] | one_hot[2], one_hot[3] | one_hot[1]};
     endfunction
 
-    reg  [1:0] last_bank;
+    // Turn each list over the banks on its own. The changed list waits for
+    // its next bank rather than passing it, because between rising picks
+    // the same banks would be passed every time.
+    reg  [1:0] last_rising_bank, last_changed_bank;
     reg  [3:0] pick_list_bank;
     wire [3:0] ready = ~(deferred_any | pick_list_bank);
-    wire [3:0] rising_turn = next_bank(has_rising & ready, last_bank);
-    wire [3:0] changed_turn = next_bank(has_changed & ready, last_bank);
-    wire       any_rising = |has_rising;
-    wire       any_changed = |has_changed;
+    wire [3:0] rising_turn = next_bank(has_rising & ready, last_rising_bank);
+    wire [3:0] changed_turn = next_bank(has_changed, last_changed_bank) & ready;
+    wire       any_rising = |list_rising;
+    wire       any_changed = |list_changed;
+
+    // Give the changed list one pick after every RISING_TURNS rising picks
+    // made while it waits
+    reg  [1:0] rising_run;
+    wire       changed_due = rising_run == RISING_TURNS && |changed_turn;
+    wire       use_rising = any_rising && !changed_due;
+    wire       use_changed = any_changed && !use_rising;
+
+    // Hold back the sweep while a skipped sweep pick steps it back
+    wire       step_back;
+    reg  [8:0] read_voq;
 
     reg  [6:0] rising_index, changed_index;
 
@@ -108,27 +126,21 @@ module backlog_scan (
         end
     end
 
-    wire       choose_valid = any_rising ? |rising_turn : any_changed ? |changed_turn : 1'b1;
-    wire [1:0] choose_kind = any_rising ? KIND_RISING : any_changed ? KIND_CHANGED : KIND_SWEEP;
-    wire [3:0] choose_list = any_rising ? rising_turn : any_changed ? changed_turn : 4'd0;
-    wire [1:0] choose_bank = any_rising | any_changed ? bank_number(choose_list[3:1]) : sweep[1:0];
-    wire [6:0] choose_index = any_rising ? rising_index : any_changed ? changed_index : sweep[8:2];
+    wire       choose_valid = use_rising ? |rising_turn : use_changed ? |changed_turn : !step_back;
+    wire [1:0] choose_kind = use_rising ? KIND_RISING : use_changed ? KIND_CHANGED : KIND_SWEEP;
+    wire [3:0] choose_list = use_rising ? rising_turn : use_changed ? changed_turn : 4'd0;
+    wire [1:0] choose_bank = use_rising | use_changed ? bank_number(choose_list[3:1]) : sweep[1:0];
+    wire [6:0] choose_index = use_rising ? rising_index : use_changed ? changed_index : sweep[8:2];
 
     // Start the sweep one cycle behind the table clear, which runs four
     // times as fast
     wire       cleared = !init_active || init_index != 7'd0;
     wire       take_pick = advance && choose_valid && cleared;
-    wire [3:0] pop_rising = {4{advance && cleared && any_rising}} & rising_turn;
-    wire [3:0] pop_changed = {4{advance && cleared && !any_rising}} & changed_turn;
+    wire [3:0] pop_rising = {4{advance && cleared && use_rising}} & rising_turn;
+    wire [3:0] pop_changed = {4{advance && cleared && use_changed}} & changed_turn;
 
-    // Read the picked row and decide whether it is reported
+    // Read the picked row
     wire [14:0] row = picked_row[pick_bank];
-    wire [1:0]  queued = row[1:0] & ~deferred_mask[pick_bank];
-    wire        row_rising = row[2];
-    wire        sweep_skip = pick_kind == KIND_SWEEP && queued != 2'b00;
-    wire        report_ok = (pick_kind == KIND_RISING)  ? row_rising
-                          : (pick_kind == KIND_CHANGED) ? !row_rising
-                          : !sweep_skip;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -137,43 +149,68 @@ module backlog_scan (
             pick_bank <= 2'd0;
             pick_index <= 7'd0;
             sweep <= 9'd0;
-            last_bank <= 2'd0;
+            last_rising_bank <= 2'd0;
+            last_changed_bank <= 2'd0;
             pick_list_bank <= 4'd0;
+            rising_run <= 2'd0;
         end else if (advance) begin
             pick_valid <= take_pick;
             pick_kind <= choose_kind;
             pick_bank <= choose_bank;
             pick_index <= choose_index;
             pick_list_bank <= take_pick ? choose_list : 4'd0;
-            if (take_pick && choose_kind != KIND_SWEEP)
-                last_bank <= choose_bank;
+            if (take_pick && choose_kind == KIND_RISING)
+                last_rising_bank <= choose_bank;
+            if (take_pick && choose_kind == KIND_CHANGED)
+                last_changed_bank <= choose_bank;
+            if (!any_changed || (take_pick && choose_kind == KIND_CHANGED))
+                rising_run <= 2'd0;
+            else if (take_pick && choose_kind == KIND_RISING && rising_run != RISING_TURNS)
+                rising_run <= rising_run + 2'd1;
 
             // A skipped sweep VOQ is still queued in a list, so no sweep
-            // pick can be made in the same cycle and the sweep steps back
-            if (consume && sweep_skip)
-                sweep <= {pick_index, pick_bank};
+            // pick is made in that cycle and the sweep steps back
+            if (step_back)
+                sweep <= read_voq;
             else if (take_pick && choose_kind == KIND_SWEEP)
                 sweep <= sweep + 9'd1;
         end
     end
 
-    // Hold the read one cycle before the report, so that an event in the
-    // read cycle is always queued again
-    reg        read_valid;
-    reg [8:0]  read_voq;
+    // Register the read row and decide on the report from it. An event in
+    // the read cycle is queued again, so the older value can be reported.
+    reg        read_consume;
+    reg [1:0]  read_kind;
+    reg [2:0]  read_flags;
+    reg [1:0]  read_mask;
     reg [11:0] read_cells;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            read_valid <= 1'b0;
+            read_consume <= 1'b0;
+            read_kind <= KIND_SWEEP;
+            read_flags <= 3'd0;
+            read_mask <= 2'd0;
             read_voq <= 9'd0;
             read_cells <= 12'd0;
         end else if (advance) begin
-            read_valid <= consume && report_ok;
+            read_consume <= consume;
+            read_kind <= pick_kind;
+            read_flags <= row[2:0];
+            read_mask <= deferred_mask[pick_bank];
             read_voq <= {pick_index, pick_bank};
             read_cells <= row[14:3];
         end
     end
+
+    wire [1:0] queued = read_flags[1:0] & ~read_mask;
+    wire       row_rising = read_flags[2];
+    wire       sweep_skip = read_kind == KIND_SWEEP && queued != 2'b00;
+    wire       report_ok = (read_kind == KIND_RISING)  ? row_rising
+                         : (read_kind == KIND_CHANGED) ? !row_rising
+                         : !sweep_skip;
+    wire       read_valid = read_consume && report_ok;
+    assign     step_back = read_consume && sweep_skip;
 
     // Output, with the spare register behind it
     wire output_free = !report_valid || report_ready;
@@ -208,8 +245,9 @@ module backlog_scan (
     generate
         for (b = 0; b < BANKS; b = b + 1) begin : bank
 
-            // Row of each VOQ: cells, last event rising, queued changed,
-            // queued rising. The flag copy is read at the event's VOQ.
+            // Row of each VOQ: cells, rose since its last report, queued
+            // changed, queued rising. The flag copy is read at the event's
+            // VOQ.
             (* ram_style = "distributed" *) reg [14:0] row_table [0:127];
             (* ram_style = "distributed" *) reg [1:0]  flag_table [0:127];
             (* ram_style = "distributed" *) reg [6:0]  rising_list [0:127];
@@ -226,13 +264,18 @@ module backlog_scan (
             wire        clear_here = clear_pick && picked_here;
             wire [14:0] cleared_row = {picked_row[b][14:2], picked_row[b][1:0] & ~clear_bit};
 
-            assign rising_head[b] = rising_list[rising_first];
-            assign changed_head[b] = changed_list[changed_first];
+            reg  [6:0]  rising_head_held, changed_head_held;
+            reg         rising_ready, changed_ready;
+
+            assign rising_head[b] = rising_head_held;
+            assign changed_head[b] = changed_head_held;
             assign picked_row[b] = row_table[pick_index];
             assign deferred_mask[b] = (deferred && deferred_index == pick_index)
                                     ? ~deferred_row[1:0] : 2'b00;
-            assign has_rising[b] = rising_any;
-            assign has_changed[b] = changed_any;
+            assign has_rising[b] = rising_ready;
+            assign has_changed[b] = changed_ready;
+            assign list_rising[b] = rising_any;
+            assign list_changed[b] = changed_any;
 
             // Event of this bank
             wire        event_valid = backlog_valid[b] && !init_active;
@@ -247,9 +290,13 @@ module backlog_scan (
             wire [1:0]  flags = hit_deferred ? deferred_row[1:0]
                               : hit_clear ? stored & ~clear_bit : stored;
 
+            // Keep a VOQ that rose rising until its rising pick, and queue
+            // no changed entry for it meanwhile. Its rising pick reports the
+            // latest backlog.
             wire        push_rising = event_valid && event_rising && !flags[0];
-            wire        push_changed = event_valid && !event_rising && !flags[1];
+            wire        push_changed = event_valid && !event_rising && flags == 2'b00;
             wire [1:0]  flags_next = flags | {push_changed, push_rising};
+            wire        rising_next = event_rising || flags[0];
 
             // A clear may wait for the write port, so the bank takes one
             // list pick at a time and none while a clear waits
@@ -263,12 +310,12 @@ module backlog_scan (
             always @(*) begin
                 write = 1'b1;
                 write_index = event_index;
-                write_row = {event_cells, event_rising, flags_next};
+                write_row = {event_cells, rising_next, flags_next};
                 if (init_active) begin
                     write_index = init_index;
                     write_row = 15'd0;
                 end else if (event_valid) begin
-                    write_row = {event_cells, event_rising, flags_next};
+                    write_row = {event_cells, rising_next, flags_next};
                 end else if (deferred) begin
                     write_index = deferred_index;
                     write_row = deferred_row;
@@ -289,6 +336,13 @@ module backlog_scan (
                     rising_list[rising_last] <= event_index;
                 if (push_changed)
                     changed_list[changed_last] <= event_index;
+
+                // Hold each list head in a register, so that the pick never
+                // waits for a list read. A head is ready one cycle after its
+                // list pointer settles, and a bank is never picked in two
+                // cycles running, so no pick is lost.
+                rising_head_held <= rising_list[rising_first];
+                changed_head_held <= changed_list[changed_first];
             end
 
             // List pointers
@@ -315,6 +369,8 @@ module backlog_scan (
                     changed_count <= 8'd0;
                     rising_any <= 1'b0;
                     changed_any <= 1'b0;
+                    rising_ready <= 1'b0;
+                    changed_ready <= 1'b0;
                     deferred <= 1'b0;
                     deferred_index <= 7'd0;
                     deferred_row <= 15'd0;
@@ -336,6 +392,8 @@ module backlog_scan (
                                || (rising_any && !take_rising);
                     changed_any <= push_changed || changed_count > 8'd1
                                 || (changed_any && !take_changed);
+                    rising_ready <= rising_count != 8'd0 && !take_rising;
+                    changed_ready <= changed_count != 8'd0 && !take_changed;
 
                     // Keep a clear that lost the write port to an event
                     if (event_valid && hit_deferred)

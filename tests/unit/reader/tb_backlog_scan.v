@@ -10,6 +10,9 @@ module tb_backlog_scan;
     localparam PICK_LAG = 2;
     localparam KIND_LAG = 5;
 
+    // Rising picks in a row before a waiting changed VOQ gets one
+    localparam RISING_TURNS = 3;
+
     reg clk = 1'b0;
     reg rst = 1'b1;
 
@@ -50,9 +53,11 @@ module tb_backlog_scan;
     reg  [11:0] backlog [0:511];
     reg  [11:0] previous [0:511];
     integer     last_event [0:511];
+    reg         last_rising [0:511];
     integer     rising_since [0:511];
     integer     changed_since [0:511];
     reg  [11:0] last_report [0:511];
+    integer     reported_at [0:511];
 
     integer order_errors = 0;
     integer value_errors = 0;
@@ -64,6 +69,7 @@ module tb_backlog_scan;
     reg     check_value = 1'b1;
     integer last_voq = 0;
     integer run_length = 0;
+    integer since_changed = 0;
 
     integer v, w, b;
 
@@ -88,18 +94,24 @@ module tb_backlog_scan;
                     older_changed = 1'b1;
             end
             // Skip the order check of a VOQ changed after its pick
+            // A changed VOQ may pass waiting rising ones only after
+            // RISING_TURNS other reports
             if (last_event[v] >= edge_count - KIND_LAG) begin
                 changed_reports = changed_reports + 1;
+                since_changed = since_changed + 1;
             end else if (rising_since[v] >= 0) begin
                 rising_reports = rising_reports + 1;
+                since_changed = since_changed + 1;
             end else if (changed_since[v] >= 0) begin
                 changed_reports = changed_reports + 1;
-                if (check_order && older_rising) begin
+                if (check_order && older_rising && since_changed < RISING_TURNS) begin
                     order_errors = order_errors + 1;
                     if (order_errors < 4)
                         $display("FAIL at edge %0d: VOQ %0d reported while one changed from empty waits", edge_count, v);
                 end
+                since_changed = 0;
             end else begin
+                since_changed = since_changed + 1;
                 sweep_reports = sweep_reports + 1;
                 if (check_order && (older_rising || older_changed)) begin
                     order_errors = order_errors + 1;
@@ -116,11 +128,16 @@ module tb_backlog_scan;
                              report_cells, backlog[v]);
             end
 
+            // Queue an event after the read again, of its own kind
             if (last_event[v] < edge_count - PICK_LAG) begin
                 rising_since[v] = -1;
                 changed_since[v] = -1;
+            end else begin
+                rising_since[v] = last_rising[v] ? last_event[v] : -1;
+                changed_since[v] = last_event[v];
             end
             last_report[v] = report_cells;
+            reported_at[v] = edge_count;
             if (trace_count < 64) begin
                 trace_voq[trace_count] = v;
                 trace_cells[trace_count] = report_cells;
@@ -139,11 +156,12 @@ module tb_backlog_scan;
                     previous[v] = backlog[v];
                     backlog[v] = backlog_cells[12*b +: 12];
                     last_event[v] = edge_count;
+                    last_rising[v] = backlog_was_empty[b] && backlog[v] != 12'd0;
                     changed_since[v] = (changed_since[v] >= 0) ? changed_since[v] : edge_count;
-                    if (backlog_was_empty[b] && backlog[v] != 12'd0)
-                        rising_since[v] = (rising_since[v] >= 0) ? rising_since[v] : edge_count;
-                    else
-                        rising_since[v] = -1;
+
+                    // Keep a VOQ that rose marked rising until its report
+                    if (last_rising[v] && rising_since[v] < 0)
+                        rising_since[v] = edge_count;
                 end
             end
         end
@@ -180,9 +198,11 @@ module tb_backlog_scan;
     task quiet_check(input [8*40-1:0] name);
         integer stale;
         begin
+            // Wait for the lists to drain, since the two can hold 1,024
+            // entries between them
             event_rate = 0;
             stall_rate = 0;
-            repeat (1200) @(posedge clk);
+            repeat (1700) @(posedge clk);
             stale = 0;
             for (v = 0; v < 512; v = v + 1)
                 if (last_report[v] != backlog[v])
@@ -190,6 +210,8 @@ module tb_backlog_scan;
             $display("%0s: %0d reports (%0d from empty, %0d changed, %0d sweep), %0d stale VOQs",
                      name, reports, rising_reports, changed_reports, sweep_reports, stale);
             check(stale == 0, "last report of every VOQ equals its backlog");
+            if (run_length < 500)
+                $display("  sweep run of %0d VOQs", run_length);
             check(run_length >= 500, "quiet link gives a plain sweep");
         end
     endtask
@@ -270,7 +292,7 @@ module tb_backlog_scan;
 
     // A VOQ changes twice more while it waits in the lists behind a stall
     task change_while_queued;
-        integer again, other, i_again, i_other;
+        integer again, other, plain, i_again, i_other, i_plain;
         begin
             directed = 1'b1;
             @(negedge clk);
@@ -279,10 +301,14 @@ module tb_backlog_scan;
             repeat (20) @(posedge clk);
             again = (((dut.sweep + 9'd256) % 512) & 9'h1FC) | 1;
             other = (again + 8) ^ 3;
+            plain = (again + 16) ^ 2;
             @(negedge clk);
             report_ready = 1'b0;
             repeat (4) @(negedge clk);
             trace_count = 0;
+            directed_event(3, plain, backlog[plain] + 1, 1'b0);
+            directed_edge;
+            repeat (5) @(negedge clk);
             directed_event(1, again, 0, backlog[again] == 12'd0);
             directed_edge;
             repeat (5) @(negedge clk);
@@ -301,12 +327,104 @@ module tb_backlog_scan;
             repeat (14) @(posedge clk);
             i_again = traced(again, 0);
             i_other = traced(other, 0);
-            $display("changed while queued: VOQ %0d reported %0d times, at %0d with %0d; VOQ %0d at %0d",
+            i_plain = traced(plain, 0);
+            $display("changed while queued: VOQ %0d reported %0d times, at %0d with %0d; VOQ %0d at %0d; VOQ %0d at %0d",
                      again, trace_hits(again), i_again, (i_again >= 0) ? trace_cells[i_again] : 0,
-                     other, i_other);
+                     other, i_other, plain, i_plain);
             check(trace_hits(again) == 1, "a VOQ changed three times while queued is reported once");
             check(i_again >= 0 && trace_cells[i_again] == 12, "the report carries the latest backlog");
-            check(i_other >= 0 && i_other < i_again, "a VOQ from empty goes ahead of one only changed");
+            check(i_other >= 0 && i_plain >= 0 && i_other < i_plain, "a VOQ from empty goes ahead of one only changed");
+            check(i_again >= 0 && i_plain >= 0 && i_again < i_plain,
+                  "a VOQ that rose and changed again still goes ahead of one only changed");
+            directed = 1'b0;
+        end
+    endtask
+
+    // Flood the changed lists while rising VOQs keep arriving, and send one
+    // VOQ a change that is not from empty before its rising pick
+    localparam FLOOD_ROWS = 96;
+    localparam STREAM_ROWS = 32;
+
+    task flood_with_rising;
+        integer row, cycle, voq, first, last_edge, oldest, waiting, age, bound, late, rose_at;
+        reg [11:0] next_cells [0:3];
+        begin
+            directed = 1'b1;
+            @(negedge clk);
+            backlog_valid = 4'd0;
+            report_ready = 1'b1;
+
+            // Give every flood VOQ a backlog, so that its next change is
+            // not from empty, and empty VOQ 41
+            for (row = STREAM_ROWS; row < 128; row = row + 1) begin
+                for (b = 0; b < 4; b = b + 1)
+                    if (backlog[row * 4 + b] == 12'd0)
+                        directed_event(b, row * 4 + b, 3, 1'b1);
+                directed_edge;
+            end
+            if (backlog[41] != 12'd0)
+                directed_event(1, 41, 0, 1'b0);
+            directed_edge;
+            repeat (1200) @(posedge clk);
+
+            // Change every flood VOQ, one row per cycle
+            @(negedge clk);
+            first = edge_count;
+            for (row = STREAM_ROWS; row < 128; row = row + 1) begin
+                for (b = 0; b < 4; b = b + 1)
+                    directed_event(b, row * 4 + b, backlog[row * 4 + b] + 1, 1'b0);
+                directed_edge;
+            end
+            last_edge = edge_count;
+
+            // Empty and refill the stream VOQs in every other cycle, so
+            // rising entries never run out. VOQ 41 stays out of the stream,
+            // and changes again two cycles after it rises.
+            rose_at = -1;
+            for (cycle = 0; cycle < 6000; cycle = cycle + 1) begin
+                row = (cycle / 2) % STREAM_ROWS;
+                for (b = 0; b < 4; b = b + 1) begin
+                    voq = row * 4 + b;
+                    next_cells[b] = (backlog[voq] == 12'd0) ? 5 + b : 12'd0;
+                    if (cycle % 2 == 0 && voq != 41)
+                        directed_event(b, voq, next_cells[b], backlog[voq] == 12'd0);
+                end
+                if (cycle == 2001) begin
+                    directed_event(1, 41, 7, 1'b1);
+                    rose_at = edge_count + 1;
+                end
+                if (cycle == 2003)
+                    directed_event(1, 41, 9, 1'b0);
+                directed_edge;
+            end
+
+            // Age of the oldest flood change at its report
+            // Each changed pick follows at most RISING_TURNS rising picks
+            // and two more while its bank ends its last pick and clear
+            bound = (RISING_TURNS + 3) * 4 * (128 - STREAM_ROWS) + 40;
+            oldest = 0;
+            waiting = 0;
+            for (row = STREAM_ROWS; row < 128; row = row + 1)
+                for (b = 0; b < 4; b = b + 1) begin
+                    voq = row * 4 + b;
+                    if (reported_at[voq] < first) begin
+                        waiting = waiting + 1;
+                    end else begin
+                        age = reported_at[voq] - first;
+                        if (age > oldest)
+                            oldest = age;
+                    end
+                end
+            $display("flood: %0d changed VOQs in %0d cycles, %0d unreported, oldest reported %0d cycles after the first change, bound %0d",
+                     4 * (128 - STREAM_ROWS), last_edge - first, waiting, oldest, bound);
+            check(waiting == 0, "every changed VOQ is reported while rising VOQs keep arriving");
+            check(oldest <= bound, "the oldest change is reported within its share of picks");
+
+            late = (reported_at[41] > rose_at) ? reported_at[41] - rose_at : -1;
+            $display("rose then changed: VOQ 41 rose at edge %0d, reported %0d cycles later with %0d",
+                     rose_at, late, last_report[41]);
+            check(late >= 0 && late <= 4 * STREAM_ROWS * (RISING_TURNS + 1) / RISING_TURNS + 40
+                  && last_report[41] == 9, "a VOQ that rose, then changed, is reported by its rising pick");
             directed = 1'b0;
         end
     endtask
@@ -316,9 +434,11 @@ module tb_backlog_scan;
             backlog[v] = 12'd0;
             previous[v] = 12'd0;
             last_event[v] = -100;
+            last_rising[v] = 1'b0;
             rising_since[v] = -1;
             changed_since[v] = -1;
             last_report[v] = 12'hFFF;
+            reported_at[v] = -1;
         end
 
         repeat (4) @(posedge clk);
@@ -366,6 +486,10 @@ module tb_backlog_scan;
         $display("== VOQ changing again while queued");
         change_while_queued;
         quiet_check("changed while queued");
+
+        $display("== changed VOQs flooded while rising ones arrive");
+        flood_with_rising;
+        quiet_check("flood");
 
         $display("%0d passed, %0d failed", passed, failed);
         if (failed != 0)
