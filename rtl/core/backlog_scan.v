@@ -64,7 +64,7 @@ module backlog_scan (
     wire [1:0] clear_bit = (pick_kind == KIND_RISING) ? 2'b01 : 2'b10;
 
     // Per-bank results for the picker and the read stage
-    wire [BANKS-1:0] has_rising, has_changed, deferred_any;
+    wire [BANKS-1:0] has_changed, rising_open, changed_open;
     wire [BANKS-1:0] list_rising, list_changed;
     wire [6:0]       rising_head [0:BANKS-1];
     wire [6:0]       changed_head [0:BANKS-1];
@@ -98,9 +98,9 @@ module backlog_scan (
     // the same banks would be passed every time.
     reg  [1:0] last_rising_bank, last_changed_bank;
     reg  [3:0] pick_list_bank;
-    wire [3:0] ready = ~(deferred_any | pick_list_bank);
-    wire [3:0] rising_turn = next_bank(has_rising & ready, last_rising_bank);
-    wire [3:0] changed_turn = next_bank(has_changed, last_changed_bank) & ready;
+    wire [3:0] list_next;
+    wire [3:0] rising_turn = next_bank(rising_open, last_rising_bank);
+    wire [3:0] changed_turn = next_bank(has_changed, last_changed_bank) & changed_open;
     wire       any_rising = |list_rising;
     wire       any_changed = |list_changed;
 
@@ -138,6 +138,7 @@ module backlog_scan (
     wire       take_pick = advance && choose_valid && cleared;
     wire [3:0] pop_rising = {4{advance && cleared && use_rising}} & rising_turn;
     wire [3:0] pop_changed = {4{advance && cleared && use_changed}} & changed_turn;
+    assign list_next = advance ? (take_pick ? choose_list : 4'd0) : pick_list_bank;
 
     // Read the picked row
     wire [14:0] row = picked_row[pick_bank];
@@ -158,7 +159,7 @@ module backlog_scan (
             pick_kind <= choose_kind;
             pick_bank <= choose_bank;
             pick_index <= choose_index;
-            pick_list_bank <= take_pick ? choose_list : 4'd0;
+            pick_list_bank <= list_next;
             if (take_pick && choose_kind == KIND_RISING)
                 last_rising_bank <= choose_bank;
             if (take_pick && choose_kind == KIND_CHANGED)
@@ -265,15 +266,17 @@ module backlog_scan (
             wire [14:0] cleared_row = {picked_row[b][14:2], picked_row[b][1:0] & ~clear_bit};
 
             reg  [6:0]  rising_head_held, changed_head_held;
-            reg         rising_ready, changed_ready;
+            reg         changed_ready;
+            reg         rising_free, changed_free;
 
             assign rising_head[b] = rising_head_held;
             assign changed_head[b] = changed_head_held;
             assign picked_row[b] = row_table[pick_index];
             assign deferred_mask[b] = (deferred && deferred_index == pick_index)
                                     ? ~deferred_row[1:0] : 2'b00;
-            assign has_rising[b] = rising_ready;
             assign has_changed[b] = changed_ready;
+            assign rising_open[b] = rising_free;
+            assign changed_open[b] = changed_free;
             assign list_rising[b] = rising_any;
             assign list_changed[b] = changed_any;
 
@@ -298,9 +301,18 @@ module backlog_scan (
             wire [1:0]  flags_next = flags | {push_changed, push_rising};
             wire        rising_next = event_rising || flags[0];
 
-            // A clear may wait for the write port, so the bank takes one
-            // list pick at a time and none while a clear waits
-            assign deferred_any[b] = deferred;
+            // Keep a clear that lost the write port to an event
+            reg deferred_next;
+
+            always @(*) begin
+                deferred_next = deferred;
+                if (event_valid && hit_deferred)
+                    deferred_next = 1'b0;
+                else if (!event_valid && deferred)
+                    deferred_next = 1'b0;
+                if (event_valid && clear_here && !hit_clear)
+                    deferred_next = 1'b1;
+            end
 
             // Write the row: reset clear, event, waiting clear, new clear
             reg        write;
@@ -369,8 +381,9 @@ module backlog_scan (
                     changed_count <= 8'd0;
                     rising_any <= 1'b0;
                     changed_any <= 1'b0;
-                    rising_ready <= 1'b0;
                     changed_ready <= 1'b0;
+                    rising_free <= 1'b0;
+                    changed_free <= 1'b0;
                     deferred <= 1'b0;
                     deferred_index <= 7'd0;
                     deferred_row <= 15'd0;
@@ -392,16 +405,16 @@ module backlog_scan (
                                || (rising_any && !take_rising);
                     changed_any <= push_changed || changed_count > 8'd1
                                 || (changed_any && !take_changed);
-                    rising_ready <= rising_count != 8'd0 && !take_rising;
                     changed_ready <= changed_count != 8'd0 && !take_changed;
 
-                    // Keep a clear that lost the write port to an event
-                    if (event_valid && hit_deferred)
-                        deferred <= 1'b0;
-                    else if (!event_valid && deferred)
-                        deferred <= 1'b0;
+                    // Find the banks open to a list pick a cycle ahead. A
+                    // clear may wait for the write port, so the bank takes
+                    // one list pick at a time and none while a clear waits.
+                    rising_free <= rising_count != 8'd0 && !list_next[b] && !deferred_next;
+                    changed_free <= changed_count != 8'd0 && !list_next[b] && !deferred_next;
+
+                    deferred <= deferred_next;
                     if (event_valid && clear_here && !hit_clear) begin
-                        deferred <= 1'b1;
                         deferred_index <= pick_index;
                         deferred_row <= cleared_row;
                     end
