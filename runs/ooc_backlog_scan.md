@@ -1,56 +1,70 @@
 # Backlog scanner, out-of-context timing
 
-The backlog scanner (`backlog_scan`) was placed and routed alone at 100 MHz,
-a third above the 75 MHz core clock, with the heap placer, as
-`scripts/ooc_all.sh` does:
+The backlog scanner (`backlog_scan`) was placed and routed alone at 110 MHz
+with the static placer, one seed per core:
 
 ```
-UNITS=backlog SEEDS="1 2 3" scripts/ooc_all.sh
 yosys -p "read_verilog -Irtl/common rtl/core/backlog_scan.v; synth_ecp5 -nowidelut -top backlog_scan -json build/ooc/backlog/backlog_scan.json"
-nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer heap \
-    --json build/ooc/backlog/backlog_scan.json --freq 100 --seed N
+nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static \
+    --json build/ooc/backlog/backlog_scan.json --freq 110 --seed N
 ```
+
+The target is 110 MHz, about a third above the 75 MHz core clock plus what
+the whole device took from this unit on its last run. It is not met.
 
 ## Result
 
 | Version | Seed 1 | Seed 2 | Seed 3 |
 | --- | --- | --- | --- |
-| before, 30d456b | 99.2 | 97.4 | 100.9 |
-| spare output register, e9efeb1 | 100.5 | 104.0 | 103.0 |
+| before, 0288792 | 107.1 | 99.0 | 92.8 |
+| read stage and list heads in registers, 021d45f | 106.0 | 98.2 | 99.1 |
+| open banks found a cycle ahead, 57090c2 | 98.9 | 94.2 | 106.0 |
 
-Fmax is in MHz. The scanner uses 3,818 TRELLIS_COMB, 378 flip-flops and 288
-TRELLIS_RAMW (its row, flag and list tables in LUT RAM), and no block RAM.
+Fmax is in MHz. The last version uses 3,841 TRELLIS_COMB, 456 flip-flops
+and 288 TRELLIS_RAMW (its row, flag and list tables in LUT RAM), and no
+block RAM. An earlier trial that copied the pick registers into every bank
+(with `keep`, against the fanout of `pick_index`) gave 98.3, 101.8 and 94.7
+MHz and was dropped.
 
 ## Cause and fix
 
-Before the change the pipeline stall was `!report_valid || report_ready`, so
-out of context the worst path on seed 1 ran from `report_valid` through the
-stall, the pick's clear and the event's flag merge to the write enable of a
-list in LUT RAM:
+Before the change the worst path on seed 1 ran from a list register
+through the bank turn, the list head read and the kind choice into
+`pick_index`, nine LUTs deep:
 
 ```
-Info:   clk-to-q  0.46  0.46 Source report_valid_TRELLIS_FF_Q.Q
-Info:                          Sink bank[3].changed_list.0.14$DPRAM_COMB3.WRE
-Info: 2.45 ns logic, 7.62 ns routing
+Info:   clk-to-q  0.46  0.46 Source bank[2].take_rising..._TRELLIS_FF_DI.Q
+Info:      setup  0.00  9.34 Source pick_index_TRELLIS_FF_Q_2.DI
+Info: 2.12 ns logic, 7.21 ns routing
 ```
 
-In the whole device the same stall is where core_clk failed on seeds 1, 3
-and 4 of `runs/pnr_run6.md`: core_rst reached the framer's report FIFO,
-whose ready went through the stall into the scanner's tables (15.8 ns, of
-which 12.9 ns routing). Out of context `report_ready` is an unconstrained
-input, so that path is not seen here.
-
-The stall now comes from a register. A report that finds the output
-register full is held in a spare register, and the pipeline stops only
-while the spare is full. `report_ready` reaches only the output and spare
-registers. With the output always ready the scanner behaves as before, and
-with the output held it runs one report further ahead. The scanner's unit
-testbench passes unchanged (22 checks, 32,143 reports, with random stalls).
+Three changes take the pick path down to about five LUTs. Each list head is
+held in a register, read from the list one cycle after its pointer
+settles, which costs nothing because a bank is never picked in two cycles
+running. The banks open to a list pick are found a cycle ahead, from the
+next value of `pick_list_bank` and of the waiting clear. The report
+decision reads the picked row's flags from a register in the read stage,
+where the old design had only the cells. None of the three moves a report
+later, and the pick path no longer shows in the worst paths. Fmax did not
+rise with it, because the row write below was only a little shorter and now
+limits every seed, so the spread between seeds is as large as the gain.
 
 ## What limits it now
 
-Every seed is limited by the pick: `pick_index` addresses the row tables of
-the four banks, and the row read goes through the bank select, the
-deferred-clear mask and the report decision, with 7.3 to 7.6 ns of the
-9.6 to 10.0 ns in routing. Seed 1 keeps 0.05 ns. Hold was not examined out
-of context.
+Every seed is now limited by the row write of a bank, which is one path
+with two starts. From `pick_index` it reads the row table, clears the pick's
+flag and writes the row back (`cleared_row`). From the pick's clear and the
+event it merges the flags (`hit_clear`, `push_changed`) into the written row
+and the list write enables:
+
+```
+Info:   clk-to-q  0.46  0.46 Source take_pick_TRELLIS_FF_DI.Q
+Info:      setup  0.00 10.61 Source bank[0].flag_table.0.4$DPRAM_COMB1.WD
+Info: 2.54 ns logic, 8.07 ns routing
+```
+
+About three quarters of each path is routing. The next step is to keep the
+two queued flags in their own one-bit tables, which a clear writes without
+reading, since events only set them and clears only clear them. That would
+take the row read out of the clear. It was not built, and hold was not
+examined out of context.
