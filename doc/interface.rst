@@ -314,15 +314,16 @@ marked unchanged when it is reported. A VOQ keeps kind 1 until it is
 reported, also when it changes again before its report. While VOQs of kind 1
 keep arriving, a VOQ of kind 2 still gets one pick after every three picks
 of kind 1. When its bank is still ending a previous pick or a clear that
-waits for the write port, picks of kind 1 go on meanwhile, which takes at
-most two more picks while the bank has no event in every other cycle.
+waits for the write port, picks of kind 1 go on meanwhile. That takes at
+most two more picks while the bank has an event in at most every other
+cycle.
 
 With all 512 VOQs changed and the link loaded to 92 % with 1,521-byte
 frames, 4.4 M control words and 33 M idle word reports per second are
 available. Every VOQ waiting is reported once whatever its kind, and a VOQ
 can rise again only after a frame is admitted to it, at most 0.65 M times
 per second at that size. The oldest change is then reported within
-511 / (37.4 M - 0.65 M) per second, about 14 µs. If VOQs of kind 1 arrived
+511 / (37.4 M/s - 0.65 M/s) = 13.9 µs. If VOQs of kind 1 arrived
 without limit, the share above still bounds the wait of a VOQ of kind 2 to
 6 x 511 picks, 41 µs at one pick per core_clk cycle. The buffer, filled at
 23.5 M cells/s, lasts 109 µs.
