@@ -63,7 +63,12 @@ Info:      setup  0.00 10.61 Source bank[0].flag_table.0.4$DPRAM_COMB1.WD
 Info: 2.54 ns logic, 8.07 ns routing
 ```
 
-About three quarters of each path is routing. The next step is to keep the
+About three quarters of each path is routing. A trial that kept the cells
+in their own table, written only by events, and left a clear to write the
+two queued flags gave 105.9, 101.7 and 98.5 MHz with the same unit testbench
+result. Its worst paths then ran from `spare_valid` through the pick's clear
+into the write address of the row table. It was not committed, because the
+top-level tests could not be run on it again in the time left. The next step is to keep the
 two queued flags in their own one-bit tables, which a clear writes without
 reading, since events only set them and clears only clear them. That would
 take the row read out of the clear. It was not built, and hold was not
