@@ -56,10 +56,7 @@ double Tracker::bound() const {
 }
 
 bool Tracker::unsettled(int voq) const {
-    for (const Grant& grant : grants_)
-        if (grant.voq == voq && !grant.settled)
-            return true;
-    return false;
+    return open_[size_t(voq)] > 0;
 }
 
 // A second unsettled grant to a VOQ could spend the first one's unused
@@ -96,6 +93,8 @@ void Tracker::promote(int voq) {
 void Tracker::settle(size_t index) {
     Grant& grant = grants_[index];
     grant.settled = true;
+    open_[size_t(grant.voq)]--;
+    settled_by_header_++;
     if (!rule_.pass_room)
         return;
     carried_[size_t(grant.voq)] = room(grant);
@@ -109,6 +108,7 @@ void Tracker::grant(double last_bit_ns, int voq, uint32_t allowance, int gseq) {
     grant.gseq = gseq;
     grant.allowance = allowance;
     grants_.push_back(grant);
+    open_[size_t(voq)]++;
     promote(voq);
 }
 
@@ -138,6 +138,10 @@ bool Tracker::report(int voq, int gseq, uint32_t deficit) {
     // Settle the grant on its report word unless a header settled it first,
     // and take the reported deficit, which is exact
     grants_.pop_front();
+    if (!grant.settled) {
+        open_[size_t(voq)]--;
+        settled_by_report_++;
+    }
     settled_bound_ = advance(settled_bound_, grant.last_bit_ns, 1 + grant.words);
     if (!grant.settled || !rule_.use_headers || !rule_.pass_room) {
         carried_[size_t(voq)] = deficit;

@@ -15,6 +15,9 @@ namespace pacing {
 // included. Every packet is at least 64 bytes, so below that nothing fits.
 uint32_t room_words(uint32_t room);
 
+// The pacing rule's test for a grant whose last bit is at `last_bit_ns`
+bool may_send(double bound, double last_bit_ns);
+
 // The fabric's bound F, kept from the grants it sends and the header and
 // report words it has taken from link frames whose control word passed.
 // Headers and report words must be given in link order.
@@ -41,6 +44,9 @@ public:
     bool header(int voq, int gseq, uint32_t length);
     bool report(int voq, int gseq, uint32_t deficit);
 
+    long settled_by_header() const { return settled_by_header_; }
+    long settled_by_report() const { return settled_by_report_; }
+
 private:
     struct Grant {
         double last_bit_ns = 0.0;
@@ -64,6 +70,9 @@ private:
     std::deque<Grant> grants_;
     std::vector<uint32_t> carried_ = std::vector<uint32_t>(kVoqs, 0);
     double settled_bound_ = 0.0;
+    std::vector<int> open_ = std::vector<int>(kVoqs, 0);  // unsettled grants
+    long settled_by_header_ = 0;
+    long settled_by_report_ = 0;
 };
 
 }  // namespace pacing

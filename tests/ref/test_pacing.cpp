@@ -130,7 +130,8 @@ struct Event {
 // Backlog: every packet the VOQ holds, their bytes as the allowance.
 // Cells: every packet the VOQ holds, 64 bytes for each of their cells.
 // Random: allowances that leave deficits, release nothing, or release many.
-enum class Policy { Count, Backlog, Cells, Random };
+// Learned: every backlog cell at the bytes per cell of the headers taken so far.
+enum class Policy { Count, Backlog, Cells, Random, Learned };
 
 struct Traffic {
     std::vector<uint32_t> lengths;  // cycled over the offered packets
@@ -159,6 +160,9 @@ struct Result {
     double max_latency_ns = 0.0;
     int bound_misses = 0;
     int word_mismatches = 0;
+    long by_header = 0;     // grants settled by a header
+    long by_report = 0;     // grants settled by their report word
+    long released_half = 0; // released in the first half of the offer
 };
 
 double arrival_ns(const Traffic& traffic, long index) {
@@ -191,10 +195,29 @@ uint32_t random_allowance(const std::deque<Known>& queue, std::mt19937& random) 
     return bytes + (kind == 4 ? 0 : random() % 64);
 }
 
+// Bytes and cells of the headers that the fabric has taken
+struct Learned {
+    uint64_t bytes = 0;
+    uint64_t cells = 0;
+};
+
+// Round up, so a queue of equal packets gets exactly their bytes and the
+// grant settles at its last header
+uint32_t learned_allowance(const std::deque<Known>& queue, const Learned& learned) {
+    uint64_t cells = 0;
+    for (const Known& packet : queue)
+        cells += (packet.length + 63) / 64;
+    uint64_t bytes = learned.cells ? (cells * learned.bytes + learned.cells - 1) / learned.cells
+                                   : cells * 64;
+    return uint32_t(std::min<uint64_t>(bytes, 65535));
+}
+
 uint32_t allowance_for(const Traffic& traffic, const std::deque<Known>& queue,
-                       std::mt19937& random) {
+                       const Learned& learned, std::mt19937& random) {
     if (traffic.policy == Policy::Random)
         return random_allowance(queue, random);
+    if (traffic.policy == Policy::Learned)
+        return learned_allowance(queue, learned);
     uint64_t bytes = 0;
     size_t count = traffic.policy == Policy::Count ? size_t(traffic.per_grant) : queue.size();
     for (size_t k = 0; k < count; ++k) {
@@ -225,6 +248,7 @@ Result simulate(const Traffic& traffic) {
     double link_end_ns = 0.0;
     int gseq = 0;
     int next_voq = 0;
+    Learned learned;
     double end_ns = arrival_ns(traffic, traffic.packets);
 
     double now = kGrantWordNs;
@@ -236,6 +260,10 @@ Result simulate(const Traffic& traffic) {
                                         : tracker.header(event.voq, event.gseq, event.value);
             if (!fits)
                 result.word_mismatches++;
+            if (!event.is_report) {
+                learned.bytes += event.value;
+                learned.cells += (event.value + 63) / 64;
+            }
             events.pop_front();
         }
 
@@ -248,20 +276,23 @@ Result simulate(const Traffic& traffic) {
         }
         result.backlog = seen - result.released;
         result.max_backlog = std::max(result.max_backlog, result.backlog);
-        if (now < end_ns / 2)
+        if (now < end_ns / 2) {
             result.first_half_backlog = result.max_backlog;
+            result.released_half = result.released;
+        }
         result.max_backlog_cells = std::max(result.max_backlog_cells, cells);
 
         // Choose a VOQ that has packets and that the rule lets the fabric grant
         int voq = -1;
         bool waiting = false;
+        bool bound_allows = pacing::may_send(tracker.bound(), now);
         for (int step = 0; step < traffic.voqs && voq < 0; ++step) {
             int candidate = (next_voq + step) % traffic.voqs;
             size_t needed = traffic.policy == Policy::Count ? size_t(traffic.per_grant) : 1;
             if (pending[size_t(candidate)].size() < needed)
                 continue;
             waiting = true;
-            if (tracker.may_send(now, candidate))
+            if (bound_allows && (!traffic.rule.one_unsettled || !tracker.unsettled(candidate)))
                 voq = candidate;
         }
 
@@ -286,7 +317,7 @@ Result simulate(const Traffic& traffic) {
             continue;
         }
         std::deque<Known>& queue = pending[size_t(voq)];
-        uint32_t allowance = allowance_for(traffic, queue, random);
+        uint32_t allowance = allowance_for(traffic, queue, learned, random);
         result.max_allowance = std::max(result.max_allowance, allowance);
         next_voq = (voq + 1) % traffic.voqs;
 
@@ -345,6 +376,8 @@ Result simulate(const Traffic& traffic) {
         gseq = (gseq + 1) & 7;
         now += kGrantWordNs;
     }
+    result.by_header = tracker.settled_by_header();
+    result.by_report = tracker.settled_by_report();
     return result;
 }
 
@@ -357,6 +390,7 @@ Traffic line_rate(Policy policy, uint32_t length, int voqs, bool in_phase) {
     traffic.in_phase = in_phase;
     traffic.interval_ns = double(length + 20);
     traffic.seed = length;
+    traffic.packets = std::max(4000L, 64L * voqs);
     return traffic;
 }
 
@@ -386,6 +420,7 @@ const char* policy_name(Policy policy) {
     case Policy::Backlog: return "backlog";
     case Policy::Cells: return "backlog in cells";
     case Policy::Random: return "random";
+    case Policy::Learned: return "learned bytes per cell";
     }
     return "";
 }
@@ -437,6 +472,44 @@ void check_sweep(const Sweep& summary) {
     CHECK(summary.max_latency_ns <= pacing::kLimitNs);
 }
 
+const std::vector<uint32_t> kSizes = {64, 65, 73, 128, 457, 1518, 1522};
+
+// One line per size, with the share of the offer sent by its end
+Sweep size_list(Policy policy, int voqs) {
+    Sweep summary;
+    printf("    %s grants, %d VOQ%s, ports in phase:\n", policy_name(policy), voqs,
+           voqs > 1 ? "s" : "");
+    for (uint32_t length : kSizes) {
+        Traffic traffic = line_rate(policy, length, voqs, true);
+        Result result = simulate(traffic);
+        for (int retry = 0; retry < 2 && !keeps_line_rate(result); ++retry) {
+            traffic.packets *= 4;
+            result = simulate(traffic);
+        }
+        bool kept = keeps_line_rate(result);
+        if (!kept) {
+            if (summary.short_sizes++ == 0)
+                summary.first_short = length;
+            summary.last_short = length;
+        }
+        summary.max_backlog_cells = std::max(summary.max_backlog_cells, result.max_backlog_cells);
+        summary.max_allowance = std::max(summary.max_allowance, result.max_allowance);
+        summary.max_latency_ns = std::max(summary.max_latency_ns, result.max_latency_ns);
+        summary.bound_misses += result.bound_misses;
+        summary.word_mismatches += result.word_mismatches;
+        printf("      %4u bytes, %ld packets: %s, %.1f %% of the second half's offer sent, backlog %ld cells, "
+               "%.1f packets a grant, %ld grants settled by a header and %ld by the report "
+               "word, latency %.1f ns\n",
+               length, traffic.packets, kept ? "line rate" : "SHORT",
+               100.0 * double(result.released - result.released_half) /
+                   double(traffic.packets - traffic.packets / 2),
+               result.max_backlog_cells, double(result.released) / double(result.grants),
+               result.by_header, result.by_report, result.max_latency_ns);
+        fflush(stdout);
+    }
+    return summary;
+}
+
 std::vector<uint32_t> random_lengths(unsigned seed, uint32_t longest) {
     std::mt19937 random(seed);
     std::uniform_int_distribution<uint32_t> length(64, longest);
@@ -472,6 +545,22 @@ TEST(pacing_backlog_grants_keep_line_rate) {
     check_sweep(sweep(Policy::Backlog, 1, false, 64, 1522));
     check_sweep(sweep(Policy::Cells, 1, true, 64, 1522));
     check_sweep(sweep(Policy::Cells, 8, true, 64, 1522));
+}
+
+// Over many VOQs a grant takes few packets, and 64 bytes a cell leaves most
+// of a cell of room for each. The grant then settles only at its report word,
+// and the room's charge holds the other VOQs' grants back.
+TEST(pacing_cells_over_many_voqs_fall_short) {
+    for (int voqs : {32, 512}) {
+        Sweep summary = size_list(Policy::Cells, voqs);
+        CHECK(summary.short_sizes > 0);
+        CHECK_EQ(summary.bound_misses, 0);
+    }
+}
+
+TEST(pacing_learned_grants_keep_line_rate) {
+    for (int voqs : {1, 8, 32, 128, 512})
+        check_sweep(size_list(Policy::Learned, voqs));
 }
 
 TEST(pacing_one_packet_grants_keep_line_rate) {
