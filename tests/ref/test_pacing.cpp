@@ -563,6 +563,13 @@ TEST(pacing_learned_grants_keep_line_rate) {
         check_sweep(size_list(Policy::Learned, voqs));
 }
 
+TEST(pacing_learned_grants_sweep) {
+    check_sweep(sweep(Policy::Learned, 1, true, 64, 1522));
+    check_sweep(sweep(Policy::Learned, 8, true, 64, 1522));
+    check_sweep(sweep(Policy::Learned, 32, true, 64, 1522, 3));
+    check_sweep(sweep(Policy::Learned, 512, true, 64, 1522, 9));
+}
+
 TEST(pacing_one_packet_grants_keep_line_rate) {
     check_sweep(sweep(Policy::Count, 1, false, 900, 1522));
     check_sweep(sweep(Policy::Count, 32, false, 64, 1522));
