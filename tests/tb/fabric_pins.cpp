@@ -40,6 +40,8 @@ struct PinsVoq {
 
 std::vector<PinsVoq> pins_voqs(kVoqs);
 uint64_t link_events = 0;
+uint64_t header_bytes = 0;
+uint64_t header_cells = 0;
 std::string planted;
 
 void settle_check(int voq) {
@@ -104,6 +106,18 @@ uint32_t link_words(int length) {
 
 namespace pins_fabric {
 
+// Grant each backlog cell at the bytes per cell of the headers taken so far,
+// rounded up. A queue of equal packets then gets exactly their bytes, so its
+// grant settles at the last header. At 64 bytes a cell most of a cell would be
+// left as room, charged until the report word, and over 512 VOQs that charge
+// holds the link below line rate.
+uint32_t learned_allowance(uint32_t cells) {
+    uint64_t bytes = cells * 64ull;
+    if (header_cells > 0 && planted != "pins_cells")
+        bytes = (cells * header_bytes + header_cells - 1) / header_cells;
+    return uint32_t(std::min<uint64_t>(kMaxAllowance, bytes));
+}
+
 // Grant the next VOQ in turn that has no unsettled grant and a backlog
 // report made after its last grant settled, its whole reported backlog
 bool choose(int turn, int& voq, uint32_t& allowance) {
@@ -117,7 +131,7 @@ bool choose(int turn, int& voq, uint32_t& allowance) {
         uint32_t cells = uint32_t(state.reported_cells);
         if (planted == "pins_slow")
             cells = std::min<uint32_t>(cells, 8);
-        allowance = std::min<uint32_t>(kMaxAllowance, cells * 64);
+        allowance = learned_allowance(cells);
         return true;
     }
     return false;
@@ -136,8 +150,10 @@ void backlog_report(int voq, int cells) {
     state.report_event = link_events;
 }
 
-void header(int voq) {
+void header(int voq, int length) {
     link_events++;
+    header_bytes += uint64_t(length);
+    header_cells += uint64_t(length + 63) / 64;
     settle_check(voq);
 }
 

@@ -38,7 +38,7 @@ namespace pins_fabric {
 bool choose(int turn, int& voq, uint32_t& allowance);
 void grant_sent(int voq);
 void backlog_report(int voq, int cells);
-void header(int voq);
+void header(int voq, int length);
 void report_word(int voq);
 void resume();
 }  // namespace pins_fabric
@@ -1117,7 +1117,7 @@ bool parse_data_word(uint64_t data, double time_ns) {
             fabric.voqs_since_report.insert(voq);
             grant_word_seen(time_ns);
             grant_pacing::header(voq, int(bits(data, 38, 3)), uint32_t(length));
-            pins_fabric::header(voq);
+            pins_fabric::header(voq, length);
 
             // The device releases a large grant's packets as the link takes
             // them, so its backlog changes until the last header, long after
