@@ -616,10 +616,24 @@ so the link must carry 6.86 Gb/s of them at 64 bytes and 7.94 Gb/s at 1,518
 bytes. The buffer writes and reads every frame once, which is 16 Gb/s of
 line rate.
 
-The fabric keeps line rate at every frame size if it grants a VOQ its whole
-backlog each time the VOQ's previous grant is settled. The allowance is the
-bytes of the queued packets, or 64 bytes for each backlog cell, up to
-65,535.
+The fabric keeps line rate at every frame size, over one VOQ or all 512, if
+it grants a VOQ its whole backlog each time the VOQ's previous grant is
+settled, with an allowance that leaves less than 64 bytes of room once that
+backlog has left. The allowance is the bytes of the queued packets, or the
+backlog cells times the bytes per cell of every header the fabric has taken,
+rounded up, up to 65,535. A queue of equal packets then receives exactly
+their bytes, so its grant is settled by its last header.
+
+An allowance of 64 bytes for each backlog cell keeps line rate to one VOQ and
+to eight VOQs, but not over 32 or 512 VOQs. It leaves up to 63 bytes of room
+for each packet (63 at 65 bytes, 55 at 73 and 457 bytes), so the grant is
+settled only by its report word and is charged ``ceil(R * 79 / 512)`` words
+for that room until then. At 65 bytes that charge is 9.7 words a packet on
+top of the 10 it sends. Over many VOQs the grants are short and overlap,
+their charges hold ``F`` ahead of the link, and at 65, 73 and 457 bytes the
+backlog grows past the buffer. At 64 and 128 bytes no room is left, and at
+1,518 and 1,522 bytes the room is small against the packet, so line rate is
+kept.
 
 With all eight ports sending to one VOQ, the link can be idle between two
 grants for at most ``G = 964 ns``. This is 221 ns until the control word
@@ -652,9 +666,9 @@ Bytes   p (ns)    a (ns)    Load   Packets a  Link time   Arrival of  Backlog
 The load is highest at 1,521 bytes, 91.9 %, and the grant largest at 65
 bytes, 86 packets. The backlog peaks at 192 cells (1,473 bytes), under 8 %
 of the buffer. Spread over several VOQs, the grants of different VOQs
-overlap, and ``F`` paces them together. Over eight VOQs the backlog then
-grows to 318 packets (636 cells) at 65 bytes, and to 792 cells at 457 and
-458 bytes, as the simulation below shows.
+overlap, and ``F`` paces them together. Over eight VOQs with 64 bytes a cell
+the backlog then grows to 318 packets (636 cells) at 65 bytes, and to 792
+cells at 457 and 458 bytes, as the simulation below shows.
 
 Several VOQs must be granted in turn, and a VOQ that ``F`` holds back keeps
 its turn. A fabric that moves the turn on at every grant word while ``F``
@@ -676,34 +690,67 @@ Pacing simulation
 
 The reference model's pacing tests simulate the link slot by slot, with a
 control word in every 32nd slot, every grant starting its first word ``L0``
-after its last bit unless earlier grants are still being sent, and the fabric
-taking each word 100 ns after the control word of its frame. The fabric
-learns of each arrival at once, so the delay of the backlog reports is not
-covered. Each frame size is run for 4,000 packets, and a backlog still
-growing in the second half is run 4 and 16 times as long. A size keeps line
-rate when its backlog stops growing and stays within half the buffer (1,280
-cells). It has stopped growing when the largest backlog after the first half
-of the run exceeds the largest of the first half by at most 16 packets. The
-largest allowance was 22,528 bytes.
+after its last bit unless earlier grants are still being sent, and the
+fabric taking each word 100 ns after the control word of its frame. The
+fabric learns of each arrival at once, so the delay of the backlog reports
+is not covered. Each frame size is run for 4,000 packets, or 64 a VOQ where
+that is more, and a backlog still growing in the second half is run 4 and 16
+times as long. A size keeps line rate when its backlog stops growing and
+stays within half the buffer (1,280 cells). It has stopped growing when the
+largest backlog after the first half of the run exceeds the largest of the
+first half by at most 16 packets. The largest allowance was 22,528 bytes.
 
-=================================  ============  ===============  ==========
-Run                                Sizes short   Largest backlog  Largest
-                                   of line rate                   latency
-=================================  ============  ===============  ==========
-backlog in bytes, 1 VOQ            0 of 1,459    124 cells        686 ns
-backlog in cells, 1 VOQ            0 of 1,459    352 cells        600 ns
-backlog in cells, 8 VOQs           0 of 1,459    792 cells        743 ns
-one packet, 1 VOQ, 900 to 1,522    0 of 623      24 cells         600 ns
-one packet, 32 VOQs                0 of 1,459    24 cells         643 ns
-=================================  ============  ===============  ==========
+==================================  ============  ===============  ==========
+Run                                 Sizes short   Largest backlog  Largest
+                                    of line rate                   latency
+==================================  ============  ===============  ==========
+backlog in bytes, 1 VOQ             0 of 1,459    124 cells        686 ns
+backlog in cells, 1 VOQ             0 of 1,459    352 cells        600 ns
+backlog in cells, 8 VOQs            0 of 1,459    792 cells        743 ns
+backlog in cells, 32 VOQs           3 of 7        2,864 cells      743 ns
+backlog in cells, 512 VOQs          3 of 7        43,504 cells     743 ns
+learned bytes per cell, 1 VOQ       0 of 1,459    192 cells        600 ns
+learned bytes per cell, 8 VOQs      0 of 1,459    192 cells        743 ns
+learned bytes per cell, 32 VOQs     0 of 487      192 cells        743 ns
+learned bytes per cell, 128 VOQs    0 of 7        192 cells        743 ns
+learned bytes per cell, 512 VOQs    0 of 163      192 cells        743 ns
+one packet, 1 VOQ, 900 to 1,522     0 of 623      24 cells         600 ns
+one packet, 32 VOQs                 0 of 1,459    24 cells         643 ns
+==================================  ============  ===============  ==========
 
-Ports in phase (eight frames at once) are used for the runs in cells. A
-further test gives random allowances to one and three VOQs, many of them a
-few packets plus up to 63 bytes, and takes the device's decisions from the
-reference model. In eight runs of 20,000 packets no grant's words ended
-after ``F`` and no latency exceeded 729 ns. Under the earlier rule, which let
-a VOQ have several grants without a report word, the same test ends words
-after ``F`` and reaches 1,071 ns.
+The runs of 7 sizes use 64, 65, 73, 128, 457, 1,518 and 1,522 bytes, and the
+runs of 487 and 163 sizes take every third and every ninth size from 64
+bytes. Over 32 and 512 VOQs with 64 bytes a cell, the sizes short of line
+rate are 65, 73 and 457 bytes. Their backlog exceeds half the buffer in the
+longest run, and over 512 VOQs it reaches 32,792 to 43,504 cells. The grants
+then take few packets and are settled by their report words, while the
+learned figure settles them by their last headers:
+
+=====  ==================  ==================  ==================
+Bytes  64 bytes a cell,    64 bytes a cell,    Learned, 512 VOQs,
+       512 VOQs, backlog   settled by report   backlog (cells)
+       (cells)             word
+=====  ==================  ==================  ==================
+64     8                   0 %                 8
+65     35,882              95 %                22
+73     32,792              95 %                20
+457    43,504              92 %                64
+1,518  192                 25 %                192
+=====  ==================  ==================  ==================
+
+The learned figure is taken over every header of the link, and the runs use
+one frame size at a time. With mixed sizes a VOQ whose packets differ from
+the link's average receives too little, and its deficit carries over, or too
+much, and its grant is charged for the room until its report word. This case
+is covered only by the line rate runs of the testbench.
+
+Ports in phase (eight frames at once) are used for the runs in cells and the
+learned runs. A further test gives random allowances to one and three VOQs,
+many of them a few packets plus up to 63 bytes, and takes the device's
+decisions from the reference model. In eight runs of 20,000 packets no
+grant's words ended after ``F`` and no latency exceeded 729 ns. Under the
+earlier rule, which let a VOQ have several grants without a report word, the
+same test ends words after ``F`` and reaches 1,071 ns.
 
 The simulation grants VOQs in turn. With the turn moved on at every grant
 word instead, 65-byte frames over eight VOQs do not keep line rate:
