@@ -130,7 +130,7 @@ struct Event {
 // Backlog: every packet the VOQ holds, their bytes as the allowance.
 // Cells: every packet the VOQ holds, 64 bytes for each of their cells.
 // Random: allowances that leave deficits, release nothing, or release many.
-// Learned: every backlog cell at the bytes per cell of the headers taken so far.
+// Learned: every backlog cell at the highest bytes per cell of recent headers.
 enum class Policy { Count, Backlog, Cells, Random, Learned };
 
 struct Traffic {
@@ -147,6 +147,7 @@ struct Traffic {
     unsigned seed = 1;
     pacing::Tracker::Rule rule{};
     bool turn_on_choice = false;    // the turn also passes a VOQ that F holds back
+    bool learned_mean = false;      // learn the mean bytes per cell instead
 };
 
 struct Result {
@@ -195,20 +196,52 @@ uint32_t random_allowance(const std::deque<Known>& queue, std::mt19937& random) 
     return bytes + (kind == 4 ? 0 : random() % 64);
 }
 
-// Bytes and cells of the headers that the fabric has taken
+// Headers that the fabric has taken: the highest bytes per cell of this
+// block of 256 and the block before, and the totals for the mean
 struct Learned {
-    uint64_t bytes = 0;
-    uint64_t cells = 0;
+    uint32_t bytes[2] = {64, 64};
+    uint32_t cells[2] = {1, 1};
+    int in_block = 0;
+    bool seen = false;
+    uint64_t total_bytes = 0;
+    uint64_t total_cells = 0;
+
+    void header(uint32_t length) {
+        uint32_t packet_cells = (length + 63) / 64;
+        total_bytes += length;
+        total_cells += packet_cells;
+        if (!seen || in_block == 256) {
+            bytes[1] = seen ? bytes[0] : length;
+            cells[1] = seen ? cells[0] : packet_cells;
+            bytes[0] = length;
+            cells[0] = packet_cells;
+            in_block = 0;
+            seen = true;
+        } else if (uint64_t(length) * cells[0] > uint64_t(bytes[0]) * packet_cells) {
+            bytes[0] = length;
+            cells[0] = packet_cells;
+        }
+        in_block++;
+    }
 };
 
 // Round up, so a queue of equal packets gets exactly their bytes and the
-// grant settles at its last header
-uint32_t learned_allowance(const std::deque<Known>& queue, const Learned& learned) {
+// grant settles at its last header. The mean is kept to show that it gives
+// less than the head packet too often with mixed sizes.
+uint32_t learned_allowance(const std::deque<Known>& queue, const Learned& learned, bool mean) {
     uint64_t cells = 0;
     for (const Known& packet : queue)
         cells += (packet.length + 63) / 64;
-    uint64_t bytes = learned.cells ? (cells * learned.bytes + learned.cells - 1) / learned.cells
-                                   : cells * 64;
+    uint64_t bytes = cells * 64;
+    if (mean && learned.total_cells) {
+        bytes = (cells * learned.total_bytes + learned.total_cells - 1) / learned.total_cells;
+    } else if (!mean && learned.seen) {
+        int block = uint64_t(learned.bytes[0]) * learned.cells[1] >
+                            uint64_t(learned.bytes[1]) * learned.cells[0]
+                        ? 0
+                        : 1;
+        bytes = (cells * learned.bytes[block] + learned.cells[block] - 1) / learned.cells[block];
+    }
     return uint32_t(std::min<uint64_t>(bytes, 65535));
 }
 
@@ -217,7 +250,7 @@ uint32_t allowance_for(const Traffic& traffic, const std::deque<Known>& queue,
     if (traffic.policy == Policy::Random)
         return random_allowance(queue, random);
     if (traffic.policy == Policy::Learned)
-        return learned_allowance(queue, learned);
+        return learned_allowance(queue, learned, traffic.learned_mean);
     uint64_t bytes = 0;
     size_t count = traffic.policy == Policy::Count ? size_t(traffic.per_grant) : queue.size();
     for (size_t k = 0; k < count; ++k) {
@@ -260,10 +293,8 @@ Result simulate(const Traffic& traffic) {
                                         : tracker.header(event.voq, event.gseq, event.value);
             if (!fits)
                 result.word_mismatches++;
-            if (!event.is_report) {
-                learned.bytes += event.value;
-                learned.cells += (event.value + 63) / 64;
-            }
+            if (!event.is_report)
+                learned.header(event.value);
             events.pop_front();
         }
 
@@ -561,6 +592,41 @@ TEST(pacing_cells_over_many_voqs_fall_short) {
 TEST(pacing_learned_grants_keep_line_rate) {
     for (int voqs : {1, 8, 32, 128, 512})
         check_sweep(size_list(Policy::Learned, voqs));
+}
+
+// Random lengths of 64 to 1,522 bytes at line rate
+Result mixed(Policy policy, int voqs, bool mean) {
+    Traffic traffic;
+    traffic.policy = policy;
+    traffic.lengths = random_lengths(5, 1522);
+    traffic.voqs = voqs;
+    traffic.in_phase = true;
+    double total = 0.0;
+    for (uint32_t length : traffic.lengths)
+        total += length + 20;
+    traffic.interval_ns = total / double(traffic.lengths.size());
+    traffic.packets = std::max(8000L, 64L * voqs);
+    traffic.learned_mean = mean;
+    Result result = simulate(traffic);
+    printf("    %s%s grants, %d VOQ%s, mixed sizes: %s, backlog %ld cells, %ld grants settled "
+           "by a header and %ld by the report word, latency %.1f ns, %d bound misses\n",
+           policy_name(policy), mean ? " (mean)" : "", voqs, voqs > 1 ? "s" : "",
+           keeps_line_rate(result) ? "line rate" : "SHORT", result.max_backlog_cells,
+           result.by_header, result.by_report, result.max_latency_ns, result.bound_misses);
+    return result;
+}
+
+// The highest bytes per cell keeps line rate with mixed sizes where 64 bytes
+// a cell does, and the mean falls short over 512 VOQs
+TEST(pacing_learned_grants_mixed_sizes) {
+    for (int voqs : {1, 8, 32, 512}) {
+        CHECK(keeps_line_rate(mixed(Policy::Cells, voqs, false)));
+        Result result = mixed(Policy::Learned, voqs, false);
+        CHECK(keeps_line_rate(result));
+        CHECK_EQ(result.bound_misses, 0);
+        CHECK(result.max_latency_ns <= pacing::kLimitNs);
+    }
+    CHECK(!keeps_line_rate(mixed(Policy::Learned, 512, true)));
 }
 
 TEST(pacing_learned_grants_sweep) {
