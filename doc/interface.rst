@@ -620,9 +620,14 @@ The fabric keeps line rate at every frame size, over one VOQ or all 512, if
 it grants a VOQ its whole backlog each time the VOQ's previous grant is
 settled, with an allowance that leaves less than 64 bytes of room once that
 backlog has left. The allowance is the bytes of the queued packets, or the
-backlog cells times the bytes per cell of every header the fabric has taken,
-rounded up, up to 65,535. A queue of equal packets then receives exactly
-their bytes, so its grant is settled by its last header.
+backlog cells times the highest bytes per cell among the last 256 to 512
+headers that the fabric has taken, rounded up, up to 65,535. A packet of
+``length`` bytes has ``length / ceil(length / 64)`` bytes per cell. A queue
+of equal packets then receives exactly their bytes, so its grant is settled
+by its last header. With mixed sizes the highest figure is close to 64, and
+the grants are close to those of 64 bytes a cell. The mean bytes per cell
+must not be used, because it often gives less than the head packet, and a
+grant that releases nothing still costs a grant cycle.
 
 An allowance of 64 bytes for each backlog cell keeps line rate to one VOQ and
 to eight VOQs, but not over 32 or 512 VOQs. It leaves up to 63 bytes of room
@@ -738,11 +743,12 @@ Bytes  64 bytes a cell,    64 bytes a cell,    Learned, 512 VOQs,
 1,518  192                 25 %                192
 =====  ==================  ==================  ==================
 
-The learned figure is taken over every header of the link, and the runs use
-one frame size at a time. With mixed sizes a VOQ whose packets differ from
-the link's average receives too little, and its deficit carries over, or too
-much, and its grant is charged for the room until its report word. This case
-is covered only by the line rate runs of the testbench.
+A further test offers random lengths of 64 to 1,522 bytes at line rate over
+1, 8, 32 and 512 VOQs. The highest bytes per cell keeps line rate at each
+count, with the same backlog as 64 bytes a cell (237 cells over 512 VOQs).
+The mean bytes per cell falls short over 512 VOQs, where its backlog reaches
+20,614 cells. Short frames of one size that share the link with longer ones
+were not simulated. Their grants then leave room as under 64 bytes a cell.
 
 Ports in phase (eight frames at once) are used for the runs in cells and the
 learned runs. A further test gives random allowances to one and three VOQs,
