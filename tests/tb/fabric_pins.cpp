@@ -40,8 +40,22 @@ struct PinsVoq {
 
 std::vector<PinsVoq> pins_voqs(kVoqs);
 uint64_t link_events = 0;
-uint64_t header_bytes = 0;
-uint64_t header_cells = 0;
+
+// Highest bytes per cell over this block of headers and the one before,
+// kept as the fraction bytes / cells
+constexpr int kBlockHeaders = 256;
+struct Density {
+    uint32_t bytes = 64;
+    uint32_t cells = 1;
+};
+Density block_density[2];
+int block_headers = 0;
+bool headers_seen = false;
+
+bool denser(const Density& a, const Density& b) {
+    return uint64_t(a.bytes) * b.cells > uint64_t(b.bytes) * a.cells;
+}
+
 std::string planted;
 
 void settle_check(int voq) {
@@ -106,15 +120,20 @@ uint32_t link_words(int length) {
 
 namespace pins_fabric {
 
-// Grant each backlog cell at the bytes per cell of the headers taken so far,
-// rounded up. A queue of equal packets then gets exactly their bytes, so its
-// grant settles at the last header. At 64 bytes a cell most of a cell would be
-// left as room, charged until the report word, and over 512 VOQs that charge
-// holds the link below line rate.
+// Grant each backlog cell at the highest bytes per cell of the recent
+// headers, rounded up. A queue of equal packets then gets exactly their bytes,
+// so its grant settles at the last header. At 64 bytes a cell most of a cell
+// would be left as room, charged until the report word, and over 512 VOQs
+// that charge holds the link below line rate. The highest figure, not the
+// mean, is taken because with mixed sizes a mean often gives less than the
+// head packet, and the grant then releases nothing.
 uint32_t learned_allowance(uint32_t cells) {
     uint64_t bytes = cells * 64ull;
-    if (header_cells > 0 && planted != "pins_cells")
-        bytes = (cells * header_bytes + header_cells - 1) / header_cells;
+    if (headers_seen && planted != "pins_cells") {
+        Density density = denser(block_density[0], block_density[1]) ? block_density[0]
+                                                                      : block_density[1];
+        bytes = (uint64_t(cells) * density.bytes + density.cells - 1) / density.cells;
+    }
     return uint32_t(std::min<uint64_t>(kMaxAllowance, bytes));
 }
 
@@ -152,8 +171,18 @@ void backlog_report(int voq, int cells) {
 
 void header(int voq, int length) {
     link_events++;
-    header_bytes += uint64_t(length);
-    header_cells += uint64_t(length + 63) / 64;
+
+    // Start a new block every kBlockHeaders headers
+    Density packet{uint32_t(length), uint32_t(length + 63) / 64};
+    if (!headers_seen || block_headers == kBlockHeaders) {
+        block_density[1] = headers_seen ? block_density[0] : packet;
+        block_density[0] = packet;
+        block_headers = 0;
+        headers_seen = true;
+    } else if (denser(packet, block_density[0])) {
+        block_density[0] = packet;
+    }
+    block_headers++;
     settle_check(voq);
 }
 
