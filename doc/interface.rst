@@ -627,7 +627,9 @@ of equal packets then receives exactly their bytes, so its grant is settled
 by its last header. With mixed sizes the highest figure is close to 64, and
 the grants are close to those of 64 bytes a cell. The mean bytes per cell
 must not be used, because it often gives less than the head packet, and a
-grant that releases nothing still costs a grant cycle.
+grant that releases nothing still costs a grant cycle. These figures come
+from the pacing simulation below, which does not cover the delay of the
+backlog reports.
 
 An allowance of 64 bytes for each backlog cell keeps line rate to one VOQ and
 to eight VOQs, but not over 32 or 512 VOQs. It leaves up to 63 bytes of room
