@@ -288,6 +288,50 @@ pattern. The rate test now waits 20 µs before its end checks (commit aad9292).
 (7,238,669 checks, link payload 6.856 Gb/s, backlog 54 and 55 cells); the
 rest of the set was not repeated.
 
+## Learned bytes per cell
+
+The pacing simulation was extended to 32, 128 and 512 VOQs and confirms the
+cause above. With 64 bytes a cell over 512 VOQs, 95 % of the grants at 65
+and 73 bytes and 92 % at 457 bytes are settled by their report words, and
+the backlog grows past the buffer. Over 32 VOQs the same three sizes fall
+short. The figures are in the interface specification, Pacing simulation.
+
+The pins-only policy now grants each reported cell at the highest bytes per
+cell (`length / ceil(length / 64)`) among the last two blocks of 256 headers
+it has taken, rounded up, and 64 bytes a cell before the first header. A
+queue of equal packets then gets exactly their bytes, and its grant is
+settled by its last header. A first version used the mean bytes per cell of
+every header. It was equal at one size, but `spread_mix` fell to 5.210 Gb/s
+with 1,142 drops, since a grant below the head packet releases nothing.
+`--plant pins_cells` restores 64 bytes a cell.
+
+```
+spread_65   pacing: 38979 grants settled by a header, 2 by their report word
+spread_65   rate: link payload 7.518 Gb/s, figure 7.529 Gb/s; buffer 12.226 Gb/s, figure 12.235 Gb/s
+spread_65   rate: backlog peak 1288 cells in the first half, 1368 in the second, limit +32
+spread_457  pacing: 8208 grants settled by a header, 74 by their report word
+```
+
+| Run | Link Gb/s before | after | Backlog cells before | after | Drops before | after | Result after |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| spread_65 | 5.009 | 7.518 | 2532, 2532 | 1288, 1368 | 14086 | 0 | miss: backlog over half the buffer, report order |
+| spread_73 | 5.531 | 7.534 | 2532, 2532 | 1044, 1056 | 10129 | 0 | miss: report order only |
+| spread_457 | 7.629 | 7.916 | 2088, 2488 | 120, 120 | 59 | 0 | pass |
+| spread_mix | 7.926 | 7.918 | 130, 127 | 179, 134 | 0 | 0 | pass |
+| one_65 | 7.529 | 7.530 | 132, 130 | 158, 156 | 0 | 0 | pass |
+| own_65 | 7.530 | 7.528 | 560, 560 | 114, 104 | 0 | 0 | pass |
+
+The runs were made with `--cores 3` or `--cores 2` at d2085fd (`spread_mix`,
+`spread_65`, `spread_73`) and at 259e37d, whose mean equals the highest
+figure at one size (`spread_457`, `one_65`, `own_65`). The 65- and 73-byte
+runs over 512 VOQs now hold the link rate without drops, but the backlog
+stays near half the buffer (over it at 65 bytes, where it also grew by 80
+cells) and the report order check fails as under Backlog report order
+above. The pacing simulation learns of arrivals at
+once and keeps the backlog at 22 cells, so the remaining backlog is taken to
+come from the delay of the backlog reports, which was not traced. The other
+42 runs of the set were not repeated.
+
 ## Sizing
 
 A 64-byte run on eight ports takes about 21 s of wall time per simulated
