@@ -303,7 +303,9 @@ queue of equal packets then gets exactly their bytes, and its grant is
 settled by its last header. A first version used the mean bytes per cell of
 every header. It was equal at one size, but `spread_mix` fell to 5.210 Gb/s
 with 1,142 drops, since a grant below the head packet releases nothing.
-`--plant pins_cells` restores 64 bytes a cell.
+`--plant pins_cells` restores 64 bytes a cell, and `spread_65` under it at
+d2085fd gives the earlier figures again (5.009 Gb/s, 14,086 drops, 447
+grants settled by a header and 6,552 by their report word).
 
 ```
 spread_65   pacing: 38979 grants settled by a header, 2 by their report word
