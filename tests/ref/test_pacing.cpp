@@ -130,7 +130,8 @@ struct Event {
 // Backlog: every packet the VOQ holds, their bytes as the allowance.
 // Cells: every packet the VOQ holds, 64 bytes for each of their cells.
 // Random: allowances that leave deficits, release nothing, or release many.
-enum class Policy { Count, Backlog, Cells, Random };
+// Learned: every backlog cell at the highest bytes per cell of recent headers.
+enum class Policy { Count, Backlog, Cells, Random, Learned };
 
 struct Traffic {
     std::vector<uint32_t> lengths;  // cycled over the offered packets
@@ -146,6 +147,7 @@ struct Traffic {
     unsigned seed = 1;
     pacing::Tracker::Rule rule{};
     bool turn_on_choice = false;    // the turn also passes a VOQ that F holds back
+    bool learned_mean = false;      // learn the mean bytes per cell instead
 };
 
 struct Result {
@@ -159,6 +161,9 @@ struct Result {
     double max_latency_ns = 0.0;
     int bound_misses = 0;
     int word_mismatches = 0;
+    long by_header = 0;     // grants settled by a header
+    long by_report = 0;     // grants settled by their report word
+    long released_half = 0; // released in the first half of the offer
 };
 
 double arrival_ns(const Traffic& traffic, long index) {
@@ -191,10 +196,61 @@ uint32_t random_allowance(const std::deque<Known>& queue, std::mt19937& random) 
     return bytes + (kind == 4 ? 0 : random() % 64);
 }
 
+// Headers that the fabric has taken: the highest bytes per cell of this
+// block of 256 and the block before, and the totals for the mean
+struct Learned {
+    uint32_t bytes[2] = {64, 64};
+    uint32_t cells[2] = {1, 1};
+    int in_block = 0;
+    bool seen = false;
+    uint64_t total_bytes = 0;
+    uint64_t total_cells = 0;
+
+    void header(uint32_t length) {
+        uint32_t packet_cells = (length + 63) / 64;
+        total_bytes += length;
+        total_cells += packet_cells;
+        if (!seen || in_block == 256) {
+            bytes[1] = seen ? bytes[0] : length;
+            cells[1] = seen ? cells[0] : packet_cells;
+            bytes[0] = length;
+            cells[0] = packet_cells;
+            in_block = 0;
+            seen = true;
+        } else if (uint64_t(length) * cells[0] > uint64_t(bytes[0]) * packet_cells) {
+            bytes[0] = length;
+            cells[0] = packet_cells;
+        }
+        in_block++;
+    }
+};
+
+// Round up, so a queue of equal packets gets exactly their bytes and the
+// grant settles at its last header. The mean is kept to show that it gives
+// less than the head packet too often with mixed sizes.
+uint32_t learned_allowance(const std::deque<Known>& queue, const Learned& learned, bool mean) {
+    uint64_t cells = 0;
+    for (const Known& packet : queue)
+        cells += (packet.length + 63) / 64;
+    uint64_t bytes = cells * 64;
+    if (mean && learned.total_cells) {
+        bytes = (cells * learned.total_bytes + learned.total_cells - 1) / learned.total_cells;
+    } else if (!mean && learned.seen) {
+        int block = uint64_t(learned.bytes[0]) * learned.cells[1] >
+                            uint64_t(learned.bytes[1]) * learned.cells[0]
+                        ? 0
+                        : 1;
+        bytes = (cells * learned.bytes[block] + learned.cells[block] - 1) / learned.cells[block];
+    }
+    return uint32_t(std::min<uint64_t>(bytes, 65535));
+}
+
 uint32_t allowance_for(const Traffic& traffic, const std::deque<Known>& queue,
-                       std::mt19937& random) {
+                       const Learned& learned, std::mt19937& random) {
     if (traffic.policy == Policy::Random)
         return random_allowance(queue, random);
+    if (traffic.policy == Policy::Learned)
+        return learned_allowance(queue, learned, traffic.learned_mean);
     uint64_t bytes = 0;
     size_t count = traffic.policy == Policy::Count ? size_t(traffic.per_grant) : queue.size();
     for (size_t k = 0; k < count; ++k) {
@@ -225,6 +281,7 @@ Result simulate(const Traffic& traffic) {
     double link_end_ns = 0.0;
     int gseq = 0;
     int next_voq = 0;
+    Learned learned;
     double end_ns = arrival_ns(traffic, traffic.packets);
 
     double now = kGrantWordNs;
@@ -236,6 +293,8 @@ Result simulate(const Traffic& traffic) {
                                         : tracker.header(event.voq, event.gseq, event.value);
             if (!fits)
                 result.word_mismatches++;
+            if (!event.is_report)
+                learned.header(event.value);
             events.pop_front();
         }
 
@@ -248,20 +307,23 @@ Result simulate(const Traffic& traffic) {
         }
         result.backlog = seen - result.released;
         result.max_backlog = std::max(result.max_backlog, result.backlog);
-        if (now < end_ns / 2)
+        if (now < end_ns / 2) {
             result.first_half_backlog = result.max_backlog;
+            result.released_half = result.released;
+        }
         result.max_backlog_cells = std::max(result.max_backlog_cells, cells);
 
         // Choose a VOQ that has packets and that the rule lets the fabric grant
         int voq = -1;
         bool waiting = false;
+        bool bound_allows = pacing::may_send(tracker.bound(), now);
         for (int step = 0; step < traffic.voqs && voq < 0; ++step) {
             int candidate = (next_voq + step) % traffic.voqs;
             size_t needed = traffic.policy == Policy::Count ? size_t(traffic.per_grant) : 1;
             if (pending[size_t(candidate)].size() < needed)
                 continue;
             waiting = true;
-            if (tracker.may_send(now, candidate))
+            if (bound_allows && (!traffic.rule.one_unsettled || !tracker.unsettled(candidate)))
                 voq = candidate;
         }
 
@@ -286,7 +348,7 @@ Result simulate(const Traffic& traffic) {
             continue;
         }
         std::deque<Known>& queue = pending[size_t(voq)];
-        uint32_t allowance = allowance_for(traffic, queue, random);
+        uint32_t allowance = allowance_for(traffic, queue, learned, random);
         result.max_allowance = std::max(result.max_allowance, allowance);
         next_voq = (voq + 1) % traffic.voqs;
 
@@ -345,6 +407,8 @@ Result simulate(const Traffic& traffic) {
         gseq = (gseq + 1) & 7;
         now += kGrantWordNs;
     }
+    result.by_header = tracker.settled_by_header();
+    result.by_report = tracker.settled_by_report();
     return result;
 }
 
@@ -357,6 +421,7 @@ Traffic line_rate(Policy policy, uint32_t length, int voqs, bool in_phase) {
     traffic.in_phase = in_phase;
     traffic.interval_ns = double(length + 20);
     traffic.seed = length;
+    traffic.packets = std::max(4000L, 64L * voqs);
     return traffic;
 }
 
@@ -386,6 +451,7 @@ const char* policy_name(Policy policy) {
     case Policy::Backlog: return "backlog";
     case Policy::Cells: return "backlog in cells";
     case Policy::Random: return "random";
+    case Policy::Learned: return "learned bytes per cell";
     }
     return "";
 }
@@ -437,6 +503,44 @@ void check_sweep(const Sweep& summary) {
     CHECK(summary.max_latency_ns <= pacing::kLimitNs);
 }
 
+const std::vector<uint32_t> kSizes = {64, 65, 73, 128, 457, 1518, 1522};
+
+// One line per size, with the share of the offer sent by its end
+Sweep size_list(Policy policy, int voqs) {
+    Sweep summary;
+    printf("    %s grants, %d VOQ%s, ports in phase:\n", policy_name(policy), voqs,
+           voqs > 1 ? "s" : "");
+    for (uint32_t length : kSizes) {
+        Traffic traffic = line_rate(policy, length, voqs, true);
+        Result result = simulate(traffic);
+        for (int retry = 0; retry < 2 && !keeps_line_rate(result); ++retry) {
+            traffic.packets *= 4;
+            result = simulate(traffic);
+        }
+        bool kept = keeps_line_rate(result);
+        if (!kept) {
+            if (summary.short_sizes++ == 0)
+                summary.first_short = length;
+            summary.last_short = length;
+        }
+        summary.max_backlog_cells = std::max(summary.max_backlog_cells, result.max_backlog_cells);
+        summary.max_allowance = std::max(summary.max_allowance, result.max_allowance);
+        summary.max_latency_ns = std::max(summary.max_latency_ns, result.max_latency_ns);
+        summary.bound_misses += result.bound_misses;
+        summary.word_mismatches += result.word_mismatches;
+        printf("      %4u bytes, %ld packets: %s, %.1f %% of the second half's offer sent, backlog %ld cells, "
+               "%.1f packets a grant, %ld grants settled by a header and %ld by the report "
+               "word, latency %.1f ns\n",
+               length, traffic.packets, kept ? "line rate" : "SHORT",
+               100.0 * double(result.released - result.released_half) /
+                   double(traffic.packets - traffic.packets / 2),
+               result.max_backlog_cells, double(result.released) / double(result.grants),
+               result.by_header, result.by_report, result.max_latency_ns);
+        fflush(stdout);
+    }
+    return summary;
+}
+
 std::vector<uint32_t> random_lengths(unsigned seed, uint32_t longest) {
     std::mt19937 random(seed);
     std::uniform_int_distribution<uint32_t> length(64, longest);
@@ -472,6 +576,64 @@ TEST(pacing_backlog_grants_keep_line_rate) {
     check_sweep(sweep(Policy::Backlog, 1, false, 64, 1522));
     check_sweep(sweep(Policy::Cells, 1, true, 64, 1522));
     check_sweep(sweep(Policy::Cells, 8, true, 64, 1522));
+}
+
+// Over many VOQs a grant takes few packets, and 64 bytes a cell leaves most
+// of a cell of room for each. The grant then settles only at its report word,
+// and the room's charge holds the other VOQs' grants back.
+TEST(pacing_cells_over_many_voqs_fall_short) {
+    for (int voqs : {32, 512}) {
+        Sweep summary = size_list(Policy::Cells, voqs);
+        CHECK(summary.short_sizes > 0);
+        CHECK_EQ(summary.bound_misses, 0);
+    }
+}
+
+TEST(pacing_learned_grants_keep_line_rate) {
+    for (int voqs : {1, 8, 32, 128, 512})
+        check_sweep(size_list(Policy::Learned, voqs));
+}
+
+// Random lengths of 64 to 1,522 bytes at line rate
+Result mixed(Policy policy, int voqs, bool mean) {
+    Traffic traffic;
+    traffic.policy = policy;
+    traffic.lengths = random_lengths(5, 1522);
+    traffic.voqs = voqs;
+    traffic.in_phase = true;
+    double total = 0.0;
+    for (uint32_t length : traffic.lengths)
+        total += length + 20;
+    traffic.interval_ns = total / double(traffic.lengths.size());
+    traffic.packets = std::max(8000L, 64L * voqs);
+    traffic.learned_mean = mean;
+    Result result = simulate(traffic);
+    printf("    %s%s grants, %d VOQ%s, mixed sizes: %s, backlog %ld cells, %ld grants settled "
+           "by a header and %ld by the report word, latency %.1f ns, %d bound misses\n",
+           policy_name(policy), mean ? " (mean)" : "", voqs, voqs > 1 ? "s" : "",
+           keeps_line_rate(result) ? "line rate" : "SHORT", result.max_backlog_cells,
+           result.by_header, result.by_report, result.max_latency_ns, result.bound_misses);
+    return result;
+}
+
+// The highest bytes per cell keeps line rate with mixed sizes where 64 bytes
+// a cell does, and the mean falls short over 512 VOQs
+TEST(pacing_learned_grants_mixed_sizes) {
+    for (int voqs : {1, 8, 32, 512}) {
+        CHECK(keeps_line_rate(mixed(Policy::Cells, voqs, false)));
+        Result result = mixed(Policy::Learned, voqs, false);
+        CHECK(keeps_line_rate(result));
+        CHECK_EQ(result.bound_misses, 0);
+        CHECK(result.max_latency_ns <= pacing::kLimitNs);
+    }
+    CHECK(!keeps_line_rate(mixed(Policy::Learned, 512, true)));
+}
+
+TEST(pacing_learned_grants_sweep) {
+    check_sweep(sweep(Policy::Learned, 1, true, 64, 1522));
+    check_sweep(sweep(Policy::Learned, 8, true, 64, 1522));
+    check_sweep(sweep(Policy::Learned, 32, true, 64, 1522, 3));
+    check_sweep(sweep(Policy::Learned, 512, true, 64, 1522, 9));
 }
 
 TEST(pacing_one_packet_grants_keep_line_rate) {

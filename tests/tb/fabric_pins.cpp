@@ -40,6 +40,22 @@ struct PinsVoq {
 
 std::vector<PinsVoq> pins_voqs(kVoqs);
 uint64_t link_events = 0;
+
+// Highest bytes per cell over this block of headers and the one before,
+// kept as the fraction bytes / cells
+constexpr int kBlockHeaders = 256;
+struct Density {
+    uint32_t bytes = 64;
+    uint32_t cells = 1;
+};
+Density block_density[2];
+int block_headers = 0;
+bool headers_seen = false;
+
+bool denser(const Density& a, const Density& b) {
+    return uint64_t(a.bytes) * b.cells > uint64_t(b.bytes) * a.cells;
+}
+
 std::string planted;
 
 void settle_check(int voq) {
@@ -104,6 +120,23 @@ uint32_t link_words(int length) {
 
 namespace pins_fabric {
 
+// Grant each backlog cell at the highest bytes per cell of the recent
+// headers, rounded up. A queue of equal packets then gets exactly their bytes,
+// so its grant settles at the last header. At 64 bytes a cell most of a cell
+// would be left as room, charged until the report word, and over 512 VOQs
+// that charge holds the link below line rate. The highest figure, not the
+// mean, is taken because with mixed sizes a mean often gives less than the
+// head packet, and the grant then releases nothing.
+uint32_t learned_allowance(uint32_t cells) {
+    uint64_t bytes = cells * 64ull;
+    if (headers_seen && planted != "pins_cells") {
+        Density density = denser(block_density[0], block_density[1]) ? block_density[0]
+                                                                      : block_density[1];
+        bytes = (uint64_t(cells) * density.bytes + density.cells - 1) / density.cells;
+    }
+    return uint32_t(std::min<uint64_t>(kMaxAllowance, bytes));
+}
+
 // Grant the next VOQ in turn that has no unsettled grant and a backlog
 // report made after its last grant settled, its whole reported backlog
 bool choose(int turn, int& voq, uint32_t& allowance) {
@@ -117,7 +150,7 @@ bool choose(int turn, int& voq, uint32_t& allowance) {
         uint32_t cells = uint32_t(state.reported_cells);
         if (planted == "pins_slow")
             cells = std::min<uint32_t>(cells, 8);
-        allowance = std::min<uint32_t>(kMaxAllowance, cells * 64);
+        allowance = learned_allowance(cells);
         return true;
     }
     return false;
@@ -136,8 +169,20 @@ void backlog_report(int voq, int cells) {
     state.report_event = link_events;
 }
 
-void header(int voq) {
+void header(int voq, int length) {
     link_events++;
+
+    // Start a new block every kBlockHeaders headers
+    Density packet{uint32_t(length), uint32_t(length + 63) / 64};
+    if (!headers_seen || block_headers == kBlockHeaders) {
+        block_density[1] = headers_seen ? block_density[0] : packet;
+        block_density[0] = packet;
+        block_headers = 0;
+        headers_seen = true;
+    } else if (denser(packet, block_density[0])) {
+        block_density[0] = packet;
+    }
+    block_headers++;
     settle_check(voq);
 }
 
