@@ -1,9 +1,9 @@
 Design review
 =============
 
-The plan was reviewed before any design work by readers who had only the
-requirements and the plan, and who worked concrete cases through it. A
-second set of cases came from reading the plan and the requirements again.
+The plan was reviewed before any design work against the requirements
+alone, by working concrete cases through it. A second set of cases came
+from reading the plan and the requirements again.
 Further faults were found while the interface specification was written. The
 table gives each failing case, its severity, the fix, and the test or run
 that covers it. A case whose covering test does not exist yet says so, and
@@ -516,3 +516,26 @@ below was then run in the test or run named with it.
      - Each port has its own data delay, 52 taps for port 4 and 35 and 43
        for ports 2 and 5.
      - ``flow/io_budget.py`` on the routed SDF; I/O budget unit test.
+   * - 45
+     - A VOQ that rose from empty and then had a frame admitted before its
+       rising pick was dropped by that pick, because the pick checked only
+       the last event. It then waited in the changed list, which was served
+       only while no rising VOQ waited, for 88.8 µs against about 14 µs.
+     - high
+     - A VOQ keeps its rising kind until it is reported, and the changed
+       list gets one pick after every three rising picks. The oldest change
+       is still reported within 13.9 µs at full load.
+     - Backlog scanner unit testbench (flood of 384 changed VOQs while 128
+       keep rising); the report order check of every top-level test, which
+       allows the changed list its share; rate runs over 512 VOQs.
+   * - 46
+     - Over 32 or 512 VOQs, grants of 64 bytes a backlog cell leave up to
+       63 bytes of room a packet, which the pacing rule charges until the
+       report word, and the link fell to 67 % of line rate at 65 bytes.
+     - high
+     - The specification's line-rate rule now asks the fabric to grant
+       backlog cells at the highest bytes per cell among the recent
+       headers, which the fabric sees at the pins. The pacing simulation
+       keeps line rate with it over 1 to 512 VOQs at every size tested.
+     - Reference model pacing tests over 32 and 512 VOQs; rate runs over
+       512 VOQs; planted fabric fault ``pins_cells``.

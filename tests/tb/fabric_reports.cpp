@@ -35,6 +35,13 @@ double checked_from = 1e18;
 int sweep_reports = 0;
 int change_reports = 0;
 
+// Reports of VOQs that rose since a changed VOQ last passed one that waits.
+// A changed VOQ gets one pick after every three rising ones, and two more
+// rising picks can go first while its bank is busy.
+constexpr int kRisingShare = 3;
+int rising_run = kRisingShare;
+int share_passes = 0;
+
 void clear_pending(int voq) {
     Voq& entry = voqs[voq];
     pending.erase({entry.pending_since, voq});
@@ -61,6 +68,7 @@ bool waited(const std::set<std::pair<double, int>>& changes, int voq, double tim
 
 // Core or device reset: the scanner clears its tables and its sweep
 void reset() {
+    rising_run = kRisingShare;
     pending.clear();
     rising.clear();
     for (Voq& entry : voqs)
@@ -117,10 +125,21 @@ void report(int voq, int cells, double time_ns) {
     bool changed = entry.last_change > entry.last_report - kLagNs - kSeeNs;
     bool at_sweep = std::find(sweep.begin(), sweep.end(), voq) != sweep.end();
 
-    // Only a report of a VOQ that rose from empty may pass one that waits
-    if (checking && entry.rising_since < 0.0 && waited(rising, voq, time_ns, oldest))
+    // Only a report of a VOQ that rose from empty may pass one that waits,
+    // or a changed VOQ's share after three rising reports
+    if (entry.rising_since >= 0.0) {
+        rising_run++;
+    } else if (checking && changed && waited(rising, voq, time_ns, oldest)) {
+        if (rising_run < kRisingShare)
+            tb_check(false, "backlog report of VOQ %d while VOQ %d, backlogged from empty at "
+                     "%.3f us, waits, %d rising reports since the last share", voq,
+                     oldest.second, oldest.first / 1000.0, rising_run);
+        rising_run = 0;
+        share_passes++;
+    } else if (checking && !changed && waited(rising, voq, time_ns, oldest)) {
         tb_check(false, "backlog report of VOQ %d while VOQ %d, backlogged from empty at "
                  "%.3f us, waits", voq, oldest.second, oldest.first / 1000.0);
+    }
 
     if (!changed) {
         // A sweep report, in order and only while no change waits
@@ -148,8 +167,8 @@ void report(int voq, int cells, double time_ns) {
 }
 
 void summary() {
-    tb_log("backlog reports: %d of changed VOQs, %d of the sweep", change_reports,
-           sweep_reports);
+    tb_log("backlog reports: %d of changed VOQs, %d of the sweep, %d changed VOQs passed a "
+           "rising one on their share", change_reports, sweep_reports, share_passes);
 }
 
 }  // namespace report_order
