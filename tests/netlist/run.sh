@@ -83,6 +83,12 @@ awk '/^module TRELLIS_IO\(/ { skip = 1 } !skip { print } skip && /^endmodule/ { 
 grep -q "^module TRELLIS_FF" "$work/yosys_cells.v" && ! grep -q "^module TRELLIS_IO" "$work/yosys_cells.v" ||
     stop "Yosys cell models not split"
 
+# Take Yosys's generic tristate buffer, which the host pins keep in the
+# synthesis result until nextpnr packs them into their pads
+awk '/^module \\\$_TBUF_ / { keep = 1 } keep { print } keep && /^endmodule/ { keep = 0 }' \
+    "$(yosys-config --datdir)/simcells.v" > "$work/yosys_tbuf.v"
+grep -q "_TBUF_" "$work/yosys_tbuf.v" || stop "Yosys tristate buffer model not found"
+
 # Build the reference model and the testbench with the netlist in place of
 # the RTL. Compile at -O1, because GCC spends over half an hour at -O2 on
 # the largest group of the netlist's evaluation code, and 2.5 minutes at -O1.
@@ -100,7 +106,7 @@ verilator --binary --timing -j "$jobs" --top-module tb_top \
     -LDFLAGS "$root/$build/ref/libref.a" --MAKEFLAGS OPT_FAST=-O1 \
     --Mdir "$work/obj" -o tb_top \
     tests/tb/tb_phy.sv tests/tb/tb_top.sv tests/tb/tb_mdio_phy.sv \
-    "$work/yosys_cells.v" "$cells/ccu2c_sim.vh" rtl/sim/*.v "$work/oxted_tm_netlist.v" \
+    "$work/yosys_cells.v" "$work/yosys_tbuf.v" "$cells/ccu2c_sim.vh" rtl/sim/*.v "$work/oxted_tm_netlist.v" \
     tests/tb/harness.cpp tests/tb/fabric*.cpp > "$work/build.log" 2>&1 ||
     { grep -m 20 -E '%Error|error' "$work/build.log"; stop "testbench build"; }
 [ -x "$work/obj/tb_top" ] || stop "testbench build left no binary"
