@@ -477,7 +477,7 @@ below was then run in the test or run named with it.
      - medium
      - ``F`` starts each grant at ``t + L0``, so the check of case 39 fails
        any grant that starts later. The worst latency at the pins is
-       656 ns in the short tests and 687 ns in the rate runs.
+       656 ns in the short tests and 692 ns in the rate runs of the release.
      - Every top-level test; full-length rate runs.
    * - 41
      - core_clk kept 0.03 ns on seed 3 (the reader's chain read into the

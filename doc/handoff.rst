@@ -85,15 +85,15 @@ Floorplan
 
 The units are placed in regions that ``flow/floorplan.py`` gives to nextpnr,
 which are listed in the timing sign-off checks, Floorplan. The figure shows
-the placement of the run of record (sixth full run, commit 004b4ae, seed 2),
-one colour per unit. The shared buffer fills the middle, the ports sit above
+the placement of the committed seed 2 in the release 1.0 run (commit
+aa35ff2), one colour per unit. The shared buffer fills the middle, the ports sit above
 and below it near their pins, the framer and transmit FIFO sit to the left
 beside the fabric lanes, and the grant receiver sits to the right.
 
-.. figure:: ../runs/pnr_run10/placement_seed2.png
+.. figure:: ../runs/release_1.0/placement_seed2.png
    :width: 100%
 
-   Placement of seed 2 at commit 004b4ae with the unit floorplan.
+   Placement of seed 2 at commit aa35ff2 with the unit floorplan.
 
 I/O timing budgets
 ------------------

@@ -18,6 +18,7 @@ switch fabric when the fabric grants bytes to their VOQ.
 | `doc/io_budgets.rst` | the budgets with the routed device delays, from `flow/io_budget.py` |
 | `doc/handoff.rst` | the hand-off for the board and bring-up teams |
 | `doc/signoff.rst` | the hold, clock-crossing and placement checks run after routing |
+| `doc/release_notes.rst` | what release 1.0 meets and what stays open |
 | `runs/` | tool figures and a record of each run that decided something |
 
 ## Build and test
@@ -59,7 +60,11 @@ Runs outside CI:
 | `make pnr` | places and routes the whole device with the committed seed, then checks hold and clock crossings |
 | `make pnr-seeds` | the same with seeds 1 to 4 side by side; a seed still running after `PNR_TIME_LIMIT` (default 75m) is stopped and fails |
 | `make flash` | the SPI flash image with the field and golden images of the committed seed, and its check |
-| `make release` | the seeds, the long testbench runs, the bitstream and the flash image |
+| `make release` | the release run from a clean checkout (`scripts/release.sh`): synthesis, then side by side the four seeds, the full-length rate runs, the netlist smoke test and line coverage, then the bitstream, flash image and I/O budgets of the committed seed; one record in `build/release/record.md` with each stage's wall time |
+| `tests/tb/rate_runs.sh` | the 48 full-length line-rate runs with the pins-only fabric (`--cores N`, `--short`, run names) |
+| `tests/netlist/run.sh` | the `smoke` test on the synthesized netlist (`--plant` synthesizes a planted fault, which must fail) |
+| `tests/tb/run.sh --coverage`, `scripts/coverage_record.py` | line coverage of the RTL and its record, every uncovered line with its reason |
+| `flow/io_budget.py build/pnr/seedN` | the I/O budget of every external interface from a routed SDF |
 
 Build products go to `build/`. Every stage reruns when the content of its
 inputs changes, so a `build/` folder kept from an earlier checkout is safe to
@@ -67,69 +72,80 @@ reuse.
 
 ## Status
 
-Figures name the commit and the run record they come from. The final
-whole-device run is the sixth, at 004b4ae (`runs/pnr_run10.md`). Every
-commit after it changes only tests, the reference model, documents and the
-flow's default floorplan setting, with which that run was made. The
-clean-clone CI run was made at 5703e14, and the commits after it change
-only documents.
+Release 1.0 is the run of `make release` from a clean clone of aa35ff2 with
+an empty `build/` (`runs/release_1.0.md`, 41 minutes). Every figure below
+comes from that run unless its row names another record. Later commits
+change only documents and records. `doc/release_notes.rst` says what 1.0
+meets and what stays open.
 
 | Item | State | Figure | From |
 | --- | --- | --- | --- |
-| Interface specification, design guide, review table | written | 37 review cases, each with its fix and covering test, 8 of them from the review of the as-built link protocol | `doc/` |
-| Protocol models | run clean | message 6.4 M states in 217 s; pipeline 0.8 M and 3.3 M states | `runs/model.md` |
-| Reference model and its tests | pass | 88 unit tests and case files | 5703e14, clean-clone run of `.ci/run` |
-| Top-level testbench against the reference model | 24 pass, 4 known misses | 28 tests, every paced grant's words checked against the fabric's bound `F`; the misses are the one-packet grant tests of known issue 2 | 1632cf0, `tests/tb/run.sh --coverage` |
-| Planted testbench faults (`tests/tb/run.sh --plant`) | caught | 30 of 30, one for each new check and unit | 1632cf0, `tests/tb/README.md` |
-| Line coverage of the RTL by the testbench | met | 96.8 % against 90 %, every uncovered line with its reason | 1632cf0, `runs/coverage.md` |
-| Four-state run after reset (Icarus) | passes | 38 checks, no unknown pin or control output | 5703e14, clean-clone run of `.ci/run` |
-| Unit testbenches | pass | 13 of 13 | 5703e14, clean-clone run of `.ci/run` |
-| Planted faults in CI | caught | 7 of 7 run (5 RTL, 1 constraint, 1 flow); one more drawn row is equivalent | 5703e14, clean-clone run of `.ci/run`, `tests/mutants/table.csv` |
-| CI as a whole | passes | 11 of 11 checks in 13.6 minutes | 5703e14, clean-clone run of `.ci/run` with an empty HOME |
-| PAUSE transmit and MAC control frames | built | every port; unit testbenches and the top-level `pause` and `statistics` tests pass | 5703e14, clean-clone run of `.ci/run` |
-| MDIO master | built | clause 22, MDC 2.34 MHz; unit testbench and the top-level `mdio` test pass | 5703e14, clean-clone run of `.ci/run` |
-| 64-bit counters and port statistics | built | DROPS, PORT_STATS (RFC 2819 group, PAUSE counts) and VOQ_COUNT in block RAM; unit testbenches and the top-level `statistics` test, with a counter read across 2^32 | 5703e14, clean-clone run of `.ci/run` |
-| Synthesis | passes | 32,361 LUT4, 27,178 flip-flops, 173 of 208 block RAMs | 004b4ae, `runs/pnr_run10.md` |
-| Every clock, hold and crossing, committed seed 2 and one other | met | seeds 1 to 4 meet every clock, hold and crossing with the block RAM regions | 004b4ae, `runs/pnr_floorplan.md` |
-| core_clk 75 MHz | met on seeds 1, 2 and 3 | 83.49, 82.12 and 75.18 MHz | 004b4ae, `runs/pnr_run10.md` |
-| link_clk 140 MHz | met | 161.68 MHz or more | 004b4ae, `runs/pnr_run10.md` |
-| grant_word_clk 140 MHz | met | 159.54 MHz or more | 004b4ae, `runs/pnr_run10.md` |
-| tx_clk 125 MHz | met | 140.88 MHz or more | 004b4ae, `runs/pnr_run10.md` |
-| rx_clk 125 MHz | met | 143.39 MHz or more on the slowest port | 004b4ae, `runs/pnr_run10.md` |
-| Hold | met | nextpnr: 0 violations on every finished seed; SDF analysis: worst slack 0.128 ns | 004b4ae, `runs/pnr_run10.md` |
-| Clock crossings | met | every crossing passes or is waived (19 waived with an assertion each) on every finished seed | 004b4ae, `runs/pnr_run10.md` |
-| Bitstream and flash image | built and checked | 2,328,743-byte bitstream from seed 2; 8 MB flash image passes 17 of 17 checks | 004b4ae, `runs/pnr_run10.md`, `runs/flash.md` |
-| Out-of-context timing of each unit | see the unit records | core_clk units 99.7 MHz or more, link_clk units 190 MHz or more, rx_clk and tx_clk units 187 MHz or more | `runs/ooc_*.md` |
+| Synthesis | passes | 32,241 LUT4, 27,272 flip-flops, 173 of 208 block RAMs | release run |
+| Every clock, hold and crossing | met on seeds 1, 2 (committed) and 4 | seed 3 misses tx_clk by 0.025 ns (known issue 1) | release run |
+| core_clk 75 MHz | met on every seed | 80.75, 76.49, 77.29, 81.60 MHz on seeds 1 to 4; 80 MHz aimed at (known issue 1) | release run |
+| link_clk 140 MHz | met on every seed | 150.60 MHz or more | release run |
+| grant_word_clk 140 MHz | met on every seed | 150.17 MHz or more | release run |
+| tx_clk 125 MHz | met on seeds 1, 2 and 4 | 136.35 MHz or more; seed 3 124.61 MHz | release run |
+| rx_clk 125 MHz | met on every seed and port | 142.82 MHz or more | release run |
+| Hold | met | nextpnr: 0 violations on every seed; SDF analysis: worst slack 0.006 ns (seeds 1 to 3), 0.128 ns (seed 4) | release run |
+| Clock crossings | met | 153 on every seed, 134 pass and 19 waived, each waiver with its assertion | release run |
+| Place and route time | every seed finishes | 15 to 18 minutes a seed, four side by side; a seed is stopped at 75 minutes and fails | release run |
+| Full-length rate runs, pins-only fabric | 42 of 48 pass | every run keeps the link and buffer figures (6.857 Gb/s at 64 bytes, 7.948 Gb/s at 1,518) with no drop, worst latency 692 ns, stop after a grant clock loss 189 to 196 ns; 6 runs over 512 VOQs at 64 to 73 bytes miss on report order (known issue 2) | release run, `runs/release_1.0/rate_runs.md` |
+| Netlist smoke test | passes | `smoke` on the synthesized netlist, 1,359,957 checks; fails on a planted control word CRC fault (earlier commit) | release run, `runs/netlist_smoke.md` |
+| Line coverage of the RTL | met | 96.9 % against 90 %, every uncovered line with its reason | release run, `runs/coverage.md` |
+| Top-level testbench | 24 pass, 4 known misses | 28 tests, every paced grant checked against the bound `F`, all eight ports' statistics compared; the misses are the one-packet grant tests of known issue 3 | release run (coverage stage) |
+| Bitstream and flash image | built and checked | 2,328,743-byte bitstream from seed 2; flash image passes 17 of 17 checks | release run |
+| I/O budgets | met | RGMII receive 0.504 ns, transmit 0.400 ns, fabric lanes 0.136 ns, grant lanes 0.218 ns, SPI 2.035 ns, MDIO 26.7 ns, mostly on assumed figures (known issue 9) | release run, `runs/release_1.0/io_budget.md`, `doc/io_budgets.rst` |
+| Planted testbench faults (`tests/tb/run.sh --plant`) | caught | 30 of 30 | 1632cf0, `tests/tb/README.md` |
+| Out-of-context timing of each unit | see the unit records | core_clk units 94.2 MHz or more, link_clk units 190 MHz or more, rx_clk and tx_clk units 187 MHz or more (known issue 8) | `runs/ooc_*.md` |
+| Protocol models | run clean | message 6.4 M states; pipeline 0.8 M and 3.3 M states | `runs/model.md` |
+| Review table | written | 46 cases, each with its fix and covering test, 9 of them from the review of the release candidate | `doc/design_review.rst` |
+| CI | see the clean-clone run | | the landing of this commit |
 
 ## Known issues
 
 Every missed target, failing check and part not yet built is listed here
 with its reason.
 
-1. core_clk margin is thin on one seed. At 004b4ae with the floorplan and
-   its block RAM regions, all four seeds meet every clock, hold and
-   crossing, but seed 3 keeps only 0.196 ns on core_clk (76.12 MHz, the
-   cell manager's free count) (`runs/pnr_floorplan.md`). The annealer stall
-   of seed 4 in the sixth run came from a floorplan region whose edge had no
-   block RAM site, and is fixed. Without the floorplan seeds 1 and 3
-   close and seeds 2 and 4 miss (core_clk 66.55 MHz, rx_clk[3] 118.64 MHz)
-   (`runs/pnr_run10.md`). The cell manager's admission and free paths are
-   the core_clk logic with least margin.
-2. One-packet grants cannot keep line rate to one VOQ a port at short
+1. Timing margin. In the release run seed 3 misses tx_clk by 0.025 ns
+   (124.61 MHz), because one flip-flop of port 2's PAUSE transmitter was
+   placed 24 columns from its unit; the unit alone reaches 187 MHz. core_clk
+   is met on every seed, but the aim of 80 MHz is met on seeds 1 and 4 only
+   (76.49 and 77.29 MHz on seeds 2 and 3). Three attempts were made: the
+   cell manager's chain read and free count retimed (eleventh run, 85.93
+   MHz on seed 1, seed 4 then limited by the backlog scanner), the block
+   RAMs placed from a routed run (twelfth run, 77.19 to 80.95 MHz), and the
+   backlog scanner's pick path retimed (release run). The limit is now
+   routing across the core, from the cell manager's stage 2 count to its
+   issue stage and from ingress lane 0 to port 0's FIFO
+   (`runs/pnr_run12.md`). The SDF hold analysis leaves 0.006 ns at a buffer
+   block RAM's chip select on seeds 1 to 3.
+2. Backlog report order over 512 VOQs. Six rate runs (64, 65 and 73 bytes
+   spread over 512 VOQs, both clock settings) fail only the report order
+   check: a changed VOQ passes one that rose from empty with fewer than
+   three rising reports between, and in `spread_65` one VOQ that rose
+   waited 116 µs against the specification's figure of about 14 µs. Every
+   rate figure is met and nothing is dropped. The scanner's share counts
+   rising picks that can report nothing, which the pins cannot show, but
+   that does not explain the 116 µs wait, whose cause is not traced
+   (`runs/release_1.0.md`). The scanner also never drains a deferred clear
+   in a bank that has an event every cycle, as before.
+3. One-packet grants cannot keep line rate to one VOQ a port at short
    frames. The pacing rule that keeps every grant within 800 ns allows one
    unsettled grant a VOQ (review case 37), and under it one-packet grants
    keep line rate to one VOQ only from 887 bytes, over eight VOQs not at
    64 to 93 bytes, and over 32 VOQs at every size (the interface
    specification, Line rate). `one_voq_64`, `rate_64`, `rate_65` and
-   `rate_73` therefore fail and are listed in `tests/tb/known_misses.txt`;
-   `spread_65` (one-packet grants over 32 VOQs) and `backlog_64`,
-   `backlog_65` and `backlog_73` (backlog grants into one VOQ) keep line
-   rate. The fabric must grant whole backlogs to reach line rate at every
-   size into few VOQs.
-3. The 19 gearing reset crossings are waived in `flow/cdc_waivers.txt`,
+   `rate_73` therefore fail and are listed in `tests/tb/known_misses.txt`.
+   A fabric must grant whole backlogs, at the highest bytes per cell of the
+   recent headers, to keep line rate at every size (review case 46).
+4. The line-rate rule for many VOQs rests on the pacing simulation, which
+   does not model the delay of backlog reports, nor short frames of one
+   size sharing the link with longer ones. The rate runs used one seed.
+5. The 19 gearing reset crossings are waived in `flow/cdc_waivers.txt`,
    because the start-up changes the gearing reset only while the edge clock
    is stopped; the gearing testbench asserts that.
-4. nextpnr-ecp5 0.11.1 checks hold on every register path within each
+6. nextpnr-ecp5 0.11.1 checks hold on every register path within each
    clock, with the routed clock skew, and prints a count only when it finds
    violations; `flow/timing_summary.py` reports that count for every seed as
    the hold figure of record and fails when the timing report after routing
@@ -138,55 +154,50 @@ with its reason.
    `flow/hold_check.py` is the second check; it assumes 0.1 ns of global
    clock skew and does not analyse LUT RAM write-to-read paths or the DDR
    gearing cells.
-5. The multiboot flash image is built and checked, but its fallback to the
+7. The multiboot flash image is built and checked, but its fallback to the
    golden image needs a board and has not been seen, and the 64 Mbit flash
    size is an assumed board figure. The golden image is the same design as
    the field image with its own USERCODE.
-6. Release runs not done: the full-length Verilator runs at the stated
-   rates (only `--long` runs of the rate, backlog, link fault, PAUSE,
-   statistics and MDIO tests were made, during development), the netlist
-   smoke test, and the full-size runs from a clean checkout. The bitstream
-   and flash image were built from a working tree's run.
-7. Out of context, the dequeue unit reaches 99.7 MHz on seed 2 with the
-   heap placer (102.3 and 100.1 on seeds 1 and 3, 111.8 to 115.9 with the
-   static placer of the device flow), 0.03 ns short of the aim of a third
-   above 75 MHz, on a path from a record RAM placed 34 columns from its
-   logic (`runs/ooc_dequeue.md`). `make ooc` therefore ends with 16 units
-   passed and 1 failed at 91eb87d, on seeds 1 and 2.
-8. The RGMII receive delay (DELAYG taps), the transmit and fabric clock
-   delays, and the PHY and cable delays in the PAUSE levels rest on assumed
-   figures and must be recomputed from the routed design and the board
-   before a board is built (`doc/rgmii_timing.rst`, `doc/link_timing.rst`,
-   the interface specification, Flow control).
-9. The models leave parts out: the message model takes grant start and link
-   queuing as single steps, treats the hold rule as a guard and does not
-   model grant report words; the pipeline model leaves out the head port,
-   the report counters, the merger and the real output FIFO depth, and its
-   deadlock check runs only at 2 VOQs and 2 cells (`doc/protocol.rst`); the
-   pacing simulation does not model the delay of backlog reports. The
-   case-file runners apply each grant whole, so no case can place a link
-   inside a running grant.
-10. Testbench limits: the fabric's grant choice (which VOQ, how many bytes)
-    still reads the model's backlog in most tests, as stimulus; the backlog
-    order check allows 6 µs from report to pins and 2.5 µs from change to
-    scanner; no top-level test covers eight VOQs with backlog grants, which
-    need about 1.2 ms to settle; the PAUSE FIFO level is exercised only
-    with a lowered level.
-11. PAUSE: the free-cell level prevents drops only if every port carrying
-    traffic has PAUSE enabled; a device reset cuts a PAUSE frame in mid-send
-    and sends no XON, so the partner's pause runs out on its own; a status
-    entry lost to a full status FIFO carries zero statistics fields;
-    received PAUSE frames are counted and dropped, not acted on, since the
-    device sends nothing else.
-12. MDIO: a PHY that is not reset with the device can be left inside a
+8. Out of context, the dequeue unit reaches 99.7 MHz on seed 2 with the
+   heap placer (`runs/ooc_dequeue.md`) and the backlog scanner 98.9, 94.2
+   and 106.0 MHz on seeds 1 to 3, against the aim of 110 MHz for the
+   scanner and of a third above 75 MHz for both (`runs/ooc_backlog_scan.md`).
+   The scanner's limit is each bank's row write.
+9. The I/O budgets (`doc/io_budgets.rst`) rest mostly on assumed figures,
+   because nextpnr's SDF carries fixed figures for the I/O cells and no
+   delay on the clock networks. The receive clocks of ports 2, 4 and 5
+   reach their clock buffers through general routing, and their data delay
+   taps (35, 52 and 43) are set from the routed delay. The PHY and cable
+   delays in the PAUSE levels are assumed as well (the interface
+   specification, Flow control).
+10. The floorplan places every block RAM on the site that seed 1 of the
+    eleventh run gave it (`flow/ram_sites.txt`). A change that renames a
+    block RAM stops place and route until the table is written again with
+    `flow/ram_sites.py`. The annealer leaves a few constrained flip-flops
+    and no block RAM outside their regions, which no check reports.
+11. The models leave parts out: the message model takes grant start and
+    link queuing as single steps, treats the hold rule as a guard and does
+    not model grant report words; the pipeline model leaves out the head
+    port, the report counters, the merger and the real output FIFO depth,
+    and its deadlock check runs only at 2 VOQs and 2 cells
+    (`doc/protocol.rst`). The case-file runners apply each grant whole, so
+    no case can place a link inside a running grant.
+12. Testbench limits: the short tests still choose grants from the model's
+    backlog, as stimulus (the rate runs use the pins-only fabric); the
+    backlog order check allows 6 µs from report to pins and 2.5 µs from
+    change to scanner; the bound `F` keeps 29 ns in `backlog_64`, and the
+    device still sends the odd idle word before a grant already due; the
+    PAUSE FIFO level is exercised only with a lowered level; the host pin
+    checks run only in `smoke`.
+13. The netlist smoke test runs only `smoke`, without timing, and is not in
+    CI because it takes about 14 minutes after synthesis; its DP16KD model
+    covers only the modes that synthesis writes here.
+14. PAUSE: the free-cell level prevents drops only if every port carrying
+    traffic has PAUSE enabled; a device reset cuts a PAUSE frame and sends
+    no XON, so the partner's pause runs out on its own (`pause_reset`); a
+    status entry lost to a full status FIFO carries zero statistics fields;
+    received PAUSE frames are counted and dropped, not acted on.
+15. MDIO: a PHY that is not reset with the device can be left inside a
     frame cut by `rst_n`; the 126 ns read margin is derived, not measured.
-13. Counters: DROPS and PORT_STATS include every event at least 2 µs old,
+16. Counters: DROPS and PORT_STATS include every event at least 2 µs old,
     and the pending sums assume at most one host read per SPI transfer.
-14. The whole device uses about 32,400 LUT4 against the plan's estimate of
-    46,900, mostly because the estimates for the MACs, host and counters
-    were high. The estimate was a guide for the floorplan, not a target.
-15. The I/O budgets (`doc/io_budgets.rst`) rest mostly on assumed figures,
-    because nextpnr's SDF carries fixed figures for the I/O cells and no
-    delay on the clock networks. The receive clocks of ports 2, 4 and 5
-    reach their clock buffers through general routing, and their data delay
-    taps (35, 52 and 43) are set from the routed delay of the run of record.

@@ -1,6 +1,6 @@
 # Line coverage of the RTL by the top-level testbench
 
-This record is written by `scripts/coverage_record.py` at commit 1632cf0 from the merged
+This record is written by `scripts/coverage_record.py` at commit aa35ff2 from the merged
 coverage of `tests/tb/run.sh --coverage` and the reasons in
 `tests/tb/coverage_reasons.txt`. It counts Verilator's line coverage of
 every file under `rtl/`, the primitive models in `rtl/sim` excluded. You
@@ -11,7 +11,7 @@ tests/tb/run.sh --coverage
 scripts/coverage_record.py --commit $(git rev-parse --short HEAD)
 ```
 
-Line coverage is 96.8 % (3179 of 3283 lines) against the target of 90 %.
+Line coverage is 96.9 % (3222 of 3326 lines) against the target of 90 %.
 
 | Unit (file) | Hit | Lines | Cover |
 | --- | ---: | ---: | ---: |
@@ -20,8 +20,8 @@ Line coverage is 96.8 % (3179 of 3283 lines) against the target of 90 %.
 | `rtl/common/reset_pair.v` | 4 | 4 | 100.0 % |
 | `rtl/common/reset_sync.v` | 4 | 4 | 100.0 % |
 | `rtl/common/sync_bit.v` | 7 | 7 | 100.0 % |
-| `rtl/core/backlog_scan.v` | 157 | 157 | 100.0 % |
-| `rtl/core/cell_manager.v` | 216 | 216 | 100.0 % |
+| `rtl/core/backlog_scan.v` | 184 | 184 | 100.0 % |
+| `rtl/core/cell_manager.v` | 229 | 229 | 100.0 % |
 | `rtl/core/core.v` | 56 | 56 | 100.0 % |
 | `rtl/core/dequeue.v` | 51 | 51 | 100.0 % |
 | `rtl/core/dequeue_bank.v` | 247 | 248 | 99.6 % |
@@ -30,7 +30,7 @@ Line coverage is 96.8 % (3179 of 3283 lines) against the target of 90 %.
 | `rtl/core/ingress_lane.v` | 176 | 176 | 100.0 % |
 | `rtl/core/link_ctrl.v` | 196 | 203 | 96.6 % |
 | `rtl/core/pause_ctrl.v` | 35 | 35 | 100.0 % |
-| `rtl/core/reader.v` | 186 | 186 | 100.0 % |
+| `rtl/core/reader.v` | 189 | 189 | 100.0 % |
 | `rtl/core/shared_buffer.v` | 70 | 70 | 100.0 % |
 | `rtl/host/host_pins.v` | 2 | 2 | 100.0 % |
 | `rtl/host/host_regs.v` | 216 | 216 | 100.0 % |
@@ -54,7 +54,7 @@ Line coverage is 96.8 % (3179 of 3283 lines) against the target of 90 %.
 | `rtl/top/oxted_tm.v` | 2 | 2 | 100.0 % |
 | `rtl/top/reset_hold.v` | 11 | 11 | 100.0 % |
 | `rtl/top/resets.v` | 20 | 20 | 100.0 % |
-| total | 3179 | 3283 | 96.8 % |
+| total | 3222 | 3326 | 96.9 % |
 
 ## Uncovered lines
 

@@ -25,6 +25,7 @@ project's own models in `rtl/sim` for the rest.
 | --- | --- |
 | LUT4, TRELLIS_FF, TRELLIS_DPR16X4 | Yosys, `ecp5/common_sim.vh` |
 | CCU2C | Yosys, `ecp5/ccu2c_sim.vh` |
+| $_TBUF_ (the host pins' tristate buffers, packed into their pads only by nextpnr) | Yosys, `simcells.v` |
 | TRELLIS_IO | `rtl/sim/TRELLIS_IO.v`, because the Yosys model compares `T` with high impedance, which Verilator does not build |
 | DP16KD | `rtl/sim/DP16KD.v`, because Yosys ships it only as a black box |
 | PDPW16KD, EHXPLLL, CLKDIVF, ECLKSYNCB, ECLKBRIDGECS, DELAYG, IDDRX1F, IDDRX2F, ODDRX1F, ODDRX2F | `rtl/sim`, the models that the RTL testbench uses |
