@@ -523,8 +523,10 @@ below was then run in the test or run named with it.
        only while no rising VOQ waited, for 88.8 µs against about 14 µs.
      - high
      - A VOQ keeps its rising kind until it is reported, and the changed
-       list gets one pick after every three rising picks. The oldest change
-       is still reported within 13.9 µs at full load.
+       list gets one pick after every three rising picks. At 1,521 bytes the
+       oldest change is reported within 13.9 µs. Over 512 VOQs at 65 bytes
+       a changed VOQ waited over 116 µs, because stale changed entries take
+       picks that report nothing; that stays open in the README.
      - Backlog scanner unit testbench (flood of 384 changed VOQs while 128
        keep rising); the report order check of every top-level test, which
        allows the changed list its share; rate runs over 512 VOQs.

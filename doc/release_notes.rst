@@ -36,9 +36,11 @@ What stays open
 
 * Seed 3 misses tx_clk by 0.025 ns, and core_clk keeps less than the
   80 MHz aimed at on seeds 2 and 3.
-* Over 512 VOQs at 64 to 73 bytes the backlog reports break the order of
-  the interface specification (Backlog reports), with one VOQ unreported
-  for 116 µs, although every rate is kept and nothing is dropped.
+* Over 512 VOQs at 64 to 73 bytes the testbench's backlog report order
+  check fails, which a trace shows to be the check's fault, and a changed
+  VOQ can wait over 116 µs for its report, longer than the interface
+  specification's figure (Backlog reports), although every rate is kept
+  and nothing is dropped.
 * One-packet grants do not keep line rate to few VOQs at short frames. A
   fabric must grant whole backlogs as the interface specification, Line
   rate, describes.

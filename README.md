@@ -90,7 +90,7 @@ meets and what stays open.
 | Hold | met | nextpnr: 0 violations on every seed; SDF analysis: worst slack 0.006 ns (seeds 1 to 3), 0.128 ns (seed 4) | release run |
 | Clock crossings | met | 153 on every seed, 134 pass and 19 waived, each waiver with its assertion | release run |
 | Place and route time | every seed finishes | 15 to 18 minutes a seed, four side by side; a seed is stopped at 75 minutes and fails | release run |
-| Full-length rate runs, pins-only fabric | 42 of 48 pass | every run keeps the link and buffer figures (6.857 Gb/s at 64 bytes, 7.948 Gb/s at 1,518) with no drop, worst latency 692 ns, stop after a grant clock loss 189 to 196 ns; 6 runs over 512 VOQs at 64 to 73 bytes miss on report order (known issue 2) | release run, `runs/release_1.0/rate_runs.md` |
+| Full-length rate runs, pins-only fabric | 42 of 48 pass | every run keeps the link and buffer figures (6.857 Gb/s at 64 bytes, 7.948 Gb/s at 1,518) with no drop, worst latency 692 ns, stop after a grant clock loss 189 to 196 ns; 6 runs over 512 VOQs at 64 to 73 bytes miss on the report order check, which a trace shows at fault (known issue 2) | release run, `runs/release_1.0/rate_runs.md` |
 | Netlist smoke test | passes | `smoke` on the synthesized netlist, 1,359,957 checks; fails on a planted control word CRC fault (earlier commit) | release run, `runs/netlist_smoke.md` |
 | Line coverage of the RTL | met | 96.9 % against 90 %, every uncovered line with its reason | release run, `runs/coverage.md` |
 | Top-level testbench | 24 pass, 4 known misses | 28 tests, every paced grant checked against the bound `F`, all eight ports' statistics compared; the misses are the one-packet grant tests of known issue 3 | release run (coverage stage) |
@@ -122,14 +122,23 @@ with its reason.
    block RAM's chip select on seeds 1 to 3.
 2. Backlog report order over 512 VOQs. Six rate runs (64, 65 and 73 bytes
    spread over 512 VOQs, both clock settings) fail only the report order
-   check: a changed VOQ passes one that rose from empty with fewer than
-   three rising reports between, and in `spread_65` one VOQ that rose
-   waited 116 µs against the specification's figure of about 14 µs. Every
-   rate figure is met and nothing is dropped. The scanner's share counts
-   rising picks that can report nothing, which the pins cannot show, but
-   that does not explain the 116 µs wait, whose cause is not traced
-   (`runs/release_1.0.md`). The scanner also never drains a deferred clear
-   in a bank that has an event every cycle, as before.
+   check; every rate figure is met and nothing is dropped. A trace of
+   `spread_65` with the scanner's events and picks shows the check at
+   fault, not the order: a release and an admission logged at the same
+   instant make the check take a VOQ as risen that the device, serving
+   them in arrival order, never saw empty; and a changed VOQ's 0-cell
+   report made just before the VOQ rises reaches the pins after the rise
+   and clears the check's entry, so the device's real rising report is
+   then taken for a changed one. The trace also shows a weakness of the
+   scanner and its specification: picks are paced by the report output
+   (about 12.7 M/s), and a VOQ that rises keeps a stale changed entry whose
+   pick reports nothing (662 of 1,097 changed picks in the trace), so a
+   changed VOQ waited over 116 µs. The specification's 14 µs figure is
+   worked for 1,521-byte frames only, and its bound of 6 x 511 picks
+   assumes a pick every cycle. Neither the check nor the scanner was
+   changed for release 1.0 (`runs/release_1.0.md`). The scanner also never
+   drains a deferred clear in a bank that has an event every cycle, as
+   before.
 3. One-packet grants cannot keep line rate to one VOQ a port at short
    frames. The pacing rule that keeps every grant within 800 ns allows one
    unsettled grant a VOQ (review case 37), and under it one-packet grants

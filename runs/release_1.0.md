@@ -267,14 +267,35 @@ from ingress lane 0 to port 0's FIFO).
 Six rate runs miss, all over 512 VOQs at 64, 65 and 73 bytes, with both
 clock settings, and all on the backlog report order check alone: the link
 and buffer rates, the received rates, the backlog, the latency and the stop
-time meet their figures and no frame is dropped. A changed VOQ's report
-passes a VOQ that rose from empty with fewer than three rising reports
-since the previous such pass, and in `spread_65` one VOQ that rose waited
-116 µs against the specification's figure of about 14 µs. The scanner's
-share counts rising picks, some of which find their VOQ already reported
-and report nothing, so the check at the pins counts fewer than the
-scanner, but the 116 µs wait is not explained by that. The cause is not
-traced and is listed in the README's known issues.
+time meet their figures and no frame is dropped. The check failed a changed
+VOQ's report that passed a VOQ risen from empty with fewer than three rising
+reports since the previous pass, and in `spread_65` it held VOQ 362 as
+risen and unreported for 116 µs.
+
+`spread_65` was then traced at aa35ff2 in a scratch copy with `$display`
+lines in the scanner and the check (not committed), from 1,600 to 1,945 µs.
+The failures are the check's:
+
+- VOQ 362 had a release (2 to 0 cells) and an admission (0 to 2 cells)
+  logged at the same instant, 1,822,314.4 ns, in that order. The scanner
+  saw the admission first (1,822,339.5 ns, 4 cells, not rising) and the
+  release after it, so the VOQ never went empty in the device and rightly
+  waited as a changed VOQ. The check took it as risen.
+- In the other failures a changed VOQ's pick reported 0 cells just before
+  the VOQ rose (VOQ 20: picked at 1,851,274.2 ns, risen at 1,851,802.1 ns,
+  report at the pins at 1,854,351.5 ns). That report cleared the check's
+  rising entry, so the device's rising report at 1,858,959.3 ns was taken
+  for a changed one, and the next changed report failed too.
+- All 3,451 rising pushes in the window were answered by a rising report
+  within 14.6 µs, and no rising pick reported nothing.
+
+The trace also found a weakness. Picks are paced by the report output,
+about 12.7 M/s, and a VOQ that rises keeps its stale changed entry, whose
+pick reports nothing (662 of 1,097 changed picks in the window). VOQ 362
+therefore waited over 116 µs as a changed VOQ. The specification's figure
+of about 14 µs is worked for 1,521-byte frames only, and its bound of
+6 x 511 picks assumes a pick every cycle. The check and the scanner were
+not changed for this release.
 
 The netlist smoke test ran without a planted fault here. Its planted fault
 was shown failing at an earlier commit (`runs/netlist_smoke.md`).
