@@ -100,7 +100,7 @@ meets and what stays open.
 | Out-of-context timing of each unit | see the unit records | core_clk units 94.2 MHz or more, link_clk units 190 MHz or more, rx_clk and tx_clk units 187 MHz or more (known issue 8) | `runs/ooc_*.md` |
 | Protocol models | run clean | message 6.4 M states; pipeline 0.8 M and 3.3 M states | `runs/model.md` |
 | Review table | written | 46 cases, each with its fix and covering test, 9 of them from the review of the release candidate | `doc/design_review.rst` |
-| CI | see the clean-clone run | | the landing of this commit |
+| CI | passes | 11 of 11 checks in 16.0 minutes, the testbench with its 4 known misses | ed4b0d9, clean-clone run of `.ci/run` with an empty HOME; later commits change documents only |
 
 ## Known issues
 
