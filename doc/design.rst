@@ -124,7 +124,7 @@ adm_port[l]            3     port
 adm_cells[l]           5     cells needed, 1 to 24
 adm_done[l]            1     one-cycle response, any cycle after the transfer
 adm_accept[l]          1     with ``adm_done``: frame admitted
-adm_cause[l]           4     with ``adm_done``: 7, 8 or 9 when refused
+adm_cause[l]           4     with ``adm_done``: 7, 8, 9 or 13 when refused
 alloc_valid[l]         1     a free cell is offered to lane ``l``
 alloc_cell[l]          12    the offered cell
 alloc_take[l]          1     the lane takes the offered cell (only after an
@@ -145,6 +145,17 @@ voq_limit_addr         9     VOQ
 voq_limit_wdata        12    limit
 voq_limit_rdata        12    limit at ``voq_limit_addr``, two cycles later
 port_limit             96    PORT_LIMIT of the eight ports
+reserve_valid          1     ``host_regs``: an accepted RESERVE write waits,
+                             held until ``reserve_take``
+reserve_group          5     its group
+reserve_value          16    [11:0] reservation, [15:12] factor code
+reserve_take           1     one cycle: the write is taken as an operation
+group_read_group       5     host read of GROUP_CELLS
+group_read_cells       12    ``o(g)`` of ``group_read_group``, two cycles
+                             later
+shared_free            12    ``Fs``, for SHARED_FREE and PAUSE
+port_exempt            8     every group of port ``n`` has at least 88 unused
+                             reserved cells
 =====================  ====  ===================================================
 
 The lane writes the buffer only in its own write slot: lane 0 when
@@ -157,6 +168,20 @@ to be forwarded into the next one. The free cell count is changed in the
 cycle after each decision, which keeps the accept term off its adder, and
 the next decision still sees the new count. ``free_count`` therefore
 follows a decision by two cycles.
+
+A RESERVE write is an operation like an admission or a free, taken ahead of
+both when they request in the same cycle. It reads the group's count and
+old reservation in stage 1 and updates ``U``, ``S`` and the free shared
+cells in the cycle after its decision, as an admission does. The group
+counts, reservations and factor codes (32 x 28 bits) are held in LUT RAM,
+with a copy of the counts for the host's reads. The cell manager keeps its
+own copy of every RESERVE, filled with the reset values after ``rst_n``
+(``cfg_rst``) and kept through a core reset, and sums the reservations
+into ``U`` in the first 32 cycles of its initialization. ``host_regs``
+refuses every RESERVE write until ``core_ready``, so the two copies always
+agree. Host writes are at least 5 µs apart (64 SCK periods at 12.5 MHz),
+so one waiting write is enough. ``port_exempt`` is registered, one flag per
+group updated when its count or reservation changes.
 
 The reader and the cell manager are placed on opposite sides of the
 buffer. The reader drives ``next_rd`` and ``next_rd_cell`` from registers,
@@ -471,8 +496,9 @@ words that the core side holds in its output registers. ``pause_ctrl`` runs
 on core_clk with ``host_rst``, not ``core_rst``, so that a core reset holds
 every port congested instead of releasing it. It compares each port's room
 under PORT_LIMIT (``port_cells`` from ``cell_manager``, brought out of
-``core``) with PAUSE_CELLS, and ``free_count`` with PAUSE_FREE, and treats
-the free cells as short while ``core_ready`` is 0. Every comparison is
+``core``) with PAUSE_CELLS, and ``shared_free`` with PAUSE_FREE, masked for ports
+in ``port_exempt``, and treats the free cells as short on every port while
+``core_ready`` is 0. Every comparison is
 registered and its hysteresis kept in a register, so each level changes
 only on a clock edge.
 
@@ -485,6 +511,10 @@ cell_congested      8     core_clk   ``pause_ctrl`` to ``pause_tx``: room or
                                      free cell condition of port ``n``
 port_cells          96    core_clk   ``cell_manager`` to ``pause_ctrl``: cells
                                      of port ``n`` in bits [12n+11:12n]
+shared_free         12    core_clk   ``cell_manager`` to ``pause_ctrl``:
+                                     SHARED_FREE
+port_exempt         8     core_clk   ``cell_manager`` to ``pause_ctrl``: port
+                                     ``n`` is exempt from condition 3
 core_ready          1     core_clk   ``core`` to ``pause_ctrl``: tables and
                                      cells initialized
 sent_toggle         8     tx_clk     ``pause_tx`` to ``pause_ctrl``: toggles
@@ -603,6 +633,10 @@ probe_adm_accept           1     admitted
 probe_adm_cause            4     cause when refused
 probe_adm_port             3
 probe_adm_voq              9
+probe_reserve              1     a RESERVE operation is applied (never in a
+                                 cycle with an admission decision or free)
+probe_reserve_group        5
+probe_reserve_value        16    [11:0] reservation, [15:12] factor code
 probe_link                 4     bank b appends a packet to a VOQ (bit b)
 probe_link_port            12    its port, bank b in bits [3b+2:3b]
 probe_grant_start          1     a grant starts in its bank and takes its
@@ -685,6 +719,17 @@ Command                                        Effect
 ``pvid PORT VID``                              write PORT_CFG[27:16]
 ``voq_limit VOQ CELLS``                        write VOQ_LIMIT
 ``port_limit PORT CELLS``                      write PORT_LIMIT
+``reserve GROUP CELLS CODE``                   apply a RESERVE write, as the
+                                               cell manager does
+``expect reserve GROUP CELLS CODE 0|1``        a RESERVE write would be
+                                               accepted (1) or refused (0)
+                                               by the host block; nothing
+                                               changes
+``pause_free XOFF XON``                        write PAUSE_FREE, for the
+                                               refusal checks
+``expect group_cells GROUP CELLS``             check ``o(g)``
+``expect shared_free CELLS``                   check ``Fs``
+``expect totals U S``                          check ``U`` and ``S``
 ``enable MASK``                                write CTRL[7:0]
 ``frame PORT VID PCP LENGTH [SEED]``           offer a good frame; ``VID`` is
                                                ``untagged`` for an untagged

@@ -52,11 +52,12 @@ counted as a drop of its cause. A good frame is classified: its VLAN ID (or
 the port's PVID for an untagged frame) indexes the port's VLAN table, which
 gives the destination, and its PCP (0 for an untagged frame) indexes the
 port's PCP table, which gives the class. Admission then takes the whole
-frame or drops it. It needs ``ceil(length / 64)`` free cells, and the VOQ's
-and the port's cell counts after admission must not exceed their limits. A
-frame is dropped for the first of these causes that applies, in this order:
-``disabled``, ``vlan_miss``, ``vlan_parity``, ``buffer_full``,
-``voq_limit``, ``port_limit``.
+frame or drops it. It needs ``ceil(length / 64)`` free cells, it must fit
+the shared pool and its group's threshold (see Buffer reservations), and the
+VOQ's and the port's cell counts after admission must not exceed their
+limits. A frame is dropped for the first of these causes that applies, in
+this order: ``disabled``, ``vlan_miss``, ``vlan_parity``, ``buffer_full``,
+``shared_limit``, ``voq_limit``, ``port_limit``.
 
 An admitted frame is stored and appended to its VOQ. Each VOQ has a deficit
 in bytes. When a grant for the VOQ is applied, the allowance is added to the
@@ -87,12 +88,15 @@ any of these holds:
 
 1. its port FIFO holds at least the XOFF level of PAUSE_FIFO in bytes;
 2. its PORT_LIMIT minus its cells is below the XOFF margin of PAUSE_CELLS;
-3. FREE_CELLS is below the XOFF level of PAUSE_FREE, or the core is in reset
-   or has not finished its initialization.
+3. SHARED_FREE is below the XOFF level of PAUSE_FREE and the port is not
+   exempt, or the core is in reset or has not finished its initialization.
+   A port is exempt while each of its four groups has at least 88 unused
+   reserved cells (``R(g) - o(g) >= 88``, see Buffer reservations).
 
 Each condition ends only at its own XON level: the FIFO at or below the XON
-level, the room at or above the XON margin, FREE_CELLS at or above the XON
-level. Between the two levels a condition keeps its last state. The FIFO
+level, the room at or above the XON margin, SHARED_FREE at or above the XON
+level. The exemption is not part of the level's state, so an exempt port
+that stops being exempt is congested at once if the level is in XOFF. Between the two levels a condition keeps its last state. The FIFO
 count includes the words of the frame being received.
 
 When the port becomes congested it sends an XOFF frame carrying the quanta
@@ -173,10 +177,158 @@ last frame starts at most 2,189 - 1,542 = 647 byte times after the decision,
 so six more 65-byte frames (12 cells) and one frame of 1,522 bytes (24
 cells) can still arrive. A port can therefore gain 88 cells after its
 decision. The reset XOFF margin of PAUSE_CELLS is 96, and the XON margin is
-144. FREE_CELLS must cover all eight ports at once, 8 x 88 = 704 cells, so
+144. SHARED_FREE must cover all eight ports at once, 8 x 88 = 704 cells, so
 the reset XOFF level of PAUSE_FREE is 768 and its XON level 960. A port
 without PAUSE enabled is not held back by PAUSE_FREE, so these figures hold
 only when every port that carries traffic has PAUSE enabled.
+
+Buffer reservations
+~~~~~~~~~~~~~~~~~~~
+
+The buffer can be divided into cells reserved for groups and a shared pool.
+A group is a port of arrival and a class, numbered ``g = 4 * port + class``,
+so there are 32 groups, and a frame's class is the class bits of its VOQ.
+Each group has a reservation ``R(g)`` in cells, which only its own frames
+use, and a threshold factor ``a(g)``, which limits how much of the shared
+pool it can hold. Both are set in RESERVE. The device counts the cells of
+each group, ``o(g)``, which rises at admission and falls when the cells are
+freed, as sent or as an ``ecc`` drop. A group's cells up to ``R(g)`` are
+reserved and those above it are shared. The device keeps two totals:
+
+* ``U``, the reserved cells not yet used, the sum of ``max(0, R(g) - o(g))``;
+* ``S``, the shared cells used, the sum of ``max(0, o(g) - R(g))``.
+
+The free shared cells are ``Fs = max(0, free - U)``, where ``free`` is
+FREE_CELLS, and SHARED_FREE reads ``Fs``. Every cell is free or in exactly
+one group, so the counts ``o(g)`` sum to 2,560 minus FREE_CELLS, and
+``free = Fs + min(U, free)``. ``free - U`` is negative only after a
+reservation has been raised above what the free cells can honour.
+
+A frame of ``n`` cells in group ``g`` takes ``r = min(n, max(0, R(g) -
+o(g)))`` reserved cells and ``s = n - r`` shared cells. It passes the buffer
+checks when ``n <= free`` and either ``s = 0``, or ``s <= Fs`` and
+``max(0, o(g) - R(g)) + s <= a(g) * Fs``, with ``free``, ``Fs`` and
+``o(g)`` taken before the frame. A frame that fails ``n <= free`` or ``s <=
+Fs`` is dropped as ``buffer_full``. A frame that fails only the threshold
+is dropped as ``shared_limit``. VOQ_LIMIT and PORT_LIMIT are checked after
+these. The comparison with ``a(g) * Fs`` is exact, so with a factor below
+1 it is ``(max(0, o(g) - R(g)) + s) * 2^k <= Fs`` for ``a(g) = 2^-k``.
+
+The factor is a power of two set by a 4-bit code:
+
+=========  ====================================================
+Code       Factor ``a(g)``
+=========  ====================================================
+0          unlimited, the threshold is never checked (reset)
+1 to 13    ``2^(code - 7)``, from 1/64 (code 1) to 64 (code 13)
+14, 15     unlimited, as code 0
+=========  ====================================================
+
+At the reset values (every ``R(g) = 0`` and every factor unlimited), ``U``
+is 0, SHARED_FREE equals FREE_CELLS, and admission is exactly that of the
+device without reservations.
+
+A frame that fits in its group's unused reservation (``n <= R(g) - o(g)``)
+is never dropped for ``buffer_full`` or ``shared_limit`` while ``free >=
+U``. A frame that needs some shared cells competes for the pool with all
+its cells, because admission takes whole frames.
+
+Dynamic threshold
+^^^^^^^^^^^^^^^^^
+
+The threshold follows the shared pool. Let ``P = 2,560 - sum R(g)`` be the
+pool. When ``N`` groups with the same factor ``a`` fill at once and nothing
+is sent, each group's shared cells ``x`` stop where ``x = a * (P - N x)``,
+which is
+
+    ``x = a * P / (1 + N a)``
+
+and ``P / (1 + N a)`` cells stay free for groups that start later. Whole
+frames make each group stop up to one frame (24 cells) short of this
+figure. With no reservations and ``a = 1``, one group alone takes 1,280
+cells, two take 853 each, and four take 512 each.
+
+Reservation limits and refusals
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The pool can never rise above ``P``, so a pool below the XON level of
+PAUSE_FREE would hold every PAUSE port in XOFF for good. The device
+therefore refuses a configuration write that would give:
+
+* a sum of reservations above 2,560 cells;
+* a pool ``P`` below the XON level of PAUSE_FREE, by a RESERVE write or by a
+  PAUSE_FREE write.
+
+With the reset XON level of 960, the reservations can sum to at most 1,600
+cells. A RESERVE write is also refused while the core is in reset or has not
+finished its initialization (STATUS bit 12 low), because the cell manager
+that applies it is not running. A refused write leaves the register as it
+was and sets IRQ_STATUS bit 6. The bit stays set until the host writes 1 to
+it, so every later refusal can be seen again after clearing it.
+
+An accepted RESERVE write reads back at once. The cell manager applies it
+as an operation of its own, ahead of any admission or free that requests in
+the same cycle, within 8 core_clk cycles of the write. Decisions before
+that point use the old values, and decisions after it the new ones.
+
+================================  ===========================================
+Change                            Effect
+================================  ===========================================
+``R(g)`` raised above what the    ``free - U`` goes negative, SHARED_FREE
+free cells can honour             reads 0, every frame that needs shared
+                                  cells is dropped as ``buffer_full``, and
+                                  a frame inside a reservation still needs
+                                  ``n <= free``; the reservation is honoured
+                                  once frees bring ``free`` up to ``U``
+``R(g)`` lowered below ``o(g)``   the excess becomes shared at once, ``S``
+                                  rises, and the group's shared admissions
+                                  fail until it is back under its threshold
+``a(g)`` changed                  applies from the next decision
+core reset                        every ``o(g)`` and ``S`` clear, RESERVE
+                                  keeps its values, and ``U`` becomes the
+                                  sum of the reservations before the first
+                                  admission; GROUP_CELLS and SHARED_FREE
+                                  read 0 until STATUS bit 12 is set
+``rst_n``                         RESERVE returns to 0 (no reservation,
+                                  factor unlimited)
+``ecc`` drop or link fault        an ``ecc`` drop frees the packet's cells
+rewind                            from its group like a sent packet; a
+                                  rewind returns packets to their VOQs and
+                                  changes no count
+================================  ===========================================
+
+For example, with the link down, 10 cells free and no reservations, a
+write of ``R(0) = 100`` is accepted, ``U`` becomes 100, SHARED_FREE reads
+0, and a 1,522-byte frame of group 0 is dropped as ``buffer_full`` because
+24 cells exceed the 10 free. FREE_CELLS stays 10.
+
+PAUSE with reservations
+^^^^^^^^^^^^^^^^^^^^^^^
+
+PAUSE condition 3 compares SHARED_FREE with PAUSE_FREE, since a port above
+its reservation can only use the shared pool. A port can gain 88 cells
+after its PAUSE decision (see PAUSE levels). A port whose four groups each
+have at least 88 unused reserved cells can take those 88 cells inside its
+reservations whatever their class, so it is exempt from the level of
+condition 3. A port without PAUSE that floods the pool therefore stops no
+port that stays inside its reservations. The exemption never applies while
+the core is in reset or initializing. PAUSE acts on a whole port and the
+threshold on one group, so PAUSE does not prevent a ``shared_limit`` drop.
+
+A configuration for line rate
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+At line rate the buffer holds up to 724 cells (65-byte frames spread over
+512 VOQs, the release 1.0 rate runs). Set every group to ``R(g) = 24`` (one
+frame of the largest size) and ``a(g) = 2`` (code 8). The reservations sum
+to 768 cells, so ``P = 1,792``. A group's shared cells never exceed ``S``,
+and ``S`` is at most 724, so the threshold check ``x + s <= 2 * (P - S)``
+holds with ``x + s <= 748`` against ``2 * (1,792 - 724) = 2,136``, and the
+pool check ``s <= Fs`` with ``Fs >= 1,068``. SHARED_FREE stays above the
+reset XON level of 960, so no port is paused. A factor of 1/64 (code 1) with
+no reservation stops a group at about ``Fs / 64``, near 28 cells, below a
+group's share of that backlog, and drops frames as ``shared_limit`` at line
+rate.
 
 Fabric link
 -----------
@@ -883,7 +1035,7 @@ it, and may include later ones.
    * - ``0x000004``
      - IRQ_STATUS
      - W1C
-     - [0] link fault, [1] link up, [2] double-bit error, [3] single-bit error, [4] receive clock lost, [5] frame dropped
+     - [0] link fault, [1] link up, [2] double-bit error, [3] single-bit error, [4] receive clock lost, [5] frame dropped, [6] configuration write refused (see Buffer reservations)
    * - ``0x000005``
      - IRQ_ENABLE
      - RW
@@ -923,7 +1075,11 @@ it, and may include later ones.
    * - ``0x00000E``
      - VERSION
      - RO
-     - release number: [31:16] major, [15:0] minor (``0x00010000`` for release 1.0)
+     - release number: [31:16] major, [15:0] minor (``0x00010001`` for release 1.1, ``0x00010000`` in the release 1.0 golden image)
+   * - ``0x00000F``
+     - SHARED_FREE
+     - RO
+     - [11:0] free shared cells ``Fs``; 0 until STATUS bit 12 is set
    * - ``0x000010 + p``
      - PORT_CFG
      - RW
@@ -955,7 +1111,15 @@ it, and may include later ones.
    * - ``0x000048``
      - PAUSE_FREE
      - RW
-     - [11:0] XOFF level: XOFF on every enabled port when FREE_CELLS is below it, reset 768; [27:16] XON level: XON when FREE_CELLS is at or above it, reset 960
+     - [11:0] XOFF level: XOFF on every enabled port that is not exempt when SHARED_FREE is below it, reset 768; [27:16] XON level: XON when SHARED_FREE is at or above it, reset 960; a write whose XON level exceeds the shared pool is refused
+   * - ``0x000050 + g``
+     - RESERVE
+     - RW
+     - group ``g = 4p + c``: [11:0] reservation ``R(g)`` in cells, reset 0; [19:16] factor code, reset 0 (unlimited); a write is refused as Buffer reservations describes
+   * - ``0x000070 + g``
+     - GROUP_CELLS
+     - RO
+     - [11:0] cells of group ``g``, ``o(g)``; 0 until STATUS bit 12 is set
    * - ``0x000100 + 32p + 2c + h``
      - DROPS
      - RO
@@ -995,6 +1159,7 @@ c    Cause          Frame
 10   port_reset     cut by a receive domain reset or a lost receive clock
 11   disabled       port not enabled in CTRL
 12   mac_control    a MAC control frame (EtherType ``0x8808``), never forwarded
+13   shared_limit   group's shared cells would pass its threshold
 ===  =============  ==========================================================
 
 A frame that fails several MAC checks is dropped for the first of these
@@ -1153,8 +1318,9 @@ link           the framer restarts in training, which is a link fault seen
                packets are rewound when the link resumes
 core           every queue, deficit, count, in-flight packet and counter of
                the data path is cleared and every cell is free; frames in the
-               port FIFOs are discarded; configuration registers and VLAN
-               tables keep their contents; the link goes down; the host
+               port FIFOs are discarded; configuration registers, RESERVE
+               and VLAN tables keep their contents, the group counts clear
+               and ``U`` is recomputed from RESERVE; the link goes down; the host
                interface is not reset, and a running MDIO access
                continues; every port with PAUSE enabled sends
                XOFF and renews it until the core has initialized and the
@@ -1226,6 +1392,14 @@ update of that counter                       word are one value, before or
 two lanes at admission                       lane 0 is served first when both
                                              request in one cycle; each sees
                                              the counts left by the other
+RESERVE write and an admission or free of    the write is applied ahead of
+the same group                               requests in the same cycle; each
+                                             decision sees the reservation
+                                             and counts as the operations
+                                             before it left them
+RESERVE write in the first cycle after a     refused and IRQ_STATUS bit 6 set,
+core reset ends                              as every RESERVE write until
+                                             STATUS bit 12 is set
 ===========================================  =================================
 
 Configuration flash
