@@ -687,6 +687,21 @@ Deposit a value only while its counter receives no events, and not during
 the sweep after a core reset. A port counter must also have had no event
 for 2 µs, so that its pending sum is empty and no fold of it is in flight.
 
+The testbench checks the reservation totals after every admission
+decision. It reads these names in ``u_core.u_cell_manager``, which are
+settled two cycles after a decision, as ``free_count`` is:
+
+=====================  ====  ==================================================
+Name                   Bits  Content
+=====================  ====  ==================================================
+group_count[g]         12    ``o(g)``, a memory of 32 entries
+group_reserve[g]       16    the cell manager's copy of RESERVE ``g``: [11:0]
+                             reservation, [15:12] factor code
+reserved_unused        13    ``U``
+shared_used            13    ``S``
+shared_free            12    ``Fs``
+=====================  ====  ==================================================
+
 The testbench also times accesses from the domain resets of ``oxted_tm``
 (``rx_rst``, ``grant_rst``, ``link_rst`` and ``core_rst``) and from the
 ``count`` of the ``grant_hold`` and ``core_hold`` instances in ``u_resets``,
