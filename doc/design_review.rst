@@ -541,3 +541,71 @@ below was then run in the test or run named with it.
        keeps line rate with it over 1 to 512 VOQs at every size tested.
      - Reference model pacing tests over 32 and 512 VOQs; rate runs over
        512 VOQs; planted fabric fault ``pins_cells``.
+
+Review of the buffer reservations
+---------------------------------
+
+The plan for buffer reservations was read with the requirements and the rest
+of the plan, with the release 1.0 interface specification and rate-run
+record for facts. Only arithmetic was run. The fixes are in the interface
+specification, section Buffer reservations.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 47
+     - With the link down and 10 cells free, the host raises ``R(0)`` to
+       100. A 1,522-byte frame of group 0 needs 24 cells, all reserved, so
+       it passes with ``s = 0``. The lane then waits for cells that never
+       come and the 12-bit free count wraps.
+     - high
+     - ``n <= free`` stays the first buffer check (``buffer_full``), and the
+       identity is ``free = Fs + min(U, free)``.
+     - Reference model case ``ref_reserve_raised``; top-level
+       ``reserve_changes`` (the frame dropped as ``buffer_full``, FREE_CELLS
+       stays 10); the testbench's totals assertion after every decision.
+   * - 48
+     - PAUSE on the shared pool: with ``R(g) = 64`` for every group the pool
+       is 512 cells, below the XOFF level of 768, so every PAUSE port stays
+       paused. With ``R = 51`` the pool of 928 never reaches the XON level
+       of 960 after a core reset. With ``R = 32``, a port without PAUSE
+       that floods the pool pauses seven ports that hold none of their
+       reserved cells.
+     - high
+     - RESERVE and PAUSE_FREE writes that leave the pool below the XON level
+       are refused (the reservations sum to at most 1,600 cells at the
+       reset levels), and a port whose groups each have 88 unused reserved
+       cells is exempt from condition 3.
+     - Host unit testbench (refusals from both registers); top-level
+       ``reserve_pause`` (the largest accepted set through a core reset, and
+       a flood from a port without PAUSE).
+   * - 49
+     - A sticky refusal bit in the read-only STATUS cannot be cleared, so a
+       second refused write is invisible until ``rst_n``.
+     - low
+     - IRQ_STATUS bit 6, write one to clear, with its own enable.
+     - Host unit testbench; top-level ``reserve_changes`` (refuse, clear,
+       refuse again).
+   * - 50
+     - VERSION ``0x00010100`` reads as release 1.256, since the register
+       holds the major number in [31:16] and the minor in [15:0].
+     - low
+     - VERSION is ``0x00010001``; the VERSION checks are the only release
+       1.0 tests that change.
+     - Host unit testbench; top-level ``smoke``.
+   * - 51
+     - The size estimate is half what the rules need: the arithmetic, the
+       shifted threshold, the totals, the reservation sum check and a 32 x
+       28-bit store come to about 480 LUTs in LUT RAM, and in flip-flops the
+       store's read multiplexer alone is about 870 LUTs.
+     - low
+     - The store is in LUT RAM, the estimate is about 500 LUTs, and the host
+       block's growth is counted apart.
+     - Synthesis statistics of the cell manager and the host block at
+       release 1.0 and 1.1 (``runs/reservation_size.md``).
