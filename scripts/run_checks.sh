@@ -34,6 +34,7 @@ run mutants python3 scripts/mutants.py run &
 run lint scripts/lint.sh
 run pinplan python3 scripts/pinplan.py --check
 run constraints python3 scripts/check_constraints.py constr/oxted_tm.lpf
+run same-io python3 scripts/check_same_io.py --plants tests/cases/same_io_plants.tsv
 run reference-model tests/ref/run.sh
 run four-state bash tests/fourstate/run.sh
 run flash tests/flash/run.sh
@@ -43,7 +44,7 @@ wait
 passed=0
 failed=0
 failures=()
-for name in lint pinplan constraints reference-model unit-tests testbench four-state \
+for name in lint pinplan constraints same-io reference-model unit-tests testbench four-state \
             synthesis pack flash mutants; do
     cat "$logs/$name.log" 2>/dev/null
     if [ "$(cat "$logs/$name.rc" 2>/dev/null)" = 0 ]; then
