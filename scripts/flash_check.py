@@ -2,6 +2,8 @@
 """Configuration flash image check"""
 
 import argparse
+import hashlib
+import re
 import sys
 
 PAGE = 256
@@ -215,10 +217,59 @@ def check_image(tally, flash, name, address, limit, expected):
             packed = handle.read()
         tally.check(f"{name} contents", bytes(flash[address + PAGE:info["end"]]) == packed,
                     f"against {expected['bitstream']}, {len(packed)} bytes")
+    expected["sha256"] = hashlib.sha256(flash[address + PAGE:info["end"]]).hexdigest()
+    print(f"info {name}: sha256 {expected['sha256']}")
     print(f"info {name}: ctrl0 0x{info['ctrl0'] or 0:08X}, multiboot "
           f"{'on' if (info['ctrl0'] or 0) & MULTIBOOT else 'off'}, SPI mode "
           f"{'none' if info['spi_mode'] is None else hex(info['spi_mode'])}")
     return info["end"]
+
+
+def read_provenance(path):
+    values = {}
+    with open(path) as handle:
+        for line in handle:
+            key, _, value = line.strip().partition(" ")
+            values[key] = value
+    return values
+
+
+def source_version(path):
+    """VERSION_VALUE as the RTL source gives it, or None"""
+    with open(path) as handle:
+        found = re.findall(r"localparam\s+VERSION_VALUE\s*=\s*32'h([0-9A-Fa-f_]+)\s*;", handle.read())
+    return int(found[0].replace("_", ""), 16) if len(found) == 1 else None
+
+
+def check_sources(tally, args, golden_sha256):
+    """Golden image provenance and the VERSION of each image's sources"""
+    if args.golden_provenance:
+        try:
+            source = read_provenance(args.golden_provenance)
+        except OSError as error:
+            source = {}
+            print(f"info golden provenance: {error}")
+        commit = source.get("commit", "none")
+        tree = source.get("tree", "not recorded")
+        tally.check("golden commit", commit == args.golden_commit and tree.startswith("unmodified"),
+                    f"built from {commit}, tree {tree}, the golden image must come from "
+                    f"{args.golden_commit}")
+        recorded = source.get("golden_sha256", "none")
+        tally.check("golden sha256", golden_sha256 is not None and recorded == golden_sha256,
+                    f"image in the flash {golden_sha256 or 'not read'}, golden flow {recorded}")
+        version = source.get("version", "none")
+        tally.check("golden version", version.lower() == f"0x{args.golden_version:08x}",
+                    f"VERSION {version} in the sources of {commit[:7]}, expected "
+                    f"0x{args.golden_version:08X} (a source check)")
+    if args.field_source:
+        try:
+            version = source_version(args.field_source)
+        except OSError as error:
+            version = None
+            print(f"info field version: {error}")
+        tally.check("field version", version == args.field_version,
+                    f"VERSION {'unreadable' if version is None else f'0x{version:08X}'} in "
+                    f"{args.field_source}, expected 0x{args.field_version:08X} (a source check)")
 
 
 def main():
@@ -231,7 +282,16 @@ def main():
     parser.add_argument("--golden-usercode", type=number)
     parser.add_argument("--field-bit", help="packed field bitstream to compare with")
     parser.add_argument("--golden-bit", help="packed golden bitstream to compare with")
+    parser.add_argument("--golden-provenance", help="provenance file of the golden flow")
+    parser.add_argument("--golden-commit", help="commit the golden image must be built from")
+    parser.add_argument("--golden-version", type=number, help="VERSION of the golden sources")
+    parser.add_argument("--field-source", help="RTL file holding the field image's VERSION")
+    parser.add_argument("--field-version", type=number, help="VERSION of the field sources")
     args = parser.parse_args()
+    if args.golden_provenance and (args.golden_commit is None or args.golden_version is None):
+        parser.error("--golden-provenance needs --golden-commit and --golden-version")
+    if args.field_source and args.field_version is None:
+        parser.error("--field-source needs --field-version")
 
     with open(args.image, "rb") as handle:
         flash = handle.read()
@@ -264,10 +324,11 @@ def main():
                 + f", golden image at 0x{args.golden:06X}")
 
     # check each image in its region
-    field_end = check_image(tally, flash, "field", args.field, args.golden,
-                            {"usercode": args.field_usercode, "bitstream": args.field_bit})
-    golden_end = check_image(tally, flash, "golden", args.golden, jump_address,
-                             {"usercode": args.golden_usercode, "bitstream": args.golden_bit})
+    field = {"usercode": args.field_usercode, "bitstream": args.field_bit}
+    golden = {"usercode": args.golden_usercode, "bitstream": args.golden_bit}
+    field_end = check_image(tally, flash, "field", args.field, args.golden, field)
+    golden_end = check_image(tally, flash, "golden", args.golden, jump_address, golden)
+    check_sources(tally, args, golden.get("sha256"))
 
     # check that nothing else is written between the images
     overruns = [f"{name} image runs past 0x{limit:06X}"

@@ -19,25 +19,64 @@ for tool in yosys nextpnr-ecp5 ecppack python3; do
     command -v "$tool" > /dev/null || fail "$tool not found"
 done
 
-# build the counter for the LFE5U-85F
-echo "flash test: building tests/cases/flash_tiny.v"
+# build a small design for the LFE5U-85F
+build_tiny() {
+    local name=$1 source=$2
+    yosys -q -l "$build/$name.yosys.log" -p "read_verilog $source; synth_ecp5 -top flash_tiny -json $build/$name.json" \
+        || fail "synthesis of $source failed"
+    nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json "$build/$name.json" --lpf tests/cases/flash_tiny.lpf \
+        --textcfg "$build/$name.config" --log "$build/$name.nextpnr.log" --quiet || fail "place and route of $source failed"
+}
+
+# Take the golden stand-in from the golden commit, as flow/golden.sh does, and
+# let the field stand-in differ from it as a later release would.
+golden_commit=$(flow/golden.sh --commit)
+git show "$golden_commit:tests/cases/flash_tiny.v" > "$build/golden_tiny.v" \
+    || fail "tests/cases/flash_tiny.v of $golden_commit is not in this repository's history"
+sed 's/count\[23\]/count[22]/' tests/cases/flash_tiny.v > "$build/field_tiny.v"
+echo "flash test: building the field and golden stand-ins"
 start=$(date +%s)
-yosys -q -l "$build/yosys.log" -p "read_verilog tests/cases/flash_tiny.v; synth_ecp5 -top flash_tiny -json $build/tiny.json" \
-    || fail "synthesis failed"
-nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json "$build/tiny.json" --lpf tests/cases/flash_tiny.lpf \
-    --textcfg "$build/tiny.config" --log "$build/nextpnr.log" --quiet || fail "place and route failed"
+build_tiny field "$build/field_tiny.v"
+build_tiny golden "$build/golden_tiny.v"
 echo "flash test: built in $(( $(date +%s) - start )) s"
 
-# pack the images as flow/flash.sh does, and one with the LFE5U-45F IDCODE
+# pack the images as flow/flash.sh and flow/golden.sh do, one with the
+# LFE5U-45F IDCODE, and one golden image from the field's working tree
 size=0x800000
 field=0x000000
 golden=0x400000
-ecppack --spimode fast-read --usercode $((0x4F544D46)) --bootaddr $golden "$build/tiny.config" "$build/field.bit" \
+ecppack --spimode fast-read --usercode $((0x4F544D46)) --bootaddr $golden "$build/field.config" "$build/field.bit" \
     || fail "ecppack failed"
-ecppack --spimode fast-read --usercode $((0x4F544D47)) --bootaddr $field "$build/tiny.config" "$build/golden.bit" \
+ecppack --spimode fast-read --usercode $((0x4F544D47)) --bootaddr $field "$build/golden.config" "$build/golden.bit" \
     || fail "ecppack failed"
-ecppack --spimode fast-read --idcode 0x41112043 --bootaddr $field "$build/tiny.config" "$build/golden_45f.bit" \
+ecppack --spimode fast-read --idcode 0x41112043 --bootaddr $field "$build/golden.config" "$build/golden_45f.bit" \
     || fail "ecppack failed"
+ecppack --spimode fast-read --usercode $((0x4F544D47)) --bootaddr $field "$build/field.config" "$build/golden_tree.bit" \
+    || fail "ecppack failed"
+
+# write a provenance file as flow/golden.sh does
+provenance() {
+    local file=$1 commit=$2 tree=$3 version=$4 bit=$5
+    {
+        echo "commit $commit"
+        echo "tree $tree"
+        echo "seed 1"
+        echo "version $version"
+        echo "usercode 0x4F544D47"
+        echo "bootaddr $field"
+        echo "plain_sha256 none"
+        echo "golden_sha256 $(sha256sum "$bit" | cut -d' ' -f1)"
+    } > "$file"
+}
+provenance "$build/provenance.txt" "$golden_commit" "unmodified, 1 file matches the commit" 0x00010000 "$build/golden.bit"
+provenance "$build/provenance_tree.txt" "$(git rev-parse HEAD)" "modified, the working tree" 0x00010000 \
+    "$build/golden_tree.bit"
+provenance "$build/provenance_version.txt" "$golden_commit" "unmodified, 1 file matches the commit" 0x00010001 \
+    "$build/golden.bit"
+
+# VERSION sources of the field stand-in
+echo "localparam VERSION_VALUE = 32'h00010001;" > "$build/field_version.v"
+echo "localparam VERSION_VALUE = 32'h00010000;" > "$build/old_version.v"
 
 assemble() {
     local output=$1 golden_bit=$2 golden_address=$3
@@ -45,9 +84,13 @@ assemble() {
         --golden "$golden_bit" "$golden_address" --output "$output" > "$output.log" 2>&1
 }
 
+# PROVENANCE and FIELD_SOURCE replace the good files for one call
 check() {
     scripts/flash_check.py "$1" --size $size --field $field --golden "${2:-$golden}" \
-        --field-usercode 0x4F544D46 --golden-usercode 0x4F544D47 > "$1.txt" 2>&1
+        --field-usercode 0x4F544D46 --golden-usercode 0x4F544D47 \
+        --golden-provenance "${PROVENANCE:-$build/provenance.txt}" --golden-commit "$golden_commit" \
+        --golden-version 0x00010000 \
+        --field-source "${FIELD_SOURCE:-$build/field_version.v}" --field-version 0x00010001 > "$1.txt" 2>&1
 }
 
 result() {
@@ -77,7 +120,7 @@ expect_fail() {
 # assemble and check the good image
 good=1
 assemble "$build/good.bin" "$build/golden.bit" $golden && check "$build/good.bin" && good=0
-grep -q "^15 passed, 0 failed" "$build/good.bin.txt" || good=1
+grep -q "^19 passed, 0 failed" "$build/good.bin.txt" || good=1
 cat "$build/good.bin.txt"
 result "good image passes" "$good"
 
@@ -113,6 +156,29 @@ expect_fail "golden image with the LFE5U-45F IDCODE" "$build/idcode.bin" $golden
 # give a golden address off a 64 KB boundary
 cp "$build/good.bin" "$build/unaligned.bin"
 expect_fail "golden address off a 64 KB boundary" "$build/unaligned.bin" 0x408000 "layout"
+
+# put a golden image packed from the working tree beside the golden flow's record
+assemble "$build/tree.bin" "$build/golden_tree.bit" $golden || fail "assembly failed"
+expect_fail "golden image from the working tree, golden flow record kept" "$build/tree.bin" $golden \
+    "golden sha256"
+
+# record a golden image built from the working tree as its golden flow would
+cp "$build/tree.bin" "$build/tree_record.bin"
+PROVENANCE=$build/provenance_tree.txt expect_fail "golden image built from the working tree" \
+    "$build/tree_record.bin" $golden "golden commit"
+
+# give no golden flow record
+cp "$build/good.bin" "$build/no_record.bin"
+PROVENANCE=$build/none.txt expect_fail "golden image without a record" "$build/no_record.bin" $golden \
+    "golden commit" "golden sha256"
+
+# give each image the other release's VERSION
+cp "$build/good.bin" "$build/field_version.bin"
+FIELD_SOURCE=$build/old_version.v expect_fail "field sources with the release 1.0 VERSION" \
+    "$build/field_version.bin" $golden "field version"
+cp "$build/good.bin" "$build/golden_version.bin"
+PROVENANCE=$build/provenance_version.txt expect_fail "golden sources with the release 1.1 VERSION" \
+    "$build/golden_version.bin" $golden "golden version"
 
 # make the image longer than the flash
 tests/flash/mutate.py grow "$build/good.bin" "$build/grown.bin" > /dev/null
