@@ -138,20 +138,45 @@ Configuration flash
 -------------------
 
 The device loads itself from an SPI flash in master SPI mode. The flash
-holds a field image at address 0, a golden image at ``0x400000`` and a jump
-command in the last page, and the device falls back to the golden image when
-the field image fails to load. The layout, the images and the checks on
-them are in the interface specification, Configuration flash. The flash size
-of 64 Mbit is an assumed board figure, so check it against your part and
-change ``flash_size`` in ``flow/flash.sh`` if it differs.
+holds the release 1.1 field image at address 0, the release 1.0 golden image
+at ``0x400000`` and a jump command in the last page, and the device falls
+back to the golden image when the field image fails to load. The layout, the
+images and the checks on them are in the interface specification,
+Configuration flash. The flash size of 64 Mbit is an assumed board figure, so
+check it against your part and change ``flash_size`` in ``flow/flash.sh`` if
+it differs.
 
-You build the whole flash image from the routed release seed with::
+==============  ======================  ==============  ==============
+Region          Flash addresses         USERCODE        VERSION
+==============  ======================  ==============  ==============
+field image     0x000000 to 0x3FFFFF    ``0x4F544D46``  ``0x00010001``
+golden image    0x400000 to 0x7FFEFF    ``0x4F544D47``  ``0x00010000``
+jump command    0x7FFF00 to 0x7FFFFF    --              --
+==============  ======================  ==============  ==============
 
+Building the image
+~~~~~~~~~~~~~~~~~~
+
+You build the whole flash image with::
+
+    make golden
     make flash
 
-which writes ``build/flash/oxted_tm_flash.bin`` (8 MB) and checks it with
-``scripts/flash_check.py``. The run that built and checked the first image is
-recorded in ``runs/flash.md``.
+``make golden`` rebuilds release 1.0 from its commit with that commit's own
+flow and seed 2, and takes about 20 minutes the first time. It runs again
+only when the commit or the tools change. Read ``build/golden/record.md``
+before you ship. It gives the commit, confirms that the tree was unmodified,
+and compares the rebuild's clocks, hold, crossings and checksums with the
+release 1.0 run, marking every figure that differs. ``make flash`` packs the
+field image from the routed committed seed of your checkout, places both
+images and the jump command in ``build/flash/oxted_tm_flash.bin`` (8 MB),
+cuts the field region out as ``build/flash/oxted_tm_field.bin`` (4 MB) and
+checks the image with ``scripts/flash_check.py``. The check fails if the
+golden image was not built from the release 1.0 commit, and it writes the
+SHA-256 of both images to ``build/flash/flash_check.txt``.
+
+Programming
+~~~~~~~~~~~
 
 You can write the image with any SPI flash programmer that takes a binary
 file, clipped onto the flash while the FPGA is held in reset (PROGRAMN low),
@@ -161,12 +186,37 @@ tool, which writes the file from flash address 0, for example::
     ecpprog build/flash/oxted_tm_flash.bin
     openFPGALoader -f build/flash/oxted_tm_flash.bin
 
-To update only the field image, write the first 4 MB of the image and leave
-the golden region and the jump page alone. Keep the golden region write
-protected if the flash allows it. None of these programming steps has been
-done on a board, and the fallback to the golden image has not been seen.
-After a load, read the USERCODE over JTAG (``0x4F544D46`` for the field
-image, ``0x4F544D47`` for the golden one) and VERSION over SPI.
+Write the whole image once, at manufacture. Keep the golden region and the
+jump page write protected if the flash allows it.
+
+To update only the field image, write ``build/flash/oxted_tm_field.bin``
+from address 0. It covers exactly the field region, 0x000000 to 0x3FFFFF,
+which is 64 sectors of 64 KB. Use a programmer mode that erases only the
+sectors it writes, so that the golden image at 0x400000 and the jump command
+at 0x7FFF00 stay as they are. Never erase the whole chip for an update,
+because a field image that then fails to load has no golden image to fall
+back to.
+
+Telling the images apart
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two registers identify the running image:
+
+* the USERCODE, which you read over JTAG with the USERCODE instruction
+  (``0xC0``), whatever the design is doing;
+* VERSION (address ``0x00000E``), which you read over SPI once the image has
+  booted and STATUS bit 12 is set.
+
+After power-up the field image runs, so you read USERCODE ``0x4F544D46`` and
+VERSION ``0x00010001``. To check the golden image, send the REFRESH command
+(``LSC_REFRESH``, ``0x79``) over JTAG. The field image's next boot address is the golden image, so the
+device loads it, and you read USERCODE ``0x4F544D47`` and VERSION
+``0x00010000``. A second REFRESH loads the field image again. A USERCODE of
+``0x4F544D47`` after power-up means that the field image failed to load.
+
+None of these programming steps has been done on a board, and the fallback
+to the golden image has not been seen. The VERSION values come from a check
+of each image's sources, not from a device.
 
 Power-up and bring-up
 ---------------------
@@ -178,7 +228,7 @@ registers are described in the interface specification, Register map.
    and 1 (PLL locks) and bit 12 (initialization done) are set. Transfers
    before bit 12 is set are ignored, so such a read returns zero, and MISO
    stays released for about 0.33 µs after ``rst_n`` rises. ID reads ``0x4F544D31`` and VERSION
-   ``0x00010000``.
+   ``0x00010001`` (``0x00010000`` if the golden image is running).
 2. Check STATUS bits 9 to 2, which show a receive clock on each port. Set
    up the PHYs through MDIO_CMD and MDIO_DATA (interface specification,
    MDIO), with their RGMII delays off as described above.

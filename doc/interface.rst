@@ -1437,23 +1437,37 @@ Images
 ~~~~~~
 
 Both images are bitstreams of this design for the LFE5U-85F (IDCODE
-``0x41113043``), packed by ecppack without compression.
+``0x41113043``), packed by ecppack without compression. The field image is
+the current release, and the golden image stays release 1.0.
 
 ========================  ==============  ==============
 Setting                   Field image     Golden image
 ========================  ==============  ==============
+release                   1.1             1.0
+built from                the checkout    commit aa35ff2
+seed                      committed seed  2
 USERCODE                  ``0x4F544D46``  ``0x4F544D47``
+VERSION register          ``0x00010001``  ``0x00010000``
 next boot address         ``0x400000``    ``0x000000``
 SPI read mode             fast read       fast read
 ========================  ==============  ==============
 
-At a release, ``make flash`` builds both images from the same routed design
-(the committed seed), so they differ only in USERCODE and next boot address.
-You can read the USERCODE over JTAG to tell which image is running. The
-golden image is written once, at manufacture, and the field image is the one
-that an update replaces, so an update erases and writes only the field
-region. To keep an earlier golden image beside a new field image, pass the
-earlier routed configuration as the second argument of ``flow/flash.sh``.
+``make golden`` rebuilds the golden image. ``flow/golden.sh`` names the
+release 1.0 commit, extracts that commit from the repository's history into
+``build/golden/source``, confirms that every file matches the commit, and
+runs the commit's own synthesis and place and route of seed 2 there. It packs
+the golden image as the release 1.0 flow did and writes
+``build/golden/provenance.txt`` with the commit, the tree's state, the VERSION
+in the commit's sources and the SHA-256 of the plain bitstream and of the
+golden image. ``build/golden/record.md`` compares the rebuild's timing and
+checksums with seed 2 of the release 1.0 run. A shallow clone lacks the
+commit, so the rebuild then stops.
+
+``make flash`` packs the field image from the routed committed seed of the
+checkout and places the golden image from ``build/golden`` beside it. You can
+read the USERCODE over JTAG to tell which image is running. The golden image
+is written once, at manufacture, and the field image is the one that an
+update replaces, so an update erases and writes only the field region.
 
 Both images have the multiboot bit set, with the next boot addresses above,
 as ecpmulti would set them. A REFRESH command from the field image therefore
@@ -1496,17 +1510,23 @@ would and fails on any of these:
   match, over every configuration frame, the USERCODE and every block RAM;
 * a bitstream without a DONE command before the next region or the jump
   page, or any written byte between a bitstream's end and the next region;
-* a USERCODE other than the table's.
+* a USERCODE other than the table's;
+* a golden image whose provenance file names another commit or a modified
+  tree, or gives another SHA-256 than that of the golden image in the flash;
+* a VERSION other than the table's in the sources of either image, read from
+  ``rtl/host/host_regs.v`` of the checkout and from the golden provenance.
 
 The check does not decode compressed bitstreams, so the flow packs without
-compression.
+compression. It writes the SHA-256 of both images to
+``build/flash/flash_check.txt``.
 
 What is not checked
 ~~~~~~~~~~~~~~~~~~~
 
 The fallback itself cannot be shown without a board. The check confirms the
 layout, the jump command and that each image is intact as the device will
-read it. It does not show that the configuration logic follows the jump after
-a failed load, that the golden image then starts, how long configuration
-takes, or that the flash's sector protection keeps the golden region intact
-during an update.
+read it. The VERSION check reads the RTL sources that each image was built
+from, not the register of a running device. The check does not show that the
+configuration logic follows the jump after a failed load, that the golden
+image then starts, how long configuration takes, or that the flash's sector
+protection keeps the golden region intact during an update.
