@@ -6,7 +6,7 @@ INCLUDES := $(wildcard rtl/common/*.vh)
 SEED ?= 2
 SEEDS ?= 1 2 3 4
 
-.PHONY: test lint ref-test unit-test tb synth pack model ooc pnr pnr-seeds flash release mutants clean
+.PHONY: test lint ref-test unit-test tb synth pack model ooc pnr pnr-seeds golden flash release mutants clean
 
 # checks run in CI
 test:
@@ -56,11 +56,21 @@ pnr-seeds: synth
 	done; wait
 	flow/timing_summary.py $(addprefix build/pnr/seed,$(SEEDS))
 
-# golden and field images of the committed seed in one SPI flash image
-flash: pnr
-	scripts/stage.py flash --inputs build/pnr/seed$(SEED)/oxted_tm.config flow/flash.sh \
+# the golden image, rebuilt from the release 1.0 commit with that commit's
+# own flow; it reruns only when the commit, the tools or these scripts change
+golden:
+	mkdir -p build/golden
+	flow/golden.sh --inputs build/golden/inputs.txt
+	scripts/stage.py golden --inputs build/golden/inputs.txt flow/golden.sh flow/golden_record.py \
+	    runs/release_1.0.md \
+	    --outputs build/golden/golden.bit build/golden/provenance.txt build/golden/record.md -- flow/golden.sh
+
+# the field image of the committed seed and the golden image in one SPI flash image
+flash: pnr golden
+	scripts/stage.py flash --inputs build/pnr/seed$(SEED)/oxted_tm.config build/golden/golden.bit \
+	    build/golden/provenance.txt rtl/host/host_regs.v flow/flash.sh flow/golden.sh \
 	    flow/flash_image.py scripts/flash_check.py \
-	    --outputs build/flash/oxted_tm_flash.bin -- flow/flash.sh $(SEED)
+	    --outputs build/flash/oxted_tm_flash.bin build/flash/flash_check.txt -- flow/flash.sh $(SEED)
 
 # the release run: every seed, rate runs, netlist smoke test, coverage,
 # bitstream and flash image, with one record in build/release/record.md
