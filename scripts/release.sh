@@ -24,6 +24,7 @@ rm -f "$out"/*.log "$out"/stages.tsv "$out"/record.md
     echo "yosys $(yosys -V | head -1)"
     echo "nextpnr $(nextpnr-ecp5 --version 2>&1 | head -1)"
     echo "verilator $(verilator --version | head -1)"
+    echo "golden commit $(flow/golden.sh --commit)"
 } > "$out/start.txt"
 cat "$out/start.txt"
 
@@ -45,9 +46,12 @@ stage() {
 # synthesis first, since every later stage reads its netlist
 stage synthesis make --no-print-directory synth
 
-# place and route, rate runs, netlist smoke test and coverage side by side
+# place and route, the golden image, rate runs, netlist smoke test,
+# four-state run and coverage side by side
 stage place-and-route make --no-print-directory pnr-seeds SEEDS="$seeds" &
+stage golden make --no-print-directory golden &
 stage rate-runs tests/tb/rate_runs.sh --build build/rate --cores "$rate_cores" &
+stage four-state bash tests/fourstate/run.sh &
 ( stage netlist-smoke tests/netlist/run.sh
   stage coverage bash -c 'TB_BUILD=build/tb_cov tests/tb/run.sh --coverage;
       status=$?
@@ -56,7 +60,7 @@ stage rate-runs tests/tb/rate_runs.sh --build build/rate --cores "$rate_cores" &
       exit $status' ) &
 wait
 
-# bitstream, flash image and I/O budgets of the committed seed
+# bitstream, flash image with the golden image, and I/O budgets of the committed seed
 stage bitstream flow/bitstream.sh "$seed"
 stage flash make --no-print-directory flash SEED="$seed"
 stage io-budget python3 flow/io_budget.py "build/pnr/seed$seed"

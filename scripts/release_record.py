@@ -42,8 +42,8 @@ def stages_table(folder):
         if status != "0":
             problems.append(f"stage {name} exit {status}")
     print()
-    expected = {"synthesis", "place-and-route", "rate-runs", "netlist-smoke", "coverage",
-                "bitstream", "flash", "io-budget"}
+    expected = {"synthesis", "place-and-route", "golden", "rate-runs", "netlist-smoke", "four-state",
+                "coverage", "bitstream", "flash", "io-budget"}
     for name in sorted(expected - {row[0] for row in rows}):
         problems.append(f"stage {name} did not run")
 
@@ -140,6 +140,60 @@ def excerpt(title, path, pattern=None, lines=None):
     print()
 
 
+def golden_section():
+    """The golden rebuild against the release 1.0 record"""
+    text = read(os.path.join("build", "golden", "record.md"))
+    print("### Golden image")
+    print()
+    if text is None:
+        print("No golden record (build/golden/record.md is missing).")
+        print()
+        return
+    lines = text.strip().splitlines()
+    print("\n".join(line for line in lines[1:] if not line.startswith("golden:")).strip())
+    print()
+    verdict = last_match(text, r"^golden: ")
+    print("```")
+    print(verdict or "the golden record has no result line")
+    print("```")
+    print()
+    if verdict is None or "DIFFER" in verdict or "FAIL" in verdict:
+        problems.append(f"golden rebuild: {verdict or 'no result line'}")
+
+
+def flash_section():
+    """Both images' checksums and the flash check's result"""
+    path = os.path.join("build", "flash", "flash_check.txt")
+    text = read(path)
+    print("### Flash image check")
+    print()
+    if text is None:
+        print(f"No output ({path} is missing).")
+        print()
+        return
+    sums = {}
+    for line in text.splitlines():
+        found = re.match(r"info (field|golden): sha256 ([0-9a-f]{64})$", line)
+        if found:
+            sums[found.group(1)] = found.group(2)
+    print("| Image | SHA-256 |")
+    print("| --- | --- |")
+    for name in ("field", "golden"):
+        print(f"| {name} | {sums.get(name, 'not read')} |")
+        if name not in sums:
+            problems.append(f"flash check gave no SHA-256 of the {name} image")
+    print()
+    chosen = [line for line in text.splitlines()
+              if re.match(r"(FAIL|PASS golden (commit|sha256|version)|PASS field version|\d+ passed)", line)]
+    print("```")
+    print("\n".join(chosen))
+    print("```")
+    print()
+    result = last_match(text, r"^\d+ passed, \d+ failed$")
+    if result is None or not result.endswith(" 0 failed"):
+        problems.append(f"flash check: {result or 'no result line'}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folder")
@@ -172,8 +226,10 @@ def main():
     excerpt("Rate runs", os.path.join(args.folder, "rate-runs.log"), r"passed, .* failed|MISS|FAIL")
     excerpt("Netlist smoke test", os.path.join(args.folder, "netlist-smoke.log"), None, 6)
     excerpt("Coverage", os.path.join(args.folder, "coverage.log"), r"^total|passed, .* failed|^coverage")
+    excerpt("Four-state run", os.path.join(args.folder, "four-state.log"), r"^FAIL|passed, .* failed")
     excerpt("Bitstream", os.path.join(args.folder, "bitstream.log"), r"\.bit")
-    excerpt("Flash image check", os.path.join("build", "flash", "flash_check.txt"), None, 4)
+    golden_section()
+    flash_section()
     excerpt("I/O budgets", os.path.join(args.folder, "io-budget.log"))
 
     print("## Problems")
