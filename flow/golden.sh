@@ -10,27 +10,40 @@ golden_seed=2
 release_plain_sha256=ea2bc2979cc6b7312fa1bd70b8648fbbeba5970db61aa9a77f2f861001a9ded5
 release_golden_sha256=e034aac8f8cc42118e6eb427d71597dc12a4e34f55a5eb1c1038c63f59ffb399
 
+# describe what the rebuild depends on besides this script
+describe() {
+    echo "commit $golden_commit"
+    echo "seed $golden_seed"
+    yosys -V
+    nextpnr-ecp5 --version 2>&1 | head -1
+    ecppack --version 2>&1 | head -1
+    python3 --version
+}
+
 # print the commit for other scripts, or the stage inputs for the stage cache
 case "${1:-}" in
 --commit)
     echo "$golden_commit"
     exit 0 ;;
 --inputs)
-    {
-        echo "commit $golden_commit"
-        echo "seed $golden_seed"
-        yosys -V
-        nextpnr-ecp5 --version 2>&1 | head -1
-        ecppack --version 2>&1 | head -1
-        python3 --version
-    } > "$2"
+    describe > "$2"
     exit 0 ;;
 esac
 
 out=build/golden
 source_dir=$out/source
 rm -rf "$source_dir" "$out"/plain.bit "$out"/golden.bit "$out"/provenance.txt "$out"/record.md
+
+# The commit's own stage cache knows nothing of the tools, so clear its
+# build folder whenever the commit or a tool version changes.
+mkdir -p "$out"
+describe > "$out/inputs_now.txt"
+if ! cmp -s "$out/inputs_now.txt" "$out/work/inputs.txt"; then
+    echo "golden: commit or tools changed, clearing $out/work"
+    rm -rf "$out/work"
+fi
 mkdir -p "$out/work"
+mv "$out/inputs_now.txt" "$out/work/inputs.txt"
 
 # A shallow clone lacks the commit, so stop with the cure rather than
 # build anything else under its name.
