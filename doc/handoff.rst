@@ -163,7 +163,7 @@ You build the whole flash image with::
     make flash
 
 ``make golden`` rebuilds release 1.0 from its commit with that commit's own
-flow and seed 2, and takes about 20 minutes the first time. It runs again
+flow and seed 2, and takes about 25 minutes the first time. It runs again
 only when the commit or the tools change. Read ``build/golden/record.md``
 before you ship. It gives the commit, confirms that the tree was unmodified,
 and compares the rebuild's clocks, hold, crossings and checksums with the
@@ -209,9 +209,9 @@ Two registers identify the running image:
 
 After power-up the field image runs, so you read USERCODE ``0x4F544D46`` and
 VERSION ``0x00010001``. To check the golden image, send the REFRESH command
-(``LSC_REFRESH``, ``0x79``) over JTAG. The field image's next boot address is the golden image, so the
-device loads it, and you read USERCODE ``0x4F544D47`` and VERSION
-``0x00010000``. A second REFRESH loads the field image again. A USERCODE of
+(``LSC_REFRESH``, ``0x79``) over JTAG. The field image's next boot address
+is the golden image, so the device loads it, and you read USERCODE
+``0x4F544D47`` and VERSION ``0x00010000``. A second REFRESH loads the field image again. A USERCODE of
 ``0x4F544D47`` after power-up means that the field image failed to load.
 
 None of these programming steps has been done on a board, and the fallback
