@@ -14,10 +14,12 @@ using namespace oxted;
 
 namespace {
 
-const char* const kCauseNames[kDropCauses] = {
-    "fcs",      "runt",        "oversize",    "rx_error", "fifo_full",  "vlan_miss",
-    "vlan_parity", "buffer_full", "voq_limit", "port_limit", "port_reset", "disabled",
+const char* const kCauseNames[] = {
+    "fcs",       "runt",       "oversize",   "rx_error",    "fifo_full",
+    "vlan_miss", "vlan_parity", "buffer_full", "voq_limit", "port_limit",
+    "port_reset", "disabled",   "mac_control", "shared_limit",
 };
+static_assert(sizeof kCauseNames / sizeof kCauseNames[0] == kDropCauses, "a name per cause");
 
 struct ParseError : std::runtime_error {
     using std::runtime_error::runtime_error;

@@ -14,7 +14,8 @@ constexpr int kPorts = 8;
 constexpr int kVoqs = 512;
 constexpr int kCells = 2560;
 constexpr int kCellBytes = 64;
-constexpr int kDropCauses = 12;
+constexpr int kGroups = 32;  // port * 4 + class
+constexpr int kDropCauses = 14;
 
 enum DropCause {
     kFcs = 0,
@@ -29,6 +30,8 @@ enum DropCause {
     kPortLimit = 9,
     kPortReset = 10,
     kDisabled = 11,
+    kMacControl = 12,
+    kSharedLimit = 13,
 };
 
 // Host-visible configuration, with the register reset values
@@ -39,6 +42,13 @@ struct Config {
     std::array<uint16_t, kPorts> port_limit{};             // cells
     std::array<uint16_t, kVoqs> voq_limit{};               // cells
     uint8_t port_enable = 0;                               // CTRL[7:0]
+
+    // RESERVE g in the layout of probe_reserve_value: [11:0] reservation in
+    // cells, [15:12] factor code. The register itself holds the code in
+    // bits [19:16].
+    std::array<uint16_t, kGroups> reserve{};
+    uint16_t pause_free_xoff = 768;  // PAUSE_FREE[11:0]
+    uint16_t pause_free_xon = 960;   // PAUSE_FREE[27:16]
 
     Config();
 };
@@ -86,6 +96,11 @@ public:
 
     // A frame dropped before admission (MAC checks), for the counters.
     void mac_drop(int port, int cause);
+
+    // A RESERVE write taken by the cell manager (probe_reserve). It sets
+    // config().reserve[group] and moves U and S. Refusals are the host
+    // block's, so check reserve_allowed() before calling this.
+    void reserve(int group, int cells, int code);
 
     // A grant starts in the core. Appends the released packets' words and the
     // grant report word to the output.
@@ -135,6 +150,13 @@ public:
     bool link_faulted() const;  // between fault and resume
     int pending_links(int port) const;  // admitted, not yet linked
 
+    // Buffer reservations
+    int group_cells(int group) const;  // o(g)
+    int reserved_unused() const;       // U
+    int shared_used() const;           // S
+    int shared_free() const;           // Fs = max(0, free - U)
+    bool port_exempt(int port) const;  // R(g) - o(g) >= 88 in all four groups
+
 private:
     struct Impl;
     Impl* impl_;
@@ -144,6 +166,12 @@ public:
     Model(const Model&) = delete;
     Model& operator=(const Model&) = delete;
 };
+
+// Host block refusals, judged on the host's registers before the write. Take
+// an accepted RESERVE write with Model::reserve() and set an accepted
+// PAUSE_FREE write in the configuration.
+bool reserve_allowed(const Config& config, int group, int cells, int code, bool core_ready);
+bool pause_free_allowed(const Config& config, int xoff, int xon);
 
 // Word formats of the fabric and grant links
 uint8_t crc8_header(uint64_t bits_55_0);
