@@ -1,5 +1,8 @@
 // Traffic manager reference model
 
+#include <algorithm>
+#include <cstdio>
+#include <cstdlib>
 #include <stdexcept>
 #include <string>
 
@@ -10,10 +13,12 @@ namespace oxted {
 namespace {
 
 constexpr uint32_t kDeficitMask = (1u << 18) - 1;
+constexpr int kExemptCells = 88;
 
 struct Packet {
     int voq = 0;
     int port = 0;
+    int group = 0;
     int cells = 0;
     std::vector<uint8_t> frame;
     uint16_t link_seq = 0;
@@ -27,7 +32,48 @@ void check_range(const char* what, int value, int limit) {
                                 " out of range");
 }
 
+int reservation(uint16_t value) {
+    return value & 0xFFF;
+}
+
+int factor_code(uint16_t value) {
+    return (value >> 12) & 0xF;
+}
+
+int reservation_sum(const Config& config) {
+    int sum = 0;
+    for (uint16_t value : config.reserve)
+        sum += reservation(value);
+    return sum;
+}
+
+// Threshold check max(0, o - R) + s <= a * Fs, exact for every factor
+bool within_threshold(int code, int shared, int pool) {
+    if (code == 0 || code >= 14)
+        return true;
+    int shift = code - 7;
+    if (shift >= 0)
+        return int64_t(shared) <= int64_t(pool) << shift;
+    return int64_t(shared) << -shift <= int64_t(pool);
+}
+
 }  // namespace
+
+bool reserve_allowed(const Config& config, int group, int cells, int code, bool core_ready) {
+    check_range("group", group, kGroups);
+    check_range("reservation", cells, 4096);
+    check_range("factor code", code, 16);
+    if (!core_ready)
+        return false;
+    int sum = reservation_sum(config) - reservation(config.reserve[group]) + cells;
+    return sum <= kCells && kCells - sum >= config.pause_free_xon;
+}
+
+bool pause_free_allowed(const Config& config, int xoff, int xon) {
+    check_range("XOFF level", xoff, 4096);
+    check_range("XON level", xon, 4096);
+    return xon <= kCells - reservation_sum(config);
+}
 
 Config::Config() {
     for (auto& table : vlan)
@@ -51,6 +97,12 @@ struct Model::Impl {
     std::array<int, kPorts> port_cells{};
     int free_cells = kCells;
 
+    // Buffer reservations, kept as running totals like the cell manager
+    std::array<int, kGroups> group_cells{};
+    int unused = 0;       // U
+    int shared = 0;       // S
+    int shared_free = 0;  // Fs
+
     std::array<std::array<uint64_t, kDropCauses>, kPorts> drops{};
     uint64_t ecc_drops = 0;
     uint64_t grants_discarded = 0;
@@ -62,7 +114,11 @@ struct Model::Impl {
     std::deque<LinkWord> output;
     uint64_t produced = 0;
 
-    explicit Impl(const Config& initial) : config(initial) {}
+    explicit Impl(const Config& initial) : config(initial) {
+        unused = reservation_sum(config);
+        shared_free = std::max(0, free_cells - unused);
+        check_totals("reset");
+    }
 
     void clear_state() {
         Config kept = config;
@@ -95,12 +151,90 @@ struct Model::Impl {
         packet.end_word = produced;
     }
 
+    int unused_of(int group) const {
+        return std::max(0, reservation(config.reserve[group]) - group_cells[group]);
+    }
+
+    int shared_of(int group) const {
+        return std::max(0, group_cells[group] - reservation(config.reserve[group]));
+    }
+
+    // Move a group's count or reservation and carry the change into U and S
+    template <typename Change>
+    void change_group(int group, Change change) {
+        unused -= unused_of(group);
+        shared -= shared_of(group);
+        change();
+        unused += unused_of(group);
+        shared += shared_of(group);
+        shared_free = std::max(0, free_cells - unused);
+    }
+
+    // Stop on any total that disagrees with its recomputation from the counts
+    void check_totals(const char* where) const {
+        int held = 0, unused_sum = 0, shared_sum = 0, voq_sum = 0, port_sum = 0;
+        for (int g = 0; g < kGroups; g++) {
+            held += group_cells[g];
+            unused_sum += unused_of(g);
+            shared_sum += shared_of(g);
+            if (group_cells[g] < 0)
+                fail_totals(where, "group " + std::to_string(g) + " below zero");
+        }
+        for (int cells : voq_cells)
+            voq_sum += cells;
+        for (int cells : port_cells)
+            port_sum += cells;
+
+        if (held != kCells - free_cells)
+            fail_totals(where, "group counts sum to " + std::to_string(held) + " with " +
+                                   std::to_string(free_cells) + " cells free");
+        if (voq_sum != held || port_sum != held)
+            fail_totals(where, "VOQ counts sum to " + std::to_string(voq_sum) +
+                                   " and port counts to " + std::to_string(port_sum) +
+                                   ", group counts to " + std::to_string(held));
+        if (unused != unused_sum || shared != shared_sum)
+            fail_totals(where, "U " + std::to_string(unused) + " S " + std::to_string(shared) +
+                                   ", recomputed U " + std::to_string(unused_sum) + " S " +
+                                   std::to_string(shared_sum));
+        if (free_cells != shared_free + std::min(unused, free_cells) || shared_free < 0)
+            fail_totals(where, "free " + std::to_string(free_cells) + " is not Fs " +
+                                   std::to_string(shared_free) + " + min(U " +
+                                   std::to_string(unused) + ", free)");
+    }
+
+    [[noreturn]] static void fail_totals(const char* where, const std::string& problem) {
+        std::fprintf(stderr, "oxted reference model: totals wrong after %s: %s\n", where,
+                     problem.c_str());
+        std::abort();
+    }
+
     void release_cells(const Packet& packet) {
         voq_cells[packet.voq] -= packet.cells;
         port_cells[packet.port] -= packet.cells;
         free_cells += packet.cells;
+        change_group(packet.group, [&] { group_cells[packet.group] -= packet.cells; });
         if (packet.bad)
             ecc_drops++;
+        check_totals(packet.bad ? "an ecc drop" : "a free");
+    }
+
+    // Buffer checks of a frame of n cells in group g: 0 when it passes
+    int buffer_cause(int group, int cells) const {
+        int count = group_cells[group];
+        int reserved = reservation(config.reserve[group]);
+        int take_reserved = std::min(cells, std::max(0, reserved - count));
+        int take_shared = cells - take_reserved;
+
+        if (cells > free_cells)
+            return kBufferFull;
+        if (take_shared == 0)
+            return 0;
+        if (take_shared > shared_free)
+            return kBufferFull;
+        int held = std::max(0, count - reserved) + take_shared;
+        if (!within_threshold(factor_code(config.reserve[group]), held, shared_free))
+            return kSharedLimit;
+        return 0;
     }
 };
 
@@ -140,14 +274,15 @@ Admission Model::admit(int port, const std::vector<uint8_t>& frame) {
     if (valid)
         result.voq = (entry & 0x7F) * 4 + traffic_class;
     result.cells = (length + kCellBytes - 1) / kCellBytes;
+    int group = 4 * port + traffic_class;
 
     // Check in the order of the admission logic
     if (!((config.port_enable >> port) & 1))
         result.cause = kDisabled;
     else if (!valid)
         result.cause = kVlanMiss;
-    else if (result.cells > m.free_cells)
-        result.cause = kBufferFull;
+    else if (int buffer = m.buffer_cause(group, result.cells))
+        result.cause = buffer;
     else if (m.voq_cells[result.voq] + result.cells > config.voq_limit[result.voq])
         result.cause = kVoqLimit;
     else if (m.port_cells[port] + result.cells > config.port_limit[port])
@@ -163,10 +298,13 @@ Admission Model::admit(int port, const std::vector<uint8_t>& frame) {
     m.voq_cells[result.voq] += result.cells;
     m.port_cells[port] += result.cells;
     m.free_cells -= result.cells;
+    m.change_group(group, [&] { m.group_cells[group] += result.cells; });
+    m.check_totals("an admission");
 
     Packet packet;
     packet.voq = result.voq;
     packet.port = port;
+    packet.group = group;
     packet.cells = result.cells;
     packet.frame = frame;
     m.pending[port].push_back(std::move(packet));
@@ -195,6 +333,15 @@ void Model::mac_drop(int port, int cause) {
     check_range("port", port, kPorts);
     check_range("drop cause", cause, kDropCauses);
     impl_->drops[port][cause]++;
+}
+
+void Model::reserve(int group, int cells, int code) {
+    check_range("group", group, kGroups);
+    check_range("reservation", cells, 4096);
+    check_range("factor code", code, 16);
+    Impl& m = *impl_;
+    m.change_group(group, [&] { m.config.reserve[group] = uint16_t(cells | code << 12); });
+    m.check_totals("a RESERVE write");
 }
 
 // Deficit scheduler
@@ -398,6 +545,31 @@ bool Model::link_faulted() const {
 int Model::pending_links(int port) const {
     check_range("port", port, kPorts);
     return int(impl_->pending[port].size());
+}
+
+int Model::group_cells(int group) const {
+    check_range("group", group, kGroups);
+    return impl_->group_cells[group];
+}
+
+int Model::reserved_unused() const {
+    return impl_->unused;
+}
+
+int Model::shared_used() const {
+    return impl_->shared;
+}
+
+int Model::shared_free() const {
+    return impl_->shared_free;
+}
+
+bool Model::port_exempt(int port) const {
+    check_range("port", port, kPorts);
+    for (int c = 0; c < 4; c++)
+        if (impl_->unused_of(4 * port + c) < kExemptCells)
+            return false;
+    return true;
 }
 
 }  // namespace oxted
