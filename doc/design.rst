@@ -735,16 +735,26 @@ Command                                        Effect
 ``voq_limit VOQ CELLS``                        write VOQ_LIMIT
 ``port_limit PORT CELLS``                      write PORT_LIMIT
 ``reserve GROUP CELLS CODE``                   apply a RESERVE write, as the
-                                               cell manager does
+                                               cell manager does; the line
+                                               fails if the host block
+                                               would refuse it
 ``expect reserve GROUP CELLS CODE 0|1``        a RESERVE write would be
                                                accepted (1) or refused (0)
                                                by the host block; nothing
                                                changes
 ``pause_free XOFF XON``                        write PAUSE_FREE, for the
-                                               refusal checks
+                                               refusal checks; the line
+                                               fails if the write would be
+                                               refused
+``expect pause_free XOFF XON 0|1``             a PAUSE_FREE write would be
+                                               accepted (1) or refused (0);
+                                               nothing changes
 ``expect group_cells GROUP CELLS``             check ``o(g)``
 ``expect shared_free CELLS``                   check ``Fs``
 ``expect totals U S``                          check ``U`` and ``S``
+``expect exempt PORT 0|1``                     check whether the port is
+                                               exempt (1) from PAUSE
+                                               condition 3
 ``enable MASK``                                write CTRL[7:0]
 ``frame PORT VID PCP LENGTH [SEED]``           offer a good frame; ``VID`` is
                                                ``untagged`` for an untagged

@@ -94,6 +94,7 @@ private:
 
     void expect(int number, const Line& line);
     void check(int number, const std::string& text, bool ok, const std::string& got);
+    void refused(int number, const std::string& what);
     Decoded next_packet();
     void drop_cut_packet();
     Decoded next_report();
@@ -107,6 +108,14 @@ void Runner::check(int number, const std::string& text, bool ok, const std::stri
         failed++;
         std::printf("line %d: FAIL: %s (model: %s)\n", number, text.c_str(), got.c_str());
     }
+}
+
+// A configuration write that the host block would refuse never reaches the
+// cell manager, so a case that makes one is wrong
+void Runner::refused(int number, const std::string& what) {
+    failed++;
+    std::printf("line %d: FAIL: the host block refuses %s, so it is not applied\n", number,
+                what.c_str());
 }
 
 // Forget a packet whose words were cut by a fault, as the fabric does
@@ -192,6 +201,25 @@ void Runner::run(int number, const std::string& text) {
     } else if (command == "port_limit") {
         line.arguments(2, 2);
         config.port_limit[line.number(1, kPorts - 1)] = uint16_t(line.number(2, 4095));
+    } else if (command == "reserve") {
+        line.arguments(3, 3);
+        int group = int(line.number(1, kGroups - 1));
+        int cells = int(line.number(2, 4095));
+        int code = int(line.number(3, 15));
+        if (reserve_allowed(config, group, cells, code, true))
+            model_.reserve(group, cells, code);
+        else
+            refused(number, "RESERVE " + std::to_string(group));
+    } else if (command == "pause_free") {
+        line.arguments(2, 2);
+        int xoff = int(line.number(1, 4095));
+        int xon = int(line.number(2, 4095));
+        if (pause_free_allowed(config, xoff, xon)) {
+            config.pause_free_xoff = uint16_t(xoff);
+            config.pause_free_xon = uint16_t(xon);
+        } else {
+            refused(number, "PAUSE_FREE");
+        }
     } else if (command == "enable") {
         line.arguments(1, 1);
         config.port_enable = uint8_t(line.number(1, 0xFF));
@@ -279,6 +307,33 @@ void Runner::expect(int number, const Line& line) {
                                          : std::string("refused, ") + kCauseNames[last_.cause];
         bool ok = offered_ && last_.admitted == admitted && (cause < 0 || cause == last_.cause);
         check(number, text, ok, got);
+    } else if (what == "reserve") {
+        line.arguments(5, 5);
+        bool allowed = reserve_allowed(model_.config(), int(line.number(2, kGroups - 1)),
+                                       int(line.number(3, 4095)), int(line.number(4, 15)), true);
+        compare(line.number(5, 1), allowed);
+    } else if (what == "pause_free") {
+        line.arguments(4, 4);
+        bool allowed = pause_free_allowed(model_.config(), int(line.number(2, 4095)),
+                                          int(line.number(3, 4095)));
+        compare(line.number(4, 1), allowed);
+    } else if (what == "group_cells") {
+        line.arguments(3, 3);
+        compare(line.number(3, kCells), model_.group_cells(int(line.number(2, kGroups - 1))));
+    } else if (what == "shared_free") {
+        line.arguments(2, 2);
+        compare(line.number(2, kCells), model_.shared_free());
+    } else if (what == "totals") {
+        line.arguments(3, 3);
+        uint64_t unused = line.number(2, kGroups * 4095);
+        uint64_t shared = line.number(3, kCells);
+        int got_unused = model_.reserved_unused();
+        int got_shared = model_.shared_used();
+        check(number, text, unused == uint64_t(got_unused) && shared == uint64_t(got_shared),
+              std::to_string(got_unused) + " " + std::to_string(got_shared));
+    } else if (what == "exempt") {
+        line.arguments(3, 3);
+        compare(line.number(3, 1), model_.port_exempt(int(line.number(2, kPorts - 1))));
     } else if (what == "deficit") {
         line.arguments(3, 3);
         compare(line.number(3, 1u << 18), model_.deficit(int(line.number(2, kVoqs - 1))));
