@@ -759,6 +759,10 @@ Command                                        Effect
 ``frame PORT VID PCP LENGTH [SEED]``           offer a good frame; ``VID`` is
                                                ``untagged`` for an untagged
                                                frame
+``frames COUNT PORT VID PCP LENGTH``           offer ``COUNT`` such frames
+                                               with seeds 0 to ``COUNT - 1``;
+                                               ``expect admitted`` checks
+                                               the last
 ``mac_drop PORT CAUSE``                        count a MAC drop
 ``grant VOQ ALLOWANCE GSEQ``                   apply a grant
 ``discard``                                    count a discarded grant

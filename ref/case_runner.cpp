@@ -235,6 +235,21 @@ void Runner::run(int number, const std::string& text) {
             throw ParseError("length too short for the frame headers");
         last_ = model_.offer(port, case_frame(port, tagged, vid, pcp, length, seed));
         offered_ = true;
+    } else if (command == "frames") {
+        line.arguments(5, 5);
+        int count = int(line.number(1, kCells));
+        int port = int(line.number(2, kPorts - 1));
+        bool tagged = line.word(3) != "untagged";
+        int vid = tagged ? int(line.number(3, 4095)) : 0;
+        int pcp = int(line.number(4, 7));
+        int length = int(line.number(5, 2047));
+        if (count == 0)
+            throw ParseError("no frames to offer");
+        if (length < (tagged ? 22 : 18))
+            throw ParseError("length too short for the frame headers");
+        for (int i = 0; i < count; i++)
+            last_ = model_.offer(port, case_frame(port, tagged, vid, pcp, length, uint32_t(i)));
+        offered_ = true;
     } else if (command == "mac_drop") {
         line.arguments(2, 2);
         model_.mac_drop(int(line.number(1, kPorts - 1)), line.cause(2));
