@@ -185,6 +185,8 @@ struct Model::Impl {
         for (int cells : port_cells)
             port_sum += cells;
 
+        if (free_cells < 0)
+            fail_totals(where, std::to_string(-free_cells) + " cells taken that were not free");
         if (held != kCells - free_cells)
             fail_totals(where, "group counts sum to " + std::to_string(held) + " with " +
                                    std::to_string(free_cells) + " cells free");

@@ -376,3 +376,23 @@ TEST(reserve_threshold_edge_every_code) {
         CHECK(admission.admitted);
     }
 }
+
+TEST(reserve_unlimited_codes) {
+    for (int code : {0, 14, 15}) {
+        Bench bench;
+        Model& model = bench.model;
+        model.config().pause_free_xon = 0;
+
+        // 2,016 shared cells against Fs = 1 pass, where any factor would not
+        for (int frame = 0; frame < 84; ++frame) CHECK(bench.offer(1, 4, 1522).admitted);
+        model.reserve(4, 0, code);
+        model.reserve(31, model.free_cells() - 1, 0);
+        REQUIRE(model.shared_free() == 1);
+        Admission admission = bench.offer(1, 4, 64);
+        if (!admission.admitted) printf("    code %d refused\n", code);
+        CHECK(admission.admitted);
+        CHECK_EQ(model.group_cells(4), 2017);
+        CHECK_EQ(model.shared_free(), 0);
+        CHECK_EQ(bench.offer(1, 4, 64).cause, kBufferFull);
+    }
+}

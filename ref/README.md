@@ -16,13 +16,31 @@ You build the library and the case runner with `make -C ref`, which writes `buil
 
 To run a case file, give it to the runner (`build/ref/oxted_ref tests/cases/ref_smoke.case`). It prints one line per expectation, prints each failure with its line number, and ends with `N passed, N failed`. A line that does not parse stops the run and counts as a failure, and so does a case that contains no expectation. The exit status is non-zero on any failure.
 
+`tests/ref/run.sh` builds the model, runs the unit tests in `tests/ref` and then every `tests/cases/ref_*.case` and `tests/cases/model_*.case`, each as one test. The reservation cases (`ref_reserve_*.case`) are worked examples whose expected values are derived in their comments.
+
 ## Behaviour
 
 A frame offered to the model is classified, checked and queued in one step. If your caller sees the admission before the link request, as the RTL does while the frame is still being written to the buffer, use `admit()` at the admission and `link(port)` at the link request instead. A grant given between the two steps does not see the frame.
 
-Admission refuses a frame for the first of these causes that applies: `disabled`, `vlan_miss`, `buffer_full`, `voq_limit`, `port_limit`. A frame shorter than 64 bytes or longer than 1,522 bytes is counted as `runt` or `oversize`, because the MAC would have dropped it. `Admission::voq` is filled in whenever the VLAN entry is valid, even for a refused frame.
+Admission refuses a frame for the first of these causes that applies: `disabled`, `vlan_miss`, `buffer_full`, `shared_limit`, `voq_limit`, `port_limit`. The VLAN parity check is not modelled. A frame shorter than 64 bytes or longer than 1,522 bytes is counted as `runt` or `oversize`, because the MAC would have dropped it. `Admission::voq` is filled in whenever the VLAN entry is valid, even for a refused frame.
 
 A grant releases packets and appends their header and payload words, then the grant report word. The deficit is kept to 18 bits, and the packet count of the report word to 11 bits, as on the link. A released packet stays in flight until `free_sent()` or `free_all_sent()` frees it, which the model allows only after all of its words have been taken from the output. A packet marked bad with `mark_bad()` is counted as an `ecc` drop when it is freed, and the bad flag is also set on its last word if that word is still waiting in the output.
+
+## Buffer reservations
+
+The model applies the rules of the interface specification's Buffer reservations section. `Config::reserve` holds each group's RESERVE value as `probe_reserve_value` carries it, the reservation in bits [11:0] and the factor code in bits [15:12], so you must move the code down from bits [19:16] of the register. The model takes a RESERVE write only through `Model::reserve()`, which you call at `probe_reserve`, because the write moves `U` and `S`. Writing `config().reserve` directly leaves the totals stale, and the next admission or free stops the model.
+
+The host block's refusals are the free functions `reserve_allowed()` and `pause_free_allowed()`. They judge a write on the host's registers before it, and the caller applies only what they allow. A RESERVE write is refused while the core is not ready, when the reservations would sum to more than 2,560 cells, or when the pool `2,560 - sum R(g)` would fall below the XON level of PAUSE_FREE. A PAUSE_FREE write is refused when its XON level is above the pool.
+
+The group counts, `U`, `S` and `Fs` are kept as running totals, as the cell manager keeps them. After every admission, free and RESERVE write the model recomputes them from the counts and checks that the group counts sum to 2,560 minus the free cells, that `free = Fs + min(U, free)`, and that the VOQ and port counts agree. On a mismatch it prints the totals to standard error and aborts, since no later result could be trusted. A core reset clears the counts and `S` and sets `U` to the sum of the kept reservations.
+
+| Observer | Value |
+| --- | --- |
+| `group_cells(g)` | `o(g)`, as GROUP_CELLS reads it |
+| `reserved_unused()` | `U` |
+| `shared_used()` | `S` |
+| `shared_free()` | `Fs`, as SHARED_FREE reads it |
+| `port_exempt(p)` | every group of port `p` has at least 88 unused reserved cells |
 
 ## Faults and resume
 
