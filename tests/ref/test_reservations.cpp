@@ -145,6 +145,7 @@ int random_run(uint32_t seed, int steps) {
     recount.xon = 0;
 
     int admitted = 0, shared_limited = 0, pool_full = 0, limited = 0, below = 0, edge = 0;
+    int rewound = 0;
     for (int step = 0; step < steps; ++step) {
         int action = pick(0, 99);
         std::string name;
@@ -207,11 +208,12 @@ int random_run(uint32_t seed, int steps) {
                 name = "PORT_LIMIT " + std::to_string(port_of(g));
             }
         } else if (action < 90) {
-            // Grant a VOQ and free what the link has sent
+            // Grant a VOQ and sometimes free what the link has sent, so
+            // that a later fault finds packets in flight
             int g = pick(0, kGroups - 1);
             model.grant(voq_of(g), uint32_t(pick(0, 6000)), step & 7);
             take_all(model);
-            model.free_all_sent();
+            if (pick(0, 1)) model.free_all_sent();
             follow_frees(model, recount);
             name = "grant and free of VOQ " + std::to_string(g);
         } else if (action < 94) {
@@ -226,6 +228,7 @@ int random_run(uint32_t seed, int steps) {
         } else if (action < 98) {
             // A rewind alone changes no count
             std::array<int, kGroups> before = recount.count;
+            rewound += model.in_flight();
             model.fault();
             model.resume(uint16_t(model.next_link_seq() - model.in_flight() - 1));
             follow_frees(model, recount);
@@ -242,9 +245,10 @@ int random_run(uint32_t seed, int steps) {
 
     // The run must have reached the pool and the threshold
     printf("    seed %u: %d admitted, %d shared_limit, %d buffer_full, %d at a limit, "
-           "%d with free below U, %d passed the threshold exactly\n",
-           seed, admitted, shared_limited, pool_full, limited, below, edge);
+           "%d with free below U, %d passed the threshold exactly, %d rewound\n",
+           seed, admitted, shared_limited, pool_full, limited, below, edge, rewound);
     CHECK(below > 0);
+    CHECK(rewound > 0);
     return edge;
     CHECK(shared_limited > 0);
     CHECK(pool_full > 0);
@@ -394,5 +398,37 @@ TEST(reserve_unlimited_codes) {
         CHECK_EQ(model.group_cells(4), 2017);
         CHECK_EQ(model.shared_free(), 0);
         CHECK_EQ(bench.offer(1, 4, 64).cause, kBufferFull);
+    }
+}
+
+TEST(reserve_dynamic_threshold_fixed_point) {
+    // Groups 0 to N - 1 of port 0 fill in turn with 24-cell frames, with no
+    // reservation and P = 2,560
+    for (int code : {5, 7, 8}) {
+        for (int groups : {1, 2, 4}) {
+            Bench bench;
+            Model& model = bench.model;
+            for (int g = 0; g < groups; ++g) model.reserve(g, 0, code);
+
+            bool any = true;
+            while (any) {
+                any = false;
+                for (int g = 0; g < groups; ++g) {
+                    Admission admission = bench.offer(0, g, 1522);
+                    CHECK(admission.admitted || admission.cause == kSharedLimit);
+                    any |= admission.admitted;
+                }
+            }
+
+            // Each count ends within one frame of a * P / (1 + N a)
+            double factor = code >= 7 ? double(1 << (code - 7)) : 1.0 / double(1 << (7 - code));
+            double figure = factor * kCells / (1 + groups * factor);
+            for (int g = 0; g < groups; ++g) {
+                int cells = model.group_cells(g);
+                printf("    factor %g, %d groups: group %d holds %d, figure %.1f\n", factor,
+                       groups, g, cells, figure);
+                CHECK(cells >= figure - 24 && cells <= figure + 24);
+            }
+        }
     }
 }
