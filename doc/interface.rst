@@ -244,8 +244,9 @@ which is
     ``x = a * P / (1 + N a)``
 
 and ``P / (1 + N a)`` cells stay free for groups that start later. Whole
-frames make each group stop up to one frame (24 cells) short of this
-figure. With no reservations and ``a = 1``, one group alone takes 1,280
+frames make each group stop within one frame (24 cells) of this figure,
+above or below it, because the frame that crosses the figure is decided on
+the pool before it. With no reservations and ``a = 1``, one group alone takes 1,280
 cells, two take 853 each, and four take 512 each.
 
 Reservation limits and refusals
