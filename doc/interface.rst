@@ -257,8 +257,12 @@ PAUSE_FREE would hold every PAUSE port in XOFF for good. The device
 therefore refuses a configuration write that would give:
 
 * a sum of reservations above 2,560 cells;
-* a pool ``P`` below the XON level of PAUSE_FREE, by a RESERVE write or by a
-  PAUSE_FREE write.
+* a pool ``P`` below the XON level of PAUSE_FREE, by a RESERVE write, or by
+  a PAUSE_FREE write while at least one reservation is set.
+
+With no reservation set, PAUSE_FREE takes any value, as it did before
+reservations existed, so an XON level above 2,560 can still hold every PAUSE
+port in XOFF on purpose (a test of the PAUSE transmitters, for example).
 
 With the reset XON level of 960, the reservations can sum to at most 1,600
 cells. A RESERVE write is also refused while the core is in reset or has not
@@ -1112,7 +1116,7 @@ it, and may include later ones.
    * - ``0x000048``
      - PAUSE_FREE
      - RW
-     - [11:0] XOFF level: XOFF on every enabled port that is not exempt when SHARED_FREE is below it, reset 768; [27:16] XON level: XON when SHARED_FREE is at or above it, reset 960; a write whose XON level exceeds the shared pool is refused
+     - [11:0] XOFF level: XOFF on every enabled port that is not exempt when SHARED_FREE is below it, reset 768; [27:16] XON level: XON when SHARED_FREE is at or above it, reset 960; while a reservation is set, a write whose XON level exceeds the shared pool is refused
    * - ``0x000050 + g``
      - RESERVE
      - RW

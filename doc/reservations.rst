@@ -83,7 +83,7 @@ Changing settings
 Write RESERVE only after STATUS bit 12 is set. A write is refused while the
 core is in reset or initializing, and also when it would make the
 reservations sum to more than 2,560 cells or leave the pool below the XON
-level of PAUSE_FREE. A PAUSE_FREE write whose XON level is above the pool is
+level of PAUSE_FREE. While a reservation is set, a PAUSE_FREE write whose XON level is above the pool is
 refused as well. A refused write leaves the register unchanged and sets
 IRQ_STATUS bit 6, which raises ``irq_n`` when IRQ_ENABLE bit 6 is set. Write
 1 to the bit to clear it before the next change, so that a later refusal is
