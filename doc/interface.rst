@@ -257,8 +257,8 @@ PAUSE_FREE would hold every PAUSE port in XOFF for good. The device
 therefore refuses a configuration write that would give:
 
 * a sum of reservations above 2,560 cells;
-* a pool ``P`` below the XON level of PAUSE_FREE, by a RESERVE write, or by
-  a PAUSE_FREE write while at least one reservation is set.
+* a pool ``P`` below the XON level of PAUSE_FREE while at least one
+  reservation is set, by a RESERVE write or by a PAUSE_FREE write.
 
 With no reservation set, PAUSE_FREE takes any value, as it did before
 reservations existed, so an XON level above 2,560 can still hold every PAUSE
