@@ -50,13 +50,26 @@ module cell_manager (
     output reg  [11:0]  voq_limit_rdata,
     input  wire [95:0]  port_limit,
 
+    // buffer reservations
+    input  wire         reserve_valid,
+    input  wire [4:0]   reserve_group,
+    input  wire [15:0]  reserve_value,
+    output wire         reserve_take,
+    input  wire [4:0]   group_read_group,
+    output reg  [11:0]  group_read_cells,
+    output reg  [11:0]  shared_free,
+    output reg  [7:0]   port_exempt,
+
     // testbench probes
     output reg          probe_adm_done,
     output reg          probe_adm_accept,
     output reg  [3:0]   probe_adm_cause,
     output reg  [2:0]   probe_adm_port,
     output reg  [8:0]   probe_adm_voq,
-    output reg          probe_free_taken
+    output reg          probe_free_taken,
+    output wire         probe_reserve,
+    output wire [4:0]   probe_reserve_group,
+    output wire [15:0]  probe_reserve_value
 );
 
     localparam CELLS = 2560;
@@ -66,6 +79,10 @@ module cell_manager (
     localparam [3:0] CAUSE_BUFFER_FULL = 4'd7;
     localparam [3:0] CAUSE_VOQ_LIMIT   = 4'd8;
     localparam [3:0] CAUSE_PORT_LIMIT  = 4'd9;
+    localparam [3:0] CAUSE_SHARED_LIMIT = 4'd13;
+
+    // unused reserved cells that exempt a group from the PAUSE level
+    localparam [11:0] EXEMPT_CELLS = 12'd88;
 
     // toggle the lane write slot
     always @(posedge clk or posedge rst) begin
@@ -114,27 +131,31 @@ module cell_manager (
             init_done <= !init_active && !limit_active;
     end
 
-    // Issue lane 0, then lane 1, then a free. Leave a cycle between two
-    // operations, so that a decision never has to be forwarded to the next
-    // one in the same cycle it is made.
+    // Issue a RESERVE write, then lane 0, then lane 1, then a free. Leave a
+    // cycle between two operations, so that a decision never has to be
+    // forwarded to the next one in the same cycle it is made.
     reg  free_pending;
     reg  s1_valid;
     wire issue_open = init_done && !s1_valid;
+    wire lanes_open = issue_open && !reserve_valid;
 
-    assign adm_ready[0] = issue_open;
-    assign adm_ready[1] = issue_open && !adm_valid[0];
-    assign free_ready   = issue_open && !adm_valid[0] && !adm_valid[1] && !free_pending;
+    assign reserve_take = issue_open && reserve_valid;
+    assign adm_ready[0] = lanes_open;
+    assign adm_ready[1] = lanes_open && !adm_valid[0];
+    assign free_ready   = lanes_open && !adm_valid[0] && !adm_valid[1] && !free_pending;
 
-    wire issue_lane0 = adm_valid[0] && adm_ready[0];
-    wire issue_lane1 = adm_valid[1] && adm_ready[1];
-    wire issue_free  = free_valid && free_ready;
-    wire issue       = issue_lane0 || issue_lane1 || issue_free;
+    wire issue_lane0   = adm_valid[0] && adm_ready[0];
+    wire issue_lane1   = adm_valid[1] && adm_ready[1];
+    wire issue_free    = free_valid && free_ready;
+    wire issue_reserve = reserve_take;
+    wire issue         = issue_reserve || issue_lane0 || issue_lane1 || issue_free;
 
     wire [8:0] issue_voq   = issue_lane0 ? adm_voq[8:0]    : issue_lane1 ? adm_voq[17:9]   : free_voq;
     wire [2:0] issue_port  = issue_lane0 ? adm_port[2:0]   : issue_lane1 ? adm_port[5:3]   : free_port;
     wire [4:0] issue_cells = issue_lane0 ? adm_cells[4:0]  : issue_lane1 ? adm_cells[9:5]  : free_cells;
     wire       issue_drop  = issue_lane0 ? adm_drop[0]     : issue_lane1 ? adm_drop[1]     : 1'b0;
     wire [3:0] issue_cause = issue_lane0 ? adm_drop_cause[3:0] : adm_drop_cause[7:4];
+    wire [4:0] issue_group = issue_reserve ? reserve_group : {issue_port, issue_voq[1:0]};
 
     // VOQ count table
     reg  [11:0] voq_count_table [0:511];
@@ -179,12 +200,65 @@ module cell_manager (
         voq_limit_rdata <= limit_host_read;
     end
 
+    // Group tables. The counts have a second copy for the host's reads,
+    // since a LUT RAM has one read port.
+    reg  [11:0] group_count      [0:31];
+    reg  [11:0] group_host_count [0:31];
+    reg  [15:0] group_reserve    [0:31];
+    reg  [11:0] group_count_read;
+    reg  [15:0] group_reserve_read;
+    reg  [11:0] group_host_read;
+
+    reg         s3_group_write, s3_reserving;
+    reg  [4:0]  s3_group;
+    reg  [11:0] s3_group_cells;
+    reg  [15:0] s3_reserve_value;
+
+    // clear the counts in the first 32 steps of initialization
+    wire        group_clear      = init_active && init_index < 12'd32;
+    wire        group_port_write = group_clear || s3_group_write;
+    wire [4:0]  group_port_addr  = group_clear ? init_index[4:0] : s3_group;
+    wire [11:0] group_port_data  = group_clear ? 12'd0 : s3_group_cells;
+
+    always @(posedge clk) begin
+        if (group_port_write) begin
+            group_count[group_port_addr]      <= group_port_data;
+            group_host_count[group_port_addr] <= group_port_data;
+        end
+    end
+
+    // refill RESERVE with its reset value beside VOQ_LIMIT
+    wire        reserve_fill       = limit_active && limit_index < 9'd32;
+    wire        reserve_port_write = reserve_fill || s3_reserving;
+    wire [4:0]  reserve_port_addr  = reserve_fill ? limit_index[4:0] : s3_group;
+    wire [15:0] reserve_port_data  = reserve_fill ? 16'd0 : s3_reserve_value;
+
+    always @(posedge clk) begin
+        if (reserve_port_write)
+            group_reserve[reserve_port_addr] <= reserve_port_data;
+    end
+
+    // read with the VOQ count, or for the sweep during initialization
+    wire [4:0] group_read_addr = init_active ? init_index[4:0] : issue_group;
+
+    always @(posedge clk) begin
+        group_count_read   <= group_count[group_read_addr];
+        group_reserve_read <= group_reserve[group_read_addr];
+    end
+
+    always @(posedge clk) begin
+        group_host_read  <= group_host_count[group_read_group];
+        group_read_cells <= init_done ? group_host_read : 12'd0;
+    end
+
     // Stage 1: table outputs arrive
-    reg        s1_free, s1_drop, s1_lane;
+    reg        s1_free, s1_drop, s1_lane, s1_reserve;
     reg [8:0]  s1_voq;
     reg [2:0]  s1_port;
     reg [4:0]  s1_cells;
     reg [3:0]  s1_cause;
+    reg [4:0]  s1_group;
+    reg [15:0] s1_reserve_value;
 
     always @(posedge clk or posedge rst) begin
         if (rst)
@@ -201,10 +275,59 @@ module cell_manager (
         s1_port  <= issue_port;
         s1_cells <= issue_cells;
         s1_cause <= issue_cause;
+        s1_reserve       <= issue_reserve;
+        s1_group         <= issue_group;
+        s1_reserve_value <= reserve_value;
     end
 
+    // Group state in stage 1. The counts and reservations are read at
+    // issue, so the last decision's write is forwarded from stage 3.
+    wire [11:0] s1_group_cells = (s3_group_write && s3_group == s1_group) ? s3_group_cells
+                                                                         : group_count_read;
+    wire [15:0] s1_reserve_old = (s3_reserving && s3_group == s1_group) ? s3_reserve_value
+                                                                       : group_reserve_read;
+    wire [11:0] s1_reserve_new = s1_reserve ? s1_reserve_value[11:0] : s1_reserve_old[11:0];
+
+    // form the group's count and excess before and after the operation
+    wire [13:0] cells_before   = {2'd0, s1_group_cells};
+    wire [13:0] cells_after    = s1_free ? cells_before - {9'd0, s1_cells} :
+                                 s1_reserve ? cells_before : cells_before + {9'd0, s1_cells};
+    wire [13:0] reserve_before = {2'd0, s1_reserve_old[11:0]};
+    wire [13:0] reserve_after  = {2'd0, s1_reserve_new};
+    wire [13:0] reserve_change = reserve_after - reserve_before;
+
+    wire [13:0] over_before  = cells_before - reserve_before;
+    wire [13:0] under_before = reserve_before - cells_before;
+    wire [13:0] over_after   = cells_after - reserve_after;
+    wire [13:0] under_after  = reserve_after - cells_after;
+
+    wire [12:0] shared_before = over_before[13]  ? 13'd0 : over_before[12:0];
+    wire [12:0] unused_before = under_before[13] ? 13'd0 : under_before[12:0];
+    wire [12:0] shared_after  = over_after[13]   ? 13'd0 : over_after[12:0];
+    wire [12:0] unused_after  = under_after[13]  ? 13'd0 : under_after[12:0];
+
+    // The pool less the shared cells, free - U, moves by -(dS + dR). Take
+    // the reservation's part now, so that stage 2 has one adder.
+    wire [13:0] balance_base = {1'b0, shared_before} - reserve_change;
+
+    // Shared-pool balance, free - U, and the free shared cells. The next
+    // value is formed here for the threshold of the operation in stage 1.
+    reg  [13:0] shared_balance;
+    reg  [13:0] s3_balance_delta;
+
+    wire [13:0] balance_next = shared_balance + (s3_group_write ? s3_balance_delta : 14'd0);
+    wire [11:0] shared_next  = balance_next[13] ? 12'd0 : balance_next[11:0];
+
+    // Scale the free shared cells by the factor 2^(code - 7) ahead of the
+    // decision, as floor(a * Fs), which is exact against a whole number of
+    // cells. Bit 12 set means the threshold is above any count.
+    wire [3:0]  s1_code        = s1_reserve_old[15:12];
+    wire        s1_limited     = s1_code != 4'd0 && s1_code < 4'd14;
+    wire [17:0] scaled_free    = {shared_next, 6'd0} >> (4'd13 - s1_code);
+    wire [12:0] s1_threshold   = {|scaled_free[17:12], scaled_free[11:0]};
+
     // Stage 2: decide and commit
-    reg        s2_valid, s2_free, s2_drop, s2_lane;
+    reg        s2_valid, s2_free, s2_drop, s2_lane, s2_reserve;
     reg [8:0]  s2_voq;
     reg [2:0]  s2_port;
     reg [4:0]  s2_cells;
@@ -214,22 +337,45 @@ module cell_manager (
     reg [11:0] s2_port_count;
     reg [11:0] s2_port_limit;
 
+    reg [4:0]  s2_group;
+    reg [15:0] s2_reserve_value;
+    reg [11:0] s2_group_cells;
+    reg [12:0] s2_shared_before, s2_unused_before;
+    reg [12:0] s2_shared_after, s2_unused_after;
+    reg [13:0] s2_balance_base;
+    reg        s2_limited;
+    reg [12:0] s2_threshold;
+
     reg [11:0] port_count [0:7];
     reg [12:0] available;
 
     wire [12:0] voq_sum  = {1'b0, s2_count} + {8'd0, s2_cells};
     wire [12:0] port_sum = {1'b0, s2_port_count} + {8'd0, s2_cells};
 
-    wire buffer_full = {8'd0, s2_cells} > available;
+    // The frame needs s = min(n, D) shared cells, where D = max(0, o + n - R)
+    // is also the group's shared cells after it, so s > Fs is n > Fs and D > Fs.
+    wire pool_short  = {8'd0, s2_cells} > {1'b0, shared_free} &&
+                       s2_shared_after > {1'b0, shared_free};
+    wire buffer_full = {8'd0, s2_cells} > available || pool_short;
+    wire shared_over = s2_limited && s2_shared_after > s2_threshold;
     wire voq_over    = voq_sum > {1'b0, s2_limit};
     wire port_over   = port_sum > {1'b0, s2_port_limit};
 
-    wire admit       = s2_valid && !s2_free && !s2_drop;
-    wire accept      = admit && !buffer_full && !voq_over && !port_over;
+    wire admission   = s2_valid && !s2_free && !s2_reserve;
+    wire admit       = admission && !s2_drop;
+    wire accept      = admit && !buffer_full && !shared_over && !voq_over && !port_over;
     wire freeing     = s2_valid && s2_free;
+    wire reserving   = s2_valid && s2_reserve;
     wire [3:0] cause = s2_drop ? s2_cause :
                        buffer_full ? CAUSE_BUFFER_FULL :
+                       shared_over ? CAUSE_SHARED_LIMIT :
                        voq_over ? CAUSE_VOQ_LIMIT : CAUSE_PORT_LIMIT;
+
+    // changes of the totals, formed ahead of the accept term
+    wire [12:0] unused_delta  = s2_unused_after - s2_unused_before;
+    wire [12:0] shared_delta  = s2_shared_after - s2_shared_before;
+    wire [13:0] balance_delta = s2_balance_base - {1'b0, s2_shared_after};
+    wire        exempt_after  = s2_unused_after >= {1'b0, EXEMPT_CELLS};
 
     wire        s2_changes    = accept || freeing;
     wire [11:0] s2_new_count  = s2_free ? s2_count - {7'd0, s2_cells} : voq_sum[11:0];
@@ -261,6 +407,20 @@ module cell_manager (
             s2_valid <= 1'b0;
         else
             s2_valid <= s1_valid;
+    end
+
+    always @(posedge clk) begin
+        s2_reserve       <= s1_reserve;
+        s2_group         <= s1_group;
+        s2_reserve_value <= s1_reserve_value;
+        s2_group_cells   <= cells_after[11:0];
+        s2_shared_before <= shared_before;
+        s2_unused_before <= unused_before;
+        s2_shared_after  <= shared_after;
+        s2_unused_after  <= unused_after;
+        s2_balance_base  <= balance_base;
+        s2_limited       <= s1_limited;
+        s2_threshold     <= s1_threshold;
     end
 
     always @(posedge clk) begin
@@ -340,6 +500,104 @@ module cell_manager (
 
     assign free_count = available[11:0];
 
+    // Stage 3 for the group tables and totals, written like the free count
+    reg [12:0] s3_unused_delta, s3_shared_delta;
+    reg        s3_exempt;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            s3_group_write <= 1'b0;
+            s3_reserving   <= 1'b0;
+        end else begin
+            s3_group_write <= accept || freeing || reserving;
+            s3_reserving   <= reserving;
+        end
+    end
+
+    always @(posedge clk) begin
+        s3_group         <= s2_group;
+        s3_group_cells   <= s2_group_cells;
+        s3_reserve_value <= s2_reserve_value;
+        s3_unused_delta  <= unused_delta;
+        s3_shared_delta  <= shared_delta;
+        s3_balance_delta <= balance_delta;
+        s3_exempt        <= exempt_after;
+    end
+
+    assign probe_reserve       = s3_reserving;
+    assign probe_reserve_group = s3_group;
+    assign probe_reserve_value = s3_reserve_value;
+
+    // Sum the kept reservations into U while the counts clear. A reservation
+    // read while RESERVE is still being refilled is taken as its reset value.
+    reg        sweep_valid, sweep_blank;
+    reg [4:0]  sweep_group;
+
+    wire [11:0] sweep_reserve = sweep_blank ? 12'd0 : group_reserve_read[11:0];
+
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            sweep_valid <= 1'b0;
+        else
+            sweep_valid <= group_clear;
+    end
+
+    always @(posedge clk) begin
+        sweep_group <= init_index[4:0];
+        sweep_blank <= limit_active;
+    end
+
+    // running totals U and S, and the pool balance free - U
+    reg [12:0] reserved_unused;
+    reg [12:0] shared_used;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            reserved_unused <= 13'd0;
+            shared_used     <= 13'd0;
+            shared_balance  <= CELLS;
+        end else if (sweep_valid) begin
+            reserved_unused <= reserved_unused + {1'b0, sweep_reserve};
+            shared_balance  <= shared_balance - {2'd0, sweep_reserve};
+        end else begin
+            shared_balance <= balance_next;
+            if (s3_group_write) begin
+                reserved_unused <= reserved_unused + s3_unused_delta;
+                shared_used     <= shared_used + s3_shared_delta;
+            end
+        end
+    end
+
+    // SHARED_FREE reads 0 until the counts are settled
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            shared_free <= 12'd0;
+        else
+            shared_free <= init_active ? 12'd0 : shared_next;
+    end
+
+    // PAUSE exemption, one flag per group
+    reg [31:0] group_exempt;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            group_exempt <= 32'd0;
+        else if (sweep_valid)
+            group_exempt[sweep_group] <= sweep_reserve >= EXEMPT_CELLS;
+        else if (s3_group_write)
+            group_exempt[s3_group] <= s3_exempt;
+    end
+
+    integer exempt_port;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            port_exempt <= 8'd0;
+        else
+            for (exempt_port = 0; exempt_port < 8; exempt_port = exempt_port + 1)
+                port_exempt[exempt_port] <= init_done && &group_exempt[4 * exempt_port +: 4];
+    end
+
     genvar g;
     generate
         for (g = 0; g < 8; g = g + 1) begin : cells_out
@@ -354,9 +612,9 @@ module cell_manager (
             probe_adm_done   <= 1'b0;
             probe_free_taken <= 1'b0;
         end else begin
-            adm_done[0]      <= s2_valid && !s2_free && !s2_lane;
-            adm_done[1]      <= s2_valid && !s2_free && s2_lane;
-            probe_adm_done   <= s2_valid && !s2_free;
+            adm_done[0]      <= admission && !s2_lane;
+            adm_done[1]      <= admission && s2_lane;
+            probe_adm_done   <= admission;
             probe_free_taken <= freeing;
         end
     end

@@ -69,6 +69,16 @@ module core (
     input  wire [11:0]  voq_count_addr,
     output wire [63:0]  voq_count_rdata,
 
+    // Buffer reservations
+    input  wire         reserve_valid,
+    input  wire [4:0]   reserve_group,
+    input  wire [15:0]  reserve_value,
+    output wire         reserve_take,
+    input  wire [4:0]   group_read_group,
+    output wire [11:0]  group_read_cells,
+    output wire [11:0]  shared_free,
+    output wire [7:0]   port_exempt,
+
     // Status and counter events
     output reg          core_ready,
     output wire [1:0]   link_state,
@@ -235,6 +245,9 @@ module core (
     wire [3:0]  probe_adm_cause;
     wire [2:0]  probe_adm_port;
     wire [8:0]  probe_adm_voq;
+    wire        probe_reserve;
+    wire [4:0]  probe_reserve_group;
+    wire [15:0] probe_reserve_value;
     /* verilator lint_on UNUSEDSIGNAL */
 
     // VOQ limits are configuration, so they take the host reset
@@ -258,11 +271,19 @@ module core (
         .voq_limit_wr(voq_limit_wr), .voq_limit_addr(voq_limit_addr),
         .voq_limit_wdata(voq_limit_wdata), .voq_limit_rdata(voq_limit_rdata),
         .port_limit(port_limit),
+        .reserve_valid(reserve_valid), .reserve_group(reserve_group),
+        .reserve_value(reserve_value), .reserve_take(reserve_take),
+        .group_read_group(group_read_group),
+        .group_read_cells(group_read_cells),
+        .shared_free(shared_free), .port_exempt(port_exempt),
         .probe_adm_done(probe_adm_done),
         .probe_adm_accept(probe_adm_accept),
         .probe_adm_cause(probe_adm_cause),
         .probe_adm_port(probe_adm_port), .probe_adm_voq(probe_adm_voq),
-        .probe_free_taken(probe_free_taken));
+        .probe_free_taken(probe_free_taken),
+        .probe_reserve(probe_reserve),
+        .probe_reserve_group(probe_reserve_group),
+        .probe_reserve_value(probe_reserve_value));
 
     // Shared buffer, written by the lane that owns the slot
     wire         rd_en, rd_valid, rd_double;

@@ -65,9 +65,13 @@ module tb_cell_manager;
         .voq_limit_wr(voq_limit_wr), .voq_limit_addr(voq_limit_addr),
         .voq_limit_wdata(voq_limit_wdata), .voq_limit_rdata(voq_limit_rdata),
         .port_limit(port_limit),
+        .reserve_valid(1'b0), .reserve_group(5'd0), .reserve_value(16'd0),
+        .reserve_take(), .group_read_group(5'd0), .group_read_cells(),
+        .shared_free(), .port_exempt(),
         .probe_adm_done(probe_adm_done), .probe_adm_accept(probe_adm_accept),
         .probe_adm_cause(probe_adm_cause), .probe_adm_port(probe_adm_port),
-        .probe_adm_voq(probe_adm_voq), .probe_free_taken(probe_free_taken));
+        .probe_adm_voq(probe_adm_voq), .probe_free_taken(probe_free_taken),
+        .probe_reserve(), .probe_reserve_group(), .probe_reserve_value());
 
     always #5 clk = !clk;
 
