@@ -155,7 +155,18 @@ module cell_manager (
     wire [4:0] issue_cells = issue_lane0 ? adm_cells[4:0]  : issue_lane1 ? adm_cells[9:5]  : free_cells;
     wire       issue_drop  = issue_lane0 ? adm_drop[0]     : issue_lane1 ? adm_drop[1]     : 1'b0;
     wire [3:0] issue_cause = issue_lane0 ? adm_drop_cause[3:0] : adm_drop_cause[7:4];
-    wire [4:0] issue_group = issue_reserve ? reserve_group : {issue_port, issue_voq[1:0]};
+
+    // Pick the group and its cell change without the ready terms, which only
+    // decide whether anything issues. This keeps the LUT RAM reads short.
+    wire       pick_lane0  = !reserve_valid && adm_valid[0];
+    wire       pick_lane1  = !reserve_valid && !adm_valid[0] && adm_valid[1];
+    wire       pick_free   = !reserve_valid && !adm_valid[0] && !adm_valid[1];
+    wire [4:0] issue_group = reserve_valid ? reserve_group :
+                             pick_lane0 ? {adm_port[2:0], adm_voq[1:0]} :
+                             pick_lane1 ? {adm_port[5:3], adm_voq[10:9]} : {free_port, free_voq[1:0]};
+    wire [13:0] issue_cells_change = pick_free ? 14'd0 - {9'd0, free_cells} :
+                                     pick_lane0 ? {9'd0, adm_cells[4:0]} :
+                                     pick_lane1 ? {9'd0, adm_cells[9:5]} : 14'd0;
 
     // VOQ count table
     reg  [11:0] voq_count_table [0:511];
@@ -201,17 +212,24 @@ module cell_manager (
     end
 
     // Group tables. The counts have a second copy for the host's reads,
-    // since a LUT RAM has one read port.
+    // since a LUT RAM has one read port. The excess o(g) - R(g) is kept
+    // beside them, so that stage 1 needs one adder for the frame's shared
+    // cells.
     reg  [11:0] group_count      [0:31];
     reg  [11:0] group_host_count [0:31];
     reg  [15:0] group_reserve    [0:31];
+    reg  [13:0] group_excess     [0:31];
     reg  [11:0] group_count_read;
     reg  [15:0] group_reserve_read;
+    reg  [13:0] group_excess_read;
     reg  [11:0] group_host_read;
 
+    reg         s2_valid;
+    reg  [4:0]  s2_group;
     reg         s3_group_write, s3_reserving;
     reg  [4:0]  s3_group;
     reg  [11:0] s3_group_cells;
+    reg  [13:0] s3_excess;
     reg  [15:0] s3_reserve_value;
 
     // clear the counts in the first 32 steps of initialization
@@ -238,12 +256,43 @@ module cell_manager (
             group_reserve[reserve_port_addr] <= reserve_port_data;
     end
 
+    // Sweep the kept reservations a cycle behind the count clear. A
+    // reservation read while RESERVE is still being refilled is taken as
+    // its reset value.
+    reg        sweep_valid, sweep_blank;
+    reg [4:0]  sweep_group;
+
+    wire [11:0] sweep_reserve = sweep_blank ? 12'd0 : group_reserve_read[11:0];
+
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            sweep_valid <= 1'b0;
+        else
+            sweep_valid <= group_clear;
+    end
+
+    always @(posedge clk) begin
+        sweep_group <= init_index[4:0];
+        sweep_blank <= limit_active;
+    end
+
+    // excess of each group, -R(g) after the sweep
+    wire        excess_port_write = sweep_valid || s3_group_write;
+    wire [4:0]  excess_port_addr  = sweep_valid ? sweep_group : s3_group;
+    wire [13:0] excess_port_data  = sweep_valid ? 14'd0 - {2'd0, sweep_reserve} : s3_excess;
+
+    always @(posedge clk) begin
+        if (excess_port_write)
+            group_excess[excess_port_addr] <= excess_port_data;
+    end
+
     // read with the VOQ count, or for the sweep during initialization
     wire [4:0] group_read_addr = init_active ? init_index[4:0] : issue_group;
 
     always @(posedge clk) begin
         group_count_read   <= group_count[group_read_addr];
         group_reserve_read <= group_reserve[group_read_addr];
+        group_excess_read  <= group_excess[group_read_addr];
     end
 
     always @(posedge clk) begin
@@ -258,6 +307,8 @@ module cell_manager (
     reg [4:0]  s1_cells;
     reg [3:0]  s1_cause;
     reg [4:0]  s1_group;
+    reg        s1_group_hit;
+    reg [13:0] s1_cells_change;
     reg [15:0] s1_reserve_value;
 
     always @(posedge clk or posedge rst) begin
@@ -267,6 +318,8 @@ module cell_manager (
             s1_valid <= issue;
     end
 
+    // The operation in stage 2 at issue writes its group in this one's
+    // stage 1, which the table read misses, so compare the groups now.
     always @(posedge clk) begin
         s1_free  <= issue_free;
         s1_drop  <= issue_drop;
@@ -277,38 +330,26 @@ module cell_manager (
         s1_cause <= issue_cause;
         s1_reserve       <= issue_reserve;
         s1_group         <= issue_group;
+        s1_group_hit     <= s2_valid && issue_group == s2_group;
+        s1_cells_change  <= issue_cells_change;
         s1_reserve_value <= reserve_value;
     end
 
-    // Group state in stage 1. The counts and reservations are read at
-    // issue, so the last decision's write is forwarded from stage 3.
-    wire [11:0] s1_group_cells = (s3_group_write && s3_group == s1_group) ? s3_group_cells
-                                                                         : group_count_read;
-    wire [15:0] s1_reserve_old = (s3_reserving && s3_group == s1_group) ? s3_reserve_value
-                                                                       : group_reserve_read;
-    wire [11:0] s1_reserve_new = s1_reserve ? s1_reserve_value[11:0] : s1_reserve_old[11:0];
+    // forward the last group write
+    wire        s1_count_hit   = s1_group_hit && s3_group_write;
+    wire        s1_reserve_hit = s1_group_hit && s3_reserving;
+    wire [11:0] s1_group_cells = s1_count_hit ? s3_group_cells : group_count_read;
+    wire [13:0] s1_excess      = s1_count_hit ? s3_excess : group_excess_read;
+    wire [15:0] s1_reserve_old = s1_reserve_hit ? s3_reserve_value : group_reserve_read;
 
-    // form the group's count and excess before and after the operation
-    wire [13:0] cells_before   = {2'd0, s1_group_cells};
-    wire [13:0] cells_after    = s1_free ? cells_before - {9'd0, s1_cells} :
-                                 s1_reserve ? cells_before : cells_before + {9'd0, s1_cells};
-    wire [13:0] reserve_before = {2'd0, s1_reserve_old[11:0]};
-    wire [13:0] reserve_after  = {2'd0, s1_reserve_new};
-    wire [13:0] reserve_change = reserve_after - reserve_before;
-
-    wire [13:0] over_before  = cells_before - reserve_before;
-    wire [13:0] under_before = reserve_before - cells_before;
-    wire [13:0] over_after   = cells_after - reserve_after;
-    wire [13:0] under_after  = reserve_after - cells_after;
-
-    wire [12:0] shared_before = over_before[13]  ? 13'd0 : over_before[12:0];
-    wire [12:0] unused_before = under_before[13] ? 13'd0 : under_before[12:0];
-    wire [12:0] shared_after  = over_after[13]   ? 13'd0 : over_after[12:0];
-    wire [12:0] unused_after  = under_after[13]  ? 13'd0 : under_after[12:0];
-
-    // The pool less the shared cells, free - U, moves by -(dS + dR). Take
-    // the reservation's part now, so that stage 2 has one adder.
-    wire [13:0] balance_base = {1'b0, shared_before} - reserve_change;
+    // form the group's count and excess after the operation
+    wire [11:0] cells_after    = s1_group_cells + s1_cells_change[11:0];
+    wire [13:0] excess_moved   = s1_excess + s1_cells_change;
+    wire [13:0] excess_set     = {2'd0, s1_group_cells} - {2'd0, s1_reserve_value[11:0]};
+    wire [13:0] excess_after   = s1_reserve ? excess_set : excess_moved;
+    wire [12:0] shared_after   = excess_after[13] ? 13'd0 : excess_after[12:0];
+    wire [13:0] reserve_change = s1_reserve ? {2'd0, s1_reserve_value[11:0]} - {2'd0, s1_reserve_old[11:0]}
+                                            : 14'd0;
 
     // Shared-pool balance, free - U, and the free shared cells. The next
     // value is formed here for the threshold of the operation in stage 1.
@@ -327,7 +368,7 @@ module cell_manager (
     wire [12:0] s1_threshold   = {|scaled_free[17:12], scaled_free[11:0]};
 
     // Stage 2: decide and commit
-    reg        s2_valid, s2_free, s2_drop, s2_lane, s2_reserve;
+    reg        s2_free, s2_drop, s2_lane, s2_reserve;
     reg [8:0]  s2_voq;
     reg [2:0]  s2_port;
     reg [4:0]  s2_cells;
@@ -337,12 +378,11 @@ module cell_manager (
     reg [11:0] s2_port_count;
     reg [11:0] s2_port_limit;
 
-    reg [4:0]  s2_group;
     reg [15:0] s2_reserve_value;
     reg [11:0] s2_group_cells;
-    reg [12:0] s2_shared_before, s2_unused_before;
-    reg [12:0] s2_shared_after, s2_unused_after;
-    reg [13:0] s2_balance_base;
+    reg [13:0] s2_excess_before, s2_excess_after;
+    reg [12:0] s2_shared_after;
+    reg [13:0] s2_reserve_change;
     reg        s2_limited;
     reg [12:0] s2_threshold;
 
@@ -371,11 +411,18 @@ module cell_manager (
                        shared_over ? CAUSE_SHARED_LIMIT :
                        voq_over ? CAUSE_VOQ_LIMIT : CAUSE_PORT_LIMIT;
 
-    // changes of the totals, formed ahead of the accept term
-    wire [12:0] unused_delta  = s2_unused_after - s2_unused_before;
-    wire [12:0] shared_delta  = s2_shared_after - s2_shared_before;
-    wire [13:0] balance_delta = s2_balance_base - {1'b0, s2_shared_after};
-    wire        exempt_after  = s2_unused_after >= {1'b0, EXEMPT_CELLS};
+    // Changes of the totals, formed ahead of the accept term. The balance
+    // free - U is the pool less the shared cells, so it moves by -(dS + dR).
+    wire [13:0] deficit_before = 14'd0 - s2_excess_before;
+    wire [13:0] deficit_after  = 14'd0 - s2_excess_after;
+    wire [12:0] shared_before  = s2_excess_before[13] ? 13'd0 : s2_excess_before[12:0];
+    wire [12:0] unused_before  = deficit_before[13] ? 13'd0 : deficit_before[12:0];
+    wire [12:0] unused_after   = deficit_after[13] ? 13'd0 : deficit_after[12:0];
+
+    wire [12:0] unused_delta  = unused_after - unused_before;
+    wire [12:0] shared_delta  = s2_shared_after - shared_before;
+    wire [13:0] balance_delta = {1'b0, shared_before} - s2_reserve_change - {1'b0, s2_shared_after};
+    wire        exempt_after  = !deficit_after[13] && deficit_after[12:0] >= {1'b0, EXEMPT_CELLS};
 
     wire        s2_changes    = accept || freeing;
     wire [11:0] s2_new_count  = s2_free ? s2_count - {7'd0, s2_cells} : voq_sum[11:0];
@@ -410,17 +457,16 @@ module cell_manager (
     end
 
     always @(posedge clk) begin
-        s2_reserve       <= s1_reserve;
-        s2_group         <= s1_group;
-        s2_reserve_value <= s1_reserve_value;
-        s2_group_cells   <= cells_after[11:0];
-        s2_shared_before <= shared_before;
-        s2_unused_before <= unused_before;
-        s2_shared_after  <= shared_after;
-        s2_unused_after  <= unused_after;
-        s2_balance_base  <= balance_base;
-        s2_limited       <= s1_limited;
-        s2_threshold     <= s1_threshold;
+        s2_reserve        <= s1_reserve;
+        s2_group          <= s1_group;
+        s2_reserve_value  <= s1_reserve_value;
+        s2_group_cells    <= cells_after;
+        s2_excess_before  <= s1_excess;
+        s2_excess_after   <= excess_after;
+        s2_shared_after   <= shared_after;
+        s2_reserve_change <= reserve_change;
+        s2_limited        <= s1_limited;
+        s2_threshold      <= s1_threshold;
     end
 
     always @(posedge clk) begin
@@ -517,6 +563,7 @@ module cell_manager (
     always @(posedge clk) begin
         s3_group         <= s2_group;
         s3_group_cells   <= s2_group_cells;
+        s3_excess        <= s2_excess_after;
         s3_reserve_value <= s2_reserve_value;
         s3_unused_delta  <= unused_delta;
         s3_shared_delta  <= shared_delta;
@@ -527,25 +574,6 @@ module cell_manager (
     assign probe_reserve       = s3_reserving;
     assign probe_reserve_group = s3_group;
     assign probe_reserve_value = s3_reserve_value;
-
-    // Sum the kept reservations into U while the counts clear. A reservation
-    // read while RESERVE is still being refilled is taken as its reset value.
-    reg        sweep_valid, sweep_blank;
-    reg [4:0]  sweep_group;
-
-    wire [11:0] sweep_reserve = sweep_blank ? 12'd0 : group_reserve_read[11:0];
-
-    always @(posedge clk or posedge rst) begin
-        if (rst)
-            sweep_valid <= 1'b0;
-        else
-            sweep_valid <= group_clear;
-    end
-
-    always @(posedge clk) begin
-        sweep_group <= init_index[4:0];
-        sweep_blank <= limit_active;
-    end
 
     // running totals U and S, and the pool balance free - U
     reg [12:0] reserved_unused;

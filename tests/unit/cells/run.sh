@@ -41,6 +41,7 @@ else
 fi
 
 run_bench tb_cell_manager tests/unit/cells/tb_cell_manager.v rtl/core/cell_manager.v
+run_bench tb_reserve tests/unit/cells/tb_reserve.v rtl/core/cell_manager.v
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
