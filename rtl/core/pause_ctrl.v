@@ -1,4 +1,4 @@
-// PAUSE decisions on the cell counts
+// PAUSE decisions on the cell counts and shared pool
 
 module pause_ctrl (
     input  wire         clk,
@@ -9,7 +9,8 @@ module pause_ctrl (
     input  wire [95:0]  port_limit,
     input  wire [95:0]  cell_xoff,
     input  wire [95:0]  cell_xon,
-    input  wire [11:0]  free_count,
+    input  wire [11:0]  shared_free,
+    input  wire [7:0]   port_exempt,
     input  wire [11:0]  free_xoff,
     input  wire [11:0]  free_xon,
 
@@ -25,6 +26,7 @@ module pause_ctrl (
     reg [7:0]  port_short, port_roomy, port_state;
     reg [11:0] free_held;
     reg        free_short, free_roomy, free_state;
+    reg [7:0]  exempt;
     integer p;
 
     always @(posedge clk or posedge rst) begin
@@ -37,6 +39,7 @@ module pause_ctrl (
             free_short     <= 1'b1;
             free_roomy     <= 1'b0;
             free_state     <= 1'b1;
+            exempt         <= 8'd0;
             cell_congested <= 8'd0;
         end else begin
             // Compare each port's room with its margins
@@ -49,9 +52,9 @@ module pause_ctrl (
                                  $signed({1'b0, cell_xon[12 * p +: 12]});
             end
 
-            // Compare the free cells, which count as short until the core is
-            // ready, because nothing is admitted before then
-            free_held  <= free_count;
+            // Compare the free shared cells, which count as short until the
+            // core is ready, because nothing is admitted before then
+            free_held  <= shared_free;
             free_short <= !core_ready || (free_held < free_xoff);
             free_roomy <= core_ready && (free_held >= free_xon);
 
@@ -62,7 +65,12 @@ module pause_ctrl (
             else if (free_roomy)
                 free_state <= 1'b0;
 
-            cell_congested <= port_state | {8{free_state}};
+            // Mask the shared pool level on exempt ports. The mask stays
+            // off until the core is ready, so a core reset still holds
+            // every port in XOFF.
+            exempt <= core_ready ? port_exempt : 8'd0;
+
+            cell_congested <= port_state | ({8{free_state}} & ~exempt);
         end
     end
 

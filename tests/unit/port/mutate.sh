@@ -170,6 +170,9 @@ mutant free_no_hysteresis rtl/core/pause_ctrl.v tb_pause_ctrl "            else 
                 free_state <= 1'b0;" "            else
                 free_state <= 1'b0;"
 mutant sent_pulse_stuck rtl/core/pause_ctrl.v tb_pause_ctrl "pause_sent <= sent_at_core ^ sent_last;" "pause_sent <= sent_at_core;"
+mutant exempt_ignored rtl/core/pause_ctrl.v tb_pause_ctrl "port_state | ({8{free_state}} & ~exempt);" "port_state | {8{free_state}};"
+mutant exempt_while_not_ready rtl/core/pause_ctrl.v tb_pause_ctrl "exempt <= core_ready ? port_exempt : 8'd0;" "exempt <= port_exempt;"
+mutant free_count_for_shared rtl/core/pause_ctrl.v tb_pause_ctrl "free_held  <= shared_free;" "free_held  <= 12'd2560;"
 
 echo "mutate: $caught passed, $missed failed"
 [ "$missed" -eq 0 ]

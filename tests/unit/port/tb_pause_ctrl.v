@@ -27,7 +27,8 @@ module tb_pause_ctrl;
     reg         core_ready = 1'b0;
     reg  [11:0] cells [0:7];
     reg  [11:0] limit [0:7];
-    reg  [11:0] free_count = 12'd0;
+    reg  [11:0] shared_free = 12'd0;
+    reg  [7:0]  port_exempt = 8'd0;
     reg  [11:0] free_xoff = 12'd768;
     reg  [11:0] free_xon = 12'd960;
     reg  [7:0]  sent_toggle = 8'd0;
@@ -49,7 +50,8 @@ module tb_pause_ctrl;
         .clk(clk), .rst(rst), .core_ready(core_ready),
         .port_cells(port_cells), .port_limit(port_limit),
         .cell_xoff(cell_xoff), .cell_xon(cell_xon),
-        .free_count(free_count), .free_xoff(free_xoff), .free_xon(free_xon),
+        .shared_free(shared_free), .port_exempt(port_exempt),
+        .free_xoff(free_xoff), .free_xon(free_xon),
         .cell_congested(cell_congested),
         .sent_toggle(sent_toggle), .pause_sent(pause_sent));
 
@@ -87,7 +89,7 @@ module tb_pause_ctrl;
         repeat (4) @(posedge clk);
         check(cell_congested == 8'd0, "nothing asserted in reset");
         rst <= 1'b0;
-        free_count <= 12'd2560;
+        shared_free <= 12'd2560;
         settle;
         check(cell_congested == 8'hFF, "every port congested before the core is ready");
         core_ready <= 1'b1;
@@ -116,17 +118,17 @@ module tb_pause_ctrl;
         settle;
         check(cell_congested == 8'h00, "released when the limit is raised");
 
-        section("free cells with hysteresis");
-        free_count <= 12'd768;
+        section("free shared cells with hysteresis");
+        shared_free <= 12'd768;
         settle;
         check(cell_congested == 8'h00, "free cells equal to the XOFF level are enough");
-        free_count <= 12'd767;
+        shared_free <= 12'd767;
         settle;
         check(cell_congested == 8'hFF, "every port congested below the XOFF level");
-        free_count <= 12'd959;
+        shared_free <= 12'd959;
         settle;
         check(cell_congested == 8'hFF, "held below the XON level");
-        free_count <= 12'd960;
+        shared_free <= 12'd960;
         settle;
         check(cell_congested == 8'h00, "released at the XON level");
         core_ready <= 1'b0;
@@ -135,6 +137,44 @@ module tb_pause_ctrl;
         core_ready <= 1'b1;
         settle;
         check(cell_congested == 8'h00, "released when the core is ready again");
+
+        section("ports exempt from the shared pool level");
+        port_exempt <= 8'h24;
+        settle;
+        check(cell_congested == 8'h00, "exemption alone changes nothing");
+        shared_free <= 12'd767;
+        settle;
+        check(cell_congested == 8'hDB, "exempt ports stay clear below the XOFF level");
+        cells[2] <= 12'd2560 - 12'd95;
+        settle;
+        check(cell_congested == 8'hDF, "an exempt port still obeys its own margin");
+        cells[2] <= 12'd0;
+        settle;
+        port_exempt <= 8'h04;
+        settle;
+        check(cell_congested == 8'hFB, "a port that loses its exemption is congested at once");
+        port_exempt <= 8'h24;
+        shared_free <= 12'd959;
+        settle;
+        check(cell_congested == 8'hDB, "the level holds XOFF below XON while ports are exempt");
+        port_exempt <= 8'h00;
+        settle;
+        check(cell_congested == 8'hFF, "the held level applies once the exemption ends");
+        port_exempt <= 8'hFF;
+        settle;
+        check(cell_congested == 8'h00, "every port exempt, nothing congested");
+        core_ready <= 1'b0;
+        settle;
+        check(cell_congested == 8'hFF, "no exemption while the core is not ready");
+        core_ready <= 1'b1;
+        settle;
+        check(cell_congested == 8'h00, "exemption applies again once ready");
+        port_exempt <= 8'h00;
+        settle;
+        check(cell_congested == 8'hFF, "level still in XOFF after the core reset");
+        shared_free <= 12'd960;
+        settle;
+        check(cell_congested == 8'h00, "released at the XON level");
 
         section("frames sent, counted from tx_clk toggles");
         for (k = 0; k < 20; k = k + 1) begin
