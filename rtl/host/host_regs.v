@@ -46,6 +46,15 @@ module host_regs (
     input  wire [1:0]   link_state,
     input  wire         core_ready,
     input  wire [11:0]  free_count,
+    input  wire [11:0]  shared_free,
+
+    // Buffer reservations in the cell manager
+    output reg          reserve_valid,
+    output reg  [4:0]   reserve_group,
+    output reg  [15:0]  reserve_value,
+    input  wire         reserve_take,
+    output wire [4:0]   group_read_group,
+    input  wire [11:0]  group_read_cells,
 
     // Device events
     input  wire         link_fault,
@@ -100,7 +109,8 @@ module host_regs (
 );
 
     localparam ID_VALUE      = 32'h4F544D31;
-    localparam VERSION_VALUE = 32'h00010000;
+    localparam VERSION_VALUE = 32'h00010001;
+    localparam [13:0] BUFFER_CELLS = 14'd2560;
 
     // SPI slave
     wire        bus_wr, bus_rd;
@@ -133,6 +143,8 @@ module host_regs (
     wire is_drops      = bus_addr[23:8] == 16'h0001;
     wire is_port_stats = bus_addr[23:9] == 15'h0001;
     wire is_voq_count  = bus_addr[23:13] == 11'h002;
+    wire is_reserve    = bus_addr >= 24'h000050 && bus_addr <= 24'h00006F;
+    wire is_group_cells = bus_addr >= 24'h000070 && bus_addr <= 24'h00008F;
 
     // Issue counter reads from a register, because the counters sit far
     // from the bus decode. Both kinds answer by the fourth cycle, when the
@@ -177,6 +189,75 @@ module host_regs (
         end
     end
 
+    // Buffer reservations, R(g) in [11:0] and the factor code in [15:12].
+    // The store is LUT RAM, which has no reset, so the power-up fill clears
+    // it before the bus is enabled.
+    reg  [15:0] reserve_store [0:31];
+    reg  [4:0]  reserve_addr;
+    reg  [15:0] reserve_new;
+    reg         reserve_ready;
+    reg  [1:0]  reserve_check;
+    reg  [12:0] reserve_sum, reserve_sum_next;
+    reg         reserve_refused;
+    wire [15:0] reserve_old = reserve_store[reserve_addr];
+    wire        core_up     = core_ready && init_done;
+
+    // Refuse a shared pool below the XON level of PAUSE_FREE. This also
+    // keeps the sum at or below 2,560 cells, since the level is never
+    // negative. Host writes are at least 5 us apart, so a PAUSE_FREE write
+    // always sees the sum of an earlier RESERVE write.
+    wire reserve_fits = reserve_ready &&
+        {1'b0, reserve_sum_next} + {2'd0, pause_free_xon} <= BUFFER_CELLS;
+    wire pause_free_fits =
+        {1'b0, reserve_sum} + {2'd0, bus_wdata[27:16]} <= BUFFER_CELLS;
+
+    assign group_read_group = reserve_addr;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            reserve_addr     <= 5'd0;
+            reserve_new      <= 16'd0;
+            reserve_ready    <= 1'b0;
+            reserve_check    <= 2'd0;
+            reserve_sum      <= 13'd0;
+            reserve_sum_next <= 13'd0;
+            reserve_refused  <= 1'b0;
+            reserve_valid    <= 1'b0;
+            reserve_group    <= 5'd0;
+            reserve_value    <= 16'd0;
+        end else begin
+            // Take the group of a RESERVE or GROUP_CELLS access
+            if ((bus_wr || bus_rd) && (is_reserve || is_group_cells))
+                reserve_addr <= {~bus_addr[4], bus_addr[3:0]};
+            if (bus_wr && is_reserve) begin
+                reserve_new   <= {bus_wdata[19:16], bus_wdata[11:0]};
+                reserve_ready <= core_up;
+            end
+            reserve_check <= {reserve_check[0], bus_wr && is_reserve};
+
+            // Replace the group's old reservation in the sum
+            reserve_sum_next <= reserve_sum - {1'b0, reserve_old[11:0]} +
+                                {1'b0, reserve_new[11:0]};
+
+            // Post an accepted write until the cell manager takes it
+            reserve_refused <= reserve_check[1] && !reserve_fits;
+            if (reserve_take)
+                reserve_valid <= 1'b0;
+            if (reserve_check[1] && reserve_fits) begin
+                reserve_sum   <= reserve_sum_next;
+                reserve_valid <= 1'b1;
+                reserve_group <= reserve_addr;
+                reserve_value <= reserve_new;
+            end
+        end
+    end
+
+    always @(posedge clk)
+        if (!filled)
+            reserve_store[fill_count[4:0]] <= 16'd0;
+        else if (reserve_check[1] && reserve_fits)
+            reserve_store[reserve_addr] <= reserve_new;
+
     // Configuration registers
     reg [15:0] pcp_reg   [0:7];
     reg [11:0] pvid_reg  [0:7];
@@ -188,8 +269,9 @@ module host_regs (
     reg [12:0] fifo_xon_reg  [0:7];
     reg [11:0] cell_xoff_reg [0:7];
     reg [11:0] cell_xon_reg  [0:7];
-    reg [5:0]  irq_status, irq_enable;
-    reg [5:0]  irq_event;
+    reg [6:0]  irq_status, irq_enable;
+    reg [6:0]  irq_event;
+    reg        pause_free_refused;
     integer p;
 
     always @(posedge clk or posedge rst) begin
@@ -202,8 +284,9 @@ module host_regs (
             pause_on     <= 8'd0;
             pause_free_xoff <= 12'd768;
             pause_free_xon  <= 12'd960;
-            irq_status  <= 6'd0;
-            irq_enable  <= 6'd0;
+            irq_status  <= 7'd0;
+            irq_enable  <= 7'd0;
+            pause_free_refused <= 1'b0;
             for (p = 0; p < 8; p = p + 1) begin
                 pcp_reg[p]   <= 16'd0;
                 pvid_reg[p]  <= 12'd1;
@@ -217,14 +300,19 @@ module host_regs (
             end
         end else begin
             mdio_start <= bus_wr && bus_addr == 24'h00000C;
+            pause_free_refused <= 1'b0;
             if (bus_wr) begin
                 case (bus_addr)
                     24'h000001: {link_enable, port_enable} <= bus_wdata[8:0];
                     24'h000002: soft_reset <= bus_wdata[10:0];
-                    24'h000005: irq_enable <= bus_wdata[5:0];
+                    24'h000005: irq_enable <= bus_wdata[6:0];
                     24'h00000C: mdio_command <= bus_wdata;
-                    24'h000048: {pause_free_xon, pause_free_xoff} <=
-                                    {bus_wdata[27:16], bus_wdata[11:0]};
+                    24'h000048:
+                        if (pause_free_fits)
+                            {pause_free_xon, pause_free_xoff} <=
+                                {bus_wdata[27:16], bus_wdata[11:0]};
+                        else
+                            pause_free_refused <= 1'b1;
                     default: ;
                 endcase
                 case (bus_addr[23:3])
@@ -248,7 +336,7 @@ module host_regs (
 
             // Set on events, clear on a write of 1; an event wins
             if (bus_wr && bus_addr == 24'h000004)
-                irq_status <= (irq_status & ~bus_wdata[5:0]) | irq_event;
+                irq_status <= (irq_status & ~bus_wdata[6:0]) | irq_event;
             else
                 irq_status <= irq_status | irq_event;
         end
@@ -293,6 +381,7 @@ module host_regs (
         irq_event[3] = |ecc_single;
         irq_event[4] = |(present_last & ~rx_clock_present);
         irq_event[5] = |{mac_drop, vlan_drop, adm_drop};
+        irq_event[6] = reserve_refused || pause_free_refused;
     end
 
     // Device counters
@@ -418,8 +507,8 @@ module host_regs (
             24'h000002: read_value = {21'd0, soft_reset};
             24'h000003: read_value = {19'd0, init_done, link_state,
                                       rx_clock_present, link_lock, sys_lock};
-            24'h000004: read_value = {26'd0, irq_status};
-            24'h000005: read_value = {26'd0, irq_enable};
+            24'h000004: read_value = {25'd0, irq_status};
+            24'h000005: read_value = {25'd0, irq_enable};
             24'h000006: read_value = ecc_corrected;
             24'h000007: read_value = ecc_double_count;
             24'h000008: read_value = link_faults;
@@ -429,6 +518,7 @@ module host_regs (
             24'h00000C: read_value = mdio_command;
             24'h00000D: read_value = mdio_status;
             24'h00000E: read_value = VERSION_VALUE;
+            24'h00000F: read_value = {20'd0, core_up ? shared_free : 12'd0};
             24'h000010, 24'h000011, 24'h000012, 24'h000013,
             24'h000014, 24'h000015, 24'h000016, 24'h000017:
                 read_value = {4'd0, pvid_reg[read_addr[2:0]],
@@ -451,6 +541,10 @@ module host_regs (
                               4'd0, cell_xoff_reg[read_addr[2:0]]};
             24'h000048:
                 read_value = {4'd0, pause_free_xon, 4'd0, pause_free_xoff};
+            24'b0000_0000_0000_0000_0101_????, 24'b0000_0000_0000_0000_0110_????:
+                read_value = {12'd0, reserve_old[15:12], 4'd0, reserve_old[11:0]};
+            24'b0000_0000_0000_0000_0111_????, 24'b0000_0000_0000_0000_1000_????:
+                read_value = {20'd0, core_up ? group_read_cells : 12'd0};
             24'b0000_0000_0001_000?_????_????:
                 read_value = {20'd0, voq_limit_rdata};
             24'b0000_0001_0???_????_????_????:

@@ -21,6 +21,8 @@ module pins_top (
         .vlan_rdata(64'd0), .voq_limit_rdata(12'd0), .voq_count_rdata(64'd0),
         .sys_pll_lock(1'b1), .link_pll_lock(1'b1), .rx_clock_present(8'hFF),
         .link_state(2'd0), .core_ready(1'b1), .free_count(12'd0),
+        .shared_free(12'd0), .reserve_valid(), .reserve_group(), .reserve_value(),
+        .reserve_take(1'b0), .group_read_group(), .group_read_cells(12'd0),
         .link_fault(spi_mosi), .ecc_single(2'd0), .ecc_double(1'b0),
         .grant_discarded(2'd0), .grant_error(1'b0),
         .rx_frame(8'd0), .rx_bytes(88'd0), .adm_frame(8'd0), .adm_bytes(88'd0),

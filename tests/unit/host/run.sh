@@ -136,15 +136,26 @@ host_fault() {
         "$build/$name.v" rtl/host/host_spi.v rtl/host/host_pins.v rtl/host/port_counters.v \
         rtl/top/resets.v rtl/top/reset_hold.v rtl/top/clock_monitor.v \
         rtl/common/sync_bit.v rtl/common/reset_sync.v || return 1
-    timeout 600 vvp -n "$build/$name.vvp" > "$build/$name.out" 2>&1
+    timeout 600 vvp -n "$build/$name.vvp" +stop_on_fail $HOST_PLUSARGS > "$build/$name.out" 2>&1
     grep -m 1 '^FAIL' "$build/$name.out" && ! grep -q '^[0-9]* passed, 0 failed$' "$build/$name.out"
 }
+
+# Stop at the first failed check. Counter faults skip the reservation
+# tests, and reservation faults run only those.
+HOST_PLUSARGS=+skip_reserve
 step caught_high_word_live host_fault high_word_live \
     "read_addr[0] ? counter_high" "read_addr[0] ? counter_word[63:32]"
 step caught_drops_entry_shift host_fault drops_entry_shift \
     "6'd21 + {2'd0" "6'd20 + {2'd0"
 step caught_unused_stats_counted host_fault unused_stats_counted \
     "read_addr[5:1] < 5'd21" "read_addr[5:1] < 5'd22"
+HOST_PLUSARGS=+reserve_only
+step caught_pool_equal_refused host_fault pool_equal_refused \
+    "{2'd0, pause_free_xon} <= BUFFER_CELLS" "{2'd0, pause_free_xon} < BUFFER_CELLS"
+step caught_reserve_before_status host_fault reserve_before_status \
+    "reserve_ready <= core_up;" "reserve_ready <= core_ready;"
+step caught_pause_free_checks_xoff host_fault pause_free_checks_xoff \
+    "{2'd0, bus_wdata[27:16]} <= BUFFER_CELLS" "{2'd0, bus_wdata[11:0]} <= BUFFER_CELLS"
 
 # Synthesize the host bus with its pin drivers and check that each pin has
 # one tristate buffer whose enable comes straight from a register
@@ -184,7 +195,7 @@ step caught_miso_float_when_idle pin_fault miso_float_when_idle rtl/host/host_sp
 step caught_irq_driven_high pin_fault irq_driven_high rtl/host/host_pins.v \
     "irq_active ? 1'b0 : 1'bz" "irq_active ? 1'b0 : 1'b1" "irq_n is 1"
 step caught_version_wrong pin_fault version_wrong rtl/host/host_regs.v \
-    "VERSION_VALUE = 32'h00010000" "VERSION_VALUE = 32'h00010001" "VERSION"
+    "VERSION_VALUE = 32'h00010001" "VERSION_VALUE = 32'h00010000" "VERSION"
 
 # Check the committed pin plan and a set of broken ones
 step pinplan_check python3 scripts/pinplan.py --check

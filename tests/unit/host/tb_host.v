@@ -70,6 +70,12 @@ module tb_host;
     reg  [15:0] stat_dest = 16'd0, stat_control = 16'd0;
     reg  [7:0]  pause_sent = 8'd0;
     reg  [63:0] voq_count_rdata = 64'd0;
+    reg  [11:0] shared_free = 12'd1500;
+    wire        reserve_valid;
+    wire [4:0]  reserve_group, group_read_group;
+    wire [15:0] reserve_value;
+    reg         reserve_take = 1'b0;
+    reg  [11:0] group_read_cells = 12'd0;
 
     wire       host_rst, core_rst, tx_rst, grant_rst, link_rst;
     wire [7:0] rx_rst, rx_present;
@@ -90,6 +96,11 @@ module tb_host;
         .sys_pll_lock(1'b1), .link_pll_lock(1'b1),
         .rx_clock_present(rx_present), .link_state(link_state),
         .core_ready(core_ready), .free_count(free_count),
+        .shared_free(shared_free),
+        .reserve_valid(reserve_valid), .reserve_group(reserve_group),
+        .reserve_value(reserve_value), .reserve_take(reserve_take),
+        .group_read_group(group_read_group),
+        .group_read_cells(group_read_cells),
         .link_fault(link_fault), .ecc_single(ecc_single),
         .ecc_double(ecc_double), .grant_discarded(grant_discarded),
         .grant_error(grant_error),
@@ -143,11 +154,14 @@ module tb_host;
         end
     end
 
-    // Core ready some cycles after its reset
+    // Core ready some cycles after its reset, or where the test sets it
     reg [5:0] ready_count = 6'd0;
+    reg       ready_manual = 1'b0;
 
     always @(posedge core_clk) begin
-        if (core_rst) begin
+        if (ready_manual) begin
+            ready_count <= 6'd0;
+        end else if (core_rst) begin
             ready_count <= 6'd0;
             core_ready  <= 1'b0;
         end else if (ready_count != 6'd40) begin
@@ -192,6 +206,71 @@ module tb_host;
         voq_limit_rdata <= voq_pipe;
     end
 
+    // Cell manager side of the reservations: take each posted RESERVE write
+    // after take_delay cycles into its own copy, and answer GROUP_CELLS
+    // two cycles after the group is presented
+    reg  [15:0] manager_reserve [0:31];
+    reg  [11:0] group_cells [0:31];
+    reg  [11:0] group_pipe = 12'd0;
+    integer     take_delay = 3;
+    integer     take_wait = 0;
+    integer     taken = 0;
+    integer     post_errors = 0;
+    reg         valid_last = 1'b0, take_last = 1'b0;
+    reg  [20:0] posted_last = 21'd0;
+
+    initial
+        for (table_port = 0; table_port < 32; table_port = table_port + 1)
+            group_cells[table_port] = 100 + 7 * table_port;
+
+    always @(posedge core_clk) begin
+        group_pipe       <= group_cells[group_read_group];
+        group_read_cells <= group_pipe;
+
+        // A posted write must hold until taken and never be withdrawn
+        if (valid_last && !take_last &&
+            (!reserve_valid || {reserve_group, reserve_value} != posted_last)) begin
+            if (post_errors == 0)
+                $display("FAIL posted RESERVE write changed before it was taken at %0t", $time);
+            post_errors = post_errors + 1;
+        end
+        valid_last  <= reserve_valid;
+        take_last   <= reserve_take;
+        posted_last <= {reserve_group, reserve_value};
+
+        reserve_take <= 1'b0;
+        if (host_rst) begin
+            for (table_port = 0; table_port < 32; table_port = table_port + 1)
+                manager_reserve[table_port] <= 16'd0;
+            take_wait <= 0;
+        end else if (reserve_valid && !reserve_take) begin
+            if (take_wait >= take_delay) begin
+                reserve_take <= 1'b1;
+                manager_reserve[reserve_group] <= reserve_value;
+                taken = taken + 1;
+                take_wait <= 0;
+            end else begin
+                take_wait <= take_wait + 1;
+            end
+        end
+    end
+
+    // Note the cycle of each RESERVE write and of the rise of core_ready,
+    // as host_regs samples them
+    integer cycle = 0;
+    integer write_cycle = 0;
+    integer ready_rise_cycle = 0;
+    reg     ready_seen = 1'b0;
+
+    always @(posedge core_clk) begin
+        cycle = cycle + 1;
+        if (dut.bus_wr && dut.is_reserve)
+            write_cycle = cycle;
+        if (core_ready && !ready_seen)
+            ready_rise_cycle = cycle;
+        ready_seen = core_ready;
+    end
+
     // Checks
     task check(input [8*48-1:0] name, input [31:0] got, input [31:0] want);
         begin
@@ -200,6 +279,10 @@ module tb_host;
             end else begin
                 failed = failed + 1;
                 $display("FAIL %0s: got 0x%08x, expected 0x%08x at %0t", name, got, want, $time);
+                if ($test$plusargs("stop_on_fail")) begin
+                    $display("%0d passed, %0d failed", passed, failed);
+                    $finish(1);
+                end
             end
         end
     endtask
@@ -376,6 +459,43 @@ module tb_host;
         end
     endtask
 
+    // RESERVE and PAUSE_FREE words
+    function [31:0] reserve_word(input integer cells, input integer code);
+        reserve_word = {12'd0, code[3:0], 4'd0, cells[11:0]};
+    endfunction
+
+    function [31:0] pause_free_word(input integer xoff, input integer xon);
+        pause_free_word = {4'd0, xon[11:0], 4'd0, xoff[11:0]};
+    endfunction
+
+    // Write RESERVE with core_ready rising near the write. The SCK edge
+    // that ends the write is seen in the synchronizer's first stage two
+    // cycles before host_regs samples bus_wr, so core_ready is set from
+    // there to be first sampled offset cycles before the write.
+    task write_reserve_near_ready(input integer group, input [31:0] data,
+                                  input integer offset);
+        begin
+            ready_manual = 1'b1;
+            @(posedge core_clk);
+            core_ready <= 1'b0;
+            repeat (4) @(posedge core_clk);
+            fork
+                spi_write(24'h000050 + group, data);
+                begin
+                    @(negedge core_clk);
+                    while (!(dut.spi.pin_sync.meta[2] && !dut.spi.sck &&
+                             dut.spi.active && !dut.spi.is_read &&
+                             dut.spi.bit_count == 7'd63))
+                        @(negedge core_clk);
+                    @(posedge core_clk);
+                    repeat (1 - offset) @(posedge core_clk);
+                    core_ready <= 1'b1;
+                end
+            join
+            check("write placed against core_ready", write_cycle - ready_rise_cycle, offset);
+        end
+    endtask
+
     // Count own cycles in reset after each request drops
     wire [10:0] domain_clk = {core_clk, link_clk, grant_clk, rx_clk};
     wire [10:0] domain_rst = {core_rst, link_rst, grant_rst, rx_rst};
@@ -391,6 +511,181 @@ module tb_host;
                     held[g] = held[g] + 1;
         end
     endgenerate
+
+    // Write RESERVE or PAUSE_FREE and check the read-back, IRQ_STATUS and
+    // the cell manager's copy. A refusal must leave both copies unchanged.
+    reg [31:0] reserve_expect [0:31];
+    reg [31:0] pause_free_expect;
+
+    task write_reserve(input [8*48-1:0] name, input integer group,
+                       input [31:0] data, input accept);
+        integer taken_before;
+        begin
+            taken_before = taken;
+            spi_write(24'h000050 + group, data);
+            #((take_delay + 4) * CORE_PERIOD);
+            if (accept)
+                reserve_expect[group] = data & 32'h000F0FFF;
+            expect_reg(name, 24'h000050 + group, reserve_expect[group]);
+            if (accept)
+                check(name, dut.irq_status, 7'd0);
+            else
+                expect_reg(name, 24'h000004, 32'h40);
+            check(name, taken - taken_before, accept ? 1 : 0);
+            check(name, manager_reserve[group],
+                  {reserve_expect[group][19:16], reserve_expect[group][11:0]});
+            check(name, reserve_valid, 1'b0);
+        end
+    endtask
+
+    task write_pause_free(input [8*48-1:0] name, input [31:0] data,
+                          input accept);
+        begin
+            spi_write(24'h000048, data);
+            if (accept)
+                pause_free_expect = data & 32'h0FFF0FFF;
+            expect_reg(name, 24'h000048, pause_free_expect);
+            expect_reg(name, 24'h000004, accept ? 32'h0 : 32'h40);
+        end
+    endtask
+
+    task clear_refusal;
+        spi_write(24'h000004, 32'h40);
+    endtask
+
+    task reservation_tests;
+        integer g;
+        begin
+            $display("buffer reservations, reset values and read-back");
+            link_state = 2'd0;
+            for (g = 0; g < 32; g = g + 1)
+                reserve_expect[g] = 32'd0;
+            pause_free_expect = pause_free_word(768, 960);
+            spi_write(24'h000004, 32'h7F);
+            spi_write(24'h000005, 32'h40);
+            expect_reg("IRQ_ENABLE bit 6", 24'h000005, 32'h40);
+            expect_reg("VERSION", 24'h00000E, 32'h00010001);
+            for (g = 0; g < 32; g = g + 1)
+                expect_reg("RESERVE reset", 24'h000050 + g, 32'd0);
+            for (g = 0; g < 32; g = g + 5)
+                expect_reg("GROUP_CELLS", 24'h000070 + g, 100 + 7 * g);
+            expect_reg("GROUP_CELLS 31", 24'h00008F, 100 + 7 * 31);
+            expect_reg("SHARED_FREE", 24'h00000F, 32'd1500);
+            shared_free = 12'd4095;
+            expect_reg("SHARED_FREE all ones", 24'h00000F, 32'd4095);
+            shared_free = 12'd1500;
+
+            $display("accepted RESERVE writes reach the cell manager");
+            write_reserve("RESERVE accepted", 5, reserve_word(100, 8), 1'b1);
+            write_reserve("RESERVE other bits ignored", 5, 32'hFFF9_F123, 1'b1);
+            take_delay = 60;
+            fork
+                write_reserve("RESERVE held until taken", 5, reserve_word(100, 8), 1'b1);
+                begin
+                    wait (reserve_valid === 1'b1);
+                    repeat (50) @(posedge core_clk);
+                    check("RESERVE still posted before the take", reserve_valid, 1'b1);
+                    check("RESERVE posted group", reserve_group, 5);
+                    check("RESERVE posted value", reserve_value, 16'h8064);
+                end
+            join
+            take_delay = 3;
+            for (g = 0; g < 16; g = g + 1)
+                if (g != 5)
+                    write_reserve("RESERVE up to 1,600 cells", g, reserve_word(100, g), 1'b1);
+
+            $display("refusals on the sum and the pool");
+            write_reserve("pool one below XON refused", 16, reserve_word(1, 0), 1'b0);
+            check("irq_n on a refusal", irq_n, 1'b0);
+            clear_refusal;
+            expect_reg("bit 6 cleared", 24'h000004, 32'h0);
+            check("irq_n released after clearing bit 6", irq_n, 1'bz);
+            write_reserve("refused again after clearing", 3, reserve_word(101, 3), 1'b0);
+            check("irq_n on the second refusal", irq_n, 1'b0);
+            clear_refusal;
+            write_reserve("factor alone at the limit", 3, reserve_word(100, 13), 1'b1);
+            write_reserve("lowering accepted", 15, reserve_word(99, 1), 1'b1);
+            write_reserve("pool equal to XON accepted", 16, reserve_word(1, 2), 1'b1);
+            write_reserve("4,095 cells refused", 20, reserve_word(4095, 0), 1'b0);
+            clear_refusal;
+            write_pause_free("PAUSE_FREE XON above the pool", pause_free_word(700, 961), 1'b0);
+            clear_refusal;
+            write_pause_free("PAUSE_FREE XON equal to the pool", pause_free_word(700, 960), 1'b1);
+            write_pause_free("PAUSE_FREE XON 0", pause_free_word(0, 0), 1'b1);
+            write_reserve("sum 2,560 with XON 0", 31, reserve_word(960, 4), 1'b1);
+            write_reserve("sum 2,561 refused", 30, reserve_word(1, 0), 1'b0);
+            clear_refusal;
+            write_pause_free("PAUSE_FREE XON 1 on an empty pool", pause_free_word(0, 1), 1'b0);
+            clear_refusal;
+            write_reserve("sum back to 1,600", 31, reserve_word(0, 4), 1'b1);
+            write_pause_free("PAUSE_FREE reset levels", pause_free_word(768, 960), 1'b1);
+
+            $display("RESERVE and the core's readiness");
+            ready_manual = 1'b1;
+            @(posedge core_clk);
+            core_ready <= 1'b0;
+            repeat (4) @(posedge core_clk);
+            expect_reg("STATUS bit 12 low", 24'h000003, {19'd0, 1'b0, 2'd0, 8'hFF, 2'b11});
+            expect_reg("SHARED_FREE 0 before ready", 24'h00000F, 32'd0);
+            expect_reg("GROUP_CELLS 0 before ready", 24'h000070 + 9, 32'd0);
+            expect_reg("RESERVE readable before ready", 24'h000050 + 9, reserve_word(100, 9));
+            write_reserve("RESERVE refused before ready", 9, reserve_word(50, 0), 1'b0);
+            clear_refusal;
+            for (g = -1; g <= 1; g = g + 1) begin
+                write_reserve_near_ready(9, reserve_word(50 + g, 0), g);
+                #((take_delay + 4) * CORE_PERIOD);
+                if (g == 1)
+                    reserve_expect[9] = reserve_word(50 + g, 0);
+                expect_reg(g == -1 ? "RESERVE in the last cycle before ready" :
+                           g == 0 ? "RESERVE in the first cycle of core_ready" :
+                           "RESERVE once STATUS bit 12 is set", 24'h000059, reserve_expect[9]);
+                expect_reg("IRQ_STATUS near ready", 24'h000004, g == 1 ? 32'h0 : 32'h40);
+                clear_refusal;
+            end
+            check("cell manager has the write", manager_reserve[9], 16'd51);
+            ready_manual = 1'b0;
+
+            $display("core reset keeps RESERVE");
+            spi_write(24'h000002, 32'h400);
+            expect_reg("SHARED_FREE 0 in a core reset", 24'h00000F, 32'd0);
+            expect_reg("GROUP_CELLS 0 in a core reset", 24'h00008F, 32'd0);
+            write_reserve("RESERVE refused in a core reset", 9, reserve_word(60, 0), 1'b0);
+            clear_refusal;
+            spi_write(24'h000002, 32'h0);
+            while (dut.init_done !== 1'b1)
+                @(posedge core_clk);
+            expect_reg("RESERVE kept over a core reset", 24'h000050, reserve_word(100, 0));
+            expect_reg("RESERVE 9 kept over a core reset", 24'h000059, reserve_word(51, 0));
+            expect_reg("GROUP_CELLS after the core reset", 24'h00008F, 100 + 7 * 31);
+            write_reserve("RESERVE after the core reset", 9, reserve_word(60, 7), 1'b1);
+            for (g = 0; g < 32; g = g + 1)
+                check("both copies of RESERVE agree", dut.reserve_store[g], manager_reserve[g]);
+            check("no posted write changed", post_errors, 0);
+        end
+    endtask
+
+    task reset_clears_reserve;
+        integer g;
+        begin
+            $display("rst_n clears RESERVE");
+            watch_pins = 1'b0;
+            rst_n = 1'b0;
+            #(20 * CORE_PERIOD);
+            rst_n = 1'b1;
+            while (dut.init_done !== 1'b1)
+                @(posedge core_clk);
+            for (g = 0; g < 32; g = g + 1)
+                check("RESERVE store cleared by rst_n", dut.reserve_store[g], 16'd0);
+            expect_reg("RESERVE 0 cleared by rst_n", 24'h000050, 32'd0);
+            expect_reg("RESERVE 9 cleared by rst_n", 24'h000059, 32'd0);
+            expect_reg("PAUSE_FREE reset", 24'h000048, pause_free_word(768, 960));
+            expect_reg("IRQ_STATUS reset", 24'h000004, 32'd0);
+            for (g = 0; g < 32; g = g + 1)
+                reserve_expect[g] = 32'd0;
+            write_reserve("sum cleared by rst_n", 0, reserve_word(1600, 0), 1'b1);
+            write_reserve("and counts from there", 1, reserve_word(1, 0), 1'b0);
+        end
+    endtask
 
     reg [31:0] value;
     reg [63:0] wide, last_value;
@@ -417,7 +712,7 @@ module tb_host;
         $display("pins and version");
         check("MISO released after initialization", spi_miso, 1'bz);
         check("irq_n released after initialization", irq_n, 1'bz);
-        expect_reg("VERSION", 24'h00000E, 32'h00010000);
+        expect_reg("VERSION", 24'h00000E, 32'h00010001);
         spi_write(24'h000005, 32'h02);
         link_state = 2'd2;
         #(5 * CORE_PERIOD);
@@ -428,6 +723,12 @@ module tb_host;
         spi_write(24'h000005, 32'h00);
         if ($test$plusargs("pins_only")) begin
             check_pins;
+            $display("%0d passed, %0d failed", passed, failed);
+            $finish(failed != 0);
+        end
+        if ($test$plusargs("reserve_only")) begin
+            reservation_tests;
+            reset_clears_reserve;
             $display("%0d passed, %0d failed", passed, failed);
             $finish(failed != 0);
         end
@@ -692,14 +993,19 @@ module tb_host;
         #5000000;
         check("released after clock returns", rx_rst[4], 1'b0);
         expect_reg("clock back in STATUS", 24'h000003, {19'd0, 1'b1, 2'd2, 8'hFF, 2'b11});
+
         check_pins;
+        if (!$test$plusargs("skip_reserve")) begin
+            reservation_tests;
+            reset_clears_reserve;
+        end
 
         $display("%0d passed, %0d failed", passed, failed);
         $finish(failed != 0);
     end
 
     initial begin
-        #3000000000;
+        #4000000000;
         $display("FAIL time-out");
         $display("%0d passed, %0d failed", passed, failed + 1);
         $finish(1);
