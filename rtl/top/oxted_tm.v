@@ -232,6 +232,11 @@ module oxted_tm (
     wire [1:0]   link_state;
     wire [11:0]  free_count;
     wire [95:0]  port_cells;
+    wire         reserve_valid, reserve_take;
+    wire [4:0]   reserve_group, group_read_group;
+    wire [15:0]  reserve_value;
+    wire [11:0]  group_read_cells, shared_free;
+    wire [7:0]   port_exempt;
     wire [1:0]   ecc_single;
     wire         ecc_double, grant_discard, link_fault;
     wire [7:0]   rx_frame, adm_frame, mac_drop, vlan_drop, adm_drop;
@@ -262,6 +267,11 @@ module oxted_tm (
         .sys_pll_lock(sys_lock), .link_pll_lock(link_lock),
         .rx_clock_present(rx_present), .link_state(link_state),
         .core_ready(core_ready), .free_count(free_count),
+        .shared_free(shared_free),
+        .reserve_valid(reserve_valid), .reserve_group(reserve_group),
+        .reserve_value(reserve_value), .reserve_take(reserve_take),
+        .group_read_group(group_read_group),
+        .group_read_cells(group_read_cells),
         .link_fault(link_fault), .ecc_single(ecc_single),
         .ecc_double(ecc_double),
         .grant_discarded({grant_discard, discarded}),
@@ -289,14 +299,14 @@ module oxted_tm (
         .miso_value(miso_value), .miso_enable(miso_enable),
         .irq_active(irq_active), .spi_miso(spi_miso), .irq_n(irq_n));
 
-    // PAUSE decisions on the cell counts, on the host reset so that a core
-    // reset holds the ports in XOFF instead of releasing them
+    // PAUSE decisions on the cell counts and shared pool, on the host reset
+    // so that a core reset holds the ports in XOFF instead of releasing them
     pause_ctrl u_pause_ctrl (
         .clk(core_clk), .rst(host_rst), .core_ready(core_ready),
         .port_cells(port_cells), .port_limit(port_limit),
         .cell_xoff(pause_cell_xoff), .cell_xon(pause_cell_xon),
-        .free_count(free_count), .free_xoff(pause_free_xoff),
-        .free_xon(pause_free_xon),
+        .shared_free(shared_free), .port_exempt(port_exempt),
+        .free_xoff(pause_free_xoff), .free_xon(pause_free_xon),
         .cell_congested(cell_congested),
         .sent_toggle(sent_toggle), .pause_sent(pause_sent));
 
@@ -342,6 +352,11 @@ module oxted_tm (
         .voq_limit_wdata(voq_limit_wdata), .voq_limit_rdata(voq_limit_rdata),
         .voq_count_rd(voq_count_rd), .voq_count_addr(voq_count_addr),
         .voq_count_rdata(voq_count_rdata),
+        .reserve_valid(reserve_valid), .reserve_group(reserve_group),
+        .reserve_value(reserve_value), .reserve_take(reserve_take),
+        .group_read_group(group_read_group),
+        .group_read_cells(group_read_cells),
+        .shared_free(shared_free), .port_exempt(port_exempt),
         .core_ready(core_ready), .link_state(link_state),
         .free_count(free_count), .port_cells(port_cells),
         .ecc_single(ecc_single),
