@@ -174,10 +174,13 @@ both when they request in the same cycle. It reads the group's count and
 old reservation in stage 1 and updates ``U``, ``S`` and the free shared
 cells in the cycle after its decision, as an admission does. The group
 counts, reservations and factor codes (32 x 28 bits) are held in LUT RAM,
-with a copy of the counts for the host's reads. The cell manager keeps its
-own copy of every RESERVE, filled with the reset values after ``rst_n``
-(``cfg_rst``) and kept through a core reset, and sums the reservations
-into ``U`` in the first 32 cycles of its initialization. ``host_regs``
+with a copy of the counts for the host's reads and a table of each group's
+excess ``o(g) - R(g)`` (14 bits), which lets stage 1 form the frame's
+shared cells with one adder. The cell manager keeps its own copy of every
+RESERVE, filled with the reset values after ``rst_n`` (``cfg_rst``) and
+kept through a core reset, and sums the reservations into ``U`` in the
+first 33 cycles of its initialization, a cycle behind the clearing of the
+counts. ``host_regs``
 refuses every RESERVE write until ``core_ready``, so the two copies always
 agree. Host writes are at least 5 µs apart (64 SCK periods at 12.5 MHz),
 so one waiting write is enough. ``port_exempt`` is registered, one flag per

@@ -575,7 +575,8 @@ module cell_manager (
     assign probe_reserve_group = s3_group;
     assign probe_reserve_value = s3_reserve_value;
 
-    // running totals U and S, and the pool balance free - U
+    // Keep the running totals U and S and the pool balance free - U. Only
+    // the testbench reads U and S, so synthesis removes them.
     reg [12:0] reserved_unused;
     reg [12:0] shared_used;
 

@@ -66,3 +66,48 @@ issue spacing removed in a copy of the unit, both checks fail.
 
 The out-of-context run cannot show the route across the core, since the
 reader is not placed with the unit. Hold was not examined.
+
+## Buffer reservations (release 1.1)
+
+The cell manager with buffer reservations was placed and routed alone at
+commit 52f4f6e on seeds 1 to 3 with the static placer, at 100 MHz.
+
+```
+yosys -p "read_verilog -lib +/ecp5/cells_bb.v; read_verilog -Irtl/common rtl/core/cell_manager.v;
+          synth_ecp5 -nowidelut -top cell_manager -json cell_manager.json"
+nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static \
+    --json cell_manager.json --freq 100 --seed N
+```
+
+| Version | Seed 1 (MHz) | Seed 2 (MHz) | Seed 3 (MHz) |
+| --- | --- | --- | --- |
+| a5b2351, two adders in stage 1 | 98.4 | | |
+| 52f4f6e | 117.0 | 123.3 | 111.4 |
+
+| Version | LUT4 | CCU2C | FF | LUT RAM | DP16KD |
+| --- | --- | --- | --- | --- | --- |
+| aa35ff2 (release 1.0) | 687 | 134 | 643 | 0 | 9 |
+| 52f4f6e | 1,294 | 235 | 977 | 28 | 9 |
+
+```
+Info: Max frequency for clock 'clk': 98.43 MHz (FAIL at 100.00 MHz)     a5b2351, seed 1
+Info: Max frequency for clock 'clk': 117.01 MHz (PASS at 100.00 MHz)    52f4f6e, seed 1
+Info: Max frequency for clock 'clk': 123.33 MHz (PASS at 100.00 MHz)    52f4f6e, seed 2
+Info: Max frequency for clock 'clk': 111.37 MHz (PASS at 100.00 MHz)    52f4f6e, seed 3
+```
+
+The first version formed the group's count after the operation and then
+subtracted the reservation in stage 1, two adders after the forwarding
+multiplexer (10.2 ns on seed 1). The excess `o(g) - R(g)` is now kept in
+its own LUT RAM table, so stage 1 needs one adder for the frame's shared
+cells. That version, not committed, reached 109.7 MHz on seed 1 and was
+then limited by the issue path, where the ready terms chose the group that
+addressed the LUT RAM (9.1 ns). The group is now picked from the requests
+alone, since the ready terms only decide whether anything issues.
+
+With both changes the limits are those of release 1.0: the stage 2 VOQ
+and port sums into the accept term and the registered write-backs on
+seeds 1 and 3 (8.5 to 9.0 ns), and the VOQ count RAM through its
+forwarding multiplexer on seed 2. The threshold shift and the pool checks
+are formed from registers and are not on the worst path of any seed. Hold
+was not examined, and the heap placer was not run.
