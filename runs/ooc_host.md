@@ -109,3 +109,36 @@ check, which places the master with the `mdc` and `mdio` sites of the LPF
 at 75 MHz and confirms that the MDC, data, enable and input registers are
 all in the I/O cells and that the pad pull-up is set. The whole device was
 not placed with the master.
+
+## Buffer reservation registers
+
+The host block was placed and routed again with the RESERVE store, the
+refusal checks and the cell manager's mailbox, at commit 3d44a10, with the
+same commands as above and seeds 1 to 3, two at a time.
+
+| Seed | Fmax after routing (MHz) | Result at 100 MHz | Limiting path |
+| --- | --- | --- | --- |
+| 1 | 110.55 | pass | `bus_addr` through the write decode to the PORT_CFG enables (9.05 ns) |
+| 2 | 107.84 | pass | `bus_rd` through the read multiplexer to `bus_rdata` (9.27 ns) |
+| 3 | 109.10 | pass | scan index through the pending sum select to `b_amount` (9.17 ns) |
+
+```
+Info: Max frequency for clock 'clk': 110.55 MHz (PASS at 100.00 MHz)
+Info: Max frequency for clock 'clk': 107.84 MHz (PASS at 100.00 MHz)
+Info: Max frequency for clock 'clk': 109.10 MHz (PASS at 100.00 MHz)
+```
+
+| Resource | Release 1.0 (1859f4a) | Reservations (3d44a10) |
+| --- | --- | --- |
+| TRELLIS_COMB | 10,447 | 10,794 |
+| TRELLIS_FF | 5,880 | 5,956 |
+| TRELLIS_RAMW (LUT RAM) | 0 | 8 |
+| DP16KD | 4 | 4 |
+| Fmax, seeds 1 to 3 (MHz) | 109.18, 112.37, 111.52 | 110.55, 107.84, 109.10 |
+
+None of the new logic limits the unit. The refusal check is split over
+three cycles (group read, new sum, comparison with the XON level), and the
+RESERVE store is read through the existing multiplexer, which lost about
+3 MHz on seeds 2 and 3 from the wider decode. The unit keeps 8 % above
+100 MHz on its worst seed, which is 44 % above core_clk. The whole device
+was not placed and routed for this change.
