@@ -128,7 +128,7 @@ Info: Max frequency for clock 'clk': 107.84 MHz (PASS at 100.00 MHz)
 Info: Max frequency for clock 'clk': 109.10 MHz (PASS at 100.00 MHz)
 ```
 
-| Resource | Release 1.0 (1859f4a) | Reservations (3d44a10) |
+| Resource | Before (1859f4a) | Reservations (3d44a10) |
 | --- | --- | --- |
 | TRELLIS_COMB | 10,447 | 10,794 |
 | TRELLIS_FF | 5,880 | 5,956 |
