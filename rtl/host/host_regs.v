@@ -484,7 +484,7 @@ module host_regs (
     always @(*) begin
         counter_word = 64'd0;
         counter_hit  = 1'b0;
-        if (read_addr[23:8] == 16'h0001 && read_addr[4:1] < 4'd13) begin
+        if (read_addr[23:8] == 16'h0001 && read_addr[4:1] < 4'd14) begin
             counter_word = group_data[64*read_addr[7] +: 64];
             counter_hit  = 1'b1;
         end

@@ -29,16 +29,16 @@ module port_counters (
     output reg  [63:0] rd_data
 );
 
-    // Entries 0 to 20 are PORT_STATS k, 21 to 33 are DROPS c
-    localparam ENTRIES    = 34;
+    // Entries 0 to 20 are PORT_STATS k, 21 to 34 are DROPS c
+    localparam ENTRIES    = 35;
     localparam RX_BYTES   = 1;
     localparam ADM_BYTES  = 3;
     localparam DROP_BASE  = 21;
-    localparam [7:0] LAST = {2'd3, 6'd33};
+    localparam [7:0] LAST = {2'd3, 6'd34};
 
-    // Pending sums. The scan comes back to an entry within 136 cycles
+    // Pending sums. The scan comes back to an entry within 140 cycles
     // plus one per host read, and a host read needs a whole SPI transfer,
-    // so a frame count stays below 140 and a byte sum below 140 * 2,047.
+    // so a frame count stays below 144 and a byte sum below 144 * 2,047.
     localparam COUNT_BITS = 8;
     localparam BYTE_BITS  = 19;
 

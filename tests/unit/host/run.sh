@@ -126,7 +126,7 @@ step caught_crc_any_length counter_fault crc_any_length \
     "entry_hits[6]  = sized && fits && fcs_bad" "entry_hits[6]  = sized && fcs_bad"
 step caught_cut_frame_sized counter_fault cut_frame_sized \
     "cause != CAUSE_PORT_RESET &&" ""
-step caught_no_mac_control_drop counter_fault no_mac_control_drop \
+step caught_no_shared_limit_drop counter_fault no_shared_limit_drop \
     "c < ENTRIES - DROP_BASE;" "c < ENTRIES - DROP_BASE - 1;"
 
 host_fault() {

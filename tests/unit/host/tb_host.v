@@ -744,7 +744,7 @@ module tb_host;
         expect_reg("MDIO_DATA", 24'h00000D, 32'd0);
         expect_counter("VOQ_COUNT", voq_addr(300, 1), 64'd0);
         expect_reg("unmapped", 24'h0000FF, 32'd0);
-        expect_counter("DROPS unused cause", drops_addr(2, 13), 64'd0);
+        expect_counter("DROPS unused cause", drops_addr(2, 14), 64'd0);
         expect_counter("PORT_STATS unused entry", stats_addr(2, 21), 64'd0);
 
         $display("read-write registers");
@@ -799,12 +799,12 @@ module tb_host;
         expect_counter("128 to 255 bytes", stats_addr(3, 13), 1);
         expect_counter("256 to 511 bytes", stats_addr(3, 14), 3);
         expect_counter("frames received other port", stats_addr(4, 0), 0);
-        for (c = 0; c < 13; c = c + 1)
+        for (c = 0; c < 14; c = c + 1)
             for (i = 0; i <= c; i = i + 1)
                 pulse_port(6, (c == 5 || c == 6 || c == 11) ? 3 :
-                              (c >= 7 && c <= 9) ? 4 : 2, c);
+                              ((c >= 7 && c <= 9) || c == 13) ? 4 : 2, c);
         #(200 * CORE_PERIOD);
-        for (c = 0; c < 13; c = c + 1)
+        for (c = 0; c < 14; c = c + 1)
             expect_counter("DROPS", drops_addr(6, c), c + 1);
         expect_counter("DROPS other port", drops_addr(5, 7), 0);
         expect_counter("PORT_STATS unused entry reads zero", stats_addr(6, 21), 0);

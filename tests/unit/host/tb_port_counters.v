@@ -10,13 +10,13 @@ module tb_port_counters;
     parameter SEED = 11;
 
     // Host reads come at least SPACING cycles apart (an SPI transfer takes
-    // 432), so a scan takes at most 136 * SPACING / (SPACING - 1) cycles.
+    // 432), so a scan takes at most 140 * SPACING / (SPACING - 1) cycles.
     // A read may return any value that its counter held in LAG cycles
     // before it: input registers, one scan and the fold.
     localparam SPACING = 8;
     localparam LAG = 170;
     localparam HISTORY = 256;
-    localparam ENTRIES = 34;
+    localparam ENTRIES = 35;
     localparam COUNTERS = 4 * ENTRIES;
 
     reg clk = 1'b0;
@@ -59,7 +59,7 @@ module tb_port_counters;
     integer cycle = 0;
     integer index, slot;
 
-    // Software counts and their recent history, by port * 34 + entry
+    // Software counts and their recent history, by port * 35 + entry
     reg [63:0] expected [0:COUNTERS-1];
     reg [63:0] history [0:COUNTERS*HISTORY-1];
 
@@ -255,7 +255,7 @@ module tb_port_counters;
                         vlan_cause[4*port +: 4] = cause;
                     end else begin
                         adm_drop[port] = 1'b1;
-                        cause = 7 + pick(3);
+                        cause = pick(4) == 3 ? 13 : 7 + pick(3);
                         adm_cause[4*port +: 4] = cause;
                     end
                     count(port, 21 + cause, 1);
