@@ -144,7 +144,7 @@ module host_regs (
     wire is_port_stats = bus_addr[23:9] == 15'h0001;
     wire is_voq_count  = bus_addr[23:13] == 11'h002;
     wire is_reserve    = bus_addr >= 24'h000050 && bus_addr <= 24'h00006F;
-    wire is_group_cells = bus_addr >= 24'h000070 && bus_addr <= 24'h00008F;
+    wire is_group      = bus_addr >= 24'h000070 && bus_addr <= 24'h00008F;
 
     // Issue counter reads from a register, because the counters sit far
     // from the bus decode. Both kinds answer by the fourth cycle, when the
@@ -200,7 +200,11 @@ module host_regs (
     reg  [12:0] reserve_sum, reserve_sum_next;
     reg         reserve_refused;
     wire [15:0] reserve_old = reserve_store[reserve_addr];
-    wire        core_up     = core_ready && init_done;
+
+    // Treat the core as up only while both core_ready and STATUS bit 12
+    // are set. A RESERVE write in the first cycle of core_ready is then
+    // refused, as the host sees STATUS bit 12 still low.
+    wire core_up = core_ready && init_done;
 
     // Refuse a shared pool below the XON level of PAUSE_FREE. This also
     // keeps the sum at or below 2,560 cells, since the level is never
@@ -227,7 +231,7 @@ module host_regs (
             reserve_value    <= 16'd0;
         end else begin
             // Take the group of a RESERVE or GROUP_CELLS access
-            if ((bus_wr || bus_rd) && (is_reserve || is_group_cells))
+            if ((bus_wr || bus_rd) && (is_reserve || is_group))
                 reserve_addr <= {~bus_addr[4], bus_addr[3:0]};
             if (bus_wr && is_reserve) begin
                 reserve_new   <= {bus_wdata[19:16], bus_wdata[11:0]};

@@ -113,32 +113,36 @@ not placed with the master.
 ## Buffer reservation registers
 
 The host block was placed and routed again with the RESERVE store, the
-refusal checks and the cell manager's mailbox, at commit 3d44a10, with the
+refusal checks and the cell manager's mailbox (3d44a10), and once more after
+the port counters gained the DROPS entry for cause 13 (f032a72), with the
 same commands as above and seeds 1 to 3, two at a time.
 
-| Seed | Fmax after routing (MHz) | Result at 100 MHz | Limiting path |
+| Seed | 3d44a10 (MHz) | f032a72 (MHz) | Limiting path at f032a72 |
 | --- | --- | --- | --- |
-| 1 | 110.55 | pass | `bus_addr` through the write decode to the PORT_CFG enables (9.05 ns) |
-| 2 | 107.84 | pass | `bus_rd` through the read multiplexer to `bus_rdata` (9.27 ns) |
-| 3 | 109.10 | pass | scan index through the pending sum select to `b_amount` (9.17 ns) |
+| 1 | 110.55 | 110.64 | `bus_rd` through the read multiplexer to `bus_rdata` (9.04 ns) |
+| 2 | 107.84 | 107.81 | `bus_addr` through the write decode to the PAUSE_FIFO enables (9.28 ns) |
+| 3 | 109.10 | 113.43 | `bus_rd` to `bus_rdata` (8.82 ns) |
 
 ```
-Info: Max frequency for clock 'clk': 110.55 MHz (PASS at 100.00 MHz)
-Info: Max frequency for clock 'clk': 107.84 MHz (PASS at 100.00 MHz)
-Info: Max frequency for clock 'clk': 109.10 MHz (PASS at 100.00 MHz)
+Info: Max frequency for clock 'clk': 110.64 MHz (PASS at 100.00 MHz)
+Info: Max frequency for clock 'clk': 107.81 MHz (PASS at 100.00 MHz)
+Info: Max frequency for clock 'clk': 113.43 MHz (PASS at 100.00 MHz)
 ```
 
-| Resource | Before (1859f4a) | Reservations (3d44a10) |
-| --- | --- | --- |
-| TRELLIS_COMB | 10,447 | 10,794 |
-| TRELLIS_FF | 5,880 | 5,956 |
-| TRELLIS_RAMW (LUT RAM) | 0 | 8 |
-| DP16KD | 4 | 4 |
-| Fmax, seeds 1 to 3 (MHz) | 109.18, 112.37, 111.52 | 110.55, 107.84, 109.10 |
+| Resource | Before (1859f4a) | 3d44a10 | f032a72 |
+| --- | --- | --- | --- |
+| TRELLIS_COMB | 10,447 | 10,794 | 10,942 |
+| TRELLIS_FF | 5,880 | 5,956 | 6,028 |
+| TRELLIS_RAMW (LUT RAM) | 0 | 8 | 8 |
+| DP16KD | 4 | 4 | 4 |
+| Fmax, seeds 1 to 3 (MHz) | 109.18, 112.37, 111.52 | 110.55, 107.84, 109.10 | 110.64, 107.81, 113.43 |
 
 None of the new logic limits the unit. The refusal check is split over
 three cycles (group read, new sum, comparison with the XON level), and the
-RESERVE store is read through the existing multiplexer, which lost about
-3 MHz on seeds 2 and 3 from the wider decode. The unit keeps 8 % above
-100 MHz on its worst seed, which is 44 % above core_clk. The whole device
-was not placed and routed for this change.
+RESERVE store is read through the existing multiplexer. The paths that
+limit are the bus decode and the read multiplexer, as before, and seed 2 is
+about 4 MHz below its earlier figure from the wider decode. The unit keeps
+7.8 % above 100 MHz on its worst seed, which is 44 % above core_clk. At
+3d44a10 seed 1 was limited by the write decode to the PORT_CFG enables
+(9.05 ns) and seed 3 by the scan index through the pending sum select
+(9.17 ns). The whole device was not placed and routed for this change.
