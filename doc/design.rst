@@ -178,7 +178,8 @@ with a copy of the counts for the host's reads. The cell manager keeps its
 own copy of every RESERVE, filled with the reset values after ``rst_n``
 (``cfg_rst``) and kept through a core reset, and sums the reservations
 into ``U`` in the first 32 cycles of its initialization. ``host_regs``
-refuses every RESERVE write until ``core_ready``, so the two copies always
+refuses every RESERVE write until ``core_ready`` and STATUS bit 12 are both
+set, which is one cycle after ``core_ready`` rises, so the two copies always
 agree. Host writes are at least 5 µs apart (64 SCK periods at 12.5 MHz),
 so one waiting write is enough. ``port_exempt`` is registered, one flag per
 group updated when its count or reservation changes.
