@@ -66,13 +66,13 @@ bool reserve_allowed(const Config& config, int group, int cells, int code, bool 
     if (!core_ready)
         return false;
     int sum = reservation_sum(config) - reservation(config.reserve[group]) + cells;
-    return sum <= kCells && kCells - sum >= config.pause_free_xon;
+    return sum == 0 || (sum <= kCells && kCells - sum >= config.pause_free_xon);
 }
 
 bool pause_free_allowed(const Config& config, int xoff, int xon) {
     check_range("XOFF level", xoff, 4096);
     check_range("XON level", xon, 4096);
-    return xon <= kCells - reservation_sum(config);
+    return reservation_sum(config) == 0 || xon <= kCells - reservation_sum(config);
 }
 
 Config::Config() {

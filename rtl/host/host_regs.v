@@ -206,13 +206,15 @@ module host_regs (
     // refused, as the host sees STATUS bit 12 still low.
     wire core_up = core_ready && init_done;
 
-    // Refuse a shared pool below the XON level of PAUSE_FREE. This also
-    // keeps the sum at or below 2,560 cells, since the level is never
-    // negative. Host writes are at least 5 us apart, so a PAUSE_FREE write
-    // always sees the sum of an earlier RESERVE write.
-    wire reserve_fits = reserve_ready &&
-        {1'b0, reserve_sum_next} + {2'd0, pause_free_xon} <= BUFFER_CELLS;
-    wire pause_free_fits =
+    // Refuse a shared pool below the XON level of PAUSE_FREE while any
+    // reservation is set. This also keeps the sum at or below 2,560 cells,
+    // since the level is never negative. With no reservation PAUSE_FREE
+    // takes any value, as before reservations existed. Host writes are at
+    // least 5 us apart, so a PAUSE_FREE write always sees the sum of an
+    // earlier RESERVE write.
+    wire reserve_fits = reserve_ready && (reserve_sum_next == 13'd0 ||
+        {1'b0, reserve_sum_next} + {2'd0, pause_free_xon} <= BUFFER_CELLS);
+    wire pause_free_fits = reserve_sum == 13'd0 ||
         {1'b0, reserve_sum} + {2'd0, bus_wdata[27:16]} <= BUFFER_CELLS;
 
     assign group_read_group = reserve_addr;

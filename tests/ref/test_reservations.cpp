@@ -101,7 +101,7 @@ struct Recount {
 
     bool reserve_allowed(int g, int cells) const {
         int total = reservation_sum() - reserved[g] + cells;
-        return total <= kCells && kCells - total >= xon;
+        return total == 0 || (total <= kCells && kCells - total >= xon);
     }
 };
 
@@ -186,8 +186,9 @@ int random_run(uint32_t seed, int steps) {
             }
         } else if (action < 75) {
             // Write PAUSE_FREE where the host block allows it
-            int xon = pick(0, 2560);
-            bool allowed = xon <= kCells - recount.reservation_sum();
+            int xon = pick(0, 4095);
+            bool allowed = recount.reservation_sum() == 0 ||
+                           xon <= kCells - recount.reservation_sum();
             name = "PAUSE_FREE XON " + std::to_string(xon);
             CHECK_EQ(pause_free_allowed(model.config(), 0, xon), allowed);
             if (allowed) {

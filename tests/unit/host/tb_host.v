@@ -682,6 +682,15 @@ module tb_host;
             expect_reg("IRQ_STATUS reset", 24'h000004, 32'd0);
             for (g = 0; g < 32; g = g + 1)
                 reserve_expect[g] = 32'd0;
+            pause_free_expect = pause_free_word(768, 960);
+
+            $display("PAUSE_FREE with no reservation set");
+            write_pause_free("PAUSE_FREE XON 4,095 with no reservation", pause_free_word(4095, 4095), 1'b1);
+            write_reserve("any reservation refused at XON 4,095", 2, reserve_word(1, 0), 1'b0);
+            clear_refusal;
+            write_reserve("factor alone accepted at XON 4,095", 2, reserve_word(0, 5), 1'b1);
+            write_pause_free("PAUSE_FREE back to reset levels", pause_free_word(768, 960), 1'b1);
+
             write_reserve("sum cleared by rst_n", 0, reserve_word(1600, 0), 1'b1);
             write_reserve("and counts from there", 1, reserve_word(1, 0), 1'b0);
         end
