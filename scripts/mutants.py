@@ -100,13 +100,29 @@ def save(rows):
         writer.writerows(rows)
 
 
+def line_range(text, length):
+    match = re.fullmatch(r"([0-9]+)-([0-9]+)", text or "")
+    if text is None:
+        return 0, length
+    if not match or int(match.group(1)) < 1 or int(match.group(1)) > int(match.group(2)):
+        sys.exit(f"mutants: --lines wants FIRST-LAST, got {text}")
+    return int(match.group(1)) - 1, min(int(match.group(2)), length)
+
+
 def draw(args):
     rows = load()
     rng = random.Random(args.seed)
     taken = {(r["file"], r["line"]) for r in rows}
     wanted = [("rtl", args.rtl), ("lpf", args.lpf), ("flow", args.flow)]
+    if args.file:
+        # restrict the draw to one file and, with --lines, a range of it
+        if not os.path.isfile(os.path.join(ROOT, args.file)):
+            sys.exit(f"mutants: no file {args.file}")
+        wanted = [(kind_of(args.file), args.count)]
+    elif args.lines:
+        sys.exit("mutants: --lines needs --file")
     for kind, count in wanted:
-        files = candidate_files(kind)
+        files = [args.file] if args.file else candidate_files(kind)
         drawn = 0
         attempts = 0
         while drawn < count and attempts < 10000:
@@ -114,7 +130,10 @@ def draw(args):
             path = rng.choice(files)
             with open(os.path.join(ROOT, path)) as handle:
                 lines = handle.read().split("\n")
-            number = rng.randrange(len(lines))
+            first, last = line_range(args.lines, len(lines))
+            if first >= last:
+                sys.exit(f"mutants: no line of {path} in {args.lines}")
+            number = rng.randrange(first, last)
             ops = applicable(kind, lines[number])
             if not ops or (path, str(number + 1)) in taken:
                 continue
@@ -129,6 +148,10 @@ def draw(args):
             taken.add((path, str(number + 1)))
             drawn += 1
             print(f"drew {rows[-1]['id']}: {path}:{number + 1} {op[0]}")
+        if drawn < count:
+            print(f"mutants: drew {drawn} of {count} {kind} faults", file=sys.stderr)
+            save(rows)
+            sys.exit(1)
     save(rows)
 
 
@@ -160,6 +183,13 @@ def run_one(row, workdir):
     with open(os.path.join(workdir, path), "w") as handle:
         handle.write("\n".join(lines))
 
+    # a fault that does not parse is not caught by a check
+    if kind_of(path) == "rtl":
+        parse = subprocess.run(["yosys", "-q", "-p", f"read_verilog -Irtl/common {path}"],
+                               cwd=workdir, stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL)
+        if parse.returncode != 0:
+            return "does-not-build"
+
     for command in CHECKS[kind_of(path)]:
         print(f"mutant {row['id']}: running {' '.join(command)}", flush=True)
         result = subprocess.run(command, cwd=workdir, stdout=subprocess.DEVNULL,
@@ -175,13 +205,18 @@ def run(args):
         print("mutants: the table is empty", file=sys.stderr)
         return 1
     base = os.path.join(ROOT, "build", "mutants")
-    active = [r for r in rows if r["status"] not in ("equivalent", "does-not-build")]
+    chosen = set(args.ids.split(",")) if args.ids else None
+    active = [r for r in rows if r["status"] not in ("equivalent", "does-not-build")
+              and (chosen is None or r["id"] in chosen)]
     for row in rows:
-        if row not in active:
+        if row not in active and (chosen is None or row["id"] in chosen):
             print(f"mutant {row['id']}: listed as {row['status']}, not run")
+    if chosen is not None and len(active) == 0:
+        print("mutants: no row to run", file=sys.stderr)
+        return 1
 
-    # run three planted faults at a time, each in its own copy of the tree
-    with concurrent.futures.ThreadPoolExecutor(max_workers=3) as pool:
+    # run planted faults side by side, each in its own copy of the tree
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         outcomes = list(pool.map(lambda r: run_one(r, os.path.join(base, r["id"])), active))
 
     missed = 0
@@ -189,6 +224,10 @@ def run(args):
         print(f"mutant {row['id']}: {row['file']}:{row['line']} {row['operator']}: {outcome}")
         if outcome != "caught":
             missed += 1
+        if args.record:
+            row["status"] = outcome
+    if args.record:
+        save(rows)
     print(f"mutants: {len(active) - missed} caught, {missed} not caught")
     return 1 if missed else 0
 
@@ -201,7 +240,14 @@ def main():
     draw_parser.add_argument("--rtl", type=int, default=0)
     draw_parser.add_argument("--lpf", type=int, default=0)
     draw_parser.add_argument("--flow", type=int, default=0)
-    sub.add_parser("run")
+    draw_parser.add_argument("--file", help="draw only from this file")
+    draw_parser.add_argument("--lines", help="with --file: draw only from lines FIRST-LAST")
+    draw_parser.add_argument("--count", type=int, default=1, help="with --file: rows to draw")
+    run_parser = sub.add_parser("run")
+    run_parser.add_argument("--ids", help="run only these rows, for example 10,11")
+    run_parser.add_argument("--jobs", type=int, default=3, help="planted faults side by side")
+    run_parser.add_argument("--record", action="store_true",
+                            help="write each outcome into the status column")
     args = parser.parse_args()
     if args.action == "draw":
         draw(args)

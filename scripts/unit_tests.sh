@@ -1,5 +1,5 @@
 #!/bin/bash
-# Run every unit testbench, four at a time
+# Run every unit testbench, UNIT_PARALLEL (default 4) at a time
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -9,10 +9,11 @@ runners=(tests/unit/*/run.sh)
 logs=build/unit/logs
 mkdir -p "$logs"
 rm -f "$logs"/*.rc
-echo "unit: running ${#runners[@]} unit testbenches"
+parallel=${UNIT_PARALLEL:-4}
+echo "unit: running ${#runners[@]} unit testbenches, $parallel at a time"
 
 # run each runner into its own log and keep its exit code
-printf '%s\n' "${runners[@]}" | xargs -P 4 -I{} bash -c '
+printf '%s\n' "${runners[@]}" | xargs -P "$parallel" -I{} bash -c '
     name=$(basename "$(dirname "{}")")
     if bash "{}" > "'"$logs"'/$name.log" 2>&1; then
         echo "unit: $name PASS"
