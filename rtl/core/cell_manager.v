@@ -281,11 +281,19 @@ module cell_manager (
     end
 
     // Group state in stage 1. The counts and reservations are read at
-    // issue, so the last decision's write is forwarded from stage 3.
-    wire [11:0] s1_group_cells = (s3_group_write && s3_group == s1_group) ? s3_group_cells
-                                                                         : group_count_read;
-    wire [15:0] s1_reserve_old = (s3_reserving && s3_group == s1_group) ? s3_reserve_value
-                                                                       : group_reserve_read;
+    // issue, which can be the cycle of the last decision's write, so the
+    // last two writes are forwarded, as for the VOQ counts.
+    reg         w4_group_write, w4_reserving;
+    reg  [4:0]  w4_group;
+    reg  [11:0] w4_group_cells;
+    reg  [15:0] w4_reserve_value;
+
+    wire [11:0] s1_group_cells =
+        (s3_group_write && s3_group == s1_group) ? s3_group_cells :
+        (w4_group_write && w4_group == s1_group) ? w4_group_cells : group_count_read;
+    wire [15:0] s1_reserve_old =
+        (s3_reserving && s3_group == s1_group) ? s3_reserve_value :
+        (w4_reserving && w4_group == s1_group) ? w4_reserve_value : group_reserve_read;
     wire [11:0] s1_reserve_new = s1_reserve ? s1_reserve_value[11:0] : s1_reserve_old[11:0];
 
     // form the group's count and excess before and after the operation
@@ -522,6 +530,22 @@ module cell_manager (
         s3_shared_delta  <= shared_delta;
         s3_balance_delta <= balance_delta;
         s3_exempt        <= exempt_after;
+    end
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            w4_group_write <= 1'b0;
+            w4_reserving   <= 1'b0;
+        end else begin
+            w4_group_write <= s3_group_write;
+            w4_reserving   <= s3_reserving;
+        end
+    end
+
+    always @(posedge clk) begin
+        w4_group         <= s3_group;
+        w4_group_cells   <= s3_group_cells;
+        w4_reserve_value <= s3_reserve_value;
     end
 
     assign probe_reserve       = s3_reserving;
