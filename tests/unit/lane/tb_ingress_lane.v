@@ -296,6 +296,8 @@ module tb_ingress_lane;
         .voq_limit_wr(voq_limit_wr), .voq_limit_addr(voq_limit_addr),
         .voq_limit_wdata(voq_limit_wdata), .voq_limit_rdata(voq_limit_rdata),
         .port_limit({8{12'd2560}}),
+        .reserve_valid(1'b0), .reserve_group(5'd0), .reserve_value(16'd0),
+        .group_read_group(5'd0),
         .probe_adm_done(probe_adm_done), .probe_adm_accept(probe_adm_accept),
         .probe_adm_cause(probe_adm_cause), .probe_adm_port(probe_adm_port),
         .probe_adm_voq(probe_adm_voq), .probe_free_taken(probe_free_taken));
