@@ -848,7 +848,7 @@ void expect_cause(Bench& bench, int got, int want, const char* what) {
                                  std::to_string(want));
 }
 
-// Port 0 class 0 is group 0, port 0 class 1 group 1, and so on
+// VOQ of a destination and class; port p and class c make group 4p + c
 constexpr int voq(int destination, int cls) {
     return 4 * destination + cls;
 }
