@@ -206,7 +206,7 @@ def run(args):
         return 1
     base = os.path.join(ROOT, "build", "mutants")
     chosen = set(args.ids.split(",")) if args.ids else None
-    active = [r for r in rows if r["status"] not in ("equivalent", "does-not-build")
+    active = [r for r in rows if r["status"] not in ("equivalent", "does-not-build", "line-gone")
               and (chosen is None or r["id"] in chosen)]
     for row in rows:
         if row not in active and (chosen is None or row["id"] in chosen):
