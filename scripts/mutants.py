@@ -8,6 +8,7 @@ import os
 import random
 import re
 import shutil
+import signal
 import subprocess
 import sys
 
@@ -155,7 +156,7 @@ def draw(args):
     save(rows)
 
 
-def run_one(row, workdir):
+def run_one(row, workdir, limit):
     path = row["file"]
     source = os.path.join(ROOT, path)
     with open(source) as handle:
@@ -183,20 +184,37 @@ def run_one(row, workdir):
     with open(os.path.join(workdir, path), "w") as handle:
         handle.write("\n".join(lines))
 
-    # a fault that does not parse is not caught by a check
+    # A fault that Yosys cannot read or elaborate does not build, so no check
+    # is asked to catch it. A loop that never ends keeps proc running, hence
+    # the time limit.
     if kind_of(path) == "rtl":
-        parse = subprocess.run(["yosys", "-q", "-p", f"read_verilog -Irtl/common {path}"],
-                               cwd=workdir, stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL)
-        if parse.returncode != 0:
+        status = run_check(["yosys", "-q", "-p", f"read_verilog -Irtl/common {path}; proc"],
+                           workdir, 120)
+        if status != 0:
             return "does-not-build"
 
     for command in CHECKS[kind_of(path)]:
         print(f"mutant {row['id']}: running {' '.join(command)}", flush=True)
-        result = subprocess.run(command, cwd=workdir, stdout=subprocess.DEVNULL,
-                                stderr=subprocess.DEVNULL, timeout=3600)
-        if result.returncode != 0:
+        status = run_check(command, workdir, limit)
+        if status is None:
+            print(f"mutant {row['id']}: {' '.join(command)} timed out, which fails it", flush=True)
+            return "caught"
+        if status != 0:
             return "caught"
     return "missed"
+
+
+def run_check(command, workdir, limit):
+    """Exit status of a command, or None when it ran past the limit."""
+    process = subprocess.Popen(command, cwd=workdir, stdout=subprocess.DEVNULL,
+                               stderr=subprocess.DEVNULL, start_new_session=True)
+    try:
+        return process.wait(timeout=limit)
+    except subprocess.TimeoutExpired:
+        # stop the simulators it started as well
+        os.killpg(process.pid, signal.SIGKILL)
+        process.wait()
+        return None
 
 
 def run(args):
@@ -217,7 +235,8 @@ def run(args):
 
     # run planted faults side by side, each in its own copy of the tree
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        outcomes = list(pool.map(lambda r: run_one(r, os.path.join(base, r["id"])), active))
+        outcomes = list(pool.map(lambda r: run_one(r, os.path.join(base, r["id"]), args.limit),
+                                 active))
 
     missed = 0
     for row, outcome in zip(active, outcomes):
@@ -246,6 +265,8 @@ def main():
     run_parser = sub.add_parser("run")
     run_parser.add_argument("--ids", help="run only these rows, for example 10,11")
     run_parser.add_argument("--jobs", type=int, default=3, help="planted faults side by side")
+    run_parser.add_argument("--limit", type=int, default=3600,
+                            help="seconds a check may run before it counts as failed")
     run_parser.add_argument("--record", action="store_true",
                             help="write each outcome into the status column")
     args = parser.parse_args()
