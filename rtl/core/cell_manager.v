@@ -307,7 +307,7 @@ module cell_manager (
     reg [4:0]  s1_cells;
     reg [3:0]  s1_cause;
     reg [4:0]  s1_group;
-    reg        s1_group_hit;
+    reg        s1_group_hit, s1_late_hit;
     reg [13:0] s1_cells_change;
     reg [15:0] s1_reserve_value;
 
@@ -319,7 +319,8 @@ module cell_manager (
     end
 
     // The operation in stage 2 at issue writes its group in this one's
-    // stage 1, which the table read misses, so compare the groups now.
+    // stage 1, and the one in stage 3 on the edge of the table read. The
+    // read misses both, so compare the groups now.
     always @(posedge clk) begin
         s1_free  <= issue_free;
         s1_drop  <= issue_drop;
@@ -331,16 +332,26 @@ module cell_manager (
         s1_reserve       <= issue_reserve;
         s1_group         <= issue_group;
         s1_group_hit     <= s2_valid && issue_group == s2_group;
+        s1_late_hit      <= s3_group_write && issue_group == s3_group;
         s1_cells_change  <= issue_cells_change;
         s1_reserve_value <= reserve_value;
     end
 
-    // forward the last group write
+    // forward the last two group writes
+    reg         w4_reserving;
+    reg  [11:0] w4_group_cells;
+    reg  [13:0] w4_excess;
+    reg  [15:0] w4_reserve_value;
+
     wire        s1_count_hit   = s1_group_hit && s3_group_write;
     wire        s1_reserve_hit = s1_group_hit && s3_reserving;
-    wire [11:0] s1_group_cells = s1_count_hit ? s3_group_cells : group_count_read;
-    wire [13:0] s1_excess      = s1_count_hit ? s3_excess : group_excess_read;
-    wire [15:0] s1_reserve_old = s1_reserve_hit ? s3_reserve_value : group_reserve_read;
+    wire        s1_late_hit_reserve = s1_late_hit && w4_reserving;
+    wire [11:0] s1_group_cells = s1_count_hit ? s3_group_cells :
+                                 s1_late_hit ? w4_group_cells : group_count_read;
+    wire [13:0] s1_excess      = s1_count_hit ? s3_excess :
+                                 s1_late_hit ? w4_excess : group_excess_read;
+    wire [15:0] s1_reserve_old = s1_reserve_hit ? s3_reserve_value :
+                                 s1_late_hit_reserve ? w4_reserve_value : group_reserve_read;
 
     // form the group's count and excess after the operation
     wire [11:0] cells_after    = s1_group_cells + s1_cells_change[11:0];
@@ -569,6 +580,13 @@ module cell_manager (
         s3_shared_delta  <= shared_delta;
         s3_balance_delta <= balance_delta;
         s3_exempt        <= exempt_after;
+    end
+
+    always @(posedge clk) begin
+        w4_reserving     <= s3_reserving;
+        w4_group_cells   <= s3_group_cells;
+        w4_excess        <= s3_excess;
+        w4_reserve_value <= s3_reserve_value;
     end
 
     assign probe_reserve       = s3_reserving;
