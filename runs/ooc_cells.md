@@ -111,3 +111,19 @@ seeds 1 and 3 (8.5 to 9.0 ns), and the VOQ count RAM through its
 forwarding multiplexer on seed 2. The threshold shift and the pool checks
 are formed from registers and are not on the worst path of any seed. Hold
 was not examined, and the heap placer was not run.
+
+## Second forwarding stage
+
+The reservation unit test found that an operation issued three cycles after
+another of the same group read the old count and reservation, because its
+table read met the first one's write on one clock edge. The last group
+write is now held a cycle longer and forwarded as well (a second 2:1
+multiplexer on the stage 1 count, excess and reservation). Timed at
+c021a22 with `UNITS=cells SEEDS="1 2 3" scripts/ooc_all.sh`:
+
+| Version | Seed 1 | Seed 2 | Seed 3 |
+| --- | --- | --- | --- |
+| 52f4f6e | 117.0 | 123.3 | 111.4 |
+| c021a22, second forwarding stage | 120.5 | 121.1 | 121.1 |
+
+The unit still meets 100 MHz on every seed, with at least a fifth to spare.
