@@ -204,6 +204,9 @@ module backlog_scan (
         end
     end
 
+    // A bank offers its changed head only after finding that the VOQ did
+    // not rise since it changed, so a changed pick reports nothing only when
+    // its VOQ rises in the cycle of the pick. Its rising pick reports it.
     wire [1:0] queued = read_flags[1:0] & ~read_mask;
     wire       row_rising = read_flags[2];
     wire       sweep_skip = read_kind == KIND_SWEEP && queued != 2'b00;
@@ -246,11 +249,14 @@ module backlog_scan (
     generate
         for (b = 0; b < BANKS; b = b + 1) begin : bank
 
-            // Row of each VOQ: cells, rose since its last report, queued
-            // changed, queued rising. The flag copy is read at the event's
-            // VOQ.
-            (* ram_style = "distributed" *) reg [14:0] row_table [0:127];
+            // Each VOQ's cells, written only by events, and its state: rose
+            // since its last report, queued changed, queued rising. The
+            // state is read at the pick, its queued flags at the event's VOQ,
+            // and its rose and rising flags at the changed list head.
+            (* ram_style = "distributed" *) reg [11:0] cells_table [0:127];
+            (* ram_style = "distributed" *) reg [2:0]  state_table [0:127];
             (* ram_style = "distributed" *) reg [1:0]  flag_table [0:127];
+            (* ram_style = "distributed" *) reg [1:0]  head_table [0:127];
             (* ram_style = "distributed" *) reg [6:0]  rising_list [0:127];
             (* ram_style = "distributed" *) reg [6:0]  changed_list [0:127];
 
@@ -259,11 +265,12 @@ module backlog_scan (
             reg         rising_any, changed_any;
             reg         deferred;
             reg  [6:0]  deferred_index;
-            reg  [14:0] deferred_row;
+            reg  [2:0]  deferred_state;
 
             wire        picked_here = pick_bank == b;
             wire        clear_here = clear_pick && picked_here;
-            wire [14:0] cleared_row = {picked_row[b][14:2], picked_row[b][1:0] & ~clear_bit};
+            wire [2:0]  picked_state = state_table[pick_index];
+            wire [2:0]  cleared_state = {picked_state[2], picked_state[1:0] & ~clear_bit};
 
             reg  [6:0]  rising_head_held, changed_head_held;
             reg         changed_ready;
@@ -271,9 +278,9 @@ module backlog_scan (
 
             assign rising_head[b] = rising_head_held;
             assign changed_head[b] = changed_head_held;
-            assign picked_row[b] = row_table[pick_index];
+            assign picked_row[b] = {cells_table[pick_index], picked_state};
             assign deferred_mask[b] = (deferred && deferred_index == pick_index)
-                                    ? ~deferred_row[1:0] : 2'b00;
+                                    ? ~deferred_state[1:0] : 2'b00;
             assign has_changed[b] = changed_ready;
             assign rising_open[b] = rising_free;
             assign changed_open[b] = changed_free;
@@ -290,7 +297,7 @@ module backlog_scan (
             wire        hit_clear = clear_here && pick_index == event_index;
             wire        hit_deferred = deferred && deferred_index == event_index;
             wire [1:0]  stored = flag_table[event_index];
-            wire [1:0]  flags = hit_deferred ? deferred_row[1:0]
+            wire [1:0]  flags = hit_deferred ? deferred_state[1:0]
                               : hit_clear ? stored & ~clear_bit : stored;
 
             // Keep a VOQ that rose rising until its rising pick, and queue
@@ -301,7 +308,23 @@ module backlog_scan (
             wire [1:0]  flags_next = flags | {push_changed, push_rising};
             wire        rising_next = event_rising || flags[0];
 
-            // Keep a clear that lost the write port to an event
+            // Check the changed head. A head whose VOQ rose since it was
+            // queued would report nothing, so it is dropped here instead of
+            // being offered to the picker. An event on the head VOQ in this
+            // cycle is taken as a rise only when it is one, which may offer a
+            // head that is stale for one cycle and never drops a live one.
+            wire [1:0]  head_state = head_table[changed_head_held];
+            wire        head_event = event_valid && event_index == changed_head_held;
+            wire        head_stale = head_event ? event_rising : head_state[1];
+            reg         head_new;
+            reg         skip_ready;
+
+            // Drop a stale head through the waiting clear register, while no
+            // pick of this bank is in flight and no clear waits
+            wire        bank_picked = pick_valid && picked_here;
+            wire        skip = skip_ready && !bank_picked && !deferred && !head_event;
+
+            // Keep a clear or a drop that lost the write port to an event
             reg deferred_next;
 
             always @(*) begin
@@ -310,39 +333,44 @@ module backlog_scan (
                     deferred_next = 1'b0;
                 else if (!event_valid && deferred)
                     deferred_next = 1'b0;
-                if (event_valid && clear_here && !hit_clear)
+                if ((event_valid && clear_here && !hit_clear) || skip)
                     deferred_next = 1'b1;
             end
 
-            // Write the row: reset clear, event, waiting clear, new clear
+            // Write the state: reset clear, event, waiting clear, new clear
             reg        write;
             reg [6:0]  write_index;
-            reg [14:0] write_row;
+            reg [2:0]  write_state;
 
             always @(*) begin
                 write = 1'b1;
                 write_index = event_index;
-                write_row = {event_cells, rising_next, flags_next};
+                write_state = {rising_next, flags_next};
                 if (init_active) begin
                     write_index = init_index;
-                    write_row = 15'd0;
+                    write_state = 3'd0;
                 end else if (event_valid) begin
-                    write_row = {event_cells, rising_next, flags_next};
+                    write_state = {rising_next, flags_next};
                 end else if (deferred) begin
                     write_index = deferred_index;
-                    write_row = deferred_row;
+                    write_state = deferred_state;
                 end else if (clear_here) begin
                     write_index = pick_index;
-                    write_row = cleared_row;
+                    write_state = cleared_state;
                 end else begin
                     write = 1'b0;
                 end
             end
 
             always @(posedge clk) begin
+                if (init_active)
+                    cells_table[init_index] <= 12'd0;
+                else if (event_valid)
+                    cells_table[event_index] <= event_cells;
                 if (write) begin
-                    row_table[write_index] <= write_row;
-                    flag_table[write_index] <= write_row[1:0];
+                    state_table[write_index] <= write_state;
+                    flag_table[write_index] <= write_state[1:0];
+                    head_table[write_index] <= {write_state[2], write_state[0]};
                 end
                 if (push_rising)
                     rising_list[rising_last] <= event_index;
@@ -359,7 +387,7 @@ module backlog_scan (
 
             // List pointers
             wire take_rising = pop_rising[b];
-            wire take_changed = pop_changed[b];
+            wire take_changed = pop_changed[b] || skip;
             // Count with both steps ready, so the late push and pop only
             // select one
             wire [7:0] rising_up = rising_count + 8'd1;
@@ -370,6 +398,11 @@ module backlog_scan (
                                          : push_rising ? rising_up : rising_down;
             wire [7:0] changed_count_next = (push_changed == take_changed) ? changed_count
                                           : push_changed ? changed_up : changed_down;
+
+            // The changed head register shows a new entry one cycle after a
+            // pop or a push into the empty list, and is checked the cycle
+            // after that
+            wire head_checked = changed_count != 8'd0 && !take_changed && !head_new;
 
             always @(posedge clk or posedge rst) begin
                 if (rst) begin
@@ -384,9 +417,11 @@ module backlog_scan (
                     changed_ready <= 1'b0;
                     rising_free <= 1'b0;
                     changed_free <= 1'b0;
+                    head_new <= 1'b0;
+                    skip_ready <= 1'b0;
                     deferred <= 1'b0;
                     deferred_index <= 7'd0;
-                    deferred_row <= 15'd0;
+                    deferred_state <= 3'd0;
                 end else begin
                     if (push_rising)
                         rising_last <= rising_last + 7'd1;
@@ -405,18 +440,29 @@ module backlog_scan (
                                || (rising_any && !take_rising);
                     changed_any <= push_changed || changed_count > 8'd1
                                 || (changed_any && !take_changed);
-                    changed_ready <= changed_count != 8'd0 && !take_changed;
+                    head_new <= take_changed || (push_changed && changed_count == 8'd0);
+                    skip_ready <= head_checked && head_stale;
+
+                    // Let the changed turn pass a bank whose head is to be
+                    // dropped
+                    changed_ready <= changed_count != 8'd0 && !take_changed
+                                  && !(head_checked && head_stale);
 
                     // Find the banks open to a list pick a cycle ahead. A
                     // clear may wait for the write port, so the bank takes
-                    // one list pick at a time and none while a clear waits.
-                    rising_free <= rising_count != 8'd0 && !list_next[b] && !deferred_next;
-                    changed_free <= changed_count != 8'd0 && !list_next[b] && !deferred_next;
+                    // one list pick at a time and none while a clear waits
+                    // or a stale head is dropped.
+                    rising_free <= rising_count != 8'd0 && !list_next[b] && !deferred_next
+                                && !(head_checked && head_stale);
+                    changed_free <= head_checked && !head_stale && !list_next[b] && !deferred_next;
 
                     deferred <= deferred_next;
                     if (event_valid && clear_here && !hit_clear) begin
                         deferred_index <= pick_index;
-                        deferred_row <= cleared_row;
+                        deferred_state <= cleared_state;
+                    end else if (skip) begin
+                        deferred_index <= changed_head_held;
+                        deferred_state <= {head_state[1], 1'b0, head_state[0]};
                     end
                 end
             end

@@ -429,6 +429,101 @@ module tb_backlog_scan;
         end
     endtask
 
+    // Count changed picks that report nothing
+    integer empty_changed = 0;
+
+    always @(posedge clk)
+        if (!rst && dut.advance && dut.read_consume && dut.read_kind == 2'd1 && !dut.report_ok)
+            empty_changed = empty_changed + 1;
+
+    // Leave stale changed entries in bank 0, from VOQs that emptied and then
+    // rose again before either report, then change one more VOQ of bank 0.
+    // Every VOQ of the other banks then rises once, so rising picks keep
+    // coming, and the report FIFO takes one report in six cycles, about the
+    // link's pace at 65 bytes. No VOQ changes while its changed pick is
+    // held, so no changed pick may report nothing.
+    localparam STALE_ROWS = 96;
+    localparam REPORT_PACE = 6;
+
+    task stale_changed;
+        integer row, cycle, voq, live, changed_at, reports_at, waited, empty_before, bound;
+        reg     order_was, value_was;
+        begin
+            order_was = check_order;
+            value_was = check_value;
+            directed = 1'b1;
+            @(negedge clk);
+            backlog_valid = 4'd0;
+            report_ready = 1'b1;
+            live = 4 * 20;
+
+            // Give the stale VOQs and the live one a backlog, and empty the
+            // other banks
+            for (row = 0; row < 128; row = row + 1) begin
+                if (row >= 128 - STALE_ROWS && backlog[row * 4] == 12'd0)
+                    directed_event(0, row * 4, 3, 1'b1);
+                for (b = 1; b < 4; b = b + 1)
+                    if (backlog[row * 4 + b] != 12'd0)
+                        directed_event(b, row * 4 + b, 0, 1'b0);
+                directed_edge;
+            end
+            if (backlog[live] == 12'd0)
+                directed_event(0, live, 2, 1'b1);
+            directed_edge;
+            repeat (1200) @(posedge clk);
+
+            // Empty and refill each stale VOQ with the reports held back,
+            // once the held picks are sweep picks. Values are not checked,
+            // because the held reports are older than the stall.
+            @(negedge clk);
+            report_ready = 1'b0;
+            check_value = 1'b0;
+            check_order = 1'b0;
+            repeat (10) @(negedge clk);
+            for (row = 128 - STALE_ROWS; row < 128; row = row + 1) begin
+                directed_event(0, row * 4, 0, 1'b0);
+                directed_edge;
+            end
+            for (row = 128 - STALE_ROWS; row < 128; row = row + 1) begin
+                directed_event(0, row * 4, 4, 1'b1);
+                directed_edge;
+            end
+            directed_event(0, live, backlog[live] + 1, 1'b0);
+            changed_at = edge_count + 1;
+            reports_at = reports;
+            empty_before = empty_changed;
+            directed_edge;
+
+            // Raise the VOQs of banks 1 to 3 one row every other cycle until
+            // the live VOQ is reported
+            waited = -1;
+            for (cycle = 0; cycle < 40000 && waited < 0; cycle = cycle + 1) begin
+                report_ready = (cycle % REPORT_PACE) == 0;
+                row = cycle / 2;
+                for (b = 1; b < 4; b = b + 1)
+                    if (cycle % 2 == 0 && row < 128)
+                        directed_event(b, row * 4 + b, 5, 1'b1);
+                directed_edge;
+                if (reported_at[live] >= changed_at)
+                    waited = reports - reports_at;
+            end
+            report_ready = 1'b1;
+            check_value = value_was;
+            check_order = order_was;
+
+            // Each stale drop takes three cycles, and a rising pick of its
+            // bank held by the report FIFO can delay it by REPORT_PACE more.
+            // The live VOQ then waits for its share after RISING_TURNS rising
+            // picks and two more while its bank is busy.
+            bound = STALE_ROWS * (3 + REPORT_PACE) / REPORT_PACE + RISING_TURNS + 2 + 8;
+            $display("stale changed: %0d stale entries ahead, live VOQ %0d reported after %0d reports (bound %0d), %0d changed picks reported nothing",
+                     STALE_ROWS, live, waited, bound, empty_changed - empty_before);
+            check(waited >= 0 && waited <= bound, "a changed VOQ behind stale entries waits for its share only");
+            check(empty_changed == empty_before, "no changed pick reports nothing");
+            directed = 1'b0;
+        end
+    endtask
+
     initial begin
         for (v = 0; v < 512; v = v + 1) begin
             backlog[v] = 12'd0;
@@ -490,6 +585,10 @@ module tb_backlog_scan;
         $display("== changed VOQs flooded while rising ones arrive");
         flood_with_rising;
         quiet_check("flood");
+
+        $display("== stale changed entries ahead of a changed VOQ");
+        stale_changed;
+        quiet_check("stale changed");
 
         $display("%0d passed, %0d failed", passed, failed);
         if (failed != 0)
