@@ -470,15 +470,60 @@ waits for the write port, picks of kind 1 go on meanwhile. That takes at
 most two more picks while the bank has an event in at most every other
 cycle.
 
-With all 512 VOQs changed and the link loaded to 92 % with 1,521-byte
-frames, 4.4 M control words and 33 M idle word reports per second are
-available. Every VOQ waiting is reported once whatever its kind, and a VOQ
-can rise again only after a frame is admitted to it, at most 0.65 M times
-per second at that size. The oldest change is then reported within
-511 / (37.4 M/s - 0.65 M/s) = 13.9 µs. If VOQs of kind 1 arrived
-without limit, the share above still bounds the wait of a VOQ of kind 2 to
-6 x 511 picks, 41 µs at one pick per core_clk cycle. The buffer, filled at
-23.5 M cells/s, lasts 109 µs.
+A VOQ that rises from empty while it waits as kind 2 is reported once, by
+its pick of kind 1. Its wait as kind 2 is then dropped without a pick,
+unless it changes again after that report, in which case it stays and
+reports the change. Each bank checks the VOQ at the head of its kind 2
+queue before offering it to the picker, and drops a VOQ that has risen
+since it changed in three core_clk cycles, or one report slot more while a
+pick of the same bank waits for the report FIFO. Every pick therefore
+reports a VOQ. The only exception is a pick of kind 2 whose VOQ rises
+between the check and the read of its backlog, a few cycles, and its pick
+of kind 1 then reports it.
+
+Report age
+^^^^^^^^^^
+
+The report age is the time from a VOQ's change to its report leaving on the
+pins. Picks are paced by the report slots: one in each control word, 4.375 M
+a second, and at least one in each idle word while reports wait. Take 8
+ports at line rate with frames of ``L`` bytes and a grant report word after
+every packet, which leaves the fewest idle words. Then ``f = 10^9 / (L +
+20)`` frames a second each take ``2 + ceil(L / 8)`` of the 135.6 M data
+words a second, and the slot rate is ``S = 4.375 M + 135.6 M - f (2 +
+ceil(L / 8))``.
+
+A VOQ of kind 1 waits for at most 512 picks of kind 1, because the four
+banks take turns and each holds at most 128 waiting VOQs, and for the 171
+picks of kind 2 that can share in between, 683 picks in all. A VOQ of kind
+2 waits for at most 512 picks of kind 2, each after at most five of kind 1,
+3,072 picks in all. When ``S`` exceeds ``f`` a second bound holds. Every
+pick in a wait ``W`` reports one of the waits present at its start, at most
+one of each kind for each VOQ, or one of the ``f W`` rises during it, so
+``W <= 1,024 / (S - f)``. To these add the
+drops ahead of the VOQ in its bank (at most 127, each three cycles and, for
+kind 2, one slot) and the 21 reports that can be ahead of it between the
+scanner and the pins, each within a link frame (229 ns):
+
+=====  ========  =============  ===========  ==============  ==============
+``L``  ``f``     Words a frame  ``S``        Kind 1          Kind 2
+=====  ========  =============  ===========  ==============  ==============
+64     11.90 M   10             20.95 M      42.5 µs         129.1 µs
+65     11.76 M   11             10.59 M      74.4 µs         312.0 µs
+73     10.75 M   12             10.97 M      72.2 µs         301.6 µs
+457    2.10 M    60             14.21 M      57.9 µs         103.3 µs
+1,518  0.65 M    192            15.16 M      54.9 µs         88.8 µs
+1,521  0.65 M    193            14.76 M      56.2 µs         91.1 µs
+1,522  0.65 M    193            14.84 M      55.9 µs         90.6 µs
+=====  ========  =============  ===========  ==============  ==============
+
+The kind 2 figure is the share bound at 65 and 73 bytes, where ``S`` is
+close to ``f``, and the rate bound at the other sizes. A mix of sizes is
+taken at the largest figures of the table. At 65 bytes the buffer fills in
+2,560 / 23.5 M cells a second = 109 µs, so the fabric learns of a new
+backlog within 74.4 µs, before the buffer can overflow. A VOQ of kind 2 was
+already reported backlogged or has just emptied, so its longer age delays
+only the grant of its newer cells.
 
 Training
 ~~~~~~~~

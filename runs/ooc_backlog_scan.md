@@ -73,3 +73,37 @@ two queued flags in their own one-bit tables, which a clear writes without
 reading, since events only set them and clears only clear them. That would
 take the row read out of the clear. It was not built, and hold was not
 examined out of context.
+
+## Stale changed heads dropped, 95ccfdc
+
+The scanner now drops a changed list head whose VOQ rose since it was
+queued, inside its bank and before the picker sees it, and keeps each VOQ's
+cells in their own table written only by events. The change adds a third
+copy of the rise and rising flags, read at the changed head, and a drop
+that goes through the waiting clear register, so the row write gains no
+source. Both versions were run here with the same tools and the command
+above, as a pair on three seeds:
+
+| Version | Seed 1 | Seed 2 | Seed 3 | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW |
+| --- | --- | --- | --- | --- | --- | --- |
+| before, 57090c2 | 95.79 | 102.91 | 100.36 | 3,772 | 456 | 288 |
+| after, 95ccfdc | 96.41 | 102.32 | 102.19 | 4,109 | 416 | 320 |
+
+Fmax is in MHz, and neither version uses a block RAM. The slowest seed rose
+by 0.6 MHz and the mean by 0.6 MHz, so the change is not slower, and 110
+MHz is still not met. The figures before differ from the table above (98.9,
+94.2 and 106.0 MHz) because they come from a later nextpnr build.
+
+Seed 1 is now limited by a bank's event path, from the output's spare
+register through the pick's clear and the event's flags to the changed
+list write enable, ten LUTs and three quarters routing:
+
+```
+Info:   clk-to-q  0.46  0.46 Source spare_valid_TRELLIS_FF_Q.Q
+Info:      setup  0.33 10.37 Source bank[3].changed_list.0.14$DPRAM_COMB3.WRE
+Info: 2.87 ns logic, 7.50 ns routing
+```
+
+Seeds 2 and 3 end on the changed list pointers and on the state table's
+write data. The drop's own check (head register, flag copy, event compare)
+does not appear in the worst paths. Hold was not examined out of context.
