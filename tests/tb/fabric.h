@@ -9,15 +9,18 @@
 bool tb_check(bool condition, const char* format, ...);
 void tb_log(const char* format, ...);
 
-// Backlog report order, as the interface specification gives it
+// Backlog report order and age, as the interface specification gives them
 namespace report_order {
 
 void reset();
 void link_down();
 void link_up(double time_ns);
-void change(int voq, bool rising, double time_ns);
+void age_limits(double rising_ns, double any_ns);
+void plant(const char* fault);
+void change(int voq, bool from_empty, double time_ns, int cells);
 void release_seen(int voq, double time_ns);
 void report(int voq, int cells, double time_ns);
+void worst_ages(double& rising_ns, double& any_ns);
 void summary();
 
 }  // namespace report_order

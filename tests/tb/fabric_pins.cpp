@@ -116,6 +116,27 @@ uint32_t link_words(int length) {
     return 1 + uint32_t((length + 7) / 8);
 }
 
+// Worst report age at 8 ports of one frame size, as the interface
+// specification derives it (Backlog reports): picks are paced by the report
+// slots, one in each control word and at least one in each idle word, with
+// a grant report word after every packet
+void report_age_limits(int length, double& rising_ns, double& any_ns) {
+    const double control_words = 140e6 / 32.0;
+    const double data_words = 140e6 * 31.0 / 32.0;
+    const double core_cycle = 1.0 / 75e6;
+    const double lag = 21.0 * 32.0 / 140e6;
+    double frames = 1e9 / (length + 20.0);
+    double idle_words = data_words - frames * (link_words(length) + 1.0);
+    double slots = control_words + std::max(0.0, idle_words);
+    double rising = 683.0 / slots + 127.0 * 3.0 * core_cycle + lag;
+    double wait = 3072.0 / slots;
+    if (slots > frames)
+        wait = std::min(wait, 1024.0 / (slots - frames));
+    double any = wait + 127.0 * (3.0 * core_cycle + 1.0 / slots) + lag;
+    rising_ns = rising * 1e9;
+    any_ns = any * 1e9;
+}
+
 }  // namespace
 
 namespace pins_fabric {
@@ -255,6 +276,30 @@ void tb_rate_start(const char* name, int bytes, double measure_ns, const char* p
     planted = plant;
     tb_log("rate: pattern %s, %s frames, granted from the pins only", name,
            bytes > 0 ? std::to_string(bytes).append("-byte").c_str() : "mixed 64- to 1,522-byte");
+
+    // Report age limits of the frame size, or the largest of any size for
+    // a mix
+    double rising_limit = 0.0;
+    double any_limit = 0.0;
+    for (int length : {64, 65, 73, 457, 1518, 1521, 1522}) {
+        if (bytes > 0 && length != bytes)
+            continue;
+        double rising = 0.0;
+        double any = 0.0;
+        report_age_limits(length, rising, any);
+        rising_limit = std::max(rising_limit, rising);
+        any_limit = std::max(any_limit, any);
+    }
+    if (rising_limit == 0.0)
+        report_age_limits(bytes, rising_limit, any_limit);
+    if (planted == "age_tenth") {
+        rising_limit /= 10.0;
+        any_limit /= 10.0;
+    }
+    report_order::age_limits(rising_limit, any_limit);
+    report_order::plant(plant);
+    tb_log("rate: report age limits %.1f us from a rise, %.1f us from any change",
+           rising_limit / 1000.0, any_limit / 1000.0);
 }
 
 void tb_rate_window(int edge, double time_ns) {
@@ -369,16 +414,21 @@ void tb_rate_finish() {
     double traffic_ms = (window.end_ns - settle_start_ns) * 1e-6;
     double wall_per_ms = (wall_end_s - wall_start_s) / traffic_ms;
     tb_log("rate: %.1f s of wall time per simulated millisecond of traffic", wall_per_ms);
+    double age_rising = 0.0;
+    double age_any = 0.0;
+    report_order::worst_ages(age_rising, age_any);
+    tb_log("rate: oldest backlog report %.1f us after its change, %.1f us after a rise",
+           age_any / 1000.0, age_rising / 1000.0);
 
     // One line for the run record
     printf("tb: rate-record pattern=%s size=%d clocks=%s window_us=%.1f settle_us=%.1f "
            "ports=%s link=%.4f link_figure=%.4f buffer=%.4f buffer_figure=%.4f "
            "backlog_first=%d backlog_second=%d backlog_limit=%d latency=%.1f stop=%.1f drops=%d "
-           "wall_per_ms=%.1f\n",
+           "wall_per_ms=%.1f report_age=%.1f report_age_rising=%.1f\n",
            pattern.c_str(), frame_bytes, port_ppm_fixed ? "fixed" : "drift", seconds * 1e6,
            (window.start_ns - settle_start_ns) / 1000.0, port_rates.c_str(), link_rate, figure,
            buffer_rate, buffer_figure, peak_first_half, peak_second_half, growth_limit,
-           latency_worst, stop_worst, drops, wall_per_ms);
+           latency_worst, stop_worst, drops, wall_per_ms, age_any / 1000.0, age_rising / 1000.0);
     fflush(stdout);
 }
 

@@ -1,7 +1,9 @@
-// Backlog report order check
+// Backlog report order and age check
 
 #include <algorithm>
+#include <deque>
 #include <set>
+#include <string>
 #include <utility>
 #include <vector>
 
@@ -20,11 +22,26 @@ constexpr double kLagNs = 6000.0;
 constexpr double kSeeNs = 2500.0;
 constexpr double kNever = -1e18;
 
+// Model backlog changes are kept this long after they are answered, so
+// that a late report can still be matched to the value it carries
+constexpr double kHistoryNs = 100000.0;
+
+struct Change {
+    double time;
+    int cells;
+    bool rising;   // from empty, as the device must see it
+    bool maybe;    // from empty in the model, perhaps not in the device
+};
+
 struct Voq {
+    std::deque<Change> history;
+    double answered_until = kNever;
     double last_change = kNever;
     double last_report = kNever;
     double pending_since = -1.0;  // oldest change not yet reported
     double rising_since = -1.0;   // oldest change from empty not yet reported
+    bool maybe_rising = false;
+    double emptied_at = kNever;
 };
 
 std::vector<Voq> voqs(512);
@@ -32,8 +49,21 @@ std::set<std::pair<double, int>> pending;
 std::set<std::pair<double, int>> rising;
 std::vector<int> sweep;  // where the sweep can be, empty until a sweep report shows it
 double checked_from = 1e18;
+double up_since = kNever;
 int sweep_reports = 0;
 int change_reports = 0;
+int early_reports = 0;
+int maybe_rises = 0;
+
+// Report age limits, zero when not checked, and the worst ages seen
+double rising_limit_ns = 0.0;
+double any_limit_ns = 0.0;
+double worst_rising_ns = 0.0;
+double worst_any_ns = 0.0;
+int worst_voq = -1;
+
+std::string planted;
+int lost_count = 0;
 
 // Reports of VOQs that rose since a changed VOQ last passed one that waits.
 // A changed VOQ gets one pick after every three rising ones, and two more
@@ -42,12 +72,40 @@ constexpr int kRisingShare = 3;
 int rising_run = kRisingShare;
 int share_passes = 0;
 
-void clear_pending(int voq) {
-    Voq& entry = voqs[voq];
+void forget(Voq& entry, int voq) {
     pending.erase({entry.pending_since, voq});
     rising.erase({entry.rising_since, voq});
     entry.pending_since = -1.0;
     entry.rising_since = -1.0;
+    entry.maybe_rising = false;
+}
+
+// Changes logged after answered_until still wait for a report
+void rebuild(Voq& entry, int voq) {
+    forget(entry, voq);
+    for (const Change& change : entry.history) {
+        if (change.time <= entry.answered_until)
+            continue;
+        if (entry.pending_since < 0.0)
+            entry.pending_since = change.time;
+        if (change.rising && entry.rising_since < 0.0)
+            entry.rising_since = change.time;
+        entry.maybe_rising = entry.maybe_rising || change.maybe;
+    }
+    if (entry.pending_since >= 0.0)
+        pending.insert({entry.pending_since, voq});
+    if (entry.rising_since >= 0.0)
+        rising.insert({entry.rising_since, voq});
+}
+
+// The latest change that a report of `cells` can answer: the last time the
+// model took that value, or every change when the model never held it, as
+// happens while the device releases a grant's packets one by one
+double answered_by(const Voq& entry, int cells, double time_ns) {
+    for (auto change = entry.history.rbegin(); change != entry.history.rend(); ++change)
+        if (change->time <= time_ns && change->cells == cells)
+            return change->time;
+    return time_ns;
 }
 
 // A change that the scanner saw before the report now at the pins was made
@@ -64,6 +122,23 @@ bool waited(const std::set<std::pair<double, int>>& changes, int voq, double tim
     return false;
 }
 
+void check_age(int voq, double since, double limit, bool from_empty, double time_ns) {
+    double age = time_ns - std::max(since, up_since);
+    if (from_empty) {
+        worst_rising_ns = std::max(worst_rising_ns, age);
+    } else if (age > worst_any_ns) {
+        worst_any_ns = age;
+        worst_voq = voq;
+    }
+
+    // The model logs a release up to kSeeNs before the device makes it
+    if (limit > 0.0)
+        tb_check(age <= limit + kSeeNs,
+                 "backlog report of VOQ %d %.1f us after its %s at %.3f us, limit %.1f us", voq,
+                 age / 1000.0, from_empty ? "rise from empty" : "change", since / 1000.0,
+                 limit / 1000.0);
+}
+
 }  // namespace
 
 // Core or device reset: the scanner clears its tables and its sweep
@@ -75,6 +150,7 @@ void reset() {
         entry = Voq();
     sweep.clear();
     checked_from = 1e18;
+    up_since = kNever;
 }
 
 // Reports made before the link went down can be lost with their frame
@@ -82,8 +158,11 @@ void link_down() {
     pending.clear();
     rising.clear();
     for (Voq& entry : voqs) {
+        entry.history.clear();
+        entry.answered_until = kNever;
         entry.pending_since = -1.0;
         entry.rising_since = -1.0;
+        entry.maybe_rising = false;
     }
     sweep.clear();
     checked_from = 1e18;
@@ -92,34 +171,69 @@ void link_down() {
 // Reports made while the link was down drain within kLagNs
 void link_up(double time_ns) {
     checked_from = time_ns + kLagNs;
+    up_since = time_ns;
 }
 
-void change(int voq, bool from_empty, double time_ns) {
-    Voq& entry = voqs[voq];
+void age_limits(double rising_ns, double any_ns) {
+    rising_limit_ns = rising_ns;
+    any_limit_ns = any_ns;
+}
+
+void plant(const char* fault) {
+    planted = fault;
+}
+
+void change(int voq, bool from_empty, double time_ns, int cells) {
+    Voq& entry = voqs[size_t(voq)];
     entry.last_change = std::max(entry.last_change, time_ns);
+
+    // The model empties a VOQ when a grant starts, the device as the link
+    // takes the packets. A frame admitted within kSeeNs of that, or at the
+    // same instant, may find the device's VOQ still backlogged, so its rise
+    // neither needs nor forbids a rising report.
+    bool maybe = from_empty && cells != 0 && time_ns - entry.emptied_at <= kSeeNs;
+    bool rose = from_empty && cells != 0 && !maybe;
+    if (maybe)
+        maybe_rises++;
+    if (cells == 0)
+        entry.emptied_at = time_ns;
+
+    entry.history.push_back({time_ns, cells, rose, maybe});
+    while (entry.history.size() > 1 && entry.history.front().time <= entry.answered_until &&
+           entry.history.front().time < time_ns - kHistoryNs)
+        entry.history.pop_front();
+
     if (entry.pending_since < 0.0) {
         entry.pending_since = time_ns;
         pending.insert({time_ns, voq});
     }
-    if (from_empty && entry.rising_since < 0.0) {
+    if (rose && entry.rising_since < 0.0) {
         entry.rising_since = time_ns;
         rising.insert({time_ns, voq});
     }
+    entry.maybe_rising = entry.maybe_rising || maybe;
 }
 
 // A header at the pins shows a release that the device made before it. The
 // release may already have been reported, so it only marks the VOQ changed
 // and adds no waiting change.
 void release_seen(int voq, double time_ns) {
-    Voq& entry = voqs[voq];
+    Voq& entry = voqs[size_t(voq)];
     entry.last_change = std::max(entry.last_change, time_ns);
 }
 
 void report(int voq, int cells, double time_ns) {
-    (void)cells;
-    Voq& entry = voqs[voq];
+    Voq& entry = voqs[size_t(voq)];
     bool checking = time_ns >= checked_from;
     std::pair<double, int> oldest;
+
+    // A report answers the changes up to the model's last holding of its
+    // value. A report made just before a rise can reach the pins after it,
+    // and the rise then still waits for its own report.
+    double answered = answered_by(entry, cells, time_ns);
+    bool answers_rise = entry.rising_since >= 0.0 && entry.rising_since <= answered;
+    if (answers_rise && planted == "rising_lost" && ++lost_count % 16 == 0)
+        return;
 
     // Changed since the scanner can have made its previous report of the VOQ
     bool changed = entry.last_change > entry.last_report - kLagNs - kSeeNs;
@@ -127,7 +241,7 @@ void report(int voq, int cells, double time_ns) {
 
     // Only a report of a VOQ that rose from empty may pass one that waits,
     // or a changed VOQ's share after three rising reports
-    if (entry.rising_since >= 0.0) {
+    if (entry.rising_since >= 0.0 || entry.maybe_rising) {
         rising_run++;
     } else if (checking && changed && waited(rising, voq, time_ns, oldest)) {
         if (rising_run < kRisingShare)
@@ -162,13 +276,33 @@ void report(int voq, int cells, double time_ns) {
     }
     if (checking)
         tb_check(true, "backlog report order");
-    clear_pending(voq);
+
+    // Age of the oldest change that the report answers
+    if (checking && answers_rise)
+        check_age(voq, entry.rising_since, rising_limit_ns, true, time_ns);
+    if (checking && entry.pending_since >= 0.0 && entry.pending_since <= answered)
+        check_age(voq, entry.pending_since, any_limit_ns, false, time_ns);
+
+    entry.answered_until = std::max(entry.answered_until, answered);
+    rebuild(entry, voq);
+    if (entry.pending_since >= 0.0)
+        early_reports++;
     entry.last_report = time_ns;
+}
+
+void worst_ages(double& rising_ns, double& any_ns) {
+    rising_ns = worst_rising_ns;
+    any_ns = std::max(worst_any_ns, worst_rising_ns);
 }
 
 void summary() {
     tb_log("backlog reports: %d of changed VOQs, %d of the sweep, %d changed VOQs passed a "
            "rising one on their share", change_reports, sweep_reports, share_passes);
+    tb_log("backlog reports: %d made before a later change, which still waits; %d rises within "
+           "%.1f us of a release, taken as either kind", early_reports, maybe_rises,
+           kSeeNs / 1000.0);
+    tb_log("backlog reports: oldest change reported after %.1f us (VOQ %d), rise from empty "
+           "after %.1f us", worst_any_ns / 1000.0, worst_voq, worst_rising_ns / 1000.0);
 }
 
 }  // namespace report_order

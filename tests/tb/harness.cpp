@@ -436,7 +436,7 @@ void track_backlog(double delay_ns = 0.0) {
         int cells = model->backlog_cells(voq);
         if (cells == shadow_backlog[voq])
             continue;
-        report_order::change(voq, shadow_backlog[voq] == 0, now_ns + delay_ns);
+        report_order::change(voq, shadow_backlog[voq] == 0, now_ns + delay_ns, cells);
         shadow_backlog[voq] = cells;
         auto& history = line_stats.history[size_t(voq)];
         history.push_back({now_ns, cells});

@@ -178,8 +178,9 @@ for pattern, title in patterns:
         continue
     lines += ["", f"## {title}", ""]
     lines.append("| Run | Clocks | Link Gb/s | Figure | Buffer Gb/s | Figure | Backlog cells "
-                 "(first half, second) | Latency ns | Stop ns | Drops | Wall s per ms | Result |")
-    lines.append("| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |")
+                 "(first half, second) | Latency ns | Stop ns | Drops | Report age µs (any, "
+                 "from empty) | Wall s per ms | Result |")
+    lines.append("| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |")
     for name in chosen:
         result, seconds, fields = results[name]
         clocks = "+100 ppm" if name.endswith("_fast") else "drifting"
@@ -187,11 +188,13 @@ for pattern, title in patterns:
                    if "backlog_first" in fields else "-")
         stop = cell(fields, "stop", "{:.0f}") if float(fields.get("stop", -1)) >= 0 else "-"
         outcome = "pass" if result == "pass" else "miss: " + fields.get("cause", "").replace("_", " ")
+        age = (f"{float(fields['report_age']):.1f}, {float(fields['report_age_rising']):.1f}"
+               if "report_age" in fields else "-")
         lines.append(f"| {name} | {clocks} | {cell(fields, 'link', '{:.3f}')} | "
                      f"{cell(fields, 'link_figure', '{:.3f}')} | {cell(fields, 'buffer', '{:.2f}')} | "
                      f"{cell(fields, 'buffer_figure', '{:.2f}')} | {backlog} | "
                      f"{cell(fields, 'latency', '{:.0f}')} | {stop} | {fields.get('drops', '-')} | "
-                     f"{cell(fields, 'wall_per_ms', '{:.1f}')} | {outcome} |")
+                     f"{age} | {cell(fields, 'wall_per_ms', '{:.1f}')} | {outcome} |")
     lines += ["", "Offered and received frames per port, in thousands per second:", ""]
     lines.append("| Run | " + " | ".join(f"Port {p}" for p in range(8)) + " |")
     lines.append("| --- |" + " --- |" * 8)
