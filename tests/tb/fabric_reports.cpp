@@ -41,6 +41,7 @@ struct Voq {
     double pending_since = -1.0;  // oldest change not yet reported
     double rising_since = -1.0;   // oldest change from empty not yet reported
     bool maybe_rising = false;
+    bool rise_left = false;  // its last report was made before a rise that waits
     double emptied_at = kNever;
 };
 
@@ -61,6 +62,7 @@ double any_limit_ns = 0.0;
 double worst_rising_ns = 0.0;
 double worst_any_ns = 0.0;
 int worst_voq = -1;
+double worst_at_ns = 0.0;
 
 std::string planted;
 int lost_count = 0;
@@ -129,6 +131,7 @@ void check_age(int voq, double since, double limit, bool from_empty, double time
     } else if (age > worst_any_ns) {
         worst_any_ns = age;
         worst_voq = voq;
+        worst_at_ns = time_ns;
     }
 
     // The model logs a release up to kSeeNs before the device makes it
@@ -232,7 +235,11 @@ void report(int voq, int cells, double time_ns) {
     // and the rise then still waits for its own report.
     double answered = answered_by(entry, cells, time_ns);
     bool answers_rise = entry.rising_since >= 0.0 && entry.rising_since <= answered;
+    // Planted faults: every 16th report of a rise left out, or every report
+    // of a rise that an early report of the VOQ did not answer
     if (answers_rise && planted == "rising_lost" && ++lost_count % 16 == 0)
+        return;
+    if (answers_rise && planted == "early_lost" && entry.rise_left)
         return;
 
     // Changed since the scanner can have made its previous report of the VOQ
@@ -287,6 +294,7 @@ void report(int voq, int cells, double time_ns) {
     rebuild(entry, voq);
     if (entry.pending_since >= 0.0)
         early_reports++;
+    entry.rise_left = entry.rising_since >= 0.0;
     entry.last_report = time_ns;
 }
 
@@ -301,8 +309,9 @@ void summary() {
     tb_log("backlog reports: %d made before a later change, which still waits; %d rises within "
            "%.1f us of a release, taken as either kind", early_reports, maybe_rises,
            kSeeNs / 1000.0);
-    tb_log("backlog reports: oldest change reported after %.1f us (VOQ %d), rise from empty "
-           "after %.1f us", worst_any_ns / 1000.0, worst_voq, worst_rising_ns / 1000.0);
+    tb_log("backlog reports: oldest change reported after %.1f us (VOQ %d at %.3f us), rise "
+           "from empty after %.1f us", worst_any_ns / 1000.0, worst_voq, worst_at_ns / 1000.0,
+           worst_rising_ns / 1000.0);
 }
 
 }  // namespace report_order
