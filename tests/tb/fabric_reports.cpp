@@ -31,6 +31,7 @@ struct Change {
     int cells;
     bool rising;   // from empty, as the device must see it
     bool maybe;    // from empty in the model, perhaps not in the device
+    bool waits;    // a change that the device must report
 };
 
 struct Voq {
@@ -51,6 +52,8 @@ std::set<std::pair<double, int>> rising;
 std::vector<int> sweep;  // where the sweep can be, empty until a sweep report shows it
 double checked_from = 1e18;
 double up_since = kNever;
+double down_at = kNever;   // latest time logged before the last link fault
+double latest_ns = kNever;
 int sweep_reports = 0;
 int change_reports = 0;
 int early_reports = 0;
@@ -86,7 +89,7 @@ void forget(Voq& entry, int voq) {
 void rebuild(Voq& entry, int voq) {
     forget(entry, voq);
     for (const Change& change : entry.history) {
-        if (change.time <= entry.answered_until)
+        if (change.time <= entry.answered_until || !change.waits)
             continue;
         if (entry.pending_since < 0.0)
             entry.pending_since = change.time;
@@ -154,10 +157,12 @@ void reset() {
     sweep.clear();
     checked_from = 1e18;
     up_since = kNever;
+    down_at = kNever;
 }
 
 // Reports made before the link went down can be lost with their frame
 void link_down() {
+    down_at = latest_ns;
     pending.clear();
     rising.clear();
     for (Voq& entry : voqs) {
@@ -189,24 +194,29 @@ void plant(const char* fault) {
 void change(int voq, bool from_empty, double time_ns, int cells) {
     Voq& entry = voqs[size_t(voq)];
     entry.last_change = std::max(entry.last_change, time_ns);
+    latest_ns = std::max(latest_ns, time_ns);
 
     // The model empties a VOQ when a grant starts, the device as the link
     // takes the packets. A frame admitted within kSeeNs of that, or at the
     // same instant, may find the device's VOQ still backlogged, so its rise
-    // neither needs nor forbids a rising report.
-    bool maybe = from_empty && cells != 0 && time_ns - entry.emptied_at <= kSeeNs;
+    // neither needs nor forbids a rising report. A link fault cuts and
+    // rewinds the device's releases, so after one the model's changes of a
+    // VOQ are not taken as the device's until its first report after the
+    // link is up.
+    bool resync = down_at > kNever && entry.last_report < std::max(up_since, down_at);
+    bool maybe = from_empty && cells != 0 && (time_ns - entry.emptied_at <= kSeeNs || resync);
     bool rose = from_empty && cells != 0 && !maybe;
     if (maybe)
         maybe_rises++;
     if (cells == 0)
         entry.emptied_at = time_ns;
 
-    entry.history.push_back({time_ns, cells, rose, maybe});
+    entry.history.push_back({time_ns, cells, rose, maybe, !resync});
     while (entry.history.size() > 1 && entry.history.front().time <= entry.answered_until &&
            entry.history.front().time < time_ns - kHistoryNs)
         entry.history.pop_front();
 
-    if (entry.pending_since < 0.0) {
+    if (entry.pending_since < 0.0 && !resync) {
         entry.pending_since = time_ns;
         pending.insert({time_ns, voq});
     }
@@ -227,6 +237,7 @@ void release_seen(int voq, double time_ns) {
 
 void report(int voq, int cells, double time_ns) {
     Voq& entry = voqs[size_t(voq)];
+    latest_ns = std::max(latest_ns, time_ns);
     bool checking = time_ns >= checked_from;
     std::pair<double, int> oldest;
 

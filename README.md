@@ -90,7 +90,7 @@ meets and what stays open.
 | Hold | met | nextpnr: 0 violations on every seed; SDF analysis: worst slack 0.006 ns (seeds 1 to 3), 0.128 ns (seed 4) | release run |
 | Clock crossings | met | 153 on every seed, 134 pass and 19 waived, each waiver with its assertion | release run |
 | Place and route time | every seed finishes | 15 to 18 minutes a seed, four side by side; a seed is stopped at 75 minutes and fails | release run |
-| Full-length rate runs, pins-only fabric | 42 of 48 pass | every run keeps the link and buffer figures (6.857 Gb/s at 64 bytes, 7.948 Gb/s at 1,518) with no drop, worst latency 692 ns, stop after a grant clock loss 189 to 196 ns; 6 runs over 512 VOQs at 64 to 73 bytes miss on the report order check, which a trace shows at fault (known issue 2) | release run, `runs/release_1.0/rate_runs.md` |
+| Full-length rate runs, pins-only fabric | 42 of 48 pass | every run keeps the link and buffer figures (6.857 Gb/s at 64 bytes, 7.948 Gb/s at 1,518) with no drop, worst latency 692 ns, stop after a grant clock loss 189 to 196 ns; 6 runs over 512 VOQs at 64 to 73 bytes missed on the report order check, which was at fault. With the check fixed and every report's age checked, 5 of the 6 pass at 6b116f7 and `spread_64` misses after its grant clock loss (known issue 2) | release run, `runs/release_1.0/rate_runs.md`, `runs/backlog_reports.md` |
 | Netlist smoke test | passes | `smoke` on the synthesized netlist, 1,359,957 checks; fails on a planted control word CRC fault (earlier commit) | release run, `runs/netlist_smoke.md` |
 | Line coverage of the RTL | met | 96.9 % against 90 %, every uncovered line with its reason | release run, `runs/coverage.md` |
 | Top-level testbench | 24 pass, 4 known misses | 28 tests, every paced grant checked against the bound `F`, all eight ports' statistics compared; the misses are the one-packet grant tests of known issue 3 | release run (coverage stage) |
@@ -120,25 +120,25 @@ with its reason.
    issue stage and from ingress lane 0 to port 0's FIFO
    (`runs/pnr_run12.md`). The SDF hold analysis leaves 0.006 ns at a buffer
    block RAM's chip select on seeds 1 to 3.
-2. Backlog report order over 512 VOQs. Six rate runs (64, 65 and 73 bytes
-   spread over 512 VOQs, both clock settings) fail only the report order
-   check; every rate figure is met and nothing is dropped. A trace of
-   `spread_65` with the scanner's events and picks shows the check at
-   fault, not the order: a release and an admission logged at the same
-   instant make the check take a VOQ as risen that the device, serving
-   them in arrival order, never saw empty; and a changed VOQ's 0-cell
-   report made just before the VOQ rises reaches the pins after the rise
-   and clears the check's entry, so the device's real rising report is
-   then taken for a changed one. The trace also shows a weakness of the
-   scanner and its specification: picks are paced by the report output
-   (about 12.7 M/s), and a VOQ that rises keeps a stale changed entry whose
-   pick reports nothing (662 of 1,097 changed picks in the trace), so a
-   changed VOQ waited over 116 µs. The specification's 14 µs figure is
-   worked for 1,521-byte frames only, and its bound of 6 x 511 picks
-   assumes a pick every cycle. Neither the check nor the scanner was
-   changed for release 1.0 (`runs/release_1.0.md`). The scanner also never
-   drains a deferred clear in a bank that has an event every cycle, as
-   before.
+2. Backlog reports over 512 VOQs. The six rate runs over 512 VOQs at 64,
+   65 and 73 bytes, which missed on the report order check in the release
+   run, pass at 6b116f7 except `spread_64`, which misses the order check
+   only during the recovery from its grant clock loss, after its measured
+   window (`runs/backlog_reports.md`). The check's two faults and
+   the scanner's stale changed picks are fixed there, and the rate runs now
+   check every report's age against the interface specification's figures
+   (Backlog reports, Report age). At 65 and 73 bytes the changed list gets
+   one pick in four and stays nearly full, so a changed VOQ is reported up
+   to 194.5 µs after its change. That is within the derived 312 µs but
+   longer than the 109 µs in which the buffer fills. A VOQ that rises from
+   empty is reported within 30.6 µs, against 74.4 µs. A changed pick still
+   reports nothing when its VOQ rises between its bank's check and the read
+   of its row, and a sweep pick that meets a queued VOQ reports nothing and
+   steps back. The check takes a rise within 2.5 µs of a release as either
+   kind, and after a link fault it waits for no change of a VOQ until the
+   device has reported the VOQ once, so those changes are not checked for
+   priority or age. The scanner also never drains a
+   deferred clear in a bank that has an event every cycle, as before.
 3. One-packet grants cannot keep line rate to one VOQ a port at short
    frames. The pacing rule that keeps every grant within 800 ns allows one
    unsettled grant a VOQ (review case 37), and under it one-packet grants
