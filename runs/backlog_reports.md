@@ -77,7 +77,7 @@ measured window. Every figure of the window is met, and every failure is
 between 5,006 and 5,060 µs, during the recovery. The first run failed on a
 VOQ that rose while the link was down (104 failures), the second with the
 2.5 µs rule extended past the link's return (82), and the third with the
-rule that waits for a VOQ's first report after the fault (at least 15). Its
+rule that waits for a VOQ's first report after the fault (15). Its
 failures are rises and a change logged after that report. Whether the
 model's account of the rewind, which it logs 10 µs after the resume, or the
 scanner after a rewind is at fault was not found in the time.
