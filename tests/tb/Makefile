@@ -11,10 +11,11 @@ TB := $(ROOT)/tests/tb/tb_phy.sv $(ROOT)/tests/tb/tb_top.sv
 HARNESS := $(ROOT)/tests/tb/harness.cpp $(wildcard $(ROOT)/tests/tb/fabric*.cpp)
 LIBREF ?= $(BUILD)/ref/libref.a
 
-# PAUSE, statistics and MDIO models, of which tb_top and harness.cpp include
-# the last two
+# PAUSE, statistics, MDIO and reservation parts, of which tb_top and
+# harness.cpp include all but the MDIO PHY
 TB += $(ROOT)/tests/tb/tb_mdio_phy.sv
-TB_PARTS := $(ROOT)/tests/tb/tb_mgmt.svh $(ROOT)/tests/tb/mgmt.cpp
+TB_PARTS := $(ROOT)/tests/tb/tb_mgmt.svh $(ROOT)/tests/tb/mgmt.cpp \
+    $(ROOT)/tests/tb/tb_reserve.svh $(ROOT)/tests/tb/reserve.cpp
 
 ifeq ($(COVERAGE),1)
 OBJ := $(BUILD)/obj_cov

@@ -346,6 +346,9 @@ Fabric fabric;
 // list, the fabric never reads it.
 std::deque<Grant> unstarted;
 
+// VOQs that the automatic policies leave ungranted
+std::vector<bool> held_voqs(512, false);
+
 // Last bits of the grants sent and report words taken since a test's mark
 std::vector<double> grant_times;
 int reports_taken = 0;
@@ -364,7 +367,7 @@ std::set<uint64_t> ecc_ids;
 std::set<uint16_t> settled_seqs;
 std::deque<std::pair<uint16_t, bool>> deferred_frees;
 std::map<uint16_t, uint64_t> id_by_seq;
-uint64_t mac_drops_uncertain[8][12];
+uint64_t mac_drops_uncertain[8][16];
 std::vector<uint32_t> check_addresses;
 std::vector<int> voq_admitted = std::vector<int>(512, 0);
 std::vector<int> voq_limit_peak = std::vector<int>(512, 0);
@@ -519,6 +522,13 @@ void mgmt_host_write(uint32_t address, uint32_t value);
 void mgmt_core_reset();
 void mgmt_device_reset();
 
+// Reservation registers and totals, in reserve.cpp
+void snapshot_totals();
+bool reserve_host_write(uint32_t address, uint32_t value);
+void reserve_check_addresses(std::vector<uint32_t>& addresses);
+bool reserve_check_value(uint32_t address, uint32_t value);
+void reserve_device_reset();
+
 // Restart the pacing bound, with the planted pacing faults
 void reset_pacing() {
     grant_pacing::Faults faults;
@@ -598,6 +608,8 @@ bool choose_grant(Grant& grant) {
     for (int step = 0; step < 512; step++) {
         int voq = (fabric.round_robin + step) % 512;
         uint32_t allowance = 0;
+        if (held_voqs[size_t(voq)])
+            continue;
         if (fabric.policy == Policy::Model) {
             int backlog = model->backlog_cells(voq);
             if (backlog == 0)
@@ -1795,6 +1807,7 @@ void tb_probe_adm_done(int port, int voq, int accept, int cause) {
         check(cells <= model->config().voq_limit[admission.voq],
               "VOQ %d holds %d cells, above its limit", admission.voq, cells);
     }
+    snapshot_totals();
 }
 
 // A good frame whose classification fails stops before admission
@@ -1833,11 +1846,11 @@ void apply_free(uint16_t seq, bool bad) {
 
 void tb_probe_free(int seq, int bad) {
     probes_seen++;
-    if (model->link_faulted() && !settled_seqs.count(uint16_t(seq))) {
+    if (model->link_faulted() && !settled_seqs.count(uint16_t(seq)))
         deferred_frees.emplace_back(uint16_t(seq), bad != 0);
-        return;
-    }
-    apply_free(uint16_t(seq), bad != 0);
+    else
+        apply_free(uint16_t(seq), bad != 0);
+    snapshot_totals();
 }
 
 void tb_probe_link(int mask, int ports) {
@@ -1940,6 +1953,10 @@ void tb_policy(int policy, int spacing, double spacing_ns) {
 
 void tb_hold(int hold) {
     fabric.hold = hold != 0;
+}
+
+void tb_hold_voq(int voq, int hold) {
+    held_voqs[size_t(voq)] = hold != 0;
 }
 
 void tb_one_grant_bytes(int bytes) {
@@ -2099,6 +2116,8 @@ void tb_host_write(int address, int data) {
     oxted::Config& config = model->config();
     uint32_t value = uint32_t(data);
     mgmt_host_write(uint32_t(address), value);
+    if (!reserve_host_write(uint32_t(address), value))
+        return;
     if (address == 0x000001) {
         config.port_enable = uint8_t(value);
     } else if (address >= 0x10 && address < 0x18) {
@@ -2161,6 +2180,7 @@ void tb_port_reset(int port) {
 void tb_device_reset() {
     note("model: device reset");
     mgmt_device_reset();
+    reserve_device_reset();
     random_engine.seed(initial_seed);
     link_faults_seen = 0;
     ecc_rows_injected = 0;
@@ -2214,9 +2234,13 @@ int tb_check_count() {
     check_addresses.push_back(0x000008);
     check_addresses.push_back(0x000009);
     check_addresses.push_back(0x00000B);
+    reserve_check_addresses(check_addresses);
     // 64-bit counters are read low word first, then high word
     for (int port = 0; port < 8; port++) {
-        for (int cause = 0; cause < 12; cause++) {
+        // Cause 12 (mac_control) is read with the port statistics
+        for (int cause = 0; cause < 14; cause++) {
+            if (cause == 12)
+                continue;
             check_addresses.push_back(0x100 + 32 * port + 2 * cause);
             check_addresses.push_back(0x100 + 32 * port + 2 * cause + 1);
         }
@@ -2247,6 +2271,8 @@ void tb_check_value(int address, int data) {
         return;
     }
     uint64_t wide = counter ? (uint64_t(value) << 32) | counter_low_word : value;
+    if (reserve_check_value(uint32_t(address), value))
+        return;
     if (address == 0x000000) {
         check(value == 0x4F544D31, "ID reads 0x%08x", value);
     } else if (address == 0x000003) {
@@ -2385,6 +2411,8 @@ void tb_note(const char* what) {
     note("%s", what);
 }
 
+void tb_reserve_summary();
+
 int tb_finish() {
     note("latency: %d grants checked, worst %.1f ns", fabric.latency_checked,
          fabric.max_latency_ns);
@@ -2393,6 +2421,7 @@ int tb_finish() {
          reference_drift.ppm);
     report_order::summary();
     grant_pacing::summary();
+    tb_reserve_summary();
     if (fabric.waiting_grants > 0)
         note("link: %d grants already due after a report word, %.2f idle words before "
              "each, at most %d", fabric.waiting_grants,
@@ -2481,3 +2510,4 @@ int tb_pins_backlog_agrees() {
 // The PAUSE, statistics and MDIO models share this file's PHY models and
 // checks, so they are compiled with it
 #include "mgmt.cpp"
+#include "reserve.cpp"

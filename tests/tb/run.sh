@@ -19,12 +19,13 @@ done
 if [ $plant -eq 1 ] && [ ${#tests[@]} -eq 0 ]; then
     tests=(word crc admit latency free drops delivery stop spacing bound epoch resume_epoch
            reset_cut vlan report pacing grant_count hold down reset_error sweep priority edge
-           pause_field obey mdio_turnaround statistic late_word miso pause_cut)
+           pause_field obey mdio_turnaround statistic late_word miso pause_cut totals)
 elif [ ${#tests[@]} -eq 0 ]; then
     tests=(smoke empty_grant ecc_short voq_limit spacing stress resets short_frames one_voq_64
            backlog link_fault rate_64 rate_65 rate_73 spread_65 backlog_64 backlog_65 backlog_73
            grant_crc control_crc fabric_down
-           grant_reset reset_edges pause statistics mdio pause_reset clock_loss)
+           grant_reset reset_edges pause statistics mdio pause_reset clock_loss
+           reserve_guarantee reserve_threshold reserve_changes reserve_pause reserve_faults)
 fi
 
 build=${TB_BUILD:-build/tb}
@@ -112,6 +113,7 @@ run_planted() {
         late_word) expect="ended [0-9.]+ ns after F" ;;
         miso) expect="spi_miso is 0 35 ns after spi_cs_n rose" ;;
         pause_cut) expect="PAUSE frame on the pins as rst_n fell ended complete with a good FCS" ;;
+        totals) expect="reservation totals: free [0-9]+, group counts sum to [0-9]+; U [0-9]+, recomputed [0-9]+; S [0-9]+, recomputed [0-9]+" ;;
     esac
     if [ $status -ne 0 ] && grep -qE "^tb: FAIL.*($expect)" "$log"; then
         echo "tb: planted $name caught ($(( $(date +%s) - start )) s)"

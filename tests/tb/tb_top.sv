@@ -37,6 +37,12 @@ module tb_top;
     import "DPI-C" function void tb_probe_grant_discard();
     import "DPI-C" function void tb_probe_fault();
     import "DPI-C" function void tb_probe_resume(input int accepted);
+    import "DPI-C" function void tb_probe_reserve(input int group, input int value);
+    import "DPI-C" function void tb_reserve_totals(input int free_count, input int unused,
+                                                   input int shared, input int shared_free,
+                                                   input int count_sum, input int unused_sum,
+                                                   input int shared_sum);
+    import "DPI-C" function void tb_core_ready();
     import "DPI-C" function void tb_settle_unclassified();
     import "DPI-C" function void tb_policy(input int policy, input int spacing,
                                            input real spacing_ns);
@@ -211,10 +217,18 @@ module tb_top;
     end
 
 `ifndef NETLIST
-    // Probes of module core, in the order of the design guide
+    // Probes of module core, in the order of the design guide. A RESERVE
+    // operation never shares a cycle with an admission or a free, and it is
+    // applied ahead of them.
     always @(posedge `CORE_CLK) begin
         if (|`CORE.probe_stat_take)
             tb_probe_stat_take({24'd0, `CORE.probe_stat_take});
+        if (`CORE.probe_reserve) begin
+            if (`CORE.probe_adm_done || `CORE.probe_free)
+                tb_expect(0, "RESERVE probed in the cycle of an admission decision or free");
+            tb_probe_reserve({27'd0, `CORE.probe_reserve_group},
+                             {16'd0, `CORE.probe_reserve_value});
+        end
         if (`CORE.probe_adm_done)
             tb_probe_adm_done({29'd0, `CORE.probe_adm_port}, {23'd0, `CORE.probe_adm_voq},
                               {31'd0, `CORE.probe_adm_accept}, {28'd0, `CORE.probe_adm_cause});
@@ -232,6 +246,34 @@ module tb_top;
             tb_probe_fault();
         if (`CORE.probe_resume)
             tb_probe_resume({16'd0, `CORE.probe_resume_accepted});
+    end
+
+    // Reservation totals, read the cycle after each admission, free or
+    // RESERVE probe, when the cell manager's names have settled as
+    // free_count has. Operations are at least two cycles apart, so no later
+    // one has changed them yet.
+    bit totals_due = 1'b0;
+
+    always @(posedge `CORE_CLK) begin
+        int count, reserve, count_sum, unused_sum, shared_sum;
+        if (totals_due) begin
+            count_sum = 0;
+            unused_sum = 0;
+            shared_sum = 0;
+            for (int g = 0; g < 32; g++) begin
+                count = int'(`CORE.u_cell_manager.group_count[g]);
+                reserve = int'(`CORE.u_cell_manager.group_reserve[g][11:0]);
+                count_sum += count;
+                unused_sum += reserve > count ? reserve - count : 0;
+                shared_sum += count > reserve ? count - reserve : 0;
+            end
+            tb_reserve_totals(int'(`CORE.u_cell_manager.free_count),
+                              int'(`CORE.u_cell_manager.reserved_unused),
+                              int'(`CORE.u_cell_manager.shared_used),
+                              int'(`CORE.u_cell_manager.shared_free),
+                              count_sum, unused_sum, shared_sum);
+        end
+        totals_due = `CORE.probe_adm_done || `CORE.probe_free || `CORE.probe_reserve;
     end
 `endif
 
@@ -264,9 +306,16 @@ module tb_top;
         #40.0;
     endtask
 
+    // The cell manager can apply a RESERVE write before its transfer ends, so
+    // the harness takes that write first
     task automatic spi_write(input int address, input logic [31:0] data);
-        spi_write_unmirrored(address, data);
-        tb_host_write(address, data);
+        if (address >= 32'h000050 && address < 32'h000070) begin
+            tb_host_write(address, data);
+            spi_write_unmirrored(address, data);
+        end else begin
+            spi_write_unmirrored(address, data);
+            tb_host_write(address, data);
+        end
     endtask
 
     task automatic spi_read(input int address, output logic [31:0] data);
@@ -291,6 +340,7 @@ module tb_top;
     endtask
 
     `include "tb_mgmt.svh"
+    `include "tb_reserve.svh"
 
     // Test steps
 
@@ -329,10 +379,12 @@ module tb_top;
             if (!value[12])
                 wait_us(2.0);
         end
-        if (!value[12])
+        if (!value[12]) begin
             give_up("STATUS bit 12 after reset");
-        else
+        end else begin
+            tb_core_ready();
             tb_note("initialization done");
+        end
     endtask
 
     task automatic wait_link(input real limit_us);
@@ -526,7 +578,7 @@ module tb_top;
         host_pins_watched = 1'b1;
         tb_note("host pins");
         spi_read(32'h00000E, value);
-        tb_expect(value == 32'h0001_0000, $sformatf("VERSION reads 0x%08x, expected 0x00010000",
+        tb_expect(value == 32'h0001_0001, $sformatf("VERSION reads 0x%08x, expected 0x00010001",
                                                     value));
 
         // The link has come up, which sets IRQ_STATUS bit 1
@@ -1599,7 +1651,9 @@ module tb_top;
                                 "link_fault", "rate_64", "rate_65", "rate_73", "grant_crc",
                                 "backlog_64", "backlog_65", "backlog_73", "spread_65",
                                 "control_crc", "fabric_down", "grant_reset", "reset_edges",
-                                "rate_run", "pause_reset", "clock_loss"}))
+                                "rate_run", "pause_reset", "clock_loss", "reserve_guarantee",
+                                "reserve_threshold", "reserve_changes", "reserve_pause",
+                                "reserve_faults"}))
             give_up("a known test name");
 `ifdef NETLIST
         if (test_name != "smoke")
@@ -1639,6 +1693,13 @@ module tb_top;
             "rate_run":     test_rate_run();
             "pause_reset":  test_pause_reset();
             "clock_loss":   test_clock_loss();
+            "reserve_guarantee": test_reserve_guarantee();
+            "reserve_threshold": test_reserve_threshold();
+`ifndef NETLIST
+            "reserve_changes":   test_reserve_changes();
+`endif
+            "reserve_pause":     test_reserve_pause();
+            "reserve_faults":    test_reserve_faults();
             default:        give_up("a known test name");
         endcase
 
@@ -1651,7 +1712,7 @@ module tb_top;
 
     initial begin
         if (!$value$plusargs("timeout_us=%f", timeout_us))
-            timeout_us = 5000.0;
+            timeout_us = 8000.0;
         #(timeout_us * 1000.0);
         tb_timeout("test watchdog");
         void'(tb_finish());

@@ -11,8 +11,8 @@ its counters. The grant clock and the 25 MHz board reference drift within
 from +60 ppm at -2 ppm/µs, turning at ±95 ppm, in every test.
 
 The reference model is fed at the probes of module `core`, in the order given
-in the design guide: status taken, admission, free, link, grant start, grant
-discard, fault and resume. Every header, payload word and grant report word
+in the design guide: status taken, RESERVE, admission, free, link, grant
+start, grant discard, fault and resume. Every header, payload word and grant report word
 on the link is compared with the model's output word for word, and each
 report word's packets and bytes must also match the headers since the
 previous report word. Frames that fail a MAC check never reach admission, so
@@ -78,13 +78,19 @@ what the model still holds.
 | `mdio` | MDIO writes and read-backs of several PHY registers, and a command written while an access runs |
 | `clock_loss` | port 6's receive clock stops for 60 µs: STATUS and IRQ_STATUS show it lost, the other ports send and drain meanwhile, and port 6 receives again once its clock has run for 1,024 cycles |
 | `pause_reset` | `rst_n` 300 ns into a PAUSE frame of port 5: the PHY sees the frame cut, and after the port is set up again it sends and renews XOFF and sends one XON when PAUSE is disabled |
+| `reserve_guarantee` | with grants held, group 0 takes the whole shared pool of 110 cells and is refused beyond it, and group 4 then admits every frame inside its 200 reserved cells and is refused as `buffer_full` for the rest |
+| `reserve_threshold` | one, two and four groups with no reservation fill a pool of 320 cells at once at factors 1/2 and 2 with grants held, and each stops within one frame (24 cells) of `a * P / (1 + N a)` |
+| `reserve_changes` | every mode change of the specification's table: review case 22 (`R(0)` raised to 100 with 10 cells free and the link down), a reservation lowered below its count, a factor changed, a core reset in mid-traffic with a RESERVE write as it ends (refused) and one right after STATUS bit 12 (accepted), refusals of RESERVE and PAUSE_FREE with the interrupt bit cleared and set again, and RESERVE writes aimed at an admission and at a free of their group |
+| `reserve_pause` | PAUSE on every port with `R = 51` in 31 groups and 19 in the last (1,600 cells), the two writes above that refused, through a core reset: XOFF in the reset, XON once initialized; then port 0 without PAUSE floods the pool while ports 1 to 3, 120 cells in each group, stay exempt and send no XOFF, and ports 4 to 7 do |
+| `reserve_faults` | a double-bit error in a packet of a group with a reservation and a threshold, then a link fault that rewinds packets of two such groups: GROUP_CELLS, SHARED_FREE and FREE_CELLS against the model with the queues held |
 
 Every test ends with the same checks. The last backlog report of every VOQ
 must equal the model's backlog, every admitted frame must have been accepted
 by the fabric exactly once (a packet marked bad excepted), and the counters
 read over SPI must match: ID, STATUS, ECC_DOUBLE, LINK_FAULTS,
-GRANTS_DISCARDED, FREE_CELLS, DROPS, frames admitted per VOQ, and the port
-statistics below.
+GRANTS_DISCARDED, FREE_CELLS, SHARED_FREE, GROUP_CELLS and RESERVE of all 32
+groups, PAUSE_FREE, the refusal bit of IRQ_STATUS, DROPS, frames admitted
+per VOQ, and the port statistics below.
 
 ## Port statistics
 
@@ -105,6 +111,47 @@ straight into the counter RAM (`port_group[0].counters.counts` in
 RTL. The read after the traffic must show the carry into the high word, and
 a high-word read after a low-word read of another counter must return that
 other counter's high word.
+
+## Buffer reservations
+
+The model takes each RESERVE write at `probe_reserve`, ahead of an
+admission or free probed in the same cycle, which the device must never
+show. The host side is kept apart from it. Every RESERVE and PAUSE_FREE
+write is judged by the model's refusal rules with the core's state, as the
+host last read STATUS bit 12 and as the test last wrote RESET bit 10. A
+RESERVE write is judged as its transfer starts, because the device can apply
+it before the transfer ends. An accepted write must reach `probe_reserve`
+within 220 ns of its last rising SCK edge, and nothing else may. A refused write keeps the register
+and sets the expected refusal bit, which a write of 1 to IRQ_STATUS bit 6
+clears. RESERVE, PAUSE_FREE and the bit are read back in the tests and at
+the end of every test.
+
+One core_clk cycle after every admission, free and RESERVE probe, when the
+cell manager's state has settled as `free_count` has, the testbench reads
+`group_count`, `group_reserve`, `reserved_unused`, `shared_used`,
+`shared_free` and `free_count` in `u_core.u_cell_manager`. The group counts
+must sum to 2,560 minus the free count, `Fs` must be `max(0, free - U)` and
+`free = Fs + min(U, free)`, and `U` and `S` must equal their sums over the
+32 groups. While no free waits for a resume and no resume's frees are still
+being probed, the free count, `U`, `S` and `Fs` must also equal the model's
+after that probe.
+
+The tests use untagged frames, so port `p` sends to group `4p` and VOQ
+`4(p + 1)`. A large reservation of group 31, which sends nothing, keeps the
+shared pool small in `reserve_guarantee` and `reserve_threshold`, so that
+one port fills it in a few frames. The XON level of PAUSE_FREE is lowered
+first, or that write would be refused. A VOQ can be held out of the
+automatic grants while the others are granted.
+
+`reserve_changes` aims RESERVE writes at its group's requests to the cell
+manager. It measures the time from a transfer's start to `reserve_valid`
+and the period of port 5's admission requests, starts each write so that
+both requests come in one cycle, and moves the aim by a core_clk cycle on
+each try. For the frees it holds port 5's VOQ, releases it so that the
+burst of frees is under way when the write arrives, and aims the next try
+into the burst that it measured. A meeting is counted in a cycle where
+`reserve_valid` and `adm_valid` or `free_valid` of the same group are
+both 1.
 
 ## PAUSE and the PHY transmit side
 
@@ -338,6 +385,7 @@ pins, in the clock of the domain that was reset.
 | `late_word` | `short_frames` | the end of each paced grant's report word against `F`, with `F` charging no control words |
 | `miso` | `smoke` | MISO high impedance 35 ns after `spi_cs_n` rises, with the pin taken as driven low |
 | `pause_cut` | `pause_reset` | the PAUSE frame on the pins as `rst_n` falls, with the PHY model told of the reset 1 µs before the device |
+| `totals` | `smoke` | the reservation totals, with `S` read one high in the fifth check |
 
 ## Results
 
