@@ -244,8 +244,11 @@ which is
     ``x = a * P / (1 + N a)``
 
 and ``P / (1 + N a)`` cells stay free for groups that start later. Whole
-frames make each group stop up to one frame (24 cells) short of this
-figure. With no reservations and ``a = 1``, one group alone takes 1,280
+frames make each group stop near this figure rather than on it. A group can
+stop up to one frame (24 cells) short of it, and it can also end above it,
+because each frame is checked against the free shared cells before that
+frame. One group alone ends at most ``a * 24 / (1 + a)`` cells above, which
+is 16 cells at ``a = 2``. With no reservations and ``a = 1``, one group alone takes 1,280
 cells, two take 853 each, and four take 512 each.
 
 Reservation limits and refusals
