@@ -196,11 +196,10 @@
     always @(rst_n)
         tb_tx_device_reset({31'd0, !rst_n});
 
-    // PAUSE on port 5 alone, congested from the start by a cell margin
-    // above any room, renewed every 4 quanta. The margin is the port's own,
-    // since a PAUSE_FREE XON level above the shared pool is refused.
+    // PAUSE on port 5 alone, congested from the start by a free-cell XOFF
+    // level above any free count, renewed every 4 quanta
     task automatic pause_always(input int port);
-        spi_write(32'h000040 + port, {4'd0, 12'd4095, 4'd0, 12'd4095});
+        spi_write(32'h000048, {4'd0, 12'd4095, 4'd0, 12'd4095});
         pause_control(port, 1'b1, 16'd8);
     endtask
 
@@ -251,7 +250,7 @@
                                                         tb_pause_frames(p, 0)));
         pause_control(p, 1'b0, 16'd8);
         wait_pause(1 << p, 1, 20.0);
-        spi_write(32'h000040 + p, {4'd0, 12'd144, 4'd0, 12'd96});
+        spi_write(32'h000048, {4'd0, 12'd960, 4'd0, 12'd768});
         traffic(4);
         wait_phys(200.0);
         wait_quiet(200.0);

@@ -177,11 +177,9 @@ shorter than a PAUSE frame or with a bad FCS, and the PHY model takes
 nothing from it: it is not checked as a PAUSE frame, counted or obeyed. The
 partner's pause then runs out by itself, so an XOFF in force is no longer
 expected to be renewed. No frame may start while `rst_n` is low.
-`pause_reset` sets both margins of port 5's PAUSE_CELLS to 4,095, above
-any room under its limit, so that port 5 sends XOFF at once and renews it
-about every 2 µs with 8 quanta. The test set the XOFF level of PAUSE_FREE
-to 4,095 before buffer reservations, but the XON level that came with it
-is above the shared pool, and that write is now refused.
+`pause_reset` sets the XOFF level of PAUSE_FREE to 4,095, above any free
+count, so that port 5 sends XOFF at once and renews it about every 2 µs with
+8 quanta.
 
 ## Host pins
 
