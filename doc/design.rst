@@ -397,7 +397,7 @@ Port counters (``port_counters``)
 
 ``host_regs`` holds two ``port_counters``, one for ports 0 to 3 and one for
 ports 4 to 7. Each keeps the
-34 counters of its four ports (PORT_STATS 0 to 20 and DROPS 0 to 12) in two
+35 counters of its four ports (PORT_STATS 0 to 20 and DROPS 0 to 13) in two
 block RAMs as 64-bit words, at address ``64 * (p % 4) + e``, where ``e`` is
 ``k`` for PORT_STATS and ``21 + c`` for DROPS.
 

@@ -548,8 +548,8 @@ module core (
 
     fault_events u_fault_events (
         .clk(clk), .rst(rst),
-        .aligned(aligned), .link_run(link_run), .framer_training(framer_training),
-        .grant_discard(grant_discard), .rx_discard(rx_discard),
+        .aligned(aligned), .link_run(link_run), .link_enable(link_enable),
+        .framer_training(framer_training), .grant_discard(grant_discard), .rx_discard(rx_discard),
         .link_fault(link_fault), .discard(probe_discard));
 
     // Probe a free where the cell manager commits it, three cycles after

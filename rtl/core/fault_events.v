@@ -6,6 +6,7 @@ module fault_events (
 
     input  wire aligned,
     input  wire link_run,
+    input  wire link_enable,
     input  wire framer_training,
     input  wire grant_discard,
     input  wire rx_discard,
@@ -19,12 +20,14 @@ module fault_events (
     // grant side is still aligned, because a grant clock loss stops the
     // framer too and can reach the core from either side first.
     reg  framer_ran, framer_failed, healthy_last;
-    wire healthy = aligned && !framer_failed;
+    reg  enable_lost;
+    wire healthy = aligned && !framer_failed && !enable_lost;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             framer_ran <= 1'b0;
             framer_failed <= 1'b0;
+            enable_lost <= 1'b0;
             healthy_last <= 1'b0;
             link_fault <= 1'b0;
         end else begin
@@ -37,6 +40,12 @@ module fault_events (
                 framer_failed <= 1'b1;
             else if (!aligned || (link_run && !framer_training))
                 framer_failed <= 1'b0;
+
+            // Clearing the link enable while the link is up is a fault too
+            if (link_run && !link_enable)
+                enable_lost <= 1'b1;
+            else if (!aligned || (link_run && link_enable))
+                enable_lost <= 1'b0;
 
             healthy_last <= healthy;
             link_fault <= healthy_last && !healthy;

@@ -22,14 +22,14 @@ module tb_fault_events;
 
     always #6.667 clk = !clk;
 
-    reg  aligned = 0, link_run = 0, framer_training = 1;
+    reg  aligned = 0, link_run = 0, framer_training = 1, link_enable = 1;
     reg  grant_discard = 0, rx_discard = 0;
     wire link_fault, discard;
 
     fault_events dut (
         .clk(clk), .rst(rst),
-        .aligned(aligned), .link_run(link_run), .framer_training(framer_training),
-        .grant_discard(grant_discard), .rx_discard(rx_discard),
+        .aligned(aligned), .link_run(link_run), .link_enable(link_enable),
+        .framer_training(framer_training), .grant_discard(grant_discard), .rx_discard(rx_discard),
         .link_fault(link_fault), .discard(discard));
 
     // count the pulses
@@ -151,6 +151,22 @@ module tb_fault_events;
         aligned = 0;
         wait_cycles(6);
         check(faults == base + 1, "a later loss of alignment counts once");
+
+        $display("%t: link enable cleared while up", $time);
+        link_up;
+        base = faults;
+        link_enable = 0;
+        wait_cycles(2);
+        link_run = 0;
+        wait_cycles(4);
+        framer_training = 1;
+        wait_cycles(10);
+        check(faults == base + 1, "one fault when the link enable is cleared");
+        wait_cycles(20);
+        check(faults == base + 1, "no second fault while the enable stays clear");
+        link_enable = 1;
+        link_up;
+        check(faults == base + 1, "no fault when the link comes up again");
 
         $display("%t: discards", $time);
         link_down;
