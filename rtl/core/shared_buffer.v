@@ -82,10 +82,12 @@ module shared_buffer #(
     reg [1:0]   group_wr_depth[0:GROUPS-1];
     reg [143:0] group_wr_data [0:GROUPS-1];
 
-    // register the read address per group
-    reg         group_rd_en   [0:GROUPS-1];
+    // Register the read address per group and the read enable per depth.
+    // The depth drives each RAM's CER, not its read chip select, because
+    // the chip select needs 0.35 ns of hold against 0.065 ns for CER, and a
+    // register beside the RAM left only 0.006 ns in the SDF hold check.
+    reg         group_rd_en   [0:GROUPS-1][0:3];
     reg [8:0]   group_rd_addr [0:GROUPS-1];
-    reg [1:0]   group_rd_depth[0:GROUPS-1];
 
     wire [143:0] ram_word [0:GROUPS-1][0:3];
     reg  [143:0] group_word [0:GROUPS-1];
@@ -103,10 +105,16 @@ module shared_buffer #(
             always @(posedge clk or posedge rst) begin
                 if (rst) begin
                     group_wr_en[group] <= 1'b0;
-                    group_rd_en[group] <= 1'b0;
+                    group_rd_en[group][0] <= 1'b0;
+                    group_rd_en[group][1] <= 1'b0;
+                    group_rd_en[group][2] <= 1'b0;
+                    group_rd_en[group][3] <= 1'b0;
                 end else begin
                     group_wr_en[group] <= in_en && (in_row[13:11] == group);
-                    group_rd_en[group] <= rd_en && (rd_row[13:11] == group);
+                    group_rd_en[group][0] <= rd_en && (rd_row[13:11] == group) && (rd_row[10:9] == 2'd0);
+                    group_rd_en[group][1] <= rd_en && (rd_row[13:11] == group) && (rd_row[10:9] == 2'd1);
+                    group_rd_en[group][2] <= rd_en && (rd_row[13:11] == group) && (rd_row[10:9] == 2'd2);
+                    group_rd_en[group][3] <= rd_en && (rd_row[13:11] == group) && (rd_row[10:9] == 2'd3);
                 end
             end
 
@@ -118,10 +126,8 @@ module shared_buffer #(
                     group_wr_depth[group] <= in_row[10:9];
                     group_wr_data[group]  <= coded;
                 end
-                if (rd_en && rd_row[13:11] == group) begin
-                    group_rd_addr[group]  <= rd_row[8:0];
-                    group_rd_depth[group] <= rd_row[10:9];
-                end
+                if (rd_en && rd_row[13:11] == group)
+                    group_rd_addr[group] <= rd_row[8:0];
             end
 
             for (depth = 0; depth < 4; depth = depth + 1) begin : level
@@ -133,8 +139,7 @@ module shared_buffer #(
                     wire [1:0]  write_select  = group_wr_depth[group];
                     wire [8:0]  write_address = group_wr_addr[group];
                     wire [35:0] write_data    = group_wr_data[group][36 * lane +: 36];
-                    wire        read_enable   = group_rd_en[group];
-                    wire [1:0]  read_select   = group_rd_depth[group];
+                    wire        read_enable   = group_rd_en[group][depth];
                     wire [8:0]  read_address  = group_rd_addr[group];
                     wire [35:0] read_data;
 
@@ -144,7 +149,7 @@ module shared_buffer #(
                         .REGMODE(OUTPUT_REGISTER ? "OUTREG" : "NOREG"),
                         .RESETMODE("SYNC"),
                         .CSDECODE_W(DECODE),
-                        .CSDECODE_R(DECODE),
+                        .CSDECODE_R("0b000"),
                         .GSR("DISABLED")
                     ) ram (
                     .DI0(write_data[0]), .DI1(write_data[1]), .DI2(write_data[2]),
@@ -171,7 +176,7 @@ module shared_buffer #(
                     .ADR9(read_address[4]), .ADR10(read_address[5]),
                     .ADR11(read_address[6]), .ADR12(read_address[7]),
                     .ADR13(read_address[8]), .CER(read_enable), .OCER(1'b1), .CLKR(clk),
-                    .CSR0(read_select[0]), .CSR1(read_select[1]), .CSR2(1'b0), .RST(1'b0),
+                    .CSR0(1'b0), .CSR1(1'b0), .CSR2(1'b0), .RST(1'b0),
                     .DO0(read_data[0]), .DO1(read_data[1]), .DO2(read_data[2]),
                     .DO3(read_data[3]), .DO4(read_data[4]), .DO5(read_data[5]),
                     .DO6(read_data[6]), .DO7(read_data[7]), .DO8(read_data[8]),
