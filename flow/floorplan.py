@@ -18,6 +18,18 @@ REGIONS = [
     # bottom ports, whose receive clocks enter on the right
     ("port67", 88, 64, 126, 95, ["port[6].", "port[7]."], "rgmii_rxc"),
 
+    # PAUSE transmitter and transmit pins of each port on tx_clk, beside the
+    # port's own RGMII transmit pins, to keep the annealer from spreading
+    # them toward the host block that supplies the quanta and address
+    ("tx0", 2, 0, 22, 12, ["port[0]."], "tx_clk"),
+    ("tx1", 42, 0, 62, 12, ["port[1]."], "tx_clk"),
+    ("tx2", 60, 0, 80, 12, ["port[2]."], "tx_clk"),
+    ("tx3", 80, 0, 100, 12, ["port[3]."], "tx_clk"),
+    ("tx4", 97, 0, 115, 12, ["port[4]."], "tx_clk"),
+    ("tx5", 108, 0, 126, 12, ["port[5]."], "tx_clk"),
+    ("tx6", 104, 84, 124, 95, ["port[6]."], "tx_clk"),
+    ("tx7", 2, 84, 22, 95, ["port[7]."], "tx_clk"),
+
     # link side, beside the fabric lanes on the left
     ("link", 0, 16, 40, 84, ["u_framer.", "u_tx_fifo.", "u_core.u_reader."], None),
 
@@ -69,13 +81,17 @@ def clock_of(cell):
     return ""
 
 
-def cell_region(name, cell):
-    for region, x0, y0, x1, y1, prefixes, clock in REGIONS:
+def region_of(name, cell_type, clock):
+    for region, x0, y0, x1, y1, prefixes, region_clock in REGIONS:
         if not any(name.startswith(prefix) for prefix in prefixes):
             continue
-        if clock is None or (cell.type == "TRELLIS_FF" and clock in clock_of(cell)):
-            return region + "_ram" if cell.type == RAM else region
+        if region_clock is None or (cell_type == "TRELLIS_FF" and region_clock in clock):
+            return region + "_ram" if cell_type == RAM else region
     return None
+
+
+def cell_region(name, cell):
+    return region_of(name, cell.type, clock_of(cell))
 
 
 def inside(tile, box):
