@@ -97,8 +97,9 @@ def summarize(folder):
     if not hold_ok:
         missed.append(f"hold, nextpnr ({text})")
 
-    # the SDF hold analysis and the clock crossings count too
-    for name, label in (("hold.txt", "hold, SDF analysis"), ("cdc.md", "clock crossings")):
+    # the SDF hold analysis, the clock crossings and the floorplan count too
+    for name, label in (("hold.txt", "hold, SDF analysis"), ("cdc.md", "clock crossings"),
+                        ("regions.txt", "floorplan regions")):
         check = os.path.join(folder, name)
         if not os.path.isfile(check):
             print(f"{label}: not run")
@@ -115,7 +116,7 @@ def summarize(folder):
     print()
     if missed:
         return False, "finished, missed " + ", ".join(missed)
-    return met, f"finished in {runtime} s, met every clock, hold and crossing"
+    return met, f"finished in {runtime} s, met every clock, hold, crossing and region"
 
 
 def main():

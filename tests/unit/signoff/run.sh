@@ -208,6 +208,51 @@ expect cdc_waiver_no_assertion 2 "assertion no_such_check not found" \
 expect cdc_waiver_file_missing 2 "cannot read" \
     flow/cdc_report.py "$bad/routed.json" "$bad/report.json" --waivers "$build/no_such_waivers.txt"
 
+# Floorplan check on the routed crossing case, against tables around its
+# placement and against tables whose regions lie far from it
+tables="$cases/signoff_regions_good.py"
+expect regions_good 0 "regions: PASS" flow/region_check.py "$good/routed.json" --floorplan "$tables"
+expect regions_good_counts 0 "regions: 45 constrained cells, 0 outside" \
+    flow/region_check.py "$good/routed.json" --floorplan "$tables"
+expect regions_far 1 "| fifo.rd_bin_TRELLIS_FF_Q | TRELLIS_FF | fifo (10, 60, 30, 80) | X [0-9]* Y [0-9]*, [0-9]* tiles out |" \
+    flow/region_check.py "$good/routed.json" --floorplan "$cases/signoff_regions.py"
+
+# Move one flip-flop and the fixed block RAM in a copy of the netlist
+python3 - "$good/routed.json" "$build/regions_moved.json" <<'PYTHON'
+import json, sys
+design = json.load(open(sys.argv[1]))
+cells = next(module for module in design["modules"].values() if module.get("cells"))["cells"]
+cells["fifo.rd_bin_TRELLIS_FF_Q"]["attributes"]["NEXTPNR_BEL"] = "X100/Y90/SLICEA.FF0"
+cells["wide.0.0"]["attributes"]["NEXTPNR_BEL"] = "X102/Y82/EBR0"
+json.dump(design, open(sys.argv[2], "w"))
+print("moved 2 cells")
+PYTHON
+expect regions_moved_ff 1 "| fifo.rd_bin_TRELLIS_FF_Q | TRELLIS_FF | fifo (56, 0, 70, 12) | X 100 Y 90, 108 tiles out |" \
+    flow/region_check.py "$build/regions_moved.json" --floorplan "$tables"
+expect regions_moved_ram 1 "| wide.0.0 | DP16KD | site X49/Y46/EBR0 | X102/Y82/EBR0 |" \
+    flow/region_check.py "$build/regions_moved.json" --floorplan "$tables"
+
+# Tables that constrain nothing, and inputs that cannot be read
+sed 's/\["fifo\."\]/["no_such_unit."]/; s/^RAM_SITES = .*/RAM_SITES = None/' "$tables" > "$build/regions_none.py"
+expect regions_nothing 1 "nothing was checked" flow/region_check.py "$good/routed.json" --floorplan "$build/regions_none.py"
+expect regions_missing 2 "cannot read" flow/region_check.py "$build/no_such.json" --floorplan "$tables"
+expect regions_no_tables 2 "cannot read the floorplan" \
+    flow/region_check.py "$good/routed.json" --floorplan "$build/no_such_tables.py"
+
+# Place the crossing case again with the far tables and the repair before
+# routing: the cells fed through a mux input and the RAM move into their
+# regions, and those fed from their slice's LUT stay out and are reported
+repaired="$build/regions_repaired"
+mkdir -p "$repaired"
+expect repair_run 0 "region_repair: wide.0.0 moved from X 49 Y 46 to X [0-9]* Y [0-9]* in wide_ram" \
+    env FLOORPLAN_TABLES="$cases/signoff_regions.py" nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
+    --json "$good/signoff_cdc_good.json" --freq 100 --seed 1 --placer static \
+    --pre-route flow/region_repair.py --write "$repaired/routed.json" --log "$repaired/nextpnr.log" --quiet
+expect repair_result 1 "regions: 45 constrained cells, 19 outside" \
+    flow/region_check.py "$repaired/routed.json" --floorplan "$cases/signoff_regions.py"
+expect repair_left_di 1 "| fifo.rd_bin_TRELLIS_FF_Q | TRELLIS_FF | fifo" \
+    flow/region_check.py "$repaired/routed.json" --floorplan "$cases/signoff_regions.py"
+
 # Placement picture, drawn from the routed netlist with the floorplan regions
 expect png_good 0 "800 pixels wide" flow/placement_png.sh "$good/routed.json" "$build/placed.png" flow/floorplan.py
 echo "== png_size"
