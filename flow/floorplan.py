@@ -37,6 +37,21 @@ REGIONS = [
     ("grant", 92, 20, 126, 72, ["u_grant_rx."], None),
 ]
 
+# Source files of each region's units. A flip-flop takes its name after
+# synthesis from a net, which can belong to another unit (host block counters
+# named after the buffer's rd_single, transmit FIFO registers named after the
+# grant receiver), and so a cell is constrained only when the source file
+# that synthesis recorded for it is one of its region's. A cell with no RTL
+# file in its source keeps the region of its name.
+COMMON = "rtl/common/"
+SOURCES = {
+    "buffer": ["rtl/core/shared_buffer.v"],
+    "port": ["rtl/port/", COMMON, "rtl/top/clock_monitor.v"],
+    "tx": ["rtl/port/", COMMON],
+    "link": ["rtl/link/framer.v", "rtl/link/tx_fifo.v", "rtl/core/reader.v", COMMON],
+    "grant": ["rtl/link/grant_rx.v", "rtl/link/grant_lane.v", COMMON],
+}
+
 # Constrain only flip-flops and block RAMs. The names of LUTs and carry
 # chains after synthesis come from the nets they drive, which often belong
 # to another unit, and with them constrained the placer's legaliser had not
@@ -81,17 +96,34 @@ def clock_of(cell):
     return ""
 
 
-def region_of(name, cell_type, clock):
+def from_unit(region, source):
+    files = [part.split(":")[0] for part in source.split("|") if "rtl/" in part]
+    unit = region.rstrip("0123456789")
+    if not files or unit not in SOURCES:
+        return True
+    return any(path in files[0] for path in SOURCES[unit])
+
+
+def region_of(name, cell_type, clock, source=""):
     for region, x0, y0, x1, y1, prefixes, region_clock in REGIONS:
         if not any(name.startswith(prefix) for prefix in prefixes):
+            continue
+        if not from_unit(region, source):
             continue
         if region_clock is None or (cell_type == "TRELLIS_FF" and region_clock in clock):
             return region + "_ram" if cell_type == RAM else region
     return None
 
 
+def source_of(cell):
+    try:
+        return str(cell.attrs["src"])
+    except Exception:
+        return ""
+
+
 def cell_region(name, cell):
-    return region_of(name, cell.type, clock_of(cell))
+    return region_of(name, cell.type, clock_of(cell), source_of(cell))
 
 
 def inside(tile, box):

@@ -87,7 +87,7 @@ def main():
             continue
         clock_bits = cell["connections"].get("CLK", [])
         clock = " ".join(nets.get(clock_bits[0], [])) if clock_bits else ""
-        region = floorplan["region_of"](name, cell_type, clock)
+        region = floorplan["region_of"](name, cell_type, clock, cell.get("attributes", {}).get("src", ""))
         if region is None:
             continue
         box = boxes[region[:-4] if region.endswith("_ram") else region]
