@@ -18,24 +18,9 @@ REGIONS = [
     # bottom ports, whose receive clocks enter on the right
     ("port67", 88, 64, 126, 95, ["port[6].", "port[7]."], "rgmii_rxc"),
 
-    # PAUSE transmitter and transmit pins of each port on tx_clk, beside the
-    # port's own RGMII transmit pins, to keep the annealer from spreading
-    # them toward the host block that supplies the quanta and address. Their
-    # synchronizers are left free (see SOURCES), because the static placer
-    # solves without regions and its legaliser did not finish in 29 minutes
-    # with 131 synchronizer flip-flops a port drawn far from their region.
-    ("tx0", 2, 0, 26, 18, ["port[0]."], "tx_clk"),
-    ("tx1", 40, 0, 64, 18, ["port[1]."], "tx_clk"),
-    ("tx2", 58, 0, 82, 18, ["port[2]."], "tx_clk"),
-    ("tx3", 78, 0, 102, 18, ["port[3]."], "tx_clk"),
-    ("tx4", 94, 0, 118, 18, ["port[4]."], "tx_clk"),
-    ("tx5", 104, 0, 126, 18, ["port[5]."], "tx_clk"),
-    ("tx6", 104, 84, 124, 95, ["port[6]."], "tx_clk"),
-    ("tx7", 2, 84, 22, 95, ["port[7]."], "tx_clk"),
-
     # Cell manager and PAUSE levels, between the lanes, the buffer and the
-    # reader. Without it the PAUSE levels follow the transmitters to the top
-    # edge and draw the cell manager's port count adders up to Y 2.
+    # reader. Unconstrained, the cell manager's stage 2 adders were placed
+    # 32 to 45 rows from its count registers, drawn by the PAUSE levels.
     ("cells", 58, 28, 88, 56, ["u_core.u_cell_manager.", "u_pause_ctrl."], None),
 
     # link side, beside the fabric lanes on the left
@@ -55,7 +40,6 @@ COMMON = "rtl/common/"
 SOURCES = {
     "buffer": ["rtl/core/shared_buffer.v"],
     "port": ["rtl/port/", COMMON, "rtl/top/clock_monitor.v"],
-    "tx": ["rtl/port/pause_tx.v", "rtl/port/rgmii_tx_io.v"],
     "link": ["rtl/link/framer.v", "rtl/link/tx_fifo.v", "rtl/core/reader.v", COMMON],
     "grant": ["rtl/link/grant_rx.v", "rtl/link/grant_lane.v", COMMON],
     "cells": ["rtl/core/cell_manager.v", "rtl/core/pause_ctrl.v", COMMON],
