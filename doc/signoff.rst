@@ -13,6 +13,8 @@ Script                      Inputs                               Result
                                                                  the checks below, per seed
 ``hold_check.py``           routed SDF, optionally routed JSON   hold slack per clock
 ``cdc_report.py``           routed JSON, JSON report             table of clock crossings
+``region_check.py``         routed JSON, optionally floorplan    every constrained cell outside
+                                                                 its region or off its site
 ``placement_png.sh``        routed JSON, optionally floorplan    PNG of about 800 pixels
 ==========================  ===================================  ===============================
 
@@ -33,6 +35,7 @@ Then run::
 
     flow/hold_check.py routed.sdf --netlist routed.json
     flow/cdc_report.py routed.json report.json
+    flow/region_check.py routed.json
     flow/placement_png.sh routed.json placement.png flow/floorplan.py
 
 ``flow/pnr.sh`` does all of this for one seed, and ``flow/timing_summary.py``
@@ -260,6 +263,7 @@ port0 to port5   Y 0-28, X by     flip-flops of each top port on its own receive
                  port             clock, above its pins
 port67           88-126, 64-95    the same for ports 6 and 7, whose receive clocks
                                   enter on the right
+cells            58-88, 28-56     cell manager and PAUSE levels
 link             0-40, 16-84      framer, transmit FIFO and reader, beside the
                                   fabric lanes
 grant            92-126, 20-72    grant receiver, beside its lanes
@@ -272,6 +276,46 @@ first version also took the port FIFO's read side and block RAMs, and on
 seed 1 of the b461f47 netlist core_clk then failed at 73.41 MHz on a path
 from port 5's FIFO read to ingress lane 1 with 11.7 ns of routing. The runs
 that decided the floorplan are recorded in ``runs/pnr_floorplan.md``.
+
+The cell manager and the PAUSE levels (``pause_ctrl``) have a region
+between the lanes, the buffer and the reader. Unconstrained, the cell
+manager's stage 2 port count adders were placed 32 to 45 rows from its count
+registers, and that path limited core_clk (``runs/pnr_run12.md``, ``runs/pnr_run13.md``).
+
+The PAUSE transmitters have no region. Regions beside each port's transmit
+pins were tried, and they kept tx_clk above 144 MHz, but the static placer
+solves without regions and put the transmitters near the host block, which
+supplies their quanta and source address. Its strict legaliser then had not
+finished after 29 minutes on one seed of four, and again on two seeds with
+only the transmitters' own flip-flops constrained (``runs/pnr_run13.md``).
+
+Source files
+~~~~~~~~~~~~
+
+A flip-flop is named after synthesis from a net, and that net can belong to
+another unit. In the release 1.0 netlist, 18 counters of the host block were
+named after the buffer's ``rd_single`` and 100 registers of the transmit
+FIFO after the grant receiver. The script therefore constrains a cell only
+when the first RTL file in its ``src`` attribute is one of its region's
+files, listed in ``SOURCES``. A cell whose ``src`` names no RTL file keeps
+the region of its name.
+
+Cells outside their regions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+nextpnr's annealer checks the region of the cell that it moves, but not of
+the cell that the move displaces onto the mover's old site, so a constrained
+cell can end outside its region. ``flow/region_repair.py`` runs before
+routing (``--pre-route``) and moves every such cell to the nearest free site
+of its region where its slice stays legal. A flip-flop whose D input comes
+through DI from its slice's LUT is left where it is.
+
+After routing, ``flow/region_check.py`` reads the placement from the routed
+JSON and the regions from the same tables, and lists every constrained cell
+outside its region, and every block RAM of ``flow/ram_sites.txt`` off its
+site, with its region or site and its location. It fails on any, and
+``flow/pnr.sh`` and ``timing_summary.py`` fail the seed. A run with
+``FLOORPLAN=none`` has nothing to check and fails as well.
 
 Limits
 ------
@@ -331,6 +375,14 @@ good case, a passing crossing    waiver that matches no failing crossing        
 broken waiver files              no reason, two sentences, unknown assertion,   exit 2
                                  missing file
 routed netlist with floorplan    picture under 200 KB                           PASS
+``signoff_regions_good``         tables around the crossing case's placement    PASS
+``signoff_regions``              tables with regions far from the placement     FAIL
+good case, two cells moved       a flip-flop 108 tiles out, the RAM off its     FAIL
+                                 listed site
+tables that constrain nothing                                                   FAIL
+missing netlist or tables                                                       exit 2
+far tables with the repair       cells fed through M and the RAM moved in, the  FAIL
+                                 19 fed through DI listed
 no ``rsvg-convert`` on PATH                                                     exit 2
 report or unplaced netlist       not a routed netlist                           exit 2
 ===============================  =============================================  ========

@@ -20,7 +20,7 @@ REGIONS = [
 
     # Cell manager and PAUSE levels, between the lanes, the buffer and the
     # reader. Unconstrained, the cell manager's stage 2 adders were placed
-    # 32 to 45 rows from its count registers, drawn by the PAUSE levels.
+    # 32 to 45 rows from its count registers.
     ("cells", 58, 28, 88, 56, ["u_core.u_cell_manager.", "u_pause_ctrl."], None),
 
     # link side, beside the fabric lanes on the left
