@@ -118,8 +118,13 @@ with its reason.
    backlog scanner's pick path retimed (release run). The limit is now
    routing across the core, from the cell manager's stage 2 count to its
    issue stage and from ingress lane 0 to port 0's FIFO
-   (`runs/pnr_run12.md`). The SDF hold analysis leaves 0.006 ns at a buffer
-   block RAM's chip select on seeds 1 to 3.
+   (`runs/pnr_run12.md`). In the thirteenth run (`runs/pnr_run13.md`) a
+   region for the cell manager and PAUSE levels gives core_clk 81.65,
+   84.88, 82.01 and 78.49 MHz, and the buffer RAMs' read enable leaves
+   0.128 ns of SDF hold slack on every seed, but seed 3 still misses tx_clk
+   (122.61 MHz) on port 2's `field` flip-flop, whose LSR synthesis drives
+   from logic. Regions beside the transmit pins met tx_clk and stalled the
+   static placer's legaliser.
 2. Backlog report order over 512 VOQs. Six rate runs (64, 65 and 73 bytes
    spread over 512 VOQs, both clock settings) fail only the report order
    check; every rate figure is met and nothing is dropped. A trace of
@@ -183,7 +188,9 @@ with its reason.
     eleventh run gave it (`flow/ram_sites.txt`). A change that renames a
     block RAM stops place and route until the table is written again with
     `flow/ram_sites.py`. The annealer leaves a few constrained flip-flops
-    and no block RAM outside their regions, which no check reports.
+    outside their regions. `flow/region_repair.py` moves them back before
+    routing, except a flip-flop fed from its slice's LUT, and the floorplan
+    check then fails the seed (none in the thirteenth run).
 11. The models leave parts out: the message model takes grant start and
     link queuing as single steps, treats the hold rule as a guard and does
     not model grant report words; the pipeline model leaves out the head
