@@ -136,8 +136,19 @@ module pause_tx (
     reg [1:0] field_kind;
     reg [3:0] field;
 
-    always @(posedge tx_clk) begin
-        if (local_rst) begin
+    // Clear these asynchronously from a copy of local_rst. With a
+    // synchronous reset, synthesis merged it with the idle value into an LSR
+    // driven by logic that only one or two flip-flops shared, and such a
+    // flip-flop was placed up to 28 columns from its unit and missed tx_clk.
+    // The copy is a tx_clk register, so its release is timed as an ordinary
+    // path.
+    reg field_rst;
+
+    always @(posedge tx_clk)
+        field_rst <= reset_pipe[0];
+
+    always @(posedge tx_clk or posedge field_rst) begin
+        if (field_rst) begin
             field_kind <= KIND_IDLE;
             field      <= FIELD_ZERO;
         end else begin
