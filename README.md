@@ -118,13 +118,12 @@ with its reason.
    backlog scanner's pick path retimed (release run). The limit is now
    routing across the core, from the cell manager's stage 2 count to its
    issue stage and from ingress lane 0 to port 0's FIFO
-   (`runs/pnr_run12.md`). In the thirteenth run (`runs/pnr_run13.md`) a
-   region for the cell manager and PAUSE levels gives core_clk 81.65,
-   84.88, 82.01 and 78.49 MHz, and the buffer RAMs' read enable leaves
-   0.128 ns of SDF hold slack on every seed, but seed 3 still misses tx_clk
-   (122.61 MHz) on port 2's `field` flip-flop, whose LSR synthesis drives
-   from logic. Regions beside the transmit pins met tx_clk and stalled the
-   static placer's legaliser.
+   (`runs/pnr_run12.md`). The thirteenth run (`runs/pnr_run13.md`, at
+   77ad9d8, not yet a release) meets every clock on all four seeds: a
+   region for the cell manager and PAUSE levels gives core_clk 83.13 MHz
+   or more, the PAUSE transmitter's field registers no longer have an LSR
+   driven by logic (tx_clk 132.07 MHz or more), and the buffer RAMs' read
+   enable leaves 0.128 ns of SDF hold slack on every seed.
 2. Backlog report order over 512 VOQs. Six rate runs (64, 65 and 73 bytes
    spread over 512 VOQs, both clock settings) fail only the report order
    check; every rate figure is met and nothing is dropped. A trace of

@@ -1,20 +1,20 @@
 # Thirteenth full run: floorplan check, buffer read enable, cell manager region
 
-Commit 8a9607d, the release 1.0 RTL with the buffer RAMs' read enable
-decoded per depth, the floorplan's source file rule and cell manager region,
-the region repair before routing and the floorplan check after it. The
-later commit 82a3388 changes only a comment and documents. `make pnr-seeds`,
-static placer, one core per seed, on a machine that was also running other
-place and route jobs.
+Commit 77ad9d8, the release 1.0 RTL with the buffer RAMs' read enable
+decoded per depth and the PAUSE transmitter's field registers cleared
+asynchronously, the floorplan's source file rule and cell manager region,
+the region repair before routing and the floorplan check after it.
+`make pnr-seeds`, static placer, one core per seed, on a machine that was
+also running other place and route jobs.
 
 | Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 | --- | --- | --- | --- | --- | --- |
-| core_clk | 75 | 81.65 | 84.88 | 82.01 | 78.49 |
-| link_clk | 140 | 160.67 | 152.35 | 159.59 | 152.93 |
-| grant_word_clk | 140 | 170.94 | 169.35 | 188.64 | 158.10 |
-| tx_clk | 125 | 131.49 | 140.27 | 122.61 (miss) | 129.27 |
-| rx_clk, lowest | 125 | 140.69 (port 4) | 142.39 (port 7) | 138.81 (port 1) | 134.17 (port 3) |
-| run time, s | | 1,601 | 1,482 | 1,455 | 1,458 |
+| core_clk | 75 | 84.38 | 83.13 | 86.48 | 85.87 |
+| link_clk | 140 | 142.11 | 163.51 | 150.35 | 166.28 |
+| grant_word_clk | 140 | 153.12 | 153.09 | 171.53 | 184.13 |
+| tx_clk | 125 | 137.19 | 137.04 | 132.07 | 134.92 |
+| rx_clk, lowest | 125 | 150.40 (port 7) | 140.41 (port 7) | 152.37 (port 7) | 151.47 (port 4) |
+| run time, s | | 1,067 | 1,543 | 1,525 | 1,328 |
 
 | Check | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 | --- | --- | --- | --- | --- |
@@ -22,35 +22,36 @@ place and route jobs.
 | hold, SDF analysis (worst slack) | 0.128 ns | 0.128 ns | 0.128 ns | 0.128 ns |
 | clock crossings | 151, 19 waived | 151, 19 waived | 151, 19 waived | 151, 19 waived |
 | floorplan check | PASS | PASS | PASS | PASS |
+| cells moved back before routing | 11 | 8 | 5 | 10 |
 
 ```
-result build/pnr/seed1: PASS, finished in 1601 s, met every clock, hold, crossing and region
-result build/pnr/seed2: PASS, finished in 1482 s, met every clock, hold, crossing and region
-result build/pnr/seed3: FAIL, finished, missed $glbnet$tx_clk 122.61 MHz
-result build/pnr/seed4: PASS, finished in 1458 s, met every clock, hold, crossing and region
-timing: 3 of 4 runs meet every clock
+result build/pnr/seed1: PASS, finished in 1067 s, met every clock, hold, crossing and region
+result build/pnr/seed2: PASS, finished in 1543 s, met every clock, hold, crossing and region
+result build/pnr/seed3: PASS, finished in 1525 s, met every clock, hold, crossing and region
+result build/pnr/seed4: PASS, finished in 1328 s, met every clock, hold, crossing and region
+timing: 4 of 4 runs meet every clock
 ```
 
-Seeds 1, 2 (committed) and 4 meet every clock, both hold checks, every
-crossing and the floorplan check. Seed 3 misses tx_clk as in the release
-run. core_clk is at or above 80 MHz on seeds 1 to 3 and at 78.49 MHz on
-seed 4. `runs/pnr_run13/placement_seed2.png` is the committed seed. The
-block RAM names did not change, so `flow/ram_sites.txt` was kept, and all
-173 block RAMs were placed from it.
+Every seed meets every clock, both hold checks, every crossing and the
+floorplan check, and core_clk is above 80 MHz on every seed.
+`runs/pnr_run13/placement_seed2.png` is the committed seed. The block RAM
+names did not change, so `flow/ram_sites.txt` was kept, and all 173 block
+RAMs were placed from it. The order of the repair counts follows the log
+and was not matched to seeds.
 
 ## Before and after
 
-| Figure | Release 1.0 (aa35ff2) | This run (8a9607d) |
+| Figure | Release 1.0 (aa35ff2) | This run (77ad9d8) |
 | --- | --- | --- |
-| core_clk, seeds 1 to 4 | 80.75, 76.49, 77.29, 81.60 | 81.65, 84.88, 82.01, 78.49 |
-| tx_clk, seeds 1 to 4 | 136.35, 138.75, 124.61, 144.24 | 131.49, 140.27, 122.61, 129.27 |
-| link_clk, lowest | 150.60 | 152.35 |
-| grant_word_clk, lowest | 150.17 | 158.10 |
-| rx_clk, lowest | 142.82 | 134.17 |
+| core_clk, seeds 1 to 4 | 80.75, 76.49, 77.29, 81.60 | 84.38, 83.13, 86.48, 85.87 |
+| tx_clk, seeds 1 to 4 | 136.35, 138.75, 124.61, 144.24 | 137.19, 137.04, 132.07, 134.92 |
+| link_clk, lowest | 150.60 | 142.11 |
+| grant_word_clk, lowest | 150.17 | 153.09 |
+| rx_clk, lowest | 142.82 | 140.41 |
 | SDF hold, worst slack | 0.006 ns (seeds 1 to 3), 0.128 ns | 0.128 ns on every seed |
 | cells outside their regions | 8, 9, 7, 8 | 0 on every seed |
-| seeds meeting every clock | 1, 2, 4 | 1, 2, 4 |
-| run time, s | 1,100, 1,093, 1,057, 913 | 1,601, 1,482, 1,455, 1,458 |
+| seeds meeting every clock | 1, 2, 4 | 1, 2, 3, 4 |
+| run time, s | 1,100, 1,093, 1,057, 913 | 1,067, 1,543, 1,525, 1,328 |
 
 The release figures for cells outside their regions come from the new check
 run on the release run's routed netlists with the release regions, before
@@ -76,7 +77,7 @@ the grant region. The floorplan now constrains a cell only when its source
 file belongs to the region's units. The rest are real strays: nextpnr's
 annealer checks the region of the cell that it moves but not of the cell
 that it displaces. `flow/region_repair.py` moves those back before routing,
-8 to 18 a seed in this run, all of them.
+5 to 11 a seed in this run, all of them.
 
 ## Buffer chip select hold
 
@@ -99,8 +100,8 @@ twelfth run.
 
 ## tx_clk on seed 3
 
-Seed 3 misses tx_clk on the same path as in the release run, port 2's PAUSE
-transmitter:
+In the release run seed 3 missed tx_clk on port 2's PAUSE transmitter, and
+attempt C below missed it on the same path:
 
 ```
 Info:    routing  3.01  7.80 Net port[2].u_pause_tx.field_TRELLIS_FF_Q_1_LSR (84,4) -> (56,26)
@@ -108,55 +109,49 @@ Info:      setup  0.36  8.16 Source port[2].u_pause_tx.field_TRELLIS_FF_Q_1.LSR
 Info: 1.86 ns logic, 6.30 ns routing
 ```
 
-Synthesis merges the `field` register's reset with its idle value into one
-LSR driven by logic, so a `field` flip-flop shares its LSR with at most one
-other flip-flop and does not share a slice with the LUT that drives it. In
-the release run that flip-flop was at X 60 Y 27, and no net pulls it there:
-its M, LSR and Q nets all lie within X 83 to 85. Seed 4 of this run placed
-port 0's `field` flip-flop 23 columns from its LSR driver as well (met, at
-129.27 MHz). The transmitters have no region, and their 247 tx_clk
-flip-flops a port spread toward the host block, which supplies the quanta
-and source address.
+Synthesis merged the `field` register's synchronous reset with its idle
+value into an LSR driven by logic, which only one or two flip-flops shared,
+so such a flip-flop shared a slice neither with others nor with the LUT
+that drives it. In the release run it was at X 60 Y 27, and no net pulled
+it there: its M, LSR and Q nets all lay within X 83 to 85. The transmitter
+had no region. `field` and `field_kind` are now cleared asynchronously from
+a copy of the transmitter's local reset, so their next value goes through
+DI from a LUT in their own slice. tx_clk is now 132.07 MHz or more on every
+seed.
 
-Two attempts to keep the transmitters beside their pins failed:
+## Attempts
 
-| Attempt | Commit | Regions | Result |
+| Attempt | Commit | Change | Result |
 | --- | --- | --- | --- |
-| A | 31b6240 | every tx_clk flip-flop of each port, beside its transmit pins | tx_clk 150.35, 156.05, 144.09 MHz on seeds 1 to 3; core_clk 74.13 and 73.25 MHz on seeds 1 and 3; seed 4 still in the strict legaliser after 29 minutes, stopped |
-| B | fdad66f | the transmitter's own flip-flops only, wider, and the cell manager region | seeds 2 and 4 still in the strict legaliser after 6 minutes, where seeds 1 and 3 left it within 2; all four stopped |
+| A | 31b6240 | every tx_clk flip-flop of each port in a region beside its transmit pins | tx_clk 150.35, 156.05, 144.09 MHz and core_clk 74.13, 78.25, 73.25 MHz on seeds 1 to 3; seed 4 still in the strict legaliser after 29 minutes, stopped |
+| B | fdad66f | only the transmitter's own flip-flops in wider regions, and the cell manager region | seeds 2 and 4 still in the strict legaliser after 6 minutes, where seeds 1 and 3 left it within 2; all four stopped |
+| C | 8a9607d | no transmitter regions, the cell manager region | core_clk 81.65, 84.88, 82.01, 78.49 MHz; seed 3 misses tx_clk at 122.61 MHz on the path above |
 
 The static placer solves without regions, so the transmitters sat near the
-host block until its strict legaliser had to move them into their regions,
-port 7's by 100 to 170 tiles going by the release placement. In attempt A the PAUSE levels (`pause_ctrl`) followed the
-transmitters to the top edge and drew the cell manager's port count adders
-to Y 2, 45 rows from its count registers:
+host block, which supplies their quanta and source address, until its
+strict legaliser had to move them into their regions. In attempt A the
+PAUSE levels (`pause_ctrl`) followed the transmitters to the top edge and
+drew the cell manager's port count adders to Y 2, 45 rows from its count
+registers, which is why the cell manager and PAUSE levels have a region:
 
 ```
 Info:    routing  3.08  3.54 Net u_core.u_cell_manager.s2_cells[0] (76,47) -> (76,2)
 ```
 
-That led to the cell manager region, which this run keeps. A recoding of
-`field` without the sending term was tried in a scratch synthesis of
-`pause_tx`, and Yosys still built logic LSRs for four of its six
-flip-flops, so it was not committed.
-
 ## Limiting paths
 
-core_clk keeps 0.59 to 1.55 ns. The cell manager's stage 2 path no longer
-limits it. The limits are routing from the port FIFOs' core side:
-
-| Seeds | Path | Logic, routing (ns) |
-| --- | --- | --- |
-| 1, 4 | port 0's status take to the cell manager's stage 1 enable | 2.33, 9.92 and 2.33, 10.41 |
-| 2 | ingress lane 0's job read to its row_last enable | 1.71, 10.07 |
-| 3 | port 7's status take through lane 1's port pick to port 7's FIFO read | 2.33, 9.86 |
+core_clk keeps 1.30 to 1.77 ns, and the cell manager no longer limits it.
+The limits are routing from the port FIFOs' core side into ingress lane 0,
+and between ports 6 and 7 on seed 1, 9.44 to 10.11 ns of routing against
+1.92 to 2.12 ns of logic.
 
 ## Not checked or failed
 
-- Seed 3 misses tx_clk by 0.16 ns, so the release condition of every clock
-  on the committed seed and one other still holds, but not on all four.
-- core_clk misses the 80 MHz aim on seed 4 (78.49 MHz).
-- Place and route takes 24 to 27 minutes a seed, against 15 to 18 in the
+- Place and route takes 18 to 26 minutes a seed, against 15 to 18 in the
   release run. The machine was busy with other place and route jobs, and
   the share of each cause was not measured.
-- The flash image, bitstream and I/O budgets were not rebuilt from this run.
+- The top-level tests `smoke`, `ecc_short` and `stress` passed on the
+  buffer change (same check counts as the release run), but not on the
+  PAUSE transmitter change, which passed its unit testbench only. The
+  flash image, bitstream, I/O budgets and rate runs were not rebuilt from
+  this run.
