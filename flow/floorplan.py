@@ -18,12 +18,32 @@ REGIONS = [
     # bottom ports, whose receive clocks enter on the right
     ("port67", 88, 64, 126, 95, ["port[6].", "port[7]."], "rgmii_rxc"),
 
+    # Cell manager and PAUSE levels, between the lanes, the buffer and the
+    # reader. Unconstrained, the cell manager's stage 2 adders were placed
+    # 32 to 45 rows from its count registers.
+    ("cells", 58, 28, 88, 56, ["u_core.u_cell_manager.", "u_pause_ctrl."], None),
+
     # link side, beside the fabric lanes on the left
     ("link", 0, 16, 40, 84, ["u_framer.", "u_tx_fifo.", "u_core.u_reader."], None),
 
     # grant receiver, beside its lanes on the right
     ("grant", 92, 20, 126, 72, ["u_grant_rx."], None),
 ]
+
+# Source files of each region's units. A flip-flop takes its name after
+# synthesis from a net, which can belong to another unit (host block counters
+# named after the buffer's rd_single, transmit FIFO registers named after the
+# grant receiver), and so a cell is constrained only when the source file
+# that synthesis recorded for it is one of its region's. A cell with no RTL
+# file in its source keeps the region of its name.
+COMMON = "rtl/common/"
+SOURCES = {
+    "buffer": ["rtl/core/shared_buffer.v"],
+    "port": ["rtl/port/", COMMON, "rtl/top/clock_monitor.v"],
+    "link": ["rtl/link/framer.v", "rtl/link/tx_fifo.v", "rtl/core/reader.v", COMMON],
+    "grant": ["rtl/link/grant_rx.v", "rtl/link/grant_lane.v", COMMON],
+    "cells": ["rtl/core/cell_manager.v", "rtl/core/pause_ctrl.v", COMMON],
+}
 
 # Constrain only flip-flops and block RAMs. The names of LUTs and carry
 # chains after synthesis come from the nets they drive, which often belong
@@ -69,13 +89,34 @@ def clock_of(cell):
     return ""
 
 
-def cell_region(name, cell):
-    for region, x0, y0, x1, y1, prefixes, clock in REGIONS:
+def from_unit(region, source):
+    files = [part.split(":")[0] for part in source.split("|") if "rtl/" in part]
+    unit = region.rstrip("0123456789")
+    if not files or unit not in SOURCES:
+        return True
+    return any(path in files[0] for path in SOURCES[unit])
+
+
+def region_of(name, cell_type, clock, source=""):
+    for region, x0, y0, x1, y1, prefixes, region_clock in REGIONS:
         if not any(name.startswith(prefix) for prefix in prefixes):
             continue
-        if clock is None or (cell.type == "TRELLIS_FF" and clock in clock_of(cell)):
-            return region + "_ram" if cell.type == RAM else region
+        if not from_unit(region, source):
+            continue
+        if region_clock is None or (cell_type == "TRELLIS_FF" and region_clock in clock):
+            return region + "_ram" if cell_type == RAM else region
     return None
+
+
+def source_of(cell):
+    try:
+        return str(cell.attrs["src"])
+    except Exception:
+        return ""
+
+
+def cell_region(name, cell):
+    return region_of(name, cell.type, clock_of(cell), source_of(cell))
 
 
 def inside(tile, box):

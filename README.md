@@ -118,8 +118,12 @@ with its reason.
    backlog scanner's pick path retimed (release run). The limit is now
    routing across the core, from the cell manager's stage 2 count to its
    issue stage and from ingress lane 0 to port 0's FIFO
-   (`runs/pnr_run12.md`). The SDF hold analysis leaves 0.006 ns at a buffer
-   block RAM's chip select on seeds 1 to 3.
+   (`runs/pnr_run12.md`). The thirteenth run (`runs/pnr_run13.md`, at
+   77ad9d8, not yet a release) meets every clock on all four seeds: a
+   region for the cell manager and PAUSE levels gives core_clk 83.13 MHz
+   or more, the PAUSE transmitter's field registers no longer have an LSR
+   driven by logic (tx_clk 132.07 MHz or more), and the buffer RAMs' read
+   enable leaves 0.128 ns of SDF hold slack on every seed.
 2. Backlog reports over 512 VOQs. The six rate runs over 512 VOQs at 64,
    65 and 73 bytes, which missed on the report order check in the release
    run, pass at 6b116f7 except `spread_64`, which misses the order check
@@ -183,7 +187,9 @@ with its reason.
     eleventh run gave it (`flow/ram_sites.txt`). A change that renames a
     block RAM stops place and route until the table is written again with
     `flow/ram_sites.py`. The annealer leaves a few constrained flip-flops
-    and no block RAM outside their regions, which no check reports.
+    outside their regions. `flow/region_repair.py` moves them back before
+    routing, except a flip-flop fed from its slice's LUT, and the floorplan
+    check then fails the seed (none in the thirteenth run).
 11. The models leave parts out: the message model takes grant start and
     link queuing as single steps, treats the hold rule as a guard and does
     not model grant report words; the pipeline model leaves out the head
