@@ -131,7 +131,14 @@ The crossing report reads the routed netlist for the structure and the
 report for the clock periods (from the FREQUENCY constraints) and the routed
 arrival at every sink pin. A crossing is a register or RAM port on one clock
 root that reaches a register or RAM port on another root, directly or
-through logic. Clock roots are found in the same way as in the hold check.
+through logic. Clock roots are found in the same way as in the hold check,
+except that each output of a PLL is a root of its own, because nextpnr does
+not relate two outputs of one PLL. The crossings between core_clk and tx_clk
+(PAUSE quanta, source address, enable and congestion, the frame count back
+and the transmit reset) are found only that way. The report missed those 18
+crossings up to the fourteenth run, and the case ``signoff_cdc_pll`` (a bus
+taken from one PLL output to the other without a synchronizer) now checks
+that they are found.
 
 Each crossing is classed by what it reaches on the destination side:
 

@@ -182,7 +182,7 @@ class Domains:
             cell, pin = driver
             kind = self.netlist.type(cell)
             if kind in PLL_TYPES:
-                roots = {f"PLL {cell}"}
+                roots = {f"PLL {cell} {pin}"}
             elif kind == "TRELLIS_IO":
                 roots = {f"pin {cell.split('$')[0]}"}
             elif kind == "OSCG":

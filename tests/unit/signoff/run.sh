@@ -89,6 +89,7 @@ place signoff_hold_good --lpf "$cases/signoff_hold_good.lpf" --lpf-allow-unconst
 place signoff_hold_bad --timing-allow-fail
 place signoff_cdc_good
 place signoff_cdc_bad
+place signoff_cdc_pll
 
 good="$build/signoff_hold_good"
 bad="$build/signoff_hold_bad"
@@ -145,6 +146,10 @@ expect cdc_good_reset 0 "| rst_a | reset | 3 |" flow/cdc_report.py "$good/routed
 expect cdc_good_wide_ram 0 "| clk_a | clk_b | wide.0.0 | block RAM, two clocks |" \
     flow/cdc_report.py "$good/routed.json" "$good/report.json"
 expect cdc_bad 1 "cdc: FAIL" flow/cdc_report.py "$bad/routed.json" "$bad/report.json"
+
+# Two outputs of one PLL are clocks of their own
+pll="$build/signoff_cdc_pll"
+expect cdc_pll_outputs 1 "| data_fast | unsynchronized | 4 |" flow/cdc_report.py "$pll/routed.json" "$pll/report.json"
 expect cdc_bad_bus 1 "| data_a | unsynchronized | 4 |" flow/cdc_report.py "$bad/routed.json" "$bad/report.json"
 expect cdc_bad_level 1 "| level_a | unsynchronized | 1 | .* first flip-flop does not drive a second" \
     flow/cdc_report.py "$bad/routed.json" "$bad/report.json"
