@@ -523,13 +523,16 @@ below was then run in the test or run named with it.
        only while no rising VOQ waited, for 88.8 µs against about 14 µs.
      - high
      - A VOQ keeps its rising kind until it is reported, and the changed
-       list gets one pick after every three rising picks. At 1,521 bytes the
-       oldest change is reported within 13.9 µs. Over 512 VOQs at 65 bytes
-       a changed VOQ waited over 116 µs, because stale changed entries take
-       picks that report nothing; that stays open in the README.
+       list gets one pick after every three rising picks. Over 512 VOQs at
+       65 bytes a changed VOQ then waited over 116 µs, because stale changed
+       entries took picks that reported nothing. Each bank now drops a
+       changed entry whose VOQ rose since it changed before offering it, and
+       the interface specification derives the report age for every frame
+       size from the real pick rate (Backlog reports, Report age).
      - Backlog scanner unit testbench (flood of 384 changed VOQs while 128
-       keep rising); the report order check of every top-level test, which
-       allows the changed list its share; rate runs over 512 VOQs.
+       keep rising, and 96 stale entries ahead of one changed VOQ); the
+       report order check of every top-level test, which allows the changed
+       list its share; the report age check of the rate runs over 512 VOQs.
    * - 46
      - Over 32 or 512 VOQs, grants of 64 bytes a backlog cell leave up to
        63 bytes of room a packet, which the pacing rule charges until the
