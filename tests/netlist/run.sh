@@ -6,11 +6,13 @@ root=$(pwd)
 
 synth_json=build/synth/oxted_tm.json
 plant=0
+plant_kind=none
 while [ $# -gt 0 ]; do
     case $1 in
         --synth-json) synth_json=${2:-}; shift 2 || shift ;;
-        --plant) plant=1; shift ;;
-        *) echo "usage: $0 [--synth-json PATH] [--plant]"; exit 2 ;;
+        --plant) plant=1; plant_kind=framer; shift ;;
+        --plant-reserve) plant=1; plant_kind=reserve; shift ;;
+        *) echo "usage: $0 [--synth-json PATH] [--plant | --plant-reserve]"; exit 2 ;;
     esac
 done
 
@@ -40,19 +42,30 @@ seconds() {
     echo $(( $(date +%s) - $1 ))
 }
 
-# Synthesize a copy of the RTL in which the framer flips CRC bit 0 of every
-# control word that ends an odd number of packets. The link still comes up,
-# and the first such frame fails at the fabric.
+# Synthesize a copy of the RTL with a planted fault. In the framer fault,
+# CRC bit 0 of every control word that ends an odd number of packets is
+# flipped, so the link still comes up and the first such frame fails at the
+# fabric. In the reservation fault, a free lowers its group's count by one
+# cell less than it frees, so GROUP_CELLS stays above 0 after the traffic.
 work=$build
 if [ $plant -eq 1 ]; then
     work=$build/plant
     rm -rf "$work"
     mkdir -p "$work"
     cp -r rtl "$work/rtl"
-    sed -i 's/lane_word <= {crc_final, out_word\[47:0\]};/lane_word <= {crc_final ^ {15'"'"'d0, out_word[13]}, out_word[47:0]};/' \
-        "$work/rtl/link/framer.v"
-    cmp -s rtl/link/framer.v "$work/rtl/link/framer.v" && stop "planted fault not applied"
-    diff rtl/link/framer.v "$work/rtl/link/framer.v" | sed 's/^/    /'
+    if [ "$plant_kind" = framer ]; then
+        planted_file=rtl/link/framer.v
+        expect="control word CRC 0x[0-9a-f]+, computed"
+        sed -i 's/lane_word <= {crc_final, out_word\[47:0\]};/lane_word <= {crc_final ^ {15'"'"'d0, out_word[13]}, out_word[47:0]};/' \
+            "$work/$planted_file"
+    else
+        planted_file=rtl/core/cell_manager.v
+        expect="GROUP_CELLS [0-9]+: [0-9]+, model"
+        sed -i "s/issue_cells_change = pick_free ? 14'd0 - /issue_cells_change = pick_free ? 14'd1 - /" \
+            "$work/$planted_file"
+    fi
+    cmp -s "$planted_file" "$work/$planted_file" && stop "planted fault not applied"
+    diff "$planted_file" "$work/$planted_file" | sed 's/^/    /'
     echo "netlist: synthesizing the planted copy with flow/synth.sh"
     start=$(date +%s)
     (cd "$work" && "$root/flow/synth.sh" synth) > "$work/synth.log" 2>&1 ||
@@ -121,7 +134,6 @@ status=$?
 summary=$(grep -E "^tb: smoke: [0-9]+ checks passed, [0-9]+ failed" "$log" | tail -1)
 echo "netlist: ${summary:-no summary} (exit $status, $(seconds $start) s)"
 if [ $plant -eq 1 ]; then
-    expect="control word CRC 0x[0-9a-f]+, computed"
     if [ $status -ne 0 ] && grep -qE "^tb: FAIL.*($expect)" "$log"; then
         grep -m 1 -E "^tb: FAIL.*($expect)" "$log" | sed 's/^/    /'
         step_pass "planted fault caught by smoke"

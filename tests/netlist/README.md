@@ -10,7 +10,8 @@ Verilator and the define `NETLIST`, runs `smoke` and ends with a line
 | Option | Effect |
 | --- | --- |
 | `--synth-json PATH` | take the synthesis result from `PATH` |
-| `--plant` | synthesize a copy of the RTL with a planted fault through `flow/synth.sh`, and pass only if `smoke` fails on it with the expected message |
+| `--plant` | synthesize a copy of the RTL with a planted framer fault (a control word CRC bit flipped) through `flow/synth.sh`, and pass only if `smoke` fails on it with the expected message |
+| `--plant-reserve` | the same with a planted reservation fault (a free lowers its group's count by one cell less), which the end read of GROUP_CELLS must catch |
 
 The test fails when the synthesis result is missing, so run `make synth`
 first. `NETLIST_JOBS` sets the Verilator build jobs (3 by default).
