@@ -53,6 +53,7 @@ stage golden make --no-print-directory golden &
 stage rate-runs tests/tb/rate_runs.sh --build build/rate --cores "$rate_cores" &
 stage four-state bash tests/fourstate/run.sh &
 ( stage netlist-smoke tests/netlist/run.sh
+  stage netlist-plant tests/netlist/run.sh --plant-reserve
   stage coverage bash -c 'TB_BUILD=build/tb_cov tests/tb/run.sh --coverage;
       status=$?
       python3 scripts/coverage_record.py --info build/tb_cov/coverage.info \

@@ -42,8 +42,8 @@ def stages_table(folder):
         if status != "0":
             problems.append(f"stage {name} exit {status}")
     print()
-    expected = {"synthesis", "place-and-route", "golden", "rate-runs", "netlist-smoke", "four-state",
-                "coverage", "bitstream", "flash", "io-budget"}
+    expected = {"synthesis", "place-and-route", "golden", "rate-runs", "netlist-smoke",
+                "netlist-plant", "four-state", "coverage", "bitstream", "flash", "io-budget"}
     for name in sorted(expected - {row[0] for row in rows}):
         problems.append(f"stage {name} did not run")
 
@@ -225,6 +225,8 @@ def main():
     print()
     excerpt("Rate runs", os.path.join(args.folder, "rate-runs.log"), r"passed, .* failed|MISS|FAIL")
     excerpt("Netlist smoke test", os.path.join(args.folder, "netlist-smoke.log"), None, 6)
+    excerpt("Netlist smoke test with a planted reservation fault",
+            os.path.join(args.folder, "netlist-plant.log"), None, 6)
     excerpt("Coverage", os.path.join(args.folder, "coverage.log"), r"^total|passed, .* failed|^coverage")
     excerpt("Four-state run", os.path.join(args.folder, "four-state.log"), r"^FAIL|passed, .* failed")
     excerpt("Bitstream", os.path.join(args.folder, "bitstream.log"), r"\.bit")
