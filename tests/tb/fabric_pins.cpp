@@ -18,7 +18,8 @@ namespace {
 
 constexpr int kVoqs = 512;
 constexpr int kPorts = 8;
-constexpr int kDropCauses = 12;
+constexpr int kDropCauses = 14;
+constexpr int kSharedLimit = 13;
 constexpr uint32_t kMaxAllowance = 65535;
 constexpr double kLatencyLimitNs = 800.0;
 constexpr double kStopLimitNs = 500.0;       // the device's figure
@@ -269,6 +270,14 @@ void clocks_fixed() {
 
 extern "C" {
 
+// Reservation configuration of the run: none, line or tight
+static std::string reserve_mode = "none";
+
+void tb_rate_reserve(const char* mode) {
+    reserve_mode = mode;
+    tb_log("rate: reservation configuration %s", mode);
+}
+
 void tb_rate_start(const char* name, int bytes, double measure_ns, const char* plant) {
     pattern = name;
     frame_bytes = bytes;
@@ -351,9 +360,10 @@ void tb_rate_finish() {
         frames_offered += double(count.offered);
         tb_check(line_rate >= 1e9 * (1.0 - kPpm) - 8.0 * 1542 / seconds,
                  "rate: port %d offered %.4f Gb/s, below line rate", port, line_rate * 1e-9);
-        tb_check(count.received + 4 >= count.offered && count.offered + 4 >= count.received,
-                 "rate: port %d received %llu frames against %llu offered", port,
-                 (unsigned long long)count.received, (unsigned long long)count.offered);
+        if (reserve_mode != "tight")
+            tb_check(count.received + 4 >= count.offered && count.offered + 4 >= count.received,
+                     "rate: port %d received %llu frames against %llu offered", port,
+                     (unsigned long long)count.received, (unsigned long long)count.offered);
         char text[64];
         snprintf(text, sizeof text, "%s%.1f/%.1f", port ? "," : "", count.offered / seconds / 1e3,
                  count.received / seconds / 1e3);
@@ -367,8 +377,13 @@ void tb_rate_finish() {
                         : 0.0;
     if (planted == "rate_figure")
         figure *= 1.2;
-    tb_check(link_rate >= figure * (1.0 - kPpm) * (1.0 - kLinkSlack),
-             "rate: link payload %.3f Gb/s against the figure %.3f Gb/s", link_rate, figure);
+
+    // Frames dropped as shared_limit leave the link short of the figure for
+    // the frames offered, so the tight configuration checks only the drops
+    bool tight = reserve_mode == "tight";
+    if (!tight)
+        tb_check(link_rate >= figure * (1.0 - kPpm) * (1.0 - kLinkSlack),
+                 "rate: link payload %.3f Gb/s against the figure %.3f Gb/s", link_rate, figure);
 
     // Buffer writes and reads together, against 16 Gb/s of line rate
     double buffer_rate =
@@ -376,17 +391,19 @@ void tb_rate_finish() {
     double buffer_figure = window.frame_line_bytes > 0.0
                                ? 16.0 * (window.frame_bytes_offered / window.frame_line_bytes)
                                : 0.0;
-    tb_check(buffer_rate >= buffer_figure * (1.0 - kPpm) * (1.0 - kLinkSlack),
-             "rate: buffer writes and reads %.3f Gb/s against %.3f Gb/s", buffer_rate,
-             buffer_figure);
+    if (!tight)
+        tb_check(buffer_rate >= buffer_figure * (1.0 - kPpm) * (1.0 - kLinkSlack),
+                 "rate: buffer writes and reads %.3f Gb/s against %.3f Gb/s", buffer_rate,
+                 buffer_figure);
 
     // Backlog growth, by the rule of the pacing simulation
     double cells_per_packet =
         frame_bytes > 0 ? double((frame_bytes + 63) / 64) : 13.0;
     int growth_limit = int(std::ceil(16 * cells_per_packet));
-    tb_check(peak_second_half <= peak_first_half + growth_limit,
-             "rate: the backlog grew from %d to %d cells in the second half of the run",
-             peak_first_half, peak_second_half);
+    if (!tight)
+        tb_check(peak_second_half <= peak_first_half + growth_limit,
+                 "rate: the backlog grew from %d to %d cells in the second half of the run",
+                 peak_first_half, peak_second_half);
     int peak = std::max(peak_first_half, peak_second_half);
     tb_check(peak <= kHalfBuffer, "rate: backlog %d cells, over half the buffer", peak);
 
@@ -397,11 +414,18 @@ void tb_rate_finish() {
         tb_check(stop_worst <= kStopLimitNs, "rate: stop %.1f ns after the grant clock loss",
                  stop_worst);
 
-    // No drop of any cause
+    // No drop of any cause, or in the tight configuration shared_limit
+    // drops and nothing else
     int drops = 0;
     for (int cause = 0; cause < kDropCauses; cause++)
-        drops += tb_drops(cause);
+        if (!tight || cause != kSharedLimit)
+            drops += tb_drops(cause);
     tb_check(drops == 0, "rate: %d frames dropped", drops);
+    int shared_drops = tight ? tb_drops(kSharedLimit) : 0;
+    if (tight) {
+        tb_check(shared_drops > 0, "rate: no frame dropped as shared_limit at a factor of 1/64");
+        drops = shared_drops;
+    }
 
     tb_log("rate: window %.1f us after %.1f us of settling, %.0f frames offered",
            seconds * 1e6, (window.start_ns - settle_start_ns) / 1000.0, frames_offered);
@@ -421,11 +445,11 @@ void tb_rate_finish() {
            age_any / 1000.0, age_rising / 1000.0);
 
     // One line for the run record
-    printf("tb: rate-record pattern=%s size=%d clocks=%s window_us=%.1f settle_us=%.1f "
-           "ports=%s link=%.4f link_figure=%.4f buffer=%.4f buffer_figure=%.4f "
+    printf("tb: rate-record pattern=%s reserve=%s size=%d clocks=%s window_us=%.1f "
+           "settle_us=%.1f ports=%s link=%.4f link_figure=%.4f buffer=%.4f buffer_figure=%.4f "
            "backlog_first=%d backlog_second=%d backlog_limit=%d latency=%.1f stop=%.1f drops=%d "
            "wall_per_ms=%.1f report_age=%.1f report_age_rising=%.1f\n",
-           pattern.c_str(), frame_bytes, port_ppm_fixed ? "fixed" : "drift", seconds * 1e6,
+           pattern.c_str(), reserve_mode.c_str(), frame_bytes, port_ppm_fixed ? "fixed" : "drift", seconds * 1e6,
            (window.start_ns - settle_start_ns) / 1000.0, port_rates.c_str(), link_rate, figure,
            buffer_rate, buffer_figure, peak_first_half, peak_second_half, growth_limit,
            latency_worst, stop_worst, drops, wall_per_ms, age_any / 1000.0, age_rising / 1000.0);

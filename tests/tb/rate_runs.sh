@@ -6,7 +6,8 @@ root=$(pwd)
 
 usage() {
     echo "usage: $0 [--build DIR] [--cores N] [--short] [--plant FAULT] [run ...]"
-    echo "runs are PATTERN_SIZE or PATTERN_SIZE_fast, PATTERN one, own or spread, SIZE a length or mix"
+    echo "runs are PATTERN_SIZE[_fast][_resv|_tight], PATTERN one, own or spread, SIZE a length or mix,"
+    echo "_resv with every group at 24 reserved cells and factor 2, _tight at factor 1/64"
     exit 2
 }
 
@@ -29,18 +30,23 @@ done
 [ "$cores" -ge 1 ] 2>/dev/null || usage
 
 # Every pattern and size with drifting clocks, then with every port at
-# +100 ppm against a board reference at -100 ppm
+# +100 ppm against a board reference at -100 ppm, at the reset values and
+# again with every reservation and factor set, and one run whose factors
+# leave less than the line-rate backlog
 if [ ${#runs[@]} -eq 0 ]; then
     if [ $short -eq 1 ]; then
         runs=(one_64 own_1518 spread_mix)
     else
-        for clocks in "" _fast; do
-            for pattern in one own spread; do
-                for size in 64 65 73 457 1518 1521 1522 mix; do
-                    runs+=("${pattern}_${size}${clocks}")
+        for config in "" _resv; do
+            for clocks in "" _fast; do
+                for pattern in one own spread; do
+                    for size in 64 65 73 457 1518 1521 1522 mix; do
+                        runs+=("${pattern}_${size}${clocks}${config}")
+                    done
                 done
             done
         done
+        runs+=(spread_65_tight)
     fi
 fi
 
@@ -83,6 +89,11 @@ run_one() {
     local pattern=${name%%_*}
     local rest=${name#*_}
     local size=${rest%%_*}
+    local reserve=none
+    case $rest in
+        *_resv) reserve=line; rest=${rest%_resv} ;;
+        *_tight) reserve=tight; rest=${rest%_tight} ;;
+    esac
     local args=(+test=rate_run +seed=1 +long +pattern="$pattern" +settle_us=$settle_us
                 +measure_us=$measure_us)
     case $pattern in one|own|spread) ;; *) echo "rate: $name: unknown pattern"; return 1 ;; esac
@@ -92,6 +103,7 @@ run_one() {
         *) echo "rate: $name: unknown size"; return 1 ;;
     esac
     [ "$rest" != "${rest%_fast}" ] && args+=(+ppm=100)
+    args+=(+reserve=$reserve)
     [ "$rest" = 64 ] && args+=(+clock_loss)
     [ -n "$plant" ] && args+=(+plant="$plant")
 
@@ -172,18 +184,27 @@ lines.append(f"{passed} of {len(names)} runs pass.")
 def cell(fields, key, form="{}"):
     return form.format(float(fields[key])) if key in fields else "-"
 
-for pattern, title in patterns:
-    chosen = [n for n in names if n.split("_")[0] == pattern]
+configs = [("", "reset values"), ("_resv", "24 reserved cells and factor 2 for every group"),
+           ("_tight", "factor 1/64 and no reservation for every group")]
+
+def config_of(name):
+    for suffix, _ in configs[1:]:
+        if name.endswith(suffix):
+            return suffix
+    return ""
+
+for (pattern, title), (suffix, setting) in [(p, c) for c in configs for p in patterns]:
+    chosen = [n for n in names if n.split("_")[0] == pattern and config_of(n) == suffix]
     if not chosen:
         continue
-    lines += ["", f"## {title}", ""]
+    lines += ["", f"## {title}, {setting}", ""]
     lines.append("| Run | Clocks | Link Gb/s | Figure | Buffer Gb/s | Figure | Backlog cells "
                  "(first half, second) | Latency ns | Stop ns | Drops | Report age µs (any, "
                  "from empty) | Wall s per ms | Result |")
     lines.append("| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |")
     for name in chosen:
         result, seconds, fields = results[name]
-        clocks = "+100 ppm" if name.endswith("_fast") else "drifting"
+        clocks = "+100 ppm" if "_fast" in name else "drifting"
         backlog = (f"{fields['backlog_first']}, {fields['backlog_second']}"
                    if "backlog_first" in fields else "-")
         stop = cell(fields, "stop", "{:.0f}") if float(fields.get("stop", -1)) >= 0 else "-"

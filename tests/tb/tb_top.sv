@@ -1509,11 +1509,12 @@ module tb_top;
     import "DPI-C" function void tb_rate_window(input int edge_index, input real time_ns);
     import "DPI-C" function void tb_rate_sample(input real time_ns);
     import "DPI-C" function void tb_rate_finish();
+    import "DPI-C" function void tb_rate_reserve(input string mode);
 
     localparam int PINS = 3;
 
     task automatic test_rate_run();
-        string pattern;
+        string pattern, reserve;
         int bytes, frames, length_min, length_max;
         real settle_us, measure_us, run_us, ppm;
         bit clock_loss;
@@ -1526,6 +1527,8 @@ module tb_top;
             settle_us = 1500.0;
         if (!$value$plusargs("measure_us=%f", measure_us))
             measure_us = 1000.0;
+        if (!$value$plusargs("reserve=%s", reserve))
+            reserve = "none";
         clock_loss = $test$plusargs("clock_loss");
         if ($value$plusargs("ppm=%f", ppm))
             tb_rate_clocks(ppm, -ppm);
@@ -1541,6 +1544,16 @@ module tb_top;
                 spi_write(32'h000010 + p, 32'h0001_00E4);
             end
         end
+        // Set every group as the user guide's line-rate configuration does
+        // (24 cells, factor 2), or with a factor of 1/64 and no reservation,
+        // which must drop frames as shared_limit and lose nothing else
+        if (reserve == "line" || reserve == "tight") begin
+            for (int g = 0; g < 32; g++)
+                spi_write(32'h000050 + g, reserve == "line" ? 32'h0008_0018 : 32'h0001_0000);
+        end else if (reserve != "none") begin
+            tb_expect(0, $sformatf("unknown reservation configuration %s", reserve));
+        end
+        tb_rate_reserve(reserve);
         tb_policy(PINS, PACED, 0.0);
         tb_rate_start(pattern, bytes, measure_us * 1000.0, plant);
 
