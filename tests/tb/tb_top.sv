@@ -1650,6 +1650,63 @@ module tb_top;
     // Test selection and watchdog
 
     real timeout_us;
+    // Run each test from an initial block of its own. Verilator builds each
+    // block as one C++ function with every task inlined, and a single block
+    // holding all the tests grew too large for the compiler to build in
+    // reasonable time.
+    bit test_go = 1'b0;
+    bit test_done = 1'b0;
+
+`define RUN_TEST(NAME, CALL) \
+    initial begin \
+        wait (test_go); \
+        if (test_name == NAME) begin \
+            CALL; \
+            test_done = 1'b1; \
+        end \
+    end
+
+    `RUN_TEST("smoke", test_smoke())
+    `RUN_TEST("pause", test_pause())
+    `RUN_TEST("statistics", test_statistics())
+    `RUN_TEST("mdio", test_mdio())
+    `RUN_TEST("stress", test_stress())
+    `RUN_TEST("resets", test_resets())
+    `RUN_TEST("spacing", test_spacing())
+    `RUN_TEST("one_voq_64", test_one_voq_64())
+    `RUN_TEST("backlog", test_backlog())
+    `RUN_TEST("empty_grant", test_empty_grant())
+    `RUN_TEST("ecc_short", test_ecc_short())
+    `RUN_TEST("voq_limit", test_voq_limit())
+    `RUN_TEST("short_frames", test_short_frames())
+    `RUN_TEST("link_fault", test_link_fault())
+    `RUN_TEST("rate_64", test_line_rate(64))
+    `RUN_TEST("rate_65", test_line_rate(65))
+    `RUN_TEST("rate_73", test_line_rate(73))
+    `RUN_TEST("backlog_64", test_line_rate(64, 1))
+    `RUN_TEST("backlog_65", test_line_rate(65, 1))
+    `RUN_TEST("backlog_73", test_line_rate(73, 1))
+    `RUN_TEST("spread_65", test_line_rate(65, 0, 1))
+    `RUN_TEST("grant_crc", test_grant_crc())
+    `RUN_TEST("control_crc", test_control_crc())
+    `RUN_TEST("fabric_down", test_fabric_down())
+    `RUN_TEST("grant_reset", test_grant_reset())
+    `ifndef NETLIST
+    `RUN_TEST("reset_edges", test_reset_edges())
+    `endif
+    `RUN_TEST("rate_run", test_rate_run())
+    `RUN_TEST("pause_reset", test_pause_reset())
+    `RUN_TEST("clock_loss", test_clock_loss())
+    `RUN_TEST("reserve_guarantee", test_reserve_guarantee())
+    `RUN_TEST("reserve_threshold", test_reserve_threshold())
+    `ifndef NETLIST
+    `RUN_TEST("reserve_changes", test_reserve_changes())
+    `endif
+    `RUN_TEST("reserve_pause", test_reserve_pause())
+    `RUN_TEST("reserve_faults", test_reserve_faults())
+
+`undef RUN_TEST
+
     initial begin
         if (!$value$plusargs("test=%s", test_name))
             test_name = "smoke";
@@ -1674,47 +1731,8 @@ module tb_top;
 `endif
         start_device(test_name inside {"stress", "smoke", "statistics"});
 
-        case (test_name)
-            "smoke":        test_smoke();
-            "pause":        test_pause();
-            "statistics":   test_statistics();
-            "mdio":         test_mdio();
-            "stress":       test_stress();
-            "resets":       test_resets();
-            "spacing":      test_spacing();
-            "one_voq_64":   test_one_voq_64();
-            "backlog":      test_backlog();
-            "empty_grant":  test_empty_grant();
-            "ecc_short":    test_ecc_short();
-            "voq_limit":    test_voq_limit();
-            "short_frames": test_short_frames();
-            "link_fault":   test_link_fault();
-            "rate_64":      test_line_rate(64);
-            "rate_65":      test_line_rate(65);
-            "rate_73":      test_line_rate(73);
-            "backlog_64":   test_line_rate(64, 1);
-            "backlog_65":   test_line_rate(65, 1);
-            "backlog_73":   test_line_rate(73, 1);
-            "spread_65":    test_line_rate(65, 0, 1);
-            "grant_crc":    test_grant_crc();
-            "control_crc":  test_control_crc();
-            "fabric_down":  test_fabric_down();
-            "grant_reset":  test_grant_reset();
-`ifndef NETLIST
-            "reset_edges":  test_reset_edges();
-`endif
-            "rate_run":     test_rate_run();
-            "pause_reset":  test_pause_reset();
-            "clock_loss":   test_clock_loss();
-            "reserve_guarantee": test_reserve_guarantee();
-            "reserve_threshold": test_reserve_threshold();
-`ifndef NETLIST
-            "reserve_changes":   test_reserve_changes();
-`endif
-            "reserve_pause":     test_reserve_pause();
-            "reserve_faults":    test_reserve_faults();
-            default:        give_up("a known test name");
-        endcase
+        test_go = 1'b1;
+        wait (test_done);
 
         end_checks();
         save_coverage();
