@@ -5,8 +5,7 @@ module fault_events (
     input  wire rst,
 
     input  wire aligned,
-    input  wire link_run,
-    input  wire link_enable,
+    input  wire link_run, link_enable,
     input  wire framer_training,
     input  wire grant_discard,
     input  wire rx_discard,
@@ -19,15 +18,13 @@ module fault_events (
     // of its own, as after a link domain reset. It counts only while the
     // grant side is still aligned, because a grant clock loss stops the
     // framer too and can reach the core from either side first.
-    reg  framer_ran, framer_failed, healthy_last;
-    reg  enable_lost;
+    reg  framer_ran, framer_failed, healthy_last, enable_lost;
     wire healthy = aligned && !framer_failed && !enable_lost;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             framer_ran <= 1'b0;
             framer_failed <= 1'b0;
-            enable_lost <= 1'b0;
             healthy_last <= 1'b0;
             link_fault <= 1'b0;
         end else begin
@@ -41,15 +38,19 @@ module fault_events (
             else if (!aligned || (link_run && !framer_training))
                 framer_failed <= 1'b0;
 
-            // Clearing the link enable while the link is up is a fault too
-            if (link_run && !link_enable)
-                enable_lost <= 1'b1;
-            else if (!aligned || (link_run && link_enable))
-                enable_lost <= 1'b0;
-
             healthy_last <= healthy;
             link_fault <= healthy_last && !healthy;
         end
+    end
+
+    // Take a cleared link enable while the link is up as a fault too
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            enable_lost <= 1'b0;
+        else if (link_run && !link_enable)
+            enable_lost <= 1'b1;
+        else if (!aligned || (link_run && link_enable))
+            enable_lost <= 1'b0;
     end
 
     // Merge the discards of link control and the grant receiver into one

@@ -212,8 +212,9 @@ module host_regs (
     // takes any value, as before reservations existed. Host writes are at
     // least 5 us apart, so a PAUSE_FREE write always sees the sum of an
     // earlier RESERVE write.
-    wire reserve_fits = reserve_ready && (reserve_sum_next == 13'd0 ||
-        {1'b0, reserve_sum_next} + {2'd0, pause_free_xon} <= BUFFER_CELLS);
+    wire reserve_pool_fits = reserve_ready &&
+        {1'b0, reserve_sum_next} + {2'd0, pause_free_xon} <= BUFFER_CELLS;
+    wire reserve_fits = reserve_pool_fits || (reserve_ready && reserve_sum_next == 13'd0);
     wire pause_free_fits = reserve_sum == 13'd0 ||
         {1'b0, reserve_sum} + {2'd0, bus_wdata[27:16]} <= BUFFER_CELLS;
 
