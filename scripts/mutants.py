@@ -4,6 +4,7 @@
 import argparse
 import concurrent.futures
 import csv
+import glob
 import os
 import random
 import re
@@ -193,7 +194,15 @@ def run_one(row, workdir, limit):
         if status != 0:
             return "does-not-build"
 
-    for command in CHECKS[kind_of(path)]:
+    # Run first the unit testbenches that read the file, which catch most
+    # RTL faults in a minute or two, then the full list of checks
+    commands = list(CHECKS[kind_of(path)])
+    if kind_of(path) == "rtl":
+        runners = sorted(glob.glob(os.path.join(ROOT, "tests", "unit", "*", "run.sh")))
+        own = [os.path.relpath(r, ROOT) for r in runners if path in open(r).read()]
+        commands = [["bash", runner] for runner in own] + commands
+
+    for command in commands:
         print(f"mutant {row['id']}: running {' '.join(command)}", flush=True)
         status = run_check(command, workdir, limit)
         if status is None:
