@@ -2137,6 +2137,9 @@ void tb_host_write(int address, int data) {
 void tb_core_reset() {
     note("model: core reset");
     mgmt_core_reset();
+    // A core reset clears LINK_FAULTS and ECC_DOUBLE
+    link_faults_seen = 0;
+    ecc_rows_injected = 0;
     model->core_reset();
     report_order::reset();
     std::fill(shadow_backlog.begin(), shadow_backlog.end(), 0);

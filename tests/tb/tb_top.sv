@@ -273,7 +273,10 @@ module tb_top;
                               int'(`CORE.u_cell_manager.shared_free),
                               count_sum, unused_sum, shared_sum);
         end
-        totals_due = `CORE.probe_adm_done || `CORE.probe_free || `CORE.probe_reserve;
+        // Take no totals while the cell manager is in reset or clearing its
+        // tables, where the counts still hold the values before the reset
+        totals_due = (`CORE.probe_adm_done || `CORE.probe_free || `CORE.probe_reserve) &&
+                     `CORE.u_cell_manager.init_done;
     end
 `endif
 
