@@ -241,15 +241,20 @@ registers are described in the interface specification, Register map.
    recomputed them, and then PAUSE_CTRL with the quanta and the enable bit.
    Enable PAUSE on every port that carries traffic, because the free-cell
    level protects the buffer only then.
-5. Clear IRQ_STATUS by writing ``0x3F`` and set IRQ_ENABLE for the events
+5. If you use buffer reservations, write RESERVE of each group now, lowering
+   before raising, as the guide to configuring buffer reservations
+   (``doc/reservations.rst``) describes. At the reset values (no
+   reservation, every factor unlimited) the device admits frames exactly as
+   release 1.0 does.
+6. Clear IRQ_STATUS by writing ``0x7F`` and set IRQ_ENABLE for the events
    that you want on ``irq_n``, for example link fault, link up, double-bit
-   error and receive clock lost (``0x17``).
-6. Set CTRL bit 8 (link enable). The device sends training until the
+   error, receive clock lost and a refused configuration write (``0x57``).
+7. Set CTRL bit 8 (link enable). The device sends training until the
    fabric has aligned and sent a resume, and STATUS bits 11 and 10 then go
    from 0 (down) through 1 (aligned) to 2 (up), with the link up interrupt.
    The fabric's part is described in the interface specification, Link
    bring-up and faults.
-7. Set CTRL bits 7 to 0 to enable the ports. Frames are admitted from then
+8. Set CTRL bits 7 to 0 to enable the ports. Frames are admitted from then
    on and sent when the fabric grants them.
 
 Faults
@@ -275,6 +280,10 @@ Bit                       What to do
                           which; only that port stops, and it restarts when
                           the clock returns
 5 frame dropped           read DROPS per port and cause, and PORT_STATS
+6 configuration refused   a RESERVE or PAUSE_FREE write was refused and the
+                          register kept its old value; see the guide to
+                          configuring buffer reservations, then write 1 to
+                          the bit
 ========================  ==================================================
 
 DROPS, PORT_STATS and VOQ_COUNT are 64 bits wide, and you read the low word
