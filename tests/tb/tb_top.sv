@@ -256,7 +256,7 @@ module tb_top;
 
     always @(posedge `CORE_CLK) begin
         int count, reserve, count_sum, unused_sum, shared_sum;
-        if (totals_due) begin
+        if (totals_due && `CORE.u_cell_manager.init_done) begin
             count_sum = 0;
             unused_sum = 0;
             shared_sum = 0;
@@ -274,7 +274,8 @@ module tb_top;
                               count_sum, unused_sum, shared_sum);
         end
         // Take no totals while the cell manager is in reset or clearing its
-        // tables, where the counts still hold the values before the reset
+        // tables, where the counts still hold the values before the reset,
+        // also when the reset comes between a decision and its check
         totals_due = (`CORE.probe_adm_done || `CORE.probe_free || `CORE.probe_reserve) &&
                      `CORE.u_cell_manager.init_done;
     end

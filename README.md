@@ -16,6 +16,7 @@ switch fabric when the fabric grants bytes to their VOQ.
 | `doc/clocks_resets.rst` | the clock and reset plan with every clock crossing |
 | `doc/rgmii_timing.rst`, `doc/link_timing.rst` | the external interface timing budgets |
 | `doc/io_budgets.rst` | the budgets with the routed device delays, from `flow/io_budget.py` |
+| `doc/reservations.rst` | the guide to configuring buffer reservations |
 | `doc/handoff.rst` | the hand-off for the board and bring-up teams |
 | `doc/signoff.rst` | the hold, clock-crossing and placement checks run after routing |
 | `doc/release_notes.rst` | what release 1.0 meets and what stays open |
@@ -41,9 +42,10 @@ a fixed order and ends with a line `N passed, N failed`:
 | --- | --- |
 | lint | Verilator `-Wall` on the whole device |
 | pinplan | the pin plan against the Trellis database |
+| same-io | every pin, I/O setting and clock constraint of the LPF and the flow against those of the release 1.0 commit, read from the repository's history |
 | constraints | every clock constraint and flow setting against the specification |
 | reference-model | the reference model's unit tests and every case file |
-| unit-tests | every unit testbench under `tests/unit` |
+| unit-tests | every unit testbench under `tests/unit`, among them the reservation arithmetic against the reference model |
 | testbench | the short top-level testbench against the reference model; a test listed in `tests/tb/known_misses.txt` that fails is reported as a known miss, and one that passes fails the check |
 | four-state | a four-state Icarus run of the whole device after reset, with no unknown pin or control output |
 | synthesis | `synth_ecp5 -nowidelut` of the whole device |
@@ -59,10 +61,11 @@ Runs outside CI:
 | `make ooc` | times each unit out of context |
 | `make pnr` | places and routes the whole device with the committed seed, then checks hold and clock crossings |
 | `make pnr-seeds` | the same with seeds 1 to 4 side by side; a seed still running after `PNR_TIME_LIMIT` (default 75m) is stopped and fails |
-| `make flash` | the SPI flash image with the field and golden images of the committed seed, and its check |
-| `make release` | the release run from a clean checkout (`scripts/release.sh`): synthesis, then side by side the four seeds, the full-length rate runs, the netlist smoke test and line coverage, then the bitstream, flash image and I/O budgets of the committed seed; one record in `build/release/record.md` with each stage's wall time |
-| `tests/tb/rate_runs.sh` | the 48 full-length line-rate runs with the pins-only fabric (`--cores N`, `--short`, run names) |
-| `tests/netlist/run.sh` | the `smoke` test on the synthesized netlist (`--plant` synthesizes a planted fault, which must fail) |
+| `make golden` | the release 1.0 golden image, rebuilt by that commit's own flow from the repository's history (`flow/golden.sh`), with its timing compared with the release 1.0 record |
+| `make flash` | the SPI flash image with the field image of the committed seed and the rebuilt golden image, and its check |
+| `make release` | the release run from a clean checkout (`scripts/release.sh`): synthesis, then side by side the four seeds, the golden image, the full-length rate runs, the four-state run, the netlist smoke test with and without a planted fault and line coverage, then the bitstream, flash image and I/O budgets of the committed seed; one record in `build/release/record.md` with each stage's wall time |
+| `tests/tb/rate_runs.sh` | the 97 full-length line-rate runs with the pins-only fabric, 48 at the reset values, 48 with every reservation set and one at a factor that must drop (`--cores N`, `--short`, run names) |
+| `tests/netlist/run.sh` | the `smoke` test on the synthesized netlist (`--plant` and `--plant-reserve` synthesize a planted fault, which must fail) |
 | `tests/tb/run.sh --coverage`, `scripts/coverage_record.py` | line coverage of the RTL and its record, every uncovered line with its reason |
 | `flow/io_budget.py build/pnr/seedN` | the I/O budget of every external interface from a routed SDF |
 
