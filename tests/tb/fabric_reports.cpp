@@ -105,11 +105,21 @@ void rebuild(Voq& entry, int voq) {
 
 // The latest change that a report of `cells` can answer: the last time the
 // model took that value, or every change when the model never held it, as
-// happens while the device releases a grant's packets one by one
+// happens while the device releases a grant's packets one by one. A value
+// that the model left more than kLagNs + kSeeNs ago is taken the same way,
+// because no early report can be that late. The device then still holds it
+// in a grant that takes longer to release than kSeeNs, such as the first
+// grant after a link fault, and its values can repeat ones that the model
+// held before that grant.
 double answered_by(const Voq& entry, int cells, double time_ns) {
-    for (auto change = entry.history.rbegin(); change != entry.history.rend(); ++change)
-        if (change->time <= time_ns && change->cells == cells)
-            return change->time;
+    double left = time_ns;
+    for (auto change = entry.history.rbegin(); change != entry.history.rend(); ++change) {
+        if (change->time > time_ns)
+            continue;
+        if (change->cells == cells)
+            return left < time_ns - kLagNs - kSeeNs ? time_ns : change->time;
+        left = change->time;
+    }
     return time_ns;
 }
 
