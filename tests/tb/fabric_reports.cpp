@@ -17,7 +17,9 @@ namespace {
 // the link stays up: 16 reports in the report FIFO, three held by the framer
 // and the scanner's pipeline, each waiting at worst for a control word. A
 // change probed in the model reaches the scanner within kSeeNs, which also
-// covers the releases of one grant, since the model applies a grant at once.
+// covers the releases of a usual grant, since the model applies a grant at
+// once. A longer grant, such as the first after a link fault, is allowed
+// for in answered_by.
 constexpr double kLagNs = 6000.0;
 constexpr double kSeeNs = 2500.0;
 constexpr double kNever = -1e18;
