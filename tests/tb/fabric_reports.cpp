@@ -17,7 +17,9 @@ namespace {
 // the link stays up: 16 reports in the report FIFO, three held by the framer
 // and the scanner's pipeline, each waiting at worst for a control word. A
 // change probed in the model reaches the scanner within kSeeNs, which also
-// covers the releases of one grant, since the model applies a grant at once.
+// covers the releases of a usual grant, since the model applies a grant at
+// once. A longer grant, such as the first after a link fault, is allowed
+// for in answered_by.
 constexpr double kLagNs = 6000.0;
 constexpr double kSeeNs = 2500.0;
 constexpr double kNever = -1e18;
@@ -105,11 +107,21 @@ void rebuild(Voq& entry, int voq) {
 
 // The latest change that a report of `cells` can answer: the last time the
 // model took that value, or every change when the model never held it, as
-// happens while the device releases a grant's packets one by one
+// happens while the device releases a grant's packets one by one. A value
+// that the model left more than kLagNs + kSeeNs ago is taken the same way,
+// because no early report can be that late. The device then still holds it
+// in a grant that takes longer to release than kSeeNs, such as the first
+// grant after a link fault, and its values can repeat ones that the model
+// held before that grant.
 double answered_by(const Voq& entry, int cells, double time_ns) {
-    for (auto change = entry.history.rbegin(); change != entry.history.rend(); ++change)
-        if (change->time <= time_ns && change->cells == cells)
-            return change->time;
+    double left = time_ns;
+    for (auto change = entry.history.rbegin(); change != entry.history.rend(); ++change) {
+        if (change->time > time_ns)
+            continue;
+        if (change->cells == cells)
+            return left < time_ns - kLagNs - kSeeNs ? time_ns : change->time;
+        left = change->time;
+    }
     return time_ns;
 }
 
