@@ -612,3 +612,69 @@ specification, section Buffer reservations.
        block's growth is counted apart.
      - Synthesis statistics of the cell manager and the host block at
        release 1.0 and 1.1 (``runs/reservation_size.md``).
+
+Found while building release 1.1
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 52
+     - Two operations on one group three cycles apart: the second reads the
+       group tables on the clock edge that writes the first one's result,
+       and stage 1 forwarded only the operation then in stage 2, so the
+       count came out one frame high. Ten top-level tests failed on it at
+       the reset values.
+     - high
+     - The last group write is held a cycle longer and forwarded as well.
+     - Reservation unit testbench against the reference model; the
+       testbench's totals assertion after every decision; every top-level
+       test.
+   * - 53
+     - DROPS had no entry for cause 13, so ``shared_limit`` drops were
+       never counted.
+     - medium
+     - The port counters keep a 35th entry per port.
+     - Host unit testbench; DROPS cause 13 read at the end of every
+       top-level test; rate run ``spread_65_tight``.
+   * - 54
+     - Clearing CTRL bit 8 while the link is up took the link down without
+       counting a link fault, although the interface specification calls it
+       one, so LINK_FAULTS and the interrupt missed it.
+     - medium
+     - The fault events count a cleared link enable while the link runs.
+     - Fault events unit testbench; top-level ``reserve_changes``.
+   * - 55
+     - The crossing report took every output of one PLL as one clock, so
+       the 18 crossings between core_clk and tx_clk (PAUSE configuration,
+       congestion, frame count and transmit reset) were neither listed nor
+       timed.
+     - medium
+     - Each PLL output is a clock root of its own.
+     - Sign-off unit test ``signoff_cdc_pll``; the crossing report of every
+       seed.
+   * - 56
+     - With no reservation set, the pool refusal made PAUSE_FREE refuse the
+       XON level of 4,095 that ``pause_reset`` uses to hold a port in XOFF,
+       so a release 1.0 test failed at the reset values.
+     - low
+     - PAUSE_FREE and RESERVE writes are refused on the pool only while a
+       reservation is set.
+     - Host unit testbench (XON 4,095 with no reservation); ``pause_reset``
+       unchanged; reference model case ``ref_reserve_refusals``.
+   * - 57
+     - After a link fault the first grant releases up to 9.5 KB over about
+       14 µs, while the reference model applies it at once, so the report
+       order check took the device's reports during the release for old
+       values and failed ``one_64``.
+     - low
+     - A reported value that the model left more than 8.5 µs earlier is
+       taken as held by the device during a release.
+     - Short rate runs ``one_64`` and ``own_64``; planted check faults
+       ``priority``, ``sweep`` and ``early_lost``.
