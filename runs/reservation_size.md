@@ -41,6 +41,16 @@ fifth above the 500 and within the 840. Counted with the two LUT4 of each
 added CCU2C, the addition is 809 LUT4, still within 840. The 28 LUT RAM
 cells come on top of both figures, and the estimate does not count them.
 
+The cell manager's second forwarding stage, added after these figures
+(`runs/ooc_cells.md`), brings the unit at df0a77c to 1,338 LUT4, 235 CCU2C,
+1,021 flip-flops, 28 LUT RAM cells and 9 block RAMs, 651 LUT4 above release
+1.0, or 853 counting two LUT4 for each added CCU2C. The first figure is
+within the 840 LUTs of the estimate and the second is 13 above it.
+
+The classifiers (`rtl/port/classifier.v`) have not changed since release
+1.0, since the group follows from the port and the VOQ that they already
+give, so their statistics are those of release 1.0.
+
 ## Host block
 
 The host block and the PAUSE decisions were synthesized alone with
