@@ -91,13 +91,16 @@ void forget(Voq& entry, int voq) {
 void rebuild(Voq& entry, int voq) {
     forget(entry, voq);
     for (const Change& change : entry.history) {
-        if (change.time <= entry.answered_until || !change.waits)
+        if (change.time <= entry.answered_until)
+            continue;
+        // A rise that the device may have seen, waited for or not
+        entry.maybe_rising = entry.maybe_rising || change.maybe;
+        if (!change.waits)
             continue;
         if (entry.pending_since < 0.0)
             entry.pending_since = change.time;
         if (change.rising && entry.rising_since < 0.0)
             entry.rising_since = change.time;
-        entry.maybe_rising = entry.maybe_rising || change.maybe;
     }
     if (entry.pending_since >= 0.0)
         pending.insert({entry.pending_since, voq});
@@ -178,7 +181,15 @@ void link_down() {
     pending.clear();
     rising.clear();
     for (Voq& entry : voqs) {
-        entry.history.clear();
+        // Keep the model's value at the fault, which a report of the
+        // device's value from before it answers. It waits for no report.
+        if (!entry.history.empty()) {
+            Change kept = entry.history.back();
+            kept.rising = false;
+            kept.maybe = false;
+            kept.waits = false;
+            entry.history.assign(1, kept);
+        }
         entry.answered_until = kNever;
         entry.pending_since = -1.0;
         entry.rising_since = -1.0;
