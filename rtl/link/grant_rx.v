@@ -269,11 +269,17 @@ module grant_rx (
     reg  error_toggle, discard_toggle, overflow_toggle;
     reg  [1:0] waiting;
     reg  [1:0] reset_step;
+    reg        hold_late, resolve_late, discard_late;
 
     wire hold_now = lane_aligned && !lose && result_valid && result_held;
     wire discard_now = lose && pending;
     wire resolve_now = push_grant || push_resume || discard_now;
 
+    // The held word events act a cycle late, which keeps the fault
+    // decision off the count's arithmetic. No event is lost at a grant
+    // reset: the state above is cleared at once, so the events of the last
+    // cycle before it are counted a cycle later, while the synchronizer
+    // below still shows no reset.
     reset_sync toggle_reset (.clk(grant_clk), .rst_in(core_rst), .rst_out(toggle_rst));
 
     // grant_rst is data here, brought in through a synchronizer
@@ -289,8 +295,14 @@ module grant_rx (
             overflow_toggle <= 1'b0;
             waiting <= 2'd0;
             reset_step <= 2'd0;
+            hold_late <= 1'b0;
+            resolve_late <= 1'b0;
+            discard_late <= 1'b0;
         end else begin
             reset_step <= reset_step + 2'd1;
+            hold_late <= hold_now;
+            resolve_late <= resolve_now;
+            discard_late <= discard_now;
 
             if (lane_aligned && failed)
                 error_toggle <= !error_toggle;
@@ -303,9 +315,9 @@ module grant_rx (
                     waiting <= waiting - 2'd1;
                 end
             end else begin
-                if (discard_now)
+                if (discard_late)
                     discard_toggle <= !discard_toggle;
-                waiting <= waiting + {1'b0, hold_now} - {1'b0, resolve_now};
+                waiting <= waiting + {1'b0, hold_late} - {1'b0, resolve_late};
             end
         end
     end
