@@ -117,12 +117,17 @@ void rebuild(Voq& entry, int voq) {
 // grant after a link fault, and its values can repeat ones that the model
 // held before that grant.
 double answered_by(const Voq& entry, int cells, double time_ns) {
+    // A report that waited in the device while the link was down can be
+    // older by the time the link was down
+    double made_by = time_ns;
+    if (down_at > kNever && up_since > down_at && time_ns < up_since + kLagNs)
+        made_by = std::min(time_ns, down_at + (time_ns - up_since));
     double left = time_ns;
     for (auto change = entry.history.rbegin(); change != entry.history.rend(); ++change) {
         if (change->time > time_ns)
             continue;
         if (change->cells == cells)
-            return left < time_ns - kLagNs - kSeeNs ? time_ns : change->time;
+            return left < made_by - kLagNs - kSeeNs ? time_ns : change->time;
         left = change->time;
     }
     return time_ns;
@@ -181,19 +186,20 @@ void link_down() {
     pending.clear();
     rising.clear();
     for (Voq& entry : voqs) {
-        // Keep the model's value at the fault, which a report of the
-        // device's value from before it answers. It waits for no report.
-        if (!entry.history.empty()) {
-            Change kept = entry.history.back();
+        // Keep the model's values from before the fault, which a report of
+        // the device's values from before it answers. They wait for no
+        // report, and a rise among them may be reported as one or not,
+        // since its report may have been lost.
+        entry.maybe_rising = false;
+        for (Change& kept : entry.history) {
+            kept.maybe = kept.maybe || kept.rising;
             kept.rising = false;
-            kept.maybe = false;
             kept.waits = false;
-            entry.history.assign(1, kept);
+            entry.maybe_rising = entry.maybe_rising || kept.maybe;
         }
         entry.answered_until = kNever;
         entry.pending_since = -1.0;
         entry.rising_since = -1.0;
-        entry.maybe_rising = false;
     }
     sweep.clear();
     checked_from = 1e18;
@@ -277,7 +283,9 @@ void report(int voq, int cells, double time_ns) {
         return;
 
     // Changed since the scanner can have made its previous report of the VOQ
-    bool changed = entry.last_change > entry.last_report - kLagNs - kSeeNs;
+    // or with a change that no report has answered yet
+    bool changed = entry.last_change > entry.last_report - kLagNs - kSeeNs ||
+                   entry.pending_since >= 0.0 || entry.maybe_rising;
     bool at_sweep = std::find(sweep.begin(), sweep.end(), voq) != sweep.end();
 
     // Only a report of a VOQ that rose from empty may pass one that waits,
