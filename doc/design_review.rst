@@ -678,3 +678,43 @@ Found while building release 1.1
        taken as held by the device during a release.
      - Short rate runs ``one_64`` and ``own_64``; planted check faults
        ``priority``, ``sweep`` and ``early_lost``.
+
+Found in the release 1.1 run
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 58
+     - Seed 4 missed grant_word_clk by 0.011 ns on a seven-LUT path in the
+       grant receiver: the clock loss synchronizer, the fault decision, the
+       held-word events and the two-bit count of held words in one cycle.
+     - low
+     - The count takes the held, resolved and discarded events a cycle
+       late. The state is cleared at once by a grant reset and the reset
+       reaches the count through a two-flop synchronizer, so the events of
+       the last cycle before the reset are still counted.
+     - Link unit testbench, grant domain reset with a held grant (seen to
+       fail with the held event left out); ``runs/pnr_run15.md``.
+   * - 59
+     - The report order check cleared each VOQ's history at a link fault.
+       A report of the value from before the fault then answered a rise
+       logged after it, and the device's rising report that followed was
+       taken for a changed VOQ's share, so ``spread_64`` and
+       ``spread_64_resv`` failed after their grant clock loss.
+     - low
+     - The check keeps each VOQ's history across the fault, waiting for no
+       report, takes a rise in it as one that may be reported either way,
+       counts a VOQ with an unanswered change as changed, and takes the
+       outage off the age of a report sent as the link returns. Full
+       length, ``spread_64`` still misses once, unexplained (README, Known
+       issues).
+     - Short and full-length ``spread_64`` and ``spread_64_resv`` runs;
+       planted check faults ``rising_lost`` and ``early_lost``
+       (``runs/backlog_reports.md``).

@@ -85,15 +85,15 @@ Floorplan
 
 The units are placed in regions that ``flow/floorplan.py`` gives to nextpnr,
 which are listed in the timing sign-off checks, Floorplan. The figure shows
-the placement of the committed seed 2 in the release 1.0 run (commit
-aa35ff2), one colour per unit. The shared buffer fills the middle, the ports sit above
+the placement of the committed seed 2 in the release 1.1 run (commit
+8de20da), one colour per unit. The shared buffer fills the middle, the ports sit above
 and below it near their pins, the framer and transmit FIFO sit to the left
 beside the fabric lanes, and the grant receiver sits to the right.
 
-.. figure:: ../runs/release_1.0/placement_seed2.png
+.. figure:: ../runs/release_1.1/placement_seed2.png
    :width: 100%
 
-   Placement of seed 2 at commit aa35ff2 with the unit floorplan.
+   Placement of seed 2 at commit 8de20da with the unit floorplan.
 
 I/O timing budgets
 ------------------
@@ -163,7 +163,8 @@ You build the whole flash image with::
     make flash
 
 ``make golden`` rebuilds release 1.0 from its commit with that commit's own
-flow and seed 2, and takes about 25 minutes the first time. It runs again
+flow and seed 2, and takes about 25 minutes the first time on an idle
+machine (68 minutes in the release 1.1 run, beside the other stages). It runs again
 only when the commit or the tools change. Read ``build/golden/record.md``
 before you ship. It gives the commit, confirms that the tree was unmodified,
 and compares the rebuild's clocks, hold, crossings and checksums with the
@@ -174,6 +175,12 @@ cuts the field region out as ``build/flash/oxted_tm_field.bin`` (4 MB) and
 checks the image with ``scripts/flash_check.py``. The check fails if the
 golden image was not built from the release 1.0 commit, and it writes the
 SHA-256 of both images to ``build/flash/flash_check.txt``.
+
+The release 1.1 image is built from a checkout of commit 8de20da. In its
+release run the field image had the SHA-256 ``5bbafea91c3161300c4610f9b2f48ee1cfce56c89c2371893e84039200f2dcef``
+and the golden image ``e034aac8f8cc42118e6eb427d71597dc12a4e34f55a5eb1c1038c63f59ffb399``
+(``runs/release_1.1.md``). A later checkout builds a later field image,
+which is not release 1.1.
 
 Programming
 ~~~~~~~~~~~

@@ -1,6 +1,87 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 is the field image built by ``make release`` from a clean
+checkout of commit 8de20da. VERSION reads ``0x00010001``. It has the pins,
+I/O settings and clock constraints of release 1.0, which the ``same-io``
+check compares with the release 1.0 commit. The figures below come from
+that run, recorded in ``runs/release_1.1.md``.
+
+What 1.1 adds
+~~~~~~~~~~~~~
+
+* Buffer reservations for each port of arrival and class (32 groups):
+  a reservation of cells that no other group can take, and a factor that
+  limits the group's share of the free shared cells (dynamic threshold),
+  with the drop cause ``shared_limit`` (13) counted in DROPS. The registers
+  are RESERVE (``0x50`` to ``0x6F``), GROUP_CELLS (``0x70`` to ``0x8F``)
+  and SHARED_FREE (``0x0F``). A write that would reserve more than 2,560
+  cells, or leave the shared pool below the XON level of PAUSE_FREE while a
+  reservation is set, is refused and sets interrupt status bit 6. At the
+  reset values admission is that of release 1.0. The interface
+  specification, Buffer reservations, gives the rules, and
+  ``doc/reservations.rst`` says how to choose the settings.
+* PAUSE condition 3 is taken on SHARED_FREE, and a port whose four groups
+  each have 88 unused reserved cells is exempt from it.
+* The backlog scanner drops a changed entry whose VOQ rose since it changed,
+  so a pick of the changed list always reports something. The interface
+  specification, Backlog reports, Report age, derives the worst report age
+  for every frame size, and the rate runs check it.
+* Clearing the link enable (CTRL bit 8) while the link is up counts as a
+  link fault, as the interface specification says.
+* The flash image holds release 1.1 at address 0 and the release 1.0 image,
+  rebuilt from its own commit and bit for bit the image that release 1.0
+  shipped, as the golden image.
+
+What 1.1 meets
+~~~~~~~~~~~~~~
+
+* Every clock, hold check, clock crossing and floorplan region on the
+  committed seed 2 and on seeds 1 and 3. core_clk is met on all four
+  seeds (79.74 to 82.60 MHz against 75 MHz), and the SDF hold analysis
+  leaves 0.128 ns on every seed.
+* Line rate at the pins with a fabric that grants from the pins alone, at
+  the reset values and again with every group at 24 reserved cells and
+  factor 2, over one, eight and 512 VOQs at 64 to 1,522 bytes and mixed
+  sizes, with every receive clock drifting or held 100 ppm fast: 95 of the
+  97 full-length rate runs pass, nothing is dropped, the worst grant
+  latency is 698 ns and the link stops within 196 ns of a grant clock
+  loss. At factor 1/64 the 65-byte spread run drops only as
+  ``shared_limit``, 3,075 frames, each counted by cause.
+* The synthesized netlist passes the ``smoke`` test and fails it with a
+  planted reservation fault, the RTL has 97.0 % line coverage with every
+  uncovered line explained, and the four-state run finds no unknown
+  output after reset.
+* The golden image is rebuilt from release 1.0's own commit, bit for bit
+  the image that release 1.0 shipped, and the flash image passes its 21
+  checks.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+* Seed 4 misses grant_word_clk by 0.011 ns, and core_clk keeps less than
+  the 80 MHz aimed at on the committed seed (79.74 MHz). The grant
+  receiver was retimed after the release run and is not in this image.
+* ``spread_64`` and ``spread_64_resv`` miss on the testbench's backlog
+  report order check after their grant clock loss; their rates, latency
+  and stop time are met. The check was at fault and was changed after
+  the release run; with the change ``spread_64`` still misses once,
+  unexplained. ``spread_64_resv`` also reports one changed VOQ 132.3 µs
+  after its change, after the fault, against the interface
+  specification's 129.1 µs. Elsewhere a changed VOQ waits up to 199.8 µs
+  for its report at 65 and 73 bytes over 512 VOQs, within the
+  specification's 312 µs.
+* One-packet grants do not keep line rate to few VOQs at short frames, as
+  in release 1.0.
+* The golden image fallback, the I/O timing and the PAUSE levels need a
+  board and its data sheets.
+
+The README, Known issues, lists every open item with its reason and
+figures.
+
 Release 1.0
 -----------
 

@@ -19,7 +19,7 @@ switch fabric when the fabric grants bytes to their VOQ.
 | `doc/reservations.rst` | the guide to configuring buffer reservations |
 | `doc/handoff.rst` | the hand-off for the board and bring-up teams |
 | `doc/signoff.rst` | the hold, clock-crossing and placement checks run after routing |
-| `doc/release_notes.rst` | what release 1.0 meets and what stays open |
+| `doc/release_notes.rst` | what releases 1.0 and 1.1 meet and what stays open |
 | `runs/` | tool figures and a record of each run that decided something |
 
 ## Build and test
@@ -63,7 +63,7 @@ Runs outside CI:
 | `make pnr-seeds` | the same with seeds 1 to 4 side by side; a seed still running after `PNR_TIME_LIMIT` (default 75m) is stopped and fails |
 | `make golden` | the release 1.0 golden image, rebuilt by that commit's own flow from the repository's history (`flow/golden.sh`), with its timing compared with the release 1.0 record |
 | `make flash` | the SPI flash image with the field image of the committed seed and the rebuilt golden image, and its check |
-| `make release` | the release run from a clean checkout (`scripts/release.sh`): synthesis, then side by side the four seeds, the golden image, the full-length rate runs, the four-state run, the netlist smoke test with and without a planted fault and line coverage, then the bitstream, flash image and I/O budgets of the committed seed; one record in `build/release/record.md` with each stage's wall time |
+| `make release` | the release run from a clean checkout (`scripts/release.sh`): synthesis, then side by side the four seeds, the golden image, the full-length rate runs, the four-state run, the netlist smoke test with and without a planted fault and line coverage, then the bitstream, flash image and I/O budgets of the committed seed; one record in `build/release/record.md` with each stage's wall time; about three hours on 15 cores, of which the rate runs take 168 minutes with `RATE_CORES=8` |
 | `tests/tb/rate_runs.sh` | the 97 full-length line-rate runs with the pins-only fabric, 48 at the reset values, 48 with every reservation set and one at a factor that must drop (`--cores N`, `--short`, run names) |
 | `tests/netlist/run.sh` | the `smoke` test on the synthesized netlist (`--plant` and `--plant-reserve` synthesize a planted fault, which must fail) |
 | `tests/tb/run.sh --coverage`, `scripts/coverage_record.py` | line coverage of the RTL and its record, every uncovered line with its reason |
@@ -75,77 +75,107 @@ reuse.
 
 ## Status
 
-Release 1.0 is the run of `make release` from a clean clone of aa35ff2 with
-an empty `build/` (`runs/release_1.0.md`, 41 minutes). Every figure below
-comes from that run unless its row names another record. Later commits
-change only documents and records. `doc/release_notes.rst` says what 1.0
-meets and what stays open.
+Release 1.1 is the run of `make release` from a clean clone of 8de20da with
+an empty `build/` (`runs/release_1.1.md`, 184 minutes). Every figure below
+comes from that run unless its row names another record. After it, two
+commits changed the device and a test: the grant receiver counts its held
+word events a cycle late (6865acb, for seed 4's grant_word_clk miss), and
+the report order check keeps each VOQ's value across a link fault
+(6bb1d21). Neither is in the release 1.1 image, whose field bitstream is
+that of 8de20da seed 2. `doc/release_notes.rst` says what 1.1 meets and
+what stays open; release 1.0 is recorded in `runs/release_1.0.md`.
 
 | Item | State | Figure | From |
 | --- | --- | --- | --- |
-| Synthesis | passes | 32,241 LUT4, 27,272 flip-flops, 173 of 208 block RAMs | release run |
-| Every clock, hold and crossing | met on seeds 1, 2 (committed) and 4 | seed 3 misses tx_clk by 0.025 ns (known issue 1) | release run |
-| core_clk 75 MHz | met on every seed | 80.75, 76.49, 77.29, 81.60 MHz on seeds 1 to 4; 80 MHz aimed at (known issue 1) | release run |
-| link_clk 140 MHz | met on every seed | 150.60 MHz or more | release run |
-| grant_word_clk 140 MHz | met on every seed | 150.17 MHz or more | release run |
-| tx_clk 125 MHz | met on seeds 1, 2 and 4 | 136.35 MHz or more; seed 3 124.61 MHz | release run |
-| rx_clk 125 MHz | met on every seed and port | 142.82 MHz or more | release run |
-| Hold | met | nextpnr: 0 violations on every seed; SDF analysis: worst slack 0.006 ns (seeds 1 to 3), 0.128 ns (seed 4) | release run |
-| Clock crossings | met | 153 on every seed, 134 pass and 19 waived, each waiver with its assertion | release run |
-| Place and route time | every seed finishes | 15 to 18 minutes a seed, four side by side; a seed is stopped at 75 minutes and fails | release run |
-| Full-length rate runs, pins-only fabric | 42 of 48 pass | every run keeps the link and buffer figures (6.857 Gb/s at 64 bytes, 7.948 Gb/s at 1,518) with no drop, worst latency 692 ns, stop after a grant clock loss 189 to 196 ns; 6 runs over 512 VOQs at 64 to 73 bytes missed on the report order check, which was at fault. With the check fixed and every report's age checked, 5 of the 6 pass at 6b116f7 and `spread_64` misses after its grant clock loss (known issue 2) | release run, `runs/release_1.0/rate_runs.md`, `runs/backlog_reports.md` |
-| Netlist smoke test | passes | `smoke` on the synthesized netlist, 1,359,957 checks; fails on a planted control word CRC fault (earlier commit) | release run, `runs/netlist_smoke.md` |
-| Line coverage of the RTL | met | 96.9 % against 90 %, every uncovered line with its reason | release run, `runs/coverage.md` |
-| Top-level testbench | 24 pass, 4 known misses | 28 tests, every paced grant checked against the bound `F`, all eight ports' statistics compared; the misses are the one-packet grant tests of known issue 3 | release run (coverage stage) |
-| Bitstream and flash image | built and checked | 2,328,743-byte bitstream from seed 2; flash image passes 17 of 17 checks | release run |
-| I/O budgets | met | RGMII receive 0.504 ns, transmit 0.400 ns, fabric lanes 0.136 ns, grant lanes 0.218 ns, SPI 2.035 ns, MDIO 26.7 ns, mostly on assumed figures (known issue 9) | release run, `runs/release_1.0/io_budget.md`, `doc/io_budgets.rst` |
+| Synthesis | passes | 33,325 LUT4, 27,772 flip-flops, 173 of 208 block RAMs (release 1.0: 32,241, 27,272, 173) | release run |
+| Every clock, hold, crossing and region | met on seeds 1, 2 (committed) and 3 | seed 4 misses grant_word_clk by 0.011 ns (known issue 1) | release run |
+| core_clk 75 MHz | met on every seed | 82.04, 79.74, 82.10, 82.60 MHz on seeds 1 to 4; the 80 MHz aim missed on seed 2 (known issue 1) | release run |
+| link_clk 140 MHz | met on every seed | 152.98 MHz or more | release run |
+| grant_word_clk 140 MHz | met on seeds 1 to 3 | 159.16 MHz or more; seed 4 139.80 MHz | release run |
+| tx_clk 125 MHz | met on every seed | 137.70 MHz or more | release run |
+| rx_clk 125 MHz | met on every seed and port | 134.30 MHz or more | release run |
+| Hold | met | nextpnr: 0 violations on every seed; SDF analysis: worst slack 0.128 ns on every seed | release run |
+| Clock crossings | met | 169 on every seed, 150 pass and 19 waived, each waiver with its assertion | release run |
+| Floorplan regions | met | no constrained cell outside its region on any seed | release run |
+| Place and route time | every seed finishes | 49 to 65 minutes a seed, four side by side on a loaded machine; a seed is stopped at 75 minutes and fails | release run |
+| Same pins and clocks as release 1.0 | met | every pin, I/O setting and clock constraint equal to aa35ff2's (`same-io`) | CI |
+| Full-length rate runs, pins-only fabric | 95 of 97 pass | 48 at the reset values and 48 with every group at 24 reserved cells and factor 2: link and buffer figures kept (6.855 to 6.862 Gb/s at 64 bytes against 6.857), no drop, worst latency 698 ns, stop after a grant clock loss 187 to 196 ns, worst report age 199.8 µs changed and 32.9 µs from empty (limits 312.0 and 74.4), but 132.3 µs in `spread_64_resv` against its 129.1; `spread_65_tight` at factor 1/64 drops 3,075 frames, all as `shared_limit`. `spread_64` and `spread_64_resv` miss on the report order check after their grant clock loss (known issue 2) | release run, `runs/release_1.1/rate_runs.md` |
+| Netlist smoke test | passes | `smoke` on the 1.1 netlist, 1,536,078 checks; fails on the planted reservation fault (GROUP_CELLS at the end read) | release run |
+| Line coverage of the RTL | met | 97.0 % (3,418 of 3,522 lines) against 90 %, every uncovered line with its reason | release run, `runs/coverage.md` |
+| Top-level testbench | 29 pass, 4 known misses | 33 tests, among them the five reservation tests, every port's statistics and DROPS compared; the misses are the one-packet grant tests of known issue 3 | release run (coverage stage) |
+| Four-state run | passes | 38 checks, no unknown pin or control output after reset | release run |
+| Golden image | rebuilt from aa35ff2 | bit for bit the release 1.0 image: plain bitstream SHA-256 `ea2bc297…a9ded5`, golden image `e034aac8…ffb399`, 17 of 17 timing figures as in the release 1.0 record | release run, `runs/golden.md` |
+| Bitstream and flash image | built and checked | field image `5bbafea9…f2dcef` at 0, golden image at 0x400000; 21 of 21 checks, VERSION `0x00010001` and `0x00010000` in the sources | release run |
+| I/O budgets | met | RGMII receive 0.504 ns, transmit 0.400 ns, fabric lanes 0.136 ns, grant lanes 0.218 ns, SPI 2.389 ns, MDIO 26.7 ns, mostly on assumed figures (known issue 9) | release run, `runs/release_1.1/io_budget.md`, `doc/io_budgets.rst` |
+| Grant receiver retimed, fifteenth run | met on every seed | every clock, hold, crossing and region on seeds 1 to 4, grant_word_clk 152.77 MHz or more, core_clk 82.62 MHz or more; seeds 3 and 4 were stopped at the 75-minute limit on a loaded machine and passed a second attempt (known issue 1) | 6865acb, `runs/pnr_run15.md` |
+| Report order check after a link fault | partly met | short `spread_64` passes; full length `spread_64` misses once (a sweep report while a change waits, not explained) and `spread_64_resv` only on report age, 132.3 µs against 129.1 µs as in the release run; `spread_65` passes with the release figures (known issue 2) | 6bb1d21, c70b9ed, `runs/backlog_reports.md` |
+| Cell manager out of context | met | 120.5, 121.1, 121.1 MHz on seeds 1 to 3 against 100 MHz | `runs/ooc_cells.md` |
+| Size of the reservations | recorded | cell manager +651 LUT4 (853 counting both LUT4 of each added CCU2C) and host block +215 LUT4, against the plan's estimate of about 500 and its bound of 840 LUTs (known issue 17) | `runs/reservation_size.md` |
 | Planted testbench faults (`tests/tb/run.sh --plant`) | caught | 30 of 30 | 1632cf0, `tests/tb/README.md` |
-| Out-of-context timing of each unit | see the unit records | core_clk units 94.2 MHz or more, link_clk units 190 MHz or more, rx_clk and tx_clk units 187 MHz or more (known issue 8) | `runs/ooc_*.md` |
+| Planted faults of the table (`tests/mutants`) | caught | every row, among them the reservation rows, in CI | CI |
+| Out-of-context timing of each unit | see the unit records | core_clk units 96.4 MHz or more, link_clk units 190 MHz or more, rx_clk and tx_clk units 187 MHz or more (known issue 8) | `runs/ooc_*.md` |
 | Protocol models | run clean | message 6.4 M states; pipeline 0.8 M and 3.3 M states | `runs/model.md` |
-| Review table | written | 46 cases, each with its fix and covering test, 9 of them from the review of the release candidate | `doc/design_review.rst` |
-| CI | passes | 11 of 11 checks in 16.0 minutes, the testbench with its 4 known misses | ed4b0d9, clean-clone run of `.ci/run` with an empty HOME; later commits change documents only |
+| Review table | written | 59 cases, each with its fix and covering test | `doc/design_review.rst` |
+| CI | @@CISTATE@@ | @@CIFIG@@ | @@CIFROM@@ |
 
 ## Known issues
 
 Every missed target, failing check and part not yet built is listed here
 with its reason.
 
-1. Timing margin. In the release run seed 3 misses tx_clk by 0.025 ns
-   (124.61 MHz), because one flip-flop of port 2's PAUSE transmitter was
-   placed 24 columns from its unit; the unit alone reaches 187 MHz. core_clk
-   is met on every seed, but the aim of 80 MHz is met on seeds 1 and 4 only
-   (76.49 and 77.29 MHz on seeds 2 and 3). Three attempts were made: the
-   cell manager's chain read and free count retimed (eleventh run, 85.93
-   MHz on seed 1, seed 4 then limited by the backlog scanner), the block
-   RAMs placed from a routed run (twelfth run, 77.19 to 80.95 MHz), and the
-   backlog scanner's pick path retimed (release run). The limit is now
-   routing across the core, from the cell manager's stage 2 count to its
-   issue stage and from ingress lane 0 to port 0's FIFO
-   (`runs/pnr_run12.md`). The thirteenth run (`runs/pnr_run13.md`, at
-   77ad9d8, not yet a release) meets every clock on all four seeds: a
-   region for the cell manager and PAUSE levels gives core_clk 83.13 MHz
-   or more, the PAUSE transmitter's field registers no longer have an LSR
-   driven by logic (tx_clk 132.07 MHz or more), and the buffer RAMs' read
-   enable leaves 0.128 ns of SDF hold slack on every seed.
-2. Backlog reports over 512 VOQs. The six rate runs over 512 VOQs at 64,
-   65 and 73 bytes, which missed on the report order check in the release
-   run, pass at 6b116f7 except `spread_64`, which misses the order check
-   only during the recovery from its grant clock loss, after its measured
-   window (`runs/backlog_reports.md`). The check's two faults and
-   the scanner's stale changed picks are fixed there, and the rate runs now
-   check every report's age against the interface specification's figures
-   (Backlog reports, Report age). At 65 and 73 bytes the changed list gets
-   one pick in four and stays nearly full, so a changed VOQ is reported up
-   to 194.5 µs after its change. That is within the derived 312 µs but
-   longer than the 109 µs in which the buffer fills. A VOQ that rises from
-   empty is reported within 30.6 µs, against 74.4 µs. A changed pick still
-   reports nothing when its VOQ rises between its bank's check and the read
-   of its row, and a sweep pick that meets a queued VOQ reports nothing and
-   steps back. The check takes a rise within 2.5 µs of a release as either
-   kind, and after a link fault it waits for no change of a VOQ until the
-   device has reported the VOQ once, so those changes are not checked for
-   priority or age. The scanner also never drains a
-   deferred clear in a bank that has an event every cycle, as before.
+1. Timing margin. In the release 1.1 run seeds 1 to 3 meet every clock and
+   seed 4 misses grant_word_clk by 0.011 ns (139.80 MHz) on a seven-LUT
+   path in the grant receiver, from the clock loss synchronizer through
+   the fault decision to the count of held words, 5.03 of 7.15 ns in
+   routing. The count takes its events a cycle late since 6865acb, after
+   the release, and in the fifteenth run (`runs/pnr_run15.md`) every seed
+   meets every clock with grant_word_clk at 152.77 MHz or more. That run's
+   seeds 3 and 4 were first stopped at the 75-minute limit while the
+   machine ran other work, and seed 3 finished its second attempt 2.5
+   minutes inside it, so the time limit is now the nearest failure. The
+   change is not in the release 1.1 image.
+   core_clk meets 75 MHz on every seed, but the aim of 80 MHz is missed on
+   the committed seed 2 (79.74 MHz) by the dequeue unit's release
+   decision, a 19-bit subtract whose result crosses 36 rows to the link
+   slot, three quarters of it routing (`runs/release_1.1.md`). The
+   thirteenth and fourteenth runs met 80 MHz on all four seeds and release
+   1.0 on two; three attempts were made for release 1.0 (known issue 1
+   there: the cell manager retimed, the block RAMs placed, the backlog
+   scanner's pick retimed) and the floorplan regions followed. The aim
+   depends on the placement of the dequeue unit, which has no region; the
+   fifteenth run meets it on every seed (82.62 MHz or more).
+2. Backlog reports over 512 VOQs. In the release run `spread_64` and
+   `spread_64_resv` miss on the report order check alone, with 15 and 23
+   failures within 45 µs after the grant clock loss, outside the measured
+   window; their rates, latency and stop time are met. A trace found the check at
+   fault: it cleared each VOQ's history at the link fault, so a report of
+   the value from before the fault answered a later rise, and the
+   device's rising report that followed was taken for a changed VOQ's
+   share. 6bb1d21 and c70b9ed keep the history across the fault, take a
+   rise before it as one that may be reported either way, count a VOQ
+   with an unanswered change as changed and take the outage off the age
+   of a report sent as the link returns (`runs/backlog_reports.md`).
+   With them the short `spread_64` passes, `spread_64_resv` no longer
+   misses on order, and `spread_64` still misses once: VOQ 266 is
+   reported as unchanged 10.9 µs after VOQ 430 changed, which was not
+   explained in the time. `spread_64_resv` also misses the report age
+   limit after the fault: a changed VOQ reported 132.3 µs after its
+   change, against the derived 129.1 µs and the check's 2.5 µs allowance,
+   in the release run as well; whether the derivation covers the recovery
+   from a link fault was not examined. The 94 other rate runs were not run
+   again with the changed check.
+   At 65 and 73 bytes the changed list gets one pick in four and stays
+   nearly full, so a changed VOQ is reported up to 199.8 µs after its
+   change, within the derived 312 µs but longer than the 109 µs in which
+   the buffer fills. A VOQ that rises from empty is reported within 32.9
+   µs, against 74.4 µs. A changed pick still reports nothing when its VOQ
+   rises between its bank's check and the read of its row, and a sweep
+   pick that meets a queued VOQ reports nothing and steps back. The check
+   takes a rise within 2.5 µs of a release as either kind, and after a
+   link fault it waits for no change of a VOQ until the device has
+   reported the VOQ once, so those changes are not checked for priority
+   or age. The scanner never drains a deferred clear in a bank that has an
+   event every cycle.
 3. One-packet grants cannot keep line rate to one VOQ a port at short
    frames. The pacing rule that keeps every grant within 800 ns allows one
    unsettled grant a VOQ (review case 37), and under it one-packet grants
@@ -172,13 +202,15 @@ with its reason.
    gearing cells.
 7. The multiboot flash image is built and checked, but its fallback to the
    golden image needs a board and has not been seen, and the 64 Mbit flash
-   size is an assumed board figure. The golden image is the same design as
-   the field image with its own USERCODE.
+   size is an assumed board figure. The VERSION values of the two images
+   are read from their sources by the flash check, not from a device. The
+   golden rebuild takes an hour on a loaded machine, since it places and
+   routes release 1.0 again.
 8. Out of context, the dequeue unit reaches 99.7 MHz on seed 2 with the
-   heap placer (`runs/ooc_dequeue.md`) and the backlog scanner 98.9, 94.2
-   and 106.0 MHz on seeds 1 to 3, against the aim of 110 MHz for the
+   heap placer (`runs/ooc_dequeue.md`) and the backlog scanner 96.4, 102.3
+   and 102.2 MHz on seeds 1 to 3, against the aim of 110 MHz for the
    scanner and of a third above 75 MHz for both (`runs/ooc_backlog_scan.md`).
-   The scanner's limit is each bank's row write.
+   The scanner's limit is each bank's event path to its row write.
 9. The I/O budgets (`doc/io_budgets.rst`) rest mostly on assumed figures,
    because nextpnr's SDF carries fixed figures for the I/O cells and no
    delay on the clock networks. The receive clocks of ports 2, 4 and 5
@@ -190,16 +222,18 @@ with its reason.
     eleventh run gave it (`flow/ram_sites.txt`). A change that renames a
     block RAM stops place and route until the table is written again with
     `flow/ram_sites.py`. The annealer leaves a few constrained flip-flops
-    outside their regions. `flow/region_repair.py` moves them back before
-    routing, except a flip-flop fed from its slice's LUT, and the floorplan
-    check then fails the seed (none in the thirteenth run).
+    outside their regions; `flow/region_repair.py` moves them back before
+    routing, and the floorplan check after routing reports every
+    constrained cell outside its region and fails the seed (none in the
+    release 1.1 run).
 11. The models leave parts out: the message model takes grant start and
     link queuing as single steps, treats the hold rule as a guard and does
     not model grant report words; the pipeline model leaves out the head
     port, the report counters, the merger and the real output FIFO depth,
     and its deadlock check runs only at 2 VOQs and 2 cells
     (`doc/protocol.rst`). The case-file runners apply each grant whole, so
-    no case can place a link inside a running grant.
+    no case can place a link inside a running grant. Neither model covers
+    buffer reservations; the reference model and its case files do.
 12. Testbench limits: the short tests still choose grants from the model's
     backlog, as stimulus (the rate runs use the pins-only fabric); the
     backlog order check allows 6 µs from report to pins and 2.5 µs from
@@ -208,14 +242,30 @@ with its reason.
     PAUSE FIFO level is exercised only with a lowered level; the host pin
     checks run only in `smoke`.
 13. The netlist smoke test runs only `smoke`, without timing, and is not in
-    CI because it takes about 14 minutes after synthesis; its DP16KD model
-    covers only the modes that synthesis writes here.
+    CI because its build and run take about an hour on a loaded machine;
+    its DP16KD model covers only the modes that synthesis writes here.
 14. PAUSE: the free-cell level prevents drops only if every port carrying
     traffic has PAUSE enabled; a device reset cuts a PAUSE frame and sends
     no XON, so the partner's pause runs out on its own (`pause_reset`); a
     status entry lost to a full status FIFO carries zero statistics fields;
-    received PAUSE frames are counted and dropped, not acted on.
+    received PAUSE frames are counted and dropped, not acted on. The
+    exemption from condition 3 needs 88 unused reserved cells in each of a
+    port's four groups, so under the 1,600-cell bound of the reset PAUSE
+    levels at most four ports (16 groups) can be exempt at once.
 15. MDIO: a PHY that is not reset with the device can be left inside a
     frame cut by `rst_n`; the 126 ns read margin is derived, not measured.
 16. Counters: DROPS and PORT_STATS include every event at least 2 µs old,
     and the pending sums assume at most one host read per SPI transfer.
+17. Buffer reservations. The cell manager grew by 651 LUT4, or 853
+    counting both LUT4 of each added CCU2C, against the plan's estimate of
+    about 500 and its bound of 840; the second figure is 13 above the
+    bound (`runs/reservation_size.md`). The running totals `U` and `S`
+    feed no output, so synthesis removes them and only the RTL testbench
+    reads them. The reservation tests' limits: for the RESERVE write in
+    the first cycle after a core reset ends, `reserve_changes` starts the
+    SPI transfer within two core cycles of the reset's end, so the write
+    reaches the host block a transfer later, still before STATUS bit 12,
+    and that first cycle itself is not reached; RESERVE writes meet admissions and frees of their group
+    in a cycle that the test finds by moving its aim, not by construction;
+    and the comparison of the totals with the model is skipped while frees
+    wait for a resume after a link fault.

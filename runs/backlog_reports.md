@@ -128,3 +128,61 @@ The age figures are bounds and were not reached. The sweep skip, in which a
 sweep pick whose VOQ is queued reports nothing and steps back, was left as
 it was. The scanner still never drains a waiting clear in a bank that has an
 event every cycle. The rates ran on one seed.
+
+## After a link fault, release 1.1
+
+The release 1.1 run (`runs/release_1.1.md`, at 8de20da) passed every
+spread run except `spread_64` and `spread_64_resv`, the two with a grant
+clock loss and drifting clocks, which missed on the order check with 15
+and 23 failures in the 45 µs after the fault. Each is deterministic: the
+same commit gives the same failures.
+
+`spread_64` was traced with the check's state printed for every change and
+report in a window (a scratch copy, not committed), short (200 µs settling
+and 200 µs measured) and full length. Three faults of the check were found,
+each a report of a VOQ's value from before the fault that was matched
+against too little of the model's history:
+
+- The check cleared each VOQ's history at the fault. A report of the value
+  from before the fault, made before it and sent when the link came back,
+  then answered every later change, a rise among them, and the device's
+  rising report that followed was taken for a changed VOQ's share of the
+  report slots (VOQ 87 in the short run: reported with 0 cells at
+  1,916.8 µs after rising at 1,912.2 µs).
+- A rise just before the fault, whose report the fault may have lost, was
+  neither waited for nor allowed to pass others afterwards (VOQ 342 in
+  `spread_64_resv`).
+- A report held in the device while the link was down reached the pins
+  more than 8.5 µs after the model left its value, so the rule for a long
+  first grant after a fault took it as held by the device and let it answer
+  the later rise (VOQ 266 in `spread_64`).
+
+The check now keeps each VOQ's history across the fault, waiting for no
+report of it, takes a rise in it as one that may be reported either way,
+counts a VOQ with a change that no report has answered as changed, and
+takes the time the link was down off a report's age when the report
+arrives within 6 µs of the link's return. 6bb1d21 kept only the last value
+and let a later report keep a possible rise; c70b9ed keeps the whole
+history and adds the rest. The runs below were made with the
+testbench binary of each version in a scratch copy, started by hand with
+the arguments that `tests/tb/rate_runs.sh` gives:
+
+| Run | Release run, 8de20da | 6bb1d21 | c70b9ed |
+| --- | --- | --- | --- |
+| `spread_64`, short | 10 failures | pass | pass |
+| `spread_64` | 15 failures | 1 failure | 1 failure |
+| `spread_64_resv` | 23 failures | 19 failures | 1 failure, the report age |
+| `spread_65` | pass | not run | pass, the release run's figures |
+
+The one failure left in `spread_64` is a sweep report of VOQ 266 at
+5,017.2 µs while VOQ 430, changed at 5,006.3 µs, waits. By the trace the
+fourth part should have kept VOQ 266 changed, and it did not; why was not
+found in the time. The one left in `spread_64_resv` is the report age of a
+changed VOQ, 132.3 µs against the specification's 129.1 µs and the
+check's 2.5 µs allowance, at 5,411.9 µs, 245 µs after the fault. The
+release run has it too. Whether the specification's derivation covers the
+recovery from a link fault was not examined.
+
+The planted faults were still caught on the short `spread_64`:
+`rising_lost` with 6bb1d21 (first failure at 1,519.0 µs) and `early_lost`
+with c70b9ed (at 1,538.2 µs), 40 failures each.

@@ -1,6 +1,6 @@
 # Line coverage of the RTL by the top-level testbench
 
-This record is written by `scripts/coverage_record.py` at commit aa35ff2 from the merged
+This record is written by `scripts/coverage_record.py` at commit 8de20da from the merged
 coverage of `tests/tb/run.sh --coverage` and the reasons in
 `tests/tb/coverage_reasons.txt`. It counts Verilator's line coverage of
 every file under `rtl/`, the primitive models in `rtl/sim` excluded. You
@@ -11,7 +11,7 @@ tests/tb/run.sh --coverage
 scripts/coverage_record.py --commit $(git rev-parse --short HEAD)
 ```
 
-Line coverage is 96.9 % (3222 of 3326 lines) against the target of 90 %.
+Line coverage is 97.0 % (3418 of 3522 lines) against the target of 90 %.
 
 | Unit (file) | Hit | Lines | Cover |
 | --- | ---: | ---: | ---: |
@@ -20,20 +20,20 @@ Line coverage is 96.9 % (3222 of 3326 lines) against the target of 90 %.
 | `rtl/common/reset_pair.v` | 4 | 4 | 100.0 % |
 | `rtl/common/reset_sync.v` | 4 | 4 | 100.0 % |
 | `rtl/common/sync_bit.v` | 7 | 7 | 100.0 % |
-| `rtl/core/backlog_scan.v` | 184 | 184 | 100.0 % |
-| `rtl/core/cell_manager.v` | 229 | 229 | 100.0 % |
+| `rtl/core/backlog_scan.v` | 199 | 199 | 100.0 % |
+| `rtl/core/cell_manager.v` | 349 | 349 | 100.0 % |
 | `rtl/core/core.v` | 56 | 56 | 100.0 % |
 | `rtl/core/dequeue.v` | 51 | 51 | 100.0 % |
 | `rtl/core/dequeue_bank.v` | 247 | 248 | 99.6 % |
 | `rtl/core/dequeue_slot.v` | 20 | 20 | 100.0 % |
-| `rtl/core/fault_events.v` | 21 | 21 | 100.0 % |
+| `rtl/core/fault_events.v` | 28 | 28 | 100.0 % |
 | `rtl/core/ingress_lane.v` | 176 | 176 | 100.0 % |
 | `rtl/core/link_ctrl.v` | 196 | 203 | 96.6 % |
-| `rtl/core/pause_ctrl.v` | 35 | 35 | 100.0 % |
+| `rtl/core/pause_ctrl.v` | 37 | 37 | 100.0 % |
 | `rtl/core/reader.v` | 189 | 189 | 100.0 % |
-| `rtl/core/shared_buffer.v` | 70 | 70 | 100.0 % |
+| `rtl/core/shared_buffer.v` | 75 | 75 | 100.0 % |
 | `rtl/host/host_pins.v` | 2 | 2 | 100.0 % |
-| `rtl/host/host_regs.v` | 216 | 216 | 100.0 % |
+| `rtl/host/host_regs.v` | 261 | 261 | 100.0 % |
 | `rtl/host/host_spi.v` | 57 | 58 | 98.3 % |
 | `rtl/host/mdio_master.v` | 54 | 54 | 100.0 % |
 | `rtl/host/port_counters.v` | 137 | 137 | 100.0 % |
@@ -46,7 +46,7 @@ Line coverage is 96.9 % (3222 of 3326 lines) against the target of 90 %.
 | `rtl/link/link_tx_io.v` | 2 | 2 | 100.0 % |
 | `rtl/link/tx_fifo.v` | 84 | 84 | 100.0 % |
 | `rtl/port/classifier.v` | 63 | 63 | 100.0 % |
-| `rtl/port/pause_tx.v` | 122 | 122 | 100.0 % |
+| `rtl/port/pause_tx.v` | 124 | 124 | 100.0 % |
 | `rtl/port/port_rx.v` | 289 | 307 | 94.1 % |
 | `rtl/port/rgmii_rx_io.v` | 11 | 11 | 100.0 % |
 | `rtl/port/rgmii_tx_io.v` | 15 | 15 | 100.0 % |
@@ -54,7 +54,7 @@ Line coverage is 96.9 % (3222 of 3326 lines) against the target of 90 %.
 | `rtl/top/oxted_tm.v` | 2 | 2 | 100.0 % |
 | `rtl/top/reset_hold.v` | 11 | 11 | 100.0 % |
 | `rtl/top/resets.v` | 20 | 20 | 100.0 % |
-| total | 3222 | 3326 | 96.9 % |
+| total | 3418 | 3522 | 97.0 % |
 
 ## Uncovered lines
 

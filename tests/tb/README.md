@@ -313,13 +313,17 @@ releases of one grant. Rewinds are dated 10 µs after the resume, because the
 device puts packets back one at a time.
 
 A report of a VOQ with no change since its previous report could have been
-made is a sweep report, and it must name the VOQ after the previous sweep
+made, and with no change that a report has not yet answered, is a sweep
+report, and it must name the VOQ after the previous sweep
 report. A report that could be either keeps both positions of the sweep
 open. No report may be made while a change from empty of another VOQ has
 waited longer than both figures, and no sweep report while any change has.
 The order is not judged within 6 µs after the link comes up, and the link
 going down forgets the waiting changes, because their reports may have been
-lost with their frames. The last report of every VOQ must still equal the
+lost with their frames. It keeps each VOQ's history, so that a report of a
+value from before the fault answers only the changes up to that value, and
+a rise in it may be reported as a rise or not. A report sent within 6 µs of
+the link's return may be older by the time the link was down. The last report of every VOQ must still equal the
 model's backlog at the end of each test.
 
 ## Resets
