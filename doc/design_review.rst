@@ -713,8 +713,8 @@ Found in the release 1.1 run
        report, takes a rise in it as one that may be reported either way,
        counts a VOQ with an unanswered change as changed, and takes the
        outage off the age of a report sent as the link returns. Full
-       length, ``spread_64`` still misses once, unexplained (README, Known
-       issues).
+       length, ``spread_64`` still misses once, on a report that reaches the
+       check before it sees the link come up (README, Known issues).
      - Short and full-length ``spread_64`` and ``spread_64_resv`` runs;
        planted check faults ``rising_lost`` and ``early_lost``
        (``runs/backlog_reports.md``).

@@ -68,8 +68,8 @@ What stays open
 * ``spread_64`` and ``spread_64_resv`` miss on the testbench's backlog
   report order check after their grant clock loss; their rates, latency
   and stop time are met. The check was at fault and was changed after
-  the release run; with the change ``spread_64`` still misses once,
-  unexplained. ``spread_64_resv`` also reports one changed VOQ 132.3 µs
+  the release run; with the change ``spread_64`` still misses once, on
+  a further fault of the check that a trace found. ``spread_64_resv`` also reports one changed VOQ 132.3 µs
   after its change, after the fault, against the interface
   specification's 129.1 µs. Elsewhere a changed VOQ waits up to 199.8 µs
   for its report at 65 and 73 bytes over 512 VOQs, within the

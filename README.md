@@ -108,7 +108,7 @@ what stays open; release 1.0 is recorded in `runs/release_1.0.md`.
 | Bitstream and flash image | built and checked | field image `5bbafea9…f2dcef` at 0, golden image at 0x400000; 21 of 21 checks, VERSION `0x00010001` and `0x00010000` in the sources | release run |
 | I/O budgets | met | RGMII receive 0.504 ns, transmit 0.400 ns, fabric lanes 0.136 ns, grant lanes 0.218 ns, SPI 2.389 ns, MDIO 26.7 ns, mostly on assumed figures (known issue 9) | release run, `runs/release_1.1/io_budget.md`, `doc/io_budgets.rst` |
 | Grant receiver retimed, fifteenth run | met on every seed | every clock, hold, crossing and region on seeds 1 to 4, grant_word_clk 152.77 MHz or more, core_clk 82.62 MHz or more; seeds 3 and 4 were stopped at the 75-minute limit on a loaded machine and passed a second attempt (known issue 1) | 6865acb, `runs/pnr_run15.md` |
-| Report order check after a link fault | partly met | short `spread_64` passes; full length `spread_64` misses once (a sweep report while a change waits, not explained) and `spread_64_resv` only on report age, 132.3 µs against 129.1 µs as in the release run; `spread_65` passes with the release figures (known issue 2) | 6bb1d21, c70b9ed, `runs/backlog_reports.md` |
+| Report order check after a link fault | partly met | short `spread_64` passes; full length `spread_64` misses once (a sweep report while a change waits, the check's fault, traced and not fixed) and `spread_64_resv` only on report age, 132.3 µs against 129.1 µs as in the release run; `spread_65` passes with the release figures (known issue 2) | 6bb1d21, c70b9ed, `runs/backlog_reports.md` |
 | Cell manager out of context | met | 120.5, 121.1, 121.1 MHz on seeds 1 to 3 against 100 MHz | `runs/ooc_cells.md` |
 | Size of the reservations | recorded | cell manager +651 LUT4 (853 counting both LUT4 of each added CCU2C) and host block +215 LUT4, against the plan's estimate of about 500 and its bound of 840 LUTs (known issue 17) | `runs/reservation_size.md` |
 | Planted testbench faults (`tests/tb/run.sh --plant`) | caught | 30 of 30 | 1632cf0, `tests/tb/README.md` |
@@ -157,8 +157,10 @@ with its reason.
    of a report sent as the link returns (`runs/backlog_reports.md`).
    With them the short `spread_64` passes, `spread_64_resv` no longer
    misses on order, and `spread_64` still misses once: VOQ 266 is
-   reported as unchanged 10.9 µs after VOQ 430 changed, which was not
-   explained in the time. `spread_64_resv` also misses the report age
+   reported as unchanged 10.9 µs after VOQ 430 changed. A trace shows the
+   check at fault again: a report from before the fault reached it in an
+   idle word before the control word that tells it the link is up, so the
+   outage was not taken off that report's age. That fix was not made. `spread_64_resv` also misses the report age
    limit after the fault: a changed VOQ reported 132.3 µs after its
    change, against the derived 129.1 µs and the check's 2.5 µs allowance,
    in the release run as well; whether the derivation covers the recovery

@@ -175,9 +175,15 @@ the arguments that `tests/tb/rate_runs.sh` gives:
 | `spread_65` | pass | not run | pass, the release run's figures |
 
 The one failure left in `spread_64` is a sweep report of VOQ 266 at
-5,017.2 µs while VOQ 430, changed at 5,006.3 µs, waits. By the trace the
-fourth part should have kept VOQ 266 changed, and it did not; why was not
-found in the time. The one left in `spread_64_resv` is the report age of a
+5,017.2 µs while VOQ 430, changed at 5,006.3 µs, waits. A trace of c70b9ed shows why
+the fourth part did not apply: VOQ 266's report of 0 cells from before the
+fault reached the check in an idle word at 5,005.987 µs, before the control
+word of 5,005.941 µs that tells the check the link is up, so the check
+still held the link up time of the first bring-up and took the report as
+made within 8.5 µs. It then answered the rise at 4,995.8 µs, and VOQ 266's
+next report was taken as unchanged. A report that arrives after a fault and
+before the check has seen the link come up must be dated from the fault;
+that change was not made or run in the time. The one left in `spread_64_resv` is the report age of a
 changed VOQ, 132.3 µs against the specification's 129.1 µs and the
 check's 2.5 µs allowance, at 5,411.9 µs, 245 µs after the fault. The
 release run has it too. Whether the specification's derivation covers the
