@@ -77,12 +77,13 @@ reuse.
 
 Release 1.1 is the run of `make release` from a clean clone of 8de20da with
 an empty `build/` (`runs/release_1.1.md`, 184 minutes). Every figure below
-comes from that run unless its row names another record. After it, two
-commits changed the device and a test: the grant receiver counts its held
-word events a cycle late (6865acb, for seed 4's grant_word_clk miss), and
-the report order check keeps each VOQ's value across a link fault
-(6bb1d21). Neither is in the release 1.1 image, whose field bitstream is
-that of 8de20da seed 2. `doc/release_notes.rst` says what 1.1 meets and
+comes from that run unless its row names another record. After it, one
+commit changed the device and two changed a test: the grant receiver
+counts its held word events a cycle late (6865acb, for seed 4's
+grant_word_clk miss), and the report order check keeps each VOQ's history
+across a link fault (6bb1d21, c70b9ed). The grant receiver change is not in
+the release 1.1 image, whose field bitstream is that of 8de20da seed 2.
+Later commits change only documents and records. `doc/release_notes.rst` says what 1.1 meets and
 what stays open; release 1.0 is recorded in `runs/release_1.0.md`.
 
 | Item | State | Figure | From |
@@ -145,10 +146,10 @@ with its reason.
    depends on the placement of the dequeue unit, which has no region; the
    fifteenth run meets it on every seed (82.62 MHz or more).
 2. Backlog reports over 512 VOQs. In the release run `spread_64` and
-   `spread_64_resv` miss on the report order check alone, with 15 and 23
-   failures within 45 µs after the grant clock loss, outside the measured
-   window; their rates, latency and stop time are met. A trace found the check at
-   fault: it cleared each VOQ's history at the link fault, so a report of
+   `spread_64_resv` miss on the report check, with 15 and 23 failures, all
+   on order within 45 µs after the grant clock loss but one on age in
+   `spread_64_resv` (below), outside the measured window; their rates,
+   latency and stop time are met. A trace found the check at fault: it cleared each VOQ's history at the link fault, so a report of
    the value from before the fault answered a later rise, and the
    device's rising report that followed was taken for a changed VOQ's
    share. 6bb1d21 and c70b9ed keep the history across the fault, take a
@@ -160,8 +161,8 @@ with its reason.
    reported as unchanged 10.9 µs after VOQ 430 changed. A trace shows the
    check at fault again: a report from before the fault reached it in an
    idle word before the control word that tells it the link is up, so the
-   outage was not taken off that report's age. That fix was not made. `spread_64_resv` also misses the report age
-   limit after the fault: a changed VOQ reported 132.3 µs after its
+   outage was not taken off that report's age. That fix was not made.
+   `spread_64_resv` also misses the report age limit after the fault: a changed VOQ reported 132.3 µs after its
    change, against the derived 129.1 µs and the check's 2.5 µs allowance,
    in the release run as well; whether the derivation covers the recovery
    from a link fault was not examined. The 94 other rate runs were not run
