@@ -117,7 +117,7 @@ what stays open; release 1.0 is recorded in `runs/release_1.0.md`.
 | Out-of-context timing of each unit | see the unit records | core_clk units 96.4 MHz or more, link_clk units 190 MHz or more, rx_clk and tx_clk units 187 MHz or more (known issue 8) | `runs/ooc_*.md` |
 | Protocol models | run clean | message 6.4 M states; pipeline 0.8 M and 3.3 M states | `runs/model.md` |
 | Review table | written | 59 cases, each with its fix and covering test | `doc/design_review.rst` |
-| CI | @@CISTATE@@ | @@CIFIG@@ | @@CIFROM@@ |
+| CI | passes | 12 of 12 checks in 49.5 minutes, the testbench (49 minutes) with its 4 known misses and the planted faults 10 of 10 caught; above the 20 minutes aimed at (known issue 18) | c70b9ed, clean-clone run of `.ci/run` with an empty HOME; later commits change documents only |
 
 ## Known issues
 
@@ -272,3 +272,8 @@ with its reason.
     in a cycle that the test finds by moving its aim, not by construction;
     and the comparison of the totals with the model is skipped while frees
     wait for a resume after a link fault.
+18. CI time. `.ci/run` took 49.5 minutes on this machine at c70b9ed, of
+    which the short top-level testbench took 49 (33 tests, three to six
+    minutes each). The release 1.0 checks took 16 minutes on an earlier
+    machine. The 20 minutes aimed at is not met; the tests were not cut to
+    meet it.
