@@ -27,8 +27,9 @@ module voq_counters (
     localparam KINDS = 5;
     localparam DEPTH = 4;
 
-    localparam [3:0] CAUSE_BUFFER_FULL = 4'd7;
-    localparam [3:0] CAUSE_PORT_LIMIT  = 4'd9;
+    localparam [3:0] CAUSE_BUFFER_FULL  = 4'd7;
+    localparam [3:0] CAUSE_PORT_LIMIT   = 4'd9;
+    localparam [3:0] CAUSE_SHARED_LIMIT = 4'd13;
 
     // Capture events, one per kind, plus a second dropped frame from ECC
     reg  [KINDS-1:0] event_valid;
@@ -37,7 +38,8 @@ module voq_counters (
     reg              ecc_valid;
 
     wire refused = adm_done && !adm_accept &&
-                   adm_cause >= CAUSE_BUFFER_FULL && adm_cause <= CAUSE_PORT_LIMIT;
+                   ((adm_cause >= CAUSE_BUFFER_FULL && adm_cause <= CAUSE_PORT_LIMIT) ||
+                    adm_cause == CAUSE_SHARED_LIMIT);
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
