@@ -43,13 +43,16 @@ module fault_events (
         end
     end
 
-    // Take a cleared link enable while the link is up as a fault too
+    // Take a cleared link enable while the link is up as a fault too. The
+    // flag ends once the link is down, because the grant receiver can stay
+    // aligned through the training that follows, and its next fault must
+    // still make a falling edge.
     always @(posedge clk or posedge rst) begin
         if (rst)
             enable_lost <= 1'b0;
         else if (link_run && !link_enable)
             enable_lost <= 1'b1;
-        else if (!aligned || (link_run && link_enable))
+        else if (!link_run)
             enable_lost <= 1'b0;
     end
 
