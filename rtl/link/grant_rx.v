@@ -54,6 +54,10 @@ module grant_rx (
 
     localparam [3:0] CLOCK_TIMEOUT = 4'd10;
 
+    // grant clock cycles from a clock loss's fault until every word that
+    // was complete at the pins before the stop has been checked
+    localparam [3:0] DRAIN_CYCLES = 4'd15;
+
     // clock activity for the monitors
     reg [2:0] activity;
 
@@ -185,6 +189,8 @@ module grant_rx (
 
     // alignment and confirmation
     reg  [2:0]  training_run;
+    reg         draining;
+    reg  [3:0]  drain_left;
     reg         pending;
     reg  [31:0] pending_word;
     reg         push_grant, push_resume;
@@ -202,11 +208,20 @@ module grant_rx (
     wire lose = lane_aligned
              && (failed || (result_valid && result_down) || overflow_seen || clock_lost_at_grant);
 
+    // A grant clock loss stops the words already received inside the
+    // receiver. Their checks finish before the hunt restarts, and every
+    // grant or resume among them is counted as discarded, as is the word
+    // held at the fault.
+    wire drain_start = lose && !failed && !(result_valid && result_down) && !overflow_seen;
+    wire drain_held = (drain_start || draining) && result_valid && result_held;
+
     always @(posedge grant_clk or posedge grant_rst) begin
         if (grant_rst) begin
             lane_aligned <= 1'b0;
             unlock <= 1'b0;
             training_run <= 3'd0;
+            draining <= 1'b0;
+            drain_left <= 4'd0;
             pending <= 1'b0;
             pending_word <= 32'd0;
             confirmed <= 28'd0;
@@ -219,7 +234,16 @@ module grant_rx (
             push_resume <= 1'b0;
             overflow_seen <= overflow;
 
-            if (!lane_aligned) begin
+            if (draining) begin
+                // finish the words from before a clock loss
+                pending <= 1'b0;
+                training_run <= 3'd0;
+                drain_left <= drain_left - 4'd1;
+                if (drain_left == 4'd0) begin
+                    draining <= 1'b0;
+                    unlock <= 1'b1;
+                end
+            end else if (!lane_aligned) begin
                 // hunt: four training words in a row on both lanes
                 pending <= 1'b0;
                 if (skew_known && !skew_ok) begin
@@ -243,7 +267,9 @@ module grant_rx (
                     unlock <= 1'b1;
             end else if (lose) begin
                 lane_aligned <= 1'b0;
-                unlock <= 1'b1;
+                unlock <= !drain_start;
+                draining <= drain_start;
+                drain_left <= DRAIN_CYCLES;
                 pending <= 1'b0;
             end else if (result_valid) begin
                 // act on a held word only when the next one passes
@@ -270,6 +296,9 @@ module grant_rx (
     reg  [1:0] waiting;
     reg  [1:0] reset_step;
     reg        hold_late, resolve_late, discard_late;
+    reg        drain_late;
+    reg  [1:0] drain_owed;
+    reg  [1:0] toggle_gap;
 
     wire hold_now = lane_aligned && !lose && result_valid && result_held;
     wire discard_now = lose && pending;
@@ -298,25 +327,48 @@ module grant_rx (
             hold_late <= 1'b0;
             resolve_late <= 1'b0;
             discard_late <= 1'b0;
+            drain_late <= 1'b0;
+            drain_owed <= 2'd0;
+            toggle_gap <= 2'd0;
         end else begin
             reset_step <= reset_step + 2'd1;
             hold_late <= hold_now;
             resolve_late <= resolve_now;
             discard_late <= discard_now;
+            drain_late <= drain_held;
+            if (toggle_gap != 2'd0)
+                toggle_gap <= toggle_gap - 2'd1;
 
             if (lane_aligned && failed)
                 error_toggle <= !error_toggle;
             if (overflow)
                 overflow_toggle <= !overflow_toggle;
 
+            // Pay the drained discards between the others, at most one
+            // toggle in four cycles so that the core sees each of them
             if (reset_seen) begin
                 if (waiting != 2'd0 && reset_step == 2'd0) begin
                     discard_toggle <= !discard_toggle;
                     waiting <= waiting - 2'd1;
+                    drain_owed <= drain_owed + {1'b0, drain_late};
+                end else if (drain_owed != 2'd0 && reset_step == 2'd0) begin
+                    discard_toggle <= !discard_toggle;
+                    drain_owed <= drain_owed - 2'd1 + {1'b0, drain_late};
+                end else begin
+                    drain_owed <= drain_owed + {1'b0, drain_late};
                 end
             end else begin
-                if (discard_late)
+                if (discard_late) begin
                     discard_toggle <= !discard_toggle;
+                    toggle_gap <= 2'd3;
+                    drain_owed <= drain_owed + {1'b0, drain_late};
+                end else if (drain_owed != 2'd0 && toggle_gap == 2'd0) begin
+                    discard_toggle <= !discard_toggle;
+                    toggle_gap <= 2'd3;
+                    drain_owed <= drain_owed - 2'd1 + {1'b0, drain_late};
+                end else begin
+                    drain_owed <= drain_owed + {1'b0, drain_late};
+                end
                 waiting <= waiting + {1'b0, hold_late} - {1'b0, resolve_late};
             end
         end
