@@ -207,6 +207,8 @@ module port_rx (
     wire [2:0] lane  = byte_count[2:0];
     wire word_full   = (lane == 3'd0) && any_byte;
     wire tag_byte    = take_byte && tag_window;
+    wire sfd_start   = mac_dv && mac_sfd &&
+                       ((state == PREAMBLE) || (state == IDLE) || (state == ENDING));
 
     // Judge a frame at its end
     reg  [3:0] end_cause;
@@ -318,7 +320,7 @@ module port_rx (
                         state <= IDLE;
                 IDLE, ENDING:
                     if (mac_dv) begin
-                        state          <= mac_preamble ? PREAMBLE : BAD;
+                        state          <= mac_sfd ? BODY : mac_preamble ? PREAMBLE : BAD;
                         preamble_count <= 3'd1;
                         error_seen     <= mac_er;
                     end else
@@ -328,18 +330,9 @@ module port_rx (
                         state <= IDLE;
                     else begin
                         error_seen <= error_seen | mac_er;
-                        if (mac_sfd) begin
-                            state       <= BODY;
-                            byte_count  <= 11'd0;
-                            crc         <= 32'hFFFFFFFF;
-                            overflow    <= 1'b0;
-                            any_byte    <= 1'b0;
-                            tpid_high   <= 1'b0;
-                            vlan_tagged <= 1'b0;
-                            dest_left   <= 3'd6;
-                            control_frame <= 1'b0;
-                            pause_opcode  <= 1'b0;
-                        end else if (!mac_preamble || (preamble_count == 3'd7))
+                        if (mac_sfd)
+                            state <= BODY;
+                        else if (!mac_preamble || (preamble_count == 3'd7))
                             state <= BAD;
                         else
                             preamble_count <= preamble_count + 3'd1;
@@ -355,6 +348,20 @@ module port_rx (
                 default:
                     state <= SKIP;
             endcase
+
+            // Start a frame at its SFD, which may come with no preamble
+            // byte before it because a PHY can lose any of them
+            if (sfd_start) begin
+                byte_count    <= 11'd0;
+                crc           <= 32'hFFFFFFFF;
+                overflow      <= 1'b0;
+                any_byte      <= 1'b0;
+                tpid_high     <= 1'b0;
+                vlan_tagged   <= 1'b0;
+                dest_left     <= 3'd6;
+                control_frame <= 1'b0;
+                pause_opcode  <= 1'b0;
+            end
 
             // Take a byte of the frame
             if (take_byte) begin
