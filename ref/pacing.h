@@ -27,8 +27,8 @@ public:
     struct Rule {
         bool use_headers = true;  // false: a grant is settled only by its report word
         bool pass_room = true;    // false: a settled grant keeps its room until its report word
-        bool control_word_each_grant = false;  // the earlier charge of one control word a grant
-        bool one_unsettled = true;    // false: several unsettled grants to a VOQ, as formerly
+        bool control_word_each_grant = false;  // charge one control word to every grant
+        bool one_unsettled = true;    // false: several unsettled grants to a VOQ
     };
 
     Tracker() = default;

@@ -148,6 +148,7 @@ struct Traffic {
     pacing::Tracker::Rule rule{};
     bool turn_on_choice = false;    // the turn also passes a VOQ that F holds back
     bool learned_mean = false;      // learn the mean bytes per cell instead
+    double learn_delay_ns = 0.0;    // from a packet's arrival until the fabric knows of it
 };
 
 struct Result {
@@ -274,9 +275,12 @@ Result simulate(const Traffic& traffic) {
     std::vector<std::deque<Known>> pending(size_t(traffic.voqs));  // not yet released
     Result result;
 
+    long arrived = 0;   // packets that have reached the device
     long seen = 0;      // packets the fabric knows of
-    long cells = 0;     // in the packets it knows of and that are not released
+    long cells = 0;     // in the buffer, arrived and neither released nor dropped
     long admitted = 0;  // packets offered to the device
+    std::vector<long> released_unknown(size_t(traffic.voqs), 0);
+    std::vector<char> dropped(size_t(traffic.packets), 0);
     double ready_floor = 0.0;
     double link_end_ns = 0.0;
     int gseq = 0;
@@ -298,14 +302,25 @@ Result simulate(const Traffic& traffic) {
             events.pop_front();
         }
 
-        // Learn of arrivals
-        while (seen < traffic.packets && arrival_ns(traffic, seen) <= now) {
+        // Queue arrivals in the buffer
+        while (arrived < traffic.packets && arrival_ns(traffic, arrived) <= now) {
+            cells += (traffic.lengths[size_t(arrived) % traffic.lengths.size()] + 63) / 64;
+            arrived++;
+        }
+
+        // Learn of arrivals, skipping those already released or dropped
+        while (seen < arrived && arrival_ns(traffic, seen) + traffic.learn_delay_ns <= now) {
             uint32_t length = traffic.lengths[size_t(seen) % traffic.lengths.size()];
-            pending[size_t(seen % traffic.voqs)].push_back({seen, length});
-            cells += (length + 63) / 64;
+            size_t target = size_t(seen % traffic.voqs);
+            if (!dropped[size_t(seen)]) {
+                if (released_unknown[target] > 0)
+                    released_unknown[target]--;
+                else
+                    pending[target].push_back({seen, length});
+            }
             seen++;
         }
-        result.backlog = seen - result.released;
+        result.backlog = arrived - result.released;
         result.max_backlog = std::max(result.max_backlog, result.backlog);
         if (now < end_ns / 2) {
             result.first_half_backlog = result.max_backlog;
@@ -332,8 +347,10 @@ Result simulate(const Traffic& traffic) {
             double next = end_ns;
             if (!events.empty())
                 next = std::min(next, events.front().time_ns);
+            if (arrived < traffic.packets)
+                next = std::min(next, arrival_ns(traffic, arrived));
             if (seen < traffic.packets)
-                next = std::min(next, arrival_ns(traffic, seen));
+                next = std::min(next, arrival_ns(traffic, seen) + traffic.learn_delay_ns);
             if (waiting)
                 next = std::min(next, tracker.bound() - pacing::kLimitNs + pacing::kMarginNs);
             double later = std::max(now + kGrantWordNs,
@@ -358,18 +375,22 @@ Result simulate(const Traffic& traffic) {
         tracker.grant(now, voq, allowance, gseq);
         double bound_after = tracker.bound();
 
-        // Start the grant in the device with the packets the fabric knows of
+        // Start the grant in the device with every packet that has arrived
         double ready = std::max(ready_floor, now + start(random));
         ready_floor = ready;
-        while (admitted < seen) {
+        while (admitted < arrived) {
             int port = int(admitted % 8);
             int target = int(admitted % traffic.voqs);
             uint32_t length = traffic.lengths[size_t(admitted) % traffic.lengths.size()];
             if (!device->admit(port, target, length, uint32_t(admitted))) {
-                std::deque<Known>& known = pending[size_t(target)];
-                known.erase(std::find_if(known.begin(), known.end(), [&](const Known& packet) {
-                    return packet.index == admitted;
-                }));
+                if (admitted < seen) {
+                    std::deque<Known>& known = pending[size_t(target)];
+                    known.erase(std::find_if(known.begin(), known.end(), [&](const Known& packet) {
+                        return packet.index == admitted;
+                    }));
+                } else {
+                    dropped[size_t(admitted)] = 1;
+                }
                 cells -= (length + 63) / 64;
                 result.released++;
             }
@@ -377,9 +398,14 @@ Result simulate(const Traffic& traffic) {
         }
         uint32_t deficit = 0;
         std::vector<uint32_t> released = device->grant(voq, allowance, gseq, deficit);
-        for (size_t k = 0; k < released.size(); ++k) {
-            cells -= (queue.front().length + 63) / 64;
-            queue.pop_front();
+
+        // A packet that the fabric does not know of yet can leave with the room
+        for (uint32_t length : released) {
+            cells -= (length + 63) / 64;
+            if (!queue.empty())
+                queue.pop_front();
+            else
+                released_unknown[size_t(voq)]++;
         }
         result.released += long(released.size());
 
@@ -641,8 +667,8 @@ TEST(pacing_one_packet_grants_keep_line_rate) {
     check_sweep(sweep(Policy::Count, 32, false, 64, 1522));
 }
 
-// The same sweep fails under the earlier rule, which took a grant's words
-// from its report word alone and let a VOQ have several unsettled grants
+// The same sweep fails when a grant's words are taken from its report word
+// alone and a VOQ may have several unsettled grants
 TEST(pacing_report_words_alone_fall_behind) {
     pacing::Tracker::Rule rule;
     rule.use_headers = false;
@@ -673,8 +699,8 @@ TEST(pacing_turn_passing_held_voqs_falls_behind) {
     }
 }
 
-// Charging a control word to every grant, as a rule before that did, falls
-// behind at short frames even over 32 VOQs
+// Charging a control word to every grant falls behind at short frames even
+// over 32 VOQs
 TEST(pacing_per_grant_control_word_falls_behind) {
     pacing::Tracker::Rule rule;
     rule.control_word_each_grant = true;
@@ -695,8 +721,7 @@ TEST(pacing_bound_holds_for_random_grants) {
     }
 }
 
-// Several unsettled grants to one VOQ, as the earlier rule allowed, with
-// and without the headers
+// Several unsettled grants to one VOQ, with and without the headers
 TEST(pacing_several_unsettled_grants_miss_bound) {
     pacing::Tracker::Rule rule;
     rule.one_unsettled = false;
@@ -712,4 +737,55 @@ TEST(pacing_room_kept_until_report_misses_bound) {
     pacing::Tracker::Rule rule;
     rule.pass_room = false;
     CHECK(random_grants(1, 160, 0.3, rule, false).bound_misses > 0);
+}
+
+namespace {
+
+// Line rate with learned grants when the fabric learns of each packet a
+// fixed delay after it has been queued. A backlog past half the buffer only
+// grows in a longer run, so only a growing backlog is run again.
+bool keeps_with_delay(uint32_t length, int voqs, double delay_ns, Result& result) {
+    Traffic traffic = line_rate(Policy::Learned, length, voqs, true);
+    traffic.learn_delay_ns = delay_ns;
+    result = simulate(traffic);
+    for (int retry = 0; retry < 2 && !keeps_line_rate(result) &&
+                        result.max_backlog_cells <= kCells / 2;
+         ++retry) {
+        traffic.packets *= 4;
+        result = simulate(traffic);
+    }
+    return keeps_line_rate(result);
+}
+
+}  // namespace
+
+// The longest learning delay, in whole microseconds, at which learned grants
+// keep line rate at every size and VOQ count of the learned runs. The
+// specification gives the figure, so a change to it must fail here.
+constexpr int kLearningDelayUs = 48;
+
+TEST(pacing_learning_delay) {
+    int longest_us = 1000;
+    for (int voqs : {1, 8, 32, 128, 512}) {
+        for (uint32_t length : kSizes) {
+            int low = 0;
+            int high = 128;
+            Result result;
+            REQUIRE(keeps_with_delay(length, voqs, 0.0, result));
+            while (high - low > 1) {
+                int middle = (low + high) / 2;
+                if (keeps_with_delay(length, voqs, middle * 1000.0, result))
+                    low = middle;
+                else
+                    high = middle;
+            }
+            keeps_with_delay(length, voqs, low * 1000.0, result);
+            printf("    %3d VOQs, %4u bytes: line rate up to %d us, backlog %ld cells there\n",
+                   voqs, length, low, result.max_backlog_cells);
+            fflush(stdout);
+            longest_us = std::min(longest_us, low);
+        }
+    }
+    printf("    longest learning delay at every size and VOQ count: %d us\n", longest_us);
+    CHECK_EQ(longest_us, kLearningDelayUs);
 }
