@@ -780,8 +780,8 @@ TEST(pacing_learning_delay) {
                     high = middle;
             }
             keeps_with_delay(length, voqs, low * 1000.0, result);
-            printf("    %3d VOQs, %4u bytes: line rate up to %d us, backlog %ld cells there\n",
-                   voqs, length, low, result.max_backlog_cells);
+            printf("    %3d VOQ%s, %4u bytes: line rate up to %d us, backlog %ld cells there\n",
+                   voqs, voqs > 1 ? "s" : "", length, low, result.max_backlog_cells);
             fflush(stdout);
             longest_us = std::min(longest_us, low);
         }
