@@ -145,34 +145,41 @@ source period, so the bound is the smaller of the two periods. A level or
 toggle must reach its synchronizer within one destination period, so that
 the two-cycle synchronizer delay used in the latency budgets holds.
 
-=============================  ==========================  ======================  =====================  ========
-Crossing                       Signals                     Synchronizer            Reset pair             Bound ns
-=============================  ==========================  ======================  =====================  ========
-rx_clk[n] to core_clk          port FIFO write pointer     async FIFO, Gray        rx_rst[n], core_rst    8.0
-core_clk to rx_clk[n]          port FIFO read pointer      async FIFO, Gray        rx_rst[n], core_rst    8.0
-rx_clk[n] to core_clk          monitor divider bit         two-flop level          none, host_rst         13.3
-core_clk to rx_clk[n]          PAUSE_FIFO levels           two-flop level          none                   8.0
-rx_clk[n] to tx_clk            ``fifo_congested``          two-flop level          core_rst, none         8.0
-core_clk to tx_clk             ``cell_congested``, enable  two-flop level          host_rst, none         8.0
-core_clk to tx_clk             PAUSE quanta and source     two-flop level          none                   8.0
-tx_clk to core_clk             ``sent_toggle``             toggle                  tx_rst, host_rst       13.3
-core_clk to link_clk           transmit FIFO write side    async FIFO, Gray        core_rst, link_rst     7.1
-link_clk to core_clk           transmit FIFO read side     async FIFO, Gray        core_rst, link_rst     7.1
-core_clk to link_clk           transmit FIFO flush         toggle handshake        core_rst, link_rst     7.1
-core_clk to link_clk           backlog reports             async FIFO, Gray        core_rst, link_rst     7.1
-link_clk to core_clk           done_valid, done_seq        async FIFO, Gray        core_rst, link_rst     7.1
-core_clk to link_clk           link_run                    two-flop level          core_rst, link_rst     7.1
-link_clk to core_clk           framer_training             two-flop level          core_rst, link_rst     13.3
-grant_word_clk to core_clk     grants, resume              async FIFO, Gray        grant_rst, core_rst    7.1
-grant_word_clk to core_clk     aligned                     two-flop level          grant_rst, core_rst    13.3
-grant_word_clk to core_clk     fault, crc_error, discard   toggle handshake        core_rst (both sides)  7.1
-grant_word_clk to link_clk     grant_alive, aligned        two-flop level          grant_rst, link_rst    7.1
-pins to core_clk               SCK, CS, MOSI               two-flop level          host_rst               13.3
-PLL lock to core_clk           sys_lock, link_lock         two-flop level          rst_n                  13.3
-core_clk to every domain       reset requests              reset_sync release      own domain             none
-core_clk to link_clk           ``gear_rst`` (link)         edge clock stopped      none                   none
-core_clk to grant_word_clk     ``gear_rst`` (grant)        edge clock stopped      none                   none
-=============================  ==========================  ======================  =====================  ========
+==========================  ============================================  ================================  =====================  ========
+Crossing                    Signals                                       Synchronizer                      Reset pair             Bound ns
+==========================  ============================================  ================================  =====================  ========
+rx_clk[n] to core_clk       port FIFO write pointer                       async FIFO, Gray                  core_rst (both sides)  8.0
+core_clk to rx_clk[n]       port FIFO read pointer                        async FIFO, Gray                  core_rst (both sides)  8.0
+rx_clk[n] to core_clk       status write pointer (``status_wr_to_core``)  async FIFO, Gray                  core_rst (both sides)  8.0
+core_clk to rx_clk[n]       status read pointer (``status_rd_to_rx``)     async FIFO, Gray                  core_rst (both sides)  8.0
+rx_clk[n] to core_clk       monitor divider bit                           two-flop level                    none, host_rst         13.3
+core_clk to rx_clk[n]       PAUSE_FIFO levels                             two-flop level                    none                   8.0
+rx_clk[n] to tx_clk         ``fifo_congested``                            two-flop level                    core_rst, none         8.0
+core_clk to tx_clk          ``cell_congested``, enable                    two-flop level                    host_rst, none         8.0
+core_clk to tx_clk          PAUSE quanta and source                       two-flop level                    none                   8.0
+tx_clk to core_clk          ``sent_toggle``                               toggle                            tx_rst, host_rst       13.3
+core_clk to link_clk        transmit FIFO write side                      async FIFO, Gray                  core_rst, link_rst     7.1
+link_clk to core_clk        transmit FIFO read side                       async FIFO, Gray                  core_rst, link_rst     7.1
+core_clk to link_clk        transmit FIFO flush                           toggle handshake                  core_rst, link_rst     7.1
+core_clk to link_clk        backlog reports                               async FIFO, Gray                  core_rst, link_rst     7.1
+link_clk to core_clk        done_valid, done_seq                          async FIFO, Gray                  core_rst, link_rst     7.1
+core_clk to link_clk        link_run                                      two-flop level                    core_rst, link_rst     7.1
+core_clk to link_clk        link epoch (``epoch_to_link``)                two-flop level                    host_rst, link_rst     7.1
+link_clk to core_clk        framer_training                               two-flop level                    core_rst, link_rst     13.3
+grant_word_clk to core_clk  grants, resume                                async FIFO, Gray                  core_rst (both sides)  7.1
+grant_word_clk to core_clk  aligned                                       two-flop level                    grant_rst, core_rst    13.3
+grant_word_clk to core_clk  clock activity (``activity_to_core``)         two-flop level                    grant_rst, core_rst    13.3
+grant_word_clk to core_clk  grant_rst as a level (``reset_to_core``)      two-flop level, reset 1           none, core_rst         13.3
+grant_word_clk to core_clk  fault, crc_error, discard                     toggle handshake                  core_rst (both sides)  7.1
+core_clk to grant_word_clk  clock loss flag (``lost_to_grant``)           two-flop level                    core_rst, grant_rst    7.1
+grant_word_clk to link_clk  grant_alive, aligned                          two-flop level                    grant_rst, link_rst    7.1
+pins to core_clk            SCK, CS, MOSI                                 two-flop level                    host_rst               13.3
+PLL lock to core_clk        sys_lock, link_lock                           two-flop level                    rst_n                  13.3
+core_clk to every domain    reset requests                                reset_sync release                own domain             none
+between two domains         core_rst and link_rst of a crossing pair      reset_sync or reset_pair release  destination domain     none
+core_clk to link_clk        ``gear_rst`` (link)                           edge clock stopped                none                   none
+core_clk to grant_word_clk  ``gear_rst`` (grant)                          edge clock stopped                none                   none
+==========================  ============================================  ================================  =====================  ========
 
 The monitor divider has no reset of its own. It is sampled as a level, so any
 value is safe. The PAUSE configuration (PAUSE_FIFO levels, quanta, source
@@ -185,19 +192,24 @@ reset with the port FIFO pointers, by core_rst as seen on rx_clk[n]. Both ends o
 never shows as a frame.
 
 tx_clk and core_clk are outputs of the system PLL without phase shift, so
-their nearest edges are 2.67 ns apart (a 5 to 3 period ratio). The crossing
-report treats clocks with one root as one clock and lists no row for the
-three PAUSE crossings between them, and nextpnr reports their paths only as
-cross-domain delays (2.45 ns at most on seed 2). The two-flop synchronizers
-are kept all the same, so these crossings stay safe if either clock moves to
-another source. The reset requests are asynchronous assertions and need no
-bound because their release is synchronized in the destination domain.
+their nearest edges are 2.67 ns apart (a 5 to 3 period ratio). Their
+crossings still have two-flop synchronizers, so they stay safe if either
+clock moves to another source. The reset requests are asynchronous
+assertions and need no bound because their release is synchronized in the
+destination domain.
 The ``mdio`` pin is not a crossing. It is sampled by one register in its I/O
 cell, because the PHY changes it only in response to MDC, which core_clk
 drives (the interface specification, MDIO).
 
-The routed delays of these crossings are not yet extracted from nextpnr. The
-bounds above must be checked on the routed design before a release.
+The crossing report (``flow/cdc_report.py``) checks these crossings on the
+routed design of every seed that ``flow/pnr.sh`` places. It takes each PLL
+output as a clock root of its own, so the core_clk and tx_clk crossings are
+found like any other, and it compares the routed delay of each with the
+bound of its kind above. A seed fails on a crossing that is not
+synchronized, misses its bound or is not covered by a waiver. The report
+lists one row for each synchronizer and each gearing cell, so it
+has more rows than this table (the timing sign-off checks, Crossing
+report).
 
 SPI sampling
 ------------
