@@ -116,7 +116,7 @@ Board skew, data to TXC                         +-0.10 ns         assumed
 The setup margin is 2.0 - 0.3 - 0.2 - 0.1 - 1.0 = 0.4 ns, and the hold
 margin is 4.0 - 2.0 - 0.3 - 0.2 - 0.1 - 1.0 = 0.4 ns.
 
-The transmit MAC is not built yet, so the top level holds ``tx_en``,
-``tx_er`` and ``tx_data`` of ``rgmii_tx_io`` at zero. The pins then show
-TX_CTL low and TXD zero while TXC runs, and the I/O cells, constraints and
-timing paths are the same as they will be with the MAC.
+The transmit pins carry only the PAUSE frames of the port's PAUSE
+transmitter (``pause_tx``), which drives ``tx_en`` and ``tx_data`` of
+``rgmii_tx_io``. ``tx_er`` is tied to zero. Between frames TX_CTL is low
+and TXD is zero while TXC runs.
