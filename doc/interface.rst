@@ -100,15 +100,16 @@ that stops being exempt is congested at once if the level is in XOFF. Between th
 count includes the words of the frame being received.
 
 When the port becomes congested it sends an XOFF frame carrying the quanta
-of PAUSE_CTRL[31:16]. While it stays congested it sends the XOFF again once
-more than half of those quanta have passed since the last XOFF began, so the
+``Q`` of PAUSE_CTRL[31:16]. While it stays congested it sends the XOFF again
+when ``floor(Q/2) + 1`` quanta have passed since the last XOFF began, so the
 partner's pause is renewed before it expires. A quantum is 512 bit times
 (64 byte times). When the port is no longer congested, or PAUSE is disabled
 while an XOFF is in force, it sends one XON frame, which is a PAUSE frame
 with quanta 0. Set the quanta to at least 4, or the renewal can arrive after
-the pause has expired. Every frame sent is counted in entry 20 of
-PORT_STATS. The transmit pins carry nothing else, and TX_ER is never
-asserted.
+the pause has expired. Write PAUSE_SA, PAUSE_FIFO and the quanta only while
+the port's PAUSE_CTRL bit 0 is 0; a PAUSE_CTRL write may set bit 0 and the
+quanta together. Every frame sent is counted in entry 20 of PORT_STATS. The
+transmit pins carry nothing else, and TX_ER is never asserted.
 
 =====  ===========  ===========================================================
 Bytes  Field        Content
@@ -131,10 +132,11 @@ frame within 24 byte times, or after the frame being sent and its gap.
 
 A received frame whose type field, directly after the source address, is
 ``0x8808`` is a MAC control frame. It is never forwarded. With a good FCS
-and no other fault it is dropped with cause ``mac_control``, and a fault
-such as a bad FCS is counted with its own cause. A tagged frame is never a
-MAC control frame, because its type field is ``0x8100``. The device does not
-act on a PAUSE frame that it receives, since it sends only PAUSE frames.
+and no other fault it is dropped with cause ``mac_control``, whether or not
+its port is enabled, and a fault such as a bad FCS is counted with its own
+cause. A tagged frame is never a MAC control frame, because its type field
+is ``0x8100``. The device does not act on a PAUSE frame that it receives,
+since it sends only PAUSE frames.
 
 PAUSE levels
 ~~~~~~~~~~~~
@@ -262,9 +264,9 @@ therefore refuses a configuration write that would give:
 * a pool ``P`` below the XON level of PAUSE_FREE while at least one
   reservation is set, by a RESERVE write or by a PAUSE_FREE write.
 
-With no reservation set, PAUSE_FREE takes any value, as it did before
-reservations existed, so an XON level above 2,560 can still hold every PAUSE
-port in XOFF on purpose (a test of the PAUSE transmitters, for example).
+With no reservation set, PAUSE_FREE takes any value, so an XON level above
+2,560 can still hold every PAUSE port in XOFF on purpose (a test of the
+PAUSE transmitters, for example).
 
 With the reset XON level of 960, the reservations can sum to at most 1,600
 cells. A RESERVE write is also refused while the core is in reset or has not
@@ -531,6 +533,27 @@ taken at the largest figures of the table. At 65 bytes the buffer fills in
 backlog within 74.4 µs, before the buffer can overflow. A VOQ of kind 2 was
 already reported backlogged or has just emptied, so its longer age delays
 only the grant of its newer cells.
+
+The table holds while the link carries no more than the traffic of line
+rate. A link that sends a backlog faster, as after an outage, can leave no
+idle word, and the control words alone give 4.375 M slots a second. A VOQ of
+kind 1 then waits 683 / 4.375 M = 156.1 µs for its picks, 5.1 µs for the
+drops and 4.8 µs for the 21 reports ahead, 166.0 µs in all. A VOQ of kind 2
+waits 3,072 / 4.375 M = 702.2 µs, 34.1 µs for the drops (three cycles and a
+slot each) and 4.8 µs, 741.1 µs in all. These bounds hold at every frame
+size and load.
+
+While the link is down the scanner goes on picking until 21 reports wait
+between it and the pins, and then stops. A report made while the link is
+down is sent when the link comes up, with the backlog of when it was made.
+Through an outage and its recovery, the age of a report is at most the time
+during its wait in which the link was not up, plus 166.0 µs for kind 1 or
+741.1 µs for kind 2. This bound rests on three points:
+
+* a VOQ's wait is counted in picks (683 and 3,072), whatever time they take;
+* while the link is up, every control word carries a report slot;
+* the scanner stops with 21 reports waiting, so no more reports than those
+  are ahead of a VOQ when the link comes up.
 
 Training
 ~~~~~~~~
@@ -845,8 +868,17 @@ by its last header. With mixed sizes the highest figure is close to 64, and
 the grants are close to those of 64 bytes a cell. The mean bytes per cell
 must not be used, because it often gives less than the head packet, and a
 grant that releases nothing still costs a grant cycle. These figures come
-from the pacing simulation below, which does not cover the delay of the
-backlog reports.
+from the pacing simulation below.
+
+A fabric learns of frames only from the backlog reports and the headers,
+some time after they are queued. The rule keeps line rate when the fabric
+learns of every frame up to 48 µs after it is queued, at every size and VOQ
+count of the learned runs, and the limit is set at 65 bytes over one VOQ.
+At every size the limit is half the buffer, not the pacing. A delay adds the
+frames that arrive during it to the backlog (23.5 cells a microsecond at 65
+bytes), and the grants keep pace. Note that the report age bounds (see
+Backlog reports) exceed 48 µs, so line rate within half the buffer is not
+shown for a fabric that learns of frames from the reports alone.
 
 An allowance of 64 bytes for each backlog cell keeps line rate to one VOQ and
 to eight VOQs, but not over 32 or 512 VOQs. It leaves up to 63 bytes of room
@@ -916,13 +948,22 @@ The reference model's pacing tests simulate the link slot by slot, with a
 control word in every 32nd slot, every grant starting its first word ``L0``
 after its last bit unless earlier grants are still being sent, and the
 fabric taking each word 100 ns after the control word of its frame. The
-fabric learns of each arrival at once, so the delay of the backlog reports
-is not covered. Each frame size is run for 4,000 packets, or 64 a VOQ where
-that is more, and a backlog still growing in the second half is run 4 and 16
-times as long. A size keeps line rate when its backlog stops growing and
-stays within half the buffer (1,280 cells). It has stopped growing when the
+fabric learns of each frame as it is queued, except in the learning delay
+test. Each frame size is run for 4,000 packets, or 64 a VOQ where that is
+more, and a backlog still growing in the second half is run 4 and 16 times
+as long. A size keeps line rate when its backlog stops growing and stays
+within half the buffer (1,280 cells). It has stopped growing when the
 largest backlog after the first half of the run exceeds the largest of the
 first half by at most 16 packets. The largest allowance was 22,528 bytes.
+
+The learning delay test (``pacing_learning_delay``) runs the learned grants
+at the 7 sizes below over 1, 8, 32, 128 and 512 VOQs with the fabric
+learning of each frame a fixed delay after it is queued. For each run it
+finds by bisection the longest delay in whole microseconds at which the
+size keeps line rate, prints it, and checks that the shortest of them is
+the 48 µs given under Line rate. ``tests/ref/run.sh`` builds and runs it
+with the other reference model tests, and ``build/ref_tests/ref_tests
+pacing_learning_delay`` then runs it alone in about 17 s.
 
 ==================================  ============  ===============  ==========
 Run                                 Sizes short   Largest backlog  Largest
@@ -973,9 +1014,10 @@ Ports in phase (eight frames at once) are used for the runs in cells and the
 learned runs. A further test gives random allowances to one and three VOQs,
 many of them a few packets plus up to 63 bytes, and takes the device's
 decisions from the reference model. In eight runs of 20,000 packets no
-grant's words ended after ``F`` and no latency exceeded 729 ns. Under the
-earlier rule, which let a VOQ have several grants without a report word, the
-same test ends words after ``F`` and reaches 1,071 ns.
+grant's words ended after ``F`` and no latency exceeded 729 ns. When grants
+are settled by their report words alone and a VOQ may have several unsettled
+grants, a run of that test over one VOQ ends words after ``F`` and reaches
+1,071 ns.
 
 The simulation grants VOQs in turn. With the turn moved on at every grant
 word instead, 65-byte frames over eight VOQs do not keep line rate:
@@ -1111,7 +1153,7 @@ it, and may include later ones.
    * - ``0x00000A``
      - GRANT_ERRORS
      - RO
-     - grant words failing CRC
+     - words that do not pass while the grant receiver is aligned
    * - ``0x00000B``
      - FREE_CELLS
      - RO
@@ -1187,7 +1229,7 @@ it, and may include later ones.
    * - ``0x004000 + 16v + 2k + h``
      - VOQ_COUNT
      - RO
-     - 64 bits; k = 0 admitted frames, 1 sent frames, 2 sent bytes, 3 dropped frames, 4 rewound frames; a frame is counted as sent when its cells are freed as sent, and a frame freed as an ``ecc`` drop is counted as dropped
+     - 64 bits; k = 0 admitted frames, 1 sent frames, 2 sent bytes, 3 frames dropped as ``buffer_full``, ``shared_limit``, ``voq_limit`` or ``port_limit``, and frames freed as ``ecc`` drops, 4 rewound frames; a frame is counted as sent when its cells are freed as sent
    * - ``0x010000 + 4096p + vid``
      - VLAN
      - RW
@@ -1198,7 +1240,9 @@ Drop causes, as ``c`` in DROPS:
 ===  =============  ==========================================================
 c    Cause          Frame
 ===  =============  ==========================================================
-0    fcs            bad FCS or preamble
+0    fcs            bad FCS or preamble. A frame is received with 0 to 7
+                    preamble bytes before its SFD; any other start counts
+                    as ``fcs``.
 1    runt           shorter than 64 bytes
 2    oversize       longer than 1,522 bytes
 3    rx_error       RX_ER asserted during the frame
@@ -1215,7 +1259,8 @@ c    Cause          Frame
 ===  =============  ==========================================================
 
 A frame that fails several MAC checks is dropped for the first of these
-causes that applies: ``rx_error``, ``oversize``, ``runt``, ``fcs``.
+causes that applies: ``rx_error``, ``oversize``, ``runt``, ``fcs``. A
+preamble that ends without an SFD counts as ``fcs``.
 
 Port statistics, as ``k`` in PORT_STATS. Entries 4 to 17 follow the
 Ethernet statistics group of RFC 2819 (RMON), with the device's limit of
@@ -1376,7 +1421,13 @@ core           every queue, deficit, count, in-flight packet and counter of
                interface is not reset, and a running MDIO access
                continues; every port with PAUSE enabled sends
                XOFF and renews it until the core has initialized and the
-               PAUSE levels allow an XON
+               PAUSE levels allow an XON; a frame that arrives while the
+               core is in reset, or is still arriving when the reset ends,
+               is not received and is counted nowhere, because the receive
+               MAC of every port is held with the core; a frame that
+               arrives while the core initializes (2,560 core cycles) is
+               received and counted as usual, and a good one waits in its
+               port FIFO until initialization has ended
 =============  ===============================================================
 
 A reset by ``rst_n`` clears PAUSE_CTRL, so no PAUSE frame is sent after it.
@@ -1387,12 +1438,13 @@ until its clock monitor has seen the receive clock run for 1,024 cycles
 ``port_reset``. After a core reset alone the link can come up before
 initialization ends, and grants that arrive then wait for it.
 
-No port accepts a transfer while the logic behind it is in reset. A port
-FIFO presents itself as full to a receive domain whose core side is in
-reset, and as empty to a core whose receive domain has not committed a
-frame. The grant FIFO is empty to the core while the grant domain is in
-reset. The core takes no grant and frees nothing until its own reset and
-initialization have ended, and the host sees STATUS bit 12 low until then.
+No port accepts a transfer while the logic behind it is in reset. The
+receive side of a port FIFO is held in reset with the core, so it takes no
+frame while the core is in reset, and the FIFO is empty to a core whose
+receive domain has not committed a frame. The grant FIFO is empty to the
+core while the grant domain is in reset. The core takes no grant and frees
+nothing until its own reset and initialization have ended, and the host sees
+STATUS bit 12 low until then.
 
 Simultaneous requests
 ---------------------
