@@ -250,7 +250,7 @@ registers are described in the interface specification, Register map.
    level protects the buffer only then.
 5. If you use buffer reservations, write RESERVE of each group now, lowering
    before raising, as the guide to configuring buffer reservations
-   (``doc/reservations.rst``) describes. At the reset values (no
+   describes. At the reset values (no
    reservation, every factor unlimited) the device admits frames exactly as
    release 1.0 does.
 6. Clear IRQ_STATUS by writing ``0x7F`` and set IRQ_ENABLE for the events
