@@ -337,8 +337,7 @@ allowances of zero and the link control unit's spacing of rewinds.
 Interface choices
 -----------------
 
-The interface specification left these points open, and the models fix them
-as follows:
+The models settle these points of the interface specification:
 
 - a link sequence is given when the header is written, and a resume sets the
   next one to ``accepted + 1``;
