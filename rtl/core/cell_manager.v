@@ -82,7 +82,7 @@ module cell_manager (
     localparam [3:0] CAUSE_SHARED_LIMIT = 4'd13;
 
     // unused reserved cells that exempt a group from the PAUSE level
-    localparam [11:0] EXEMPT_CELLS = 12'd88;
+    localparam [11:0] EXEMPT_CELLS = 12'd136;
 
     // toggle the lane write slot
     always @(posedge clk or posedge rst) begin

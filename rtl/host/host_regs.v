@@ -289,8 +289,8 @@ module host_regs (
             mdio_start   <= 1'b0;
             mdio_command <= 32'd0;
             pause_on     <= 8'd0;
-            pause_free_xoff <= 12'd768;
-            pause_free_xon  <= 12'd960;
+            pause_free_xoff <= 12'd1152;
+            pause_free_xon  <= 12'd1344;
             irq_status  <= 7'd0;
             irq_enable  <= 7'd0;
             pause_free_refused <= 1'b0;
@@ -300,10 +300,10 @@ module host_regs (
                 limit_reg[p] <= 12'd2560;
                 quanta_reg[p]    <= 16'hFFFF;
                 sa_reg[p]        <= {16'h0200, 29'd0, p[2:0]};
-                fifo_xoff_reg[p] <= 13'd1792;
-                fifo_xon_reg[p]  <= 13'd768;
-                cell_xoff_reg[p] <= 12'd96;
-                cell_xon_reg[p]  <= 12'd144;
+                fifo_xoff_reg[p] <= 13'd3584;
+                fifo_xon_reg[p]  <= 13'd2560;
+                cell_xoff_reg[p] <= 12'd144;
+                cell_xon_reg[p]  <= 12'd192;
             end
         end else begin
             mdio_start <= bus_wr && bus_addr == 24'h00000C;

@@ -53,15 +53,15 @@ module port_rx (
     localparam [2:0] BAD      = 3'd4;
     localparam [2:0] ENDING   = 3'd5;
 
-    function [9:0] to_gray(input [9:0] value);
+    function [10:0] to_gray(input [10:0] value);
         to_gray = value ^ (value >> 1);
     endfunction
 
-    function [9:0] from_gray(input [9:0] gray);
+    function [10:0] from_gray(input [10:0] gray);
         integer i;
         begin
-            from_gray[9] = gray[9];
-            for (i = 8; i >= 0; i = i - 1)
+            from_gray[10] = gray[10];
+            for (i = 9; i >= 0; i = i - 1)
                 from_gray[i] = from_gray[i + 1] ^ gray[i];
         end
     endfunction
@@ -127,12 +127,12 @@ module port_rx (
         mac_one       <= in_data == 8'h01;
     end
 
-    // Frame data RAM, 512 words of 64 data bits and a last flag
+    // Frame data RAM, 1,024 words of 64 data bits and a last flag
     (* no_rw_check *)
-    reg [71:0] words [0:511];
+    reg [71:0] words [0:1023];
 
     reg        ram_we;
-    reg [8:0]  ram_waddr;
+    reg [9:0]  ram_waddr;
     reg [71:0] ram_wdata;
 
     always @(posedge rx_clk) begin
@@ -168,10 +168,10 @@ module port_rx (
     reg         opcode_high_zero;
     reg         pause_opcode;
 
-    reg  [9:0]  wr_ptr;
-    reg  [9:0]  commit_ptr;
-    reg  [9:0]  commit_gray;
-    reg  [9:0]  rd_ptr_at_rx;
+    reg  [10:0] wr_ptr;
+    reg  [10:0] commit_ptr;
+    reg  [10:0] commit_gray;
+    reg  [10:0] rd_ptr_at_rx;
 
     reg         pending;
     reg  [1:0]  pending_age;
@@ -184,10 +184,10 @@ module port_rx (
     wire        status_ready;
 
     // Read pointer from the core side
-    reg  [9:0] rd_gray;
-    wire [9:0] rd_gray_at_rx;
+    reg  [10:0] rd_gray;
+    wire [10:0] rd_gray_at_rx;
 
-    sync_bit #(.WIDTH(10)) rd_to_rx (
+    sync_bit #(.WIDTH(11)) rd_to_rx (
         .clk(rx_clk), .rst(rx_core_rst), .d(rd_gray), .q(rd_gray_at_rx));
 
     // The full flag lags the write pointer by a cycle. Words are written at
@@ -280,12 +280,12 @@ module port_rx (
             control_frame  <= 1'b0;
             opcode_high_zero <= 1'b0;
             pause_opcode   <= 1'b0;
-            wr_ptr         <= 10'd0;
-            commit_ptr     <= 10'd0;
-            commit_gray    <= 10'd0;
-            rd_ptr_at_rx   <= 10'd0;
+            wr_ptr         <= 11'd0;
+            commit_ptr     <= 11'd0;
+            commit_gray    <= 11'd0;
+            rd_ptr_at_rx   <= 11'd0;
             ram_we         <= 1'b0;
-            ram_waddr      <= 9'd0;
+            ram_waddr      <= 10'd0;
             ram_wdata      <= 72'd0;
             pending        <= 1'b0;
             pending_age    <= 2'd0;
@@ -296,13 +296,13 @@ module port_rx (
             event_held     <= 37'd0;
         end else begin
             ram_we       <= 1'b0;
-            ram_waddr    <= wr_ptr[8:0];
+            ram_waddr    <= wr_ptr[9:0];
             ram_wdata    <= {7'd0, state == ENDING, word};
             crc_match    <= crc == CRC_RESIDUE;
             commit_gray  <= to_gray(commit_ptr);
             rd_ptr_at_rx <= from_gray(rd_gray_at_rx);
-            fifo_full    <= (wr_ptr[8:0] == rd_ptr_at_rx[8:0]) &&
-                            (wr_ptr[9] != rd_ptr_at_rx[9]);
+            fifo_full    <= (wr_ptr[9:0] == rd_ptr_at_rx[9:0]) &&
+                            (wr_ptr[10] != rd_ptr_at_rx[10]);
 
             // Judge the length from the count of the previous cycle. The
             // count does not move in the cycle before the frame is judged.
@@ -377,7 +377,7 @@ module port_rx (
                         overflow <= 1'b1;
                     else begin
                         ram_we <= 1'b1;
-                        wr_ptr <= wr_ptr + 10'd1;
+                        wr_ptr <= wr_ptr + 11'd1;
                     end
                 end
 
@@ -422,8 +422,8 @@ module port_rx (
             // Commit a good frame or roll back to the last commit
             if (commit) begin
                 ram_we     <= 1'b1;
-                wr_ptr     <= wr_ptr + 10'd1;
-                commit_ptr <= wr_ptr + 10'd1;
+                wr_ptr     <= wr_ptr + 11'd1;
+                commit_ptr <= wr_ptr + 11'd1;
             end else if (frame_end || cut)
                 wr_ptr <= commit_ptr;
 
@@ -562,19 +562,19 @@ module port_rx (
         .q({fifo_xoff_at_rx, fifo_xon_at_rx}));
 
     // Compare the bytes held, uncommitted words included, with hysteresis
-    reg [9:0] fifo_words;
-    reg       fifo_above, fifo_below;
+    reg [10:0] fifo_words;
+    reg        fifo_above, fifo_below;
 
     always @(posedge rx_clk or posedge rx_core_rst) begin
         if (rx_core_rst) begin
-            fifo_words     <= 10'd0;
+            fifo_words     <= 11'd0;
             fifo_above     <= 1'b0;
             fifo_below     <= 1'b0;
             fifo_congested <= 1'b0;
         end else begin
             fifo_words     <= wr_ptr - rd_ptr_at_rx;
-            fifo_above     <= {fifo_words, 3'd0} >= fifo_xoff_at_rx;
-            fifo_below     <= {fifo_words, 3'd0} <= fifo_xon_at_rx;
+            fifo_above     <= {fifo_words, 3'd0} >= {1'b0, fifo_xoff_at_rx};
+            fifo_below     <= {fifo_words, 3'd0} <= {1'b0, fifo_xon_at_rx};
             if (fifo_above)
                 fifo_congested <= 1'b1;
             else if (fifo_below)
@@ -586,13 +586,13 @@ module port_rx (
     // Core side
     // ---------------------------------------------------------------
 
-    wire [9:0] commit_gray_at_core;
+    wire [10:0] commit_gray_at_core;
 
-    sync_bit #(.WIDTH(10)) commit_to_core (
+    sync_bit #(.WIDTH(11)) commit_to_core (
         .clk(core_clk), .rst(core_rst), .d(commit_gray), .q(commit_gray_at_core));
 
-    reg  [9:0]  commit_at_core;
-    reg  [9:0]  rd_ptr;
+    reg  [10:0] commit_at_core;
+    reg  [10:0] rd_ptr;
     reg         ram_full, out_full;
     reg  [6:0]  open_frames;
     reg  [64:0] ram_word, out_word;
@@ -610,7 +610,7 @@ module port_rx (
     // Read ahead into the RAM output register
     always @(posedge core_clk) begin
         if (ram_read)
-            ram_word <= words[rd_ptr[8:0]][64:0];
+            ram_word <= words[rd_ptr[9:0]][64:0];
     end
 
     always @(posedge core_clk) begin
@@ -620,9 +620,9 @@ module port_rx (
 
     always @(posedge core_clk or posedge core_rst) begin
         if (core_rst) begin
-            commit_at_core <= 10'd0;
-            rd_ptr         <= 10'd0;
-            rd_gray        <= 10'd0;
+            commit_at_core <= 11'd0;
+            rd_ptr         <= 11'd0;
+            rd_gray        <= 11'd0;
             ram_full       <= 1'b0;
             out_full       <= 1'b0;
             open_frames    <= 7'd0;
@@ -630,7 +630,7 @@ module port_rx (
             commit_at_core <= from_gray(commit_gray_at_core);
 
             if (ram_read) begin
-                rd_ptr  <= rd_ptr + 10'd1;
+                rd_ptr  <= rd_ptr + 11'd1;
                 rd_gray <= to_gray(rd_ptr + 10'd1);
             end
 
