@@ -154,7 +154,7 @@ group_read_group       5     host read of GROUP_CELLS
 group_read_cells       12    ``o(g)`` of ``group_read_group``, two cycles
                              later
 shared_free            12    ``Fs``, for SHARED_FREE and PAUSE
-port_exempt            8     every group of port ``n`` has at least 88 unused
+port_exempt            8     every group of port ``n`` has at least 136 unused
                              reserved cells
 =====================  ====  ===================================================
 
@@ -354,7 +354,7 @@ Kind                Event
 0 admitted frames   ``probe_adm_done`` with ``probe_adm_accept``
 1 sent frames       a free taken by the cell manager that is not bad
 2 sent bytes        the same free, adding the packet length
-3 dropped frames    ``probe_adm_done`` refused with cause 7, 8 or 9, and a bad
+3 dropped frames    ``probe_adm_done`` refused with cause 7, 8, 9 or 13, and a
                     free
 4 rewound frames    a rewind taken by the dequeue
 ==================  ===========================================================

@@ -90,8 +90,8 @@ any of these holds:
 2. its PORT_LIMIT minus its cells is below the XOFF margin of PAUSE_CELLS;
 3. SHARED_FREE is below the XOFF level of PAUSE_FREE and the port is not
    exempt, or the core is in reset or has not finished its initialization.
-   A port is exempt while each of its four groups has at least 88 unused
-   reserved cells (``R(g) - o(g) >= 88``, see Buffer reservations).
+   A port is exempt while each of its four groups has at least 136 unused
+   reserved cells (``R(g) - o(g) >= 136``, see Buffer reservations).
 
 Each condition ends only at its own XON level: the FIFO at or below the XON
 level, the room at or above the XON margin, SHARED_FREE at or above the XON
@@ -162,27 +162,38 @@ partner's last frame: 1,522 bytes, preamble and gap                1,542
 total                                                              2,189
 =================================================================  ==========
 
-The FIFO count can lag by one partial word of 8 bytes, so the port FIFO of
-4,096 bytes (512 words of 8 bytes) must hold the XOFF level plus 2,197
-bytes. The XOFF level must therefore be at most 1,899 bytes, and the reset
-value of 1,792 leaves 107 bytes spare. The XON level affects only
+The port FIFO holds 8,192 bytes (1,024 words of 8 bytes). In normal
+operation it also holds the frames that wait for the ingress lane, and the
+XOFF level must be above them, or PAUSE holds back a device that would drop
+nothing. Each lane writes the frames of its four ports in turn, 16 bytes
+every two core_clk cycles, so a maximum frame takes 2.56 µs. A finished
+frame of 1,522 bytes (1,528 bytes in the FIFO) can wait while the lane
+writes a maximum frame of each of the three other ports, 7.68 µs or 960
+byte times, and meanwhile the next frame arrives. With the lane's own
+latency a FIFO therefore holds about 2,500 bytes at line rate, at every
+frame size.
+
+The FIFO count can lag by one partial word, so the FIFO must hold the XOFF
+level plus 2,197 bytes, and the XOFF level must be at most 5,995 bytes. The
+reset value of 3,584 bytes is about 1,000 bytes above the normal content
+and leaves 2,411 bytes spare at the top. The XON level affects only
 throughput and the number of PAUSE frames, never loss. Its reset value of
-768 bytes leaves a band of 1,024 bytes between the two levels.
+2,560 bytes leaves a band of 1,024 bytes between the two levels.
 
 Cells are counted only when a frame is admitted, so the cell margin must
 cover every frame still in the port FIFO at the decision and every frame
 that arrives after it. Frames of 65 bytes give the most cells per byte, 2
 cells for 9 FIFO words and 85 byte times on the wire. Below the FIFO's XOFF
-level the FIFO holds at most 225 words, which is 25 such frames or 50
+level the FIFO holds at most 449 words, which is 49 such frames or 98
 cells. The frame being received at the decision adds 2 cells. The partner's
 last frame starts at most 2,189 - 1,542 = 647 byte times after the decision,
 so six more 65-byte frames (12 cells) and one frame of 1,522 bytes (24
-cells) can still arrive. A port can therefore gain 88 cells after its
-decision. The reset XOFF margin of PAUSE_CELLS is 96, and the XON margin is
-144. SHARED_FREE must cover all eight ports at once, 8 x 88 = 704 cells, so
-the reset XOFF level of PAUSE_FREE is 768 and its XON level 960. A port
-without PAUSE enabled is not held back by PAUSE_FREE, so these figures hold
-only when every port that carries traffic has PAUSE enabled.
+cells) can still arrive. A port can therefore gain 136 cells after its
+decision. The reset XOFF margin of PAUSE_CELLS is 144, and the XON margin is
+192. SHARED_FREE must cover all eight ports at once, 8 x 136 = 1,088 cells,
+so the reset XOFF level of PAUSE_FREE is 1,152 and its XON level 1,344. A
+port without PAUSE enabled is not held back by PAUSE_FREE, so these figures
+hold only when every port that carries traffic has PAUSE enabled.
 
 Buffer reservations
 ~~~~~~~~~~~~~~~~~~~
@@ -268,7 +279,7 @@ With no reservation set, PAUSE_FREE takes any value, so an XON level above
 2,560 can still hold every PAUSE port in XOFF on purpose (a test of the
 PAUSE transmitters, for example).
 
-With the reset XON level of 960, the reservations can sum to at most 1,600
+With the reset XON level of 1,344, the reservations can sum to at most 1,216
 cells. A RESERVE write is also refused while the core is in reset or has not
 finished its initialization (STATUS bit 12 low), because the cell manager
 that applies it is not running. A refused write leaves the register as it
@@ -315,9 +326,9 @@ PAUSE with reservations
 ^^^^^^^^^^^^^^^^^^^^^^^
 
 PAUSE condition 3 compares SHARED_FREE with PAUSE_FREE, since a port above
-its reservation can only use the shared pool. A port can gain 88 cells
+its reservation can only use the shared pool. A port can gain 136 cells
 after its PAUSE decision (see PAUSE levels). A port whose four groups each
-have at least 88 unused reserved cells can take those 88 cells inside its
+have at least 136 unused reserved cells can take those 136 cells inside its
 reservations whatever their class, so it is exempt from the level of
 condition 3. A port without PAUSE that floods the pool therefore stops no
 port that stays inside its reservations. The exemption never applies while
@@ -328,13 +339,13 @@ A configuration for line rate
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 At line rate the buffer holds up to 724 cells (65-byte frames spread over
-512 VOQs, the release 1.0 rate runs). Set every group to ``R(g) = 24`` (one
-frame of the largest size) and ``a(g) = 2`` (code 8). The reservations sum
-to 768 cells, so ``P = 1,792``. A group's shared cells never exceed ``S``,
-and ``S`` is at most 724, so the threshold check ``x + s <= 2 * (P - S)``
-holds with ``x + s <= 748`` against ``2 * (1,792 - 724) = 2,136``, and the
-pool check ``s <= Fs`` with ``Fs >= 1,068``. SHARED_FREE stays above the
-reset XON level of 960, so no port is paused. A factor of 1/64 (code 1) with
+512 VOQs, the release 1.0 rate runs). Set every group to ``R(g) = 16`` and
+``a(g) = 2`` (code 8). The reservations sum to 512 cells, so ``P = 2,048``.
+A group's shared cells never exceed ``S``, and ``S`` is at most 724, so the
+threshold check ``x + s <= 2 * (P - S)`` holds with ``x + s <= 748`` against
+``2 * (2,048 - 724) = 2,648``, and the pool check ``s <= Fs`` with
+``Fs >= 1,324``. SHARED_FREE stays above the reset XOFF level of 1,152, so
+no port is paused. A factor of 1/64 (code 1) with
 no reservation stops a group at about ``Fs / 64``, near 28 cells, below a
 group's share of that backlog, and drops frames as ``shared_limit`` at line
 rate.
@@ -1197,15 +1208,15 @@ it, and may include later ones.
    * - ``0x000038 + p``
      - PAUSE_FIFO
      - RW
-     - [12:0] XOFF level: port FIFO bytes at or above which XOFF is sent, reset 1,792; [28:16] XON level: bytes at or below which XON is sent, reset 768
+     - [12:0] XOFF level: port FIFO bytes at or above which XOFF is sent, reset 3,584; [28:16] XON level: bytes at or below which XON is sent, reset 2,560
    * - ``0x000040 + p``
      - PAUSE_CELLS
      - RW
-     - [11:0] XOFF margin: XOFF when PORT_LIMIT minus the port's cells is below it, reset 96; [27:16] XON margin: XON when it is at or above it, reset 144
+     - [11:0] XOFF margin: XOFF when PORT_LIMIT minus the port's cells is below it, reset 144; [27:16] XON margin: XON when it is at or above it, reset 192
    * - ``0x000048``
      - PAUSE_FREE
      - RW
-     - [11:0] XOFF level: XOFF on every enabled port that is not exempt when SHARED_FREE is below it, reset 768; [27:16] XON level: XON when SHARED_FREE is at or above it, reset 960; while a reservation is set, a write whose XON level exceeds the shared pool is refused
+     - [11:0] XOFF level: XOFF on every enabled port that is not exempt when SHARED_FREE is below it, reset 1,152; [27:16] XON level: XON when SHARED_FREE is at or above it, reset 1,344; while a reservation is set, a write whose XON level exceeds the shared pool is refused
    * - ``0x000050 + g``
      - RESERVE
      - RW

@@ -31,15 +31,15 @@ A reservation guarantees a group room for its own frames, whatever the other
 groups do. Give a group at least one frame of the largest size it carries
 (24 cells for 1,522 bytes), or it can be shut out by a flood from another
 group. Give a group that must never pause or drop while others flood the
-buffer 88 cells on every class of its port: a port whose four groups each
-have 88 unused reserved cells is exempt from the PAUSE_FREE level, because
-the 88 cells that can still arrive after a PAUSE decision fit in its
+buffer 136 cells on every class of its port: a port whose four groups each
+have 136 unused reserved cells is exempt from the PAUSE_FREE level, because
+the 136 cells that can still arrive after a PAUSE decision fit in its
 reservations.
 
 Every reserved cell is taken from the shared pool ``P = 2,560 - sum R(g)``,
 and the pool must stay at or above the XON level of PAUSE_FREE, or a paused
-port would never see the pool recover. At the reset XON level of 960, the
-reservations can therefore sum to at most 1,600 cells, for example 50 cells
+port would never see the pool recover. At the reset XON level of 1,344, the
+reservations can therefore sum to at most 1,216 cells, for example 38 cells
 for each of the 32 groups. Lower the XON level of PAUSE_FREE first if you
 need more, keeping in mind that the reset levels are what prevents drops on
 eight ports with PAUSE (the interface specification, PAUSE levels).
@@ -69,11 +69,11 @@ over one or eight VOQs. A group whose reservation plus its share of the pool
 is below its part of that backlog drops frames as ``shared_limit`` at line
 rate.
 
-The configuration used in the rate runs sets every group to 24 reserved
-cells and a factor of 2 (RESERVE = ``0x0008_0018``). The reservations sum to
-768 cells, the pool is 1,792 cells, and with the whole backlog of 724 cells
-in the pool, SHARED_FREE stays at 1,068 or more, so a group can still take
-2,136 shared cells and no port reaches the PAUSE_FREE level. A factor of
+The configuration used in the rate runs sets every group to 16 reserved
+cells and a factor of 2 (RESERVE = ``0x0008_0010``). The reservations sum to
+512 cells, the pool is 2,048 cells, and with the whole backlog of 724 cells
+in the pool, SHARED_FREE stays at 1,324 or more, so a group can still take
+2,648 shared cells and no port reaches the XOFF level of PAUSE_FREE. A factor of
 1/64 with no reservation, by contrast, stops every group at about 28 shared
 cells and drops frames as ``shared_limit`` at line rate.
 
