@@ -354,8 +354,8 @@ Kind                Event
 0 admitted frames   ``probe_adm_done`` with ``probe_adm_accept``
 1 sent frames       a free taken by the cell manager that is not bad
 2 sent bytes        the same free, adding the packet length
-3 dropped frames    ``probe_adm_done`` refused with cause 7, 8, 9 or 13, and a
-                    free
+3 dropped frames    ``probe_adm_done`` refused with cause 7, 8, 9 or 13, and
+                    a bad free
 4 rewound frames    a rewind taken by the dequeue
 ==================  ===========================================================
 
