@@ -44,14 +44,14 @@ ooc:
 
 # the committed seed
 pnr: synth
-	scripts/stage.py pnr-seed$(SEED) --inputs build/synth/oxted_tm.json constr/oxted_tm.lpf flow/pnr.sh flow/floorplan.py flow/region_repair.py flow/region_check.py flow/ram_sites.txt \
+	scripts/stage.py pnr-seed$(SEED) --inputs build/synth/oxted_tm.json constr/oxted_tm.lpf flow/pnr.sh flow/floorplan.py flow/region_repair.py flow/region_check.py flow/ram_sites.txt flow/ram_moves.txt \
 	    --outputs build/pnr/seed$(SEED)/report.json -- flow/pnr.sh $(SEED)
 	flow/timing_summary.py build/pnr/seed$(SEED)
 
 # seeds 1 to 4 side by side, each stopped and failed at PNR_TIME_LIMIT
 pnr-seeds: synth
 	for seed in $(SEEDS); do \
-	    scripts/stage.py pnr-seed$$seed --inputs build/synth/oxted_tm.json constr/oxted_tm.lpf flow/pnr.sh flow/floorplan.py flow/region_repair.py flow/region_check.py flow/ram_sites.txt \
+	    scripts/stage.py pnr-seed$$seed --inputs build/synth/oxted_tm.json constr/oxted_tm.lpf flow/pnr.sh flow/floorplan.py flow/region_repair.py flow/region_check.py flow/ram_sites.txt flow/ram_moves.txt \
 	        --outputs build/pnr/seed$$seed/report.json -- flow/pnr.sh $$seed & \
 	done; wait
 	flow/timing_summary.py $(addprefix build/pnr/seed,$(SEEDS))

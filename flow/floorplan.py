@@ -1,5 +1,7 @@
 # Floorplan regions for nextpnr-ecp5 (--pre-place)
 
+import os
+
 # Regions in tiles, X 0 to 126 left to right and Y 0 to 95 top to bottom.
 # The block RAM rows are at Y 22, 46, 70 and 82.
 REGIONS = [
@@ -70,6 +72,10 @@ RAM = "DP16KD"
 # RAM that the table does not list keeps its unit's region.
 RAM_SITES = "flow/ram_sites.txt"
 
+# Sites changed since that run, by hand, for block RAMs that are new or moved
+# to make room for them. A site of "-" takes a block RAM off the table.
+RAM_MOVES = "flow/ram_moves.txt"
+
 
 def read_ram_sites(path):
     sites = {}
@@ -79,6 +85,26 @@ def read_ram_sites(path):
                 continue
             name, bel = line.split()
             sites[name] = bel
+    return sites
+
+
+def ram_table(root="."):
+    if not RAM_SITES:
+        return {}
+    sites = read_ram_sites(os.path.join(root, RAM_SITES))
+    if RAM_MOVES:
+        for name, bel in read_ram_sites(os.path.join(root, RAM_MOVES)).items():
+            if bel == "-":
+                sites.pop(name, None)
+            else:
+                sites[name] = bel
+    shared = {}
+    for name, bel in sites.items():
+        shared.setdefault(bel, []).append(name)
+    clashes = [names for names in shared.values() if len(names) > 1]
+    if clashes:
+        raise ValueError(f"floorplan: {len(clashes)} block RAM sites are given twice, "
+                         f"for example to {' and '.join(clashes[0])}")
     return sites
 
 
@@ -172,19 +198,19 @@ if "ctx" in globals():
         kinds[kind] = kinds.get(kind, 0) + 1
 
     # place the listed block RAMs on their sites
-    ram_sites = read_ram_sites(RAM_SITES)
+    ram_sites = ram_table()
     names = set()
     for name, cell in ctx.cells:
         if cell.type == RAM:
             names.add(name)
     unknown = sorted(set(ram_sites) - names)
     if unknown:
-        raise RuntimeError(f"floorplan: {len(unknown)} block RAMs of {RAM_SITES} are not in the "
-                           f"netlist, for example {unknown[0]}; regenerate it with flow/ram_sites.py")
+        raise RuntimeError(f"floorplan: {len(unknown)} block RAMs of {RAM_SITES} and {RAM_MOVES} "
+                           f"are not in the netlist, for example {unknown[0]}")
     for name, cell in ctx.cells:
         if name in ram_sites:
             cell.setAttr("BEL", ram_sites[name])
-    print(f"floorplan: {len(ram_sites)} block RAMs placed from {RAM_SITES}, "
+    print(f"floorplan: {len(ram_sites)} block RAMs placed from {RAM_SITES} and {RAM_MOVES}, "
           f"{len(names - set(ram_sites))} left to the placer")
 
     # count each region's cells by type

@@ -17,7 +17,7 @@ def load_floorplan(path):
     for source in dict.fromkeys([FLOORPLAN, path]):
         with open(source) as handle:
             exec(compile(handle.read(), source, "exec"), scope)
-    for name in ("REGIONS", "LOGIC", "RAM", "RAM_SITES", "region_of", "read_ram_sites"):
+    for name in ("REGIONS", "LOGIC", "RAM", "RAM_SITES", "region_of", "ram_table"):
         if name not in scope:
             raise ValueError(f"{path} defines no {name}")
     return scope
@@ -45,9 +45,7 @@ def main():
     print(f"regions: reading {args.floorplan}", flush=True)
     try:
         floorplan = load_floorplan(args.floorplan)
-        sites = {}
-        if floorplan["RAM_SITES"]:
-            sites = floorplan["read_ram_sites"](os.path.join(args.root, floorplan["RAM_SITES"]))
+        sites = floorplan["ram_table"](args.root)
     except (OSError, ValueError, SyntaxError) as error:
         print(f"regions: cannot read the floorplan: {error}")
         print("regions: FAIL")

@@ -16,7 +16,7 @@ tables = {}
 for source in dict.fromkeys(["flow/floorplan.py", os.environ.get("FLOORPLAN_TABLES", "flow/floorplan.py")]):
     with open(source) as handle:
         exec(compile(handle.read(), source, "exec"), tables)
-ram_sites = tables["read_ram_sites"](tables["RAM_SITES"]) if tables["RAM_SITES"] else {}
+ram_sites = tables["ram_table"]()
 boxes = {region: (x0, y0, x1, y1) for region, x0, y0, x1, y1, _, _ in tables["REGIONS"]}
 
 

@@ -8,3 +8,4 @@ REGIONS = [
 LOGIC = {"TRELLIS_FF", "DP16KD"}
 RAM = "DP16KD"
 RAM_SITES = "tests/cases/signoff_ram_sites.txt"
+RAM_MOVES = None
