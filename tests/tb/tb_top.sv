@@ -582,7 +582,7 @@ module tb_top;
         host_pins_watched = 1'b1;
         tb_note("host pins");
         spi_read(32'h00000E, value);
-        tb_expect(value == 32'h0001_0001, $sformatf("VERSION reads 0x%08x, expected 0x00010001",
+        tb_expect(value == 32'h0001_0002, $sformatf("VERSION reads 0x%08x, expected 0x00010002",
                                                     value));
 
         // The link has come up, which sets IRQ_STATUS bit 1
