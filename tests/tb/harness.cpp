@@ -1074,6 +1074,10 @@ void idle_reports(uint64_t data) {
 // The fabric takes the status and report words of the frame being parsed
 bool fabric_takes = false;
 
+// Packets accepted under one-packet grants, for the planted fault that
+// delivers the hundredth of them twice
+int one_grant_accepts = 0;
+
 // Parse one data word of a link frame; returns true for a non-payload word
 bool parse_data_word(uint64_t data, double time_ns) {
     line_stats.words++;
@@ -1281,6 +1285,8 @@ void end_data_frame(bool has_control, uint64_t control, double time_ns) {
             continue;
         id_by_seq[packet.seq] = packet.id;
         delivered[packet.id]++;
+        if (planted == "one_grant" && fabric.one_grant_bytes > 0 && ++one_grant_accepts == 100)
+            delivered[packet.id]++;
         fabric.accepted_list.push_back(packet);
     }
     fabric.ended.clear();

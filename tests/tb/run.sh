@@ -19,7 +19,7 @@ done
 if [ $plant -eq 1 ] && [ ${#tests[@]} -eq 0 ]; then
     tests=(word crc admit latency free drops delivery stop spacing bound epoch resume_epoch
            reset_cut vlan report pacing grant_count hold down reset_error sweep priority edge
-           pause_field obey mdio_turnaround statistic late_word miso pause_cut totals)
+           pause_field obey mdio_turnaround statistic late_word miso pause_cut totals one_grant)
 elif [ ${#tests[@]} -eq 0 ]; then
     tests=(smoke empty_grant ecc_short voq_limit spacing stress resets short_frames one_voq_64
            backlog link_fault rate_64 rate_65 rate_73 spread_65 backlog_64 backlog_65 backlog_73
@@ -78,9 +78,11 @@ run_planted() {
         statistic) test=statistics ;;
         late_word) test=short_frames ;;
         pause_cut) test=pause_reset ;;
+        one_grant) test=one_voq_64 ;;
     esac
     "$binary" +test=$test +seed=1 +plant=$name > "$log" 2>&1
     local status=$?
+    echo $status > "$build/plant_$name.rc"
     local expect
     case $name in
         word) expect="link word" ;;
@@ -114,8 +116,14 @@ run_planted() {
         miso) expect="spi_miso is 0 35 ns after spi_cs_n rose" ;;
         pause_cut) expect="PAUSE frame on the pins as rst_n fell ended complete with a good FCS" ;;
         totals) expect="reservation totals: free [0-9]+, group counts sum to [0-9]+; U [0-9]+, recomputed [0-9]+; S [0-9]+, recomputed [0-9]+" ;;
+        one_grant) expect="frame [0-9a-f]+ delivered 2 times" ;;
     esac
     if [ $status -ne 0 ] && grep -qE "^tb: FAIL.*($expect)" "$log"; then
+        # A plant in a listed test must not pass for its known miss
+        if known_field "$test" 2 > /dev/null && known_miss "$test" "$log"; then
+            echo "tb: planted $name NOT caught, $test reads as its known miss"
+            return 1
+        fi
         echo "tb: planted $name caught ($(( $(date +%s) - start )) s)"
         grep -m 1 -E "^tb: FAIL.*($expect)" "$log" | sed 's/^/    /'
         return 0
@@ -134,6 +142,7 @@ run_test() {
     local start=$(date +%s)
     "$binary" +test=$name +seed=1 "${extra[@]}" > "$log" 2>&1
     local status=$?
+    echo $status > "$build/$name.rc"
     local summary
     summary=$(grep -E "^tb: $name: [0-9]+ checks passed, [0-9]+ failed" "$log" | tail -1)
     if [ $status -eq 0 ] && echo "$summary" | grep -q " 0 failed$" &&
@@ -146,12 +155,33 @@ run_test() {
     return 1
 }
 
-# Tests that fail for a listed reason stay in the set and are reported as
-# known misses; one that passes must be taken off the list
+# Tests listed with their expected failure and reason stay in the set, and
+# one that passes must be taken off the list
 known=tests/tb/known_misses.txt
-known_reason() {
+known_field() {
     [ -f "$known" ] || return 1
-    awk -F'\t' -v name="$1" '$1 == name { print $2; found = 1 } END { exit !found }' "$known"
+    awk -F'\t' -v name="$1" -v field="$2" '
+        $1 == name && $field != "" { print $field; found = 1 } END { exit !found }' "$known"
+}
+
+# A listed test is a known miss only if its one failed check is the listed
+# one and the test went on to its end-of-test checks. Only the $fatal that
+# follows those checks prints "test NAME failed"; a give-up or the watchdog
+# prints its own message and a FAIL line of its own, and a crash exits with
+# another status.
+known_miss() {
+    local name=$1
+    local log=$2
+    local expect status
+    expect=$(known_field "$name" 2) || return 1
+    status=$(cat "${log%.log}.rc" 2>/dev/null) || return 1
+    [ "$status" -eq 1 ] || return 1
+    grep -qE "^tb: $name: [1-9][0-9]* checks passed, 1 failed$" "$log" || return 1
+    [ "$(grep -c '^tb: FAIL' "$log")" -eq 1 ] || return 1
+    grep -qE "^tb: FAIL at [0-9.]+ ns: ($expect)$" "$log" || return 1
+    [ "$(grep -cE 'Error|Fatal' "$log")" -eq 2 ] || return 1
+    grep -qE "%Fatal: .*: test $name failed$" "$log" || return 1
+    grep -qE '%Error: .*: Verilog \$stop$' "$log"
 }
 
 passed=0
@@ -165,15 +195,20 @@ for name in "${tests[@]}"; do
     [ $plant -eq 1 ] && runner=run_planted
     (
         if $runner "$name"; then
-            if [ $plant -eq 0 ] && reason=$(known_reason "$name"); then
+            if [ $plant -eq 0 ] && known_field "$name" 2 > /dev/null; then
                 echo "tb: $name passes but is listed as a known miss ($known)"
                 echo fail >> "$results"
             else
                 echo pass >> "$results"
             fi
-        elif [ $plant -eq 0 ] && reason=$(known_reason "$name"); then
-            echo "tb: $name KNOWN MISS: $reason"
-            echo miss >> "$results"
+        elif [ $plant -eq 0 ] && expect=$(known_field "$name" 2); then
+            if known_miss "$name" "$build/$name.log"; then
+                echo "tb: $name KNOWN MISS: $(known_field "$name" 3)"
+                echo miss >> "$results"
+            else
+                echo "tb: $name is not its known miss, which must fail only on \"$expect\" and then run its end-of-test checks"
+                echo fail >> "$results"
+            fi
         else
             echo fail >> "$results"
         fi

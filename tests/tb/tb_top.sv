@@ -899,6 +899,8 @@ module tb_top;
     endtask
 
     task automatic test_one_voq_64();
+        real done_ns;
+        real waited;
         for (int p = 0; p < 8; p++)
             spi_write(32'h010000 + 4096 * p + 1, 32'h80 | 9);
         tb_policy(FROM_MODEL, PACED, 0.0);
@@ -906,7 +908,21 @@ module tb_top;
         for (int p = 0; p < 8; p++)
             tb_frames(p, tb_long() ? 2000 : 150, GOOD, UNTAGGED, 0, 64, 64);
         wait_phys(2000.0);
-        wait_quiet(300.0);
+
+        // Expect the queues to drain within 300 us, then let them drain
+        // anyway, because the drop and end-of-test checks must still run
+        // after this expected failure
+        done_ns = $realtime;
+        waited = 0.0;
+        while (!tb_quiet() && waited < 300.0) begin
+            wait_us(1.0);
+            waited = waited + 1.0;
+        end
+        tb_expect(tb_quiet(), $sformatf("64-byte frames to one VOQ: %0d packets still queued 300 us after the PHYs were done",
+                                        tb_queued_packets()));
+        wait_quiet(tb_long() ? 20000.0 : 2000.0);
+        tb_note($sformatf("64-byte frames to one VOQ: drained and settled %0.1f us after the PHYs were done",
+                          ($realtime - done_ns) / 1000.0));
         tb_check_no_drops();
     endtask
 

@@ -46,7 +46,7 @@ a fixed order and ends with a line `N passed, N failed`:
 | constraints | every clock constraint and flow setting against the specification |
 | reference-model | the reference model's unit tests and every case file |
 | unit-tests | every unit testbench under `tests/unit`, among them the reservation arithmetic against the reference model |
-| testbench | the short top-level testbench against the reference model; a test listed in `tests/tb/known_misses.txt` that fails is reported as a known miss, and one that passes fails the check |
+| testbench | the short top-level testbench against the reference model; a test listed in `tests/tb/known_misses.txt` is a known miss only when its one failed check is the one listed for it and its end-of-test checks ran, and any other failure, or a listed test that passes, fails the check |
 | four-state | a four-state Icarus run of the whole device after reset, with no unknown pin or control output |
 | synthesis | `synth_ecp5 -nowidelut` of the whole device |
 | pack | `nextpnr-ecp5 --pack-only` of the whole device with the LPF |
@@ -185,7 +185,8 @@ with its reason.
    keep line rate to one VOQ only from 887 bytes, over eight VOQs not at
    64 to 93 bytes, and over 32 VOQs at every size (the interface
    specification, Line rate). `one_voq_64`, `rate_64`, `rate_65` and
-   `rate_73` therefore fail and are listed in `tests/tb/known_misses.txt`.
+   `rate_73` therefore fail their queue check and are listed with it in
+   `tests/tb/known_misses.txt`.
    A fabric must grant whole backlogs, at the highest bytes per cell of the
    recent headers, to keep line rate at every size (review case 46).
 4. The line-rate rule for many VOQs rests on the pacing simulation, which

@@ -31,6 +31,16 @@ up to three tests at a time, prints one line per test and ends with
 `N passed, N failed`. It exits non-zero on any failure, including a failed
 build. Each test's log is `build/tb/<test>.log`.
 
+A test listed in `tests/tb/known_misses.txt` is counted as a known miss
+instead. Each line of the list gives the test's name, its expected failure
+and its reason, separated by tabs. The expected failure is an extended
+regular expression that must match the message of the test's only FAIL
+line. The log must also show that the test went on to its end-of-test
+checks, with one failed check in its summary line and the `$fatal` that
+follows those checks (`test NAME failed`, exit status 1). Any other failure
+of a listed test fails the run, for example a second FAIL line, a give-up,
+the watchdog or a crash, and so does a listed test that passes.
+
 | Option | Effect |
 | --- | --- |
 | `--long` | longer traffic in every test, for release runs |
@@ -58,7 +68,7 @@ what the model still holds.
 | `stress` | 64- to 128-byte frames while grants are withheld, bad frames of each kind, VLAN misses, then large frames with grants held until some are refused as `buffer_full` |
 | `resets` | each domain reset alone in mid-traffic, then `rst_n`, with cell conservation and the VLAN tables checked after each |
 | `spacing` | one grant sequence back to back and again spaced 3 µs apart gives identical words |
-| `one_voq_64` | 8 ports of 64-byte frames to one VOQ, one 64-byte grant per packet, no drop |
+| `one_voq_64` | 8 ports of 64-byte frames to one VOQ, one 64-byte grant per packet: the queues must drain within 300 µs of the PHYs being done, and the test then waits up to 2,000 µs for them to drain before its drop and end-of-test checks |
 | `backlog` | 8 ports of 65-byte frames to one VOQ, grants only for reported backlog, no drop |
 | `empty_grant` | a 1,500-byte grant to an empty VOQ, then twenty frames and a 64-byte grant release one |
 | `ecc_short` | a double-bit error in the last row of a 64-byte packet is marked bad and counted |
@@ -390,6 +400,7 @@ pins, in the clock of the domain that was reset.
 | `miso` | `smoke` | MISO high impedance 35 ns after `spi_cs_n` rises, with the pin taken as driven low |
 | `pause_cut` | `pause_reset` | the PAUSE frame on the pins as `rst_n` falls, with the PHY model told of the reset 1 µs before the device |
 | `totals` | `smoke` | the reservation totals, with `S` read one high in the fifth check |
+| `one_grant` | `one_voq_64` | delivery exactly once, with the hundredth packet that the fabric accepts under one-packet grants counted twice; the log must not pass for the test's known miss |
 
 ## Results
 
@@ -404,11 +415,13 @@ The known misses send one-packet grants to one VOQ a port, and fail under
 the pacing rule, as the interface specification says they must (section
 Line rate). A VOQ gets its next grant only once its previous one-packet
 grant has settled. In `one_voq_64` that takes about 755 ns per grant,
-against a 64-byte packet every 84 ns from eight ports, so the test gives up
-waiting for the queues to drain. The rate tests send each port to its own
-VOQ and their queues grew by 116, 126 and 57 packets. The tests still send
-one-packet grants and assert what they asserted before. `spread_65` sends
-the same one-packet grants over 32 VOQs and keeps line rate.
+against a 64-byte packet every 84 ns from eight ports, so 611 packets are
+still queued 300 µs after the PHYs are done. The queues are empty about
+720 µs after the PHYs are done, and the drop and end-of-test checks pass.
+The rate tests send each port to its own VOQ and their queues grew by 116,
+126 and 57 packets. The tests still send one-packet grants and assert what
+they asserted before. `spread_65` sends the same one-packet grants over 32
+VOQs and keeps line rate.
 
 Before the framer's start fix, the device also fell behind at 65 bytes with
 one grant per packet, because the framer waited two slots before each
