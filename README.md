@@ -83,8 +83,11 @@ counts its held word events a cycle late (6865acb, for seed 4's
 grant_word_clk miss), and the report order check keeps each VOQ's history
 across a link fault (6bb1d21, c70b9ed). The grant receiver change is not in
 the release 1.1 image, whose field bitstream is that of 8de20da seed 2.
-Later commits change only documents and records. `doc/release_notes.rst` says what 1.1 meets and
-what stays open; release 1.0 is recorded in `runs/release_1.0.md`.
+Of the later commits, a4913e3 and 74cce2f change the testbench's
+known-miss check, `one_voq_64` and the planted-fault table
+(`runs/known_misses.md`), and the others change only documents and
+records. `doc/release_notes.rst` says what 1.1 meets and what stays open;
+release 1.0 is recorded in `runs/release_1.0.md`.
 
 | Item | State | Figure | From |
 | --- | --- | --- | --- |
@@ -112,12 +115,12 @@ what stays open; release 1.0 is recorded in `runs/release_1.0.md`.
 | Report order check after a link fault | partly met | short `spread_64` passes; full length `spread_64` misses once (a sweep report while a change waits, the check's fault, traced and not fixed) and `spread_64_resv` only on report age, 132.3 µs against 129.1 µs as in the release run; `spread_65` passes with the release figures (known issue 2) | 6bb1d21, c70b9ed, `runs/backlog_reports.md` |
 | Cell manager out of context | met | 120.5, 121.1, 121.1 MHz on seeds 1 to 3 against 100 MHz | `runs/ooc_cells.md` |
 | Size of the reservations | recorded | cell manager +651 LUT4 (853 counting both LUT4 of each added CCU2C) and host block +215 LUT4, against the plan's estimate of about 500 and its bound of 840 LUTs (known issue 17) | `runs/reservation_size.md` |
-| Planted testbench faults (`tests/tb/run.sh --plant`) | caught | 30 of 30 | 1632cf0, `tests/tb/README.md` |
-| Planted faults of the table (`tests/mutants`) | caught | every row, among them the reservation rows, in CI | CI |
+| Planted testbench faults (`tests/tb/run.sh --plant`) | caught | 30 of 30 at 1632cf0, and `one_grant`, which `one_voq_64` must not take for its known miss, at a4913e3 | 1632cf0, a4913e3, `tests/tb/README.md` |
+| Planted faults of the table (`tests/mutants`) | caught | every row, among them the reservation rows, in CI at c70b9ed; row 2, back in the table, caught by the link unit test when run alone | CI, 74cce2f, `runs/known_misses.md` |
 | Out-of-context timing of each unit | see the unit records | core_clk units 96.4 MHz or more, link_clk units 190 MHz or more, rx_clk and tx_clk units 187 MHz or more (known issue 8) | `runs/ooc_*.md` |
 | Protocol models | run clean | message 6.4 M states; pipeline 0.8 M and 3.3 M states | `runs/model.md` |
 | Review table | written | 59 cases, each with its fix and covering test | `doc/design_review.rst` |
-| CI | passes | 12 of 12 checks in 49.5 minutes, the testbench (49 minutes) with its 4 known misses and the planted faults 10 of 10 caught; above the 20 minutes aimed at (known issue 18) | c70b9ed, clean-clone run of `.ci/run` with an empty HOME; later commits change documents only |
+| CI | passes | 12 of 12 checks in 49.5 minutes, the testbench (49 minutes) with its 4 known misses and the planted faults 10 of 10 caught; above the 20 minutes aimed at (known issue 18) | c70b9ed, clean-clone run of `.ci/run` with an empty HOME; not run in full since a4913e3 and 74cce2f |
 
 ## Known issues
 
@@ -275,6 +278,7 @@ with its reason.
     wait for a resume after a link fault.
 18. CI time. `.ci/run` took 49.5 minutes on this machine at c70b9ed, of
     which the short top-level testbench took 49 (33 tests, three to six
-    minutes each). The release 1.0 checks took 16 minutes on an earlier
+    minutes each). Since a4913e3 `one_voq_64` runs its end-of-test checks
+    after its expected failure, which adds about four minutes to that test. The release 1.0 checks took 16 minutes on an earlier
     machine. The 20 minutes aimed at is not met; the tests were not cut to
     meet it.

@@ -410,6 +410,8 @@ pins, in the clock of the domain that was reset.
 | `tests/tb/run.sh --plant` | 30 of 30 planted faults caught | 1632cf0 |
 | `TB_PARALLEL=3 tests/tb/run.sh` | 18 passed, 15 failed, every failure listed in `known_misses.txt`: `reserve_changes` and ten release 1.0 tests on the cell manager's group counts (below), the four earlier misses | 11b759a |
 | `tests/tb/run.sh --plant totals` | caught | 11b759a |
+| `TB_PARALLEL=3 tests/tb/run.sh one_voq_64 rate_64 rate_65 rate_73` | 4 known misses, each failing only its listed check after its end-of-test checks: 611 packets still queued, the queues grew by 116, 126 and 57 packets | a4913e3 |
+| `tests/tb/run.sh --plant one_grant` | caught by the delivery check, and not taken for the known miss of `one_voq_64` | a4913e3 |
 
 The known misses send one-packet grants to one VOQ a port, and fail under
 the pacing rule, as the interface specification says they must (section
