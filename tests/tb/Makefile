@@ -15,7 +15,8 @@ LIBREF ?= $(BUILD)/ref/libref.a
 # harness.cpp include all but the MDIO PHY
 TB += $(ROOT)/tests/tb/tb_mdio_phy.sv
 TB_PARTS := $(ROOT)/tests/tb/tb_mgmt.svh $(ROOT)/tests/tb/mgmt.cpp \
-    $(ROOT)/tests/tb/tb_reserve.svh $(ROOT)/tests/tb/reserve.cpp
+    $(ROOT)/tests/tb/tb_reserve.svh $(ROOT)/tests/tb/reserve.cpp \
+    $(ROOT)/tests/tb/tb_receive.svh $(ROOT)/tests/tb/receive.cpp
 
 ifeq ($(COVERAGE),1)
 OBJ := $(BUILD)/obj_cov

@@ -160,13 +160,14 @@ uint32_t ethernet_crc(const std::vector<uint8_t>& bytes) {
 
 // Frames sent by the PHY models
 
-enum FrameKind { kGood, kBadFcs, kRunt, kOversize, kRxError };
+enum FrameKind { kGood, kBadFcs, kRunt, kOversize, kRxError, kBadStart };
 
 struct Frame {
     int kind = kGood;
     int port = 0;
     uint64_t id = 0;
     std::vector<uint8_t> bytes;  // destination address to FCS
+    std::vector<uint8_t> start = {0x55, 0x55, 0x55, 0x55, 0x55, 0x55, 0x55, 0xD5};
     int er_byte = -1;            // RX_ER asserted on this byte
     bool on_wire = true;
     bool reset_cut = false;      // cut by a receive domain reset, counted as port_reset
@@ -189,6 +190,14 @@ struct Phy {
     uint64_t takes = 0;
     uint64_t admitted_frames = 0;
     uint64_t admitted_bytes = 0;
+
+    // Line load since the test's last mark, in receive clock cycles
+    uint64_t cycle = 0;
+    int64_t load_first = -1;
+    int64_t load_end = -1;
+    uint64_t load_cycles = 0;
+    uint64_t load_frames = 0;
+    uint64_t held_cycles = 0;
 };
 
 Phy phys[8];
@@ -510,6 +519,7 @@ int mac_cause(const Frame& frame) {
     case kRunt: return oxted::kRunt;
     case kOversize: return oxted::kOversize;
     case kRxError: return oxted::kRxError;
+    case kBadStart: return oxted::kFcs;
     default: return -1;
     }
 }
@@ -1586,11 +1596,14 @@ double tb_phy_period(int port, double time_ns) {
 int tb_phy_byte(int port) {
     Phy& phy = phys[port];
     bool may_start = mgmt_phy_may_start(port);
+    phy.cycle++;
     if (phy.gap > 0) {
         phy.gap--;
         return 0;
     }
     if (!phy.sending) {
+        if (!phy.paused && !phy.queue.empty() && !may_start)
+            phy.held_cycles++;
         if (phy.paused || phy.queue.empty() || !may_start)
             return 0;
         phy.current = phy.queue.front();
@@ -1601,20 +1614,24 @@ int tb_phy_byte(int port) {
         phy.sent.push_back(phy.current);
         phy.sending = true;
         phy.position = 0;
+        if (phy.load_first < 0)
+            phy.load_first = int64_t(phy.cycle);
     }
     size_t index = phy.position++;
+    size_t lead = phy.current.start.size();
     int symbol = 0x100;
-    if (index < 7)
-        symbol |= 0x55;
-    else if (index == 7)
-        symbol |= 0xD5;
+    if (index < lead)
+        symbol |= phy.current.start[index];
     else
-        symbol |= phy.current.bytes[index - 8];
-    if (phy.current.er_byte >= 0 && int(index) - 8 == phy.current.er_byte)
+        symbol |= phy.current.bytes[index - lead];
+    if (phy.current.er_byte >= 0 && int(index) - int(lead) == phy.current.er_byte)
         symbol |= 0x200;
-    if (phy.position >= phy.current.bytes.size() + 8) {
+    if (phy.position >= phy.current.bytes.size() + lead) {
         phy.sending = false;
         phy.gap = 12;
+        phy.load_end = int64_t(phy.cycle) + 13;
+        phy.load_cycles += phy.position + 12;
+        phy.load_frames++;
         if (!phy.sent.empty() && phy.sent.back().id == phy.current.id)
             phy.sent.back().on_wire = false;
         mgmt_frame_end(port);
@@ -2174,7 +2191,7 @@ void tb_port_reset(int port) {
     if (!check(phy.sending && !phy.sent.empty() && phy.sent.back().id == phy.current.id,
                "port %d has no frame to cut", port))
         return;
-    size_t left = phy.current.bytes.size() + 8 - phy.position;
+    size_t left = phy.current.bytes.size() + phy.current.start.size() - phy.position;
     check(left >= 800, "port %d frame has only %zu bytes left to cut", port, left);
     phy.sent.back().reset_cut = true;
 }
@@ -2514,3 +2531,4 @@ int tb_pins_backlog_agrees() {
 // checks, so they are compiled with it
 #include "mgmt.cpp"
 #include "reserve.cpp"
+#include "receive.cpp"

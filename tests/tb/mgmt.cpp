@@ -159,6 +159,12 @@ void mgmt_frame_end(int port) {
         stats.uncertain_bytes += frame.bytes.size();
         return;
     }
+
+    // A burst that never passes a start delimiter has no bytes to count
+    if (frame.kind == kBadStart) {
+        stats.expected[0]++;
+        return;
+    }
     count_classes(stats, classify_frame(frame));
 }
 

@@ -345,6 +345,7 @@ module tb_top;
 
     `include "tb_mgmt.svh"
     `include "tb_reserve.svh"
+    `include "tb_receive.svh"
 
     // Test steps
 
@@ -1708,6 +1709,8 @@ module tb_top;
     `endif
     `RUN_TEST("reserve_pause", test_reserve_pause())
     `RUN_TEST("reserve_faults", test_reserve_faults())
+    `RUN_TEST("pause_line_rate", test_pause_line_rate())
+    `RUN_TEST("preamble_sfd", test_preamble_sfd())
 
 `undef RUN_TEST
 
@@ -1727,7 +1730,7 @@ module tb_top;
                                 "control_crc", "fabric_down", "grant_reset", "reset_edges",
                                 "rate_run", "pause_reset", "clock_loss", "reserve_guarantee",
                                 "reserve_threshold", "reserve_changes", "reserve_pause",
-                                "reserve_faults"}))
+                                "reserve_faults", "pause_line_rate", "preamble_sfd"}))
             give_up("a known test name");
 `ifdef NETLIST
         if (test_name != "smoke")

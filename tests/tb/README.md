@@ -83,6 +83,8 @@ what the model still holds.
 | `reserve_changes` | every mode change of the specification's table: review case 22 (`R(0)` raised to 100 with 10 cells free and the link down), a reservation lowered below its count, a factor changed, a core reset in mid-traffic with a RESERVE write as it ends (refused) and one right after STATUS bit 12 (accepted), refusals of RESERVE and PAUSE_FREE with the interrupt bit cleared and set again, and RESERVE writes aimed at an admission and at a free of their group |
 | `reserve_pause` | PAUSE on every port with `R = 51` in 31 groups and 19 in the last (1,600 cells), the two writes above that refused, through a core reset: XOFF in the reset, XON once initialized; then port 0 without PAUSE floods the pool while ports 1 to 3, 120 cells in each group, stay exempt and send no XOFF, and ports 4 to 7 do |
 | `reserve_faults` | a double-bit error in a packet of a group with a reservation and a threshold, then a link fault that rewinds packets of two such groups: GROUP_CELLS, SHARED_FREE and FREE_CELLS against the model with the queues held |
+| `pause_line_rate` | PAUSE on every port with 65,535 quanta and the PAUSE levels left at their reset values, grants held while every port receives tagged frames back to back for 70 µs, first 1,518 bytes with the ports in phase, then 1,522 bytes and then 64 to 1,522 bytes with each port started at a random point of a frame. No port may send a PAUSE frame or hold back its partner, each must take its frames at line rate, and every frame must be admitted once grants resume. The highest occupancy of each port FIFO is logged but not checked |
+| `preamble_sfd` | a 100-byte tagged frame on port 0 whose RX_DV starts at the SFD, then the same frame behind 1 to 7 preamble bytes, must each be admitted and forwarded with no `fcs` drop. Two bursts that start with `0x00` (before the SFD, and before a whole preamble) must each be dropped as `fcs` and not admitted. PORT_STATS entry 0 rises by exactly one for every frame and burst |
 
 Every test ends with the same checks. The last backlog report of every VOQ
 must equal the model's backlog, every admitted frame must have been accepted
@@ -180,6 +182,25 @@ expected to be renewed. No frame may start while `rst_n` is low.
 `pause_reset` sets the XOFF level of PAUSE_FREE to 4,095, above any free
 count, so that port 5 sends XOFF at once and renews it about every 2 µs with
 8 quanta.
+
+## Frame starts and line load
+
+The PHY model sends seven preamble bytes and the SFD before every frame,
+unless a test gives the frame a start of its own: any number of preamble
+bytes, and optionally a first byte that is neither preamble nor SFD. Such a
+burst never passes a start delimiter, so it is expected in PORT_STATS
+entries 0 and 1 with no bytes and in DROPS cause 0.
+
+Each PHY counts its receive clock cycles. From a test's mark it adds up the
+cycles of every frame that it sends, start and 12-byte gap included, and
+the cycles from its first frame's start to the end of its last frame's gap.
+Their ratio is 1 at line rate. It also counts the cycles in which it had a
+frame to send and PAUSE held it back. In `pause_line_rate` the testbench
+reads the write, commit and read pointers of every port FIFO through
+hierarchical references in each core_clk cycle, and logs the most bytes
+held (`wr_ptr - rd_ptr`, uncommitted words included) and the most bytes of
+committed frames (`commit_ptr - rd_ptr`). The netlist has no such names, so
+there both figures stay zero.
 
 ## Host pins
 
