@@ -60,8 +60,9 @@
         real held_us;
         int pause_frames;
 
-        tb_note($sformatf("%s: %0d- to %0d-byte frames for %.0f us, grants held", name,
-                          length_min, length_max, duration_us));
+        tb_note($sformatf("%s: %s-byte frames for %.0f us, grants held", name,
+                          length_min == length_max ? $sformatf("%0d", length_min) :
+                          $sformatf("%0d- to %0d", length_min, length_max), duration_us));
         tb_hold(1);
         for (int p = 0; p < 8; p++) begin
             tb_phy_pause(p, 1);
@@ -124,41 +125,35 @@
         tb_policy(FROM_MODEL, PACED, 0.0);
         for (int p = 0; p < 8; p++)
             pause_control(p, 1'b1, 16'hFFFF);
-`ifdef NETLIST
-        tb_note("FIFO occupancy is not read on the netlist");
-`endif
         line_rate_burst("in phase", 1518, 1518, 1'b1, 70.0);
         line_rate_burst("random phases", 1522, 1522, 1'b0, 70.0);
         line_rate_burst("mixed sizes", 64, 1522, 1'b0, 70.0);
         tb_check_no_drops();
     endtask
 
-    // Read DROPS cause 0 and PORT_STATS entry 0 of port 0
-    task automatic port0_counts(output logic [63:0] fcs_drops, output logic [63:0] received);
-        read_counter(32'h000100, fcs_drops);
-        read_counter(32'h000200, received);
-    endtask
-
     // One 100-byte tagged frame on port 0, with 0 to 7 preamble bytes before
-    // its SFD, or with a first byte that is neither preamble nor SFD
-    task automatic send_start(input int preamble, input int first_byte, input bit good);
+    // its SFD, or with a first byte that is neither preamble nor SFD. The
+    // counts of port 0 are carried from one frame to the next.
+    task automatic send_start(input int preamble, input int first_byte, input bit good,
+                              inout logic [63:0] fcs_drops, inout logic [63:0] received);
         logic [63:0] fcs_before, received_before;
-        logic [63:0] fcs_drops, received;
         int admitted;
         int headers;
         string what;
 
-        what = first_byte < 0 ? $sformatf("the frame with %0d preamble bytes", preamble) :
-               $sformatf("the burst that starts 0x%02x, then %0d preamble bytes", first_byte,
-                         preamble);
-        port0_counts(fcs_before, received_before);
+        what = $sformatf("%0d preamble byte%s", preamble, preamble == 1 ? "" : "s");
+        what = first_byte < 0 ? {"the frame with ", what} :
+               {$sformatf("the burst that starts 0x%02x, then ", first_byte), what};
+        fcs_before = fcs_drops;
+        received_before = received;
         admitted = tb_port_admitted(0);
         headers = tb_headers(4);
         tb_frames_start(0, 1, 1, 0, 100, preamble, first_byte);
         wait_phys(20.0);
         wait_quiet(50.0);
 
-        port0_counts(fcs_drops, received);
+        read_counter(32'h000100, fcs_drops);
+        read_counter(32'h000200, received);
         tb_note($sformatf("%s: admitted %0d, headers %0d, DROPS cause 0 %0d, PORT_STATS entry 0 %0d",
                           what, tb_port_admitted(0) - admitted, tb_headers(4) - headers,
                           fcs_drops - fcs_before, received - received_before));
@@ -185,9 +180,12 @@
     // A frame whose RX_DV starts at its SFD is well formed, since any of the
     // seven preamble bytes may be lost before the device
     task automatic test_preamble_sfd();
+        logic [63:0] fcs_drops, received;
         tb_policy(FROM_MODEL, PACED, 0.0);
+        read_counter(32'h000100, fcs_drops);
+        read_counter(32'h000200, received);
         for (int preamble = 0; preamble <= 7; preamble++)
-            send_start(preamble, -1, 1'b1);
-        send_start(0, 8'h00, 1'b0);
-        send_start(7, 8'h00, 1'b0);
+            send_start(preamble, -1, 1'b1, fcs_drops, received);
+        send_start(0, 8'h00, 1'b0, fcs_drops, received);
+        send_start(7, 8'h00, 1'b0, fcs_drops, received);
     endtask

@@ -199,8 +199,7 @@ frame to send and PAUSE held it back. In `pause_line_rate` the testbench
 reads the write, commit and read pointers of every port FIFO through
 hierarchical references in each core_clk cycle, and logs the most bytes
 held (`wr_ptr - rd_ptr`, uncommitted words included) and the most bytes of
-committed frames (`commit_ptr - rd_ptr`). The netlist has no such names, so
-there both figures stay zero.
+committed frames (`commit_ptr - rd_ptr`).
 
 ## Host pins
 
