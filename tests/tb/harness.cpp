@@ -267,7 +267,10 @@ struct Fabric {
     std::vector<int> outstanding = std::vector<int>(512, 0);
     int round_robin = 0;
     int corrupt_words = 0;
+    int down_words = 0;           // down words to send at once, whatever the state
     double clock_stop_ns = 0.0;
+    int stop_bits = 0;            // bits of the word after the next grant before a clock stop
+    double stop_after_ns = 0.0;
     double fault_ns = -1.0;
     int grants_sent = 0;
     int one_grant_bytes = 0;
@@ -1646,15 +1649,32 @@ int tb_phys_busy() {
     return 0;
 }
 
+static int grant_word_bits = 24;
+
 // Grant lanes: the word to send, with its last bit at last_bit_ns.
 // Bits [47:0] are the word; bit 48 asks for the grant clock to stop.
 long long tb_grant_word(double last_bit_ns) {
     now_ns = std::max(now_ns, last_bit_ns);
+    grant_word_bits = 24;
     if (fabric.clock_stop_ns > 0.0) {
         double stop = fabric.clock_stop_ns;
         fabric.clock_stop_ns = 0.0;
         fabric.fault_ns = last_bit_ns - 24 * kBitNs;
         return (long long)(uint64_t(1) << 48 | uint64_t(stop) << 49);
+    }
+
+    // Cut the idle word after a grant with a clock stop
+    if (fabric.stop_bits > 0 && fabric.last_word_grant && fabric.state == FabricState::Up) {
+        grant_word_bits = fabric.stop_bits;
+        note("fabric: grant clock stops %d bits into the word after a grant", fabric.stop_bits);
+        fabric.stop_bits = 0;
+        fabric.last_word_grant = false;
+        fabric.clock_stop_ns = fabric.stop_after_ns;
+        return (long long)grant_word(kGrantIdle);
+    }
+    if (fabric.down_words > 0) {
+        fabric.down_words--;
+        return (long long)grant_word(kGrantDown);
     }
     uint64_t word = next_grant_word(last_bit_ns);
     if (fabric.corrupt_words > 0) {
@@ -1664,6 +1684,11 @@ long long tb_grant_word(double last_bit_ns) {
         word ^= uint64_t(0x0101) << 32;
     }
     return (long long)word;
+}
+
+// Bits of the last word from tb_grant_word to send before the clock stops
+int tb_grant_word_bits() {
+    return grant_word_bits;
 }
 
 double tb_grant_bit_ns() {
@@ -1982,6 +2007,20 @@ void tb_crc_burst(int words) {
 void tb_clock_stop(double stop_ns) {
     note("fabric: grant clock stops for %.0f ns", stop_ns);
     fabric.clock_stop_ns = stop_ns;
+}
+
+// Stop the grant clock for stop_ns once bits bits of the word after the
+// next grant have been sent
+void tb_grant_stop_after(int bits, double stop_ns) {
+    fabric.stop_bits = bits;
+    fabric.stop_after_ns = stop_ns;
+}
+
+// The fabric takes the link down from any state with this many down words
+void tb_fabric_down_words(int words) {
+    note("fabric: %d down words", words);
+    fabric_stop("as the test asks", -1.0);
+    fabric.down_words = words;
 }
 
 // Faults whose resume named a packet before the last one sent

@@ -24,6 +24,7 @@ module tb_top;
     import "DPI-C" function int tb_phys_busy();
     import "DPI-C" function void tb_next_frame_cut(input int port);
     import "DPI-C" function longint tb_grant_word(input real last_bit_ns);
+    import "DPI-C" function int tb_grant_word_bits();
     import "DPI-C" function real tb_grant_bit_ns();
     import "DPI-C" function real tb_ref_half_ns(input real time_ns);
     import "DPI-C" function void tb_fabric_sample(input int lanes, input real time_ns);
@@ -189,6 +190,7 @@ module tb_top;
     real      grant_time = 200.0;
     real      bit_ns;
     longint   grant_bits;
+    int       word_bits;
     initial begin
         forever begin
             bit_ns = tb_grant_bit_ns();
@@ -197,7 +199,8 @@ module tb_top;
                 grant_time = grant_time + real'(grant_bits[63:49]);
                 #(grant_time - $realtime);
             end else begin
-                for (int b = 0; b < 24; b++) begin
+                word_bits = tb_grant_word_bits();
+                for (int b = 0; b < word_bits; b++) begin
                     #(grant_time - $realtime);
                     grant_lane[0] = grant_bits[b];
                     grant_lane[1] = grant_bits[24+b];
