@@ -11,11 +11,12 @@ TB := $(ROOT)/tests/tb/tb_phy.sv $(ROOT)/tests/tb/tb_top.sv
 HARNESS := $(ROOT)/tests/tb/harness.cpp $(wildcard $(ROOT)/tests/tb/fabric*.cpp)
 LIBREF ?= $(BUILD)/ref/libref.a
 
-# PAUSE, statistics, MDIO and reservation parts, of which tb_top and
-# harness.cpp include all but the MDIO PHY
+# PAUSE, statistics, MDIO, reservation and link event parts, of which tb_top
+# and harness.cpp include all but the MDIO PHY
 TB += $(ROOT)/tests/tb/tb_mdio_phy.sv
 TB_PARTS := $(ROOT)/tests/tb/tb_mgmt.svh $(ROOT)/tests/tb/mgmt.cpp \
-    $(ROOT)/tests/tb/tb_reserve.svh $(ROOT)/tests/tb/reserve.cpp
+    $(ROOT)/tests/tb/tb_reserve.svh $(ROOT)/tests/tb/reserve.cpp \
+    $(ROOT)/tests/tb/tb_link_events.svh
 
 ifeq ($(COVERAGE),1)
 OBJ := $(BUILD)/obj_cov

@@ -25,7 +25,8 @@ elif [ ${#tests[@]} -eq 0 ]; then
            backlog link_fault rate_64 rate_65 rate_73 spread_65 backlog_64 backlog_65 backlog_73
            grant_crc control_crc fabric_down
            grant_reset reset_edges pause statistics mdio pause_reset clock_loss
-           reserve_guarantee reserve_threshold reserve_changes reserve_pause reserve_faults)
+           reserve_guarantee reserve_threshold reserve_changes reserve_pause reserve_faults
+           shared_limit_count grant_stop_discard enable_fault_count)
 fi
 
 build=${TB_BUILD:-build/tb}

@@ -1654,6 +1654,8 @@ module tb_top;
         wait_quiet(100.0);
     endtask
 
+    `include "tb_link_events.svh"
+
     // Test selection and watchdog
 
     real timeout_us;
@@ -1711,6 +1713,9 @@ module tb_top;
     `endif
     `RUN_TEST("reserve_pause", test_reserve_pause())
     `RUN_TEST("reserve_faults", test_reserve_faults())
+    `RUN_TEST("shared_limit_count", test_shared_limit_count())
+    `RUN_TEST("grant_stop_discard", test_grant_stop_discard())
+    `RUN_TEST("enable_fault_count", test_enable_fault_count())
 
 `undef RUN_TEST
 
@@ -1730,7 +1735,8 @@ module tb_top;
                                 "control_crc", "fabric_down", "grant_reset", "reset_edges",
                                 "rate_run", "pause_reset", "clock_loss", "reserve_guarantee",
                                 "reserve_threshold", "reserve_changes", "reserve_pause",
-                                "reserve_faults"}))
+                                "reserve_faults", "shared_limit_count", "grant_stop_discard",
+                                "enable_fault_count"}))
             give_up("a known test name");
 `ifdef NETLIST
         if (test_name != "smoke")

@@ -83,6 +83,9 @@ what the model still holds.
 | `reserve_changes` | every mode change of the specification's table: review case 22 (`R(0)` raised to 100 with 10 cells free and the link down), a reservation lowered below its count, a factor changed, a core reset in mid-traffic with a RESERVE write as it ends (refused) and one right after STATUS bit 12 (accepted), refusals of RESERVE and PAUSE_FREE with the interrupt bit cleared and set again, and RESERVE writes aimed at an admission and at a free of their group |
 | `reserve_pause` | PAUSE on every port with `R = 51` in 31 groups and 19 in the last (1,600 cells), the two writes above that refused, through a core reset: XOFF in the reset, XON once initialized; then port 0 without PAUSE floods the pool while ports 1 to 3, 120 cells in each group, stay exempt and send no XOFF, and ports 4 to 7 do |
 | `reserve_faults` | a double-bit error in a packet of a group with a reservation and a threshold, then a link fault that rewinds packets of two such groups: GROUP_CELLS, SHARED_FREE and FREE_CELLS against the model with the queues held |
+| `shared_limit_count` | port 0 to VOQ 0 with group 0 at factor 1/64 and grants held: a 1,522-byte frame, a second one dropped as `shared_limit`, a 64-byte frame, then 64-byte frames dropped as `voq_limit` and `port_limit` with VOQ_LIMIT and PORT_LIMIT at 25 cells; VOQ 0's dropped frames (VOQ_COUNT entry 3) rise by one at each drop and stay at each admission |
+| `grant_stop_discard` | five 200-byte packets on VOQ 0 and a 65,535-byte grant to it, then 1 to 23 bits of the next word before the grant clock stops for 2 µs: at each stop point the grant never starts, no packet or report word is sent, and GRANTS_DISCARDED and LINK_FAULTS rise by one each; then the same grant with its next word failing its CRC, which also counts one error |
+| `enable_fault_count` | CTRL bit 8 cleared with the link up is one link fault, and down words from the fabric while the receiver is still aligned on the training that follows are one more, which sets IRQ_STATUS bit 0 again after it was cleared |
 
 Every test ends with the same checks. The last backlog report of every VOQ
 must equal the model's backlog, every admitted frame must have been accepted
