@@ -24,6 +24,7 @@ module tb_top;
     import "DPI-C" function int tb_phys_busy();
     import "DPI-C" function void tb_next_frame_cut(input int port);
     import "DPI-C" function longint tb_grant_word(input real last_bit_ns);
+    import "DPI-C" function int tb_grant_word_bits();
     import "DPI-C" function real tb_grant_bit_ns();
     import "DPI-C" function real tb_ref_half_ns(input real time_ns);
     import "DPI-C" function void tb_fabric_sample(input int lanes, input real time_ns);
@@ -189,6 +190,7 @@ module tb_top;
     real      grant_time = 200.0;
     real      bit_ns;
     longint   grant_bits;
+    int       word_bits;
     initial begin
         forever begin
             bit_ns = tb_grant_bit_ns();
@@ -197,7 +199,8 @@ module tb_top;
                 grant_time = grant_time + real'(grant_bits[63:49]);
                 #(grant_time - $realtime);
             end else begin
-                for (int b = 0; b < 24; b++) begin
+                word_bits = tb_grant_word_bits();
+                for (int b = 0; b < word_bits; b++) begin
                     #(grant_time - $realtime);
                     grant_lane[0] = grant_bits[b];
                     grant_lane[1] = grant_bits[24+b];
@@ -1668,6 +1671,8 @@ module tb_top;
         wait_quiet(100.0);
     endtask
 
+    `include "tb_link_events.svh"
+
     // Test selection and watchdog
 
     real timeout_us;
@@ -1727,6 +1732,9 @@ module tb_top;
     `RUN_TEST("reserve_faults", test_reserve_faults())
     `RUN_TEST("pause_line_rate", test_pause_line_rate())
     `RUN_TEST("preamble_sfd", test_preamble_sfd())
+    `RUN_TEST("shared_limit_count", test_shared_limit_count())
+    `RUN_TEST("grant_stop_discard", test_grant_stop_discard())
+    `RUN_TEST("enable_fault_count", test_enable_fault_count())
 
 `undef RUN_TEST
 
@@ -1746,7 +1754,8 @@ module tb_top;
                                 "control_crc", "fabric_down", "grant_reset", "reset_edges",
                                 "rate_run", "pause_reset", "clock_loss", "reserve_guarantee",
                                 "reserve_threshold", "reserve_changes", "reserve_pause",
-                                "reserve_faults", "pause_line_rate", "preamble_sfd"}))
+                                "reserve_faults", "pause_line_rate", "preamble_sfd",
+                                "shared_limit_count", "grant_stop_discard", "enable_fault_count"}))
             give_up("a known test name");
 `ifdef NETLIST
         if (test_name != "smoke")

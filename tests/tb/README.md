@@ -95,6 +95,9 @@ what the model still holds.
 | `reserve_faults` | a double-bit error in a packet of a group with a reservation and a threshold, then a link fault that rewinds packets of two such groups: GROUP_CELLS, SHARED_FREE and FREE_CELLS against the model with the queues held |
 | `pause_line_rate` | PAUSE on every port with 65,535 quanta and the PAUSE levels left at their reset values, grants held while every port receives tagged frames back to back for 70 µs, first 1,518 bytes with the ports in phase, then 1,522 bytes and then 64 to 1,522 bytes with each port started at a random point of a frame. No port may send a PAUSE frame or hold back its partner, each must take its frames at line rate, and every frame must be admitted once grants resume. The highest occupancy of each port FIFO is logged but not checked |
 | `preamble_sfd` | a 100-byte tagged frame on port 0 whose RX_DV starts at the SFD, then the same frame behind 1 to 7 preamble bytes, must each be admitted and forwarded with no `fcs` drop. Two bursts that start with `0x00` (before the SFD, and before a whole preamble) must each be dropped as `fcs` and not admitted. PORT_STATS entry 0 rises by exactly one for every frame and burst |
+| `shared_limit_count` | port 0 to VOQ 0 with group 0 at factor 1/64 and grants held: a 1,522-byte frame, a second one dropped as `shared_limit`, a 64-byte frame, then 64-byte frames dropped as `voq_limit` and `port_limit` with VOQ_LIMIT and PORT_LIMIT at 25 cells; VOQ 0's dropped frames (VOQ_COUNT entry 3) rise by one at each drop and stay at each admission |
+| `grant_stop_discard` | five 200-byte packets on VOQ 0 and a 65,535-byte grant to it, then 1 to 23 bits of the next word before the grant clock stops for 2 µs: at each stop point the grant never starts, no packet or report word is sent, and GRANTS_DISCARDED and LINK_FAULTS rise by one each; then the same grant with its next word failing its CRC, which also counts one error |
+| `enable_fault_count` | CTRL bit 8 cleared with the link up is one link fault, and down words from the fabric while the receiver is still aligned on the training that follows are one more, which sets IRQ_STATUS bit 0 again after it was cleared |
 
 Every test ends with the same checks. The last backlog report of every VOQ
 must equal the model's backlog, every admitted frame must have been accepted
