@@ -13,7 +13,7 @@ namespace oxted {
 namespace {
 
 constexpr uint32_t kDeficitMask = (1u << 18) - 1;
-constexpr int kExemptCells = 88;
+constexpr int kExemptCells = 136;
 
 struct Packet {
     int voq = 0;

@@ -47,8 +47,8 @@ struct Config {
     // cells, [15:12] factor code. The register itself holds the code in
     // bits [19:16].
     std::array<uint16_t, kGroups> reserve{};
-    uint16_t pause_free_xoff = 768;  // PAUSE_FREE[11:0]
-    uint16_t pause_free_xon = 960;   // PAUSE_FREE[27:16]
+    uint16_t pause_free_xoff = 1152;  // PAUSE_FREE[11:0]
+    uint16_t pause_free_xon = 1344;   // PAUSE_FREE[27:16]
 
     Config();
 };
@@ -155,7 +155,7 @@ public:
     int reserved_unused() const;       // U
     int shared_used() const;           // S
     int shared_free() const;           // Fs = max(0, free - U)
-    bool port_exempt(int port) const;  // R(g) - o(g) >= 88 in all four groups
+    bool port_exempt(int port) const;  // R(g) - o(g) >= 136 in all four groups
 
 private:
     struct Impl;

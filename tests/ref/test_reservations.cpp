@@ -26,7 +26,7 @@ struct Recount {
     std::array<int, kGroups> code{};
     std::array<int, kGroups> voq_limit{};
     std::array<int, kPorts> port_limit{};
-    int xon = 960;
+    int xon = 1344;
 
     Recount() {
         voq_limit.fill(kCells);
@@ -61,7 +61,7 @@ struct Recount {
 
     bool exempt(int port) const {
         for (int c = 0; c < 4; ++c)
-            if (reserved[4 * port + c] - count[4 * port + c] < 88) return false;
+            if (reserved[4 * port + c] - count[4 * port + c] < 136) return false;
         return true;
     }
 
@@ -301,21 +301,21 @@ TEST(reserve_reset_values_are_release_1_0) {
 
 TEST(reserve_refusal_rules) {
     Config config;
-    CHECK_EQ(config.pause_free_xoff, 768);
-    CHECK_EQ(config.pause_free_xon, 960);
+    CHECK_EQ(config.pause_free_xoff, 1152);
+    CHECK_EQ(config.pause_free_xon, 1344);
     for (uint16_t value : config.reserve) CHECK_EQ(value, 0);
 
-    // 1,600 cells leave the reset XON level of 960, and 1,601 do not
-    CHECK(reserve_allowed(config, 0, 1600, 0, true));
-    CHECK(!reserve_allowed(config, 0, 1601, 0, true));
-    CHECK(!reserve_allowed(config, 0, 1600, 0, false));
-    config.reserve[0] = 1000;
+    // 1,216 cells leave the reset XON level of 1,344, and 1,217 do not
+    CHECK(reserve_allowed(config, 0, 1216, 0, true));
+    CHECK(!reserve_allowed(config, 0, 1217, 0, true));
+    CHECK(!reserve_allowed(config, 0, 1216, 0, false));
+    config.reserve[0] = 616;
     config.reserve[31] = uint16_t(600 | 13 << 12);
     CHECK(!reserve_allowed(config, 1, 1, 0, true));
     CHECK(reserve_allowed(config, 31, 600, 1, true));
     CHECK(reserve_allowed(config, 31, 0, 0, true));
-    CHECK(pause_free_allowed(config, 768, 960));
-    CHECK(!pause_free_allowed(config, 768, 961));
+    CHECK(pause_free_allowed(config, 1152, 1344));
+    CHECK(!pause_free_allowed(config, 1152, 1345));
 
     // At XON 0 the sum may reach 2,560
     config.pause_free_xon = 0;

@@ -40,7 +40,7 @@ The group counts, `U`, `S` and `Fs` are kept as running totals, as the cell mana
 | `reserved_unused()` | `U` |
 | `shared_used()` | `S` |
 | `shared_free()` | `Fs`, as SHARED_FREE reads it |
-| `port_exempt(p)` | every group of port `p` has at least 88 unused reserved cells |
+| `port_exempt(p)` | every group of port `p` has at least 136 unused reserved cells |
 
 ## Faults and resume
 
