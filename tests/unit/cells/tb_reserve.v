@@ -707,26 +707,26 @@ module tb_reserve;
         $display("PAUSE exemption");
         reserve(0, 0, 0);
         for (k = 4; k < 8; k = k + 1)
-            reserve(k, 88, 0);
-        expect_exempt(8'b0000_0010, "port 1 exempt with 88 in each group");
+            reserve(k, 136, 0);
+        expect_exempt(8'b0000_0010, "port 1 exempt with 136 in each group");
         frame(0, 1, 4 * 60 + 2, 1);
-        expect_exempt(8'b0000_0000, "87 unused in one group ends the exemption");
+        expect_exempt(8'b0000_0000, "135 unused in one group ends the exemption");
         free_all;
         expect_exempt(8'b0000_0010, "the free restores the exemption");
-        reserve(7, 87, 0);
-        expect_exempt(8'b0000_0000, "a reservation of 87 is not exempt");
+        reserve(7, 135, 0);
+        expect_exempt(8'b0000_0000, "a reservation of 135 is not exempt");
         reserve(7, 200, 0);
-        for (k = 0; k < 4; k = k + 1)
+        for (k = 0; k < 2; k = k + 1)
             frame(1, 1, 4 * 61 + 3, 24);
-        expect_exempt(8'b0000_0010, "104 unused of 200 stays exempt");
+        expect_exempt(8'b0000_0010, "152 unused of 200 stays exempt");
         frame(1, 1, 4 * 61 + 3, 24);
-        expect_exempt(8'b0000_0000, "80 unused of 200 is not exempt");
+        expect_exempt(8'b0000_0000, "128 unused of 200 is not exempt");
 
         $display("core reset with reservations kept");
         reserve(20, 300, 9);
         frame(0, 5, 4 * 70 + 0, 24);
         frame(1, 5, 4 * 70 + 0, 12);
-        reserve_sum = 88 * 3 + 200 + 300;
+        reserve_sum = 136 * 3 + 200 + 300;
         @(posedge clk);
         #1 rst = 1'b1;
         repeat (5) @(posedge clk);

@@ -560,7 +560,7 @@ module tb_host;
             link_state = 2'd0;
             for (g = 0; g < 32; g = g + 1)
                 reserve_expect[g] = 32'd0;
-            pause_free_expect = pause_free_word(768, 960);
+            pause_free_expect = pause_free_word(1152, 1344);
             spi_write(24'h000004, 32'h7F);
             spi_write(24'h000005, 32'h40);
             expect_reg("IRQ_ENABLE bit 6", 24'h000005, 32'h40);
@@ -576,23 +576,23 @@ module tb_host;
             shared_free = 12'd1500;
 
             $display("accepted RESERVE writes reach the cell manager");
-            write_reserve("RESERVE accepted", 5, reserve_word(100, 8), 1'b1);
+            write_reserve("RESERVE accepted", 5, reserve_word(76, 8), 1'b1);
             write_reserve("RESERVE other bits ignored", 5, 32'hFFF9_F123, 1'b1);
             take_delay = 60;
             fork
-                write_reserve("RESERVE held until taken", 5, reserve_word(100, 8), 1'b1);
+                write_reserve("RESERVE held until taken", 5, reserve_word(76, 8), 1'b1);
                 begin
                     wait (reserve_valid === 1'b1);
                     repeat (50) @(posedge core_clk);
                     check("RESERVE still posted before the take", reserve_valid, 1'b1);
                     check("RESERVE posted group", reserve_group, 5);
-                    check("RESERVE posted value", reserve_value, 16'h8064);
+                    check("RESERVE posted value", reserve_value, 16'h804C);
                 end
             join
             take_delay = 3;
             for (g = 0; g < 16; g = g + 1)
                 if (g != 5)
-                    write_reserve("RESERVE up to 1,600 cells", g, reserve_word(100, g), 1'b1);
+                    write_reserve("RESERVE up to 1,216 cells", g, reserve_word(76, g), 1'b1);
 
             $display("refusals on the sum and the pool");
             write_reserve("pool one below XON refused", 16, reserve_word(1, 0), 1'b0);
@@ -600,25 +600,25 @@ module tb_host;
             clear_refusal;
             expect_reg("bit 6 cleared", 24'h000004, 32'h0);
             check("irq_n released after clearing bit 6", irq_n, 1'bz);
-            write_reserve("refused again after clearing", 3, reserve_word(101, 3), 1'b0);
+            write_reserve("refused again after clearing", 3, reserve_word(77, 3), 1'b0);
             check("irq_n on the second refusal", irq_n, 1'b0);
             clear_refusal;
-            write_reserve("factor alone at the limit", 3, reserve_word(100, 13), 1'b1);
-            write_reserve("lowering accepted", 15, reserve_word(99, 1), 1'b1);
+            write_reserve("factor alone at the limit", 3, reserve_word(76, 13), 1'b1);
+            write_reserve("lowering accepted", 15, reserve_word(75, 1), 1'b1);
             write_reserve("pool equal to XON accepted", 16, reserve_word(1, 2), 1'b1);
             write_reserve("4,095 cells refused", 20, reserve_word(4095, 0), 1'b0);
             clear_refusal;
-            write_pause_free("PAUSE_FREE XON above the pool", pause_free_word(700, 961), 1'b0);
+            write_pause_free("PAUSE_FREE XON above the pool", pause_free_word(700, 1345), 1'b0);
             clear_refusal;
-            write_pause_free("PAUSE_FREE XON equal to the pool", pause_free_word(700, 960), 1'b1);
+            write_pause_free("PAUSE_FREE XON equal to the pool", pause_free_word(700, 1344), 1'b1);
             write_pause_free("PAUSE_FREE XON 0", pause_free_word(0, 0), 1'b1);
-            write_reserve("sum 2,560 with XON 0", 31, reserve_word(960, 4), 1'b1);
+            write_reserve("sum 2,560 with XON 0", 31, reserve_word(1344, 4), 1'b1);
             write_reserve("sum 2,561 refused", 30, reserve_word(1, 0), 1'b0);
             clear_refusal;
             write_pause_free("PAUSE_FREE XON 1 on an empty pool", pause_free_word(0, 1), 1'b0);
             clear_refusal;
-            write_reserve("sum back to 1,600", 31, reserve_word(0, 4), 1'b1);
-            write_pause_free("PAUSE_FREE reset levels", pause_free_word(768, 960), 1'b1);
+            write_reserve("sum back to 1,216", 31, reserve_word(0, 4), 1'b1);
+            write_pause_free("PAUSE_FREE reset levels", pause_free_word(1152, 1344), 1'b1);
 
             $display("RESERVE and the core's readiness");
             ready_manual = 1'b1;
@@ -628,7 +628,7 @@ module tb_host;
             expect_reg("STATUS bit 12 low", 24'h000003, {19'd0, 1'b0, 2'd0, 8'hFF, 2'b11});
             expect_reg("SHARED_FREE 0 before ready", 24'h00000F, 32'd0);
             expect_reg("GROUP_CELLS 0 before ready", 24'h000070 + 9, 32'd0);
-            expect_reg("RESERVE readable before ready", 24'h000050 + 9, reserve_word(100, 9));
+            expect_reg("RESERVE readable before ready", 24'h000050 + 9, reserve_word(76, 9));
             write_reserve("RESERVE refused before ready", 9, reserve_word(50, 0), 1'b0);
             clear_refusal;
             for (g = -1; g <= 1; g = g + 1) begin
@@ -654,7 +654,7 @@ module tb_host;
             spi_write(24'h000002, 32'h0);
             while (dut.init_done !== 1'b1)
                 @(posedge core_clk);
-            expect_reg("RESERVE kept over a core reset", 24'h000050, reserve_word(100, 0));
+            expect_reg("RESERVE kept over a core reset", 24'h000050, reserve_word(76, 0));
             expect_reg("RESERVE 9 kept over a core reset", 24'h000059, reserve_word(51, 0));
             expect_reg("GROUP_CELLS after the core reset", 24'h00008F, 100 + 7 * 31);
             write_reserve("RESERVE after the core reset", 9, reserve_word(60, 7), 1'b1);
@@ -678,20 +678,20 @@ module tb_host;
                 check("RESERVE store cleared by rst_n", dut.reserve_store[g], 16'd0);
             expect_reg("RESERVE 0 cleared by rst_n", 24'h000050, 32'd0);
             expect_reg("RESERVE 9 cleared by rst_n", 24'h000059, 32'd0);
-            expect_reg("PAUSE_FREE reset", 24'h000048, pause_free_word(768, 960));
+            expect_reg("PAUSE_FREE reset", 24'h000048, pause_free_word(1152, 1344));
             expect_reg("IRQ_STATUS reset", 24'h000004, 32'd0);
             for (g = 0; g < 32; g = g + 1)
                 reserve_expect[g] = 32'd0;
-            pause_free_expect = pause_free_word(768, 960);
+            pause_free_expect = pause_free_word(1152, 1344);
 
             $display("PAUSE_FREE with no reservation set");
             write_pause_free("PAUSE_FREE XON 4,095 with no reservation", pause_free_word(4095, 4095), 1'b1);
             write_reserve("any reservation refused at XON 4,095", 2, reserve_word(1, 0), 1'b0);
             clear_refusal;
             write_reserve("factor alone accepted at XON 4,095", 2, reserve_word(0, 5), 1'b1);
-            write_pause_free("PAUSE_FREE back to reset levels", pause_free_word(768, 960), 1'b1);
+            write_pause_free("PAUSE_FREE back to reset levels", pause_free_word(1152, 1344), 1'b1);
 
-            write_reserve("sum cleared by rst_n", 0, reserve_word(1600, 0), 1'b1);
+            write_reserve("sum cleared by rst_n", 0, reserve_word(1216, 0), 1'b1);
             write_reserve("and counts from there", 1, reserve_word(1, 0), 1'b0);
         end
     endtask
