@@ -71,6 +71,8 @@ mutant pop_in_sweep "!sweeping && !host_take" "!host_take"
 mutant ecc_not_counted "second_valid = (k == 3) ? ecc_valid" "second_valid = (k == 7) ? ecc_valid"
 mutant second_push_lost "kept + 3'd1 == slot[2:0]" "kept + 3'd2 == slot[2:0]"
 mutant vlan_miss_counted "adm_cause >= CAUSE_BUFFER_FULL" "adm_cause >= 4'd5"
+mutant shared_limit_not_counted "adm_cause == CAUSE_SHARED_LIMIT" "1'b0"
+mutant limit_range_open "adm_cause <= CAUSE_PORT_LIMIT) ||" "adm_cause <= 4'd12) ||"
 mutant bad_frame_sent "event_valid[1] <= free_take && !free_bad" "event_valid[1] <= free_take"
 
 echo "$passed passed, $failed failed"

@@ -214,10 +214,10 @@ module tb_voq_counters;
                 adm_done = 1'b1;
                 adm_voq = adm_delay_voq[2];
                 adm_accept = pick(2);
-                adm_cause = adm_accept ? 4'd0 : 4'd5 + pick(7);
+                adm_cause = adm_accept ? 4'd0 : 4'd5 + pick(9);
                 if (adm_accept)
                     count_event(adm_voq, 0, 1);
-                else if (adm_cause >= 4'd7 && adm_cause <= 4'd9)
+                else if ((adm_cause >= 4'd7 && adm_cause <= 4'd9) || adm_cause == 4'd13)
                     count_event(adm_voq, 3, 1);
             end
             adm_delay = {adm_delay[1:0], 1'b0};
