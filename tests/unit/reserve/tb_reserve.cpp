@@ -927,7 +927,7 @@ void case_sum(Bench& bench, int per_group) {
     bench.check(bench.reserved_unused() == kGroups * per_group && bench.shared_used() == 0,
                 "U is the sum again after a core reset");
     bench.read_groups();
-    bench.report(per_group == 80 ? "reservations summing to 2,560" : "reservations summing to 1,600");
+    bench.report(per_group == 80 ? "reservations summing to 2,560" : "reservations summing to 1,216");
 }
 
 void case_factor_64(Bench& bench) {
@@ -986,7 +986,7 @@ int main(int argc, char** argv) {
         case_count_at_reservation(bench);
         case_review_22(bench);
         case_sum(bench, 80);
-        case_sum(bench, 50);
+        case_sum(bench, 38);
         case_factor_64(bench);
         case_lowered(bench);
 
@@ -1013,7 +1013,7 @@ int main(int argc, char** argv) {
         draining.release = 0.9;
         Traffic narrow = filling;
         narrow.admit = 0.02;
-        narrow.reserve_sum = 1600;
+        narrow.reserve_sum = 1216;
         narrow.destinations = 4;
 
         for (int round = 0; round < 4 * scale; round++) {
