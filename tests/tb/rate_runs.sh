@@ -7,7 +7,7 @@ root=$(pwd)
 usage() {
     echo "usage: $0 [--build DIR] [--cores N] [--short] [--plant FAULT] [run ...]"
     echo "runs are PATTERN_SIZE[_fast][_resv|_tight], PATTERN one, own or spread, SIZE a length or mix,"
-    echo "_resv with every group at 24 reserved cells and factor 2, _tight at factor 1/64"
+    echo "_resv with every group at 16 reserved cells and factor 2, _tight at factor 1/64"
     exit 2
 }
 
@@ -184,7 +184,7 @@ lines.append(f"{passed} of {len(names)} runs pass.")
 def cell(fields, key, form="{}"):
     return form.format(float(fields[key])) if key in fields else "-"
 
-configs = [("", "reset values"), ("_resv", "24 reserved cells and factor 2 for every group"),
+configs = [("", "reset values"), ("_resv", "16 reserved cells and factor 2 for every group"),
            ("_tight", "factor 1/64 and no reservation for every group")]
 
 def config_of(name):

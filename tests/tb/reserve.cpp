@@ -8,7 +8,7 @@ constexpr uint32_t kPauseFree = 0x000048;
 constexpr uint32_t kReserveBase = 0x000050;
 constexpr uint32_t kGroupCellsBase = 0x000070;
 constexpr uint32_t kRefusedBit = 1u << 6;
-constexpr uint32_t kPauseFreeReset = 960u << 16 | 768u;
+constexpr uint32_t kPauseFreeReset = 1344u << 16 | 1152u;
 
 // The host block's side: what RESERVE and PAUSE_FREE read back, the
 // refusal bit, and accepted writes that the cell manager has yet to apply

@@ -125,7 +125,7 @@
         tb_expect(tb_pause_frames(3, 0) > 0 && tb_pause_frames(3, 1) > 0,
                   "port 3 sends XOFF and XON on its FIFO level");
         pause_control(3, 1'b0, 16'h0080);
-        spi_write(32'h000038 + 3, {16'd768, 16'd1792});
+        spi_write(32'h000038 + 3, {16'd2560, 16'd3584});
 
         tb_note("PAUSE on, grants held");
         spi_write(32'h000018, 400);

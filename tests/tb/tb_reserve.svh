@@ -445,7 +445,7 @@
         expect_refused_bit(1'b1, "after a RESERVE write above 2,560 cells in all");
         check_irq_pin(1'b1, "after a second refusal");
         clear_refused_bit();
-        spi_write(PAUSE_FREE, {4'd0, 12'd2500, 4'd0, 12'd768});
+        spi_write(PAUSE_FREE, {4'd0, 12'd2500, 4'd0, 12'd1152});
         tb_expect(!tb_reserve_accepted(), "test setup: PAUSE_FREE XON above the pool refused");
         check_with_model(PAUSE_FREE);
         expect_refused_bit(1'b1, "after a PAUSE_FREE write with XON above the pool");
@@ -457,7 +457,7 @@
     endtask
 `endif
 
-    // PAUSE on every port with R = 51 for every group through a core reset,
+    // PAUSE on every port with R = 39 for every group through a core reset,
     // then a port without PAUSE flooding the pool while exempt ports send
     task automatic test_reserve_pause();
         int xoff_before[8];
@@ -466,15 +466,15 @@
         int groups[] = '{0, 4, 8, 12, 16, 20, 24, 28};
         tb_policy(FROM_MODEL, PACED, 0.0);
 
-        // 32 x 51 cells would leave a pool of 928 below the XON level of 960,
-        // so the last group takes 19 and the sum is 1,600
-        tb_note("R = 51 for every group up to 1,600 cells");
+        // 32 x 39 cells would leave a pool of 1,312 below the XON level of
+        // 1,344, so the last group takes 7 and the sum is 1,216
+        tb_note("R = 39 for every group up to 1,216 cells");
         for (int g = 0; g < 31; g++)
-            reserve_expect(g, 51, 0, 1'b1);
-        reserve_expect(31, 51, 0, 1'b0);
-        reserve_expect(31, 20, 0, 1'b0);
-        reserve_expect(31, 19, 0, 1'b1);
-        expect_refused_bit(1'b1, "after the writes that passed 1,600 cells");
+            reserve_expect(g, 39, 0, 1'b1);
+        reserve_expect(31, 39, 0, 1'b0);
+        reserve_expect(31, 8, 0, 1'b0);
+        reserve_expect(31, 7, 0, 1'b1);
+        expect_refused_bit(1'b1, "after the writes that passed 1,216 cells");
         clear_refused_bit();
         check_with_model(SHARED_FREE);
 
@@ -515,21 +515,24 @@
         wait_phys(500.0);
         wait_quiet(200.0);
 
-        // Ports 1 to 3 keep 120 cells in each group and stay below 32 of
+        // Ports 1 to 3 keep 168 cells in each group and stay below 32 of
         // them, so they are exempt; ports 4 to 7 are not
         tb_note("port 0 without PAUSE floods the pool");
         for (int g = 0; g < 32; g++)
             if (g < 4 || g >= 16)
                 reserve_expect(g, 0, 0, 1'b1);
-        for (int g = 4; g < 16; g++)
-            reserve_expect(g, 120, 0, 1'b1);
 
-        // PAUSE_FREE changes only while PAUSE is off. An XOFF level 70 cells
-        // below the pool lets three of port 0's frames take it below.
+        // PAUSE_FREE changes only while PAUSE is off. Its XON level comes
+        // down before the reservations grow, because 12 groups of 168 cells
+        // leave a pool of 544. An XOFF level 70 cells below the pool lets
+        // three of port 0's frames take it below.
         for (int p = 0; p < 8; p++)
             pause_control(p, 1'b0, 16'h0080);
-        spi_write(PAUSE_FREE, {4'd0, 12'd1100, 4'd0, 12'd1050});
-        tb_expect(tb_reserve_accepted(), "test setup: PAUSE_FREE XON 1,100 within the pool of 1,120");
+        spi_write(PAUSE_FREE, {4'd0, 12'd524, 4'd0, 12'd474});
+        tb_expect(tb_reserve_accepted(), "test setup: PAUSE_FREE XON 524 within the pool of 2,092");
+        for (int g = 4; g < 16; g++)
+            reserve_expect(g, 168, 0, 1'b1);
+        check_with_model(SHARED_FREE);
         for (int p = 1; p < 8; p++)
             pause_control(p, 1'b1, 16'h0080);
         for (int p = 0; p < 8; p++) begin

@@ -609,15 +609,15 @@ module tb_top;
         check_register(32'h000002, 32'h0000_0000, "RESET");
         check_register(32'h000005, 32'h0000_0002, "IRQ_ENABLE");
         check_register(32'h000006, 32'h0000_0000, "ECC_CORRECTED");
-        check_register(32'h000048, {4'd0, 12'd960, 4'd0, 12'd768}, "PAUSE_FREE");
+        check_register(32'h000048, {4'd0, 12'd1344, 4'd0, 12'd1152}, "PAUSE_FREE");
         for (int p = 0; p < 8; p += 7) begin
             check_register(32'h000010 + p, 32'h0001_E4E4, "PORT_CFG");
             check_register(32'h000018 + p, 32'd2560, "PORT_LIMIT");
             check_register(32'h000020 + p, 32'hFFFF_0000, "PAUSE_CTRL");
             check_register(32'h000028 + p, p, "PAUSE_SA_LO");
             check_register(32'h000030 + p, 32'h0000_0200, "PAUSE_SA_HI");
-            check_register(32'h000038 + p, {3'd0, 13'd768, 3'd0, 13'd1792}, "PAUSE_FIFO");
-            check_register(32'h000040 + p, {4'd0, 12'd144, 4'd0, 12'd96}, "PAUSE_CELLS");
+            check_register(32'h000038 + p, {3'd0, 13'd2560, 3'd0, 13'd3584}, "PAUSE_FIFO");
+            check_register(32'h000040 + p, {4'd0, 12'd192, 4'd0, 12'd144}, "PAUSE_CELLS");
         end
 
         // Write every field of port 7's PAUSE registers, then restore them
@@ -636,9 +636,9 @@ module tb_top;
         spi_write(32'h000027, 32'hFFFF_0000);
         spi_write(32'h00002F, 32'd7);
         spi_write(32'h000037, 32'h0000_0200);
-        spi_write(32'h00003F, {3'd0, 13'd768, 3'd0, 13'd1792});
-        spi_write(32'h000047, {4'd0, 12'd144, 4'd0, 12'd96});
-        spi_write(32'h000048, {4'd0, 12'd960, 4'd0, 12'd768});
+        spi_write(32'h00003F, {3'd0, 13'd2560, 3'd0, 13'd3584});
+        spi_write(32'h000047, {4'd0, 12'd192, 4'd0, 12'd144});
+        spi_write(32'h000048, {4'd0, 12'd1344, 4'd0, 12'd1152});
     endtask
 
     task automatic host_pins_summary();
@@ -1549,11 +1549,11 @@ module tb_top;
             end
         end
         // Set every group as the user guide's line-rate configuration does
-        // (24 cells, factor 2), or with a factor of 1/64 and no reservation,
+        // (16 cells, factor 2), or with a factor of 1/64 and no reservation,
         // which must drop frames as shared_limit and lose nothing else
         if (reserve == "line" || reserve == "tight") begin
             for (int g = 0; g < 32; g++)
-                spi_write(32'h000050 + g, reserve == "line" ? 32'h0008_0018 : 32'h0001_0000);
+                spi_write(32'h000050 + g, reserve == "line" ? 32'h0008_0010 : 32'h0001_0000);
         end else if (reserve != "none") begin
             tb_expect(0, $sformatf("unknown reservation configuration %s", reserve));
         end

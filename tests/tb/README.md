@@ -81,7 +81,7 @@ what the model still holds.
 | `reserve_guarantee` | with grants held, group 0 takes the whole shared pool of 110 cells and is refused beyond it, and group 4 then admits every frame inside its 200 reserved cells and is refused as `buffer_full` for the rest |
 | `reserve_threshold` | one, two and four groups with no reservation fill a pool of 320 cells at once at factors 1/2 and 2 with grants held, and each stops within one frame (24 cells) of `a * P / (1 + N a)` |
 | `reserve_changes` | every mode change of the specification's table: review case 22 (`R(0)` raised to 100 with 10 cells free and the link down), a reservation lowered below its count, a factor changed, a core reset in mid-traffic with a RESERVE write as it ends (refused) and one right after STATUS bit 12 (accepted), refusals of RESERVE and PAUSE_FREE with the interrupt bit cleared and set again, and RESERVE writes aimed at an admission and at a free of their group |
-| `reserve_pause` | PAUSE on every port with `R = 51` in 31 groups and 19 in the last (1,600 cells), the two writes above that refused, through a core reset: XOFF in the reset, XON once initialized; then port 0 without PAUSE floods the pool while ports 1 to 3, 120 cells in each group, stay exempt and send no XOFF, and ports 4 to 7 do |
+| `reserve_pause` | PAUSE on every port with `R = 39` in 31 groups and 7 in the last (1,216 cells), the two writes above that refused, through a core reset: XOFF in the reset, XON once initialized; then port 0 without PAUSE floods the pool while ports 1 to 3, 168 cells in each group, stay exempt and send no XOFF, and ports 4 to 7 do |
 | `reserve_faults` | a double-bit error in a packet of a group with a reservation and a threshold, then a link fault that rewinds packets of two such groups: GROUP_CELLS, SHARED_FREE and FREE_CELLS against the model with the queues held |
 
 Every test ends with the same checks. The last backlog report of every VOQ
