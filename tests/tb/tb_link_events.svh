@@ -78,9 +78,7 @@
     endtask
 
     // One grant of 65,535 bytes to VOQ 0 lost in a link fault: never
-    // applied, one discard and one fault. GRANT_ERRORS is checked only when
-    // errors is not negative, because a word cut by a clock stop may be
-    // taken as a failed word once the clock returns.
+    // applied, one discard and one fault, and a CRC error if asked for
     task automatic lost_grant(input int errors, input string what, inout link_counts_t earlier);
         link_counts_t later;
         int headers;
@@ -103,11 +101,9 @@
         tb_expect(later.faults - earlier.faults == 1,
                   $sformatf("LINK_FAULTS rose by %0d %s, expected 1", later.faults - earlier.faults,
                             what));
-        tb_expect(errors < 0 || later.errors - earlier.errors == errors,
+        tb_expect(later.errors - earlier.errors == errors,
                   $sformatf("GRANT_ERRORS rose by %0d %s, expected %0d",
                             later.errors - earlier.errors, what, errors));
-        if (errors < 0)
-            tb_note($sformatf("GRANT_ERRORS rose by %0d %s", later.errors - earlier.errors, what));
         earlier = later;
     endtask
 
@@ -122,7 +118,7 @@
         read_link_counts(earlier);
         for (int bits = 1; bits <= 23; bits++) begin
             tb_grant_stop_after(bits, 2000.0);
-            lost_grant(-1, $sformatf("for a grant clock stop %0d bits after a grant", bits),
+            lost_grant(0, $sformatf("for a grant clock stop %0d bits after a grant", bits),
                        earlier);
         end
 
