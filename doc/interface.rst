@@ -612,7 +612,9 @@ While the grant receiver is aligned, each of these is a link fault:
 - the grant clock stopping for 16 word-clock cycles (114 ns).
 
 On a link fault the receiver drops its alignment, and a grant or resume
-waiting for its next word is discarded and counted. A grant is therefore
+waiting for its next word is discarded and counted. When the grant clock
+stops, the words that had arrived whole before the stop are checked once it
+runs again, and a grant or resume among them is discarded and counted too. A grant is therefore
 either applied, with a report word, or lost in a link fault, which the
 fabric learns of from the training that follows. The device cannot tell
 which word a failed word was, so a single failure is treated like a burst.
