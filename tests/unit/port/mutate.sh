@@ -70,7 +70,7 @@ mutant rx_error_ignored rtl/port/port_rx.v tb_port_rx "error_seen <= error_seen 
                 // Write" "error_seen <= error_seen;
 
                 // Write"
-mutant commit_short rtl/port/port_rx.v tb_port_rx "commit_ptr <= wr_ptr + 10'd1;" "commit_ptr <= wr_ptr;"
+mutant commit_short rtl/port/port_rx.v tb_port_rx "commit_ptr <= wr_ptr + 11'd1;" "commit_ptr <= wr_ptr;"
 mutant no_rollback_on_cut rtl/port/port_rx.v tb_port_rx "end else if (frame_end || cut)" "end else if (frame_end)"
 mutant no_cut_status rtl/port/port_rx.v tb_port_rx "wire frame_event = frame_end || burst_end || cut;" "wire frame_event = frame_end || burst_end;"
 mutant overflow_ignored rtl/port/port_rx.v tb_port_rx "!overflow && !fifo_full;" "1'b1;"
@@ -98,11 +98,17 @@ mutant tx_halves_swapped rtl/port/rgmii_tx_io.v tb_rgmii_tx_io ".D0(low_half[i])
 mutant tx_reset_lost rtl/port/rgmii_tx_io.v tb_rgmii_tx_io "reset_pipe <= {reset_pipe[0], tx_rst};" "reset_pipe <= 2'b00;"
 mutant tx_clock_stopped rtl/port/rgmii_tx_io.v tb_rgmii_tx_io "clock_run <= 1'b1;" "clock_run <= 1'b0;"
 mutant rx_tag_window_shut rtl/port/port_rx.v tb_port_rx "tag_window   <= byte_count[10:4] == 7'd0;" "tag_window   <= byte_count[10:3] == 8'd0;"
-mutant rx_full_never rtl/port/port_rx.v tb_port_rx "fifo_full    <= (wr_ptr[8:0] == rd_ptr_at_rx[8:0]) &&" "fifo_full    <= 1'b0 && (wr_ptr[8:0] == rd_ptr_at_rx[8:0]) &&"
+mutant rx_full_never rtl/port/port_rx.v tb_port_rx "fifo_full    <= (wr_ptr[9:0] == rd_ptr_at_rx[9:0]) &&" "fifo_full    <= 1'b0 && (wr_ptr[9:0] == rd_ptr_at_rx[9:0]) &&"
+mutant rx_fifo_half_depth rtl/port/port_rx.v tb_port_rx "fifo_full    <= (wr_ptr[9:0] == rd_ptr_at_rx[9:0]) &&
+                            (wr_ptr[10] != rd_ptr_at_rx[10]);" "fifo_full    <= (wr_ptr[8:0] == rd_ptr_at_rx[8:0]) &&
+                            (wr_ptr[9] != rd_ptr_at_rx[9]);"
+mutant sfd_start_as_fcs rtl/port/port_rx.v tb_port_rx "state          <= mac_sfd ? BODY : mac_preamble ? PREAMBLE : BAD;" "state          <= mac_preamble ? PREAMBLE : BAD;"
+mutant stray_start_as_preamble rtl/port/port_rx.v tb_port_rx "state          <= mac_sfd ? BODY : mac_preamble ? PREAMBLE : BAD;" "state          <= mac_sfd ? BODY : PREAMBLE;"
+mutant sfd_start_keeps_crc rtl/port/port_rx.v tb_port_rx "((state == PREAMBLE) || (state == IDLE) || (state == ENDING));" "(state == PREAMBLE);"
 mutant rx_status_write_early rtl/port/port_rx.v tb_port_rx "if (pending_age == 2'd2)" "if (pending_age == 2'd0)"
-mutant no_bypass rtl/port/classifier.v tb_classifier "first_bypass  <= table_we && (table_addr == lookup_addr);" "first_bypass  <= 1'b0;"
-mutant no_parity_check rtl/port/classifier.v tb_classifier "wire       low_parity_ok  = !(^lookup_low);" "wire       low_parity_ok  = 1'b1;"
-mutant miss_as_hit rtl/port/classifier.v tb_classifier "result_ok  <= parity_ok && entry[7];" "result_ok  <= parity_ok;"
+mutant no_bypass rtl/port/classifier.v tb_classifier "wire bypass_next = table_we && (table_addr == lookup_addr);" "wire bypass_next = 1'b0;"
+mutant no_parity_check rtl/port/classifier.v tb_classifier "result_cause[1] <= low_bad || high_bad;" "result_cause[1] <= 1'b0;"
+mutant miss_as_hit rtl/port/classifier.v tb_classifier "wire low_ok    = first_low && lookup_low[7] && (low_half0 ^ low_half1);" "wire low_ok    = first_low && (low_half0 ^ low_half1 ^ !lookup_low[7]);"
 mutant class_from_pcp_zero rtl/port/classifier.v tb_classifier "wire [2:0]  lookup_class = lookup_tagged ? lookup_pcp : 3'd0;" "wire [2:0]  lookup_class = 3'd0;"
 mutant host_read_late rtl/port/classifier.v tb_classifier "first_host_rd <= host_rd && sweep_done;" "first_host_rd <= 1'b0;"
 mutant sweep_short rtl/port/classifier.v tb_classifier "if (sweep_addr == 12'd4095)" "if (sweep_addr == 12'd2047)"
@@ -137,8 +143,9 @@ mutant status_valid_sticks rtl/port/port_rx.v tb_port_rx "            end else i
 mutant fifo_level_no_hysteresis rtl/port/port_rx.v tb_port_rx "            else if (fifo_below)
                 fifo_congested <= 1'b0;" "            else
                 fifo_congested <= 1'b0;"
-mutant fifo_level_strict rtl/port/port_rx.v tb_port_rx "fifo_above     <= {fifo_words, 3'd0} >= fifo_xoff_at_rx;" "fifo_above     <= {fifo_words, 3'd0} > fifo_xoff_at_rx;"
-mutant fifo_level_committed rtl/port/port_rx.v tb_port_rx "fifo_words     <= wr_ptr - rd_ptr_at_rx;" "fifo_words     <= wr_ptr - rd_ptr_at_rx - 10'd4;"
+mutant fifo_level_strict rtl/port/port_rx.v tb_port_rx "fifo_above     <= {fifo_words, 3'd0} >= {1'b0, fifo_xoff_at_rx};" "fifo_above     <= {fifo_words, 3'd0} > {1'b0, fifo_xoff_at_rx};"
+mutant fifo_level_narrow rtl/port/port_rx.v tb_port_rx "fifo_words     <= wr_ptr - rd_ptr_at_rx;" "fifo_words     <= (wr_ptr - rd_ptr_at_rx) & 11'h1FF;"
+mutant fifo_level_committed rtl/port/port_rx.v tb_port_rx "fifo_words     <= wr_ptr - rd_ptr_at_rx;" "fifo_words     <= wr_ptr - rd_ptr_at_rx - 11'd4;"
 
 # PAUSE frames at the pins
 mutant pause_da_wrong rtl/port/pause_tx.v tb_pause_tx "7'd10: field <= FIELD_C2;" "7'd10: field <= FIELD_80;"

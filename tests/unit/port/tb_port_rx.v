@@ -99,8 +99,8 @@ module tb_port_rx;
     wire [1:0]  stat_dest;
     wire        stat_fcs_bad;
     wire [1:0]  stat_control;
-    reg  [12:0] pause_fifo_xoff = 13'd1792;
-    reg  [12:0] pause_fifo_xon = 13'd768;
+    reg  [12:0] pause_fifo_xoff = 13'd3584;
+    reg  [12:0] pause_fifo_xon = 13'd2560;
     wire        fifo_congested;
 
     port_rx dut (
@@ -260,6 +260,14 @@ module tb_port_rx;
             for (i = 0; i < length; i = i + 1)
                 drive_byte(frame[i], 1'b1, i == error_byte);
             send_idle(12);
+        end
+    endtask
+
+    // Send a frame whose first byte is neither preamble nor SFD
+    task send_bad_start(input [7:0] first, input integer preamble, input integer length);
+        begin
+            drive_byte(first, 1'b1, 1'b0);
+            send_frame(preamble, length, -1);
         end
     endtask
 
@@ -499,10 +507,23 @@ module tb_port_rx;
         bad_frame(7, 1523, 0, -1, 4'd2, 1523);
         bad_frame(7, 1600, 0, -1, 4'd2, 1600);
         bad_frame(7, 300, 0, 30, 4'd3, 300);
-        bad_frame(0, 100, 0, -1, 4'd0, 0);
         bad_frame(8, 100, 0, -1, 4'd0, 0);
         good_frame(7, 64, 0, 12'd0, 3'd0);
         wait_drained("bad frames all reported");
+
+        section("frames that start at the SFD or at a stray byte");
+        good_frame(0, 100, 0, 12'd0, 3'd0);
+        good_frame(0, 64, 1, 12'd12, 3'd6);
+        // Follow the stray byte with six preamble bytes, so that taking it
+        // as a preamble byte would make a good frame
+        build_frame(100, 0, 12'd0, 3'd0, 0);
+        push_expect(1'b0, 4'd0, 0, 1'b0, 1'b0, 12'd0, 3'd0);
+        send_bad_start(8'hAA, 6, 100);
+        build_frame(100, 0, 12'd0, 3'd0, 0);
+        push_expect(1'b0, 4'd0, 0, 1'b0, 1'b0, 12'd0, 3'd0);
+        send_bad_start(8'h00, 6, 100);
+        good_frame(0, 1522, 0, 12'd0, 3'd0);
+        wait_drained("SFD starts read, stray starts reported as fcs");
 
         section("MAC control frames and destination classes");
         control_kind = 1;
@@ -530,33 +551,48 @@ module tb_port_rx;
         reader_on = 1'b0;
         repeat (50) @(posedge rx_clk);
         check(!fifo_congested, "not congested when empty");
+        // The core side reads two words ahead into its registers, so two
+        // frames of 1,518 bytes leave 378 of their 380 words in the RAM
+        good_frame(7, 1518, 0, 12'd0, 3'd0);
         good_frame(7, 1518, 0, 12'd0, 3'd0);
         repeat (50) @(posedge rx_clk);
-        check(!fifo_congested, "not congested at 1,520 bytes under 1,792");
-        // The core side reads two words ahead into its registers, so
-        // 226 words (1,808 bytes) of the 228 stay in the RAM
-        good_frame(7, 300, 0, 12'd0, 3'd0);
+        check(!fifo_congested, "not congested at 3,024 bytes under 3,584");
+        good_frame(7, 600, 0, 12'd0, 3'd0);
         repeat (50) @(posedge rx_clk);
-        check(fifo_congested, "congested at 1,808 bytes");
-        pause_fifo_xoff <= 13'd4000;
+        check(fifo_congested, "congested at 3,624 bytes");
+        pause_fifo_xoff <= 13'd8000;
         pause_fifo_xon  <= 13'd1000;
         repeat (50) @(posedge rx_clk);
         check(fifo_congested, "held between the two levels");
-        pause_fifo_xon  <= 13'd1800;
+        pause_fifo_xon  <= 13'd3616;
         repeat (50) @(posedge rx_clk);
         check(fifo_congested, "held just above the XON level");
-        pause_fifo_xon  <= 13'd1808;
+        pause_fifo_xon  <= 13'd3624;
         repeat (50) @(posedge rx_clk);
         check(!fifo_congested, "released at the XON level");
         pause_fifo_xon  <= 13'd1000;
-        pause_fifo_xoff <= 13'd1816;
+        pause_fifo_xoff <= 13'd3632;
         repeat (50) @(posedge rx_clk);
         check(!fifo_congested, "clear just below the XOFF level");
-        pause_fifo_xoff <= 13'd1808;
+        pause_fifo_xoff <= 13'd3624;
         repeat (50) @(posedge rx_clk);
         check(fifo_congested, "set again at the XOFF level");
-        pause_fifo_xoff <= 13'd1792;
-        pause_fifo_xon  <= 13'd768;
+
+        // Levels above 4,096 bytes need the full width of the count
+        pause_fifo_xoff <= 13'd4232;
+        pause_fifo_xon  <= 13'd3624;
+        repeat (50) @(posedge rx_clk);
+        check(!fifo_congested, "released before the FIFO passes 4,096 bytes");
+        good_frame(7, 600, 0, 12'd0, 3'd0);
+        repeat (50) @(posedge rx_clk);
+        check(!fifo_congested, "clear at 4,224 bytes under 4,232");
+        pause_fifo_xoff <= 13'd4224;
+        repeat (50) @(posedge rx_clk);
+        check(fifo_congested, "congested at 4,224 bytes");
+        pause_fifo_xoff <= 13'd3584;
+        pause_fifo_xon  <= 13'd2560;
+        repeat (50) @(posedge rx_clk);
+        check(fifo_congested, "congested at the reset levels");
         reader_on = 1'b1;
         wait_drained("congestion frames read");
         repeat (50) @(posedge rx_clk);
@@ -564,8 +600,10 @@ module tb_port_rx;
 
         section("fifo_full with the core side not reading");
         reader_on = 1'b0;
-        good_frame(7, 1518, 0, 12'd0, 3'd0);
-        good_frame(7, 1518, 0, 12'd0, 3'd0);
+        // Five frames of 1,518 bytes take 950 of the 1,024 words, and a
+        // sixth does not fit
+        for (i = 0; i < 5; i = i + 1)
+            good_frame(7, 1518, 0, 12'd0, 3'd0);
         build_frame(1518, 0, 12'd0, 3'd0, 0);
         push_expect(1'b0, 4'd4, 1518, 1'b0, 1'b0, 12'd0, 3'd0);
         send_frame(7, 1518, -1);
