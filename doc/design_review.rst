@@ -582,9 +582,9 @@ specification, section Buffer reservations.
        reserved cells.
      - high
      - RESERVE and PAUSE_FREE writes that leave the pool below the XON level
-       are refused (the reservations sum to at most 1,600 cells at the
-       reset levels), and a port whose groups each have 88 unused reserved
-       cells is exempt from condition 3.
+       are refused (the reservations sum to at most 1,216 cells at the
+       reset levels of release 1.2), and a port whose groups each have 136
+       unused reserved cells is exempt from condition 3.
      - Host unit testbench (refusals from both registers); top-level
        ``reserve_pause`` (the largest accepted set through a core reset, and
        a flood from a port without PAUSE).
@@ -599,8 +599,8 @@ specification, section Buffer reservations.
      - VERSION ``0x00010100`` reads as release 1.256, since the register
        holds the major number in [31:16] and the minor in [15:0].
      - low
-     - VERSION is ``0x00010001``; the VERSION checks are the only release
-       1.0 tests that change.
+     - VERSION holds the minor release in [15:0] (``0x00010002`` for
+       release 1.2); the VERSION checks change with each release.
      - Host unit testbench; top-level ``smoke``.
    * - 51
      - The size estimate is half what the rules need: the arithmetic, the
@@ -718,3 +718,44 @@ Found in the release 1.1 run
      - Short and full-length ``spread_64`` and ``spread_64_resv`` runs;
        planted check faults ``rising_lost`` and ``early_lost``
        (``runs/backlog_reports.md``).
+   * - 60
+     - With PAUSE on every port at the reset levels, eight ports of
+       1,518-byte frames sent XOFF and held their partners 14 to 15 % of
+       the time. The FIFO count includes frames waiting for the ingress
+       lane, about 2,500 bytes at line rate, above the XOFF level of 1,792,
+       and a 4 KB FIFO cannot hold that and the 2,197 bytes that arrive
+       after an XOFF.
+     - high
+     - The port FIFO holds 8 KB, the XOFF level is 3,584 bytes, and the
+       cell and free levels and the exemption follow from it (the
+       interface specification, PAUSE levels).
+     - Top-level ``pause_line_rate``; port unit testbench (levels and
+       ``fifo_full`` at the new depth).
+   * - 61
+     - A frame whose RX_DV starts at its SFD, which IEEE 802.3 clause 35
+       allows, was dropped as ``fcs``.
+     - medium
+     - The receive MAC starts a frame at an SFD with 0 to 7 preamble bytes
+       before it.
+     - Top-level ``preamble_sfd``; port unit testbench.
+   * - 62
+     - A ``shared_limit`` drop was missing from its VOQ's dropped frames.
+     - low
+     - VOQ_COUNT entry 3 counts causes 7, 8, 9 and 13.
+     - Top-level ``shared_limit_count``; VOQ counter unit testbench.
+   * - 63
+     - A grant that had arrived whole when the grant clock stopped was
+       frozen inside the receiver and emptied at the clock loss, neither
+       applied nor counted.
+     - medium
+     - After a grant clock loss the receiver checks the words already
+       inside it before hunting again and counts a grant or resume among
+       them as discarded.
+     - Top-level ``grant_stop_discard`` (stops 1 to 23 bits after a grant).
+   * - 64
+     - A fault after a link-enable fault was not counted while the grant
+       receiver stayed aligned through the training, because the
+       link-enable flag kept the healthy level low.
+     - medium
+     - The flag ends when the link goes down.
+     - Top-level ``enable_fault_count``.

@@ -1,6 +1,55 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 is the field image placed and routed by ``make pnr-seeds`` at
+commit b6e6015 and packed with ``make flash``, seed 2. VERSION reads
+``0x00010002``. It keeps the pins, I/O settings and clock constraints of
+release 1.0. The figures below come from that run, recorded in
+``runs/pnr_run16.md``, and from the testbench at the commit that lands with
+it.
+
+What 1.2 mends
+~~~~~~~~~~~~~~
+
+* The port FIFO holds 8 KB, and the PAUSE levels are derived again from
+  it. With PAUSE enabled on every port at the reset levels, every port now
+  takes long frames at line rate with no XOFF, where release 1.1 sent XOFF
+  and held its partners back at 1,500 bytes. The reset values are
+  PAUSE_FIFO 3,584/2,560 bytes, PAUSE_CELLS 144/192 and PAUSE_FREE
+  1,152/1,344, a port is exempt from PAUSE condition 3 with 136 unused
+  reserved cells in each group, and the reservations can sum to 1,216
+  cells at the reset XON level.
+* A frame whose RX_DV starts at its SFD, with no preamble byte, is received
+  like any other instead of being dropped as ``fcs``.
+* VOQ_COUNT entry 3 counts ``shared_limit`` drops.
+* A grant or resume that had arrived whole when the grant clock stopped is
+  counted in GRANTS_DISCARDED.
+* A link fault that follows a link-enable fault while the grant receiver
+  stays aligned is counted in LINK_FAULTS and sets IRQ_STATUS bit 0.
+
+What 1.2 meets
+~~~~~~~~~~~~~~
+
+* Every clock, hold check, clock crossing and floorplan region on all four
+  seeds, the committed seed 2 included. core_clk reaches 78.38 to 82.24
+  MHz against 75 MHz, and 82.24 MHz on seed 2. The SDF hold analysis
+  leaves 0.128 ns on every seed, and all 185 crossings pass or are waived.
+* The short top-level testbench passes 34 of 38 tests, with the same 4
+  known misses as release 1.1, each failing only on its listed check.
+* The golden image is again bit for bit the image that release 1.0
+  shipped, and the flash image passes its 21 checks.
+
+What was not run for 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make release`` was not run from a clean checkout. The full-length rate
+runs, the line coverage of the RTL and the I/O budgets of every interface
+but those in ``runs/pnr_run16.md`` come from release 1.1, and the README
+says which figures come from which run.
+
 Release 1.1
 -----------
 
