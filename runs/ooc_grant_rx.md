@@ -124,3 +124,9 @@ register feeding the confirmation logic, four LUTs:
 Info:   clk-to-q  0.46  0.46 Source type_ok_..._TRELLIS_FF_Q.Q
 Info: 1.50 ns logic, 3.51 ns routing
 ```
+
+## Words checked after a grant clock loss, b6e6015
+
+`UNITS=grant_rx SEEDS="1 2" scripts/ooc_all.sh` with the drain after a grant
+clock loss and its discard count: grant_clk 220.3 MHz on both seeds against
+187, core_clk 285.0 and 262.7 MHz against 100. Seed 3 was not run.

@@ -146,3 +146,10 @@ about 4 MHz below its earlier figure from the wider decode. The unit keeps
 3d44a10 seed 1 was limited by the write decode to the PORT_CFG enables
 (9.05 ns) and seed 3 by the scan index through the pending sum select
 (9.17 ns). The whole device was not placed and routed for this change.
+
+## New reset levels and VERSION, b6e6015
+
+`UNITS=host SEEDS="1 2" scripts/ooc_all.sh` with the PAUSE reset levels of
+release 1.2 and VERSION `0x00010002`: 107.9 and 105.9 MHz against 100 on
+seeds 1 and 2, below the 109.18 and 112.37 MHz of the record above. Seed 3
+was not run, and the limiting path was not read.

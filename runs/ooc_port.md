@@ -220,3 +220,11 @@ toggle. `tests/unit/port/mutate.sh` catches all 73 planted faults; 36 are
 new for this change, one for each new check. The whole-device lint, the
 four-state run (38 checks) and the top-level smoke test pass at 10e0669 and again at 28e8980.
 Hold was not examined out of context.
+
+## 8 KB FIFO and SFD start, b6e6015
+
+`UNITS=port SEEDS="1 2" scripts/ooc_all.sh` with the 1,024-word FIFO (four
+DP16KD), the wider pointers and the frame start at an SFD: rx_clk 202.5 and
+206.6 MHz against 167, core_clk 157.8 and 159.2 MHz against 100, seeds 1
+and 2. The unit has 534 LUT4, 80 CCU2C, 702 flip-flops, 10 DPR16X4 and 4
+DP16KD. Seed 3 was not run.

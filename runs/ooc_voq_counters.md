@@ -44,3 +44,9 @@ forwarding and the 64-bit answer to the host.
 The unit was timed alone. Its host inputs come from the address register in
 `host_regs`, and its 64-bit answer returns there through the core, a path
 that only the whole-device run measures.
+
+## shared_limit counted, b6e6015
+
+`UNITS=voq_counters SEEDS="1 2" scripts/ooc_all.sh` with cause 13 among the
+dropped frames: 146.3 and 145.6 MHz against 100 on seeds 1 and 2. Seed 3
+was not run.
