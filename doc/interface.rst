@@ -170,8 +170,8 @@ every two core_clk cycles, so a maximum frame takes 2.56 µs. A finished
 frame of 1,522 bytes (1,528 bytes in the FIFO) can wait while the lane
 writes a maximum frame of each of the three other ports, 7.68 µs or 960
 byte times, and meanwhile the next frame arrives. With the lane's own
-latency a FIFO therefore holds about 2,500 bytes at line rate, at every
-frame size.
+latency a FIFO therefore holds at most about 2,500 bytes at line rate,
+whatever the frame sizes.
 
 The FIFO count can lag by one partial word, so the FIFO must hold the XOFF
 level plus 2,197 bytes, and the XOFF level must be at most 5,995 bytes. The

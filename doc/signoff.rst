@@ -317,8 +317,8 @@ through DI from its slice's LUT is left where it is.
 
 After routing, ``flow/region_check.py`` reads the placement from the routed
 JSON and the regions from the same tables, and lists every constrained cell
-outside its region, and every block RAM of ``flow/ram_sites.txt`` off its
-site, with its region or site and its location. It fails on any, and
+outside its region, and every block RAM of ``flow/ram_sites.txt`` and
+``flow/ram_moves.txt`` off its site, with its region or site and its location. It fails on any, and
 ``flow/pnr.sh`` and ``timing_summary.py`` fail the seed. A run with
 ``FLOORPLAN=none`` has nothing to check and fails as well.
 
