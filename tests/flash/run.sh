@@ -177,7 +177,7 @@ cp "$build/good.bin" "$build/field_version.bin"
 FIELD_SOURCE=$build/old_version.v expect_fail "field sources with the release 1.0 VERSION" \
     "$build/field_version.bin" $golden "field version"
 cp "$build/good.bin" "$build/golden_version.bin"
-PROVENANCE=$build/provenance_version.txt expect_fail "golden sources with the release 1.1 VERSION" \
+PROVENANCE=$build/provenance_version.txt expect_fail "golden sources with the field image VERSION" \
     "$build/golden_version.bin" $golden "golden version"
 
 # make the image longer than the flash
