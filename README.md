@@ -75,79 +75,69 @@ reuse.
 
 ## Status
 
-Release 1.1 is the run of `make release` from a clean clone of 8de20da with
-an empty `build/` (`runs/release_1.1.md`, 184 minutes). Every figure below
-comes from that run unless its row names another record. After it, one
-commit changed the device and two changed a test: the grant receiver
-counts its held word events a cycle late (6865acb, for seed 4's
-grant_word_clk miss), and the report order check keeps each VOQ's history
-across a link fault (6bb1d21, c70b9ed). The grant receiver change is not in
-the release 1.1 image, whose field bitstream is that of 8de20da seed 2.
-Of the later commits, a4913e3 and 74cce2f change the testbench's
-known-miss check, `one_voq_64` and the planted-fault table
-(`runs/known_misses.md`), and the others change only documents and
-records. `doc/release_notes.rst` says what 1.1 meets and what stays open;
-release 1.0 is recorded in `runs/release_1.0.md`.
+Release 1.2 is the field image of seed 2 of the sixteenth full run,
+`make pnr-seeds` at b6e6015 (`runs/pnr_run16.md`), packed by `make flash`
+with the golden image rebuilt from release 1.0. It mends five faults of
+release 1.1: the port FIFO holds 8 KB and the PAUSE levels are derived
+again from it (`runs/pause_levels.md`), a frame that starts at its SFD is
+received, VOQ_COUNT counts `shared_limit` drops, a grant inside the grant
+receiver at a grant clock stop is counted as discarded, and a link fault
+after a link-enable fault is counted. `make release` was not run for 1.2,
+so the rate runs, coverage and model figures below come from release 1.1
+(`runs/release_1.1.md`, a clean clone of 8de20da) or from the run that
+their row names. Later commits change tests, documents and records only.
+`doc/release_notes.rst` says what 1.2 mends and meets.
 
 | Item | State | Figure | From |
 | --- | --- | --- | --- |
-| Synthesis | passes | 33,325 LUT4, 27,772 flip-flops, 173 of 208 block RAMs (release 1.0: 32,241, 27,272, 173) | release run |
-| Every clock, hold, crossing and region | met on seeds 1, 2 (committed) and 3 | seed 4 misses grant_word_clk by 0.011 ns (known issue 1) | release run |
-| core_clk 75 MHz | met on every seed | 82.04, 79.74, 82.10, 82.60 MHz on seeds 1 to 4; the 80 MHz aim missed on seed 2 (known issue 1) | release run |
-| link_clk 140 MHz | met on every seed | 152.98 MHz or more | release run |
-| grant_word_clk 140 MHz | met on seeds 1 to 3 | 159.16 MHz or more; seed 4 139.80 MHz | release run |
-| tx_clk 125 MHz | met on every seed | 137.70 MHz or more | release run |
-| rx_clk 125 MHz | met on every seed and port | 134.30 MHz or more | release run |
-| Hold | met | nextpnr: 0 violations on every seed; SDF analysis: worst slack 0.128 ns on every seed | release run |
-| Clock crossings | met | 169 on every seed, 150 pass and 19 waived, each waiver with its assertion | release run |
-| Floorplan regions | met | no constrained cell outside its region on any seed | release run |
-| Place and route time | every seed finishes | 49 to 65 minutes a seed, four side by side on a loaded machine; a seed is stopped at 75 minutes and fails | release run |
+| Synthesis | passes | 33,446 LUT4, 27,889 flip-flops, 189 of 208 block RAMs (release 1.1: 33,325, 27,772, 173) | b6e6015, `runs/pnr_run16.md` |
+| Every clock, hold, crossing and region | met on every seed | seeds 1 to 4, the committed seed 2 among them | b6e6015, `runs/pnr_run16.md` |
+| core_clk 75 MHz | met on every seed | 78.68, 82.24, 81.77, 78.38 MHz on seeds 1 to 4; the 80 MHz aim met on seeds 2 and 3 (known issue 1) | b6e6015 |
+| link_clk 140 MHz | met on every seed | 142.94 MHz or more | b6e6015 |
+| grant_word_clk 140 MHz | met on every seed | 161.26 MHz or more | b6e6015 |
+| tx_clk 125 MHz | met on every seed | 142.15 MHz or more | b6e6015 |
+| rx_clk 125 MHz | met on every seed and port | 135.57 MHz or more | b6e6015 |
+| Hold | met | nextpnr: 0 violations on every seed; SDF analysis: worst slack 0.128 ns on every seed | b6e6015 |
+| Clock crossings | met | 185 on every seed, 166 pass and 19 waived, each waiver with its assertion | b6e6015 |
+| Floorplan regions | met | 9,803 constrained cells, none outside its region or site, on every seed | b6e6015 |
+| Place and route time | every seed finishes | 28 to 35 minutes a seed, four side by side; a seed is stopped at 75 minutes and fails | b6e6015 |
+| Golden image | rebuilt from aa35ff2 | bit for bit the release 1.0 image: plain bitstream SHA-256 `ea2bc297…a9ded5`, golden image `e034aac8…ffb399`, 17 of 17 timing figures as in the release 1.0 record | b6e6015 (`make golden`) |
+| Bitstream and flash image | built and checked | field image `816956e3…a9d074` at 0, golden image at 0x400000; 21 of 21 checks, VERSION `0x00010002` and `0x00010000` in the sources | b6e6015, `runs/pnr_run16.md` |
+| I/O budgets | met | RGMII receive 0.504 ns, transmit 0.400 ns, fabric lanes 0.136 ns, grant lanes 0.218 ns, SPI 1.850 ns, MDIO 26.7 ns, mostly on assumed figures (known issue 9) | b6e6015, `runs/pnr_run16/io_budget.md`, `doc/io_budgets.rst` |
+| PAUSE at line rate | met | with PAUSE on every port at the reset levels, every port takes 1,518- and 1,522-byte and mixed frames at 1.0000 of line rate with no XOFF; highest port FIFO content 2,472 bytes against the XOFF level of 3,584 | `pause_line_rate`, `runs/pause_levels.md` |
 | Same pins and clocks as release 1.0 | met | every pin, I/O setting and clock constraint equal to aa35ff2's (`same-io`) | CI |
-| Full-length rate runs, pins-only fabric | 95 of 97 pass | 48 at the reset values and 48 with every group at 24 reserved cells and factor 2: link and buffer figures kept (6.855 to 6.862 Gb/s at 64 bytes against 6.857), no drop, worst latency 698 ns, stop after a grant clock loss 187 to 196 ns, worst report age 199.8 µs changed and 32.9 µs from empty (limits 312.0 and 74.4), but 132.3 µs in `spread_64_resv` against its 129.1; `spread_65_tight` at factor 1/64 drops 3,075 frames, all as `shared_limit`. `spread_64` and `spread_64_resv` miss on the report order check after their grant clock loss (known issue 2) | release run, `runs/release_1.1/rate_runs.md` |
-| Netlist smoke test | passes | `smoke` on the 1.1 netlist, 1,536,078 checks; fails on the planted reservation fault (GROUP_CELLS at the end read) | release run |
-| Line coverage of the RTL | met | 97.0 % (3,418 of 3,522 lines) against 90 %, every uncovered line with its reason | release run, `runs/coverage.md` |
-| Top-level testbench | 29 pass, 4 known misses | 33 tests, among them the five reservation tests, every port's statistics and DROPS compared; the misses are the one-packet grant tests of known issue 3 | release run (coverage stage) |
-| Four-state run | passes | 38 checks, no unknown pin or control output after reset | release run |
-| Golden image | rebuilt from aa35ff2 | bit for bit the release 1.0 image: plain bitstream SHA-256 `ea2bc297…a9ded5`, golden image `e034aac8…ffb399`, 17 of 17 timing figures as in the release 1.0 record | release run, `runs/golden.md` |
-| Bitstream and flash image | built and checked | field image `5bbafea9…f2dcef` at 0, golden image at 0x400000; 21 of 21 checks, VERSION `0x00010001` and `0x00010000` in the sources | release run |
-| I/O budgets | met | RGMII receive 0.504 ns, transmit 0.400 ns, fabric lanes 0.136 ns, grant lanes 0.218 ns, SPI 2.389 ns, MDIO 26.7 ns, mostly on assumed figures (known issue 9) | release run, `runs/release_1.1/io_budget.md`, `doc/io_budgets.rst` |
-| Grant receiver retimed, fifteenth run | met on every seed | every clock, hold, crossing and region on seeds 1 to 4, grant_word_clk 152.77 MHz or more, core_clk 82.62 MHz or more; seeds 3 and 4 were stopped at the 75-minute limit on a loaded machine and passed a second attempt (known issue 1) | 6865acb, `runs/pnr_run15.md` |
-| Report order check after a link fault | partly met | short `spread_64` passes; full length `spread_64` misses once (a sweep report while a change waits, the check's fault, traced and not fixed) and `spread_64_resv` only on report age, 132.3 µs against 129.1 µs as in the release run; `spread_65` passes with the release figures (known issue 2) | 6bb1d21, c70b9ed, `runs/backlog_reports.md` |
-| Cell manager out of context | met | 120.5, 121.1, 121.1 MHz on seeds 1 to 3 against 100 MHz | `runs/ooc_cells.md` |
+| Top-level testbench | 34 pass, 4 known misses | 38 tests, among them the five tests of the 1.2 mends, each seen to fail on the release 1.1 RTL; each known miss fails only on its listed check (known issue 3) | CI at fc481bb |
+| Unit testbenches, reference model | pass | 15 of 15 unit testbenches, 112 reference model tests and case files | CI at fc481bb |
+| Planted testbench faults (`tests/tb/run.sh --plant`) | caught | 32 of 32, among them `one_grant`, which `one_voq_64` must not take for its known miss | fc481bb, `tests/tb/README.md` |
+| Planted faults of the table (`tests/mutants`) | caught | 11 of 11 rows, row 2 among them | CI at fc481bb |
+| Netlist smoke test | passes | `smoke` on the 1.2 netlist, 1,536,078 checks; the planted-fault runs of the netlist were not repeated | b6e6015 netlist, `tests/netlist/run.sh` |
+| Full-length rate runs, pins-only fabric | 95 of 97 pass in release 1.1 | release 1.1: 48 at the reset values and 48 with every group at 24 reserved cells and factor 2: link and buffer figures kept (6.855 to 6.862 Gb/s at 64 bytes against 6.857), no drop, worst latency 698 ns, stop after a grant clock loss 187 to 196 ns, worst report age 199.8 µs changed and 32.9 µs from empty (limits 312.0 and 74.4), but 132.3 µs in `spread_64_resv` against its 129.1; `spread_65_tight` at factor 1/64 drops 3,075 frames, all as `shared_limit`; `spread_64` and `spread_64_resv` miss on the report order check (known issue 2). Release 1.2, six of the 97 runs (`one_64`, `own_1518`, `spread_65`, `spread_64`, `spread_65_resv` and `spread_mix_resv` at 16 reserved cells): five pass with the release 1.1 link and buffer figures, no drop, worst latency 689 ns, stop 189 ns; `spread_64` misses once on the report order check, the same report as before (known issue 2) | release run, `runs/release_1.1/rate_runs.md`; fc481bb, `runs/pnr_run16/rate_runs.md` |
+| Line coverage of the RTL | met in release 1.1 | 97.0 % (3,418 of 3,522 lines) against 90 %, every uncovered line with its reason; not measured for 1.2 | release run, `runs/coverage.md` |
+| Four-state run | passes | 38 checks, no unknown pin or control output after reset | CI at fc481bb |
+| Out-of-context timing of each unit | see the unit records | core_clk units 96.4 MHz or more, link_clk units 190 MHz or more, rx_clk and tx_clk units 187 MHz or more; the changed units at b6e6015: port 202.5 MHz rx_clk, grant receiver 220.3 MHz, host block 105.9 MHz, VOQ counters 145.6 MHz (known issue 8) | `runs/ooc_*.md` |
+| Cell manager out of context | met | 120.5, 121.1, 121.1 MHz on seeds 1 to 3 against 100 MHz; the exemption constant changed at 6674a0b and the unit was not timed again | `runs/ooc_cells.md` |
 | Size of the reservations | recorded | cell manager +651 LUT4 (853 counting both LUT4 of each added CCU2C) and host block +215 LUT4, against the plan's estimate of about 500 and its bound of 840 LUTs (known issue 17) | `runs/reservation_size.md` |
-| Planted testbench faults (`tests/tb/run.sh --plant`) | caught | 30 of 30 at 1632cf0, and `one_grant`, which `one_voq_64` must not take for its known miss, at a4913e3 | 1632cf0, a4913e3, `tests/tb/README.md` |
-| Planted faults of the table (`tests/mutants`) | caught | every row, among them the reservation rows, in CI at c70b9ed; row 2, back in the table, caught by the link unit test when run alone | CI, 74cce2f, `runs/known_misses.md` |
-| Out-of-context timing of each unit | see the unit records | core_clk units 96.4 MHz or more, link_clk units 190 MHz or more, rx_clk and tx_clk units 187 MHz or more (known issue 8) | `runs/ooc_*.md` |
+| Report order check after a link fault | partly met | short `spread_64` passes; full length `spread_64` misses once (a sweep report while a change waits, the check's fault, traced and not fixed) and `spread_64_resv` only on report age (known issue 2) | 6bb1d21, c70b9ed, `runs/backlog_reports.md` |
 | Protocol models | run clean | message 6.4 M states; pipeline 0.8 M and 3.3 M states | `runs/model.md` |
-| Review table | written | 59 cases, each with its fix and covering test | `doc/design_review.rst` |
-| CI | passes | 12 of 12 checks in 49.5 minutes, the testbench (49 minutes) with its 4 known misses and the planted faults 10 of 10 caught; above the 20 minutes aimed at (known issue 18) | c70b9ed, clean-clone run of `.ci/run` with an empty HOME; not run in full since a4913e3 and 74cce2f |
+| Review table | written | 64 cases, each with its fix and covering test | `doc/design_review.rst` |
+| CI | passes | 12 of 12 checks in 30.5 minutes, the testbench (30.4 minutes) with its 4 known misses; above the 20 minutes aimed at (known issue 18) | fc481bb, clean-clone run of `.ci/run` with an empty HOME; later commits change a flash test's label, documents and records |
 
 ## Known issues
 
 Every missed target, failing check and part not yet built is listed here
 with its reason.
 
-1. Timing margin. In the release 1.1 run seeds 1 to 3 meet every clock and
-   seed 4 misses grant_word_clk by 0.011 ns (139.80 MHz) on a seven-LUT
-   path in the grant receiver, from the clock loss synchronizer through
-   the fault decision to the count of held words, 5.03 of 7.15 ns in
-   routing. The count takes its events a cycle late since 6865acb, after
-   the release, and in the fifteenth run (`runs/pnr_run15.md`) every seed
-   meets every clock with grant_word_clk at 152.77 MHz or more. That run's
-   seeds 3 and 4 were first stopped at the 75-minute limit while the
-   machine ran other work, and seed 3 finished its second attempt 2.5
-   minutes inside it, so the time limit is now the nearest failure. The
-   change is not in the release 1.1 image.
-   core_clk meets 75 MHz on every seed, but the aim of 80 MHz is missed on
-   the committed seed 2 (79.74 MHz) by the dequeue unit's release
-   decision, a 19-bit subtract whose result crosses 36 rows to the link
-   slot, three quarters of it routing (`runs/release_1.1.md`). The
-   thirteenth and fourteenth runs met 80 MHz on all four seeds and release
-   1.0 on two; three attempts were made for release 1.0 (known issue 1
-   there: the cell manager retimed, the block RAMs placed, the backlog
-   scanner's pick retimed) and the floorplan regions followed. The aim
-   depends on the placement of the dequeue unit, which has no region; the
-   fifteenth run meets it on every seed (82.62 MHz or more).
+1. Timing margin. In the sixteenth run (release 1.2) every seed meets
+   every clock, and the nearest clock is seed 3's link_clk at 142.94 MHz
+   against 140. core_clk meets 75 MHz on every seed, but the aim of 80 MHz
+   is missed on seeds 1 (78.68 MHz, the host block's read multiplexer) and
+   4 (78.38 MHz, a port 5 status take to the cell manager), both paths
+   three quarters routing across the die; the committed seed 2 reaches
+   82.24 MHz (`runs/pnr_run16.md`). Release 1.1's seed 4 missed
+   grant_word_clk by 0.011 ns and was mended in the grant receiver
+   (`runs/pnr_run15.md`). In the fifteenth run, on a loaded machine, two
+   seeds were stopped at the 75-minute limit and passed a second attempt;
+   the sixteenth run's seeds took 28 to 35 minutes.
 2. Backlog reports over 512 VOQs. In the release run `spread_64` and
    `spread_64_resv` miss on the report check, with 15 and 23 failures, all
    on order within 45 µs after the grant clock loss but one on age in
@@ -167,8 +157,11 @@ with its reason.
    outage was not taken off that report's age. That fix was not made.
    `spread_64_resv` also misses the report age limit after the fault: a changed VOQ reported 132.3 µs after its
    change, against the derived 129.1 µs and the check's 2.5 µs allowance,
-   in the release run as well; whether the derivation covers the recovery
-   from a link fault was not examined. The 94 other rate runs were not run
+   in the release run as well. The interface specification now bounds a
+   report's age through an outage and its recovery by the time the link
+   was not up plus 166.0 µs for a changed VOQ (Backlog reports), which
+   that report meets, but the check still applies the line-rate figure
+   after a fault. The 94 other rate runs were not run
    again with the changed check.
    At 65 and 73 bytes the changed list gets one pick in four and stays
    nearly full, so a changed VOQ is reported up to 199.8 µs after its
@@ -193,8 +186,14 @@ with its reason.
    A fabric must grant whole backlogs, at the highest bytes per cell of the
    recent headers, to keep line rate at every size (review case 46).
 4. The line-rate rule for many VOQs rests on the pacing simulation, which
-   does not model the delay of backlog reports, nor short frames of one
-   size sharing the link with longer ones. The rate runs used one seed.
+   does not model short frames of one size sharing the link with longer
+   ones. With a learning delay added, the rule keeps line rate while the
+   fabric learns of every frame within 48 µs of its queuing (65 bytes over
+   one VOQ sets the limit), but the report age bounds of the interface
+   specification are longer than that at 65 and 73 bytes, so line rate for
+   a fabric that learns only from the reports is not shown by the
+   simulation. The rate runs, whose fabric does learn only from the pins,
+   used one seed.
 5. The 19 gearing reset crossings are waived in `flow/cdc_waivers.txt`,
    because the start-up changes the gearing reset only while the edge clock
    is stopped; the gearing testbench asserts that.
@@ -226,9 +225,11 @@ with its reason.
    delays in the PAUSE levels are assumed as well (the interface
    specification, Flow control).
 10. The floorplan places every block RAM on the site that seed 1 of the
-    eleventh run gave it (`flow/ram_sites.txt`). A change that renames a
-    block RAM stops place and route until the table is written again with
-    `flow/ram_sites.py`. The annealer leaves a few constrained flip-flops
+    eleventh run gave it (`flow/ram_sites.txt`), except those that
+    `flow/ram_moves.txt` places by hand: the second half of each 8 KB port
+    FIFO, and the VOQ counters and three VLAN tables that made room for
+    them, 189 of the 208 sites in all. A change that renames a block RAM
+    stops place and route until a table names it. The annealer leaves a few constrained flip-flops
     outside their regions; `flow/region_repair.py` moves them back before
     routing, and the floorplan check after routing reports every
     constrained cell outside its region and fails the seed (none in the
@@ -246,8 +247,9 @@ with its reason.
     backlog order check allows 6 µs from report to pins and 2.5 µs from
     change to scanner; the bound `F` keeps 29 ns in `backlog_64`, and the
     device still sends the odd idle word before a grant already due; the
-    PAUSE FIFO level is exercised only with a lowered level; the host pin
-    checks run only in `smoke`.
+    PAUSE FIFO level at its reset value is exercised only by line-rate
+    traffic that must stay below it (`pause_line_rate`), and it is crossed
+    only with a lowered level; the host pin checks run only in `smoke`.
 13. The netlist smoke test runs only `smoke`, without timing, and is not in
     CI because its build and run take about an hour on a loaded machine;
     its DP16KD model covers only the modes that synthesis writes here.
@@ -256,9 +258,15 @@ with its reason.
     no XON, so the partner's pause runs out on its own (`pause_reset`); a
     status entry lost to a full status FIFO carries zero statistics fields;
     received PAUSE frames are counted and dropped, not acted on. The
-    exemption from condition 3 needs 88 unused reserved cells in each of a
-    port's four groups, so under the 1,600-cell bound of the reset PAUSE
-    levels at most four ports (16 groups) can be exempt at once.
+    exemption from condition 3 needs 136 unused reserved cells in each of a
+    port's four groups, so under the 1,216-cell bound of the reset PAUSE
+    levels at most two ports (8 groups) can be exempt at once. The 8 KB port
+    FIFO raised the levels: PAUSE_FREE now sends XOFF below 1,152 free
+    cells (768 in release 1.1), so PAUSE ports use at most 1,408 of the
+    2,560 cells before they pause their partners. The FIFO's room above
+    the XOFF level covers a lane that stops taking frames, which no test
+    makes happen; the runs show only that the level stays clear of normal
+    content (`runs/pause_levels.md`).
 15. MDIO: a PHY that is not reset with the device can be left inside a
     frame cut by `rst_n`; the 126 ns read margin is derived, not measured.
 16. Counters: DROPS and PORT_STATS include every event at least 2 µs old,
@@ -276,9 +284,19 @@ with its reason.
     in a cycle that the test finds by moving its aim, not by construction;
     and the comparison of the totals with the model is skipped while frees
     wait for a resume after a link fault.
-18. CI time. `.ci/run` took 49.5 minutes on this machine at c70b9ed, of
-    which the short top-level testbench took 49 (33 tests, three to six
-    minutes each). Since a4913e3 `one_voq_64` runs its end-of-test checks
-    after its expected failure, which adds about four minutes to that test. The release 1.0 checks took 16 minutes on an earlier
-    machine. The 20 minutes aimed at is not met; the tests were not cut to
-    meet it.
+18. CI time. `.ci/run` took 30.5 minutes at fc481bb, of which the short
+    top-level testbench took 30.4 (38 tests, five at a time, 2.5 to 4
+    minutes each), while the machine also ran six rate runs, the netlist
+    smoke test and the planted testbench faults. The release 1.0 checks
+    took 16 minutes on an earlier machine. The 20 minutes aimed at is not
+    met; the tests were not cut to meet it.
+19. Faults left as found. A framer fault (the framer returning to training
+    while the link is up) keeps its flag until the grant receiver loses
+    alignment, so that a grant clock loss that reaches the core through the
+    framer first is counted once; a genuine fault that follows a framer
+    fault while the receiver stays aligned is therefore not counted, the
+    same gap that the link-enable flag had. A grant domain reset (a host
+    reset of that domain alone) empties the grant receiver's check
+    pipeline, and a grant that has arrived whole but is not yet checked is
+    neither applied nor counted; a grant waiting for its next word is
+    counted. Neither has a test.

@@ -435,6 +435,8 @@ pins, in the clock of the domain that was reset.
 | `tests/tb/run.sh --plant totals` | caught | 11b759a |
 | `TB_PARALLEL=3 tests/tb/run.sh one_voq_64 rate_64 rate_65 rate_73` | 4 known misses, each failing only its listed check after its end-of-test checks: 611 packets still queued, the queues grew by 116, 126 and 57 packets | a4913e3 |
 | `tests/tb/run.sh --plant one_grant` | caught by the delivery check, and not taken for the known miss of `one_voq_64` | a4913e3 |
+| `TB_PARALLEL=8 tests/tb/run.sh` | 34 passed, 0 failed, 4 known misses, the five new tests among the passes | ecde62f |
+| `TB_PARALLEL=5 tests/tb/run.sh --plant` | 32 of 32 planted faults caught | fc481bb |
 
 The known misses send one-packet grants to one VOQ a port, and fail under
 the pacing rule, as the interface specification says they must (section
