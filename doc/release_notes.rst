@@ -45,10 +45,25 @@ What 1.2 meets
 What was not run for 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make release`` was not run from a clean checkout. The full-length rate
-runs, the line coverage of the RTL and the I/O budgets of every interface
-but those in ``runs/pnr_run16.md`` come from release 1.1, and the README
-says which figures come from which run.
+``make release`` was not run from a clean checkout. Six of the 97
+full-length rate runs were run at fc481bb, and five pass with the release
+1.1 figures, nothing dropped. ``spread_64`` misses once on the backlog
+report order check, on the same report as in release 1.1. The other 91
+rate runs are release 1.1 figures. The synthesized netlist passes the
+``smoke`` test. The README says which figure comes from which run.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+* core_clk keeps less than the 80 MHz aimed at on seeds 1 and 4.
+* ``spread_64`` misses on the testbench's backlog report order check, a
+  fault of the check that a trace found, and one-packet grants do not keep
+  line rate to few VOQs at short frames, as in release 1.1.
+* The PAUSE levels leave room for a lane that stops taking frames, which
+  no test makes happen, and at the new levels PAUSE ports pause below
+  1,152 free cells.
+* The golden image fallback, the I/O timing and the PAUSE levels need a
+  board and its data sheets.
 
 Release 1.1
 -----------
