@@ -50,7 +50,9 @@ full-length rate runs were run at fc481bb, and five pass with the release
 1.1 figures, nothing dropped. ``spread_64`` misses once on the backlog
 report order check, on the same report as in release 1.1. The other 91
 rate runs are release 1.1 figures. The synthesized netlist passes the
-``smoke`` test. The README says which figure comes from which run.
+``smoke`` test and fails it with the planted reservation fault, and the
+RTL has 97.4 % line coverage with every uncovered line explained. The
+README says which figure comes from which run.
 
 What stays open
 ~~~~~~~~~~~~~~~

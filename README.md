@@ -83,7 +83,7 @@ again from it (`runs/pause_levels.md`), a frame that starts at its SFD is
 received, VOQ_COUNT counts `shared_limit` drops, a grant inside the grant
 receiver at a grant clock stop is counted as discarded, and a link fault
 after a link-enable fault is counted. `make release` was not run for 1.2,
-so the rate runs, coverage and model figures below come from release 1.1
+so the rate runs and model figures below come from release 1.1
 (`runs/release_1.1.md`, a clean clone of 8de20da) or from the run that
 their row names. Later commits change tests, documents and records only.
 `doc/release_notes.rst` says what 1.2 mends and meets.
@@ -110,9 +110,9 @@ their row names. Later commits change tests, documents and records only.
 | Unit testbenches, reference model | pass | 15 of 15 unit testbenches, 112 reference model tests and case files | CI at fc481bb |
 | Planted testbench faults (`tests/tb/run.sh --plant`) | caught | 32 of 32, among them `one_grant`, which `one_voq_64` must not take for its known miss | fc481bb, `tests/tb/README.md` |
 | Planted faults of the table (`tests/mutants`) | caught | 11 of 11 rows, row 2 among them | CI at fc481bb |
-| Netlist smoke test | passes | `smoke` on the 1.2 netlist, 1,536,078 checks; the planted-fault runs of the netlist were not repeated | b6e6015 netlist, `tests/netlist/run.sh` |
+| Netlist smoke test | passes | `smoke` on the 1.2 netlist, 1,536,078 checks; fails on the planted reservation fault (GROUP_CELLS at the end read) | b6e6015 netlist, `tests/netlist/run.sh` and `--plant-reserve` |
 | Full-length rate runs, pins-only fabric | 95 of 97 pass in release 1.1 | release 1.1: 48 at the reset values and 48 with every group at 24 reserved cells and factor 2: link and buffer figures kept (6.855 to 6.862 Gb/s at 64 bytes against 6.857), no drop, worst latency 698 ns, stop after a grant clock loss 187 to 196 ns, worst report age 199.8 µs changed and 32.9 µs from empty (limits 312.0 and 74.4), but 132.3 µs in `spread_64_resv` against its 129.1; `spread_65_tight` at factor 1/64 drops 3,075 frames, all as `shared_limit`; `spread_64` and `spread_64_resv` miss on the report order check (known issue 2). Release 1.2, six of the 97 runs (`one_64`, `own_1518`, `spread_65`, `spread_64`, `spread_65_resv` and `spread_mix_resv` at 16 reserved cells): five pass with the release 1.1 link and buffer figures, no drop, worst latency 689 ns, stop 189 ns; `spread_64` misses once on the report order check, the same report as before (known issue 2) | release run, `runs/release_1.1/rate_runs.md`; fc481bb, `runs/pnr_run16/rate_runs.md` |
-| Line coverage of the RTL | met in release 1.1 | 97.0 % (3,418 of 3,522 lines) against 90 %, every uncovered line with its reason; not measured for 1.2 | release run, `runs/coverage.md` |
+| Line coverage of the RTL | met | 97.4 % (3,467 of 3,560 lines) against 90 %, every uncovered line with its reason (release 1.1: 97.0 %) | 7fb6797, `runs/coverage.md` |
 | Four-state run | passes | 38 checks, no unknown pin or control output after reset | CI at fc481bb |
 | Out-of-context timing of each unit | see the unit records | core_clk units 96.4 MHz or more, link_clk units 190 MHz or more, rx_clk and tx_clk units 187 MHz or more; the changed units at b6e6015: port 202.5 MHz rx_clk, grant receiver 220.3 MHz, host block 105.9 MHz, VOQ counters 145.6 MHz (known issue 8) | `runs/ooc_*.md` |
 | Cell manager out of context | met | 120.5, 121.1, 121.1 MHz on seeds 1 to 3 against 100 MHz; the exemption constant changed at 6674a0b and the unit was not timed again | `runs/ooc_cells.md` |

@@ -1,6 +1,6 @@
 # Line coverage of the RTL by the top-level testbench
 
-This record is written by `scripts/coverage_record.py` at commit 8de20da from the merged
+This record is written by `scripts/coverage_record.py` at commit 7fb6797 from the merged
 coverage of `tests/tb/run.sh --coverage` and the reasons in
 `tests/tb/coverage_reasons.txt`. It counts Verilator's line coverage of
 every file under `rtl/`, the primitive models in `rtl/sim` excluded. You
@@ -11,7 +11,7 @@ tests/tb/run.sh --coverage
 scripts/coverage_record.py --commit $(git rev-parse --short HEAD)
 ```
 
-Line coverage is 97.0 % (3418 of 3522 lines) against the target of 90 %.
+Line coverage is 97.4 % (3467 of 3560 lines) against the target of 90 %.
 
 | Unit (file) | Hit | Lines | Cover |
 | --- | ---: | ---: | ---: |
@@ -28,7 +28,7 @@ Line coverage is 97.0 % (3418 of 3522 lines) against the target of 90 %.
 | `rtl/core/dequeue_slot.v` | 20 | 20 | 100.0 % |
 | `rtl/core/fault_events.v` | 28 | 28 | 100.0 % |
 | `rtl/core/ingress_lane.v` | 176 | 176 | 100.0 % |
-| `rtl/core/link_ctrl.v` | 196 | 203 | 96.6 % |
+| `rtl/core/link_ctrl.v` | 197 | 203 | 97.0 % |
 | `rtl/core/pause_ctrl.v` | 37 | 37 | 100.0 % |
 | `rtl/core/reader.v` | 189 | 189 | 100.0 % |
 | `rtl/core/shared_buffer.v` | 75 | 75 | 100.0 % |
@@ -40,21 +40,21 @@ Line coverage is 97.0 % (3418 of 3522 lines) against the target of 90 %.
 | `rtl/host/voq_counters.v` | 97 | 98 | 99.0 % |
 | `rtl/link/framer.v` | 269 | 289 | 93.1 % |
 | `rtl/link/gearing_start.v` | 47 | 56 | 83.9 % |
-| `rtl/link/grant_lane.v` | 30 | 35 | 85.7 % |
-| `rtl/link/grant_rx.v` | 136 | 148 | 91.9 % |
+| `rtl/link/grant_lane.v` | 35 | 35 | 100.0 % |
+| `rtl/link/grant_rx.v` | 172 | 185 | 93.0 % |
 | `rtl/link/grant_rx_io.v` | 2 | 2 | 100.0 % |
 | `rtl/link/link_tx_io.v` | 2 | 2 | 100.0 % |
 | `rtl/link/tx_fifo.v` | 84 | 84 | 100.0 % |
 | `rtl/port/classifier.v` | 63 | 63 | 100.0 % |
 | `rtl/port/pause_tx.v` | 124 | 124 | 100.0 % |
-| `rtl/port/port_rx.v` | 289 | 307 | 94.1 % |
+| `rtl/port/port_rx.v` | 296 | 308 | 96.1 % |
 | `rtl/port/rgmii_rx_io.v` | 11 | 11 | 100.0 % |
 | `rtl/port/rgmii_tx_io.v` | 15 | 15 | 100.0 % |
 | `rtl/top/clock_monitor.v` | 22 | 22 | 100.0 % |
 | `rtl/top/oxted_tm.v` | 2 | 2 | 100.0 % |
 | `rtl/top/reset_hold.v` | 11 | 11 | 100.0 % |
 | `rtl/top/resets.v` | 20 | 20 | 100.0 % |
-| total | 3418 | 3522 | 97.0 % |
+| total | 3467 | 3560 | 97.4 % |
 
 ## Uncovered lines
 
@@ -78,7 +78,6 @@ its range.
 | Lines | Uncovered | Reason |
 | --- | ---: | --- |
 | 194 | 1 | in-flight entries above 2,048, which need more than 2,048 packets released and not yet freed; the tests keep at most a few hundred in flight |
-| 440 | 1 | a second link fault while the transmit FIFO is flushed after a first; no test faults the link twice within that time |
 | 475-477 | 3 | a fault or loss of alignment in the single cycle between the end of a rewind and the start of the link; no test times a fault into that cycle |
 | 485 | 1 | recovery from an unused state encoding, which the state register never holds |
 | 489 | 1 | a fault while a resume is being settled (freeing or rewinding); no test faults the link again during the few microseconds of a rewind |
@@ -93,7 +92,7 @@ its range.
 
 | Lines | Uncovered | Reason |
 | --- | ---: | --- |
-| 115 | 1 | an admission refusal and an ecc drop counted as dropped frames in one cycle; the one test with an ecc drop (ecc_short) refuses no frame |
+| 117 | 1 | an admission refusal and an ecc drop counted as dropped frames in one cycle; the one test with an ecc drop (ecc_short) refuses no frame |
 
 ### `rtl/link/framer.v`
 
@@ -108,33 +107,23 @@ its range.
 | 91-94 | 4 | hold arriving in the few cycles while the gearing settles after a start (rst_n for the grant lanes, a loss of link PLL lock for the link); no test asserts rst_n in those cycles, and the PLL model never loses lock |
 | 109-113 | 5 | recovery from an unused state encoding, which the state register never holds |
 
-### `rtl/link/grant_lane.v`
-
-| Lines | Uncovered | Reason |
-| --- | ---: | --- |
-| 61-62 | 2 | training found at bit offset 1; the testbench's grant lanes keep one phase against the word clock, so alignment always finds offset 0 or 2 |
-| 66 | 1 | training found at bit offset 3, as for offset 1 |
-| 73 | 1 | word taken at bit offset 1, as for the hunt |
-| 75 | 1 | word taken at bit offset 3, as for the hunt |
-
 ### `rtl/link/grant_rx.v`
 
 | Lines | Uncovered | Reason |
 | --- | ---: | --- |
 | 34-40 | 7 | CRC mask function evaluated only at elaboration, for the constant XOR masks of the grant CRC |
-| 225-227 | 3 | lanes more than two cycles apart while hunting; the testbench's grant lanes have no skew |
-| 239 | 1 | a word that fails its check while hunting for training; the tests corrupt words only while the receiver is aligned |
-| 298 | 1 | a confirmed grant that finds the 128-entry grant FIFO full; the paced fabric keeps at most 19 grants waiting and the longest burst is 100 grants |
+| 249-251 | 3 | lanes more than two cycles apart while hunting; the testbench's grant lanes have no skew |
+| 345 | 1 | a confirmed grant that finds the 128-entry grant FIFO full; the paced fabric keeps at most 19 grants waiting and the longest burst is 100 grants |
+| 355-356 | 2 | a grant counted after a grant clock loss still owed when a grant domain reset begins; no test resets the grant domain within the few cycles after a clock stop |
 
 ### `rtl/port/port_rx.v`
 
 | Lines | Uncovered | Reason |
 | --- | ---: | --- |
-| 247-248 | 2 | a burst that ends without a start delimiter; the PHY model always sends a whole preamble and SFD |
-| 328 | 1 | a preamble that ends without an SFD, as above |
-| 343 | 1 | a preamble with a wrong nibble or more than seven bytes, as above |
-| 350-356 | 6 | the state that waits out a malformed burst, and recovery from an unused state encoding, as above |
-| 370 | 1 | a full port FIFO inside a frame; the ingress lanes drain every port FIFO faster than RGMII fills it, so no test reaches fifo_full |
-| 451-452 | 2 | a status entry that meets a full status FIFO and is counted as lost, as for a full port FIFO |
-| 454-458 | 5 | a lost status entry later reported as fifo_full, as above |
+| 330 | 1 | a preamble that ends without an SFD; the PHY model ends every burst that starts with 0x55 with an SFD |
+| 336 | 1 | a preamble with a wrong byte or more than seven bytes, as above |
+| 348-349 | 2 | recovery from an unused state encoding, which the state register never holds |
+| 377 | 1 | a full port FIFO inside a frame; the ingress lanes drain every port FIFO faster than RGMII fills it, so no test reaches fifo_full |
+| 458-459 | 2 | a status entry that meets a full status FIFO and is counted as lost, as for a full port FIFO |
+| 461-465 | 5 | a lost status entry later reported as fifo_full, as above |
 
