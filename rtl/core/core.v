@@ -30,6 +30,7 @@ module core (
     input  wire         resume_epoch,
     output reg          link_epoch,
     input  wire         aligned,
+    input  wire         grant_tick,
     input  wire         fault,
     input  wire         rx_discard,
 
@@ -548,7 +549,8 @@ module core (
 
     fault_events u_fault_events (
         .clk(clk), .rst(rst),
-        .aligned(aligned), .link_run(link_run), .link_enable(link_enable),
+        .aligned(aligned), .grant_tick(grant_tick),
+        .link_run(link_run), .link_enable(link_enable),
         .framer_training(framer_training), .grant_discard(grant_discard), .rx_discard(rx_discard),
         .link_fault(link_fault), .discard(probe_discard));
 

@@ -22,6 +22,7 @@ module grant_rx (
     output wire [15:0] resume_accepted,
     output wire        resume_epoch,
     output wire        aligned,
+    output wire        clock_tick,
     output wire        fault,
     output wire        crc_error,
     output wire        discarded
@@ -439,6 +440,7 @@ module grant_rx (
         .clk(core_clk), .rst(core_rst), .d(lane_aligned), .q(aligned_sync));
 
     assign clock_lost_core = clock_lost;
+    assign clock_tick = activity_core != activity_last;
     assign aligned = aligned_sync && !clock_lost && !grant_rst_core;
     assign fault = aligned_last && !aligned;
     assign crc_error = error_pulse;

@@ -150,7 +150,7 @@ module oxted_tm (
     wire [8:0]  rx_grant_voq;
     wire [15:0] rx_grant_allowance;
     wire [2:0]  rx_grant_gseq;
-    wire        resume_valid, aligned, grant_fault, crc_error, discarded;
+    wire        resume_valid, aligned, grant_tick, grant_fault, crc_error, discarded;
     wire [15:0] resume_accepted;
     wire        resume_epoch, link_epoch;
 
@@ -171,7 +171,8 @@ module oxted_tm (
         .grant_gseq(rx_grant_gseq),
         .resume_valid(resume_valid), .resume_accepted(resume_accepted),
         .resume_epoch(resume_epoch),
-        .aligned(aligned), .fault(grant_fault), .crc_error(crc_error),
+        .aligned(aligned), .clock_tick(grant_tick),
+        .fault(grant_fault), .crc_error(crc_error),
         .discarded(discarded));
 
     // Fabric link
@@ -336,7 +337,8 @@ module oxted_tm (
         .rx_grant_gseq(rx_grant_gseq),
         .resume_valid(resume_valid), .resume_accepted(resume_accepted),
         .resume_epoch(resume_epoch), .link_epoch(link_epoch),
-        .aligned(aligned), .fault(grant_fault), .rx_discard(discarded),
+        .aligned(aligned), .grant_tick(grant_tick),
+        .fault(grant_fault), .rx_discard(discarded),
         .done_valid(done_valid), .done_seq(done_seq),
         .link_run(link_run), .framer_training(framer_training),
         .report_valid(report_valid), .report_ready(report_ready),
