@@ -47,7 +47,7 @@ scripts/flash_check.py "$out/oxted_tm_flash.bin" --size $flash_size \
     --field-bit "$out/field.bit" --golden-bit "$out/golden.bit" \
     --golden-provenance "$golden/provenance.txt" --golden-commit "$(flow/golden.sh --commit)" \
     --golden-version 0x00010000 \
-    --field-source rtl/host/host_regs.v --field-version 0x00010002 > "$out/flash_check.txt" \
+    --field-source rtl/host/host_regs.v --field-version 0x00010003 > "$out/flash_check.txt" \
     && status=0 || status=$?
 cat "$out/flash_check.txt"
 exit $status

@@ -109,7 +109,7 @@ module host_regs (
 );
 
     localparam ID_VALUE      = 32'h4F544D31;
-    localparam VERSION_VALUE = 32'h00010002;
+    localparam VERSION_VALUE = 32'h00010003;
     localparam [13:0] BUFFER_CELLS = 14'd2560;
 
     // SPI slave

@@ -71,11 +71,11 @@ provenance() {
 provenance "$build/provenance.txt" "$golden_commit" "unmodified, 1 file matches the commit" 0x00010000 "$build/golden.bit"
 provenance "$build/provenance_tree.txt" "$(git rev-parse HEAD)" "modified, the working tree" 0x00010000 \
     "$build/golden_tree.bit"
-provenance "$build/provenance_version.txt" "$golden_commit" "unmodified, 1 file matches the commit" 0x00010002 \
+provenance "$build/provenance_version.txt" "$golden_commit" "unmodified, 1 file matches the commit" 0x00010003 \
     "$build/golden.bit"
 
 # VERSION sources of the field stand-in
-echo "localparam VERSION_VALUE = 32'h00010002;" > "$build/field_version.v"
+echo "localparam VERSION_VALUE = 32'h00010003;" > "$build/field_version.v"
 echo "localparam VERSION_VALUE = 32'h00010000;" > "$build/old_version.v"
 
 assemble() {
@@ -90,7 +90,7 @@ check() {
         --field-usercode 0x4F544D46 --golden-usercode 0x4F544D47 \
         --golden-provenance "${PROVENANCE:-$build/provenance.txt}" --golden-commit "$golden_commit" \
         --golden-version 0x00010000 \
-        --field-source "${FIELD_SOURCE:-$build/field_version.v}" --field-version 0x00010002 > "$1.txt" 2>&1
+        --field-source "${FIELD_SOURCE:-$build/field_version.v}" --field-version 0x00010003 > "$1.txt" 2>&1
 }
 
 result() {

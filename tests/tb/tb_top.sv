@@ -586,7 +586,7 @@ module tb_top;
         host_pins_watched = 1'b1;
         tb_note("host pins");
         spi_read(32'h00000E, value);
-        tb_expect(value == 32'h0001_0002, $sformatf("VERSION reads 0x%08x, expected 0x00010002",
+        tb_expect(value == 32'h0001_0003, $sformatf("VERSION reads 0x%08x, expected 0x00010003",
                                                     value));
 
         // The link has come up, which sets IRQ_STATUS bit 1

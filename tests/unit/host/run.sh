@@ -195,7 +195,7 @@ step caught_miso_float_when_idle pin_fault miso_float_when_idle rtl/host/host_sp
 step caught_irq_driven_high pin_fault irq_driven_high rtl/host/host_pins.v \
     "irq_active ? 1'b0 : 1'bz" "irq_active ? 1'b0 : 1'b1" "irq_n is 1"
 step caught_version_wrong pin_fault version_wrong rtl/host/host_regs.v \
-    "VERSION_VALUE = 32'h00010002" "VERSION_VALUE = 32'h00010001" "VERSION"
+    "VERSION_VALUE = 32'h00010003" "VERSION_VALUE = 32'h00010002" "VERSION"
 
 # Check the committed pin plan and a set of broken ones
 step pinplan_check python3 scripts/pinplan.py --check

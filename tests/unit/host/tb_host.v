@@ -564,7 +564,7 @@ module tb_host;
             spi_write(24'h000004, 32'h7F);
             spi_write(24'h000005, 32'h40);
             expect_reg("IRQ_ENABLE bit 6", 24'h000005, 32'h40);
-            expect_reg("VERSION", 24'h00000E, 32'h00010002);
+            expect_reg("VERSION", 24'h00000E, 32'h00010003);
             for (g = 0; g < 32; g = g + 1)
                 expect_reg("RESERVE reset", 24'h000050 + g, 32'd0);
             for (g = 0; g < 32; g = g + 5)
@@ -721,7 +721,7 @@ module tb_host;
         $display("pins and version");
         check("MISO released after initialization", spi_miso, 1'bz);
         check("irq_n released after initialization", irq_n, 1'bz);
-        expect_reg("VERSION", 24'h00000E, 32'h00010002);
+        expect_reg("VERSION", 24'h00000E, 32'h00010003);
         spi_write(24'h000005, 32'h02);
         link_state = 2'd2;
         #(5 * CORE_PERIOD);
