@@ -326,6 +326,8 @@ grant_gseq          3
 resume_valid        1     confirmed resume word (one-cycle pulse, core_clk)
 resume_accepted     16    its ``accepted`` field
 aligned             1     receiver aligned (synchronized level)
+clock_tick          1     one-cycle pulse in core_clk each time the grant
+                          clock's activity bit is seen to change
 fault               1     one-cycle pulse in core_clk on each link fault
 crc_error           1     one-cycle pulse per failed word
 discarded           1     one-cycle pulse per grant or resume not confirmed
@@ -665,10 +667,10 @@ the testbench takes the probes in this order: admission decision, free, link
 that order and none after, and grants start one at a time in arrival order,
 so the reference model can apply each grant whole at its start.
 
-The core counts one link fault each time the link is lost, for LINK_FAULTS,
-the interrupt and ``probe_fault``. Either the grant receiver's ``fault`` or
-the framer returning to training while the link is up can report it first.
-A link domain reset is seen only through the framer. ``probe_grant_discard``
+The core counts each link fault of the interface specification once, for
+LINK_FAULTS, the interrupt and ``probe_fault``. A grant clock stop, which
+the framer and the grant receiver both report in either order, is one link
+fault. A link domain reset is seen only through the framer. ``probe_grant_discard``
 pulses for every grant or resume that GRANTS_DISCARDED counts, from link
 control or from the grant receiver.
 

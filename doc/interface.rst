@@ -1424,7 +1424,9 @@ grant          the grant receiver loses alignment, which is a link fault;
                reach the core; the GRANT_ERRORS and GRANTS_DISCARDED counts
                are otherwise unchanged by the reset
 link           the framer restarts in training, which is a link fault seen
-               by the core; words in the transmit FIFO are discarded and the
+               by the core; a down word that the fabric sends in answer
+               while the grant receiver is still aligned is a link fault of
+               its own; words in the transmit FIFO are discarded and the
                packets are rewound when the link resumes
 core           every queue, deficit, count, in-flight packet and counter of
                the data path is cleared and every cell is free; frames in the

@@ -290,13 +290,8 @@ with its reason.
     smoke test and the planted testbench faults. The release 1.0 checks
     took 16 minutes on an earlier machine. The 20 minutes aimed at is not
     met; the tests were not cut to meet it.
-19. Faults left as found. A framer fault (the framer returning to training
-    while the link is up) keeps its flag until the grant receiver loses
-    alignment, so that a grant clock loss that reaches the core through the
-    framer first is counted once; a genuine fault that follows a framer
-    fault while the receiver stays aligned is therefore not counted, the
-    same gap that the link-enable flag had. A grant domain reset (a host
-    reset of that domain alone) empties the grant receiver's check
-    pipeline, and a grant that has arrived whole but is not yet checked is
-    neither applied nor counted; a grant waiting for its next word is
-    counted. Neither has a test.
+19. Fault left as found. A grant domain reset (a host reset of that
+    domain alone) empties the grant receiver's check pipeline, and a grant
+    that has arrived whole but is not yet checked is neither applied nor
+    counted. A grant waiting for its next word is counted. This case has no
+    test.
