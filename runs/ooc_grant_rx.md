@@ -130,3 +130,11 @@ Info: 1.50 ns logic, 3.51 ns routing
 `UNITS=grant_rx SEEDS="1 2" scripts/ooc_all.sh` with the drain after a grant
 clock loss and its discard count: grant_clk 220.3 MHz on both seeds against
 187, core_clk 285.0 and 262.7 MHz against 100. Seed 3 was not run.
+
+## Clock tick for the link fault count, 3ecfe49
+
+`UNITS="grant_rx link_ctrl" SEEDS="1 2" scripts/ooc_all.sh` with the new
+`clock_tick` output (the core-domain activity change that the fault events
+read): grant_clk 218.8 and 217.3 MHz against 187, core_clk 290.1 and
+247.4 MHz against 100. Seed 3 was not run. The fault events themselves sit
+in `core` and are timed only in the full runs.

@@ -98,3 +98,8 @@ and routed again with this unit, so the 75 MHz figure in the device is
 unconfirmed. The boundary registers of the wrapper are ideal, whereas in the
 device `rewind_ready` comes through the dequeue's bank select and
 `free_ready` through the cell manager's issue logic.
+
+## Unchanged unit at 3ecfe49
+
+Timed again beside the grant receiver, with no change of its own: 126.8 and
+126.6 MHz on seeds 1 and 2 against 100.
