@@ -599,8 +599,8 @@ specification, section Buffer reservations.
      - VERSION ``0x00010100`` reads as release 1.256, since the register
        holds the major number in [31:16] and the minor in [15:0].
      - low
-     - VERSION holds the minor release in [15:0] (``0x00010002`` for
-       release 1.2); the VERSION checks change with each release.
+     - VERSION holds the minor release in [15:0] (``0x00010003`` for
+       release 1.3); the VERSION checks change with each release.
      - Host unit testbench; top-level ``smoke``.
    * - 51
      - The size estimate is half what the rules need: the arithmetic, the

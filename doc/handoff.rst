@@ -85,15 +85,15 @@ Floorplan
 
 The units are placed in regions that ``flow/floorplan.py`` gives to nextpnr,
 which are listed in the timing sign-off checks, Floorplan. The figure shows
-the placement of the committed seed 2 in the release 1.2 run (commit
-b6e6015), one colour per unit. The shared buffer fills the middle, the ports sit above
+the placement of the committed seed 2 in the release 1.3 run (commit
+0705c36), one colour per unit. The shared buffer fills the middle, the ports sit above
 and below it near their pins, the framer and transmit FIFO sit to the left
 beside the fabric lanes, and the grant receiver sits to the right.
 
-.. figure:: ../runs/pnr_run16/placement_seed2.png
+.. figure:: ../runs/pnr_run17/placement_seed2.png
    :width: 100%
 
-   Placement of seed 2 at commit b6e6015 with the unit floorplan.
+   Placement of seed 2 at commit 0705c36 with the unit floorplan.
 
 I/O timing budgets
 ------------------
@@ -138,7 +138,7 @@ Configuration flash
 -------------------
 
 The device loads itself from an SPI flash in master SPI mode. The flash
-holds the release 1.2 field image at address 0, the release 1.0 golden image
+holds the release 1.3 field image at address 0, the release 1.0 golden image
 at ``0x400000`` and a jump command in the last page, and the device falls
 back to the golden image when the field image fails to load. The layout, the
 images and the checks on them are in the interface specification,
@@ -149,7 +149,7 @@ it differs.
 ==============  ======================  ==============  ==============
 Region          Flash addresses         USERCODE        VERSION
 ==============  ======================  ==============  ==============
-field image     0x000000 to 0x3FFFFF    ``0x4F544D46``  ``0x00010002``
+field image     0x000000 to 0x3FFFFF    ``0x4F544D46``  ``0x00010003``
 golden image    0x400000 to 0x7FFEFF    ``0x4F544D47``  ``0x00010000``
 jump command    0x7FFF00 to 0x7FFFFF    --              --
 ==============  ======================  ==============  ==============
@@ -176,11 +176,11 @@ checks the image with ``scripts/flash_check.py``. The check fails if the
 golden image was not built from the release 1.0 commit, and it writes the
 SHA-256 of both images to ``build/flash/flash_check.txt``.
 
-The release 1.2 image is built from a checkout of commit b6e6015. In its
-run the field image had the SHA-256 ``816956e3b562b794a5baea0b40fed1466dfb651a742507d0cb544cf2a869d074``
+The release 1.3 image is built from a checkout of commit 0705c36. In its
+run the field image had the SHA-256 ``bbb7c88a7b74e23e6c1a501910c2a8c4475a320294111d152d4c792d8f83a995``
 and the golden image ``e034aac8f8cc42118e6eb427d71597dc12a4e34f55a5eb1c1038c63f59ffb399``
-(``runs/pnr_run16.md``). A later checkout that changes the RTL or the flow
-builds a later field image, which is not release 1.2.
+(``runs/pnr_run17.md``). A later checkout that changes the RTL or the flow
+builds a later field image, which is not release 1.3.
 
 Programming
 ~~~~~~~~~~~
@@ -215,7 +215,7 @@ Two registers identify the running image:
   booted and STATUS bit 12 is set.
 
 After power-up the field image runs, so you read USERCODE ``0x4F544D46`` and
-VERSION ``0x00010002``. To check the golden image, send the REFRESH command
+VERSION ``0x00010003``. To check the golden image, send the REFRESH command
 (``LSC_REFRESH``, ``0x79``) over JTAG. The field image's next boot address
 is the golden image, so the device loads it, and you read USERCODE
 ``0x4F544D47`` and VERSION ``0x00010000``. A second REFRESH loads the field image again. A USERCODE of
@@ -235,7 +235,7 @@ registers are described in the interface specification, Register map.
    and 1 (PLL locks) and bit 12 (initialization done) are set. Transfers
    before bit 12 is set are ignored, so such a read returns zero, and MISO
    stays released for about 0.33 µs after ``rst_n`` rises. ID reads ``0x4F544D31`` and VERSION
-   ``0x00010002`` (``0x00010000`` if the golden image is running).
+   ``0x00010003`` (``0x00010000`` if the golden image is running).
 2. Check STATUS bits 9 to 2, which show a receive clock on each port. Set
    up the PHYs through MDIO_CMD and MDIO_DATA (interface specification,
    MDIO), with their RGMII delays off as described above.

@@ -1182,7 +1182,7 @@ it, and may include later ones.
    * - ``0x00000E``
      - VERSION
      - RO
-     - release number: [31:16] major, [15:0] minor (``0x00010002`` for release 1.2, ``0x00010000`` in the release 1.0 golden image)
+     - release number: [31:16] major, [15:0] minor (``0x00010003`` for release 1.3, ``0x00010000`` in the release 1.0 golden image)
    * - ``0x00000F``
      - SHARED_FREE
      - RO
@@ -1562,11 +1562,11 @@ the current release, and the golden image stays release 1.0.
 ========================  ==============  ==============
 Setting                   Field image     Golden image
 ========================  ==============  ==============
-release                   1.2             1.0
+release                   1.3             1.0
 built from                the checkout    commit aa35ff2
 seed                      committed seed  2
 USERCODE                  ``0x4F544D46``  ``0x4F544D47``
-VERSION register          ``0x00010002``  ``0x00010000``
+VERSION register          ``0x00010003``  ``0x00010000``
 next boot address         ``0x400000``    ``0x000000``
 SPI read mode             fast read       fast read
 ========================  ==============  ==============
