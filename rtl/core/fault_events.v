@@ -18,20 +18,19 @@ module fault_events (
     // of its own, as after a link domain reset. It counts only while the
     // grant side is still aligned, because a grant clock loss stops the
     // framer too and can reach the core from either side first. The flag
-    // ends once the link is down and the grant clock is seen running, so a
-    // later fault of a receiver that stays aligned makes a falling edge. A
-    // grant clock loss that the framer shows first takes the link down at
-    // least 100 ns after the last grant clock tick reached the core, so that
-    // flag lasts until the receiver drops its alignment for the same loss.
-    reg  framer_ran, framer_failed, healthy_last, enable_lost;
-    reg  [1:0] ticks_down;
+    // ends once the link is down and a grant clock tick has been seen since
+    // the flag was set, so the next fault of a receiver that stays aligned
+    // makes a falling edge. A grant clock loss reaches the core through the
+    // framer at least 80 ns after its last tick, so for a clock loss the flag
+    // lasts until the receiver drops its alignment for the same loss.
+    reg  framer_ran, framer_failed, clock_seen, healthy_last, enable_lost;
     wire healthy = aligned && !framer_failed && !enable_lost;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             framer_ran <= 1'b0;
             framer_failed <= 1'b0;
-            ticks_down <= 2'd0;
+            clock_seen <= 1'b0;
             healthy_last <= 1'b0;
             link_fault <= 1'b0;
         end else begin
@@ -40,15 +39,16 @@ module fault_events (
             else if (!framer_training)
                 framer_ran <= 1'b1;
 
-            // grant clock ticks since the link went down, up to two
-            if (link_run)
-                ticks_down <= 2'd0;
-            else if (grant_tick && ticks_down != 2'd2)
-                ticks_down <= ticks_down + 2'd1;
+            // grant clock running since the framer fault
+            if (!framer_failed)
+                clock_seen <= 1'b0;
+            else if (grant_tick)
+                clock_seen <= 1'b1;
 
             if (link_run && framer_ran && framer_training && aligned)
                 framer_failed <= 1'b1;
-            else if (!aligned || (link_run && !framer_training) || ticks_down == 2'd2)
+            else if (!aligned || (link_run && !framer_training) ||
+                     (!link_run && (clock_seen || grant_tick)))
                 framer_failed <= 1'b0;
 
             healthy_last <= healthy;
