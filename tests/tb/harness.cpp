@@ -277,6 +277,14 @@ struct Fabric {
     int round_robin = 0;
     int corrupt_words = 0;
     int down_words = 0;           // down words to send at once, whatever the state
+    int down_words_sent = 0;
+    bool wrong_epoch = false;     // resumes name the epoch the device does not send
+    bool keeps_frame_count = false;  // rule 2 on a frame that training cut
+    int control_due = 0;          // words until that frame's control word
+    double control_word_ns = -1.0;   // last control word at the lanes
+    double stop_at_ns = -1.0;     // grant clock stop at a chosen time
+    double stop_for_ns = 0.0;
+    std::set<int> stop_words;     // words of the link frame at which the clock stopped
     double clock_stop_ns = 0.0;
     int stop_bits = 0;            // bits of the word after the next grant before a clock stop
     double stop_after_ns = 0.0;
@@ -713,6 +721,7 @@ uint64_t next_grant_word(double last_bit_ns) {
         }
         if (planted == "down")
             return grant_word(kGrantTraining);
+        fabric.down_words_sent++;
         return grant_word(kGrantDown);
     case FabricState::Training:
         fabric.training_words_sent++;
@@ -737,15 +746,18 @@ uint64_t next_grant_word(double last_bit_ns) {
             return grant_word(kGrantTraining);
         fabric.words_since_resume = 0;
         if (fabric.resumes_sent == 0) {
-            note("fabric: resume, accepted %u, epoch %d", fabric.accepted, fabric.epoch);
+            note("fabric: resume, accepted %u, epoch %d%s", fabric.accepted,
+                 fabric.epoch ^ int(fabric.wrong_epoch),
+                 fabric.wrong_epoch ? ", not the training epoch" : "");
             finish_resume_bookkeeping(fabric.accepted);
         }
         fabric.resume_sent_ns = last_bit_ns;
         fabric.resume_value = fabric.accepted;
-        fabric.resume_epoch = fabric.epoch;
+        fabric.resume_epoch = fabric.epoch ^ int(fabric.wrong_epoch);
         fabric.resumes_sent++;
         fabric.accepting = true;
-        return grant_word(0x8 | uint32_t(fabric.accepted) << 4 | uint32_t(fabric.epoch) << 20);
+        return grant_word(0x8 | uint32_t(fabric.accepted) << 4 |
+                          uint32_t(fabric.resume_epoch) << 20);
     case FabricState::Up:
         break;
     }
@@ -1373,6 +1385,7 @@ void enter_training(double time_ns, int cut_words) {
         grant_pacing::link_down();
     }
     fabric.cut_fill = from_data ? cut_words : 0;
+    fabric.control_due = from_data && fabric.keeps_frame_count ? 31 - cut_words : 0;
     fabric.rx = RxState::Frame;
     fabric.training_run = 1;
     fabric.training_control_pending = false;
@@ -1392,11 +1405,17 @@ void link_word(uint64_t data, double time_ns) {
     switch (fabric.rx) {
     case RxState::Search:
     case RxState::Frame:
+        // A link reset starts training on a new frame boundary, so the
+        // control word of the frame it cut can be missing
+        if (fabric.control_due > 0 && --fabric.control_due == 0 && bits(data, 0, 8) != 0x5C)
+            fabric_stop("control word not found after training cut a frame", time_ns);
         if (data == kTrainingWord) {
             fabric.training_run++;
             return;
         }
         if (fabric.training_run >= 31 && bits(data, 0, 8) == 0x5C) {
+            fabric.control_word_ns = time_ns;
+            fabric.control_due = 0;
             check_training_control(data, 0);
             fabric.rx = RxState::Training;
             fabric.position = 0;
@@ -1424,16 +1443,22 @@ void link_word(uint64_t data, double time_ns) {
     if (position == 31) {
         // The lanes carry no frame while the device is held in reset
         bool sync = bits(data, 0, 8) == 0x5C;
+        bool restart = fabric.keeps_frame_count && data == kTrainingWord;
         if (!sync && fabric.device_held)
             note("link: control word sync lost in the device reset");
-        if (!sync && !fabric.device_held)
+        else if (!sync && restart)
+            note("link: training in place of the control word");
+        else if (!sync)
             fail("control word sync lost (0x%016llx)", (unsigned long long)data);
+        if (sync)
+            fabric.control_word_ns = time_ns;
         if (!sync) {
             // The link has stopped for the fabric, as if training had started
             if (fabric.state == FabricState::Up || fabric.state == FabricState::Resuming)
                 fabric_stop("control word not found", time_ns);
             if (fabric.rx == RxState::Data)
                 enter_training(time_ns, 0);
+            fabric.control_due = 0;
             fabric.rx = RxState::Search;
             fabric.training_run = 0;
             return;
@@ -1679,6 +1704,28 @@ static int grant_word_bits = 24;
 long long tb_grant_word(double last_bit_ns) {
     now_ns = std::max(now_ns, last_bit_ns);
     grant_word_bits = 24;
+
+    // Cut this word short, or stop at its start, for a stop at a chosen time
+    double start_ns = last_bit_ns - 24 * kBitNs;
+    int bits_to_stop = int(std::ceil((fabric.stop_at_ns - start_ns) / kBitNs));
+    if (fabric.stop_at_ns >= 0.0 && bits_to_stop < 24) {
+        bits_to_stop = std::max(bits_to_stop, 0);
+        double edge_ns = start_ns + (bits_to_stop - 0.5) * kBitNs;
+        double frame_ns = 32 * kWordNs;
+        double phase_ns = std::fmod(edge_ns - fabric.control_word_ns, frame_ns);
+        if (phase_ns < 0.0)
+            phase_ns += frame_ns;
+        int word = std::min(31, int(phase_ns / kWordNs));
+        fabric.stop_words.insert(word);
+        note("fabric: grant clock stops for %.0f ns, last edge %.1f ns after a control word at "
+             "the lanes (word %d)", fabric.stop_for_ns, phase_ns, word);
+        fabric.stop_at_ns = -1.0;
+        fabric.clock_stop_ns = fabric.stop_for_ns;
+        if (bits_to_stop > 0) {
+            grant_word_bits = bits_to_stop;
+            return (long long)next_grant_word(last_bit_ns);
+        }
+    }
     if (fabric.clock_stop_ns > 0.0) {
         double stop = fabric.clock_stop_ns;
         fabric.clock_stop_ns = 0.0;
@@ -1697,6 +1744,7 @@ long long tb_grant_word(double last_bit_ns) {
     }
     if (fabric.down_words > 0) {
         fabric.down_words--;
+        fabric.down_words_sent++;
         return (long long)grant_word(kGrantDown);
     }
     uint64_t word = next_grant_word(last_bit_ns);
@@ -2044,6 +2092,44 @@ void tb_fabric_down_words(int words) {
     note("fabric: %d down words", words);
     fabric_stop("as the test asks", -1.0);
     fabric.down_words = words;
+}
+
+int tb_down_words_sent() {
+    return fabric.down_words_sent;
+}
+
+// Resumes name the other epoch, which the device must discard
+void tb_fabric_wrong_epoch(int on) {
+    note("fabric: resumes of %s epoch", on ? "the wrong" : "the training");
+    fabric.wrong_epoch = on != 0;
+}
+
+int tb_resumes_sent() {
+    return fabric.resumes_sent;
+}
+
+// After training cuts a frame, the fabric still expects that frame's
+// control word in its place, and by its rule 2 sends down words
+// reaction_ns after the place if none is there
+void tb_fabric_keeps_frame_count(int on, double reaction_ns) {
+    fabric.keeps_frame_count = on != 0;
+    fabric.reaction_ns = reaction_ns;
+    fabric.control_due = 0;
+}
+
+// Stop the grant clock for stop_ns at offset_ns after a control word ends
+// at the lanes, at least two grant words from now
+void tb_grant_stop_in_frame(double offset_ns, double stop_ns) {
+    double at = fabric.control_word_ns + offset_ns;
+    while (at < now_ns + 48 * kBitNs)
+        at += 32 * kWordNs;
+    fabric.stop_at_ns = at;
+    fabric.stop_for_ns = stop_ns;
+}
+
+// Words of the link frame at which the grant clock has stopped
+int tb_grant_stop_words() {
+    return int(fabric.stop_words.size());
 }
 
 // Faults whose resume named a packet before the last one sent

@@ -291,6 +291,17 @@ makes it a data control word, whose bit 41 must then be zero. Seeds 0 to 15
 of the link fault test start training at words 3 to 31 of a frame, and seeds
 2 and 10 start it at word 31.
 
+A test can change the fabric in three ways. A fabric that keeps its frame
+count still expects the control word of a frame that training cut, 32 words
+after the previous one. A link domain reset starts training on a new frame
+boundary, so that control word is missing, and the fabric goes to stopping
+by rule 2 and sends down words after the reaction time that the test gives.
+A training word in the control slot is then taken as the start of training,
+not as a lost sync. The fabric can also send its resumes with the wrong
+epoch, which the device must discard, and it can stop the grant clock at a
+chosen point of the link frame as its lanes show it, cutting the grant word
+there. It logs the word of the frame at which each such stop came.
+
 ## Grant pacing
 
 Grants are paced by the rule of the interface specification, section
@@ -374,7 +385,10 @@ must read zero, and the test writes the tables again.
 
 While the test holds `rst_n` low, the lanes may carry no frame. A lost
 control word is then taken as the start of training, not as a failure. A
-link domain reset must keep the control words in place.
+link domain reset starts training on a new frame boundary. The fabric
+normally takes its first training word as the start of training and fails a
+training word that comes in place of a control word, unless the test has the
+fabric keep its frame count (see Fabric model).
 
 The `reset_edges` test times each access from the reset probes so that it
 arrives in the first cycle after the reset ends. An arrival is taken at the
