@@ -26,7 +26,8 @@ elif [ ${#tests[@]} -eq 0 ]; then
            grant_crc control_crc fabric_down
            grant_reset reset_edges pause statistics mdio pause_reset clock_loss
            reserve_guarantee reserve_threshold reserve_changes reserve_pause reserve_faults
-           pause_line_rate preamble_sfd shared_limit_count grant_stop_discard enable_fault_count)
+           pause_line_rate preamble_sfd shared_limit_count grant_stop_discard enable_fault_count
+           link_reset_then_down link_reset_down clock_stop_sweep)
 fi
 
 build=${TB_BUILD:-build/tb}

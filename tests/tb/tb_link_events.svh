@@ -2,6 +2,12 @@
 
     import "DPI-C" function void tb_grant_stop_after(input int bits, input real stop_ns);
     import "DPI-C" function void tb_fabric_down_words(input int words);
+    import "DPI-C" function int tb_down_words_sent();
+    import "DPI-C" function void tb_fabric_wrong_epoch(input int on);
+    import "DPI-C" function int tb_resumes_sent();
+    import "DPI-C" function void tb_fabric_keeps_frame_count(input int on, input real reaction_ns);
+    import "DPI-C" function void tb_grant_stop_in_frame(input real offset_ns, input real stop_ns);
+    import "DPI-C" function int tb_grant_stop_words();
 
     localparam int CTRL = 32'h000001;
     localparam int CAUSE_VOQ_LIMIT = 8;
@@ -198,6 +204,196 @@
         tb_note("link enable set");
         spi_write(CTRL, 32'h1FF);
         wait_link(100.0);
+        traffic(2);
+        wait_phys(100.0);
+        wait_quiet(100.0);
+    endtask
+
+    task automatic link_domain_reset();
+        spi_write(32'h000002, 32'h200);
+        wait_us(1.0);
+        spi_write(32'h000002, 32'h0);
+    endtask
+
+    task automatic clear_link_irq(input string when);
+        logic [31:0] status;
+        spi_write(IRQ_STATUS, 32'h7F);
+        spi_read(IRQ_STATUS, status);
+        tb_expect(!status[0], $sformatf("IRQ_STATUS 0x%08x after writing 0x7F %s: link fault set",
+                                        status, when));
+    endtask
+
+    task automatic expect_link_irq(input string when);
+        logic [31:0] status;
+        spi_read(IRQ_STATUS, status);
+        tb_expect(status[0], $sformatf("IRQ_STATUS 0x%08x %s: link fault clear", status, when));
+    endtask
+
+    // After a link domain reset the fabric trains, but its resumes name the
+    // wrong epoch and the link stays down. Its down words 20 us later find
+    // the receiver aligned and are a fault of their own.
+    task automatic test_link_reset_then_down();
+        link_counts_t earlier;
+        link_counts_t later;
+        logic [31:0] status;
+        int down_words, losses;
+        tb_policy(FROM_MODEL, PACED, 0.0);
+        traffic(2);
+        wait_phys(100.0);
+        wait_quiet(100.0);
+        clear_link_irq("with the link up and idle");
+        read_link_counts(earlier);
+
+        tb_note("link domain reset");
+        tb_fabric_wrong_epoch(1);
+        down_words = tb_down_words_sent();
+        link_domain_reset();
+        wait_us(20.0);
+        read_link_counts(later);
+        tb_expect(later.faults - earlier.faults == 1,
+                  $sformatf("LINK_FAULTS rose by %0d for a link domain reset, expected 1",
+                            later.faults - earlier.faults));
+        expect_link_irq("after a link domain reset");
+        spi_read(STATUS, status);
+        tb_expect(status[11:10] == 2'd1,
+                  $sformatf("STATUS 0x%08x 20 us after a link domain reset: link state %0d, expected 1",
+                            status, status[11:10]));
+        tb_expect(tb_down_words_sent() == down_words && tb_resumes_sent() > 0,
+                  $sformatf("test setup: %0d down words and %0d resumes since the link domain reset, expected no down word and a resume",
+                            tb_down_words_sent() - down_words, tb_resumes_sent()));
+
+        // Send down words for 30 us, long enough to read STATUS during them
+        tb_note("down words with the receiver aligned");
+        clear_link_irq("with the link aligned");
+        earlier = later;
+        losses = alignment_losses;
+        tb_fabric_down_words(700);
+        wait_us(1.0);
+        spi_read(STATUS, status);
+        tb_expect(status[11:10] == 2'd0,
+                  $sformatf("STATUS 0x%08x during down words: link state %0d, expected 0",
+                            status, status[11:10]));
+        read_link_counts(later);
+        tb_expect(later.faults - earlier.faults == 1,
+                  $sformatf("LINK_FAULTS rose by %0d for down words after a link domain reset, expected 1",
+                            later.faults - earlier.faults));
+        expect_link_irq("after down words that followed a link domain reset");
+        tb_expect(later.errors == earlier.errors,
+                  $sformatf("GRANT_ERRORS rose by %0d for down words", later.errors - earlier.errors));
+`ifndef NETLIST
+        tb_expect(alignment_losses - losses == 1,
+                  $sformatf("test setup: the grant receiver lost its alignment %0d times on the down words, expected 1",
+                            alignment_losses - losses));
+`endif
+
+        tb_note("resumes of the training epoch");
+        tb_fabric_wrong_epoch(0);
+        wait_link(100.0);
+        traffic(2);
+        wait_phys(100.0);
+        wait_quiet(100.0);
+    endtask
+
+    // The fabric answers a link domain reset in mid-traffic with down words,
+    // because the control word it expects is not there. The grant domain is
+    // not reset, so the first down word finds the receiver aligned. The
+    // fabric reacts at once, then near the limit of its rule 2.
+    task automatic test_link_reset_down();
+        link_counts_t earlier;
+        int down_words, losses;
+        real reactions[2] = '{0.0, 450.0};
+        tb_policy(FROM_MODEL, PACED, 0.0);
+        foreach (reactions[i]) begin
+            tb_note($sformatf("link domain reset, fabric reaction %.0f ns", reactions[i]));
+            tb_fabric_keeps_frame_count(1, reactions[i]);
+            read_link_counts(earlier);
+            down_words = tb_down_words_sent();
+            losses = alignment_losses;
+            traffic(10);
+            wait_us(8.0);
+            link_domain_reset();
+            wait_link(100.0);
+            wait_phys(200.0);
+            wait_quiet(200.0);
+            tb_expect(tb_down_words_sent() > down_words,
+                      "test setup: the fabric sent no down word after the link domain reset");
+`ifndef NETLIST
+            tb_expect(alignment_losses - losses == 1,
+                      $sformatf("test setup: the grant receiver lost its alignment %0d times after the link domain reset, expected 1",
+                                alignment_losses - losses));
+`endif
+            expect_link_counts(earlier, 0, -1, 2,
+                               $sformatf("for a link domain reset answered with down words after %.0f ns",
+                                         reactions[i]));
+        end
+        tb_fabric_keeps_frame_count(0, 0.0);
+    endtask
+
+    // Which input of the core's fault events shows a grant clock stop first
+    real training_rise_ns = 0.0;
+    real alignment_fall_ns = 0.0;
+`ifndef NETLIST
+    always @(posedge dut.u_core.u_fault_events.framer_training)
+        training_rise_ns = $realtime;
+    always @(negedge dut.u_core.u_fault_events.aligned)
+        alignment_fall_ns = $realtime;
+`endif
+
+    // The grant clock stops for 2 us at each bit time of the link frame, 128
+    // stops on an idle link. The framer's clock monitor and the grant
+    // receiver's see each stop, in either order, and it is one fault.
+    task automatic test_clock_stop_sweep();
+        link_counts_t earlier;
+        link_counts_t later;
+        int faults, framer_first, receiver_first, together;
+        real asked_ns;
+        framer_first = 0;
+        receiver_first = 0;
+        together = 0;
+        tb_policy(EXPLICIT, PACED, 0.0);
+        read_link_counts(earlier);
+        faults = earlier.faults;
+        for (int stop = 0; stop < 128; stop++) begin
+            asked_ns = $realtime;
+            tb_grant_stop_in_frame((stop + 0.5) * 1000.0 / 560.0, 2000.0);
+            wait_link_lost(20.0);
+            wait_link(100.0);
+            wait_us(1.0);
+            spi_read(LINK_FAULTS, value);
+            tb_expect(int'(value) - faults == 1,
+                      $sformatf("LINK_FAULTS rose by %0d for grant clock stop %0d, expected 1",
+                                int'(value) - faults, stop));
+            faults = int'(value);
+`ifndef NETLIST
+            if (training_rise_ns < asked_ns || alignment_fall_ns < asked_ns)
+                tb_expect(0, $sformatf("test setup: the core saw no training or no loss of alignment for grant clock stop %0d",
+                                       stop));
+            else if (training_rise_ns < alignment_fall_ns)
+                framer_first++;
+            else if (alignment_fall_ns < training_rise_ns)
+                receiver_first++;
+            else
+                together++;
+`endif
+        end
+        read_link_counts(later);
+        tb_expect(later.errors == earlier.errors && later.discarded == earlier.discarded,
+                  $sformatf("GRANT_ERRORS rose by %0d and GRANTS_DISCARDED by %0d over 128 grant clock stops",
+                            later.errors - earlier.errors, later.discarded - earlier.discarded));
+
+        tb_note($sformatf("grant clock stops at %0d words of the link frame", tb_grant_stop_words()));
+        tb_expect(tb_grant_stop_words() == 32,
+                  $sformatf("test setup: the grant clock stopped at %0d of the 32 words of a link frame",
+                            tb_grant_stop_words()));
+`ifndef NETLIST
+        tb_note($sformatf("grant clock stops: framer first %0d, grant receiver first %0d, both in one cycle %0d",
+                          framer_first, receiver_first, together));
+        tb_expect(framer_first > 0 && receiver_first > 0,
+                  $sformatf("test setup: the framer reached the core first at %0d stops and the grant receiver at %0d, expected both orders",
+                            framer_first, receiver_first));
+`endif
+
+        tb_policy(FROM_MODEL, PACED, 0.0);
         traffic(2);
         wait_phys(100.0);
         wait_quiet(100.0);

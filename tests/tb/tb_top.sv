@@ -1735,6 +1735,9 @@ module tb_top;
     `RUN_TEST("shared_limit_count", test_shared_limit_count())
     `RUN_TEST("grant_stop_discard", test_grant_stop_discard())
     `RUN_TEST("enable_fault_count", test_enable_fault_count())
+    `RUN_TEST("link_reset_then_down", test_link_reset_then_down())
+    `RUN_TEST("link_reset_down", test_link_reset_down())
+    `RUN_TEST("clock_stop_sweep", test_clock_stop_sweep())
 
 `undef RUN_TEST
 
@@ -1755,7 +1758,8 @@ module tb_top;
                                 "rate_run", "pause_reset", "clock_loss", "reserve_guarantee",
                                 "reserve_threshold", "reserve_changes", "reserve_pause",
                                 "reserve_faults", "pause_line_rate", "preamble_sfd",
-                                "shared_limit_count", "grant_stop_discard", "enable_fault_count"}))
+                                "shared_limit_count", "grant_stop_discard", "enable_fault_count",
+                                "link_reset_then_down", "link_reset_down", "clock_stop_sweep"}))
             give_up("a known test name");
 `ifdef NETLIST
         if (test_name != "smoke")

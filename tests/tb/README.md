@@ -98,6 +98,9 @@ what the model still holds.
 | `shared_limit_count` | port 0 to VOQ 0 with group 0 at factor 1/64 and grants held: a 1,522-byte frame, a second one dropped as `shared_limit`, a 64-byte frame, then 64-byte frames dropped as `voq_limit` and `port_limit` with VOQ_LIMIT and PORT_LIMIT at 25 cells; VOQ 0's dropped frames (VOQ_COUNT entry 3) rise by one at each drop and stay at each admission |
 | `grant_stop_discard` | five 200-byte packets on VOQ 0 and a 65,535-byte grant to it, then 1 to 23 bits of the next word before the grant clock stops for 2 µs: at each stop point the grant never starts, no packet or report word is sent, and GRANTS_DISCARDED and LINK_FAULTS rise by one each; then the same grant with its next word failing its CRC, which also counts one error |
 | `enable_fault_count` | CTRL bit 8 cleared with the link up is one link fault, and down words from the fabric while the receiver is still aligned on the training that follows are one more, which sets IRQ_STATUS bit 0 again after it was cleared |
+| `link_reset_then_down` | a link domain reset on an idle link is one link fault and sets IRQ_STATUS bit 0; the fabric trains but sends resumes of the wrong epoch, so the receiver stays aligned (STATUS link state 1) and the link stays down; 20 µs later IRQ_STATUS is cleared and the fabric sends down words, which must drop the link state to 0, raise LINK_FAULTS by one more and set bit 0 again |
+| `link_reset_down` | a link domain reset in mid-traffic, answered by a fabric that keeps its frame count and so misses the control word and sends down words, first at once and then 450 ns after the missing word; the grant domain is not reset, so each reset and its first down word are two link faults |
+| `clock_stop_sweep` | the grant clock stops for 2 µs at each of the 128 bit times of the link frame, as the fabric lanes show it, on an idle link; every stop raises LINK_FAULTS by exactly one and neither GRANT_ERRORS nor GRANTS_DISCARDED, at every word of the frame, and the core must see both orders, the framer's clock monitor first and the grant receiver's first |
 
 Every test ends with the same checks. The last backlog report of every VOQ
 must equal the model's backlog, every admitted frame must have been accepted
