@@ -26,9 +26,20 @@ module tb_fault_events;
     reg  grant_discard = 0, rx_discard = 0;
     wire link_fault, discard;
 
+    // Grant clock ticks as the grant receiver gives them. Its activity bit
+    // changes every 28.6 ns, seven times in fifteen core cycles.
+    reg  grant_running = 1, grant_tick = 0;
+    integer tick_phase = 0;
+
+    always @(posedge clk) begin
+        grant_tick <= grant_running && tick_phase >= 8;
+        tick_phase <= (tick_phase + 7) % 15;
+    end
+
     fault_events dut (
         .clk(clk), .rst(rst),
-        .aligned(aligned), .link_run(link_run), .link_enable(link_enable),
+        .aligned(aligned), .grant_tick(grant_tick),
+        .link_run(link_run), .link_enable(link_enable),
         .framer_training(framer_training), .grant_discard(grant_discard), .rx_discard(rx_discard),
         .link_fault(link_fault), .discard(discard));
 
@@ -71,7 +82,26 @@ module tb_fault_events;
         end
     endtask
 
-    integer base, k;
+    // Stop the grant clock. The last tick has reached the core when this
+    // returns, and the framer and the grant receiver see the stop later.
+    task grant_clock_stop;
+        begin
+            @(negedge clk);
+            grant_running = 0;
+            @(posedge clk);
+            #1;
+        end
+    endtask
+
+    // Run the grant clock again and let the receiver realign
+    task grant_clock_run;
+        begin
+            grant_running = 1;
+            wait_cycles(20);
+        end
+    endtask
+
+    integer base, k, delay;
 
     initial begin
         $timeformat(-9, 1, " ns", 10);
@@ -103,26 +133,60 @@ module tb_fault_events;
         wait_cycles(10);
         check(faults == base + 1, "one fault when the framer restarts in training");
 
-        $display("%t: framer reaches the core first on a grant clock loss", $time);
-        link_up;
-        base = faults;
-        framer_training = 1;
-        wait_cycles(1);
-        link_run = 0;
-        wait_cycles(1);
-        aligned = 0;
-        wait_cycles(10);
-        check(faults == base + 1, "one fault when the framer stops first");
+        // A clock stop reaches the core through the grant receiver's monitor
+        // 11 cycles after the last tick, and through the framer's monitor
+        // from 8 cycles after it
+        $display("%t: framer reaches the core first on a grant clock stop", $time);
+        for (delay = 8; delay <= 10; delay = delay + 1) begin
+            link_up;
+            base = faults;
+            grant_clock_stop;
+            for (k = 1; k <= 11; k = k + 1) begin
+                if (k == delay)
+                    framer_training = 1;
+                if (k == delay + 2)
+                    link_run = 0;
+                wait_cycles(1);
+            end
+            aligned = 0;
+            link_run = 0;
+            wait_cycles(10);
+            check(faults == base + 1, "one fault when the framer sees a clock stop first");
+            grant_clock_run;
+        end
 
-        $display("%t: grant side reaches the core first", $time);
+        $display("%t: grant side reaches the core first on a grant clock stop", $time);
+        for (delay = 1; delay <= 3; delay = delay + 1) begin
+            link_up;
+            base = faults;
+            grant_clock_stop;
+            wait_cycles(11);
+            aligned = 0;
+            for (k = 1; k <= delay; k = k + 1) begin
+                if (k == 2)
+                    link_run = 0;
+                wait_cycles(1);
+            end
+            framer_training = 1;
+            wait_cycles(1);
+            link_run = 0;
+            wait_cycles(10);
+            check(faults == base + 1, "one fault when the grant side sees a clock stop first");
+            grant_clock_run;
+        end
+
+        $display("%t: both sides see a grant clock stop in one cycle", $time);
         link_up;
         base = faults;
+        grant_clock_stop;
+        wait_cycles(11);
         aligned = 0;
         framer_training = 1;
         wait_cycles(1);
         link_run = 0;
         wait_cycles(10);
         check(faults == base + 1, "one fault when both stop in one cycle");
+        grant_clock_run;
 
         $display("%t: faults while the link is down", $time);
         aligned = 1;
@@ -137,12 +201,14 @@ module tb_fault_events;
         wait_cycles(6);
         check(faults == base + 1, "no fault from training while the link is down");
 
+        // The receiver stays aligned on the fabric's training after a link
+        // domain reset, so its later loss of alignment is a fault of its own
         $display("%t: alignment lost after a framer fault", $time);
         link_up;
         framer_training = 1;
         wait_cycles(2);
         link_run = 0;
-        wait_cycles(6);
+        wait_cycles(10);
         base = faults;
         aligned = 0;
         wait_cycles(4);
@@ -150,7 +216,43 @@ module tb_fault_events;
         wait_cycles(4);
         aligned = 0;
         wait_cycles(6);
-        check(faults == base + 1, "a later loss of alignment counts once");
+        check(faults == base + 2, "each later loss of alignment counts");
+
+        // Link domain reset, then down words 20 us later, with the receiver
+        // aligned on training in between
+        $display("%t: down words long after a link domain reset", $time);
+        link_up;
+        base = faults;
+        framer_training = 1;
+        wait_cycles(2);
+        link_run = 0;
+        wait_cycles(10);
+        check(faults == base + 1, "one fault when the framer restarts in training");
+        wait_cycles(1500);
+        check(faults == base + 1, "no fault while the receiver stays aligned on training");
+        aligned = 0;
+        wait_cycles(6);
+        check(faults == base + 2, "down words after a link domain reset are one more fault");
+
+        // The fabric misses the control word after a link domain reset and
+        // sends down words. The first takes the receiver's alignment about
+        // 120 ns (9 cycles) after the framer's training reaches the core when
+        // the fabric reacts at once, and 45 cycles after it when the fabric
+        // takes 450 ns.
+        $display("%t: down words in answer to a link domain reset", $time);
+        for (delay = 9; delay <= 45; delay = delay + 1) begin
+            link_up;
+            base = faults;
+            framer_training = 1;
+            for (k = 1; k <= delay; k = k + 1) begin
+                if (k == 2)
+                    link_run = 0;
+                wait_cycles(1);
+            end
+            aligned = 0;
+            wait_cycles(6);
+            check(faults == base + 2, "a link domain reset and the down words in answer are two faults");
+        end
 
         $display("%t: link enable cleared while up", $time);
         link_up;
