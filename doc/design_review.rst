@@ -759,3 +759,17 @@ Found in the release 1.1 run
      - medium
      - The flag ends when the link goes down.
      - Top-level ``enable_fault_count``.
+   * - 65
+     - A fault after a link domain reset was not counted while the grant
+       receiver stayed aligned through the training, because the framer's
+       fault flag kept the healthy level low until the receiver lost its
+       alignment. Down words that the fabric sends in answer to the reset
+       were merged into the reset's fault.
+     - medium
+     - The flag ends once the link is down and a grant clock tick has been
+       seen since it was set. A grant clock loss reaches the core through
+       the framer at least 80 ns after its last tick, so a clock stop stays
+       one fault.
+     - Top-level ``link_reset_then_down``, ``link_reset_down`` and
+       ``clock_stop_sweep`` (128 stops, both orders); fault events unit
+       testbench.

@@ -71,3 +71,24 @@ the figures of the sixteenth run. `spread_64` misses once on the backlog
 report order check, the same sweep report of VOQ 266 while VOQ 430 waits
 as before. The synthesized netlist passes `smoke` (1,536,078 checks,
 `tests/netlist/run.sh`).
+
+## What followed
+
+This layout did not ship. A sweep of the fault events unit testbench found
+that the flag lasted several core cycles after the framer's training
+reached the core (two ticks counted from the link going down), so down
+words that took the receiver's alignment fewer than seven cycles after it
+were merged into the reset's fault at some tick phases. With a fabric that
+answers at once the top-level testbench measured nine cycles, a margin of
+two.
+2501cdc ends the flag at the first tick after it was set, once the link is
+down, which counts down words from five cycles at every tick phase, and
+the eighteenth run lays it out (`runs/pnr_run18.md`).
+
+| Delay to the loss of alignment, core cycles | 2 | 3 | 4 | 5 | 6 | 7 |
+| --- | --- | --- | --- | --- | --- | --- |
+| tick phases of 15 that miss, 0705c36 | 15 | 15 | 15 | 15 | 10 | 0 |
+| tick phases of 15 that miss, 2501cdc | 15 | 6 | 2 | 0 | 0 | 0 |
+
+(A scratch copy of `tests/unit/faults/tb_fault_events.v` with the delay
+swept at every tick phase; the committed case is in the unit testbench.)
