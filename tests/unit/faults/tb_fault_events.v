@@ -101,7 +101,8 @@ module tb_fault_events;
         end
     endtask
 
-    integer base, k, delay;
+    integer base, k, delay, phase;
+    reg [8*64-1:0] message;
 
     initial begin
         $timeformat(-9, 1, " ns", 10);
@@ -235,23 +236,33 @@ module tb_fault_events;
         check(faults == base + 2, "down words after a link domain reset are one more fault");
 
         // The fabric misses the control word after a link domain reset and
-        // sends down words. The first takes the receiver's alignment about
-        // 120 ns (9 cycles) after the framer's training reaches the core when
-        // the fabric reacts at once, and 45 cycles after it when the fabric
-        // takes 450 ns.
+        // sends down words. With no board delay and a fabric that reacts at
+        // once, the first can take the receiver's alignment 129 ns after the
+        // reset (14 ns to the training word's last bit at the pins, 43 ns of
+        // down word, 72 ns in the receiver), while the training takes up to
+        // 40 ns to reach the core. That is 7 cycles after the training at the
+        // core, and about 45 when the fabric takes 450 ns. Start at every
+        // phase of the tick pattern, because the flag ends on a tick.
         $display("%t: down words in answer to a link domain reset", $time);
-        for (delay = 9; delay <= 45; delay = delay + 1) begin
-            link_up;
-            base = faults;
-            framer_training = 1;
-            for (k = 1; k <= delay; k = k + 1) begin
-                if (k == 2)
-                    link_run = 0;
-                wait_cycles(1);
+        for (delay = 7; delay <= 45; delay = delay + 1) begin
+            for (phase = 0; phase < 15; phase = phase + 1) begin
+                link_up;
+                while (tick_phase != phase)
+                    wait_cycles(1);
+                base = faults;
+                framer_training = 1;
+
+                // drop link_run in the cycle that link control does
+                for (k = 1; k <= delay; k = k + 1) begin
+                    if (k == 3)
+                        link_run = 0;
+                    wait_cycles(1);
+                end
+                aligned = 0;
+                wait_cycles(6);
+                $sformat(message, "two faults, down words at %0d cycles, tick phase %0d", delay, phase);
+                check(faults == base + 2, message);
             end
-            aligned = 0;
-            wait_cycles(6);
-            check(faults == base + 2, "a link domain reset and the down words in answer are two faults");
         end
 
         $display("%t: link enable cleared while up", $time);
@@ -313,7 +324,7 @@ module tb_fault_events;
     end
 
     initial begin
-        #100000;
+        #1000000;
         $display("FAIL: time-out");
         $display("%0d passed, %0d failed", passed, failed + 1);
         $finish;
