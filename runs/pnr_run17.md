@@ -77,18 +77,18 @@ as before. The synthesized netlist passes `smoke` (1,536,078 checks,
 This layout did not ship. A sweep of the fault events unit testbench found
 that the flag lasted several core cycles after the framer's training
 reached the core (two ticks counted from the link going down), so down
-words that took the receiver's alignment fewer than seven cycles after it
-were merged into the reset's fault at some tick phases. With a fabric that
-answers at once the top-level testbench measured nine cycles, a margin of
-two.
-2501cdc ends the flag at the first tick after it was set, once the link is
-down, which counts down words from five cycles at every tick phase, and
-the eighteenth run lays it out (`runs/pnr_run18.md`).
+words that took the receiver's alignment soon after it were merged into
+the reset's fault at some tick phases. From the link and grant word timing
+of the specifications, the earliest such loss of alignment comes 7 core
+cycles after the training reaches the core; with a fabric that answers at
+once the top-level testbench measured 9. 2501cdc ends the flag at the first
+tick after it was set, once the link is down, and the eighteenth run lays
+it out (`runs/pnr_run18.md`).
 
-| Delay to the loss of alignment, core cycles | 2 | 3 | 4 | 5 | 6 | 7 |
-| --- | --- | --- | --- | --- | --- | --- |
-| tick phases of 15 that miss, 0705c36 | 15 | 15 | 15 | 15 | 10 | 0 |
-| tick phases of 15 that miss, 2501cdc | 15 | 6 | 2 | 0 | 0 | 0 |
+The unit case now sweeps the delay from 7 to 45 cycles at each of the 15
+tick phases, 585 points:
 
-(A scratch copy of `tests/unit/faults/tb_fault_events.v` with the delay
-swept at every tick phase; the committed case is in the unit testbench.)
+| RTL | Points that miss the second fault |
+| --- | --- |
+| 0705c36 (this run) | 11: delay 7 at phases 0, 1 and 8 to 14, delay 8 at phases 8 and 9 |
+| 2501cdc | none; a scratch sweep below the window misses from 4 cycles down |

@@ -454,6 +454,9 @@ pins, in the clock of the domain that was reset.
 | `tests/tb/run.sh --plant one_grant` | caught by the delivery check, and not taken for the known miss of `one_voq_64` | a4913e3 |
 | `TB_PARALLEL=8 tests/tb/run.sh` | 34 passed, 0 failed, 4 known misses, the five new tests among the passes | ecde62f |
 | `TB_PARALLEL=5 tests/tb/run.sh --plant` | 32 of 32 planted faults caught | fc481bb |
+| `TB_PARALLEL=4 tests/tb/run.sh` | 37 passed, 0 failed, 4 known misses, the three link fault tests among the passes (the RTL of 0705c36) | 3a66e8c |
+| `TB_PARALLEL=4 tests/tb/run.sh --plant` | 32 of 32 planted faults caught | 1d6f0ca |
+| `tests/tb/run.sh link_reset_then_down link_reset_down clock_stop_sweep enable_fault_count grant_stop_discard reset_edges` | 6 passed, 0 failed | a4acc33 |
 
 The known misses send one-packet grants to one VOQ a port, and fail under
 the pacing rule, as the interface specification says they must (section
