@@ -86,14 +86,14 @@ Floorplan
 The units are placed in regions that ``flow/floorplan.py`` gives to nextpnr,
 which are listed in the timing sign-off checks, Floorplan. The figure shows
 the placement of the committed seed 2 in the release 1.3 run (commit
-0705c36), one colour per unit. The shared buffer fills the middle, the ports sit above
+1d6f0ca), one colour per unit. The shared buffer fills the middle, the ports sit above
 and below it near their pins, the framer and transmit FIFO sit to the left
 beside the fabric lanes, and the grant receiver sits to the right.
 
-.. figure:: ../runs/pnr_run17/placement_seed2.png
+.. figure:: ../runs/pnr_run18/placement_seed2.png
    :width: 100%
 
-   Placement of seed 2 at commit 0705c36 with the unit floorplan.
+   Placement of seed 2 at commit 1d6f0ca with the unit floorplan.
 
 I/O timing budgets
 ------------------
@@ -176,10 +176,10 @@ checks the image with ``scripts/flash_check.py``. The check fails if the
 golden image was not built from the release 1.0 commit, and it writes the
 SHA-256 of both images to ``build/flash/flash_check.txt``.
 
-The release 1.3 image is built from a checkout of commit 0705c36. In its
-run the field image had the SHA-256 ``bbb7c88a7b74e23e6c1a501910c2a8c4475a320294111d152d4c792d8f83a995``
+The release 1.3 image is built from a checkout of commit 1d6f0ca. In its
+run the field image had the SHA-256 ``26ae22523c7f73efc902f1b81736f218b85c0c199c2c10bb1fabfa598dc7c971``
 and the golden image ``e034aac8f8cc42118e6eb427d71597dc12a4e34f55a5eb1c1038c63f59ffb399``
-(``runs/pnr_run17.md``). A later checkout that changes the RTL or the flow
+(``runs/pnr_run18.md``). A later checkout that changes the RTL or the flow
 builds a later field image, which is not release 1.3.
 
 Programming

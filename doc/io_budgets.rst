@@ -5,8 +5,8 @@ Every external interface has a budget that sets the device's own delays,
 taken from the routed SDF, against the figures of the interface's standard,
 the parts at the other end and the board. The device figures below come
 from the sixth full run, at commit 004b4ae with seed 2. The summary gives
-the margins of the seventeenth full run, at commit 0705c36 with seed 2, whose
-full tables are in ``runs/pnr_run17/io_budget.md`` (release 1.1:
+the margins of the eighteenth full run, at commit 1d6f0ca with seed 2, whose
+full tables are in ``runs/pnr_run18/io_budget.md`` (release 1.1:
 ``runs/release_1.1/io_budget.md``, release 1.0:
 ``runs/release_1.0/io_budget.md``). Its receive clock routes are the same,
 and only the host SPI routes differ. The design of each budget is explained in the
@@ -61,7 +61,7 @@ RGMII transmit         setup and hold at the PHY                   0.400
 Fabric transmit lanes  bit sampling at the fabric receiver         0.136
 Fabric transmit lanes  lane to lane skew against word deskew       13.786
 Grant receive lanes    setup at the IDDRX2F                        0.218
-Host SPI               MISO released after ``spi_cs_n`` rises      2.625
+Host SPI               MISO released after ``spi_cs_n`` rises      2.387
 MDIO                   MDC period against the clause 22 minimum    26.667
 =====================  ==========================================  ==========
 

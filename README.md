@@ -19,7 +19,7 @@ switch fabric when the fabric grants bytes to their VOQ.
 | `doc/reservations.rst` | the guide to configuring buffer reservations |
 | `doc/handoff.rst` | the hand-off for the board and bring-up teams |
 | `doc/signoff.rst` | the hold, clock-crossing and placement checks run after routing |
-| `doc/release_notes.rst` | what releases 1.0 and 1.1 meet and what stays open |
+| `doc/release_notes.rst` | what each release mends and meets, and what stays open |
 | `runs/` | tool figures and a record of each run that decided something |
 
 ## Build and test
@@ -75,51 +75,50 @@ reuse.
 
 ## Status
 
-Release 1.2 is the field image of seed 2 of the sixteenth full run,
-`make pnr-seeds` at b6e6015 (`runs/pnr_run16.md`), packed by `make flash`
-with the golden image rebuilt from release 1.0. It mends five faults of
-release 1.1: the port FIFO holds 8 KB and the PAUSE levels are derived
-again from it (`runs/pause_levels.md`), a frame that starts at its SFD is
-received, VOQ_COUNT counts `shared_limit` drops, a grant inside the grant
-receiver at a grant clock stop is counted as discarded, and a link fault
-after a link-enable fault is counted. `make release` was not run for 1.2,
-so the rate runs and model figures below come from release 1.1
+Release 1.3 is the field image of seed 2 of the eighteenth full run,
+`make pnr-seeds` at 1d6f0ca (`runs/pnr_run18.md`), packed by `make flash`
+with the golden image rebuilt from release 1.0. It mends the link fault
+count of release 1.2: a fault that follows a link domain reset while the
+grant receiver stays aligned (down words from the fabric, whether in answer
+to the reset or later) is counted in LINK_FAULTS and sets IRQ_STATUS bit 0,
+and a grant clock stop stays one fault. `make release` was not run for 1.3
+or 1.2, so the rate run and model figures below come from release 1.1
 (`runs/release_1.1.md`, a clean clone of 8de20da) or from the run that
 their row names. Later commits change tests, documents and records only.
-`doc/release_notes.rst` says what 1.2 mends and meets.
+`doc/release_notes.rst` says what each release mends and meets.
 
 | Item | State | Figure | From |
 | --- | --- | --- | --- |
-| Synthesis | passes | 33,446 LUT4, 27,889 flip-flops, 189 of 208 block RAMs (release 1.1: 33,325, 27,772, 173) | b6e6015, `runs/pnr_run16.md` |
-| Every clock, hold, crossing and region | met on every seed | seeds 1 to 4, the committed seed 2 among them | b6e6015, `runs/pnr_run16.md` |
-| core_clk 75 MHz | met on every seed | 78.68, 82.24, 81.77, 78.38 MHz on seeds 1 to 4; the 80 MHz aim met on seeds 2 and 3 (known issue 1) | b6e6015 |
-| link_clk 140 MHz | met on every seed | 142.94 MHz or more | b6e6015 |
-| grant_word_clk 140 MHz | met on every seed | 161.26 MHz or more | b6e6015 |
-| tx_clk 125 MHz | met on every seed | 142.15 MHz or more | b6e6015 |
-| rx_clk 125 MHz | met on every seed and port | 135.57 MHz or more | b6e6015 |
-| Hold | met | nextpnr: 0 violations on every seed; SDF analysis: worst slack 0.128 ns on every seed | b6e6015 |
-| Clock crossings | met | 185 on every seed, 166 pass and 19 waived, each waiver with its assertion | b6e6015 |
-| Floorplan regions | met | 9,803 constrained cells, none outside its region or site, on every seed | b6e6015 |
-| Place and route time | every seed finishes | 28 to 35 minutes a seed, four side by side; a seed is stopped at 75 minutes and fails | b6e6015 |
-| Golden image | rebuilt from aa35ff2 | bit for bit the release 1.0 image: plain bitstream SHA-256 `ea2bc297…a9ded5`, golden image `e034aac8…ffb399`, 17 of 17 timing figures as in the release 1.0 record | b6e6015 (`make golden`) |
-| Bitstream and flash image | built and checked | field image `816956e3…a9d074` at 0, golden image at 0x400000; 21 of 21 checks, VERSION `0x00010002` and `0x00010000` in the sources | b6e6015, `runs/pnr_run16.md` |
-| I/O budgets | met | RGMII receive 0.504 ns, transmit 0.400 ns, fabric lanes 0.136 ns, grant lanes 0.218 ns, SPI 1.850 ns, MDIO 26.7 ns, mostly on assumed figures (known issue 9) | b6e6015, `runs/pnr_run16/io_budget.md`, `doc/io_budgets.rst` |
+| Synthesis | passes | 33,440 LUT4, 27,890 flip-flops, 189 of 208 block RAMs (release 1.2: 33,446, 27,889, 189) | 1d6f0ca, `runs/pnr_run18.md` |
+| Every clock, hold, crossing and region | met on every seed | seeds 1 to 4, the committed seed 2 among them | 1d6f0ca, `runs/pnr_run18.md` |
+| core_clk 75 MHz | met on every seed | 80.47, 81.00, 76.32, 78.32 MHz on seeds 1 to 4; the 80 MHz aim met on seeds 1 and 2 (known issue 1) | 1d6f0ca |
+| link_clk 140 MHz | met on every seed | 144.40 MHz or more | 1d6f0ca |
+| grant_word_clk 140 MHz | met on every seed | 159.06 MHz or more | 1d6f0ca |
+| tx_clk 125 MHz | met on every seed | 135.24 MHz or more | 1d6f0ca |
+| rx_clk 125 MHz | met on every seed and port | 132.15 MHz or more | 1d6f0ca |
+| Hold | met | nextpnr: 0 violations on every seed; SDF analysis: worst slack 0.128 ns on every seed | 1d6f0ca |
+| Clock crossings | met | 185 on every seed, 166 pass and 19 waived, each waiver with its assertion | 1d6f0ca |
+| Floorplan regions | met | 9,801 constrained cells, none outside its region or site, on every seed | 1d6f0ca |
+| Place and route time | every seed finishes | 15 to 24 minutes a seed, four side by side; a seed is stopped at 75 minutes and fails | 1d6f0ca |
+| Golden image | rebuilt from aa35ff2 | bit for bit the release 1.0 image: plain bitstream SHA-256 `ea2bc297…a9ded5`, golden image `e034aac8…ffb399`, 17 of 17 timing figures as in the release 1.0 record | 0705c36 (`make golden`), reused by 1d6f0ca's `make flash` |
+| Bitstream and flash image | built and checked | field image `26ae2252…dc7c971` at 0, golden image at 0x400000; 21 of 21 checks, VERSION `0x00010003` and `0x00010000` in the sources | 1d6f0ca, `runs/pnr_run18.md` |
+| I/O budgets | met | RGMII receive 0.504 ns, transmit 0.400 ns, fabric lanes 0.136 ns, grant lanes 0.218 ns, SPI 2.387 ns, MDIO 26.7 ns, mostly on assumed figures (known issue 9) | 1d6f0ca, `runs/pnr_run18/io_budget.md`, `doc/io_budgets.rst` |
 | PAUSE at line rate | met | with PAUSE on every port at the reset levels, every port takes 1,518- and 1,522-byte and mixed frames at 1.0000 of line rate with no XOFF; highest port FIFO content 2,472 bytes against the XOFF level of 3,584 | `pause_line_rate`, `runs/pause_levels.md` |
 | Same pins and clocks as release 1.0 | met | every pin, I/O setting and clock constraint equal to aa35ff2's (`same-io`) | CI |
 | Top-level testbench | 34 pass, 4 known misses | 38 tests, among them the five tests of the 1.2 mends, each seen to fail on the release 1.1 RTL; each known miss fails only on its listed check (known issue 3) | CI at fc481bb |
 | Unit testbenches, reference model | pass | 15 of 15 unit testbenches, 112 reference model tests and case files | CI at fc481bb |
-| Planted testbench faults (`tests/tb/run.sh --plant`) | caught | 32 of 32, among them `one_grant`, which `one_voq_64` must not take for its known miss | fc481bb, `tests/tb/README.md` |
+| Planted testbench faults (`tests/tb/run.sh --plant`) | caught | 32 of 32, among them `one_grant`, which `one_voq_64` must not take for its known miss | 1d6f0ca, `tests/tb/README.md` |
 | Planted faults of the table (`tests/mutants`) | caught | 11 of 11 rows, row 2 among them | CI at fc481bb |
 | Netlist smoke test | passes | `smoke` on the 1.2 netlist, 1,536,078 checks; fails on the planted reservation fault (GROUP_CELLS at the end read) | b6e6015 netlist, `tests/netlist/run.sh` and `--plant-reserve` |
-| Full-length rate runs, pins-only fabric | 95 of 97 pass in release 1.1 | release 1.1: 48 at the reset values and 48 with every group at 24 reserved cells and factor 2: link and buffer figures kept (6.855 to 6.862 Gb/s at 64 bytes against 6.857), no drop, worst latency 698 ns, stop after a grant clock loss 187 to 196 ns, worst report age 199.8 µs changed and 32.9 µs from empty (limits 312.0 and 74.4), but 132.3 µs in `spread_64_resv` against its 129.1; `spread_65_tight` at factor 1/64 drops 3,075 frames, all as `shared_limit`; `spread_64` and `spread_64_resv` miss on the report order check (known issue 2). Release 1.2, six of the 97 runs (`one_64`, `own_1518`, `spread_65`, `spread_64`, `spread_65_resv` and `spread_mix_resv` at 16 reserved cells): five pass with the release 1.1 link and buffer figures, no drop, worst latency 689 ns, stop 189 ns; `spread_64` misses once on the report order check, the same report as before (known issue 2) | release run, `runs/release_1.1/rate_runs.md`; fc481bb, `runs/pnr_run16/rate_runs.md` |
+| Full-length rate runs, pins-only fabric | 95 of 97 pass in release 1.1 | release 1.1: 48 at the reset values and 48 with every group at 24 reserved cells and factor 2: link and buffer figures kept (6.855 to 6.862 Gb/s at 64 bytes against 6.857), no drop, worst latency 698 ns, stop after a grant clock loss 187 to 196 ns, worst report age 199.8 µs changed and 32.9 µs from empty (limits 312.0 and 74.4), but 132.3 µs in `spread_64_resv` against its 129.1; `spread_65_tight` at factor 1/64 drops 3,075 frames, all as `shared_limit`; `spread_64` and `spread_64_resv` miss on the report order check (known issue 2). Releases 1.2 and 1.3, six of the 97 runs each (`one_64`, `own_1518`, `spread_65`, `spread_64`, `spread_65_resv` and `spread_mix_resv` at 16 reserved cells): five pass with the release 1.1 link and buffer figures, no drop, worst latency 689 ns, stop 189 ns; `spread_64` misses once on the report order check, the same report as before (known issue 2) | release run, `runs/release_1.1/rate_runs.md`; fc481bb, `runs/pnr_run16/rate_runs.md`; 0c0bea0, `runs/pnr_run18/rate_runs.md` |
 | Line coverage of the RTL | met | 97.4 % (3,467 of 3,560 lines) against 90 %, every uncovered line with its reason (release 1.1: 97.0 %) | 7fb6797, `runs/coverage.md` |
 | Four-state run | passes | 38 checks, no unknown pin or control output after reset | CI at fc481bb |
-| Out-of-context timing of each unit | see the unit records | core_clk units 96.4 MHz or more, link_clk units 190 MHz or more, rx_clk and tx_clk units 187 MHz or more; the changed units at b6e6015: port 202.5 MHz rx_clk, grant receiver 220.3 MHz, host block 105.9 MHz, VOQ counters 145.6 MHz (known issue 8) | `runs/ooc_*.md` |
+| Out-of-context timing of each unit | see the unit records | core_clk units 96.4 MHz or more, link_clk units 190 MHz or more, rx_clk and tx_clk units 187 MHz or more; the units changed for 1.2 at b6e6015: port 202.5 MHz rx_clk, grant receiver 220.3 MHz, host block 105.9 MHz, VOQ counters 145.6 MHz; for 1.3 at 3ecfe49 the grant receiver 217.3 MHz and link control 126.6 MHz (known issue 8) | `runs/ooc_*.md` |
 | Cell manager out of context | met | 120.5, 121.1, 121.1 MHz on seeds 1 to 3 against 100 MHz; the exemption constant changed at 6674a0b and the unit was not timed again | `runs/ooc_cells.md` |
 | Size of the reservations | recorded | cell manager +651 LUT4 (853 counting both LUT4 of each added CCU2C) and host block +215 LUT4, against the plan's estimate of about 500 and its bound of 840 LUTs (known issue 17) | `runs/reservation_size.md` |
 | Report order check after a link fault | partly met | short `spread_64` passes; full length `spread_64` misses once (a sweep report while a change waits, the check's fault, traced and not fixed) and `spread_64_resv` only on report age (known issue 2) | 6bb1d21, c70b9ed, `runs/backlog_reports.md` |
 | Protocol models | run clean | message 6.4 M states; pipeline 0.8 M and 3.3 M states | `runs/model.md` |
-| Review table | written | 64 cases, each with its fix and covering test | `doc/design_review.rst` |
+| Review table | written | 65 cases, each with its fix and covering test | `doc/design_review.rst` |
 | CI | passes | 12 of 12 checks in 30.5 minutes, the testbench (30.4 minutes) with its 4 known misses; above the 20 minutes aimed at (known issue 18) | fc481bb, clean-clone run of `.ci/run` with an empty HOME; later commits change a flash test's label, documents and records |
 
 ## Known issues
@@ -127,17 +126,20 @@ their row names. Later commits change tests, documents and records only.
 Every missed target, failing check and part not yet built is listed here
 with its reason.
 
-1. Timing margin. In the sixteenth run (release 1.2) every seed meets
-   every clock, and the nearest clock is seed 3's link_clk at 142.94 MHz
-   against 140. core_clk meets 75 MHz on every seed, but the aim of 80 MHz
-   is missed on seeds 1 (78.68 MHz, the host block's read multiplexer) and
-   4 (78.38 MHz, a port 5 status take to the cell manager), both paths
-   three quarters routing across the die; the committed seed 2 reaches
-   82.24 MHz (`runs/pnr_run16.md`). Release 1.1's seed 4 missed
-   grant_word_clk by 0.011 ns and was mended in the grant receiver
-   (`runs/pnr_run15.md`). In the fifteenth run, on a loaded machine, two
-   seeds were stopped at the 75-minute limit and passed a second attempt;
-   the sixteenth run's seeds took 28 to 35 minutes.
+1. Timing margin. In the eighteenth run (release 1.3) every seed meets
+   every clock, but the core_clk aim of 80 MHz is met on seeds 1 and 2
+   only: seeds 3 and 4 reach 76.32 and 78.32 MHz, the committed seed 2
+   81.00 MHz. The worst paths are long routes across the die, three
+   quarters routing (a port's status take to the cell manager, a
+   classifier's host read data to the host block's read multiplexer), and
+   they move with the placement: the seventeenth run, one small change
+   earlier, met the aim on all four seeds and the sixteenth on two
+   (`runs/pnr_run18.md`, `runs/pnr_run17.md`). The nearest clock to its
+   target on the committed seed is tx_clk at 135.24 MHz against 125.
+   Release 1.1's seed 4 missed grant_word_clk by 0.011 ns and was mended in
+   the grant receiver (`runs/pnr_run15.md`). In the fifteenth run, on a
+   loaded machine, two seeds were stopped at the 75-minute limit and passed
+   a second attempt; the eighteenth run's seeds took 15 to 24 minutes.
 2. Backlog reports over 512 VOQs. In the release run `spread_64` and
    `spread_64_resv` miss on the report check, with 15 and 23 failures, all
    on order within 45 µs after the grant clock loss but one on age in
@@ -295,3 +297,17 @@ with its reason.
     that has arrived whole but is not yet checked is neither applied nor
     counted. A grant waiting for its next word is counted. This case has no
     test.
+20. Found and left. A down word that takes the grant receiver's alignment
+    fewer than five core cycles after a link domain reset's training
+    reaches the core is merged into the reset's fault. The earliest that
+    the link and grant word timing allow is seven cycles, and the unit
+    testbench sweeps from there. The grant receiver's unit testbench checks
+    a grant latency of at most 160 ns at one phase of its stream, and
+    scratch copies started at seven offsets measured 149.4 to 164.7 ns,
+    against the 155 ns of the interface specification's latency table. A
+    down word became a fault after up to 87.1 ns in those copies, against
+    the 85 ns in the in-flight hold table, which the 1,067 ns hold still
+    covers. The testbench's default fabric takes a training word that a
+    link domain reset puts in the control slot as a lost control word
+    sync, about one reset in 32; the tests pass with their seed, and
+    `link_reset_down` uses the fabric option that follows the cut frame.

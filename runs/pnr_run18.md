@@ -58,4 +58,12 @@ fabric lanes 0.136 ns, grant lanes 0.218 ns, SPI 2.387 ns, MDIO 26.7 ns.
 `TB_PARALLEL=4 tests/tb/run.sh --plant` at 1d6f0ca: 32 of 32 planted faults
 caught.
 
+Six of the 97 full-length rate runs ran at 0c0bea0 (the RTL of 2501cdc;
+the local changes the record notes were documents and this run's folder),
+six side by side in 6.9 minutes (`runs/pnr_run18/rate_runs.md`). `one_64`,
+`own_1518`, `spread_65`, `spread_65_resv` and `spread_mix_resv` pass with
+the figures of the sixteenth and seventeenth runs. `spread_64` misses once
+on the backlog report order check, the same sweep report of VOQ 266 while
+VOQ 430 waits.
+
 `runs/pnr_run18/placement_seed2.png` is the committed seed.

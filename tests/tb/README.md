@@ -27,7 +27,7 @@ tests/tb/run.sh
 ```
 
 The script builds the reference model and the testbench into `build/tb`, runs
-up to three tests at a time, prints one line per test and ends with
+`TB_PARALLEL` tests at a time (five by default), prints one line per test and ends with
 `N passed, N failed`. It exits non-zero on any failure, including a failed
 build. Each test's log is `build/tb/<test>.log`.
 
@@ -50,8 +50,8 @@ the watchdog or a crash, and so does a listed test that passes.
 
 The planted-fault runner of CI calls `tests/tb/run.sh smoke`, which builds the
 testbench and runs the smoke test alone in about a minute and a half. The
-whole short set of 33 tests took 21 minutes on three cores of a busy
-machine at 11b759a. The port statistics read at the end of every
+whole short set of 41 tests took 22.6 minutes, four at a time, at 3a66e8c
+(the results table below). The port statistics read at the end of every
 test take about a third of that.
 
 To run one test by hand, you call the binary with `+test=NAME`, and optionally
