@@ -70,7 +70,8 @@ six side by side in 7.6 minutes (`runs/pnr_run17/rate_runs.md`). `one_64`,
 the figures of the sixteenth run. `spread_64` misses once on the backlog
 report order check, the same sweep report of VOQ 266 while VOQ 430 waits
 as before. The synthesized netlist passes `smoke` (1,536,078 checks,
-`tests/netlist/run.sh`).
+`tests/netlist/run.sh`) and fails it with the planted reservation
+fault (`--plant-reserve`).
 
 ## What followed
 

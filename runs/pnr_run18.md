@@ -55,7 +55,8 @@ SHA-256 `26ae22523c7f73efc902f1b81736f218b85c0c199c2c10bb1fabfa598dc7c971`.
 (`runs/pnr_run18/io_budget.md`): RGMII receive 0.504 ns, transmit 0.400 ns,
 fabric lanes 0.136 ns, grant lanes 0.218 ns, SPI 2.387 ns, MDIO 26.7 ns.
 
-`TB_PARALLEL=4 tests/tb/run.sh --plant` at 1d6f0ca: 32 of 32 planted faults
+The synthesized netlist passes `smoke` (1,536,078 checks,
+`tests/netlist/run.sh`). `TB_PARALLEL=4 tests/tb/run.sh --plant` at 1d6f0ca: 32 of 32 planted faults
 caught.
 
 Six of the 97 full-length rate runs ran at 0c0bea0 (the RTL of 2501cdc;
