@@ -111,7 +111,7 @@ their row names. Later commits change tests, documents and records only.
 | Planted faults of the table (`tests/mutants`) | caught | 11 of 11 rows, row 2 among them | CI at fc481bb |
 | Netlist smoke test | passes | `smoke` on the 1.3 netlist, 1,536,078 checks; fails on the planted reservation fault (GROUP_CELLS at the end read) | 1d6f0ca netlist for `tests/netlist/run.sh`, 0705c36 netlist for `--plant-reserve` |
 | Full-length rate runs, pins-only fabric | 95 of 97 pass in release 1.1 | release 1.1: 48 at the reset values and 48 with every group at 24 reserved cells and factor 2: link and buffer figures kept (6.855 to 6.862 Gb/s at 64 bytes against 6.857), no drop, worst latency 698 ns, stop after a grant clock loss 187 to 196 ns, worst report age 199.8 µs changed and 32.9 µs from empty (limits 312.0 and 74.4), but 132.3 µs in `spread_64_resv` against its 129.1; `spread_65_tight` at factor 1/64 drops 3,075 frames, all as `shared_limit`; `spread_64` and `spread_64_resv` miss on the report order check (known issue 2). Releases 1.2 and 1.3, six of the 97 runs each (`one_64`, `own_1518`, `spread_65`, `spread_64`, `spread_65_resv` and `spread_mix_resv` at 16 reserved cells): five pass with the release 1.1 link and buffer figures, no drop, worst latency 689 ns, stop 189 ns; `spread_64` misses once on the report order check, the same report as before (known issue 2) | release run, `runs/release_1.1/rate_runs.md`; fc481bb, `runs/pnr_run16/rate_runs.md`; 0c0bea0, `runs/pnr_run18/rate_runs.md` |
-| Line coverage of the RTL | met | 97.4 % (3,467 of 3,560 lines) against 90 %, every uncovered line with its reason (release 1.1: 97.0 %) | 7fb6797, `runs/coverage.md` |
+| Line coverage of the RTL | met | 97.4 % (3,472 of 3,565 lines) against 90 %, every uncovered line with its reason (release 1.1: 97.0 %); the coverage run itself: 37 passed, 4 known misses | 95315b6, `runs/coverage.md` |
 | Four-state run | passes | 38 checks, no unknown pin or control output after reset | CI at fc481bb |
 | Out-of-context timing of each unit | see the unit records | core_clk units 96.4 MHz or more, link_clk units 190 MHz or more, rx_clk and tx_clk units 187 MHz or more; the units changed for 1.2 at b6e6015: port 202.5 MHz rx_clk, grant receiver 220.3 MHz, host block 105.9 MHz, VOQ counters 145.6 MHz; for 1.3 at 3ecfe49 the grant receiver 217.3 MHz and link control 126.6 MHz (known issue 8) | `runs/ooc_*.md` |
 | Cell manager out of context | met | 120.5, 121.1, 121.1 MHz on seeds 1 to 3 against 100 MHz; the exemption constant changed at 6674a0b and the unit was not timed again | `runs/ooc_cells.md` |

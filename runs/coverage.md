@@ -1,6 +1,6 @@
 # Line coverage of the RTL by the top-level testbench
 
-This record is written by `scripts/coverage_record.py` at commit 7fb6797 from the merged
+This record is written by `scripts/coverage_record.py` at commit 95315b6 from the merged
 coverage of `tests/tb/run.sh --coverage` and the reasons in
 `tests/tb/coverage_reasons.txt`. It counts Verilator's line coverage of
 every file under `rtl/`, the primitive models in `rtl/sim` excluded. You
@@ -11,7 +11,7 @@ tests/tb/run.sh --coverage
 scripts/coverage_record.py --commit $(git rev-parse --short HEAD)
 ```
 
-Line coverage is 97.4 % (3467 of 3560 lines) against the target of 90 %.
+Line coverage is 97.4 % (3472 of 3565 lines) against the target of 90 %.
 
 | Unit (file) | Hit | Lines | Cover |
 | --- | ---: | ---: | ---: |
@@ -26,7 +26,7 @@ Line coverage is 97.4 % (3467 of 3560 lines) against the target of 90 %.
 | `rtl/core/dequeue.v` | 51 | 51 | 100.0 % |
 | `rtl/core/dequeue_bank.v` | 247 | 248 | 99.6 % |
 | `rtl/core/dequeue_slot.v` | 20 | 20 | 100.0 % |
-| `rtl/core/fault_events.v` | 28 | 28 | 100.0 % |
+| `rtl/core/fault_events.v` | 33 | 33 | 100.0 % |
 | `rtl/core/ingress_lane.v` | 176 | 176 | 100.0 % |
 | `rtl/core/link_ctrl.v` | 197 | 203 | 97.0 % |
 | `rtl/core/pause_ctrl.v` | 37 | 37 | 100.0 % |
@@ -54,7 +54,7 @@ Line coverage is 97.4 % (3467 of 3560 lines) against the target of 90 %.
 | `rtl/top/oxted_tm.v` | 2 | 2 | 100.0 % |
 | `rtl/top/reset_hold.v` | 11 | 11 | 100.0 % |
 | `rtl/top/resets.v` | 20 | 20 | 100.0 % |
-| total | 3467 | 3560 | 97.4 % |
+| total | 3472 | 3565 | 97.4 % |
 
 ## Uncovered lines
 
@@ -111,10 +111,10 @@ its range.
 
 | Lines | Uncovered | Reason |
 | --- | ---: | --- |
-| 34-40 | 7 | CRC mask function evaluated only at elaboration, for the constant XOR masks of the grant CRC |
-| 249-251 | 3 | lanes more than two cycles apart while hunting; the testbench's grant lanes have no skew |
-| 345 | 1 | a confirmed grant that finds the 128-entry grant FIFO full; the paced fabric keeps at most 19 grants waiting and the longest burst is 100 grants |
-| 355-356 | 2 | a grant counted after a grant clock loss still owed when a grant domain reset begins; no test resets the grant domain within the few cycles after a clock stop |
+| 35-41 | 7 | CRC mask function evaluated only at elaboration, for the constant XOR masks of the grant CRC |
+| 250-252 | 3 | lanes more than two cycles apart while hunting; the testbench's grant lanes have no skew |
+| 346 | 1 | a confirmed grant that finds the 128-entry grant FIFO full; the paced fabric keeps at most 19 grants waiting and the longest burst is 100 grants |
+| 356-357 | 2 | a grant counted after a grant clock loss still owed when a grant domain reset begins; no test resets the grant domain within the few cycles after a clock stop |
 
 ### `rtl/port/port_rx.v`
 
