@@ -1,6 +1,70 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 is the field image placed and routed by ``make pnr-seeds`` at
+commit 1d6f0ca and packed with ``make flash``, seed 2. VERSION reads
+``0x00010003``. It keeps the pins, I/O settings and clock constraints of
+release 1.0. The figures below come from that run, recorded in
+``runs/pnr_run18.md``, and from the testbench at the commit that lands with
+it.
+
+What 1.3 mends
+~~~~~~~~~~~~~~
+
+* A link fault that follows a link domain reset while the grant receiver
+  stays aligned is counted in LINK_FAULTS and sets IRQ_STATUS bit 0. This
+  holds for down words that the fabric sends in answer to the reset, which
+  are a link fault of their own, and for a later fault after the fabric
+  has trained. A grant clock stop is still one link fault.
+
+What 1.3 meets
+~~~~~~~~~~~~~~
+
+* Every clock, hold check, clock crossing and floorplan region on all four
+  seeds, the committed seed 2 included. core_clk reaches 76.32 to 81.00
+  MHz against 75 MHz, and 81.00 MHz on seed 2. The SDF hold analysis
+  leaves 0.128 ns on every seed, and all 185 crossings pass or are
+  waived.
+* The short top-level testbench passes 37 of 41 tests, with the same 4
+  known misses as release 1.2, each failing only on its listed check. Two
+  of the three new link fault tests fail on the release 1.2 RTL.
+* The golden image is again bit for bit the image that release 1.0
+  shipped, and the flash image passes its 21 checks.
+
+What was not run for 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make release`` was not run from a clean checkout. Six of the 97
+full-length rate runs were run with the 1.3 RTL, and five pass with the
+release 1.1 figures, nothing dropped. ``spread_64`` misses once on the
+backlog report order check, on the same report as in releases 1.1 and 1.2.
+The other 91 rate runs are release 1.1 figures. The synthesized netlist
+passes the ``smoke`` test, and the RTL has 97.4 % line coverage with every
+uncovered line explained. The README says which figure comes from which
+run.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+* core_clk keeps less than the 80 MHz aimed at on seeds 3 and 4.
+* ``spread_64`` misses on the testbench's backlog report order check, a
+  fault of the check that a trace found, and one-packet grants do not keep
+  line rate to few VOQs at short frames, as in release 1.1.
+* A grant domain reset empties the grant receiver's check pipeline, and a
+  grant that has arrived whole but is not yet checked is neither applied
+  nor counted.
+* A down word that takes the grant receiver's alignment fewer than five
+  core cycles after a link domain reset's training reaches the core is
+  merged into the reset's fault. The link timing allows no answer sooner
+  than seven cycles.
+* The PAUSE levels leave room for a lane that stops taking frames, which
+  no test makes happen, and PAUSE ports pause below 1,152 free cells.
+* The golden image fallback, the I/O timing and the PAUSE levels need a
+  board and its data sheets.
+
 Release 1.2
 -----------
 

@@ -105,21 +105,21 @@ their row names. Later commits change tests, documents and records only.
 | I/O budgets | met | RGMII receive 0.504 ns, transmit 0.400 ns, fabric lanes 0.136 ns, grant lanes 0.218 ns, SPI 2.387 ns, MDIO 26.7 ns, mostly on assumed figures (known issue 9) | 1d6f0ca, `runs/pnr_run18/io_budget.md`, `doc/io_budgets.rst` |
 | PAUSE at line rate | met | with PAUSE on every port at the reset levels, every port takes 1,518- and 1,522-byte and mixed frames at 1.0000 of line rate with no XOFF; highest port FIFO content 2,472 bytes against the XOFF level of 3,584 | `pause_line_rate`, `runs/pause_levels.md` |
 | Same pins and clocks as release 1.0 | met | every pin, I/O setting and clock constraint equal to aa35ff2's (`same-io`) | CI |
-| Top-level testbench | 34 pass, 4 known misses | 38 tests, among them the five tests of the 1.2 mends, each seen to fail on the release 1.1 RTL; each known miss fails only on its listed check (known issue 3) | CI at fc481bb |
-| Unit testbenches, reference model | pass | 15 of 15 unit testbenches, 112 reference model tests and case files | CI at fc481bb |
+| Top-level testbench | 37 pass, 4 known misses | 41 tests, among them the three link fault tests of 1.3 (two seen to fail on the release 1.2 RTL, the clock stop sweep passing on both as a guard) and the five of the 1.2 mends; each known miss fails only on its listed check (known issue 3) | CI at 1069ae8 |
+| Unit testbenches, reference model | pass | 15 of 15 unit testbenches (the fault events testbench with 607 checks), 112 reference model tests and case files | CI at 1069ae8 |
 | Planted testbench faults (`tests/tb/run.sh --plant`) | caught | 32 of 32, among them `one_grant`, which `one_voq_64` must not take for its known miss | 1d6f0ca, `tests/tb/README.md` |
-| Planted faults of the table (`tests/mutants`) | caught | 11 of 11 rows, row 2 among them | CI at fc481bb |
+| Planted faults of the table (`tests/mutants`) | caught | 11 of 11 rows | CI at 1069ae8 |
 | Netlist smoke test | passes | `smoke` on the 1.3 netlist, 1,536,078 checks; fails on the planted reservation fault (GROUP_CELLS at the end read) | 1d6f0ca netlist for `tests/netlist/run.sh`, 0705c36 netlist for `--plant-reserve` |
 | Full-length rate runs, pins-only fabric | 95 of 97 pass in release 1.1 | release 1.1: 48 at the reset values and 48 with every group at 24 reserved cells and factor 2: link and buffer figures kept (6.855 to 6.862 Gb/s at 64 bytes against 6.857), no drop, worst latency 698 ns, stop after a grant clock loss 187 to 196 ns, worst report age 199.8 µs changed and 32.9 µs from empty (limits 312.0 and 74.4), but 132.3 µs in `spread_64_resv` against its 129.1; `spread_65_tight` at factor 1/64 drops 3,075 frames, all as `shared_limit`; `spread_64` and `spread_64_resv` miss on the report order check (known issue 2). Releases 1.2 and 1.3, six of the 97 runs each (`one_64`, `own_1518`, `spread_65`, `spread_64`, `spread_65_resv` and `spread_mix_resv` at 16 reserved cells): five pass with the release 1.1 link and buffer figures, no drop, worst latency 689 ns, stop 189 ns; `spread_64` misses once on the report order check, the same report as before (known issue 2) | release run, `runs/release_1.1/rate_runs.md`; fc481bb, `runs/pnr_run16/rate_runs.md`; 0c0bea0, `runs/pnr_run18/rate_runs.md` |
 | Line coverage of the RTL | met | 97.4 % (3,472 of 3,565 lines) against 90 %, every uncovered line with its reason (release 1.1: 97.0 %); the coverage run itself: 37 passed, 4 known misses | 95315b6, `runs/coverage.md` |
-| Four-state run | passes | 38 checks, no unknown pin or control output after reset | CI at fc481bb |
+| Four-state run | passes | 38 checks, no unknown pin or control output after reset | CI at 1069ae8 |
 | Out-of-context timing of each unit | see the unit records | core_clk units 96.4 MHz or more, link_clk units 190 MHz or more, rx_clk and tx_clk units 187 MHz or more; the units changed for 1.2 at b6e6015: port 202.5 MHz rx_clk, grant receiver 220.3 MHz, host block 105.9 MHz, VOQ counters 145.6 MHz; for 1.3 at 3ecfe49 the grant receiver 217.3 MHz and link control 126.6 MHz (known issue 8) | `runs/ooc_*.md` |
 | Cell manager out of context | met | 120.5, 121.1, 121.1 MHz on seeds 1 to 3 against 100 MHz; the exemption constant changed at 6674a0b and the unit was not timed again | `runs/ooc_cells.md` |
 | Size of the reservations | recorded | cell manager +651 LUT4 (853 counting both LUT4 of each added CCU2C) and host block +215 LUT4, against the plan's estimate of about 500 and its bound of 840 LUTs (known issue 17) | `runs/reservation_size.md` |
 | Report order check after a link fault | partly met | short `spread_64` passes; full length `spread_64` misses once (a sweep report while a change waits, the check's fault, traced and not fixed) and `spread_64_resv` only on report age (known issue 2) | 6bb1d21, c70b9ed, `runs/backlog_reports.md` |
 | Protocol models | run clean | message 6.4 M states; pipeline 0.8 M and 3.3 M states | `runs/model.md` |
 | Review table | written | 65 cases, each with its fix and covering test | `doc/design_review.rst` |
-| CI | passes | 12 of 12 checks in 30.5 minutes, the testbench (30.4 minutes) with its 4 known misses; above the 20 minutes aimed at (known issue 18) | fc481bb, clean-clone run of `.ci/run` with an empty HOME; later commits change a flash test's label, documents and records |
+| CI | passes | 12 of 12 checks in 20.0 minutes, the testbench (20.0 minutes) with its 4 known misses (known issue 18) | 1069ae8, clean-clone run of `.ci/run` with an empty HOME; later commits change documents and records |
 
 ## Known issues
 
@@ -286,12 +286,12 @@ with its reason.
     in a cycle that the test finds by moving its aim, not by construction;
     and the comparison of the totals with the model is skipped while frees
     wait for a resume after a link fault.
-18. CI time. `.ci/run` took 30.5 minutes at fc481bb, of which the short
-    top-level testbench took 30.4 (38 tests, five at a time, 2.5 to 4
-    minutes each), while the machine also ran six rate runs, the netlist
-    smoke test and the planted testbench faults. The release 1.0 checks
-    took 16 minutes on an earlier machine. The 20 minutes aimed at is not
-    met; the tests were not cut to meet it.
+18. CI time. `.ci/run` took 20.0 minutes at 1069ae8 (20 minutes 0.8
+    seconds), of which the short top-level testbench took 20.0 (41 tests,
+    five at a time, about 2 minutes each), while the machine also ran the
+    line coverage run. That is at the 20 minutes aimed at, not below it,
+    and the release 1.2 checks took 30.5 minutes on a busier machine. The
+    tests were not cut to meet it.
 19. Fault left as found. A grant domain reset (a host reset of that
     domain alone) empties the grant receiver's check pipeline, and a grant
     that has arrived whole but is not yet checked is neither applied nor

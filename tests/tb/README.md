@@ -457,6 +457,8 @@ pins, in the clock of the domain that was reset.
 | `TB_PARALLEL=4 tests/tb/run.sh` | 37 passed, 0 failed, 4 known misses, the three link fault tests among the passes (the RTL of 0705c36) | 3a66e8c |
 | `TB_PARALLEL=4 tests/tb/run.sh --plant` | 32 of 32 planted faults caught | 1d6f0ca |
 | `tests/tb/run.sh link_reset_then_down link_reset_down clock_stop_sweep enable_fault_count grant_stop_discard reset_edges` | 6 passed, 0 failed | a4acc33 |
+| `TB_PARALLEL=5 tests/tb/run.sh --coverage` | 37 passed, 0 failed, 4 known misses, line coverage 97.4 % | 95315b6 |
+| `tests/tb/run.sh` in CI, clean clone | 37 passed, 0 failed, 4 known misses, in 20.0 minutes | 1069ae8 |
 
 The known misses send one-packet grants to one VOQ a port, and fail under
 the pacing rule, as the interface specification says they must (section
